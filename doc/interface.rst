@@ -1,0 +1,295 @@
+Plasencia-DFE interface
+=======================
+
+This is what is seen at the ports and through the register ring. The
+behaviour of the datapath is in ``spec.rst``.
+
+Ports
+-----
+
+Bits of a bus are ordered lane by lane, lane 0 in the low bits (lane k of
+``eq_sample`` is bits 10k+9 to 10k).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Bits
+     - Direction
+     - Clock
+     - Edge
+     - Function
+   * - ``eq_valid``
+     - 1
+     - in
+     - core_clk
+     - west
+     - a group is presented
+   * - ``eq_sample``
+     - 60
+     - in
+     - core_clk
+     - west
+     - six 10-bit soft samples
+   * - ``dec_valid``
+     - 1
+     - out
+     - core_clk
+     - east
+     - a group is delivered, 10 cycles after it was sampled
+   * - ``dec_decision``
+     - 12
+     - out
+     - core_clk
+     - east
+     - six 2-bit decision codes
+   * - ``dec_sample``
+     - 60
+     - out
+     - core_clk
+     - east
+     - six 10-bit corrected samples
+   * - ``ring_in_valid``, ``ring_in_data``
+     - 1, 8
+     - in
+     - ring_clk
+     - north, west half
+     - ring words from the previous node or the host
+   * - ``ring_out_valid``, ``ring_out_data``
+     - 1, 8
+     - out
+     - ring_clk
+     - north, east half
+     - ring words to the next node or the host
+   * - ``ring_clk``, ``ring_rst_n``
+     - 1, 1
+     - in
+     -
+     - north
+     - ring clock (100 MHz) and its reset, active low
+   * - ``core_clk``, ``core_rst_n``
+     - 1, 1
+     - in
+     -
+     - south
+     - core clock (1.0625 GHz) and its reset, active low
+   * - ``scan_en``
+     - 1
+     - in
+     -
+     - south
+     - shift enable; also holds every clock gate open
+   * - ``scan_in``, ``scan_out``
+     - 9, 9
+     - in, out
+     - per chain
+     - south
+     - chains 0 to 7 on core_clk, chain 8 on ring_clk
+
+``scan_out`` is driven by the chains that the scan stage stitches. In the
+RTL it reads zero.
+
+Data transfer
+-------------
+
+A group is taken at every rising edge of ``core_clk`` at which
+``eq_valid`` is high, with no handshake and no stall. ``dec_valid`` is
+high for exactly one cycle per group, 10 cycles after the edge that
+sampled the group, in the same order. While it is low, ``dec_decision``
+and ``dec_sample`` hold the last group's values; after a core reset they
+read zero until the first group.
+
+Register ring
+-------------
+
+Every node forwards each ring word with one ``ring_clk`` cycle of latency.
+A frame is an unbroken run of valid words followed by at least one cycle
+with ``ring_in_valid`` low. An access frame has exactly five words.
+
+.. list-table:: Access frame
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Request
+     - Response
+   * - 0
+     - 7:0
+     - hop count
+     - 0
+   * - 1
+     - 7
+     - 1 for a write, 0 for a read
+     - unchanged
+   * - 1
+     - 6
+     - 0
+     - 1 (the frame has been executed)
+   * - 1
+     - 5
+     - 0
+     - read: 1 if the returned data is from a completed fetch
+   * - 1
+     - 4:0
+     - 0
+     - unchanged
+   * - 2
+     - 7:0
+     - register address
+     - unchanged
+   * - 3
+     - 7:0
+     - write data 15:8
+     - read: returned data 15:8
+   * - 4
+     - 7:0
+     - write data 7:0
+     - read: returned data 7:0
+
+A node handles a frame as follows.
+
+- A frame whose word 1 has bit 6 set is a response. It is forwarded
+  unchanged.
+- A request frame with a hop count above zero is for a later node. It is
+  forwarded with the hop count less one and is otherwise unchanged.
+- A request frame with a hop count of zero is for this node. It is
+  forwarded as a response: word 1 gets bit 6, and for a read, bit 5 and
+  words 3 and 4 carry the status and data of the previous fetch from this
+  node. The access is performed at the end of the frame if the frame had
+  exactly five words.
+- A frame of another length is not performed, and sets
+  ``RING_STATUS.frame_error`` if it was for this node. Its words are
+  forwarded as above.
+- After a ring reset, and after the release of one, the node ignores
+  ``ring_in_*`` until ``ring_in_valid`` has been low for one cycle, so the
+  tail of a frame is never taken for a new one.
+
+``ring_out_data`` is zero while ``ring_out_valid`` is low.
+
+Writes are posted. A read returns the value fetched by the previous read to
+this node, with that fetch's status, and starts the fetch of its own
+address, so the ring never stalls. To read one register the host sends two
+reads. After a ring reset the first read returns zero with bit 5 clear.
+
+Accesses to registers of the core cross to ``core_clk`` through a toggle
+handshake. With both clocks at their rated frequencies it completes within
+4 ``ring_clk`` cycles, while two frames for one node are at least 6 cycles
+apart, so no access finds the handshake busy. If one does (a clock out of
+range), or the core is in reset, the access is not performed, a read's
+fetch is marked failed, and ``RING_STATUS.dropped`` is set.
+
+Register map
+------------
+
+Data is 16 bits. Signed fields are sign-extended on reads. Unused bits and
+unused addresses read zero, and writes to them and to read-only registers
+are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x00
+     - ``ID``
+     - read
+     - 0xDF00 + ``NUM_REGIONS``
+   * - 0x01
+     - ``RING_STATUS``
+     - read, write 1 to clear
+     - bit 0 ``dropped``, bit 1 ``cut`` (a handshake cut by a core reset),
+       bit 2 ``frame_error``, bit 3 ``core_ready`` (read only: the core is
+       out of reset). Held in the ring clock domain; needs no handshake.
+   * - 0x02
+     - ``CORE_STATUS``
+     - read, write 1 to clear
+     - bit 0 ``delay_error`` (a delay write out of range)
+   * - 0x03
+     - ``CONTROL``
+     - read, write
+     - bit 0 ``lms_enable``, bit 1 ``track_enable``, bits 4:2
+       ``threshold``
+   * - 0x04
+     - ``TRACK_THRESHOLD``
+     - read, write
+     - 16-bit unsigned tracker move threshold
+   * - 0x05
+     - ``WRITE_GROUP_LOW``
+     - read
+     - bits 15:0 of the group at which the last core write took effect
+   * - 0x06
+     - ``WRITE_GROUP_HIGH``
+     - read
+     - bits 31:16 of the same
+   * - 0x10 + 16i
+     - ``DELAY[i]``
+     - read, write
+     - region i's delay D, 11 bits
+   * - 0x11 + 16i + j
+     - ``COEF[i][j]``
+     - read, write
+     - coefficient j (0 to 7) of region i, 12-bit signed
+   * - 0x19 + 16i
+     - ``TRACK_POSITION[i]``
+     - read
+     - bits 17:2 of the tracker's p for region i
+   * - 0x1A + 16i
+     - ``TRACK_DRIFT[i]``
+     - read
+     - bits 17:2 of the tracker's v for region i
+
+Region i occupies 0x10 + 16i to 0x1F + 16i, for i below ``NUM_REGIONS``.
+
+When writes take effect
+-----------------------
+
+A write to a core register takes effect at a group boundary. When the
+handshake delivers it, the core injects it into the pipeline slot that
+holds the next group to enter (E1 in ``spec.rst``), whether that slot
+holds a group or a bubble. The write is then applied by every unit at the
+boundary of the first group g that enters after it, ahead of that group's
+updates, and ``WRITE_GROUP`` records g (the number of groups taken since the
+core reset at that moment). During idle the write is applied at once, and
+g is the group that will come next. No access waits for traffic.
+
+Reads sample the register at the moment the core side fetches it. A
+register that traffic updates (coefficients, delays, tracker state) may
+change from one group to the next, so such a read is exact only during idle
+or with adaptation and tracking off; it then returns the state that the
+next group will see, before its own updates.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Ring write of a coefficient and the LMS update at the same group
+     - the write first, then the update: the accumulator is w * 256 plus
+       the update
+   * - Ring write of a delay and a window move at the same group
+     - the write wins; the move is dropped and the region is blanked for 12
+       groups
+   * - Window move and LMS updates in flight
+     - the move first; updates computed before it are added to the tap of
+       the same index
+   * - Ring write of a coefficient and a window move at the same group
+     - the write, then the shift, then the LMS update
+   * - Ring write of ``CONTROL`` and an update at the same group
+     - the new ``lms_enable`` and ``threshold`` apply to that group
+   * - Two ring writes to one register
+     - applied in the order received; each records its own group
+   * - Any access while the core is in reset
+     - not performed; ``dropped`` is set, and a read's fetch is marked failed
+   * - A handshake in progress when the core reset is asserted
+     - ended without effect; ``cut`` is set, and a read's fetch is marked failed
+   * - A handshake in progress when the ring reset is asserted
+     - the core side finishes at most one read of ``ID``; no register changes
+   * - Any access during idle
+     - performed as in traffic; the branches it needs are opened for it
+   * - Ring write to ``CORE_STATUS`` and a delay error at the same group
+     - the error is set after the clear, so it stays set

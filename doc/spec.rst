@@ -1,0 +1,379 @@
+Plasencia-DFE specification
+===========================
+
+Plasencia-DFE is the decision-feedback reflection canceller of one port of a
+10GBASE-T1 PHY. Every cycle of ``core_clk`` it may take a group of six soft
+samples from the equalizer. It subtracts the echoes of earlier decisions that
+fall in its reflection regions, slices the corrected samples to PAM4
+decisions, adapts its taps by sign-sign LMS, and lets a time-shared tracker
+move each region's window by whole symbols. The block is one flat ASAP7
+macro at 1.0625 GHz (941 ps). The top module and the sign-off level are both
+named ``dfe``.
+
+This document fixes the behaviour bit-exactly. Ports, the ring protocol, the
+register map and the outcome of colliding requests are given in
+``interface.rst``.
+
+Groups and symbols
+------------------
+
+A group is the six symbols of one cycle in which ``eq_valid`` is sampled
+high. Groups are numbered from 0 after each core reset. Lane k of group g
+carries symbol n = 6g + k, so lane 0 holds the oldest symbol of a group.
+
+Everything the block computes is defined per group. A cycle with
+``eq_valid`` low (a bubble) changes no state that this document describes,
+so the reference model takes the stream of valid groups and nothing else.
+The only effect of bubbles is on timing, and the outputs are the same for
+every bubble pattern.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Lanes
+     - 6
+   * - Regions (``NUM_REGIONS``)
+     - 6, from 4 to 8
+   * - Taps per region
+     - 8
+   * - Capacity
+     - 6 symbols a cycle, 6.375 Gsym/s at 941 ps
+   * - Line rate
+     - 5.625 GBd, 15 valid cycles in every 17
+   * - Stored symbol
+     - 5 bits (2-bit decision, 3-bit reliability)
+   * - History row
+     - 2 groups (12 symbols) in bits 59:0, bits 63:60 written as zero
+   * - History depth
+     - 128 rows, 1,536 symbols
+   * - Region delay D
+     - 72 to 1,500 symbols
+   * - Deepest symbol read
+     - 1,507 symbols back
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Input sample x
+     - 10-bit two's complement
+   * - Decision level
+     - -192, -64, +64, +192, coded 0, 1, 2, 3
+   * - Symbol value a
+     - -3, -1, +1, +3 for codes 0 to 3, or 0 where the symbol is not fed back
+   * - Coefficient c
+     - 12-bit two's complement, bits 19:8 of the accumulator
+   * - LMS accumulator
+     - 20-bit two's complement, saturating
+   * - Product a * c
+     - 14-bit two's complement
+   * - Region sum for one lane
+     - 17-bit two's complement
+   * - Lane sum
+     - 20-bit two's complement
+   * - Corrected sample y
+     - 10-bit two's complement, saturated
+   * - Reliability r
+     - 3-bit unsigned
+   * - Tracker position p and drift v
+     - 18-bit two's complement, saturating
+
+A coefficient is the echo of a symbol of level +64 in units of 1/16 of an
+input LSB. A symbol of level +192 therefore contributes three times its
+coefficient, and the triple is kept beside each coefficient.
+
+Cancellation and slicing
+------------------------
+
+For lane k of group g, symbol n = 6g + k, with x the input sample:
+
+1. Each region i with delay D_i and coefficients c_i,0 to c_i,7 gives the
+   region sum ``s_i = sum over j of a(n - D_i - j) * c_i,j``, where a(m) is
+   the symbol value of symbol m as fed back (next section).
+2. The lane sum is ``S = sum over i of s_i``. Integer addition is exact, so
+   the order of the sum is free.
+3. The corrected sample is ``y = sat(x - (S >>> 4))``, where ``>>>`` is an
+   arithmetic shift (rounding towards minus infinity) and ``sat`` clamps to
+   -512 to 511.
+4. The decision code is 3 where y >= 128, 2 where 0 <= y < 128, 1 where
+   -128 <= y < 0 and 0 where y < -128.
+5. The distance to the nearest decision threshold is ``y - 128`` for code
+   3, ``min(y, 128 - y)`` for code 2, ``min(-y, y + 128)`` for code 1 and
+   ``-128 - y`` for code 0. The reliability is ``r = min(7, distance >>
+   3)``.
+6. The error is ``e = y - level``, with the level of the decision code.
+   Its sign se is +1 where e >= 0 and -1 where e < 0.
+
+``dec_decision`` carries the code and ``dec_sample`` carries y.
+
+Symbols fed back
+----------------
+
+Every decided symbol is stored with its code and its reliability. When
+group g is computed, symbol m = 6g + k - D_i - j of region i has the symbol
+value a(m) of its code, unless one of these holds, in which case a(m) = 0:
+
+- m < 0, that is the symbol was decided before the last core reset (or
+  never). The memory contents from before a reset never reach a decision.
+- its reliability r is below the threshold T (``CONTROL.threshold``) in
+  force at group g, so that a burst of errors does not propagate.
+- region i is blanked at group g after a delay write (below).
+
+The same a(m) is used by the products and by the LMS update of group g.
+
+Sign-sign LMS
+-------------
+
+For group g, region i and tap j the update is::
+
+    delta_i,j(g) = sum over k of se(6g + k) * sign(a(6g + k - D_i - j))
+
+where sign(0) = 0, so a symbol that is not fed back adds nothing. delta is
+between -6 and +6.
+
+The coefficients that group g uses are the accumulators after all updates
+of groups 0 to g - 10 (an LMS latency of L = 10 groups), together with the
+ring writes and window moves applied up to group g. At the boundary of
+group g the region applies, in this order:
+
+1. a ring write that takes effect at group g (``interface.rst``),
+2. a window move that the tracker scheduled for group g,
+3. ``acc_j = sat20(acc_j + delta_j(g - 10))`` for each tap, if g >= 10 and
+   ``CONTROL.lms_enable`` is 1 at group g. If it is 0, that update is
+   dropped for good.
+
+The coefficient is bits 19:8 of the accumulator (truncation). A ring write
+of coefficient w sets the accumulator to w * 256.
+
+RLS tracker
+-----------
+
+The tracker follows the position of each region's echo inside its window
+with a fixed-gain recursive least-squares estimator in its steady-state
+(alpha-beta) form, with a position p and a drift v per region. It visits
+region ``(g / 16) mod NUM_REGIONS`` at every group g that is a multiple of
+16, if ``CONTROL.track_enable`` is 1 at group g and the region is not
+blanked at group g. A visit at group g does the following, with c the
+coefficients that group g uses:
+
+1. ``m = sum over j of (2j - 7) * |c_j|``, exact (at most 17 bits).
+2. ``err = m - p``, exact.
+3. ``p' = sat18(p + v + rhe(err, 2))`` and ``v' = sat18(v + rhe(err, 5))``,
+   where ``rhe(x, s)`` is x / 2^s rounded to the nearest integer, with ties
+   to the even one.
+4. If ``p' > TRACK_THRESHOLD`` and D < 1,500, the window moves later: a
+   move of +1 is scheduled. If ``p' < -TRACK_THRESHOLD`` and D > 72, a
+   move of -1 is scheduled. When a move is scheduled, p' is set to 0.
+5. p and v take p' and v'.
+
+A move scheduled at visit group g is applied at the boundary of group
+g + 16 (step 2 of the LMS order). A move of +1 sets D = D + 1 and shifts the
+accumulators towards tap 0 (``acc_j = acc_j+1`` for j < 7, ``acc_7 = 0``),
+so each coefficient stays on its echo. A move of -1 sets D = D - 1 and
+shifts them the other way (``acc_j = acc_j-1`` for j > 0, ``acc_0 = 0``).
+A move whose group falls in a blanking period of its region, or whose group
+also takes a ring write of that region's delay, is dropped. LMS updates in
+flight across a move are added to the tap of the same index.
+
+Delay range and blanking
+------------------------
+
+A region's delay always stays between 72 and 1,500. The tracker saturates
+its moves at both ends. A ring write of a delay outside that range is not
+applied and sets the sticky bit ``CORE_STATUS.delay_error``.
+
+A ring write of a delay that takes effect at group g blanks the region for
+the 12 groups g to g + 11: all its symbols feed back zero, so its products
+and its LMS updates for those groups are zero, and the tracker skips it.
+The window buffer needs this time to fetch the rows at the new delay, and
+a write during idle is handled the same way so that the rule does not
+depend on traffic.
+
+Latency and throughput
+----------------------
+
+The block accepts a group in every cycle without stalls. A group sampled on
+``eq_*`` at rising edge t of ``core_clk`` appears on ``dec_*`` after edge
+t + 10. While ``dec_valid`` is low, ``dec_decision`` and ``dec_sample``
+keep the values of the last group.
+
+The feedback loop closes in 11 cycles at full rate: the decision of group
+g - 12 reaches the window of group g at most 6 edges after it is made, and
+the window is registered 5 edges before the decision of group g. The 12th
+cycle is kept in reserve.
+
+Pipeline
+--------
+
+Edges count from the capture of a group at the eq port registers (E0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Registers
+     - Unit
+   * - E0
+     - eq port registers, free-running
+     - input
+   * - E1
+     - second free-running stage, root gate enables, ring token injection
+     - input, idle controller, ring
+   * - E2
+     - broadcast copies at each tile and lane (wire stage)
+     - region, lane
+   * - E3
+     - group boundary: ring writes, window moves, LMS accumulators
+     - region
+   * - E4
+     - aligned and gated window of 13 symbols, coefficients and triples
+     - region
+   * - E5
+     - region sums for six lanes
+     - region
+   * - E6
+     - lane partial sums, one for each region (wire stage)
+     - lane
+   * - E7
+     - lane sum
+     - lane
+   * - E8
+     - corrected sample, saturated
+     - lane
+   * - E9
+     - decision, reliability and error sign
+     - lane
+   * - E10
+     - dec port registers; decision and error-sign broadcast at each tile
+       (wire stage), which completes a row for an odd group
+     - output, region
+   * - E11
+     - history write of a completed row; LMS update registered
+     - region
+
+The history memory of each region is one single-port 128x64 SRAM. Row
+``(g / 2) mod 128`` holds groups 2h and 2h + 1, the even group in bits
+29:0 and the odd one in bits 59:30, with 5 bits a symbol (lane 0 lowest;
+within a symbol the code in bits 1:0 and the reliability in bits 4:2).
+Every region writes the same row on the same edge. The port writes on the
+first edge after a row completes and reads on every other edge, so the
+read of a row always follows its write. The window buffer holds three rows,
+so a move of one symbol needs no extra read.
+
+Clocks and idle
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - Contents
+   * - ``core_clk``
+     - 0.941 ns
+     - 10 ns
+     - everything but the ring side of the ring node
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - ring side of the ring node
+
+The two clocks are asynchronous. They meet only inside the ring node, in a
+toggle handshake whose request and data are held stable while they cross.
+
+``core_clk`` runs from the south edge to a bank of root clock gates at the
+die centre: one for each region, one for the lanes and output stage and one
+for the tracker. Their enables are registers of the idle controller beside
+them, loaded at E1. A branch opens at the first gated edge of a group (E2)
+and stays open while a valid group is in its pipeline, with a tail that
+covers the history write and the row fetches after it. The lanes' branch
+stays open until ``dec_valid`` has been driven low. Every branch is open
+while a ring access is in progress and while the synchronized core reset
+is asserted. The input stage, the idle controller, the reset
+synchronizers and the core side of the ring node run on the free branch.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted
+asynchronously into its synchronizer and released at the second rising
+edge of its clock after the pin rises, and every other flop resets
+synchronously. A reset of one domain leaves the other running.
+
+Core reset. Every core register returns to its reset value (coefficients
+0, delays to their defaults, tracker state 0, control to its default), the
+group count restarts at 0, and the history from before the reset never
+reaches a decision. ``dec_valid`` is low during the reset. Groups sampled
+during the reset are dropped, and the first group sampled after the
+release is group 0. A ring access that meets a core reset is not
+performed; ``interface.rst`` gives its status.
+
+Ring reset. The ring side of the ring node returns to idle, its status and
+last fetched data are cleared, and after release it ignores ``ring_in_*``
+until ``ring_in_valid`` has been low for one cycle. The core is not
+affected. A handshake cut by a ring reset ends on the core side as at most
+one read of register 0, which has no effect.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum
+     - Derivation
+   * - ``core_rst_n``
+     - 40 ns and 16 ``core_clk`` cycles
+     - The ring side must see the core reset (two ``ring_clk`` synchronizer
+       edges and one to act, 30 ns) before the core side releases. The core
+       needs two synchronizer edges, the gate enable register and two gated
+       edges, which the 40 ns cover with margin.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - Two synchronizer edges and two edges of the ring side.
+
+Modes
+-----
+
+``func`` is the functional mode. In ``shift`` the test holds ``scan_en`` at
+1 and runs both clocks at 100 MHz. ``scan_en`` holds every clock gate open
+through its test enable. Every flop is a scan flop, in nine chains: eight
+on ``core_clk`` and one on ``ring_clk``. No chain mixes clocks or ends on
+the first stage of a synchronizer.
+
+Reset values
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Reset value
+   * - ``CONTROL.lms_enable``
+     - 1
+   * - ``CONTROL.track_enable``
+     - 0
+   * - ``CONTROL.threshold``
+     - 2
+   * - ``TRACK_THRESHOLD``
+     - 1,024
+   * - Delay of region i
+     - 72 + 176 i
+   * - Coefficients, accumulators, tracker p and v
+     - 0
+
+Reference model
+---------------
+
+The testbench holds a model of this document that works per valid group.
+It takes the input groups, the ring writes with the groups at which they
+took effect (read back from ``WRITE_GROUP``), and core resets, and gives
+the decisions and corrected samples of every group.
