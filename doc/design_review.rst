@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each finding below was
+shown with a failing case, and the plan and ``spec.rst`` carry the fix. The
+last column names the testbench run (``+test=NAME`` of ``dfe_tb``) or the
+flow check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With every root gate closed in idle, the core side of the ring
+       handshake got no clock edges, so a write during idle never landed and
+       the handshake stayed busy.
+     - high
+     - The core side of the ring node is on the free branch, and every
+       access opens the branches it needs.
+     - ``idle``: writes and read-back of every register class during a long
+       idle, then bit-exact traffic
+   * - R2
+     - A core reset during idle left gated flops without edges, so they
+       kept old coefficients, counters and tracker state.
+     - high
+     - Every root gate is open while the synchronized core reset is
+       asserted, and the minimum reset length covers the synchronizer, the
+       enable register and two gated edges.
+     - ``core_reset``; gate-level runs from random and all-ones starts
+   * - R3
+     - After a long idle, the first group of a back-to-back burst reached
+       the gated branch before its gate opened and was lost.
+     - high
+     - Two free-running input stages; the enables load at E1 and the first
+       gated edge is E2. The lanes' branch stays open until ``dec_valid``
+       has been driven low.
+     - ``idle``: idle gaps of 1, 2, 3 and many cycles; ``workload``
+   * - R4
+     - A fixed read phase of the SRAM port starved the window buffer after a
+       single bubble.
+     - medium
+     - Write on the first edge after a row completes, read on every other
+       edge.
+     - ``loop``: delays 72 to 77 with full rate, single and paired bubbles,
+       15 of 17 and random 88% traffic
+   * - R5
+     - Counting symbols written since reset zeroed valid history for some
+       groups after reset.
+     - medium
+     - Count groups since reset and zero a symbol exactly when its index is
+       negative, in the RTL and the model alike.
+     - ``history``: from reset at delays 72, 500 and 1,500
+   * - R6
+     - SRAMs east of centre were mirrored away from their tiles.
+     - medium
+     - The floorplan script derives each orientation from the pin side in
+       the LEF, facing the tile's logic.
+     - floorplan check in CI (SRAM pin side toward its tile)
+   * - R7
+     - A tracker move below 72 or a ring write above about 1,590 broke the
+       loop or read overwritten rows.
+     - medium
+     - Moves saturate at 72 and 1,500; an out-of-range write is not applied
+       and sets ``delay_error``.
+     - ``range``: writes of 71, 1,501 and 2,047 and the tracker at both ends
+   * - R8
+     - A read cut by a core reset returned old data with good status, and a
+       write in the same window was lost silently.
+     - medium
+     - Every read returns the status of the fetch that produced its data,
+       and ``cut`` records a handshake cut by a core reset.
+     - ``core_reset``: a reset in each cycle of a read and of a write
+       handshake
+   * - R9
+     - A ring write landed one core cycle early or late depending on the
+       phase of the clocks, so the model could not follow it.
+     - medium
+     - Writes take effect at a group boundary, ahead of that group's
+       updates, and ``WRITE_GROUP`` records the group.
+     - ``writes``: coefficient, delay and control writes in traffic
+   * - R10
+     - The stage, port and wire budgets were optimistic (810 ps a stage,
+       far tiles 60 um away).
+     - low
+     - About 760 ps a stage with scan flops and derates; dec registers
+       beside their pins; edges E2, E6 and E10 are wire stages.
+     - placed timing at the slow corner with scan flops, gates, derates
+       and uncertainty
+   * - R11
+     - A delay write from 100 to 1,000 in mid-traffic needs rows that the
+       three-row buffer does not hold, so several groups would use wrong
+       symbols while the model used the new delay.
+     - medium
+     - The region is blanked for 12 groups from the group at which the
+       write takes effect, in traffic and in idle alike.
+     - ``writes``: delay jump in mid-traffic and during idle
+   * - R12
+     - Posted writes sent back to back found the handshake busy and were
+       lost silently, and a write during idle waited for traffic.
+     - medium
+     - A toggle handshake that completes within 4 ring cycles against a
+       frame spacing of at least 6; writes enter the next pipeline slot
+       whether it holds a group or not; every access not performed sets
+       ``dropped``, also during a core reset.
+     - ``writes``: back-to-back writes and a write during core reset
+   * - R13
+     - A ring reset in mid-frame made a node take later words as a new
+       frame and write a wrong register.
+     - medium
+     - A frame is a run of valid words ended by an idle cycle; only
+       five-word frames are performed; after a reset a node waits for an
+       idle cycle.
+     - ``frames``: short and long frames, a ring reset in mid-frame
