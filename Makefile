@@ -1,0 +1,37 @@
+# Plasencia-DFE build. Each result is rebuilt from committed files; see README.md.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+BUILD := build
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+-include tools/tools.mk
+-include tools/sim.mk
+-include flow/flow.mk
+
+# RTL LINT
+
+.PHONY: lint
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module dfe $(RTL) models/fakeram7_128x64.sv
+
+# SIGN-OFF
+
+.PHONY: signoff-bench signoff-early signoff check-floorplan ci
+signoff-bench:
+	$(SIGNOFF) run signoff/dfe.toml --only lock,design,bench
+
+signoff-early: $(BUILD)/flow/3_place.def
+	$(SIGNOFF) run signoff/dfe.toml --early $(BUILD)/flow/3_place.def
+
+check-floorplan: $(BUILD)/flow/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/flow/3_place.def --settings flow/settings.tcl
+
+signoff:
+	$(SIGNOFF) run signoff/dfe.toml
+
+# The landing check: bench and lock, the flow through placement, equivalence, early sign-off and the floorplan rules.
+ci: signoff-bench place equiv signoff-early check-floorplan
