@@ -1,0 +1,607 @@
+// Unit testbench of dfe_region against a per-group model of the region.
+module dfe_region_check #(
+  parameter int NUM_REGIONS = 6,
+  parameter int REGION      = 0
+) (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        valid_e1,
+  input  logic        cfg_valid,
+  input  logic        cfg_write,
+  input  logic [7:0]  cfg_addr,
+  input  logic [15:0] cfg_wdata,
+  input  logic [11:0] lane_code,
+  input  logic [17:0] lane_reliability,
+  input  logic [5:0]  lane_error_sign,
+  input  logic        lane_valid,
+  input  int          move_percent
+);
+
+  localparam int MAX_GROUPS = 4096;
+  localparam int DELAY_ADDRESS = 16 + 16 * REGION;
+
+  logic            move_valid;
+  logic            move_later;
+  logic [101:0]    region_sum;
+  logic            measure_valid;
+  logic [16:0]     measure;
+  logic [15:0]     read_data;
+  logic            delay_error;
+
+  dfe_region #(.NUM_REGIONS(NUM_REGIONS), .REGION(REGION)) dut (.*);
+
+  // MODEL STATE
+  int errors;
+  int checked_groups;
+  int checked_reads;
+  int min_slack;
+  int min_slack_72;
+  int min_slack_refill;
+  int refill_group;
+  int refills;
+  int moves_applied;
+  int delay_errors_seen;
+  int delay_errors_expected;
+  int visits_seen;
+
+  int delay_model;
+  int acc_model [8];
+  bit lms_enable_model;
+  bit track_enable_model;
+  int threshold_model;
+  int blank_until;
+  int move_group;
+  int move_direction;
+
+  int code_history [6*MAX_GROUPS];
+  int reliability_history [6*MAX_GROUPS];
+  int error_sign_history [6*MAX_GROUPS];
+  int window_value [MAX_GROUPS][13];
+  int delta_model [MAX_GROUPS][8];
+  int acc_expected [MAX_GROUPS][8];
+  int sum_expected [MAX_GROUPS][6];
+  int delay_before [MAX_GROUPS];
+  int delay_after [MAX_GROUPS];
+  bit blanked_group [MAX_GROUPS];
+  bit visit_expected [MAX_GROUPS];
+  int measure_expected [MAX_GROUPS];
+
+  int write_group [$];
+  int write_address [$];
+  int write_value [$];
+
+  int stage_group [10];
+  int next_group;
+  int memory_row [128];
+  int read_row_last;
+  int slot_row [3];
+  int slot_edge [3];
+  int edge_count;
+  int move_countdown;
+  int move_visit;
+
+  function automatic int floor_div(input int a, input int b);
+    return (a >= 0) ? a / b : -((-a + b - 1) / b);
+  endfunction
+
+  function automatic int symbol_value(input int code);
+    return (code == 0) ? -3 : (code == 1) ? -1 : (code == 2) ? 1 : 3;
+  endfunction
+
+  function automatic int sat20(input int value);
+    return (value > 524287) ? 524287 : (value < -524288) ? -524288 : value;
+  endfunction
+
+  function automatic int coefficient(input int acc);
+    return floor_div(acc, 256);
+  endfunction
+
+  function automatic int magnitude(input int value);
+    return (value < 0) ? -value : value;
+  endfunction
+
+  task automatic model_reset();
+    delay_model = 72 + 176 * REGION;
+    for (int j = 0; j < 8; j++) acc_model[j] = 0;
+    lms_enable_model = 1;
+    track_enable_model = 0;
+    threshold_model = 2;
+    blank_until = 0;
+    move_group = -1;
+    next_group = 0;
+    for (int s = 0; s < 10; s++) stage_group[s] = -1;
+    for (int r = 0; r < 128; r++) memory_row[r] = -1000;
+    for (int s = 0; s < 3; s++) slot_row[s] = -1000;
+    read_row_last = -1000;
+    write_group.delete();
+    write_address.delete();
+    write_value.delete();
+    move_countdown = 0;
+  endtask
+
+  // Ring writes, moves and LMS at the boundary of group g, then its window.
+  task automatic model_boundary(input int g);
+    bit delay_written;
+    bit blanked;
+    int start;
+    delay_written = 0;
+    delay_before[g] = delay_model;
+    while (write_group.size() > 0 && write_group[0] == g) begin
+      int address;
+      int value;
+      address = write_address.pop_front();
+      value = write_value.pop_front();
+      void'(write_group.pop_front());
+      if (address == DELAY_ADDRESS) begin
+        if ((value & 2047) >= 72 && (value & 2047) <= 1500) begin
+          delay_model = value & 2047;
+          blank_until = g + 12;
+          refill_group = g + 12;
+          delay_written = 1;
+          delay_before[g] = delay_model;
+          refills++;
+        end else begin
+          delay_errors_expected++;
+        end
+      end else if (address > DELAY_ADDRESS && address <= DELAY_ADDRESS + 8) begin
+        int w;
+        w = value & 4095;
+        if (w >= 2048) w -= 4096;
+        acc_model[address - DELAY_ADDRESS - 1] = w * 256;
+      end else if (address == 3) begin
+        lms_enable_model = value[0];
+        track_enable_model = value[1];
+        threshold_model = (value >> 2) & 7;
+      end
+    end
+    blanked = g < blank_until;
+    if (move_group == g) begin
+      if (!blanked && !delay_written) begin
+        if (move_direction > 0 && delay_model < 1500) begin
+          delay_model++;
+          for (int j = 0; j < 7; j++) acc_model[j] = acc_model[j + 1];
+          acc_model[7] = 0;
+          moves_applied++;
+        end else if (move_direction < 0 && delay_model > 72) begin
+          delay_model--;
+          for (int j = 7; j > 0; j--) acc_model[j] = acc_model[j - 1];
+          acc_model[0] = 0;
+          moves_applied++;
+        end
+      end
+      move_group = -1;
+    end
+    if (g >= 10 && lms_enable_model) begin
+      for (int j = 0; j < 8; j++) acc_model[j] = sat20(acc_model[j] + delta_model[g - 10][j]);
+    end
+    for (int j = 0; j < 8; j++) acc_expected[g][j] = acc_model[j];
+    delay_after[g] = delay_model;
+    blanked_group[g] = blanked;
+    start = 6 * g - delay_model - 7;
+    for (int w = 0; w < 13; w++) begin
+      int m;
+      m = start + w;
+      if (m < 0 || blanked || reliability_history[m] < threshold_model) window_value[g][w] = 0;
+      else window_value[g][w] = symbol_value(code_history[m]);
+    end
+    for (int k = 0; k < 6; k++) begin
+      sum_expected[g][k] = 0;
+      for (int j = 0; j < 8; j++) sum_expected[g][k] += window_value[g][k - j + 7] * coefficient(acc_model[j]);
+    end
+    visit_expected[g] = (g % 16 == 0) && ((g / 16) % NUM_REGIONS == REGION) && track_enable_model && !blanked;
+    measure_expected[g] = 0;
+    for (int j = 0; j < 8; j++) measure_expected[g] += (2 * j - 7) * magnitude(coefficient(acc_model[j]));
+  endtask
+
+  task automatic fail(input string what, input int g);
+    errors++;
+    if (errors <= 20) $display("region %0d: %s at group %0d (edge %0d)", REGION, what, g, edge_count);
+  endtask
+
+  // Every row needed by the window of d must hold real data in a slot.
+  task automatic check_rows(input int g, input int d, input string what);
+    int first;
+    int last;
+    first = floor_div(6 * g - d - 7, 12);
+    last = floor_div(6 * g - d + 5, 12);
+    for (int r = first; r <= last; r++) begin
+      bit found;
+      found = (r < 0);
+      for (int s = 0; s < 3; s++) begin
+        if (slot_row[s] == r) begin
+          found = 1;
+          if (r == last && d == delay_after[g]) begin
+            if (edge_count - 1 - slot_edge[s] < min_slack) min_slack = edge_count - 1 - slot_edge[s];
+            if (d == 72 && edge_count - 1 - slot_edge[s] < min_slack_72) min_slack_72 = edge_count - 1 - slot_edge[s];
+          end
+          if (g == refill_group && d == delay_after[g] && edge_count - 1 - slot_edge[s] < min_slack_refill) begin
+            min_slack_refill = edge_count - 1 - slot_edge[s];
+          end
+        end
+      end
+      if (!found) fail(what, g);
+    end
+  endtask
+
+  always @(posedge clk) begin
+    edge_count++;
+    if (!reset_n) begin
+      model_reset();
+    end else begin
+      for (int s = 9; s > 0; s--) stage_group[s] = stage_group[s - 1];
+      stage_group[0] = -1;
+      if (cfg_valid && cfg_write) begin
+        write_group.push_back(next_group);
+        write_address.push_back(int'(cfg_addr));
+        write_value.push_back(int'(cfg_wdata));
+      end
+      if (valid_e1) begin
+        stage_group[0] = next_group;
+        next_group++;
+      end
+
+      // E4 edge: coefficients after the boundary, rows present for the window
+      if (stage_group[2] >= 0) begin
+        automatic int g = stage_group[2];
+        for (int j = 0; j < 8; j++) begin
+          if ($signed(dut.accumulator_q[j]) != acc_expected[g][j]) fail($sformatf("accumulator %0d is %0d, expected %0d", j, $signed(dut.accumulator_q[j]), acc_expected[g][j]), g);
+        end
+        if (!blanked_group[g]) begin
+          check_rows(g, delay_after[g], "row missing for the window (loop timing)");
+          for (int d = delay_before[g] - 1; d <= delay_before[g] + 1; d++) begin
+            if (d >= 72 && d <= 1500) check_rows(g, d, "buffer invariant broken for D-1..D+1");
+          end
+        end
+      end
+
+      // E5 edge: window symbols
+      if (stage_group[3] >= 0) begin
+        automatic int g = stage_group[3];
+        for (int w = 0; w < 13; w++) begin
+          automatic int value = dut.window_nz_q[w] ? (dut.window_sign_q[w] ? -1 : 1) * (dut.window_mag3_q[w] ? 3 : 1) : 0;
+          if (value != window_value[g][w]) fail($sformatf("window symbol %0d is %0d, expected %0d", w, value, window_value[g][w]), g);
+        end
+      end
+
+      // E6 edge: region sums and the tracker measure
+      if (stage_group[4] >= 0) begin
+        automatic int g = stage_group[4];
+        checked_groups++;
+        for (int k = 0; k < 6; k++) begin
+          if ($signed(region_sum[17*k +: 17]) != sum_expected[g][k]) fail($sformatf("region sum of lane %0d is %0d, expected %0d", k, $signed(region_sum[17*k +: 17]), sum_expected[g][k]), g);
+        end
+        if (measure_valid != visit_expected[g]) fail("measure_valid", g);
+        if (measure_valid) begin
+          visits_seen++;
+          if ($signed(measure) != measure_expected[g]) fail($sformatf("measure is %0d, expected %0d", $signed(measure), measure_expected[g]), g);
+          if ($urandom_range(99) < move_percent) begin
+            move_countdown = 3;
+            move_visit = g;
+          end
+        end
+      end else if (measure_valid) begin
+        fail("measure_valid outside a group", -1);
+      end
+
+      // E10 edge: decisions and the LMS update of the group
+      if (stage_group[8] >= 0) begin
+        automatic int g = stage_group[8];
+        if (!lane_valid) fail("lane_valid missing", g);
+        for (int k = 0; k < 6; k++) begin
+          code_history[6*g + k] = int'(lane_code[2*k +: 2]);
+          reliability_history[6*g + k] = int'(lane_reliability[3*k +: 3]);
+          error_sign_history[6*g + k] = lane_error_sign[k] ? -1 : 1;
+        end
+        for (int j = 0; j < 8; j++) begin
+          delta_model[g][j] = 0;
+          for (int k = 0; k < 6; k++) begin
+            automatic int a = window_value[g][k - j + 7];
+            delta_model[g][j] += error_sign_history[6*g + k] * ((a > 0) ? 1 : (a < 0) ? -1 : 0);
+          end
+        end
+      end else if (lane_valid) begin
+        fail("lane_valid outside a group", -1);
+      end
+
+      // E11 edge: the port writes the completed row, else it may read
+      if (stage_group[9] >= 0 && stage_group[9] % 2 == 1) begin
+        automatic int g = stage_group[9];
+        automatic logic [63:0] row = '0;
+        for (int p = 0; p < 12; p++) begin
+          row[5*p +: 2] = 2'(code_history[6*(g - 1) + p]);
+          row[5*p + 2 +: 3] = 3'(reliability_history[6*(g - 1) + p]);
+        end
+        if (!(dut.u_sram.chip_enable && dut.u_sram.write_enable)) fail("row write missing", g);
+        if (dut.u_sram.address != 7'((g / 2) % 128)) fail("row write address", g);
+        if (dut.u_sram.write_data != row) fail("row write data", g);
+        memory_row[(g / 2) % 128] = g / 2;
+      end else if (dut.u_sram.chip_enable && dut.u_sram.write_enable) begin
+        fail("row write without a completed row", -1);
+      end
+
+      // buffer slots: a read lands in its slot on the next edge
+      if (dut.read_pending_q) begin
+        for (int s = 0; s < 3; s++) begin
+          if (dut.read_slot_q[s]) begin
+            slot_row[s] = read_row_last;
+            slot_edge[s] = edge_count;
+          end
+        end
+      end
+      if (dut.u_sram.chip_enable && !dut.u_sram.write_enable) begin
+        read_row_last = memory_row[dut.u_sram.address];
+        checked_reads++;
+        if (read_row_last < 0) fail("read of a row not yet written", -1);
+      end
+
+      if (stage_group[1] >= 0) model_boundary(stage_group[1]);
+
+      if (delay_error) delay_errors_seen++;
+    end
+  end
+
+  // Tracker stand-in: a move some cycles after a visit, for the group 16 later.
+  always @(posedge clk) begin
+    move_valid <= 1'b0;
+    if (reset_n && move_countdown > 0) begin
+      move_countdown--;
+      if (move_countdown == 0) begin
+        move_valid <= 1'b1;
+        move_later <= 1'($urandom_range(1));
+        move_direction = 0;
+      end
+    end
+    if (move_valid) begin
+      move_group = move_visit + 16;
+      move_direction = move_later ? 1 : -1;
+    end
+  end
+
+  task automatic report();
+    $display("region %0d of %0d: %0d groups, %0d reads, %0d refills, %0d moves, %0d visits, slack %0d edges (%0d at D = 72, %0d after a refill), %0d errors",
+             REGION, NUM_REGIONS, checked_groups, checked_reads, refills, moves_applied, visits_seen, min_slack, min_slack_72, min_slack_refill, errors);
+  endtask
+
+  initial begin
+    errors = 0;
+    checked_groups = 0;
+    checked_reads = 0;
+    min_slack = 1000;
+    min_slack_72 = 1000;
+    min_slack_refill = 1000;
+    refill_group = -1;
+    refills = 0;
+    moves_applied = 0;
+    delay_errors_seen = 0;
+    delay_errors_expected = 0;
+    visits_seen = 0;
+    edge_count = 0;
+    move_valid = 1'b0;
+    move_later = 1'b0;
+  end
+
+endmodule
+
+module dfe_region_tb;
+
+  logic        clk;
+  logic        reset_n;
+  logic        valid_e1;
+  logic        cfg_valid;
+  logic        cfg_write;
+  logic [7:0]  cfg_addr;
+  logic [15:0] cfg_wdata;
+  logic [11:0] lane_code;
+  logic [17:0] lane_reliability;
+  logic [5:0]  lane_error_sign;
+  logic        lane_valid;
+  logic [7:0]  valid_line;
+  int          move_percent;
+  int          data_mode;
+  int          failures;
+
+  dfe_region_check #(.NUM_REGIONS(4), .REGION(0)) check_near (.*);
+  dfe_region_check #(.NUM_REGIONS(6), .REGION(5)) check_far (.*);
+
+  initial begin
+    clk = 1'b0;
+    forever #5 clk = ~clk;
+  end
+
+  // LANES STAND-IN
+  always @(posedge clk) begin
+    valid_line <= {valid_line[6:0], valid_e1 & reset_n};
+    lane_valid <= valid_line[6] & reset_n;
+    if (valid_line[6] && reset_n) begin
+      for (int k = 0; k < 6; k++) begin
+        lane_code[2*k +: 2] <= (data_mode == 0) ? 2'($urandom_range(3)) : 2'd3;
+        lane_reliability[3*k +: 3] <= (data_mode == 0) ? 3'($urandom_range(7)) : 3'd7;
+        lane_error_sign[k] <= (data_mode == 0) ? 1'($urandom_range(1)) : (data_mode == 2);
+      end
+    end
+  end
+
+  // STIMULUS
+  function automatic bit pattern_valid(input int pattern, input int cycle);
+    case (pattern)
+      0: return 1'b1;
+      1: return (cycle % 3) != 2;
+      2: return (cycle % 5) < 3;
+      3: return (cycle % 17) < 15;
+      default: return $urandom_range(99) < 60;
+    endcase
+  endfunction
+
+  task automatic start(input string name, input int moves);
+    $display("scenario: %s", name);
+    move_percent = moves;
+    data_mode = 0;
+    valid_e1 <= 1'b0;
+    cfg_valid <= 1'b0;
+    cfg_write <= 1'b0;
+    reset_n <= 1'b0;
+    repeat (20) @(posedge clk);
+    reset_n <= 1'b1;
+    repeat (3) @(posedge clk);
+  endtask
+
+  task automatic ring_write(input int address, input int value);
+    cfg_valid <= 1'b1;
+    cfg_write <= 1'b1;
+    cfg_addr <= 8'(address);
+    cfg_wdata <= 16'(value);
+  endtask
+
+  // Groups at a pattern; every write_every groups a ring write from the list.
+  task automatic run(input int groups, input int pattern, input int write_every, input int kind);
+    int cycle;
+    int sent;
+    int writes;
+    cycle = 0;
+    sent = 0;
+    writes = 0;
+    while (sent < groups) begin
+      bit valid;
+      valid = pattern_valid(pattern, cycle);
+      valid_e1 <= valid;
+      cfg_valid <= 1'b0;
+      cfg_write <= 1'b0;
+      if (write_every > 0 && sent % write_every == write_every / 2 && valid) begin
+        writes++;
+        case (kind)
+          0: ring_write((writes % 2) ? 16'h10 : 16'h60, (writes % 4 < 2) ? 1500 : 72);
+          1: begin
+            case (writes % 8)
+              0: ring_write(16'h10, 72 + $urandom_range(1428));
+              1: ring_write(16'h60, 72 + $urandom_range(1428));
+              2: ring_write(16'h03, 32'($urandom_range(31)) | 1);
+              3: ring_write(16'h11 + $urandom_range(7), $urandom_range(65535));
+              4: ring_write(16'h61 + $urandom_range(7), $urandom_range(65535));
+              5: ring_write((writes % 16 < 8) ? 16'h10 : 16'h60, (writes % 3 == 0) ? 71 : (writes % 3 == 1) ? 1501 : 2047);
+              6: ring_write(16'h03, 32'($urandom_range(31)) | 3);
+              default: ring_write((writes % 16 < 8) ? 16'h60 : 16'h10, 72);
+            endcase
+          end
+          default: ;
+        endcase
+      end
+      if (valid) sent++;
+      cycle++;
+      @(posedge clk);
+    end
+    valid_e1 <= 1'b0;
+    cfg_valid <= 1'b0;
+    cfg_write <= 1'b0;
+  endtask
+
+  task automatic ring_write_now(input int address, input int value);
+    ring_write(address, value);
+    @(posedge clk);
+    cfg_valid <= 1'b0;
+    cfg_write <= 1'b0;
+  endtask
+
+  task automatic idle(input int cycles);
+    valid_e1 <= 1'b0;
+    cfg_valid <= 1'b0;
+    cfg_write <= 1'b0;
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic idle_write(input int address, input int value);
+    idle(5);
+    ring_write_now(address, value);
+    idle(20);
+  endtask
+
+  // Reads sample the registers during idle, two edges after the address.
+  task automatic read_back();
+    for (int n = 0; n < 2; n++) begin
+      for (int a = 0; a < 9; a++) begin
+        int address;
+        int expected;
+        address = (n == 0 ? 16 : 96) + a;
+        cfg_valid <= 1'b1;
+        cfg_write <= 1'b0;
+        cfg_addr <= 8'(address);
+        @(posedge clk);
+        cfg_valid <= 1'b0;
+        repeat (3) @(posedge clk);
+        if (n == 0) expected = (a == 0) ? check_near.delay_model : (check_near.coefficient(check_near.acc_model[a - 1]) & 16'hffff);
+        else expected = (a == 0) ? check_far.delay_model : (check_far.coefficient(check_far.acc_model[a - 1]) & 16'hffff);
+        if (int'(check_near.read_data | check_far.read_data) != expected) begin
+          failures++;
+          $display("read-back of 0x%02x is 0x%04x, expected 0x%04x", address, check_near.read_data | check_far.read_data, expected);
+        end
+      end
+    end
+  endtask
+
+  initial begin
+    failures = 0;
+    valid_line = '0;
+    lane_valid = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+
+    start("full rate, tracker moves", 100);
+    ring_write_now(16'h03, 16'h0b);
+    run(1200, 0, 0, 0);
+    idle(30);
+    read_back();
+
+    start("single bubbles", 100);
+    ring_write_now(16'h03, 16'h0b);
+    run(1000, 1, 0, 0);
+    idle(30);
+
+    start("paired bubbles", 100);
+    ring_write_now(16'h03, 16'h0b);
+    run(1000, 2, 0, 0);
+    idle(30);
+
+    start("line rate with delay jumps 72 and 1500", 50);
+    ring_write_now(16'h03, 16'h0b);
+    run(1500, 3, 40, 0);
+    idle(30);
+
+    start("full rate with delay jumps 72 and 1500", 50);
+    ring_write_now(16'h03, 16'h0b);
+    run(1500, 0, 40, 0);
+    idle(30);
+    read_back();
+
+    start("random writes at full rate past the row and group wrap", 50);
+    ring_write_now(16'h03, 16'h0b);
+    run(3000, 0, 25, 1);
+    idle_write(16'h10, 1500);
+    idle_write(16'h60, 72);
+    run(200, 4, 0, 0);
+    idle(30);
+    read_back();
+
+    start("saturation", 0);
+    ring_write_now(16'h11, 16'h07ff);
+    ring_write_now(16'h12, 16'h0800);
+    ring_write_now(16'h61, 16'h07ff);
+    ring_write_now(16'h68, 16'h0800);
+    data_mode = 1;
+    run(300, 0, 0, 0);
+    data_mode = 2;
+    run(300, 0, 0, 0);
+    idle(30);
+    read_back();
+
+    check_near.report();
+    check_far.report();
+    if (check_near.delay_errors_seen != check_near.delay_errors_expected) failures++;
+    if (check_far.delay_errors_seen != check_far.delay_errors_expected) failures++;
+    $display("delay errors: %0d and %0d seen, %0d and %0d expected", check_near.delay_errors_seen, check_far.delay_errors_seen,
+             check_near.delay_errors_expected, check_far.delay_errors_expected);
+    failures += check_near.errors + check_far.errors;
+    if (failures == 0) $display("dfe_region_tb: PASS");
+    else $fatal(1, "dfe_region_tb: FAIL, %0d failures", failures);
+    $finish;
+  end
+
+endmodule
