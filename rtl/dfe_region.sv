@@ -568,9 +568,11 @@ module dfe_region #(
   logic [SPAN-1:0]   span_live;
   logic [WINDOW-1:0] window_live;
   logic [1:0]        window_code [WINDOW];
-  logic [WINDOW-1:0] window_nz_q;
-  logic [WINDOW-1:0] window_sign_q;
-  logic [WINDOW-1:0] window_mag3_q;
+  logic [WINDOW-1:0] window_live_q;
+  logic [WINDOW-1:0] plus_one_q;
+  logic [WINDOW-1:0] minus_one_q;
+  logic [WINDOW-1:0] plus_three_q;
+  logic [WINDOW-1:0] minus_three_q;
 
   always_comb begin
     for (int r = 0; r < SLOTS; r++) begin
@@ -595,11 +597,15 @@ module dfe_region #(
     end
   end
 
+  // Each symbol is kept as four one-hot selects so that a product bit is a
+  // single AND-OR of the coefficient, the triple and their inverses.
   always_ff @(posedge clk) begin
     for (int w = 0; w < WINDOW; w++) begin
-      window_nz_q[w]   <= window_live[w] & ~window_blank_q;
-      window_sign_q[w] <= ~window_code[w][1];
-      window_mag3_q[w] <= ~(window_code[w][1] ^ window_code[w][0]);
+      window_live_q[w] <= window_live[w] & ~window_blank_q;
+      minus_three_q[w] <= window_live[w] & ~window_blank_q & (window_code[w] == 2'd0);
+      minus_one_q[w]   <= window_live[w] & ~window_blank_q & (window_code[w] == 2'd1);
+      plus_one_q[w]    <= window_live[w] & ~window_blank_q & (window_code[w] == 2'd2);
+      plus_three_q[w]  <= window_live[w] & ~window_blank_q & (window_code[w] == 2'd3);
     end
   end
 
@@ -627,7 +633,8 @@ module dfe_region #(
 
   logic [16:0]     term [LANES][TAPS];
   logic [TAPS-1:0] negate [LANES];
-  logic [13:0]     magnitude;
+  logic [13:0]     product;
+  logic [13:0]     coef_wide;
   logic [16:0]     level1_sum [LANES][3];
   logic [16:0]     level1_carry [LANES][3];
   logic [16:0]     level2_sum [LANES][2];
@@ -640,13 +647,14 @@ module dfe_region #(
   logic [16:0]     region_sum_q [LANES];
 
   always_comb begin
-    magnitude = '0;
+    product   = '0;
+    coef_wide = '0;
     for (int k = 0; k < LANES; k++) begin
       for (int j = 0; j < TAPS; j++) begin
-        magnitude     = window_mag3_q[k - j + 7] ? triple_q[j] : {{2{coef_q[j][11]}}, coef_q[j]};
-        magnitude     = {14{window_nz_q[k - j + 7]}} & (magnitude ^ {14{window_sign_q[k - j + 7]}});
-        term[k][j]    = {{3{magnitude[13]}}, magnitude};
-        negate[k][j]  = window_nz_q[k - j + 7] & window_sign_q[k - j + 7];
+        coef_wide    = {{2{coef_q[j][11]}}, coef_q[j]};
+        product      = ({14{plus_one_q[k - j + 7]}} & coef_wide) | ({14{minus_one_q[k - j + 7]}} & ~coef_wide) | ({14{plus_three_q[k - j + 7]}} & triple_q[j]) | ({14{minus_three_q[k - j + 7]}} & ~triple_q[j]);
+        term[k][j]   = {{3{product[13]}}, product};
+        negate[k][j] = minus_one_q[k - j + 7] | minus_three_q[k - j + 7];
       end
     end
     for (int k = 0; k < LANES; k++) begin
@@ -681,9 +689,12 @@ module dfe_region #(
   end
 
   // TRACKER MEASURE
-  // m pairs taps j and 7 - j, whose weights 2j - 7 are opposite.
+  // m pairs taps j and 7 - j, whose weights 2j - 7 are opposite. The pairs
+  // are weighted before E4 so that E5 only adds four numbers.
   logic [11:0] magnitude_e3 [TAPS];
-  logic [12:0] pair_q [4];
+  logic [15:0] pair [4];
+  logic [15:0] weighted [4];
+  logic [15:0] weighted_q [4];
   logic        visit_e4_q;
   logic [16:0] measure_q;
   logic        measure_valid_q;
@@ -692,19 +703,26 @@ module dfe_region #(
     for (int j = 0; j < TAPS; j++) begin
       magnitude_e3[j] = accumulator_q[j][19] ? 12'(-accumulator_q[j][19:8]) : accumulator_q[j][19:8];
     end
+    for (int i = 0; i < 4; i++) begin
+      pair[i] = {4'h0, magnitude_e3[4 + i]} - {4'h0, magnitude_e3[3 - i]};
+    end
+    weighted[0] = pair[0];
+    weighted[1] = pair[1] + {pair[1][14:0], 1'b0};
+    weighted[2] = pair[2] + {pair[2][13:0], 2'b00};
+    weighted[3] = {pair[3][12:0], 3'b000} - pair[3];
   end
 
   always_ff @(posedge clk) begin
     if (visit_e3_q) begin
       for (int i = 0; i < 4; i++) begin
-        pair_q[i] <= {1'b0, magnitude_e3[4 + i]} - {1'b0, magnitude_e3[3 - i]};
+        weighted_q[i] <= weighted[i];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (visit_e4_q) begin
-      measure_q <= 17'($signed(pair_q[0])) + 17'($signed(pair_q[1])) * 17'sd3 + 17'($signed(pair_q[2])) * 17'sd5 + 17'($signed(pair_q[3])) * 17'sd7;
+      measure_q <= {weighted_q[0][15], weighted_q[0]} + {weighted_q[1][15], weighted_q[1]} + {weighted_q[2][15], weighted_q[2]} + {weighted_q[3][15], weighted_q[3]};
     end
   end
 
@@ -731,7 +749,7 @@ module dfe_region #(
   logic [QUEUE-1:0]    push_slot_q;       // one-hot, decided group modulo 10
 
   always_ff @(posedge clk) begin
-    window_history_q[0] <= {window_sign_q, window_nz_q};
+    window_history_q[0] <= {minus_one_q | minus_three_q, window_live_q};
     for (int s = 1; s < HISTORY; s++) begin
       window_history_q[s] <= window_history_q[s - 1];
     end

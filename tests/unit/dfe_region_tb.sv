@@ -258,7 +258,7 @@ module dfe_region_check #(
       if (stage_group[3] >= 0) begin
         automatic int g = stage_group[3];
         for (int w = 0; w < 13; w++) begin
-          automatic int value = dut.window_nz_q[w] ? (dut.window_sign_q[w] ? -1 : 1) * (dut.window_mag3_q[w] ? 3 : 1) : 0;
+          automatic int value = dut.plus_one_q[w] - dut.minus_one_q[w] + 3 * dut.plus_three_q[w] - 3 * dut.minus_three_q[w];
           if (value != window_value[g][w]) fail($sformatf("window symbol %0d is %0d, expected %0d", w, value, window_value[g][w]), g);
         end
       end
