@@ -1,0 +1,76 @@
+# LAYOUT STAGES
+# Each stage is one script that reads the previous database and writes its own.
+# A stage reruns when the content of its inputs changes; dates do not count.
+
+FLOW_DIR ?= $(BUILD)/flow
+FLOW_NETLIST ?= $(BUILD)/synth/dfe.v
+FLOW_SDC ?= constraints/dfe_func.sdc
+FLOW_SCAN_INSERT ?= flow/scan_insert.tcl
+FLOW_SCAN_STITCH ?= flow/scan_stitch.tcl
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_SCAN_INSERT FLOW_SCAN_STITCH PLATFORM_DIR TOOL_THREADS
+
+FLOORPLAN_INPUTS = flow/settings.tcl flow/floorplan.tcl $(FLOW_SCAN_INSERT) $(FLOW_NETLIST) $(FLOW_SDC)
+PDN_INPUTS = flow/settings.tcl flow/pdn.tcl $(FLOW_DIR)/1_floorplan.odb
+PLACE_INPUTS = flow/settings.tcl flow/place.tcl flow/slices.tcl $(FLOW_SCAN_STITCH) $(FLOW_SDC) \
+  $(FLOW_DIR)/2_pdn.odb
+
+# The stamp holds checksums of the inputs and is rewritten only when they differ.
+define content_stamp
+mkdir -p $(FLOW_DIR)/logs
+sha256sum $(2) > $(1).new
+if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Runs one stage script, keeps its log and its wall time.
+define run_stage
+start=$$(date +%s); \
+$(PNR_RUN) flow/$(2).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -40 $(FLOW_DIR)/logs/$(1).log; exit 1; }; \
+echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(FLOW_DIR)/logs/$(1).time
+endef
+
+.PHONY: floorplan pdn place flow-picture check-slices check-floorplan-cases FORCE
+FORCE:
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+pdn: $(FLOW_DIR)/2_pdn.odb
+place: $(FLOW_DIR)/3_place.odb
+
+$(FLOW_DIR)/1_floorplan.stamp: FORCE
+	@$(call content_stamp,$@,$(FLOORPLAN_INPUTS))
+
+$(FLOW_DIR)/2_pdn.stamp: $(FLOW_DIR)/1_floorplan.odb FORCE
+	@$(call content_stamp,$@,$(PDN_INPUTS))
+
+$(FLOW_DIR)/3_place.stamp: $(FLOW_DIR)/2_pdn.odb FORCE
+	@$(call content_stamp,$@,$(PLACE_INPUTS))
+
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.stamp
+	@$(call run_stage,1_floorplan,floorplan)
+
+$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/2_pdn.stamp
+	@$(call run_stage,2_pdn,pdn)
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.stamp
+	@$(call run_stage,3_place,place)
+	@cat $(FLOW_DIR)/reports/3_place_summary.rpt
+
+$(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v $(FLOW_DIR)/slices.tsv: $(FLOW_DIR)/3_place.odb
+
+# CHECKS AND PICTURE
+check-slices: $(FLOW_DIR)/3_place.def
+	$(PYTHON) scripts/slice_check.py --def $(FLOW_DIR)/3_place.def --slots $(FLOW_DIR)/slices.tsv \
+	  --settings flow/settings.tcl
+
+# Every case in tests/cases breaks one floorplan rule and must be refused.
+check-floorplan-cases:
+	@for case in tests/cases/floorplan_*.def; do \
+	  if $(PYTHON) scripts/check_floorplan.py --def $$case --settings flow/settings.tcl > $(FLOW_DIR)/logs/$$(basename $$case).log 2>&1; \
+	  then echo "$$case: accepted, but it breaks a rule"; exit 1; \
+	  else echo "$$case: refused as expected: $$(tail -1 $(FLOW_DIR)/logs/$$(basename $$case).log)"; fi; \
+	done
+
+flow-picture: $(FLOW_DIR)/3_place.def
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/3_place.def PICTURE=$(FLOW_DIR)/3_place.png \
+	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1

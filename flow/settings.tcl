@@ -1,0 +1,151 @@
+# PATHS
+set root_dir [file normalize [file join [file dirname [info script]] ..]]
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set flow_dir [setting_from_env FLOW_DIR $root_dir/build/flow]
+set netlist_file [setting_from_env FLOW_NETLIST $root_dir/build/synth/dfe.v]
+set sdc_file [setting_from_env FLOW_SDC $root_dir/constraints/dfe_func.sdc]
+set scan_insert_script [setting_from_env FLOW_SCAN_INSERT $root_dir/flow/scan_insert.tcl]
+set scan_stitch_script [setting_from_env FLOW_SCAN_STITCH $root_dir/flow/scan_stitch.tcl]
+set platform_dir [setting_from_env PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set top_module dfe
+
+# LIBRARIES
+set thread_count [setting_from_env TOOL_THREADS 4]
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set sram_master fakeram7_128x64
+set sram_lef $platform_dir/lef/$sram_master.lef
+set slow_libs {}
+foreach vt {L SL R} {
+  foreach family {AO_${vt}VT_SS_nldm_211120.lib.gz INVBUF_${vt}VT_SS_nldm_220122.lib.gz
+                  OA_${vt}VT_SS_nldm_211120.lib.gz SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
+                  SEQ_${vt}VT_SS_nldm_220123.lib} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[subst $family]
+  }
+}
+lappend slow_libs $platform_dir/lib/NLDM/$sram_master.lib
+set rc_script $platform_dir/setRC.tcl
+
+# Repair adds LVT cells only; SLVT stays where synthesis put it, and RVT is
+# loaded for the port driver that the constraints name.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R *_ASAP7_75t_SL DFFHQx4* DFFL* ICG*}
+
+# FLOORPLAN
+set core_utilization 0.54
+set die_aspect 1.5
+set core_margin 2.16                  ;# 8 rows, on the M4 and M5 tracks
+set site_name asap7sc7p5t
+set row_height 0.27
+set core_height_step 4.32             ;# 16 rows, keeps north macros on M4 tracks
+set core_width_step 0.432             ;# sites and M5 tracks
+set macro_track_step 0.048            ;# M4 pitch
+set sram_instance_pattern {g_region\[(\d+)\]\.u_region\.u_sram\.u_macro}
+set macro_halo 1.08
+set hold_channel 4.32                 ;# about five BUFx2 per SRAM input at the fast corner
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_keepout 4.0
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_pitch 10.8
+set m6_width 0.288
+set m6_pitch 10.8
+set m7_width 0.544
+set m7_pitch 21.6
+set mesh_width 1.6
+set m8_pitch 21.6
+set m9_pitch 21.6
+set m67_cut_pitch 0.078
+set m89_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+set sram_strap_width 0.12
+set sram_strap_pitch 2.16
+
+# PLACEMENT
+set signal_layers M1-M7
+set clock_layers M4-M7
+set place_density 0.62
+set slice_tolerance 2.0
+set slice_row_pitch 1
+set slice_margin_x 12.0               ;# input and output stages at the west and east ends
+set centre_cluster_width 6.0
+set slice_groups {sample_delay_q partial_q corrected_q corrected_e9_q decision_q reliability_q error_sign_q}
+set slice_columns {{sample_delay_q} {partial_q} {corrected_q corrected_e9_q decision_q reliability_q error_sign_q}}
+set wns_bar_ps -47
+
+# SHARED STEPS
+proc read_libraries {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  read_lef $::sram_lef
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+# A pattern in the constraints that matches nothing is only a warning in the
+# timer, so the object queries are wrapped for the read and the stage fails.
+proc read_constraints {} {
+  set ::unmatched_constraints {}
+  foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$command ::flow_plain_$command
+    proc ::$command {args} [format {
+      set found [uplevel 1 [list ::flow_plain_%1$s {*}$args]]
+      if {[llength $found] == 0 && [lsearch -exact $args -quiet] < 0} {
+        lappend ::unmatched_constraints [list %1$s {*}$args]
+      }
+      return $found
+    } $command]
+  }
+  read_sdc $::sdc_file
+  foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename ::$command {}
+    rename ::flow_plain_$command ::$command
+  }
+  if {[llength $::unmatched_constraints] > 0} {
+    foreach query $::unmatched_constraints {
+      puts "constraint matches nothing: $query"
+    }
+    error "[llength $::unmatched_constraints] constraint queries match nothing"
+  }
+  source $::rc_script
+  set_layer_rc -layer M8 -resistance $::m8_resistance
+  set_layer_rc -layer M9 -resistance $::m9_resistance
+}
+
+proc check_endpoints {} {
+  if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops]} {
+    error "unconstrained endpoints, unclocked registers or loops (listed above)"
+  }
+}
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc report_file {name} {
+  file mkdir $::flow_dir/reports
+  return $::flow_dir/reports/$name
+}

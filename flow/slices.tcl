@@ -1,0 +1,208 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_step [dbu $row_height]
+
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+# ROW OCCUPANCY
+# Cells already fixed (taps, endcaps) are kept per row as x intervals.
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [$inst getPlacementStatus] eq "LOCKED"} {
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_step} {
+      dict lappend taken $y [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+proc site_free {x y width} {
+  if {![dict exists $::rows $y]} {
+    return 0
+  }
+  lassign [dict get $::rows $y] row_llx row_urx
+  if {$x < $row_llx || $x + $width > $row_urx} {
+    return 0
+  }
+  if {[dict exists $::taken $y]} {
+    foreach span [dict get $::taken $y] {
+      lassign $span llx urx
+      if {$x < $urx && $llx < $x + $width} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc snap_site {x} {
+  set llx [$::core xMin]
+  return [expr {$llx + $::site_width * round(double($x - $llx) / $::site_width)}]
+}
+
+proc place_fixed {inst x y} {
+  $inst setOrient [lindex [dict get $::rows $y] 2]
+  $inst setLocation $x $y
+  $inst setPlacementStatus LOCKED
+  dict lappend ::taken $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
+}
+
+# BAND
+set sram_height 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set sram_height [[$inst getMaster] getHeight]
+  }
+}
+set band_lly [expr {[$core yMin] + $sram_height + [dbu $macro_halo]}]
+set band_ury [expr {[$core yMax] - $sram_height - [dbu $macro_halo]}]
+set band_mid_y [expr {[$core yMin] + $row_step * round(double(($band_lly + $band_ury) / 2 - [$core yMin]) / $row_step)}]
+set die_mid_x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+
+# ROOT CLOCK GATES AND IDLE CONTROLLER
+set centre_cells {}
+foreach inst [$block getInsts] {
+  set name [plain_name $inst]
+  if {[regexp {^(g_region\[\d+\]\.)?u_gate_[a-z]+\.} $name] && [$inst getMaster] ne "NULL" &&
+      [[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+    lappend centre_cells $inst
+  } elseif {[regexp {^u_input\.idle_} $name] && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+    lappend centre_cells $inst
+  }
+}
+set centre_cells [lsort -command {apply {{a b} {string compare [plain_name $a] [plain_name $b]}}} $centre_cells]
+set cluster_llx [snap_site [expr {$die_mid_x - [dbu $centre_cluster_width] / 2}]]
+set cluster_urx [expr {$cluster_llx + [dbu $centre_cluster_width]}]
+set cluster_rows [expr {max(1, int(ceil([llength $centre_cells] / 3.0)))}]
+set y [expr {$band_mid_y - $row_step * ($cluster_rows / 2)}]
+set x $cluster_llx
+foreach inst $centre_cells {
+  set width [[$inst getMaster] getWidth]
+  while {![site_free $x $y $width]} {
+    incr x $site_width
+    if {$x + $width > $cluster_urx} {
+      set x $cluster_llx
+      incr y $row_step
+    }
+  }
+  place_fixed $inst $x $y
+  incr x $width
+}
+puts "[llength $centre_cells] root clock gates and idle registers at the die centre"
+
+# LANE REGISTERS
+set lane_registers {}
+foreach inst [$block getInsts] {
+  set name [plain_name $inst]
+  if {![regexp {^g_lane\[(\d+)\]\.u_lane\.([a-z0-9_]+)((?:\[\d+\])+)} $name -> lane group indices]} {
+    continue
+  }
+  if {$group ni $slice_groups || [[$inst getMaster] findMTerm CLK] eq "NULL"} {
+    continue
+  }
+  regsub -all {\]\[} [string trim $indices {[]}] { } indices
+  dict lappend lane_registers $lane [list $group $indices $inst]
+}
+if {[dict size $lane_registers] == 0} {
+  error "no lane registers found for the slices"
+}
+
+# Bits of a group go up the column in the order of their indices; a second
+# index (a packed array) keeps its rows of bits together.
+proc bit_order {a b} {
+  set a [lindex $a 1]
+  set b [lindex $b 1]
+  foreach i $a j $b {
+    if {$i eq ""} {
+      return -1
+    }
+    if {$j eq ""} {
+      return 1
+    }
+    if {$i != $j} {
+      return [expr {$i < $j ? -1 : 1}]
+    }
+  }
+  return 0
+}
+
+set lane_count [dict size $lane_registers]
+set band_llx [expr {[$core xMin] + [dbu $slice_margin_x]}]
+set lane_width [expr {([$core xMax] - [dbu $slice_margin_x] - $band_llx) / $lane_count}]
+set column_count [llength $slice_columns]
+set slot_file [open $flow_dir/slices.tsv w]
+puts $slot_file "instance\tlane\tgroup\tbit\tx_um\ty_um"
+set placed 0
+foreach lane [lsort -integer [dict keys $lane_registers]] {
+  set registers [dict get $lane_registers $lane]
+  for {set column 0} {$column < $column_count} {incr column} {
+    set stack {}
+    foreach group [lindex $slice_columns $column] {
+      set bits {}
+      foreach register $registers {
+        if {[lindex $register 0] eq $group} {
+          lappend bits $register
+        }
+      }
+      lappend stack {*}[lsort -command bit_order $bits]
+    }
+    if {[llength $stack] == 0} {
+      continue
+    }
+
+    # Column position, moved a site at a time off taps and the centre cells
+    set width 0
+    foreach register $stack {
+      set width [expr {max($width, [[[lindex $register 2] getMaster] getWidth])}]
+    }
+    set height [expr {[llength $stack] * $slice_row_pitch * $row_step}]
+    set y0 [expr {$band_mid_y - $row_step * round(double($height / 2) / $row_step)}]
+    set x0 [snap_site [expr {$band_llx + $lane * $lane_width + ($column + 0.5) * $lane_width / $column_count - $width / 2}]]
+    set free 0
+    for {set step 0} {$step < $lane_width / $site_width && !$free} {incr step} {
+      foreach x [list [expr {$x0 + $step * $site_width}] [expr {$x0 - $step * $site_width}]] {
+        set free 1
+        for {set bit 0} {$bit < [llength $stack]} {incr bit} {
+          if {![site_free $x [expr {$y0 + $bit * $slice_row_pitch * $row_step}] $width]} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          break
+        }
+      }
+    }
+    if {!$free} {
+      error "no free column for lane $lane column $column"
+    }
+
+    set bit 0
+    foreach register $stack {
+      lassign $register group indices inst
+      set y [expr {$y0 + $bit * $slice_row_pitch * $row_step}]
+      place_fixed $inst $x $y
+      puts $slot_file [format "%s\t%d\t%s\t%s\t%.3f\t%.3f" [plain_name $inst] $lane $group \
+        [join $indices ,] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr bit
+      incr placed
+    }
+  }
+}
+close $slot_file
+set slice_cells {}
+foreach lane [dict keys $lane_registers] {
+  foreach register [dict get $lane_registers $lane] {
+    lappend slice_cells [lindex $register 2]
+  }
+}
+puts "$placed lane registers placed in $lane_count lanes of $column_count columns"

@@ -1,0 +1,14 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL R} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram7_128x64.lef
+read_def $::env(DEF)
+
+# VIEW
+# Supply straps are left out so the macros, slices and cell rows show.
+save_image -width 1200 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
+  $::env(PICTURE)
