@@ -1,0 +1,64 @@
+# TESTBENCH RUNS
+# One run per plusargs entry; the core period is appended last, as sign-off does.
+
+BUILD ?= build
+PYTHON ?= python3
+RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+BENCH_DIR := $(BUILD)/bench
+BENCH_FILES := $(RTL) models/fakeram7_128x64.sv tb/dfe_kit_cells.sv tb/dfe_model.sv tb/dfe_tb.sv
+BENCH_PERIOD := +period_ns=0.941
+BENCH_THREADS := 4
+
+# name:plusargs, with commas for spaces
+BENCH_RUNS := \
+  workload:+test=workload \
+  loop:+test=loop \
+  history:+test=history \
+  idle:+test=idle \
+  core_reset:+test=core_reset \
+  ring_reset:+test=ring_reset \
+  resets:+test=resets,+seed=3 \
+  writes:+test=writes \
+  range:+test=range \
+  frames:+test=frames \
+  tracker:+test=tracker \
+  random:+test=random,+seed=7
+
+# run one entry, time it, and pass it only on a last line of BENCH PASS
+define bench_loop
+	@fail=0; \
+	for entry in $(BENCH_RUNS); do \
+	  name=$${entry%%:*}; args=$$(echo $${entry#*:} | tr ',' ' '); \
+	  log=$(BENCH_DIR)/$(1)/$$name.log; \
+	  start=$$(date +%s.%N); \
+	  $(2) $$args $(BENCH_PERIOD) > $$log 2>&1; code=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    printf "%-12s pass %6.1f s\n" $$name $$seconds; \
+	  else \
+	    printf "%-12s FAIL %6.1f s (exit %s, %s)\n" $$name $$seconds $$code $$log; fail=1; \
+	  fi; \
+	done; \
+	exit $$fail
+endef
+
+.PHONY: bench bench-build bench-poppy
+
+bench-build: $(BENCH_DIR)/verilator/Vdfe_tb
+
+$(BENCH_DIR)/verilator/Vdfe_tb: $(BENCH_FILES)
+	@mkdir -p $(BENCH_DIR)/verilator
+	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module dfe_tb -Mdir $(BENCH_DIR)/verilator $(BENCH_FILES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
+	  || (tail -n 30 $(BENCH_DIR)/verilator/build.log; exit 1)
+
+bench: bench-build
+	$(call bench_loop,verilator,$(BENCH_DIR)/verilator/Vdfe_tb)
+
+$(BENCH_DIR)/poppy/files.f: $(BENCH_FILES)
+	@mkdir -p $(BENCH_DIR)/poppy
+	printf "%s\n" $(BENCH_FILES) > $@
+
+bench-poppy: $(BENCH_DIR)/poppy/files.f
+	$(call bench_loop,poppy,poppy sim -f $(BENCH_DIR)/poppy/files.f --top dfe_tb --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) --cache $(BENCH_DIR)/poppy/cache)
