@@ -63,13 +63,26 @@ check-slices: $(FLOW_DIR)/3_place.def
 	$(PYTHON) scripts/slice_check.py --def $(FLOW_DIR)/3_place.def --slots $(FLOW_DIR)/slices.tsv \
 	  --settings flow/settings.tcl
 
-# Every case in tests/cases breaks one floorplan rule and must be refused.
+# Every case in tests/cases breaks the rule that its name gives and must be refused for it.
 check-floorplan-cases:
+	@mkdir -p $(FLOW_DIR)/logs
+	$(PYTHON) scripts/check_floorplan.py --def tests/cases/good_floorplan.def --settings flow/settings.tcl \
+	  --netlist tests/cases/floorplan_case.v
 	@for case in tests/cases/floorplan_*.def; do \
-	  if $(PYTHON) scripts/check_floorplan.py --def $$case --settings flow/settings.tcl > $(FLOW_DIR)/logs/$$(basename $$case).log 2>&1; \
-	  then echo "$$case: accepted, but it breaks a rule"; exit 1; \
-	  else echo "$$case: refused as expected: $$(tail -1 $(FLOW_DIR)/logs/$$(basename $$case).log)"; fi; \
+	  rule=$$(basename $$case .def | cut -d_ -f2); log=$(FLOW_DIR)/logs/$$(basename $$case .def).log; \
+	  if $(PYTHON) scripts/check_floorplan.py --def $$case --settings flow/settings.tcl \
+	       --netlist tests/cases/floorplan_case.v > $$log 2>&1; then \
+	    echo "$$case: accepted, but it breaks the $$rule rule"; exit 1; \
+	  elif ! grep -q "^$$rule:" $$log; then \
+	    echo "$$case: refused, but not for the $$rule rule"; cat $$log; exit 1; \
+	  else echo "$$case: refused: $$(grep -m1 "^$$rule:" $$log)"; fi; \
 	done
+	$(PYTHON) scripts/slice_check.py --def tests/cases/good_floorplan.def --slots tests/cases/good_slices.tsv \
+	  --settings flow/settings.tcl
+	@if $(PYTHON) scripts/slice_check.py --def tests/cases/good_floorplan.def --slots tests/cases/slices_moved.tsv \
+	     --settings flow/settings.tcl > $(FLOW_DIR)/logs/slices_moved.log 2>&1; then \
+	  echo "slices_moved.tsv: accepted, but a register is 3 um from its slot"; exit 1; \
+	else echo "slices_moved.tsv: refused: $$(tail -1 $(FLOW_DIR)/logs/slices_moved.log)"; fi
 
 flow-picture: $(FLOW_DIR)/3_place.def
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/3_place.def PICTURE=$(FLOW_DIR)/3_place.png \

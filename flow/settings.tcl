@@ -44,7 +44,7 @@ set die_aspect 1.5
 set core_margin 2.16                  ;# 8 rows, on the M4 and M5 tracks
 set site_name asap7sc7p5t
 set row_height 0.27
-set core_height_step 4.32             ;# 16 rows, keeps north macros on M4 tracks
+set core_height_step 0.54             ;# two rows, so the rails pair up
 set core_width_step 0.432             ;# sites and M5 tracks
 set macro_track_step 0.048            ;# M4 pitch
 set sram_instance_pattern {g_region\[(\d+)\]\.u_region\.u_sram\.u_macro}
