@@ -244,7 +244,7 @@ module dfe_region_check #(
       if (stage_group[2] >= 0) begin
         automatic int g = stage_group[2];
         for (int j = 0; j < 8; j++) begin
-          if ($signed(dut.accumulator_q[j]) != acc_expected[g][j]) fail($sformatf("accumulator %0d is %0d, expected %0d", j, $signed(dut.accumulator_q[j]), acc_expected[g][j]), g);
+          if ($isunknown(dut.accumulator_q[j]) || $signed(dut.accumulator_q[j]) != acc_expected[g][j]) fail($sformatf("accumulator %0d is %0d, expected %0d", j, $signed(dut.accumulator_q[j]), acc_expected[g][j]), g);
         end
         if (!blanked_group[g]) begin
           check_rows(g, delay_after[g], "row missing for the window (loop timing)");
@@ -257,6 +257,7 @@ module dfe_region_check #(
       // E5 edge: window symbols
       if (stage_group[3] >= 0) begin
         automatic int g = stage_group[3];
+        if ($isunknown({dut.plus_one_q, dut.minus_one_q, dut.plus_three_q, dut.minus_three_q, dut.window_live_q})) fail("window symbols unknown", g);
         for (int w = 0; w < 13; w++) begin
           automatic int value = dut.plus_one_q[w] - dut.minus_one_q[w] + 3 * dut.plus_three_q[w] - 3 * dut.minus_three_q[w];
           if (value != window_value[g][w]) fail($sformatf("window symbol %0d is %0d, expected %0d", w, value, window_value[g][w]), g);
@@ -268,12 +269,12 @@ module dfe_region_check #(
         automatic int g = stage_group[4];
         checked_groups++;
         for (int k = 0; k < 6; k++) begin
-          if ($signed(region_sum[17*k +: 17]) != sum_expected[g][k]) fail($sformatf("region sum of lane %0d is %0d, expected %0d", k, $signed(region_sum[17*k +: 17]), sum_expected[g][k]), g);
+          if ($isunknown(region_sum[17*k +: 17]) || $signed(region_sum[17*k +: 17]) != sum_expected[g][k]) fail($sformatf("region sum of lane %0d is %0d, expected %0d", k, $signed(region_sum[17*k +: 17]), sum_expected[g][k]), g);
         end
-        if (measure_valid != visit_expected[g]) fail("measure_valid", g);
+        if (measure_valid !== visit_expected[g]) fail("measure_valid", g);
         if (measure_valid) begin
           visits_seen++;
-          if ($signed(measure) != measure_expected[g]) fail($sformatf("measure is %0d, expected %0d", $signed(measure), measure_expected[g]), g);
+          if ($isunknown(measure) || $signed(measure) != measure_expected[g]) fail($sformatf("measure is %0d, expected %0d", $signed(measure), measure_expected[g]), g);
           if ($urandom_range(99) < move_percent) begin
             move_countdown = 3;
             move_visit = g;
@@ -286,7 +287,8 @@ module dfe_region_check #(
       // E10 edge: decisions and the LMS update of the group
       if (stage_group[8] >= 0) begin
         automatic int g = stage_group[8];
-        if (!lane_valid) fail("lane_valid missing", g);
+        if (lane_valid !== 1'b1) fail("lane_valid missing", g);
+        if ($isunknown(dut.history_nz) || $isunknown(dut.history_nz & dut.history_sign)) fail("LMS symbols unknown", g);
         for (int k = 0; k < 6; k++) begin
           code_history[6*g + k] = int'(lane_code[2*k +: 2]);
           reliability_history[6*g + k] = int'(lane_reliability[3*k +: 3]);
@@ -311,11 +313,11 @@ module dfe_region_check #(
           row[5*p +: 2] = 2'(code_history[6*(g - 1) + p]);
           row[5*p + 2 +: 3] = 3'(reliability_history[6*(g - 1) + p]);
         end
-        if (!(dut.u_sram.chip_enable && dut.u_sram.write_enable)) fail("row write missing", g);
-        if (dut.u_sram.address != 7'((g / 2) % 128)) fail("row write address", g);
-        if (dut.u_sram.write_data != row) fail("row write data", g);
+        if (!(dut.u_sram.chip_enable === 1'b1 && dut.u_sram.write_enable === 1'b1)) fail("row write missing", g);
+        if (dut.u_sram.address !== 7'((g / 2) % 128)) fail("row write address", g);
+        if (dut.u_sram.write_data !== row) fail("row write data", g);
         memory_row[(g / 2) % 128] = g / 2;
-      end else if (dut.u_sram.chip_enable && dut.u_sram.write_enable) begin
+      end else if ($isunknown(dut.u_sram.chip_enable) || (dut.u_sram.chip_enable && dut.u_sram.write_enable)) begin
         fail("row write without a completed row", -1);
       end
 
@@ -337,6 +339,7 @@ module dfe_region_check #(
       if (stage_group[1] >= 0) model_boundary(stage_group[1]);
 
       if (delay_error) delay_errors_seen++;
+      if ($isunknown({delay_error, measure_valid, read_data})) fail("control output unknown", -1);
     end
   end
 
@@ -529,7 +532,7 @@ module dfe_region_tb;
         repeat (3) @(posedge clk);
         if (n == 0) expected = (a == 0) ? check_near.delay_model : (check_near.coefficient(check_near.acc_model[a - 1]) & 16'hffff);
         else expected = (a == 0) ? check_far.delay_model : (check_far.coefficient(check_far.acc_model[a - 1]) & 16'hffff);
-        if (int'(check_near.read_data | check_far.read_data) != expected) begin
+        if ($isunknown(check_near.read_data | check_far.read_data) || int'(check_near.read_data | check_far.read_data) != expected) begin
           failures++;
           $display("read-back of 0x%02x is 0x%04x, expected 0x%04x", address, check_near.read_data | check_far.read_data, expected);
         end
