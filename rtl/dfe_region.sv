@@ -1,4 +1,4 @@
-// One reflection region: history memory, window buffer, taps, sign-sign LMS and tracker hooks.
+// One reflection region with its history memory, window buffer, taps and sign-sign LMS.
 module dfe_region #(
   parameter int NUM_REGIONS = 6,
   parameter int REGION      = 0
@@ -304,10 +304,10 @@ module dfe_region #(
     next_slot     = {base_slot_q[SLOTS-2:0], base_slot_q[SLOTS-1]};
   end
 
-  // Retarget after a delay write: the first unblanked group g + 12 starts at
-  // 6g + 64 - D. It is reduced to a row and offset over two cycles with
-  // 3072 added so that the row stays right modulo 256 (683 / 2048 divides by
-  // three for numbers below 2048).
+  // After a delay write at group g the pointer is set for group g + 12, the
+  // first one not blanked, whose oldest symbol is 6g + 64 - D. The position
+  // gets 3072 added so that the row stays right modulo 256, and it is divided
+  // by 12 over two cycles (683 / 2048 divides by three below 2048).
   logic [1:0]  retarget_q;
   logic [12:0] retarget_position_q;
   logic [7:0]  retarget_quotient_q;
@@ -689,8 +689,8 @@ module dfe_region #(
   end
 
   // TRACKER MEASURE
-  // m pairs taps j and 7 - j, whose weights 2j - 7 are opposite. The pairs
-  // are weighted before E4 so that E5 only adds four numbers.
+  // Taps j and 7 - j have opposite weights, so m is taken over four pairs.
+  // The pairs are weighted before E4 and E5 only adds four numbers.
   logic [11:0] magnitude_e3 [TAPS];
   logic [15:0] pair [4];
   logic [15:0] weighted [4];

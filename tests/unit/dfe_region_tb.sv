@@ -405,6 +405,7 @@ module dfe_region_tb;
 
   dfe_region_check #(.NUM_REGIONS(4), .REGION(0)) check_near (.*);
   dfe_region_check #(.NUM_REGIONS(6), .REGION(5)) check_far (.*);
+  dfe_region_check #(.NUM_REGIONS(8), .REGION(7)) check_deep (.*);
 
   initial begin
     clk = 1'b0;
@@ -532,7 +533,7 @@ module dfe_region_tb;
         repeat (3) @(posedge clk);
         if (n == 0) expected = (a == 0) ? check_near.delay_model : (check_near.coefficient(check_near.acc_model[a - 1]) & 16'hffff);
         else expected = (a == 0) ? check_far.delay_model : (check_far.coefficient(check_far.acc_model[a - 1]) & 16'hffff);
-        if ($isunknown(check_near.read_data | check_far.read_data) || int'(check_near.read_data | check_far.read_data) != expected) begin
+        if ($isunknown(check_near.read_data | check_far.read_data | check_deep.read_data) || int'(check_near.read_data | check_far.read_data | check_deep.read_data) != expected) begin
           failures++;
           $display("read-back of 0x%02x is 0x%04x, expected 0x%04x", address, check_near.read_data | check_far.read_data, expected);
         end
@@ -597,11 +598,13 @@ module dfe_region_tb;
 
     check_near.report();
     check_far.report();
+    check_deep.report();
     if (check_near.delay_errors_seen != check_near.delay_errors_expected) failures++;
     if (check_far.delay_errors_seen != check_far.delay_errors_expected) failures++;
     $display("delay errors: %0d and %0d seen, %0d and %0d expected", check_near.delay_errors_seen, check_far.delay_errors_seen,
              check_near.delay_errors_expected, check_far.delay_errors_expected);
-    failures += check_near.errors + check_far.errors;
+    if (check_deep.delay_errors_seen != 0) failures++;
+    failures += check_near.errors + check_far.errors + check_deep.errors;
     if (failures == 0) $display("dfe_region_tb: PASS");
     else $fatal(1, "dfe_region_tb: FAIL, %0d failures", failures);
     $finish;
