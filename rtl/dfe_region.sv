@@ -126,6 +126,7 @@ module dfe_region #(
   // GROUP BOUNDARY (E3)
   logic [8:0]            group_q;         // groups past E3, modulo 512
   logic [VISIT_BITS-1:0] visit_slot_q;    // (group / 16) modulo NUM_REGIONS
+  logic                  sixteenth_q;     // group is a multiple of 16
   logic                  lms_ready_q;     // group 10 reached
   logic [3:0]            blank_q;         // blanked groups still to come
   logic                  move_pending_q;
@@ -142,21 +143,23 @@ module dfe_region #(
 
   always_comb begin
     blanked       = delay_taken | (blank_q != 4'd0);
-    move_due      = valid_e2_q & move_pending_q & (group_q[3:0] == 4'd0);
+    move_due      = valid_e2_q & move_pending_q & sixteenth_q;
     move_in_range = move_later_q ? (delay_q != 11'(DELAY_MAX)) : (delay_q != 11'(DELAY_MIN));
     shift_later   = move_due & ~blanked & move_in_range & move_later_q;
     shift_earlier = move_due & ~blanked & move_in_range & ~move_later_q;
     lms_apply     = valid_e2_q & lms_ready_q & lms_enable_next;
-    visit         = valid_e2_q & (group_q[3:0] == 4'd0) & (visit_slot_q == VISIT_OWN) & track_enable_next & ~blanked;
+    visit         = valid_e2_q & sixteenth_q & (visit_slot_q == VISIT_OWN) & track_enable_next & ~blanked;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       group_q      <= '0;
       visit_slot_q <= '0;
+      sixteenth_q  <= 1'b1;
       lms_ready_q  <= 1'b0;
     end else if (valid_e2_q) begin
-      group_q <= group_q + 9'd1;
+      group_q     <= group_q + 9'd1;
+      sixteenth_q <= (group_q[3:0] == 4'd15);
       if (group_q[3:0] == 4'd15) begin
         visit_slot_q <= (visit_slot_q == VISIT_LAST) ? '0 : visit_slot_q + 1'b1;
       end
@@ -429,7 +432,8 @@ module dfe_region #(
   // SRAM PORT
   // Rows are numbered modulo 256. A candidate row is written when it lies
   // behind the write row, and lies before row 0 when it is further behind
-  // than the number of rows written so far.
+  // than the number of rows written so far. Rows base to base + 3 are judged
+  // from registers alone, and the pointer's advance only picks three of them.
   logic             write_now;
   logic [7:0]       rows_written_q;
   logic             rows_old_q;         // 128 rows or more written
@@ -440,9 +444,14 @@ module dfe_region #(
   logic [59:0]      buffer_q [SLOTS];
   logic [SLOTS-1:0] freed_slot;
   logic [SLOTS-1:0] pending_slot;
+  logic [SLOTS-1:0] ahead_slot [SLOTS+1];
+  logic [7:0]       ahead_row [SLOTS+1];
+  logic [7:0]       ahead_age [SLOTS+1];
+  logic [SLOTS:0]   ahead_loaded;
+  logic [SLOTS:0]   ahead_written;
+  logic [SLOTS:0]   ahead_negative;
   logic [SLOTS-1:0] candidate_slot [SLOTS];
-  logic [7:0]       candidate_row [SLOTS];
-  logic [7:0]       candidate_age [SLOTS];
+  logic [6:0]       candidate_row [SLOTS];
   logic [SLOTS-1:0] candidate_loaded;
   logic [SLOTS-1:0] candidate_written;
   logic [SLOTS-1:0] candidate_negative;
@@ -464,19 +473,27 @@ module dfe_region #(
     freed_slot       = advance ? base_slot_q : '0;
     pending_slot     = read_pending_q ? read_slot_q : '0;
     scheduler_active = (retarget_q == 2'd0) & ~delay_taken;
-    candidate_slot[0] = advance ? next_slot : base_slot_q;
-    candidate_slot[1] = {candidate_slot[0][SLOTS-2:0], candidate_slot[0][SLOTS-1]};
-    candidate_slot[2] = {candidate_slot[1][SLOTS-2:0], candidate_slot[1][SLOTS-1]};
+    ahead_slot[0]    = base_slot_q;
+    for (int a = 1; a <= SLOTS; a++) begin
+      ahead_slot[a] = {ahead_slot[a-1][SLOTS-2:0], ahead_slot[a-1][SLOTS-1]};
+    end
+    for (int a = 0; a <= SLOTS; a++) begin
+      ahead_row[a]      = base_row_q + 8'(a);
+      ahead_age[a]      = rows_written_q - ahead_row[a];
+      ahead_loaded[a]   = (a < SLOTS) && (|(ahead_slot[a] & (slot_loaded_q | pending_slot)));
+      ahead_written[a]  = ~ahead_age[a][7] & (ahead_age[a] != 8'd0);
+      ahead_negative[a] = ahead_written[a] & ~rows_old_q & (ahead_age[a] > rows_written_q);
+    end
     for (int i = 0; i < SLOTS; i++) begin
-      candidate_row[i]      = base_row_q + 8'(advance) + 8'(i);
-      candidate_age[i]      = rows_written_q - candidate_row[i];
-      candidate_loaded[i]   = |(candidate_slot[i] & (slot_loaded_q | pending_slot) & ~freed_slot);
-      candidate_written[i]  = ~candidate_age[i][7] & (candidate_age[i] != 8'd0);
-      candidate_negative[i] = candidate_written[i] & ~rows_old_q & (candidate_age[i] > rows_written_q);
+      candidate_slot[i]     = advance ? ahead_slot[i+1] : ahead_slot[i];
+      candidate_row[i]      = advance ? ahead_row[i+1][6:0] : ahead_row[i][6:0];
+      candidate_loaded[i]   = advance ? ahead_loaded[i+1] : ahead_loaded[i];
+      candidate_written[i]  = advance ? ahead_written[i+1] : ahead_written[i];
+      candidate_negative[i] = advance ? ahead_negative[i+1] : ahead_negative[i];
     end
     zero_mark    = '0;
     read_request = 1'b0;
-    read_row     = candidate_row[0][6:0];
+    read_row     = candidate_row[0];
     read_slot    = candidate_slot[0];
     for (int i = SLOTS - 1; i >= 0; i--) begin
       if (scheduler_active && !candidate_loaded[i] && candidate_negative[i]) begin
@@ -484,7 +501,7 @@ module dfe_region #(
       end
       if (scheduler_active && !candidate_loaded[i] && candidate_written[i] && !candidate_negative[i]) begin
         read_request = 1'b1;
-        read_row     = candidate_row[i][6:0];
+        read_row     = candidate_row[i];
         read_slot    = candidate_slot[i];
       end
     end
