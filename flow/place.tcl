@@ -32,18 +32,40 @@ unset_dont_touch $slice_cells
 
 # TIMING
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > [report_file 3_place_paths.rpt]
-report_checks -path_delay max -group_path_count 40 -format end > [report_file 3_place_ends.rpt]
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1 > [report_file 3_place_paths.rpt]
+report_checks -path_delay max -sort_by_slack -group_path_count 50 -endpoint_path_count 1 \
+  -format end -digits 1 > [report_file 3_place_ends.rpt]
+set gate_enables [get_pins -hierarchical */ENA -filter "direction == input"]
+report_checks -path_delay max -to $gate_enables -group_path_count 10 -endpoint_path_count 1 \
+  -format end -digits 1 > [report_file 3_place_gates.rpt]
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_design_area
-set wns [sta::worst_slack_cmd max]
-set tns [sta::total_negative_slack_cmd max]
+set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set scan_flops [llength [get_cells -hierarchical -filter "ref_name =~ SDFH*"]]
 set timing [open [report_file 3_place_summary.rpt] w]
-puts $timing [format "wns_ps %.1f\ntns_ps %.1f\nscan_en_loads %d" \
-  [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] $scan_enable_loads]
+puts $timing [format "wns_ps %.1f\ntns_ps %.1f\nwns_bar_ps %.1f\nscan_flops %d\nclock_gates %d\nscan_en_loads %d" \
+  $wns $tns $wns_bar_ps $scan_flops [llength $gate_enables] $scan_enable_loads]
 close $timing
+if {$wns < $wns_bar_ps} {
+  puts "worst slack $wns ps is below the placement bar of $wns_bar_ps ps"
+}
+
+# POWER GRID ESTIMATE
+# Static drop from the placed cells at the slow corner, with every SRAM at
+# its sign-off power and the supply fed over the M9 straps.
+set_power_activity -input -activity $input_activity
+report_power > [report_file 3_place_power.rpt]
+foreach sram [get_cells -hierarchical -filter "ref_name == $sram_master"] {
+  set_pdnsim_inst_power -inst [get_full_name $sram] -power $sram_power
+}
+set_pdnsim_net_voltage -net VDD -voltage $supply_voltage
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -source_type STRAPS -voltage_file [report_file 3_place_ir_$net.csv]
+}
 
 # OUTPUTS
 write_db $flow_dir/3_place.odb

@@ -59,23 +59,26 @@ set pin_layer_vertical M5
 set pin_corner_keepout 4.0
 
 # POWER GRID
+# Pitches are per net; doc/floorplan.rst derives them from the first power estimate.
 set rail_width 0.018
-set rail_pitch 0.54
 set m5_width 0.12
-set m5_pitch 10.8
+set m5_pitch 3.24
 set m6_width 0.288
-set m6_pitch 10.8
+set m6_pitch 5.4
 set m7_width 0.544
-set m7_pitch 21.6
+set m7_pitch 10.8
 set mesh_width 1.6
-set m8_pitch 21.6
-set m9_pitch 21.6
+set m8_pitch 10.8
+set m9_pitch 10.8
 set m67_cut_pitch 0.078
 set m89_cut_pitch 0.114
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 set sram_strap_width 0.12
 set sram_strap_pitch 2.16
+set supply_voltage 0.7
+set sram_power 0.003                  ;# watts, as the sign-off limits count it
+set input_activity 0.2
 
 # PLACEMENT
 set signal_layers M1-M7

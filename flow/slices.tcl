@@ -79,6 +79,27 @@ foreach inst [$block getInsts] {
     lappend centre_cells $inst
   }
 }
+# The enable registers are found from the gates' ENA pins as well, whatever their names.
+foreach gate $centre_cells {
+  if {[[$gate getMaster] findMTerm GCLK] eq "NULL"} {
+    continue
+  }
+  set net [[$gate findITerm ENA] getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL" && [$net getFirstOutput] ne "NULL"} {incr depth} {
+    set driver [[$net getFirstOutput] getInst]
+    set master [$driver getMaster]
+    if {[$master findMTerm CLK] ne "NULL"} {
+      if {$driver ni $centre_cells} {
+        lappend centre_cells $driver
+      }
+      break
+    }
+    if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
 set centre_cells [lsort -command {apply {{a b} {string compare [plain_name $a] [plain_name $b]}}} $centre_cells]
 set cluster_llx [snap_site [expr {$die_mid_x - [dbu $centre_cluster_width] / 2}]]
 set cluster_urx [expr {$cluster_llx + [dbu $centre_cluster_width]}]
