@@ -241,8 +241,9 @@ module dfe_ring #(
   end
 
   // The request resets to a read of ID. A ring reset changes these fields
-  // one ring cycle or more after a launch, when the core side has long taken
-  // them, so it never takes a mix of an old write and the reset value.
+  // one ring cycle or more after a launch, and the core side has taken them
+  // within 4 core cycles and one crossing delay, so it never takes a mix of an
+  // old write and the reset value. This needs core periods up to about 2.2 ns.
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
       request_q       <= 1'b0;
@@ -286,7 +287,9 @@ module dfe_ring #(
   assign read_done  = ~access_write_q & (step_q == STEP_READ_DONE);
   assign token      = cfg_valid_q & cfg_write_q;
 
-  // Tracked through a core reset, so that nothing is pending at release
+  // Tracked through a core reset, so that nothing is pending at release. The
+  // last request that the ring side can launch before it sees core_ready fall
+  // lands here within 37 ns of the reset, inside the minimum of 40 ns.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n || start) seen_q <= request_sync;
   end
