@@ -169,14 +169,24 @@ A node handles a frame as follows.
 Writes are posted. A read returns the value fetched by the previous read to
 this node, with that fetch's status, and starts the fetch of its own
 address, so the ring never stalls. To read one register the host sends two
-reads. After a ring reset the first read returns zero with bit 5 clear.
+reads. A fetch completes within 4 ``ring_clk`` cycles of the end of its
+frame, and the response to the next read is decided at its word 1, so the
+host leaves at least 3 idle cycles after a read frame before the next read
+frame for the same node. A fetch that failed or has not completed returns
+zero with bit 5 clear, and so does the first read after a ring reset. A read
+frame of the wrong length still returns the previous fetch but starts no
+new one. Bit 5 of word 1 is replaced only in read responses.
 
 Accesses to registers of the core cross to ``core_clk`` through a toggle
 handshake. With both clocks at their rated frequencies it completes within
 4 ``ring_clk`` cycles, while two frames for one node are at least 6 cycles
-apart, so no access finds the handshake busy. If one does (a clock out of
-range), or the core is in reset, the access is not performed, a read's
-fetch is marked failed, and ``RING_STATUS.dropped`` is set.
+apart, so no access finds the handshake busy. The bound holds for a core
+period up to about 1.7 ns. If an access finds the handshake busy (a clock
+out of range), or the core is in reset, it is not performed, a read's fetch
+is marked failed, and ``RING_STATUS.dropped`` is set. Accesses to
+``RING_STATUS`` need no handshake and are performed in every case. Every
+write that crosses to the core records its group in ``WRITE_GROUP``, also a
+write to a read-only or unused address.
 
 Register map
 ------------
@@ -288,7 +298,13 @@ Requests that meet
    * - A handshake in progress when the core reset is asserted
      - ended without effect; ``cut`` is set, and a read's fetch is marked failed
    * - A handshake in progress when the ring reset is asserted
-     - the core side finishes at most one read of ``ID``; no register changes
+     - a write that the core side has already taken is performed; otherwise
+       the core side finishes at most one read of ``ID``, which changes
+       nothing
+   * - A delay write out of range and a window move at the same group
+     - the write is not applied and blanks nothing; the move is performed
+   * - A clear of a ``RING_STATUS`` bit in the cycle that sets it
+     - the bit stays set
    * - Any access during idle
      - performed as in traffic; the branches it needs are opened for it
    * - Ring write to ``CORE_STATUS`` and a delay error at the same group
