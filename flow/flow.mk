@@ -84,6 +84,7 @@ check-floorplan-cases:
 	  echo "slices_moved.tsv: accepted, but a register is 3 um from its slot"; exit 1; \
 	else echo "slices_moved.tsv: refused: $$(tail -1 $(FLOW_DIR)/logs/slices_moved.log)"; fi
 
+# The picture in doc/floorplan.rst is drawn from the placed DEF by this rule.
 flow-picture: $(FLOW_DIR)/3_place.def
-	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/3_place.def PICTURE=$(FLOW_DIR)/3_place.png \
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/3_place.def PICTURE=doc/floorplan.png \
 	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1

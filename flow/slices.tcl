@@ -120,6 +120,98 @@ foreach inst $centre_cells {
 }
 puts "[llength $centre_cells] root clock gates and idle registers at the die centre"
 
+# PORT REGISTERS
+# The eq registers stand at the west edge and the dec registers at the east
+# edge, each in the free site nearest its own pin.
+proc port_flops {bterm} {
+  set net [$bterm getNet]
+  set flops {}
+  if {$net eq "NULL"} {
+    return $flops
+  }
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    for {set depth 0} {$depth < 4 && $net ne "NULL" && [$net getFirstOutput] ne "NULL"} {incr depth} {
+      set driver [[$net getFirstOutput] getInst]
+      if {[[$driver getMaster] findMTerm CLK] ne "NULL"} {
+        return [list $driver]
+      }
+      if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    return $flops
+  }
+  set nets [list $net]
+  for {set depth 0} {$depth < 3 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[[$iterm getMTerm] getName] eq "D" && [$master findMTerm CLK] ne "NULL"} {
+          lappend flops $inst
+        } elseif {[$iterm isInputSignal] && [$master findMTerm CLK] eq "NULL"} {
+          # Through buffers, and through a load-enable gate that feeds one register
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              set loads [llength [[$output getNet] getITerms]]
+              if {[regexp {^(BUF|HB)} [$master getName]] || $loads == 2} {
+                lappend next [$output getNet]
+              }
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $flops
+}
+
+proc place_beside {inst edge_x y_target inward} {
+  set width [[$inst getMaster] getWidth]
+  set core [$::block getCoreArea]
+  set base_row [expr {[$core yMin] + $::row_step * round(double($y_target - [$core yMin]) / $::row_step)}]
+  for {set reach 0} {$reach < 40} {incr reach} {
+    foreach dy [list [expr {$reach * $::row_step}] [expr {-$reach * $::row_step}]] {
+      set y [expr {$base_row + $dy}]
+      for {set step 0} {$step < 200} {incr step} {
+        set x [expr {$inward > 0 ? $edge_x + $step * $::site_width : $edge_x - $width - $step * $::site_width}]
+        if {[site_free $x $y $width]} {
+          place_fixed $inst $x $y
+          return
+        }
+      }
+    }
+  }
+  error "no free site beside the edge for [plain_name $inst]"
+}
+
+set port_cells {}
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^(eq|dec)_} [$bterm getName] -> side]} {
+    set pin_box [$bterm getBBox]
+    lappend ports [list $side [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] $bterm]
+  }
+}
+foreach port [lsort -integer -index 1 $ports] {
+  lassign $port side y bterm
+  foreach inst [port_flops $bterm] {
+    if {$inst in $port_cells || $inst in $centre_cells} {
+      continue
+    }
+    if {$side eq "eq"} {
+      place_beside $inst [$core xMin] $y 1
+    } else {
+      place_beside $inst [$core xMax] $y -1
+    }
+    lappend port_cells $inst
+  }
+}
+puts "[llength $port_cells] port registers beside the eq and dec pins"
+
 # LANE REGISTERS
 set lane_registers {}
 foreach inst [$block getInsts] {
@@ -220,7 +312,7 @@ foreach lane [lsort -integer [dict keys $lane_registers]] {
   }
 }
 close $slot_file
-set slice_cells {}
+set slice_cells [concat $centre_cells $port_cells]
 foreach lane [dict keys $lane_registers] {
   foreach register [dict get $lane_registers $lane] {
     lappend slice_cells [lindex $register 2]

@@ -8,7 +8,7 @@ read_def $::env(DEF)
 
 # VIEW
 # Supply straps are left out so the macros, slices and cell rows show.
-save_image -width 1200 \
+save_image -width 800 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
   $::env(PICTURE)

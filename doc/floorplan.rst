@@ -1,0 +1,252 @@
+Floorplan
+=========
+
+The block is one flat macro with six SRAM tiles along its north and south
+edges and the six lanes in the band between them. The floorplan, the power
+grid and placement are three stages of ``flow/flow.mk``, one script each,
+with their settings in ``flow/settings.tcl``. The picture below is the placed
+layout, drawn by ``make flow-picture``.
+
+.. image:: floorplan.png
+   :width: 100%
+
+Die size
+--------
+
+The die is sized from the synthesized netlist, before scan insertion. We sum
+the area of the standard cells and the SRAMs and divide by the target
+utilization of 54% to get the core area A. With a die aspect a = 1.5 and a
+core margin m on each side, the die height H solves::
+
+    (a H - 2 m) (H - 2 m) = A
+
+The core height is then rounded to two rows (0.54 um), so that the rails pair
+up, and the core width to 0.432 um, a common multiple of the site (0.054 um)
+and the M5 pitch (0.048 um). Both roundings move the aspect and the
+utilization by well under 1%.
+
+The margin is 2.16 um (eight rows). It holds the pins and the ends of the
+M8 and M9 straps, and keeps the core origin on the M4 and M5 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Standard cells as synthesized
+     - 9,424 um2
+   * - SRAMs (6 x 16.72 x 21.6 um)
+     - 2,167 um2
+   * - Core
+     - 180.576 x 118.800 um
+   * - Die
+     - 184.896 x 123.120 um
+   * - Utilization as synthesized
+     - 54.0%
+   * - Utilization after placement (scan flops, repair, taps)
+     - 61.4%
+
+The figures are from the placement run on the 65,882-cell trial netlist of
+synthesis. The die grows and shrinks with the netlist; nothing in the scripts
+holds a size.
+
+SRAM tiles
+----------
+
+Regions 0 to 2 have their tiles along the north edge from west to east and
+regions 3 to 5 along the south edge. With four or eight regions each row
+holds two or four tiles. Each SRAM sits against its core edge at one end of
+its tile: the tiles in the west half of a row keep the SRAM at their west
+end, the others at their east end.
+
+The SRAM's signal pins must face its own tile's logic. The floorplan script
+reads the pin side from the LEF of the placed master (all 138 signal pins lie
+on the west edge of ``fakeram7_128x64``) and chooses the orientation from it.
+An SRAM at the west end of its tile is mirrored about Y (MY), one at the east
+end is not (R0).
+
+SRAMs are placed on the manufacturing grid. Their y origin is a multiple of
+0.048 um, so the M4 pins sit on the M4 tracks. The floorplan stage fails if
+an SRAM lies outside the core, off the grid or off the tracks, or overlaps
+another.
+
+Each SRAM has a 1.08 um halo, made by cutting the rows around it. In front of
+its pin side a 4.32 um channel is kept for hold buffers. About five BUFx2
+cells per input are expected at the fast corner, 355 cells or some 21 um2,
+and the channel offers 93 um2 beside each SRAM. The channel is blocked row
+by row, around the taps and endcaps in it, because the legalizer pushed flops
+into a soft blockage. The stage that inserts hold buffers must remove these
+blockages first.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Order
+   * - ``eq_valid``, ``eq_sample[59:0]``
+     - west, in the lane band
+     - ``eq_valid``, then bits 0 to 59 (lane 0 first)
+   * - ``dec_valid``, ``dec_decision``, ``dec_sample``
+     - east, in the lane band
+     - ``dec_valid``, then for each lane its two decision bits and ten
+       sample bits
+   * - ``ring_in_*``
+     - north, west half
+     - valid, then data bits 0 to 7
+   * - ``ring_out_*``
+     - north, east half
+     - valid, then data bits 0 to 7
+   * - ``ring_clk``, ``ring_rst_n``
+     - north, at the middle
+     -
+   * - ``core_clk``
+     - south, at the middle
+     -
+   * - ``core_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     -
+
+Pins on the west and east edges are on M4, those on the north and south
+edges on M5. No signal uses a layer above M7.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails on every row boundary, sparse straps on M5, M6
+and M7, and a mesh on M8 and M9. The M9 straps are the block's supply pins.
+Over each SRAM a macro grid of M5 straps at 2.16 um picks up the SRAM's M4
+supply bars and joins the M6 straps of the core grid. The M6 to M7 vias use a
+cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, so that the cut
+spacing rules hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch per net (um)
+   * - M1, M2 rails
+     - 0.018
+     - 0.54
+   * - M5
+     - 0.12
+     - 3.24
+   * - M6
+     - 0.288
+     - 5.4
+   * - M7
+     - 0.544
+     - 10.8
+   * - M8, M9
+     - 1.6
+     - 10.8
+
+The budget is a static drop of 2% of 0.7 V, 14 mV, on each rail. The first
+power estimate is 43 mW for the standard cells (slow corner, an input
+activity of 0.2) plus 3 mW for each SRAM, 61 mW or 87 mA in all. Spread over
+the core this is about 4 uA/um2.
+
+We sized the straps from the drop of a strap fed at both ends, J w r L^2 / 8,
+with J the current density, w the width of the strip that the strap serves,
+r its resistance per um and L the distance between its feeds. With the
+platform's layer resistances this gives 0.1 mV on the rails, 0.2 mV on M5,
+0.4 mV on M6, 0.5 mV on M7 and 0.1 mV on M8, under 2 mV with the vias.
+
+The static analysis of the grid at placement gives several times more than
+that sum, with most of it in the rails and M5, so we did not rely on the
+hand estimate. Starting from M5 at 10.8 um and M6 to M9 at 10.8 and 21.6 um,
+the analysis gave 6.1%; we tightened the pitches until it stayed below 1.5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid (pitch per net, um)
+     - VDD drop
+     - VSS drop
+   * - M5 10.8, M6 10.8, M7 to M9 21.6
+     - 6.14%
+     - 6.19%
+   * - M5 5.4, M6 5.4, M7 to M9 10.8
+     - 2.16%
+     - 1.85%
+   * - M5 3.24, M6 5.4, M7 to M9 10.8 (chosen)
+     - 1.36%
+     - 1.29%
+   * - M5 2.16, M6 5.4, M7 to M9 10.8
+     - 1.00%
+     - 0.97%
+
+These are estimates from the placement run on the trial netlist, fed over
+the M9 straps, with the platform's layer resistances and the SRAM's power
+taken from the sign-off limits, not its typical-only view. Sign-off judges
+the drop again on the routed layout.
+
+Lane slices
+-----------
+
+The registers of each lane stand in bit-ordered columns in the middle band.
+The band runs between the SRAM rows, and from 12 um inside the west core
+edge (input stage) to 12 um inside the east one (output stage). It is split
+into six equal lanes from west to east, and each lane into three columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Registers
+   * - 1
+     - ``sample_delay_q``
+   * - 2
+     - ``partial_q``
+   * - 3
+     - ``corrected_q``, ``corrected_e9_q``, ``decision_q``,
+       ``reliability_q``, ``error_sign_q``
+
+``flow/slices.tcl`` finds these registers in the placed database by name,
+stacks each column in the order of the bit indices (a second index keeps its
+rows of bits together), one register per row, centred on the band, and moves
+a column a site at a time off taps and other fixed cells. The registers are
+locked before global placement and kept from resizing through repair, so
+legalization and repair work around them. The slot of every register is
+written to ``build/flow/slices.tsv``, and ``scripts/slice_check.py`` measures
+each register's distance from its slot in the placed DEF against the
+2 um limit.
+
+The root clock gates and the registers that drive their enables are locked
+in a cluster of 6 um at the die centre, before the slices, so that every
+gated branch starts from one point. The eq port registers are locked at the
+west core edge and the dec port registers at the east one, each in the free
+site nearest its pin. They are found from the ports through buffers and
+through a load-enable gate that feeds a single register. The ring node and
+the tracker are left to the placer, which keeps them in the middle band
+(``u_rls`` between y = 37 and 79 um, ``u_ring`` between 76 and 99 um in the
+trial run).
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Where
+   * - Constraint that matches nothing, unconstrained endpoint, unclocked
+       register
+     - floorplan and placement stages
+   * - Illegal SRAM placement
+     - floorplan stage
+   * - Unconnected supply pin, SRAM bar without vias, grid not connected
+     - power grid stage
+   * - Utilization, aspect, halos and channels, SRAM orientation, pin sides
+       and order, nine scan chains without clock mixing, signal layers
+     - ``scripts/check_floorplan.py`` on the placed DEF (``make
+       check-floorplan``)
+   * - Lane registers within 2 um of their slots
+     - ``scripts/slice_check.py`` (``make check-slices``)
+
+The rule cases in ``tests/cases`` each break one floorplan rule, and ``make
+check-floorplan-cases`` expects each to be refused for that rule.
