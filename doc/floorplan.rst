@@ -4,8 +4,9 @@ Floorplan
 The block is one flat macro with six SRAM tiles along its north and south
 edges and the six lanes in the band between them. The floorplan, the power
 grid and placement are three stages of ``flow/flow.mk``, one script each,
-with their settings in ``flow/settings.tcl``. The picture below is the placed
-layout, drawn by ``make flow-picture``.
+with their settings in ``flow/settings.tcl``. The picture below shows the
+placed layout of the trial run as cell density around the SRAMs, drawn by
+``make flow-picture`` from the placed DEF.
 
 .. image:: floorplan.png
    :width: 100%

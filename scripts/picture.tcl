@@ -7,8 +7,9 @@ read_lef $platform_dir/lef/fakeram7_128x64.lef
 read_def $::env(DEF)
 
 # VIEW
-# Supply straps are left out so the macros, slices and cell rows show.
-save_image -width 800 \
+# Supply straps are left out, and the cells show as placement density,
+# which is all that a small picture can resolve.
+save_image -width 640 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
+  -display_option {{Heat Maps/Placement Density} true} \
   $::env(PICTURE)
