@@ -180,7 +180,7 @@ foreach name $names {
   set channel_urx [expr {$channel_llx + [dbu $hold_channel]}]
   foreach row [$block getRows] {
     set row_box [$row getBBox]
-    if {[$row_box yMin] < [dbu [expr {$lly - $macro_halo}]] || [$row_box yMax] > [dbu [expr {$ury + $macro_halo}]]} {
+    if {[$row_box yMax] <= [dbu [expr {$lly - $macro_halo}]] || [$row_box yMin] >= [dbu [expr {$ury + $macro_halo}]]} {
       continue
     }
     set x [expr {max($channel_llx, [$row_box xMin])}]
