@@ -11,8 +11,8 @@ set num_regions [setting NUM_REGIONS 6]
 set threads [setting TOOL_THREADS 4]
 set rtl_files [setting SYNTH_RTL ""]
 set sdc_file [setting SYNTH_SDC constraints/dfe_func.sdc]
-# Threshold flavours in order of preference: L (LVT) alone, or L SL to free SLVT for late paths
-set flavours [setting SYNTH_FLAVOURS L]
+# LVT first, for the flops and most logic; SLVT only where the estimate needs it
+set flavours [setting SYNTH_FLAVOURS {L SL}]
 set effort [setting SYNTH_EFFORT medium]
 
 if {$rtl_files eq ""} { error "SYNTH_RTL names no source" }
@@ -63,6 +63,9 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # SYNTHESIS
+# Register paths are built 5% short of the clock, for the scan flops' setup and what placement loses.
+set late_margin [setting SYNTH_LATE_MARGIN 0.05]
+if {$late_margin > 0} { set_layout_estimate -figures [list derate $late_margin] }
 file delete -force $out_dir/stages
 synthesize -effort $effort -stages $out_dir/stages
 
