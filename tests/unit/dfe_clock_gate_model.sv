@@ -1,4 +1,4 @@
-// Simulation model of the kit's integrated clock gate (latch on the low phase, AND gate).
+// The file carries the name of the wrapper that uses the cell, not of the cell itself
 // verilator lint_off DECLFILENAME
 module ICGx1_ASAP7_75t_L (
   input  logic CLK,

@@ -1,5 +1,7 @@
-// Lane against the cancellation and slicing formulas, group by group.
 module dfe_lane_tb;
+
+  timeunit 1ns;
+  timeprecision 10ps;
 
   parameter int NUM_REGIONS = 6;
   parameter int SEED        = 1;
