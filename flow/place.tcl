@@ -11,6 +11,30 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # SLICES
 source $root_dir/flow/slices.tcl
 
+# MIDDLE BAND
+# The ring node and the tracker are held in a patch at the top of the lane
+# band, next to the ring pins. The placer keeps other cells out of a region
+# that holds cells, so the patch is sized for these two units alone.
+set members {}
+set member_area 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(ring|rls)\.} [plain_name $inst]] && [$inst getPlacementStatus] ni {LOCKED FIRM FIXED}} {
+    lappend members $inst
+    set member_area [expr {$member_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+  }
+}
+set patch_height [dbu $ring_patch_height]
+set patch_width [expr {round($member_area / $ring_patch_density / $patch_height)}]
+set middle [odb::dbRegion_create $block middle_band]
+$middle setRegionType INCLUSIVE
+odb::dbBox_create $middle [expr {$die_mid_x - $patch_width / 2}] [expr {$band_ury - $patch_height}] \
+  [expr {$die_mid_x + $patch_width / 2}] $band_ury
+set middle_group [odb::dbGroup_create $middle middle_band]
+foreach inst $members {
+  $middle_group addInst $inst
+}
+puts "[llength $members] cells of the ring node and the tracker held in a patch of [um $patch_width] x [um $patch_height] um"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -skip_io -density $place_density
 source $scan_stitch_script
@@ -22,6 +46,7 @@ set_dont_touch $slice_cells
 repair_design
 set scan_enable_loads [llength [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]] -filter "direction == input"]]
 puts "scan_en drives $scan_enable_loads pins after repair"
+report_worst_slack -max -digits 1
 repair_timing -setup -setup_margin 0
 
 # DETAILED PLACEMENT

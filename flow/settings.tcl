@@ -88,6 +88,8 @@ set slice_tolerance 2.0
 set slice_row_pitch 1
 set slice_margin_x 12.0               ;# input and output stages at the west and east ends
 set centre_cluster_width 6.0
+set ring_patch_height 12.0            ;# ring node and tracker, at the top of the lane band
+set ring_patch_density 0.5
 set slice_groups {sample_delay_q partial_q corrected_q corrected_e9_q decision_q reliability_q error_sign_q}
 set slice_columns {{sample_delay_q} {partial_q} {corrected_q corrected_e9_q decision_q reliability_q error_sign_q}}
 set wns_bar_ps -47
