@@ -5,7 +5,7 @@ The block is one flat macro with six SRAM tiles along its north and south
 edges and the six lanes in the band between them. The floorplan, the power
 grid and placement are three stages of ``flow/flow.mk``, one script each,
 with their settings in ``flow/settings.tcl``. The picture below shows the
-placed layout of the trial run as cell density around the SRAMs, drawn by
+placed layout as cell density around the SRAMs, drawn by
 ``make flow-picture`` from the placed DEF.
 
 .. image:: floorplan.png
@@ -35,21 +35,21 @@ M8 and M9 straps, and keeps the core origin on the M4 and M5 tracks.
    * - Figure
      - Value
    * - Standard cells as synthesized
-     - 9,424 um2
+     - 9,276 um2
    * - SRAMs (6 x 16.72 x 21.6 um)
      - 2,167 um2
    * - Core
-     - 180.576 x 118.800 um
+     - 179.280 x 118.260 um
    * - Die
-     - 184.896 x 123.120 um
+     - 183.600 x 122.580 um
    * - Utilization as synthesized
      - 54.0%
    * - Utilization after placement (scan flops, repair, taps)
      - 61.4%
 
-The figures are from the placement run on the 65,882-cell trial netlist of
-synthesis. The die grows and shrinks with the netlist; nothing in the scripts
-holds a size.
+The figures are from the placement run on the synthesized netlist of
+64,201 cells (``make place``). The die grows and shrinks with the netlist,
+and nothing in the scripts holds a size.
 
 SRAM tiles
 ----------
@@ -147,9 +147,9 @@ spacing rules hold.
      - 10.8
 
 The budget is a static drop of 2% of 0.7 V, 14 mV, on each rail. The first
-power estimate is 43 mW for the standard cells (slow corner, an input
-activity of 0.2) plus 3 mW for each SRAM, 61 mW or 87 mA in all. Spread over
-the core this is about 4 uA/um2.
+power estimate, made on a 65,882-cell trial netlist, was 43 mW for the
+standard cells (slow corner, an input activity of 0.2) plus 3 mW for each
+SRAM, 61 mW or 87 mA in all. Spread over the core this is about 4 uA/um2.
 
 We sized the straps from the drop of a strap fed at both ends, J w r L^2 / 8,
 with J the current density, w the width of the strip that the strap serves,
@@ -181,10 +181,12 @@ the analysis gave 6.1%; we tightened the pitches until it stayed below 1.5%.
      - 1.00%
      - 0.97%
 
-These are estimates from the placement run on the trial netlist, fed over
-the M9 straps, with the platform's layer resistances and the SRAM's power
-taken from the sign-off limits, not its typical-only view. Sign-off judges
-the drop again on the routed layout.
+These are estimates from placement runs on the trial netlist, fed over the
+M9 straps, with the platform's layer resistances and the SRAM's power taken
+from the sign-off limits, not its typical-only view. On the synthesized
+netlist the chosen grid gives 1.30% on VDD and 1.31% on VSS (42.5 mW in the
+cells). Sign-off judges the drop again on the routed layout, with the kit's
+resistances and the workload's activity.
 
 Lane slices
 -----------
@@ -224,8 +226,45 @@ west core edge and the dec port registers at the east one, each in the free
 site nearest its pin. They are found from the ports through buffers and
 through a load-enable gate that feeds a single register. The ring node and
 the tracker are left to the placer, which keeps them in the middle band
-(``u_rls`` between y = 37 and 79 um, ``u_ring`` between 76 and 99 um in the
-trial run).
+(``u_rls`` mostly between y = 71 and 95 um, ``u_ring`` between 86 and
+102 um, against a band that ends at 98 um).
+
+Placement
+---------
+
+Placement runs in this order: the locked registers above, timing-driven
+global placement, scan stitching, ``repair_design`` (which also builds the
+``scan_en`` buffer tree), ``repair_timing`` for setup, and detailed
+placement. Repair adds LVT cells only. The timing report is taken at the
+slow corner with placement parasitics, ideal clocks, the scan flops and the
+root clock gates in place, and the derates and uncertainty of
+``constraints/dfe_func.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Worst setup slack before ``repair_timing``
+     - -199.5 ps
+   * - Worst setup slack after placement
+     - +35.9 ps (bar: -47 ps)
+   * - Total negative slack
+     - 0 ps
+   * - Worst clock gate enable slack
+     - +776.6 ps
+   * - Cells after placement (without taps)
+     - 71,564, of them 644 SLVT
+   * - Lane registers off their slots
+     - 0 of 1,122 (worst 0.000 um)
+   * - Run time (4 threads): floorplan, grid, placement
+     - 2 s, 1 s, 15 to 19 s
+
+The worst paths all end on the region sums (``region_sum_q``, E5) and the
+weighted taps (``weighted_q``), from the coefficient and window registers of
+the same region. The figures are from ``make place`` on the 64,201-cell
+netlist. Repair swapped most of the SLVT cells that synthesis had chosen
+back to LVT.
 
 Checks
 ------

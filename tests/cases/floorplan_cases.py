@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-# Writes the small layouts that scripts/check_floorplan.py and scripts/slice_check.py
-# are run on: one that keeps every rule, and one for each rule that is broken.
-# Run from the repository root; the files land beside this script.
 
 import math
 import os
