@@ -3,6 +3,7 @@
 # (free and gated branches alike) in eight column stripes of equal count, chain 8 the ring_clk flops. Each
 # chain runs north up the west half of its stripe and back south down the east half, so that both of its
 # ends lie near the scan pins on the south edge. SDFH has QN only, so every chain inverts at each stage.
+# A synchronizer's first stage is stitched straight into its own second stage and never ends a chain.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -42,6 +43,26 @@ proc scan_first_stage {inst} {
   expr {[regexp {(^|\.)stage1_q(\\?\[|\$|$)} $name] || [regexp {(^|\.)stage_q\\?\[0\\?\]} $name]}
 }
 
+# The flop whose D a synchronizer's first stage drives, through buffers and inverters
+proc scan_second_stage {first} {
+  set nets [list [[$first findITerm QN] getNet]]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next_nets {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match SDFH* $master_name] && [[$iterm getMTerm] getName] eq "D"} { return $inst }
+        if {[regexp {^(BUF|INV|HB)} $master_name]} { lappend next_nets [[$inst findITerm Y] getNet] }
+      }
+    }
+    set nets $next_nets
+  }
+  return ""
+}
+
 # Serpentine in bands of a few rows: up the flops in ascending bands, or down in descending ones
 proc scan_serpentine {flops band_height direction} {
   set bands {}
@@ -68,20 +89,35 @@ proc scan_chain_order {flops band_height} {
   set half [expr {[llength $by_x] / 2}]
   set west [lrange $by_x 0 [expr {$half - 1}]]
   set east [lrange $by_x $half end]
-  set order [concat [scan_serpentine $west $band_height up] [scan_serpentine $east $band_height down]]
+  set order [lmap flop [concat [scan_serpentine $west $band_height up] [scan_serpentine $east $band_height down]] {
+    lindex $flop 0
+  }]
 
-  # Move a synchronizer's first stage off the end by swapping it with the nearest earlier flop
+  # A synchronizer's first stage goes just ahead of its second, so that in shift too it feeds that flop alone
+  set firsts {}
+  foreach inst $order {
+    if {[scan_first_stage $inst]} { lappend firsts $inst }
+  }
+  foreach first $firsts {
+    set second [scan_second_stage $first]
+    if {$second eq "" || [lsearch -exact $order $second] < 0} continue
+    set at [lsearch -exact $order $first]
+    set order [lreplace $order $at $at]
+    set order [linsert $order [lsearch -exact $order $second] $first]
+  }
+
+  # Any first stage still at the end is swapped with the nearest earlier flop
   set last [expr {[llength $order] - 1}]
-  if {[scan_first_stage [lindex $order $last 0]]} {
+  if {[scan_first_stage [lindex $order $last]]} {
     for {set other [expr {$last - 1}]} {$other >= 0} {incr other -1} {
-      if {![scan_first_stage [lindex $order $other 0]]} break
+      if {![scan_first_stage [lindex $order $other]]} break
     }
     if {$other < 0} { error "scan stitching: a chain holds only synchronizer first stages" }
     set moved [lindex $order $other]
     lset order $other [lindex $order $last]
     lset order $last $moved
   }
-  return [lmap flop $order { lindex $flop 0 }]
+  return $order
 }
 
 # QN net of a flop, made if the flop drives nothing
