@@ -184,7 +184,7 @@ the analysis gave 6.1%; we tightened the pitches until it stayed below 1.5%.
 These are estimates from placement runs on the trial netlist, fed over the
 M9 straps, with the platform's layer resistances and the SRAM's power taken
 from the sign-off limits, not its typical-only view. On the synthesized
-netlist the chosen grid gives 1.30% on VDD and 1.31% on VSS (42.5 mW in the
+netlist the chosen grid gives 1.05% on VDD and 1.25% on VSS (43.2 mW in the
 cells). Sign-off judges the drop again on the routed layout, with the kit's
 resistances and the workload's activity.
 
@@ -246,23 +246,23 @@ root clock gates in place, and the derates and uncertainty of
    * - Figure
      - Value
    * - Worst setup slack before ``repair_timing``
-     - -199.5 ps
+     - -199.4 ps
    * - Worst setup slack after placement
-     - +35.9 ps (bar: -47 ps)
+     - +23.9 ps (bar: -47 ps)
    * - Total negative slack
      - 0 ps
    * - Worst clock gate enable slack
-     - +776.6 ps
+     - +776.7 ps
    * - Cells after placement (without taps)
-     - 71,564, of them 644 SLVT
+     - 70,246, of them 1,094 SLVT
    * - Lane registers off their slots
      - 0 of 1,122 (worst 0.000 um)
    * - Run time (4 threads): floorplan, grid, placement
-     - 2 s, 1 s, 15 to 19 s
+     - 2 s, 1 s, 18 s
 
-The worst paths all end on the region sums (``region_sum_q``, E5) and the
-weighted taps (``weighted_q``), from the coefficient and window registers of
-the same region. The figures are from ``make place`` on the 64,201-cell
+The worst paths end on the region sums (``region_sum_q``, E5), the weighted
+taps (``weighted_q``) and the lane sum (``sum_q``, E7), from the coefficient
+and window registers of the same region. The figures are from ``make place`` on the 64,201-cell
 netlist. Repair swapped most of the SLVT cells that synthesis had chosen
 back to LVT.
 

@@ -23,10 +23,12 @@ sha256sum $(2) > $(1).new
 if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-# Runs one stage script, keeps its log and its wall time.
+# Runs one stage script, keeps its log and its wall time. The lock keeps two
+# make calls (placement and the equivalence check, say) off one folder at once.
 define run_stage
 start=$$(date +%s); \
-$(PNR_RUN) flow/$(2).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -40 $(FLOW_DIR)/logs/$(1).log; exit 1; }; \
+flock $(FLOW_DIR)/logs/stage.lock $(PNR_RUN) flow/$(2).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+  || { tail -40 $(FLOW_DIR)/logs/$(1).log; exit 1; }; \
 echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(FLOW_DIR)/logs/$(1).time
 endef
 

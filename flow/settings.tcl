@@ -81,7 +81,7 @@ set sram_power 0.003                  ;# watts, as the sign-off limits count it
 set input_activity 0.2
 
 # PLACEMENT
-set signal_layers M1-M7
+set signal_layers M2-M7                ;# M1 is left to the cells
 set clock_layers M4-M7
 set place_density 0.62
 set slice_tolerance 2.0
