@@ -7,9 +7,10 @@ FLOW_NETLIST ?= $(BUILD)/synth/dfe.v
 FLOW_SDC ?= constraints/dfe_func.sdc
 FLOW_SCAN_INSERT ?= flow/scan_insert.tcl
 FLOW_SCAN_STITCH ?= flow/scan_stitch.tcl
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
-export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_SCAN_INSERT FLOW_SCAN_STITCH PLATFORM_DIR TOOL_THREADS
+export FLOW_HOME FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_SCAN_INSERT FLOW_SCAN_STITCH PLATFORM_DIR TOOL_THREADS
 
 FLOORPLAN_INPUTS = flow/settings.tcl flow/floorplan.tcl $(FLOW_SCAN_INSERT) $(FLOW_NETLIST) $(FLOW_SDC)
 PDN_INPUTS = flow/settings.tcl flow/pdn.tcl $(FLOW_DIR)/1_floorplan.odb

@@ -11,7 +11,7 @@ set netlist_file [setting_from_env FLOW_NETLIST $root_dir/build/synth/dfe.v]
 set sdc_file [setting_from_env FLOW_SDC $root_dir/constraints/dfe_func.sdc]
 set scan_insert_script [setting_from_env FLOW_SCAN_INSERT $root_dir/flow/scan_insert.tcl]
 set scan_stitch_script [setting_from_env FLOW_SCAN_STITCH $root_dir/flow/scan_stitch.tcl]
-set platform_dir [setting_from_env PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set platform_dir [setting_from_env PLATFORM_DIR [setting_from_env FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 set top_module dfe
 
 # LIBRARIES

@@ -1,4 +1,4 @@
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set platform_dir $::env(PLATFORM_DIR)
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
