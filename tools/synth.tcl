@@ -11,8 +11,8 @@ set num_regions [setting NUM_REGIONS 6]
 set threads [setting TOOL_THREADS 4]
 set rtl_files [setting SYNTH_RTL ""]
 set sdc_file [setting SYNTH_SDC constraints/dfe_func.sdc]
-# LVT first, for the flops and most logic; SLVT only where the estimate needs it
-set flavours [setting SYNTH_FLAVOURS {L SL}]
+# LVT alone meets the clock; SYNTH_FLAVOURS="L SL" frees SLVT for late paths should a later stage need it
+set flavours [setting SYNTH_FLAVOURS L]
 set effort [setting SYNTH_EFFORT medium]
 
 if {$rtl_files eq ""} { error "SYNTH_RTL names no source" }
