@@ -34,9 +34,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m89_cut_pitch
 
 # SRAM GRID
-# The SRAM supply pins are M4 bars across the macro; M5 straps over it join
-# them to the core M6 straps.
-# Its halo is half the row cut, so the core straps reach the rail beside the cut.
+# The SRAM supply pins are M4 bars across the macro, and M5 straps over it
+# join them to the core M6 straps. The grid halo is half the row cut, so the
+# core straps still reach the rail beside the cut.
 set grid_halo [expr {$macro_halo / 2}]
 define_pdn_grid -name sram -macro -cells $sram_master -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_stripe -grid sram -layer M5 -width $sram_strap_width -spacing [expr {$sram_strap_pitch / 2 - $sram_strap_width}] \
@@ -63,28 +63,71 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -error_file [report_file 2_pdn_$net.rpt]
 }
 
-# Every SRAM bar must carry vias up to the grid, or an SRAM could hang on
-# one end of a bar.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+# Every M4 supply bar of every SRAM must carry a via to the M5 straps.
+proc placed_box {inst box} {
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  lassign [$inst getLocation] x y
+  set llx [$box xMin]
+  set urx [$box xMax]
+  set lly [$box yMin]
+  set ury [$box yMax]
+  switch [$inst getOrient] {
+    R0 { return [list [expr {$x + $llx}] [expr {$y + $lly}] [expr {$x + $urx}] [expr {$y + $ury}]] }
+    MY { return [list [expr {$x + $width - $urx}] [expr {$y + $lly}] [expr {$x + $width - $llx}] [expr {$y + $ury}]] }
+    MX { return [list [expr {$x + $llx}] [expr {$y + $height - $ury}] [expr {$x + $urx}] [expr {$y + $height - $lly}]] }
+    R180 { return [list [expr {$x + $width - $urx}] [expr {$y + $height - $ury}] [expr {$x + $width - $llx}] [expr {$y + $height - $lly}]] }
   }
-  foreach net_name {VDD VSS} {
-    set net [$block findNet $net_name]
-    set box [$inst getBBox]
-    set vias 0
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {[$sbox isVia] && [$sbox xMin] >= [$box xMin] && [$sbox xMax] <= [$box xMax] &&
-            [$sbox yMin] >= [$box yMin] && [$sbox yMax] <= [$box yMax]} {
-          incr vias
+  error "[$inst getName] has an orientation the supply check does not know"
+}
+
+foreach net_name {VDD VSS} {
+  set vias {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getTechVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] eq "M4"} {
+        lappend vias [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set bars 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getName] ne $net_name} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          lassign [placed_box $inst $shape] llx lly urx ury
+          set joined 0
+          foreach via $vias {
+            lassign $via vllx vlly vurx vury
+            if {$vllx < $urx && $llx < $vurx && $vlly < $ury && $lly < $vury} {
+              set joined 1
+              break
+            }
+          }
+          if {!$joined} {
+            error "[$inst getName] $net_name bar at ([um $llx], [um $lly]) has no via to the grid"
+          }
+          incr bars
         }
       }
     }
-    if {$vias == 0} {
-      error "[$inst getName] $net_name has no vias to the grid"
+    if {$bars == 0} {
+      error "[$inst getName] has no $net_name pin"
     }
-    puts "[$inst getName] $net_name: $vias vias over the macro"
+    puts "[$inst getName] $net_name: all $bars bars joined to the grid"
   }
 }
 

@@ -34,8 +34,9 @@ foreach vt {L SL R} {
 lappend slow_libs $platform_dir/lib/NLDM/$sram_master.lib
 set rc_script $platform_dir/setRC.tcl
 
-# Repair adds LVT cells only; SLVT stays where synthesis put it, and RVT is
-# loaded for the port driver that the constraints name.
+# Repair inserts and resizes to LVT cells only, so an SLVT cell that it
+# resizes comes back as LVT. RVT is loaded for the port driver of the
+# constraints.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R *_ASAP7_75t_SL DFFHQx4* DFFL* ICG*}
 
 # FLOORPLAN
