@@ -35,20 +35,20 @@ M8 and M9 straps, and keeps the core origin on the M4 and M5 tracks.
    * - Figure
      - Value
    * - Standard cells as synthesized
-     - 9,276 um2
+     - 9,494 um2
    * - SRAMs (6 x 16.72 x 21.6 um)
      - 2,167 um2
    * - Core
-     - 179.280 x 118.260 um
+     - 181.008 x 119.340 um
    * - Die
-     - 183.600 x 122.580 um
+     - 185.328 x 123.660 um
    * - Utilization as synthesized
      - 54.0%
    * - Utilization after placement (scan flops, repair, taps)
-     - 61.4%
+     - 60.2%
 
 The figures are from the placement run on the synthesized netlist of
-64,201 cells (``make place``). The die grows and shrinks with the netlist,
+66,246 cells (``make place``). The die grows and shrinks with the netlist,
 and nothing in the scripts holds a size.
 
 SRAM tiles
@@ -160,7 +160,8 @@ platform's layer resistances this gives 0.1 mV on the rails, 0.2 mV on M5,
 The static analysis of the grid at placement gives several times more than
 that sum, with most of it in the rails and M5, so we did not rely on the
 hand estimate. Starting from M5 at 10.8 um and M6 to M9 at 10.8 and 21.6 um,
-the analysis gave 6.1%; we tightened the pitches until it stayed below 1.5%.
+the analysis gave 6.1%, and we tightened the pitches until it stayed below
+1.5%.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +185,7 @@ the analysis gave 6.1%; we tightened the pitches until it stayed below 1.5%.
 These are estimates from placement runs on the trial netlist, fed over the
 M9 straps, with the platform's layer resistances and the SRAM's power taken
 from the sign-off limits, not its typical-only view. On the synthesized
-netlist the chosen grid gives 1.05% on VDD and 1.25% on VSS (43.2 mW in the
+netlist the chosen grid gives 1.31% on VDD and on VSS (42.5 mW in the
 cells). Sign-off judges the drop again on the routed layout, with the kit's
 resistances and the workload's activity.
 
@@ -224,16 +225,18 @@ in a cluster of 6 um at the die centre, before the slices, so that every
 gated branch starts from one point. The eq port registers are locked at the
 west core edge and the dec port registers at the east one, each in the free
 site nearest its pin. They are found from the ports through buffers and
-through a load-enable gate that feeds a single register. The ring node and
-the tracker are left to the placer, which keeps them in the middle band
-(``u_rls`` mostly between y = 71 and 95 um, ``u_ring`` between 86 and
-102 um, against a band that ends at 98 um).
+through a load-enable gate that feeds a single register.
+
+The ring node and the tracker are held in a patch 12 um tall at the top of
+the lane band, centred on the die and next to the ring pins. The placer
+keeps other cells out of such a region, so the patch is sized for the two
+units alone at half density (43 x 12 um for 706 cells).
 
 Placement
 ---------
 
-Placement runs in this order: the locked registers above, timing-driven
-global placement, scan stitching, ``repair_design`` (which also builds the
+Placement runs in this order: the locked registers and the ring patch
+above, timing-driven global placement, scan stitching, ``repair_design`` (which also builds the
 ``scan_en`` buffer tree), ``repair_timing`` for setup, and detailed
 placement. Repair adds LVT cells only. The timing report is taken at the
 slow corner with placement parasitics, ideal clocks, the scan flops and the
@@ -246,25 +249,24 @@ root clock gates in place, and the derates and uncertainty of
    * - Figure
      - Value
    * - Worst setup slack before ``repair_timing``
-     - -199.4 ps
+     - -220.2 ps
    * - Worst setup slack after placement
-     - +23.9 ps (bar: -47 ps)
+     - -5.7 ps, one endpoint (bar: -47 ps)
    * - Total negative slack
-     - 0 ps
+     - -5.7 ps
    * - Worst clock gate enable slack
-     - +776.7 ps
+     - +781.7 ps
    * - Cells after placement (without taps)
-     - 70,246, of them 1,094 SLVT
+     - 70,661, all LVT
    * - Lane registers off their slots
      - 0 of 1,122 (worst 0.000 um)
    * - Run time (4 threads): floorplan, grid, placement
-     - 2 s, 1 s, 18 s
+     - 3 s, 1 s, 19 s
 
-The worst paths end on the region sums (``region_sum_q``, E5), the weighted
-taps (``weighted_q``) and the lane sum (``sum_q``, E7), from the coefficient
-and window registers of the same region. The figures are from ``make place`` on the 64,201-cell
-netlist. Repair swapped most of the SLVT cells that synthesis had chosen
-back to LVT.
+The worst paths end on the region sums (``region_sum_q``, E5), from the
+tap value registers of the same region (``minus_one_q``, ``plus_one_q``).
+The only failing endpoint is ``g_region[5].u_region.region_sum_q[1][15]``.
+The figures are from ``make place`` on the 66,246-cell netlist.
 
 Checks
 ------
