@@ -264,7 +264,8 @@ root clock gates in place, and the derates and uncertainty of
      - 3 s, 1 s, 19 s
 
 The worst paths end on the region sums (``region_sum_q``, E5), from the
-tap value registers of the same region (``minus_one_q``, ``plus_one_q``).
+coefficient and tap value registers of the same region (``coef_q``,
+``plus_one_q``, ``minus_one_q``, ``minus_three_q``).
 The only failing endpoint is ``g_region[5].u_region.region_sum_q[1][15]``.
 The figures are from ``make place`` on the 66,246-cell netlist.
 
