@@ -188,8 +188,11 @@ Delay range and blanking
 ------------------------
 
 A region's delay always stays between 72 and 1,500. The tracker saturates
-its moves at both ends. A ring write of a delay outside that range is not
-applied and sets the sticky bit ``CORE_STATUS.delay_error``.
+its moves at both ends, and a move is also dropped when it is applied if a
+delay write in between has put D at the limit. A ring write of a delay
+(bits 10:0 of the data) outside that range is not applied and sets the
+sticky bit ``CORE_STATUS.delay_error``. It blanks nothing and does not drop
+a move.
 
 A ring write of a delay that takes effect at group g blanks the region for
 the 12 groups g to g + 11: all its symbols feed back zero, so its products
@@ -295,11 +298,29 @@ toggle handshake whose request and data are held stable while they cross.
 die centre: one for each region, one for the lanes and output stage and one
 for the tracker. Their enables are registers of the idle controller beside
 them, loaded at E1. A branch opens at the first gated edge of a group (E2)
-and stays open while a valid group is in its pipeline, with a tail that
-covers the history write and the row fetches after it. The lanes' branch
-stays open until ``dec_valid`` has been driven low. Every branch is open
-while a ring access is in progress and while the synchronized core reset
-is asserted. The input stage, the idle controller, the reset
+and stays open while a valid group is in its pipeline. A counter for each
+branch is reloaded by every valid group and while a ring access is in
+progress, and gives the last gated edge after the last group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Last edge
+     - Covers
+   * - Region
+     - E16
+     - history write at E11, up to three row reads at E12 to E14, the last
+       buffer load at E15, one spare edge
+   * - Lanes and output
+     - E11
+     - ``dec_valid`` driven low at E11
+   * - Tracker
+     - E10
+     - a move decided at E9 is passed to its region at E10
+
+Every branch is open while a ring access is in progress and while the
+synchronized core reset is asserted. The input stage, the idle controller, the reset
 synchronizers and the core side of the ring node run on the free branch.
 
 Resets
