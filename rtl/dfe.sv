@@ -1,6 +1,6 @@
 // Decision-feedback reflection canceller, top level.
 module dfe #(
-  parameter int NUM_REGIONS = 6
+  parameter int NUM_REGIONS = 4
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
