@@ -7,7 +7,6 @@ set platform_dir [setting PLATFORM_DIR $env(FLOW_HOME)/platforms/asap7]
 set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 set out_dir [setting SYNTH_DIR build/synth]
-set num_regions [setting NUM_REGIONS 6]
 set threads [setting TOOL_THREADS 4]
 set rtl_files [setting SYNTH_RTL ""]
 set sdc_file [setting SYNTH_SDC constraints/dfe_func.sdc]
@@ -54,7 +53,11 @@ set_dont_use $barred
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-read_rtl -top dfe -parameter NUM_REGIONS=$num_regions {*}$rtl_files
+# NUM_REGIONS comes from the RTL unless the environment sets it for a trial
+set num_regions [setting NUM_REGIONS ""]
+set parameters {}
+if {$num_regions ne ""} { lappend parameters -parameter NUM_REGIONS=$num_regions }
+read_rtl -top dfe {*}$parameters {*}$rtl_files
 link_design dfe
 
 # The root clock gates stay as instantiated.
@@ -97,7 +100,6 @@ set standard [expr {[dict get $counts all] - [dict get $counts sram]}]
 set logic [expr {$standard - [dict get $counts buffer] - [dict get $counts tie]}]
 set slvt_share [expr {$standard ? 100.0 * [dict get $counts SL] / $standard : 0.0}]
 set summary [open $out_dir/counts.rpt w]
-puts $summary "num_regions $num_regions"
 puts $summary "flavours $flavours"
 puts $summary "cells [dict get $counts all]"
 puts $summary "standard_cells $standard"

@@ -2,7 +2,8 @@
 
 BUILD ?= build
 PYTHON ?= python3
-NUM_REGIONS ?= 6
+# NUM_REGIONS is the RTL's own unless set on the command line for a trial
+NUM_REGIONS ?=
 TOOL_THREADS ?= 4
 
 SYNTH ?= gatesyn
@@ -24,7 +25,7 @@ SRAM_LIB = $(ASAP7_LIB_DIR)/fakeram7_128x64.lib
 
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/dfe.v
-SYNTH_INPUTS = tools/synth.tcl constraints/dfe_func.sdc design.json $(RTL)
+SYNTH_INPUTS = tools/synth.tcl tools/tools.mk constraints/dfe_func.sdc design.json $(RTL)
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
@@ -48,7 +49,7 @@ EQUIV_BUDGET ?= 3600
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH) ref --top dfe -G NUM_REGIONS=$(NUM_REGIONS) $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIB)) \
+	$(SYNTH) ref --top dfe $(if $(NUM_REGIONS),-G NUM_REGIONS=$(NUM_REGIONS)) $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIB)) \
 	  --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL) \
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { cat $(EQUIV_DIR)/ref.log; exit 1; }
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
