@@ -56,7 +56,7 @@ set_output_delay {*}$ring_edge -min 0 [get_ports ring_out_*]
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 # core_rst_n is asserted at any time and reaches the core flops through the AND gate of its synchronizer.
-# One core_clk period bounds it, so that every flop of the domain enters reset at the same edge.
+# The functional bound of 941 ps is kept, since the layout is the same in both modes.
 set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n]
 # An asserted pin has no hold time to meet; release is timed from the synchronizer's second stage.
 set_false_path -hold -from [get_ports core_rst_n]
