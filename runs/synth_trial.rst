@@ -143,6 +143,11 @@ the 5% margin. In the flow's own placement (the floorplan note, section
 Placement) this netlist ends at -5.7 ps on one endpoint, where the netlist
 with SLVT ended at +35.9 ps; both are inside the -47 ps bar.
 
+Four regions, now the RTL's default, repeat the picture. LVT alone meets the
+estimate with 2 ps to spare (44,878 cells), LVT with SLVT with none (43,826
+cells, 7.0% SLVT), and in the trial floorplan both end at +48 ps after
+repair (49,170 and 49,202 cells, the second with 596 SLVT).
+
 On an earlier state of the RTL the choice went the other way: LVT alone
 missed the estimate by 45 ps with the margin, and SLVT (16%) met it::
 
