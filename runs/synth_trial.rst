@@ -148,12 +148,10 @@ estimate with 2 ps to spare (44,878 cells), LVT with SLVT with none (43,826
 cells, 7.0% SLVT), and in the trial floorplan both end at +48 ps after
 repair (49,170 and 49,202 cells, the second with 596 SLVT).
 
-On an earlier state of the RTL the choice went the other way: LVT alone
-missed the estimate by 45 ps with the margin, and SLVT (16%) met it::
-
-  Note: [FLOW-040] 66021 cells, 11259 of them registers, area 11501.8; the clock of 941 ps is missed by 45 ps, ...
-  Note: [FLOW-040] 64077 cells, 11259 of them registers, area 11302.2; the clock of 941 ps is met with 12 ps to spare, ...
-
+On an earlier state of the RTL the choice went the other way. With the
+margin, LVT alone missed the estimate by 45 ps (66,021 cells, 11,501.8 um2),
+and LVT with 16% SLVT met it with 12 ps to spare (64,077 cells, 11,302.2 um2).
+The log lines of both are in the Tools notes, section Synthesis.
 So the flavour has to be judged again when the RTL changes.
 
 Worst paths
