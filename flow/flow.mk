@@ -91,3 +91,85 @@ check-floorplan-cases:
 flow-picture: $(FLOW_DIR)/3_place.def
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/3_place.def PICTURE=doc/floorplan.png \
 	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+
+# CLOCK TREE, ROUTING AND FINAL
+CTS_INPUTS = flow/settings.tcl flow/cts.tcl $(FLOW_SDC) $(FLOW_DIR)/3_place.odb
+ROUTE_INPUTS = flow/settings.tcl flow/route.tcl $(FLOW_SDC) $(FLOW_DIR)/4_cts.odb
+FINAL_INPUTS = flow/settings.tcl flow/final.tcl flow/stream.py $(FLOW_SDC) constraints/dfe_shift.sdc \
+  $(FLOW_DIR)/5_route.odb
+STREAM = $(PYTHON_EXE) flow/stream.py --platform $(PLATFORM_DIR) --black-box fakeram7_128x64
+PYTHON_EXE ?= python3
+
+.PHONY: cts route final eco handoff clock-report check-slices-final layout-picture
+
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_route.odb
+final: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/4_cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
+	@$(call content_stamp,$@,$(CTS_INPUTS))
+
+$(FLOW_DIR)/5_route.stamp: $(FLOW_DIR)/4_cts.odb FORCE
+	@$(call content_stamp,$@,$(ROUTE_INPUTS))
+
+$(FLOW_DIR)/6_final.stamp: $(FLOW_DIR)/5_route.odb FORCE
+	@$(call content_stamp,$@,$(FINAL_INPUTS))
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.stamp
+	@$(call run_stage,4_cts,cts)
+	@cat $(FLOW_DIR)/reports/4_cts_summary.rpt
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_route.stamp
+	@$(call run_stage,5_route,route)
+	@cat $(FLOW_DIR)/reports/5_route_summary.rpt
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.stamp
+	@$(call run_stage,6_final,final)
+	@cat $(FLOW_DIR)/reports/6_final_summary.rpt
+
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.sdc $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+	@start=$$(date +%s); \
+	$(STREAM) --def $(FLOW_DIR)/6_final.def --gds $@ > $(FLOW_DIR)/logs/6_stream.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/6_stream.log; exit 1; }; \
+	echo "6_stream: $$(( $$(date +%s) - start )) s" | tee $(FLOW_DIR)/logs/6_stream.time
+
+# The lane registers of the routed layout against their slots.
+check-slices-final: $(FLOW_DIR)/6_final.def
+	$(PYTHON) scripts/slice_check.py --def $(FLOW_DIR)/6_final.def --slots $(FLOW_DIR)/slices.tsv \
+	  --settings flow/settings.tcl
+
+# ECO
+# Runs only when asked: it repairs what the routed layout still misses and streams again.
+eco:
+	@$(call run_stage,7_eco,eco)
+	@cat $(FLOW_DIR)/reports/7_eco_summary.rpt
+	$(STREAM) --def $(FLOW_DIR)/7_eco.def --gds $(FLOW_DIR)/7_eco.gds > $(FLOW_DIR)/logs/7_stream.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/7_stream.log; exit 1; }
+
+# HAND-OFF VIEWS
+# Each Liberty corner is written in a session of its own.
+HANDOFF_DIR ?= $(BUILD)/handoff
+handoff: $(FLOW_DIR)/6_final.gds
+	mkdir -p $(HANDOFF_DIR)
+	for corner in slow fast; do \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner $(PNR_RUN) flow/handoff.tcl \
+	    > $(FLOW_DIR)/logs/handoff_$$corner.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/dfe.gds
+	ls -l $(HANDOFF_DIR)
+
+# CLOCK REPORT
+# Skew and insertion delay of each clock at each corner, from the routed layout.
+CLOCK_REPORT_DB ?= $(FLOW_DIR)/6_final.odb
+clock-report: $(CLOCK_REPORT_DB)
+	CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) $(PNR_RUN) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_report.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/clock_report.log; exit 1; }
+	cat $(FLOW_DIR)/reports/clock_report.rpt
+
+# LAYOUT PICTURE
+# The picture of the routed block in doc/floorplan.rst is drawn by this rule.
+layout-picture: $(FLOW_DIR)/6_final.gds
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py --gds $(FLOW_DIR)/6_final.gds \
+	  --platform $(PLATFORM_DIR) --png doc/layout.png > $(FLOW_DIR)/logs/layout_picture.log 2>&1

@@ -155,3 +155,137 @@ proc report_file {name} {
   file mkdir $::flow_dir/reports
   return $::flow_dir/reports/$name
 }
+
+# CLOCK TREE
+# The SRAM has one view, which serves both corners.
+set fast_libs {}
+foreach lib $slow_libs {
+  lappend fast_libs [string map {_SS_ _FF_} $lib]
+}
+set clock_wire_layer M5
+set clock_max_skew 30                 ;# ps
+set setup_margin 0
+set hold_margin 10                    ;# ps at the fast corner
+set column_padding 2                  ;# sites beside each lane slice register
+
+# ROUTING
+set route_signal_layers M2-M7          ;# M1 is left to the cells
+set route_clock_layers M4-M7
+set route_adjustments {M2-M7 0.0}
+set groute_wns_bar -15                ;# ps at the slow corner, before detailed routing
+set groute_whs_bar -5                 ;# ps at the fast corner
+set droute_iterations 64
+set droute_time_limit 3600            ;# seconds
+
+# FINAL
+# Fillers only: decaps placed after routing can break the spacing to wires.
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+
+# TWO CORNERS
+proc read_corner_libraries {} {
+  define_corners slow fast
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  read_lef $::sram_lef
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+}
+
+# The detailed router writes one "violation type" line a marker.
+proc marker_count {file} {
+  if {![file exists $file]} {
+    error "no report $file"
+  }
+  set count 0
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+
+# The global router writes its congestion report only where there is
+# overflow, so the total is read from its final table instead.
+proc global_route_overflow {args} {
+  sta::redirect_string_begin
+  set failed [catch {global_route {*}$args} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed} {
+    error $message
+  }
+  set table [string first "Final congestion report" $text]
+  if {$table < 0 || ![regexp -line {^Total\s.*\s(\d+)\s*$} [string range $text $table end] -> overflow]} {
+    error "no final congestion table in the global route output"
+  }
+  return $overflow
+}
+
+# TIMING BY CORNER
+# Setup is judged at the slow corner and hold at the fast one, in ps.
+set shift_sdc_file [setting_from_env FLOW_SHIFT_SDC $root_dir/constraints/dfe_shift.sdc]
+
+proc corner_slack {corner side} {
+  set ends [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1]
+  if {[llength $ends] == 0} {
+    error "no $side paths at the $corner corner"
+  }
+  set worst 1e30
+  foreach end $ends {
+    set worst [expr {min($worst, [sta::time_sta_ui [$end slack]])}]
+  }
+  return $worst
+}
+
+proc corner_tns {corner side} {
+  set total 0.0
+  foreach end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 \
+                 -endpoint_path_count 1 -slack_max 0] {
+    set total [expr {$total + [sta::time_sta_ui [$end slack]]}]
+  }
+  return $total
+}
+
+proc report_mode_timing {mode} {
+  report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > [report_file 6_final_${mode}_setup.rpt]
+  report_checks -path_delay min -scenes fast -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > [report_file 6_final_${mode}_hold.rpt]
+  report_check_types -violators -max_slew -max_capacitance -max_fanout > [report_file 6_final_${mode}_limits.rpt]
+  set figures [list setup_wns_ps [corner_slack slow max] setup_tns_ps [corner_tns slow max] \
+                 hold_wns_ps [corner_slack fast min] hold_tns_ps [corner_tns fast min]]
+  dict set ::mode_timing $mode $figures
+  puts "$mode: [join $figures { }]"
+}
+
+# Cells without fill and taps, and utilization as the placer counts it.
+proc stage_figures {} {
+  set block [ord::get_db_block]
+  set cells 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match "FILLER*" [$master getName]] ||
+        [string match "DECAP*" [$master getName]]} {
+      if {[$master getType] eq "CORE_WELLTAP"} {
+        set area [expr {$area + $size}]
+      }
+      continue
+    }
+    incr cells
+    set area [expr {$area + $size}]
+  }
+  set core [$block getCoreArea]
+  set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
+  return [format "cells %d\nutilization_pct %.1f" $cells $utilization]
+}
