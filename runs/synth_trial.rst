@@ -146,7 +146,9 @@ with SLVT ended at +35.9 ps; both are inside the -47 ps bar.
 Four regions, now the RTL's default, repeat the picture. LVT alone meets the
 estimate with 2 ps to spare (44,878 cells), LVT with SLVT with none (43,826
 cells, 7.0% SLVT), and in the trial floorplan both end at +48 ps after
-repair (49,170 and 49,202 cells, the second with 596 SLVT).
+repair (49,170 and 49,202 cells, the second with 596 SLVT). The flow's own
+stages (``make place`` into a separate build folder, commit 91dcf9a) placed
+the LVT netlist at +39.2 ps with no failing endpoint.
 
 On an earlier state of the RTL the choice went the other way. With the
 margin, LVT alone missed the estimate by 45 ps (66,021 cells, 11,501.8 um2),
