@@ -167,6 +167,8 @@ set clock_max_skew 30                 ;# ps
 set setup_margin 0
 set hold_margin 10                    ;# ps at the fast corner
 set column_padding 2                  ;# sites beside each lane slice register
+set clock_root_loads 4                ;# cells on a clock pin once the tree is built
+set clock_skew_limit 40               ;# ps between register latencies, at each corner
 
 # ROUTING
 set route_signal_layers M2-M7          ;# M1 is left to the cells
