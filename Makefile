@@ -12,6 +12,9 @@ RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.
 -include tools/sim.mk
 -include flow/flow.mk
 
+# The floorplan's content stamp reads the netlist, so synthesis runs first.
+$(FLOW_DIR)/1_floorplan.stamp: $(SYNTH_NETLIST)
+
 # RTL LINT
 
 .PHONY: lint
