@@ -11,6 +11,7 @@ RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.
 -include tools/tools.mk
 -include tools/sim.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 # The floorplan's content stamp reads the netlist, so synthesis runs first.
 $(FLOW_DIR)/1_floorplan.stamp: $(SYNTH_NETLIST)

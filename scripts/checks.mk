@@ -1,0 +1,129 @@
+# OWN CHECKS
+# Checks that sign-off does not make, on the latest layout. They read the flow's results and never
+# rebuild them, so a missing netlist or DEF stops the check instead of starting a layout run.
+
+-include tools/checks.mk
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_NETLIST ?= $(firstword $(wildcard $(BUILD)/flow/6_final.v) $(BUILD)/flow/3_place.v)
+CHECK_DEF ?= $(BUILD)/flow/6_final.def
+CHECK_SLOTS ?= $(BUILD)/flow/slices.tsv
+KIT_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECK_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v
+SLVT_MAX_PCT := 28
+IDLE_POWER_MAX_PCT := 15
+
+.PHONY: checks check-cases check-scan check-scan-case check-reset-x check-reset-x-case \
+  check-vt-share check-vt-share-case check-utilization check-utilization-case check-slices-routed \
+  check-idle-power check-idle-power-case
+
+checks: check-scan check-reset-x check-vt-share check-utilization check-slices-routed check-idle-power
+check-cases: check-scan-case check-reset-x-case check-vt-share-case check-utilization-case check-idle-power-case
+
+# $(call need,FILES): every file must exist
+need = for file in $(1); do test -f $$file || { echo "missing: $$file"; exit 1; }; done
+
+# $(call expect_failure,NAME,COMMAND,WORD): COMMAND must fail and print WORD
+define expect_failure
+	@if $(2) > $(CHECKS_DIR)/$(1).log 2>&1; then \
+	  echo "$(1): passed, but the case must fail"; tail -5 $(CHECKS_DIR)/$(1).log; exit 1; \
+	elif ! grep -q "$(3)" $(CHECKS_DIR)/$(1).log; then \
+	  echo "$(1): failed without '$(3)'"; tail -5 $(CHECKS_DIR)/$(1).log; exit 1; \
+	else echo "$(1): refused as expected: $$(grep -m1 "$(3)" $(CHECKS_DIR)/$(1).log)"; fi
+endef
+
+# CELL MODELS
+# The kit ships its Verilog models in RVT only; the copy renames them for each flavour a netlist uses.
+$(CHECK_CELLS): $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*.v) $(KIT_VERILOG)/empty.v
+	@mkdir -p $(dir $@)
+	for flavour in L SL; do \
+	  for file in $(KIT_VERILOG)/asap7sc7p5t_*.v $(KIT_VERILOG)/empty.v; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$file; \
+	  done; \
+	done > $@
+
+# SCAN SHIFT
+# The chain lengths come from tracing the netlist; the testbench then shifts a pattern through each chain.
+SCAN_DIR := $(CHECKS_DIR)/scan
+
+# $(call scan_run,NETLIST,DIR)
+define scan_run
+	@mkdir -p $(2)
+	$(PYTHON) scripts/scan_chains.py --netlist $(1) --args $(2)/chains.args
+	printf "%s\n" $(abspath $(CHECK_CELLS) models/fakeram7_128x64.sv $(1) tests/scan/dfe_scan_tb.sv) \
+	  "-f $(abspath $(2)/chains.args)" > $(2)/files.f
+	$(call check_sim,$(2),dfe_scan_tb); status=$$?; \
+	  grep -E "^chain|SCAN" $(2)/sim.log; \
+	  [ $$status -eq 0 ] && grep -q "^SCAN PASS" $(2)/sim.log
+endef
+
+check-scan: $(CHECK_CELLS)
+	@$(call need,$(CHECK_NETLIST))
+	@echo "netlist: $(CHECK_NETLIST)"
+	$(call scan_run,$(CHECK_NETLIST),$(SCAN_DIR))
+
+# One flop of chain 8 has its scan enable tied low, so the chain loads D in its place.
+check-scan-case: $(CHECK_CELLS)
+	@$(call need,$(CHECK_NETLIST))
+	@mkdir -p $(SCAN_DIR)/case
+	sed -f tests/cases/check_scan_se_tied.sed $(CHECK_NETLIST) > $(SCAN_DIR)/case/se_tied.v
+	@! cmp -s $(CHECK_NETLIST) $(SCAN_DIR)/case/se_tied.v || { echo "the case changed nothing"; exit 1; }
+	$(call expect_failure,scan_case,$(MAKE) --no-print-directory scan-case-run,SCAN FAIL chain)
+
+.PHONY: scan-case-run
+scan-case-run:
+	$(call scan_run,$(SCAN_DIR)/case/se_tied.v,$(SCAN_DIR)/case)
+
+# RESET FROM X
+RESET_DIR := $(CHECKS_DIR)/reset_x
+RESET_RTL = $(RTL) models/fakeram7_128x64.sv tb/dfe_kit_cells.sv scripts/reset_x.sv
+
+# $(call reset_run,DIR,FILES)
+define reset_run
+	@mkdir -p $(1)
+	printf "%s\n" $(abspath $(2)) > $(1)/files.f
+	$(call check_sim,$(1),reset_x_tb); status=$$?; \
+	  grep -E "released|checked|RESET" $(1)/sim.log | head -12; \
+	  [ $$status -eq 0 ] && grep -q "^RESET PASS" $(1)/sim.log
+endef
+
+check-reset-x: $(CHECK_CELLS)
+	@$(call need,$(CHECK_NETLIST))
+	@echo "== RTL"
+	$(call reset_run,$(RESET_DIR)/rtl,$(RESET_RTL))
+	@echo "== netlist $(CHECK_NETLIST)"
+	$(call reset_run,$(RESET_DIR)/netlist,$(CHECK_CELLS) models/fakeram7_128x64.sv $(CHECK_NETLIST) scripts/reset_x.sv)
+
+# The output stage without the reset of dec_sample
+check-reset-x-case:
+	@mkdir -p $(RESET_DIR)/case
+	patch -s -o - rtl/dfe_output.sv tests/cases/check_reset_x_output.patch > $(RESET_DIR)/case/dfe_output.sv
+	$(call expect_failure,reset_x_case,$(MAKE) --no-print-directory reset-x-case-run,RESET FAIL)
+
+.PHONY: reset-x-case-run
+reset-x-case-run:
+	$(call reset_run,$(RESET_DIR)/case,$(subst rtl/dfe_output.sv,$(RESET_DIR)/case/dfe_output.sv,$(RESET_RTL)))
+
+# ROUTED LAYOUT FIGURES
+check-vt-share:
+	@$(call need,$(CHECK_DEF))
+	$(PYTHON) scripts/vt_share.py --def $(CHECK_DEF) --max-slvt-pct $(SLVT_MAX_PCT) --macro fakeram7_128x64
+
+check-vt-share-case:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,vt_share_case,$(PYTHON) scripts/vt_share.py --def tests/cases/check_vt_slvt.def \
+	  --max-slvt-pct $(SLVT_MAX_PCT) --macro fakeram7_128x64,FAIL: SLVT share)
+
+check-utilization:
+	@$(call need,$(CHECK_DEF))
+	$(PYTHON) scripts/utilization.py --def $(CHECK_DEF) --settings flow/settings.tcl
+
+check-utilization-case:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/utilization.py --def tests/cases/check_vt_slvt.def --settings flow/settings.tcl
+	$(call expect_failure,utilization_case,$(PYTHON) scripts/utilization.py \
+	  --def tests/cases/check_utilization_gap.def --settings flow/settings.tcl,empty sites)
+
+check-slices-routed:
+	@$(call need,$(CHECK_DEF) $(CHECK_SLOTS))
+	$(PYTHON) scripts/slice_check.py --def $(CHECK_DEF) --slots $(CHECK_SLOTS) --settings flow/settings.tcl
