@@ -29,6 +29,11 @@ foreach inst [$block getInsts] {
 }
 puts "[dict size $sram_clocks] SRAM clock pins taken off their nets"
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own. scan_en is left out here,
+# being held by case analysis, and gets its tree from repair_design below.
+buffer_ports -inputs -outputs
+
 # TREE
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -max_skew $clock_max_skew
@@ -139,6 +144,11 @@ foreach inst [$block getInsts] {
 set locked_cells [get_cells $locked_cells]
 set_dont_touch $locked_cells
 repair_timing -setup -setup_margin $setup_margin
+# The scan_en tree from placement was left with a BUFx2 driving 51 SE pins
+# (405 ps of slew at the slow corner after routing).
+with_case_ports_free 0 {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+}
 
 # The floorplan keeps the hold channels in front of the SRAM pins free for
 # these buffers, and they must be opened first.

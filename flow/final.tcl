@@ -35,7 +35,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 write_sdc $flow_dir/6_final.sdc
-report_mode_timing func
+report_mode_timing 6_final func
 
 # SHIFT MODE
 # The first named mode takes the place of the default one and drops its
@@ -44,7 +44,7 @@ set_mode shift
 set sdc_file $shift_sdc_file
 read_constraints
 set_propagated_clock [all_clocks]
-report_mode_timing shift
+report_mode_timing 6_final shift
 
 # SUMMARY
 set summary [open [report_file 6_final_summary.rpt] w]

@@ -34,6 +34,9 @@ set locked_cells [get_cells $locked_cells]
 set_dont_touch $locked_cells
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
+with_case_ports_free 0 {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

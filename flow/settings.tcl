@@ -165,6 +165,8 @@ foreach lib $slow_libs {
 set clock_wire_layer M5
 set clock_max_skew 30                 ;# ps
 set setup_margin 0
+set slew_margin 10                    ;# percent of the Liberty limits
+set cap_margin 10
 set hold_margin 10                    ;# ps at the fast corner
 set column_padding 2                  ;# sites beside each lane slice register
 set clock_root_loads 4                ;# cells on a clock pin once the tree is built
@@ -178,6 +180,10 @@ set groute_wns_bar -15                ;# ps at the slow corner, before detailed 
 set groute_whs_bar -5                 ;# ps at the fast corner
 set droute_iterations 64
 set droute_time_limit 3600            ;# seconds
+
+# ECO
+set eco_setup_margin 10               ;# ps at the slow corner
+set eco_hold_margin 12                ;# ps at the fast corner
 
 # FINAL
 # Fillers only: decaps placed after routing can break the spacing to wires.
@@ -257,14 +263,24 @@ proc corner_tns {corner side} {
   return $total
 }
 
-proc report_mode_timing {mode} {
+proc report_mode_timing {stage mode} {
   report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
-    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > [report_file 6_final_${mode}_setup.rpt]
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > [report_file ${stage}_${mode}_setup.rpt]
   report_checks -path_delay min -scenes fast -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
-    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > [report_file 6_final_${mode}_hold.rpt]
-  report_check_types -violators -max_slew -max_capacitance -max_fanout > [report_file 6_final_${mode}_limits.rpt]
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > [report_file ${stage}_${mode}_hold.rpt]
+  with_case_ports_free [dict get $::case_values $mode] {
+    report_check_types -violators -max_slew -max_capacitance -max_fanout > [report_file ${stage}_${mode}_limits.rpt]
+  }
+  set violated 0
+  set channel [open [report_file ${stage}_${mode}_limits.rpt]]
+  while {[gets $channel line] >= 0} {
+    if {[string match "*(VIOLATED)*" $line]} {
+      incr violated
+    }
+  }
+  close $channel
   set figures [list setup_wns_ps [corner_slack slow max] setup_tns_ps [corner_tns slow max] \
-                 hold_wns_ps [corner_slack fast min] hold_tns_ps [corner_tns fast min]]
+                 hold_wns_ps [corner_slack fast min] hold_tns_ps [corner_tns fast min] limit_violations $violated]
   dict set ::mode_timing $mode $figures
   puts "$mode: [join $figures { }]"
 }
@@ -290,4 +306,17 @@ proc stage_figures {} {
   set core [$block getCoreArea]
   set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
   return [format "cells %d\nutilization_pct %.1f" $cells $utilization]
+}
+
+# The timer gives no slew on a net held by case analysis, but sign-off holds
+# the scan_en tree to the slew limits all the same. Limits are repaired and
+# reported with the port free for that while, and then held at the mode's
+# value again.
+set case_ports {scan_en}
+set case_values {func 0 shift 1}
+proc with_case_ports_free {value body} {
+  unset_case_analysis [get_ports $::case_ports]
+  set failed [catch {uplevel 1 $body} message options]
+  set_case_analysis $value [get_ports $::case_ports]
+  return -options $options $message
 }
