@@ -170,6 +170,6 @@ clock-report: $(CLOCK_REPORT_DB)
 
 # LAYOUT PICTURE
 # The picture of the routed block in doc/floorplan.rst is drawn by this rule.
-layout-picture: $(FLOW_DIR)/6_final.gds
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py --gds $(FLOW_DIR)/6_final.gds \
-	  --platform $(PLATFORM_DIR) --png doc/layout.png > $(FLOW_DIR)/logs/layout_picture.log 2>&1
+layout-picture: $(FLOW_DIR)/6_final.def
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/6_final.def PICTURE=doc/layout.png \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(FLOW_DIR)/logs/layout_picture.log 2>&1
