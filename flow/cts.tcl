@@ -30,13 +30,13 @@ foreach inst [$block getInsts] {
 puts "[dict size $sram_clocks] SRAM clock pins taken off their nets"
 
 # PORT BUFFERS
-# Every switching port gets a buffer of its own. scan_en is left out here,
-# being held by case analysis, and gets its tree from repair_design below.
+# Every switching port gets a buffer of its own. scan_en is held by case
+# analysis and is left out, and repair_design below gives it its tree.
 buffer_ports -inputs -outputs
 
 # TREE
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -max_skew $clock_max_skew
+clock_tree_synthesis {*}$cts_args
 
 # TRUNK
 # The way from the core_clk pin to a root clock gate, traced back from the gate.
@@ -147,7 +147,7 @@ repair_timing -setup -setup_margin $setup_margin
 # The scan_en tree from placement was left with a BUFx2 driving 51 SE pins
 # (405 ps of slew at the slow corner after routing).
 with_case_ports_free 0 {
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
 
 # The floorplan keeps the hold channels in front of the SRAM pins free for

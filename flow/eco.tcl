@@ -96,8 +96,7 @@ if {[dict size $moved] == 0} {
 global_route -end_incremental
 
 # DETAILED ROUTE
-detailed_route -output_drc [report_file 7_eco_drc.rpt] -droute_end_iter $droute_iterations \
-  -droute_time_limit $droute_time_limit -verbose 1
+detailed_route -output_drc [report_file 7_eco_drc.rpt] -droute_end_iter $droute_iterations -verbose 1
 set violations [marker_count [report_file 7_eco_drc.rpt]]
 set antennas [check_antennas -report_file [report_file 7_eco_antenna.rpt]]
 

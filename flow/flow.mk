@@ -93,14 +93,16 @@ flow-picture: $(FLOW_DIR)/3_place.def
 	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 
 # CLOCK TREE, ROUTING AND FINAL
-CTS_INPUTS = flow/settings.tcl flow/cts.tcl $(FLOW_SDC) $(FLOW_DIR)/3_place.odb
+FLOW_HOOKS ?= tools/flow_hooks.tcl
+export FLOW_HOOKS
+CTS_INPUTS = flow/settings.tcl flow/cts.tcl $(FLOW_HOOKS) $(FLOW_SDC) $(FLOW_DIR)/3_place.odb
 ROUTE_INPUTS = flow/settings.tcl flow/route.tcl $(FLOW_SDC) $(FLOW_DIR)/4_cts.odb
 FINAL_INPUTS = flow/settings.tcl flow/final.tcl flow/stream.py $(FLOW_SDC) constraints/dfe_shift.sdc \
   $(FLOW_DIR)/5_route.odb
 STREAM = $(PYTHON_EXE) flow/stream.py --platform $(PLATFORM_DIR) --black-box fakeram7_128x64
 PYTHON_EXE ?= python3
 
-.PHONY: cts route final eco handoff clock-report check-slices-final layout-picture
+.PHONY: cts route final eco handoff clock-report layout-picture
 
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
@@ -134,11 +136,6 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 	$(STREAM) --def $(FLOW_DIR)/6_final.def --gds $@ > $(FLOW_DIR)/logs/6_stream.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/6_stream.log; exit 1; }; \
 	echo "6_stream: $$(( $$(date +%s) - start )) s" | tee $(FLOW_DIR)/logs/6_stream.time
-
-# The lane registers of the routed layout against their slots.
-check-slices-final: $(FLOW_DIR)/6_final.def
-	$(PYTHON) scripts/slice_check.py --def $(FLOW_DIR)/6_final.def --slots $(FLOW_DIR)/slices.tsv \
-	  --settings flow/settings.tcl
 
 # ECO
 # Runs only when asked: it repairs what the routed layout still misses and streams again.

@@ -35,7 +35,7 @@ set_dont_touch $locked_cells
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 with_case_ports_free 0 {
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -60,8 +60,7 @@ if {$overflow > 0 || $wns < $groute_wns_bar || $whs < $groute_whs_bar} {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc [report_file 5_route_drc.rpt] -droute_end_iter $droute_iterations \
-  -droute_time_limit $droute_time_limit -verbose 1
+detailed_route -output_drc [report_file 5_route_drc.rpt] -droute_end_iter $droute_iterations -verbose 1
 set violations [marker_count [report_file 5_route_drc.rpt]]
 puts "detailed route: $violations violations"
 

@@ -179,7 +179,6 @@ set route_adjustments {M2-M7 0.0}
 set groute_wns_bar -15                ;# ps at the slow corner, before detailed routing
 set groute_whs_bar -5                 ;# ps at the fast corner
 set droute_iterations 64
-set droute_time_limit 3600            ;# seconds
 
 # ECO
 set eco_setup_margin 10               ;# ps at the slow corner
@@ -319,4 +318,12 @@ proc with_case_ports_free {value body} {
   set failed [catch {uplevel 1 $body} message options]
   set_case_analysis $value [get_ports $::case_ports]
   return -options $options $message
+}
+
+# ROUTER HOOKS
+# Options that OpenROAD lacks stand in the file that FLOW_HOOKS names.
+set cts_args {}
+set hooks_file [setting_from_env FLOW_HOOKS ""]
+if {$hooks_file ne ""} {
+  source $hooks_file
 }
