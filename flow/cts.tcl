@@ -103,23 +103,12 @@ dict for {name gate} $sram_clocks {
   }
   set feed [[$best findITerm A] getNet]
   $pin connect $feed
-  set buffer [insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [list "[plain_name $sram]/clk"] \
+  insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [list "[plain_name $sram]/clk"] \
     -buffer_name sram_clock -net_name sram_clock]
   incr sram_buffers
   puts "[plain_name $sram] clocked beside [plain_name $best], [um $best_distance] um from its pin"
 }
 
-# SLICE COLUMNS
-# A column of scan flops, one a row, blocks M2 with its pins. Adders that
-# abut it left the global route one M2 track short beside the column, so its
-# neighbours are kept a few sites off.
-set column_cells {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [regexp {^g_lane\[} [plain_name $inst]]} {
-    lappend column_cells $inst
-  }
-}
-set_placement_padding -instances $column_cells -left $column_padding -right $column_padding
 detailed_placement
 
 # TIMING AFTER THE TREE
@@ -188,9 +177,6 @@ repair_timing -hold -hold_margin $hold_margin
 
 # DETAILED PLACEMENT
 detailed_placement
-# Columns that abut each other or the centre cluster cannot keep the padding
-# among themselves, so it is cleared for the check.
-set_placement_padding -instances $column_cells -left 0 -right 0
 check_placement -verbose
 unset_dont_touch $locked_cells
 

@@ -168,7 +168,6 @@ set setup_margin 0
 set slew_margin 10                    ;# percent of the Liberty limits
 set cap_margin 10
 set hold_margin 10                    ;# ps at the fast corner
-set column_padding 2                  ;# sites beside each lane slice register
 set clock_root_loads 4                ;# cells on a clock pin once the tree is built
 set clock_skew_limit 40               ;# ps between register latencies, at each corner
 
