@@ -293,3 +293,160 @@ Checks
 
 The rule cases in ``tests/cases`` each break one floorplan rule, and ``make
 check-floorplan-cases`` expects each to be refused for that rule.
+
+Clock tree
+----------
+
+``core_clk`` enters at the middle of the south edge. Its trunk is two
+buffers on a straight vertical line, one at the pin and one just below the
+root clock gates at the die centre. The tree builder then builds one branch
+below each root gate (one per region tile, one for the lanes and output
+stage, one for the tracker) and one on the free branch, and balances them
+against each other. ``ring_clk`` gets a small tree of its own. Clock wires
+are estimated with the resistance and capacitance of M5, where the tree is
+routed, and the skew of the tree is bounded to 30 ps.
+
+The tree builder would put the SRAMs on a macro tree of their own, clocked
+well ahead of their registers. We take the SRAM clock pins off their nets
+before the tree. After it, each SRAM gets a buffer of its own, of the size of
+the leaf buffer nearest to its pin and fed from the same net, so that it is
+clocked with the registers of its own tile. The SRAM pin (25 fF) is not hung
+on the leaf itself, which would slow that leaf's registers.
+
+Once the tree stands, the constraints are read again, so that the port
+budgets count from the mean clock arrival, and timing is repaired with both
+corners loaded: setup at the slow corner (SS) and hold at the fast one (FF)
+with a margin of 10 ps. The hold channels in front of the SRAM pins are
+opened for this step (336 blockages at four regions). Every switching port
+gets a buffer, and the ``scan_en`` tree is repaired against the slew limits
+with its case analysis lifted, since the timer sees no slew on a net held
+constant. The lane registers stay locked on
+their slots.
+
+The figures below are from ``make clock-report`` on the routed layout of the
+four-region netlist (layout 6 of the runs table), with the extracted
+parasitics read for each corner. The latency of a register is the arrival of
+its rising clock edge, midway between early and late. The root gates and the
+SRAMs are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Insertion delay, mean (ps)
+     - Skew (ps)
+   * - ``core_clk``
+     - SS
+     - 7,821
+     - 207.5
+     - 11.0
+   * - ``core_clk``
+     - FF
+     - 7,821
+     - 122.2
+     - 8.0
+   * - ``ring_clk``
+     - SS
+     - 96
+     - 81.2
+     - 1.7
+   * - ``ring_clk``
+     - FF
+     - 96
+     - 48.0
+     - 2.1
+
+The report fails on a layout whose clock pins drive more than four cells (no
+tree), on one without routed nets, and on a skew over 40 ps. It was seen to
+refuse the placed database for the first two reasons.
+
+Routing
+-------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. M1 is left to the
+cell pins, and M8 and M9 carry the supply alone. The global route runs
+with no capacity adjustment on M2 to M7. With the usual 0.25 it overflowed
+beside the lane slice columns near the die centre, where the scan flops of a
+column block M2 with their pins, although detailed routing closed the same
+design with no violation. The run record of the global route congestion
+gives the figures.
+
+The routing stage repairs timing once more on the global routes, routes
+globally again from scratch and judges the result before detailed routing
+starts: the overflow must be zero, setup at SS no worse than -15 ps and hold
+at FF no worse than -5 ps, or the stage stops. Detailed routing must end
+with no violation. The antenna check runs as well, and finds nothing, as the
+technology LEF has no antenna rules.
+
+Final layout and streaming
+--------------------------
+
+The final stage fills the rows with filler cells (no decaps, which can
+break the spacing to wires once the routing stands), connects the supplies
+and writes the database, the DEF, the netlist and the constraints. The
+layout is extracted with the platform's rules, and the one result is read
+for each corner on its own. Setup is reported at SS and hold at FF, for
+``func`` and then for ``shift``.
+
+``flow/stream.py`` streams the GDS with KLayout. It takes the layer map and
+the LEF/DEF options from the platform's technology file, gives the LEF files
+with full paths (the file's own paths are relative and would lose the vias)
+and takes every standard cell from the kit's GDS. ``fakeram7_128x64`` has no
+layout in the kit, so its cell holds only the pins of its LEF, and sign-off
+treats it as a black box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (four regions, layout 6)
+     - Flow
+     - Layout sign-off
+   * - Worst setup slack, SS, ``func``
+     - +32.7 ps
+     - +43.0 ps
+   * - Worst hold slack, FF, ``func``
+     - +8.3 ps
+     - +8.1 ps
+   * - Worst setup slack, SS, ``shift``
+     - +194.4 ps
+     - +210.0 ps
+   * - Total negative slack
+     - 0
+     - 0
+   * - Global route overflow
+     - 0
+     -
+   * - Router violations
+     - 0
+     - 0
+   * - Cells (no fill or taps)
+     - 51,003
+     - 50,999 placed
+   * - Utilization
+     - 62.6%
+     - 62.6%
+   * - Run time (4 threads): tree, routing, final, GDS
+     - 21 s, 16 s, 7 s, 4 s
+     -
+
+The sign-off column is from ``signoff run`` with the groups slack,
+electrical, clocks, placement, routing, grid and macros. Paths through the
+SRAMs rest on its typical-only view and are estimates. Drc, lvs, antenna,
+power and ir were not run on this layout.
+
+The ECO stage (``make eco``) reads the final database with its extracted
+parasitics, repairs setup to 10 ps and hold to 12 ps, moves only new and
+resized cells, removes the wires of every net whose pins changed or whose
+cells moved, and routes them again. It writes ``7_eco`` files and its own
+GDS. ``make handoff`` writes the LEF abstract, the Liberty views at SS and at
+FF (each in a session of its own, from a copy of the constraints without
+``set_driving_cell``), the netlist, the SPEF, the constraints and the GDS to
+``build/handoff``.
+
+The picture of the routed block is drawn by ``make layout-picture`` from
+the final DEF.
+
+.. image:: layout.png
+   :width: 100%

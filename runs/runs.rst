@@ -1,0 +1,91 @@
+Runs
+====
+
+Layout runs, each on the netlist of its time. WNS and TNS are setup at the
+slow corner (SS) and the worst hold is at the fast corner (FF), from the
+flow's own reports at the stage reached, in ps. Overflow is in tracks of
+the global route, and the DRC count is that of the detailed router. Area is
+the utilization of the core by cells, taps and SRAMs. A dash marks a figure
+that the run did not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS
+     - TNS
+     - Worst hold
+     - Overflow
+     - DRC count
+     - Area
+   * - layout 1
+     - six regions
+     - global route, stopped
+     - +25.0
+     - 0
+     - +1.8
+     - 112
+     - -
+     - 61.9%
+   * - layout 2
+     - six regions
+     - detailed route (trial copy)
+     - +19.8
+     - 0
+     - +10.2
+     - 7
+     - 0
+     - -
+   * - layout 3
+     - six regions
+     - final
+     - +29.5
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - -
+   * - layout 4
+     - four regions
+     - final, layout sign-off failed
+     - +32.5
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 62.6%
+   * - layout 5
+     - four regions
+     - final, layout sign-off passed
+     - +24.9
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 62.6%
+   * - layout 6
+     - four regions
+     - final, layout sign-off passed
+     - +32.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 62.6%
+   * - layout 7
+     - four regions
+     - ECO on layout 6
+     - +32.5
+     - 0
+     - +12.2
+     - -
+     - 0
+     - 63.1%
+
+Layouts 1 to 3 are described in the record of the global route congestion
+beside the lane slices, layouts 4 to 6 in that of the layout sign-off, and
+layout 7 in that of the ECO. The global-route figures of layouts 1 and 2 are
+estimates on global routes, those from the final stage come from the
+extracted layout.
