@@ -1,6 +1,6 @@
 # SIMULATOR OF THE OWN CHECKS
 # Four-state runs of the scan, reset and power testbenches. Without specify blocks, the kit's cells
-# switch in zero time.
+# switch in zero time. Extra --top options and plusargs go in MORE.
 
 CHECK_SIM_THREADS ?= $(TOOL_THREADS)
 
@@ -8,5 +8,3 @@ CHECK_SIM_THREADS ?= $(TOOL_THREADS)
 check_sim = poppy sim -f $(1)/files.f --top $(2) --timescale 1ns/1ps -nospecify \
   --threads $(CHECK_SIM_THREADS) --build-threads $(CHECK_SIM_THREADS) --cache $(1)/cache $(3) > $(1)/sim.log 2>&1
 
-# $(call check_sim_vcd,DIR,TOP,VCD,MORE): the same, with every net of the design written to VCD
-check_sim_vcd = $(call check_sim,$(1),$(2),-vcd $(3) $(4))
