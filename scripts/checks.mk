@@ -127,3 +127,37 @@ check-utilization-case:
 check-slices-routed:
 	@$(call need,$(CHECK_DEF) $(CHECK_SLOTS))
 	$(PYTHON) scripts/slice_check.py --def $(CHECK_DEF) --slots $(CHECK_SLOTS) --settings flow/settings.tcl
+
+# IDLE POWER
+# The workload run of the testbench on the layout's netlist, its activity cut into the full-load and idle
+# windows that the run prints, and the power of each window at the typical corner. The layout's files are
+# copied first, since the flow may write new ones during the run.
+POWER_DIR := $(CHECKS_DIR)/idle_power
+POWER_STAGE ?= $(if $(wildcard $(BUILD)/flow/6_final.def),6_final,3_place)
+POWER_LAYOUT := $(POWER_DIR)/layout
+POWER_FILES = $(CHECK_CELLS) models/fakeram7_128x64.sv $(POWER_LAYOUT)/$(POWER_STAGE).v tb/dfe_model.sv tb/dfe_tb.sv \
+  scripts/idle_power.sv
+
+# $(call idle_power_ratio,MORE)
+define idle_power_ratio
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/idle_power.py --log $(POWER_DIR)/sim.log \
+	  --vcd $(POWER_DIR)/workload.vcd --out $(POWER_DIR) --netlist $(POWER_LAYOUT)/$(POWER_STAGE).v \
+	  --def $(POWER_LAYOUT)/$(POWER_STAGE).def $(if $(filter 6_final,$(POWER_STAGE)),--spef $(POWER_LAYOUT)/$(POWER_STAGE).spef) \
+	  --sdc constraints/dfe_func.sdc --max-pct $(IDLE_POWER_MAX_PCT) $(1)
+endef
+
+check-idle-power: $(CHECK_CELLS)
+	@$(call need,$(addprefix $(BUILD)/flow/$(POWER_STAGE),.v .def $(if $(filter 6_final,$(POWER_STAGE)),.spef)))
+	@mkdir -p $(POWER_LAYOUT)
+	cp $(addprefix $(BUILD)/flow/$(POWER_STAGE),.v .def $(if $(filter 6_final,$(POWER_STAGE)),.spef)) $(POWER_LAYOUT)/
+	printf "%s\n" $(abspath $(POWER_FILES)) > $(POWER_DIR)/files.f
+	$(call check_sim,$(POWER_DIR),dfe_tb,--top idle_power_dump +test=workload +period_ns=0.941 \
+	  +vcd=$(abspath $(POWER_DIR))/workload.vcd) || { tail -5 $(POWER_DIR)/sim.log; exit 1; }
+	grep "^FIGURE" $(POWER_DIR)/sim.log
+	$(call idle_power_ratio)
+
+# The idle window of the last check-idle-power run with every core_clk tree net toggling
+check-idle-power-case:
+	@$(call need,$(POWER_DIR)/idle.vcd $(POWER_DIR)/workload.vcd)
+	$(PYTHON) tests/cases/check_idle_power_clocks.py --vcd $(POWER_DIR)/idle.vcd --out $(POWER_DIR)/idle_clocks.vcd
+	$(call expect_failure,idle_power_case,$(call idle_power_ratio,--idle-vcd $(abspath $(POWER_DIR))/idle_clocks.vcd),FAIL: idle power)
