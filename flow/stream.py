@@ -38,14 +38,16 @@ def main():
     config.read_lef_with_def = False
     config.paths_relative_to_cwd = True
 
-    # Standard cells come from the kit's GDS, macros without one from their LEF.
+    # Every cell is taken from the kit's GDS and none is drawn from its LEF,
+    # because LEF pin and obstruction shapes on top of the drawn cell make it
+    # differ from the library. A macro with no GDS stays an empty cell.
     cell_layouts = []
     for path in cell_gds:
         library = db.Layout()
         library.read(path)
         cell_layouts.append(library)
     config.macro_layouts = cell_layouts
-    config.macro_resolution_mode = 1
+    config.macro_resolution_mode = 2
 
     layout = db.Layout()
     layout.read(args.def_file, options)
