@@ -33,7 +33,7 @@ define expect_failure
 endef
 
 # CELL MODELS
-# The kit ships its Verilog models in RVT only; the copy renames them for each flavour a netlist uses.
+# The kit ships its Verilog models in RVT only, so the copy renames them for each flavour a netlist uses.
 $(CHECK_CELLS): $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*.v) $(KIT_VERILOG)/empty.v
 	@mkdir -p $(dir $@)
 	for flavour in L SL; do \
@@ -43,7 +43,7 @@ $(CHECK_CELLS): $(wildcard $(KIT_VERILOG)/asap7sc7p5t_*.v) $(KIT_VERILOG)/empty.
 	done > $@
 
 # SCAN SHIFT
-# The chain lengths come from tracing the netlist; the testbench then shifts a pattern through each chain.
+# The chain lengths come from tracing the netlist. The testbench then shifts a pattern through each chain.
 SCAN_DIR := $(CHECKS_DIR)/scan
 
 # $(call scan_run,NETLIST,DIR)
@@ -132,7 +132,7 @@ check-slices-routed:
 # The workload run of the testbench on the layout's netlist, its activity cut into the full-load and idle
 # windows that the run prints, and the power of each window at the typical corner. The layout's files are
 # copied first, since the flow may write new ones during the run.
-POWER_DIR := $(CHECKS_DIR)/idle_power
+POWER_DIR ?= $(CHECKS_DIR)/idle_power
 POWER_STAGE ?= $(if $(wildcard $(BUILD)/flow/6_final.def),6_final,3_place)
 POWER_LAYOUT := $(POWER_DIR)/layout
 POWER_FILES = $(CHECK_CELLS) models/fakeram7_128x64.sv $(POWER_LAYOUT)/$(POWER_STAGE).v tb/dfe_model.sv tb/dfe_tb.sv \
