@@ -31,7 +31,7 @@ specify blocks, so cells switch in zero time.
    * - Reset from X
      - ``check-reset-x``
      - RTL and ``6_final.v``
-     - 0 unknown outputs in 400 core and 40 ring cycles
+     - 0 unknown outputs in 400 core and 40 ring cycles, 200 groups
      - pass
    * - SLVT share
      - ``check-vt-share``
@@ -93,9 +93,15 @@ at 941 ps and 10 ns. It first confirms that ``dec_valid`` and
 ``ring_out_valid`` are unknown before the reset, then samples every output
 but ``scan_out`` on each falling edge of its own clock from the release on:
 400 ``core_clk`` cycles for ``dec_*`` and 40 ``ring_clk`` cycles for
-``ring_out_*``. Each must be known and zero, as the specification and the
-interface note (section Data transfer) require with no traffic. Both the RTL
-and the routed netlist pass.
+``ring_out_*``. Each must be known, and zero until the first group is
+delivered, as the specification and the interface note (section Data
+transfer) require. From the 100th core cycle after the release, 200 groups
+of random samples are sent, so that history from before the reset would
+show up as X if it reached a decision. Both the RTL and the routed netlist
+pass, with all 200 groups delivered::
+
+  checked 400 core cycles and 40 ring cycles after release, 200 groups delivered
+  RESET PASS
 
 The bad input ``tests/cases/check_reset_x_output.patch`` removes the reset
 of ``dec_sample_q`` from the output stage, in a copy under
@@ -273,6 +279,6 @@ Open and unchecked
 - The scan check shifts only. Capture, and the ring chain's behaviour with
   a core reset during shift, are not tested. Its bad input breaks chain 8
   only.
-- The reset check holds every input quiet after the release. It does not
-  show that a first group after the reset decodes without X.
+- The reset check sends no ring access after the release, and asserts each
+  reset only once, both together from X.
 - The idle window is the bench's own, with no ring access during it.

@@ -11,12 +11,16 @@ module reset_x_tb;
   localparam real RING_RESET_NS = 4.0 * RING_PERIOD_NS;
   localparam int CORE_CHECK_CYCLES = 400;
   localparam int RING_CHECK_CYCLES = 40;
+  localparam int TRAFFIC_START = 100;                     // core cycles after the release
+  localparam int TRAFFIC_CYCLES = 200;
 
   // CLOCKS AND PORTS
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
   logic core_rst_n = 1'bx;
   logic ring_rst_n = 1'bx;
+  logic eq_valid = 1'b0;
+  logic [59:0] eq_sample = '0;
   wire [8:0] scan_out;
   wire dec_valid;
   wire [11:0] dec_decision;
@@ -32,8 +36,8 @@ module reset_x_tb;
     .scan_en       (1'b0),
     .scan_in       (9'd0),
     .scan_out      (scan_out),
-    .eq_valid      (1'b0),
-    .eq_sample     (60'd0),
+    .eq_valid      (eq_valid),
+    .eq_sample     (eq_sample),
     .dec_valid     (dec_valid),
     .dec_decision  (dec_decision),
     .dec_sample    (dec_sample),
@@ -52,6 +56,9 @@ module reset_x_tb;
 
   // RESETS
   int errors = 0;
+  int core_checked = 0;
+  int ring_checked = 0;
+  int delivered = 0;
   bit core_checking = 0;
   bit ring_checking = 0;
 
@@ -80,20 +87,34 @@ module reset_x_tb;
     join
   end
 
-  // CHECKS
-  // Outputs are sampled on the falling edge of their own clock from the release of the pin on.
-  int core_checked = 0;
-  int ring_checked = 0;
+  // TRAFFIC
+  // Groups after the quiet part show that history from before the reset never reaches an output as X.
+  int seed = 5;
 
+  always @(negedge core_clk) begin
+    if (core_checking && core_checked >= TRAFFIC_START && core_checked < TRAFFIC_START + TRAFFIC_CYCLES) begin
+      eq_valid <= 1'b1;
+      eq_sample <= {$urandom(seed), $urandom(seed + 1)};
+      seed = seed + 2;
+    end else begin
+      eq_valid <= 1'b0;
+    end
+  end
+
+  // CHECKS
+  // Outputs are sampled on the falling edge of their own clock from the release of the pin on. The
+  // decision outputs read zero until the first group is delivered, and are never unknown.
   always @(negedge core_clk) begin
     if (core_checking && core_checked < CORE_CHECK_CYCLES) begin
       core_checked++;
-      if ($isunknown({dec_valid, dec_decision, dec_sample}) || {dec_valid, dec_decision, dec_sample} != '0) begin
+      if ($isunknown({dec_valid, dec_decision, dec_sample}) ||
+          (!delivered && {dec_valid, dec_decision, dec_sample} != '0 && dec_valid !== 1'b1)) begin
         errors++;
         if (errors <= 10)
           $display("RESET FAIL %0.3f ns: dec_valid %b, dec_decision %h, dec_sample %h", $realtime, dec_valid,
                    dec_decision, dec_sample);
       end
+      if (dec_valid === 1'b1) delivered++;
     end
   end
 
@@ -111,7 +132,12 @@ module reset_x_tb;
 
   initial begin
     wait (core_checked == CORE_CHECK_CYCLES && ring_checked == RING_CHECK_CYCLES);
-    $display("checked %0d core cycles and %0d ring cycles after release", core_checked, ring_checked);
+    $display("checked %0d core cycles and %0d ring cycles after release, %0d groups delivered", core_checked,
+             ring_checked, delivered);
+    if (delivered != TRAFFIC_CYCLES) begin
+      $display("RESET FAIL %0d groups sent and %0d delivered", TRAFFIC_CYCLES, delivered);
+      errors++;
+    end
     if (errors) $error("RESET FAIL %0d samples with an unknown or nonzero output", errors);
     else $display("RESET PASS");
     $finish;
