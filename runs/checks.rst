@@ -230,8 +230,10 @@ Crossings
 We added ``[[crossing]]`` entries to the sign-off configuration and ran
 ``signoff run signoff/dfe.toml --only crossings,structure,size --out
 build/signoff_crossings``. The run reads the netlist of the routed DEF
-(7,917 flops), not the synthesized one, since the configuration names the
-DEF. The first run found 1,625 unlisted crossings.
+(7,917 flops), not the synthesized one. The check reads the routed
+database only: a run on a copy of the configuration without the DEF was
+refused with "the configuration has no files.odb", so the synthesized
+netlist was not judged. The first run found 1,625 unlisted crossings.
 
 .. list-table::
    :header-rows: 1
