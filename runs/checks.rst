@@ -82,6 +82,12 @@ passes, since SI is connected, and the shift is refused::
 
   SCAN FAIL chain 8: 256 of 256 bits wrong after 96 shifts, first at shift 96 (got x, want 0)
 
+A second one, ``tests/cases/check_scan_si_open.sed``, ties the SI pin of
+``u_ring.fetch_data_q[5]`` low, and the trace refuses it before any
+simulation::
+
+  error: chain 8: net 1'b0 has no driver and is not scan_in[8]
+
 Reset from X
 ------------
 
@@ -278,9 +284,8 @@ Open and unchecked
   constraints. Nothing of ours tests it.
 - All simulations are zero-delay. Shift timing and glitch power are left to
   timing sign-off and are not counted here.
-- The scan check shifts only. Capture, and the ring chain's behaviour with
-  a core reset during shift, are not tested. Its bad input breaks chain 8
-  only.
+- The scan check shifts only, with both resets released. Capture is not
+  tested, and both bad inputs break chain 8.
 - The reset check sends no ring access after the release, and asserts each
   reset only once, both together from X.
 - The idle window is the bench's own, with no ring access during it.

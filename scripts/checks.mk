@@ -62,13 +62,18 @@ check-scan: $(CHECK_CELLS)
 	@echo "netlist: $(CHECK_NETLIST)"
 	$(call scan_run,$(CHECK_NETLIST),$(SCAN_DIR))
 
-# One flop of chain 8 has its scan enable tied low, so the chain loads D in its place.
+# One flop of chain 8 has its scan enable tied low, so the chain loads D in its place. In the second
+# case the scan input of another is tied low, which cuts the chain before the simulation starts.
 check-scan-case: $(CHECK_CELLS)
 	@$(call need,$(CHECK_NETLIST))
 	@mkdir -p $(SCAN_DIR)/case
 	sed -f tests/cases/check_scan_se_tied.sed $(CHECK_NETLIST) > $(SCAN_DIR)/case/se_tied.v
 	@! cmp -s $(CHECK_NETLIST) $(SCAN_DIR)/case/se_tied.v || { echo "the case changed nothing"; exit 1; }
 	$(call expect_failure,scan_case,$(MAKE) --no-print-directory scan-case-run,SCAN FAIL chain)
+
+	sed -f tests/cases/check_scan_si_open.sed $(CHECK_NETLIST) > $(SCAN_DIR)/case/si_open.v
+	@! cmp -s $(CHECK_NETLIST) $(SCAN_DIR)/case/si_open.v || { echo "the case changed nothing"; exit 1; }
+	$(call expect_failure,scan_case_open,$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_DIR)/case/si_open.v,has no driver)
 
 .PHONY: scan-case-run
 scan-case-run:

@@ -55,7 +55,8 @@ module dfe_scan_tb;
       int value;
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) || length[chain] < 1)
         $fatal(1, "SCAN FAIL no length for chain %0d", chain);
-      void'($value$plusargs($sformatf("invert%0d=%%d", chain), value));
+      if (!$value$plusargs($sformatf("invert%0d=%%d", chain), value))
+        $fatal(1, "SCAN FAIL no inversion for chain %0d", chain);
       invert[chain] = value[0];
       if (length[chain] > longest) longest = length[chain];
     end
