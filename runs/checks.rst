@@ -160,10 +160,18 @@ kept::
     row at y 77.490 um: x 20.088 to 24.300 um, 78 sites
     row at y 77.490 um: x 129.060 to 133.272 um, 78 sites
 
-We did not trace the cause. The gaps match the hold channels of the row
-that straddles the halo, whose blockage may still stand when the fill is
-placed. The layout must fill these sites or show that the gaps are
-harmless. The
+The final DEF still holds two placement blockages, exactly over these
+gaps::
+
+  BLOCKAGES 2 ;
+      - PLACEMENT RECT ( 20088 77490 ) ( 24280 77760 ) ;
+      - PLACEMENT RECT ( 129080 77490 ) ( 133272 77760 ) ;
+
+They are the hold channel blockages of the row that straddles the halo. The
+clock tree stage lifts only the channel blockages that lie inside the
+SRAM's box widened by its halo, which starts at y = 77.736 um, so these two,
+starting at 77.490 um, stay and keep the fill out. The layout must lift
+them too, or fill these sites. The
 small DEF ``tests/cases/check_utilization_gap.def`` has one filler removed
 and is refused for 2 empty sites, while ``check_vt_slvt.def``, whose row is
 full, passes.
@@ -277,8 +285,9 @@ sign-off takes it on the reason and does not verify it. With these entries::
 Open and unchecked
 ------------------
 
-- The rows of the routed layout have 156 empty sites (above). This check
-  fails until the layout fills them.
+- The rows of the routed layout have 156 empty sites under two hold channel
+  blockages that the clock tree stage leaves (above). This check fails until
+  the layout fills them.
 - The asynchronous assertion of both resets into every flop rests on the
   written reason of the crossing entries and on the one-period bound of the
   constraints. Nothing of ours tests it.
