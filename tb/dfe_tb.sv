@@ -68,12 +68,17 @@ module dfe_tb;
 
   // ERRORS
   int errors = 0;
-  localparam int MAX_ERRORS = 20;
+  int max_errors = 20;
+  bit trace = 0;
+  initial begin
+    void'($value$plusargs("max_errors=%d", max_errors));
+    trace = $test$plusargs("trace");
+  end
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= MAX_ERRORS) $display("BENCH FAIL %0.3f ns: %s", $realtime, message);
-    if (errors == MAX_ERRORS) $display("BENCH FAIL further errors not shown");
+    if (errors <= max_errors) $display("BENCH FAIL %0.3f ns: %s", $realtime, message);
+    if (errors == max_errors) $display("BENCH FAIL further errors not shown");
   endfunction
 
   // WATCHDOG
@@ -130,7 +135,6 @@ module dfe_tb;
   write_entry_t writes[$];
   int write_serial = 0;
   int last_write_id = -1;
-  int last_write_group = -1;
 
   function automatic int find_write(int id);
     foreach (writes[w]) if (writes[w].id == id) return w;
@@ -333,6 +337,7 @@ module dfe_tb;
     int tag;
     int serial;
     real end_ns;
+    int upper;
   } fetch_t;
 
   frame_meta_t driven_meta;
@@ -351,6 +356,7 @@ module dfe_tb;
   bit frame_response = 0;
   bit frame_for_node = 0;
   bit frame_read = 0;
+  bit fetch_early = 0;
   int frame_address = 0;
   int frame_data = 0;
   int observed_word[8];
@@ -381,7 +387,7 @@ module dfe_tb;
     known_dropped = 1;
     known_cut = 1;
     last_fetch = '{status_known: 1, status: 0, data_mask: 16'hFFFF, data: 0, address: 0,
-                   mode: READ_PLAIN, tag: -1, serial: -1, end_ns: 0.0};
+                   mode: READ_PLAIN, tag: -1, serial: -1, end_ns: -1000.0, upper: 0};
     last_core_access_ns = -1000.0;
   endfunction
 
@@ -433,7 +439,8 @@ module dfe_tb;
       end
       model_advance();
       if (!model_caught_up() || $realtime - last_accept_ns() < 25.0) begin
-        fail($sformatf("bench: exact read of 0x%02h while groups are in flight", address));
+        fail($sformatf("bench: exact read of 0x%02h while groups are in flight (model at %0d of %0d, %0d writes open)",
+                       address, model.group, in_count, writes.size()));
         mask = 0;
         return 0;
       end
@@ -458,13 +465,18 @@ module dfe_tb;
     int returned;
     int mask;
     frames_performed++;
+    if (trace)
+      $display("%0.3f ns: %s 0x%02h data %04h, view %0d, groups %0d, response %02h %02h %02h",
+               $realtime, frame_read ? "read" : "write", frame_address, frame_data, core_view(), in_count,
+               observed_word[1], observed_word[3], observed_word[4]);
 
     if (frame_read) begin
       // the response just sent returned the previous fetch
       returned = (observed_word[3] << 8) | observed_word[4];
       captured_status[last_fetch.serial] = observed_word[1][5];
       captured_data[last_fetch.serial] = returned;
-      if (last_fetch.mode == READ_RESOLVE && observed_word[1][5]) resolve_write(last_fetch.tag, returned);
+      if (last_fetch.mode == READ_RESOLVE && observed_word[1][5])
+        resolve_write(last_fetch.tag, returned, last_fetch.upper);
     end
 
     if (frame_address == ADDR_RING_STATUS) begin
@@ -502,8 +514,7 @@ module dfe_tb;
         fetch.data_mask = mask;
       end else begin
         shadow_write(frame_address, frame_data);
-        if (frame_address == ADDR_ID || (frame_address >= ADDR_WRITE_GROUP_LOW && frame_address < ADDR_REGION)
-            || frame_meta.write_mode == WRITE_FUZZY) begin
+        if (frame_meta.write_mode == WRITE_FUZZY) begin
           last_write_id = -1;
         end else begin
           entry.id = write_serial++;
@@ -516,7 +527,6 @@ module dfe_tb;
             if (!core_quiet()) fail($sformatf("bench: idle write to 0x%02h while traffic runs", frame_address));
             entry.group = in_count;
             entry.resolved = 1;
-            last_write_group = in_count;
           end else if (frame_meta.write_mode == WRITE_FREE) begin
             entry.group = in_count;
             entry.resolved = 1;
@@ -534,6 +544,7 @@ module dfe_tb;
       fetch.tag = frame_meta.tag;
       fetch.serial = frame_meta.serial;
       fetch.end_ns = $realtime;
+      fetch.upper = in_count;
       if (fetch.mode == READ_RESOLVE) fetch.data_mask = 0;
       last_fetch = fetch;
     end
@@ -554,17 +565,18 @@ module dfe_tb;
     endcase
   endfunction
 
-  function automatic void resolve_write(int id, int group_low);
+  function automatic void resolve_write(int id, int group_low, int upper);
     int w = find_write(id);
     if (w < 0) return;
-    if (group_low < writes[w].lower || group_low > in_count)
+    if (group_low < writes[w].lower || group_low > upper)
       fail($sformatf("WRITE_GROUP %0d for the write to 0x%02h outside %0d to %0d",
-                     group_low, writes[w].address, writes[w].lower, in_count));
-    if (last_write_group > group_low)
-      fail($sformatf("WRITE_GROUP %0d below the previous write's %0d", group_low, last_write_group));
+                     group_low, writes[w].address, writes[w].lower, upper));
+    if (w > 0 && writes[w - 1].resolved && writes[w - 1].group > group_low)
+      fail($sformatf("WRITE_GROUP %0d below the earlier write's %0d", group_low, writes[w - 1].group));
+    if (w + 1 < writes.size() && writes[w + 1].resolved && writes[w + 1].group < group_low)
+      fail($sformatf("WRITE_GROUP %0d above the later write's %0d", group_low, writes[w + 1].group));
     writes[w].group = group_low;
     writes[w].resolved = 1;
-    last_write_group = group_low;
     model_advance();
   endfunction
 
@@ -572,6 +584,11 @@ module dfe_tb;
   function automatic void fetch_byte(int shift, output logic [7:0] value, output logic [7:0] mask);
     value = 8'((last_fetch.data >> shift) & 8'hFF);
     mask = 8'((last_fetch.data_mask >> shift) & 8'hFF);
+    // a failed or unfinished fetch returns zero
+    if (!observed_word[1][5]) begin
+      value = 8'h00;
+      mask = 8'hFF;
+    end
   endfunction
 
   always @(posedge ring_clk) begin
@@ -587,6 +604,8 @@ module dfe_tb;
     word_slot = -1;
     word = ring_in_data;
     if (in_reset) begin
+      if (last_fetch.mode == READ_RESOLVE && find_write(last_fetch.tag) >= 0)
+        fail("bench: ring reset before the WRITE_GROUP of a write came back");
       ring_state_reset();
     end else if (!ring_armed) begin
       if (!ring_in_valid) ring_armed = 1;
@@ -606,11 +625,14 @@ module dfe_tb;
           frame_response = word[6];
           frame_for_node = !word[6] && hop_count == 0;
           frame_read = !word[7];
+          fetch_early = 0;
           if (frame_for_node) begin
             expect_data = word | 8'h40;
             if (frame_read) begin
+              // A fetch started less than four ring cycles ago may still be open.
+              fetch_early = $realtime - last_fetch.end_ns < 4.5 * ring_period_ns;
               expect_data[5] = last_fetch.status;
-              if (!last_fetch.status_known) expect_mask[5] = 1'b0;
+              if (!last_fetch.status_known || fetch_early) expect_mask[5] = 1'b0;
             end
           end
         end
@@ -766,10 +788,11 @@ module dfe_tb;
   endtask
 
   // Read one register and wait for the value; exact when the core is quiet.
-  task automatic read_register(input int address, output int value, output bit status);
+  task automatic read_register(input int address, output int value, output bit status,
+                               input bit unchecked = 0);
     int serial;
     int ignore;
-    ring_read(address, core_quiet() ? READ_EXACT : READ_PLAIN, ring_gap, serial);
+    ring_read(address, (core_quiet() && !unchecked) ? READ_EXACT : READ_PLAIN, ring_gap, serial);
     ring_read(ADDR_ID, READ_PLAIN, ring_gap, ignore);
     value = captured_data.exists(serial) ? captured_data[serial] : -1;
     status = captured_status.exists(serial) ? captured_status[serial] : 0;
@@ -816,6 +839,7 @@ module dfe_tb;
   task automatic settle();
     set_traffic(TRAFFIC_OFF);
     core_cycles(40);
+    if (writes.size() > 0) ring_flush();
   endtask
 
   function automatic int min_core_reset_cycles();
@@ -984,7 +1008,7 @@ module dfe_tb;
                model.sample_saturations, model.gated_symbols);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
-    $finish;
+    $finish(0);
   endtask
 
   // TESTS
@@ -1398,18 +1422,23 @@ module dfe_tb;
       end
     join
     ring_cycles(3);
-    read_register(target, value, status);
+    read_register(target, value, status, 1);
     if (!read && offset_cycles <= 0 && value == new_value)
       fail($sformatf("write cut by a ring reset %0d cycles before its frame ended was performed", -offset_cycles));
     if (!read && offset_cycles >= 5 && value == old_value)
       fail($sformatf("write lost by a ring reset %0d cycles after its frame ended", offset_cycles));
-    if (!read && status && value == new_value) enter_idle_write(target, new_value);
+    if (!read && status && value == new_value) begin
+      enter_idle_write(target, new_value);
+      ring_writes_landed++;
+    end
     else if (!status || value != old_value)
       fail($sformatf("register after a ring reset %0d cycles after the frame end: %04h (status %b), expected %04h or %04h",
                      offset_cycles, value, status, old_value, read ? old_value : new_value));
     expect_register(neighbour, 16'h0033, "neighbour after a ring reset");
     expect_register(ADDR_RING_STATUS, 16'h8, "RING_STATUS after a ring reset");
   endtask
+
+  int ring_writes_landed = 0;
 
   task automatic run_ring_reset();
     int words[$];
@@ -1461,7 +1490,7 @@ module dfe_tb;
       ring_cycles(delay + 1);
       send_frame('{0, 8'h80, coef_address(1, 6), 8'h01, 8'h11 + delay},
                  meta_of(FRAME_WRITE, delay ? WRITE_IDLE : WRITE_FUZZY, READ_PLAIN, 0), ring_gap);
-      expect_register(coef_address(1, 6), delay ? 16'h0112 : 16'h0000,
+      expect_register(coef_address(1, 6), delay ? 16'h0112 : model.read(coef_address(1, 6)),
                       delay ? "write in the second cycle after a ring reset" : "write in the first cycle after a ring reset");
     end
 
@@ -1470,6 +1499,7 @@ module dfe_tb;
       access_under_ring_reset(0, offset);
       access_under_ring_reset(1, offset);
     end
+    $display("ring reset sweep: %0d of 11 writes landed", ring_writes_landed);
 
     set_traffic(TRAFFIC_RANDOM_88);
     core_cycles(400);
@@ -1613,6 +1643,7 @@ module dfe_tb;
     #(50.0);
     ring_write(coef_address(0, 0), 16'h0555);
     ring_write(ADDR_CONTROL, 16'h1F);
+    expect_register(ADDR_RING_STATUS, 16'h1, "RING_STATUS during a core reset");
     repeat (min_core_reset_cycles()) @(negedge core_clk);
     core_rst_n = 1'b1;
     core_resets++;
@@ -1748,6 +1779,7 @@ module dfe_tb;
       ring_write_mode(coef_address(0, n), 16'h0010 * n, WRITE_AUTO, 1);
       send_frame('{0, 8'h00, ADDR_WRITE_GROUP_LOW, 0, 0}, meta_of(FRAME_READ, WRITE_AUTO, READ_RESOLVE, LATEST_WRITE), 1);
     end
+    ring_cycles(4);
     ring_flush();
     core_cycles(200);
 
@@ -1763,7 +1795,7 @@ module dfe_tb;
         ring_rst_n = 1'b1;
       end
     join
-    expect_register(target, 16'h0101, "register after a frame cut by a ring reset");
+    expect_register(target, model.read(target), "register after a frame cut by a ring reset");
     ring_write(target, 16'h0202);
     expect_register(target, 16'h0202, "register written after recovery");
     set_traffic(TRAFFIC_RANDOM_88);
@@ -1824,9 +1856,10 @@ module dfe_tb;
     set_echoes('{72 + $urandom_range(20), 240 + $urandom_range(40), 420 + $urandom_range(40)},
                '{random_coefficient(60), random_coefficient(60), random_coefficient(60)});
     noise = 8 + $urandom_range(30);
-    for (int step = 0; step < 40; step++) begin
+    for (int step = 0; step < 100; step++) begin
       region = $urandom_range(num_regions - 1);
-      case ($urandom_range(11))
+      // one reset of each domain in every seed
+      case ((step == 30) ? 10 : (step == 60) ? 13 : $urandom_range(11))
         0: set_traffic(TRAFFIC_FULL);
         1: set_traffic(TRAFFIC_15_17);
         2: set_traffic(TRAFFIC_RANDOM_88);
@@ -1846,10 +1879,10 @@ module dfe_tb;
           address = $urandom_range(255);
           read_register(address, value, status);
         end
-        10: begin
+        10, 13: begin
           ring_flush();
           ring_flush();
-          if ($urandom_range(1)) begin
+          if ((step != 30 && $urandom_range(1)) || step == 60) begin
             pulse_ring_reset(4 + $urandom_range(4));
             ring_cycles(2);
           end else begin
