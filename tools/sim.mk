@@ -26,6 +26,7 @@ BENCH_RUNS := \
   random:+test=random,+seed=7
 
 # run one entry, time it, and pass it only on a last line of BENCH PASS
+# (Verilator's own closing lines start with "- " and are skipped)
 define bench_loop
 	@fail=0; \
 	for entry in $(BENCH_RUNS); do \
@@ -34,7 +35,7 @@ define bench_loop
 	  start=$$(date +%s.%N); \
 	  $(2) $$args $(BENCH_PERIOD) > $$log 2>&1; code=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	  if [ $$code -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	    printf "%-12s pass %6.1f s\n" $$name $$seconds; \
 	  else \
 	    printf "%-12s FAIL %6.1f s (exit %s, %s)\n" $$name $$seconds $$code $$log; fail=1; \
@@ -50,6 +51,7 @@ bench-build: $(BENCH_DIR)/verilator/Vdfe_tb
 $(BENCH_DIR)/verilator/Vdfe_tb: $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)/verilator
 	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 \
 	  --top-module dfe_tb -Mdir $(BENCH_DIR)/verilator $(BENCH_FILES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
 	  || (tail -n 30 $(BENCH_DIR)/verilator/build.log; exit 1)
 
