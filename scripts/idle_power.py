@@ -36,7 +36,7 @@ def pin_header(header, netlist):
     instances, _driver = read_netlist(netlist)
     lines = []
     declared = 0
-    for cell, name, pins in instances:
+    for _cell, name, pins in instances:
         connected = [(pin, net_id[net]) for pin, net in pins.items() if net in net_id]
         if not connected:
             continue
