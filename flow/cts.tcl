@@ -166,7 +166,9 @@ foreach sram [dict keys $sram_clocks] {
   set ury [expr {[$box yMax] + [dbu $macro_halo]}]
   foreach blockage [$block getBlockages] {
     set area [$blockage getBBox]
-    if {[$area xMin] >= $llx && [$area xMax] <= $urx && [$area yMin] >= $lly && [$area yMax] <= $ury} {
+    # A row that straddles the halo's edge carries a blockage that reaches
+    # past it, so rows are matched by overlap in y.
+    if {[$area xMin] >= $llx && [$area xMax] <= $urx && [$area yMax] > $lly && [$area yMin] < $ury} {
       odb::dbBlockage_destroy $blockage
       incr channel_blockages
     }

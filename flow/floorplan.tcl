@@ -35,6 +35,13 @@ set qc [expr {4.0 * $m * $m - $core_area}]
 set die_height [expr {(-$qb + sqrt($qb * $qb - 4.0 * $qa * $qc)) / (2.0 * $qa)}]
 set core_height [expr {$core_height_step * round(($die_height - 2 * $m) / $core_height_step)}]
 set core_width [expr {$core_width_step * round($core_area / $core_height / $core_width_step)}]
+puts [format "derived core %.3f x %.3f um" $core_width $core_height]
+
+# The outline is frozen with the RTL; the derivation above is then only
+# printed beside it.
+if {[llength $frozen_core_size] == 2} {
+  lassign $frozen_core_size core_width core_height
+}
 set die_width [expr {$core_width + 2 * $m}]
 set die_height [expr {$core_height + 2 * $m}]
 set core_llx $m

@@ -43,6 +43,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R *_ASAP7_75t_SL DFFHQx
 set core_utilization 0.54
 set die_aspect 1.5
 set core_margin 2.16                  ;# 8 rows, on the M4 and M5 tracks
+
+# Outline frozen at RTL freeze: 54% of 6,458.5 um2 of cells and 1,444.6 um2
+# of SRAMs as synthesized at four regions (doc/floorplan.rst). The die is
+# 153.360 x 102.600 um, 15,734.7 um2.
+set frozen_core_size {149.040 98.280}
 set site_name asap7sc7p5t
 set row_height 0.27
 set core_height_step 0.54             ;# two rows, so the rails pair up
