@@ -26,7 +26,7 @@ lint:
 
 .PHONY: signoff-bench signoff-early signoff check-floorplan ci
 signoff-bench:
-	$(SIGNOFF) run signoff/dfe.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/dfe.toml --only lock,design,bench,coverage,mutants
 
 signoff-early: $(BUILD)/flow/3_place.def
 	$(SIGNOFF) run signoff/dfe.toml --early $(BUILD)/flow/3_place.def
@@ -34,8 +34,10 @@ signoff-early: $(BUILD)/flow/3_place.def
 check-floorplan: $(BUILD)/flow/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/flow/3_place.def --settings flow/settings.tcl
 
-signoff:
-	$(SIGNOFF) run signoff/dfe.toml
+# The whole sign-off, then the own checks that it does not make; both run whatever the first gives.
+signoff: final
+	$(SIGNOFF) run signoff/dfe.toml; verdict=$$?; $(MAKE) -k checks; checks=$$?; exit $$((verdict || checks))
 
-# The landing check: bench and lock, the flow through placement, equivalence, early sign-off and the floorplan rules.
-ci: signoff-bench place equiv signoff-early check-floorplan
+# The landing check: lock, bench, coverage and mutants, the flow through placement,
+# equivalence, early sign-off, the floorplan rules and their bad cases, and the slices.
+ci: signoff-bench place equiv signoff-early check-floorplan check-floorplan-cases check-slices
