@@ -398,3 +398,19 @@ The testbench holds a model of this document that works per valid group.
 It takes the input groups, the ring writes with the groups at which they
 took effect (read back from ``WRITE_GROUP``), and core resets, and gives
 the decisions and corrected samples of every group.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 34c8cd7, with ``NUM_REGIONS`` = 4 (trial
+synthesis gave 44,878 cells at four regions and 56,303 at five, against a
+planned 50,000). A later change to ``rtl/`` needs a reason from a report, a
+review finding or a failing test, named in its commit.
+
+The outline was fixed at the same time from the synthesized area at four
+regions: 6,458.5 um2 of standard cells and 1,444.6 um2 of SRAMs, 7,903.1 um2
+in all, at 54% give a core of 14,635 um2. At 1.5:1 that is 148.2 x 98.8 um.
+Rounded to pairs of rows (0.54 um) and to the site and M5 pitch (0.432 um),
+the core is 149.040 x 98.280 um (14,647.7 um2, 54.0%). With a margin of
+2.16 um on each side for pins and strap ends, the die is 153.360 x
+102.600 um, 15,734.7 um2.
