@@ -83,9 +83,24 @@ that the run did not give.
      - -
      - 0
      - 63.1%
+   * - layout 8
+     - four regions, frozen RTL
+     - final on the frozen outline, whole sign-off
+     - +32.0
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 62.6%
 
 Layouts 1 to 3 are described in the record of the global route congestion
 beside the lane slices, layouts 4 to 6 in that of the layout sign-off, and
 layout 7 in that of the ECO. The global-route figures of layouts 1 and 2 are
 estimates on global routes, those from the final stage come from the
 extracted layout.
+
+Layout 6 went through the first whole sign-off run (``signoff_first.rst``),
+and layout 8, the same flow with the outline frozen and the hold-channel
+blockages of the straddling rows lifted, through the second one
+(``signoff_second.rst``). ``signoff.csv`` is written by ``signoff run
+--record`` from the second one.
