@@ -62,4 +62,6 @@ The notes of the run that matter for the hand-off:
   synchronizers are tested by the reset runs of the testbench and by the
   four-state reset check.
 - The DRC deck ran on 36 of the 176 windows of 10 um, as the command draws
-  them.
+  them. Two more draws (``signoff run --only drc --seed 2`` and ``--seed 3``)
+  on the same GDS passed as well, so 108 window draws in all found no
+  marker outside the rules that stock blocks break.
