@@ -7,29 +7,46 @@ decisions in four reflection regions (eight taps each, at delays of 72 to
 1,500 symbols, with the history in one 128x64 SRAM per region), slices the
 corrected samples to PAM4 decisions, adapts its taps by sign-sign LMS and
 moves each region's window with a time-shared tracker. It is built as one
-flat ASAP7 macro. Configuration and tap read-back travel on a daisy-chained
-register ring at 100 MHz.
+flat ASAP7 macro of 153.36 x 102.6 um. Configuration and tap read-back
+travel on a daisy-chained register ring at 100 MHz.
 
 ![Layout](doc/layout.png)
 
-**Status: not signed off.** The design is placed, routed and streamed; the
-whole sign-off run and the RTL freeze are still open, and every miss is
-listed in `signoff/pending`.
+**Status:** every check of the sign-off command passed on layout 8 but the run record, which that run wrote (`runs/signoff_second.rst`); the own checks all pass. The confirming whole run is recorded below once made.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
+Figures are from the whole sign-off run recorded in
+`runs/signoff_second.rst` (layout 8, RTL frozen at commit 34c8cd7) and from
+the own checks in `runs/checks.rst` on the same layout. `dfe` is one flat
+level, so that run is also the flat timing of the whole design. Figures
+that rest on the SRAM's typical-only timing view or on its stated 3 mW are
+estimates.
+
+| Target | Limit | Measured | Checked by |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C with OCV | 941 ps | placement WNS +39.2 ps | `make place`, CI run of commit 45da2ed |
-| Decisions delivered (15 of 17 valid cycles) | at least 5,625 per us | 5,626.1 | `signoff run --only bench`, run `test=workload` |
-| Cells | about 50,000 (ceiling 100,000) | 44,878 synthesized, 48,287 placed | `make synth`, `make place` |
-| Regions | 4 to 8 | 4, nearest to 50,000 cells | `runs/synth_trial.rst` |
-| Starting utilization | 54% | 54.0% | `make floorplan` |
-| SLVT share | at most 28% of cells | 0% | `make place` |
-| Static IR drop | 2% per rail | open | |
-| Idle power against full load at TT | at most 15% | open | |
-| Bit slices | every lane register within 2 um of its slot | 0 of 1,122 off, placed | `make check-slices` |
-| Hold at FF, setup at SS, both modes | no negative slack | open | |
+| Setup, core clock 941 ps, SS 0.63 V 100 C, 5% OCV | no negative slack | +41.5 ps (func), +218.2 ps (shift) | sign-off `slack` |
+| Hold, FF, both modes | no negative slack | +8.4 ps | sign-off `slack` |
+| Ring clock 100 MHz, scan shift 100 MHz | both modes timed | met | sign-off `slack` |
+| Uncertainty 28 ps setup, 8 ps hold; port budgets west 375 ps, east 425 ps, north 5 ns | as specified | held | sign-off `sdc` |
+| Decisions delivered (15 of 17 valid cycles) | at least 5,625 per us | 5,626.1 | sign-off `goals`, bench run `test=workload` |
+| Cells | about 50,000 (ceiling 100,000) | 44,874 synthesized, 50,999 placed | sign-off `size`, `placement` |
+| Outline | 1.5:1 at 54% starting utilization, fixed at RTL freeze | 153.36 x 102.6 um, 54.0% | `make check-floorplan` |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | sign-off `routing` |
+| Static IR drop, 3 mW per SRAM | 2% per rail | 0.66% (estimate) | sign-off `ir` |
+| SLVT share | at most 28% of cells | 0.0% | `make check-vt-share` |
+| Low-power idle against full load, TT | at most 15% | 2.31% | `make check-idle-power` |
+| Bit slices | every lane register within 2 um of its slot | worst 0.000 um of 918 | `make check-slices-routed` |
+| Scan | nine chains, every flop | 9 chains shift, 7,917 flops | `make check-scan` |
+| Reset from unknown state | no unknown control output | none | `make check-reset-x` |
+| Clock skew and insertion at SS | | 11.0 ps, 207.5 ps | `make clock-report` |
+| Coverage | 90% of lines and branches | 99.5%, 99.4% | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 90% | sign-off `mutants` |
+| DRC, LVS | no marker beyond a stock block's | clean | sign-off `drc`, `lvs` |
+
+The RTL was frozen at commit 34c8cd7 with `NUM_REGIONS` = 4, and the outline
+with it (`doc/spec.rst`, section RTL freeze). The runs are tabled in
+`runs/runs.rst`.
 
 ## Building and testing
 
@@ -37,15 +54,20 @@ The test command, which the landing check runs, is:
 
     make ci
 
-It runs the sign-off command on the lock, the design description and the
-testbench, the flow from synthesis through placement, the equivalence check
-of the placed netlist against the RTL, the early sign-off on the placed
-layout and the floorplan rules. `make signoff` runs the whole sign-off.
+It runs the sign-off command on the lock, the design description, the
+testbench, coverage and mutants, the flow from synthesis through placement,
+the equivalence check of the placed netlist against the RTL, the early
+sign-off on the placed layout, and the floorplan and slice rules with their
+bad cases. `make signoff` builds the layout to GDS from a clean checkout,
+runs the whole sign-off and then the own checks (`make checks`). `make
+handoff` writes the GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC
+to `build/handoff/`.
 
 The project needs the machine's `signoff` command (the sign-off; only its
 SIGNOFF PASS counts), the synthesis, place-and-route, simulation and
 equivalence tools named in `tools/README.rst`, and the open tools Verilator,
-Yosys, OpenROAD and KLayout. The flow uses only the ASAP7 kit.
+Yosys, OpenROAD and KLayout. The flow uses only the ASAP7 kit. `build/` is
+best made a link to a cache folder.
 
 ## Contents
 
@@ -55,10 +77,10 @@ Yosys, OpenROAD and KLayout. The flow uses only the ASAP7 kit.
 | `rtl/` | the RTL, one module per file |
 | `models/` | behavioural model of the SRAM macro |
 | `tb/` | the top-level testbench and its reference model |
-| `tests/` | unit tests, scan and reset tests, and the check cases |
+| `tests/` | unit tests, scan test, and the bad cases of the own checks |
 | `constraints/` | SDC by mode |
 | `tools/` | synthesis script and the tool-specific make rules |
-| `flow/` | the layout stages, one Tcl script each |
+| `flow/` | the layout stages, one Tcl script each, and the GDS stream |
 | `scripts/` | own checks that the sign-off command does not make |
-| `signoff/` | sign-off configuration, locked limits and open items |
-| `runs/` | table of the runs and records of those that decided something |
+| `signoff/` | sign-off configuration and locked limits |
+| `runs/` | table of the runs, records of those that decided something, the sign-off record |
