@@ -46,10 +46,19 @@ module dfe_tb;
     .ring_out_data (ring_out_data)
   );
 
+  real rated_period_ns;
+
+  // A new period takes effect at the next edge of core_clk.
+  function automatic void set_core_period(real period_ns);
+    core_period_ns = period_ns;
+    core_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    core_low_ns = period_ns - core_high_ns;
+  endfunction
+
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
-    core_high_ns = $floor(core_period_ns * 500.0 + 0.5) / 1000.0;
-    core_low_ns = core_period_ns - core_high_ns;
+    rated_period_ns = core_period_ns;
+    set_core_period(core_period_ns);
     forever begin
       #(core_low_ns) core_clk = 1'b1;
       #(core_high_ns) core_clk = 1'b0;
@@ -190,6 +199,7 @@ module dfe_tb;
   int core_release_count = 0;
   int last_reset_edge = -1000;
   int last_accept_edge = -1000;
+  real last_accept_time_ns = -1000.0;
   bit accepted_at[64];
   bit in_core_reset = 1;
   bit reset_data_window = 0;
@@ -251,6 +261,7 @@ module dfe_tb;
       in_samples.push_back(eq_sample);
       in_count++;
       last_accept_edge = core_edge;
+      last_accept_time_ns = $realtime;
     end
     model_advance();
   end
@@ -325,6 +336,7 @@ module dfe_tb;
     read_mode_t read_mode;
     int tag;
     int serial;
+    bit busy;  // sent while the handshake of the access before is still open
   } frame_meta_t;
 
   typedef struct {
@@ -426,10 +438,11 @@ module dfe_tb;
       ADDR_CORE_STATUS: return int'(shadow_delay_error);
       ADDR_CONTROL: return shadow_control;
       ADDR_TRACK_THRESHOLD: return shadow_track_threshold;
-      ADDR_WRITE_GROUP_HIGH: return 0;
       default: ;
     endcase
-    if (address == ADDR_WRITE_GROUP_LOW || address >= ADDR_REGION) begin
+    // the high half is known to be zero until the group count nears 65,536
+    if (address == ADDR_WRITE_GROUP_HIGH && in_count < 65000) return 0;
+    if (address == ADDR_WRITE_GROUP_LOW || address == ADDR_WRITE_GROUP_HIGH || address >= ADDR_REGION) begin
       region = (address - ADDR_REGION) / 16;
       offset = (address - ADDR_REGION) % 16;
       if (address >= ADDR_REGION && (region >= num_regions || offset > 10)) return 0;
@@ -450,7 +463,7 @@ module dfe_tb;
   endfunction
 
   function automatic real last_accept_ns();
-    return $realtime - (core_edge - last_accept_edge) * core_period_ns;
+    return last_accept_time_ns;
   endfunction
 
   function automatic bit core_quiet();
@@ -494,7 +507,7 @@ module dfe_tb;
       view = core_view();
       last_core_access_ns = $realtime;
       last_core_access_read = frame_read;
-      if (view == CORE_DOWN) begin
+      if (view == CORE_DOWN || frame_meta.busy) begin
         status_dropped = 1;
         fetch.status_known = 1;
         fetch.status = 0;
@@ -567,15 +580,18 @@ module dfe_tb;
 
   function automatic void resolve_write(int id, int group_low, int upper);
     int w = find_write(id);
+    int group;
     if (w < 0) return;
-    if (group_low < writes[w].lower || group_low > upper)
-      fail($sformatf("WRITE_GROUP %0d for the write to 0x%02h outside %0d to %0d",
+    // the first group at or after the lower bound with these low 16 bits
+    group = writes[w].lower + ((group_low - writes[w].lower) & 16'hFFFF);
+    if (group > upper)
+      fail($sformatf("WRITE_GROUP_LOW %0d for the write to 0x%02h outside groups %0d to %0d",
                      group_low, writes[w].address, writes[w].lower, upper));
-    if (w > 0 && writes[w - 1].resolved && writes[w - 1].group > group_low)
-      fail($sformatf("WRITE_GROUP %0d below the earlier write's %0d", group_low, writes[w - 1].group));
-    if (w + 1 < writes.size() && writes[w + 1].resolved && writes[w + 1].group < group_low)
-      fail($sformatf("WRITE_GROUP %0d above the later write's %0d", group_low, writes[w + 1].group));
-    writes[w].group = group_low;
+    if (w > 0 && writes[w - 1].resolved && writes[w - 1].group > group)
+      fail($sformatf("WRITE_GROUP %0d below the earlier write's %0d", group, writes[w - 1].group));
+    if (w + 1 < writes.size() && writes[w + 1].resolved && writes[w + 1].group < group)
+      fail($sformatf("WRITE_GROUP %0d above the later write's %0d", group, writes[w + 1].group));
+    writes[w].group = group;
     writes[w].resolved = 1;
     model_advance();
   endfunction
@@ -619,6 +635,8 @@ module dfe_tb;
         0: begin
           frame_meta = driven_meta;
           hop_count = word;
+          // taken as a request until word 1 says otherwise
+          frame_for_node = word == 0;
           expect_data = (word > 0) ? word - 8'd1 : 8'd0;
         end
         1: begin
@@ -747,6 +765,7 @@ module dfe_tb;
     meta.read_mode = read_mode;
     meta.tag = tag;
     meta.serial = -1;
+    meta.busy = 0;
     if (kind == FRAME_READ) begin
       meta.serial = read_serial;
       read_serial++;
@@ -1190,6 +1209,20 @@ module dfe_tb;
     wait_core_ready();
     core_resets++;
     history_round('{500, 1500, 72, 600, 1300, 76, 300, 800}, TRAFFIC_RANDOM_88, 500);
+
+    // past 65,536 groups since the reset, so WRITE_GROUP_HIGH turns to 1
+    set_traffic(TRAFFIC_FULL);
+    wait_groups(65600 - in_count);
+    ring_write(coef_address(0, 0), -150);
+    settle();
+    expect_register(ADDR_WRITE_GROUP_HIGH, 1, "WRITE_GROUP_HIGH after a write in traffic");
+    expect_register(ADDR_WRITE_GROUP_LOW, model.write_group & 16'hFFFF, "WRITE_GROUP_LOW after a write in traffic");
+    if (model.write_group < 65600) fail($sformatf("bench: write at group %0d", model.write_group));
+    ring_write(coef_address(1, 0), 130);
+    expect_register(ADDR_WRITE_GROUP_HIGH, 1, "WRITE_GROUP_HIGH after a write in idle");
+    expect_register(ADDR_WRITE_GROUP_LOW, in_count & 16'hFFFF, "WRITE_GROUP_LOW after a write in idle");
+    set_traffic(TRAFFIC_15_17);
+    core_cycles(300);
   endtask
 
   // IDLE
@@ -1655,6 +1688,29 @@ module dfe_tb;
     expect_register(ADDR_RING_STATUS, 16'h8, "RING_STATUS after clearing dropped");
     set_traffic(TRAFFIC_15_17);
     core_cycles(300);
+
+    // small delays in traffic within 256 groups of a core reset
+    for (int i = 0; i < num_regions; i++) early_delay_write(i, 72 + i % 6);
+  endtask
+
+  // A small delay written soon after a core reset puts the first window after
+  // the blanking on a row that is not written yet, so the buffer must wait for it.
+  task automatic early_delay_write(input int region, input int delay);
+    int values[8];
+    settle();
+    pulse_core_reset(min_core_reset_cycles());
+    core_resets++;
+    wait_core_ready();
+    ring_write(ADDR_CONTROL, 32'h1);
+    for (int j = 0; j < TAPS; j++) values[j] = ((j % 2) ? -1 : 1) * (160 + 30 * j);
+    load_coefficients(region, values);
+    set_traffic(TRAFFIC_FULL);
+    core_cycles(40);
+    ring_write(delay_address(region), delay);
+    core_cycles(100);
+    settle();
+    if (model.blank_start[region] < 20 || model.blank_start[region] > 200)
+      fail($sformatf("bench: delay write to region %0d landed at group %0d", region, model.blank_start[region]));
   endtask
 
   // DELAY RANGE
@@ -1769,6 +1825,7 @@ module dfe_tb;
     expect_register(target, 16'h0101, "register after a ten-word write");
     expect_register(ADDR_RING_STATUS, 16'hC, "frame_error after a ten-word write");
     ring_write(ADDR_RING_STATUS, 16'h4);
+    short_frames(target);
 
     // mixed frames at the minimum spacing, in traffic
     set_echoes('{75, 252}, '{30, -24});
@@ -1800,6 +1857,124 @@ module dfe_tb;
     expect_register(target, 16'h0202, "register written after recovery");
     set_traffic(TRAFFIC_RANDOM_88);
     core_cycles(300);
+
+    slow_core_accesses();
+    set_traffic(TRAFFIC_15_17);
+    core_cycles(300);
+  endtask
+
+  // Frames of one to three words for this node, each on its own.
+  task automatic short_frames(input int target);
+    int first;
+    int second;
+    frame_meta_t other = meta_of(FRAME_OTHER, WRITE_FUZZY, READ_PLAIN, 0);
+
+    send_frame('{0}, other, ring_gap);
+    expect_register(ADDR_RING_STATUS, 16'hC, "frame_error after a one-word frame");
+    ring_write(ADDR_RING_STATUS, 16'h4);
+    send_frame('{0, 8'h80}, other, ring_gap);
+    expect_register(ADDR_RING_STATUS, 16'hC, "frame_error after a two-word write");
+    ring_write(ADDR_RING_STATUS, 16'h4);
+    send_frame('{0, 8'h80, target}, other, ring_gap);
+    expect_register(ADDR_RING_STATUS, 16'hC, "frame_error after a three-word write");
+    ring_write(ADDR_RING_STATUS, 16'h4);
+    expect_register(target, 16'h0101, "register after short writes");
+
+    // short reads return the fetch before them and start none
+    ring_read(target, READ_EXACT, ring_gap, first);
+    send_frame('{0, 8'h00}, other, ring_gap);
+    send_frame('{0, 8'h00, ADDR_ID}, other, ring_gap);
+    ring_read(ADDR_ID, READ_PLAIN, ring_gap, second);
+    if (!captured_status.exists(first) || !captured_status[first] || captured_data[first] != 16'h0101)
+      fail("the read before two short reads did not return its own fetch");
+    expect_register(ADDR_RING_STATUS, 16'hC, "frame_error after short reads");
+    ring_write(ADDR_RING_STATUS, 16'h4);
+
+    // short frames for later nodes and short responses are only forwarded
+    send_frame('{2}, other, ring_gap);
+    send_frame('{1, 8'h80}, other, ring_gap);
+    send_frame('{0, 8'h40}, other, ring_gap);
+    send_frame('{0, 8'hC0, target}, other, ring_gap);
+    expect_register(ADDR_RING_STATUS, 16'h8, "RING_STATUS after short frames for other nodes");
+  endtask
+
+  // HANDSHAKE WITH A SLOW CORE CLOCK
+  task automatic slow_core_accesses();
+    int values[8];
+    int serial;
+    int dropped_serial;
+    frame_meta_t busy;
+    int region = 2 % num_regions;
+
+    // at 1.5 ns frames at the minimum spacing still find the handshake free
+    settle();
+    set_core_period(1.5);
+    core_cycles(8);
+    for (int j = 0; j < TAPS; j++) values[j] = random_coefficient(2000);
+    for (int j = 0; j < 4; j++) ring_write_mode(coef_address(region, j), values[j], WRITE_IDLE, 1);
+    ring_read(coef_address(region, 0), READ_EXACT, 1, serial);
+    ring_read(coef_address(region, 1), READ_EXACT, 1, serial);
+    for (int j = 4; j < TAPS; j++) ring_write_mode(coef_address(region, j), values[j], WRITE_IDLE, 1);
+    for (int j = 0; j < TAPS; j++) ring_read(coef_address(region, j), READ_EXACT, 4, serial);
+    expect_register(ADDR_RING_STATUS, 16'h8, "RING_STATUS after accesses at the minimum spacing, 1.5 ns core clock");
+
+    // at 10 ns every access is spaced out, and each read must return its own register
+    settle();
+    set_core_period(10.0);
+    ring_gap = 20;
+    core_cycles(4);
+    for (int j = 0; j < TAPS; j++) values[j] = random_coefficient(2000);
+    for (int j = 0; j < TAPS; j++) ring_write(coef_address(region, j), values[j]);
+    for (int j = 0; j < TAPS; j++)
+      expect_register(coef_address(region, j), values[j] & 16'hFFFF, "coefficient read with a 10 ns core clock");
+    expect_register(ADDR_CONTROL, 16'h9, "CONTROL with a 10 ns core clock");
+
+    // a second access at the minimum spacing finds the handshake busy and is dropped
+    ring_write_mode(coef_address(region, 0), 16'h0123, WRITE_IDLE, 1);
+    busy = meta_of(FRAME_WRITE, WRITE_IDLE, READ_PLAIN, 0);
+    busy.busy = 1;
+    send_frame('{0, 8'h80, coef_address(region, 1), 8'h04, 8'h56}, busy, ring_gap);
+    expect_register(ADDR_RING_STATUS, 16'h9, "dropped after a write behind a write");
+    expect_register(coef_address(region, 0), 16'h0123, "write ahead of a dropped write");
+    expect_register(coef_address(region, 1), values[1] & 16'hFFFF, "write dropped behind a write");
+    ring_write(ADDR_RING_STATUS, 16'h1);
+
+    ring_read(coef_address(region, 2), READ_EXACT, 1, serial);
+    busy = meta_of(FRAME_READ, WRITE_AUTO, READ_EXACT, 0);
+    busy.busy = 1;
+    dropped_serial = busy.serial;
+    send_frame('{0, 8'h00, coef_address(region, 3), 8'h00, 8'h00}, busy, ring_gap);
+    ring_read(ADDR_ID, READ_PLAIN, ring_gap, serial);
+    if (!captured_status.exists(dropped_serial) || captured_status[dropped_serial])
+      fail("a read behind a read returned good status");
+    expect_register(ADDR_RING_STATUS, 16'h9, "dropped after a read behind a read");
+    ring_write(ADDR_RING_STATUS, 16'h1);
+
+    ring_read(coef_address(region, 4), READ_EXACT, 1, serial);
+    busy = meta_of(FRAME_WRITE, WRITE_IDLE, READ_PLAIN, 0);
+    busy.busy = 1;
+    send_frame('{0, 8'h80, coef_address(region, 5), 8'h07, 8'h89}, busy, ring_gap);
+    expect_register(coef_address(region, 5), values[5] & 16'hFFFF, "write dropped behind a read");
+    expect_register(ADDR_RING_STATUS, 16'h9, "dropped after a write behind a read");
+    ring_write(ADDR_RING_STATUS, 16'h1);
+
+    ring_write_mode(coef_address(region, 6), 16'h0345, WRITE_IDLE, 1);
+    busy = meta_of(FRAME_READ, WRITE_AUTO, READ_EXACT, 0);
+    busy.busy = 1;
+    dropped_serial = busy.serial;
+    send_frame('{0, 8'h00, coef_address(region, 6), 8'h00, 8'h00}, busy, ring_gap);
+    ring_read(ADDR_ID, READ_PLAIN, ring_gap, serial);
+    if (!captured_status.exists(dropped_serial) || captured_status[dropped_serial])
+      fail("a read behind a write returned good status");
+    expect_register(coef_address(region, 6), 16'h0345, "write ahead of a dropped read");
+    expect_register(ADDR_RING_STATUS, 16'h9, "dropped after a read behind a write");
+    ring_write(ADDR_RING_STATUS, 16'h1);
+    expect_register(ADDR_RING_STATUS, 16'h8, "RING_STATUS after clearing dropped");
+
+    // back to the rated clock
+    set_core_period(rated_period_ns);
+    ring_gap = 4;
+    core_cycles(8);
   endtask
 
   function automatic int hop_of(int index);
