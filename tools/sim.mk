@@ -10,7 +10,7 @@ BENCH_FILES := $(RTL) models/fakeram7_128x64.sv tb/dfe_kit_cells.sv tb/dfe_model
 BENCH_PERIOD := +period_ns=0.941
 BENCH_THREADS := 4
 
-# name:plusargs, with commas for spaces
+# name:plusargs, with commas for spaces; the same runs as design.json
 BENCH_RUNS := \
   workload:+test=workload \
   loop:+test=loop \
@@ -18,12 +18,12 @@ BENCH_RUNS := \
   idle:+test=idle \
   core_reset:+test=core_reset \
   ring_reset:+test=ring_reset \
-  resets:+test=resets,+seed=3 \
+  resets:+test=resets \
   writes:+test=writes \
   range:+test=range \
   frames:+test=frames \
   tracker:+test=tracker \
-  random:+test=random,+seed=7
+  random:+test=random,+seed=1
 
 # run one entry, time it, and pass it only on a last line of BENCH PASS
 # (Verilator's own closing lines start with "- " and are skipped)
