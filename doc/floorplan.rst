@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-The block is one flat macro with six SRAM tiles along its north and south
-edges and the six lanes in the band between them. The floorplan, the power
+The block is one flat macro with four SRAM tiles, two along its north edge
+and two along its south edge, and the six lanes in the band between them. The floorplan, the power
 grid and placement are three stages of ``flow/flow.mk``, one script each,
 with their settings in ``flow/settings.tcl``. The picture below shows the
 placed layout as cell density around the SRAMs, drawn by
@@ -14,7 +14,9 @@ placed layout as cell density around the SRAMs, drawn by
 Die size
 --------
 
-The die is sized from the synthesized netlist, before scan insertion. We sum
+The die was sized from the synthesized netlist, before scan insertion, and
+frozen with the RTL (``frozen_core_size`` in ``flow/settings.tcl``); the
+floorplan stage still prints the derivation beside the frozen size. We sum
 the area of the standard cells and the SRAMs and divide by the target
 utilization of 54% to get the core area A. With a die aspect a = 1.5 and a
 core margin m on each side, the die height H solves::
@@ -35,28 +37,28 @@ M8 and M9 straps, and keeps the core origin on the M4 and M5 tracks.
    * - Figure
      - Value
    * - Standard cells as synthesized
-     - 9,494 um2
-   * - SRAMs (6 x 16.72 x 21.6 um)
-     - 2,167 um2
+     - 6,458.5 um2
+   * - SRAMs (4 x 16.72 x 21.6 um)
+     - 1,444.6 um2
    * - Core
-     - 181.008 x 119.340 um
+     - 149.040 x 98.280 um, 14,647.7 um2
    * - Die
-     - 185.328 x 123.660 um
+     - 153.360 x 102.600 um, 15,734.7 um2
    * - Utilization as synthesized
      - 54.0%
-   * - Utilization after placement (scan flops, repair, taps)
-     - 60.2%
+   * - Utilization after routing (scan flops, repair, tree, hold buffers, taps)
+     - 62.6%
 
-The figures are from the placement run on the synthesized netlist of
-66,246 cells (``make place``). The die grows and shrinks with the netlist,
-and nothing in the scripts holds a size.
+The figures are from the floorplan run on the 44,878-cell netlist of the
+frozen RTL (``make floorplan``) and from the routed layout 8 in
+``runs/runs.rst``.
 
 SRAM tiles
 ----------
 
-Regions 0 to 2 have their tiles along the north edge from west to east and
-regions 3 to 5 along the south edge. With four or eight regions each row
-holds two or four tiles. Each SRAM sits against its core edge at one end of
+Regions 0 and 1 have their tiles along the north edge from west to east and
+regions 2 and 3 along the south edge. With six or eight regions each row
+would hold three or four tiles. Each SRAM sits against its core edge at one end of
 its tile: the tiles in the west half of a row keep the SRAM at their west
 end, the others at their east end.
 
@@ -249,25 +251,24 @@ root clock gates in place, and the derates and uncertainty of
    * - Figure
      - Value
    * - Worst setup slack before ``repair_timing``
-     - -220.2 ps
+     - -283.6 ps
    * - Worst setup slack after placement
-     - -5.7 ps, one endpoint (bar: -47 ps)
+     - +39.2 ps (bar: -47 ps)
    * - Total negative slack
-     - -5.7 ps
-   * - Worst clock gate enable slack
-     - +781.7 ps
-   * - Cells after placement (without taps)
-     - 70,661, all LVT
+     - 0 ps
+   * - Cells after the clock tree (without taps)
+     - 50,544, all LVT
    * - Lane registers off their slots
-     - 0 of 1,122 (worst 0.000 um)
+     - 0 of 918 (worst 0.000 um)
    * - Run time (4 threads): floorplan, grid, placement
-     - 3 s, 1 s, 19 s
+     - 1 s, 1 s, 10 s
 
 The worst paths end on the region sums (``region_sum_q``, E5), from the
 coefficient and tap value registers of the same region (``coef_q``,
 ``plus_one_q``, ``minus_one_q``, ``minus_three_q``).
-The only failing endpoint is ``g_region[5].u_region.region_sum_q[1][15]``.
-The figures are from ``make place`` on the 66,246-cell netlist.
+The worst endpoint is ``g_region[3].u_region.region_sum_q[5][16]``, from
+``minus_one_q[7]``. The figures are from ``make place`` on the netlist of
+the frozen RTL.
 
 Checks
 ------
