@@ -41,3 +41,12 @@ signoff: final
 # The landing check: lock, bench, coverage and mutants, the flow through placement,
 # equivalence, early sign-off, the floorplan rules and their bad cases, and the slices.
 ci: signoff-bench place equiv signoff-early check-floorplan check-floorplan-cases check-slices
+
+# HAND-OFF PACKAGE
+# The views of the flow's handoff rule, with the slice script and its slots and the idle and full-load power reports.
+.PHONY: release
+release: handoff check-idle-power
+	cp flow/slices.tcl $(BUILD)/flow/slices.tsv $(BUILD)/handoff/
+	cp $(BUILD)/checks/idle_power/full.rpt.json $(BUILD)/handoff/dfe_power_full.json
+	cp $(BUILD)/checks/idle_power/idle.rpt.json $(BUILD)/handoff/dfe_power_idle.json
+	ls -l $(BUILD)/handoff

@@ -60,7 +60,8 @@ the equivalence check of the placed netlist against the RTL, the early
 sign-off on the placed layout, and the floorplan and slice rules with their
 bad cases. `make signoff` builds the layout to GDS from a clean checkout,
 runs the whole sign-off and then the own checks (`make checks`). `make
-handoff` writes the GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC
+release` writes the GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC,
+the slice script with its slots, and the idle and full-load power reports
 to `build/handoff/`.
 
 The project needs the machine's `signoff` command (the sign-off; only its
