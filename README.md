@@ -12,12 +12,13 @@ travel on a daisy-chained register ring at 100 MHz.
 
 ![Layout](doc/layout.png)
 
-**Status:** every check of the sign-off command passed on layout 8 but the run record, which that run wrote (`runs/signoff_second.rst`); the own checks all pass. The confirming whole run is recorded below once made.
+**Status: signed off.** The whole sign-off run gave SIGNOFF PASS on layout 8 with the testbench of commit 8a0008b (`runs/signoff_pass.rst`), and every own check passed on the same layout (`runs/checks.rst`).
 
 ## Targets and results
 
-Figures are from the whole sign-off run recorded in
-`runs/signoff_second.rst` (layout 8, RTL frozen at commit 34c8cd7) and from
+Figures are from the whole sign-off runs recorded in
+`runs/signoff_second.rst` and `runs/signoff_pass.rst` (layout 8, RTL frozen
+at commit 34c8cd7) and from
 the own checks in `runs/checks.rst` on the same layout. `dfe` is one flat
 level, so that run is also the flat timing of the whole design. Figures
 that rest on the SRAM's typical-only timing view or on its stated 3 mW are
@@ -41,7 +42,7 @@ estimates.
 | Reset from unknown state | no unknown control output | none | `make check-reset-x` |
 | Clock skew and insertion at SS | | 11.0 ps, 207.5 ps | `make clock-report` |
 | Coverage | 90% of lines and branches | 99.5%, 99.4% | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 90% | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | sign-off `mutants` |
 | DRC, LVS | no marker beyond a stock block's | clean | sign-off `drc`, `lvs` |
 
 The RTL was frozen at commit 34c8cd7 with `NUM_REGIONS` = 4, and the outline
