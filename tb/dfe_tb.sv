@@ -826,7 +826,7 @@ module dfe_tb;
                      what, address, value & 16'hFFFF, status, want & 16'hFFFF));
   endtask
 
-  // CORE SIDE HELPERS
+  // CORE SIDE TASKS
   task automatic core_cycles(input int count);
     repeat (count) @(negedge core_clk);
   endtask
