@@ -49,6 +49,28 @@ The RTL was frozen at commit 34c8cd7 with `NUM_REGIONS` = 4, and the outline
 with it (`doc/spec.rst`, section RTL freeze). The runs are tabled in
 `runs/runs.rst`.
 
+## Known limits
+
+- Signals route on M2 to M7; M1 is left to the cell pins.
+- The global route reads zero overflow only with the router's capacity
+  adjustment at 0. At 0.25 it showed 112 tracks over beside the lane slice
+  columns, and detailed routing closed either way
+  (`runs/route_congestion.rst`).
+- Timing through the SRAMs, their power and the IR drop rest on the SRAM's
+  typical-only view and on 3 mW per SRAM, so they are estimates.
+- The reset pins pass the crossing check on their written reason; their
+  synchronizers are tested by the reset runs and the four-state reset check.
+- Equivalence is proved with `scan_en` at 0; shift mode is covered by the
+  scan shift simulation, which shifts and does not capture.
+- The DRC deck samples windows: three draws of 36 of the 176 windows found
+  nothing beyond the rules that stock blocks break.
+- With a core clock slower than about 1.7 ns a ring access can find the
+  handshake busy and is dropped; above 2.5 ring periods a ring reset can
+  spoil the next read (seen in the ring's unit test at 60 ns).
+- For some delays the window buffer receives a row on the edge at which it
+  is used, with no spare edge (the region's unit test asserts it in time).
+- The testbench's own misses are listed in `tb/README.rst`.
+
 ## Building and testing
 
 The test command, which the landing check runs, is:
