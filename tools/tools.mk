@@ -30,7 +30,17 @@ SYNTH_INPUTS = tools/synth.tcl tools/tools.mk constraints/dfe_func.sdc design.js
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(SYNTH_INPUTS)
+# The stamp holds checksums of the inputs and is rewritten only when they
+# differ, so synthesis reruns on a change of content, not of dates.
+$(SYNTH_DIR)/synth.stamp: FORCE_SYNTH_STAMP
+	@mkdir -p $(SYNTH_DIR)
+	@sha256sum $(SYNTH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE_SYNTH_STAMP
+FORCE_SYNTH_STAMP:
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	mkdir -p $(SYNTH_DIR)
 	NUM_REGIONS=$(NUM_REGIONS) TOOL_THREADS=$(TOOL_THREADS) SYNTH_DIR=$(SYNTH_DIR) SYNTH_RTL="$(RTL)" \
 	  $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
