@@ -414,3 +414,7 @@ Rounded to pairs of rows (0.54 um) and to the site and M5 pitch (0.432 um),
 the core is 149.040 x 98.280 um (14,647.7 um2, 54.0%). With a margin of
 2.16 um on each side for pins and strap ends, the die is 153.360 x
 102.600 um, 15,734.7 um2.
+
+The sign-off limits hold the frozen outline as goals: a die area of at most
+15,735 um2 and a die aspect (width over height) between 1.45 and 1.55. The
+frozen die has an aspect of 1.495.

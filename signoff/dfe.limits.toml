@@ -61,3 +61,13 @@ load_ff = 4
 [[goal]]
 figure = "bench_decision_rate_mbd"
 min = 5625
+
+[[goal]]
+figure = "die_area_um2"
+max = 15735
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.45
+max = 1.55
