@@ -1,0 +1,68 @@
+# TIMING RECORD
+# Worst paths, root clock gate enables, port paths and scan chain ends of a routed layout. Each corner and
+# mode is timed in a router session of its own. The layout is read, never rebuilt, so a missing database
+# or SPEF stops the record instead of starting a layout run.
+
+TIMING_DB ?= $(BUILD)/flow/6_final.odb
+TIMING_SPEF ?= $(BUILD)/flow/6_final.spef
+TIMING_DIR ?= $(BUILD)/timing_record
+TIMING_THREADS ?= 2
+TIMING_SESSIONS := func_ss func_ff shift_ss shift_ff
+TIMING_STAMPS = $(BUILD)/synth/synth.stamp $(addprefix $(BUILD)/flow/,1_floorplan.stamp 2_pdn.stamp 3_place.stamp \
+  4_cts.stamp 5_route.stamp 6_final.stamp)
+
+# $(call timing_session,SESSION,DATABASE,SPEF,DIR): one session, with its log in DIR/logs
+define timing_session
+mode=$$(echo $(1) | cut -d_ -f1); corner=$$(echo $(1) | cut -d_ -f2); \
+TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_DB=$(2) TIMING_SPEF=$(3) TIMING_RECORD_DIR=$(4) \
+  TOOL_THREADS=$(TIMING_THREADS) $(PNR_RUN) scripts/timing_record.tcl > $(4)/logs/$(1).log 2>&1
+endef
+
+# The commit whose files the stamps of the synthesis and layout stages hold: the last commit that changed
+# one of those files, if every checksum matches it. The intermediate results must match the stamps too.
+define timing_provenance
+pairs=$$(cat $(TIMING_STAMPS) | sort -u); \
+stale=$$(echo "$$pairs" | grep ' $(BUILD)/' | sha256sum -c 2>/dev/null | grep -v ': OK$$' | cut -d: -f1 | xargs); \
+files=$$(echo "$$pairs" | grep -v ' $(BUILD)/' | awk '{print $$2}' | sort -u); \
+changed=$$(echo "$$pairs" | grep -v ' $(BUILD)/' | while read sum file; do \
+  [ "$$(git show HEAD:$$file 2>/dev/null | sha256sum | cut -d' ' -f1)" = "$$sum" ] || echo $$file; done | sort -u | xargs); \
+if [ -n "$$stale" ]; then echo "Stage results out of step with the stamps: $$stale."; \
+elif [ -n "$$changed" ]; then echo "The stamps differ from commit $$(git rev-parse --short HEAD) in $$changed."; \
+else echo "Layout of commit $$(git log -1 --format=%h HEAD -- $$files): the stamps of every synthesis and layout stage \
+hold its files (checked at $$(git rev-parse --short HEAD))."; fi
+endef
+
+.PHONY: timing-record timing-record-case
+timing-record timing-record-case: TOOL_THREADS = $(TIMING_THREADS)
+
+timing-record:
+	@mkdir -p $(TIMING_DIR)/logs
+	@rm -f $(TIMING_DIR)/*.rpt $(TIMING_DIR)/*.rst
+	@for session in $(TIMING_SESSIONS); do \
+	  $(call timing_session,$$session,$(TIMING_DB),$(TIMING_SPEF),$(TIMING_DIR)) \
+	    || { echo "timing record: session $$session failed"; tail -5 $(TIMING_DIR)/logs/$$session.log; exit 1; }; \
+	  grep -h "^worst" $(TIMING_DIR)/logs/$$session.log; \
+	done
+	@{ echo "Layout $(TIMING_DB), written $$(date -u -r $(TIMING_DB) '+%Y-%m-%d %H:%M UTC'), with $(TIMING_SPEF)."; \
+	  if [ "$(TIMING_DB)" = "$(BUILD)/flow/6_final.odb" ]; then $(timing_provenance); fi; echo; } > $(TIMING_DIR)/header.txt
+	@cat $(TIMING_DIR)/header.txt $(addprefix $(TIMING_DIR)/,$(addsuffix .rpt,$(TIMING_SESSIONS))) \
+	  > $(TIMING_DIR)/timing_record.rpt
+	@cat $(TIMING_DIR)/header.txt $(addprefix $(TIMING_DIR)/,$(addsuffix .rst,$(TIMING_SESSIONS))) \
+	  > $(TIMING_DIR)/excerpt.rst
+	@echo "full report $(TIMING_DIR)/timing_record.rpt, excerpt $(TIMING_DIR)/excerpt.rst"
+	@cat $(TIMING_DIR)/header.txt
+
+# $(call timing_refusal,NAME,DATABASE,SPEF,WORD): the session must fail and say WORD
+define timing_refusal
+	@if $(call timing_session,func_ss,$(2),$(3),$(TIMING_DIR)/case); then \
+	  echo "$(1): passed, but the case must fail"; exit 1; \
+	elif ! grep -q "$(4)" $(TIMING_DIR)/case/logs/func_ss.log; then \
+	  echo "$(1): failed without '$(4)'"; tail -5 $(TIMING_DIR)/case/logs/func_ss.log; exit 1; \
+	else echo "$(1): refused as expected: $$(grep -m1 "$(4)" $(TIMING_DIR)/case/logs/func_ss.log)"; fi
+endef
+
+# The extracted parasitics of one port net against the routed layout, and a database that does not exist
+timing-record-case:
+	@mkdir -p $(TIMING_DIR)/case/logs
+	$(call timing_refusal,one net,$(TIMING_DB),tests/cases/timing_record_one_net.spef,have no parasitics)
+	$(call timing_refusal,no database,$(TIMING_DIR)/case/absent.odb,$(TIMING_SPEF),missing file)

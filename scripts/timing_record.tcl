@@ -1,0 +1,612 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+set_thread_count $thread_count
+
+# SESSION
+set corner [setting_from_env TIMING_CORNER ss]
+set mode [setting_from_env TIMING_MODE func]
+set database [setting_from_env TIMING_DB $flow_dir/6_final.odb]
+set spef [setting_from_env TIMING_SPEF $flow_dir/6_final.spef]
+set record_dir [setting_from_env TIMING_RECORD_DIR $root_dir/build/timing_record]
+if {![dict exists {ss max ff min} $corner]} {
+  error "TIMING_CORNER must be ss or ff, not '$corner'"
+}
+if {$mode ni {func shift}} {
+  error "TIMING_MODE must be func or shift, not '$mode'"
+}
+set side [dict get {ss max ff min} $corner]
+set check [dict get {max setup min hold} $side]
+foreach file [list $database $spef] {
+  if {![file isfile $file]} {
+    error "missing file: $file"
+  }
+}
+
+# LIBRARIES OF ONE CORNER
+# With both corners loaded in one session the generated clock latencies and the
+# timing views mix corners, so each session reads the libraries of one.
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $sram_lef
+foreach lib [expr {$corner eq "ss" ? $slow_libs : $fast_libs}] {
+  read_liberty $lib
+}
+
+# DESIGN
+read_db $database
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    incr routed
+  }
+}
+if {$routed == 0} {
+  error "$database has no routed signal nets"
+}
+
+# PARASITICS
+# Drivers of nets without a load (unused sum and carry outputs) are left out of
+# the extraction. Any other driver without parasitics fails the session.
+read_spef $spef
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "no count of unannotated drivers in the annotation report"
+}
+set missing {}
+foreach line [lrange [split $annotation \n] 1 end] {
+  if {![regexp {^\s+(\S+)\s*$} $line -> name]} {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "unannotated driver $name is not a pin of $database"
+  }
+  if {[get_property $pin is_port]} {
+    set net [[$block findBTerm $name] getNet]
+  } else {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+  }
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [llength [$net getBTerms]]
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    lappend missing $name
+  }
+}
+if {[llength $missing] > 0} {
+  error "[llength $missing] driven nets have no parasitics in $spef (first: [lrange $missing 0 2])"
+}
+
+# CONSTRAINTS
+# The port budgets count from the clock arrival at the registers, so the
+# constraints are read after the parasitics.
+set ::clock_tree_built 1
+if {$mode eq "shift"} {
+  set sdc_file $shift_sdc_file
+}
+read_constraints
+set_propagated_clock [all_clocks]
+
+# PATH FIGURES
+proc ps {seconds} {
+  return [sta::time_sta_ui $seconds]
+}
+
+proc signed {value} {
+  return [format %+.1f $value]
+}
+
+proc escaped {name} {
+  return [string map {\[ \\\[ \] \\\]} $name]
+}
+
+proc pin_of {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "no pin $name in the design"
+  }
+  return $pin
+}
+
+proc is_port {pin} {
+  return [get_property $pin is_port]
+}
+
+proc cell_name {pin} {
+  if {[is_port $pin]} {
+    return ""
+  }
+  return [get_full_name [$pin instance]]
+}
+
+proc ref_name {pin} {
+  if {[is_port $pin]} {
+    return ""
+  }
+  return [get_property [$pin instance] ref_name]
+}
+
+# Stage delays of one path, in ps. Two points on one cell make a cell stage and
+# two on different cells a wire stage. Clock-to-output runs from the launching
+# clock pin, whose edge is read from the tag of the first point.
+proc path_figures {end} {
+  set side $::side
+  set points [get_property $end points]
+  if {[llength $points] < 2} {
+    error "path to [get_full_name [get_property $end endpoint]] has [llength $points] points"
+  }
+  set first [lindex $points 0]
+  set first_pin [get_property $first pin]
+  set figures [dict create slack [get_property $end slack] start [get_full_name $first_pin] \
+                 end [get_full_name [get_property [lindex $points end] pin]] \
+                 margin [ps [$end margin]] output_delay [$end is_output_delay] \
+                 group [$end path_group_name] clock_to_output "" skew ""]
+  if {![is_port $first_pin]} {
+    set clock_pins [get_pins -of_objects [$first_pin instance] -filter is_clock]
+    if {[llength $clock_pins] != 1} {
+      error "[get_full_name $first_pin]: [llength $clock_pins] clock pins on its cell"
+    }
+    if {![regexp {^\S+ \S+ \S+ \S+ ([v^]) } [$first tag] -> mark]} {
+      error "no launching clock edge in the tag '[$first tag]' of [get_full_name $first_pin]"
+    }
+    set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+    set clock_arrival [get_property [lindex $clock_pins 0] arrival_${side}_$edge]
+    if {![string is double -strict $clock_arrival]} {
+      error "no $side $edge clock arrival at [get_full_name [lindex $clock_pins 0]]"
+    }
+    dict set figures clock_to_output [expr {[get_property $first arrival] - $clock_arrival}]
+    if {[$end is_check] && ![$end is_path_delay]} {
+      set crpr [ps [$end crpr]]
+      set capture [ps [$end target_clk_delay]]
+      dict set figures skew [expr {$side eq "max" ? $capture - $clock_arrival + $crpr
+                                                  : $clock_arrival - $capture + $crpr}]
+    }
+  }
+  set cells 0.0
+  set wires 0.0
+  set cell {0.0 ""}
+  set wire {0.0 ""}
+  set previous $first_pin
+  set previous_arrival [get_property $first arrival]
+  foreach point [lrange $points 1 end] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set delay [expr {$arrival - $previous_arrival}]
+    if {![is_port $pin] && ![is_port $previous] && [$pin instance] eq [$previous instance]} {
+      set cells [expr {$cells + $delay}]
+      if {$delay > [lindex $cell 0]} {
+        set cell [list $delay "[cell_name $pin] ([ref_name $pin])"]
+      }
+    } else {
+      set wires [expr {$wires + $delay}]
+      if {$delay > [lindex $wire 0]} {
+        set wire [list $delay [get_full_name [get_nets -of_objects $pin]]]
+      }
+    }
+    set previous $pin
+    set previous_arrival $arrival
+  }
+  dict set figures cells $cells
+  dict set figures wires $wires
+  dict set figures cell $cell
+  dict set figures wire $wire
+  dict set figures stages [expr {[llength $points] - 1}]
+  return $figures
+}
+
+# CLASSES
+# The first rule that matches names the class:
+#   crossings and resets   a path bounded by set_max_delay (resets, clock crossings), a path between
+#                          two clocks, or one that starts or ends in a reset synchronizer (*_reset.*)
+#                          or a handshake synchronizer (*_sync.*)
+#   ports                  starts or ends at a port
+#   clock gate enables     ends on an integrated clock gate (ICG*)
+#   SRAM paths             starts or ends on the SRAM macro
+#   region sums            ends on the D pin of a region sum register (g_region[i].u_region.region_sum_q)
+#   lane sums and slicer   ends on the D pin of a lane register (g_lane[k].u_lane.*)
+#   other                  the rest: region control and LMS, tracker, ring node, input and output
+#                          stages, and the links of the scan chains (flop to SI)
+set class_order {{region sums} {lane sums and slicer} {SRAM paths} ports {crossings and resets}
+  {clock gate enables} other}
+
+proc clock_name {clock} {
+  if {$clock eq "NULL" || $clock eq ""} {
+    return ""
+  }
+  return [get_name $clock]
+}
+
+proc path_class {end} {
+  set start [get_property $end startpoint]
+  set finish [get_property $end endpoint]
+  set start_name [get_full_name $start]
+  set end_name [get_full_name $finish]
+  if {[$end is_path_delay] || [clock_name [$end source_clk]] ne [clock_name [$end target_clk]]
+      || [regexp {_reset\.|_sync\.} $start_name] || [regexp {_reset\.|_sync\.} $end_name]} {
+    return "crossings and resets"
+  }
+  if {[is_port $start] || [is_port $finish]} {
+    return ports
+  }
+  if {[string match ICG* [ref_name $finish]]} {
+    return "clock gate enables"
+  }
+  if {$::sram_master in [list [ref_name $start] [ref_name $finish]]} {
+    return "SRAM paths"
+  }
+  if {[regexp {^g_region\[\d+\]\.u_region\.region_sum_q.*/D$} $end_name]} {
+    return "region sums"
+  }
+  if {[regexp {^g_lane\[\d+\]\.u_lane\..*/D$} $end_name]} {
+    return "lane sums and slicer"
+  }
+  return other
+}
+
+# REPORT FILES
+file mkdir $record_dir
+set session ${mode}_$corner
+set text [open $record_dir/$session.rpt w]
+set excerpt [open $record_dir/$session.rst w]
+set corner_label [string toupper $corner]
+puts $text "Timing record, $mode mode, $corner_label corner ($check)"
+puts $text "database $database"
+puts $text "parasitics $spef"
+puts $text "constraints $sdc_file"
+puts $text "unannotated drivers $unannotated, none of them with a load"
+puts $text ""
+
+proc margin_label {figures} {
+  if {[dict get $figures output_delay]} {
+    return "output delay [format %.1f [dict get $figures margin]]"
+  }
+  return "$::check [format %.1f [dict get $figures margin]]"
+}
+
+proc stage_text {pair} {
+  lassign $pair delay name
+  if {$name eq ""} {
+    return "-"
+  }
+  return "[format %.1f $delay] $name"
+}
+
+proc figure_text {figures} {
+  set lines {}
+  lappend lines [format "  slack %s ps  %s -> %s" [signed [dict get $figures slack]] \
+                   [dict get $figures start] [dict get $figures end]]
+  set clock_to_output [dict get $figures clock_to_output]
+  set skew [dict get $figures skew]
+  lappend lines [format "  clock-to-output %s  cells %.1f  wires %.1f  %s  skew after CRPR %s  stages %d  group %s" \
+                   [expr {$clock_to_output eq "" ? "-" : [format %.1f $clock_to_output]}] \
+                   [dict get $figures cells] [dict get $figures wires] [margin_label $figures] \
+                   [expr {$skew eq "" ? "-" : [signed $skew]}] [dict get $figures stages] [dict get $figures group]]
+  lappend lines "  largest cell stage [stage_text [dict get $figures cell]]"
+  lappend lines "  largest wire stage [stage_text [dict get $figures wire]]"
+  return [join $lines \n]
+}
+
+# Full report of one path, found again by its points and transitions
+proc path_text {end} {
+  set points [get_property $end points]
+  set first [lindex $points 0]
+  set last [lindex $points end]
+  set from [expr {[$first edge] eq "^" ? "-rise_through" : "-fall_through"}]
+  set to [expr {[$last edge] eq "^" ? "-rise_to" : "-fall_to"}]
+  with_output_to_variable report {
+    report_checks -path_delay $::side $from [get_property $first pin] \
+      $to [get_property $last pin] -format full_clock_expanded -fields {slew cap input_pins} -digits 1
+  }
+  return $report
+}
+
+proc rst_table {channel title widths header rows} {
+  puts $channel ".. list-table:: $title"
+  puts $channel "   :header-rows: 1"
+  puts $channel "   :widths: $widths"
+  puts $channel ""
+  foreach row [linsert $rows 0 $header] {
+    set prefix "   * - "
+    foreach cell $row {
+      puts $channel "$prefix$cell"
+      set prefix "     - "
+    }
+  }
+  puts $channel ""
+}
+
+proc literal {name} {
+  return "``$name``"
+}
+
+proc short_stage {pair} {
+  lassign $pair delay name
+  if {$name eq ""} {
+    return "-"
+  }
+  return "[format %.1f $delay] [literal $name]"
+}
+
+proc stage_cells {figures} {
+  set clock_to_output [dict get $figures clock_to_output]
+  return [list [expr {$clock_to_output eq "" ? "-" : [format %.1f $clock_to_output]}] \
+            [short_stage [dict get $figures cell]] [short_stage [dict get $figures wire]] \
+            [format %.1f [dict get $figures margin]]]
+}
+
+proc worst_paths {args} {
+  set ends [find_timing_paths -path_delay $::side -sort_by_slack {*}$args]
+  if {[llength $ends] == 0} {
+    error "no $::check paths for: $args"
+  }
+  return $ends
+}
+
+# WORST ENDPOINTS
+proc report_worst_endpoints {count} {
+  set ends [lrange [worst_paths -group_path_count $count -endpoint_path_count 1] 0 [expr {$count - 1}]]
+  puts $::text "== Worst $count $::check endpoints"
+  set by_class {}
+  foreach end $ends {
+    set figures [path_figures $end]
+    set class [path_class $end]
+    dict lappend by_class $class $figures
+    puts $::text "\[$class\]"
+    puts $::text [figure_text $figures]
+    puts $::text ""
+  }
+  set rows {}
+  foreach class $::class_order {
+    if {![dict exists $by_class $class]} {
+      continue
+    }
+    foreach figures [dict get $by_class $class] {
+      lappend rows [list $class [signed [dict get $figures slack]] [literal [dict get $figures start]] \
+                      [literal [dict get $figures end]] {*}[stage_cells $figures]]
+    }
+  }
+  rst_table $::excerpt "Worst $count $::check endpoints, $::mode, $::corner_label" "12 8 22 22 8 14 14 8" \
+    [list Class Slack Startpoint Endpoint Clock-to-output "Largest cell" "Largest wire" [string totitle $::check]] $rows
+  puts $::text "-- Paths in full"
+  foreach end $ends {
+    puts $::text [path_text $end]
+  }
+}
+
+# CLASS SUMMARY
+# Every endpoint by class, and those that a clock 5% faster would take below
+# zero: the period shrinks by period - period / 1.05, and every endpoint is
+# charged that much. Ring-side endpoints are charged too, which overstates them.
+proc report_classes {} {
+  set period [get_property [get_clocks core_clk] period]
+  set cut [expr {$period - $period / 1.05}]
+  set ends [worst_paths -group_path_count 1000000 -endpoint_path_count 1]
+  set counts {}
+  set under {}
+  set worst {}
+  foreach end $ends {
+    set class [path_class $end]
+    dict incr counts $class
+    if {[get_property $end slack] < $cut} {
+      dict incr under $class
+    }
+    if {![dict exists $worst $class]} {
+      dict set worst $class [path_figures $end]
+    }
+  }
+  puts $::text [format "== Setup endpoints by class; a clock 5%% faster (%.1f ps) takes %.1f ps" [expr {$period / 1.05}] $cut]
+  set rows {}
+  foreach class $::class_order {
+    if {![dict exists $counts $class]} {
+      continue
+    }
+    set figures [dict get $worst $class]
+    set failing [expr {[dict exists $under $class] ? [dict get $under $class] : 0}]
+    puts $::text [format "%-22s %6d endpoints, %4d under %.1f ps  worst %s ps  %s" $class [dict get $counts $class] \
+                    $failing $cut [signed [dict get $figures slack]] [dict get $figures end]]
+    lappend rows [list $class [dict get $counts $class] $failing [signed [dict get $figures slack]] \
+                    [signed [expr {[dict get $figures slack] - $cut}]] [literal [dict get $figures end]]]
+  }
+  puts $::text ""
+  rst_table $::excerpt [format "Setup endpoints by class, %s, %s, and at a clock 5%% faster (%.1f ps)" $::mode \
+                          $::corner_label [expr {$period / 1.05}]] "16 10 10 10 10 44" \
+    [list Class Endpoints [format "Under %.1f ps" $cut] "Worst slack" "Worst at 5% faster" "Worst endpoint"] $rows
+}
+
+# ROOT CLOCK GATES
+# The gates are the ICG cells within the centre cluster around the die centre,
+# one for each SRAM tile, one for the lanes and one for the tracker.
+proc report_root_gates {} {
+  set die [$::block getDieArea]
+  set centre_x [um [expr {([$die xMin] + [$die xMax]) / 2}]]
+  set centre_y [um [expr {([$die yMin] + [$die yMax]) / 2}]]
+  set gates {}
+  foreach cell [get_cells * -filter "ref_name =~ ICG*"] {
+    set name [get_full_name $cell]
+    set box [[$::block findInst $name] getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {abs($x - $centre_x) <= $::centre_cluster_width && abs($y - $centre_y) <= $::centre_cluster_width} {
+      lappend gates [list $name $x $y]
+    }
+  }
+  set srams 0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $::sram_master} {
+      incr srams
+    }
+  }
+  if {[llength $gates] == 0} {
+    error "no clock gate within $::centre_cluster_width um of the die centre"
+  }
+  if {[llength $gates] != $srams + 2} {
+    error "[llength $gates] root clock gates at the die centre, expected [expr {$srams + 2}] ($srams SRAM tiles, lanes, tracker)"
+  }
+  puts $::text "== Root clock gate enables ($::check)"
+  set rows {}
+  foreach gate [lsort -index 0 $gates] {
+    lassign $gate name x y
+    set enable [pin_of $name/ENA]
+    set end [lindex [worst_paths -to $enable -group_path_count 1] 0]
+    set figures [path_figures $end]
+    puts $::text [format "%s at (%.2f, %.2f) um" $name $x $y]
+    puts $::text [figure_text $figures]
+    puts $::text ""
+    lappend rows [list [literal $name] [signed [dict get $figures slack]] [literal [dict get $figures start]] \
+                    {*}[stage_cells $figures] [expr {[dict get $figures skew] eq "" ? "-" : [signed [dict get $figures skew]]}]]
+  }
+  rst_table $::excerpt "Root clock gate enables, $::mode, $::corner_label" "20 8 22 8 14 14 7 7" \
+    [list Gate Slack "Enable register" Clock-to-output "Largest cell" "Largest wire" [string totitle $::check] Skew] $rows
+}
+
+# PORTS
+# Worst bit of each eq_ and dec_ bus at each edge of the port.
+proc report_ports {} {
+  puts $::text "== Equalizer and decision ports ($::check)"
+  set rows {}
+  foreach {direction pattern budget} {input eq_* 375 output dec_* 425} {
+    set buses {}
+    foreach port [get_ports $pattern] {
+      regsub {\[\d+\]$} [get_full_name $port] {} bus
+      dict lappend buses $bus $port
+    }
+    if {[dict size $buses] == 0} {
+      error "no ports $pattern"
+    }
+    foreach bus [lsort [dict keys $buses]] {
+      foreach edge {rise fall} {
+        set option [expr {$direction eq "input" ? "-${edge}_from" : "-${edge}_to"}]
+        set end [lindex [worst_paths $option [dict get $buses $bus] -group_path_count 1 -endpoint_path_count 1] 0]
+        set figures [path_figures $end]
+        set points [get_property $end points]
+        if {$direction eq "input"} {
+          set inside [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+          set register [dict get $figures end]
+          set port [dict get $figures start]
+        } else {
+          set inside [expr {[dict get $figures clock_to_output] + [dict get $figures cells] + [dict get $figures wires]}]
+          set register [dict get $figures start]
+          set port [dict get $figures end]
+        }
+        puts $::text [format "%s %s (%s, budget %d ps): slack %s ps, %.1f ps in the block" $bus $edge $direction \
+                        $budget [signed [dict get $figures slack]] $inside]
+        puts $::text [figure_text $figures]
+        puts $::text ""
+        lappend rows [list [literal $bus] $edge $budget [signed [dict get $figures slack]] [literal $port] \
+                        [literal $register] [format %.1f $inside]]
+      }
+    }
+  }
+  rst_table $::excerpt "Equalizer and decision ports, $::mode, $::corner_label ($::check)" "14 6 8 8 14 30 10" \
+    [list Bus Edge "Budget (ps)" Slack "Worst port" Register "In the block (ps)"] $rows
+}
+
+# SCAN CHAINS
+# Each chain is traced in the database from scan_out back to scan_in, through
+# buffers and inverters and the SI pin of each scan flop.
+proc trace_chain {index} {
+  set in_term [$::block findBTerm "scan_in\[$index\]"]
+  set out_term [$::block findBTerm "scan_out\[$index\]"]
+  if {$in_term eq "NULL" || $out_term eq "NULL"} {
+    error "chain $index: no port scan_in\[$index\] or scan_out\[$index\]"
+  }
+  set source [[$in_term getNet] getId]
+  set net [$out_term getNet]
+  set flops {}
+  for {set step 0} {$step < 100000} {incr step} {
+    if {[$net getId] == $source} {
+      if {[llength $flops] == 0} {
+        error "chain $index: scan_in\[$index\] reaches scan_out\[$index\] through no flop"
+      }
+      return [lreverse $flops]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      error "chain $index: net [$net getName] has no driver and is not scan_in\[$index\]"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    switch -glob $master {
+      SDFH* {
+        lappend flops [string map {\\ {}} [$inst getName]]
+        set input SI
+      }
+      BUF* - HB* - INV* - CKINV* {
+        set input A
+      }
+      default {
+        error "chain $index: [$inst getName] ($master) drives [$net getName], which is neither a scan flop nor a buffer"
+      }
+    }
+    set term [$inst findITerm $input]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      error "chain $index: [$inst getName] has no net on $input"
+    }
+    set net [$term getNet]
+  }
+  error "chain $index: no end after 100000 steps"
+}
+
+proc report_chains {} {
+  set chains 0
+  while {[$::block findBTerm "scan_out\[$chains\]"] ne "NULL"} {
+    incr chains
+  }
+  if {$chains == 0} {
+    error "no scan_out ports"
+  }
+  puts $::text "== Scan chains, first and last flop ($::check)"
+  set rows {}
+  for {set index 0} {$index < $chains} {incr index} {
+    set flops [trace_chain $index]
+    set first [lindex $flops 0]
+    set last [lindex $flops end]
+    set in [worst_paths -from [get_ports [escaped "scan_in\[$index\]"]] -to [pin_of $first/SI] -group_path_count 1]
+    set out [worst_paths -from [pin_of $last/CLK] -to [get_ports [escaped "scan_out\[$index\]"]] -group_path_count 1]
+    set in_figures [path_figures [lindex $in 0]]
+    set out_figures [path_figures [lindex $out 0]]
+    puts $::text "chain $index: [llength $flops] flops, first $first, last $last"
+    puts $::text [figure_text $in_figures]
+    puts $::text [figure_text $out_figures]
+    puts $::text ""
+    lappend rows [list $index [llength $flops] [literal $first] [signed [dict get $in_figures slack]] \
+                    [literal $last] [signed [dict get $out_figures slack]]]
+  }
+  rst_table $::excerpt "Scan chains, $::mode, $::corner_label ($::check)" "6 8 34 9 34 9" \
+    [list Chain Flops "First flop" "From scan_in" "Last flop" "To scan_out"] $rows
+}
+
+# SECTIONS OF THE SESSION
+set worst_end [lindex [worst_paths -group_path_count 1] 0]
+set worst [signed [get_property $worst_end slack]]
+set worst_name [get_full_name [get_property $worst_end endpoint]]
+puts "worst $check slack, $mode at $corner_label: $worst ps"
+puts $text "== Worst $check slack $worst ps at $worst_name ([path_class $worst_end])"
+puts $text ""
+puts $excerpt "Worst $check slack, $mode at $corner_label: $worst ps at [literal $worst_name] ([path_class $worst_end])."
+puts $excerpt ""
+if {$mode eq "func"} {
+  report_worst_endpoints 10
+  report_root_gates
+  report_ports
+  if {$corner eq "ss"} {
+    report_classes
+  }
+} else {
+  report_chains
+}
+close $text
+close $excerpt
