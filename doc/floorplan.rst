@@ -4,9 +4,36 @@ Floorplan
 The block is one flat macro with four SRAM tiles, two along its north edge
 and two along its south edge, and the six lanes in the band between them. The floorplan, the power
 grid and placement are three stages of ``flow/flow.mk``, one script each,
-with their settings in ``flow/settings.tcl``. The picture below shows the
-placed layout as cell density around the SRAMs, drawn by
-``make flow-picture`` from the placed DEF.
+with their settings in ``flow/settings.tcl``.
+
+The picture below is the placed layout 8 of the runs table
+(``3_place.def``, built by the flow as of commit fe92563 on the RTL frozen
+at 34c8cd7), drawn by ``make flow-picture`` with
+``scripts/layout_picture.py``. Each standard cell is filled with the colour
+of its unit: blue, teal, violet and green for the tiles of regions 0 to 3,
+orange and light orange for the even and odd lanes, red for the input
+stage, pink for the output stage, yellow for the tracker, cyan for the ring
+node and white for the root clock gates. Grey cells belong to no unit, and
+taps are dark grey. The SRAMs are outlined and numbered by region, the hold
+channels in front of their pins are shaded red, the ring node patch has a
+dashed outline, and a white box frames the root clock gates at the die
+centre. Pins are short ticks on the die edge. The legend under the layout
+repeats the colours.
+
+A cell's unit is taken from its name: ``g_region[i].u_region.*`` is region
+i, ``g_lane[i].u_lane.*`` is lane i, and ``u_input.*``, ``u_output.*``,
+``u_rls.*`` and ``u_ring.*`` are the input stage, output stage, tracker and
+ring node. Clock buffers (``clkbuf_*``, ``sram_clock*``) and the clock gates
+(``u_gate_*``) are drawn as the clock tree. Synthesis renames most gates
+(``_012345_``) and repair adds buffers under names of its own, so such a
+cell takes the unit that most of its neighbours have. Each net of 2 to 32
+cells, scan and clock pins left out, lends every cell on it the units of
+the others, each weighted by one over their number, and the vote is
+repeated until no cell changes. Cast for the 7,918 cells that kept their names, the same vote gives
+the unit of the name to 99.1% of them on the placed layout and 99.4% on the
+routed one, so colours at the edge of a unit are approximate. About 500
+buffers and inverters, most of them on the scan enable tree and on nets of
+more than 32 cells, reach no unit and stay grey.
 
 .. image:: floorplan.png
    :width: 100%
@@ -446,8 +473,12 @@ FF (each in a session of its own, from a copy of the constraints without
 ``set_driving_cell``), the netlist, the SPEF, the constraints and the GDS to
 ``build/handoff``.
 
-The picture of the routed block is drawn by ``make layout-picture`` from
-the final DEF.
+The picture of the routed block, which the README shows as well, is drawn
+by ``make layout-picture`` in the same way from the final DEF of layout 8
+(``6_final.def``, the layout that was signed off). The buffers of the clock
+tree are white like the root gates, and fill cells are dark grey with the
+taps. The routing is left out, as it would hide the cells at this size. The
+hold channel blockages are gone by this stage, since hold repair lifts them.
 
 .. image:: layout.png
    :width: 100%

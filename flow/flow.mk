@@ -87,10 +87,14 @@ check-floorplan-cases:
 	  echo "slices_moved.tsv: accepted, but a register is 3 um from its slot"; exit 1; \
 	else echo "slices_moved.tsv: refused: $$(tail -1 $(FLOW_DIR)/logs/slices_moved.log)"; fi
 
-# The picture in doc/floorplan.rst is drawn from the placed DEF by this rule.
-flow-picture: $(FLOW_DIR)/3_place.def
-	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/3_place.def PICTURE=doc/floorplan.png \
-	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+# The floorplan picture in doc/floorplan.rst is drawn from the placed DEF by this rule.
+flow-picture: $(FLOW_DIR)/3_place.def scripts/layout_picture.py
+	@mkdir -p $(BUILD)/pictures
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(FLOW_DIR)/3_place.def --out doc/floorplan.png \
+	  $(foreach vt,L SL R,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef > $(BUILD)/pictures/floorplan.log 2>&1 \
+	  || { tail -20 $(BUILD)/pictures/floorplan.log; exit 1; }
+	@cat $(BUILD)/pictures/floorplan.log
 
 # CLOCK TREE, ROUTING AND FINAL
 FLOW_HOOKS ?= tools/flow_hooks.tcl
@@ -166,7 +170,11 @@ clock-report: $(CLOCK_REPORT_DB)
 	cat $(FLOW_DIR)/reports/clock_report.rpt
 
 # LAYOUT PICTURE
-# The picture of the routed block in doc/floorplan.rst is drawn by this rule.
-layout-picture: $(FLOW_DIR)/6_final.def
-	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/6_final.def PICTURE=doc/layout.png \
-	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(FLOW_DIR)/logs/layout_picture.log 2>&1
+# The picture of the routed block in README.md and doc/floorplan.rst is drawn by this rule.
+layout-picture: $(FLOW_DIR)/6_final.def scripts/layout_picture.py
+	@mkdir -p $(BUILD)/pictures
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(FLOW_DIR)/6_final.def --out doc/layout.png \
+	  $(foreach vt,L SL R,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef > $(BUILD)/pictures/layout.log 2>&1 \
+	  || { tail -20 $(BUILD)/pictures/layout.log; exit 1; }
+	@cat $(BUILD)/pictures/layout.log
