@@ -12,6 +12,9 @@ RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.
 -include tools/sim.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/congestion.mk
+-include scripts/timing_record.mk
+-include tests/unit/loop_sweep.mk
 
 # The floorplan's content stamp reads the netlist, so synthesis runs first.
 $(FLOW_DIR)/1_floorplan.stamp: $(SYNTH_NETLIST)

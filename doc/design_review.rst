@@ -117,3 +117,14 @@ flow check that covers it.
        five-word frames are performed; after a reset a node waits for an
        idle cycle.
      - ``frames``: short and long frames, a ring reset in mid-frame
+   * - R14
+     - A top grid on M8 and M9 over one copy of the block could not reach
+       its supply pins. The pins were the block's M9 straps inside an M9
+       obstruction, and the top's M9 straps were cut at the copy, so both
+       nets failed the top's grid connectivity check.
+     - high
+     - The block's mesh ends on M8, whose straps are its supply pins, and
+       M9 is left free over the block. The top's M9 straps cross the copy
+       and drop via arrays onto the M8 pins.
+     - sign-off ``grid`` and ``ir`` on the block; the PHY placement trial's
+       grid check on four copies

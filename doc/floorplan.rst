@@ -56,7 +56,7 @@ and the M5 pitch (0.048 um). Both roundings move the aspect and the
 utilization by well under 1%.
 
 The margin is 2.16 um (eight rows). It holds the pins and the ends of the
-M8 and M9 straps, and keeps the core origin on the M4 and M5 tracks.
+M8 straps, and keeps the core origin on the M4 and M5 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -147,10 +147,14 @@ Power grid
 ----------
 
 The grid has M1 and M2 rails on every row boundary, sparse straps on M5, M6
-and M7, and a mesh on M8 and M9. The M9 straps are the block's supply pins.
-Over each SRAM a macro grid of M5 straps at 2.16 um picks up the SRAM's M4
-supply bars and joins the M6 straps of the core grid. The M6 to M7 vias use a
-cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, so that the cut
+and M7, and horizontal M8 straps on top. The M8 straps are the block's
+supply pins. M9 is left free over the block for the top's vertical straps,
+which cross every M8 pin and join it through via arrays (M8 to M9 at a cut
+pitch of 0.114 um). A first layout had its own M9 mesh as the pins, but a
+top grid cannot join a macro's pins on its own layer, so the top could not
+reach them (design review R14). Over each SRAM a macro grid of M5 straps at
+2.16 um picks up the SRAM's M4 supply bars and joins the M6 straps of the
+core grid. The M6 to M7 vias use a cut pitch of 0.078 um, so that the cut
 spacing rules hold.
 
 .. list-table::
@@ -171,7 +175,7 @@ spacing rules hold.
    * - M7
      - 0.544
      - 10.8
-   * - M8, M9
+   * - M8 (pins)
      - 1.6
      - 10.8
 
@@ -212,11 +216,11 @@ the analysis gave 6.1%, and we tightened the pitches until it stayed below
      - 0.97%
 
 These are estimates from placement runs on the trial netlist, fed over the
-M9 straps, with the platform's layer resistances and the SRAM's power taken
+M9 straps of the first grid, with the platform's layer resistances and the SRAM's power taken
 from the sign-off limits, not its typical-only view. On the synthesized
 netlist the chosen grid gives 1.31% on VDD and on VSS (42.5 mW in the
 cells). Sign-off judges the drop again on the routed layout, with the kit's
-resistances and the workload's activity.
+resistances and the workload's activity, fed over the M8 pins.
 
 Lane slices
 -----------
@@ -394,12 +398,11 @@ Routing
 -------
 
 Signals are routed on M2 to M7 and clocks on M4 to M7. M1 is left to the
-cell pins, and M8 and M9 carry the supply alone. The global route runs
-with no capacity adjustment on M2 to M7. With the usual 0.25 it overflowed
-beside the lane slice columns near the die centre, where the scan flops of a
-column block M2 with their pins, although detailed routing closed the same
-design with no violation. The run record of the global route congestion
-gives the figures.
+cell pins, and M8 carries the supply alone. The global route keeps a
+reserve of 25% of the M2 tracks and 20% of the M3 tracks for pin access,
+and none above. The same reserve of 25% on every layer overflows beside the
+lane slice columns, where the scan flops of a column block M2 with their
+pins. The run record of the global route congestion gives the figures.
 
 The routing stage repairs timing once more on the global routes, routes
 globally again from scratch and judges the result before detailed routing

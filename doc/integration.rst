@@ -18,9 +18,10 @@ Placement
 - ``core_clk`` enters at the middle of the south edge. The macro balances
   its own tree from that pin; the top needs to balance only the pin
   arrivals of the four copies.
-- Supplies come in on the M9 straps of the macro. The top's grid must reach
-  them on M9. The macro uses M1 to M7 for signals, so the top can route over
-  it on M8 and M9 only with power.
+- The supply pins are the macro's horizontal M8 straps (1.6 um wide, 10.8 um
+  apart for each net). M9 is free over the macro: the top's vertical M9
+  straps cross it and join the M8 pins through via arrays. The macro
+  obstructs M1 to M8, so the top routes nothing but its M9 straps over it.
 
 Timing budgets
 --------------

@@ -13,7 +13,10 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
-define_pdn_grid -name core -pins M9
+# The mesh ends on M8, whose straps are the block's supply pins. M9 is left
+# to the top, whose straps cross the block and drop vias onto them, because
+# a top grid cannot join M9 pins of a macro on its own layer.
+define_pdn_grid -name core -pins M8
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing [expr {$m5_pitch / 2 - $m5_width}] \
@@ -24,14 +27,11 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch /
   -pitch $m7_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$m8_pitch / 2 - $mesh_width}] \
   -pitch $m8_pitch -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$m9_pitch / 2 - $mesh_width}] \
-  -pitch $m9_pitch -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m67_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m89_cut_pitch
 
 # SRAM GRID
 # The SRAM supply pins are M4 bars across the macro, and M5 straps over it

@@ -75,9 +75,7 @@ set m7_width 0.544
 set m7_pitch 10.8
 set mesh_width 1.6
 set m8_pitch 10.8
-set m9_pitch 10.8
 set m67_cut_pitch 0.078
-set m89_cut_pitch 0.114
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 set sram_strap_width 0.12
@@ -179,7 +177,7 @@ set clock_skew_limit 40               ;# ps between register latencies, at each 
 # ROUTING
 set route_signal_layers M2-M7          ;# M1 is left to the cells
 set route_clock_layers M4-M7
-set route_adjustments {M2-M7 0.0}
+set route_adjustments {M2 0.25 M3 0.2 M4-M7 0.0}
 set groute_wns_bar -15                ;# ps at the slow corner, before detailed routing
 set groute_whs_bar -5                 ;# ps at the fast corner
 set droute_iterations 64

@@ -61,3 +61,70 @@ lane band will show here first.
 
 The router's own log lines for layouts 1 and 3 are in the tool notes, section
 "Layout stages after placement".
+
+Reserve on the frozen design
+----------------------------
+
+The fix above left the router no reserve for pin access anywhere. We judged
+the frozen four-region design (layout of the four-region netlist with the
+spare cells and the M8 supply pins, clock tree database) again at its
+first global route, by ``make congestion-map``, which routes the clock
+tree database once at the given adjustments and draws the router's
+overflow over a grey map of the demand in the route guides (M2 and M3,
+counted over whole gcells, so the grey overstates the use), with the lane
+slice slots in blue.
+
+With 0.25 on every layer the route overflowed by 60 tracks on 50 gcell
+edges. The edges lie on the slice columns again: the ``sample_delay_q``
+column of lane 3 (x = 71 um), the ``partial_q`` columns of lanes 1 and 3
+(x = 45 and 88 um) and the columns of lane 5. They are on M2 and on M4
+and M6, where the reserve also takes tracks from the band-crossing lane
+nets. With the reserve on the pin-access layers only, 0.25 on M2 and 0.2
+on M3, the same database routes with no overflow, and the tightest area is
+at 96% of what detailed routing can fill, beside the ``partial_q`` column of
+lane 3 (x = 87 to 89 um). The four-region band has 6 um more height for
+each lane's columns than the six-region one, which is what the columns
+needed. No change to the columns was needed, and none was made.
+
+.. image:: route_congestion_uniform.png
+   :width: 48%
+.. image:: route_congestion_reserve.png
+   :width: 48%
+
+Left: 0.25 on M2 to M7, 60 tracks over (red). Right: 0.25 on M2 and 0.2 on
+M3, no overflow.
+
+The routing stage now runs with 0.25 on M2, 0.2 on M3 and none above. On the
+layout of the same inputs the first global route and the route after the
+repair both had no overflow, and detailed routing ended with no violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Adjustment
+     - Overflow, first / after repair
+     - Router violations
+     - Setup at global route (SS)
+   * - layout 8 (signed off)
+     - 0 on M2 to M7
+     - 0 / 0
+     - 0
+     - +20.5 ps
+   * - layout 9, trial
+     - 0.25 on M2 to M7
+     - 60 / not routed
+     - not routed
+     -
+   * - layout 9
+     - 0.25 on M2, 0.2 on M3, 0 above
+     - 0 / 0
+     - 0
+     - +29.6 ps
+
+The router's lines for layout 9::
+
+  first global route: overflow 0
+  [INFO GRT-9011] Tightest area (86.6, 49.0) (88.9, 51.3) um: 98% of what detailed routing can fill; 0.0% of the die is above 100%.
+  global route: overflow 0 tracks, setup 29.6 ps, hold 9.6 ps
+  detailed route: 0 violations

@@ -33,7 +33,7 @@ estimates.
 | Decisions delivered (15 of 17 valid cycles) | at least 5,625 per us | 5,626.1 | sign-off `goals`, bench run `test=workload` |
 | Cells | about 50,000 (ceiling 100,000) | 44,874 synthesized, 50,999 placed | sign-off `size`, `placement` |
 | Outline | 1.5:1 at 54% starting utilization, fixed at RTL freeze; die at most 15,735 um2, aspect 1.45 to 1.55 | 153.36 x 102.6 um (15,734.7 um2, aspect 1.495), 54.0% | sign-off `goals`, `make check-floorplan` |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | sign-off `routing` |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; supply pins on M8, M9 left to the top's straps | sign-off `routing` |
 | Static IR drop, 3 mW per SRAM | 2% per rail | 0.66% (estimate) | sign-off `ir` |
 | SLVT share | at most 28% of cells | 0.0% | `make check-vt-share` |
 | Low-power idle against full load, TT | at most 15% | 2.31% | `make check-idle-power` |
