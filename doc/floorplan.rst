@@ -269,7 +269,8 @@ Placement
 ---------
 
 Placement runs in this order: the locked registers and the ring patch
-above, timing-driven global placement, scan stitching, ``repair_design`` (which also builds the
+above, timing-driven global placement, scan stitching, the spare cells,
+``repair_design`` (which also builds the
 ``scan_en`` buffer tree), ``repair_timing`` for setup, and detailed
 placement. Repair adds LVT cells only. The timing report is taken at the
 slow corner with placement parasitics, ideal clocks, the scan flops and the
@@ -300,6 +301,45 @@ coefficient and tap value registers of the same region (``coef_q``,
 The worst endpoint is ``g_region[3].u_region.region_sum_q[5][16]``, from
 ``minus_one_q[7]``. The figures are from ``make place`` on the netlist of
 the frozen RTL.
+
+Spare cells
+-----------
+
+The layout carries 396 spare cells for a later metal-only fix: 33 groups of
+twelve, each an INVx2, a BUFx4, a NAND2x1, a NOR2x1, an AO22x1, an
+OAI22x1, an AO221x1, an XOR2x1, an FAx1, two SDFHx1 and the group's own
+TIELOx1, all LVT (63 um2 in all, 1% of the cell area). Every input of a
+group, the flops' clock, scan input and scan enable included, is tied to
+its TIELO cell, and every output is left open. The groups are set down
+after global placement at the centroids of equal shares of each unit's
+cells, taken along the unit's longer side, and legalized with the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Groups
+   * - Each region tile
+     - 4
+   * - Each lane
+     - 2
+   * - Ring node
+     - 2
+   * - Tracker, input stage, output stage
+     - 1 each
+
+A group is named ``spare_UNIT_N`` (``spare_region2_3``, ``spare_lane4_1``,
+``spare_ring_0``), its cells ``spare_UNIT_N_0`` to ``_10`` in the order
+above and its tie cell and net ``spare_UNIT_N_tie``, so an ECO finds the
+nearest free gate of a kind with ``get_cells spare_*`` and its master and
+location. The gates are dont-touch, so repair leaves them alone. The flops
+are not, because the tree builder stops on a dont-touch flop, and with
+their clock tied low the tree leaves them out. The stage checks accept an
+unclocked register only where it is such a spare, and the scan checks count
+the spare flops apart and refuse one with an input that is not tied
+(``tests/cases/floorplan_scan_spare.def``,
+``tests/cases/check_scan_spare_untied.sed``). The equivalence check sees
+them as logic with no output in use.
 
 Checks
 ------

@@ -14,7 +14,7 @@ export FLOW_HOME FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_SCAN_INSERT FLOW_SCAN_STITC
 
 FLOORPLAN_INPUTS = flow/settings.tcl flow/floorplan.tcl $(FLOW_SCAN_INSERT) $(FLOW_NETLIST) $(FLOW_SDC)
 PDN_INPUTS = flow/settings.tcl flow/pdn.tcl $(FLOW_DIR)/1_floorplan.odb
-PLACE_INPUTS = flow/settings.tcl flow/place.tcl flow/slices.tcl $(FLOW_SCAN_STITCH) $(FLOW_SDC) \
+PLACE_INPUTS = flow/settings.tcl flow/place.tcl flow/slices.tcl flow/spares.tcl $(FLOW_SCAN_STITCH) $(FLOW_SDC) \
   $(FLOW_DIR)/2_pdn.odb
 
 # The stamp holds checksums of the inputs and is rewritten only when they differ.

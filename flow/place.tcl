@@ -38,6 +38,7 @@ puts "[llength $members] cells of the ring node and the tracker held in a patch 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -skip_io -density $place_density
 source $scan_stitch_script
+source $root_dir/flow/spares.tcl
 check_endpoints
 
 # REPAIR

@@ -98,6 +98,17 @@ set slice_groups {sample_delay_q partial_q corrected_q corrected_e9_q decision_q
 set slice_columns {{sample_delay_q} {partial_q} {corrected_q corrected_e9_q decision_q reliability_q error_sign_q}}
 set wns_bar_ps -47
 
+# SPARE CELLS
+# Twelve cells a group, for gate, adder and register fixes. doc/floorplan.rst
+# gives the count and the places.
+set spare_masters {INVx2_ASAP7_75t_L BUFx4_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+                   AO22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L AO221x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L
+                   FAx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L}
+set spare_groups_region 4
+set spare_groups_lane 2
+set spare_groups_ring 2
+set spare_groups_other 1
+
 # SHARED STEPS
 proc read_libraries {} {
   read_lef $::tech_lef
@@ -140,10 +151,53 @@ proc read_constraints {} {
   set_layer_rc -layer M9 -resistance $::m9_resistance
 }
 
+# Spare flops have their clock pin tied low, so they are the only unclocked
+# registers allowed. Any other line of the check fails the stage.
 proc check_endpoints {} {
-  if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops]} {
+  sta::redirect_string_begin
+  set clean [check_setup -verbose -unconstrained_endpoints -no_clock -loops]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$clean} {
+    return
+  }
+  set section other
+  set problems 0
+  set spares 0
+  foreach line [split $text "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[regexp {^Warning: There (are|is) \d+ unclocked register/latch pins?\.$} $line]} {
+      set section unclocked
+    } elseif {$section eq "unclocked" && [regexp {^  (spare_\S+)/CLK$} $line -> name] && [spare_clock_tied $name]} {
+      incr spares
+    } else {
+      set section other
+      incr problems
+    }
+  }
+  if {$problems > 0 || $spares == 0} {
     error "unconstrained endpoints, unclocked registers or loops (listed above)"
   }
+  puts "endpoint check: clean but for $spares spare flops with their clock tied low"
+}
+
+proc spare_clock_tied {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc um {value} {

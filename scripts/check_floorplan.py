@@ -378,7 +378,19 @@ def check_scan(design, masters, failures):
                         queue.append(out)
         return found
 
-    scan_flops = {name for name, (master, *_rest) in design["components"].items() if master.startswith("SDF")}
+    def tied_low(inst, pin):
+        source = drivers.get(pin_net.get((inst, pin)))
+        return source is not None and source[0] != "PIN" and master_of(source[0]).startswith("TIELO")
+
+    # A spare flop has every input tied low and stays off the chains.
+    spares = set()
+    for name, (master, *_rest) in design["components"].items():
+        if master.startswith("SDF") and name.startswith("spare_") and \
+                all(tied_low(name, pin) for pin in ("D", "SI", "SE", "CLK")):
+            spares.add(name)
+    scan_flops = {name for name, (master, *_rest) in design["components"].items()
+                  if master.startswith("SDF") and name not in spares}
+    print(f"spare flops off the chains, inputs tied low: {len(spares)}")
     seen = set()
     chains = 0
     ring_chains = 0

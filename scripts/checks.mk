@@ -63,7 +63,8 @@ check-scan: $(CHECK_CELLS)
 	$(call scan_run,$(CHECK_NETLIST),$(SCAN_DIR))
 
 # One flop of chain 8 has its scan enable tied low, so the chain loads D in its place. In the second
-# case the scan input of another is tied low, which cuts the chain before the simulation starts.
+# case the scan input of another is tied low, which cuts the chain before the simulation starts. In the
+# third a spare flop has its scan enable on scan_en, so it is no longer a tied-off spare.
 check-scan-case: $(CHECK_CELLS)
 	@$(call need,$(CHECK_NETLIST))
 	@mkdir -p $(SCAN_DIR)/case
@@ -74,6 +75,10 @@ check-scan-case: $(CHECK_CELLS)
 	sed -f tests/cases/check_scan_si_open.sed $(CHECK_NETLIST) > $(SCAN_DIR)/case/si_open.v
 	@! cmp -s $(CHECK_NETLIST) $(SCAN_DIR)/case/si_open.v || { echo "the case changed nothing"; exit 1; }
 	$(call expect_failure,scan_case_open,$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_DIR)/case/si_open.v,has no driver)
+
+	sed -f tests/cases/check_scan_spare_untied.sed $(CHECK_NETLIST) > $(SCAN_DIR)/case/spare_untied.v
+	@! cmp -s $(CHECK_NETLIST) $(SCAN_DIR)/case/spare_untied.v || { echo "the case changed nothing"; exit 1; }
+	$(call expect_failure,scan_case_spare,$(PYTHON) scripts/scan_chains.py --netlist $(SCAN_DIR)/case/spare_untied.v,scan flops on no chain)
 
 .PHONY: scan-case-run
 scan-case-run:

@@ -62,7 +62,14 @@ def main():
     options = parser.parse_args()
 
     instances, driver = read_netlist(options.netlist)
-    scan_flops = {name for cell, name, _ in instances if cell.startswith("SDFH")}
+    # A spare flop has every input tied low and stays off the chains.
+    def tied_low(net):
+        return net in driver and driver[net][0].startswith("TIELO")
+
+    spares = {name for cell, name, pins in instances if cell.startswith("SDFH") and name.startswith("spare_")
+              and all(tied_low(pins.get(pin)) for pin in ("D", "SI", "SE", "CLK"))}
+    scan_flops = {name for cell, name, _ in instances if cell.startswith("SDFH") and name not in spares}
+    print(f"{len(spares)} spare flops off the chains, inputs tied low")
     if not scan_flops:
         sys.exit(f"error: no scan flops in {options.netlist}")
 

@@ -182,6 +182,15 @@ def main():
     cases["floorplan_scan_open"] = (design, "chain 3 does not reach scan_out[3]")
 
     design = base_design()
+    band_y = design["components"]["logic_0"][2]
+    design["components"]["spare_lanes_0_tie"] = ["TIELOx1_ASAP7_75t_L", MARGIN + 16.0, band_y, "N"]
+    design["components"]["spare_lanes_0_9"] = ["SDFHx1_ASAP7_75t_L", MARGIN + 18.0, band_y, "N"]
+    design["nets"]["spare_lanes_0_tie"] = [("spare_lanes_0_tie", "L")] + \
+        [("spare_lanes_0_9", pin) for pin in ("D", "SI", "CLK")]
+    design["nets"]["scan_en"].append(("spare_lanes_0_9", "SE"))
+    cases["floorplan_scan_spare"] = (design, "a spare flop with its scan enable on scan_en")
+
+    design = base_design()
     design["pins"]["ring_in_valid"][0] = "M8"
     cases["floorplan_layers"] = (design, "ring_in_valid on M8")
 

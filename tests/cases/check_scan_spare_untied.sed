@@ -1,0 +1,1 @@
+/^ *SDFH[^ ]* spare_lane0_0_10 /,/;/s/\.SE([^)]*)/.SE(scan_en)/
