@@ -18,7 +18,8 @@ IDLE_POWER_MAX_PCT := 15
   check-idle-power check-idle-power-case
 
 checks: check-scan check-reset-x check-vt-share check-utilization check-slices-routed check-idle-power
-check-cases: check-scan-case check-reset-x-case check-vt-share-case check-utilization-case check-idle-power-case
+check-cases: check-scan-case check-reset-x-case check-vt-share-case check-utilization-case check-idle-power-case \
+  check-endpoints-case
 
 # $(call need,FILES): every file must exist
 need = for file in $(1); do test -f $$file || { echo "missing: $$file"; exit 1; }; done
@@ -31,6 +32,14 @@ define expect_failure
 	  echo "$(1): failed without '$(3)'"; tail -5 $(CHECKS_DIR)/$(1).log; exit 1; \
 	else echo "$(1): refused as expected: $$(grep -m1 "$(3)" $(CHECKS_DIR)/$(1).log)"; fi
 endef
+
+# ENDPOINT CHECK OF THE LAYOUT STAGES
+# A spare flop whose clock is not tied must fail the stage check that accepts tied spares.
+.PHONY: check-endpoints-case
+check-endpoints-case:
+	@$(call need,$(BUILD)/flow/3_place.odb)
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,endpoints_case,$(PNR_RUN) tests/cases/check_endpoints_spare.tcl,unclocked registers or loops)
 
 # CELL MODELS
 # The kit ships its Verilog models in RVT only, so the copy renames them for each flavour a netlist uses.
