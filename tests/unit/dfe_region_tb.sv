@@ -14,7 +14,8 @@ module dfe_region_check #(
   input  logic [17:0] lane_reliability,
   input  logic [5:0]  lane_error_sign,
   input  logic        lane_valid,
-  input  int          move_percent
+  input  int          move_percent,
+  input  int          move_sense
 );
 
   localparam int MAX_GROUPS = 4096;
@@ -80,6 +81,42 @@ module dfe_region_check #(
   int move_countdown;
   int move_visit;
 
+  // SLACK BY DELAY RESIDUE
+  // Indexed by D mod 12 and by the half of the row that holds the newest
+  // symbol of the window (0 for the even group, 1 for the odd group).
+  int class_slack [12][2];
+  int class_groups [12][2];
+  int class_zero [12][2];
+  int class_zero_waited [12][2];
+  int class_zero_written [12][2];
+  int class_zero_freed [12][2];
+  int class_refill_slack [12];
+  int class_moved_slack [12];
+  int moved_group;
+  int jumps_into [12][2];
+  int moves_into [12][2];
+  int class_errors;
+  int segment_errors;
+  int first_error_group;
+  int first_error_delay;
+  string first_error_what;
+  int first_late_group;
+  int first_late_delay;
+
+  // port requests: when a row was first asked for and what made it ready
+  int row_write_edge [128];
+  bit request_open;
+  int request_row;
+  int request_edge;
+  bit request_written;
+  bit request_freed;
+  int read_wait_last;
+  bit read_written_last;
+  bit read_freed_last;
+  int slot_wait [3];
+  bit slot_written [3];
+  bit slot_freed [3];
+
   function automatic int floor_div(input int a, input int b);
     return (a >= 0) ? a / b : -((-a + b - 1) / b);
   endfunction
@@ -111,6 +148,8 @@ module dfe_region_check #(
     next_group = 0;
     for (int s = 0; s < 10; s++) stage_group[s] = -1;
     for (int r = 0; r < 128; r++) memory_row[r] = -1000;
+    for (int r = 0; r < 128; r++) row_write_edge[r] = -1000;
+    request_open = 0;
     for (int s = 0; s < 3; s++) slot_row[s] = -1000;
     read_row_last = -1000;
     write_group.delete();
@@ -134,6 +173,7 @@ module dfe_region_check #(
       void'(write_group.pop_front());
       if (address == DELAY_ADDRESS) begin
         if ((value & 2047) >= 72 && (value & 2047) <= 1500) begin
+          if ((value & 2047) != delay_model) jumps_into[(value & 2047) % 12][(value & 2047) > delay_model]++;
           delay_model = value & 2047;
           blank_until = g + 12;
           refill_group = g + 12;
@@ -159,11 +199,15 @@ module dfe_region_check #(
       if (!blanked && !delay_written) begin
         if (move_direction > 0 && delay_model < 1500) begin
           delay_model++;
+          moves_into[delay_model % 12][1]++;
+          moved_group = g;
           for (int j = 0; j < 7; j++) acc_model[j] = acc_model[j + 1];
           acc_model[7] = 0;
           moves_applied++;
         end else if (move_direction < 0 && delay_model > 72) begin
           delay_model--;
+          moves_into[delay_model % 12][0]++;
+          moved_group = g;
           for (int j = 7; j > 0; j--) acc_model[j] = acc_model[j - 1];
           acc_model[0] = 0;
           moves_applied++;
@@ -196,10 +240,68 @@ module dfe_region_check #(
   task automatic fail(input string what, input int g);
     errors++;
     if (errors <= 20) $display("region %0d: %s at group %0d (edge %0d)", REGION, what, g, edge_count);
+    if (first_error_group < 0 && g >= 0) begin
+      first_error_group = g;
+      first_error_delay = delay_after[g];
+      first_error_what = what;
+    end
+    if (first_late_group < 0 && g >= 0 && what == "row missing for the window (loop timing)") begin
+      first_late_group = g;
+      first_late_delay = delay_after[g];
+    end
+  endtask
+
+  task automatic note_slack(input int g, input int d, input int s);
+    int slack;
+    int residue;
+    int half;
+    slack = edge_count - 1 - slot_edge[s];
+    residue = d % 12;
+    half = (6 * g - d + 5 - 12 * floor_div(6 * g - d + 5, 12)) >= 6;
+    class_groups[residue][half]++;
+    if (slack < class_slack[residue][half]) class_slack[residue][half] = slack;
+    if (g == refill_group && slack < class_refill_slack[residue]) class_refill_slack[residue] = slack;
+    if (g == moved_group && slack < class_moved_slack[residue]) class_moved_slack[residue] = slack;
+    if (slack == 0) begin
+      class_zero[residue][half]++;
+      if (slot_wait[s] > 0) class_zero_waited[residue][half]++;
+      if (slot_written[s]) class_zero_written[residue][half]++;
+      if (slot_freed[s]) class_zero_freed[residue][half]++;
+    end
+  endtask
+
+  task automatic start_segment();
+    segment_errors = errors;
+    first_error_group = -1;
+    first_error_delay = -1;
+    first_error_what = "";
+    first_late_group = -1;
+    first_late_delay = -1;
+  endtask
+
+  task automatic clear_classes();
+    for (int r = 0; r < 12; r++) begin
+      for (int h = 0; h < 2; h++) begin
+        class_slack[r][h] = 1000;
+        class_groups[r][h] = 0;
+        class_zero[r][h] = 0;
+        class_zero_waited[r][h] = 0;
+        class_zero_written[r][h] = 0;
+        class_zero_freed[r][h] = 0;
+        jumps_into[r][h] = 0;
+        moves_into[r][h] = 0;
+      end
+      class_refill_slack[r] = 1000;
+      class_moved_slack[r] = 1000;
+    end
+    refill_group = -1;
+    moved_group = -1;
+    class_errors = errors;
+    start_segment();
   endtask
 
   // Every row needed by the window of d must hold real data in a slot.
-  task automatic check_rows(input int g, input int d, input string what);
+  task automatic check_rows(input int g, input int d, input string what, input bit note = 0);
     int first;
     int last;
     first = floor_div(6 * g - d - 7, 12);
@@ -217,6 +319,7 @@ module dfe_region_check #(
           if (g == refill_group && d == delay_after[g] && edge_count - 1 - slot_edge[s] < min_slack_refill) begin
             min_slack_refill = edge_count - 1 - slot_edge[s];
           end
+          if (note && r == last) note_slack(g, d, s);
         end
       end
       if (!found) fail(what, g);
@@ -247,7 +350,7 @@ module dfe_region_check #(
           if ($isunknown(dut.accumulator_q[j]) || $signed(dut.accumulator_q[j]) != acc_expected[g][j]) fail($sformatf("accumulator %0d is %0d, expected %0d", j, $signed(dut.accumulator_q[j]), acc_expected[g][j]), g);
         end
         if (!blanked_group[g]) begin
-          check_rows(g, delay_after[g], "row missing for the window (loop timing)");
+          check_rows(g, delay_after[g], "row missing for the window (loop timing)", 1);
           for (int d = delay_before[g] - 1; d <= delay_before[g] + 1; d++) begin
             if (d >= 72 && d <= 1500) check_rows(g, d, "buffer invariant broken for D-1..D+1");
           end
@@ -317,6 +420,7 @@ module dfe_region_check #(
         if (dut.u_sram.address !== 7'((g / 2) % 128)) fail("row write address", g);
         if (dut.u_sram.write_data !== row) fail("row write data", g);
         memory_row[(g / 2) % 128] = g / 2;
+        row_write_edge[(g / 2) % 128] = edge_count;
       end else if ($isunknown(dut.u_sram.chip_enable) || (dut.u_sram.chip_enable && dut.u_sram.write_enable)) begin
         fail("row write without a completed row", -1);
       end
@@ -327,14 +431,29 @@ module dfe_region_check #(
           if (dut.read_slot_q[s]) begin
             slot_row[s] = read_row_last;
             slot_edge[s] = edge_count;
+            slot_wait[s] = read_wait_last;
+            slot_written[s] = read_written_last;
+            slot_freed[s] = read_freed_last;
           end
         end
+      end
+      if (dut.read_request && !(request_open && request_row == int'(dut.read_row))) begin
+        request_open = 1;
+        request_row = int'(dut.read_row);
+        request_edge = edge_count;
+        request_written = (row_write_edge[dut.read_row] == edge_count - 1);
+        request_freed = dut.advance;
       end
       if (dut.u_sram.chip_enable && !dut.u_sram.write_enable) begin
         read_row_last = memory_row[dut.u_sram.address];
         checked_reads++;
         if (read_row_last < 0) fail("read of a row not yet written", -1);
+        read_wait_last = edge_count - request_edge;
+        read_written_last = request_written;
+        read_freed_last = request_freed;
+        request_open = 0;
       end
+      if (!dut.read_request) request_open = 0;
 
       if (stage_group[1] >= 0) model_boundary(stage_group[1]);
 
@@ -350,7 +469,7 @@ module dfe_region_check #(
       move_countdown--;
       if (move_countdown == 0) begin
         move_valid <= 1'b1;
-        move_later <= 1'($urandom_range(1));
+        move_later <= (move_sense == 0) ? 1'($urandom_range(1)) : 1'(move_sense > 0);
         move_direction = 0;
       end
     end
@@ -381,6 +500,7 @@ module dfe_region_check #(
     edge_count = 0;
     move_valid = 1'b0;
     move_later = 1'b0;
+    clear_classes();
   end
 
 endmodule
@@ -400,6 +520,7 @@ module dfe_region_tb;
   logic        lane_valid;
   logic [7:0]  valid_line;
   int          move_percent;
+  int          move_sense;
   int          data_mode;
   int          failures;
 
@@ -541,13 +662,7 @@ module dfe_region_tb;
     end
   endtask
 
-  initial begin
-    failures = 0;
-    valid_line = '0;
-    lane_valid = 1'b0;
-    cfg_addr = '0;
-    cfg_wdata = '0;
-
+  task automatic default_scenarios();
     start("full rate, tracker moves", 100);
     ring_write_now(16'h03, 16'h0b);
     run(1200, 0, 0, 0);
@@ -595,6 +710,318 @@ module dfe_region_tb;
     run(300, 0, 0, 0);
     idle(30);
     read_back();
+  endtask
+
+  // DELAY SWEEP
+  // Each delay runs from a core reset with the delay written in idle, for
+  // SWEEP_GROUPS groups past its first window that holds a decided symbol.
+  // 512 groups take the 128-row memory through two wraps after it is full
+  // and the 9-bit group count through one, and repeat the 30-group phase of
+  // 15-of-17 traffic against the row pairs 17 times.
+  localparam int SWEEP_GROUPS = 512;
+  localparam int CHANGE_GROUPS = 64;
+  localparam int MOVE_GROUPS = 1536;
+
+  int    traffic_cycle;
+  int    pending_address [$];
+  int    pending_value [$];
+  string misses [$];
+
+  int merged_slack [12][2];
+  int merged_groups [12][2];
+  int merged_zero [12][2];
+  int merged_waited [12][2];
+  int merged_written [12][2];
+  int merged_freed [12][2];
+  int merged_refill [12];
+  int merged_moved [12];
+  int merged_jumps [12][2];
+  int merged_moves [12][2];
+  int merged_errors;
+
+  int sweep_slack [5][12][2];
+  int sweep_delays [5][12];
+  int sweep_zero_delays [5][12];
+  bit sweep_run [5];
+
+  function automatic string pattern_name(input int pattern);
+    case (pattern)
+      0: return "full";
+      1: return "single";
+      2: return "paired";
+      3: return "15of17";
+      default: return "random";
+    endcase
+  endfunction
+
+  function automatic int min3(input int a, input int b, input int c);
+    int m;
+    m = (a < b) ? a : b;
+    return (m < c) ? m : c;
+  endfunction
+
+  task automatic restart(input int moves);
+    move_percent = moves;
+    move_sense = 0;
+    data_mode = 0;
+    traffic_cycle = 0;
+    pending_address.delete();
+    pending_value.delete();
+    valid_e1 <= 1'b0;
+    cfg_valid <= 1'b0;
+    cfg_write <= 1'b0;
+    reset_n <= 1'b0;
+    repeat (20) @(posedge clk);
+    reset_n <= 1'b1;
+    repeat (3) @(posedge clk);
+  endtask
+
+  task automatic clear_all();
+    check_near.clear_classes();
+    check_far.clear_classes();
+    check_deep.clear_classes();
+  endtask
+
+  task automatic merge_classes();
+    for (int r = 0; r < 12; r++) begin
+      for (int h = 0; h < 2; h++) begin
+        merged_slack[r][h]   = min3(check_near.class_slack[r][h], check_far.class_slack[r][h], check_deep.class_slack[r][h]);
+        merged_groups[r][h]  = check_near.class_groups[r][h] + check_far.class_groups[r][h] + check_deep.class_groups[r][h];
+        merged_zero[r][h]    = check_near.class_zero[r][h] + check_far.class_zero[r][h] + check_deep.class_zero[r][h];
+        merged_waited[r][h]  = check_near.class_zero_waited[r][h] + check_far.class_zero_waited[r][h] + check_deep.class_zero_waited[r][h];
+        merged_written[r][h] = check_near.class_zero_written[r][h] + check_far.class_zero_written[r][h] + check_deep.class_zero_written[r][h];
+        merged_freed[r][h]   = check_near.class_zero_freed[r][h] + check_far.class_zero_freed[r][h] + check_deep.class_zero_freed[r][h];
+        merged_jumps[r][h]   = check_near.jumps_into[r][h] + check_far.jumps_into[r][h] + check_deep.jumps_into[r][h];
+        merged_moves[r][h]   = check_near.moves_into[r][h] + check_far.moves_into[r][h] + check_deep.moves_into[r][h];
+      end
+      merged_refill[r] = min3(check_near.class_refill_slack[r], check_far.class_refill_slack[r], check_deep.class_refill_slack[r]);
+      merged_moved[r] = min3(check_near.class_moved_slack[r], check_far.class_moved_slack[r], check_deep.class_moved_slack[r]);
+    end
+    merged_errors = (check_near.errors - check_near.class_errors) + (check_far.errors - check_far.class_errors) + (check_deep.errors - check_deep.class_errors);
+  endtask
+
+  // Groups at a pattern whose phase carries on across calls; queued ring
+  // writes go out one a cycle.
+  task automatic traffic(input int groups, input int pattern);
+    int sent;
+    sent = 0;
+    while (sent < groups) begin
+      bit valid;
+      valid = pattern_valid(pattern, traffic_cycle);
+      valid_e1 <= valid;
+      cfg_valid <= 1'b0;
+      cfg_write <= 1'b0;
+      if (pending_address.size() > 0) ring_write(pending_address.pop_front(), pending_value.pop_front());
+      if (valid) sent++;
+      traffic_cycle++;
+      @(posedge clk);
+    end
+    valid_e1 <= 1'b0;
+    cfg_valid <= 1'b0;
+    cfg_write <= 1'b0;
+  endtask
+
+  task automatic queue_delay(input int delay);
+    pending_address.push_back(16'h10);
+    pending_value.push_back(delay);
+    pending_address.push_back(16'h60);
+    pending_value.push_back(delay);
+    pending_address.push_back(16'h80);
+    pending_value.push_back(delay);
+  endtask
+
+  task automatic idle_delay(input int delay);
+    ring_write_now(16'h10, delay);
+    ring_write_now(16'h60, delay);
+    ring_write_now(16'h80, delay);
+  endtask
+
+  // the first group past blanking whose window holds a symbol decided since the reset
+  function automatic int first_use(input int delay);
+    int g;
+    g = delay / 6;
+    return (g > 12) ? g : 12;
+  endfunction
+
+  task automatic sweep_delay(input int delay, input int pattern);
+    int residue;
+    int slack;
+    int zero;
+    int waited;
+    int written;
+    int freed;
+    int groups;
+    restart(0);
+    clear_all();
+    idle_delay(delay);
+    traffic(first_use(delay) + SWEEP_GROUPS, pattern);
+    idle(30);
+    merge_classes();
+
+    residue = delay % 12;
+    slack = (merged_slack[residue][0] < merged_slack[residue][1]) ? merged_slack[residue][0] : merged_slack[residue][1];
+    groups = merged_groups[residue][0] + merged_groups[residue][1];
+    zero = merged_zero[residue][0] + merged_zero[residue][1];
+    waited = merged_waited[residue][0] + merged_waited[residue][1];
+    written = merged_written[residue][0] + merged_written[residue][1];
+    freed = merged_freed[residue][0] + merged_freed[residue][1];
+    $display("sweep pattern=%s delay=%0d residue=%0d slack=%0d even=%0d odd=%0d groups=%0d zero=%0d waited=%0d written=%0d freed=%0d errors=%0d",
+             pattern_name(pattern), delay, residue, slack, merged_slack[residue][0], merged_slack[residue][1], groups, zero, waited, written, freed, merged_errors);
+    if (merged_errors > 0) misses.push_back($sformatf("delay %0d (residue %0d), %s traffic: %0d errors", delay, residue, pattern_name(pattern), merged_errors));
+    if (groups == 0) misses.push_back($sformatf("delay %0d, %s traffic: no window was measured", delay, pattern_name(pattern)));
+
+    sweep_run[pattern] = 1;
+    sweep_delays[pattern][residue]++;
+    if (slack == 0) sweep_zero_delays[pattern][residue]++;
+    for (int h = 0; h < 2; h++) begin
+      if (merged_slack[residue][h] < sweep_slack[pattern][residue][h]) sweep_slack[pattern][residue][h] = merged_slack[residue][h];
+    end
+  endtask
+
+  task automatic sweep_summary();
+    for (int p = 0; p < 5; p++) begin
+      if (!sweep_run[p]) continue;
+      $display("minimum slack in edges, %s traffic, by the half of the row that holds the newest symbol", pattern_name(p));
+      $display("  D mod 12   delays   even half   odd half   delays at 0");
+      for (int r = 0; r < 12; r++) begin
+        if (sweep_delays[p][r] == 0) continue;
+        $display("  %8d %8d %11d %10d %13d", r, sweep_delays[p][r], sweep_slack[p][r][0], sweep_slack[p][r][1], sweep_zero_delays[p][r]);
+      end
+    end
+  endtask
+
+  // DELAY CHANGES
+  // Ring writes of the delay in traffic into every residue in both
+  // directions, near both ends and in mid-range, then tracker moves of one
+  // symbol up from 72 and 1,488 and down from 84 and 1,500. At full rate the
+  // moves down fail on the frozen RTL: the move from D mod 12 = 11 leaves the
+  // buffer one read behind, and five moves later, at D mod 12 = 5, a row lands
+  // one edge late. Both segments stay in as listed misses.
+  task automatic delay_changes(input int pattern);
+    restart(0);
+    clear_all();
+    traffic(first_use(1500) + 64, pattern);
+    for (int c = 0; c < 12; c++) begin
+      queue_delay(1488 + c);
+      traffic(CHANGE_GROUPS, pattern);
+      queue_delay(72 + c);
+      traffic(CHANGE_GROUPS, pattern);
+    end
+    for (int c = 0; c < 12; c++) begin
+      queue_delay(756 + c);
+      traffic(CHANGE_GROUPS, pattern);
+      queue_delay(744 + c);
+      traffic(CHANGE_GROUPS, pattern);
+    end
+    idle(30);
+    merge_classes();
+    change_report("jumps", pattern, merged_jumps, merged_refill);
+
+    clear_all();
+    for (int i = 0; i < 4; i++) begin
+      int from;
+      from = (i == 0) ? 72 : (i == 1) ? 84 : (i == 2) ? 1488 : 1500;
+      restart(0);
+      check_near.start_segment();
+      check_far.start_segment();
+      check_deep.start_segment();
+      ring_write_now(16'h03, 16'h0b);
+      idle_delay(from);
+      traffic(first_use(from) + 64, pattern);
+      move_sense = (i % 2 == 0) ? 1 : -1;
+      move_percent = 100;
+      traffic(MOVE_GROUPS, pattern);
+      move_percent = 0;
+      idle(30);
+      segment_report($sformatf("moves %s from %0d, %s traffic", (i % 2 == 0) ? "up" : "down", from, pattern_name(pattern)));
+    end
+    merge_classes();
+    change_report("moves", pattern, merged_moves, merged_moved);
+  endtask
+
+  // A failing segment is listed with the first group and delay that failed in each region.
+  task automatic segment_report(input string what);
+    int count [3];
+    int group [3];
+    int delay [3];
+    string first [3];
+    int late_group [3];
+    int late_delay [3];
+    count = '{check_near.errors - check_near.segment_errors, check_far.errors - check_far.segment_errors, check_deep.errors - check_deep.segment_errors};
+    group = '{check_near.first_error_group, check_far.first_error_group, check_deep.first_error_group};
+    delay = '{check_near.first_error_delay, check_far.first_error_delay, check_deep.first_error_delay};
+    first = '{check_near.first_error_what, check_far.first_error_what, check_deep.first_error_what};
+    late_group = '{check_near.first_late_group, check_far.first_late_group, check_deep.first_late_group};
+    late_delay = '{check_near.first_late_delay, check_far.first_late_delay, check_deep.first_late_delay};
+    $display("%s: %0d, %0d and %0d errors", what, count[0], count[1], count[2]);
+    for (int i = 0; i < 3; i++) begin
+      if (count[i] == 0) continue;
+      misses.push_back($sformatf("%s, region %0d: %0d errors, the first at group %0d with D = %0d (residue %0d): %s%s",
+                                 what, (i == 0) ? 0 : (i == 1) ? 5 : 7, count[i], group[i], delay[i], delay[i] % 12, first[i],
+                                 (late_group[i] < 0) ? "" : $sformatf("; first late row at group %0d with D = %0d (residue %0d)", late_group[i], late_delay[i], late_delay[i] % 12)));
+    end
+  endtask
+
+  task automatic change_report(input string what, input int pattern, input int into [12][2], input int first [12]);
+    $display("%s into each residue, %s traffic: minimum slack in edges after the change and over all windows", what, pattern_name(pattern));
+    $display("  D mod 12   up   down   first window   even half   odd half");
+    for (int r = 0; r < 12; r++) begin
+      $display("  %8d %4d %6d %14s %11d %10d", r, into[r][1], into[r][0],
+               (first[r] < 1000) ? $sformatf("%0d", first[r]) : "-", merged_slack[r][0], merged_slack[r][1]);
+      if (into[r][1] == 0 || into[r][0] == 0) misses.push_back($sformatf("%s, %s traffic: residue %0d not reached in both directions", what, pattern_name(pattern), r));
+    end
+    $display("%s, %s traffic: %0d errors", what, pattern_name(pattern), merged_errors);
+  endtask
+
+  initial begin
+    int sweep_from;
+    int sweep_to;
+    int pattern;
+    bit sweep;
+    bit changes;
+    failures = 0;
+    valid_line = '0;
+    lane_valid = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    move_sense = 0;
+    for (int p = 0; p < 5; p++) begin
+      sweep_run[p] = 0;
+      for (int r = 0; r < 12; r++) begin
+        sweep_delays[p][r] = 0;
+        sweep_zero_delays[p][r] = 0;
+        sweep_slack[p][r][0] = 1000;
+        sweep_slack[p][r][1] = 1000;
+      end
+    end
+
+    sweep = $value$plusargs("sweep_from=%d", sweep_from);
+    if (!$value$plusargs("sweep_to=%d", sweep_to)) sweep_to = sweep_from;
+    if (!$value$plusargs("pattern=%d", pattern)) pattern = -1;
+    changes = $test$plusargs("changes");
+    if (pattern > 4) $fatal(1, "dfe_region_tb: no traffic pattern %0d", pattern);
+    if (sweep && (sweep_from < 72 || sweep_to > 1500 || sweep_from > sweep_to)) $fatal(1, "dfe_region_tb: sweep %0d to %0d is outside 72 to 1500", sweep_from, sweep_to);
+
+    if (!sweep && !changes) default_scenarios();
+    if (sweep) begin
+      for (int delay = sweep_from; delay <= sweep_to; delay++) begin
+        if (pattern < 0) begin
+          sweep_delay(delay, 0);
+          sweep_delay(delay, 3);
+        end else begin
+          sweep_delay(delay, pattern);
+        end
+      end
+      sweep_summary();
+    end
+    if (changes) begin
+      if (pattern < 0) begin
+        delay_changes(0);
+        delay_changes(3);
+      end else begin
+        delay_changes(pattern);
+      end
+    end
 
     check_near.report();
     check_far.report();
@@ -603,7 +1030,9 @@ module dfe_region_tb;
     if (check_far.delay_errors_seen != check_far.delay_errors_expected) failures++;
     $display("delay errors: %0d and %0d seen, %0d and %0d expected", check_near.delay_errors_seen, check_far.delay_errors_seen,
              check_near.delay_errors_expected, check_far.delay_errors_expected);
-    if (check_deep.delay_errors_seen != 0) failures++;
+    if (check_deep.delay_errors_seen != check_deep.delay_errors_expected) failures++;
+    foreach (misses[m]) $display("miss: %s", misses[m]);
+    failures += misses.size();
     failures += check_near.errors + check_far.errors + check_deep.errors;
     if (failures == 0) $display("dfe_region_tb: PASS");
     else $fatal(1, "dfe_region_tb: FAIL, %0d failures", failures);
