@@ -2022,6 +2022,107 @@ module dfe_tb;
     if (model.moves_applied == 0) fail("bench: the tracker run made no window move");
   endtask
 
+  // WORST DELAYS OF THE LOOP
+  // The window buffer has no spare edge at D mod 12 = 11 (the slot of the row is freed on the
+  // edge of a row write) and, with an odd count of bubbles in between, at D mod 12 = 5.
+  function automatic void parse_delays(input string text, ref int delays[$]);
+    int value;
+    bit digits;
+    delays.delete();
+    value = 0;
+    digits = 0;
+    foreach (text[c]) begin
+      if (text[c] >= "0" && text[c] <= "9") begin
+        value = value * 10 + (text[c] - "0");
+        digits = 1;
+      end else if (digits) begin
+        delays.push_back(value);
+        value = 0;
+        digits = 0;
+      end
+    end
+    if (digits) delays.push_back(value);
+  endfunction
+
+  task automatic run_worst_delay();
+    string text;
+    string moves;
+    int delays[$];
+    int gains[$];
+    int values[8];
+    delays = '{1499, 83, 1493, 77};
+    if ($value$plusargs("delays=%s", text)) parse_delays(text, delays);
+    if (delays.size() == 0) fail("bench: +delays= holds no delay");
+    if ($value$plusargs("moves=%s", moves)) begin
+      if (moves == "down") down_moves($test$plusargs("line_rate"));
+      else fail($sformatf("bench: unknown +moves=%s", moves));
+      return;
+    end
+
+    gains.delete();
+    foreach (delays[i]) gains.push_back((i % 2) ? -24 : 30);
+    set_echoes(delays, gains);
+    noise = 16;
+    for (int i = 0; i < num_regions; i++) ring_write(delay_address(i), delays[i % delays.size()]);
+    for (int i = 0; i < num_regions; i++) begin
+      for (int j = 0; j < TAPS; j++) values[j] = random_coefficient(200);
+      load_coefficients(i, values);
+    end
+    ring_write(ADDR_CONTROL, 32'h1);  // threshold 0: every symbol is fed back
+
+    // history past the deepest delay, then each traffic pattern
+    set_traffic(TRAFFIC_FULL);
+    core_cycles(300 + 600);
+    set_traffic(TRAFFIC_15_17);
+    core_cycles(17 * 40);
+    set_traffic(TRAFFIC_RANDOM_88);
+    core_cycles(600);
+
+    // the delays passed on to the next region in full-rate traffic, so each window is refilled
+    set_traffic(TRAFFIC_FULL);
+    for (int i = 0; i < num_regions; i++) ring_write(delay_address(i), delays[(i + 1) % delays.size()]);
+    core_cycles(600);
+    set_traffic(TRAFFIC_15_17);
+    core_cycles(17 * 30);
+  endtask
+
+  // Tracker moves of region 0 from 1,499 down to 1,493 in traffic without a bubble. Tap 0 is
+  // written twice on the way, so that the tracker keeps moving down and the coefficient is
+  // non-zero at 1,493, where tap 0 of lane 5 takes the newest symbol of the window.
+  task automatic down_moves(input bit line_rate);
+    int values[8];
+    int waited;
+    string rate;
+    set_echoes('{}, '{});
+    noise = 16;
+    for (int j = 0; j < TAPS; j++) values[j] = (j == 0) ? 2047 : 0;
+    ring_write(delay_address(0), 1499);
+    load_coefficients(0, values);
+    ring_write(ADDR_CONTROL, 32'h0);  // LMS and tracking off, threshold 0
+
+    set_traffic(line_rate ? TRAFFIC_15_17 : TRAFFIC_FULL);
+    core_cycles(400);
+    ring_write(ADDR_CONTROL, 32'h2);  // tracking on
+    ring_flush();
+    waited = 0;
+    while (model.delay[0] > 1498 && waited < 2000) begin
+      core_cycles(1);
+      waited++;
+    end
+    ring_write(coef_address(0, 0), 2047);
+    ring_flush();
+    waited = 0;
+    while (model.delay[0] > 1493 && waited < 3000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (model.delay[0] != 1493) fail($sformatf("bench: region 0 moved to %0d, not to 1493", model.delay[0]));
+    ring_write(coef_address(0, 0), 2047);
+    core_cycles(600);
+    rate = line_rate ? "15 of 17" : "full rate";
+    $display("down moves at %s: region 0 at D = %0d after %0d moves", rate, model.delay[0], model.moves_applied);
+  endtask
+
   // RANDOM MIX
   task automatic run_random();
     int value;
@@ -2105,6 +2206,7 @@ module dfe_tb;
       "frames": run_frames();
       "tracker": run_tracker();
       "random": run_random();
+      "worst_delay": run_worst_delay();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
