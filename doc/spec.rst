@@ -214,6 +214,52 @@ g - 12 reaches the window of group g at most 6 edges after it is made, and
 the window is registered 5 edges before the decision of group g. The 12th
 cycle is kept in reserve.
 
+The reserve is used up at some delays. The row that completes a window is
+read once it is written and its slot in the window buffer is free. The
+pointer frees a slot at E3 of the group that moves it onto the next row,
+the read goes out on that edge unless the port writes a row on it, and the
+row lands in the buffer one edge after the read. We count the slack in
+edges from that landing to E3 of the first group whose window needs the
+row. It depends only on D mod 12 and on which half of its row holds the
+newest symbol of the window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - D mod 12
+     - Full rate (even half, odd half)
+     - 15 of 17
+   * - 0 to 5
+     - 1, 2
+     - 1, 2
+   * - 6 to 10
+     - 2, 3
+     - 2, 3
+   * - 11
+     - 0, 1
+     - 0, 1
+
+At D mod 12 = 11 the pointer frees the slot at E3 of an odd group. At full
+rate that edge also writes the row completed 8 groups earlier, so the read
+waits one edge and the row lands on E3 of the group two later, which needs
+it (the newest symbol of its window is the first of the row). This row is
+in time with no spare edge, and a later one is not possible for a fixed
+delay: row writes are at least two edges apart, so a read waits at most one
+edge, and the group that needs the row is at least two groups after the one
+that freed its slot. With an odd count of bubbles between the write and the
+freeing edge, the write falls on E3 of even groups instead, and
+D mod 12 = 5 loses its spare edge (seen with random traffic).
+
+At full rate the port is busy on every edge, writing on every other edge
+and reading on the rest, so a read that falls behind is made up only on an
+edge that a bubble leaves free. A move to D - 1 from D mod 12 = 11 frees two
+slots on successive edges and leaves the buffer one read behind. In the
+frozen RTL, five more moves to D - 1 without a bubble then reach
+D mod 12 = 5, where the newest symbol of even groups (tap 0 of lane 5)
+comes from a row that lands one edge late, and the decisions differ from
+this document (run record "Loop margin at every delay"). With 15-of-17
+traffic the same moves give no late row.
+
 Pipeline
 --------
 
