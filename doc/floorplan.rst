@@ -330,7 +330,7 @@ cells, taken along the unit's longer side, and legalized with the rest:
 
 A group is named ``spare_UNIT_N`` (``spare_region2_3``, ``spare_lane4_1``,
 ``spare_ring_0``), its cells ``spare_UNIT_N_0`` to ``_10`` in the order
-above and its tie cell and net ``spare_UNIT_N_tie``, so an ECO finds the
+above, its tie cell ``spare_UNIT_N_tie`` and the tie net ``spare_UNIT_N_low``, so an ECO finds the
 nearest free gate of a kind with ``get_cells spare_*`` and its master and
 location. The gates are dont-touch, so repair leaves them alone. The flops
 are not, because the tree builder stops on a dont-touch flop, and with

@@ -68,7 +68,7 @@ foreach unit $spare_units {
   foreach anchor [spare_anchors $pattern $groups] {
     lassign $anchor x y
     set prefix spare_${unit_name}_$group
-    set tie_net [odb::dbNet_create $block ${prefix}_tie]
+    set tie_net [odb::dbNet_create $block ${prefix}_low]
     set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
     [$tie findITerm L] connect $tie_net
     $tie setLocation $x $y
