@@ -58,7 +58,8 @@
       "+test=range",
       "+test=frames",
       "+test=tracker",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=worst_delay"
     ]
   },
   "spec": "doc/spec.rst",
