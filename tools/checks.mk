@@ -8,3 +8,6 @@ CHECK_SIM_THREADS ?= $(TOOL_THREADS)
 check_sim = poppy sim -f $(1)/files.f --top $(2) --timescale 1ns/1ps -nospecify \
   --threads $(CHECK_SIM_THREADS) --build-threads $(CHECK_SIM_THREADS) --cache $(1)/cache $(3) > $(1)/sim.log 2>&1
 
+# EQUIVALENCE VERDICT
+# A bad case of an equivalence check must end in a proven difference, since a run with no answer fails too.
+EQUIV_DIFFERENCE := NOT-EQUIVALENT
