@@ -46,10 +46,12 @@ signoff: final
 ci: signoff-bench place equiv signoff-early check-floorplan check-floorplan-cases check-slices
 
 # HAND-OFF PACKAGE
-# The views of the flow's handoff rule, with the slice script and its slots and the idle and full-load power reports.
+# The views of the flow's handoff rule, with the slice script and its slots and the idle and full-load power
+# report, each view then read back by scripts/handoff.mk.
 .PHONY: release
 release: handoff check-idle-power
 	cp flow/slices.tcl $(BUILD)/flow/slices.tsv $(BUILD)/handoff/
 	cp $(BUILD)/checks/idle_power/full.rpt.json $(BUILD)/handoff/dfe_power_full.json
 	cp $(BUILD)/checks/idle_power/idle.rpt.json $(BUILD)/handoff/dfe_power_idle.json
+	$(MAKE) --no-print-directory handoff-power check-handoff
 	ls -l $(BUILD)/handoff

@@ -150,15 +150,22 @@ eco:
 	  || { tail -20 $(FLOW_DIR)/logs/7_stream.log; exit 1; }
 
 # HAND-OFF VIEWS
-# Each Liberty corner is written in a session of its own.
+# Each Liberty corner is written in a session of its own, and the constraints of both modes in a third.
+# The kit has one extraction corner, so both SPEF files are copies of the one extraction.
 HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_LOG_DIR ?= $(FLOW_DIR)/logs
 handoff: $(FLOW_DIR)/6_final.gds
-	mkdir -p $(HANDOFF_DIR)
-	for corner in slow fast; do \
-	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner $(PNR_RUN) flow/handoff.tcl \
-	    > $(FLOW_DIR)/logs/handoff_$$corner.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/handoff_$$corner.log; exit 1; }; \
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOG_DIR)
+	rm -f $(HANDOFF_DIR)/dfe.spef $(HANDOFF_DIR)/dfe.sdc
+	for session in slow fast modes; do \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SESSION=$$session $(PNR_RUN) flow/handoff.tcl \
+	    > $(HANDOFF_LOG_DIR)/handoff_$$session.log 2>&1 || { tail -20 $(HANDOFF_LOG_DIR)/handoff_$$session.log; exit 1; }; \
 	done
 	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/dfe.gds
+	{ echo "layout $$(date -u -r $(FLOW_DIR)/6_final.odb '+%Y-%m-%d %H:%M UTC')"; \
+	  echo "written $$(date -u '+%Y-%m-%d %H:%M UTC') at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow constraints || echo ', flow or constraints changed since')"; \
+	  cd $(HANDOFF_DIR) && sha256sum dfe.gds dfe.lef dfe.v dfe_slow.lib dfe_fast.lib dfe_slow.spef dfe_fast.spef dfe_func.sdc dfe_shift.sdc; \
+	} > $(HANDOFF_DIR)/dfe_views.txt
 	ls -l $(HANDOFF_DIR)
 
 # CLOCK REPORT

@@ -2,31 +2,79 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 
 set handoff_dir [setting_from_env HANDOFF_DIR $root_dir/build/handoff]
-set corner [setting_from_env HANDOFF_CORNER slow]
+set session [setting_from_env HANDOFF_SESSION slow]
 file mkdir $handoff_dir
 
-# LIBRARIES OF ONE CORNER
-# Each corner is written in a session of its own. With both loaded, the fast
-# view took the slow clock-to-output.
-switch $corner {
+# LIBRARIES
+# Each timing view is written in a session of its own corner. With both
+# loaded, the fast view took the slow clock-to-output. The constraints of
+# both modes are written with both corners loaded, as in the final stage,
+# so that their reference pins are those of the signed-off timing.
+switch $session {
   slow {set libs $slow_libs}
   fast {set libs $fast_libs}
-  default {error "unknown corner $corner"}
+  modes {}
+  default {error "unknown hand-off session $session"}
 }
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-read_lef $sram_lef
-foreach lib $libs {
-  read_liberty $lib
+if {$session eq "modes"} {
+  read_corner_libraries
+} else {
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_lef $sram_lef
+  foreach lib $libs {
+    read_liberty $lib
+  }
 }
 read_db $flow_dir/6_final.odb
+set block [ord::get_db_block]
+
+# CONSTRAINTS OF EACH MODE
+# The clock arrivals behind the port budgets are resolved into reference
+# pins, so the files need no helper of the sign-off machine. The driving
+# cell is written without its library, which names the slow corner and
+# would not load beside the fast libraries.
+proc write_mode_constraints {mode} {
+  set file $::handoff_dir/dfe_$mode.sdc
+  write_sdc $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text
+  set channel [open $file w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+if {$session eq "modes"} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/6_final.spef
+  }
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  write_mode_constraints func
+
+  # The first named mode replaces the default one, so shift starts clean.
+  set_mode shift
+  set sdc_file $shift_sdc_file
+  read_constraints
+  set_propagated_clock [all_clocks]
+  write_mode_constraints shift
+  exit
+}
+
+# PARASITICS
+# The kit has one set of extraction rules, so the one extraction of the
+# final stage serves both corners. Each corner gets a copy under its name.
 read_spef $flow_dir/6_final.spef
+file copy -force $flow_dir/6_final.spef $handoff_dir/dfe_$session.spef
 
 # CONSTRAINTS WITHOUT PORT DRIVERS
-# The driving cell would be counted into every arc of the model, so the
-# views are written from a copy of the constraints without it.
+# A driving cell can be counted into every arc of a model, so the views are
+# written from a copy of the constraints without it.
 set source [open $sdc_file]
 set copy [open $handoff_dir/dfe_views.sdc w]
 while {[gets $source line] >= 0} {
@@ -42,12 +90,27 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # TIMING VIEW
-write_timing_model -library_name dfe_$corner -cell_name $top_module $handoff_dir/dfe_$corner.lib
+# The model's area is that of its cells. The top places the whole die, so
+# the area is set to the die's.
+set view $handoff_dir/dfe_$session.lib
+write_timing_model -library_name dfe_$session -cell_name $top_module $view
+set die [$block getDieArea]
+set die_area [format %.3f [expr {[um [$die dx]] * [um [$die dy]]}]]
+set channel [open $view]
+set text [read $channel]
+close $channel
+set cell_start [string first "cell (\"$top_module\")" $text]
+if {$cell_start < 0 || ![regexp -start $cell_start -indices {area : [0-9.]+;} $text where]} {
+  error "no area of cell $top_module in $view"
+}
+set text [string replace $text {*}$where "area : $die_area;"]
+set channel [open $view w]
+puts -nonewline $channel $text
+close $channel
+puts "$view: area $die_area um2, the die"
 
 # VIEWS THAT HOLD FOR BOTH CORNERS
-if {$corner eq "slow"} {
+if {$session eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $handoff_dir/dfe.lef
   write_verilog $handoff_dir/dfe.v
-  file copy -force $flow_dir/6_final.spef $handoff_dir/dfe.spef
-  file copy -force $flow_dir/6_final.sdc $handoff_dir/dfe.sdc
 }
