@@ -58,3 +58,103 @@ minimum lengths are given in the specification. ``scan_en`` holds every
 clock gate open; the nine chains have their own ``scan_in`` and
 ``scan_out`` pins on the south edge, eight on ``core_clk`` and one on
 ``ring_clk``.
+
+Hand-off
+--------
+
+``make release`` writes the views below to ``build/handoff`` and reads each
+one back with ``make check-handoff``. ``make check-handoff-cases`` gives every
+check copies of the views that each break one of its rules, and all of them
+are refused. The figures come from layout 8, routed on 2026-12-23 at 05:56
+UTC with the flow scripts of commit fe92563, whose views were written and
+read back on 2026-12-23. ``dfe_views.txt`` in the folder records the layout
+date, the commit at writing and a checksum of each view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Written by
+     - Read back by
+   * - ``dfe.gds``
+     - ``make final``, copied by ``make handoff``
+     - sign-off ``drc`` and ``lvs`` on the original, ``make
+       check-handoff-files`` compares the copy
+   * - ``dfe.lef``
+     - ``make handoff``, every layer in use blocked over the die
+     - ``make check-handoff-lef``: size against the die of the DEF, pins and
+       shapes against the DEF, each signal pin on its edge and layer, supply
+       pins on the layer of the grid script, M1 to M7 closed except within
+       0.2 um of a pin
+   * - ``dfe_slow.lib``, ``dfe_fast.lib``
+     - ``make handoff``, one session a corner
+     - ``make check-handoff-liberty``: pins and arcs, area against the die,
+       pin capacitance, setup, hold and clock-to-output against the block's
+       own timing at that corner
+   * - ``dfe.v``
+     - ``make handoff``
+     - ``make check-handoff-netlist``: equivalence with the RTL, ``scan_en``
+       at 0
+   * - ``dfe_slow.spef``, ``dfe_fast.spef``
+     - ``make final``, copied by ``make handoff``
+     - ``make check-handoff-files`` compares, and the Liberty check times the
+       block with them
+   * - ``dfe_func.sdc``, ``dfe_shift.sdc``
+     - ``make handoff``, both corners loaded
+     - read into a mode each by the Liberty check, which stops on a query
+       that matches nothing. Their content is not compared.
+   * - ``dfe_power.rpt``
+     - ``make handoff-power``
+     - ``make check-handoff-power``: every group and branch present, groups
+       and branches add up, ratio recomputed
+   * - ``slices.tcl``, ``slices.tsv``
+     - ``make place``, copied by ``make release``
+     - not read back. ``make check-slices-routed`` holds the routed layout
+       to the same slots.
+   * - ``dfe_views.sdc`` (the constraints of the models)
+     - ``make handoff``
+     - not read back
+   * - ``dfe_power_full.json``, ``dfe_power_idle.json``
+     - ``make check-idle-power``, copied by ``make release``
+     - not read back
+
+ASAP7 has one set of extraction rules with a single density model, and the
+sign-off command's own extraction of layout 8 gave the same file for SS, TT
+and FF. Both SPEF files are therefore copies of the one extraction of the
+final stage. That extraction differs from the sign-off's by a few percent on
+the port nets (``dec_valid``: 0.705 fF and 151.7 ohm against 0.639 fF and
+153.4 ohm).
+
+The timing models describe the functional mode and are written from the
+constraints without their driving cells. A model written with them came out
+the same byte for byte, so the router does not count the port driver into
+the arcs. The top must apply the following:
+
+- The setup and hold tables include the 5% derates of the constraints, but
+  the clock-to-output arcs carry none. The top must derate the macro's arcs
+  by the cell derates of the constraints (1.05 late, 0.95 early). Without
+  them, 728 of the 1,360 compared values at SS missed by up to 20.3 ps.
+- The models carry no clock uncertainty.
+- ``scan_en`` has no arc, since case analysis holds it in both modes. The
+  reset pins have a setup arc only, since their hold is false.
+
+The Liberty check times every data port in the routed database with the SPEF
+of its corner, with no uncertainty, at slews of 20 and 80 ps and external
+loads of 0 and 4 fF. It compares 1,360 values of the ``eq_``, ``dec_``,
+``ring_in_``, ``ring_out_`` and scan ports at each corner. A value may differ
+by 2 ps or 1%, whichever is larger. The tables are rounded to 0.01 ps and
+the load axis is interpolated between 2.88 and 23.04 fF, and 2 ps is a
+quarter of the 8 ps hold uncertainty of the constraints. On layout 8
+the largest difference was 0.69 ps at SS and 0.25 ps at FF, and every pin
+capacitance was within 0.01 fF of its net in the layout.
+
+The LEF check reads the supply layer from the grid script of the checkout
+(``HANDOFF_PDN``), so a LEF must be checked with the script that built its
+layout. An abstract written with the router's default bloat instead of
+blocked layers left 1,266 to 10,291 um2 open on each layer from M1 to M7 and
+was refused.
+
+The hand-off netlist holds the fill and tap cells. The equivalence check
+drops them (190,208 instances) and proved the rest equal to the RTL in about
+20 s. At TT the standard cells draw 29.515 mW at full load and 0.681 mW idle,
+2.31%. The SRAMs add 12.013 mW and 0.516 mW, which are estimates.
