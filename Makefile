@@ -12,6 +12,7 @@ RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.
 -include tools/sim.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk
 -include scripts/congestion.mk
 -include scripts/timing_record.mk
 -include tests/unit/loop_sweep.mk
