@@ -1,0 +1,112 @@
+# PHY TRIAL
+# Four copies of the macro in a trial PHY top, built from the hand-off views
+# alone: abstract, timing views and power report.
+
+PHY_VIEWS ?= $(BUILD)/handoff
+PHY_DIR ?= $(BUILD)/phy
+PHY_FULL_POWER ?= $(firstword $(wildcard $(BUILD)/checks/idle_power/full.rpt.json) $(PHY_VIEWS)/dfe_power_full.json)
+export PHY_VIEWS PHY_DIR PHY_FULL_POWER
+
+PHY_SESSIONS = func_slow func_fast shift_slow shift_fast
+
+comma := ,
+
+# Runs one script of phy/ in the router with its log and wall time.
+define phy_run
+start=$$(date +%s); \
+$(PNR_RUN) phy/$(2).tcl > $(PHY_DIR)/logs/$(1).log 2>&1 || { tail -40 $(PHY_DIR)/logs/$(1).log; exit 1; }; \
+echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(PHY_DIR)/logs/$(1).time
+endef
+
+.PHONY: phy-trial phy-netlist phy-floorplan phy-route phy-timing phy-ir phy-picture phy-trial-cases
+
+phy-trial:
+	@rm -rf $(PHY_DIR)/reports $(PHY_DIR)/logs
+	@mkdir -p $(PHY_DIR)/logs
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory phy-netlist phy-floorplan phy-route phy-timing phy-ir || exit 1; \
+	echo "phy-trial: $$(( $$(date +%s) - start )) s" | tee $(PHY_DIR)/logs/phy_trial.time
+	@{ echo "views $$(realpath $(PHY_VIEWS)), power $(PHY_FULL_POWER), commit $$(git rev-parse --short HEAD)"; \
+	  cat $(PHY_DIR)/reports/1_floorplan_summary.rpt $(PHY_DIR)/reports/2_route_summary.rpt; \
+	  for session in $(PHY_SESSIONS); do cat $(PHY_DIR)/reports/3_timing_$$session.rpt; done; \
+	  cat $(PHY_DIR)/reports/4_ir_summary.rpt; } > $(PHY_DIR)/reports/phy_summary.rpt
+	@cat $(PHY_DIR)/reports/phy_summary.rpt
+
+phy-netlist:
+	@mkdir -p $(PHY_DIR)/logs
+	$(PYTHON) phy/netlist.py --lef $(PHY_VIEWS)/dfe.lef --out $(PHY_DIR)/phy_trial.v
+
+phy-floorplan:
+	@mkdir -p $(PHY_DIR)/logs
+	@$(call phy_run,1_floorplan,floorplan)
+	@cat $(PHY_DIR)/reports/1_floorplan_summary.rpt
+
+phy-route:
+	@mkdir -p $(PHY_DIR)/logs
+	@$(call phy_run,2_route,route)
+	@cat $(PHY_DIR)/reports/2_route_summary.rpt
+
+# One corner a session: the slow views for setup, the fast ones for hold.
+phy-timing:
+	@mkdir -p $(PHY_DIR)/logs
+	@for session in $(PHY_SESSIONS); do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  start=$$(date +%s); \
+	  PHY_MODE=$$mode PHY_CORNER=$$corner $(PNR_RUN) phy/timing.tcl > $(PHY_DIR)/logs/3_timing_$$session.log 2>&1 \
+	    || { tail -40 $(PHY_DIR)/logs/3_timing_$$session.log; exit 1; }; \
+	  echo "3_timing_$$session: $$(( $$(date +%s) - start )) s" | tee $(PHY_DIR)/logs/3_timing_$$session.time; \
+	done
+
+phy-ir:
+	@mkdir -p $(PHY_DIR)/logs
+	@$(call phy_run,4_ir,ir)
+	@cat $(PHY_DIR)/reports/4_ir_summary.rpt
+
+# The picture in runs/phy_trial.png is drawn from the routed DEF by this rule.
+phy-picture: $(PHY_DIR)/2_route.def
+	@mkdir -p $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen PHY_PICTURE=runs/phy_trial.png openroad -no_init -no_splash -exit \
+	  phy/picture.tcl > $(BUILD)/pictures/phy_trial.log 2>&1 || { tail -20 $(BUILD)/pictures/phy_trial.log; exit 1; }
+	@grep -h "picture:" $(BUILD)/pictures/phy_trial.log
+
+# BAD CASES
+# Each case must be refused, and for the reason that follows its name. The
+# timing and bump cases reuse the routed layout of the last phy-trial. The
+# copies stand 18.6 strap pitches apart, so the stub at x = 16 um misses the
+# M9 VDD straps over some of them.
+PHY_CASES_DIR = $(PHY_DIR)/cases
+PHY_CASE = $(MAKE) --no-print-directory -s PHY_DIR=$(PHY_CASES_DIR)/$(1) PHY_VIEWS=$(PHY_CASES_DIR)/$(1)/views $(2)
+
+# $(call phy_refused,CASE,TARGETS,MESSAGE,ENVIRONMENT): passes only if the targets fail with MESSAGE in the log
+define phy_refused
+if $(4) $(call PHY_CASE,$(1),$(2)) > $(PHY_CASES_DIR)/$(1).log 2>&1; then \
+  echo "$(1): accepted, but it must be refused"; exit 1; \
+elif ! grep -q "$(3)" $(PHY_CASES_DIR)/$(1).log; then \
+  echo "$(1): refused, but not for: $(3)"; tail -20 $(PHY_CASES_DIR)/$(1).log; exit 1; \
+else echo "$(1): refused: $$(grep -m1 "$(3)" $(PHY_CASES_DIR)/$(1).log)"; fi
+endef
+
+define phy_case_views
+rm -rf $(PHY_CASES_DIR)/$(1); mkdir -p $(PHY_CASES_DIR)/$(1)/views; \
+ln -s $$(realpath $(PHY_VIEWS))/dfe_slow.lib $$(realpath $(PHY_VIEWS))/dfe_fast.lib $(PHY_CASES_DIR)/$(1)/views/
+endef
+
+phy-trial-cases: $(PHY_DIR)/2_route.odb
+	@mkdir -p $(PHY_CASES_DIR)
+	@$(call phy_case_views,m9_pins); cp tests/cases/phy_copy_m9_pins.lef $(PHY_CASES_DIR)/m9_pins/views/dfe.lef; \
+	$(call phy_refused,m9_pins,phy-netlist phy-floorplan,PDN-0233)
+	@$(call phy_case_views,stub); \
+	$(PYTHON) tests/cases/phy_case_lef.py stub $(PHY_VIEWS)/dfe.lef $(PHY_CASES_DIR)/stub/views/dfe.lef 16.0; \
+	$(call phy_refused,stub,phy-netlist phy-floorplan,VDD strap at y = .* has no via from M9)
+	@$(call phy_case_views,mirrored); \
+	$(PYTHON) tests/cases/phy_case_lef.py mirrored $(PHY_VIEWS)/dfe.lef $(PHY_CASES_DIR)/mirrored/views/dfe.lef; \
+	$(call phy_refused,mirrored,phy-netlist phy-floorplan,illegal placement of copy 0: eq_valid on the east edge)
+	@$(call phy_case_views,eq_late); cp $(PHY_VIEWS)/dfe.lef $(PHY_CASES_DIR)/eq_late/views/; \
+	cp $(PHY_DIR)/2_route.odb $(PHY_DIR)/2_route.spef $(PHY_CASES_DIR)/eq_late/; \
+	$(call phy_refused,eq_late,phy-timing PHY_SESSIONS=func_slow,eq$(comma) port 0: max slack,PHY_SDC=tests/cases/phy_eq_late.sdc)
+	@$(call phy_case_views,sparse_bumps); cp $(PHY_VIEWS)/dfe.lef $(PHY_CASES_DIR)/sparse_bumps/views/; \
+	cp $(PHY_DIR)/2_route.odb $(PHY_DIR)/2_route.spef $(PHY_CASES_DIR)/sparse_bumps/; \
+	$(call phy_refused,sparse_bumps,phy-ir,over the top's share,PHY_BUMP_PITCH=100)
+
+$(PHY_DIR)/2_route.odb $(PHY_DIR)/2_route.def:
+	@echo "$@ is missing: run make phy-trial first"; exit 1
