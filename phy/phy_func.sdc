@@ -17,9 +17,8 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The copies' views were written with the block's derates in them, so their arcs are not derated twice.
-set_timing_derate -early 1.0 -cell_delay [get_lib_cells */dfe]
-set_timing_derate -late 1.0 -cell_delay [get_lib_cells */dfe]
+# The copies' arcs take these cell derates as well. Their setup and hold tables already hold the block's
+# derates and are checks, which the cell derates do not reach, but their clock-to-output arcs carry none.
 
 # COPY REGISTER CLOCKS
 # A copy's views count from its clock pin, and its own tree clocks the registers later by the latency
