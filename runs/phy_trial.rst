@@ -1,0 +1,435 @@
+PHY placement trial
+===================
+
+We built a trial PHY top, ``phy_trial``, with four copies of the macro from
+the hand-off views alone (abstract, Liberty at SS and FF, full-load power),
+and placed, connected, routed, timed and analysed it for static drop.
+``make phy-trial PHY_VIEWS=build/flow_s/handoff`` ran at commit a66b75d on
+the views of the layout whose mesh ends on M8 and which carries spare cells.
+The whole target took 8 s of wall time with 4 threads. All figures below are
+from that run unless a row says otherwise. The views folder is a make
+variable and defaults to ``build/handoff``, which still holds the earlier
+views (see Findings).
+
+Top netlist
+-----------
+
+``phy/netlist.py`` writes the netlist from the interface and checks it
+against the pins of the abstract. It has four copies ``u_port[0]`` to
+``u_port[3]``, one per port:
+
+- ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n`` and
+  ``scan_en`` come from top pins and reach every copy.
+- The ring runs from the host pins ``ring_in_*`` into copy 0, from the
+  ``ring_out_*`` of each copy into the ``ring_in_*`` of the next, and from
+  copy 3 back to the host pins ``ring_out_*``. Hop count 0 is copy 0.
+- The scan chains are joined chain by chain: top ``scan_in[i]`` feeds
+  chain i of copy 0, whose ``scan_out[i]`` feeds chain i of copy 1, and so
+  on to top ``scan_out[i]``. This keeps the top at 18 test pins instead of
+  72, and no chain mixes clocks, since chain 8 of every copy is on
+  ``ring_clk``. A chain is four times as long, which the tester pays for in
+  shift time.
+- The equalizer and decoder of each port are placement blockages. Their
+  ``eq_*`` and ``dec_*`` nets end on top pins (``port0_eq_sample`` and so
+  on) at the blockage edge that faces the copy.
+
+Floorplan
+---------
+
+The copies stand in one row from west to east, port 0 first, all R0, so
+that every pin keeps its side. Each slot holds the equalizer stand-in, a
+gap, the copy, a gap and the decoder stand-in. The channel along the north
+edge carries the ring and the one along the south edge the clocks, resets,
+``scan_en`` and scan hops. The top's cells stand in these two channels
+only, since the rows across the band of the copies are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 807.840 x 128.520 um (103,824 um2), copies 60.6% of it
+   * - Copies (lower left, orientation)
+     - (25.920, 12.960), (226.800, 12.960), (427.680, 12.960),
+       (628.560, 12.960), all R0
+   * - Slot pitch
+     - 200.880 um (21.6 + 2.16 + 153.36 + 2.16 + 21.6)
+   * - Stand-ins
+     - 21.6 um wide, the height of the copy
+   * - Gap between a stand-in and its copy
+     - 2.16 um
+   * - North and south channels
+     - 10.8 um each, plus the 2.16 um margin at the die edge
+   * - Placement grid
+     - x on 0.432 um (site and M5 track), y on 2.16 um (row pair and M4
+       track), so the copy pins sit on the top's tracks
+
+The channel widths are derived from the nets that pass:
+
+- Counted at every copy middle and every stand-in pair, at most 12 nets run
+  side by side along the south channel and 11 along the north one (the
+  floorplan stage prints the count). After the tree and the repair each
+  channel has one or two more. M4 and M6 run along the channels and give
+  1 / 0.048 + 1 / 0.064 = 36.5 tracks per um, so 14 nets need 0.4 um, or
+  0.8 um at half the tracks.
+- The 116 buffers of the top fit in a single row pair; each channel has 36
+  rows after a 1.08 um halo to the copies.
+- The top's M8 must reach into each channel with one strap of each net,
+  1.6 um wide, at the mesh spacing of 5.4 um. That takes 10.8 um, and it
+  sets the channel height. The signals and one row pair of cells would need
+  about 3.5 um with the halos.
+- No net runs along the gap between a stand-in and its copy. The 61 ``eq``
+  and 73 ``dec`` nets cross it straight on M4 at the pin pitch of 0.096 um,
+  so the gap is the 2.16 um margin (halo and pin access).
+
+The global route used 1.1% of M4 and 1.0% of M6, so the channels could be
+narrower for signals, but not for the M8 straps.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch per net (um)
+     - Where
+   * - M1, M2 rails
+     - 0.018
+     - 0.54
+     - channel rows
+   * - M5, M6, M7
+     - 0.12, 0.288, 0.544
+     - 10.8
+     - channels and stand-ins
+   * - M8
+     - 1.6
+     - 10.8
+     - channels and stand-ins, never over a copy
+   * - M9
+     - 3.2
+     - 10.8
+     - the whole die, over the copies too
+
+The copies' supply pins are their nine M8 straps a net. The top's M9 straps
+cross them and a macro grid drops M8 to M9 via arrays with a cut pitch of
+0.114 um. The floorplan stage requires every supply pin connected, runs
+the connectivity check of the grid on both nets and requires at least one
+via array on every M8 strap of every copy::
+
+  [INFO PSM-0040] All shapes on net VDD are connected.
+  [INFO PSM-0040] All shapes on net VSS are connected.
+  copy 0 VDD: 9 straps, 126 via arrays from M9
+
+Every copy has 126 via arrays a net (14 M9 straps of each net across 9
+straps). M9 is 3.2 um wide rather than the block's 1.6 um because M9 is the
+top's alone and the drop below follows it (see Static drop).
+
+Routing and clocks
+------------------
+
+Signals route on M2 to M7 and the clocks on M4 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Global route overflow
+     - 0
+   * - Router violations
+     - 0
+   * - Cells added
+     - 116: 32 clock buffers (BUFx12f), 84 repair buffers on the long nets
+   * - Signal wire
+     - 14,785 um
+   * - Power of the top's cells
+     - 0.15 mW (slow corner, input activity 0.2)
+
+The tree builder made a tree of 15 buffers in six levels for ``core_clk``
+and 17 for ``ring_clk``. The late arrival of the rising edge at each copy's
+clock pin, from the timing sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Copy 0 to 3 (ps)
+     - Spread (ps)
+   * - ``core_clk``
+     - SS
+     - 171.9, 161.4, 161.1, 172.1
+     - 11.0
+   * - ``core_clk``
+     - FF
+     - 106.6, 98.0, 97.1, 106.2
+     - 9.4
+   * - ``ring_clk``
+     - SS
+     - 183.9, 196.0, 193.7, 195.1
+     - 12.1
+   * - ``ring_clk``
+     - FF
+     - 110.4, 119.2, 117.0, 118.4
+     - 8.8
+
+Behind each pin a copy's own tree adds 190.8 to 218.2 ps at SS and 112.9 to
+128.3 ps at FF on ``core_clk`` (87.1 to 92.5 and 53.7 to 58.6 ps on
+``ring_clk``), as its views give it.
+
+Timing
+------
+
+Each corner is timed in a session of its own: the slow views with the SS
+cells for setup and the fast ones with the FF cells for hold, for ``func``
+and ``shift`` (``phy/phy_func.sdc``, ``phy/phy_shift.sdc``). The
+constraints use the block's clocks, uncertainty and derates.
+
+Every neighbour outside the top (equalizer, decoder, host, tester) is taken
+to be clocked with the registers of the copy it serves, that is at the
+copy's clock pin plus the copy's own tree. The budgets of the specification
+are split as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Outside the top
+     - Top wire
+   * - ``eq_*``
+     - 375 ps
+     - 300 ps (equalizer)
+     - 75 ps
+   * - ``dec_*``
+     - 425 ps
+     - 350 ps (decoder)
+     - 75 ps
+   * - ring, host hops
+     - 5 ns
+     - 4 ns (host)
+     - 1 ns
+   * - scan pins, ``func``
+     - as ``eq`` and ``dec``, chain 8 as the ring
+     -
+     -
+   * - scan pins, ``shift``
+     - 3 ns
+     - 2.5 ns (tester)
+     - 0.5 ns
+
+The equalizer and decoder hold logic and keep most of their budget. The top
+wire crosses a gap of 2.16 um, so 75 ps leaves room for a real PHY whose
+blocks do not abut the copy. The host keeps 4 ns of a ring hop because its
+ring logic may sit far from the PHY. The hops between copies and the scan
+hops are timed through the views of both copies and need no budget split.
+The resets are timed from the top pin to each copy's setup arc, and have no
+hold check, as in the block.
+
+The table gives the worst slack of each class over the four ports, and for
+setup the worst top wire against its share. A hop is the arrival at the
+receiving pin after the clock edge at the receiving copy's clock pin,
+against 5 ns. It leaves out the receiving copy's own tree, which only
+delays its registers further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Setup, func, SS (ps)
+     - Setup, shift, SS (ps)
+     - Hold, FF (ps)
+     - Wire or hop, SS (ps)
+   * - ``eq``, stand-in to copy
+     - +235.7
+     - +9,294.7
+     - +9.6
+     - wire 0.1 of 75
+   * - ``dec``, copy to stand-in
+     - +381.8
+     - +9,440.8
+     - +27.9
+     - wire 0.2 of 75
+   * - Ring, host to copy 0
+     - +5,412.0
+     - +5,412.0
+     - +5.8
+     - hop 4,126.4 of 5,000, wire 0.6 of 1,000
+   * - Ring, copy to copy
+     - +9,168.9
+     - +9,168.9
+     - +107.0
+     - hop 386.4 of 5,000
+   * - Ring, copy 3 to host
+     - +5,783.9
+     - +5,783.9
+     - +58.6
+     - hop 301.0 of 5,000, wire 1.3 of 1,000
+   * - Scan 0 to 7, top to copy 0
+     - +398.6
+     - +7,257.6
+     - +0.7
+     - wire 2.2 of 75 (shift: of 500)
+   * - Scan 0 to 7, copy to copy
+     - +427.2
+     - +9,486.2
+     - +102.3
+     -
+   * - Scan 0 to 7, copy 3 to top
+     - +333.1
+     - +7,242.1
+     - +44.1
+     - wire 1.3 of 75 (shift: of 500)
+   * - Scan 8, top to copy 0
+     - +5,747.5
+     - +7,247.5
+     - +39.3
+     - wire 0.9 of 1,000 (shift: of 500)
+   * - Scan 8, copy to copy
+     - +9,440.5
+     - +9,440.5
+     - +202.3
+     -
+   * - Scan 8, copy 3 to top
+     - +5,773.1
+     - +7,273.1
+     - +87.5
+     - wire 1.1 of 1,000 (shift: of 500)
+   * - ``core_rst_n``
+     - +269.2
+     - +9,328.2
+     - none (false path)
+     -
+   * - ``ring_rst_n``
+     - +9,581.9
+     - +9,581.9
+     - none (false path)
+     -
+
+Hold is the same in both modes at FF. The worst slack of all paths of each
+session is that of a class above (+235.7 ps setup in ``func``, +0.7 ps
+hold).
+
+The hold slack of ``eq`` (+9.6 ps), of the host hop (+5.8 ps) and of the
+scan input (+0.7 ps) is the block's own hold margin at those pins: the
+constraints give the neighbour no time beyond the copy's register clock,
+and the top wire adds well under a picosecond. An equalizer, host or tester
+that switches earlier than the copy's registers are clocked will fail hold
+there.
+
+Static drop
+-----------
+
+Each copy is given the block's full-load power from
+``build/checks/idle_power/full.rpt.json``: 41.53 mW at TT, of which
+12.01 mW is in the SRAMs. The SRAM part rests on its typical-only view, so
+the figure is an estimate. The four copies draw 166 mW, about 237 mA at
+0.7 V. The supply is 0.7 V at TT, the voltage at which the block's own
+0.66% (4.6 mV) was judged.
+
+The sources are bumps on M9 in a square array of 50 um pitch centred on the
+die, VDD and VSS alternating along rows and columns, 25 um across: 26 VDD
+and 25 VSS bumps over the top.
+
+The requirement is 2% per rail in all, and the drops of the copy and the
+top add. We give each copy 1.0% (its signed-off 0.66%, an estimate, with
+about half again as margin) and the top the other 1.0%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top drop
+     - Share
+   * - VDD
+     - 3.44 mV, 0.49%
+     - 1.0%
+   * - VSS
+     - 4.73 mV, 0.68%
+     - 1.0%
+
+The drop follows the bump pitch closely. Over the copies the only metal
+across the vertical M9 straps is the copies' own M8, so current spreads
+sideways poorly between bumps. The runs below used the same layout with
+``PHY_BUMP_PITCH`` or ``PHY_BUMP_SHIFT`` set (``make phy-ir``), and the first
+two rows were refused by the share check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bumps
+     - VDD
+     - VSS
+   * - 100 um
+     - 3.30%
+     - 3.20%
+   * - 70 um
+     - 1.29%
+     - 2.00%
+   * - 50 um (the trial)
+     - 0.49%
+     - 0.68%
+   * - 40 um
+     - 0.34%
+     - 0.35%
+   * - 50 um, shifted by (25, 0), (0, 25), (25, 25), (12.5, 12.5) um
+     - 0.52% to 0.76%
+     - 0.56% to 0.85%
+
+An earlier grid with 1.6 um M9 straps and 30 um bumps gave 0.61% and 0.96%
+at 50 um, and 4.76% and 4.89% at 100 um, so the top's M9 went to 3.2 um.
+The top meets its share at a bump pitch of 50 um or less. A coarser array
+needs a thick horizontal layer above M9, which the kit does not have.
+
+Findings against the block
+--------------------------
+
+- The supply pins on M8 work. The top's M9 crosses the copies and every M8
+  strap of every copy gets via arrays; nothing of the copy needs the top to
+  join pins on their own layer.
+- In these views the Liberty area of the copy (15,734.736 um2) equals the
+  size of the abstract (153.36 x 102.6 um). The views still in
+  ``build/handoff`` differ (9,057.719 um2 against 15,734.7 um2) and have
+  their supply pins on M9 under an M9 obstruction. The trial refuses them
+  at the grid (``PDN-0233``), so ``make phy-trial`` with its default views
+  fails until the new views are written there.
+- The clock-to-output arcs of the views carry no derate, while the setup
+  and hold tables do. The constraints derate the copies' arcs like every
+  cell's. Without that, the ``dec`` and scan-out setup slack read 18 to
+  20 ps better.
+
+Nothing was found that stops the block from being placed four times.
+
+Not checked, and weaknesses
+---------------------------
+
+- The trial ran on the views in ``build/flow_s/handoff``, not yet on the
+  final views.
+- The stand-ins are blockages of an assumed width, 21.6 um. The real
+  equalizer and decoder, their grids and any routing of theirs are unknown.
+- The top was not checked with a DRC or LVS deck, only by the router.
+  There is one extraction corner, which serves SS and FF.
+- The hold check counts on neighbours that are clocked with the copy's
+  registers; the margins are those of the block (+0.7 ps at the scan
+  input).
+- The copies' own tree latency is read from the views at zero input slew,
+  a few picoseconds short of the slew the top delivers (18.5 ps at the
+  copy pins by the tree builder).
+- The static drop of the top and of the copies was not analysed in one
+  network; the shares are added. The top's cells take their power from a
+  default input activity. No dynamic drop was analysed.
+- The bad cases (``make phy-trial-cases``) show the refusal of an abstract
+  with M9 pins (by the grid generator, before the connectivity check),
+  of an M8 strap without a via, of mirrored pin sides, of a late ``eq``
+  path and of sparse bumps. The wire share and hop checks were not seen to
+  fail.
+
+.. image:: phy_trial.png
+   :width: 100%
+
+The picture is drawn by ``make phy-picture`` from the routed DEF of the
+same run: the copies with their M8 straps, the stand-ins under the top's
+grid, and the channels with their rails and wires. M9 is left out.
