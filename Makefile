@@ -16,6 +16,7 @@ RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.
 -include scripts/congestion.mk
 -include scripts/timing_record.mk
 -include tests/unit/loop_sweep.mk
+-include phy/phy.mk
 
 # The floorplan's content stamp reads the netlist, so synthesis runs first.
 $(FLOW_DIR)/1_floorplan.stamp: $(SYNTH_NETLIST)
