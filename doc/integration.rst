@@ -9,26 +9,67 @@ ring addresses them by hop count, so they need no strap pins.
 Placement
 ---------
 
-- The equalizer of the port sits to the west of its copy (``eq_*`` pins on
-  the west edge) and the decoder to the east (``dec_*`` on the east edge).
-- ``ring_in_*`` pins lie on the west half of the north edge and
-  ``ring_out_*`` on the east half. Copies placed side by side in one row
-  chain with short hops from one copy's ``ring_out_*`` to the next copy's
-  ``ring_in_*``. Hop count 0 addresses the first copy after the host.
-- ``core_clk`` enters at the middle of the south edge. The macro balances
-  its own tree from that pin; the top needs to balance only the pin
-  arrivals of the four copies.
-- The supply pins are the macro's horizontal M8 straps (1.6 um wide, 10.8 um
-  apart for each net). M9 is free over the macro: the top's vertical M9
-  straps cross it and join the M8 pins through via arrays. The macro
-  obstructs M1 to M8, so the top routes nothing but its M9 straps over it.
+The four-copy placement trial (``make phy-trial``, ``runs/phy_trial.rst``)
+placed, connected, routed and timed four copies from the hand-off views
+alone. Its figures are the basis of the rules below.
+
+- Place each copy R0, or mirrored about the X axis only, so that the
+  ``eq_*`` pins stay on the west edge and the ``dec_*`` pins on the east
+  edge. Put the copy's origin on a multiple of 0.432 um in x and 2.16 um in
+  y, so its pins land on the top's M4 and M5 tracks.
+- The equalizer of the port sits to the west of its copy and the decoder
+  to the east. The trial puts the four copies in one row, port 0 westmost,
+  at a pitch of 200.88 um: a 21.6 um equalizer stand-in, a 2.16 um gap, the
+  copy, a 2.16 um gap and a 21.6 um decoder stand-in.
+- Leave a channel of 10.8 um along the north edges (ring) and the south
+  edges (clocks, resets, ``scan_en`` and scan). The top's M8 straps set that
+  height; the signals need under 1 um of tracks (12 nets side by side at
+  most).
+- Keep the top's cells out of the band of the copies, with a halo of
+  1.08 um around each copy.
+
+Power connection
+----------------
+
+- The supply pins are the copy's horizontal M8 straps, 1.6 um wide and
+  10.8 um apart for each net (VSS at y = 4.36 um and VDD at y = 9.76 um
+  plus multiples of 10.8 um), from x = 2.16 to 151.2 um. The abstract
+  obstructs M1 to M8 and leaves M9 free.
+- The top's M8 stays in the channels and never runs over a copy. The
+  top's vertical M9 straps run over the copies (3.2 um at 10.8 um per net
+  in the trial) and reach every M8 strap through M8 to M9 via arrays at a
+  cut pitch of 0.114 um. A top grid cannot join the copy on M8 itself.
+- Static IR drop is shared between the levels, since their drops add. Of
+  the 2% per rail, 1.0% is the macro's (its signed-off drop is 0.64%, an
+  estimate, with margin) and 1.0% is the top's. The trial top dropped
+  0.49% on VDD and 0.68% on VSS at TT and 0.7 V, with 25 um bumps at a
+  50 um pitch, VDD and VSS alternating, and four copies at their full-load
+  power (41.5 mW each, of which 12.0 mW for the SRAMs is an estimate). At a
+  70 um bump pitch the top exceeded its share (1.29% and 2.00%), so the
+  share needs bumps at 50 um or less, or a thicker layer above M9.
+
+Clocks and resets
+-----------------
+
+- ``core_clk`` enters at the middle of the south edge and ``ring_clk`` on
+  the north edge. The macro balances its own tree from each pin, so the top
+  balances only the arrivals at the four copies' pins. The trial reached a
+  spread of 11.0 ps on ``core_clk`` and 12.1 ps on ``ring_clk`` at SS.
+  Behind the pin a copy adds 191 to 218 ps on ``core_clk`` and 87 to 93 ps
+  on ``ring_clk`` at SS, as its views give it.
+- ``core_rst_n`` and ``ring_rst_n`` are synchronized inside the macro and
+  may be asserted in any order. ``core_rst_n`` must stay low for at least
+  40 ns and 16 ``core_clk`` cycles, ``ring_rst_n`` for at least 4
+  ``ring_clk`` cycles (the specification derives both). A reset of one
+  domain leaves the other running.
 
 Timing budgets
 --------------
 
 The macro is signed off with the budgets below, counted from the mean clock
 arrival at its port registers. The top must keep its own paths inside the
-rest of the cycle.
+rest of the cycle. The trial split them as shown and met every class at SS
+and FF in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -36,28 +77,54 @@ rest of the cycle.
    * - Ports
      - Budget inside the macro
      - Left to the top
+     - Trial split
    * - ``eq_*``
      - 566 ps after a 375 ps input delay
      - 375 ps from the equalizer's register
+     - equalizer 300 ps, top wire 75 ps
    * - ``dec_*``
      - 516 ps before a 425 ps output delay
      - 425 ps to the decoder's register
+     - top wire 75 ps, decoder 350 ps
    * - ``ring_in_*``, ``ring_out_*``
      - 5 ns each way at 100 MHz
      - 5 ns each way
+     - host 4 ns, top wire 1 ns; a hop between copies took at most 0.39 ns
+   * - ``scan_in``, ``scan_out`` in shift
+     - 3 ns each way at 100 MHz
+     - 3 ns each way
+     - tester 2.5 ns, top wire 0.5 ns
 
-Static IR drop is budgeted at 2% of the supply inside the macro. The top's
-own drop adds to it, so the top's grid must keep its share below the chip's
-total budget less these 2%.
+The hold margins at the ports are those of the macro (down to 0.7 ps at
+``scan_in`` at FF in the trial). They assume that the equalizer, decoder,
+host and tester are clocked together with the copy's registers.
 
-Resets and test
+Ring and test
+-------------
+
+- The ring runs from the host into copy 0, from each copy's
+  ``ring_out_*`` into the next copy's ``ring_in_*``, and from copy 3 back
+  to the host. Hop count 0 addresses copy 0 and hop count 3 copy 3. The
+  ``ring_in_*`` pins lie on the west half of the north edge and the
+  ``ring_out_*`` pins on the east half, so copies side by side chain with
+  short hops.
+- ``scan_en`` holds every clock gate open. Each copy has nine chains with
+  their own ``scan_in`` and ``scan_out`` pins on the south edge: chains 0
+  to 7 on ``core_clk`` with 977 or 978 flops, chain 8 on ``ring_clk`` with
+  96 flops. The trial joins them chain by chain across the copies (nine top
+  chains of up to 3,912 flops, 18 test pins). The 66 spare flops are on no
+  chain.
+
+Cells and power
 ---------------
 
-``core_rst_n`` and ``ring_rst_n`` are synchronized inside the macro. Their
-minimum lengths are given in the specification. ``scan_en`` holds every
-clock gate open; the nine chains have their own ``scan_in`` and
-``scan_out`` pins on the south edge, eight on ``core_clk`` and one on
-``ring_clk``.
+- Every cell is LVT (SLVT 0% against the limit of 28%). The macro holds
+  396 spare cells for metal-only fixes (``doc/floorplan.rst``).
+- At TT the standard cells draw 29.5 mW at full load and 0.68 mW in the
+  low-power idle (2.3%), and the SRAMs add about 12 mW at full load. The
+  SRAM figures rest on the typical-only view of ``fakeram7_128x64`` and on
+  3 mW per SRAM, so they are estimates, as are the timing of every path
+  through the SRAMs and the IR drop.
 
 Hand-off
 --------

@@ -416,6 +416,32 @@ through its test enable. Every flop is a scan flop, in nine chains: eight
 on ``core_clk`` and one on ``ring_clk``. No chain mixes clocks or ends on
 the first stage of a synchronizer.
 
+Supply and static drop
+----------------------
+
+The requirement allows a static drop of 2% of the supply on each rail, in
+all, and in the PHY the drops of the macro and of the top add. We share it
+out as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured by
+   * - Macro
+     - 1.0%
+     - the sign-off's ``ir`` check on the routed macro, every SRAM at 3 mW
+   * - PHY top, from the bumps to the macro's M8 pins
+     - 1.0%
+     - the placement trial's own analysis of the top grid, four copies at
+       full-load power (``runs/phy_trial.rst``)
+
+The macro's share holds its signed-off drop with about half again as
+margin. The sign-off limit of the macro stays at 2%, and the shares are
+judged from the figures of those two runs. Both rest on the SRAM's stated
+3 mW and are estimates.
+
 Reset values
 ------------
 
