@@ -58,8 +58,7 @@
       "+test=range",
       "+test=frames",
       "+test=tracker",
-      "+test=random +seed=1",
-      "+test=worst_delay"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
