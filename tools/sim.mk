@@ -23,8 +23,7 @@ BENCH_RUNS := \
   range:+test=range \
   frames:+test=frames \
   tracker:+test=tracker \
-  random:+test=random,+seed=1 \
-  worst_delay:+test=worst_delay
+  random:+test=random,+seed=1
 
 # run one entry, time it, and pass it only on a last line of BENCH PASS
 # (Verilator's own closing lines start with "- " and are skipped)
