@@ -51,9 +51,10 @@ ci: signoff-bench place equiv signoff-early check-floorplan check-floorplan-case
 # The views of the flow's handoff rule, with the slice script and its slots and the idle and full-load power
 # report, each view then read back by scripts/handoff.mk.
 .PHONY: release
-release: handoff check-idle-power
+release: handoff check-idle-power check-spares
 	cp flow/slices.tcl $(BUILD)/flow/slices.tsv $(BUILD)/handoff/
 	cp $(BUILD)/checks/idle_power/full.rpt.json $(BUILD)/handoff/dfe_power_full.json
 	cp $(BUILD)/checks/idle_power/idle.rpt.json $(BUILD)/handoff/dfe_power_idle.json
+	cp $(BUILD)/checks/spares.txt $(BUILD)/handoff/dfe_spares.txt
 	$(MAKE) --no-print-directory handoff-power check-handoff
 	ls -l $(BUILD)/handoff

@@ -17,9 +17,9 @@ IDLE_POWER_MAX_PCT := 15
   check-vt-share check-vt-share-case check-utilization check-utilization-case check-slices-routed \
   check-idle-power check-idle-power-case
 
-checks: check-scan check-reset-x check-vt-share check-utilization check-slices-routed check-idle-power
+checks: check-scan check-reset-x check-vt-share check-utilization check-slices-routed check-idle-power check-spares
 check-cases: check-scan-case check-reset-x-case check-vt-share-case check-utilization-case check-idle-power-case \
-  check-endpoints-case
+  check-endpoints-case check-spares-case
 
 # $(call need,FILES): every file must exist
 need = for file in $(1); do test -f $$file || { echo "missing: $$file"; exit 1; }; done
@@ -32,6 +32,21 @@ define expect_failure
 	  echo "$(1): failed without '$(3)'"; tail -5 $(CHECKS_DIR)/$(1).log; exit 1; \
 	else echo "$(1): refused as expected: $$(grep -m1 "$(3)" $(CHECKS_DIR)/$(1).log)"; fi
 endef
+
+# SPARE CELLS
+# Count, area and places of the spare cells, held to the count that the flow settings ask for.
+SPARE_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
+.PHONY: check-spares check-spares-case
+check-spares:
+	@$(call need,$(CHECK_DEF))
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/spare_report.py --def $(CHECK_DEF) --lef $(SPARE_LEF) --settings flow/settings.tcl \
+	  | tee $(CHECKS_DIR)/spares.txt; exit $${PIPESTATUS[0]}
+
+# The rule case of the floorplan check has no spare cells.
+check-spares-case:
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,spares_case,$(PYTHON) scripts/spare_report.py --def tests/cases/good_floorplan.def --lef $(SPARE_LEF) --settings flow/settings.tcl,the flow settings ask for)
 
 # ENDPOINT CHECK OF THE LAYOUT STAGES
 # A spare flop whose clock is not tied must fail the stage check that accepts tied spares.
