@@ -523,6 +523,9 @@ module dfe_region_tb;
   int          move_sense;
   int          data_mode;
   int          failures;
+  int          bubble_every;
+  int          bubble_phase;
+  int          move_share;     // percentage of visits that move in the move segments
 
   dfe_region_check #(.NUM_REGIONS(4), .REGION(0)) check_near (.*);
   dfe_region_check #(.NUM_REGIONS(6), .REGION(5)) check_far (.*);
@@ -553,6 +556,7 @@ module dfe_region_tb;
       1: return (cycle % 3) != 2;
       2: return (cycle % 5) < 3;
       3: return (cycle % 17) < 15;
+      5: return (cycle + bubble_phase) % bubble_every != bubble_every - 1;
       default: return $urandom_range(99) < 60;
     endcase
   endfunction
@@ -726,6 +730,8 @@ module dfe_region_tb;
   int    pending_address [$];
   int    pending_value [$];
   string misses [$];
+  string listed [$];
+  int    listed_errors;
 
   int merged_slack [12][2];
   int merged_groups [12][2];
@@ -739,10 +745,10 @@ module dfe_region_tb;
   int merged_moves [12][2];
   int merged_errors;
 
-  int sweep_slack [5][12][2];
-  int sweep_delays [5][12];
-  int sweep_zero_delays [5][12];
-  bit sweep_run [5];
+  int sweep_slack [6][12][2];
+  int sweep_delays [6][12];
+  int sweep_zero_delays [6][12];
+  bit sweep_run [6];
 
   function automatic string pattern_name(input int pattern);
     case (pattern)
@@ -750,6 +756,7 @@ module dfe_region_tb;
       1: return "single";
       2: return "paired";
       3: return "15of17";
+      5: return $sformatf("1in%0d", bubble_every);
       default: return "random";
     endcase
   endfunction
@@ -879,7 +886,7 @@ module dfe_region_tb;
   endtask
 
   task automatic sweep_summary();
-    for (int p = 0; p < 5; p++) begin
+    for (int p = 0; p < 6; p++) begin
       if (!sweep_run[p]) continue;
       $display("minimum slack in edges, %s traffic, by the half of the row that holds the newest symbol", pattern_name(p));
       $display("  D mod 12   delays   even half   odd half   delays at 0");
@@ -892,11 +899,7 @@ module dfe_region_tb;
 
   // DELAY CHANGES
   // Ring writes of the delay in traffic into every residue in both
-  // directions, near both ends and in mid-range, then tracker moves of one
-  // symbol up from 72 and 1,488 and down from 84 and 1,500. At full rate the
-  // moves down fail on the frozen RTL: the move from D mod 12 = 11 leaves the
-  // buffer one read behind, and five moves later, at D mod 12 = 5, a row lands
-  // one edge late. Both segments stay in as listed misses.
+  // directions, near both ends and in mid-range, then tracker moves.
   task automatic delay_changes(input int pattern);
     restart(0);
     clear_all();
@@ -916,11 +919,27 @@ module dfe_region_tb;
     idle(30);
     merge_classes();
     change_report("jumps", pattern, merged_jumps, merged_refill);
+    tracker_moves(pattern);
+  endtask
 
+  // TRACKER MOVES
+  // One symbol at every visit: up from 72 and 1,488, down from 84 and 1,500.
+  // Without bubbles the moves down are listed misses of the frozen RTL: the
+  // move from D mod 12 = 11 leaves the buffer one read behind until a bubble,
+  // so at D mod 12 = 6 the rows for D - 1 are late and after the move to 5 a
+  // row lands one edge late. Input at full rate breaks the interface rule
+  // (a bubble in every 128 cycles), so these segments must fail in exactly
+  // that way and every other segment must pass.
+  task automatic tracker_moves(input int pattern);
+    int listed_before;
+    listed_before = listed_errors;
     clear_all();
     for (int i = 0; i < 4; i++) begin
       int from;
+      bit down;
+      string what;
       from = (i == 0) ? 72 : (i == 1) ? 84 : (i == 2) ? 1488 : 1500;
+      down = (i % 2 == 1);
       restart(0);
       check_near.start_segment();
       check_far.start_segment();
@@ -928,15 +947,17 @@ module dfe_region_tb;
       ring_write_now(16'h03, 16'h0b);
       idle_delay(from);
       traffic(first_use(from) + 64, pattern);
-      move_sense = (i % 2 == 0) ? 1 : -1;
-      move_percent = 100;
+      move_sense = down ? -1 : 1;
+      move_percent = move_share;
       traffic(MOVE_GROUPS, pattern);
       move_percent = 0;
       idle(30);
-      segment_report($sformatf("moves %s from %0d, %s traffic", (i % 2 == 0) ? "up" : "down", from, pattern_name(pattern)));
+      what = $sformatf("moves %s from %0d, %s traffic", down ? "down" : "up", from, pattern_name(pattern));
+      if (down && pattern == 0) listed_report({what, ", outside the interface rule"});
+      else segment_report(what);
     end
     merge_classes();
-    change_report("moves", pattern, merged_moves, merged_moved);
+    change_report("moves", pattern, merged_moves, merged_moved, listed_errors - listed_before);
   endtask
 
   // A failing segment is listed with the first group and delay that failed in each region.
@@ -962,7 +983,37 @@ module dfe_region_tb;
     end
   endtask
 
-  task automatic change_report(input string what, input int pattern, input int into [12][2], input int first [12]);
+  // A listed miss must fail in every region, first on the rows for D - 1 at
+  // D mod 12 = 6 and then on a late row at 5; its errors are counted apart.
+  task automatic listed_report(input string what);
+    int count [3];
+    int group [3];
+    int delay [3];
+    string first [3];
+    int late_group [3];
+    int late_delay [3];
+    count = '{check_near.errors - check_near.segment_errors, check_far.errors - check_far.segment_errors, check_deep.errors - check_deep.segment_errors};
+    group = '{check_near.first_error_group, check_far.first_error_group, check_deep.first_error_group};
+    delay = '{check_near.first_error_delay, check_far.first_error_delay, check_deep.first_error_delay};
+    first = '{check_near.first_error_what, check_far.first_error_what, check_deep.first_error_what};
+    late_group = '{check_near.first_late_group, check_far.first_late_group, check_deep.first_late_group};
+    late_delay = '{check_near.first_late_delay, check_far.first_late_delay, check_deep.first_late_delay};
+    $display("%s: %0d, %0d and %0d errors", what, count[0], count[1], count[2]);
+    for (int i = 0; i < 3; i++) begin
+      string line;
+      line = $sformatf("%s, region %0d: %0d errors, the first at group %0d with D = %0d (residue %0d): %s%s",
+                       what, (i == 0) ? 0 : (i == 1) ? 5 : 7, count[i], group[i], delay[i], delay[i] % 12, first[i],
+                       (late_group[i] < 0) ? "" : $sformatf("; first late row at group %0d with D = %0d (residue %0d)", late_group[i], late_delay[i], late_delay[i] % 12));
+      if (count[i] > 0 && delay[i] % 12 == 6 && first[i] == "buffer invariant broken for D-1..D+1" && late_group[i] >= 0 && late_delay[i] % 12 == 5) begin
+        listed.push_back(line);
+        listed_errors += count[i];
+      end else begin
+        misses.push_back({"listed miss not failing as listed: ", line});
+      end
+    end
+  endtask
+
+  task automatic change_report(input string what, input int pattern, input int into [12][2], input int first [12], input int apart = 0);
     $display("%s into each residue, %s traffic: minimum slack in edges after the change and over all windows", what, pattern_name(pattern));
     $display("  D mod 12   up   down   first window   even half   odd half");
     for (int r = 0; r < 12; r++) begin
@@ -970,7 +1021,8 @@ module dfe_region_tb;
                (first[r] < 1000) ? $sformatf("%0d", first[r]) : "-", merged_slack[r][0], merged_slack[r][1]);
       if (into[r][1] == 0 || into[r][0] == 0) misses.push_back($sformatf("%s, %s traffic: residue %0d not reached in both directions", what, pattern_name(pattern), r));
     end
-    $display("%s, %s traffic: %0d errors", what, pattern_name(pattern), merged_errors);
+    if (apart > 0) $display("%s, %s traffic: %0d errors, %0d of them in listed misses", what, pattern_name(pattern), merged_errors, apart);
+    else $display("%s, %s traffic: %0d errors", what, pattern_name(pattern), merged_errors);
   endtask
 
   initial begin
@@ -979,13 +1031,15 @@ module dfe_region_tb;
     int pattern;
     bit sweep;
     bit changes;
+    bit moves;
     failures = 0;
+    listed_errors = 0;
     valid_line = '0;
     lane_valid = 1'b0;
     cfg_addr = '0;
     cfg_wdata = '0;
     move_sense = 0;
-    for (int p = 0; p < 5; p++) begin
+    for (int p = 0; p < 6; p++) begin
       sweep_run[p] = 0;
       for (int r = 0; r < 12; r++) begin
         sweep_delays[p][r] = 0;
@@ -999,10 +1053,15 @@ module dfe_region_tb;
     if (!$value$plusargs("sweep_to=%d", sweep_to)) sweep_to = sweep_from;
     if (!$value$plusargs("pattern=%d", pattern)) pattern = -1;
     changes = $test$plusargs("changes");
-    if (pattern > 4) $fatal(1, "dfe_region_tb: no traffic pattern %0d", pattern);
+    moves = $test$plusargs("moves");
+    if (!$value$plusargs("bubble_every=%d", bubble_every)) bubble_every = 128;
+    if (!$value$plusargs("bubble_phase=%d", bubble_phase)) bubble_phase = 0;
+    if (!$value$plusargs("move_percent=%d", move_share)) move_share = 100;
+    if (bubble_every < 2 || bubble_phase < 0) $fatal(1, "dfe_region_tb: bubble_every %0d or bubble_phase %0d out of range", bubble_every, bubble_phase);
+    if (pattern > 5) $fatal(1, "dfe_region_tb: no traffic pattern %0d", pattern);
     if (sweep && (sweep_from < 72 || sweep_to > 1500 || sweep_from > sweep_to)) $fatal(1, "dfe_region_tb: sweep %0d to %0d is outside 72 to 1500", sweep_from, sweep_to);
 
-    if (!sweep && !changes) default_scenarios();
+    if (!sweep && !changes && !moves) default_scenarios();
     if (sweep) begin
       for (int delay = sweep_from; delay <= sweep_to; delay++) begin
         if (pattern < 0) begin
@@ -1014,12 +1073,23 @@ module dfe_region_tb;
       end
       sweep_summary();
     end
+    // the moves at the bound of the interface rule run with the changes
     if (changes) begin
       if (pattern < 0) begin
         delay_changes(0);
         delay_changes(3);
+        tracker_moves(5);
       end else begin
         delay_changes(pattern);
+      end
+    end
+    if (moves && !changes) begin
+      if (pattern < 0) begin
+        tracker_moves(0);
+        tracker_moves(3);
+        tracker_moves(5);
+      end else begin
+        tracker_moves(pattern);
       end
     end
 
@@ -1031,9 +1101,10 @@ module dfe_region_tb;
     $display("delay errors: %0d and %0d seen, %0d and %0d expected", check_near.delay_errors_seen, check_far.delay_errors_seen,
              check_near.delay_errors_expected, check_far.delay_errors_expected);
     if (check_deep.delay_errors_seen != check_deep.delay_errors_expected) failures++;
+    foreach (listed[m]) $display("listed miss: %s", listed[m]);
     foreach (misses[m]) $display("miss: %s", misses[m]);
     failures += misses.size();
-    failures += check_near.errors + check_far.errors + check_deep.errors;
+    failures += check_near.errors + check_far.errors + check_deep.errors - listed_errors;
     if (failures == 0) $display("dfe_region_tb: PASS");
     else $fatal(1, "dfe_region_tb: FAIL, %0d failures", failures);
     $finish;

@@ -7,14 +7,21 @@ LOOP_SWEEP_DIR := $(BUILD)/loop_sweep
 REGION_TB_FILES := tests/unit/dfe_region_tb.sv rtl/dfe_region.sv rtl/dfe_sram.sv models/fakeram7_128x64.sv
 REGION_TB := $(LOOP_SWEEP_DIR)/region/Vdfe_region_tb
 
-# name:plusargs, with commas for spaces; one thread each, four at a time
+# name:plusargs, with commas for spaces; one thread each, four at a time. The changes run the
+# delay writes and tracker moves at full rate and 15 of 17, and the moves again at one bubble in
+# every 128 cycles, the bound of the interface rule.
 LOOP_SWEEP_CHUNKS := \
   low:+sweep_from=72,+sweep_to=428,+changes \
   mid:+sweep_from=429,+sweep_to=785 \
   high:+sweep_from=786,+sweep_to=1142 \
   top:+sweep_from=1143,+sweep_to=1500
+LOOP_SWEEP_LOGS := $(foreach entry,$(LOOP_SWEEP_CHUNKS),$(LOOP_SWEEP_DIR)/$(firstword $(subst :, ,$(entry))).log)
 
-.PHONY: region-test loop-sweep
+.PHONY: region-test loop-sweep loop-sweep-cases loop-bubbles
+
+# The moves down at full rate are outside the interface rule and fail on the frozen RTL. The
+# testbench passes them only if they fail as listed, in each of its three regions.
+LOOP_SWEEP_LISTED := 6
 
 $(REGION_TB): $(REGION_TB_FILES)
 	@mkdir -p $(LOOP_SWEEP_DIR)
@@ -77,8 +84,67 @@ loop-sweep: $(REGION_TB)
 	  if [ $$code -eq 0 ] && $(call region_pass,$$log); then echo "$$name: PASS"; \
 	  else echo "$$name: FAIL (exit $$code, $$log)"; grep "^miss:" $$log | cut -c1-300; fail=1; fi; \
 	done; \
-	cat $(foreach entry,$(LOOP_SWEEP_CHUNKS),$(LOOP_SWEEP_DIR)/$(firstword $(subst :, ,$(entry))).log) \
+	cat $(LOOP_SWEEP_LOGS) \
 	  | awk "$$loop_sweep_table" || fail=1; \
-	grep -h -E "^(jumps|moves).*errors" $(LOOP_SWEEP_DIR)/*.log; \
+	grep -h -E "^(jumps|moves).*errors" $(LOOP_SWEEP_LOGS); \
+	listed=$$(cat $(LOOP_SWEEP_LOGS) | grep -c "^listed miss:"); \
+	grep -h "^listed miss:" $(LOOP_SWEEP_LOGS) | cut -c1-300; \
+	if [ "$$listed" -ne $(LOOP_SWEEP_LISTED) ]; then echo "loop-sweep: $$listed listed misses, $(LOOP_SWEEP_LISTED) expected"; fail=1; fi; \
 	echo "loop-sweep: $$(( $$(date +%s) - start )) s"; \
+	exit $$fail
+
+# Refusals: a failing segment that is not listed (moves at one bubble in 1,024 cycles), listed
+# misses that pass (no visit moves, so the moves down at full rate never fall behind), and the
+# tolerance table below with the bound set to 512 cycles.
+loop-sweep-cases: $(REGION_TB)
+	@fail=0; \
+	$(REGION_TB) +moves +pattern=5 +bubble_every=1024 > $(LOOP_SWEEP_DIR)/case_unlisted.log 2>&1; \
+	if ! $(call region_pass,$(LOOP_SWEEP_DIR)/case_unlisted.log) && grep -q "^miss: moves down from 84, 1in1024 traffic, region 0" $(LOOP_SWEEP_DIR)/case_unlisted.log; \
+	then echo "unlisted failure: refused"; else echo "unlisted failure: NOT refused ($(LOOP_SWEEP_DIR)/case_unlisted.log)"; fail=1; fi; \
+	$(REGION_TB) +moves +pattern=0 +move_percent=0 > $(LOOP_SWEEP_DIR)/case_listed.log 2>&1; \
+	if ! $(call region_pass,$(LOOP_SWEEP_DIR)/case_listed.log) && grep -q "^miss: listed miss not failing as listed: moves down from 84" $(LOOP_SWEEP_DIR)/case_listed.log; \
+	then echo "listed miss passing: refused"; else echo "listed miss passing: NOT refused ($(LOOP_SWEEP_DIR)/case_listed.log)"; fail=1; fi; \
+	if $(MAKE) --no-print-directory loop-bubbles LOOP_BUBBLE_SPACINGS=512 LOOP_BUBBLE_RULE=512 \
+	  LOOP_BUBBLE_LOG=$(LOOP_SWEEP_DIR)/case_bubbles.log > $(LOOP_SWEEP_DIR)/case_bubbles.txt 2>&1; \
+	then echo "bound of 512 cycles: NOT refused ($(LOOP_SWEEP_DIR)/case_bubbles.txt)"; fail=1; else echo "bound of 512 cycles: refused"; fi; \
+	exit $$fail
+
+# TOLERANCE OF THE MOVES TO BUBBLES
+# The four move segments with one bubble in every N cycles, at every phase of the bubble, four
+# runs at a time. The table counts the phases at which each region failed; spacings up to the
+# rule's bound must pass at every phase.
+LOOP_BUBBLE_SPACINGS := 64 128 256 512 1024
+LOOP_BUBBLE_RULE := 128
+LOOP_BUBBLE_LOG := $(LOOP_SWEEP_DIR)/bubbles.log
+
+define loop_bubble_table
+{
+  n = $$1; segment = $$3 " " $$4 " " $$5 " " $$6; sub(",", "", segment)
+  key = n " " segment; runs[key]++; lines[n]++
+  count[1] = $$(NF - 4); count[2] = $$(NF - 3); count[3] = $$(NF - 1)
+  for (i = 1; i <= 3; i++) { sub(",", "", count[i]); if (count[i] + 0 > 0) failing[key, i]++ }
+  if (!(key in order)) { order[key] = ++keys; names[keys] = key }
+}
+END {
+  printf "  bubble every  segment               phases  failing phases: region 0 of 4  5 of 6  7 of 8\n"
+  for (k = 1; k <= keys; k++) {
+    key = names[k]; split(key, part, " ")
+    printf "  %12d  %-20s %7d  %30d  %6d  %6d\n", part[1], part[2] " " part[3] " " part[4] " " part[5], runs[key], failing[key, 1], failing[key, 2], failing[key, 3]
+    if (part[1] <= rule && failing[key, 1] + failing[key, 2] + failing[key, 3] > 0) bad = 1
+  }
+  split(spacings, spacing, " ")
+  for (s in spacing) if (lines[spacing[s]] != 4 * spacing[s]) { printf "bubble every %d: %d segment lines, %d expected\n", spacing[s], lines[spacing[s]], 4 * spacing[s]; bad = 1 }
+  exit bad
+}
+endef
+export loop_bubble_table
+
+loop-bubbles: $(REGION_TB)
+	@start=$$(date +%s); \
+	for n in $(LOOP_BUBBLE_SPACINGS); do for ((p = 0; p < n; p++)); do echo $$n $$p; done; done \
+	  | xargs -P 4 -n 2 sh -c '$(REGION_TB) +moves +pattern=5 +bubble_every=$$0 +bubble_phase=$$1 2>&1 | grep "^moves .* from" | sed "s/^/$$0 $$1 /"' \
+	  > $(LOOP_BUBBLE_LOG); \
+	sort -s -n -k1,1 -k2,2 $(LOOP_BUBBLE_LOG) \
+	  | awk -v rule=$(LOOP_BUBBLE_RULE) -v spacings="$(LOOP_BUBBLE_SPACINGS)" "$$loop_bubble_table"; fail=$$?; \
+	echo "loop-bubbles: $$(( $$(date +%s) - start )) s"; \
 	exit $$fail
