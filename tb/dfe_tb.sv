@@ -101,10 +101,12 @@ module dfe_tb;
 
   // STIMULUS: CHANNEL
   typedef enum int {TRAFFIC_OFF, TRAFFIC_FULL, TRAFFIC_15_17, TRAFFIC_RANDOM_88, TRAFFIC_HALF,
-                    TRAFFIC_QUARTER} traffic_t;
+                    TRAFFIC_QUARTER, TRAFFIC_BUBBLE} traffic_t;
   traffic_t traffic = TRAFFIC_OFF;
   bit script[$];
   int phase_17 = 0;
+  int bubble_every = 0;  // one bubble in every bubble_every cycles
+  int bubble_count = 0;
 
   localparam int TX_MEMORY = 8192;
   int tx_code[TX_MEMORY];
@@ -724,9 +726,11 @@ module dfe_tb;
       TRAFFIC_RANDOM_88: valid = $urandom_range(99) < 88;
       TRAFFIC_HALF: valid = $urandom_range(1) == 1;
       TRAFFIC_QUARTER: valid = $urandom_range(3) == 0;
+      TRAFFIC_BUBBLE: valid = bubble_count != bubble_every - 1;
       default: valid = 0;
     endcase
     phase_17 = (phase_17 + 1) % 17;
+    if (traffic == TRAFFIC_BUBBLE) bubble_count = (bubble_count + 1) % bubble_every;
     if (script.size() > 0) valid = script.pop_front();
     eq_valid <= valid;
     eq_sample <= valid ? channel_group() : {$urandom, $urandom};
@@ -2044,15 +2048,31 @@ module dfe_tb;
     if (digits) delays.push_back(value);
   endfunction
 
+  // Full-rate traffic of this test, or with +bubble_every=N one bubble in every N cycles
+  // (+bubble_phase=P puts the first bubble P cycles earlier).
+  traffic_t full_rate = TRAFFIC_FULL;
+
   task automatic run_worst_delay();
     string text;
     string moves;
     int delays[$];
     int gains[$];
     int values[8];
+    int phase;
     delays = '{1499, 83, 1493, 77};
     if ($value$plusargs("delays=%s", text)) parse_delays(text, delays);
     if (delays.size() == 0) fail("bench: +delays= holds no delay");
+    if ($value$plusargs("bubble_every=%d", bubble_every)) begin
+      phase = 0;
+      void'($value$plusargs("bubble_phase=%d", phase));
+      if (bubble_every < 2 || phase < 0 || phase >= bubble_every)
+        fail($sformatf("bench: +bubble_every=%0d +bubble_phase=%0d out of range", bubble_every, phase));
+      else if ($test$plusargs("line_rate")) fail("bench: +bubble_every and +line_rate exclude each other");
+      else begin
+        full_rate = TRAFFIC_BUBBLE;
+        bubble_count = phase;
+      end
+    end
     if ($value$plusargs("moves=%s", moves)) begin
       if (moves == "down") down_moves($test$plusargs("line_rate"));
       else fail($sformatf("bench: unknown +moves=%s", moves));
@@ -2071,7 +2091,7 @@ module dfe_tb;
     ring_write(ADDR_CONTROL, 32'h1);  // threshold 0: every symbol is fed back
 
     // history past the deepest delay, then each traffic pattern
-    set_traffic(TRAFFIC_FULL);
+    set_traffic(full_rate);
     core_cycles(300 + 600);
     set_traffic(TRAFFIC_15_17);
     core_cycles(17 * 40);
@@ -2079,16 +2099,16 @@ module dfe_tb;
     core_cycles(600);
 
     // the delays passed on to the next region in full-rate traffic, so each window is refilled
-    set_traffic(TRAFFIC_FULL);
+    set_traffic(full_rate);
     for (int i = 0; i < num_regions; i++) ring_write(delay_address(i), delays[(i + 1) % delays.size()]);
     core_cycles(600);
     set_traffic(TRAFFIC_15_17);
     core_cycles(17 * 30);
   endtask
 
-  // Tracker moves of region 0 from 1,499 down to 1,493 in traffic without a bubble. Tap 0 is
-  // written twice on the way, so that the tracker keeps moving down and the coefficient is
-  // non-zero at 1,493, where tap 0 of lane 5 takes the newest symbol of the window.
+  // Tracker moves of region 0 from 1,499 down to 1,493 in traffic. Tap 0 is written twice on
+  // the way, so that the tracker keeps moving down and the coefficient is non-zero at 1,493,
+  // where tap 0 of lane 5 takes the newest symbol of the window.
   task automatic down_moves(input bit line_rate);
     int values[8];
     int waited;
@@ -2100,7 +2120,7 @@ module dfe_tb;
     load_coefficients(0, values);
     ring_write(ADDR_CONTROL, 32'h0);  // LMS and tracking off, threshold 0
 
-    set_traffic(line_rate ? TRAFFIC_15_17 : TRAFFIC_FULL);
+    set_traffic(line_rate ? TRAFFIC_15_17 : full_rate);
     core_cycles(400);
     ring_write(ADDR_CONTROL, 32'h2);  // tracking on
     ring_flush();
@@ -2119,7 +2139,7 @@ module dfe_tb;
     if (model.delay[0] != 1493) fail($sformatf("bench: region 0 moved to %0d, not to 1493", model.delay[0]));
     ring_write(coef_address(0, 0), 2047);
     core_cycles(600);
-    rate = line_rate ? "15 of 17" : "full rate";
+    rate = line_rate ? "15 of 17" : (full_rate == TRAFFIC_BUBBLE) ? $sformatf("one bubble in %0d cycles", bubble_every) : "full rate";
     $display("down moves at %s: region 0 at D = %0d after %0d moves", rate, model.delay[0], model.moves_applied);
   endtask
 
