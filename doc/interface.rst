@@ -99,6 +99,13 @@ sampled the group, in the same order. While it is low, ``dec_decision``
 and ``dec_sample`` hold the last group's values; after a core reset they
 read zero until the first group.
 
+``eq_valid`` must be low for at least one cycle in every 128 consecutive
+cycles. A source paced by the line rate (2 idle cycles in every 17) meets
+this rule. With longer runs of valid cycles every group is still taken, but
+a run of tracker moves to D - 1 can leave the window buffer one read behind,
+and the decisions can then differ from the specification (Plasencia-DFE
+specification, section Latency and throughput).
+
 Register ring
 -------------
 

@@ -250,15 +250,30 @@ that freed its slot. With an odd count of bubbles between the write and the
 freeing edge, the write falls on E3 of even groups instead, and
 D mod 12 = 5 loses its spare edge (seen with random traffic).
 
-At full rate the port is busy on every edge, writing on every other edge
-and reading on the rest, so a read that falls behind is made up only on an
-edge that a bubble leaves free. A move to D - 1 from D mod 12 = 11 frees two
-slots on successive edges and leaves the buffer one read behind. In the
-frozen RTL, five more moves to D - 1 without a bubble then reach
-D mod 12 = 5, where the newest symbol of even groups (tap 0 of lane 5)
-comes from a row that lands one edge late, and the decisions differ from
-this document (run record "Loop margin at every delay"). With 15-of-17
-traffic the same moves give no late row.
+At full rate the port is busy on every edge, writing on every other edge and
+reading on the rest, so a read that falls behind is made up only on an edge
+that a bubble leaves free. A move to D - 1 from D mod 12 = 11 frees two
+slots on successive edges and leaves the buffer one read behind until the
+next bubble. A deeper window buffer would not remove this. At full rate the
+port has one read edge for each row that the window passes at a fixed delay,
+and every move to D - 1 adds a symbol of travel that only a free edge can
+make up. One read behind, the buffer still serves D mod 12 = 10 to 7 in
+time. At 6 the rows for D - 1 are late, and after the move to 5 the newest
+symbol of even groups (tap 0 of lane 5) comes from a row that lands one edge
+late, so the decisions differ from this document.
+
+The tracker moves a region at most once a visit, every 16 x ``NUM_REGIONS``
+groups. After the move from D mod 12 = 11, at least four more visits pass
+before the rows for D - 1 are late, and five before a symbol is wrong. One
+bubble in that time brings the buffer back. With one bubble in every N
+cycles, the region's unit test kept every move in time at every phase of the
+bubble for N up to 64 x ``NUM_REGIONS`` + 12 (268 cycles at four regions,
+396 at six and 524 at eight), of which the four visits make up all but 12.
+The interface therefore requires ``eq_valid`` to be low at least once in
+every 128 cycles (Plasencia-DFE interface, section Data transfer), which
+leaves a factor of 2.1 at four regions. Line-rate traffic has 2 idle cycles
+in every 17 and passes the same moves (run record "Loop margin at every
+delay").
 
 Pipeline
 --------
