@@ -252,3 +252,190 @@ Not checked
   and by hand with single, paired and random bubbles (all passed).
 - The bench runs at ``NUM_REGIONS`` = 4 only, and none of these runs went
   through the team's simulator.
+
+Interface rule
+--------------
+
+The lag that a move to D - 1 from D mod 12 = 11 leaves at full rate lasts
+until the next bubble, so we bound the input rather than the design.
+``eq_valid`` must be low at least once in every 128 cycles. To measure the
+tolerance we gave the region's unit test (``+moves +pattern=5
++bubble_every=N``) and the bench (``+bubble_every=N``) traffic with exactly
+one bubble in every N cycles, and ran every phase of the bubble against the
+moves (``+bubble_phase=P`` for P = 0 to N - 1).
+
+The tracker stand-in of the unit test moves a region at every visit, the
+fastest that the tracker can move it. That is every 64 groups in region 0 of
+4, every 96 in region 5 of 6 and every 128 in region 7 of 8. The moves down
+from 84 cross D mod 12 = 11 once (83 to 82). The moves from 1,500 cross it
+twice in region 0 (1,499 and 1,487) and once in the other two. In the bench
+the tracker moves region 0 from 1,499 at every visit.
+
+.. list-table:: Phases that failed, moves down (the moves up passed at every N and phase)
+   :header-rows: 1
+
+   * - One bubble in every
+     - Region 0 of 4, from 84 and 1,500
+     - Region 5 of 6
+     - Region 7 of 8
+     - Bench, 4 regions, from 1,499
+   * - 64
+     - 0 and 0 of 64
+     - 0 and 0
+     - 0 and 0
+     - 0 of 64
+   * - 128
+     - 0 and 0 of 128
+     - 0 and 0
+     - 0 and 0
+     - 0 of 128
+   * - 256
+     - 0 and 0 of 256
+     - 0 and 0
+     - 0 and 0
+     - 0 of 256
+   * - 512
+     - 245 and 489 of 512
+     - 116 and 116
+     - 0 and 0
+     - 0 of 512
+   * - 1,024
+     - 757 and 1,012 of 1,024
+     - 629 and 629
+     - 501 and 500
+     - 504 of 1,024
+   * - no bubble
+     - fail
+     - fail
+     - fail
+     - fail, 384 errors
+   * - Largest N that passes at every phase
+     - 268
+     - 396
+     - 524
+     - 520
+
+The limits come from runs on each side. At N = 269 one phase fails from 84
+in region 0 of 4, at 397 one in region 5 of 6 and at 525 one in region 7 of
+8, while 268, 396 and 524 pass at every phase. The bench passes every phase
+at 520 and fails at one of 521. At 576, 640, 704 and 768 it fails at
+exactly N - 520 phases.
+
+Of the spacings 64 to 1,024, the largest that passes in both testbenches at
+four regions is 256, and the unit test also passes 256 at six regions and
+512 at eight. The exact limit at four regions is 268 cycles. The rule of 128
+cycles leaves a factor of 2.09 at four regions, 3.1 at six and 4.1 at
+eight, and 4.06 against the bench.
+
+The figure follows from the visit spacing. The lag starts at the move from
+D mod 12 = 11, four visits later (D mod 12 = 6) the rows for D - 1 are late,
+and the first error of every failing segment is that check. One bubble
+anywhere in a span of 64 x ``NUM_REGIONS`` + 12 cycles brings the buffer
+back. The four visits make up all of that span but 12 cycles, and we did
+not trace those 12 edge by edge. With one bubble in every N cycles each
+phase passes while N is at most the span, and beyond it about N - 268
+phases of N fail for each crossing at four regions (from 84: 1 at 269, 4 at
+272, 20 at 288, 52 at 320 and 245 at 512).
+
+The bench tolerates more because its first wrong decision comes later than
+the unit test's check. A move to D - 1 leaves tap 0 at zero, and the late
+symbol is the one that tap 0 of lane 5 takes, so nothing shows until the
+bench writes tap 0 again after its model has reached 1,493. In the run
+without bubbles the move to 1,498 comes at group 532 and the first error at
+group 1,040 (the group of the move was read from a probe of the region's
+delay register in a local copy of the bench, not committed). The bench's
+span of 520 cycles is set by its own write timing, so the unit test sets
+the figure.
+
+Runs
+~~~~
+
+All runs are on commit b0f93c6 (RTL as frozen), with Verilator 5.046 in
+``build/loop_sweep``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Wall time
+     - Result
+   * - ``make region-test``
+     - 1 s
+     - pass, unchanged
+   * - ``make loop-sweep``
+     - 7 s
+     - pass. The six listed misses (moves down at full rate, two segments
+       in three regions) fail as before, with the same error counts. The
+       moves at one bubble in 128 cycles give 0 errors in every segment
+       and region.
+   * - ``make loop-sweep-cases``
+     - 12 s
+     - each of the three refusals seen
+   * - ``make loop-bubbles``
+     - 49 s
+     - pass, the unit test's columns of the table above
+   * - ``make loop-bubbles LOOP_BUBBLE_SPACINGS="268 269 396 397 524 525"``
+     - 53 s
+     - the limits above
+   * - bench build (the command of the make include for the bench)
+     - 49 s
+     -
+   * - ``+test=worst_delay +moves=down +bubble_every=128``
+     - 0.5 s
+     - BENCH PASS, 1,744 groups
+   * - bench phase sweeps, N = 64, 128, 256, 512 and 1,024 at every phase
+     - 3.7 min
+     - the bench's column of the table above, BENCH PASS at every phase
+       of 128
+   * - bench phase sweeps, N = 520, 521, 576, 640, 704 and 768
+     - 7 min
+     - the bench's limit above
+   * - ``+test=worst_delay +moves=down``
+     - 0.5 s
+     - BENCH FAIL, 384 errors (listed miss, unchanged)
+   * - the twelve other runs of the sign-off's list, ``+test=worst_delay``
+       and ``+test=worst_delay +bubble_every=128``
+     - 37 s
+     - BENCH PASS each
+
+The bench phase sweeps were run as a shell loop, four runs at a time::
+
+  Vdfe_tb +test=worst_delay +moves=down +bubble_every=N +bubble_phase=P +period_ns=0.941
+
+In the team's simulator we ran ``+test=worst_delay``, the run at the bound
+(BENCH PASS, 1,744 groups), ``+bubble_every=512`` at phase 0 (BENCH PASS)
+and the moves without bubbles (BENCH FAIL, 408 errors from group 1,042 on
+lane 5, with a random stream that differs from Verilator's).
+
+The region testbench now counts the moves down at full rate apart. Their
+names mark them as outside the interface rule, each must fail in every
+region with its first error on the rows for D - 1 at D mod 12 = 6 and a
+late row at 5. The run fails on any other error and on a listed miss that
+fails otherwise or not at all. ``make loop-sweep`` also requires six listed misses.
+``make loop-sweep-cases`` shows the refusals of a failing segment that is
+not listed (moves at one bubble in 1,024 cycles), of listed misses that
+pass (``+move_percent=0``, so no visit moves) and of the tolerance table
+with its bound set to 512 cycles.
+
+We also probed mixed moves from a local copy of the unit test, not
+committed. Moves that swing between 83 and 82 at full rate for 3,000
+groups gave no error, so the lag does not grow past one read. Moves up
+between the moves down only delay the failure (down, up, down and then down
+fails two visits later than down alone). Sequences of up and down moves at
+one bubble in 128 and in 256 cycles (every seventh phase) all passed.
+
+The bench prints ``region 0 at D = 1493 after 6 moves`` while its model
+still lags the design. After the last write of tap 0 the tracker goes on to
+1,490, and the model's closing line counts 9 moves.
+
+Not checked under the rule:
+
+- Only one bubble at a fixed spacing was run at the bound. Other traffic
+  inside the rule was run as before (15 of 17, single and paired bubbles,
+  random 60%), and the delay writes in traffic were not repeated at one
+  bubble in 128 cycles.
+- Six and eight regions were run only through the unit test's check
+  instances. The bench runs at the four regions of the RTL.
+- Moves at every visit are the fastest the tracker can make. The tracker's
+  own decisions were run only in the bench.
+- Only four runs went through the team's simulator, all at phase 0.
