@@ -2215,7 +2215,17 @@ module dfe_tb;
 
     case (test)
       "workload": run_workload();
-      "loop": run_loop();
+      "loop": begin
+        run_loop();
+        // With +worst_delay the run goes on, after a core reset, with the delays of least margin.
+        if ($test$plusargs("worst_delay")) begin
+          settle();
+          pulse_core_reset(min_core_reset_cycles());
+          wait_core_ready();
+          core_resets++;
+          run_worst_delay();
+        end
+      end
       "history": run_history();
       "idle": run_idle();
       "core_reset": run_core_reset();
