@@ -48,7 +48,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=loop",
+      "+test=loop +worst_delay +moves=down +bubble_every=128",
       "+test=history",
       "+test=idle",
       "+test=core_reset",
