@@ -13,7 +13,7 @@ BENCH_THREADS := 4
 # name:plusargs, with commas for spaces; the same runs as design.json
 BENCH_RUNS := \
   workload:+test=workload \
-  loop:+test=loop \
+  loop:+test=loop,+worst_delay,+moves=down,+bubble_every=128 \
   history:+test=history \
   idle:+test=idle \
   core_reset:+test=core_reset \
