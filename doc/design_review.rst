@@ -128,3 +128,17 @@ flow check that covers it.
        and drop via arrays onto the M8 pins.
      - sign-off ``grid`` and ``ir`` on the block; the PHY placement trial's
        grid check on four copies
+   * - R15
+     - At full rate the SRAM port alternates write and read and has no free
+       edge. A tracker move to D - 1 from D mod 12 = 11 needs two reads on
+       two edges in a row, so the window buffer falls one read behind until
+       a bubble. Five moves down later (about 270 cycles at four regions) a
+       late row fed back a wrong symbol.
+     - medium
+     - No buffer depth removes it, since at full rate the reads exactly
+       match the rows consumed. The equalizer port gets an interface rule:
+       ``eq_valid`` is low at least once in every 128 cycles, half the
+       measured tolerance (64 x ``NUM_REGIONS`` + 12 cycles). The line rate
+       gives two idle cycles in every 17.
+     - ``make loop-sweep`` (moves at the bound, every residue);
+       ``+test=loop +worst_delay +moves=down +bubble_every=128``

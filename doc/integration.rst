@@ -95,6 +95,10 @@ and FF in both modes.
      - 3 ns each way
      - tester 2.5 ns, top wire 0.5 ns
 
+The equalizer must leave ``eq_valid`` low for at least one cycle in every
+128 cycles (``doc/interface.rst``). A gearbox from the 5.625 GBd line gives
+two idle cycles in every 17.
+
 The hold margins at the ports are those of the macro (down to 0.7 ps at
 ``scan_in`` at FF in the trial). They assume that the equalizer, decoder,
 host and tester are clocked together with the copy's registers.
