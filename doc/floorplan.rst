@@ -6,15 +6,15 @@ and two along its south edge, and the six lanes in the band between them. The fl
 grid and placement are three stages of ``flow/flow.mk``, one script each,
 with their settings in ``flow/settings.tcl``.
 
-The picture below is the placed layout 8 of the runs table
-(``3_place.def``, built by the flow as of commit fe92563 on the RTL frozen
+The picture below is the placed layout 9 of the runs table
+(``3_place.def``, built by the flow as of commit 0183917 on the RTL frozen
 at 34c8cd7), drawn by ``make flow-picture`` with
 ``scripts/layout_picture.py``. Each standard cell is filled with the colour
 of its unit: blue, teal, violet and green for the tiles of regions 0 to 3,
 orange and light orange for the even and odd lanes, red for the input
 stage, pink for the output stage, yellow for the tracker, cyan for the ring
 node and white for the root clock gates. Grey cells belong to no unit, and
-taps are dark grey. The SRAMs are outlined and numbered by region, the hold
+taps and spare cells are dark grey. The SRAMs are outlined and numbered by region, the hold
 channels in front of their pins are shaded red, the ring node patch has a
 dashed outline, and a white box frames the root clock gates at the die
 centre. Pins are short ticks on the die edge. The legend under the layout
@@ -73,11 +73,11 @@ M8 straps, and keeps the core origin on the M4 and M5 tracks.
      - 153.360 x 102.600 um, 15,734.7 um2
    * - Utilization as synthesized
      - 54.0%
-   * - Utilization after routing (scan flops, repair, tree, hold buffers, taps)
-     - 62.6%
+   * - Utilization after routing (scan flops, repair, tree, hold buffers, taps, spares)
+     - 63.7%
 
 The figures are from the floorplan run on the 44,878-cell netlist of the
-frozen RTL (``make floorplan``) and from the routed layout 8 in
+frozen RTL (``make floorplan``) and from the routed layout 9 in
 ``runs/runs.rst``.
 
 SRAM tiles
@@ -517,8 +517,8 @@ FF (each in a session of its own, from a copy of the constraints without
 ``build/handoff``.
 
 The picture of the routed block, which the README shows as well, is drawn
-by ``make layout-picture`` in the same way from the final DEF of layout 8
-(``6_final.def``, the layout that was signed off). The buffers of the clock
+by ``make layout-picture`` in the same way from the final DEF of layout 9
+(``6_final.def``, the layout of release 1.0). The buffers of the clock
 tree are white like the root gates, and fill cells are dark grey with the
 taps. The routing is left out, as it would hide the cells at this size. The
 hold channel blockages are gone by this stage, since hold repair lifts them.
