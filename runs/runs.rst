@@ -92,6 +92,15 @@ that the run did not give.
      - 0
      - 0
      - 62.6%
+   * - layout 9
+     - four regions, spare cells
+     - final, release sign-off
+     - +42.7
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 63.7%
 
 Layouts 1 to 3 are described in the record of the global route congestion
 beside the lane slices, layouts 4 to 6 in that of the layout sign-off, and
@@ -104,3 +113,9 @@ and layout 8, the same flow with the outline frozen and the hold-channel
 blockages of the straddling rows lifted, through the second one
 (``signoff_second.rst``). ``signoff.csv`` is written by ``signoff run
 --record`` from the second one.
+
+Layout 9 is the layout of release 1.0: the same four-region netlist with
+396 spare cells, the supply pins on M8 and a routing reserve of 25% on M2
+and 20% on M3 (``route_congestion.rst``). A fresh clone built it from
+commit 0183917 and it went through the release sign-off (``release.rst``).
+The same inputs gave the same DEF in a working copy, checksum for checksum.
