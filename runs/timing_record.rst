@@ -2,25 +2,26 @@ Timing record of the signed-off layout
 ======================================
 
 Sign-off gives the worst slack of the block but not the paths behind it.
-This record names them for layout 8 of the runs table, the layout of commit
-22874c5: the worst setup and hold endpoints by class, the enables of the
-root clock gates, the paths of the equalizer and decision ports, and the
-ends of the nine scan chains. ``make timing-record`` (rules in
-``scripts/timing_record.mk``) runs ``scripts/timing_record.tcl`` in four
-sessions of the router, one for each mode (func, shift) and corner: setup
-at SS with the slow libraries and hold at FF with the fast ones. Each
-session loads one corner only, since with both corners in one session the
-generated clock latencies and the timing views mix them. Clocks are
-propagated and the extracted parasitics of the flow (``6_final.spef``) are
-read. The full text report goes to ``build/timing_record/timing_record.rpt``
-and the excerpt below is ``build/timing_record/excerpt.rst`` as written by
-the target.
+This record names them for layout 9 of the runs table, the layout of release
+1.0, built in a fresh clone from commit 0183917: the worst setup and hold
+endpoints by class, the enables of the root clock gates, the paths of the
+equalizer and decision ports, and the ends of the nine scan chains. ``make
+timing-record`` (rules in ``scripts/timing_record.mk``) runs
+``scripts/timing_record.tcl`` in four sessions of the router, one for each
+mode (func, shift) and corner: setup at SS with the slow libraries and hold
+at FF with the fast ones. Each session loads one corner only, since with
+both corners in one session the generated clock latencies and the timing
+views mix them. Clocks are propagated and the extracted parasitics of the
+flow (``6_final.spef``) are read. The full text report goes to
+``build/timing_record/timing_record.rpt`` and the excerpt below is
+``build/timing_record/excerpt.rst`` as written by the target. The first
+version of this record was made on layout 8 (commit bc7b9bc).
 
 Agreement with sign-off
 -----------------------
 
-Before reading the paths we compared the worst slacks with those of the
-second whole sign-off run on the same layout.
+We compared the worst slacks with those of the whole sign-off run on the
+same layout (``runs/release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -30,26 +31,25 @@ second whole sign-off run on the same layout.
      - Sign-off
      - Difference
    * - Setup, func at SS
-     - +32.0 ps
-     - +41.5 ps
-     - 9.5 ps
+     - +42.7 ps
+     - +57.4 ps
+     - 14.7 ps
    * - Setup, shift at SS
-     - +205.1 ps
-     - +218.2 ps
-     - 13.1 ps
+     - +179.3 ps
+     - +192.3 ps
+     - 13.0 ps
    * - Hold, func and shift at FF
-     - +8.2 ps
-     - +8.4 ps
-     - 0.2 ps
+     - +8.5 ps
+     - +8.9 ps
+     - 0.4 ps
 
-Our setup figures are lower by 9.5 ps in func, about 1% of the 941 ps
-period. OpenSTA 3.1.0 gave +32.03 ps on the flow's netlist with the same
-SPEF, slow libraries and constraints, and the flow's final stage, which
-loads both corners in one session, reported the same +32.0, +8.2, +205.1
-and +8.2 ps. The difference therefore comes neither from the timer nor from
-loading both corners. We take it to come from the extraction, since
-sign-off extracts the layout with its own rules, but we did not examine
-that extraction. Our figures are the pessimistic side.
+Both name the same worst endpoints (the accumulator of region 0 from
+``cfg_addr_e2_q[6]`` in func, ``core_rst_n`` into ``accumulator_q[4][18]`` of
+region 2 in shift, ``scan_in[7]`` in hold). Our setup figures are the lower
+ones, as on layout 8, where the gap was
+9.5 ps in func and OpenSTA 3.1.0 gave the same figure as the router on the
+flow's netlist, SPEF and constraints. We take the difference to come from
+sign-off's own extraction, which we did not examine.
 
 Classes
 -------
@@ -95,10 +95,10 @@ flow's netlist.
 Excerpt
 -------
 
-Layout build/flow/6_final.odb, written 2026-12-23 05:56 UTC, with build/flow/6_final.spef.
-Layout of commit 22874c5: the stamps of every synthesis and layout stage hold its files (checked at 05ac5cf).
+Layout build/flow/6_final.odb, written 2026-12-23 09:30 UTC, with build/flow/6_final.spef.
+Layout of commit 0183917: the stamps of every synthesis and layout stage hold its files (checked at 8fc8adf).
 
-Worst setup slack, func at SS: +32.0 ps at ``g_region[2].u_region.region_sum_q[5][16]$_DFF_P_/D`` (region sums).
+Worst setup slack, func at SS: +42.7 ps at ``g_region[0].u_region.accumulator_q[1][1]$_SDFF_PP0_/D`` (other).
 
 .. list-table:: Worst 10 setup endpoints, func, SS
    :header-rows: 1
@@ -113,85 +113,85 @@ Worst setup slack, func at SS: +32.0 ps at ``g_region[2].u_region.region_sum_q[5
      - Largest wire
      - Setup
    * - region sums
-     - +32.0
-     - ``g_region[2].u_region.minus_three_q[10]$_DFF_P_/QN``
-     - ``g_region[2].u_region.region_sum_q[5][16]$_DFF_P_/D``
-     - 95.8
-     - 69.9 ``_078427_ (FAx1_ASAP7_75t_L)``
-     - 2.9 ``_036320_``
-     - 26.2
-   * - region sums
-     - +35.8
-     - ``g_region[1].u_region.triple_q[2][9]$_DFF_P_/QN``
-     - ``g_region[1].u_region.region_sum_q[3][13]$_DFF_P_/D``
-     - 91.6
-     - 82.4 ``_074593_ (FAx1_ASAP7_75t_L)``
-     - 0.9 ``net3218``
-     - 25.3
-   * - region sums
-     - +40.2
-     - ``g_region[3].u_region.minus_one_q[4]$_DFF_P_/QN``
-     - ``g_region[3].u_region.region_sum_q[3][11]$_DFF_P_/D``
-     - 86.2
-     - 64.7 ``rebuffer1753 (BUFx3_ASAP7_75t_L)``
-     - 4.0 ``net3721``
-     - 28.2
-   * - region sums
-     - +41.8
-     - ``g_region[2].u_region.minus_three_q[10]$_DFF_P_/QN``
-     - ``g_region[2].u_region.region_sum_q[5][15]$_DFF_P_/D``
-     - 95.8
-     - 69.9 ``_078427_ (FAx1_ASAP7_75t_L)``
-     - 2.9 ``_036320_``
-     - 17.4
-   * - region sums
-     - +43.4
-     - ``g_region[3].u_region.plus_one_q[5]$_DFF_P_/QN``
-     - ``g_region[3].u_region.region_sum_q[2][15]$_DFF_P_/D``
-     - 94.0
-     - 74.0 ``rebuffer1782 (INVx1_ASAP7_75t_L)``
-     - 1.6 ``net1782``
-     - 17.9
-   * - region sums
-     - +44.4
-     - ``g_region[3].u_region.minus_one_q[4]$_DFF_P_/QN``
-     - ``g_region[3].u_region.region_sum_q[4][13]$_DFF_P_/D``
-     - 82.8
-     - 67.9 ``_077029_ (FAx1_ASAP7_75t_L)``
-     - 4.0 ``net3721``
-     - 26.7
-   * - region sums
-     - +46.4
-     - ``g_region[3].u_region.minus_one_q[4]$_DFF_P_/QN``
-     - ``g_region[3].u_region.region_sum_q[4][16]$_DFF_P_/D``
-     - 82.8
-     - 67.9 ``_077029_ (FAx1_ASAP7_75t_L)``
-     - 4.0 ``net3721``
-     - 17.3
-   * - region sums
-     - +48.4
-     - ``g_region[1].u_region.minus_one_q[11]$_DFF_P_/QN``
-     - ``g_region[1].u_region.region_sum_q[5][13]$_DFF_P_/D``
-     - 83.4
-     - 89.3 ``_077968_ (FAx1_ASAP7_75t_L)``
-     - 7.0 ``_037852_``
-     - 22.8
-   * - SRAM paths
-     - +48.1
-     - ``g_region[3].u_region.cfg_addr_e2_q[4]$_SDFF_PP0_/QN``
-     - ``g_region[3].u_region.u_sram.u_macro/addr_in[4]``
-     - 64.7
-     - 71.4 ``_049741_ (AO222x2_ASAP7_75t_L)``
-     - 2.2 ``net2248``
-     - 50.0
+     - +47.7
+     - ``g_region[3].u_region.minus_one_q[3]$_DFF_P_/QN``
+     - ``g_region[3].u_region.region_sum_q[0][15]$_DFF_P_/D``
+     - 93.2
+     - 74.9 ``_069304_ (FAx1_ASAP7_75t_L)``
+     - 5.8 ``_029730_``
+     - 18.4
    * - other
-     - +36.8
-     - ``g_region[3].u_region.cfg_addr_e2_q[4]$_SDFF_PP0_/QN``
-     - ``g_region[3].u_region.accumulator_q[4][12]$_SDFF_PP0_/D``
-     - 64.7
-     - 67.7 ``rebuffer4443 (BUFx2_ASAP7_75t_L)``
-     - 5.7 ``_008323_``
-     - 23.6
+     - +42.7
+     - ``g_region[0].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
+     - ``g_region[0].u_region.accumulator_q[1][1]$_SDFF_PP0_/D``
+     - 71.1
+     - 77.6 ``remap3119 (OA21x2_ASAP7_75t_L)``
+     - 1.4 ``_016912_``
+     - 24.7
+   * - other
+     - +42.9
+     - ``g_region[0].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
+     - ``g_region[0].u_region.accumulator_q[1][0]$_SDFF_PP0_/D``
+     - 71.1
+     - 77.6 ``remap3119 (OA21x2_ASAP7_75t_L)``
+     - 1.4 ``_016912_``
+     - 24.6
+   * - other
+     - +44.1
+     - ``g_region[0].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
+     - ``g_region[0].u_region.accumulator_q[1][9]$_SDFF_PP0_/D``
+     - 71.1
+     - 77.6 ``remap3119 (OA21x2_ASAP7_75t_L)``
+     - 1.4 ``_016912_``
+     - 26.1
+   * - other
+     - +44.8
+     - ``g_region[0].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
+     - ``g_region[0].u_region.accumulator_q[1][10]$_SDFF_PP0_/D``
+     - 71.1
+     - 77.6 ``remap3119 (OA21x2_ASAP7_75t_L)``
+     - 2.0 ``_016912_``
+     - 25.7
+   * - other
+     - +45.4
+     - ``g_region[0].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
+     - ``g_region[0].u_region.accumulator_q[1][17]$_SDFF_PP0_/D``
+     - 71.1
+     - 77.6 ``remap3119 (OA21x2_ASAP7_75t_L)``
+     - 2.1 ``_016912_``
+     - 25.5
+   * - other
+     - +46.2
+     - ``g_region[0].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
+     - ``g_region[0].u_region.accumulator_q[1][8]$_SDFF_PP0_/D``
+     - 71.1
+     - 77.6 ``remap3119 (OA21x2_ASAP7_75t_L)``
+     - 1.3 ``_016912_``
+     - 24.5
+   * - other
+     - +46.7
+     - ``g_region[2].u_region.cfg_wdata_e2_q[4]$_DFFE_PP_/QN``
+     - ``g_region[2].u_region.accumulator_q[1][0]$_SDFF_PP0_/D``
+     - 65.3
+     - 58.8 ``_053876_ (AND2x4_ASAP7_75t_L)``
+     - 5.0 ``_012646_``
+     - 27.9
+   * - other
+     - +46.8
+     - ``g_region[0].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
+     - ``g_region[0].u_region.accumulator_q[1][5]$_SDFF_PP0_/D``
+     - 71.1
+     - 77.6 ``remap3119 (OA21x2_ASAP7_75t_L)``
+     - 1.2 ``_008183_``
+     - 24.4
+   * - other
+     - +47.0
+     - ``g_region[0].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
+     - ``g_region[0].u_region.accumulator_q[1][7]$_SDFF_PP0_/D``
+     - 71.1
+     - 77.6 ``remap3119 (OA21x2_ASAP7_75t_L)``
+     - 1.2 ``_008183_``
+     - 24.4
 
 .. list-table:: Root clock gate enables, func, SS
    :header-rows: 1
@@ -206,53 +206,53 @@ Worst setup slack, func at SS: +32.0 ps at ``g_region[2].u_region.region_sum_q[5
      - Setup
      - Skew
    * - ``g_region[0].u_gate_region.u_icg``
-     - +607.6
+     - +606.9
      - ``u_input.enable_region_q[0]$_SDFF_PP1_/QN``
-     - 71.2
-     - 22.1 ``_051316_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_009937_``
-     - 46.4
-     - -165.1
-   * - ``g_region[1].u_gate_region.u_icg``
-     - +600.6
-     - ``u_input.enable_region_q[1]$_SDFF_PP1_/QN``
-     - 77.2
-     - 22.9 ``_051315_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_006503_``
-     - 46.5
-     - -165.2
-   * - ``g_region[2].u_gate_region.u_icg``
-     - +603.3
-     - ``u_input.enable_region_q[2]$_SDFF_PP1_/QN``
-     - 81.2
-     - 17.2 ``_051314_ (INVx1_ASAP7_75t_L)``
-     - 0.7 ``_006504_``
-     - 45.2
-     - -165.4
-   * - ``g_region[3].u_gate_region.u_icg``
-     - +603.1
-     - ``u_input.enable_region_q[3]$_SDFF_PP1_/QN``
-     - 73.4
-     - 23.6 ``_051313_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_009934_``
-     - 46.7
-     - -165.6
-   * - ``u_gate_lanes.u_icg``
-     - +642.3
-     - ``u_input.enable_lanes_q$_SDFF_PP1_/QN``
      - 71.0
-     - 15.5 ``_051318_ (INVx1_ASAP7_75t_L)``
+     - 22.8 ``_051316_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_009937_``
+     - 46.5
+     - -165.4
+   * - ``g_region[1].u_gate_region.u_icg``
+     - +603.0
+     - ``u_input.enable_region_q[1]$_SDFF_PP1_/QN``
+     - 74.3
+     - 23.1 ``_051315_ (INVx1_ASAP7_75t_L)``
+     - 0.4 ``_006503_``
+     - 46.5
+     - -165.5
+   * - ``g_region[2].u_gate_region.u_icg``
+     - +605.9
+     - ``u_input.enable_region_q[2]$_SDFF_PP1_/QN``
+     - 79.0
+     - 16.8 ``_051314_ (INVx1_ASAP7_75t_L)``
+     - 0.7 ``_006504_``
+     - 45.0
+     - -165.6
+   * - ``g_region[3].u_gate_region.u_icg``
+     - +603.0
+     - ``u_input.enable_region_q[3]$_SDFF_PP1_/QN``
+     - 72.6
+     - 24.4 ``_051313_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_009934_``
+     - 46.9
+     - -165.5
+   * - ``u_gate_lanes.u_icg``
+     - +649.9
+     - ``u_input.enable_lanes_q$_SDFF_PP1_/QN``
+     - 69.4
+     - 15.2 ``_051318_ (INVx1_ASAP7_75t_L)``
      - 0.1 ``_007913_``
-     - 44.4
-     - -139.6
+     - 45.8
+     - -132.6
    * - ``u_gate_rls.u_icg``
-     - +645.4
+     - +652.7
      - ``u_input.enable_rls_q$_SDFF_PP1_/QN``
-     - 77.8
-     - 22.7 ``_051317_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_007905_``
-     - 46.1
-     - -120.5
+     - 77.7
+     - 21.8 ``_051317_ (INVx1_ASAP7_75t_L)``
+     - 0.4 ``_007905_``
+     - 45.6
+     - -114.6
 
 .. list-table:: Equalizer and decision ports, func, SS (setup)
    :header-rows: 1
@@ -268,73 +268,73 @@ Worst setup slack, func at SS: +32.0 ps at ``g_region[2].u_region.region_sum_q[5
    * - ``eq_sample``
      - rise
      - 375
-     - +340.4
-     - ``eq_sample[58]``
-     - ``u_input.sample_e0_q[58]$_DFFE_PP_/D``
-     - 138.9
+     - +358.1
+     - ``eq_sample[17]``
+     - ``u_input.sample_e0_q[17]$_DFFE_PP_/D``
+     - 117.0
    * - ``eq_sample``
      - fall
      - 375
-     - +326.3
-     - ``eq_sample[58]``
-     - ``u_input.sample_e0_q[58]$_DFFE_PP_/D``
-     - 159.9
+     - +347.1
+     - ``eq_sample[17]``
+     - ``u_input.sample_e0_q[17]$_DFFE_PP_/D``
+     - 133.7
    * - ``eq_valid``
      - rise
      - 375
-     - +202.3
+     - +205.7
      - ``eq_valid``
-     - ``u_input.sample_e0_q[57]$_DFFE_PP_/D``
-     - 276.1
+     - ``u_input.sample_e0_q[33]$_DFFE_PP_/D``
+     - 269.8
    * - ``eq_valid``
      - fall
      - 375
-     - +177.2
+     - +181.6
      - ``eq_valid``
-     - ``u_input.sample_e0_q[20]$_DFFE_PP_/D``
-     - 308.2
+     - ``u_input.sample_e0_q[33]$_DFFE_PP_/D``
+     - 299.5
    * - ``dec_decision``
      - rise
      - 425
-     - +312.3
+     - +311.7
      - ``dec_decision[3]``
      - ``u_output.dec_decision_q[3]$_SDFFE_PP0P_/QN``
-     - 144.7
+     - 149.5
    * - ``dec_decision``
      - fall
      - 425
-     - +315.8
+     - +315.2
      - ``dec_decision[3]``
      - ``u_output.dec_decision_q[3]$_SDFFE_PP0P_/QN``
-     - 141.2
+     - 146.0
    * - ``dec_sample``
      - rise
      - 425
-     - +308.5
-     - ``dec_sample[26]``
-     - ``u_output.dec_sample_q[26]$_SDFFE_PP0P_/QN``
-     - 148.2
+     - +315.5
+     - ``dec_sample[17]``
+     - ``u_output.dec_sample_q[17]$_SDFFE_PP0P_/QN``
+     - 144.3
    * - ``dec_sample``
      - fall
      - 425
-     - +313.0
-     - ``dec_sample[26]``
-     - ``u_output.dec_sample_q[26]$_SDFFE_PP0P_/QN``
-     - 143.8
+     - +319.7
+     - ``dec_sample[25]``
+     - ``u_output.dec_sample_q[25]$_SDFFE_PP0P_/QN``
+     - 139.2
    * - ``dec_valid``
      - rise
      - 425
-     - +322.6
+     - +323.8
      - ``dec_valid``
      - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 133.5
+     - 136.0
    * - ``dec_valid``
      - fall
      - 425
-     - +325.2
+     - +325.9
      - ``dec_valid``
      - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 130.9
+     - 133.9
 
 .. list-table:: Setup endpoints by class, func, SS, and at a clock 5% faster (896.2 ps)
    :header-rows: 1
@@ -348,48 +348,48 @@ Worst setup slack, func at SS: +32.0 ps at ``g_region[2].u_region.region_sum_q[5
      - Worst endpoint
    * - region sums
      - 408
-     - 6
-     - +32.0
-     - -12.8
-     - ``g_region[2].u_region.region_sum_q[5][16]$_DFF_P_/D``
+     - 0
+     - +47.7
+     - +2.9
+     - ``g_region[3].u_region.region_sum_q[0][15]$_DFF_P_/D``
    * - lane sums and slicer
      - 1014
      - 0
-     - +71.9
-     - +27.1
-     - ``g_lane[0].u_lane.sum_q[17]$_DFF_P_/D``
+     - +64.7
+     - +19.8
+     - ``g_lane[0].u_lane.corrected_q[8]$_DFF_P_/D``
    * - SRAM paths
-     - 421
+     - 395
      - 0
-     - +48.1
-     - +3.3
-     - ``g_region[3].u_region.u_sram.u_macro/addr_in[4]``
+     - +74.1
+     - +29.3
+     - ``g_region[3].u_region.u_sram.u_macro/addr_in[6]``
    * - ports
      - 249
      - 0
-     - +177.2
-     - +132.4
-     - ``u_input.sample_e0_q[20]$_DFFE_PP_/D``
+     - +181.6
+     - +136.8
+     - ``u_input.sample_e0_q[33]$_DFFE_PP_/D``
    * - crossings and resets
-     - 2246
+     - 2294
      - 0
-     - +167.4
-     - +122.6
-     - ``g_region[2].u_region.read_data_q[3]$_SDFF_PP0_/D``
+     - +148.0
+     - +103.2
+     - ``g_region[2].u_region.blank_q[1]$_SDFFE_PP0P_/D``
    * - clock gate enables
      - 6
      - 0
-     - +600.6
-     - +555.8
-     - ``g_region[1].u_gate_region.u_icg/ENA``
+     - +603.0
+     - +558.2
+     - ``g_region[3].u_gate_region.u_icg/ENA``
    * - other
-     - 13451
-     - 1
-     - +36.8
-     - -8.0
-     - ``g_region[3].u_region.accumulator_q[4][12]$_SDFF_PP0_/D``
+     - 13429
+     - 4
+     - +42.7
+     - -2.1
+     - ``g_region[0].u_region.accumulator_q[1][1]$_SDFF_PP0_/D``
 
-Worst hold slack, func at FF: +8.2 ps at ``g_region[0].u_region.coef_q[4][7]$_DFF_P_/SI`` (other).
+Worst hold slack, func at FF: +8.5 ps at ``g_region[3].u_region.buffer_q[2][43]$_DFFE_PP_/SI`` (ports).
 
 .. list-table:: Worst 10 hold endpoints, func, FF
    :header-rows: 1
@@ -404,85 +404,85 @@ Worst hold slack, func at FF: +8.2 ps at ``g_region[0].u_region.coef_q[4][7]$_DF
      - Largest wire
      - Hold
    * - ports
-     - +9.0
-     - ``scan_in[2]``
-     - ``g_region[2].u_region.queue_q[1][6][3]$_DFFE_PP_/SI``
+     - +8.5
+     - ``scan_in[7]``
+     - ``g_region[3].u_region.buffer_q[2][43]$_DFFE_PP_/SI``
      - -
-     - 14.1 ``input7703 (BUFx2_ASAP7_75t_L)``
-     - 1.2 ``net5725``
-     - 6.9
-   * - other
-     - +8.2
-     - ``g_region[0].u_region.window_history_q[0][12]$_DFF_P_/QN``
-     - ``g_region[0].u_region.coef_q[4][7]$_DFF_P_/SI``
-     - 30.0
-     - -
-     - 0.1 ``_005564_``
-     - 6.7
-   * - other
-     - +9.0
-     - ``g_region[2].u_region.buffer_q[1][24]$_DFFE_PP_/QN``
-     - ``g_region[2].u_region.buffer_q[0][24]$_DFFE_PP_/SI``
-     - 33.9
-     - -
-     - 0.2 ``_006768_``
-     - 6.6
-   * - other
-     - +9.7
-     - ``g_region[2].u_region.gather_q[12]$_DFFE_PP_/QN``
-     - ``g_region[2].u_region.gather_q[13]$_DFFE_PP_/SI``
-     - 30.1
-     - -
-     - 0.1 ``_006832_``
-     - 6.9
-   * - other
-     - +9.7
-     - ``g_region[2].u_region.buffer_q[0][44]$_DFFE_PP_/QN``
-     - ``g_region[2].u_region.buffer_q[2][4]$_DFFE_PP_/SI``
-     - 34.7
-     - -
-     - 0.1 ``_007460_``
-     - 6.6
-   * - other
-     - +9.9
-     - ``g_region[0].u_region.window_history_q[0][2]$_DFF_P_/QN``
-     - ``g_region[0].u_region.coef_q[5][7]$_DFF_P_/SI``
-     - 31.1
-     - -
-     - 0.2 ``_005554_``
-     - 6.7
-   * - other
-     - +10.0
-     - ``g_region[1].u_region.region_sum_q[5][5]$_DFF_P_/QN``
-     - ``g_region[1].u_region.region_sum_q[5][7]$_DFF_P_/SI``
-     - 30.5
-     - -
-     - 0.1 ``_004442_``
-     - 6.6
-   * - other
-     - +10.1
-     - ``g_region[1].u_region.gather_q[10]$_DFFE_PP_/QN``
-     - ``g_region[1].u_region.gather_q[9]$_DFFE_PP_/SI``
-     - 29.4
-     - -
-     - 0.1 ``_006954_``
-     - 6.4
-   * - other
-     - +10.1
-     - ``g_region[0].u_region.retarget_position_q[0]$_DFFE_PP_/QN``
-     - ``g_region[0].u_region.retarget_position_q[3]$_DFFE_PP_/SI``
-     - 29.4
-     - -
-     - 0.1 ``_006431_``
+     - 13.8 ``hold12774 (BUFx4_ASAP7_75t_L)``
+     - 0.5 ``scan_in[7]``
      - 6.3
    * - other
-     - +10.1
-     - ``g_region[2].u_region.window_history_q[0][9]$_DFF_P_/QN``
-     - ``g_region[2].u_region.window_live_q[11]$_DFF_P_/SI``
-     - 30.4
+     - +9.6
+     - ``g_region[2].u_region.queue_q[3][7][2]$_DFFE_PP_/QN``
+     - ``g_region[2].u_region.queue_q[3][6][3]$_DFFE_PP_/SI``
+     - 31.9
      - -
-     - 0.1 ``_005600_``
-     - 6.8
+     - 0.1 ``_001429_``
+     - 6.1
+   * - other
+     - +9.7
+     - ``g_region[3].u_region.window_history_q[4][8]$_DFF_P_/QN``
+     - ``g_region[3].u_region.window_history_q[5][24]$_DFF_P_/SI``
+     - 29.2
+     - -
+     - 0.1 ``_005716_``
+     - 6.5
+   * - other
+     - +9.8
+     - ``g_region[2].u_region.queue_q[3][7][0]$_DFFE_PP_/QN``
+     - ``g_region[2].u_region.queue_q[2][6][2]$_DFFE_PP_/SI``
+     - 32.2
+     - -
+     - 0.1 ``_001427_``
+     - 6.1
+   * - other
+     - +10.0
+     - ``g_region[2].u_region.queue_q[9][3][2]$_DFFE_PP_/QN``
+     - ``g_region[2].u_region.queue_q[8][3][2]$_DFFE_PP_/SI``
+     - 31.4
+     - -
+     - 0.1 ``_001565_``
+     - 6.1
+   * - other
+     - +10.0
+     - ``g_region[3].u_region.window_live_q[9]$_DFF_P_/QN``
+     - ``g_region[3].u_region.window_live_q[8]$_DFF_P_/SI``
+     - 30.0
+     - -
+     - 0.1 ``_005704_``
+     - 6.5
+   * - other
+     - +10.1
+     - ``g_region[1].u_region.gather_q[23]$_DFFE_PP_/QN``
+     - ``g_region[1].u_region.gather_q[20]$_DFFE_PP_/SI``
+     - 29.0
+     - -
+     - 0.0 ``_006967_``
+     - 6.5
+   * - other
+     - +10.2
+     - ``g_region[1].u_region.reliability_e10_q[12]$_DFFE_PP_/QN``
+     - ``g_region[1].u_region.code_e10_q[8]$_DFFE_PP_/SI``
+     - 29.5
+     - -
+     - 0.0 ``_006986_``
+     - 6.2
+   * - other
+     - +10.2
+     - ``u_input.sample_e1_q[40]$_DFFE_PP_/QN``
+     - ``u_input.sample_e1_q[23]$_DFFE_PP_/SI``
+     - 31.0
+     - -
+     - 0.2 ``_003592_``
+     - 6.0
+   * - other
+     - +10.2
+     - ``g_region[1].u_region.weighted_q[0][9]$_DFFE_PP_/QN``
+     - ``g_region[1].u_region.triple_q[6][7]$_DFF_P_/SI``
+     - 31.4
+     - -
+     - 0.1 ``_002845_``
+     - 6.5
 
 .. list-table:: Root clock gate enables, func, FF
    :header-rows: 1
@@ -497,53 +497,53 @@ Worst hold slack, func at FF: +8.2 ps at ``g_region[0].u_region.coef_q[4][7]$_DF
      - Hold
      - Skew
    * - ``g_region[0].u_gate_region.u_icg``
-     - +123.6
+     - +125.2
      - ``u_input.enable_region_q[0]$_SDFF_PP1_/QN``
      - 33.1
-     - 7.4 ``_051316_ (INVx1_ASAP7_75t_L)``
+     - 7.6 ``_051316_ (INVx1_ASAP7_75t_L)``
      - 0.3 ``_009937_``
-     - -10.3
-     - 70.4
-   * - ``g_region[1].u_gate_region.u_icg``
-     - +126.3
-     - ``u_input.enable_region_q[1]$_SDFF_PP1_/QN``
-     - 35.5
-     - 7.6 ``_051315_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_006503_``
      - -10.4
-     - 70.5
+     - 71.7
+   * - ``g_region[1].u_gate_region.u_icg``
+     - +126.9
+     - ``u_input.enable_region_q[1]$_SDFF_PP1_/QN``
+     - 34.4
+     - 7.7 ``_051315_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_006503_``
+     - -10.5
+     - 71.9
    * - ``g_region[2].u_gate_region.u_icg``
-     - +125.6
+     - +125.8
      - ``u_input.enable_region_q[2]$_SDFF_PP1_/QN``
-     - 37.3
-     - 5.3 ``_051314_ (INVx1_ASAP7_75t_L)``
+     - 36.3
+     - 5.1 ``_051314_ (INVx1_ASAP7_75t_L)``
      - 0.6 ``_006504_``
      - -9.9
-     - 70.7
+     - 71.9
    * - ``g_region[3].u_gate_region.u_icg``
-     - +125.7
+     - +126.8
      - ``u_input.enable_region_q[3]$_SDFF_PP1_/QN``
-     - 33.9
-     - 7.9 ``_051313_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_009934_``
-     - -10.5
-     - 71.0
+     - 33.7
+     - 8.2 ``_051313_ (INVx1_ASAP7_75t_L)``
+     - 0.2 ``_009934_``
+     - -10.6
+     - 71.8
    * - ``u_gate_lanes.u_icg``
-     - +102.5
+     - +103.9
      - ``u_input.enable_lanes_q$_SDFF_PP1_/QN``
-     - 31.5
-     - 6.2 ``_051318_ (INVx1_ASAP7_75t_L)``
+     - 32.4
+     - 4.8 ``_051318_ (INVx1_ASAP7_75t_L)``
      - 0.1 ``_007913_``
-     - -9.6
-     - 53.0
+     - -9.5
+     - 49.5
    * - ``u_gate_rls.u_icg``
-     - +96.7
+     - +98.7
      - ``u_input.enable_rls_q$_SDFF_PP1_/QN``
-     - 34.3
-     - 9.1 ``_051317_ (INVx1_ASAP7_75t_L)``
+     - 34.4
+     - 8.8 ``_051317_ (INVx1_ASAP7_75t_L)``
      - 0.3 ``_007905_``
-     - -10.1
-     - 40.8
+     - -9.5
+     - 38.0
 
 .. list-table:: Equalizer and decision ports, func, FF (hold)
    :header-rows: 1
@@ -559,75 +559,75 @@ Worst hold slack, func at FF: +8.2 ps at ``g_region[0].u_region.coef_q[4][7]$_DF
    * - ``eq_sample``
      - rise
      - 375
-     - +32.4
-     - ``eq_sample[33]``
-     - ``u_input.sample_e0_q[33]$_DFFE_PP_/D``
-     - 54.1
+     - +30.9
+     - ``eq_sample[29]``
+     - ``u_input.sample_e0_q[29]$_DFFE_PP_/D``
+     - 49.9
    * - ``eq_sample``
      - fall
      - 375
-     - +21.4
-     - ``eq_sample[33]``
-     - ``u_input.sample_e0_q[33]$_DFFE_PP_/D``
-     - 53.5
+     - +20.2
+     - ``eq_sample[29]``
+     - ``u_input.sample_e0_q[29]$_DFFE_PP_/D``
+     - 49.2
    * - ``eq_valid``
      - rise
      - 375
-     - +43.2
+     - +23.6
      - ``eq_valid``
-     - ``u_input.sample_e0_q[43]$_DFFE_PP_/D``
-     - 74.5
+     - ``u_input.sample_e0_q[28]$_DFFE_PP_/D``
+     - 52.7
    * - ``eq_valid``
      - fall
      - 375
-     - +53.4
+     - +34.3
      - ``eq_valid``
-     - ``u_input.sample_e0_q[5]$_DFFE_PP_/D``
-     - 74.1
+     - ``u_input.sample_e0_q[28]$_DFFE_PP_/D``
+     - 53.4
    * - ``dec_decision``
      - rise
      - 425
-     - +32.6
+     - +31.6
      - ``dec_decision[1]``
      - ``u_output.dec_decision_q[1]$_SDFFE_PP0P_/QN``
-     - 54.6
+     - 54.7
    * - ``dec_decision``
      - fall
      - 425
-     - +32.9
+     - +32.0
      - ``dec_decision[1]``
      - ``u_output.dec_decision_q[1]$_SDFFE_PP0P_/QN``
-     - 54.9
+     - 55.1
    * - ``dec_sample``
      - rise
+     - 425
+     - +31.0
+     - ``dec_sample[56]``
+     - ``u_output.dec_sample_q[56]$_SDFFE_PP0P_/QN``
+     - 53.3
+   * - ``dec_sample``
+     - fall
      - 425
      - +31.4
-     - ``dec_sample[48]``
-     - ``u_output.dec_sample_q[48]$_SDFFE_PP0P_/QN``
-     - 53.2
-   * - ``dec_sample``
-     - fall
-     - 425
-     - +31.8
-     - ``dec_sample[48]``
-     - ``u_output.dec_sample_q[48]$_SDFFE_PP0P_/QN``
-     - 53.6
+     - ``dec_sample[56]``
+     - ``u_output.dec_sample_q[56]$_SDFFE_PP0P_/QN``
+     - 53.8
    * - ``dec_valid``
      - rise
      - 425
-     - +38.2
+     - +36.8
      - ``dec_valid``
      - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 58.7
+     - 59.8
    * - ``dec_valid``
      - fall
      - 425
-     - +38.0
+     - +36.5
      - ``dec_valid``
      - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 58.5
+     - 59.5
 
-Worst setup slack, shift at SS: +205.1 ps at ``g_region[1].u_region.accumulator_q[7][17]$_SDFF_PP0_/D`` (crossings and resets).
+Worst setup slack, shift at SS: +179.3 ps at ``g_region[2].u_region.accumulator_q[4][18]$_SDFF_PP0_/D`` (crossings and resets).
 
 .. list-table:: Scan chains, shift, SS (setup)
    :header-rows: 1
@@ -642,59 +642,59 @@ Worst setup slack, shift at SS: +205.1 ps at ``g_region[1].u_region.accumulator_
    * - 0
      - 977
      - ``g_region[2].u_region.gather_q[21]$_DFFE_PP_``
-     - +6805.9
+     - +6795.5
      - ``g_region[2].u_region.buffer_q[0][32]$_DFFE_PP_``
-     - +6756.1
+     - +6762.6
    * - 1
      - 978
      - ``g_region[2].u_region.buffer_q[0][33]$_DFFE_PP_``
-     - +6816.7
+     - +6787.8
      - ``g_region[2].u_region.window_history_q[5][1]$_DFF_P_``
-     - +6772.5
+     - +6767.1
    * - 2
      - 977
      - ``g_region[2].u_region.queue_q[1][6][3]$_DFFE_PP_``
-     - +6822.2
+     - +6805.9
      - ``g_region[2].u_region.queue_q[0][7][0]$_DFFE_PP_``
-     - +6792.8
+     - +6793.9
    * - 3
      - 978
      - ``g_region[2].u_region.queue_q[9][7][1]$_DFFE_PP_``
-     - +6811.7
+     - +6815.6
      - ``g_region[2].u_region.queue_q[8][3][3]$_DFFE_PP_``
-     - +6798.9
+     - +6805.1
    * - 4
      - 978
      - ``g_region[2].u_region.queue_q[9][2][2]$_DFFE_PP_``
-     - +6810.0
+     - +6809.5
      - ``g_region[3].u_region.accumulator_q[6][4]$_SDFF_PP0_``
-     - +6793.3
+     - +6797.0
    * - 5
      - 977
      - ``g_region[3].u_region.queue_q[0][7][2]$_DFFE_PP_``
-     - +6805.1
+     - +6792.3
      - ``g_region[3].u_region.queue_q[7][4][1]$_DFFE_PP_``
-     - +6776.8
+     - +6778.2
    * - 6
      - 978
      - ``g_region[3].u_region.queue_q[0][6][3]$_DFFE_PP_``
-     - +6787.5
+     - +6785.2
      - ``g_region[3].u_region.queue_q[9][3][1]$_DFFE_PP_``
-     - +6771.8
+     - +6772.0
    * - 7
      - 978
      - ``g_region[3].u_region.buffer_q[2][43]$_DFFE_PP_``
-     - +6807.2
+     - +6830.2
      - ``g_region[3].u_region.code_e10_q[1]$_DFFE_PP_``
-     - +6751.7
+     - +6754.5
    * - 8
      - 96
      - ``u_ring.fetch_data_q[14]$_DFFE_PP_``
-     - +6776.6
+     - +6774.3
      - ``u_ring.fetch_data_q[10]$_DFFE_PP_``
-     - +6768.4
+     - +6769.2
 
-Worst hold slack, shift at FF: +8.2 ps at ``g_region[0].u_region.coef_q[4][7]$_DFF_P_/SI`` (other).
+Worst hold slack, shift at FF: +8.5 ps at ``g_region[3].u_region.buffer_q[2][43]$_DFFE_PP_/SI`` (ports).
 
 .. list-table:: Scan chains, shift, FF (hold)
    :header-rows: 1
@@ -709,102 +709,101 @@ Worst hold slack, shift at FF: +8.2 ps at ``g_region[0].u_region.coef_q[4][7]$_D
    * - 0
      - 977
      - ``g_region[2].u_region.gather_q[21]$_DFFE_PP_``
-     - +15.8
+     - +23.7
      - ``g_region[2].u_region.buffer_q[0][32]$_DFFE_PP_``
-     - +69.0
+     - +66.1
    * - 1
      - 978
      - ``g_region[2].u_region.buffer_q[0][33]$_DFFE_PP_``
-     - +10.5
+     - +26.7
      - ``g_region[2].u_region.window_history_q[5][1]$_DFF_P_``
-     - +60.3
+     - +64.1
    * - 2
      - 977
      - ``g_region[2].u_region.queue_q[1][6][3]$_DFFE_PP_``
-     - +9.0
+     - +18.1
      - ``g_region[2].u_region.queue_q[0][7][0]$_DFFE_PP_``
-     - +51.1
+     - +51.2
    * - 3
      - 978
      - ``g_region[2].u_region.queue_q[9][7][1]$_DFFE_PP_``
-     - +15.2
+     - +13.9
      - ``g_region[2].u_region.queue_q[8][3][3]$_DFFE_PP_``
-     - +48.7
+     - +45.7
    * - 4
      - 978
      - ``g_region[2].u_region.queue_q[9][2][2]$_DFFE_PP_``
-     - +15.3
+     - +16.9
      - ``g_region[3].u_region.accumulator_q[6][4]$_SDFF_PP0_``
-     - +44.6
+     - +44.7
    * - 5
      - 977
      - ``g_region[3].u_region.queue_q[0][7][2]$_DFFE_PP_``
-     - +13.4
+     - +17.3
      - ``g_region[3].u_region.queue_q[7][4][1]$_DFFE_PP_``
-     - +51.2
+     - +52.2
    * - 6
      - 978
      - ``g_region[3].u_region.queue_q[0][6][3]$_DFFE_PP_``
-     - +21.1
+     - +20.5
      - ``g_region[3].u_region.queue_q[9][3][1]$_DFFE_PP_``
-     - +53.8
+     - +55.3
    * - 7
      - 978
      - ``g_region[3].u_region.buffer_q[2][43]$_DFFE_PP_``
-     - +19.0
+     - +8.5
      - ``g_region[3].u_region.code_e10_q[1]$_DFFE_PP_``
      - +64.3
    * - 8
      - 96
      - ``u_ring.fetch_data_q[14]$_DFFE_PP_``
-     - +47.9
+     - +47.6
      - ``u_ring.fetch_data_q[10]$_DFFE_PP_``
-     - +82.4
+     - +80.2
 
 Reading
 -------
 
-- Setup is held by the region sums. Eight of the ten worst endpoints are
-  region sums, from the coefficient multiples (``minus_one_q``,
-  ``minus_three_q``, ``plus_one_q``, ``triple_q``) through the product
-  selection, the full-adder tree and the final adder. These paths are logic:
-  35 to 43 stages, 736 to 750 ps in cells and under 15 ps in wires, with 83
-  to 96 ps of clock-to-output and 7 to 13 ps of skew against them.
-- The next setup paths are a ring write into an LMS accumulator and the
-  SRAM address, both from the region's ring write address
-  (``cfg_addr_e2_q``). The SRAM figure rests on the typical-only view of the
-  SRAM and is an estimate.
-- The worst hold endpoints are scan links inside the regions, a flop output
-  straight into the next SI pin, with 30 to 37 ps of skew against them. The
-  scan input of chain 2 holds by 9.0 ps in both modes.
-- The root gates are clocked at the root of their branch (about 60 ps at
-  SS), and their enable registers at the leaves (about 225 ps), so the
-  enables lose 120 to 166 ps of skew in setup and still keep at least
-  600 ps. In hold the same skew helps and every enable keeps at least
-  96.7 ps.
-- Every port path keeps at least 177 ps of setup against its budget and
-  21.4 ps of hold (``eq_sample``, falling). The scan ports keep thousands of
-  ps of setup at the 10 ns shift clock and at least 9.0 ps of hold into the
-  first flops and 44.6 ps out of the last.
+- Setup is held by two kinds of path. The worst ten endpoints are the LMS
+  accumulators of region 0 written from the ring (from the region's ring
+  write address ``cfg_addr_e2_q`` through the address decode into the
+  accumulator's load), at +42.7 to +47.0 ps, and the region sums, from the
+  coefficient multiples through the product selection, the full-adder tree
+  and the final adder, at +47.7 ps. Both are logic, with a few ps in wires.
+  On layout 8 the region sums came first (+32.0 ps); the spare cells and
+  the routing reserve moved the placement, and both kinds now lie within
+  5 ps of each other.
+- The lanes keep +64.7 ps and the SRAM address +74.1 ps (an estimate, as
+  the SRAM has a typical view only).
+- The worst hold endpoint is the first flop of scan chain 7, from
+  ``scan_in[7]`` (+8.5 ps in both modes). Then come scan links inside the
+  regions, a flop output straight into the next SI pin, at +9.6 ps and up.
+- The root gates are clocked at the root of their branch and their enable
+  registers at the leaves, so the enables lose about 165 ps of skew in
+  setup and still keep at least +603.0 ps. In hold the same skew helps and
+  every enable keeps at least +98.7 ps.
+- Every port path keeps at least +181.6 ps of setup against its budget
+  (``eq_valid``, falling) and +20.2 ps of hold (``eq_sample``, falling).
+  The scan ports keep thousands of ps of setup at the 10 ns shift clock, at
+  least +8.5 ps of hold into the first flops and +44.7 ps out of the last.
 
 A clock 5% faster
 -----------------
 
-At 1.116 GHz the period would be 896.2 ps, 44.8 ps less. Seven setup
-endpoints would then fail: six region sums, the worst by 12.8 ps, and the
-accumulator written from the ring address, by 8.0 ps. The SRAM address would
-keep 3.3 ps (estimate) and the lanes 27.1 ps, and the ports, crossings and
-clock gates keep far more. Hold does not depend on the period. The failing
-paths spend almost all of their time in LVT cells, while SLVT is barred from
-repair by the dont-use list of the layout settings and the SLVT share is
-0.0% against a limit of 28%. The first change we would try is therefore to
-free SLVT for the setup repair of the layout and rebuild at 896 ps. As a
-first estimate we swapped, in one SS session and in memory only, the 91 LVT
-cells on the paths of the seven endpoints for their SLVT twins of the same
-footprint, with no placement or wiring change. All seven rose above 44.8 ps,
-the worst setup slack became +48.4 ps (3.6 ps at 896 ps) and hold at FF
-stayed at +8.2 ps. That margin is thin, so the skew of 7 to 13 ps against
-the region sums is the next reserve. Nothing was changed in the design.
+At 1.116 GHz the period would be 896.2 ps, 44.8 ps less. Four setup
+endpoints would then fail, all LMS accumulators of region 0 written from
+the ring address, the worst by 2.1 ps. The region sums would keep 2.9 ps,
+the lanes 19.8 ps and the SRAM address 29.3 ps (estimate), and the ports,
+crossings and clock gates far more. Hold does not depend on the period.
+
+The first change we would try is to free SLVT for the setup repair of the
+layout and rebuild at 896 ps. Every cell is LVT now, against an SLVT limit
+of 28%, and on layout 8 swapping the 91 LVT cells of its seven failing paths
+for their SLVT twins, in memory and with no placement change, raised all
+seven above 44.8 ps. The accumulator path would next gain from a register
+stage that decodes the ring write address into a load enable per tap one
+group ahead, which the group-boundary rule of ring writes allows. Nothing
+was changed in the design.
 
 Rerunning on a new layout
 -------------------------
@@ -827,7 +826,7 @@ exist::
 Not checked
 -----------
 
-- The 9.5 ps gap to sign-off was not traced into its extraction.
+- The gap to sign-off was not traced into its extraction.
 - Crosstalk is not modelled in this record.
 - The faster clock was not run through the flow. Its estimate keeps the port
   budgets (375 and 425 ps) and the clock uncertainty as they are, and charges
