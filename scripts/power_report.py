@@ -151,6 +151,9 @@ def expected_branches(netlist, sdc):
     clocks = set(re.findall(r"^\s*create_clock\b.*\[get_ports \{?(\w+)\}?\]", open(sdc).read(), re.M))
     if not gates or not clocks:
         fail(f"no root clock gates in {netlist} or no clock ports in {sdc}")
+    # Spare flops have their clock tied low and form a row of their own.
+    if re.search(r"^\s*SDFH\w*\s+spare_\w+\s*\(", open(netlist).read(), re.M):
+        clocks.add("spare_flops_tied")
     return gates | clocks
 
 

@@ -113,10 +113,12 @@ foreach inst [sta::network_leaf_instances] {
   set inputs [clock_input $inst]
   if {[llength $inputs] == 1} {
     set branch [clock_source $inputs]
+  } elseif {[llength $inputs] == 0 && [string match spare_* [get_full_name $inst]]} {
+    set branch spare_flops_tied
   } elseif {[llength $inputs] == 0} {
-    set branch "no clock pin"
+    set branch no_clock_pin
   } else {
-    set branch "several clock pins"
+    set branch several_clock_pins
   }
   if {$group eq "Clock" && [get_property $cell is_clock_gate]} {
     set branch [get_full_name $inst]
