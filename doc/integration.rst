@@ -124,8 +124,8 @@ Cells and power
 
 - Every cell is LVT (SLVT 0% against the limit of 28%). The macro holds
   396 spare cells for metal-only fixes (``doc/floorplan.rst``).
-- At TT the standard cells draw 29.5 mW at full load and 0.68 mW in the
-  low-power idle (2.3%), and the SRAMs add about 12 mW at full load. The
+- At TT the standard cells draw 29.9 mW at full load and 0.70 mW in the
+  low-power idle (2.35%), and the SRAMs add about 12 mW at full load. The
   SRAM figures rest on the typical-only view of ``fakeram7_128x64`` and on
   3 mW per SRAM, so they are estimates, as are the timing of every path
   through the SRAMs and the IR drop.
@@ -136,9 +136,9 @@ Hand-off
 ``make release`` writes the views below to ``build/handoff`` and reads each
 one back with ``make check-handoff``. ``make check-handoff-cases`` gives every
 check copies of the views that each break one of its rules, and all of them
-are refused. The figures come from layout 8, routed on 2026-12-23 at 05:56
-UTC with the flow scripts of commit fe92563, whose views were written and
-read back on 2026-12-23. ``dfe_views.txt`` in the folder records the layout
+are refused. The figures come from layout 9, the layout of release 1.0,
+built and read back by ``make release`` in a fresh clone of commit 45cc662
+(``runs/release.rst``). The checks were first written on layout 8. ``dfe_views.txt`` in the folder records the layout
 date, the commit at writing and a checksum of each view.
 
 .. list-table::
@@ -190,7 +190,7 @@ date, the commit at writing and a checksum of each view.
      - not read back
 
 ASAP7 has one set of extraction rules with a single density model, and the
-sign-off command's own extraction of layout 8 gave the same file for SS, TT
+sign-off command's own extraction of layouts 8 and 9 gave the same file for SS, TT
 and FF. Both SPEF files are therefore copies of the one extraction of the
 final stage. That extraction differs from the sign-off's by a few percent on
 the port nets (``dec_valid``: 0.705 fF and 151.7 ohm against 0.639 fF and
@@ -215,8 +215,8 @@ loads of 0 and 4 fF. It compares 1,360 values of the ``eq_``, ``dec_``,
 ``ring_in_``, ``ring_out_`` and scan ports at each corner. A value may differ
 by 2 ps or 1%, whichever is larger. The tables are rounded to 0.01 ps and
 the load axis is interpolated between 2.88 and 23.04 fF, and 2 ps is a
-quarter of the 8 ps hold uncertainty of the constraints. On layout 8
-the largest difference was 0.69 ps at SS and 0.25 ps at FF, and every pin
+quarter of the 8 ps hold uncertainty of the constraints. On layout 9
+the largest difference was 0.69 ps at SS and 0.45 ps at FF, and every pin
 capacitance was within 0.01 fF of its net in the layout.
 
 The LEF check reads the supply layer from the grid script of the checkout
@@ -226,6 +226,8 @@ blocked layers left 1,266 to 10,291 um2 open on each layer from M1 to M7 and
 was refused.
 
 The hand-off netlist holds the fill and tap cells. The equivalence check
-drops them (190,208 instances) and proved the rest equal to the RTL in about
-20 s. At TT the standard cells draw 29.515 mW at full load and 0.681 mW idle,
-2.31%. The SRAMs add 12.013 mW and 0.516 mW, which are estimates.
+drops them (184,857 instances) and proved the rest, spare cells included,
+equal to the RTL. At TT the standard cells draw 29.909 mW at full load and
+0.702 mW idle, 2.35%. The SRAMs add 12.013 mW and 0.516 mW, which are
+estimates. The 66 spare flops, clock tied low, form a branch of their own in
+the report and draw no clock power.

@@ -8,8 +8,11 @@ and placed, connected, routed, timed and analysed it for static drop.
 the views of the layout whose mesh ends on M8 and which carries spare cells.
 The whole target took 8 s of wall time with 4 threads. All figures below are
 from that run unless a row says otherwise. The views folder is a make
-variable and defaults to ``build/handoff``, which still holds the earlier
-views (see Findings).
+variable and defaults to ``build/handoff``. In the fresh clone of release
+1.0 (commit 45cc662, ``runs/release.rst``), ``make phy-trial`` ran on the
+views that ``make release`` had just written there, of the same layout, and
+passed with the same overflow, clock spread, slacks and drop (0.494% and
+0.683%).
 
 Top netlist
 -----------
@@ -391,11 +394,10 @@ Findings against the block
   strap of every copy gets via arrays; nothing of the copy needs the top to
   join pins on their own layer.
 - In these views the Liberty area of the copy (15,734.736 um2) equals the
-  size of the abstract (153.36 x 102.6 um). The views still in
-  ``build/handoff`` differ (9,057.719 um2 against 15,734.7 um2) and have
-  their supply pins on M9 under an M9 obstruction. The trial refuses them
-  at the grid (``PDN-0233``), so ``make phy-trial`` with its default views
-  fails until the new views are written there.
+  size of the abstract (153.36 x 102.6 um). The views of layout 8 differed
+  (9,057.719 um2 against 15,734.7 um2) and had their supply pins on M9
+  under an M9 obstruction. The trial refuses such views at the grid
+  (``PDN-0233``).
 - The clock-to-output arcs of the views carry no derate, while the setup
   and hold tables do. The constraints derate the copies' arcs like every
   cell's. Without that, the ``dec`` and scan-out setup slack read 18 to
