@@ -1,0 +1,135 @@
+Release 1.0: reproduced sign-off and release bars
+=================================================
+
+We cloned commit d2d6777 into a fresh folder, with ``build/`` an empty
+link to a cache folder, and ran in it, one after the other (the last two
+again after pulling commit 45cc662, which changed only the power report's
+scripts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Wall time
+     - Result
+   * - ``make signoff`` (synthesis, layout to GDS, whole sign-off, ``make
+       -k checks``)
+     - 727 s
+     - SIGNOFF PASS, every own check passed
+   * - ``signoff run signoff/dfe.toml --release -j 6``
+     - 908 s
+     - SIGNOFF PASS, nothing open
+   * - ``make release`` (views, read-back checks)
+     - 264 s, then 220 s
+     - first failed: the power report check refused the row of the spare flops; passed at 45cc662 after the fix, every view read back
+   * - ``make phy-trial``
+     - 6 s, then 5 s
+     - passed both times, on the views in ``build/handoff``
+
+The layout stages took 2 to 24 s each (placement 9 s, clock tree 20 s,
+routing 24 s, final 8 s, stream 4 s) at four threads. The routed DEF was
+the same, byte for byte, as the one built from the same inputs in a working
+copy, and as the one of the recording run below.
+
+The verdict of ``make signoff``::
+
+  PASS  bench        16 of 16 items passed, 107 s
+  PASS  equiv        6 of 6 items passed, 111 s
+  PASS  slack        36 of 36 items passed, 160 s
+  PASS  lvs          7 of 7 items passed, 187 s
+  PASS  routing      6 of 6 items passed, 280 s
+  PASS  gatesim      24 of 24 items passed, 339 s
+  PASS  drc          3 of 3 items passed, 366 s
+  PASS  ir           2 of 2 items passed, 412 s
+  PASS  mutants      2 of 2 items passed, 435 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS dfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS: SLVT share 0.0%, at most 28%
+  PASS: every site of the rows is covered
+  PASS: idle power is 2.3% of full load, at most 15%
+
+The release run::
+
+  PASS  lvs          7 of 7 items passed, 161 s
+  PASS  slack        36 of 36 items passed, 324 s
+  PASS  bench        16 of 16 items passed, 708 s
+  PASS  drc          3 of 3 items passed, 815 s
+  PASS  ir           2 of 2 items passed, 858 s
+  PASS  mutants      2 of 2 items passed, 901 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS dfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures of ``runs/signoff.csv`` were recorded beforehand by ``signoff
+run --record`` on the same layout in another clone (SIGNOFF PASS, 28
+passed, the record check not applicable while recording), so the record
+check of the fresh clone compared against them.
+
+Figures against layout 8
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout 8
+     - Layout 9
+     - Why it moved
+   * - Setup, func at SS
+     - +41.5 ps
+     - +57.4 ps
+     - placement moved with the spare cells and the routing reserve; the
+       worst path is now a ring write into an LMS accumulator
+   * - Setup, shift at SS
+     - +218.2 ps
+     - +192.3 ps
+     - placement moved; the worst path is now ``core_rst_n`` into the
+       accumulators of region 2, bounded by one period
+   * - Hold at FF
+     - +8.4 ps
+     - +8.9 ps
+     - ``scan_in[7]`` into its first flop
+   * - Placed cells
+     - 50,999
+     - 52,276
+     - 396 spare cells and their repair
+   * - Cell area
+     - 7,681.8 um2
+     - 7,835.5 um2
+     - spare cells (63.0 um2) and more hold buffers
+   * - Utilization
+     - 62.6%
+     - 63.7%
+     - as above
+   * - Wire length
+     - 277,875 um
+     - 279,725 um
+     - spare cells and their tie nets, and the new placement
+   * - IR drop (estimate)
+     - 0.66%
+     - 0.64% (VSS), 0.57% (VDD)
+     - fed over the M8 pins instead of the M9 straps
+   * - Power (estimate)
+     - 29.3 mW
+     - 29.5 mW
+     - spare cells and buffers
+   * - Global route overflow
+     - 0 at no reserve
+     - 0 with 25% of M2 and 20% of M3 reserved
+     - ``route_congestion.rst``
+   * - Clock skew and mean insertion, SS
+     - 11.0 ps, 207.5 ps
+     - 10.4 ps, 209.5 ps
+     - ``make clock-report``
+
+Synthesis, coverage (99.5% of lines, 99.4% of branches), mutants (30 of 30,
+20 of 20), the decision rate (5,626.1 per us), the idle power ratio (2.3%)
+and the slices (0.000 um) did not move.
+
+Not checked
+-----------
+
+- The DRC deck ran on 36 of the 176 windows, the draw of the default seed.
+- The PHY trial's budget checks of the top wires were not seen to fail on
+  a bad input.

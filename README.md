@@ -10,65 +10,85 @@ moves each region's window with a time-shared tracker. It is built as one
 flat ASAP7 macro of 153.36 x 102.6 um. Configuration and tap read-back
 travel on a daisy-chained register ring at 100 MHz.
 
-![Layout](doc/layout.png)
+![Layout of the dfe macro, 153.36 x 102.6 um: standard cells coloured by unit, four SRAMs in the corners, six lanes of register columns across the middle, the ring node patch above the die centre and the root clock gate cluster at the centre](doc/layout.png)
 
-**Status: signed off.** The whole sign-off run gave SIGNOFF PASS on layout 8 with the testbench of commit 8a0008b (`runs/signoff_pass.rst`), and every own check passed on the same layout (`runs/checks.rst`).
+*Layout 9, drawn by `make layout-picture` from the final DEF. Regions 0 to 3
+in blue, teal, violet and green, lanes in orange, input stage red, output
+stage pink, tracker yellow, ring node cyan, clock tree white; SRAMs outlined,
+routing left out (`doc/floorplan.rst`).*
+
+**Status: release 1.0, signed off.** In a fresh clone of commit d2d6777 (`make release` and `make phy-trial` at 45cc662, after a fix of the power report's reading of the spare flops),
+`make signoff` rebuilt layout 9 to GDS, gave SIGNOFF PASS and passed every
+own check; `signoff run signoff/dfe.toml --release` gave SIGNOFF PASS with
+nothing open, and `make release` and `make phy-trial` passed
+(`runs/release.rst`, `doc/release.rst`).
 
 ## Targets and results
 
-Figures are from the whole sign-off runs recorded in
-`runs/signoff_second.rst` and `runs/signoff_pass.rst` (layout 8, RTL frozen
-at commit 34c8cd7) and from
-the own checks in `runs/checks.rst` on the same layout. `dfe` is one flat
-level, so that run is also the flat timing of the whole design. Figures
-that rest on the SRAM's typical-only timing view or on its stated 3 mW are
-estimates.
+Figures are from the runs of release 1.0 on layout 9 (`runs/release.rst`),
+with the RTL frozen at commit 34c8cd7. `dfe` is one flat level, so the
+sign-off run is also the flat timing of the whole design. Figures that rest
+on the SRAM's typical-only timing view or on its stated 3 mW are estimates.
 
 | Target | Limit | Measured | Checked by |
 |---|---|---|---|
-| Setup, core clock 941 ps, SS 0.63 V 100 C, 5% OCV | no negative slack | +41.5 ps (func), +218.2 ps (shift) | sign-off `slack` |
-| Hold, FF, both modes | no negative slack | +8.4 ps | sign-off `slack` |
+| Setup, core clock 941 ps, SS 0.63 V 100 C, 5% OCV | no negative slack | +57.4 ps (func), +192.3 ps (shift) | sign-off `slack` |
+| Hold, FF, both modes | no negative slack | +8.9 ps | sign-off `slack` |
 | Ring clock 100 MHz, scan shift 100 MHz | both modes timed | met | sign-off `slack` |
-| Uncertainty 28 ps setup, 8 ps hold; port budgets west 375 ps, east 425 ps, north 5 ns | as specified | held | sign-off `sdc` |
+| Uncertainty 28 ps setup, 8 ps hold; port budgets west 375 ps, east 425 ps, north 5 ns | as specified | held | sign-off `sdc`, `slack` |
 | Decisions delivered (15 of 17 valid cycles) | at least 5,625 per us | 5,626.1 | sign-off `goals`, bench run `test=workload` |
-| Cells | about 50,000 (ceiling 100,000) | 44,874 synthesized, 50,999 placed | sign-off `size`, `placement` |
+| Cells | about 50,000 (ceiling 100,000) | 44,874 synthesized, 52,276 placed with 396 spare cells | sign-off `size`, `placement` |
 | Outline | 1.5:1 at 54% starting utilization, fixed at RTL freeze; die at most 15,735 um2, aspect 1.45 to 1.55 | 153.36 x 102.6 um (15,734.7 um2, aspect 1.495), 54.0% | sign-off `goals`, `make check-floorplan` |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; supply pins on M8, M9 left to the top's straps | sign-off `routing` |
-| Static IR drop, 3 mW per SRAM | 2% per rail | 0.66% (estimate) | sign-off `ir` |
+| Global route | no overflow | 0 tracks with 25% of M2 and 20% of M3 kept for pin access | routing stage |
+| Static IR drop, 3 mW per SRAM | 2% per rail in all; macro share 1.0% | 0.57% VDD, 0.64% VSS (estimate); trial top 0.49% and 0.68% against its 1.0% | sign-off `ir`, `make phy-trial` |
 | SLVT share | at most 28% of cells | 0.0% | `make check-vt-share` |
-| Low-power idle against full load, TT | at most 15% | 2.31% | `make check-idle-power` |
+| Low-power idle against full load, TT | at most 15% | 2.3% | `make check-idle-power` |
 | Bit slices | every lane register within 2 um of its slot | worst 0.000 um of 918 | `make check-slices-routed` |
-| Scan | nine chains, every flop | 9 chains shift, 7,917 flops | `make check-scan` |
+| Scan | nine chains, every flop | 9 chains shift, 7,917 flops (66 spare flops tied off) | `make check-scan` |
 | Reset from unknown state | no unknown control output | none | `make check-reset-x` |
-| Clock skew and insertion at SS | | 11.0 ps, 207.5 ps | `make clock-report` |
+| Clock skew and insertion (mean) | | 10.4 ps and 209.5 ps at SS, 7.1 ps and 122.8 ps at FF | `make clock-report` |
 | Coverage | 90% of lines and branches | 99.5%, 99.4% | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | sign-off `mutants` |
 | DRC, LVS | no marker beyond a stock block's | clean | sign-off `drc`, `lvs` |
+| Four copies in the PHY top | place, connect, route and time | placed R0 in a row, 0 overflow, 0 router violations, every class met at SS and FF | `make phy-trial` |
 
 The RTL was frozen at commit 34c8cd7 with `NUM_REGIONS` = 4, and the outline
 with it (`doc/spec.rst`, section RTL freeze). The runs are tabled in
-`runs/runs.rst`.
+`runs/runs.rst`, the worst paths are in `runs/timing_record.rst`, and the
+hand-off views and their checks in `doc/integration.rst`.
 
-## Known limits
+## Closed and open
 
-- Signals route on M2 to M7; M1 is left to the cell pins.
-- The global route reads zero overflow only with the router's capacity
-  adjustment at 0. At 0.25 it showed 112 tracks over beside the lane slice
-  columns, and detailed routing closed either way
-  (`runs/route_congestion.rst`).
+Closed in release 1.0, each with its run: the reproduced sign-off from a
+fresh clone and the release bars (`runs/release.rst`), the routing reserve at
+the lane slice columns (`runs/route_congestion.rst`), the loop margin at
+every delay from 72 to 1,500 (`runs/loop_sweep.rst`), the timing record
+(`runs/timing_record.rst`), the spare cells (`doc/floorplan.rst`), the
+hand-off views read back (`doc/integration.rst`), the four-copy trial and the
+shared IR budget (`runs/phy_trial.rst`).
+
+Open, and stated where they apply:
+
+- Tracker moves to D - 1 at full rate leave the window buffer one read
+  behind until a bubble, so the equalizer must leave `eq_valid` low at least
+  once in every 128 cycles (`doc/interface.rst`, design review R15). Beyond
+  that rule the region test and the bench keep failing cases as listed
+  misses.
 - Timing through the SRAMs, their power and the IR drop rest on the SRAM's
   typical-only view and on 3 mW per SRAM, so they are estimates.
 - The reset pins pass the crossing check on their written reason; their
   synchronizers are tested by the reset runs and the four-state reset check.
 - Equivalence is proved with `scan_en` at 0; shift mode is covered by the
   scan shift simulation, which shifts and does not capture.
-- The DRC deck samples windows: three draws of 36 of the 176 windows found
-  nothing beyond the rules that stock blocks break.
+- The DRC deck samples 36 of the 176 windows of the die.
+- The timing models' clock-to-output arcs carry no derate; the top applies
+  the 5% cell derates.
 - With a core clock slower than about 1.7 ns a ring access can find the
   handshake busy and is dropped; above 2.5 ring periods a ring reset can
   spoil the next read (seen in the ring's unit test at 60 ns).
-- For some delays the window buffer receives a row on the edge at which it
-  is used, with no spare edge (the region's unit test asserts it in time).
+- The PHY trial ran no DRC or LVS on its top, and its top drop meets its
+  share only with bumps at a 50 um pitch or less.
 - The testbench's own misses are listed in `tb/README.rst`.
 
 ## Building and testing
@@ -83,9 +103,11 @@ the equivalence check of the placed netlist against the RTL, the early
 sign-off on the placed layout, and the floorplan and slice rules with their
 bad cases. `make signoff` builds the layout to GDS from a clean checkout,
 runs the whole sign-off and then the own checks (`make checks`). `make
-release` writes the GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC,
-the slice script with its slots, and the idle and full-load power reports
-to `build/handoff/`.
+release` writes the GDS, LEF, Liberty at SS and FF, netlist, SPEF per corner,
+SDC per mode, the slice script with its slots, the spare cell report and the
+idle and full-load power reports to `build/handoff/` and reads each back
+(`make check-handoff`). `make phy-trial` places four copies in a trial PHY
+top from those views.
 
 The project needs the machine's `signoff` command (the sign-off; only its
 SIGNOFF PASS counts), the synthesis, place-and-route, simulation and
