@@ -5,7 +5,7 @@ Release 1.0 of the ``dfe`` macro is layout 9 of the runs table: the RTL
 frozen at commit 34c8cd7 (``NUM_REGIONS`` = 4), the outline frozen with it
 (153.36 x 102.6 um), 396 spare cells, the supply pins on M8 and a routing
 reserve on M2 and M3. It was built from an empty ``build/`` in a fresh clone
-of commit d2d6777 (``make release`` and ``make phy-trial`` at 45cc662, after a fix of the power report's reading of the spare flops), where ``make signoff`` rebuilt the layout to GDS, gave
+of commit 5871eda, where ``make signoff`` rebuilt the layout to GDS, gave
 SIGNOFF PASS and passed every own check, and ``signoff run signoff/dfe.toml
 --release`` gave SIGNOFF PASS with nothing open. ``make release`` and ``make
 phy-trial`` then passed in the same clone. ``runs/release.rst`` records the

@@ -133,3 +133,42 @@ Not checked
 - The DRC deck ran on 36 of the 176 windows, the draw of the default seed.
 - The PHY trial's budget checks of the top wires were not seen to fail on
   a bad input.
+
+Repeat on the landing commit
+----------------------------
+
+After the records above were committed, a second fresh clone of commit
+5871eda, with an empty ``build/``, ran everything again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Wall time
+     - Result
+   * - ``make signoff``
+     - 687 s
+     - SIGNOFF PASS (29 passed), every own check passed
+   * - ``signoff run signoff/dfe.toml --release -j 8``
+     - 701 s
+     - SIGNOFF PASS (29 passed), nothing open
+   * - ``make release``
+     - 229 s
+     - every view written and read back
+   * - ``make phy-trial``
+     - 5 s
+     - passed
+   * - ``make -k check-cases check-handoff-cases phy-trial-cases
+       check-floorplan-cases``
+     - 261 s
+     - every bad case refused for its rule
+   * - ``make loop-sweep``
+     - 39 s
+     - passed, with the six listed misses outside the interface rule
+       failing as listed
+   * - ``.ci/run`` in a third clone, empty ``HOME``
+     - about 8 min
+     - 7 passed, 0 failed
+
+The layout was again the same, so the figures above stand. Later commits
+change documents and run records only.

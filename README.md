@@ -17,7 +17,7 @@ in blue, teal, violet and green, lanes in orange, input stage red, output
 stage pink, tracker yellow, ring node cyan, clock tree white; SRAMs outlined,
 routing left out (`doc/floorplan.rst`).*
 
-**Status: release 1.0, signed off.** In a fresh clone of commit d2d6777 (`make release` and `make phy-trial` at 45cc662, after a fix of the power report's reading of the spare flops),
+**Status: release 1.0, signed off.** In a fresh clone of commit 5871eda,
 `make signoff` rebuilt layout 9 to GDS, gave SIGNOFF PASS and passed every
 own check; `signoff run signoff/dfe.toml --release` gave SIGNOFF PASS with
 nothing open, and `make release` and `make phy-trial` passed
