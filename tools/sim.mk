@@ -7,7 +7,7 @@ RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.
 
 BENCH_DIR := $(BUILD)/bench
 BENCH_FILES := $(RTL) models/fakeram7_128x64.sv tb/dfe_kit_cells.sv tb/dfe_model.sv tb/dfe_tb.sv
-BENCH_PERIOD := +period_ns=0.941
+BENCH_PERIOD := +period_ns=$(CORE_PERIOD_NS)
 BENCH_THREADS := 4
 
 # name:plusargs, with commas for spaces; the same runs as design.json

@@ -25,7 +25,7 @@ SRAM_LIB = $(ASAP7_LIB_DIR)/fakeram7_128x64.lib
 
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/dfe.v
-SYNTH_INPUTS = tools/synth.tcl tools/tools.mk constraints/dfe_func.sdc design.json $(RTL)
+SYNTH_INPUTS = tools/synth.tcl tools/tools.mk constraints/dfe_func.sdc $(DESIGN_JSON) $(RTL)
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
