@@ -2,11 +2,26 @@
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
-BUILD := build
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# SPEED GRADE
+# One RTL, outline and pin plan in two speed grades. GRADE is empty for the 1.0625 GHz grade and 1200 for
+# the 1.2 GHz grade. Each grade has its own design description, sign-off configuration and build folder,
+# and the core period of its design description reaches every stage and the constraints as CORE_PERIOD_PS.
+GRADE ?=
+DESIGN_NAME := dfe$(if $(GRADE),_$(GRADE))
+DESIGN_JSON := $(if $(GRADE),design_$(GRADE).json,design.json)
+SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+BUILD := build$(if $(GRADE),/$(DESIGN_NAME))
+CORE_PERIOD_PS := $(shell $(PYTHON) -c 'import json; print(round(1000 * json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"]))')
+ifeq ($(CORE_PERIOD_PS),)
+$(error no core period in $(DESIGN_JSON))
+endif
+CORE_PERIOD_NS := $(shell awk 'BEGIN { printf "%.3f", $(CORE_PERIOD_PS) / 1000 }')
+export CORE_PERIOD_PS
+
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 -include tools/tools.mk
 -include tools/sim.mk
@@ -31,17 +46,17 @@ lint:
 
 .PHONY: signoff-bench signoff-early signoff check-floorplan ci
 signoff-bench:
-	$(SIGNOFF) run signoff/dfe.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 signoff-early: $(BUILD)/flow/3_place.def
-	$(SIGNOFF) run signoff/dfe.toml --early $(BUILD)/flow/3_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.def
 
 check-floorplan: $(BUILD)/flow/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/flow/3_place.def --settings flow/settings.tcl
 
 # The whole sign-off, then the own checks that it does not make; both run whatever the first gives.
 signoff: final
-	$(SIGNOFF) run signoff/dfe.toml; verdict=$$?; $(MAKE) -k checks; checks=$$?; exit $$((verdict || checks))
+	$(SIGNOFF) run $(SIGNOFF_CONFIG); verdict=$$?; $(MAKE) -k checks; checks=$$?; exit $$((verdict || checks))
 
 # The landing check: lock, bench, coverage and mutants, the flow through placement,
 # equivalence, early sign-off, the floorplan rules and their bad cases, and the slices.

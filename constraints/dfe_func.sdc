@@ -1,7 +1,13 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-create_clock -name core_clk -period 941 [get_ports core_clk]
+# The core period is the speed grade's, given in ps by the build and by sign-off: 941 for 1.0625 GHz, 833
+# for 1.2 GHz. The reset and crossing bounds below follow it.
+if {![info exists ::env(CORE_PERIOD_PS)] || ![string is double -strict $::env(CORE_PERIOD_PS)]} {
+  error "CORE_PERIOD_PS must give the core clock period in ps"
+}
+set core_period $::env(CORE_PERIOD_PS)
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -57,7 +63,7 @@ set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 # core_rst_n is asserted at any time and reaches the core flops through the AND gate of its synchronizer.
 # One core_clk period bounds it, so that every flop of the domain enters reset at the same edge.
-set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # An asserted pin has no hold time to meet; release is timed from the synchronizer's second stage.
 set_false_path -hold -from [get_ports core_rst_n]
 # ring_rst_n as core_rst_n, bounded by one ring_clk period.
@@ -69,10 +75,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # The clocks are asynchronous and meet only in the ring node's toggle handshake, whose request and data stay
 # stable while they cross. One core_clk period bounds each crossing, so that held data settle before the
 # request that announces them leaves its synchronizer.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Hold has no meaning between edges of unrelated clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # The same bound holds for the acknowledge, the read data and the core status towards the ring side.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Hold has no meaning between edges of unrelated clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -1,6 +1,12 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
+# Shift runs core_clk at 100 MHz. The functional period of the speed grade, in ps, still bounds the reset and
+# crossing paths below, since the layout is the same in both modes.
+if {![info exists ::env(CORE_PERIOD_PS)] || ![string is double -strict $::env(CORE_PERIOD_PS)]} {
+  error "CORE_PERIOD_PS must give the functional core clock period in ps"
+}
+set core_period $::env(CORE_PERIOD_PS)
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
@@ -56,8 +62,8 @@ set_output_delay {*}$ring_edge -min 0 [get_ports ring_out_*]
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 # core_rst_n is asserted at any time and reaches the core flops through the AND gate of its synchronizer.
-# The functional bound of 941 ps is kept, since the layout is the same in both modes.
-set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n]
+# The functional bound of one core period is kept.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # An asserted pin has no hold time to meet; release is timed from the synchronizer's second stage.
 set_false_path -hold -from [get_ports core_rst_n]
 # ring_rst_n as core_rst_n, bounded by one ring_clk period.
@@ -68,10 +74,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # CROSSINGS BETWEEN CORE_CLK AND RING_CLK
 # The clocks stay asynchronous in shift, and no chain crosses between them. The capture paths of the ring
 # node's handshake keep their functional bound of one core_clk period, since the layout is the same.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Hold has no meaning between edges of unrelated clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # The same bound holds towards the ring side.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Hold has no meaning between edges of unrelated clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

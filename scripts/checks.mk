@@ -185,7 +185,7 @@ check-idle-power: $(CHECK_CELLS)
 	@mkdir -p $(POWER_LAYOUT)
 	cp $(addprefix $(BUILD)/flow/$(POWER_STAGE),.v .def $(if $(filter 6_final,$(POWER_STAGE)),.spef)) $(POWER_LAYOUT)/
 	printf "%s\n" $(abspath $(POWER_FILES)) > $(POWER_DIR)/files.f
-	$(call check_sim,$(POWER_DIR),dfe_tb,--top idle_power_dump +test=workload +period_ns=0.941 \
+	$(call check_sim,$(POWER_DIR),dfe_tb,--top idle_power_dump +test=workload +period_ns=$(CORE_PERIOD_NS) \
 	  +vcd=$(abspath $(POWER_DIR))/workload.vcd) || { tail -5 $(POWER_DIR)/sim.log; exit 1; }
 	grep "^FIGURE" $(POWER_DIR)/sim.log
 	$(call idle_power_ratio)
