@@ -48,6 +48,8 @@ repair_design
 set scan_enable_loads [llength [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]] -filter "direction == input"]]
 puts "scan_en drives $scan_enable_loads pins after repair"
 report_worst_slack -max -digits 1
+# The state before timing repair is kept, to table what the netlist itself gives.
+write_db $flow_dir/3_place_unrepaired.odb
 repair_timing -setup -setup_margin 0
 
 # DETAILED PLACEMENT

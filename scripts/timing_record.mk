@@ -66,3 +66,14 @@ timing-record-case:
 	@mkdir -p $(TIMING_DIR)/case/logs
 	$(call timing_refusal,one net,$(TIMING_DB),tests/cases/timing_record_one_net.spef,have no parasitics)
 	$(call timing_refusal,no database,$(TIMING_DIR)/case/absent.odb,$(TIMING_SPEF),missing file)
+
+# SETUP BY CLASS ON A PLACED DATABASE
+# Negative setup slack at the slow corner by class, with the worst path of each class in full. The flow keeps
+# the placement before timing repair as 3_place_unrepaired.odb, which shows what the netlist itself gives.
+SLACK_DB ?= $(BUILD)/flow/3_place_unrepaired.odb
+.PHONY: slack-classes
+slack-classes:
+	@$(call need,$(SLACK_DB))
+	SLACK_DB=$(SLACK_DB) SLACK_REPORT=$(basename $(SLACK_DB))_classes.rpt $(PNR_RUN) scripts/slack_classes.tcl \
+	  > $(basename $(SLACK_DB))_classes.log 2>&1 || { tail -20 $(basename $(SLACK_DB))_classes.log; exit 1; }
+	sed -n '1,/^negative/p' $(basename $(SLACK_DB))_classes.rpt
