@@ -177,10 +177,12 @@ clock-report: $(CLOCK_REPORT_DB)
 	cat $(FLOW_DIR)/reports/clock_report.rpt
 
 # LAYOUT PICTURE
-# The picture of the routed block in README.md and doc/floorplan.rst is drawn by this rule.
+# The picture of the routed block in README.md and doc/floorplan.rst is drawn by this rule, and that of
+# the 1.2 GHz grade as doc/layout_1200.png.
+LAYOUT_PICTURE ?= doc/layout$(if $(GRADE),_$(GRADE)).png
 layout-picture: $(FLOW_DIR)/6_final.def scripts/layout_picture.py
 	@mkdir -p $(BUILD)/pictures
-	$(PYTHON_EXE) scripts/layout_picture.py --def $(FLOW_DIR)/6_final.def --out doc/layout.png \
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(FLOW_DIR)/6_final.def --out $(LAYOUT_PICTURE) \
 	  $(foreach vt,L SL R,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  --lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef > $(BUILD)/pictures/layout.log 2>&1 \
 	  || { tail -20 $(BUILD)/pictures/layout.log; exit 1; }

@@ -1,5 +1,9 @@
 # CLOCKS
-create_clock -name core_clk -period 941 [get_ports core_clk]
+# The top runs core_clk at the period of the macro's speed grade, in ps.
+if {![info exists ::env(CORE_PERIOD_PS)] || ![string is double -strict $::env(CORE_PERIOD_PS)]} {
+  error "CORE_PERIOD_PS must give the core clock period in ps"
+}
+create_clock -name core_clk -period $::env(CORE_PERIOD_PS) [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
