@@ -4,6 +4,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 PYTHON ?= python3
 SIGNOFF ?= signoff
+# Cores for a sign-off run, so that both grades can run side by side; empty lets the command choose.
+SIGNOFF_JOBS ?=
 
 # SPEED GRADE
 # One RTL, outline and pin plan in two speed grades. GRADE is empty for the 1.0625 GHz grade and 1200 for
@@ -56,7 +58,7 @@ check-floorplan: $(BUILD)/flow/3_place.def
 
 # The whole sign-off, then the own checks that it does not make; both run whatever the first gives.
 signoff: final
-	$(SIGNOFF) run $(SIGNOFF_CONFIG); verdict=$$?; $(MAKE) -k checks; checks=$$?; exit $$((verdict || checks))
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)); verdict=$$?; $(MAKE) -k checks; checks=$$?; exit $$((verdict || checks))
 
 # The landing check: lock, bench, coverage and mutants, the flow through placement,
 # equivalence, early sign-off, the floorplan rules and their bad cases, and the slices.
