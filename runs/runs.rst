@@ -101,6 +101,24 @@ that the run did not give.
      - 0
      - 0
      - 63.7%
+   * - layout 1200-1
+     - four regions, spare cells, synthesized for 941 ps, at 833 ps
+     - final, not signed off
+     - +25.0
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 66.4%
+   * - layout 1200-2
+     - four regions, spare cells, synthesized for 833 ps, at 833 ps
+     - final, sign-off of the 1.2 GHz grade
+     - +23.7
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 66.0%
 
 Layouts 1 to 3 are described in the record of the global route congestion
 beside the lane slices, layouts 4 to 6 in that of the layout sign-off, and
@@ -119,3 +137,9 @@ Layout 9 is the layout of release 1.0: the same four-region netlist with
 and 20% on M3 (``route_congestion.rst``). A fresh clone built it from
 commit 0183917 and it went through the release sign-off (``release.rst``).
 The same inputs gave the same DEF in a working copy, checksum for checksum.
+
+Layouts 1200-1 and 1200-2 are of the 1.2 GHz grade (core clock 833 ps), on
+the frozen RTL, outline and flow of layout 9 (``grade_1200.rst``). Layout
+1200-2, on the netlist synthesized for 833 ps, went through the grade's
+sign-off, and its figures are under ``dfe_1200`` in ``signoff.csv``. Layout
+9 came out of the same commits with its DEF and GDS unchanged.
