@@ -119,6 +119,19 @@ Ring and test
   chains of up to 3,912 flops, 18 test pins). The 66 spare flops are on no
   chain.
 
+Speed grades
+------------
+
+The 1.2 GHz grade (``dfe_1200``, core clock 833 ps) has the same LEF
+outline, pins and supply layers as the 1.0625 GHz grade, and the same cell
+name ``dfe``, so the two are interchangeable in a slot. Its views come from
+``make release GRADE=1200`` in ``build/dfe_1200/handoff`` with the same
+read-back checks, and ``make phy-trial GRADE=1200`` places four copies of it
+with the top's core clock at 833 ps (``runs/grade_1200.rst``). A top that
+takes this grade runs its core clock tree, port budgets and power grid for
+833 ps. At TT its standard cells draw 34.7 mW at full load and 0.76 mW in
+idle (2.2%), and the whole block 48.2 mW with the SRAM estimate.
+
 Cells and power
 ---------------
 

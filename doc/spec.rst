@@ -344,7 +344,7 @@ Clocks and idle
      - shift
      - Contents
    * - ``core_clk``
-     - 0.941 ns
+     - 0.941 ns (0.833 ns in the 1.2 GHz grade)
      - 10 ns
      - everything but the ring side of the ring node
    * - ``ring_clk``
@@ -505,3 +505,38 @@ the core is 149.040 x 98.280 um (14,647.7 um2, 54.0%). With a margin of
 The sign-off limits hold the frozen outline as goals: a die area of at most
 15,735 um2 and a die aspect (width over height) between 1.45 and 1.55. The
 frozen die has an aspect of 1.495.
+
+Speed grades
+------------
+
+The macro comes in two speed grades of the same RTL, outline, pins and
+supply layers, so that the PHY top can take either one in the same slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Sign-off level
+     - ``core_clk`` in func
+     - Design description
+     - Build folder
+   * - 1.0625 GHz
+     - ``dfe``
+     - 941 ps
+     - ``design.json``
+     - ``build/``
+   * - 1.2 GHz
+     - ``dfe_1200``
+     - 833 ps
+     - ``design_1200.json``
+     - ``build/dfe_1200/``
+
+Every other limit is the same in both, and the ring clock and scan shift
+stay at 100 MHz. The constraints of each mode are one file for both grades.
+They take the core period in ps from ``CORE_PERIOD_PS``, which the build
+sets from the grade's design description and sign-off from the mode
+variables of the grade's configuration, and the reset and crossing bounds
+follow it. ``make TARGET GRADE=1200`` builds, signs off and hands off the
+1.2 GHz grade, and without ``GRADE`` the 1.0625 GHz one. Each grade has its
+own netlist, synthesized for its clock. The ring handshake bound of about
+1.7 ns holds for both.
