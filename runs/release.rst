@@ -1,5 +1,101 @@
-Release 1.0: reproduced sign-off and release bars
-=================================================
+Releases: reproduced sign-off and release bars
+==============================================
+
+Release 1.1
+-----------
+
+Release 1.1 adds the 1.2 GHz grade (``dfe_1200``, layout 1200-2) to the
+1.0625 GHz grade (``dfe``, layout 9). We cloned commit f2530a4 into a fresh
+folder, with ``build/`` an empty link to a cache folder, and ran the steps
+of each grade one after the other, the two grades side by side (``make
+signoff SIGNOFF_JOBS=7`` and four layout threads each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - 1.0625 GHz
+     - 1.2 GHz
+   * - ``make signoff`` (synthesis, layout to GDS, whole sign-off, ``make
+       -k checks``), ``GRADE=1200`` for the second
+     - 1,098 s, SIGNOFF PASS (29 passed), every own check passed
+     - 1,122 s, SIGNOFF PASS (29 passed), every own check passed
+   * - ``signoff run signoff/NAME.toml --release -j 7``
+     - 850 s, SIGNOFF PASS, nothing open
+     - 760 s, SIGNOFF PASS, nothing open
+   * - ``make release`` (views, read-back checks)
+     - 275 s, every view read back
+     - 278 s, every view read back
+   * - ``make phy-trial``
+     - 7 s, passed
+     - 7 s, passed, top clock 833 ps
+   * - ``make -k check-cases check-handoff-cases phy-trial-cases
+       check-floorplan-cases``
+     - 348 s, every case refused for its rule
+     - not run (the cases do not depend on the grade)
+
+The layout stages took 1 to 20 s each at four threads. The routed DEF of
+layout 9 was the same, byte for byte, as that of release 1.0 (a clone of
+commit 4221956 built beside it), and that of layout 1200-2 the same as the
+one signed off with ``--record`` in the working copy. The ``record`` check
+compared both runs with ``signoff.csv`` and passed (21 of 21 figures each).
+
+Verdicts of the two ``make signoff`` runs::
+
+  PASS  slack        36 of 36 items passed, 195 s      (1.0625 GHz)
+  PASS  mutants      2 of 2 items passed, 817 s
+  SIGNOFF PASS dfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS: SLVT share 0.0%, at most 28%
+  PASS: idle power is 2.3% of full load, at most 15%
+
+  PASS  slack        36 of 36 items passed, 333 s      (1.2 GHz)
+  PASS  drc          3 of 3 items passed, 738 s
+  PASS  mutants      2 of 2 items passed, 828 s
+  SIGNOFF PASS dfe_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS: SLVT share 0.0%, at most 28%
+  PASS: idle power is 2.2% of full load, at most 15%
+
+.. list-table:: Figures of the two grades in these runs
+   :header-rows: 1
+
+   * - Figure
+     - 1.0625 GHz
+     - 1.2 GHz
+   * - Setup at SS, func and shift (ns)
+     - 0.05739, 0.1923
+     - 0.031879, 0.19683
+   * - Hold at FF (ns)
+     - 0.008923
+     - 0.008857
+   * - Decisions delivered (per us)
+     - 5,626.1
+     - 6,355.5
+   * - Mutants, all and control
+     - 30 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - IR drop VDD / VSS (estimate)
+     - 0.573% / 0.641%
+     - 0.591% / 0.660%
+   * - Power in the sign-off workload (estimate)
+     - 29.48 mW
+     - 31.71 mW
+   * - TT power report, whole block full / idle (estimate)
+     - 41.92 / 1.22 mW, standard cells 2.35%
+     - 48.22 / 1.28 mW, standard cells 2.19%
+   * - PHY trial: overflow, router markers, worst setup / hold
+     - 0, 0, +235.7 / +0.7 ps
+     - 0, 0, +212.6 / +2.2 ps
+   * - PHY trial: core_clk spread SS / FF, top drop VDD / VSS
+     - 11.0 / 9.4 ps, 0.494% / 0.683%
+     - 12.0 / 10.1 ps, 0.556% / 0.786%
+
+Not run in this clone: the loop sweep and the unit tests (the RTL and the
+bench are those of release 1.0), and the case targets for the 1.2 GHz
+grade. The landing check (``.ci/run``) is recorded below.
+
+Release 1.0
+-----------
+
 
 We cloned commit d2d6777 into a fresh folder, with ``build/`` an empty
 link to a cache folder, and ran in it, one after the other (the last two
@@ -67,7 +163,7 @@ passed, the record check not applicable while recording), so the record
 check of the fresh clone compared against them.
 
 Figures against layout 8
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -128,14 +224,14 @@ Synthesis, coverage (99.5% of lines, 99.4% of branches), mutants (30 of 30,
 and the slices (0.000 um) did not move.
 
 Not checked
------------
+~~~~~~~~~~~
 
 - The DRC deck ran on 36 of the 176 windows, the draw of the default seed.
 - The PHY trial's budget checks of the top wires were not seen to fail on
   a bad input.
 
 Repeat on the landing commit
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After the records above were committed, a second fresh clone of commit
 5871eda, with an empty ``build/``, ran everything again:
