@@ -197,12 +197,15 @@ than at 941 ps, which the flow's hold repair at the clock tree and global
 route stages added. The root clock gate enables close with half the period
 to spare before the tree branches (timing record, ``timing_record_1200.rst``).
 
-The surviving mutant of the grade's draw sets bit 10 of one accumulator to 1
-at the input of its negation in the tracker measure of region 1 (rtl/dfe_region.sv line 721).
+The surviving mutant of the grade's draw sets bit 10 of the accumulator of
+tap 4 to 1 at the input of its negation in the tracker measure of region 1
+(``rtl/dfe_region.sv``, line 721).
 The release bench, which is locked for this release, does not reach that
 one site. The same fault on every tap of every region fails the bench's
 ``test=range`` run, and on every tap of one region the region unit test
-(``make region-test``), which checks the tracker measure bit for bit. The
+(``make region-test``), which checks the tracker measure bit for bit. Put
+by hand on tap 4 alone, in a scratch copy of the RTL, it fails the region
+unit test too. The
 survivor is listed in ``tb/README.rst``. The 1.0625 GHz draw caught all 30.
 
 Layout picture

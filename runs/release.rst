@@ -89,9 +89,12 @@ Verdicts of the two ``make signoff`` runs::
      - 11.0 / 9.4 ps, 0.494% / 0.683%
      - 12.0 / 10.1 ps, 0.556% / 0.786%
 
+The landing check, ``.ci/run`` in a clean clone of commit e71c45e with an
+empty ``HOME``, passed 7 of 7 steps in 6 min 46 s.
+
 Not run in this clone: the loop sweep and the unit tests (the RTL and the
 bench are those of release 1.0), and the case targets for the 1.2 GHz
-grade. The landing check (``.ci/run``) is recorded below.
+grade.
 
 Release 1.0
 -----------
