@@ -14,6 +14,14 @@ views that ``make release`` had just written there, of the same layout, and
 passed with the same overflow, clock spread, slacks and drop (0.494% and
 0.683%).
 
+The 1.2 GHz grade went through the same trial with ``make phy-trial
+GRADE=1200`` on its own views, with the top's core clock at 833 ps, in the
+fresh clone of release 1.1 (``release.rst``). It placed and routed alike (0
+overflow, 0 router markers) and met every class at SS and FF in both modes,
+the worst at +212.6 ps for setup (``eq`` of port 0) and +2.2 ps for hold.
+The core_clk spread over the copies was 12.0 ps at SS, and the top drop
+0.556% on VDD and 0.786% on VSS with 48.2 mW a copy, within the top's 1.0%.
+
 Top netlist
 -----------
 
