@@ -61,8 +61,10 @@ signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)); verdict=$$?; $(MAKE) -k checks; checks=$$?; exit $$((verdict || checks))
 
 # The landing check: lock, bench, coverage and mutants, the flow through placement,
-# equivalence, early sign-off, the floorplan rules and their bad cases, and the slices.
+# equivalence, early sign-off, the floorplan rules and their bad cases, and the slices; then the placement
+# and early sign-off of the 1.2 GHz grade.
 ci: signoff-bench place equiv signoff-early check-floorplan check-floorplan-cases check-slices
+	$(MAKE) place signoff-early GRADE=1200
 
 # HAND-OFF PACKAGE
 # The views of the flow's handoff rule, with the slice script and its slots and the idle and full-load power

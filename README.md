@@ -119,7 +119,8 @@ It runs the sign-off command on the lock, the design description, the
 testbench, coverage and mutants, the flow from synthesis through placement,
 the equivalence check of the placed netlist against the RTL, the early
 sign-off on the placed layout, and the floorplan and slice rules with their
-bad cases. `make signoff` builds the layout to GDS from a clean checkout,
+bad cases, and then synthesizes and places the 1.2 GHz grade and runs its
+early sign-off. `make signoff` builds the layout to GDS from a clean checkout,
 runs the whole sign-off and then the own checks (`make checks`). `make
 release` writes the GDS, LEF, Liberty at SS and FF, netlist, SPEF per corner,
 SDC per mode, the slice script with its slots, the spare cell report and the
