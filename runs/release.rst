@@ -90,7 +90,9 @@ Verdicts of the two ``make signoff`` runs::
      - 12.0 / 10.1 ps, 0.556% / 0.786%
 
 The landing check, ``.ci/run`` in a clean clone of commit e71c45e with an
-empty ``HOME``, passed 7 of 7 steps in 6 min 46 s.
+empty ``HOME``, passed 7 of 7 steps in 6 min 46 s. With the placement and
+early sign-off of the 1.2 GHz grade added to it, it passed 9 of 9 in 8 min
+37 s on commit f04a025.
 
 Not run in this clone: the loop sweep and the unit tests (the RTL and the
 bench are those of release 1.0), and the case targets for the 1.2 GHz
