@@ -73,8 +73,8 @@ with it (`doc/spec.rst`, section RTL freeze). The runs are tabled in
 Closed in release 1.1: the 1.2 GHz grade, closed at 833 ps with
 synthesis for its clock and the flow's own repair, without SLVT cells,
 signed off and handed off beside the 1.0625 GHz grade
-(`runs/grade_1200.rst`). Closed in release 1.0, each with its run: the reproduced sign-off from a
-fresh clone and the release bars (`runs/release.rst`), the routing reserve at
+(`runs/grade_1200.rst`). Closed in release 1.0, each with its run: the
+reproduced sign-off from a fresh clone and the release bars (`runs/release.rst`), the routing reserve at
 the lane slice columns (`runs/route_congestion.rst`), the loop margin at
 every delay from 72 to 1,500 (`runs/loop_sweep.rst`), the timing record
 (`runs/timing_record.rst`), the spare cells (`doc/floorplan.rst`), the
