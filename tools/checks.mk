@@ -5,7 +5,7 @@
 CHECK_SIM_THREADS ?= $(TOOL_THREADS)
 
 # $(call check_sim,DIR,TOP,MORE): compiles and runs the files listed in DIR/files.f, log in DIR/sim.log
-check_sim = poppy sim -f $(1)/files.f --top $(2) --timescale 1ns/1ps -nospecify \
+check_sim = poppy sim -f $(1)/files.f --top $(2) --timescale 1ns/1ps -nospecify $(addprefix -D,$(RTL_DEFINES)) \
   --threads $(CHECK_SIM_THREADS) --build-threads $(CHECK_SIM_THREADS) --cache $(1)/cache $(3) > $(1)/sim.log 2>&1
 
 # EQUIVALENCE VERDICT

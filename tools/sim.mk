@@ -52,7 +52,7 @@ $(BENCH_DIR)/verilator/Vdfe_tb: $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)/verilator
 	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 \
-	  --top-module dfe_tb -Mdir $(BENCH_DIR)/verilator $(BENCH_FILES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
+	  --top-module dfe_tb $(addprefix -D,$(RTL_DEFINES)) -Mdir $(BENCH_DIR)/verilator $(BENCH_FILES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
 	  || (tail -n 30 $(BENCH_DIR)/verilator/build.log; exit 1)
 
 bench: bench-build
@@ -63,4 +63,4 @@ $(BENCH_DIR)/poppy/files.f: $(BENCH_FILES)
 	printf "%s\n" $(BENCH_FILES) > $@
 
 bench-poppy: $(BENCH_DIR)/poppy/files.f
-	$(call bench_loop,poppy,poppy sim -f $(BENCH_DIR)/poppy/files.f --top dfe_tb --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) --cache $(BENCH_DIR)/poppy/cache)
+	$(call bench_loop,poppy,poppy sim -f $(BENCH_DIR)/poppy/files.f --top dfe_tb $(addprefix -D,$(RTL_DEFINES)) --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) --cache $(BENCH_DIR)/poppy/cache)

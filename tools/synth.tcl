@@ -53,11 +53,10 @@ set_dont_use $barred
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-# NUM_REGIONS comes from the RTL unless the environment sets it for a trial
-set num_regions [setting NUM_REGIONS ""]
-set parameters {}
-if {$num_regions ne ""} { lappend parameters -parameter NUM_REGIONS=$num_regions }
-read_rtl -top dfe {*}$parameters {*}$rtl_files
+# Macros of the design description, such as the derivative's region count
+set defines {}
+foreach define [setting SYNTH_DEFINES ""] { lappend defines -define $define }
+read_rtl -top dfe {*}$defines {*}$rtl_files
 link_design dfe
 
 # The root clock gates stay as instantiated.

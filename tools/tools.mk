@@ -2,8 +2,8 @@
 
 BUILD ?= build
 PYTHON ?= python3
-# NUM_REGIONS is the RTL's own unless set on the command line for a trial
-NUM_REGIONS ?=
+# Macros of the design description (NAME=VALUE), given to every tool that reads the RTL
+RTL_DEFINES ?=
 TOOL_THREADS ?= 4
 
 SYNTH ?= gatesyn
@@ -42,7 +42,7 @@ FORCE_SYNTH_STAMP:
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	mkdir -p $(SYNTH_DIR)
-	NUM_REGIONS=$(NUM_REGIONS) TOOL_THREADS=$(TOOL_THREADS) SYNTH_DIR=$(SYNTH_DIR) SYNTH_RTL="$(RTL)" \
+	SYNTH_DEFINES="$(RTL_DEFINES)" TOOL_THREADS=$(TOOL_THREADS) SYNTH_DIR=$(SYNTH_DIR) SYNTH_RTL="$(RTL)" \
 	  $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/counts.rpt
@@ -59,7 +59,7 @@ EQUIV_BUDGET ?= 3600
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH) ref --top dfe $(if $(NUM_REGIONS),-G NUM_REGIONS=$(NUM_REGIONS)) $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIB)) \
+	$(SYNTH) ref --top dfe $(addprefix -D ,$(RTL_DEFINES)) $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIB)) \
 	  --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(RTL) \
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { cat $(EQUIV_DIR)/ref.log; exit 1; }
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
