@@ -7,15 +7,24 @@ SIGNOFF ?= signoff
 # Cores for a sign-off run, so that both grades can run side by side; empty lets the command choose.
 SIGNOFF_JOBS ?=
 
-# SPEED GRADE
-# One RTL, outline and pin plan in two speed grades. GRADE is empty for the 1.0625 GHz grade and 1200 for
-# the 1.2 GHz grade. Each grade has its own design description, sign-off configuration and build folder,
-# and the core period of its design description reaches every stage and the constraints as CORE_PERIOD_PS.
+# CONFIGURATIONS
+# One RTL in three configurations, each with its own design description, sign-off configuration and build
+# folder. MACRO is dfe (four regions) or dfe6 (the six-region derivative, whose design description defines
+# the region count). GRADE is empty for 1.0625 GHz and 1200 for the 1.2 GHz grade of dfe. The core period of
+# the design description reaches every stage and the constraints as CORE_PERIOD_PS.
+MACRO ?= dfe
 GRADE ?=
+ifeq ($(MACRO),dfe)
 DESIGN_NAME := dfe$(if $(GRADE),_$(GRADE))
 DESIGN_JSON := $(if $(GRADE),design_$(GRADE).json,design.json)
+else ifeq ($(MACRO):$(GRADE),dfe6:)
+DESIGN_NAME := dfe6
+DESIGN_JSON := design_dfe6.json
+else
+$(error no configuration MACRO=$(MACRO) GRADE=$(GRADE): the configurations are dfe, dfe with GRADE=1200, and dfe6)
+endif
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
-BUILD := build$(if $(GRADE),/$(DESIGN_NAME))
+BUILD := build$(if $(filter-out dfe,$(DESIGN_NAME)),/$(DESIGN_NAME))
 CORE_PERIOD_PS := $(shell $(PYTHON) -c 'import json; print(round(1000 * json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"]))')
 ifeq ($(CORE_PERIOD_PS),)
 $(error no core period in $(DESIGN_JSON))
@@ -24,6 +33,9 @@ CORE_PERIOD_NS := $(shell awk 'BEGIN { printf "%.3f", $(CORE_PERIOD_PS) / 1000 }
 export CORE_PERIOD_PS
 
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+# Macros of the design description as NAME=VALUE, for every tool that reads the RTL
+RTL_DEFINES := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")).get("defines") or {}; print(" ".join(f"{k}={v}" for k, v in d.items()))')
+export RTL_DEFINES
 
 -include tools/tools.mk
 -include tools/sim.mk
@@ -42,7 +54,7 @@ $(FLOW_DIR)/1_floorplan.stamp: $(SYNTH_NETLIST)
 
 .PHONY: lint
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module dfe $(RTL) models/fakeram7_128x64.sv
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module dfe $(addprefix -D,$(RTL_DEFINES)) $(RTL) models/fakeram7_128x64.sv
 
 # SIGN-OFF
 

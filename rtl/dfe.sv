@@ -1,6 +1,12 @@
 // Decision-feedback reflection canceller, top level.
+
+// Only the six-region derivative's design description sets the region count
+`ifndef DFE_NUM_REGIONS
+`define DFE_NUM_REGIONS 4
+`endif
+
 module dfe #(
-  parameter int NUM_REGIONS = 4
+  parameter int NUM_REGIONS = `DFE_NUM_REGIONS
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
