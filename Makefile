@@ -66,7 +66,8 @@ signoff-early: $(BUILD)/flow/3_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.def
 
 check-floorplan: $(BUILD)/flow/3_place.def
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/flow/3_place.def --settings flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/flow/3_place.def $(addprefix --settings ,$(FLOW_SETTINGS)) \
+	  --netlist $(SYNTH_NETLIST) --frozen-outline
 
 # The whole sign-off, then the own checks that it does not make; both run whatever the first gives.
 signoff: final

@@ -104,8 +104,14 @@ foreach inst $srams {
   set tile_llx [expr {$core_llx + $column * $tile_width}]
   set tile_urx [expr {$tile_llx + $tile_width}]
 
-  # West half of a row keeps its SRAM at the tile's west end, east half at the east end
-  if {$column < $tiles_per_row / 2.0} {
+  # West half of a row keeps its SRAM at the tile's west end, east half at the
+  # east end. The middle tile of a row of three has it at the middle of the
+  # edge, with its pins to the west.
+  if {2 * $column + 1 == $tiles_per_row} {
+    set end middle
+    set x [snap_up [expr {$core_llx + ($core_width - $sram_width) / 2.0}] $core_width_step]
+    set facing west
+  } elseif {$column < $tiles_per_row / 2.0} {
     set end west
     set x [snap_up $tile_llx $core_width_step]
     set facing east
@@ -249,12 +255,22 @@ set_io_pin_constraint -pin_names $eq_pins -region left:$middle_lly-$middle_ury
 set_io_pin_constraint -pin_names $eq_pins -group -order
 set_io_pin_constraint -pin_names $dec_pins -region right:$middle_lly-$middle_ury
 set_io_pin_constraint -pin_names $dec_pins -group -order
-set_io_pin_constraint -pin_names $ring_in_pins -region top:$pin_corner_keepout-[expr {$die_mid_x - 2.0}]
+# The ring pins keep clear of an SRAM under the middle of the north edge, with
+# its halo and hold channel: the clock and reset go just west of it.
+set ring_west [expr {$die_mid_x - 2.0}]
+set ring_east [expr {$die_mid_x + 2.0}]
+dict for {name box} $sram_boxes {
+  lassign $box llx lly urx ury facing
+  if {$ury > $middle_ury && $llx < $die_mid_x && $urx > $die_mid_x} {
+    set ring_west [expr {$llx - $macro_halo - ($facing eq "west" ? $hold_channel : 0.0) - 4.0}]
+    set ring_east [expr {$urx + $macro_halo + ($facing eq "east" ? $hold_channel : 0.0)}]
+  }
+}
+set_io_pin_constraint -pin_names $ring_in_pins -region top:$pin_corner_keepout-$ring_west
 set_io_pin_constraint -pin_names $ring_in_pins -group -order
-set_io_pin_constraint -pin_names $ring_out_pins \
-  -region top:[expr {$die_mid_x + 2.0}]-[expr {$die_width - $pin_corner_keepout}]
+set_io_pin_constraint -pin_names $ring_out_pins -region top:$ring_east-[expr {$die_width - $pin_corner_keepout}]
 set_io_pin_constraint -pin_names $ring_out_pins -group -order
-set_io_pin_constraint -pin_names {ring_clk ring_rst_n} -region top:[expr {$die_mid_x - 2.0}]-[expr {$die_mid_x + 2.0}]
+set_io_pin_constraint -pin_names {ring_clk ring_rst_n} -region top:$ring_west-[expr {$ring_west + 4.0}]
 set_io_pin_constraint -pin_names [concat core_rst_n scan_en $scan_pins] -region bottom:*
 
 set clock_x [expr {0.012 + $macro_track_step * round(($die_mid_x - 0.012) / $macro_track_step)}]

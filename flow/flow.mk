@@ -10,11 +10,15 @@ FLOW_SCAN_STITCH ?= flow/scan_stitch.tcl
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
-export FLOW_HOME FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_SCAN_INSERT FLOW_SCAN_STITCH PLATFORM_DIR TOOL_THREADS
+# The six-region derivative changes a few settings in a file of its own.
+FLOW_DERIVATIVE_SETTINGS ?= $(if $(filter dfe6,$(DESIGN_NAME)),flow/settings_dfe6.tcl)
+FLOW_SETTINGS := flow/settings.tcl $(FLOW_DERIVATIVE_SETTINGS)
+export FLOW_HOME FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_SCAN_INSERT FLOW_SCAN_STITCH PLATFORM_DIR TOOL_THREADS \
+  FLOW_DERIVATIVE_SETTINGS
 
-FLOORPLAN_INPUTS = flow/settings.tcl flow/floorplan.tcl $(FLOW_SCAN_INSERT) $(FLOW_NETLIST) $(FLOW_SDC)
-PDN_INPUTS = flow/settings.tcl flow/pdn.tcl $(FLOW_DIR)/1_floorplan.odb
-PLACE_INPUTS = flow/settings.tcl flow/place.tcl flow/slices.tcl flow/spares.tcl $(FLOW_SCAN_STITCH) $(FLOW_SDC) \
+FLOORPLAN_INPUTS = $(FLOW_SETTINGS) flow/floorplan.tcl $(FLOW_SCAN_INSERT) $(FLOW_NETLIST) $(FLOW_SDC)
+PDN_INPUTS = $(FLOW_SETTINGS) flow/pdn.tcl $(FLOW_DIR)/1_floorplan.odb
+PLACE_INPUTS = $(FLOW_SETTINGS) flow/place.tcl flow/slices.tcl flow/spares.tcl $(FLOW_SCAN_STITCH) $(FLOW_SDC) \
   $(FLOW_DIR)/2_pdn.odb
 
 # The stamp holds checksums of the inputs and is rewritten only when they differ.
@@ -64,7 +68,7 @@ $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v $(FLOW_DIR)/slices.tsv: $(FLOW_DIR
 # CHECKS AND PICTURE
 check-slices: $(FLOW_DIR)/3_place.def
 	$(PYTHON) scripts/slice_check.py --def $(FLOW_DIR)/3_place.def --slots $(FLOW_DIR)/slices.tsv \
-	  --settings flow/settings.tcl
+	  $(addprefix --settings ,$(FLOW_SETTINGS))
 
 # Every case in tests/cases breaks the rule that its name gives and must be refused for it.
 check-floorplan-cases:
@@ -99,9 +103,9 @@ flow-picture: $(FLOW_DIR)/3_place.def scripts/layout_picture.py
 # CLOCK TREE, ROUTING AND FINAL
 FLOW_HOOKS ?= tools/flow_hooks.tcl
 export FLOW_HOOKS
-CTS_INPUTS = flow/settings.tcl flow/cts.tcl $(FLOW_HOOKS) $(FLOW_SDC) $(FLOW_DIR)/3_place.odb
-ROUTE_INPUTS = flow/settings.tcl flow/route.tcl $(FLOW_SDC) $(FLOW_DIR)/4_cts.odb
-FINAL_INPUTS = flow/settings.tcl flow/final.tcl flow/stream.py $(FLOW_SDC) constraints/dfe_shift.sdc \
+CTS_INPUTS = $(FLOW_SETTINGS) flow/cts.tcl $(FLOW_HOOKS) $(FLOW_SDC) $(FLOW_DIR)/3_place.odb
+ROUTE_INPUTS = $(FLOW_SETTINGS) flow/route.tcl $(FLOW_SDC) $(FLOW_DIR)/4_cts.odb
+FINAL_INPUTS = $(FLOW_SETTINGS) flow/final.tcl flow/stream.py $(FLOW_SDC) constraints/dfe_shift.sdc \
   $(FLOW_DIR)/5_route.odb
 STREAM = $(PYTHON_EXE) flow/stream.py --platform $(PLATFORM_DIR) --black-box fakeram7_128x64
 PYTHON_EXE ?= python3

@@ -96,6 +96,7 @@ set ring_patch_height 12.0            ;# ring node and tracker, at the top of th
 set ring_patch_density 0.5
 set slice_groups {sample_delay_q partial_q corrected_q corrected_e9_q decision_q reliability_q error_sign_q}
 set slice_columns {{sample_delay_q} {partial_q} {corrected_q corrected_e9_q decision_q reliability_q error_sign_q}}
+set slice_column_limit 0               ;# registers in one column; 0 for no limit
 set wns_bar_ps -47
 
 # SPARE CELLS
@@ -382,4 +383,12 @@ set cts_args {}
 set hooks_file [setting_from_env FLOW_HOOKS ""]
 if {$hooks_file ne ""} {
   source $hooks_file
+}
+
+# DERIVATIVE
+# The six-region derivative takes every setting above but for the few that
+# the file named by the build changes.
+set derivative_settings [setting_from_env FLOW_DERIVATIVE_SETTINGS ""]
+if {$derivative_settings ne ""} {
+  source $derivative_settings
 }

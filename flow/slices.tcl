@@ -257,9 +257,10 @@ puts $slot_file "instance\tlane\tgroup\tbit\tx_um\ty_um"
 set placed 0
 foreach lane [lsort -integer [dict keys $lane_registers]] {
   set registers [dict get $lane_registers $lane]
-  for {set column 0} {$column < $column_count} {incr column} {
+  set stacks {}
+  foreach groups $slice_columns {
     set stack {}
-    foreach group [lindex $slice_columns $column] {
+    foreach group $groups {
       set bits {}
       foreach register $registers {
         if {[lindex $register 0] eq $group} {
@@ -268,6 +269,20 @@ foreach lane [lsort -integer [dict keys $lane_registers]] {
       }
       lappend stack {*}[lsort -command bit_order $bits]
     }
+
+    # A stack taller than the limit goes into equal columns side by side
+    set pieces 1
+    if {$slice_column_limit > 0} {
+      set pieces [expr {max(1, int(ceil([llength $stack] / double($slice_column_limit))))}]
+    }
+    set size [expr {int(ceil([llength $stack] / double($pieces)))}]
+    for {set piece 0} {$piece < $pieces} {incr piece} {
+      lappend stacks [lrange $stack [expr {$piece * $size}] [expr {($piece + 1) * $size - 1}]]
+    }
+  }
+  set column_count [llength $stacks]
+  for {set column 0} {$column < $column_count} {incr column} {
+    set stack [lindex $stacks $column]
     if {[llength $stack] == 0} {
       continue
     }

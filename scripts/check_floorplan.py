@@ -14,10 +14,12 @@ class Failures(list):
         self.append(f"{rule}: {text}")
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Settings of the flow; a later file changes those of an earlier one."""
     settings = {}
     pattern = re.compile(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)")
-    for line in open(path):
+    lines = [line for path in ([paths] if isinstance(paths, str) else paths) for line in open(path)]
+    for line in lines:
         match = pattern.match(line.strip())
         if not match:
             continue
@@ -171,6 +173,23 @@ def check_utilization(design, masters, settings, netlist, failures):
     print(f"die {width:.3f} x {height:.3f} um, synthesized utilization {100 * utilization:.1f}%, "
           f"placed {100 * placed / core_area:.1f}%")
     return core
+
+
+def check_outline(design, settings, failures):
+    """The die is the frozen core and its margins."""
+    size = str(settings.get("frozen_core_size", "")).split()
+    if len(size) != 2:
+        failures.add("outline", "the settings freeze no core size")
+        return
+    dbu = design["dbu"]
+    die = [v / dbu for v in design["die"]]
+    margin = settings["core_margin"]
+    width, height = (float(v) + 2 * margin for v in size)
+    if abs(die[2] - die[0] - width) > 0.001 or abs(die[3] - die[1] - height) > 0.001:
+        failures.add("outline", f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, "
+                     f"frozen {width:.3f} x {height:.3f} um")
+    else:
+        print(f"die {width:.3f} x {height:.3f} um, {width * height:.1f} um2, as frozen")
 
 
 def sram_pin_side(master):
@@ -439,8 +458,9 @@ def check_scan(design, masters, failures):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append")
     parser.add_argument("--netlist", default="build/synth/dfe.v")
+    parser.add_argument("--frozen-outline", action="store_true", help="hold the die to the frozen core size")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -454,6 +474,8 @@ def main():
         raise SystemExit(f"masters without a LEF: {sorted(missing)[:5]}")
 
     failures = Failures()
+    if arguments.frozen_outline:
+        check_outline(design, settings, failures)
     core = check_utilization(design, masters, settings, arguments.netlist, failures)
     keepouts = check_srams(design, masters, settings, core, failures)
     check_keepouts(design, masters, keepouts, failures)

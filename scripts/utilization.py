@@ -46,7 +46,7 @@ def read_def(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append")
     options = parser.parse_args()
 
     settings = read_settings(options.settings)

@@ -1,0 +1,14 @@
+# FLOORPLAN
+# Outline frozen at RTL freeze: 54% of 9,494.2 um2 of cells and 2,166.9 um2
+# of SRAMs as synthesized at six regions (doc/floorplan.rst). The die is
+# 185.328 x 123.660 um, 22,917.7 um2.
+set frozen_core_size {181.008 119.340}
+
+# PLACEMENT
+# Six regions put 102 partial-sum registers in each lane's column, against 68
+# at four, and 612 region-sum nets into the band. A stack of more than 68
+# registers is split into the north and the south tiles' halves side by side,
+# and the registers go on every other row, so that the cells beside a column
+# reach their pins over the free rows (runs/route_congestion_dfe6.rst).
+set slice_column_limit 68
+set slice_row_pitch 2
