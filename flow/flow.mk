@@ -84,6 +84,13 @@ check-floorplan-cases:
 	    echo "$$case: refused, but not for the $$rule rule"; cat $$log; exit 1; \
 	  else echo "$$case: refused: $$(grep -m1 "^$$rule:" $$log)"; fi; \
 	done
+	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/good_floorplan.def --settings flow/settings.tcl \
+	     --settings flow/settings_dfe6.tcl --netlist tests/cases/floorplan_case.v --frozen-outline \
+	     > $(FLOW_DIR)/logs/floorplan_outline.log 2>&1; then \
+	  echo "good_floorplan.def: accepted as the frozen outline of dfe6, but its die is smaller"; exit 1; \
+	elif ! grep -q "^outline:" $(FLOW_DIR)/logs/floorplan_outline.log; then \
+	  echo "good_floorplan.def: refused, but not for the dfe6 outline"; cat $(FLOW_DIR)/logs/floorplan_outline.log; exit 1; \
+	else echo "good_floorplan.def against the dfe6 outline: refused: $$(grep -m1 "^outline:" $(FLOW_DIR)/logs/floorplan_outline.log)"; fi
 	$(PYTHON) scripts/slice_check.py --def tests/cases/good_floorplan.def --slots tests/cases/good_slices.tsv \
 	  --settings flow/settings.tcl
 	@if $(PYTHON) scripts/slice_check.py --def tests/cases/good_floorplan.def --slots tests/cases/slices_moved.tsv \
