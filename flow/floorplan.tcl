@@ -106,11 +106,12 @@ foreach inst $srams {
 
   # West half of a row keeps its SRAM at the tile's west end, east half at the
   # east end. The middle tile of a row of three has it at the middle of the
-  # edge, with its pins to the west.
+  # edge, facing west in the north row and east in the south row, so that the
+  # two middle tiles lie diagonally across the centre.
   if {2 * $column + 1 == $tiles_per_row} {
     set end middle
     set x [snap_up [expr {$core_llx + ($core_width - $sram_width) / 2.0}] $core_width_step]
-    set facing west
+    set facing [expr {$row eq "north" ? "west" : "east"}]
   } elseif {$column < $tiles_per_row / 2.0} {
     set end west
     set x [snap_up $tile_llx $core_width_step]

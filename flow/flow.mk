@@ -98,10 +98,12 @@ check-floorplan-cases:
 	  echo "slices_moved.tsv: accepted, but a register is 3 um from its slot"; exit 1; \
 	else echo "slices_moved.tsv: refused: $$(tail -1 $(FLOW_DIR)/logs/slices_moved.log)"; fi
 
-# The floorplan picture in doc/floorplan.rst is drawn from the placed DEF by this rule.
+# The floorplan pictures in doc/floorplan.rst are drawn from the placed DEF by this rule, that of the
+# six-region derivative as doc/floorplan_dfe6.png.
+PICTURE_SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(filter dfe6,$(DESIGN_NAME)),_dfe6)
 flow-picture: $(FLOW_DIR)/3_place.def scripts/layout_picture.py
 	@mkdir -p $(BUILD)/pictures
-	$(PYTHON_EXE) scripts/layout_picture.py --def $(FLOW_DIR)/3_place.def --out doc/floorplan.png \
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(FLOW_DIR)/3_place.def --out doc/floorplan$(PICTURE_SUFFIX).png \
 	  $(foreach vt,L SL R,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  --lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef > $(BUILD)/pictures/floorplan.log 2>&1 \
 	  || { tail -20 $(BUILD)/pictures/floorplan.log; exit 1; }
@@ -188,9 +190,9 @@ clock-report: $(CLOCK_REPORT_DB)
 	cat $(FLOW_DIR)/reports/clock_report.rpt
 
 # LAYOUT PICTURE
-# The picture of the routed block in README.md and doc/floorplan.rst is drawn by this rule, and that of
-# the 1.2 GHz grade as doc/layout_1200.png.
-LAYOUT_PICTURE ?= doc/layout$(if $(GRADE),_$(GRADE)).png
+# The picture of the routed block in README.md and doc/floorplan.rst is drawn by this rule, that of
+# the 1.2 GHz grade as doc/layout_1200.png and that of the derivative as doc/layout_dfe6.png.
+LAYOUT_PICTURE ?= doc/layout$(PICTURE_SUFFIX).png
 layout-picture: $(FLOW_DIR)/6_final.def scripts/layout_picture.py
 	@mkdir -p $(BUILD)/pictures
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(FLOW_DIR)/6_final.def --out $(LAYOUT_PICTURE) \

@@ -228,10 +228,14 @@ def check_srams(design, masters, settings, core, failures):
         side = native if not ORIENT_FLIPS_X[orient] else {"west": "east", "east": "west"}[native]
         column = region % per_row
         tile_centre = core[0] + (column + 0.5) * tile_width
-        wanted = "east" if (box[0] + box[2]) / 2 < tile_centre else "west"
+        north = region < per_row
+        if 2 * column + 1 == per_row:
+            # The middle tiles lie diagonally across the centre
+            wanted = "west" if north else "east"
+        else:
+            wanted = "east" if (box[0] + box[2]) / 2 < tile_centre else "west"
         if side != wanted:
             failures.add("orientation", f"{name} has its pins to the {side}, away from its tile")
-        north = region < per_row
         if north and abs(box[3] - core[3]) > 0.05 or not north and abs(box[1] - core[1]) > 0.05:
             failures.add("srams", f"{name} is not against the {'north' if north else 'south'} core edge")
         halo_box = (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)

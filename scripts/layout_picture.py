@@ -10,7 +10,7 @@ import klayout.db as db
 
 # UNITS
 # Matched in order against the instance name without its escapes.
-UNIT_RULES = [(f"region {index}", rf"^g_region\[{index}\]\.u_region\.") for index in range(4)]
+UNIT_RULES = [(f"region {index}", rf"^g_region\[{index}\]\.u_region\.") for index in range(8)]
 UNIT_RULES += [(f"lane {index}", rf"^g_lane\[{index}\]\.u_lane\.") for index in range(6)]
 UNIT_RULES += [
     ("input", r"^u_input\."),
@@ -35,6 +35,10 @@ COLOURS = {
     "region 1": (40, 180, 160),
     "region 2": (150, 106, 220),
     "region 3": (108, 170, 72),
+    "region 4": (90, 170, 235),
+    "region 5": (185, 150, 75),
+    "region 6": (200, 90, 160),
+    "region 7": (150, 200, 200),
     "lanes even": (243, 150, 40),
     "lanes odd": (255, 205, 130),
     "input": (232, 72, 84),
@@ -358,7 +362,9 @@ def main():
     # LEGEND
     spares = any(name.startswith("spare_") for name, _, _ in cells)
     tree = any(unit == "clock" and not master.startswith("ICG") for (_, master, _), unit in zip(cells, units))
-    entries = [("fill", f"region {index}", f"Region {index}") for index in range(4)]
+    regions = sorted({int(match.group(1)) for match in (re.match(r"g_region\[(\d+)\]", name) for name, _ in macros)
+                      if match})
+    entries = [("fill", f"region {index}", f"Region {index}") for index in regions]
     entries += [("fill", "lanes even", "Lanes 0, 2, 4"), ("fill", "lanes odd", "Lanes 1, 3, 5"),
                 ("fill", "input", "Input stage"), ("fill", "output", "Output stage"),
                 ("fill", "tracker", "Tracker"), ("fill", "ring", "Ring node"),

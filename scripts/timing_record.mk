@@ -77,3 +77,11 @@ slack-classes:
 	SLACK_DB=$(SLACK_DB) SLACK_REPORT=$(basename $(SLACK_DB))_classes.rpt $(PNR_RUN) scripts/slack_classes.tcl \
 	  > $(basename $(SLACK_DB))_classes.log 2>&1 || { tail -20 $(basename $(SLACK_DB))_classes.log; exit 1; }
 	sed -n '1,/^negative/p' $(basename $(SLACK_DB))_classes.rpt
+
+# LONG BROADCASTS
+# Register-to-register distances of the region sums and of the decision broadcast in the routed layout,
+# for doc/floorplan.rst.
+.PHONY: wire-distances
+wire-distances:
+	@$(call need,$(FLOW_DIR)/6_final.def)
+	$(PYTHON) scripts/wire_distances.py --def $(FLOW_DIR)/6_final.def
