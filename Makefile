@@ -75,18 +75,20 @@ signoff: final
 
 # The landing check: lock, bench, coverage and mutants, the flow through placement,
 # equivalence, early sign-off, the floorplan rules and their bad cases, and the slices; then the placement
-# and early sign-off of the 1.2 GHz grade.
+# and early sign-off of the 1.2 GHz grade, and those of the six-region derivative with its floorplan rules.
 ci: signoff-bench place equiv signoff-early check-floorplan check-floorplan-cases check-slices
 	$(MAKE) place signoff-early GRADE=1200
+	$(MAKE) place signoff-early check-floorplan check-slices MACRO=dfe6
 
 # HAND-OFF PACKAGE
-# The views of the flow's handoff rule, with the slice script and its slots and the idle and full-load power
-# report, each view then read back by scripts/handoff.mk.
+# The views of the flow's handoff rule, named HANDOFF_NAME, with the slice script and its slots, the idle and
+# full-load power report and a derivative's RTL wrapper, each view then read back by scripts/handoff.mk.
 .PHONY: release
 release: handoff check-idle-power check-spares
-	cp flow/slices.tcl $(BUILD)/flow/slices.tsv $(BUILD)/handoff/
-	cp $(BUILD)/checks/idle_power/full.rpt.json $(BUILD)/handoff/dfe_power_full.json
-	cp $(BUILD)/checks/idle_power/idle.rpt.json $(BUILD)/handoff/dfe_power_idle.json
-	cp $(BUILD)/checks/spares.txt $(BUILD)/handoff/dfe_spares.txt
+	cp flow/slices.tcl $(BUILD)/flow/slices.tsv $(HANDOFF_DIR)/
+	cp $(POWER_DIR)/full.rpt.json $(HANDOFF_VIEW)_power_full.json
+	cp $(POWER_DIR)/idle.rpt.json $(HANDOFF_VIEW)_power_idle.json
+	cp $(CHECKS_DIR)/spares.txt $(HANDOFF_VIEW)_spares.txt
+	$(if $(HANDOFF_WRAPPER),cp $(HANDOFF_WRAPPER) $(HANDOFF_DIR)/)
 	$(MAKE) --no-print-directory handoff-power check-handoff
-	ls -l $(BUILD)/handoff
+	ls -l $(HANDOFF_DIR)

@@ -142,3 +142,56 @@ flow check that covers it.
        gives two idle cycles in every 17.
      - ``make loop-sweep`` (moves at the bound, every residue);
        ``+test=loop +worst_delay +moves=down +bubble_every=128``
+
+Six-region derivative
+---------------------
+
+The derivative's part of the plan was reviewed in the same way, against
+the plan and the released project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The first six-region layouts overflowed on M2 beside the lanes'
+       ``partial_q`` columns (112 tracks at a reserve of 0.25, 7 at 0.3 on
+       M2 and 0.15 on M3). The shared reserve was set on the four-region
+       band, whose columns hold 68 flops against 102 at six regions, with
+       408 region-sum nets against 612.
+     - high
+     - The derivative's stacks of more than 68 registers are split into
+       side-by-side columns, on every other row, in its own settings. No
+       shared setting moves the released layouts.
+     - the derivative's congestion map and global route (run record "Slice
+       columns of the six-region derivative": 0 overflow); the released
+       DEFs and GDS compared byte for byte after every shared-flow change
+   * - D2
+     - The twelve bench runs took 37 s at four regions against 40 s for all
+       runs together. Six regions simulate about 42% more flops, and the
+       tracker runs scale with the region count, so about 53 s was
+       expected, and gate simulation and mutants repeat the runs.
+     - high
+     - The bench is measured at six regions first, and runs over budget
+       are shortened only where they repeat checks, with coverage and
+       mutant scores compared before and after in all three
+       configurations.
+     - the derivative's sign-off ``bench`` with its run time (run record
+       "Bench at six regions")
+   * - D3
+     - Renaming only the LEF and Liberty of the derivative left a GDS cell
+       and a netlist module ``dfe`` against a LEF macro ``dfe6``, so a PHY
+       merge or LVS fails, and a library with both macros has two
+       different ``dfe``.
+     - high
+     - Every view is renamed ``dfe6`` at write-out (DEF, GDS, LEF,
+       Liberty, netlist, SPEF) and read back against the signed-off views,
+       and a short RTL wrapper ``dfe6`` sets the region count for the
+       PHY's simulation.
+     - the hand-off read-back of the renamed views with a view left
+       unrenamed as a bad case; the four-copy PHY trial of ``dfe6``

@@ -525,3 +525,55 @@ hold channel blockages are gone by this stage, since hold repair lifts them.
 
 .. image:: layout.png
    :width: 100%
+
+Six-region derivative
+---------------------
+
+The derivative ``dfe6`` uses the same scripts, which find the SRAMs, lanes,
+gates and port registers by query and derive the tile layout from the
+number of SRAMs. Its few own settings are in ``flow/settings_dfe6.tcl``,
+which the build names for ``MACRO=dfe6`` and which is read after
+``flow/settings.tcl``. The die is 185.328 x 123.660 um (``spec.rst``,
+section "Six-region derivative").
+
+.. image:: floorplan_dfe6.png
+   :width: 100%
+
+The picture is the placed derivative (``make flow-picture MACRO=dfe6``),
+with regions 4 and 5 in light blue and ochre.
+
+- Three tiles lie along the north edge (regions 0 to 2) and three along
+  the south edge (regions 3 to 5). The SRAMs of the outer tiles sit at the
+  four corners, with their pins toward the die's middle, as in ``dfe``.
+  The middle tiles' SRAMs sit at the middle of the north and south edges.
+  The north one faces west and the south one east, so the two middle tiles
+  lie diagonally across the centre, and each outer tile keeps a third of
+  its edge. The placer put regions 1 and 4 on the pin sides of their SRAMs.
+- The lanes' bit-ordered columns span the middle band from x = 14.2 um to
+  171.2 um. A stack of more than 68 registers is split into equal columns
+  side by side, and the derivative's registers go on every other row. Each
+  lane has four columns: ``sample_delay_q`` (60), the north tiles'
+  ``partial_q`` (51), the south tiles' ``partial_q`` (51) and the corrected
+  sample, decision and reliability (26), each 27 to 32 um tall. The run
+  record "Slice columns of the six-region derivative" gives the reason.
+- The input stage is at the west edge beside the eq pins and the output
+  stage at the east edge beside the dec pins, as in ``dfe``.
+- The north middle SRAM lies under the middle of the north edge, so the
+  ring pins step around it with its halo and hold channel: inputs from
+  4.0 to 75.3 um, ``ring_clk`` and ``ring_rst_n`` at 75.3 to 79.3 um, and
+  outputs from 102.5 um to the east corner keep-out. The ring node and the
+  tracker are held in a patch of 42.9 x 12.0 um at the top of the lane
+  band, under that SRAM.
+- The root clock gates are at the die centre, with ``core_clk`` entering
+  at the middle of the south edge on M5, which passes over the south middle
+  SRAM (its obstructions end at M4).
+- Spare cells, taps, the hold channels, the power grid and the supply pins
+  on M8 follow the same rules as in ``dfe``.
+
+The long broadcasts grow with the die. Measured between register origins
+on the routed layout (``make wire-distances MACRO=dfe6``), the farthest
+region sum to its lane is 106.6 um (region 5, in the south-east corner, to
+lane 0) and the farthest decision to its tile's broadcast copy is
+196.1 um (lane 5 to region 0, in the north-west corner), against 101.2 and
+152.3 um in ``dfe``. Both are registered at each end, and the loop keeps
+its wire stages, so its 12 cycles are unchanged.

@@ -540,3 +540,53 @@ follow it. ``make TARGET GRADE=1200`` builds, signs off and hands off the
 1.2 GHz grade, and without ``GRADE`` the 1.0625 GHz one. Each grade has its
 own netlist, synthesized for its clock. The ring handshake bound of about
 1.7 ns holds for both.
+
+Six-region derivative
+---------------------
+
+The derivative ``dfe6`` is a second macro from the same RTL with six
+regions, six SRAMs and 48 taps, so each lane sums 48 products. Every
+requirement of ``dfe`` holds for it unchanged, at 941 ps: corners,
+uncertainty, port budgets, pin edges and bus order, layers, the static
+drop share, the Vt mix, idle power, slices, scan, coverage, mutants and
+the decision rate. Its own limits differ only in the cell ceiling (132,000)
+and the die area (at most 23,150 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Sign-off level
+     - ``core_clk`` in func
+     - Design description
+     - Build folder
+   * - ``dfe6``
+     - ``dfe6``
+     - 941 ps
+     - ``design_dfe6.json``
+     - ``build/dfe6/``
+
+The top module keeps the name ``dfe``. Its ``NUM_REGIONS`` defaults to the
+macro ``DFE_NUM_REGIONS``, which only the derivative's design description
+defines (as 6), and is 4 without it, so the netlists of both grades of
+``dfe`` are the same as before. ``make TARGET MACRO=dfe6`` builds, signs
+off and hands off the derivative. ``ID`` reads 0xDF06, and regions 4 and 5
+occupy 0x50 to 0x6F of the register map. The tracker visits each region
+every 96 groups, and the bound on bubbles of the section "Latency and
+throughput" is 396 cycles at six regions, so the interface rule of one idle
+cycle in every 128 leaves a factor of 3.1.
+
+The derivative's outline follows the rule of the RTL freeze from its own
+trial synthesis at 941 ps (66,246 cells, 11,265 flops). The floorplan stage
+reads 9,494.2 um2 of standard cells and 2,166.9 um2 of SRAMs from the
+netlist, 11,661.1 um2 in all, which at 54% give a core of 21,594.6 um2. The
+stage solves for a die of 1.5:1 with the margin of 2.16 um on each side
+and rounds the core to pairs of rows (0.54 um) and to the site and M5 pitch
+(0.432 um). The core is 181.008 x 119.340 um (21,601.5 um2, 54.0%), and the
+die is 185.328 x 123.660 um, 22,917.7 um2, with an aspect of 1.499. (A core
+of 1.5:1 rounded the same way would be 180.144 x 119.880 um, a die of
+184.464 x 124.200 um with an aspect of 1.485. The stage's rule is the one
+that gave the frozen outline of ``dfe``.) The outline is frozen in
+``flow/settings_dfe6.tcl``, and ``make check-floorplan MACRO=dfe6`` holds the
+placed die to it. The limits hold it as goals: at most 23,150 um2 and an
+aspect between 1.45 and 1.55.
