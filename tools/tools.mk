@@ -54,6 +54,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_NETLIST ?= $(BUILD)/flow/3_place.v
 EQUIV_BUDGET ?= 3600
+# Top module of the netlist; a hand-off netlist may carry the macro's own name
+EQUIV_TOP ?= dfe
 
 .PHONY: equiv
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
@@ -64,7 +66,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	  > $(EQUIV_DIR)/ref.log 2>&1 || { cat $(EQUIV_DIR)/ref.log; exit 1; }
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	$(PYTHON) tools/eqcheck/make_job.py --netlist $(EQUIV_NETLIST) --findings $(EQUIV_DIR)/in/ref.found \
-	  --job-dir $(EQUIV_DIR) $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIB)) \
+	  --job-dir $(EQUIV_DIR) --top $(EQUIV_TOP) $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIB)) \
 	  --budget $(EQUIV_BUDGET) --threads $(TOOL_THREADS)
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -h "Verdict" run.log; exit $$status

@@ -10,10 +10,10 @@ REFUSED = {"z", "latch", "async", "stop"}
 
 
 # The reference has no scan outputs, so they become inner wires of the candidate.
-def strip_scan_outputs(text, port):
-    header = re.search(r"module\s+dfe\s*\((.*?)\);", text, re.S)
+def strip_scan_outputs(text, port, top):
+    header = re.search(r"module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S)
     if not header:
-        sys.exit("make_job: no module dfe in the netlist")
+        sys.exit(f"make_job: no module {top} in the netlist")
     ports = [name.strip() for name in header.group(1).split(",")]
     if port not in ports:
         sys.exit(f"make_job: the netlist has no port {port}")
@@ -35,6 +35,7 @@ def main():
     parser.add_argument("--budget", type=int, default=3600)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--remove-port", default="scan_out")
+    parser.add_argument("--top", default="dfe", help="top module of the netlist")
     args = parser.parse_args()
 
     job_dir = pathlib.Path(args.job_dir).resolve()
@@ -57,14 +58,15 @@ def main():
         print(f"make_job: golden_x {golden_x} for: {line}")
 
     netlist = pathlib.Path(args.netlist).read_text()
-    (inputs / "net.v").write_text(strip_scan_outputs(netlist, args.remove_port))
+    (inputs / "net.v").write_text(strip_scan_outputs(netlist, args.remove_port, args.top))
 
     template = (pathlib.Path(__file__).parent / "job.template.yaml").read_text()
     libraries = "[" + ", ".join(f"'{pathlib.Path(lib).resolve()}'" for lib in args.lib) + "]"
     job = (template.replace("@LIBERTY_FILES@", libraries)
            .replace("@BUDGET_WALL_S@", str(args.budget))
            .replace("@THREADS@", str(args.threads))
-           .replace("@GOLDEN_X@", golden_x))
+           .replace("@GOLDEN_X@", golden_x)
+           .replace("@NETLIST_TOP@", args.top))
     if "@" in job:
         sys.exit("make_job: the template has a field left")
     (job_dir / "job.yaml").write_text(job)
