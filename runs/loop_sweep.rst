@@ -439,3 +439,143 @@ Not checked under the rule:
 - Moves at every visit are the fastest the tracker can make. The tracker's
   own decisions were run only in the bench.
 - Only four runs went through the team's simulator, all at phase 0.
+
+Six regions
+-----------
+
+The derivative ``dfe6`` sets ``NUM_REGIONS`` = 6 through its design
+description. ``make loop-sweep MACRO=dfe6`` and the other targets of the
+region's unit test now build it with the macros of that description, and
+its first check then runs region 0 of the configuration's region count
+(region 0 of 6 here, region 0 of 4 for ``dfe``). The other two checks stay
+region 5 of 6 and region 7 of 8, so at six regions two of the three run at
+the derivative's visit spacing of 96 groups.
+
+Fixed delays and delay writes do not depend on the region count, since the
+sweep moves no window. The sweep gave the slack tables above unchanged,
+with 119 of 119 delays at D mod 12 = 11 at slack 0 (91,389 windows at full
+rate and 67,017 at 15 of 17), every window at 0 read after waiting for a
+row write into a slot the pointer had just freed. Writes in traffic gave
+a first window at slack 1 or more, and moves up passed.
+
+The moves down at full rate fail in all three checks as listed, with the
+first error on the rows for D - 1 at D mod 12 = 6 and then a late row at
+5. Region 0 of 6 fails later than region 0 of 4 (groups 594 and 882
+against 466 and 658) because its visits are further apart::
+
+  listed miss: moves down from 84, full traffic, outside the interface rule, region 0: 10819 errors, the first at group 594 with D = 78 (residue 6): buffer invariant broken for D-1..D+1; first late row at group 688 with D = 77 (residue 5)
+  listed miss: moves down from 1500, full traffic, outside the interface rule, region 0: 11420 errors, the first at group 882 with D = 1494 (residue 6): buffer invariant broken for D-1..D+1; first late row at group 976 with D = 1493 (residue 5)
+
+At 15 of 17 and at one bubble in 128 cycles every move segment gave 0
+errors in every check.
+
+Under the interface rule the tolerance of region 0 of 6 is that of
+region 5 of 6. Both pass every phase up to one bubble in 396 cycles
+(64 x 6 + 12), and one phase of each move segment down fails at 397. The
+bench at six regions passes every phase up to 562 cycles.
+
+.. list-table:: Phases that failed at six regions, moves down (the moves up passed at every N and phase)
+   :header-rows: 1
+
+   * - One bubble in every
+     - Region 0 of 6, from 84 and 1,500
+     - Region 5 of 6
+     - Region 7 of 8
+     - Bench, 6 regions, from 1,499
+   * - 64, 128 and 256
+     - 0 and 0
+     - 0 and 0
+     - 0 and 0
+     - 0
+   * - 512
+     - 116 and 116 of 512
+     - 116 and 116
+     - 0 and 0
+     - 0 of 512
+   * - 1,024
+     - 629 and 629 of 1,024
+     - 629 and 629
+     - 501 and 500
+     - 460 of 1,024
+   * - no bubble
+     - fail
+     - fail
+     - fail
+     - fail, 297 errors
+   * - Largest N that passes at every phase
+     - 396
+     - 396
+     - 524
+     - 562
+
+The rule of 128 cycles leaves a factor of 3.09 against the unit test at
+six regions and 4.39 against the bench, against 2.09 and 4.06 at four.
+The bench fails at phase 75 of 563, at 2 phases of 564 and at 3 of 565.
+Without bubbles its first error is on lane 5 of group 1,052 (group 1,040
+at four regions)::
+
+  BENCH FAIL 3098.968 ns: group 1052 lane 5: expected decision 0 sample -512, seen decision 0 sample -304
+
+Runs at six regions
+~~~~~~~~~~~~~~~~~~~
+
+All runs are on the RTL of commit cfa95b4 with Verilator 5.046, the unit
+test in its own build folder for each configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Wall time
+     - Result
+   * - ``make region-test MACRO=dfe6``
+     - 1 s
+     - pass, region 0 of 6 with 57 moves in 90 visits, slack 0 (1 at
+       D = 72 and after a refill)
+   * - ``make loop-sweep MACRO=dfe6``
+     - 5 s (37 s with the build)
+     - pass, six listed misses
+   * - ``make loop-sweep-cases MACRO=dfe6``
+     - 14 s
+     - each of the three refusals seen
+   * - ``make loop-bubbles MACRO=dfe6``
+     - 44 s
+     - pass, the unit test's columns of the table above
+   * - ``make loop-bubbles MACRO=dfe6 LOOP_BUBBLE_SPACINGS="396 397"``
+     - 22 s
+     - the limit above
+   * - ``make loop-sweep``, four regions, after the change
+     - 6 s
+     - pass, the listed misses at the groups and delays of the record above
+   * - ``make loop-bubbles``, four regions, after the change
+     - 51 s
+     - pass, the unit test's columns of the four-region table unchanged
+   * - ``+test=worst_delay``, six regions
+     - 2.0 s
+     - BENCH PASS, 4,213 groups
+   * - ``+test=worst_delay +moves=down +bubble_every=128``, six regions
+     - 0.5 s
+     - BENCH PASS, 1,755 groups
+   * - ``+test=worst_delay +moves=down +line_rate``, six regions
+     - 0.7 s
+     - BENCH PASS, 1,766 groups
+   * - ``+test=worst_delay +moves=down``, six regions
+     - 0.7 s
+     - BENCH FAIL, 297 errors (listed miss)
+   * - bench phase sweeps at six regions, N = 64, 128, 256, 512 and 1,024
+     - 5.1 min
+     - the bench's column of the table above
+   * - bench phase sweeps at six regions, N = 561 to 565
+     - 7 min
+     - the bench's limit above
+
+The bench runs used the make include's build for ``MACRO=dfe6``, four
+runs at a time as before. The team's simulator ran the twelve runs of the
+sign-off's list at six regions (BENCH PASS each), but none of the phase
+sweeps.
+
+Not checked at six regions:
+
+- Five and seven regions were not run, and eight only through the unit
+  test's third check.
+- The bench's tolerance was measured for the moves of region 0 only.

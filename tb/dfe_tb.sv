@@ -1745,6 +1745,13 @@ module dfe_tb;
     ring_write(ADDR_CORE_STATUS, 1);
     expect_register(ADDR_CORE_STATUS, 0, "delay_error after its clear");
 
+    // one step outside each end on every region, during idle
+    for (int i = 0; i < num_regions; i++) begin
+      range_write(i, DELAY_MIN - 1);
+      range_write(i, DELAY_MAX + 1);
+      expect_register(delay_address(i), model.read(delay_address(i)), "DELAY after writes out of range");
+    end
+
     // the tracker against both ends of the range, adaptation off
     ring_write(ADDR_CONTROL, 32'hA);
     ring_write(ADDR_TRACK_THRESHOLD, 100);
@@ -2024,6 +2031,39 @@ module dfe_tb;
     settle();
     check_model_registers("tracker stopped");
     if (model.moves_applied == 0) fail("bench: the tracker run made no window move");
+
+    // measure of negative taps, three visits of each region from the reset state
+    pulse_core_reset(min_core_reset_cycles());
+    core_resets++;
+    wait_core_ready();
+    negative_measure();
+  endtask
+
+  // Every coefficient is negative with bits 2:0 clear, so each magnitude of the measure takes the
+  // whole negation, and bit 2 of it stuck at 1 moves m by 4 to 28 (by the tap's weight). Three
+  // visits from p = v = 0 at m = 672 carry any such error into the position or the drift read
+  // back, in either direction; at other visit counts or values some errors cancel in bits 17:2.
+  // LMS is off and no move is possible, so m stays as written.
+  task automatic negative_measure();
+    int values[8];
+    int visits_before = model.visits;
+    for (int i = 0; i < num_regions; i++) begin
+      for (int j = 0; j < TAPS; j++) values[j] = -8 * (1 + i + j);
+      load_coefficients(i, values);
+    end
+    ring_write(ADDR_TRACK_THRESHOLD, 16'hFFFF);
+    ring_write(ADDR_CONTROL, 32'hA);  // tracking on, LMS off, threshold 2
+
+    // group 48 x NUM_REGIONS would be the fourth visit of region 0
+    set_traffic(TRAFFIC_15_17);
+    wait_groups(3 * VISIT_PERIOD * num_regions - 8);
+    settle();
+    if (model.visits - visits_before != 3 * num_regions)
+      fail($sformatf("bench: %0d tracker visits on negative taps, %0d expected", model.visits - visits_before,
+                     3 * num_regions));
+    check_model_registers("tracker on negative taps");
+    for (int i = 0; i < num_regions; i++)
+      expect_register(drift_address(i), model.read(drift_address(i)), "TRACK_DRIFT on negative taps");
   endtask
 
   // WORST DELAYS OF THE LOOP

@@ -505,7 +505,14 @@ module dfe_region_check #(
 
 endmodule
 
-module dfe_region_tb;
+`ifndef DFE_NUM_REGIONS
+`define DFE_NUM_REGIONS 4
+`endif
+
+// The first check runs at the region count of the configuration, the other two at six and eight.
+module dfe_region_tb #(
+  parameter int NUM_REGIONS = `DFE_NUM_REGIONS
+);
 
   logic        clk;
   logic        reset_n;
@@ -527,7 +534,7 @@ module dfe_region_tb;
   int          bubble_phase;
   int          move_share;     // percentage of visits that move in the move segments
 
-  dfe_region_check #(.NUM_REGIONS(4), .REGION(0)) check_near (.*);
+  dfe_region_check #(.NUM_REGIONS(NUM_REGIONS), .REGION(0)) check_near (.*);
   dfe_region_check #(.NUM_REGIONS(6), .REGION(5)) check_far (.*);
   dfe_region_check #(.NUM_REGIONS(8), .REGION(7)) check_deep (.*);
 

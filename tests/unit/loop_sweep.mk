@@ -6,6 +6,8 @@ BUILD ?= build
 LOOP_SWEEP_DIR := $(BUILD)/loop_sweep
 REGION_TB_FILES := tests/unit/dfe_region_tb.sv rtl/dfe_region.sv rtl/dfe_sram.sv models/fakeram7_128x64.sv
 REGION_TB := $(LOOP_SWEEP_DIR)/region/Vdfe_region_tb
+# The first of the three region checks runs at the region count of the design description.
+LOOP_REGIONS := $(or $(patsubst DFE_NUM_REGIONS=%,%,$(filter DFE_NUM_REGIONS=%,$(RTL_DEFINES))),4)
 
 # name:plusargs, with commas for spaces; one thread each, four at a time. The changes run the
 # delay writes and tracker moves at full rate and 15 of 17, and the moves again at one bubble in
@@ -26,7 +28,7 @@ LOOP_SWEEP_LISTED := 6
 $(REGION_TB): $(REGION_TB_FILES)
 	@mkdir -p $(LOOP_SWEEP_DIR)
 	verilator --binary --timing -Wno-fatal -j 4 --Mdir $(LOOP_SWEEP_DIR)/region --top-module dfe_region_tb \
-	  $(REGION_TB_FILES) > $(LOOP_SWEEP_DIR)/build.log 2>&1 || (tail -n 30 $(LOOP_SWEEP_DIR)/build.log; exit 1)
+	  $(addprefix -D,$(RTL_DEFINES)) $(REGION_TB_FILES) > $(LOOP_SWEEP_DIR)/build.log 2>&1 || (tail -n 30 $(LOOP_SWEEP_DIR)/build.log; exit 1)
 
 # A run passes only on exit code 0 and a last line of PASS (Verilator's closing lines start with "- ").
 region_pass = [ "$$(grep -v '^- ' $(1) | tail -n 1)" = "dfe_region_tb: PASS" ]
@@ -126,7 +128,7 @@ define loop_bubble_table
   if (!(key in order)) { order[key] = ++keys; names[keys] = key }
 }
 END {
-  printf "  bubble every  segment               phases  failing phases: region 0 of 4  5 of 6  7 of 8\n"
+  printf "  bubble every  segment               phases  failing phases: region 0 of %d  5 of 6  7 of 8\n", regions
   for (k = 1; k <= keys; k++) {
     key = names[k]; split(key, part, " ")
     printf "  %12d  %-20s %7d  %30d  %6d  %6d\n", part[1], part[2] " " part[3] " " part[4] " " part[5], runs[key], failing[key, 1], failing[key, 2], failing[key, 3]
@@ -145,6 +147,6 @@ loop-bubbles: $(REGION_TB)
 	  | xargs -P 4 -n 2 sh -c '$(REGION_TB) +moves +pattern=5 +bubble_every=$$0 +bubble_phase=$$1 2>&1 | grep "^moves .* from" | sed "s/^/$$0 $$1 /"' \
 	  > $(LOOP_BUBBLE_LOG); \
 	sort -s -n -k1,1 -k2,2 $(LOOP_BUBBLE_LOG) \
-	  | awk -v rule=$(LOOP_BUBBLE_RULE) -v spacings="$(LOOP_BUBBLE_SPACINGS)" "$$loop_bubble_table"; fail=$$?; \
+	  | awk -v rule=$(LOOP_BUBBLE_RULE) -v regions=$(LOOP_REGIONS) -v spacings="$(LOOP_BUBBLE_SPACINGS)" "$$loop_bubble_table"; fail=$$?; \
 	echo "loop-bubbles: $$(( $$(date +%s) - start )) s"; \
 	exit $$fail
