@@ -244,3 +244,164 @@ equal to the RTL. At TT the standard cells draw 29.909 mW at full load and
 0.702 mW idle, 2.35%. The SRAMs add 12.013 mW and 0.516 mW, which are
 estimates. The 66 spare flops, clock tied low, form a branch of their own in
 the report and draw no clock power.
+
+Six-region derivative
+---------------------
+
+The derivative with six regions is built from the same RTL with ``MACRO=dfe6``
+in ``build/dfe6``. Its layout and its sign-off keep the top module ``dfe``, so
+that the bench and the name-based scripts serve every configuration. The
+hand-off renames the design ``dfe6`` in every view as the views are written,
+so that a PHY top or a library can hold both macros, and a merge or LVS finds
+one name in the GDS, the abstract and the netlist. The name is the make
+variable ``HANDOFF_NAME``, which follows ``MACRO``. It is ``dfe`` for both
+grades of ``dfe``, whose views come out as in release 1.1.
+
+``make release MACRO=dfe6`` writes the views below to ``build/dfe6/handoff``.
+The derivative's hand-off also carries its DEF, which those of ``dfe`` do not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - The name is carried as
+     - Renamed by
+   * - Layout
+     - ``dfe6.gds``
+     - top cell
+     - ``flow/handoff_gds.py`` (KLayout), on the signed-off GDS
+   * - Abstract
+     - ``dfe6.lef``
+     - ``MACRO``, ``FOREIGN`` and ``END``
+     - ``flow/handoff.tcl``, after the abstract is written
+   * - Layout as DEF
+     - ``dfe6.def``
+     - ``DESIGN``
+     - ``flow/handoff.tcl``, on the final DEF
+   * - Netlist
+     - ``dfe6.v``
+     - module
+     - ``flow/handoff.tcl``, after the netlist is written
+   * - Timing models
+     - ``dfe6_slow.lib``, ``dfe6_fast.lib``
+     - cell ``dfe6``, libraries ``dfe6_slow`` and ``dfe6_fast``
+     - the model writer's own cell and library names
+   * - Parasitics
+     - ``dfe6_slow.spef``, ``dfe6_fast.spef``
+     - ``*DESIGN``
+     - ``flow/handoff.tcl``, on the final extraction
+   * - Constraints
+     - ``dfe6_func.sdc``, ``dfe6_shift.sdc``
+     - ``current_design``
+     - ``flow/handoff.tcl``
+   * - Power report
+     - ``dfe6_power.rpt``
+     - title line
+     - ``make handoff-power``
+   * - RTL wrapper
+     - ``dfe6.sv``
+     - module
+     - written as ``phy/dfe6.sv``
+
+The other files (``dfe6_views.txt``, ``dfe6_views.sdc``, the power JSON
+files and ``dfe6_spares.txt``) carry the name in their file names only. A
+timing session that reads the constraints into the layout, whose top is
+``dfe``, warns that ``current_design`` stays the top module and goes on.
+
+Every view is read back by the checks of the hand-off section, under the new
+name, and ``make check-handoff-files`` adds two checks:
+
+- ``scripts/check_view_names.py`` lists each view with the names that it
+  carries and fails when one of them differs from ``HANDOFF_NAME``, when a
+  view is missing, or when another file of the folder is not named after the
+  macro.
+- ``scripts/compare_views.py`` holds the renamed views to the signed-off
+  files. The GDS must have the same cells, layers, shapes, instances and
+  properties once its top cell is given the name ``dfe`` again in memory. The
+  SPEF and DEF must equal the final ones line by line, except the one line
+  that names the design. A view that keeps the name ``dfe`` must be a copy
+  byte for byte, as before.
+
+The equivalence check proves ``dfe6.v`` against the RTL with the reference
+top ``dfe`` and the netlist top ``dfe6`` (``EQUIV_TOP``). ``make
+check-handoff-cases`` leaves one view at a time with the other name (the GDS
+top cell, the netlist module, the LEF ``MACRO`` line, the Liberty cell, the
+SPEF, the constraints and the DEF) and requires the name check to refuse
+each. A GDS short of one shape and a DEF with one cell moved by 1 nm must be
+refused by the comparison. For ``dfe`` the same cases carry ``dfe6``.
+
+The wrapper
+~~~~~~~~~~~
+
+``phy/dfe6.sv`` holds a module ``dfe6`` with the ports of ``dfe``
+(Plasencia-DFE interface, section Ports), which instantiates ``dfe`` with
+``NUM_REGIONS`` set to 6 by parameter. It belongs to no design description, so the signed-off RTL
+is unchanged. A top reads it with the RTL of the release and without the
+macros of the design descriptions. Its hierarchy has one level more than the
+flat netlist (``u_dfe``).
+
+``make check-handoff-wrapper``, part of ``make check-handoff`` when the
+wrapper is delivered, lints the wrapper with Verilator and runs
+``phy/dfe6_tb.sv`` in the simulator, both without macros. The testbench reads
+the ID register through the ring twice and expects 0xDF06, which holds the
+region count. The name check also requires the wrapper's ports to be the pins
+of the abstract, each passed to the pin of the same name of ``dfe``. A copy of
+the wrapper with ``NUM_REGIONS`` at 4 reads 0xDF04 and is refused
+(``handoff_wrapper_regions``), and one with the two reset pins swapped, which
+lints and reads the ID, is refused by the port check
+(``handoff_wrapper_swapped``).
+
+Results
+~~~~~~~
+
+The figures below are from the layout of commit 4c607d6 in
+``build/dfe6/flow``, handed off and read back by ``make release MACRO=dfe6``
+in 7 min 8 s with four threads. The SRAM figures rest on the typical-only
+view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Names
+     - every view, the DEF and the wrapper carry ``dfe6``
+   * - GDS against the signed-off GDS
+     - 109 cells and 40 layers, every shape the same
+   * - SPEF and DEF against the final ones
+     - 2,969,333 and 2,049,121 lines, one design line renamed in each
+   * - Abstract
+     - 185.328 x 123.66 um, 175 signal pins, supplies on M8, M1 to M7 closed
+   * - Timing models
+     - area 22,917.66 um2, 1,360 values a corner, largest difference +0.60 ps
+       at SS and -0.46 ps at FF
+   * - Netlist
+     - equivalent to the RTL (tops ``dfe`` and ``dfe6``), 282,041 fill and
+       tap cells dropped
+   * - Power at TT (estimate)
+     - whole block 60.11 mW at full load with 18.0 mW in the SRAMs,
+       standard cells idle at 1.87% of full load
+   * - Wrapper
+     - ID 0xDF06, lint clean
+   * - ``make check-handoff-cases MACRO=dfe6``
+     - 24 cases refused for their rule in 152 s
+
+``make phy-trial MACRO=dfe6`` reads the macro's name from the abstract of
+``build/dfe6/handoff`` and sizes its top from it: 935.712 x 149.58 um, four
+copies R0 at a slot pitch of 232.848 um, with the top's core clock at 941 ps.
+It placed, routed and timed them with 0 overflow, 0 router markers and 130
+cells added, met every class at SS and FF in both modes (worst setup
++183.6 ps on ``eq`` in func, worst hold +0.7 ps at the scan input), and
+reached a ``core_clk`` spread of 9.1 ps at SS and 7.1 ps at FF. With
+60.11 mW a copy and bumps at 50 um the top dropped 0.720% on VDD and 0.864%
+on VSS, within its 1.0% share but closer to it than ``dfe`` (0.49% and
+0.68%). ``make phy-trial-cases MACRO=dfe6`` refused its five cases.
+
+The views of ``dfe`` and ``dfe_1200`` written by these scripts were compared
+with those of the committed scripts of commit 6af770c, both from copies of
+the same two layouts. All ten views of each grade had the same SHA-256, and
+the checksum lists differed only in their line of writing. The power reports
+were the same, and the views of ``dfe_1200`` equal those of its release
+folder. The PHY trial of ``dfe_1200`` gave the same DEF and reports as
+before.

@@ -165,20 +165,27 @@ eco:
 # HAND-OFF VIEWS
 # Each Liberty corner is written in a session of its own, and the constraints of both modes in a third.
 # The kit has one extraction corner, so both SPEF files are copies of the one extraction.
+# The layout's top module is dfe in every configuration, and the views take HANDOFF_NAME as they are
+# written: dfe for both grades, dfe6 for the six-region derivative, whose views also carry its DEF.
+HANDOFF_NAME ?= $(MACRO)
+HANDOFF_RENAMED := $(filter-out dfe,$(HANDOFF_NAME))
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_LOG_DIR ?= $(FLOW_DIR)/logs
+HANDOFF_WRITTEN = $(addprefix $(HANDOFF_NAME),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc \
+  _shift.sdc $(if $(HANDOFF_RENAMED),.def))
 handoff: $(FLOW_DIR)/6_final.gds
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOG_DIR)
-	rm -f $(HANDOFF_DIR)/dfe.spef $(HANDOFF_DIR)/dfe.sdc
+	rm -f $(HANDOFF_DIR)/$(HANDOFF_NAME).spef $(HANDOFF_DIR)/$(HANDOFF_NAME).sdc
 	for session in slow fast modes; do \
-	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SESSION=$$session $(PNR_RUN) flow/handoff.tcl \
+	  HANDOFF_NAME=$(HANDOFF_NAME) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SESSION=$$session $(PNR_RUN) flow/handoff.tcl \
 	    > $(HANDOFF_LOG_DIR)/handoff_$$session.log 2>&1 || { tail -20 $(HANDOFF_LOG_DIR)/handoff_$$session.log; exit 1; }; \
 	done
-	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/dfe.gds
+	$(PYTHON_EXE) flow/handoff_gds.py --gds $(FLOW_DIR)/6_final.gds --name $(HANDOFF_NAME) \
+	  --out $(HANDOFF_DIR)/$(HANDOFF_NAME).gds
 	{ echo "layout $$(date -u -r $(FLOW_DIR)/6_final.odb '+%Y-%m-%d %H:%M UTC')"; \
 	  echo "written $$(date -u '+%Y-%m-%d %H:%M UTC') at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow constraints || echo ', flow or constraints changed since')"; \
-	  cd $(HANDOFF_DIR) && sha256sum dfe.gds dfe.lef dfe.v dfe_slow.lib dfe_fast.lib dfe_slow.spef dfe_fast.spef dfe_func.sdc dfe_shift.sdc; \
-	} > $(HANDOFF_DIR)/dfe_views.txt
+	  cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_WRITTEN); \
+	} > $(HANDOFF_DIR)/$(HANDOFF_NAME)_views.txt
 	ls -l $(HANDOFF_DIR)
 
 # CLOCK REPORT

@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 # COPY POWER
 # The copies' views carry no power, so each copy is given the block's
 # full-load power from its power report.
-set power_file [setting_from_env PHY_FULL_POWER $views_dir/dfe_power_full.json]
+set power_file [setting_from_env PHY_FULL_POWER $views_dir/${copy_master}_power_full.json]
 set channel [open $power_file]
 set text [read $channel]
 close $channel

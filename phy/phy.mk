@@ -4,7 +4,10 @@
 
 PHY_VIEWS ?= $(BUILD)/handoff
 PHY_DIR ?= $(BUILD)/phy
-PHY_FULL_POWER ?= $(firstword $(wildcard $(BUILD)/checks/idle_power/full.rpt.json) $(PHY_VIEWS)/dfe_power_full.json)
+# The macro takes its name from its abstract, the one LEF of the views.
+PHY_LEF = $(wildcard $(PHY_VIEWS)/*.lef)
+PHY_MACRO = $(if $(PHY_LEF),$(shell sed -n 's/^MACRO \([^ ]*\) *$$/\1/p' $(PHY_LEF)))
+PHY_FULL_POWER ?= $(firstword $(wildcard $(BUILD)/checks/idle_power/full.rpt.json) $(PHY_VIEWS)/$(PHY_MACRO)_power_full.json)
 export PHY_VIEWS PHY_DIR PHY_FULL_POWER
 
 PHY_SESSIONS = func_slow func_fast shift_slow shift_fast
@@ -26,7 +29,7 @@ phy-trial:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory phy-netlist phy-floorplan phy-route phy-timing phy-ir || exit 1; \
 	echo "phy-trial: $$(( $$(date +%s) - start )) s" | tee $(PHY_DIR)/logs/phy_trial.time
-	@{ echo "views $$(realpath $(PHY_VIEWS)), power $(PHY_FULL_POWER), commit $$(git rev-parse --short HEAD)"; \
+	@{ echo "macro $(PHY_MACRO), views $$(realpath $(PHY_VIEWS)), power $(PHY_FULL_POWER), commit $$(git rev-parse --short HEAD)"; \
 	  cat $(PHY_DIR)/reports/1_floorplan_summary.rpt $(PHY_DIR)/reports/2_route_summary.rpt; \
 	  for session in $(PHY_SESSIONS); do cat $(PHY_DIR)/reports/3_timing_$$session.rpt; done; \
 	  cat $(PHY_DIR)/reports/4_ir_summary.rpt; } > $(PHY_DIR)/reports/phy_summary.rpt
@@ -34,7 +37,7 @@ phy-trial:
 
 phy-netlist:
 	@mkdir -p $(PHY_DIR)/logs
-	$(PYTHON) phy/netlist.py --lef $(PHY_VIEWS)/dfe.lef --out $(PHY_DIR)/phy_trial.v
+	$(PYTHON) phy/netlist.py --lef "$(PHY_LEF)" --out $(PHY_DIR)/phy_trial.v
 
 phy-floorplan:
 	@mkdir -p $(PHY_DIR)/logs
@@ -88,23 +91,25 @@ endef
 
 define phy_case_views
 rm -rf $(PHY_CASES_DIR)/$(1); mkdir -p $(PHY_CASES_DIR)/$(1)/views; \
-ln -s $$(realpath $(PHY_VIEWS))/dfe_slow.lib $$(realpath $(PHY_VIEWS))/dfe_fast.lib $(PHY_CASES_DIR)/$(1)/views/
+ln -s $$(realpath $(PHY_VIEWS))/$(PHY_MACRO)_slow.lib $$(realpath $(PHY_VIEWS))/$(PHY_MACRO)_fast.lib $(PHY_CASES_DIR)/$(1)/views/
 endef
 
 phy-trial-cases: $(PHY_DIR)/2_route.odb
 	@mkdir -p $(PHY_CASES_DIR)
-	@$(call phy_case_views,m9_pins); cp tests/cases/phy_copy_m9_pins.lef $(PHY_CASES_DIR)/m9_pins/views/dfe.lef; \
+	@$(call phy_case_views,m9_pins); \
+	sed 's/^\(MACRO\|END\|  FOREIGN\) dfe\b/\1 $(PHY_MACRO)/' tests/cases/phy_copy_m9_pins.lef \
+	  > $(PHY_CASES_DIR)/m9_pins/views/$(PHY_MACRO).lef; \
 	$(call phy_refused,m9_pins,phy-netlist phy-floorplan,PDN-0233)
 	@$(call phy_case_views,stub); \
-	$(PYTHON) tests/cases/phy_case_lef.py stub $(PHY_VIEWS)/dfe.lef $(PHY_CASES_DIR)/stub/views/dfe.lef 16.0; \
+	$(PYTHON) tests/cases/phy_case_lef.py stub $(PHY_LEF) $(PHY_CASES_DIR)/stub/views/$(PHY_MACRO).lef 16.0; \
 	$(call phy_refused,stub,phy-netlist phy-floorplan,VDD strap at y = .* has no via from M9)
 	@$(call phy_case_views,mirrored); \
-	$(PYTHON) tests/cases/phy_case_lef.py mirrored $(PHY_VIEWS)/dfe.lef $(PHY_CASES_DIR)/mirrored/views/dfe.lef; \
+	$(PYTHON) tests/cases/phy_case_lef.py mirrored $(PHY_LEF) $(PHY_CASES_DIR)/mirrored/views/$(PHY_MACRO).lef; \
 	$(call phy_refused,mirrored,phy-netlist phy-floorplan,illegal placement of copy 0: eq_valid on the east edge)
-	@$(call phy_case_views,eq_late); cp $(PHY_VIEWS)/dfe.lef $(PHY_CASES_DIR)/eq_late/views/; \
+	@$(call phy_case_views,eq_late); cp $(PHY_LEF) $(PHY_CASES_DIR)/eq_late/views/; \
 	cp $(PHY_DIR)/2_route.odb $(PHY_DIR)/2_route.spef $(PHY_CASES_DIR)/eq_late/; \
 	$(call phy_refused,eq_late,phy-timing PHY_SESSIONS=func_slow,eq$(comma) port 0: max slack,PHY_SDC=tests/cases/phy_eq_late.sdc)
-	@$(call phy_case_views,sparse_bumps); cp $(PHY_VIEWS)/dfe.lef $(PHY_CASES_DIR)/sparse_bumps/views/; \
+	@$(call phy_case_views,sparse_bumps); cp $(PHY_LEF) $(PHY_CASES_DIR)/sparse_bumps/views/; \
 	cp $(PHY_DIR)/2_route.odb $(PHY_DIR)/2_route.spef $(PHY_CASES_DIR)/sparse_bumps/; \
 	$(call phy_refused,sparse_bumps,phy-ir,over the top's share,PHY_BUMP_PITCH=100)
 

@@ -3,12 +3,24 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 # PATHS
 set phy_dir [file normalize [setting_from_env PHY_DIR $root_dir/build/phy]]
 set views_dir [file normalize [setting_from_env PHY_VIEWS $root_dir/build/handoff]]
-set copy_lef $views_dir/dfe.lef
-set copy_libs [dict create slow $views_dir/dfe_slow.lib fast $views_dir/dfe_fast.lib]
 set phy_netlist $phy_dir/phy_trial.v
 set phy_top phy_trial
-set copy_master dfe
 set copy_count 4
+
+# COPY VIEWS
+# The macro takes its name from its abstract, the one LEF of the views.
+set copy_lef [glob -nocomplain -directory $views_dir *.lef]
+if {[llength $copy_lef] != 1} {
+  error "$views_dir holds [llength $copy_lef] LEF files, not the one abstract"
+}
+set channel [open $copy_lef]
+set macros [regexp -all -inline -line {^MACRO (\S+)\s*$} [read $channel]]
+close $channel
+if {[llength $macros] != 2} {
+  error "$copy_lef holds [expr {[llength $macros] / 2}] macros, not one"
+}
+set copy_master [lindex $macros 1]
+set copy_libs [dict create slow $views_dir/${copy_master}_slow.lib fast $views_dir/${copy_master}_fast.lib]
 
 # FLOORPLAN
 # One row of copies from west to east, port 0 first, all R0. Each copy has

@@ -2,15 +2,19 @@
 # Each view in the hand-off folder is read back and held to the layout it came from. The checks read the
 # flow's results and the hand-off files and never rebuild them.
 
+HANDOFF_NAME ?= $(MACRO)
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check
 HANDOFF_FLOW_DIR ?= $(BUILD)/flow
+HANDOFF_VIEW = $(HANDOFF_DIR)/$(HANDOFF_NAME)
 # The layer of the supply pins is read from the grid script, which must be the one that built the layout.
 HANDOFF_PDN ?= flow/pdn.tcl
-HANDOFF_POWER_RUN ?= $(BUILD)/checks/idle_power
+HANDOFF_POWER_RUN ?= $(POWER_DIR)
 HANDOFF_CORNERS := slow fast
-HANDOFF_VIEWS := dfe.gds dfe.lef dfe.v $(foreach corner,$(HANDOFF_CORNERS),dfe_$(corner).lib dfe_$(corner).spef) \
-  dfe_func.sdc dfe_shift.sdc slices.tcl slices.tsv dfe_power.rpt
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_NAME),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+  _func.sdc _shift.sdc _power.rpt $(if $(HANDOFF_RENAMED),.def)) slices.tcl slices.tsv
+# A derivative comes with an RTL wrapper of its own name, which sets its parameters on dfe.
+HANDOFF_WRAPPER = $(wildcard phy/$(HANDOFF_NAME).sv)
 
 # The model may differ from the layout by the larger of these. Setup and hold tables are rounded to
 # 0.01 ps and the load axis is interpolated between 2.88 and 23.04 fF, which took at most 0.7 ps on
@@ -18,7 +22,7 @@ HANDOFF_VIEWS := dfe.gds dfe.lef dfe.v $(foreach corner,$(HANDOFF_CORNERS),dfe_$
 LIBERTY_TOLERANCE := --tolerance-ps 2 --tolerance-pct 1 --cap-tolerance-ff 0.01
 
 .PHONY: handoff-power check-handoff check-handoff-files check-handoff-lef check-handoff-liberty \
-  check-handoff-netlist check-handoff-power check-handoff-cases
+  check-handoff-netlist check-handoff-power check-handoff-wrapper check-handoff-cases
 
 # $(call handoff_refusal,NAME,COMMAND,WORD): COMMAND must fail and print WORD
 define handoff_refusal
@@ -46,91 +50,158 @@ handoff-power:
 	    || { tail -20 $(HANDOFF_POWER_DIR)/$$window.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/power_report.py --run-dir $(HANDOFF_POWER_DIR) --sim-log $(HANDOFF_POWER_RUN)/sim.log \
-	  --layout $(HANDOFF_FLOW_DIR)/6_final.odb --spef $(HANDOFF_FLOW_DIR)/6_final.spef --out $(HANDOFF_DIR)/dfe_power.rpt
+	  --layout $(HANDOFF_FLOW_DIR)/6_final.odb --spef $(HANDOFF_FLOW_DIR)/6_final.spef --design $(HANDOFF_NAME) \
+	  --out $(HANDOFF_VIEW)_power.rpt
 
 # CHECKS
-check-handoff: check-handoff-files check-handoff-lef check-handoff-liberty check-handoff-netlist check-handoff-power
+check-handoff: check-handoff-files check-handoff-lef check-handoff-liberty check-handoff-netlist check-handoff-power \
+  $(if $(HANDOFF_WRAPPER),check-handoff-wrapper)
 
-# Every view is there, and the GDS and SPEF files are the flow's own.
+# Every view is there and carries the macro's name. The GDS, SPEF and DEF are the flow's own but for that
+# name: a view of the top module's own name must be a copy byte for byte, and a renamed GDS must hold the
+# same cells, layers, shapes and instances once its top cell takes the name dfe again.
+COMPARE_VIEW = $(PYTHON_EXE) scripts/compare_views.py $(1) --signed-off $(HANDOFF_FLOW_DIR)/$(2) --view $(3) \
+  --name $(HANDOFF_NAME)
 check-handoff-files:
 	@$(call need,$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)))
-	cmp $(HANDOFF_FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/dfe.gds
-	for corner in $(HANDOFF_CORNERS); do cmp $(HANDOFF_FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/dfe_$$corner.spef || exit 1; done
+	$(PYTHON_EXE) scripts/check_view_names.py --dir $(HANDOFF_DIR) --name $(HANDOFF_NAME) \
+	  $(if $(HANDOFF_WRAPPER),--wrapper)
+	$(call COMPARE_VIEW,gds,6_final.gds,$(HANDOFF_VIEW).gds)
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call COMPARE_VIEW,text,6_final.spef,$(HANDOFF_VIEW)_$$corner.spef) || exit 1; \
+	done
+	$(if $(HANDOFF_RENAMED),$(call COMPARE_VIEW,text,6_final.def,$(HANDOFF_VIEW).def))
 
 check-handoff-lef:
-	@$(call need,$(HANDOFF_DIR)/dfe.lef $(HANDOFF_FLOW_DIR)/6_final.def)
-	$(PYTHON) scripts/check_lef.py --lef $(HANDOFF_DIR)/dfe.lef --def $(HANDOFF_FLOW_DIR)/6_final.def \
-	  --settings flow/settings.tcl --pdn $(HANDOFF_PDN)
+	@$(call need,$(HANDOFF_VIEW).lef $(HANDOFF_FLOW_DIR)/6_final.def)
+	$(PYTHON) scripts/check_lef.py --lef $(HANDOFF_VIEW).lef --def $(HANDOFF_FLOW_DIR)/6_final.def \
+	  --settings flow/settings.tcl --pdn $(HANDOFF_PDN) --macro $(HANDOFF_NAME)
 
 # The block's own port timing at each corner, one session a corner, with the hand-off SPEF of that corner.
 # The same sessions read back the constraints of both modes.
 HANDOFF_TIMING_DIR := $(HANDOFF_CHECK_DIR)/liberty
 $(HANDOFF_TIMING_DIR)/%.tsv: FORCE
-	@$(call need,$(HANDOFF_FLOW_DIR)/6_final.odb $(HANDOFF_DIR)/dfe_$*.spef $(HANDOFF_DIR)/dfe_func.sdc \
-	  $(HANDOFF_DIR)/dfe_shift.sdc)
+	@$(call need,$(HANDOFF_FLOW_DIR)/6_final.odb $(HANDOFF_VIEW)_$*.spef $(HANDOFF_VIEW)_func.sdc \
+	  $(HANDOFF_VIEW)_shift.sdc)
 	@mkdir -p $(HANDOFF_TIMING_DIR)
-	LIBERTY_CHECK_CORNER=$* LIBERTY_CHECK_OUT=$@ LIBERTY_CHECK_SPEF=$(HANDOFF_DIR)/dfe_$*.spef \
-	  LIBERTY_CHECK_MODES="func $(HANDOFF_DIR)/dfe_func.sdc shift $(HANDOFF_DIR)/dfe_shift.sdc" \
+	LIBERTY_CHECK_CORNER=$* LIBERTY_CHECK_OUT=$@ LIBERTY_CHECK_SPEF=$(HANDOFF_VIEW)_$*.spef \
+	  LIBERTY_CHECK_MODES="func $(HANDOFF_VIEW)_func.sdc shift $(HANDOFF_VIEW)_shift.sdc" \
 	  $(PNR_RUN) scripts/check_liberty.tcl > $(HANDOFF_TIMING_DIR)/$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_TIMING_DIR)/$*.log; exit 1; }
 	grep -E "^(func|shift): read" $(HANDOFF_TIMING_DIR)/$*.log
 
 check-handoff-liberty: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TIMING_DIR)/$(corner).tsv)
-	@$(call need,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dfe_$(corner).lib))
+	@$(call need,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(corner).lib))
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(PYTHON) scripts/check_liberty.py --liberty $(HANDOFF_DIR)/dfe_$$corner.lib --corner $$corner \
+	  $(PYTHON) scripts/check_liberty.py --liberty $(HANDOFF_VIEW)_$$corner.lib --corner $$corner \
 	    --timing $(HANDOFF_TIMING_DIR)/$$corner.tsv --def $(HANDOFF_FLOW_DIR)/6_final.def --sdc constraints/dfe_func.sdc \
-	    $(LIBERTY_TOLERANCE) || exit 1; \
+	    --cell $(HANDOFF_NAME) $(LIBERTY_TOLERANCE) || exit 1; \
 	done
 
-# The equivalence check of the placed netlist, on the hand-off netlist in a folder of its own. Synthesis
-# is never started from here, since its stages only guide the proof.
+# The equivalence check of the placed netlist, on the hand-off netlist in a folder of its own, with the
+# RTL's top dfe against the netlist's module of the macro's name. Synthesis is never started from here,
+# since its stages only guide the proof.
 check-handoff-netlist:
-	@$(call need,$(HANDOFF_DIR)/dfe.v $(SYNTH_NETLIST))
-	$(MAKE) --no-print-directory -o $(SYNTH_NETLIST) equiv EQUIV_NETLIST=$(HANDOFF_DIR)/dfe.v \
-	  EQUIV_DIR=$(HANDOFF_CHECK_DIR)/equiv
+	@$(call need,$(HANDOFF_VIEW).v $(SYNTH_NETLIST))
+	$(MAKE) --no-print-directory -o $(SYNTH_NETLIST) equiv EQUIV_NETLIST=$(HANDOFF_VIEW).v \
+	  EQUIV_DIR=$(HANDOFF_CHECK_DIR)/equiv EQUIV_TOP=$(HANDOFF_NAME)
+	grep -h "_top:" $(HANDOFF_CHECK_DIR)/equiv/job.yaml
 
 check-handoff-power:
-	@$(call need,$(HANDOFF_DIR)/dfe_power.rpt $(HANDOFF_DIR)/dfe.v)
-	$(PYTHON) scripts/power_report.py --check $(HANDOFF_DIR)/dfe_power.rpt --netlist $(HANDOFF_DIR)/dfe.v \
+	@$(call need,$(HANDOFF_VIEW)_power.rpt $(HANDOFF_VIEW).v)
+	$(PYTHON) scripts/power_report.py --check $(HANDOFF_VIEW)_power.rpt --netlist $(HANDOFF_VIEW).v \
 	  --sdc constraints/dfe_func.sdc
 
+# RTL WRAPPER
+# The wrapper is read with the RTL and none of the design description's macros, as a top that
+# instantiates it would read it, so the region count must come from its own parameter. Its testbench
+# reads the ID register, which holds the region count, through the ring.
+HANDOFF_WRAPPER_DIR := $(HANDOFF_CHECK_DIR)/wrapper
+HANDOFF_WRAPPER_FILES = $(RTL) models/fakeram7_128x64.sv tb/dfe_kit_cells.sv
+check-handoff-wrapper: RTL_DEFINES :=
+check-handoff-wrapper:
+	@$(call need,$(HANDOFF_VIEW).sv phy/$(HANDOFF_NAME)_tb.sv)
+	@mkdir -p $(HANDOFF_WRAPPER_DIR)
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module $(HANDOFF_NAME) $(HANDOFF_VIEW).sv $(HANDOFF_WRAPPER_FILES)
+	printf "%s\n" $(abspath phy/$(HANDOFF_NAME)_tb.sv $(HANDOFF_VIEW).sv $(HANDOFF_WRAPPER_FILES)) \
+	  > $(HANDOFF_WRAPPER_DIR)/files.f
+	$(call check_sim,$(HANDOFF_WRAPPER_DIR),$(HANDOFF_NAME)_tb); status=$$?; \
+	  grep -E "ID|passed" $(HANDOFF_WRAPPER_DIR)/sim.log; \
+	  [ $$status -eq 0 ] && grep -q "^[0-9]* passed, 0 failed" $(HANDOFF_WRAPPER_DIR)/sim.log
+
 # BAD INPUTS
-# Copies of the hand-off views, each broken in one way, must be refused for it.
+# Copies of the hand-off views, each broken in one way, must be refused for it. The name cases leave one
+# view with another name: dfe in the views of a renamed macro, as the flow writes them, and dfe6 in those
+# of dfe.
 HANDOFF_CASES := $(HANDOFF_CHECK_DIR)/cases
 HANDOFF_CASE_BUDGET ?= 900
+HANDOFF_OTHER_NAME = $(if $(HANDOFF_RENAMED),dfe,dfe6)
 LEF_CASE = $(PYTHON) scripts/check_lef.py --def $(HANDOFF_FLOW_DIR)/6_final.def --settings flow/settings.tcl \
-  --pdn $(HANDOFF_PDN) --lef $(HANDOFF_CASES)/handoff_lef
+  --pdn $(HANDOFF_PDN) --macro $(HANDOFF_NAME) --lef $(HANDOFF_CASES)/handoff_lef
 LIBERTY_CASE = $(PYTHON) scripts/check_liberty.py --corner slow --timing $(HANDOFF_TIMING_DIR)/slow.tsv \
-  --def $(HANDOFF_FLOW_DIR)/6_final.def --sdc constraints/dfe_func.sdc $(LIBERTY_TOLERANCE) \
+  --def $(HANDOFF_FLOW_DIR)/6_final.def --sdc constraints/dfe_func.sdc --cell $(HANDOFF_NAME) $(LIBERTY_TOLERANCE) \
   --liberty $(HANDOFF_CASES)/handoff_liberty_slow
-POWER_CASE = $(PYTHON) scripts/power_report.py --netlist $(HANDOFF_DIR)/dfe.v --sdc constraints/dfe_func.sdc \
+POWER_CASE = $(PYTHON) scripts/power_report.py --netlist $(HANDOFF_VIEW).v --sdc constraints/dfe_func.sdc \
   --check $(HANDOFF_CASES)/handoff_power
+NAMES_CASE = $(PYTHON_EXE) scripts/check_view_names.py --name $(HANDOFF_NAME) --dir $(HANDOFF_CASES)/handoff_names
+NAMES_REFUSAL = ^name: .* carries $(HANDOFF_OTHER_NAME)
 
-check-handoff-cases: $(HANDOFF_TIMING_DIR)/slow.tsv
-	@$(call need,$(addprefix $(HANDOFF_DIR)/,dfe.lef dfe_slow.lib dfe_slow.spef dfe.v dfe_power.rpt))
+check-handoff-cases: $(HANDOFF_TIMING_DIR)/slow.tsv $(if $(HANDOFF_WRAPPER),check-handoff-wrapper-case)
+	@$(call need,$(addprefix $(HANDOFF_VIEW),.gds .lef _slow.lib _slow.spef .v _power.rpt))
 	@mkdir -p $(HANDOFF_CASES)
-	head -c 1000000 $(HANDOFF_DIR)/dfe_slow.spef > $(HANDOFF_CASES)/handoff_files_short.spef
-	$(call handoff_refusal,handoff_files_short,cmp $(HANDOFF_FLOW_DIR)/6_final.spef $(HANDOFF_CASES)/handoff_files_short.spef,EOF)
+	head -c 1000000 $(HANDOFF_VIEW)_slow.spef > $(HANDOFF_CASES)/handoff_files_short.spef
+	$(call handoff_refusal,handoff_files_short,$(call COMPARE_VIEW,text,6_final.spef,$(HANDOFF_CASES)/handoff_files_short.spef),goes on)
 
-	$(PYTHON) tests/cases/handoff_lef_cases.py --lef $(HANDOFF_DIR)/dfe.lef --out $(HANDOFF_CASES)
+	$(PYTHON_EXE) tests/cases/handoff_rename_cases.py --dir $(HANDOFF_DIR) --name $(HANDOFF_NAME) \
+	  --other $(HANDOFF_OTHER_NAME) --out $(HANDOFF_CASES)
+	$(call handoff_refusal,handoff_names_gds,$(NAMES_CASE)_gds,$(NAMES_REFUSAL))
+	$(call handoff_refusal,handoff_names_netlist,$(NAMES_CASE)_netlist,$(NAMES_REFUSAL))
+	$(call handoff_refusal,handoff_names_lef,$(NAMES_CASE)_lef,$(NAMES_REFUSAL))
+	$(call handoff_refusal,handoff_names_liberty,$(NAMES_CASE)_liberty,$(NAMES_REFUSAL))
+	$(call handoff_refusal,handoff_names_spef,$(NAMES_CASE)_spef,$(NAMES_REFUSAL))
+	$(call handoff_refusal,handoff_names_sdc,$(NAMES_CASE)_sdc,$(NAMES_REFUSAL))
+	$(if $(HANDOFF_RENAMED),$(call handoff_refusal,handoff_names_def,$(NAMES_CASE)_def,$(NAMES_REFUSAL)))
+	$(call handoff_refusal,handoff_names_wrong,$(PYTHON_EXE) scripts/check_view_names.py --dir $(HANDOFF_DIR) \
+	  --name $(HANDOFF_OTHER_NAME),^missing: )
+	$(call handoff_refusal,handoff_compare_shape,$(call COMPARE_VIEW,gds,6_final.gds,$(HANDOFF_CASES)/handoff_compare_shape.gds),$(if $(HANDOFF_RENAMED),^shapes: 1 ,^bytes:))
+	$(if $(HANDOFF_RENAMED),$(call handoff_refusal,handoff_compare_moved,$(call COMPARE_VIEW,text,6_final.def,$(HANDOFF_CASES)/handoff_compare_moved.def),^line ))
+
+	$(PYTHON) tests/cases/handoff_lef_cases.py --lef $(HANDOFF_VIEW).lef --out $(HANDOFF_CASES)
 	$(call handoff_refusal,handoff_lef_size,$(LEF_CASE)_size.lef,^size:)
 	$(call handoff_refusal,handoff_lef_edge,$(LEF_CASE)_edge.lef,^edge:)
 	$(call handoff_refusal,handoff_lef_supply,$(LEF_CASE)_supply.lef,^supply:)
 	$(call handoff_refusal,handoff_lef_obstruction,$(LEF_CASE)_obstruction.lef,^obstruction:)
 
-	$(PYTHON) tests/cases/handoff_liberty_cases.py --liberty $(HANDOFF_DIR)/dfe_slow.lib --out $(HANDOFF_CASES) \
-	  --stem handoff_liberty_slow
+	$(PYTHON) tests/cases/handoff_liberty_cases.py --liberty $(HANDOFF_VIEW)_slow.lib --out $(HANDOFF_CASES) \
+	  --stem handoff_liberty_slow --cell $(HANDOFF_NAME)
 	$(call handoff_refusal,handoff_liberty_area,$(LIBERTY_CASE)_area.lib,^area:)
 	$(call handoff_refusal,handoff_liberty_arcs,$(LIBERTY_CASE)_arcs.lib,^arcs:)
 	$(call handoff_refusal,handoff_liberty_capacitance,$(LIBERTY_CASE)_capacitance.lib,^capacitance:)
 	$(call handoff_refusal,handoff_liberty_values,$(LIBERTY_CASE)_values.lib,^values:)
 
-	$(PYTHON) tests/cases/handoff_power_cases.py --report $(HANDOFF_DIR)/dfe_power.rpt --out $(HANDOFF_CASES)
+	$(PYTHON) tests/cases/handoff_power_cases.py --report $(HANDOFF_VIEW)_power.rpt --out $(HANDOFF_CASES)
 	$(call handoff_refusal,handoff_power_branch,$(POWER_CASE)_branch.rpt,^branch:)
 	$(call handoff_refusal,handoff_power_sum,$(POWER_CASE)_sum.rpt,^sum:)
 
-	$(PYTHON) tests/cases/handoff_netlist_invert.py --netlist $(HANDOFF_DIR)/dfe.v --out $(HANDOFF_CASES)/handoff_netlist_invert.v
+	$(PYTHON) tests/cases/handoff_netlist_invert.py --netlist $(HANDOFF_VIEW).v --out $(HANDOFF_CASES)/handoff_netlist_invert.v
 	$(call handoff_refusal,handoff_netlist_invert,$(MAKE) --no-print-directory -o $(SYNTH_NETLIST) equiv \
 	  EQUIV_NETLIST=$(HANDOFF_CASES)/handoff_netlist_invert.v EQUIV_DIR=$(HANDOFF_CHECK_DIR)/equiv_case \
-	  EQUIV_BUDGET=$(HANDOFF_CASE_BUDGET),$(EQUIV_DIFFERENCE))
+	  EQUIV_TOP=$(HANDOFF_NAME) EQUIV_BUDGET=$(HANDOFF_CASE_BUDGET),$(EQUIV_DIFFERENCE))
+
+# The wrapper with the region count of dfe reads the ID of four regions, and one with the two resets
+# swapped still lints and reads the ID but is refused by the port check of the names.
+.PHONY: check-handoff-wrapper-case
+check-handoff-wrapper-case:
+	@$(call need,$(HANDOFF_VIEW).sv $(HANDOFF_VIEW).lef)
+	@rm -rf $(HANDOFF_CASES)/handoff_wrapper_swapped; mkdir -p $(HANDOFF_CASES)/handoff_wrapper_swapped
+	ln -s $(abspath $(filter-out %.sv,$(wildcard $(HANDOFF_DIR)/*))) $(HANDOFF_CASES)/handoff_wrapper_swapped/
+	sed -f tests/cases/handoff_wrapper_swapped.sed $(HANDOFF_VIEW).sv > $(HANDOFF_CASES)/handoff_wrapper_swapped/$(HANDOFF_NAME).sv
+	$(call handoff_refusal,handoff_wrapper_swapped,$(PYTHON_EXE) scripts/check_view_names.py --name $(HANDOFF_NAME) \
+	  --dir $(HANDOFF_CASES)/handoff_wrapper_swapped --wrapper,^wrapper: pin core_rst_n of dfe is driven by ring_rst_n)
+	@mkdir -p $(HANDOFF_CASES)/handoff_wrapper_regions
+	sed -f tests/cases/handoff_wrapper_regions.sed $(HANDOFF_VIEW).sv \
+	  > $(HANDOFF_CASES)/handoff_wrapper_regions/$(HANDOFF_NAME).sv
+	@! cmp -s $(HANDOFF_VIEW).sv $(HANDOFF_CASES)/handoff_wrapper_regions/$(HANDOFF_NAME).sv \
+	  || { echo "the case changed nothing"; exit 1; }
+	$(call handoff_refusal,handoff_wrapper_regions,$(MAKE) --no-print-directory check-handoff-wrapper \
+	  HANDOFF_DIR=$(HANDOFF_CASES)/handoff_wrapper_regions HANDOFF_CHECK_DIR=$(HANDOFF_CASES)/handoff_wrapper_regions,want df06)

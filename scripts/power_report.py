@@ -69,7 +69,7 @@ def write_report(options):
     bounds = window_bounds(options.sim_log)
     layout_date = datetime.datetime.fromtimestamp(os.path.getmtime(options.layout), datetime.timezone.utc)
     lines = [
-        "dfe power at the typical corner (TT)",
+        f"{options.design} power at the typical corner (TT)",
         "",
         f"layout       {options.layout}, {layout_date:%Y-%m-%d %H:%M} UTC",
         f"parasitics   {options.spef}",
@@ -228,6 +228,7 @@ def main():
     parser.add_argument("--layout", help="the routed database the power runs read")
     parser.add_argument("--spef", help="the parasitics the power runs read")
     parser.add_argument("--out", help="report to write")
+    parser.add_argument("--design", default="dfe", help="name of the macro that the report is for")
     parser.add_argument("--min-annotated-pct", type=float, default=95.0)
     parser.add_argument("--check", help="report to read back")
     parser.add_argument("--netlist", help="netlist, for the root clock gates")

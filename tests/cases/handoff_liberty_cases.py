@@ -30,13 +30,14 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--stem", required=True, help="name of the written files, before the rule")
+    parser.add_argument("--cell", default="dfe", help="the macro's cell in the view")
     options = parser.parse_args()
     text = open(options.liberty).read()
     os.makedirs(options.out, exist_ok=True)
     cases = {}
 
     # The cell area of the timing model in place of the die
-    cell = text.index('cell ("dfe")')
+    cell = text.index(f'cell ("{options.cell}")')
     area = re.compile(r"area : ([\d.]+);")
     found = area.search(text, cell)
     cases["area"] = text[:found.start()] + f"area : {float(found.group(1)) * 0.58:.3f};" + text[found.end():]
