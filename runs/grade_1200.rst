@@ -205,8 +205,12 @@ one site. The same fault on every tap of every region fails the bench's
 ``test=range`` run, and on every tap of one region the region unit test
 (``make region-test``), which checks the tracker measure bit for bit. Put
 by hand on tap 4 alone, in a scratch copy of the RTL, it fails the region
-unit test too. The
-survivor is listed in ``tb/README.rst``. The 1.0625 GHz draw caught all 30.
+unit test too. The 1.0625 GHz draw caught all 30.
+
+For release 1.2 the bench, no longer locked, gained a section at the end
+of the tracker run with every tap negative and three visits of each region
+(``bench_dfe6.rst``). The grade's mutants check then caught 30 of 30, and
+the survivor is killed.
 
 Layout picture
 --------------

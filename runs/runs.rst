@@ -119,6 +119,42 @@ that the run did not give.
      - 0
      - 0
      - 66.0%
+   * - layout dfe6-1
+     - six regions (``dfe6``), one slice column a stack
+     - global route, stopped
+     - +27.3
+     - 0
+     - +9.9
+     - 1
+     - -
+     - -
+   * - layout dfe6-2
+     - six regions, stacks split at 68
+     - detailed route
+     - +19.7
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 62.2%
+   * - layout dfe6-3
+     - six regions, split and spaced stacks, middle SRAMs facing west
+     - final, sign-off stopped
+     - +36.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 62.2%
+   * - layout dfe6-4
+     - six regions, split and spaced stacks, middle SRAMs facing opposite ways
+     - final, sign-off of ``dfe6``
+     - +33.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 62.2%
 
 Layouts 1 to 3 are described in the record of the global route congestion
 beside the lane slices, layouts 4 to 6 in that of the layout sign-off, and
@@ -143,3 +179,11 @@ the frozen RTL, outline and flow of layout 9 (``grade_1200.rst``). Layout
 1200-2, on the netlist synthesized for 833 ps, went through the grade's
 sign-off, and its figures are under ``dfe_1200`` in ``signoff.csv``. Layout
 9 came out of the same commits with its DEF and GDS unchanged.
+
+Layouts dfe6-1 to dfe6-4 are of the six-region derivative ``dfe6`` on the
+frozen RTL with its define, in its own frozen outline of 185.328 x
+123.660 um (``dfe6.rst``). Layouts dfe6-1 and dfe6-2 tried the slice
+columns (``route_congestion_dfe6.rst``); their figures are from the routing
+stage, on global routes. Layout dfe6-4 went through the derivative's
+sign-off, and its figures are under ``dfe6`` in ``signoff.csv``. Layouts 9
+and 1200-2 came out of the same commits with their DEF and GDS unchanged.
