@@ -258,6 +258,11 @@ are ignored.
      - bits 17:2 of the tracker's v for region i
 
 Region i occupies 0x10 + 16i to 0x1F + 16i, for i below ``NUM_REGIONS``.
+``dfe`` (both grades) has four regions and reads ``ID`` as 0xDF04. The
+six-region derivative ``dfe6`` reads 0xDF06 and adds regions 4 and 5 at
+0x50 to 0x6F. Its ports, protocol, register fields and rules are those of
+``dfe``, and the rule on ``eq_valid`` (section Data transfer) holds for it
+unchanged.
 
 When writes take effect
 -----------------------
