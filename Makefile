@@ -78,7 +78,7 @@ signoff: final
 # and early sign-off of the 1.2 GHz grade, and those of the six-region derivative with its floorplan rules.
 ci: signoff-bench place equiv signoff-early check-floorplan check-floorplan-cases check-slices
 	$(MAKE) place signoff-early GRADE=1200
-	$(MAKE) place signoff-early check-floorplan check-slices MACRO=dfe6
+	$(MAKE) place signoff-early check-floorplan check-floorplan-middle-case check-slices MACRO=dfe6
 
 # HAND-OFF PACKAGE
 # The views of the flow's handoff rule, named HANDOFF_NAME, with the slice script and its slots, the idle and

@@ -98,6 +98,20 @@ check-floorplan-cases:
 	  echo "slices_moved.tsv: accepted, but a register is 3 um from its slot"; exit 1; \
 	else echo "slices_moved.tsv: refused: $$(tail -1 $(FLOW_DIR)/logs/slices_moved.log)"; fi
 
+# The derivative's placed layout with the south middle SRAM turned back to face west, away from its tile,
+# must be refused for its orientation.
+.PHONY: check-floorplan-middle-case
+check-floorplan-middle-case: $(FLOW_DIR)/3_place.def
+	@mkdir -p $(FLOW_DIR)/logs
+	sed -f tests/cases/floorplan_middle_flip.sed $(FLOW_DIR)/3_place.def > $(FLOW_DIR)/logs/floorplan_middle_flip.def
+	@! cmp -s $(FLOW_DIR)/3_place.def $(FLOW_DIR)/logs/floorplan_middle_flip.def || { echo "the case changed nothing"; exit 1; }
+	@if $(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/logs/floorplan_middle_flip.def \
+	     $(addprefix --settings ,$(FLOW_SETTINGS)) --netlist $(SYNTH_NETLIST) > $(FLOW_DIR)/logs/floorplan_middle_flip.log 2>&1; then \
+	  echo "floorplan_middle_flip: accepted, but the south middle SRAM faces away from its tile"; exit 1; \
+	elif ! grep -q "^orientation:.*g_region\[4\]" $(FLOW_DIR)/logs/floorplan_middle_flip.log; then \
+	  echo "floorplan_middle_flip: refused, but not for its orientation"; cat $(FLOW_DIR)/logs/floorplan_middle_flip.log; exit 1; \
+	else echo "floorplan_middle_flip: refused: $$(grep -m1 '^orientation:' $(FLOW_DIR)/logs/floorplan_middle_flip.log)"; fi
+
 # The floorplan pictures in doc/floorplan.rst are drawn from the placed DEF by this rule, that of the
 # six-region derivative as doc/floorplan_dfe6.png.
 PICTURE_SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(filter dfe6,$(DESIGN_NAME)),_dfe6)

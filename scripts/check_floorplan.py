@@ -229,11 +229,12 @@ def check_srams(design, masters, settings, core, failures):
         column = region % per_row
         tile_centre = core[0] + (column + 0.5) * tile_width
         north = region < per_row
-        if 2 * column + 1 == per_row:
-            # The middle tiles lie diagonally across the centre
+        centre = (box[0] + box[2]) / 2
+        if 2 * column + 1 == per_row and abs(centre - tile_centre) < 1.0:
+            # An SRAM at the middle of the edge: the middle tiles lie diagonally across the centre
             wanted = "west" if north else "east"
         else:
-            wanted = "east" if (box[0] + box[2]) / 2 < tile_centre else "west"
+            wanted = "east" if centre < tile_centre else "west"
         if side != wanted:
             failures.add("orientation", f"{name} has its pins to the {side}, away from its tile")
         if north and abs(box[3] - core[3]) > 0.05 or not north and abs(box[1] - core[1]) > 0.05:
