@@ -1,6 +1,128 @@
 Releases: reproduced sign-off and release bars
 ==============================================
 
+Release 1.2
+-----------
+
+Release 1.2 adds the six-region derivative ``dfe6`` (layout dfe6-4) to the
+two grades of ``dfe`` (layouts 9 and 1200-2). We cloned commit 77ac14e
+into a fresh folder, with ``build/`` an empty link to a cache folder, and
+started ``make signoff`` for ``dfe``. The clone was then pulled to commit
+a4229d7, which added only the derivative's row of ``signoff.csv`` and a
+paragraph of ``doc/interface.rst``, and the other two configurations
+started from there, the three side by side (four or five sign-off cores
+and four layout threads each). The case targets ran after a pull of commit
+7f8d6d9, which mended the floorplan check's rule case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - ``dfe``
+     - ``dfe_1200``
+     - ``dfe6``
+   * - ``make signoff`` (synthesis, layout to GDS, whole sign-off, ``make
+       -k checks``), with ``GRADE=1200`` or ``MACRO=dfe6``
+     - 1,868 s, SIGNOFF PASS (29 passed), every own check passed
+     - 1,858 s, SIGNOFF PASS (29 passed), every own check passed
+     - 2,206 s, SIGNOFF PASS (29 passed), every own check passed
+   * - ``signoff run signoff/NAME.toml --release``
+     - 1,471 s, SIGNOFF PASS, nothing open
+     - 1,607 s, SIGNOFF PASS, nothing open
+     - 1,847 s, SIGNOFF PASS, nothing open
+   * - ``make release`` (views, read-back checks)
+     - 351 s, every view read back
+     - 359 s, every view read back
+     - 491 s, every view read back under the name ``dfe6``, the renamed netlist equivalent, the wrapper reading 0xDF06
+   * - ``make phy-trial``
+     - 10 s, passed
+     - 8 s, passed, top clock 833 ps
+     - 8 s, passed, four copies from the views named ``dfe6``
+   * - case targets
+     - ``make -k check-cases check-handoff-cases phy-trial-cases
+       check-floorplan-cases``: 399 s, every case refused for its rule
+       but the rule case of ``check-floorplan-cases``, which the check
+       refused for the middle-SRAM rule of commit 4c607d6; at 7f8d6d9
+       it passed and every floorplan case was refused
+     - not run (the cases do not depend on the grade)
+     - ``make -k check-handoff-cases phy-trial-cases MACRO=dfe6``: 174 s,
+       24 hand-off cases and 5 trial cases refused for their rule, among
+       them a view left as ``dfe`` for each of GDS, netlist, LEF, Liberty,
+       SPEF, SDC and DEF
+
+The routed DEF and GDS of layouts 9 and 1200-2 were the same, byte for
+byte, as those of release 1.1, and the DEF of layout dfe6-4 the same as the
+one signed off with ``--record`` in the working copy. The ``record`` check
+compared every run with ``signoff.csv`` and passed (21 of 21 figures each),
+so the bench's new tests moved no recorded figure of the two grades.
+
+Verdicts of the three ``make signoff`` runs::
+
+  PASS  slack        36 of 36 items passed, 377 s      (dfe)
+  PASS  mutants      2 of 2 items passed, 1517 s
+  SIGNOFF PASS dfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS: idle power is 2.3% of full load, at most 15%
+
+  PASS  slack        36 of 36 items passed, 850 s      (dfe_1200)
+  PASS  mutants      2 of 2 items passed, 1468 s
+  SIGNOFF PASS dfe_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS: idle power is 2.2% of full load, at most 15%
+
+  PASS  slack        36 of 36 items passed, 696 s      (dfe6)
+  PASS  mutants      2 of 2 items passed, 1705 s
+  SIGNOFF PASS dfe6: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS: SLVT share 0.0%, at most 28%
+  PASS: idle power is 1.9% of full load, at most 15%
+
+.. list-table:: Figures of the three macros in these runs
+   :header-rows: 1
+
+   * - Figure
+     - ``dfe``
+     - ``dfe_1200``
+     - ``dfe6``
+   * - Setup at SS, func and shift (ns)
+     - 0.05739, 0.1923
+     - 0.031879, 0.19683
+     - 0.043483, 0.16887
+   * - Hold at FF (ns)
+     - 0.008923
+     - 0.008857
+     - 0.008861
+   * - Decisions delivered (per us)
+     - 5,626.1
+     - 6,355.5
+     - 5,626.1
+   * - Mutants, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - IR drop VDD / VSS (estimate)
+     - 0.573% / 0.641%
+     - 0.591% / 0.660%
+     - 0.568% / 0.650%
+   * - Power in the sign-off workload (estimate)
+     - 29.48 mW
+     - 31.71 mW
+     - 43.05 mW
+   * - PHY trial: overflow, router markers, worst setup / hold
+     - 0, 0, +235.7 / +0.7 ps
+     - 0, 0, +212.6 / +2.2 ps
+     - 0, 0, +183.6 / +0.7 ps
+   * - PHY trial: core_clk spread SS / FF, top drop VDD / VSS
+     - 11.0 / 9.4 ps, 0.494% / 0.683%
+     - 12.0 / 10.1 ps, 0.556% / 0.786%
+     - 9.1 / 7.1 ps, 0.720% / 0.864%
+
+The landing check, ``.ci/run`` in a clean clone of commit 7f8d6d9 with an
+empty ``HOME`` and environment, passed 14 of 14 steps in 11 min 21 s,
+among them the placement, early sign-off, floorplan and slice checks of
+``dfe6`` and the bad case of its middle SRAM.
+
+Not run in this clone: the loop sweep and the unit tests (run in the
+working copy, ``bench_dfe6.rst`` and ``loop_sweep.rst``), and the case
+targets of the 1.2 GHz grade.
+
 Release 1.1
 -----------
 
