@@ -443,3 +443,20 @@ Not checked, and weaknesses
 The picture is drawn by ``make phy-picture`` from the routed DEF of the
 same run: the copies with their M8 straps, the stand-ins under the top's
 grid, and the channels with their rails and wires. M9 is left out.
+
+Six-region derivative
+---------------------
+
+``make phy-trial MACRO=dfe6`` builds the same trial from the derivative's
+hand-off views, which are named ``dfe6`` (``doc/integration.rst``), with
+the top clock at 941 ps. The scripts take the macro's name and size from
+the one LEF in the views folder, so the top is 935.712 x 149.580 um for
+four copies of 185.328 x 123.66 um. In the release clone (commit a4229d7,
+``runs/release.rst``) it routed with 0 overflow and 0 router markers, met
+every class at SS and FF in both modes (worst setup +183.6 ps, worst hold
++0.7 ps), and the ``core_clk`` arrivals at the four copies spread by 9.1 ps
+at SS and 7.1 ps at FF. The top drop was 0.720% on VDD and 0.864% on VSS
+against the top's share of 1.0%, with bumps at a 50 um pitch. That is the
+least margin of the three macros, since each copy holds six SRAMs at 3 mW
+(an estimate) on a die 44% larger. ``make phy-trial-cases MACRO=dfe6``
+refused its five cases. As for ``dfe``, the top had no DRC or LVS run.
