@@ -182,7 +182,7 @@ the plan and the released project.
        mutant scores compared before and after in all three
        configurations.
      - the derivative's sign-off ``bench`` with its run time (run record
-       "Bench at six regions")
+       "Testbench at six regions")
    * - D3
      - Renaming only the LEF and Liberty of the derivative left a GDS cell
        and a netlist module ``dfe`` against a LEF macro ``dfe6``, so a PHY

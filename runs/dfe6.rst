@@ -204,6 +204,9 @@ load, and 492 spare cells.
    * - Own power check, full / idle, standard cells
      - see ``release.rst``
      - 42.1 / 0.79 mW (1.9%)
+   * - TT power report of the hand-off, whole block full / idle (estimate)
+     - 41.92 / 1.22 mW
+     - 60.11 / 1.56 mW (SRAMs 18.02 / 0.77 mW)
    * - Decision rate in the workload run
      - 5,626.1 per us
      - 5,626.1 per us
