@@ -38,7 +38,7 @@ Sizes
    * - Lanes
      - 6
    * - Regions (``NUM_REGIONS``)
-     - 6, from 4 to 8
+     - 4 in ``dfe``, 6 in ``dfe6``; the RTL takes 4 to 8
    * - Taps per region
      - 8
    * - Capacity

@@ -174,5 +174,5 @@ best made a link to a cache folder.
 | `flow/` | the layout stages, one Tcl script each, and the GDS stream |
 | `scripts/` | own checks that the sign-off command does not make |
 | `signoff/` | sign-off configuration and locked limits |
-| `phy/` | the four-copy PHY placement trial built from the hand-off views |
+| `phy/` | the four-copy PHY placement trial built from the hand-off views, and the RTL wrapper `dfe6` delivered with the derivative's views |
 | `runs/` | table of the runs, records of those that decided something, the sign-off record |
