@@ -81,7 +81,11 @@ west corner of the ring node's patch (86% at x = 82 to 84 um, y = 84 to
 
 Left to right: one column, split, split and spaced. Red marks the router's
 overflow, blue the slice slots, grey the demand in the route guides on M2
-and M3.
+and M3. The right one is drawn from the committed settings; the other two
+came from trial copies of ``flow/settings_dfe6.tcl`` (without the column
+limit and row pitch, and without the row pitch), given to the same rule as
+``FLOW_DERIVATIVE_SETTINGS`` with a scratch ``FLOW_DIR``. The first of them
+was also before the outline was frozen, at the same derived size.
 
 The derivative keeps the split and spaced columns and the shared reserve,
 in ``flow/settings_dfe6.tcl``, and the outline was frozen after this run.
