@@ -45,6 +45,7 @@ export RTL_DEFINES
 -include scripts/congestion.mk
 -include scripts/timing_record.mk
 -include tests/unit/loop_sweep.mk
+-include tests/lockstep/lockstep.mk
 -include phy/phy.mk
 
 # The floorplan's content stamp reads the netlist, so synthesis runs first.
@@ -54,7 +55,7 @@ $(FLOW_DIR)/1_floorplan.stamp: $(SYNTH_NETLIST)
 
 .PHONY: lint
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module dfe $(addprefix -D,$(RTL_DEFINES)) $(RTL) models/fakeram7_128x64.sv
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module dfe $(addprefix -D,$(RTL_DEFINES)) $(RTL) models/fakeram7_128x64.sv tb/dfe_kit_cells.sv
 
 # SIGN-OFF
 
