@@ -48,6 +48,8 @@ set core_margin 2.16                  ;# 8 rows, on the M4 and M5 tracks
 # of SRAMs as synthesized at four regions (doc/floorplan.rst). The die is
 # 153.360 x 102.600 um, 15,734.7 um2.
 set frozen_core_size {149.040 98.280}
+set frozen_cell_area 6458.5
+set frozen_sram_area 1444.6
 set site_name asap7sc7p5t
 set row_height 0.27
 set core_height_step 0.54             ;# two rows, so the rails pair up

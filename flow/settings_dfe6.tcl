@@ -3,6 +3,8 @@
 # of SRAMs as synthesized at six regions (doc/floorplan.rst). The die is
 # 185.328 x 123.660 um, 22,917.7 um2.
 set frozen_core_size {181.008 119.340}
+set frozen_cell_area 9494.2
+set frozen_sram_area 2166.9
 
 # PLACEMENT
 # Six regions put 102 partial-sum registers in each lane's column, against 68

@@ -147,7 +147,7 @@ def component_box(design, masters, name):
     return (x / dbu, y / dbu, x / dbu + width, y / dbu + height)
 
 
-def check_utilization(design, masters, settings, netlist, failures):
+def check_utilization(design, masters, settings, netlist, failures, frozen=False):
     dbu = design["dbu"]
     die = [v / dbu for v in design["die"]]
     margin = settings["core_margin"]
@@ -165,7 +165,23 @@ def check_utilization(design, masters, settings, netlist, failures):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = area / core_area
     target = settings["core_utilization"]
-    if area == 0 or abs(utilization - target) > 0.015:
+    if area == 0:
+        failures.add("utilization", f"no cells of the LEFs in {netlist}")
+    elif frozen:
+        # The 54% rule belongs to the netlist of the freeze, which set the outline. A later
+        # netlist is reported against the frozen core and refused only when it outgrows it.
+        frozen_area = settings.get("frozen_cell_area", 0.0) + settings.get("frozen_sram_area", 0.0)
+        if not frozen_area:
+            failures.add("utilization", "the settings give no frozen_cell_area and frozen_sram_area")
+        elif abs(frozen_area / core_area - target) > 0.015:
+            failures.add("utilization", f"the netlist of the freeze fills {100 * frozen_area / core_area:.2f}% "
+                         f"of the core, target {100 * target:.0f}%")
+        else:
+            print(f"netlist of the freeze {frozen_area:.1f} um2, {100 * frozen_area / core_area:.2f}% of the core")
+        if utilization > target + 0.015:
+            failures.add("utilization", f"synthesized cells and SRAMs fill {100 * utilization:.1f}% of the "
+                         f"frozen core, above {100 * (target + 0.015):.1f}%")
+    elif abs(utilization - target) > 0.015:
         failures.add("utilization", f"synthesized cells and SRAMs fill {100 * utilization:.1f}% of the core, "
                      f"target {100 * target:.0f}%")
     placed = sum((box[2] - box[0]) * (box[3] - box[1])
@@ -481,7 +497,7 @@ def main():
     failures = Failures()
     if arguments.frozen_outline:
         check_outline(design, settings, failures)
-    core = check_utilization(design, masters, settings, arguments.netlist, failures)
+    core = check_utilization(design, masters, settings, arguments.netlist, failures, arguments.frozen_outline)
     keepouts = check_srams(design, masters, settings, core, failures)
     check_keepouts(design, masters, keepouts, failures)
     check_pins(design, settings, failures)
