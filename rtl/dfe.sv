@@ -97,6 +97,7 @@ module dfe #(
     .ring_out_data  (ring_out_data),
     .core_clk       (core_clk),
     .core_reset_n   (core_reset_n),
+    .scan_en        (scan_en),
     .cfg_valid      (cfg_valid),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),
@@ -137,6 +138,7 @@ module dfe #(
     ) u_region (
       .clk              (region_clk),
       .reset_n          (core_reset_n),
+      .scan_en          (scan_en),
       .valid_e1         (valid_e1),
       .cfg_valid        (cfg_valid),
       .cfg_write        (cfg_write),
@@ -223,6 +225,7 @@ module dfe #(
   ) u_rls (
     .clk           (rls_clk),
     .reset_n       (core_reset_n),
+    .scan_en       (scan_en),
     .valid_e1      (valid_e1),
     .cfg_valid     (cfg_valid),
     .cfg_write     (cfg_write),

@@ -1,4 +1,4 @@
-// Root clock gate of one branch, built on the kit's integrated clock gate.
+// Clock gate of one branch or register group, built on the kit's integrated clock gate.
 module dfe_clock_gate (
   input  logic clk,
   input  logic enable,

@@ -5,6 +5,7 @@ module dfe_region #(
 ) (
   input  logic            clk,
   input  logic            reset_n,
+  input  logic            scan_en,
   input  logic            valid_e1,
   input  logic            cfg_valid,
   input  logic            cfg_write,
@@ -48,6 +49,15 @@ module dfe_region #(
   localparam logic [3:0]            BASE_OFFSET_RESET = 4'(ROW * RESET_ROWS - DELAY_RESET - 8);
   localparam logic [VISIT_BITS-1:0] VISIT_LAST        = VISIT_BITS'(NUM_REGIONS - 1);
   localparam logic [VISIT_BITS-1:0] VISIT_OWN         = VISIT_BITS'(REGION);
+
+  // LEAF GATE RESET TERM
+  // Gates of registers that reset open on the edge after the reset is seen here.
+  // The term is a register so that the enables are timed like any other path.
+  logic gate_reset_q;
+
+  always_ff @(posedge clk) begin
+    gate_reset_q <= ~reset_n;
+  end
 
   // E2 BROADCAST COPIES
   logic        valid_e2_q;
@@ -224,7 +234,7 @@ module dfe_region #(
   logic [3:0]       pop_delta [TAPS];
   logic [20:0]      updated_value [TAPS];
   logic [19:0]      accumulator_next [TAPS];
-  logic [3:0]       queue_q [QUEUE][TAPS];
+  logic [3:0]       queue_entry [QUEUE][TAPS];
   logic [QUEUE-1:0] pop_slot_q;         // one-hot, group modulo 10
 
   always_comb begin
@@ -243,7 +253,7 @@ module dfe_region #(
     for (int j = 0; j < TAPS; j++) begin
       pop_delta[j] = '0;
       for (int e = 0; e < QUEUE; e++) begin
-        pop_delta[j] = pop_delta[j] | ({4{pop_slot_q[e]}} & queue_q[e][j]);
+        pop_delta[j] = pop_delta[j] | ({4{pop_slot_q[e]}} & queue_entry[e][j]);
       end
     end
     for (int j = 0; j < TAPS; j++) begin
@@ -334,13 +344,29 @@ module dfe_region #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (delay_taken) begin
-      retarget_position_q <= {2'b00, group_q, 2'b00} + {3'b000, group_q, 1'b0} + 13'd3136 - {2'b00, delay_data};
-    end
-    if (retarget_q == 2'd1) begin
-      retarget_quotient_q <= retarget_quotient;
-    end
+  logic position_clk;
+  logic quotient_clk;
+
+  dfe_clock_gate u_gate_retarget_position (
+    .clk         (clk),
+    .enable      (delay_taken),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  dfe_clock_gate u_gate_retarget_quotient (
+    .clk         (clk),
+    .enable      (retarget_q == 2'd1),
+    .test_enable (scan_en),
+    .gated_clk   (quotient_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
+    retarget_position_q <= {2'b00, group_q, 2'b00} + {3'b000, group_q, 1'b0} + 13'd3136 - {2'b00, delay_data};
+  end
+
+  always_ff @(posedge quotient_clk) begin
+    retarget_quotient_q <= retarget_quotient;
   end
 
   always_ff @(posedge clk) begin
@@ -423,10 +449,17 @@ module dfe_region #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lane_valid_e10_q && !decided_odd_q) begin
-      gather_q <= decided_half;
-    end
+  logic gather_clk;
+
+  dfe_clock_gate u_gate_gather (
+    .clk         (clk),
+    .enable      (lane_valid_e10_q & ~decided_odd_q),
+    .test_enable (scan_en),
+    .gated_clk   (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk) begin
+    gather_q <= decided_half;
   end
 
   // SRAM PORT
@@ -441,7 +474,7 @@ module dfe_region #(
   logic [SLOTS-1:0] slot_zero_q;
   logic             read_pending_q;
   logic [SLOTS-1:0] read_slot_q;
-  logic [59:0]      buffer_q [SLOTS];
+  logic [59:0]      buffer_row [SLOTS];
   logic [SLOTS-1:0] freed_slot;
   logic [SLOTS-1:0] pending_slot;
   logic [SLOTS-1:0] ahead_slot [SLOTS+1];
@@ -546,12 +579,23 @@ module dfe_region #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (pending_slot[s]) begin
-        buffer_q[s] <= sram_read_data[59:0];
-      end
+  // One gate per buffer slot, open on the edge that takes its row
+  for (genvar s = 0; s < SLOTS; s++) begin : g_buffer
+    logic        buffer_clk;
+    logic [59:0] buffer_q;
+
+    dfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pending_slot[s]),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      buffer_q <= sram_read_data[59:0];
     end
+
+    assign buffer_row[s] = buffer_q;
   end
 
   // A slot freed by the pointer keeps its data for the group windowed in the
@@ -596,7 +640,7 @@ module dfe_region #(
       row_data[r] = '0;
       row_zero[r] = 1'b0;
       for (int b = 0; b < SLOTS; b++) begin
-        row_data[r] = row_data[r] | ({60{window_slot_q[b]}} & buffer_q[(b + r) % SLOTS]);
+        row_data[r] = row_data[r] | ({60{window_slot_q[b]}} & buffer_row[(b + r) % SLOTS]);
         row_zero[r] = row_zero[r] | (window_slot_q[b] & slot_zero_q[(b + r) % SLOTS]);
       end
     end
@@ -627,14 +671,42 @@ module dfe_region #(
   end
 
   // E4 COEFFICIENTS
-  logic [11:0] coef_q [TAPS];
-  logic [13:0] triple_q [TAPS];
+  // A tap's copy follows its accumulator, whose top bits change in few groups,
+  // so its clock is gated off whenever the new copy equals the one held. The
+  // copies reset with the accumulators, since a compare against an unknown
+  // copy would never open the gate in a four-state simulation.
+  logic [11:0] coef [TAPS];
+  logic [13:0] triple [TAPS];
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < TAPS; j++) begin
-      coef_q[j]   <= accumulator_q[j][19:8];
-      triple_q[j] <= {accumulator_q[j][19], accumulator_q[j][19:8], 1'b0} + {{2{accumulator_q[j][19]}}, accumulator_q[j][19:8]};
+  for (genvar j = 0; j < TAPS; j++) begin : g_coef
+    logic        coef_clk;
+    logic [11:0] coef_next;
+    logic [13:0] triple_next;
+    logic [11:0] coef_q;
+    logic [13:0] triple_q;
+
+    assign coef_next   = accumulator_q[j][19:8];
+    assign triple_next = {accumulator_q[j][19], accumulator_q[j][19:8], 1'b0} + {{2{accumulator_q[j][19]}}, accumulator_q[j][19:8]};
+
+    dfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (gate_reset_q | ({coef_next, triple_next} != {coef_q, triple_q})),
+      .test_enable (scan_en),
+      .gated_clk   (coef_clk)
+    );
+
+    always_ff @(posedge coef_clk) begin
+      if (!reset_n) begin
+        coef_q   <= '0;
+        triple_q <= '0;
+      end else begin
+        coef_q   <= coef_next;
+        triple_q <= triple_next;
+      end
     end
+
+    assign coef[j]   = coef_q;
+    assign triple[j] = triple_q;
   end
 
   // E5 REGION SUMS
@@ -668,8 +740,8 @@ module dfe_region #(
     coef_wide = '0;
     for (int k = 0; k < LANES; k++) begin
       for (int j = 0; j < TAPS; j++) begin
-        coef_wide    = {{2{coef_q[j][11]}}, coef_q[j]};
-        product      = ({14{plus_one_q[k - j + 7]}} & coef_wide) | ({14{minus_one_q[k - j + 7]}} & ~coef_wide) | ({14{plus_three_q[k - j + 7]}} & triple_q[j]) | ({14{minus_three_q[k - j + 7]}} & ~triple_q[j]);
+        coef_wide    = {{2{coef[j][11]}}, coef[j]};
+        product      = ({14{plus_one_q[k - j + 7]}} & coef_wide) | ({14{minus_one_q[k - j + 7]}} & ~coef_wide) | ({14{plus_three_q[k - j + 7]}} & triple[j]) | ({14{minus_three_q[k - j + 7]}} & ~triple[j]);
         term[k][j]   = {{3{product[13]}}, product};
         negate[k][j] = minus_one_q[k - j + 7] | minus_three_q[k - j + 7];
       end
@@ -729,18 +801,31 @@ module dfe_region #(
     weighted[3] = {pair[3][12:0], 3'b000} - pair[3];
   end
 
-  always_ff @(posedge clk) begin
-    if (visit_e3_q) begin
-      for (int i = 0; i < 4; i++) begin
-        weighted_q[i] <= weighted[i];
-      end
+  logic weighted_clk;
+  logic measure_clk;
+
+  dfe_clock_gate u_gate_weighted (
+    .clk         (clk),
+    .enable      (visit_e3_q),
+    .test_enable (scan_en),
+    .gated_clk   (weighted_clk)
+  );
+
+  dfe_clock_gate u_gate_measure (
+    .clk         (clk),
+    .enable      (visit_e4_q),
+    .test_enable (scan_en),
+    .gated_clk   (measure_clk)
+  );
+
+  always_ff @(posedge weighted_clk) begin
+    for (int i = 0; i < 4; i++) begin
+      weighted_q[i] <= weighted[i];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (visit_e4_q) begin
-      measure_q <= {weighted_q[0][15], weighted_q[0]} + {weighted_q[1][15], weighted_q[1]} + {weighted_q[2][15], weighted_q[2]} + {weighted_q[3][15], weighted_q[3]};
-    end
+  always_ff @(posedge measure_clk) begin
+    measure_q <= {weighted_q[0][15], weighted_q[0]} + {weighted_q[1][15], weighted_q[1]} + {weighted_q[2][15], weighted_q[2]} + {weighted_q[3][15], weighted_q[3]};
   end
 
   always_ff @(posedge clk) begin
@@ -785,14 +870,23 @@ module dfe_region #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lane_valid_e10_q) begin
-      for (int e = 0; e < QUEUE; e++) begin
-        if (push_slot_q[e]) begin
-          queue_q[e] <= delta;
-        end
-      end
+  // One gate per queue entry, open on the edge that pushes into it
+  for (genvar e = 0; e < QUEUE; e++) begin : g_queue
+    logic       queue_clk;
+    logic [3:0] queue_q [TAPS];
+
+    dfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (lane_valid_e10_q & push_slot_q[e]),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      queue_q <= delta;
     end
+
+    assign queue_entry[e] = queue_q;
   end
 
   always_ff @(posedge clk) begin

@@ -10,6 +10,7 @@ module dfe_ring #(
   output logic [7:0]  ring_out_data,
   input  logic        core_clk,
   input  logic        core_reset_n,
+  input  logic        scan_en,
   output logic        cfg_valid,
   output logic        cfg_write,
   output logic [7:0]  cfg_addr,
@@ -362,10 +363,31 @@ module dfe_ring #(
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       delay_error_q <= 1'b0;
-      write_group_q <= 32'd0;
     end else begin
       delay_error_q <= (delay_error_q & ~core_status_clear) | delay_error;
-      if (token) write_group_q <= group_count_e1;
+    end
+  end
+
+  // The write group's gate opens for a write and, from a register, in reset
+  logic gate_reset_q;
+  logic write_group_clk;
+
+  always_ff @(posedge core_clk) begin
+    gate_reset_q <= ~core_reset_n;
+  end
+
+  dfe_clock_gate u_gate_write_group (
+    .clk         (core_clk),
+    .enable      (gate_reset_q | token),
+    .test_enable (scan_en),
+    .gated_clk   (write_group_clk)
+  );
+
+  always_ff @(posedge write_group_clk) begin
+    if (!core_reset_n) begin
+      write_group_q <= 32'd0;
+    end else if (token) begin
+      write_group_q <= group_count_e1;
     end
   end
 

@@ -4,6 +4,7 @@ module dfe_rls #(
 ) (
   input  logic                      clk,
   input  logic                      reset_n,
+  input  logic                      scan_en,
   input  logic                      valid_e1,
   input  logic                      cfg_valid,
   input  logic                      cfg_write,
@@ -26,6 +27,15 @@ module dfe_rls #(
   function automatic logic [7:0] region_address(input int region, input int offset);
     return 8'(16 + 16 * region + offset);
   endfunction
+
+  // LEAF GATE RESET TERM
+  // Gates of registers that reset open on the edge after the reset is seen here.
+  // The term is a register so that the enables are timed like any other path.
+  logic gate_reset_q;
+
+  always_ff @(posedge clk) begin
+    gate_reset_q <= ~reset_n;
+  end
 
   // E2 BROADCAST COPIES
   logic        valid_e2_q;
@@ -77,15 +87,35 @@ module dfe_rls #(
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      group_q     <= '0;
+      group_q <= '0;
+    end else begin
+      group_q <= group_q + 4'(valid_e2_q);
+    end
+  end
+
+  logic write_control;
+  logic write_threshold;
+  logic setting_clk;
+
+  assign write_control   = write_e2_q && address_e2_q == CONTROL_ADDRESS;
+  assign write_threshold = write_e2_q && address_e2_q == THRESHOLD_ADDRESS;
+
+  dfe_clock_gate u_gate_setting (
+    .clk         (clk),
+    .enable      (gate_reset_q | write_control | write_threshold),
+    .test_enable (scan_en),
+    .gated_clk   (setting_clk)
+  );
+
+  always_ff @(posedge setting_clk) begin
+    if (!reset_n) begin
       control_q   <= CONTROL_RESET;
       threshold_q <= THRESHOLD_RESET;
     end else begin
-      group_q <= group_q + 4'(valid_e2_q);
-      if (write_e2_q && address_e2_q == CONTROL_ADDRESS) begin
+      if (write_control) begin
         control_q <= wdata_e2_q[4:0];
       end
-      if (write_e2_q && address_e2_q == THRESHOLD_ADDRESS) begin
+      if (write_threshold) begin
         threshold_q <= wdata_e2_q;
       end
     end
@@ -110,19 +140,34 @@ module dfe_rls #(
   assign move_in_range = pending_delay != (pending_later_q ? DELAY_MAX : DELAY_MIN);
 
   for (genvar region = 0; region < NUM_REGIONS; region++) begin : g_delay
-    logic apply;
+    logic        apply;
+    logic        delay_clk;
+    logic [10:0] delay_copy_q;
     assign apply = boundary && pending_valid_q && pending_region_q[region] && !late_write_q[region] && move_in_range;
+
+    dfe_clock_gate u_gate_delay (
+      .clk         (clk),
+      .enable      (gate_reset_q | write_delay[region] | apply),
+      .test_enable (scan_en),
+      .gated_clk   (delay_clk)
+    );
+
+    always_ff @(posedge delay_clk) begin
+      if (!reset_n) begin
+        delay_copy_q <= 11'(72 + 176 * region);
+      end else if (write_delay[region]) begin
+        delay_copy_q <= wdata_e2_q[10:0];
+      end else if (apply) begin
+        delay_copy_q <= moved_delay;
+      end
+    end
+
+    assign delay_q[region] = delay_copy_q;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        delay_q[region]      <= 11'(72 + 176 * region);
         late_write_q[region] <= 1'b0;
       end else begin
-        if (write_delay[region]) begin
-          delay_q[region] <= wdata_e2_q[10:0];
-        end else if (apply) begin
-          delay_q[region] <= moved_delay;
-        end
         if (boundary) begin
           late_write_q[region] <= 1'b0;
         end else if (write_delay[region] && late_slot) begin
@@ -144,13 +189,20 @@ module dfe_rls #(
     boundary_e3_q <= boundary;
   end
 
-  always_ff @(posedge clk) begin
-    if (boundary_e3_q) begin
-      visit_threshold_q <= threshold_q;
-      for (int region = 0; region < NUM_REGIONS; region++) begin
-        lowest_q[region]  <= delay_q[region] == DELAY_MIN;
-        highest_q[region] <= delay_q[region] == DELAY_MAX;
-      end
+  logic limits_clk;
+
+  dfe_clock_gate u_gate_limits (
+    .clk         (clk),
+    .enable      (boundary_e3_q),
+    .test_enable (scan_en),
+    .gated_clk   (limits_clk)
+  );
+
+  always_ff @(posedge limits_clk) begin
+    visit_threshold_q <= threshold_q;
+    for (int region = 0; region < NUM_REGIONS; region++) begin
+      lowest_q[region]  <= delay_q[region] == DELAY_MIN;
+      highest_q[region] <= delay_q[region] == DELAY_MAX;
     end
   end
 
@@ -174,7 +226,18 @@ module dfe_rls #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The E6 to E8 registers are read only by the visit that loads them, so each
+  // stage is clocked only when a visit enters it.
+  logic measure_clk;
+
+  dfe_clock_gate u_gate_measure (
+    .clk         (clk),
+    .enable      (measure_valid != '0),
+    .test_enable (scan_en),
+    .gated_clk   (measure_clk)
+  );
+
+  always_ff @(posedge measure_clk) begin
     measure_e6_q <= measure_selected;
   end
 
@@ -205,7 +268,16 @@ module dfe_rls #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic error_clk;
+
+  dfe_clock_gate u_gate_error (
+    .clk         (clk),
+    .enable      (visit_e6_q != '0),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
     error_q          <= {{2{measure_e6_q[16]}}, measure_e6_q} - {position_selected[17], position_selected};
     position_drift_q <= {position_selected[17], position_selected} + {drift_selected[17], drift_selected};
     drift_e7_q       <= drift_selected;
@@ -251,7 +323,16 @@ module dfe_rls #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic update_clk;
+
+  dfe_clock_gate u_gate_update (
+    .clk         (clk),
+    .enable      (visit_e7_q != '0),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
     position_next_q <= position_saturated;
     drift_next_q    <= drift_saturated;
   end
@@ -279,26 +360,48 @@ module dfe_rls #(
   // does not drive the write enables of every position bit.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      position_q   <= '0;
-      drift_q      <= '0;
       move_valid_q <= '0;
     end else begin
-      for (int region = 0; region < NUM_REGIONS; region++) begin
-        if (move_valid_q[region]) begin
-          position_q[region] <= '0;
-        end else if (visit_e8_q[region]) begin
-          position_q[region] <= position_next_q;
-        end
-        if (visit_e8_q[region]) begin
-          drift_q[region] <= drift_next_q;
-        end
-      end
       move_valid_q <= move_e9 ? visit_e8_q : '0;
     end
   end
 
+  for (genvar region = 0; region < NUM_REGIONS; region++) begin : g_state
+    logic        state_clk;
+    logic [17:0] state_position_q;
+    logic [17:0] state_drift_q;
+
+    dfe_clock_gate u_gate_state (
+      .clk         (clk),
+      .enable      (gate_reset_q | move_valid_q[region] | visit_e8_q[region]),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
+      if (!reset_n) begin
+        state_position_q <= '0;
+        state_drift_q    <= '0;
+      end else begin
+        if (move_valid_q[region]) begin
+          state_position_q <= '0;
+        end else if (visit_e8_q[region]) begin
+          state_position_q <= position_next_q;
+        end
+        if (visit_e8_q[region]) begin
+          state_drift_q <= drift_next_q;
+        end
+      end
+    end
+
+    assign position_q[region] = state_position_q;
+    assign drift_q[region]    = state_drift_q;
+  end
+
+  // Held E8 values would leave later_e9 set between visits, so the direction is
+  // qualified by the visit and reads 0 between visits as before the gates.
   always_ff @(posedge clk) begin
-    move_later_q <= later_e9;
+    move_later_q <= later_e9 & (visit_e8_q != '0);
   end
 
   // Pending move for the delay copies

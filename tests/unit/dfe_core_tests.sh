@@ -30,11 +30,15 @@ result() {
 }
 
 # LINT
-for unit in dfe_input dfe_lane dfe_output dfe_rls dfe_reset_sync dfe_sync; do
+for unit in dfe_input dfe_lane dfe_output dfe_reset_sync dfe_sync; do
   log=$BUILD/lint_$unit.log
   verilator --lint-only -Wall --top-module $unit "$ROOT/rtl/$unit.sv" > "$log" 2>&1
   result "lint $unit" $? "$log"
 done
+
+log=$BUILD/lint_dfe_rls.log
+verilator --lint-only -Wall --top-module dfe_rls "$ROOT/rtl/dfe_rls.sv" "$ROOT/rtl/dfe_clock_gate.sv" "$CELL_MODEL" > "$log" 2>&1
+result "lint dfe_rls" $? "$log"
 
 log=$BUILD/lint_dfe_clock_gate.log
 verilator --lint-only -Wall --top-module dfe_clock_gate "$ROOT/rtl/dfe_clock_gate.sv" "$CELL_MODEL" > "$log" 2>&1
@@ -75,7 +79,7 @@ run_test() {
 
 for regions in 4 6 8; do
   run_test "dfe_lane_$regions" dfe_lane_tb -GNUM_REGIONS=$regions -GSEED=$regions "$ROOT/tests/unit/dfe_lane_tb.sv" "$ROOT/rtl/dfe_lane.sv"
-  run_test "dfe_rls_$regions" dfe_rls_tb -GNUM_REGIONS=$regions -GSEED=$regions "$ROOT/tests/unit/dfe_rls_tb.sv" "$ROOT/rtl/dfe_rls.sv"
+  run_test "dfe_rls_$regions" dfe_rls_tb -GNUM_REGIONS=$regions -GSEED=$regions "$ROOT/tests/unit/dfe_rls_tb.sv" "$ROOT/rtl/dfe_rls.sv" "$ROOT/rtl/dfe_clock_gate.sv" "$CELL_MODEL"
   run_test "dfe_input_$regions" dfe_input_tb -GNUM_REGIONS=$regions "$ROOT/tests/unit/dfe_input_tb.sv" "$ROOT/rtl/dfe_input.sv"
 done
 run_test dfe_reset_sync dfe_reset_sync_tb "$ROOT/tests/unit/dfe_reset_sync_tb.sv" "$ROOT/rtl/dfe_reset_sync.sv"

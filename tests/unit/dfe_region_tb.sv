@@ -28,6 +28,9 @@ module dfe_region_check #(
   logic [16:0]     measure;
   logic [15:0]     read_data;
   logic            delay_error;
+  logic            scan_en;
+
+  assign scan_en = 1'b0;
 
   dfe_region #(.NUM_REGIONS(NUM_REGIONS), .REGION(REGION)) dut (.*);
 

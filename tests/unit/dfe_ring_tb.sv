@@ -73,6 +73,7 @@ module dfe_ring_tb #(
     .ring_out_data  (ring_out_data),
     .core_clk       (core_clk),
     .core_reset_n   (core_reset_n),
+    .scan_en        (1'b0),
     .cfg_valid      (cfg_valid),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),

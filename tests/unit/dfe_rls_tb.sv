@@ -13,6 +13,7 @@ module dfe_rls_tb;
 
   logic                      clk = 1'b0;
   logic                      reset_n = 1'b0;
+  logic                      scan_en = 1'b0;
   logic                      valid_e1 = 1'b0;
   logic                      cfg_valid = 1'b0;
   logic                      cfg_write = 1'b0;
@@ -29,6 +30,7 @@ module dfe_rls_tb;
   ) dut (
     .clk           (clk),
     .reset_n       (reset_n),
+    .scan_en       (scan_en),
     .valid_e1      (valid_e1),
     .cfg_valid     (cfg_valid),
     .cfg_write     (cfg_write),

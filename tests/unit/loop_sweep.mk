@@ -4,7 +4,8 @@
 BUILD ?= build
 
 LOOP_SWEEP_DIR := $(BUILD)/loop_sweep
-REGION_TB_FILES := tests/unit/dfe_region_tb.sv rtl/dfe_region.sv rtl/dfe_sram.sv models/fakeram7_128x64.sv
+REGION_TB_FILES := tests/unit/dfe_region_tb.sv rtl/dfe_region.sv rtl/dfe_sram.sv rtl/dfe_clock_gate.sv \
+  tests/unit/dfe_clock_gate_model.sv models/fakeram7_128x64.sv
 REGION_TB := $(LOOP_SWEEP_DIR)/region/Vdfe_region_tb
 # The first of the three region checks runs at the region count of the design description.
 LOOP_REGIONS := $(or $(patsubst DFE_NUM_REGIONS=%,%,$(filter DFE_NUM_REGIONS=%,$(RTL_DEFINES))),4)

@@ -1,0 +1,246 @@
+Full-load power
+===============
+
+The measure is the full-load window of ``make check-idle-power``: standard-cell
+power at TT on the routed layout, with its extracted SPEF and the activity of
+the bench's workload run on the layout's netlist (827.1 to 2586.8 ns at
+941 ps, 823.8 to 2381.5 ns at 833 ps). The SRAMs are reported apart, from
+their typical-only view, so their figures are estimates and stay out of the
+measure. The goal is standard-cell power at least 15% under release 1.2 in
+each macro, on the layout that is signed off, with every target held.
+
+Baseline
+--------
+
+Release 1.2 (commit 710ce44) was rebuilt in an empty build folder, and
+``make check-idle-power`` ran on each layout. The figures equal the released
+ones to the last digit.
+
+.. list-table:: Release 1.2, full-load window at TT, mW
+   :header-rows: 1
+
+   * - Macro
+     - Sequential
+     - Combinational
+     - Clock tree
+     - Standard cells
+     - Goal (85%)
+     - Idle
+     - SRAMs (estimate)
+   * - ``dfe``
+     - 12.707
+     - 12.272
+     - 4.930
+     - 29.909
+     - 25.42
+     - 0.702
+     - 12.013
+   * - ``dfe_1200``
+     - 14.463
+     - 14.428
+     - 5.831
+     - 34.722
+     - 29.51
+     - 0.762
+     - 13.503
+   * - ``dfe6``
+     - 17.914
+     - 16.948
+     - 7.232
+     - 42.094
+     - 35.78
+     - 0.786
+     - 18.020
+
+In ``dfe`` the sequential group is 11.69 mW of internal power against
+0.99 mW of switching, so almost all of it is the flops' clock pins, paid
+by every flop on every edge whether its value changes or not. Leakage of
+all standard cells is 0.056 mW, too small for Vt changes to matter.
+Sign-off's workload average (``power_mw``, standard cells and SRAMs) was
+29.48 mW for ``dfe``, 31.71 mW for ``dfe_1200`` and 43.05 mW for ``dfe6``
+(``signoff.csv`` of release 1.2).
+
+Register groups
+---------------
+
+The groups below hold their value in most cycles of the full-load window.
+Flop counts are those of the synthesized netlists of release 1.2. A region's
+groups are counted over all regions.
+
+.. list-table:: Register groups that hold in most cycles, release 1.2
+   :header-rows: 1
+
+   * - Group
+     - Unit
+     - Loaded when
+     - ``dfe``
+     - ``dfe6``
+   * - ``queue_q``, ten entries
+     - region
+     - its entry is pushed, one group in ten
+     - 1,280
+     - 1,920
+   * - ``buffer_q``, three slots
+     - region
+     - a row read lands in the slot, one group in six
+     - 720
+     - 1,080
+   * - ``coef_q`` and ``triple_q``, eight taps
+     - region
+     - every edge, though the top 12 bits of an accumulator change in few
+       groups
+     - 832
+     - 1,248
+   * - ``weighted_q``
+     - region
+     - the tracker visits the region (E3)
+     - 256
+     - 384
+   * - ``gather_q``
+     - region
+     - the first group of a row is decided
+     - 120
+     - 180
+   * - ``measure_q``
+     - region
+     - the tracker visits the region (E4)
+     - 68
+     - 102
+   * - ``retarget_position_q``, ``retarget_quotient_q``
+     - region
+     - a delay write is taken, and the cycle after it
+     - 84
+     - 126
+   * - ``position_q`` and ``drift_q`` of each region
+     - tracker
+     - a visit of that region ends (E8), or its move clears the position
+     - 144
+     - 216
+   * - E6 to E8 visit registers (``measure_e6_q``, ``error_q``,
+       ``position_drift_q``, ``drift_e7_q``, ``position_next_q``,
+       ``drift_next_q``)
+     - tracker
+     - every edge, though only the visit that loads them reads them
+     - 109
+     - 109
+   * - ``delay_q`` copies
+     - tracker
+     - a delay write or a move of that region
+     - 44
+     - 66
+   * - ``visit_threshold_q``, ``lowest_q``, ``highest_q``
+     - tracker
+     - a tracker boundary (E3), one group in 16
+     - 24
+     - 28
+   * - ``control_q``, ``threshold_q``
+     - tracker
+     - a ring write to either
+     - 21
+     - 21
+   * - ``write_group_q``
+     - ring node
+     - a ring write
+     - 32
+     - 32
+
+Registers that are loaded with valid (``code_e10_q``, ``reliability_e10_q``
+and ``error_sign_e10_q`` in each region, the input stage's ``sample_e1_q``)
+are loaded in 15 of 17 cycles at the line rate and are left alone, as are
+the eq and dec port registers, the ring clock side, and the ring node's
+crossing registers (``core_fetch_q``, ``cfg_addr_q``, ``cfg_wdata_q``,
+``access_write_q``), whose clock arrival or held value the interface rules
+need.
+
+Leaf clock gates
+----------------
+
+Each group above gets a ``dfe_clock_gate`` under its unit's root gate, with
+its test enable on ``scan_en``: 118 gates in ``dfe`` and ``dfe_1200``, 174
+in ``dfe6``. The gate's enable is the group's own load condition, so the
+gated register takes exactly the values it took before, and the select in
+front of each flop goes. The tap copies get a gate opened by a change of
+the new copy against the held one. Groups whose registers reset (the
+tracker's state, delay copies and settings, the write group, the tap
+copies, which now reset with the accumulators) also open in reset, from a
+registered reset term ``gate_reset_q``. The others keep their own enable
+through reset.
+
+The region's copy of the ring write data (``cfg_wdata_e2_q``, 12 flops) was
+gated at first and taken out again. Its enable comes from the ring node on
+the free branch, and in the region unit test the simulator let the gate
+take that enable from the same edge, so the register loaded one cycle
+early (``make region-test``: 15 and 11 delay errors against 8 and 7). The
+gain was about 0.07 mW.
+
+Cures
+-----
+
+.. list-table:: Cures judged on routed layouts, full-load standard cells, mW
+   :header-rows: 1
+
+   * - Layout
+     - ``dfe``
+     - ``dfe_1200``
+     - ``dfe6``
+     - Setup / hold at SS / FF, flow's final report, ps
+   * - Release 1.2
+     - 29.909
+     - 34.722
+     - 42.094
+     - 
+   * - Leaf gates (cure 1)
+     - 23.948 (-19.9%)
+     - 28.437 (-18.1%)
+     - 34.449 (-18.2%)
+     - ``dfe`` +34.6 / +8.8, ``dfe_1200`` +24.9 / +8.4, ``dfe6`` +44.3 / +8.2
+   * - Power recovery on global routes (cure 2)
+     - no cell changed
+     - not run
+     - not run
+     - ``dfe`` +34.7 / +8.6
+
+With the leaf gates, sequential power in ``dfe`` fell from 12.707 to
+8.648 mW and the clock tree from 4.930 to 3.291 mW, since the tree's lower
+levels under a closed gate do not toggle either. Combinational power moved
+from 12.272 to 12.008 mW. Idle power is 0.647 mW, 2.7% of full load.
+
+.. list-table:: Leaf gates, full-load window at TT, mW
+   :header-rows: 1
+
+   * - Macro
+     - Sequential
+     - Combinational
+     - Clock tree
+     - Standard cells
+     - Idle
+   * - ``dfe``
+     - 8.648
+     - 12.008
+     - 3.291
+     - 23.948
+     - 0.647
+   * - ``dfe_1200``
+     - 9.960
+     - 14.668
+     - 3.809
+     - 28.437
+     - 0.710
+   * - ``dfe6``
+     - 12.012
+     - 17.753
+     - 4.685
+     - 34.449
+     - 0.662
+
+Cure 2 put ``repair_timing -recover_power 100`` after the setup repair on the
+global routes of ``dfe``, with 25 ps and then 10 ps of setup slack kept in
+hand. It resized no cell in either run. The setup repair before it already
+sizes every cell for slack and area on the global routes (881 cells down
+and 235 up in ``dfe``), so cells off the critical paths are already at the
+smallest size that holds their slack. The step was not kept.
+
+A clock tree built for the gated branches was not tried. With the leaf
+gates the tree builder gives a skew of 23.9 ps in ``dfe`` against the
+30 ps bound, and the clock tree's share fell from 16% to 14% of the
+standard cells.
