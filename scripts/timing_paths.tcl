@@ -115,7 +115,8 @@ proc path_figures {end} {
 #   SRAM paths             starts or ends on the SRAM macro
 #   region sums            ends on the D pin of a region sum register (g_region[i].u_region.region_sum_q)
 #   LMS and ring writes    ends on the D pin of an LMS accumulator or of its update queue, which also
-#                          take the coefficient writes of the ring (u_region.accumulator_q, queue_q)
+#                          take the coefficient writes of the ring (u_region.accumulator_q, and
+#                          g_queue[e].queue_q behind the entries' leaf gates)
 #   lane sums and slicer   ends on the D pin of a lane register (g_lane[k].u_lane.*)
 #   other                  the rest: region control, tracker, ring node, input and output
 #                          stages, and the links of the scan chains (flop to SI)
@@ -150,7 +151,7 @@ proc path_class {end} {
   if {[regexp {^g_region\[\d+\]\.u_region\.region_sum_q.*/D$} $end_name]} {
     return "region sums"
   }
-  if {[regexp {^g_region\[\d+\]\.u_region\.(accumulator_q|queue_q).*/D$} $end_name]} {
+  if {[regexp {^g_region\[\d+\]\.u_region\.(accumulator_q|(g_queue\[\d+\]\.)?queue_q).*/D$} $end_name]} {
     return "LMS and ring writes"
   }
   if {[regexp {^g_lane\[\d+\]\.u_lane\..*/D$} $end_name]} {

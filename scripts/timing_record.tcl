@@ -254,8 +254,13 @@ proc report_classes {} {
 }
 
 # ROOT CLOCK GATES
-# The gates are the ICG cells within the centre cluster around the die centre,
-# one for each SRAM tile, one for the lanes and one for the tracker.
+# The root gates are the top level's ICG cells, one for each SRAM tile, one for
+# the lanes and one for the tracker, and they sit in the centre cluster around
+# the die centre. Every other ICG cell is a leaf gate inside a unit.
+proc root_gate {name} {
+  return [regexp {^(g_region\[\d+\]\.)?u_gate_\w+\.u_icg$} $name]
+}
+
 proc report_root_gates {} {
   set die [$::block getDieArea]
   set centre_x [um [expr {([$die xMin] + [$die xMax]) / 2}]]
@@ -263,12 +268,16 @@ proc report_root_gates {} {
   set gates {}
   foreach cell [get_cells * -filter "ref_name =~ ICG*"] {
     set name [get_full_name $cell]
+    if {![root_gate $name]} {
+      continue
+    }
     set box [[$::block findInst $name] getBBox]
     set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    if {abs($x - $centre_x) <= $::centre_cluster_width && abs($y - $centre_y) <= $::centre_cluster_width} {
-      lappend gates [list $name $x $y]
+    if {abs($x - $centre_x) > $::centre_cluster_width || abs($y - $centre_y) > $::centre_cluster_width} {
+      error "root clock gate $name at ($x, $y) um, outside $::centre_cluster_width um of the die centre"
     }
+    lappend gates [list $name $x $y]
   }
   set srams 0
   foreach inst [$::block getInsts] {
@@ -276,11 +285,8 @@ proc report_root_gates {} {
       incr srams
     }
   }
-  if {[llength $gates] == 0} {
-    error "no clock gate within $::centre_cluster_width um of the die centre"
-  }
   if {[llength $gates] != $srams + 2} {
-    error "[llength $gates] root clock gates at the die centre, expected [expr {$srams + 2}] ($srams SRAM tiles, lanes, tracker)"
+    error "[llength $gates] root clock gates, expected [expr {$srams + 2}] ($srams SRAM tiles, lanes, tracker)"
   }
   puts $::text "== Root clock gate enables ($::check)"
   set rows {}
@@ -297,6 +303,49 @@ proc report_root_gates {} {
   }
   rst_table $::excerpt "Root clock gate enables, $::mode, $::corner_label" "20 8 22 8 14 14 7 7" \
     [list Gate Slack "Enable register" Clock-to-output "Largest cell" "Largest wire" [string totitle $::check] Skew] $rows
+}
+
+# LEAF CLOCK GATES
+# One row for each family of leaf gates (indices of regions, entries and taps
+# taken out), with its worst enable.
+proc report_leaf_gates {} {
+  set families {}
+  foreach cell [get_cells * -filter "ref_name =~ ICG*"] {
+    set name [get_full_name $cell]
+    if {[root_gate $name]} {
+      continue
+    }
+    regsub -all {\[\d+\]} $name {[*]} family
+    dict lappend families $family $name
+  }
+  if {[dict size $families] == 0} {
+    error "no leaf clock gates"
+  }
+  puts $::text "== Leaf clock gate enables ($::check)"
+  set rows {}
+  set worst_slack ""
+  foreach family [lsort [dict keys $families]] {
+    set pins {}
+    foreach name [dict get $families $family] {
+      lappend pins [pin_of $name/ENA]
+    }
+    set end [lindex [worst_paths -to $pins -group_path_count 1 -endpoint_path_count 1] 0]
+    set figures [path_figures $end]
+    set slack [dict get $figures slack]
+    if {$worst_slack eq "" || $slack < $worst_slack} {
+      set worst_slack $slack
+    }
+    puts $::text "$family ([llength $pins] gates)"
+    puts $::text [figure_text $figures]
+    puts $::text ""
+    lappend rows [list [literal $family] [llength $pins] [signed $slack] [literal [dict get $figures end]] \
+                    [literal [dict get $figures start]] \
+                    [expr {[dict get $figures skew] eq "" ? "-" : [signed [dict get $figures skew]]}]]
+  }
+  puts $::excerpt "Worst leaf clock gate enable, $::mode at $::corner_label: [signed $worst_slack] ps."
+  puts $::excerpt ""
+  rst_table $::excerpt "Leaf clock gate enables, $::mode, $::corner_label" "30 6 8 22 22 7" \
+    [list Family Gates Slack "Worst gate" "Enable register" Skew] $rows
 }
 
 # PORTS
@@ -433,6 +482,7 @@ puts $excerpt ""
 if {$mode eq "func"} {
   report_worst_endpoints 10
   report_root_gates
+  report_leaf_gates
   report_ports
   if {$corner eq "ss"} {
     report_classes
