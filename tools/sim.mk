@@ -64,3 +64,21 @@ $(BENCH_DIR)/poppy/files.f: $(BENCH_FILES)
 
 bench-poppy: $(BENCH_DIR)/poppy/files.f
 	$(call bench_loop,poppy,poppy sim -f $(BENCH_DIR)/poppy/files.f --top dfe_tb $(addprefix -D,$(RTL_DEFINES)) --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) --cache $(BENCH_DIR)/poppy/cache)
+
+# OTHER BUILDS OF THE BENCH
+# The bench with another file list in place of the RTL, for checks that bring their own top
+# named dfe. $(call bench_compile,DIR,FILES) builds DIR/$(BENCH_BINARY) as bench-build does.
+BENCH_BINARY := Vdfe_tb
+
+define bench_compile
+	@mkdir -p $(1)
+	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 \
+	  --top-module dfe_tb $(addprefix -D,$(RTL_DEFINES)) -Mdir $(1) $(2) > $(1)/build.log 2>&1 \
+	  || (tail -n 30 $(1)/build.log; exit 1)
+endef
+
+# Plusargs of such runs. The simulator stops at the first $error unless told otherwise, and
+# $(call bench_random_start,SEED) starts every variable from a seeded two-state random value.
+BENCH_ALL_ERRORS := +verilator+error+limit+1000000
+bench_random_start = +verilator+rand+reset+2 +verilator+seed+$(1)
