@@ -195,3 +195,22 @@ check-idle-power-case:
 	@$(call need,$(POWER_DIR)/idle.vcd $(POWER_DIR)/workload.vcd)
 	$(PYTHON) tests/cases/check_idle_power_clocks.py --vcd $(POWER_DIR)/idle.vcd --out $(POWER_DIR)/idle_clocks.vcd
 	$(call expect_failure,idle_power_case,$(call idle_power_ratio,--idle-vcd $(abspath $(POWER_DIR))/idle_clocks.vcd),FAIL: idle power)
+
+# POWER BREAKDOWN
+# The full-load window of the last check-idle-power run by unit, register group and clock gate. It reads
+# the check's layout copy, parasitics and activity through the check's own script, and fails where its
+# totals differ from the check's by more than 0.01 mW.
+.PHONY: power-breakdown power-breakdown-case
+POWER_BREAKDOWN = PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/power_breakdown.py --power-dir $(POWER_DIR) \
+  --sdc constraints/dfe_func.sdc --design $(DESIGN_NAME)
+
+power-breakdown:
+	@$(call need,$(addprefix $(POWER_DIR)/,sim.log full.vcd full.log full.rpt.json))
+	$(POWER_BREAKDOWN)
+
+# The per-instance report of the last power-breakdown run, cut off after 20000 lines
+power-breakdown-case:
+	@$(call need,$(POWER_DIR)/breakdown.instances.tsv)
+	head -n 20000 $(POWER_DIR)/breakdown.instances.tsv > $(POWER_DIR)/breakdown_cut.tsv
+	$(call expect_failure,power_breakdown_case,$(POWER_BREAKDOWN) --instances $(POWER_DIR)/breakdown_cut.tsv \
+	  --out $(POWER_DIR)/breakdown_case,was cut off)
