@@ -195,3 +195,71 @@ the plan and the released project.
        PHY's simulation.
      - the hand-off read-back of the renamed views with a view left
        unrenamed as a bad case; the four-copy PHY trial of ``dfe6``
+
+Full-load power recovery
+------------------------
+
+The power part of the plan (leaf clock gates below the root gates, and the
+flow's own power work) was reviewed in the same way against the released
+project. The enables at full load, the exit from idle through the root
+gates, ring accesses in idle, scan shift, the tracker's time sharing and the
+idle ratio were worked through and found sound. Four faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Holding every leaf gate open in core reset, as the root gates are,
+       reloads the ring node's ``core_fetch_q`` (16 flops, loaded on
+       ``read_done``, no reset) from read data that the reset has cleared.
+       A core reset one ring period after a read's acknowledge then
+       completes the fetch with good status and the value 0 where the
+       released design returns the tap. ``cfg_addr_q``, ``cfg_wdata_q``
+       and ``access_write_q`` would sample unqualified fields the same way.
+     - high
+     - A leaf gate is held open in reset only where every register behind
+       it resets synchronously, and then from a registered reset term
+       (``gate_reset_q``). Other groups keep their own enable through
+       reset. The ring node's crossing registers get no leaf gate.
+     - the lockstep run of the released and the gated RTL through the
+       bench's reset runs, with the fetch register gated and held open in
+       reset as its bad case (run record "Lockstep of the gated RTL
+       with release 1.2"); the bench's reset runs on every netlist in sign-off
+   * - P2
+     - ``make check-floorplan`` refused a netlist outside 54% plus or minus
+       1.5% of the core. Removing the selects of the gated flops takes
+       ``dfe`` from 53.95% to about 52%, under the floor, though the
+       outline is frozen.
+     - high
+     - The 54% rule applies to the netlist of the RTL freeze, whose areas
+       stand in the flow settings beside the frozen core. A later netlist
+       is reported against the frozen die and refused only above 55.5%.
+       The die is still held to the frozen outline.
+     - ``make check-floorplan`` on the gated netlists of ``dfe`` and
+       ``dfe6``, and the outline bad case of ``check-floorplan-cases``
+   * - P3
+     - The placed-stage estimate of the idle power check read 46.2 mW
+       against 29.5 mW routed, and 1.6 against 12.0 mW for the SRAMs.
+       There is no clock tree at placement, and flop clock energy depends
+       on the tree's slew, so the error is several times the goal.
+     - high
+     - Every cure is judged by the goal's own measure on a routed layout
+       with extracted parasitics.
+     - the cure table of the power record (run record "Full-load power")
+   * - P4
+     - The enabled flops include the eq and dec port registers and the ring
+       clock side. The dec registers' enable is on in 15 of 17 cycles, so
+       a gate saves about 13 uW, while an ICGx1 adds 41 to 75 ps of
+       insertion at SS against sign-off's skew rule at the ports.
+     - high
+     - Port registers, the ring clock side and the ring node's crossing
+       registers get no leaf gate, and a group is gated only where its
+       measured duty at full load shows a net gain.
+     - the table of gated groups with duty and gain in the power record;
+       sign-off's ``clocks`` and port checks

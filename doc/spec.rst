@@ -384,6 +384,70 @@ Every branch is open while a ring access is in progress and while the
 synchronized core reset is asserted. The input stage, the idle controller, the reset
 synchronizers and the core side of the ring node run on the free branch.
 
+Leaf clock gates
+~~~~~~~~~~~~~~~~
+
+Below the root gates, register groups that hold their value in most cycles
+of full-load traffic have a clock gate of their own. A gate's enable is the
+group's load condition, so a gated register takes the same values on the
+same edges as with a select in front of it. Its test enable is
+``scan_en``, so every leaf gate is open in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Gates
+     - Enable
+   * - Queue entries ``g_queue[e].queue_q`` of a region
+     - 10 a region
+     - the entry is pushed (``lane_valid_e10_q`` and its push slot)
+   * - Window buffer slots ``g_buffer[s].buffer_q``
+     - 3 a region
+     - a row read lands in the slot (``read_pending_q`` and its read slot)
+   * - Tap copies ``g_coef[j].coef_q``, ``triple_q``
+     - 8 a region
+     - the new copy differs from the held one, or reset
+   * - ``weighted_q``, ``measure_q``
+     - 2 a region
+     - the tracker's visit at E3 and E4
+   * - ``gather_q``
+     - 1 a region
+     - the first group of a row is decided
+   * - ``retarget_position_q``, ``retarget_quotient_q``
+     - 2 a region
+     - a delay write is taken, and the next cycle
+   * - Tracker state ``position_q``, ``drift_q`` of a region
+     - 1 a region
+     - the region's visit ends at E8, its move clears the position, or reset
+   * - Tracker delay copies
+     - 1 a region
+     - a delay write or a move of that region, or reset
+   * - Tracker visit stages E6, E7 and E8
+     - 3
+     - a visit enters the stage
+   * - Tracker limits at E4
+     - 1
+     - the tracker boundary at E3
+   * - Tracker ``control_q`` and ``threshold_q``
+     - 1
+     - a ring write to either, or reset
+   * - Ring node ``write_group_q``
+     - 1
+     - a ring write, or reset
+
+A leaf gate opens in core reset only where every register behind it
+resets synchronously, and then from a register (``gate_reset_q`` of its
+unit, the reset delayed by one edge), so that the enable is timed like any
+other. Other groups keep their own enable through reset. The eq and dec
+port registers, the ring clock side and the ring node's crossing registers
+(``core_fetch_q``, ``cfg_addr_q``, ``cfg_wdata_q``, ``access_write_q``) have no
+leaf gate. A group's enable comes from registers on its own branch, since a
+gate whose enable is launched by a shallower branch of the tree can take
+it from the same edge in a zero-delay simulation. The E6 to E8 registers of
+the tracker hold between visits, and ``move_later`` is qualified by the visit,
+so that it reads 0 between visits as before.
+
 Resets
 ------
 

@@ -60,6 +60,117 @@ Sign-off's workload average (``power_mw``, standard cells and SRAMs) was
 29.48 mW for ``dfe``, 31.71 mW for ``dfe_1200`` and 43.05 mW for ``dfe6``
 (``signoff.csv`` of release 1.2).
 
+Power by unit
+-------------
+
+``make power-breakdown`` splits the check's figure by unit, with the same
+inputs read by the same script, and holds its totals to the check's within
+0.01 mW (they agree to the printed 0.001 mW). A flop goes to its unit by
+name, a combinational cell to the unit with most of the registers that it
+reaches, and a clock cell to its place in the tree. In ``dfe`` 298 cells
+(0.267 mW) reach registers of more than one unit. The tiles take two
+thirds of the power, and in release 1.2 the tree below the root gates drew
+4.685 mW of the 4.930 mW of clock power.
+
+.. list-table:: Full-load standard-cell power by unit at TT, mW, release 1.2 and leaf gates
+   :header-rows: 1
+
+   * - Unit
+     - ``dfe`` 1.2
+     - ``dfe`` gated
+     - ``dfe_1200`` 1.2
+     - ``dfe_1200`` gated
+     - ``dfe6`` 1.2
+     - ``dfe6`` gated
+   * - Region tiles, all
+     - 19.988
+     - 15.987
+     - 23.271
+     - 19.341
+     - 28.580
+     - 23.914
+   * - Lanes
+     - 3.159
+     - 3.213
+     - 3.644
+     - 3.670
+     - 4.042
+     - 4.168
+   * - Input stage
+     - 0.594
+     - 0.588
+     - 0.631
+     - 0.678
+     - 0.575
+     - 0.550
+   * - Output stage
+     - 0.354
+     - 0.361
+     - 0.353
+     - 0.388
+     - 0.405
+     - 0.390
+   * - Tracker
+     - 0.567
+     - 0.111
+     - 0.644
+     - 0.127
+     - 0.717
+     - 0.133
+   * - Ring node and reset synchronizers
+     - 0.130
+     - 0.089
+     - 0.145
+     - 0.099
+     - 0.130
+     - 0.090
+   * - Scan paths (cells that reach only SI, SE or scan_out)
+     - 0.186
+     - 0.307
+     - 0.202
+     - 0.323
+     - 0.411
+     - 0.519
+   * - Clock tree above the root gates, with the root gates
+     - 0.230
+     - 0.215
+     - 0.247
+     - 0.234
+     - 0.282
+     - 0.199
+   * - Clock tree below the root gates
+     - 4.685
+     - 2.821
+     - 5.574
+     - 3.299
+     - 6.941
+     - 4.122
+   * - Leaf gates and the tree below them
+     - -
+     - 0.241
+     - -
+     - 0.269
+     - -
+     - 0.357
+   * - ring_clk tree and spare cells
+     - 0.015
+     - 0.014
+     - 0.011
+     - 0.009
+     - 0.010
+     - 0.008
+   * - Standard cells
+     - 29.909
+     - 23.948
+     - 34.722
+     - 28.437
+     - 42.094
+     - 34.449
+
+The scan paths grew from 0.186 to 0.307 mW in ``dfe``: the leaf gates
+clock their groups later than the free registers beside them, and hold
+repair at FF added buffers on the scan links between the two.
+
 Register groups
 ---------------
 
@@ -172,6 +283,68 @@ the free branch, and in the region unit test the simulator let the gate
 take that enable from the same edge, so the register loaded one cycle
 early (``make region-test``: 15 and 11 delay errors against 8 and 7). The
 gain was about 0.07 mW.
+
+.. list-table:: Leaf gates of ``dfe``, duty of the enable in the full-load window (1,870 edges)
+   :header-rows: 1
+
+   * - Gates
+     - Count
+     - Flops
+     - Duty
+     - Flops' power, mW
+     - Gates and their tree, mW
+   * - ``g_queue[*].u_gate``
+     - 40
+     - 1,280
+     - 0.088
+     - 0.454
+     - 0.096
+   * - ``g_buffer[*].u_gate``
+     - 12
+     - 720
+     - 0.141 to 0.147
+     - 0.190
+     - 0.078
+   * - ``g_coef[*].u_gate``
+     - 32
+     - 832
+     - 0.002 to 0.038
+     - 0.055
+     - 0.023
+   * - ``u_gate_gather``
+     - 4
+     - 120
+     - 0.441
+     - 0.116
+     - 0.032
+   * - ``u_gate_weighted``, ``u_gate_measure``, ``u_gate_retarget_*``
+     - 16
+     - 408
+     - 0
+     - 0.009
+     - 0.008
+   * - tracker gates (``g_state``, ``g_delay``, ``limits``, E6 to E8, ``setting``)
+     - 13
+     - 342
+     - 0 (limits 0.055)
+     - 0.002
+     - 0.005
+   * - ``u_gate_write_group``
+     - 1
+     - 32
+     - 0
+     - 0
+     - 0
+
+In release 1.2 the same registers drew 1.689 mW (queue), 0.985 mW (buffer)
+and 1.088 mW (tap copies) as sequential power. A flop loaded on every edge
+costs about 1.4 uW at 1.0625 GHz, and a gate with its small tree about
+2.5 uW, so the buffer slots (60 flops at a duty of 0.14) gain about 75 uW
+each and the row gather (30 flops at 0.44) about 20 uW each. The workload
+makes no tracker visit and no ring write in the full-load window, so the
+tracker's gates stay closed there, and every group gains. ``dfe_1200`` and
+``dfe6`` show the same duties (``dfe6``: queue 0.088, buffer 0.135 to 0.147,
+tap copies 0.002 to 0.045, gather 0.441).
 
 Cures
 -----
