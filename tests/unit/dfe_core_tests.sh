@@ -69,8 +69,8 @@ run_test() {
   fi
   "$folder/obj/sim" > "$log" 2>&1
   local code=$?
-  if [ $code -eq 0 ] && grep -Eq '^[0-9]+ passed, 0 failed$' "$log"; then
-    grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | sed "s/^/  $name: /"
+  if [ $code -eq 0 ] && grep -Eq '^(dfe_ring_tb: )?[0-9]+ passed, 0 failed$' "$log"; then
+    grep -E '^(dfe_ring_tb: )?[0-9]+ passed, [0-9]+ failed$' "$log" | sed "s/^/  $name: /"
     result "$name" 0 "$log"
   else
     result "$name" 1 "$log"
@@ -82,6 +82,8 @@ for regions in 4 6 8; do
   run_test "dfe_rls_$regions" dfe_rls_tb -GNUM_REGIONS=$regions -GSEED=$regions "$ROOT/tests/unit/dfe_rls_tb.sv" "$ROOT/rtl/dfe_rls.sv" "$ROOT/rtl/dfe_clock_gate.sv" "$CELL_MODEL"
   run_test "dfe_input_$regions" dfe_input_tb -GNUM_REGIONS=$regions "$ROOT/tests/unit/dfe_input_tb.sv" "$ROOT/rtl/dfe_input.sv"
 done
+run_test dfe_ring dfe_ring_tb "$ROOT/tests/unit/dfe_ring_tb.sv" "$ROOT/rtl/dfe_ring.sv" "$ROOT/rtl/dfe_sync.sv" \
+  "$ROOT/rtl/dfe_clock_gate.sv" "$CELL_MODEL"
 run_test dfe_reset_sync dfe_reset_sync_tb "$ROOT/tests/unit/dfe_reset_sync_tb.sv" "$ROOT/rtl/dfe_reset_sync.sv"
 run_test dfe_top_6 dfe_top_tb -GNUM_REGIONS=6 "$ROOT/tests/unit/dfe_top_tb.sv" "${DESIGN[@]}"
 

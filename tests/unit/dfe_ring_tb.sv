@@ -615,6 +615,11 @@ module dfe_ring_tb #(
     group = tokens[$].group;
     expect_register(8'h06, group[31:16], "WRITE_GROUP_HIGH after a write to it");
     expect_register(8'h05, group[15:0], "WRITE_GROUP_LOW after a write to WRITE_GROUP_HIGH");
+    // The write group sits behind a leaf gate that only a write or a reset opens
+    core_reset_pulse();
+    ring_cycles(10);
+    expect_register(8'h05, 16'h0000, "WRITE_GROUP_LOW after a core reset");
+    expect_register(8'h06, 16'h0000, "WRITE_GROUP_HIGH after a core reset");
     end_section();
   endtask
 
