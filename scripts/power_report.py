@@ -85,8 +85,10 @@ def write_report(options):
         lines.append(f"{name:<34}{runs['full']['groups'][name]:>10.4f}{runs['idle']['groups'][name]:>10.4f}")
 
     names = sorted(set(runs["full"]["branches"]) | set(runs["idle"]["branches"]), key=branch_order)
-    lines += ["", "BRANCHES (mW; a root gate's branch holds the gate, its tree and what it clocks; "
-              "a clock's own name stands for its free branch)",
+    # Six decimals, so that the 127 branches of a design with leaf gates still add up to the groups
+    # within the check's tolerance once printed.
+    lines += ["", "BRANCHES (mW; a clock gate's branch holds the gate, its tree and what it clocks, up to the "
+              "next gate; a clock's own name stands for its free branch)",
               f"{'branch':<34}{'clk_cells':>10}{'registers':>10}{'srams':>6}" +
               "".join(f"{window + '_' + part:>16}" for window in WINDOWS for part in BRANCH_PARTS)]
     totals = {(window, part): 0.0 for window in WINDOWS for part in BRANCH_PARTS}
@@ -102,9 +104,9 @@ def write_report(options):
                 values.append(entries[window][part][1])
                 totals[(window, part)] += entries[window][part][1]
         lines.append(f"{name:<34}{counts[0]:>10}{counts[1]:>10}{counts[2]:>6}" +
-                     "".join(f"{value:>16.4f}" for value in values))
+                     "".join(f"{value:>16.6f}" for value in values))
     lines.append(f"{'Sum':<34}{count_totals[0]:>10}{count_totals[1]:>10}{count_totals[2]:>6}" +
-                 "".join(f"{totals[(window, part)]:>16.4f}" for window in WINDOWS for part in BRANCH_PARTS))
+                 "".join(f"{totals[(window, part)]:>16.6f}" for window in WINDOWS for part in BRANCH_PARTS))
 
     cells = {window: runs[window]["groups"]["Total"] - runs[window]["groups"]["Macro"] - runs[window]["groups"]["Pad"]
              for window in WINDOWS}
