@@ -372,6 +372,11 @@ Cures
      - not run
      - not run
      - ``dfe`` +34.7 / +8.6
+   * - Clock tree with larger sink clusters and a looser slew aim (cure 3)
+     - stopped at global route, 1 track of overflow
+     - not run
+     - not run
+     - ``dfe`` +17.3 / +9.1 on global routes
 
 With the leaf gates, sequential power in ``dfe`` fell from 12.707 to
 8.648 mW and the clock tree from 4.930 to 3.291 mW, since the tree's lower
@@ -413,7 +418,16 @@ sizes every cell for slack and area on the global routes (881 cells down
 and 235 up in ``dfe``), so cells off the critical paths are already at the
 smallest size that holds their slack. The step was not kept.
 
-A clock tree built for the gated branches was not tried. With the leaf
-gates the tree builder gives a skew of 23.9 ps in ``dfe`` against the
-30 ps bound, and the clock tree's share fell from 16% to 14% of the
-standard cells.
+The clock tree of the gated layout has 528 buffers on ``core_clk`` (418 of
+them driving registers, about 19 each), a latency of 246 to 270 ps, a skew
+of 23.9 ps against the 30 ps bound and a slew of at most 41 ps at the
+registers. Its 3.29 mW are 2.13 mW of switching, most of it the registers'
+clock pins, and 1.16 mW inside the buffers (BUFx6f 0.99 mW, BUFx12f 0.78 mW,
+BUFx3 0.58 mW, the 124 gates 0.08 mW). Cure 3 rebuilt the tree with sink
+clusters of up to 32 registers and a slew aim of 60 ps, to use fewer and
+smaller buffers. It gave 520 buffers (447 at the registers), a latency of
+263 to 282 ps, a skew of 18.4 ps and a slew of 59.8 ps, and the global route
+then overflowed by one track, so the run stopped before detailed routing
+and has no routed figure. Eight buffers fewer would save at most a few
+percent of the tree's internal power, against flops clocked with slower
+edges, so the tree was left as the tool builds it.

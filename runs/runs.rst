@@ -155,6 +155,33 @@ that the run did not give.
      - 0
      - 0
      - 62.2%
+   * - layout 10
+     - four regions, leaf clock gates
+     - final, release 1.3 sign-off
+     - +34.6
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 63.5%
+   * - layout 1200-3
+     - four regions, leaf clock gates, synthesized for 833 ps, at 833 ps
+     - final, release 1.3 sign-off of the 1.2 GHz grade
+     - +24.9
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 66.5%
+   * - layout dfe6-5
+     - six regions, leaf clock gates
+     - final, release 1.3 sign-off of ``dfe6``
+     - +44.3
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 63.7%
 
 Layouts 1 to 3 are described in the record of the global route congestion
 beside the lane slices, layouts 4 to 6 in that of the layout sign-off, and
@@ -187,3 +214,9 @@ columns (``route_congestion_dfe6.rst``); their figures are from the routing
 stage, on global routes. Layout dfe6-4 went through the derivative's
 sign-off, and its figures are under ``dfe6`` in ``signoff.csv``. Layouts 9
 and 1200-2 came out of the same commits with their DEF and GDS unchanged.
+
+Layouts 10, 1200-3 and dfe6-5 are the three macros with the leaf clock
+gates of release 1.3 (``power.rst``), each on its frozen outline, floorplan
+and flow. They lower standard-cell power at full load by 18 to 20%. A run of
+the same flow with power recovery on the global routes changed no cell in
+layout 10 and was not kept.

@@ -2,10 +2,11 @@ Timing record of the signed-off layout
 ======================================
 
 Sign-off gives the worst slack of the block but not the paths behind it.
-This record names them for layout 9 of the runs table, the layout of release
-1.0, built in a fresh clone from commit 0183917: the worst setup and hold
-endpoints by class, the enables of the root clock gates, the paths of the
-equalizer and decision ports, and the ends of the nine scan chains. ``make
+This record names them for layout 10 of the runs table, the layout of release
+1.3 with the leaf clock gates (commit 74504c3): the worst setup and hold
+endpoints by class, the enables of the root and the leaf clock gates, the
+paths of the equalizer and decision ports, and the ends of the nine scan
+chains. ``make
 timing-record`` (rules in ``scripts/timing_record.mk``) runs
 ``scripts/timing_record.tcl`` in four sessions of the router, one for each
 mode (func, shift) and corner: setup at SS with the slow libraries and hold
@@ -28,28 +29,34 @@ same layout (``runs/release.rst``).
 
    * - Figure
      - This record
-     - Sign-off
+     - Sign-off (release 1.3)
      - Difference
    * - Setup, func at SS
-     - +42.7 ps
-     - +57.4 ps
-     - 14.7 ps
+     - +34.6 ps
+     - +46.5 ps
+     - 11.9 ps
    * - Setup, shift at SS
-     - +179.3 ps
-     - +192.3 ps
-     - 13.0 ps
+     - +212.6 ps
+     - +225.1 ps
+     - 12.5 ps
    * - Hold, func and shift at FF
-     - +8.5 ps
-     - +8.9 ps
-     - 0.4 ps
+     - +8.8 ps
+     - +8.7 ps
+     - 0.1 ps
 
-Both name the same worst endpoints (the accumulator of region 0 from
-``cfg_addr_e2_q[6]`` in func, ``core_rst_n`` into ``accumulator_q[4][18]`` of
-region 2 in shift, ``scan_in[7]`` in hold). Our setup figures are the lower
-ones, as on layout 8, where the gap was
-9.5 ps in func and OpenSTA 3.1.0 gave the same figure as the router on the
+Both name bit 16 of a region sum in func (``region_sum_q[2][16]`` of
+region 1 here, ``region_sum_q[1][16]`` of region 2 in sign-off), ``core_rst_n`` into
+``g_region[0].u_region.accumulator_q[3][5]`` in shift, and the scan link
+into ``g_region[3].u_region.g_queue[7].queue_q[0][3]`` in hold. Our setup
+figures are the lower ones, as on layouts 8 and 9, where the gap was 9.5 and
+14.7 ps in func and OpenSTA 3.1.0 gave the same figure as the router on the
 flow's netlist, SPEF and constraints. We take the difference to come from
 sign-off's own extraction, which we did not examine.
+
+The six root gates have +562.5 ps or more at SS (+603.0 ps in release 1.2),
+and the 118 leaf gates +47.7 ps or more, the worst being the tap-copy
+compare of ``g_coef[*]``, whose enable is computed from the accumulator in
+the same cycle. The other leaf gates have +549 ps or more.
 
 Classes
 -------
@@ -85,20 +92,21 @@ register output, the largest cell stage is the longest arc through one cell
 and the largest wire stage the longest from a driver to a load. Skew is the
 clock difference as it enters the slack, after the clock reconvergence
 pessimism is removed, so a negative skew takes slack. All figures are in ps.
-The root gates are found as the ``ICG`` cells within 6 um of the die
-centre, and the script fails unless there are as many as the SRAM tiles
-plus two. The chains are traced in the database from each ``scan_out`` back
-through buffers, inverters and SI pins. Their lengths (977 or 978 flops on
+The root gates are the top level's ``ICG`` cells (``u_gate_*``), and the
+script fails unless there are as many as the SRAM tiles plus two, each
+within 6 um of the die centre. Every other ``ICG`` cell is a leaf gate, and
+the leaf gates are tabled by family with the worst enable of each. The chains are traced in the database from each ``scan_out`` back
+through buffers, inverters and SI pins. Their lengths (978 or 979 flops on
 chains 0 to 7, 96 on chain 8) agreed with ``scripts/scan_chains.py`` on the
 flow's netlist.
 
 Excerpt
 -------
 
-Layout build/flow/6_final.odb, written 2026-12-23 09:30 UTC, with build/flow/6_final.spef.
-Layout of commit 0183917: the stamps of every synthesis and layout stage hold its files (checked at 8fc8adf).
+Layout build/flow/6_final.odb, written 2026-12-23 23:48 UTC, with build/flow/6_final.spef.
+Layout of commit 74504c3: the stamps of every synthesis and layout stage hold its files (checked at 74504c3).
 
-Worst setup slack, func at SS: +42.7 ps at ``g_region[0].u_region.accumulator_q[1][1]$_SDFF_PP0_/D`` (other).
+Worst setup slack, func at SS: +34.6 ps at ``g_region[1].u_region.region_sum_q[2][16]$_DFF_P_/D`` (region sums).
 
 .. list-table:: Worst 10 setup endpoints, func, SS
    :header-rows: 1
@@ -113,85 +121,85 @@ Worst setup slack, func at SS: +42.7 ps at ``g_region[0].u_region.accumulator_q[
      - Largest wire
      - Setup
    * - region sums
-     - +47.7
-     - ``g_region[3].u_region.minus_one_q[3]$_DFF_P_/QN``
-     - ``g_region[3].u_region.region_sum_q[0][15]$_DFF_P_/D``
-     - 93.2
-     - 74.9 ``_069304_ (FAx1_ASAP7_75t_L)``
-     - 5.8 ``_029730_``
-     - 18.4
-   * - other
-     - +42.7
-     - ``g_region[0].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
-     - ``g_region[0].u_region.accumulator_q[1][1]$_SDFF_PP0_/D``
-     - 71.1
-     - 77.6 ``remap3119 (OA21x2_ASAP7_75t_L)``
-     - 1.4 ``_016912_``
-     - 24.7
-   * - other
-     - +42.9
-     - ``g_region[0].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
-     - ``g_region[0].u_region.accumulator_q[1][0]$_SDFF_PP0_/D``
-     - 71.1
-     - 77.6 ``remap3119 (OA21x2_ASAP7_75t_L)``
-     - 1.4 ``_016912_``
-     - 24.6
-   * - other
-     - +44.1
-     - ``g_region[0].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
-     - ``g_region[0].u_region.accumulator_q[1][9]$_SDFF_PP0_/D``
-     - 71.1
-     - 77.6 ``remap3119 (OA21x2_ASAP7_75t_L)``
-     - 1.4 ``_016912_``
-     - 26.1
-   * - other
-     - +44.8
-     - ``g_region[0].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
-     - ``g_region[0].u_region.accumulator_q[1][10]$_SDFF_PP0_/D``
-     - 71.1
-     - 77.6 ``remap3119 (OA21x2_ASAP7_75t_L)``
-     - 2.0 ``_016912_``
-     - 25.7
-   * - other
-     - +45.4
-     - ``g_region[0].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
-     - ``g_region[0].u_region.accumulator_q[1][17]$_SDFF_PP0_/D``
-     - 71.1
-     - 77.6 ``remap3119 (OA21x2_ASAP7_75t_L)``
-     - 2.1 ``_016912_``
-     - 25.5
-   * - other
-     - +46.2
-     - ``g_region[0].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
-     - ``g_region[0].u_region.accumulator_q[1][8]$_SDFF_PP0_/D``
-     - 71.1
-     - 77.6 ``remap3119 (OA21x2_ASAP7_75t_L)``
-     - 1.3 ``_016912_``
-     - 24.5
-   * - other
-     - +46.7
-     - ``g_region[2].u_region.cfg_wdata_e2_q[4]$_DFFE_PP_/QN``
-     - ``g_region[2].u_region.accumulator_q[1][0]$_SDFF_PP0_/D``
-     - 65.3
-     - 58.8 ``_053876_ (AND2x4_ASAP7_75t_L)``
-     - 5.0 ``_012646_``
-     - 27.9
-   * - other
-     - +46.8
-     - ``g_region[0].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
-     - ``g_region[0].u_region.accumulator_q[1][5]$_SDFF_PP0_/D``
-     - 71.1
-     - 77.6 ``remap3119 (OA21x2_ASAP7_75t_L)``
-     - 1.2 ``_008183_``
+     - +34.6
+     - ``g_region[1].u_region.g_coef[4].coef_q[2]$_SDFF_PP0_/QN``
+     - ``g_region[1].u_region.region_sum_q[2][16]$_DFF_P_/D``
+     - 100.3
+     - 64.4 ``_70570_ (AO331x2_ASAP7_75t_L)``
+     - 2.1 ``_33890_``
+     - 23.9
+   * - region sums
+     - +34.7
+     - ``g_region[2].u_region.minus_one_q[5]$_DFF_P_/QN``
+     - ``g_region[2].u_region.region_sum_q[1][16]$_DFF_P_/D``
+     - 74.5
+     - 90.3 ``_69128_ (FAx1_ASAP7_75t_L)``
+     - 4.2 ``net1071``
+     - 24.0
+   * - region sums
+     - +36.8
+     - ``g_region[1].u_region.plus_three_q[4]$_DFF_P_/QN``
+     - ``g_region[1].u_region.region_sum_q[3][11]$_DFF_P_/D``
+     - 85.8
+     - 62.4 ``rebuffer920 (BUFx3_ASAP7_75t_L)``
+     - 3.5 ``net920``
+     - 24.3
+   * - LMS and ring writes
+     - +37.4
+     - ``g_region[1].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
+     - ``g_region[1].u_region.accumulator_q[1][15]$_SDFF_PP0_/D``
+     - 73.3
+     - 70.9 ``_57765_ (INVx1_ASAP7_75t_L)``
+     - 2.8 ``_18969_``
+     - 17.2
+   * - LMS and ring writes
+     - +39.1
+     - ``g_region[1].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
+     - ``g_region[1].u_region.accumulator_q[1][9]$_SDFF_PP0_/D``
+     - 73.3
+     - 70.9 ``_57765_ (INVx1_ASAP7_75t_L)``
+     - 2.8 ``_18969_``
+     - 24.3
+   * - LMS and ring writes
+     - +40.0
+     - ``g_region[2].u_region.cfg_addr_e2_q[0]$_SDFF_PP0_/QN``
+     - ``g_region[2].u_region.accumulator_q[2][13]$_SDFF_PP0_/D``
+     - 87.2
+     - 64.6 ``_56140_ (AO332x1_ASAP7_75t_L)``
+     - 2.2 ``_16978_``
+     - 16.4
+   * - LMS and ring writes
+     - +40.2
+     - ``g_region[1].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
+     - ``g_region[1].u_region.accumulator_q[1][8]$_SDFF_PP0_/D``
+     - 73.3
+     - 70.9 ``_57765_ (INVx1_ASAP7_75t_L)``
+     - 2.8 ``_18969_``
+     - 25.1
+   * - LMS and ring writes
+     - +40.3
+     - ``g_region[2].u_region.cfg_wdata_e2_q[3]$_DFFE_PP_/QN``
+     - ``g_region[2].u_region.accumulator_q[6][14]$_SDFF_PP0_/D``
+     - 82.5
+     - 65.0 ``_55413_ (OA332x1_ASAP7_75t_L)``
+     - 7.1 ``_16401_``
+     - 24.3
+   * - LMS and ring writes
+     - +40.4
+     - ``g_region[2].u_region.cfg_wdata_e2_q[3]$_DFFE_PP_/QN``
+     - ``g_region[2].u_region.accumulator_q[1][16]$_SDFF_PP0_/D``
+     - 82.5
+     - 66.4 ``_56373_ (OA332x1_ASAP7_75t_L)``
+     - 6.5 ``_16401_``
      - 24.4
-   * - other
-     - +47.0
-     - ``g_region[0].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
-     - ``g_region[0].u_region.accumulator_q[1][7]$_SDFF_PP0_/D``
-     - 71.1
-     - 77.6 ``remap3119 (OA21x2_ASAP7_75t_L)``
-     - 1.2 ``_008183_``
-     - 24.4
+   * - SRAM paths
+     - +39.9
+     - ``g_region[0].u_region.cfg_wdata_e2_q[3]$_DFFE_PP_/QN``
+     - ``g_region[0].u_region.u_sram.u_macro/addr_in[2]``
+     - 84.7
+     - 61.3 ``_49011_ (AO221x1_ASAP7_75t_L)``
+     - 4.6 ``_08894_``
+     - 50.0
 
 .. list-table:: Root clock gate enables, func, SS
    :header-rows: 1
@@ -206,53 +214,162 @@ Worst setup slack, func at SS: +42.7 ps at ``g_region[0].u_region.accumulator_q[
      - Setup
      - Skew
    * - ``g_region[0].u_gate_region.u_icg``
-     - +606.9
+     - +580.9
      - ``u_input.enable_region_q[0]$_SDFF_PP1_/QN``
-     - 71.0
-     - 22.8 ``_051316_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_009937_``
-     - 46.5
-     - -165.4
+     - 74.4
+     - 23.4 ``_49532_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_10013_``
+     - 46.1
+     - -187.6
    * - ``g_region[1].u_gate_region.u_icg``
-     - +603.0
+     - +562.5
      - ``u_input.enable_region_q[1]$_SDFF_PP1_/QN``
-     - 74.3
-     - 23.1 ``_051315_ (INVx1_ASAP7_75t_L)``
-     - 0.4 ``_006503_``
-     - 46.5
-     - -165.5
+     - 77.3
+     - 22.3 ``_49531_ (INVx1_ASAP7_75t_L)``
+     - 0.5 ``_06503_``
+     - 45.9
+     - -204.2
    * - ``g_region[2].u_gate_region.u_icg``
-     - +605.9
+     - +581.8
      - ``u_input.enable_region_q[2]$_SDFF_PP1_/QN``
-     - 79.0
-     - 16.8 ``_051314_ (INVx1_ASAP7_75t_L)``
-     - 0.7 ``_006504_``
-     - 45.0
-     - -165.6
+     - 73.3
+     - 23.6 ``_49530_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_10011_``
+     - 46.2
+     - -187.5
    * - ``g_region[3].u_gate_region.u_icg``
-     - +603.0
+     - +579.9
      - ``u_input.enable_region_q[3]$_SDFF_PP1_/QN``
-     - 72.6
-     - 24.4 ``_051313_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_009934_``
-     - 46.9
-     - -165.5
-   * - ``u_gate_lanes.u_icg``
-     - +649.9
-     - ``u_input.enable_lanes_q$_SDFF_PP1_/QN``
-     - 69.4
-     - 15.2 ``_051318_ (INVx1_ASAP7_75t_L)``
-     - 0.1 ``_007913_``
+     - 75.6
+     - 22.6 ``_49529_ (INVx1_ASAP7_75t_L)``
+     - 0.4 ``_06505_``
      - 45.8
-     - -132.6
+     - -188.4
+   * - ``u_gate_lanes.u_icg``
+     - +641.0
+     - ``u_input.enable_lanes_q$_SDFF_PP1_/QN``
+     - 72.8
+     - 16.0 ``_49619_ (INVx1_ASAP7_75t_L)``
+     - 0.1 ``_07910_``
+     - 44.6
+     - -138.4
    * - ``u_gate_rls.u_icg``
-     - +652.7
+     - +604.0
      - ``u_input.enable_rls_q$_SDFF_PP1_/QN``
-     - 77.7
-     - 21.8 ``_051317_ (INVx1_ASAP7_75t_L)``
-     - 0.4 ``_007905_``
-     - 45.6
-     - -114.6
+     - 73.8
+     - 22.8 ``_49533_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_07896_``
+     - 45.9
+     - -166.0
+
+Worst leaf clock gate enable, func at SS: +47.7 ps.
+
+.. list-table:: Leaf clock gate enables, func, SS
+   :header-rows: 1
+   :widths: 30 6 8 22 22 7
+
+   * - Family
+     - Gates
+     - Slack
+     - Worst gate
+     - Enable register
+     - Skew
+   * - ``g_region[*].u_region.g_buffer[*].u_gate.u_icg``
+     - 12
+     - +596.2
+     - ``g_region[1].u_region.g_buffer[0].u_gate.u_icg/ENA``
+     - ``g_region[1].u_region.read_pending_q$_SDFF_PP0_/QN``
+     - -93.7
+   * - ``g_region[*].u_region.g_coef[*].u_gate.u_icg``
+     - 32
+     - +47.7
+     - ``g_region[1].u_region.g_coef[4].u_gate.u_icg/ENA``
+     - ``g_region[1].u_region.accumulator_q[4][10]$_SDFF_PP0_/QN``
+     - -69.2
+   * - ``g_region[*].u_region.g_queue[*].u_gate.u_icg``
+     - 40
+     - +611.7
+     - ``g_region[3].u_region.g_queue[9].u_gate.u_icg/ENA``
+     - ``g_region[3].u_region.lane_valid_e10_q$_SDFF_PP0_/QN``
+     - -74.7
+   * - ``g_region[*].u_region.u_gate_gather.u_icg``
+     - 4
+     - +549.3
+     - ``g_region[0].u_region.u_gate_gather.u_icg/ENA``
+     - ``g_region[0].u_region.lane_valid_e10_q$_SDFF_PP0_/QN``
+     - -76.7
+   * - ``g_region[*].u_region.u_gate_measure.u_icg``
+     - 4
+     - +704.2
+     - ``g_region[1].u_region.u_gate_measure.u_icg/ENA``
+     - ``g_region[1].u_region.visit_e4_q$_SDFF_PP0_/QN``
+     - -45.4
+   * - ``g_region[*].u_region.u_gate_retarget_position.u_icg``
+     - 4
+     - +447.0
+     - ``g_region[2].u_region.u_gate_retarget_position.u_icg/ENA``
+     - ``g_region[2].u_region.cfg_write_e2_q$_SDFF_PP0_/QN``
+     - -48.5
+   * - ``g_region[*].u_region.u_gate_retarget_quotient.u_icg``
+     - 4
+     - +708.3
+     - ``g_region[1].u_region.u_gate_retarget_quotient.u_icg/ENA``
+     - ``g_region[1].u_region.retarget_q[1]$_SDFF_PP0_/QN``
+     - -44.0
+   * - ``g_region[*].u_region.u_gate_weighted.u_icg``
+     - 4
+     - +640.2
+     - ``g_region[3].u_region.u_gate_weighted.u_icg/ENA``
+     - ``g_region[3].u_region.visit_e3_q$_SDFF_PP0_/QN``
+     - -77.0
+   * - ``u_ring.u_gate_write_group.u_icg``
+     - 1
+     - +557.9
+     - ``u_ring.u_gate_write_group.u_icg/ENA``
+     - ``u_ring.cfg_valid_q$_SDFFE_PP0P_/QN``
+     - -71.0
+   * - ``u_rls.g_delay[*].u_gate_delay.u_icg``
+     - 4
+     - +366.4
+     - ``u_rls.g_delay[2].u_gate_delay.u_icg/ENA``
+     - ``u_rls.pending_region_q[1]$_DFFE_PP_/QN``
+     - -46.4
+   * - ``u_rls.g_state[*].u_gate_state.u_icg``
+     - 4
+     - +555.7
+     - ``u_rls.g_state[2].u_gate_state.u_icg/ENA``
+     - ``u_rls.visit_e8_q[2]$_SDFF_PP0_/QN``
+     - -86.7
+   * - ``u_rls.u_gate_error.u_icg``
+     - 1
+     - +585.1
+     - ``u_rls.u_gate_error.u_icg/ENA``
+     - ``u_rls.visit_e6_q[0]$_SDFF_PP0_/QN``
+     - -62.7
+   * - ``u_rls.u_gate_limits.u_icg``
+     - 1
+     - +720.7
+     - ``u_rls.u_gate_limits.u_icg/ENA``
+     - ``u_rls.boundary_e3_q$_SDFF_PP0_/QN``
+     - -62.1
+   * - ``u_rls.u_gate_measure.u_icg``
+     - 1
+     - +617.2
+     - ``u_rls.u_gate_measure.u_icg/ENA``
+     - ``g_region[2].u_region.measure_valid_q$_SDFF_PP0_/QN``
+     - -65.7
+   * - ``u_rls.u_gate_setting.u_icg``
+     - 1
+     - +494.9
+     - ``u_rls.u_gate_setting.u_icg/ENA``
+     - ``u_rls.address_e2_q[7]$_DFF_P_/QN``
+     - -73.8
+   * - ``u_rls.u_gate_update.u_icg``
+     - 1
+     - +665.7
+     - ``u_rls.u_gate_update.u_icg/ENA``
+     - ``u_rls.visit_e7_q[3]$_SDFF_PP0_/QN``
+     - -86.3
 
 .. list-table:: Equalizer and decision ports, func, SS (setup)
    :header-rows: 1
@@ -268,73 +385,73 @@ Worst setup slack, func at SS: +42.7 ps at ``g_region[0].u_region.accumulator_q[
    * - ``eq_sample``
      - rise
      - 375
-     - +358.1
-     - ``eq_sample[17]``
-     - ``u_input.sample_e0_q[17]$_DFFE_PP_/D``
-     - 117.0
+     - +338.9
+     - ``eq_sample[11]``
+     - ``u_input.sample_e0_q[11]$_DFFE_PP_/D``
+     - 132.8
    * - ``eq_sample``
      - fall
      - 375
-     - +347.1
-     - ``eq_sample[17]``
-     - ``u_input.sample_e0_q[17]$_DFFE_PP_/D``
-     - 133.7
+     - +325.5
+     - ``eq_sample[11]``
+     - ``u_input.sample_e0_q[11]$_DFFE_PP_/D``
+     - 154.6
    * - ``eq_valid``
      - rise
      - 375
-     - +205.7
+     - +195.7
      - ``eq_valid``
-     - ``u_input.sample_e0_q[33]$_DFFE_PP_/D``
-     - 269.8
+     - ``u_input.sample_e0_q[35]$_DFFE_PP_/D``
+     - 277.9
    * - ``eq_valid``
      - fall
      - 375
-     - +181.6
+     - +172.4
      - ``eq_valid``
-     - ``u_input.sample_e0_q[33]$_DFFE_PP_/D``
-     - 299.5
+     - ``u_input.sample_e0_q[35]$_DFFE_PP_/D``
+     - 309.5
    * - ``dec_decision``
      - rise
      - 425
-     - +311.7
-     - ``dec_decision[3]``
-     - ``u_output.dec_decision_q[3]$_SDFFE_PP0P_/QN``
-     - 149.5
+     - +305.8
+     - ``dec_decision[6]``
+     - ``u_output.dec_decision_q[6]$_SDFFE_PP0P_/QN``
+     - 143.2
    * - ``dec_decision``
      - fall
      - 425
-     - +315.2
-     - ``dec_decision[3]``
-     - ``u_output.dec_decision_q[3]$_SDFFE_PP0P_/QN``
-     - 146.0
+     - +310.5
+     - ``dec_decision[6]``
+     - ``u_output.dec_decision_q[6]$_SDFFE_PP0P_/QN``
+     - 138.6
    * - ``dec_sample``
      - rise
      - 425
-     - +315.5
-     - ``dec_sample[17]``
-     - ``u_output.dec_sample_q[17]$_SDFFE_PP0P_/QN``
-     - 144.3
+     - +297.0
+     - ``dec_sample[33]``
+     - ``u_output.dec_sample_q[33]$_SDFFE_PP0P_/QN``
+     - 152.0
    * - ``dec_sample``
      - fall
      - 425
-     - +319.7
-     - ``dec_sample[25]``
-     - ``u_output.dec_sample_q[25]$_SDFFE_PP0P_/QN``
-     - 139.2
+     - +300.7
+     - ``dec_sample[33]``
+     - ``u_output.dec_sample_q[33]$_SDFFE_PP0P_/QN``
+     - 148.3
    * - ``dec_valid``
      - rise
      - 425
-     - +323.8
+     - +327.1
      - ``dec_valid``
      - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 136.0
+     - 127.7
    * - ``dec_valid``
      - fall
      - 425
-     - +325.9
+     - +330.3
      - ``dec_valid``
      - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 133.9
+     - 124.5
 
 .. list-table:: Setup endpoints by class, func, SS, and at a clock 5% faster (896.2 ps)
    :header-rows: 1
@@ -348,48 +465,54 @@ Worst setup slack, func at SS: +42.7 ps at ``g_region[0].u_region.accumulator_q[
      - Worst endpoint
    * - region sums
      - 408
-     - 0
-     - +47.7
-     - +2.9
-     - ``g_region[3].u_region.region_sum_q[0][15]$_DFF_P_/D``
+     - 10
+     - +34.6
+     - -10.2
+     - ``g_region[1].u_region.region_sum_q[2][16]$_DFF_P_/D``
+   * - LMS and ring writes
+     - 1920
+     - 23
+     - +37.4
+     - -7.5
+     - ``g_region[1].u_region.accumulator_q[1][15]$_SDFF_PP0_/D``
    * - lane sums and slicer
      - 1014
      - 0
-     - +64.7
-     - +19.8
-     - ``g_lane[0].u_lane.corrected_q[8]$_DFF_P_/D``
+     - +90.9
+     - +46.1
+     - ``g_lane[1].u_lane.sum_q[17]$_DFF_P_/D``
    * - SRAM paths
-     - 395
-     - 0
-     - +74.1
-     - +29.3
-     - ``g_region[3].u_region.u_sram.u_macro/addr_in[6]``
+     - 996
+     - 1
+     - +39.9
+     - -4.9
+     - ``g_region[0].u_region.u_sram.u_macro/addr_in[2]``
    * - ports
      - 249
      - 0
-     - +181.6
-     - +136.8
-     - ``u_input.sample_e0_q[33]$_DFFE_PP_/D``
+     - +172.4
+     - +127.6
+     - ``u_input.sample_e0_q[35]$_DFFE_PP_/D``
    * - crossings and resets
-     - 2294
+     - 3668
      - 0
-     - +148.0
-     - +103.2
-     - ``g_region[2].u_region.blank_q[1]$_SDFFE_PP0P_/D``
+     - +201.0
+     - +156.2
+     - ``g_region[2].u_region.delay_q[1]$_SDFFE_PP0P_/D``
    * - clock gate enables
-     - 6
+     - 124
      - 0
-     - +603.0
-     - +558.2
-     - ``g_region[3].u_gate_region.u_icg/ENA``
+     - +47.7
+     - +2.9
+     - ``g_region[1].u_region.g_coef[4].u_gate.u_icg/ENA``
    * - other
-     - 13429
-     - 4
-     - +42.7
-     - -2.1
-     - ``g_region[0].u_region.accumulator_q[1][1]$_SDFF_PP0_/D``
+     - 10384
+     - 0
+     - +46.3
+     - +1.5
+     - ``g_region[2].u_region.weighted_q[2][13]$_DFF_P_/D``
 
-Worst hold slack, func at FF: +8.5 ps at ``g_region[3].u_region.buffer_q[2][43]$_DFFE_PP_/SI`` (ports).
+Worst hold slack, func at FF: +8.8 ps at ``g_region[3].u_region.g_queue[7].queue_q[0][3]$_DFF_P_/SI`` (other).
 
 .. list-table:: Worst 10 hold endpoints, func, FF
    :header-rows: 1
@@ -403,86 +526,86 @@ Worst hold slack, func at FF: +8.5 ps at ``g_region[3].u_region.buffer_q[2][43]$
      - Largest cell
      - Largest wire
      - Hold
-   * - ports
-     - +8.5
-     - ``scan_in[7]``
-     - ``g_region[3].u_region.buffer_q[2][43]$_DFFE_PP_/SI``
-     - -
-     - 13.8 ``hold12774 (BUFx4_ASAP7_75t_L)``
-     - 0.5 ``scan_in[7]``
-     - 6.3
    * - other
-     - +9.6
-     - ``g_region[2].u_region.queue_q[3][7][2]$_DFFE_PP_/QN``
-     - ``g_region[2].u_region.queue_q[3][6][3]$_DFFE_PP_/SI``
+     - +8.8
+     - ``g_region[3].u_region.g_queue[5].queue_q[0][3]$_DFF_P_/QN``
+     - ``g_region[3].u_region.g_queue[7].queue_q[0][3]$_DFF_P_/SI``
+     - 30.1
+     - -
+     - 0.1 ``_01360_``
+     - 6.9
+   * - other
+     - +9.2
+     - ``g_region[3].u_region.g_queue[9].queue_q[1][1]$_DFF_P_/QN``
+     - ``g_region[3].u_region.g_queue[5].queue_q[2][1]$_DFF_P_/SI``
+     - 29.9
+     - -
+     - 0.0 ``_01302_``
+     - 6.9
+   * - other
+     - +9.3
+     - ``g_region[1].u_region.g_buffer[2].buffer_q[14]$_DFF_P_/QN``
+     - ``g_region[1].u_region.g_buffer[0].buffer_q[39]$_DFF_P_/SI``
      - 31.9
      - -
-     - 0.1 ``_001429_``
-     - 6.1
-   * - other
-     - +9.7
-     - ``g_region[3].u_region.window_history_q[4][8]$_DFF_P_/QN``
-     - ``g_region[3].u_region.window_history_q[5][24]$_DFF_P_/SI``
-     - 29.2
-     - -
-     - 0.1 ``_005716_``
+     - 0.1 ``_07190_``
      - 6.5
    * - other
-     - +9.8
-     - ``g_region[2].u_region.queue_q[3][7][0]$_DFFE_PP_/QN``
-     - ``g_region[2].u_region.queue_q[2][6][2]$_DFFE_PP_/SI``
-     - 32.2
+     - +9.3
+     - ``g_region[2].u_region.g_queue[0].queue_q[5][2]$_DFF_P_/QN``
+     - ``g_region[2].u_region.g_queue[9].queue_q[5][2]$_DFF_P_/SI``
+     - 30.4
      - -
-     - 0.1 ``_001427_``
-     - 6.1
+     - 0.1 ``_01521_``
+     - 6.9
    * - other
-     - +10.0
-     - ``g_region[2].u_region.queue_q[9][3][2]$_DFFE_PP_/QN``
-     - ``g_region[2].u_region.queue_q[8][3][2]$_DFFE_PP_/SI``
-     - 31.4
+     - +9.5
+     - ``g_region[3].u_region.g_queue[0].queue_q[7][2]$_DFF_P_/QN``
+     - ``g_region[3].u_region.g_queue[8].queue_q[7][2]$_DFF_P_/SI``
+     - 30.3
      - -
-     - 0.1 ``_001565_``
-     - 6.1
+     - 0.1 ``_01099_``
+     - 6.8
    * - other
-     - +10.0
-     - ``g_region[3].u_region.window_live_q[9]$_DFF_P_/QN``
-     - ``g_region[3].u_region.window_live_q[8]$_DFF_P_/SI``
+     - +9.5
+     - ``g_region[2].u_region.g_queue[0].queue_q[6][2]$_DFF_P_/QN``
+     - ``g_region[2].u_region.g_queue[8].queue_q[6][2]$_DFF_P_/SI``
+     - 30.2
+     - -
+     - 0.1 ``_01481_``
+     - 6.9
+   * - other
+     - +9.6
+     - ``g_region[2].u_region.g_queue[0].queue_q[7][2]$_DFF_P_/QN``
+     - ``g_region[2].u_region.g_queue[8].queue_q[7][0]$_DFF_P_/SI``
+     - 30.3
+     - -
+     - 0.1 ``_01441_``
+     - 6.9
+   * - other
+     - +9.6
+     - ``g_region[1].u_region.g_queue[2].queue_q[0][2]$_DFF_P_/QN``
+     - ``g_region[1].u_region.g_queue[3].queue_q[0][2]$_DFF_P_/SI``
      - 30.0
      - -
-     - 0.1 ``_005704_``
-     - 6.5
+     - 0.1 ``_02055_``
+     - 6.9
    * - other
-     - +10.1
-     - ``g_region[1].u_region.gather_q[23]$_DFFE_PP_/QN``
-     - ``g_region[1].u_region.gather_q[20]$_DFFE_PP_/SI``
-     - 29.0
-     - -
-     - 0.0 ``_006967_``
-     - 6.5
-   * - other
-     - +10.2
-     - ``g_region[1].u_region.reliability_e10_q[12]$_DFFE_PP_/QN``
-     - ``g_region[1].u_region.code_e10_q[8]$_DFFE_PP_/SI``
-     - 29.5
-     - -
-     - 0.0 ``_006986_``
-     - 6.2
-   * - other
-     - +10.2
-     - ``u_input.sample_e1_q[40]$_DFFE_PP_/QN``
-     - ``u_input.sample_e1_q[23]$_DFFE_PP_/SI``
+     - +9.6
+     - ``g_region[3].u_region.g_buffer[0].buffer_q[27]$_DFF_P_/QN``
+     - ``g_region[3].u_region.g_queue[7].queue_q[0][0]$_DFF_P_/SI``
      - 31.0
      - -
-     - 0.2 ``_003592_``
-     - 6.0
+     - 0.1 ``_07019_``
+     - 6.8
    * - other
-     - +10.2
-     - ``g_region[1].u_region.weighted_q[0][9]$_DFFE_PP_/QN``
-     - ``g_region[1].u_region.triple_q[6][7]$_DFF_P_/SI``
-     - 31.4
+     - +9.7
+     - ``g_region[0].u_region.g_queue[5].queue_q[0][0]$_DFF_P_/QN``
+     - ``g_region[0].u_region.g_queue[6].queue_q[0][0]$_DFF_P_/SI``
+     - 29.6
      - -
-     - 0.1 ``_002845_``
-     - 6.5
+     - 0.1 ``_02383_``
+     - 6.7
 
 .. list-table:: Root clock gate enables, func, FF
    :header-rows: 1
@@ -497,53 +620,162 @@ Worst hold slack, func at FF: +8.5 ps at ``g_region[3].u_region.buffer_q[2][43]$
      - Hold
      - Skew
    * - ``g_region[0].u_gate_region.u_icg``
-     - +125.2
+     - +132.2
      - ``u_input.enable_region_q[0]$_SDFF_PP1_/QN``
-     - 33.1
-     - 7.6 ``_051316_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_009937_``
-     - -10.4
-     - 71.7
-   * - ``g_region[1].u_gate_region.u_icg``
-     - +126.9
-     - ``u_input.enable_region_q[1]$_SDFF_PP1_/QN``
-     - 34.4
-     - 7.7 ``_051315_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_006503_``
-     - -10.5
-     - 71.9
-   * - ``g_region[2].u_gate_region.u_icg``
-     - +125.8
-     - ``u_input.enable_region_q[2]$_SDFF_PP1_/QN``
-     - 36.3
-     - 5.1 ``_051314_ (INVx1_ASAP7_75t_L)``
-     - 0.6 ``_006504_``
-     - -9.9
-     - 71.9
-   * - ``g_region[3].u_gate_region.u_icg``
-     - +126.8
-     - ``u_input.enable_region_q[3]$_SDFF_PP1_/QN``
-     - 33.7
-     - 8.2 ``_051313_ (INVx1_ASAP7_75t_L)``
-     - 0.2 ``_009934_``
-     - -10.6
-     - 71.8
-   * - ``u_gate_lanes.u_icg``
-     - +103.9
-     - ``u_input.enable_lanes_q$_SDFF_PP1_/QN``
      - 32.4
-     - 4.8 ``_051318_ (INVx1_ASAP7_75t_L)``
-     - 0.1 ``_007913_``
+     - 9.3 ``_49532_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_10013_``
+     - -9.8
+     - 79.1
+   * - ``g_region[1].u_gate_region.u_icg``
+     - +145.6
+     - ``u_input.enable_region_q[1]$_SDFF_PP1_/QN``
+     - 33.6
+     - 9.0 ``_49531_ (INVx1_ASAP7_75t_L)``
+     - 0.4 ``_06503_``
+     - -10.2
+     - 91.1
+   * - ``g_region[2].u_gate_region.u_icg``
+     - +131.8
+     - ``u_input.enable_region_q[2]$_SDFF_PP1_/QN``
+     - 31.9
+     - 9.4 ``_49530_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_10011_``
+     - -9.8
+     - 79.1
+   * - ``g_region[3].u_gate_region.u_icg``
+     - +133.6
+     - ``u_input.enable_region_q[3]$_SDFF_PP1_/QN``
+     - 32.9
+     - 9.0 ``_49529_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_06505_``
      - -9.5
-     - 49.5
+     - 80.5
+   * - ``u_gate_lanes.u_icg``
+     - +106.7
+     - ``u_input.enable_lanes_q$_SDFF_PP1_/QN``
+     - 31.7
+     - 6.4 ``_49619_ (INVx1_ASAP7_75t_L)``
+     - 0.1 ``_07910_``
+     - -9.8
+     - 47.3
    * - ``u_gate_rls.u_icg``
-     - +98.7
+     - +124.5
      - ``u_input.enable_rls_q$_SDFF_PP1_/QN``
-     - 34.4
-     - 8.8 ``_051317_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_007905_``
-     - -9.5
-     - 38.0
+     - 32.1
+     - 9.1 ``_49533_ (INVx1_ASAP7_75t_L)``
+     - 0.2 ``_10014_``
+     - -9.8
+     - 65.9
+
+Worst leaf clock gate enable, func at FF: +57.5 ps.
+
+.. list-table:: Leaf clock gate enables, func, FF
+   :header-rows: 1
+   :widths: 30 6 8 22 22 7
+
+   * - Family
+     - Gates
+     - Slack
+     - Worst gate
+     - Enable register
+     - Skew
+   * - ``g_region[*].u_region.g_buffer[*].u_gate.u_icg``
+     - 12
+     - +84.6
+     - ``g_region[3].u_region.g_buffer[2].u_gate.u_icg/ENA``
+     - ``g_region[3].u_region.read_slot_q[2]$_DFFE_PP_/QN``
+     - 4.1
+   * - ``g_region[*].u_region.g_coef[*].u_gate.u_icg``
+     - 32
+     - +98.5
+     - ``g_region[3].u_region.g_coef[0].u_gate.u_icg/ENA``
+     - ``g_region[3].u_region.g_coef[0].triple_q[12]$_SDFF_PP0_/QN``
+     - -2.2
+   * - ``g_region[*].u_region.g_queue[*].u_gate.u_icg``
+     - 40
+     - +74.5
+     - ``g_region[2].u_region.g_queue[0].u_gate.u_icg/ENA``
+     - ``g_region[2].u_region.push_slot_q[0]$_SDFFE_PP1P_/QN``
+     - -2.4
+   * - ``g_region[*].u_region.u_gate_gather.u_icg``
+     - 4
+     - +77.0
+     - ``g_region[1].u_region.u_gate_gather.u_icg/ENA``
+     - ``g_region[1].u_region.decided_odd_q$_SDFFE_PP0P_/QN``
+     - -1.0
+   * - ``g_region[*].u_region.u_gate_measure.u_icg``
+     - 4
+     - +57.5
+     - ``g_region[0].u_region.u_gate_measure.u_icg/ENA``
+     - ``g_region[0].u_region.visit_e4_q$_SDFF_PP0_/QN``
+     - -13.2
+   * - ``g_region[*].u_region.u_gate_retarget_position.u_icg``
+     - 4
+     - +100.5
+     - ``g_region[1].u_region.u_gate_retarget_position.u_icg/ENA``
+     - ``g_region[1].u_region.cfg_wdata_e2_q[6]$_DFFE_PP_/QN``
+     - -11.9
+   * - ``g_region[*].u_region.u_gate_retarget_quotient.u_icg``
+     - 4
+     - +60.7
+     - ``g_region[3].u_region.u_gate_retarget_quotient.u_icg/ENA``
+     - ``g_region[3].u_region.retarget_q[0]$_SDFF_PP0_/QN``
+     - -18.0
+   * - ``g_region[*].u_region.u_gate_weighted.u_icg``
+     - 4
+     - +73.1
+     - ``g_region[2].u_region.u_gate_weighted.u_icg/ENA``
+     - ``g_region[2].u_region.visit_e3_q$_SDFF_PP0_/QN``
+     - 4.0
+   * - ``u_ring.u_gate_write_group.u_icg``
+     - 1
+     - +70.2
+     - ``u_ring.u_gate_write_group.u_icg/ENA``
+     - ``u_ring.gate_reset_q$_SDFF_PP1_/QN``
+     - 5.4
+   * - ``u_rls.g_delay[*].u_gate_delay.u_icg``
+     - 4
+     - +82.5
+     - ``u_rls.g_delay[0].u_gate_delay.u_icg/ENA``
+     - ``u_rls.gate_reset_q$_SDFF_PP1_/QN``
+     - -13.6
+   * - ``u_rls.g_state[*].u_gate_state.u_icg``
+     - 4
+     - +96.2
+     - ``u_rls.g_state[3].u_gate_state.u_icg/ENA``
+     - ``u_rls.gate_reset_q$_SDFF_PP1_/QN``
+     - 0.7
+   * - ``u_rls.u_gate_error.u_icg``
+     - 1
+     - +112.0
+     - ``u_rls.u_gate_error.u_icg/ENA``
+     - ``u_rls.visit_e6_q[2]$_SDFF_PP0_/QN``
+     - 0.3
+   * - ``u_rls.u_gate_limits.u_icg``
+     - 1
+     - +62.8
+     - ``u_rls.u_gate_limits.u_icg/ENA``
+     - ``u_rls.boundary_e3_q$_SDFF_PP0_/QN``
+     - -2.6
+   * - ``u_rls.u_gate_measure.u_icg``
+     - 1
+     - +80.5
+     - ``u_rls.u_gate_measure.u_icg/ENA``
+     - ``g_region[0].u_region.measure_valid_q$_SDFF_PP0_/QN``
+     - -4.3
+   * - ``u_rls.u_gate_setting.u_icg``
+     - 1
+     - +95.9
+     - ``u_rls.u_gate_setting.u_icg/ENA``
+     - ``u_rls.gate_reset_q$_SDFF_PP1_/QN``
+     - -3.3
+   * - ``u_rls.u_gate_update.u_icg``
+     - 1
+     - +90.6
+     - ``u_rls.u_gate_update.u_icg/ENA``
+     - ``u_rls.visit_e7_q[0]$_SDFF_PP0_/QN``
+     - 14.3
 
 .. list-table:: Equalizer and decision ports, func, FF (hold)
    :header-rows: 1
@@ -559,75 +791,75 @@ Worst hold slack, func at FF: +8.5 ps at ``g_region[3].u_region.buffer_q[2][43]$
    * - ``eq_sample``
      - rise
      - 375
-     - +30.9
-     - ``eq_sample[29]``
-     - ``u_input.sample_e0_q[29]$_DFFE_PP_/D``
-     - 49.9
+     - +33.4
+     - ``eq_sample[53]``
+     - ``u_input.sample_e0_q[53]$_DFFE_PP_/D``
+     - 54.5
    * - ``eq_sample``
      - fall
      - 375
-     - +20.2
-     - ``eq_sample[29]``
-     - ``u_input.sample_e0_q[29]$_DFFE_PP_/D``
-     - 49.2
+     - +21.7
+     - ``eq_sample[39]``
+     - ``u_input.sample_e0_q[39]$_DFFE_PP_/D``
+     - 53.9
    * - ``eq_valid``
      - rise
      - 375
-     - +23.6
+     - +41.5
      - ``eq_valid``
-     - ``u_input.sample_e0_q[28]$_DFFE_PP_/D``
-     - 52.7
+     - ``u_input.sample_e0_q[34]$_DFFE_PP_/D``
+     - 73.7
    * - ``eq_valid``
      - fall
      - 375
-     - +34.3
+     - +52.2
      - ``eq_valid``
-     - ``u_input.sample_e0_q[28]$_DFFE_PP_/D``
-     - 53.4
+     - ``u_input.sample_e0_q[34]$_DFFE_PP_/D``
+     - 73.8
    * - ``dec_decision``
      - rise
      - 425
-     - +31.6
-     - ``dec_decision[1]``
-     - ``u_output.dec_decision_q[1]$_SDFFE_PP0P_/QN``
-     - 54.7
+     - +31.5
+     - ``dec_decision[10]``
+     - ``u_output.dec_decision_q[10]$_SDFFE_PP0P_/QN``
+     - 56.5
    * - ``dec_decision``
      - fall
      - 425
-     - +32.0
-     - ``dec_decision[1]``
-     - ``u_output.dec_decision_q[1]$_SDFFE_PP0P_/QN``
-     - 55.1
+     - +31.9
+     - ``dec_decision[10]``
+     - ``u_output.dec_decision_q[10]$_SDFFE_PP0P_/QN``
+     - 56.9
    * - ``dec_sample``
      - rise
      - 425
-     - +31.0
-     - ``dec_sample[56]``
-     - ``u_output.dec_sample_q[56]$_SDFFE_PP0P_/QN``
-     - 53.3
+     - +30.9
+     - ``dec_sample[57]``
+     - ``u_output.dec_sample_q[57]$_SDFFE_PP0P_/QN``
+     - 55.8
    * - ``dec_sample``
      - fall
      - 425
-     - +31.4
-     - ``dec_sample[56]``
-     - ``u_output.dec_sample_q[56]$_SDFFE_PP0P_/QN``
-     - 53.8
+     - +31.3
+     - ``dec_sample[57]``
+     - ``u_output.dec_sample_q[57]$_SDFFE_PP0P_/QN``
+     - 56.2
    * - ``dec_valid``
      - rise
      - 425
-     - +36.8
+     - +32.2
      - ``dec_valid``
      - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 59.8
+     - 56.0
    * - ``dec_valid``
      - fall
      - 425
-     - +36.5
+     - +32.6
      - ``dec_valid``
      - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 59.5
+     - 56.3
 
-Worst setup slack, shift at SS: +179.3 ps at ``g_region[2].u_region.accumulator_q[4][18]$_SDFF_PP0_/D`` (crossings and resets).
+Worst setup slack, shift at SS: +212.6 ps at ``g_region[0].u_region.accumulator_q[3][5]$_SDFF_PP0_/D`` (crossings and resets).
 
 .. list-table:: Scan chains, shift, SS (setup)
    :header-rows: 1
@@ -640,61 +872,61 @@ Worst setup slack, shift at SS: +179.3 ps at ``g_region[2].u_region.accumulator_
      - Last flop
      - To scan_out
    * - 0
-     - 977
-     - ``g_region[2].u_region.gather_q[21]$_DFFE_PP_``
-     - +6795.5
-     - ``g_region[2].u_region.buffer_q[0][32]$_DFFE_PP_``
-     - +6762.6
+     - 978
+     - ``g_region[2].u_region.g_buffer[1].buffer_q[42]$_DFF_P_``
+     - +6799.9
+     - ``g_region[2].u_region.g_buffer[0].buffer_q[18]$_DFF_P_``
+     - +6771.4
    * - 1
      - 978
-     - ``g_region[2].u_region.buffer_q[0][33]$_DFFE_PP_``
-     - +6787.8
-     - ``g_region[2].u_region.window_history_q[5][1]$_DFF_P_``
-     - +6767.1
+     - ``g_region[2].u_region.g_queue[3].queue_q[3][0]$_DFF_P_``
+     - +6774.7
+     - ``g_region[2].u_region.g_queue[0].queue_q[1][1]$_DFF_P_``
+     - +6792.6
    * - 2
-     - 977
-     - ``g_region[2].u_region.queue_q[1][6][3]$_DFFE_PP_``
-     - +6805.9
-     - ``g_region[2].u_region.queue_q[0][7][0]$_DFFE_PP_``
-     - +6793.9
+     - 979
+     - ``g_region[2].u_region.g_queue[3].queue_q[4][3]$_DFF_P_``
+     - +6785.8
+     - ``g_region[2].u_region.accumulator_q[3][1]$_SDFF_PP0_``
+     - +6795.8
    * - 3
      - 978
-     - ``g_region[2].u_region.queue_q[9][7][1]$_DFFE_PP_``
-     - +6815.6
-     - ``g_region[2].u_region.queue_q[8][3][3]$_DFFE_PP_``
-     - +6805.1
+     - ``g_region[2].u_region.accumulator_q[1][0]$_SDFF_PP0_``
+     - +6780.6
+     - ``g_region[2].u_region.accumulator_q[0][7]$_SDFF_PP0_``
+     - +6813.0
    * - 4
      - 978
-     - ``g_region[2].u_region.queue_q[9][2][2]$_DFFE_PP_``
-     - +6809.5
-     - ``g_region[3].u_region.accumulator_q[6][4]$_SDFF_PP0_``
-     - +6797.0
+     - ``g_region[3].u_region.weighted_q[1][15]$_DFF_P_``
+     - +6795.2
+     - ``g_region[3].u_region.accumulator_q[6][3]$_SDFF_PP0_``
+     - +6792.0
    * - 5
-     - 977
-     - ``g_region[3].u_region.queue_q[0][7][2]$_DFFE_PP_``
-     - +6792.3
-     - ``g_region[3].u_region.queue_q[7][4][1]$_DFFE_PP_``
-     - +6778.2
+     - 979
+     - ``g_region[3].u_region.accumulator_q[6][4]$_SDFF_PP0_``
+     - +6795.7
+     - ``g_region[3].u_region.g_queue[0].queue_q[4][2]$_DFF_P_``
+     - +6774.8
    * - 6
      - 978
-     - ``g_region[3].u_region.queue_q[0][6][3]$_DFFE_PP_``
-     - +6785.2
-     - ``g_region[3].u_region.queue_q[9][3][1]$_DFFE_PP_``
-     - +6772.0
+     - ``g_region[3].u_region.g_queue[1].queue_q[4][2]$_DFF_P_``
+     - +6780.4
+     - ``g_region[3].u_region.g_queue[1].queue_q[2][2]$_DFF_P_``
+     - +6770.7
    * - 7
-     - 978
-     - ``g_region[3].u_region.buffer_q[2][43]$_DFFE_PP_``
-     - +6830.2
-     - ``g_region[3].u_region.code_e10_q[1]$_DFFE_PP_``
-     - +6754.5
+     - 979
+     - ``g_region[3].u_region.g_buffer[2].buffer_q[28]$_DFF_P_``
+     - +6796.0
+     - ``g_region[3].u_region.code_e10_q[0]$_DFFE_PP_``
+     - +6759.8
    * - 8
      - 96
-     - ``u_ring.fetch_data_q[14]$_DFFE_PP_``
-     - +6774.3
-     - ``u_ring.fetch_data_q[10]$_DFFE_PP_``
-     - +6769.2
+     - ``u_ring.fetch_data_q[6]$_DFFE_PP_``
+     - +6772.9
+     - ``u_ring.fetch_data_q[13]$_DFFE_PP_``
+     - +6778.6
 
-Worst hold slack, shift at FF: +8.5 ps at ``g_region[3].u_region.buffer_q[2][43]$_DFFE_PP_/SI`` (ports).
+Worst hold slack, shift at FF: +8.8 ps at ``g_region[3].u_region.g_queue[7].queue_q[0][3]$_DFF_P_/SI`` (other).
 
 .. list-table:: Scan chains, shift, FF (hold)
    :header-rows: 1
@@ -707,129 +939,56 @@ Worst hold slack, shift at FF: +8.5 ps at ``g_region[3].u_region.buffer_q[2][43]
      - Last flop
      - To scan_out
    * - 0
-     - 977
-     - ``g_region[2].u_region.gather_q[21]$_DFFE_PP_``
-     - +23.7
-     - ``g_region[2].u_region.buffer_q[0][32]$_DFFE_PP_``
-     - +66.1
+     - 978
+     - ``g_region[2].u_region.g_buffer[1].buffer_q[42]$_DFF_P_``
+     - +17.8
+     - ``g_region[2].u_region.g_buffer[0].buffer_q[18]$_DFF_P_``
+     - +56.4
    * - 1
      - 978
-     - ``g_region[2].u_region.buffer_q[0][33]$_DFFE_PP_``
-     - +26.7
-     - ``g_region[2].u_region.window_history_q[5][1]$_DFF_P_``
-     - +64.1
+     - ``g_region[2].u_region.g_queue[3].queue_q[3][0]$_DFF_P_``
+     - +24.5
+     - ``g_region[2].u_region.g_queue[0].queue_q[1][1]$_DFF_P_``
+     - +47.0
    * - 2
-     - 977
-     - ``g_region[2].u_region.queue_q[1][6][3]$_DFFE_PP_``
-     - +18.1
-     - ``g_region[2].u_region.queue_q[0][7][0]$_DFFE_PP_``
-     - +51.2
+     - 979
+     - ``g_region[2].u_region.g_queue[3].queue_q[4][3]$_DFF_P_``
+     - +20.5
+     - ``g_region[2].u_region.accumulator_q[3][1]$_SDFF_PP0_``
+     - +48.5
    * - 3
      - 978
-     - ``g_region[2].u_region.queue_q[9][7][1]$_DFFE_PP_``
-     - +13.9
-     - ``g_region[2].u_region.queue_q[8][3][3]$_DFFE_PP_``
-     - +45.7
+     - ``g_region[2].u_region.accumulator_q[1][0]$_SDFF_PP0_``
+     - +25.0
+     - ``g_region[2].u_region.accumulator_q[0][7]$_SDFF_PP0_``
+     - +40.4
    * - 4
      - 978
-     - ``g_region[2].u_region.queue_q[9][2][2]$_DFFE_PP_``
-     - +16.9
-     - ``g_region[3].u_region.accumulator_q[6][4]$_SDFF_PP0_``
-     - +44.7
+     - ``g_region[3].u_region.weighted_q[1][15]$_DFF_P_``
+     - +16.5
+     - ``g_region[3].u_region.accumulator_q[6][3]$_SDFF_PP0_``
+     - +39.9
    * - 5
-     - 977
-     - ``g_region[3].u_region.queue_q[0][7][2]$_DFFE_PP_``
-     - +17.3
-     - ``g_region[3].u_region.queue_q[7][4][1]$_DFFE_PP_``
-     - +52.2
+     - 979
+     - ``g_region[3].u_region.accumulator_q[6][4]$_SDFF_PP0_``
+     - +18.7
+     - ``g_region[3].u_region.g_queue[0].queue_q[4][2]$_DFF_P_``
+     - +47.3
    * - 6
      - 978
-     - ``g_region[3].u_region.queue_q[0][6][3]$_DFFE_PP_``
-     - +20.5
-     - ``g_region[3].u_region.queue_q[9][3][1]$_DFFE_PP_``
-     - +55.3
+     - ``g_region[3].u_region.g_queue[1].queue_q[4][2]$_DFF_P_``
+     - +16.3
+     - ``g_region[3].u_region.g_queue[1].queue_q[2][2]$_DFF_P_``
+     - +50.0
    * - 7
-     - 978
-     - ``g_region[3].u_region.buffer_q[2][43]$_DFFE_PP_``
-     - +8.5
-     - ``g_region[3].u_region.code_e10_q[1]$_DFFE_PP_``
-     - +64.3
+     - 979
+     - ``g_region[3].u_region.g_buffer[2].buffer_q[28]$_DFF_P_``
+     - +15.6
+     - ``g_region[3].u_region.code_e10_q[0]$_DFFE_PP_``
+     - +53.1
    * - 8
      - 96
-     - ``u_ring.fetch_data_q[14]$_DFFE_PP_``
-     - +47.6
-     - ``u_ring.fetch_data_q[10]$_DFFE_PP_``
-     - +80.2
-
-Reading
--------
-
-- Setup is held by two kinds of path. The worst ten endpoints are the LMS
-  accumulators of region 0 written from the ring (from the region's ring
-  write address ``cfg_addr_e2_q`` through the address decode into the
-  accumulator's load), at +42.7 to +47.0 ps, and the region sums, from the
-  coefficient multiples through the product selection, the full-adder tree
-  and the final adder, at +47.7 ps. Both are logic, with a few ps in wires.
-  On layout 8 the region sums came first (+32.0 ps); the spare cells and
-  the routing reserve moved the placement, and both kinds now lie within
-  5 ps of each other.
-- The lanes keep +64.7 ps and the SRAM address +74.1 ps (an estimate, as
-  the SRAM has a typical view only).
-- The worst hold endpoint is the first flop of scan chain 7, from
-  ``scan_in[7]`` (+8.5 ps in both modes). Then come scan links inside the
-  regions, a flop output straight into the next SI pin, at +9.6 ps and up.
-- The root gates are clocked at the root of their branch and their enable
-  registers at the leaves, so the enables lose about 165 ps of skew in
-  setup and still keep at least +603.0 ps. In hold the same skew helps and
-  every enable keeps at least +98.7 ps.
-- Every port path keeps at least +181.6 ps of setup against its budget
-  (``eq_valid``, falling) and +20.2 ps of hold (``eq_sample``, falling).
-  The scan ports keep thousands of ps of setup at the 10 ns shift clock, at
-  least +8.5 ps of hold into the first flops and +44.7 ps out of the last.
-
-A clock 5% faster
------------------
-
-At 1.116 GHz the period would be 896.2 ps, 44.8 ps less. Four setup
-endpoints would then fail, all LMS accumulators of region 0 written from
-the ring address, the worst by 2.1 ps. The region sums would keep 2.9 ps,
-the lanes 19.8 ps and the SRAM address 29.3 ps (estimate), and the ports,
-crossings and clock gates far more. Hold does not depend on the period.
-
-The first change we would try is to free SLVT for the setup repair of the
-layout and rebuild at 896 ps. Every cell is LVT now, against an SLVT limit
-of 28%, and on layout 8 swapping the 91 LVT cells of its seven failing paths
-for their SLVT twins, in memory and with no placement change, raised all
-seven above 44.8 ps. The accumulator path would next gain from a register
-stage that decodes the ring write address into a load enable per tap one
-group ahead, which the group-boundary rule of ring writes allows. Nothing
-was changed in the design.
-
-Rerunning on a new layout
--------------------------
-
-After a rebuild, ``make timing-record`` times the new ``6_final`` files,
-and its excerpt replaces the one above. The first line of the excerpt names
-the commit whose files the stamps of the synthesis and layout stages hold.
-``TIMING_DB`` and ``TIMING_SPEF`` point the target at another layout. The
-script stops with an error when a file is missing, when a driven net has no
-parasitics, when a section finds no path, when no root gate or the wrong
-number of them is found, and when a chain cannot be traced.
-``make timing-record-case`` shows two refusals: the routed layout with a
-SPEF that holds only the ``core_rst_n`` net
-(``tests/cases/timing_record_one_net.spef``), and a database that does not
-exist::
-
-  one net: refused as expected: Error: timing_record.tcl, 86 54996 driven nets have no parasitics in tests/cases/timing_record_one_net.spef (first: core_clk {eq_sample[0]} {eq_sample[10]})
-  no database: refused as expected: Error: timing_record.tcl, 22 missing file: build/timing_record/case/absent.odb
-
-Not checked
------------
-
-- The gap to sign-off was not traced into its extraction.
-- Crosstalk is not modelled in this record.
-- The faster clock was not run through the flow. Its estimate keeps the port
-  budgets (375 and 425 ps) and the clock uncertainty as they are, and charges
-  the full 44.8 ps to every endpoint, including those of the ring clock.
-- The class rule reads names only. A path that starts in one class and ends
-  in another is put in the first class that matches.
+     - ``u_ring.fetch_data_q[6]$_DFFE_PP_``
+     - +48.9
+     - ``u_ring.fetch_data_q[13]$_DFFE_PP_``
+     - +75.4
