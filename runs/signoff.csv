@@ -4,39 +4,39 @@ dfe,bench_full_end_ns,2586.8
 dfe,bench_full_start_ns,827.1
 dfe,bench_idle_end_ns,5531.2
 dfe,bench_idle_start_ns,2708.2
-dfe,cell_area_um2,7835.51
+dfe,cell_area_um2,7813.03
 dfe,core_area_um2,14647.7
 dfe,die_area_um2,15734.7
 dfe,die_aspect,1.49474
-dfe,excepted_endpoints,6500
+dfe,excepted_endpoints,9852
 dfe,exceptions,18
-dfe,hold_slack_ns,0.008923
+dfe,hold_slack_ns,0.008687
 dfe,max_delays_ns,10.941
 dfe,period_ns,0.941
-dfe,power_mw,29.4793
-dfe,setup_slack_ns,0.05739
-dfe,synth_cells,44874
-dfe,timed_endpoints,32402
-dfe,wire_length_um,279725
+dfe,power_mw,26.9465
+dfe,setup_slack_ns,0.046477
+dfe,synth_cells,43129
+dfe,timed_endpoints,32662
+dfe,wire_length_um,287967
 dfe6,bench_decision_rate_mbd,5626.1
 dfe6,bench_full_end_ns,2586.8
 dfe6,bench_full_start_ns,827.1
 dfe6,bench_idle_end_ns,5531.2
 dfe6,bench_idle_start_ns,2708.2
-dfe6,cell_area_um2,11196
+dfe6,cell_area_um2,11513.8
 dfe6,core_area_um2,21601.5
 dfe6,die_area_um2,22917.7
 dfe6,die_aspect,1.49869
-dfe6,excepted_endpoints,9188
+dfe6,excepted_endpoints,14212
 dfe6,exceptions,18
-dfe6,hold_slack_ns,0.008861
+dfe6,hold_slack_ns,0.007925
 dfe6,max_delays_ns,10.941
 dfe6,period_ns,0.941
-dfe6,power_mw,43.0518
-dfe6,setup_slack_ns,0.043483
-dfe6,synth_cells,66240
-dfe6,timed_endpoints,46086
-dfe6,wire_length_um,406111
+dfe6,power_mw,39.6756
+dfe6,setup_slack_ns,0.05208
+dfe6,synth_cells,63430
+dfe6,timed_endpoints,46466
+dfe6,wire_length_um,437480
 dfe_1200,bench_decision_rate_mbd,6355.5
 dfe_1200,bench_full_end_ns,2381.5
 dfe_1200,bench_full_start_ns,823.8
