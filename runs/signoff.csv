@@ -42,17 +42,17 @@ dfe_1200,bench_full_end_ns,2381.5
 dfe_1200,bench_full_start_ns,823.8
 dfe_1200,bench_idle_end_ns,4988
 dfe_1200,bench_idle_start_ns,2489
-dfe_1200,cell_area_um2,8171.84
+dfe_1200,cell_area_um2,8247.26
 dfe_1200,core_area_um2,14647.7
 dfe_1200,die_area_um2,15734.7
 dfe_1200,die_aspect,1.49474
-dfe_1200,excepted_endpoints,6500
+dfe_1200,excepted_endpoints,9852
 dfe_1200,exceptions,18
-dfe_1200,hold_slack_ns,0.008857
+dfe_1200,hold_slack_ns,0.008354
 dfe_1200,max_delays_ns,10.833
 dfe_1200,period_ns,0.833
-dfe_1200,power_mw,31.7117
-dfe_1200,setup_slack_ns,0.031879
-dfe_1200,synth_cells,48051
-dfe_1200,timed_endpoints,32402
-dfe_1200,wire_length_um,283568
+dfe_1200,power_mw,29.0465
+dfe_1200,setup_slack_ns,0.035253
+dfe_1200,synth_cells,44990
+dfe_1200,timed_endpoints,32662
+dfe_1200,wire_length_um,296523
