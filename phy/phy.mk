@@ -44,11 +44,8 @@ phy-floorplan:
 	@$(call phy_run,1_floorplan,floorplan)
 	@cat $(PHY_DIR)/reports/1_floorplan_summary.rpt
 
-# The clock trees and setup repair on the slow views, hold repair on the fast ones, then the routes.
 phy-route:
 	@mkdir -p $(PHY_DIR)/logs
-	@$(call phy_run,2_tree,tree)
-	@$(call phy_run,2_hold,hold)
 	@$(call phy_run,2_route,route)
 	@cat $(PHY_DIR)/reports/2_route_summary.rpt
 

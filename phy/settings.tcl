@@ -44,9 +44,6 @@ set top_strap_pitch 10.8              ;# M8 and M9, per net
 set top_m9_width 3.2                   ;# M9 is the top's alone, over the copies too
 set m89_cut_pitch 0.114
 
-# REPAIR
-set phy_hold_margin 5                 ;# ps at the fast corner, on the top's wires
-
 # SUPPLY AND BUMPS
 # Fine-pitch bumps over the top in a square array, VDD and VSS alternating
 # along rows and columns, on M9. Over the copies the only metal across the
