@@ -175,6 +175,7 @@ foreach sram [dict keys $sram_clocks] {
   }
 }
 puts "$channel_blockages hold channel blockages lifted"
+pad_eq_hold
 repair_timing -hold -hold_margin $hold_margin
 
 # DETAILED PLACEMENT

@@ -37,6 +37,7 @@ repair_timing -setup -setup_margin $setup_margin
 with_case_ports_free 0 {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
+pad_eq_hold
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -154,6 +154,22 @@ proc read_constraints {} {
   set_layer_rc -layer M9 -resistance $::m9_resistance
 }
 
+# A PHY top clocks its equalizer with the copy's earliest registers (the
+# PHY trial's model), which a deep tree puts well ahead of the mean arrival
+# that the constraints count from. Where eq_hold_lead is set, hold repair
+# asks the eq inputs for that much more hold, so the copy keeps its margin
+# against the earlier neighbour. Sign-off's constraints stay as they are.
+proc pad_eq_hold {} {
+  if {$::eq_hold_lead <= 0} {
+    return
+  }
+  if {![info exists ::core_edge]} {
+    error "the constraints set no core_edge for the eq inputs"
+  }
+  set_input_delay {*}$::core_edge -min [expr {-$::eq_hold_lead}] [get_ports eq_*]
+  puts "eq inputs held to [format %.1f $::eq_hold_lead] ps before the mean clock arrival"
+}
+
 # Spare flops have their clock pin tied low, so they are the only unclocked
 # registers allowed. Any other line of the check fails the stage.
 proc check_endpoints {} {
@@ -228,6 +244,7 @@ set setup_margin 0
 set slew_margin 10                    ;# percent of the Liberty limits
 set cap_margin 10
 set hold_margin 10                    ;# ps at the fast corner
+set eq_hold_lead 0                    ;# ps, see pad_eq_hold
 set clock_root_loads 4                ;# cells on a clock pin once the tree is built
 set clock_skew_limit 40               ;# ps between register latencies, at each corner
 

@@ -14,3 +14,9 @@ set frozen_sram_area 2166.9
 # reach their pins over the free rows (runs/route_congestion_dfe6.rst).
 set slice_column_limit 68
 set slice_row_pitch 2
+
+# REPAIR
+# The leaf clock gates deepen the tree, and the four-copy trial's equalizer,
+# clocked with the copy's earliest registers, missed hold at the eq pins by
+# 3.1 ps (runs/power.rst). The eq inputs get 15 ps more hold in repair.
+set eq_hold_lead 15
