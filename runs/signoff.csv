@@ -23,20 +23,20 @@ dfe6,bench_full_end_ns,2586.8
 dfe6,bench_full_start_ns,827.1
 dfe6,bench_idle_end_ns,5531.2
 dfe6,bench_idle_start_ns,2708.2
-dfe6,cell_area_um2,11513.8
+dfe6,cell_area_um2,11513.4
 dfe6,core_area_um2,21601.5
 dfe6,die_area_um2,22917.7
 dfe6,die_aspect,1.49869
 dfe6,excepted_endpoints,14212
 dfe6,exceptions,18
-dfe6,hold_slack_ns,0.007925
+dfe6,hold_slack_ns,0.007906
 dfe6,max_delays_ns,10.941
 dfe6,period_ns,0.941
-dfe6,power_mw,39.6756
-dfe6,setup_slack_ns,0.05208
+dfe6,power_mw,39.6727
+dfe6,setup_slack_ns,0.046086
 dfe6,synth_cells,63430
 dfe6,timed_endpoints,46466
-dfe6,wire_length_um,437480
+dfe6,wire_length_um,437328
 dfe_1200,bench_decision_rate_mbd,6355.5
 dfe_1200,bench_full_end_ns,2381.5
 dfe_1200,bench_full_start_ns,823.8
