@@ -460,3 +460,44 @@ against the top's share of 1.0%, with bumps at a 50 um pitch. That is the
 least margin of the three macros, since each copy holds six SRAMs at 3 mW
 (an estimate) on a die 44% larger. ``make phy-trial-cases MACRO=dfe6``
 refused its five cases. As for ``dfe``, the top had no DRC or LVS run.
+
+Release 1.3
+-----------
+
+Release 1.3 gates register groups inside the copies (``runs/power.rst``),
+which lowers each copy's full-load power and deepens its clock tree. The
+trial was run again on the release views of the three macros in the release
+clone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dfe``, layout 10
+     - ``dfe_1200``, layout 1200-3
+     - ``dfe6``, layout dfe6-6
+   * - Worst setup and hold, all classes
+     - +206.7 ps, +4.4 ps
+     - +136.1 ps, +0.7 ps
+     - +191.4 ps, +0.8 ps
+   * - ``eq`` hold at FF
+     - +9.5 ps
+     - +11.5 ps
+     - +12.3 ps
+   * - ``core_clk`` spread at SS and FF
+     - 11.8 ps, 10.0 ps
+     - 14.6 ps, 12.0 ps
+     - 10.3 ps, 7.7 ps
+   * - Top drop, VDD and VSS
+     - 0.434%, 0.586% (0.494%, 0.683%)
+     - 0.520%, 0.683% (0.556%, 0.786%)
+     - 0.629%, 0.754% (0.720%, 0.864%)
+
+The first trial of the derivative's gated layout (dfe6-5) missed hold at
+its eq pins by 3.1 ps at FF. The equalizer is clocked with the copy's
+earliest registers, and the deeper tree had moved the eq registers further
+behind them. Hold repair in the top was tried: it placed the buffers in the
+channels, far from the eq pins, and the eq hop then took 80 ps of its 75 ps
+share at SS. The derivative's own flow now pads its eq inputs for 15 ps more
+hold, and its trial above is that of layout dfe6-6. The top's own flow is
+unchanged.

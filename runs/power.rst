@@ -81,28 +81,28 @@ thirds of the power, and in release 1.2 the tree below the root gates drew
      - ``dfe_1200`` 1.2
      - ``dfe_1200`` gated
      - ``dfe6`` 1.2
-     - ``dfe6`` gated
+     - ``dfe6`` gated (dfe6-6)
    * - Region tiles, all
      - 19.988
      - 15.987
      - 23.271
      - 19.341
      - 28.580
-     - 23.914
+     - 23.875
    * - Lanes
      - 3.159
      - 3.213
      - 3.644
      - 3.670
      - 4.042
-     - 4.168
+     - 4.158
    * - Input stage
      - 0.594
      - 0.588
      - 0.631
      - 0.678
      - 0.575
-     - 0.550
+     - 0.584
    * - Output stage
      - 0.354
      - 0.361
@@ -130,21 +130,21 @@ thirds of the power, and in release 1.2 the tree below the root gates drew
      - 0.202
      - 0.323
      - 0.411
-     - 0.519
+     - 0.526
    * - Clock tree above the root gates, with the root gates
      - 0.230
      - 0.215
      - 0.247
      - 0.234
      - 0.282
-     - 0.199
+     - 0.198
    * - Clock tree below the root gates
      - 4.685
      - 2.821
      - 5.574
      - 3.299
      - 6.941
-     - 4.122
+     - 4.120
    * - Leaf gates and the tree below them
      - -
      - 0.241
@@ -165,11 +165,14 @@ thirds of the power, and in release 1.2 the tree below the root gates drew
      - 34.722
      - 28.437
      - 42.094
-     - 34.449
+     - 34.438
 
 The scan paths grew from 0.186 to 0.307 mW in ``dfe``: the leaf gates
 clock their groups later than the free registers beside them, and hold
-repair at FF added buffers on the scan links between the two.
+repair at FF added buffers on the scan links between the two. The final
+layouts hold 4,003 hold buffers in ``dfe``, 4,046 in ``dfe_1200`` and
+6,396 in ``dfe6`` (1,749 in ``dfe`` and 3,092 in ``dfe6`` in release 1.2),
+most of them on scan links.
 
 Register groups
 ---------------
@@ -431,3 +434,103 @@ then overflowed by one track, so the run stopped before detailed routing
 and has no routed figure. Eight buffers fewer would save at most a few
 percent of the tree's internal power, against flops clocked with slower
 edges, so the tree was left as the tool builds it.
+
+Function and test
+-----------------
+
+The gates change no value that a register takes, so the checks of the
+released design stand, and these were run on the gated RTL and layouts:
+
+- The locked bench passed on the RTL and on every netlist in sign-off
+  (``bench`` and ``gatesim``) in all three configurations, and the
+  netlists were proved equivalent to the gated RTL (``equiv``, and the
+  hand-off netlist by ``make release``).
+- The scan shift simulation (``make check-scan``) shifted 256 bits through
+  each of the nine chains, 7,923 flops in ``dfe`` and 11,273 in ``dfe6``.
+  Every leaf gate lies on the way to some of them, so every leaf gate
+  passed the clock with ``scan_en`` at 1.
+- The four-state reset check (``make check-reset-x``) found no unknown
+  control output after reset, on the RTL and on the routed netlist. A first
+  version of the tap-copy gate, with an enable that compared the copy
+  without a reset against the accumulator, kept the copies unknown in the
+  four-state run of the workload (``dec_decision`` unknown from group 12),
+  and the copies now reset with the accumulators.
+- ``make region-test`` and ``make loop-sweep`` ran the region's unit test
+  on the gated region, the sweep at every delay from 72 to 1,500 at full
+  rate and at 15 of 17, and passed with the six listed misses of the moves
+  down at full rate, outside the interface rule, as before.
+- The lockstep run of the gated RTL against release 1.2 matched every
+  output on every edge (run record "Lockstep of the gated RTL with release
+  1.2"), and failed, as it must, with the fetch register gated and held open
+  in reset.
+- Sign-off's mutants scored 28 of 30 and 18 of 20 in control in each grade
+  of ``dfe``, and 29 of 30 and 19 of 20 in ``dfe6``. Of the four survivors, the reset value of the write group and
+  the inverted reset term of the tracker's gates are caught by the unit
+  tests beside the bench (``tests/unit``: the ring node's test now resets the
+  core after a write, and the tracker's test fails on the inverted term), as
+  is the stuck bit of the tracker's tap magnitude by the region's test. The
+  region's reset term stuck at 1 holds the tap-copy gates open, which loads
+  the copies on every edge as release 1.2 did, so no test of function can
+  tell it from the design; only the power measure sees it.
+
+The derivative's trial
+----------------------
+
+The four-copy trial of layout dfe6-5 missed hold by 3.1 ps at the eq pins
+at FF (``eq_sample[51]`` of port 0: arrival 240.7 ps against 243.8 ps
+required, with the copy's hold arc at 108.2 ps). The trial clocks each
+equalizer with the copy's earliest registers, 127.8 ps behind the copy's
+pin at FF, and the leaf gates had deepened the tree: its mean insertion at
+FF rose from 132.5 to 145.3 ps and its skew from 10.4 to 15.3 ps, while the
+block's own constraints count the eq hold from the mean arrival. Hold
+repair in the trial's top was tried and not kept: it put 229 to 251
+buffers in the channels, some 46 um from the eq pins, and the eq hop then
+took 80 ps of its 75 ps share at SS. The derivative's flow now asks hold
+repair for 15 ps more hold at the eq inputs (``eq_hold_lead`` in its
+settings, sign-off's constraints unchanged), which gave layout dfe6-6. Its
+trial holds +12.3 ps at eq (worst of all classes +0.8 ps at the host hop),
+at 34.438 mW of standard cells at full load and 0.665 mW idle (1.93%).
+The grades of ``dfe`` passed their trials (worst hold +4.4 and +0.7 ps)
+and keep their layouts.
+
+Final figures
+-------------
+
+The signed-off layouts are those of the leaf gates (layouts 10, 1200-3 and
+dfe6-6). Sign-off's workload average covers the SRAMs at their stated
+power and the whole workload run, idle included, so it falls by less than
+the full-load window. The macro's static drop in sign-off did not move.
+The trial top's drop is computed from each copy's full-load power of the
+idle power check, with 25 um bumps at a 50 um pitch.
+
+.. list-table:: Release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - ``dfe``
+     - ``dfe_1200``
+     - ``dfe6``
+   * - Standard cells at full load, TT
+     - 23.948 mW (29.909)
+     - 28.437 mW (34.722)
+     - 34.438 mW (42.094)
+   * - Sequential, combinational, clock tree
+     - 8.648, 12.008, 3.291 mW
+     - 9.960, 14.668, 3.809 mW
+     - 11.984, 17.773, 4.682 mW
+   * - Standard cells in idle, against full load
+     - 0.647 mW, 2.7%
+     - 0.710 mW, 2.5%
+     - 0.665 mW, 1.9%
+   * - Sign-off's ``power_mw`` (workload average, with SRAMs)
+     - 26.95 mW (29.48)
+     - 29.05 mW (31.71)
+     - 39.67 mW (43.05)
+   * - Static drop in sign-off, VDD and VSS (estimate)
+     - 0.57%, 0.64% (the same)
+     - 0.59%, 0.66% (the same)
+     - 0.57%, 0.65% (the same)
+   * - Four-copy trial top drop, VDD and VSS (estimate)
+     - 0.43%, 0.59% (0.49%, 0.68%)
+     - 0.52%, 0.68% (0.56%, 0.79%)
+     - 0.63%, 0.75% (0.72%, 0.86%)

@@ -175,10 +175,19 @@ that the run did not give.
      - 66.5%
    * - layout dfe6-5
      - six regions, leaf clock gates
-     - final, release 1.3 sign-off of ``dfe6``
+     - final, sign-off passed, PHY trial missed hold at eq by 3.1 ps
      - +44.3
      - 0
      - +8.2
+     - 0
+     - 0
+     - 63.7%
+   * - layout dfe6-6
+     - six regions, leaf clock gates, eq inputs padded for hold
+     - final, release 1.3 sign-off of ``dfe6``
+     - +33.1
+     - 0
+     - +8.1
      - 0
      - 0
      - 63.7%
@@ -219,4 +228,8 @@ Layouts 10, 1200-3 and dfe6-5 are the three macros with the leaf clock
 gates of release 1.3 (``power.rst``), each on its frozen outline, floorplan
 and flow. They lower standard-cell power at full load by 18 to 20%. A run of
 the same flow with power recovery on the global routes changed no cell in
-layout 10 and was not kept.
+layout 10 and was not kept. Layout dfe6-5 passed sign-off, but its
+four-copy trial missed hold at the eq pins by 3.1 ps, so the derivative's
+flow pads its eq inputs for 15 ps more hold, which gave layout dfe6-6.
+Layouts 10 and 1200-3 came out of that flow change with their DEF and GDS
+unchanged.
