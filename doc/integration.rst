@@ -41,12 +41,13 @@ Power connection
   cut pitch of 0.114 um. A top grid cannot join the copy on M8 itself.
 - Static IR drop is shared between the levels, since their drops add. Of
   the 2% per rail, 1.0% is the macro's (its signed-off drop is 0.64%, an
-  estimate, with margin) and 1.0% is the top's. The trial top dropped
-  0.49% on VDD and 0.68% on VSS at TT and 0.7 V, with 25 um bumps at a
-  50 um pitch, VDD and VSS alternating, and four copies at their full-load
-  power (41.5 mW each, of which 12.0 mW for the SRAMs is an estimate). At a
-  70 um bump pitch the top exceeded its share (1.29% and 2.00%), so the
-  share needs bumps at 50 um or less, or a thicker layer above M9.
+  estimate, with margin) and 1.0% is the top's. With the leaf clock gates
+  of release 1.3 the trial top dropped 0.43% on VDD and 0.59% on VSS at TT
+  and 0.7 V (0.49% and 0.68% in release 1.2), with 25 um bumps at a 50 um
+  pitch, VDD and VSS alternating, and four copies at their full-load power
+  (36.0 mW each, of which 12.0 mW for the SRAMs is an estimate). At a 70 um
+  bump pitch the release 1.2 top exceeded its share (1.29% and 2.00%), so
+  the share needs bumps at 50 um or less, or a thicker layer above M9.
 
 Clocks and resets
 -----------------
@@ -129,19 +130,64 @@ name ``dfe``, so the two are interchangeable in a slot. Its views come from
 read-back checks, and ``make phy-trial GRADE=1200`` places four copies of it
 with the top's core clock at 833 ps (``runs/grade_1200.rst``). A top that
 takes this grade runs its core clock tree, port budgets and power grid for
-833 ps. At TT its standard cells draw 34.7 mW at full load and 0.76 mW in
-idle (2.2%), and the whole block 48.2 mW with the SRAM estimate.
+833 ps. At TT its standard cells draw 28.4 mW at full load and 0.71 mW in
+idle (2.5%), and the whole block 42.0 mW with the SRAM estimate (section
+Power of each macro).
 
 Cells and power
 ---------------
 
 - Every cell is LVT (SLVT 0% against the limit of 28%). The macro holds
   396 spare cells for metal-only fixes (``doc/floorplan.rst``).
-- At TT the standard cells draw 29.9 mW at full load and 0.70 mW in the
-  low-power idle (2.35%), and the SRAMs add about 12 mW at full load. The
-  SRAM figures rest on the typical-only view of ``fakeram7_128x64`` and on
-  3 mW per SRAM, so they are estimates, as are the timing of every path
-  through the SRAMs and the IR drop.
+- At TT the standard cells draw 23.9 mW at full load and 0.65 mW in the
+  low-power idle (2.7%), and the SRAMs add about 12 mW at full load (section
+  Power of each macro). The SRAM figures rest on the typical-only view of
+  ``fakeram7_128x64`` and on 3 mW per SRAM, so they are estimates, as are
+  the timing of every path through the SRAMs and the IR drop.
+
+Power of each macro
+-------------------
+
+Release 1.3 gates the register groups that hold their value in most cycles
+with leaf clock gates (``doc/spec.rst``, section Leaf clock gates), which
+lowers the full-load power of each macro by 18 to 20% in its standard
+cells. The figures are at TT with the bench's workload, on the signed-off
+layouts. The SRAM power rests on the typical-only view, and the whole-block
+figures, the IR drop and the top drop are estimates for that reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dfe``
+     - ``dfe_1200``
+     - ``dfe6``
+   * - Standard cells, full load (release 1.2)
+     - 23.95 mW (29.91)
+     - 28.44 mW (34.72)
+     - 34.44 mW (42.09)
+   * - Standard cells, idle
+     - 0.65 mW, 2.7%
+     - 0.71 mW, 2.5%
+     - 0.67 mW, 1.9%
+   * - Whole block at full load, hand-off report
+     - 36.03 mW
+     - 42.02 mW
+     - 52.56 mW
+   * - Workload average of sign-off, with SRAMs (release 1.2)
+     - 26.95 mW (29.48)
+     - 29.05 mW (31.71)
+     - 39.67 mW (43.05)
+   * - Four-copy trial top drop, VDD and VSS, 50 um bumps
+     - 0.43%, 0.59%
+     - 0.52%, 0.68%
+     - 0.63%, 0.75%
+
+The power grid is unchanged, and so is the macro's own static drop in
+sign-off (0.57% and 0.64% in ``dfe``, 0.59% and 0.66% in ``dfe_1200``,
+0.57% and 0.65% in ``dfe6``, as in release 1.2). We did not examine which
+activity sign-off's drop analysis assumes. The top's drop above is computed
+from each copy's full-load power of the idle power check.
 
 Hand-off
 --------
@@ -149,8 +195,8 @@ Hand-off
 ``make release`` writes the views below to ``build/handoff`` and reads each
 one back with ``make check-handoff``. ``make check-handoff-cases`` gives every
 check copies of the views that each break one of its rules, and all of them
-are refused. The figures come from layout 9, the layout of release 1.0,
-built and read back by ``make release`` in a fresh clone of commit 45cc662
+are refused. The figures come from layout 10, the layout of release 1.3,
+built and read back by ``make release`` in a fresh clone
 (``runs/release.rst``). The checks were first written on layout 8. ``dfe_views.txt`` in the folder records the layout
 date, the commit at writing and a checksum of each view.
 
@@ -228,9 +274,9 @@ loads of 0 and 4 fF. It compares 1,360 values of the ``eq_``, ``dec_``,
 ``ring_in_``, ``ring_out_`` and scan ports at each corner. A value may differ
 by 2 ps or 1%, whichever is larger. The tables are rounded to 0.01 ps and
 the load axis is interpolated between 2.88 and 23.04 fF, and 2 ps is a
-quarter of the 8 ps hold uncertainty of the constraints. On layout 9
-the largest difference was 0.69 ps at SS and 0.45 ps at FF, and every pin
-capacitance was within 0.01 fF of its net in the layout.
+quarter of the 8 ps hold uncertainty of the constraints. On layout 10
+the largest difference was 0.61 ps at SS and 0.40 ps at FF (0.69 and
+0.45 ps on layout 9).
 
 The LEF check reads the supply layer from the grid script of the checkout
 (``HANDOFF_PDN``), so a LEF must be checked with the script that built its
@@ -239,10 +285,11 @@ blocked layers left 1,266 to 10,291 um2 open on each layer from M1 to M7 and
 was refused.
 
 The hand-off netlist holds the fill and tap cells. The equivalence check
-drops them (184,857 instances) and proved the rest, spare cells included,
-equal to the RTL. At TT the standard cells draw 29.909 mW at full load and
-0.702 mW idle, 2.35%. The SRAMs add 12.013 mW and 0.516 mW, which are
-estimates. The 66 spare flops, clock tied low, form a branch of their own in
+drops them (185,892 instances) and proved the rest, spare cells included,
+equal to the RTL. At TT the standard cells draw 23.948 mW at full load and
+0.647 mW idle, 2.7%. The SRAMs add 12.013 mW and 0.516 mW, which are
+estimates. The report has a branch for each of the 124 clock gates, the
+root gates and the leaf gates apart. The 66 spare flops, clock tied low, form a branch of their own in
 the report and draw no clock power.
 
 Six-region derivative
@@ -355,10 +402,10 @@ lints and reads the ID, is refused by the port check
 Results
 ~~~~~~~
 
-The figures below are from the layout of commit 4c607d6 in
-``build/dfe6/flow``, handed off and read back by ``make release MACRO=dfe6``
-in 7 min 8 s with four threads. The SRAM figures rest on the typical-only
-view and are estimates.
+The figures below are from layout dfe6-6 (commit 62d66b0), built, handed
+off and read back by ``make release MACRO=dfe6`` in the release clone of
+release 1.3 in 342 s. The SRAM figures rest on the typical-only view and are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -367,36 +414,37 @@ view and are estimates.
      - Result
    * - Names
      - every view, the DEF and the wrapper carry ``dfe6``
-   * - GDS against the signed-off GDS
-     - 109 cells and 40 layers, every shape the same
-   * - SPEF and DEF against the final ones
-     - 2,969,333 and 2,049,121 lines, one design line renamed in each
+   * - GDS, SPEF and DEF against the final ones
+     - every shape the same, one design line renamed in SPEF and DEF
    * - Abstract
      - 185.328 x 123.66 um, 175 signal pins, supplies on M8, M1 to M7 closed
    * - Timing models
      - area 22,917.66 um2, 1,360 values a corner, largest difference +0.60 ps
-       at SS and -0.46 ps at FF
+       at SS and -0.29 ps at FF
    * - Netlist
-     - equivalent to the RTL (tops ``dfe`` and ``dfe6``), 282,041 fill and
+     - equivalent to the RTL (tops ``dfe`` and ``dfe6``), 271,110 fill and
        tap cells dropped
    * - Power at TT (estimate)
-     - whole block 60.11 mW at full load with 18.0 mW in the SRAMs,
-       standard cells idle at 1.87% of full load
+     - whole block 52.56 mW at full load with 18.0 mW in the SRAMs (60.11 mW
+       in release 1.2), standard cells idle at 1.9% of full load
    * - Wrapper
      - ID 0xDF06, lint clean
-   * - ``make check-handoff-cases MACRO=dfe6``
-     - 24 cases refused for their rule in 152 s
 
 ``make phy-trial MACRO=dfe6`` reads the macro's name from the abstract of
 ``build/dfe6/handoff`` and sizes its top from it: 935.712 x 149.58 um, four
 copies R0 at a slot pitch of 232.848 um, with the top's core clock at 941 ps.
-It placed, routed and timed them with 0 overflow, 0 router markers and 130
+It placed, routed and timed them with 0 overflow, 0 router markers and 135
 cells added, met every class at SS and FF in both modes (worst setup
-+183.6 ps on ``eq`` in func, worst hold +0.7 ps at the scan input), and
-reached a ``core_clk`` spread of 9.1 ps at SS and 7.1 ps at FF. With
-60.11 mW a copy and bumps at 50 um the top dropped 0.720% on VDD and 0.864%
-on VSS, within its 1.0% share but closer to it than ``dfe`` (0.49% and
-0.68%). ``make phy-trial-cases MACRO=dfe6`` refused its five cases.
++191.4 ps, worst hold +0.8 ps, the eq pins +12.3 ps), and reached a
+``core_clk`` spread of 10.3 ps at SS and 7.7 ps at FF. With each copy's
+full-load power and bumps at 50 um the top dropped 0.629% on VDD and 0.754%
+on VSS, within its 1.0% share (0.720% and 0.864% in release 1.2). The
+derivative's flow pads its eq inputs for 15 ps more hold than the
+constraints ask, since the trial clocks the equalizer with the copy's
+earliest registers (``runs/power.rst``, section The derivative's trial). A
+top that clocks its equalizer earlier than that must add hold delay on the
+eq wires. ``make check-handoff-cases MACRO=dfe6`` refused its 24 cases and
+``make phy-trial-cases MACRO=dfe6`` its five, in 188 s together.
 
 The views of ``dfe`` and ``dfe_1200`` written by these scripts were compared
 with those of the committed scripts of commit 6af770c, both from copies of

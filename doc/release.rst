@@ -1,28 +1,33 @@
-Release 1.2
+Release 1.3
 ===========
 
-Release 1.2 holds three macros of one RTL: the 1.0625 GHz grade of ``dfe``
-(core clock 941 ps, layout 9) and its 1.2 GHz grade ``dfe_1200`` (833 ps,
-layout 1200-2), both as in release 1.1, and the six-region derivative
-``dfe6`` (941 ps, layout dfe6-4) with six SRAMs, 48 taps and an outline of
-its own (185.328 x 123.66 um). The grades of ``dfe`` have four regions, the
-outline frozen with the RTL at commit 34c8cd7 (153.36 x 102.6 um) and the
-same pins and supply layers, so either fits the same slot of the PHY top.
-The derivative takes its region count from the define of its design
-description, and its views are named ``dfe6``, so a PHY library can hold
-it beside ``dfe``. All three were built from an empty ``build/`` in a fresh
-clone of commit a4229d7 (``dfe`` from 77ac14e, which differs only in a
-record and a document). There ``make signoff`` (with ``GRADE=1200`` and
-``MACRO=dfe6`` for the other two) rebuilt each layout to GDS, gave SIGNOFF
-PASS and passed every own check, and ``signoff run --release`` on
-``signoff/dfe.toml``, ``signoff/dfe_1200.toml`` and ``signoff/dfe6.toml``
-gave SIGNOFF PASS with nothing open. ``make release`` and ``make
-phy-trial`` then passed for all three in the same clone.
-``runs/release.rst`` records the runs, ``runs/grade_1200.rst`` the closure
-of the faster grade and ``runs/dfe6.rst`` that of the derivative.
+Release 1.3 holds the same three macros of one RTL as release 1.2: the
+1.0625 GHz grade of ``dfe`` (core clock 941 ps, layout 10), its 1.2 GHz
+grade ``dfe_1200`` (833 ps, layout 1200-3) and the six-region derivative
+``dfe6`` (941 ps, layout dfe6-6). It adds leaf clock gates on the register
+groups that hold their value in most cycles (``spec.rst``, section Leaf
+clock gates), which lower the standard-cell power at full load by 19.9%,
+18.1% and 18.2% below release 1.2, each beyond its goal of 15%
+(``runs/power.rst``). Outlines, pins, supply layers and view names are
+those of release 1.2, so each macro fits the slot of its predecessor.
+Release 1.2 stays buildable from commit 710ce44.
 
-The layouts of ``dfe`` and ``dfe_1200`` are the same as in release 1.1,
-DEF and GDS compared byte for byte, and so are their hand-off views.
+All three were built from an empty ``build/`` in a fresh clone of commit
+74504c3. The clone was pulled to commit 5c114b3, which adds the renewed
+sign-off record of the gated layouts and changes only records, documents,
+unit tests and scripts besides, and there ``make signoff`` and ``make
+signoff GRADE=1200`` gave SIGNOFF PASS and passed every own check. The
+four-copy trial of the derivative then missed hold at its eq pins, so its
+flow pads the eq inputs for more hold (commit 62d66b0, ``runs/power.rst``).
+In the clone pulled to 62d66b0, ``make signoff MACRO=dfe6`` rebuilt the
+derivative's layout, gave SIGNOFF PASS and passed every own check, and
+recorded its figures (commit 2db8669). The layouts of ``dfe`` and
+``dfe_1200`` at 62d66b0 are those of 74504c3, DEF and GDS compared byte for
+byte. ``signoff run --release`` on ``signoff/dfe.toml``,
+``signoff/dfe_1200.toml`` and ``signoff/dfe6.toml`` gave SIGNOFF PASS with
+nothing open, and ``make release`` and ``make phy-trial`` passed for all
+three in the same clone. ``runs/release.rst`` records the runs, and
+``runs/power.rst`` the power work.
 
 Views
 -----
@@ -89,29 +94,45 @@ Figures
    :header-rows: 1
 
    * - Figure
-     - ``dfe``, layout 9
-     - ``dfe_1200``, layout 1200-2
-     - ``dfe6``, layout dfe6-4
+     - ``dfe``, layout 10
+     - ``dfe_1200``, layout 1200-3
+     - ``dfe6``, layout dfe6-6
    * - Setup at SS, func and shift
-     - +57.4 ps, +192.3 ps
-     - +31.9 ps, +196.8 ps
-     - +43.5 ps, +168.9 ps
+     - +46.5 ps, +225.1 ps
+     - +35.3 ps, +235.5 ps
+     - +46.1 ps, +171.4 ps
    * - Hold at FF, both modes
-     - +8.9 ps
-     - +8.9 ps
-     - +8.9 ps
+     - +8.7 ps
+     - +8.4 ps
+     - +7.9 ps
    * - Decisions delivered at 15 of 17
      - 5,626.1 per us
      - 6,355.5 per us
      - 5,626.1 per us
+   * - Standard cells at TT, full load (release 1.2) and idle
+     - 23.95 mW (29.91), 0.65 mW (2.7%)
+     - 28.44 mW (34.72), 0.71 mW (2.5%)
+     - 34.44 mW (42.09), 0.67 mW (1.9%)
+   * - Power in the sign-off workload (estimate, release 1.2)
+     - 26.9 mW (29.5)
+     - 29.0 mW (31.7)
+     - 39.7 mW (43.1)
+   * - Leaf clock gates, worst enable at SS
+     - 118 gates, +47.7 ps
+     - 118 gates, +34.5 ps
+     - 174 gates, +50.0 ps
+   * - Root clock gate enables, worst setup
+     - +562.5 ps
+     - +450.7 ps
+     - +566.9 ps
    * - Cells, synthesized and placed
-     - 44,874 and 52,276 (396 spare cells)
-     - 48,051 and 56,131 (396 spare cells)
-     - 66,240 and 74,799 (492 spare cells)
+     - 43,129 and 52,720 (396 spare cells)
+     - 44,990 and 55,857 (396 spare cells)
+     - 63,430 and 78,337 (492 spare cells)
    * - Die, utilization after routing
-     - 153.36 x 102.6 um (15,734.7 um2, aspect 1.495), 63.7%
-     - the same die, 66.0%
-     - 185.328 x 123.66 um (22,917.7 um2, aspect 1.499), 62.2%
+     - 153.36 x 102.6 um (15,734.7 um2, aspect 1.495), 63.5%
+     - the same die, 66.5%
+     - 185.328 x 123.66 um (22,917.7 um2, aspect 1.499), 63.7%
    * - Global route overflow, router violations
      - 0 with 25% of M2 and 20% of M3 reserved, 0
      - 0 with the same reserve, 0
@@ -120,36 +141,24 @@ Figures
      - 0.57% VDD, 0.64% VSS
      - 0.59% VDD, 0.66% VSS
      - 0.57% VDD, 0.65% VSS
-   * - Power in the sign-off workload (estimate)
-     - 29.5 mW
-     - 31.7 mW
-     - 43.1 mW
-   * - Standard cells at TT, full load and idle
-     - 29.9 mW and 0.70 mW (2.3%)
-     - 34.7 mW and 0.76 mW (2.2%)
-     - 42.1 mW and 0.79 mW (1.9%)
    * - SLVT share, slices
      - 0.0%, 0.000 um of 918 registers
      - 0.0%, 0.000 um of 918 registers
      - 0.0%, 0.000 um of 1,122 registers
    * - Coverage, mutants
-     - 99.5% and 99.4%; 30 of 30 and 20 of 20
-     - 99.5% and 99.4%; 30 of 30 and 20 of 20
-     - 99.5% and 99.4%; 30 of 30 and 20 of 20
+     - 99.5% and 99.4%; 28 of 30 and 18 of 20
+     - 99.5% and 99.4%; 28 of 30 and 18 of 20
+     - 99.5% and 99.4%; 29 of 30 and 19 of 20
    * - Clock skew and mean insertion at SS
-     - 10.4 ps, 209.5 ps
-     - 12.0 ps, 207.2 ps
-     - 14.8 ps, 223.5 ps
-   * - Root clock gate enables, worst setup
-     - +603.0 ps
-     - +494.5 ps
-     - +595.7 ps
+     - 22.9 ps, 242.9 ps
+     - 19.3 ps, 241.6 ps
+     - 27.9 ps, 248.8 ps
    * - PHY trial
      - four copies placed, 0 overflow and 0 router violations, every class
-       met at SS and FF, top drop 0.49% and 0.68% against its 1.0% share
-     - the same at a top clock of 833 ps, top drop 0.56% and 0.79%
+       met at SS and FF, top drop 0.43% and 0.59% against its 1.0% share
+     - the same at a top clock of 833 ps, top drop 0.52% and 0.68%
      - four copies of ``dfe6`` from its renamed views, the same, top drop
-       0.72% and 0.86%
+       0.63% and 0.75%
 
 Open items
 ----------
@@ -176,15 +185,22 @@ stated where they apply:
   handshake busy and is dropped (``RING_STATUS.dropped``).
 - The PHY placement trials ran no DRC or LVS on their tops, and their top
   drop meets the top's 1.0% share only with bumps at a 50 um pitch or less.
-  The ``dfe6`` trial leaves the least margin, 0.86% on VSS.
+  The ``dfe6`` trial leaves the least margin, 0.75% on VSS.
 - The renamed views of ``dfe6`` are read back against the signed-off
   layout (shapes, pins, line for line, equivalence of the netlist), but
   sign-off's DRC and LVS ran on the layout under its build name ``dfe``,
   not on the renamed GDS.
-- The testbench's own misses are listed in ``tb/README.rst``. Its
-  checks gained two tests for release 1.2, which killed the surviving
-  mutants of the 1.2 GHz grade and of the derivative; every draw now
-  catches 30 of 30 and 20 of 20.
+- The testbench's own misses are listed in ``tb/README.rst``. The bench is
+  locked for this release, and sign-off's mutants, which run the bench
+  alone, keep survivors in the new gate logic: the write group's reset
+  value and the tracker's inverted reset term, which the unit tests beside
+  the bench catch, the region's reset term stuck at 1, which only holds the
+  tap-copy gates open and which no test of function can see, and a stuck
+  bit of a region's tap magnitude for the tracker in ``dfe``, which the
+  region's unit test catches (``runs/power.rst``, section Function and test).
 - No macro uses SLVT cells. At a clock 5% faster than the 1.2 GHz
-  grade the region sums, LMS accumulators and SRAM addresses fail by up to
-  16 ps (``runs/timing_record_1200.rst``).
+  grade the SRAM addresses, region sums and LMS accumulators fail by up to
+  14.8 ps (``runs/timing_record_1200.rst``).
+- Of the power work, power recovery on the global routes changed no cell,
+  and a clock tree with larger sink clusters and a looser slew overflowed
+  at global route; neither was kept (``runs/power.rst``).

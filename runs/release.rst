@@ -1,6 +1,152 @@
 Releases: reproduced sign-off and release bars
 ==============================================
 
+Release 1.3
+-----------
+
+Release 1.3 adds leaf clock gates to the three macros of release 1.2
+(``power.rst``): layout 10 of ``dfe``, layout 1200-3 of ``dfe_1200`` and
+layout dfe6-6 of ``dfe6``. We cloned commit 74504c3 into a fresh folder,
+with ``build/`` an empty link to a cache folder, and ran ``make signoff``
+for the three configurations side by side (four sign-off cores and four
+layout threads each). Each gave SIGNOFF FAIL with 28 checks passed and
+``record`` failed, since the gates moved the recorded figures beyond 2%:
+
+::
+
+  FAIL  record       17 of 21 items passed, 0 s      (dfe)
+          fail excepted_endpoints: 9852, recorded as 6500 (within 0.02)
+          fail power_mw: 26.946, recorded as 29.479 (within 0.59)
+          fail synth_cells: 43129, recorded as 44874 (within 897)
+          fail wire_length_um: 2.8797e+05, recorded as 2.7972e+05 (within 5.59e+03)
+
+The record was renewed with ``signoff run --record`` in the working copy on
+the same layouts (the final DEF of each the same file as the clone's) and
+committed (24d5d8b, 5c114b3). The excepted endpoints grew by the flops
+behind the leaf gates of each region (838 a region, 3,352 in ``dfe``);
+the 18 exceptions and their reasons did not change. The clone was pulled to
+5c114b3, which changed only records, documents, unit tests and scripts
+that the layouts do not read, and ``make signoff`` ran again for ``dfe``
+and ``dfe_1200`` with their layouts as built. The four-copy trial of
+``dfe6`` then missed hold at its eq pins (``power.rst``, section The
+derivative's trial), so the derivative's flow was changed at commit
+62d66b0, the clone pulled to it, and ``make signoff MACRO=dfe6`` rebuilt
+the derivative's layout from its placement on and recorded its figures
+(``SIGNOFF_JOBS="4 --record"``), which were committed as 2db8669.
+The final DEF and GDS of ``dfe`` and ``dfe_1200`` at 62d66b0 are those of
+5c114b3, byte for byte (built in the working copy).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - ``dfe``
+     - ``dfe_1200``
+     - ``dfe6``
+   * - ``make signoff`` (sign-off and ``make -k checks``), with
+       ``GRADE=1200`` or ``MACRO=dfe6``
+     - 1,381 s, SIGNOFF PASS (29 passed), every own check passed
+     - 1,386 s, SIGNOFF PASS (29 passed), every own check passed
+     - 1,991 s with ``--record``, SIGNOFF PASS (28 passed, ``record`` not applicable), every own check passed
+   * - ``signoff run signoff/NAME.toml --release``
+     - 1,313 s, SIGNOFF PASS, nothing open
+     - 1,212 s, SIGNOFF PASS, nothing open
+     - 1,304 s, SIGNOFF PASS (29 passed), nothing open
+   * - ``make release`` (views, read-back checks)
+     - 247 s, every view read back
+     - 277 s, every view read back
+     - 342 s, every view read back under the name ``dfe6``, the renamed netlist equivalent, the wrapper reading 0xDF06
+   * - ``make phy-trial``
+     - 6 s, passed
+     - 6 s, passed, top clock 833 ps
+     - 6 s, passed, four copies from the views named ``dfe6``
+   * - case targets
+     - ``make -k check-cases check-handoff-cases phy-trial-cases
+       check-floorplan-cases lockstep-case power-breakdown
+       timing-record-case`` and ``make power-breakdown-case``: 491 s,
+       49 cases refused for their rule, among them the lockstep's gated
+       fetch register and a cut-off power breakdown
+     - not run (the cases do not depend on the grade)
+     - ``make -k check-handoff-cases phy-trial-cases MACRO=dfe6``: 188 s,
+       24 hand-off cases and 5 trial cases refused for their rule
+
+The first ``make release`` of ``dfe`` failed its power report check: with
+124 clock gates the branches, printed to four decimals, no longer added up
+to the groups within 0.001 mW (0.0012 mW in idle). The report now prints
+six decimals (commit 50a665a), and the later runs passed.
+
+Verdicts of the ``make signoff`` runs that passed::
+
+  PASS  slack        36 of 36 items passed, 636 s      (dfe)
+  PASS  mutants      2 of 2 items passed, 1188 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS dfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS: idle power is 2.7% of full load, at most 15%
+
+  PASS  slack        36 of 36 items passed, 573 s      (dfe_1200)
+  PASS  mutants      2 of 2 items passed, 1185 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS dfe_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS: idle power is 2.5% of full load, at most 15%
+
+  PASS  slack        36 of 36 items passed, 719 s      (dfe6, with --record)
+  PASS  mutants      2 of 2 items passed, 1627 s
+  SIGNOFF PASS dfe6: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  PASS: idle power is 1.9% of full load, at most 15%
+
+  PASS  slack        36 of 36 items passed, 390 s      (dfe6, --release)
+  PASS  mutants      2 of 2 items passed, 1296 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS dfe6: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table:: Figures of the three macros in these runs
+   :header-rows: 1
+
+   * - Figure
+     - ``dfe``
+     - ``dfe_1200``
+     - ``dfe6``
+   * - Setup at SS, func and shift (ns)
+     - 0.046477, 0.22514
+     - 0.035253, 0.23551
+     - 0.046086, 0.17143
+   * - Hold at FF (ns)
+     - 0.008687
+     - 0.008354
+     - 0.007906
+   * - Decisions delivered (per us)
+     - 5,626.1
+     - 6,355.5
+     - 5,626.1
+   * - Mutants, all and control
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+     - 29 of 30, 19 of 20
+   * - IR drop VDD / VSS (estimate)
+     - 0.572% / 0.640%
+     - 0.590% / 0.659%
+     - 0.567% / 0.649%
+   * - Power in the sign-off workload (estimate)
+     - 26.95 mW
+     - 29.05 mW
+     - 39.67 mW
+   * - Standard cells at full load, TT (``make check-idle-power``)
+     - 23.948 mW
+     - 28.437 mW
+     - 34.438 mW
+   * - PHY trial: overflow, router markers, worst setup / hold
+     - 0, 0, +206.7 / +4.4 ps
+     - 0, 0, +136.1 / +0.7 ps
+     - 0, 0, +191.4 / +0.8 ps
+   * - PHY trial: core_clk spread SS / FF, top drop VDD / VSS
+     - 11.8 / 10.0 ps, 0.434% / 0.586%
+     - 14.6 / 12.0 ps, 0.520% / 0.683%
+     - 10.3 / 7.7 ps, 0.629% / 0.754%
+
+The landing check, ``.ci/run`` in a clean clone with an empty ``HOME`` and
+environment, passed 14 of 14 steps in 704 s at commit 5c114b3 and
+14 of 14 in 479 s at commit 62d66b0, which placed and checked the derivative with its new flow settings.
+
 Release 1.2
 -----------
 
