@@ -517,8 +517,9 @@ FF (each in a session of its own, from a copy of the constraints without
 ``build/handoff``.
 
 The picture of the routed block, which the README shows as well, is drawn
-by ``make layout-picture`` in the same way from the final DEF of layout 9
-(``6_final.def``, the layout of release 1.0). The buffers of the clock
+by ``make layout-picture`` in the same way from the final DEF of layout 10
+(``6_final.def``, the layout of release 1.3). The leaf clock gates sit
+among their tiles' cells and are white like the tree. The buffers of the clock
 tree are white like the root gates, and fill cells are dark grey with the
 taps. The routing is left out, as it would hide the cells at this size. The
 hold channel blockages are gone by this stage, since hold repair lifts them.

@@ -18,7 +18,7 @@ built from one RTL as three flat ASAP7 macros:
 
 ![Layout of the dfe macro, 153.36 x 102.6 um: standard cells coloured by unit, four SRAMs in the corners, six lanes of register columns across the middle, the ring node patch above the die centre and the root clock gate cluster at the centre](doc/layout.png)
 
-*Layout 9 of `dfe`, drawn by `make layout-picture` from the final DEF. Regions 0 to 3
+*Layout 10 of `dfe` (release 1.3, with the leaf clock gates), drawn by `make layout-picture` from the final DEF. Regions 0 to 3
 in blue, teal, violet and green, lanes in orange, input stage red, output
 stage pink, tracker yellow, ring node cyan, clock tree white; SRAMs outlined,
 routing left out (`doc/floorplan.rst`). The 1.2 GHz grade and the
