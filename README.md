@@ -174,7 +174,10 @@ release` writes the GDS, LEF, Liberty at SS and FF, netlist, SPEF per corner,
 SDC per mode, the slice script with its slots, the spare cell report and the
 idle and full-load power reports to `build/handoff/` and reads each back
 (`make check-handoff`). `make phy-trial` places four copies in a trial PHY
-top from those views. Each of these targets takes `GRADE=1200` for the
+top from those views. Outside the landing check, `make lockstep` runs the
+bench on the RTL and on the RTL of release 1.2 side by side and compares
+every output, and `make power-breakdown` splits the full-load power of the
+last `make check-idle-power` by unit, register group and clock gate. Each of these targets takes `GRADE=1200` for the
 1.2 GHz grade, which builds in `build/dfe_1200/` and signs off with
 `signoff/dfe_1200.toml`, or `MACRO=dfe6` for the derivative, which builds
 in `build/dfe6/`, signs off with `signoff/dfe6.toml` and writes its views
