@@ -145,7 +145,8 @@ Verdicts of the ``make signoff`` runs that passed::
 
 The landing check, ``.ci/run`` in a clean clone with an empty ``HOME`` and
 environment, passed 14 of 14 steps in 704 s at commit 5c114b3 and
-14 of 14 in 479 s at commit 62d66b0, which placed and checked the derivative with its new flow settings.
+14 of 14 in 479 s at commit 62d66b0, which placed and checked the derivative with its new flow settings, and
+14 of 14 in 576 s at commit f1495cb, after the records of the release.
 
 Release 1.2
 -----------
