@@ -1,3 +1,4 @@
 # CLOCK TREE
 # The router's tree builder spends skew on timing unless -max_skew bounds it.
-set cts_args [list -max_skew $clock_max_skew]
+# The bound is added to the options of the settings, never in their place.
+lappend cts_args -max_skew $clock_max_skew
