@@ -56,6 +56,16 @@ set whs [corner_slack fast min]
 report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
   -format full_clock_expanded -fields {slew cap fanout} -digits 1 > [report_file 5_groute_paths.rpt]
 puts [format "global route: overflow %d tracks, setup %.1f ps, hold %.1f ps" $overflow $wns $whs]
+
+# The hold slack of the ends near the margin as the repair sees them, against
+# which the extracted layout's hold is compared.
+set estimate [open [report_file 5_route_hold_estimate.rpt] w]
+puts $estimate "# end, hold slack at the fast corner on global routes (ps)"
+foreach end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000000 -endpoint_path_count 1 \
+               -slack_max [expr {$hold_margin + 20}]] {
+  puts $estimate [format "%s %.2f" [get_full_name [get_property $end endpoint]] [sta::time_sta_ui [$end slack]]]
+}
+close $estimate
 if {$overflow > 0 || $wns < $groute_wns_bar || $whs < $groute_whs_bar} {
   error "global route not fit for detailed routing (overflow $overflow, setup $wns ps, hold $whs ps)"
 }
