@@ -122,95 +122,9 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# LEAF GATES IN THEIR TILE
-# The builder balances each leaf gate's branch against its tile only coarsely.
-# A gate whose registers are clocked later than the free registers of its
-# tile by more than gate_lift_threshold takes its clock from one level higher
-# in the tile's tree, as long as that brings the two closer. Gates are never
-# moved lower, since delay at a free leaf toggles on every edge.
-proc sinks_below {net} {
-  set registers {}
-  set gates {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match ICG* $master]} {
-        lappend gates $inst
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[string match SDFH* $master]} {
-        lappend registers $inst
-      }
-    }
-  }
-  return [list $registers $gates]
-}
-
-proc mean_latency {registers} {
-  set sum 0.0
-  foreach register $registers {
-    set sum [expr {$sum + [get_property [get_pins "[plain_name $register]/CLK"] arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $registers]}]
-}
-
-set root_gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] &&
-      [regexp {^(g_region\[\d+\]\.)?u_gate_\w+\.u_icg$} [plain_name $inst]]} {
-    lappend root_gates $inst
-  }
-}
-set lifted 0
-set leaf_gates 0
-foreach root $root_gates {
-  lassign [sinks_below [[$root findITerm GCLK] getNet]] free gates
-  if {[llength $free] == 0} {
-    continue
-  }
-  foreach gate $gates {
-    incr leaf_gates
-    set registers [lindex [sinks_below [[$gate findITerm GCLK] getNet]] 0]
-    if {[llength $registers] == 0} {
-      continue
-    }
-    set offset [expr {[mean_latency $registers] - [mean_latency $free]}]
-    set start $offset
-    set clock_pin [$gate findITerm CLK]
-    while {$offset > $gate_lift_threshold} {
-      set net [$clock_pin getNet]
-      set driver [[$net getFirstOutput] getInst]
-      if {![string match BUF* [[$driver getMaster] getName]]} {
-        break
-      }
-      set higher [[$driver findITerm A] getNet]
-      $clock_pin disconnect
-      $clock_pin connect $higher
-      estimate_parasitics -placement
-      set lifted_offset [expr {[mean_latency $registers] - [mean_latency $free]}]
-      if {abs($lifted_offset) >= abs($offset)} {
-        $clock_pin disconnect
-        $clock_pin connect $net
-        estimate_parasitics -placement
-        break
-      }
-      set offset $lifted_offset
-    }
-    if {$offset != $start} {
-      incr lifted
-      puts [format "%s lifted: its registers %+.1f ps from the free ones of its tile, %+.1f before" \
-              [plain_name $gate] $offset $start]
-    }
-  }
-}
-puts "$lifted of $leaf_gates leaf gates lifted in their tile's tree"
+# SCAN ORDER
+source $root_dir/flow/scan_order.tcl
+estimate_parasitics -placement
 
 # REPAIR
 # The locked cells are the lane slices, the port registers and the centre

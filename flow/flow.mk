@@ -126,7 +126,7 @@ flow-picture: $(FLOW_DIR)/3_place.def scripts/layout_picture.py
 # CLOCK TREE, ROUTING AND FINAL
 FLOW_HOOKS ?= tools/flow_hooks.tcl
 export FLOW_HOOKS
-CTS_INPUTS = $(FLOW_SETTINGS) flow/cts.tcl $(FLOW_HOOKS) $(FLOW_SDC) $(FLOW_DIR)/3_place.odb
+CTS_INPUTS = $(FLOW_SETTINGS) flow/cts.tcl flow/scan_order.tcl $(FLOW_HOOKS) $(FLOW_SDC) $(FLOW_DIR)/3_place.odb
 ROUTE_INPUTS = $(FLOW_SETTINGS) flow/route.tcl $(FLOW_SDC) $(FLOW_DIR)/4_cts.odb
 FINAL_INPUTS = $(FLOW_SETTINGS) flow/final.tcl flow/stream.py $(FLOW_SDC) constraints/dfe_shift.sdc \
   $(FLOW_DIR)/5_route.odb

@@ -246,7 +246,8 @@ set cap_margin 10
 set hold_margin 10                    ;# ps at the fast corner
 set eq_hold_lead 0                    ;# ps, see pad_eq_hold
 set clock_root_loads 4                ;# cells on a clock pin once the tree is built
-set gate_lift_threshold 3.0           ;# ps at the slow corner, see flow/cts.tcl
+set scan_run_band 10.8                ;# um, bands in which the runs of a chain are ordered
+set scan_swap_distance 5.0            ;# um along a band, within which the later run goes first
 set clock_skew_limit 40               ;# ps between register latencies, at each corner
 
 # ROUTING
