@@ -85,3 +85,49 @@ slack-classes:
 wire-distances:
 	@$(call need,$(FLOW_DIR)/6_final.def)
 	$(PYTHON) scripts/wire_distances.py --def $(FLOW_DIR)/6_final.def
+
+# TIMING EXCEPTIONS
+# The endpoints that each exception of the func and shift constraints covers in a routed layout, by register
+# group. A database or a DEF is read; each mode has a session of its own, and a third writes the table.
+EXCEPTION_DB ?= $(BUILD)/flow/6_final.odb
+EXCEPTION_DIR ?= $(BUILD)/exception_table
+EXCEPTION_THREADS ?= 4
+
+# $(call exception_session,MODE,DATABASE,DIR,SDC): one session, with its log in DIR
+define exception_session
+EXCEPTION_MODE=$(1) EXCEPTION_DB=$(2) EXCEPTION_DIR=$(3) EXCEPTION_SDC=$(4) TOOL_THREADS=$(EXCEPTION_THREADS) \
+  $(PNR_RUN) scripts/exception_table.tcl > $(3)/$(1).log 2>&1
+endef
+
+.PHONY: exception-table exception-table-case
+exception-table exception-table-case: TOOL_THREADS = $(EXCEPTION_THREADS)
+
+exception-table:
+	@mkdir -p $(EXCEPTION_DIR)
+	@rm -f $(EXCEPTION_DIR)/*.tsv $(EXCEPTION_DIR)/*.txt
+	@for mode in func shift table; do \
+	  $(call exception_session,$$mode,$(EXCEPTION_DB),$(EXCEPTION_DIR)) \
+	    || { echo "exception table: session $$mode failed"; tail -5 $(EXCEPTION_DIR)/$$mode.log; exit 1; }; \
+	  grep -h "endpoints (" $(EXCEPTION_DIR)/$$mode.log || true; \
+	done
+	@sed -n '/^== Exceptions/,/^== By exception and group/p' $(EXCEPTION_DIR)/exception_table.txt | sed '$$d'
+	@echo "full table $(EXCEPTION_DIR)/exception_table.txt"
+
+# $(call exception_refusal,NAME,MODE,DATABASE,SDC,WORD): the session must fail and say WORD
+define exception_refusal
+	@if $(call exception_session,$(2),$(3),$(EXCEPTION_DIR)/case,$(4)); then \
+	  echo "$(1): passed, but the case must fail"; exit 1; \
+	elif ! grep -q "$(5)" $(EXCEPTION_DIR)/case/$(2).log; then \
+	  echo "$(1): failed without '$(5)'"; tail -5 $(EXCEPTION_DIR)/case/$(2).log; exit 1; \
+	else echo "$(1): refused as expected: $$(grep -m1 "$(5)" $(EXCEPTION_DIR)/case/$(2).log)"; fi
+endef
+
+# A bound that no path meets, a bound on a port that the design lacks, a database that does not exist, and
+# a listing with a short line
+exception-table-case:
+	@mkdir -p $(EXCEPTION_DIR)/case
+	$(call exception_refusal,no path,func,$(EXCEPTION_DB),tests/cases/exception_table_no_path.sdc,match no path)
+	$(call exception_refusal,no port,func,$(EXCEPTION_DB),tests/cases/exception_table_no_port.sdc,match nothing)
+	$(call exception_refusal,no database,func,$(EXCEPTION_DIR)/case/absent.odb,,missing file)
+	@cp tests/cases/exception_table_short_line.tsv $(EXCEPTION_DIR)/case/func.tsv
+	$(call exception_refusal,short line,table,,,cannot parse)
