@@ -100,6 +100,303 @@ through buffers, inverters and SI pins. Their lengths (978 or 979 flops on
 chains 0 to 7, 96 on chain 8) agreed with ``scripts/scan_chains.py`` on the
 flow's netlist.
 
+Timing exceptions
+-----------------
+
+Each mode's constraints hold eight path exceptions: a bound and a hold
+exemption on each reset pin, and a bound and a hold exemption on each
+direction of the ring node's handshake between ``core_clk`` and
+``ring_clk``. Sign-off's ``exceptions`` check counts 18 and records the
+endpoints they cover as ``excepted_endpoints``, which grew from 6,500 in
+release 1.2 to 9,852 in release 1.3 for ``dfe`` with the same exceptions.
+We traced which endpoints each exception reaches, to find where the growth
+comes from and whether every reason still holds.
+
+``make exception-table`` (rules in ``scripts/timing_record.mk``) runs
+``scripts/exception_table.tcl`` in one router session per mode and a third
+that writes ``build/exception_table/exception_table.txt``. A session reads
+the routed layout (the database, or the final DEF with the LEFs), the slow
+libraries and the mode's constraints. It reads no parasitics, since which
+endpoints a path reaches does not depend on its delays. Each exception is
+taken from the constraints as written and named by file and line. A bound
+is traced with ``find_timing_paths`` on the max side with its own ``-from``
+and ``-to`` objects, one path per endpoint, and every path found must be
+bound by a path delay. A false path hides its own paths from the search,
+so every false path is unset first and each is then traced on the side
+that it names. Endpoints are grouped by hierarchy, with bit and generate
+indices as ``[*]``, and marked ``sync reset`` where synthesis mapped the
+register to a synchronously reset flop. Clock gate enables, SRAM pins and
+ports have groups of their own, but no exception reaches one. The script
+fails on an exception that matches no path, a listing line it cannot
+parse or a missing layout, and ``make exception-table-case`` shows four
+such refusals.
+
+We ran the target on the release 1.3 layouts 10, 1200-3 and dfe6-6 from
+their final databases, whose stage stamps all hold the files of commit
+62d66b0, and on the final DEFs kept from release 1.2, which carry no stamps
+and which we take to be layouts 9, 1200-2 and dfe6-4 of the runs table.
+Each layout was read in place from a cache folder and not rebuilt:
+
+::
+
+  make exception-table EXCEPTION_DB=.../flow/6_final.odb EXCEPTION_DIR=build/exceptions/r13/dfe
+  make exception-table GRADE=1200 EXCEPTION_DB=.../dfe_1200/flow/6_final.odb EXCEPTION_DIR=build/exceptions/r13/dfe_1200
+  make exception-table MACRO=dfe6 EXCEPTION_DB=.../dfe6/flow/6_final.odb EXCEPTION_DIR=build/exceptions/r13/dfe6
+  make exception-table EXCEPTION_DB=.../dfe/flow/6_final.def EXCEPTION_DIR=build/exceptions/r12/dfe
+  (the same for dfe_1200 and dfe6 of release 1.2)
+  make exception-table-case EXCEPTION_DB=.../flow/6_final.odb
+
+Each target ran in 4 to 6 s. The four refusals were a bound from
+``ring_clk`` to ``dec_*``, which no path meets, a bound on a port the
+design lacks (``core_reset_n``), an absent database and a listing with a
+short line.
+
+Agreement with sign-off's count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sum over the 16 path exceptions, each counted on its own side in its
+own mode, equals sign-off's ``excepted_endpoints`` for all six layouts.
+The 1.2 GHz grade covers exactly the endpoints of ``dfe``. Sign-off's own
+counting is not documented and we did not examine it. Its help names case
+analysis among what the check judges, so the two ``set_case_analysis``
+lines on ``scan_en`` may be the difference between our 16 exceptions and
+its 18, which we did not confirm. They add no endpoint to our sum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro and release
+     - Sign-off
+     - Sum over the exceptions
+     - Distinct endpoints, each mode
+   * - ``dfe`` and ``dfe_1200``, release 1.2
+     - 6,500
+     - 6,500
+     - 1,600
+   * - ``dfe`` and ``dfe_1200``, release 1.3
+     - 9,852
+     - 9,852
+     - 2,438
+   * - ``dfe6``, release 1.2
+     - 9,188
+     - 9,188
+     - 2,272
+   * - ``dfe6``, release 1.3
+     - 14,212
+     - 14,212
+     - 3,528
+
+The distinct count is lower because the reset bound of ``core_rst_n`` and
+the crossing bound from ``ring_clk`` share 25 endpoints (the request copies
+named below), and each bound shares every endpoint with its hold
+exemption.
+
+Exceptions and their endpoints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same lines cover the same endpoints in both modes, so each row gives
+the count of one mode for ``dfe`` (the line numbers are those of
+``constraints/dfe_func.sdc`` and ``constraints/dfe_shift.sdc``). The
+derivative's counts are in ``timing_record_dfe6.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 22 8 8 34
+
+   * - Lines (func, shift)
+     - Exception
+     - Written reason
+     - 1.2
+     - 1.3
+     - Endpoints, and why the exception holds at each
+   * - 66, 66
+     - ``set_max_delay`` one core period ``-from core_rst_n``
+     - The pin asserts at any time and reaches the core flops through the
+       synchronizer's AND gate. One period makes every flop enter reset at
+       the same edge.
+     - 1,550
+     - 2,388
+     - The D pins of 2,360 synchronously reset ``core_clk`` registers,
+       27 ring node registers without reset and the synchronizer's first
+       stage (groups below). The pin is asynchronous, so it needs a bound,
+       and every endpoint is reached only through the AND gate except the
+       first stage, which samples the pin directly.
+   * - 68, 68
+     - ``set_false_path -hold -from core_rst_n``
+     - Assertion has no hold to meet. Release is timed from the
+       synchronizer's second stage.
+     - 1,550
+     - 2,388
+     - The same endpoints. While the pin rises, ``stage_q[1]`` is still low
+       and holds the AND gate's output, so the release reaches every
+       endpoint behind the gate from ``stage_q[1]``, as a timed
+       ``core_clk`` path. The first stage exists to absorb the pin's
+       edges.
+   * - 70, 70
+     - ``set_max_delay`` 10,000 ps ``-from ring_rst_n``
+     - As for ``core_rst_n``, bounded by one ring period.
+     - 30
+     - 30
+     - The D pins of the 29 synchronously reset ``ring_clk`` registers of
+       ``u_ring`` (request, reply and framing state) and the first stage of
+       ``u_ring_reset``. No ``core_clk`` register is reached.
+   * - 72, 72
+     - ``set_false_path -hold -from ring_rst_n``
+     - As for ``core_rst_n``.
+     - 30
+     - 30
+     - The same endpoints, for the same reason as ``core_rst_n``.
+   * - 78, 77
+     - ``set_max_delay`` one core period ``-from ring_clk -to core_clk``
+     - The clocks meet only in the toggle handshake, whose request and data
+       stay stable while they cross. One core period lets the held data
+       settle before the request leaves its synchronizer.
+     - 26
+     - 26
+     - ``u_ring.u_request_sync.stage1_q`` from ``request_q``, and
+       ``access_write_q``, ``cfg_addr_q[7:0]`` and ``cfg_wdata_q[15:0]``
+       from the held ``request_*`` registers. The copies load on
+       ``start``, two core edges after the toggle at the earliest.
+   * - 80, 79
+     - ``set_false_path -hold -from ring_clk -to core_clk``
+     - No hold between edges of unrelated clocks.
+     - 26
+     - 26
+     - The same endpoints, every one launched by ``ring_clk`` and captured
+       by ``core_clk``.
+   * - 82, 81
+     - ``set_max_delay`` one core period ``-from core_clk -to ring_clk``
+     - The same bound for the acknowledge, the read data and the core
+       status towards the ring side.
+     - 19
+     - 19
+     - ``fetch_data_q[15:0]`` from ``core_fetch_q``, and the first stages of
+       ``u_acknowledge_sync``, ``u_core_busy_sync`` and
+       ``u_core_ready_sync`` from ``acknowledge_q``, ``busy_q`` and
+       ``core_ready_q``.
+   * - 84, 83
+     - ``set_false_path -hold -from core_clk -to ring_clk``
+     - No hold between edges of unrelated clocks.
+     - 19
+     - 19
+     - The same endpoints, every one launched by ``core_clk`` and captured
+       by ``ring_clk``.
+   * -
+     - Sum of one mode
+     -
+     - 3,250
+     - 4,926
+     - Both modes: 6,500 and 9,852.
+
+Growth from release 1.2 to 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the endpoints of ``core_rst_n`` changed. Its bound and its hold
+exemption cover these groups in each mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 10 10 10
+
+   * - Group
+     - Registers
+     - 1.2
+     - 1.3
+     - Change
+   * - ``g_region[*].u_region.g_coef[*]``
+     - tap copies ``coef_q`` (12 bits) and ``triple_q`` (14 bits) of 32
+       taps, synchronously reset since release 1.3
+     - 0
+     - 832
+     - +832
+   * - ``g_region[*].u_region``
+     - LMS accumulators (640), slot pointers, base row and offset, delay
+       words, configuration stage, read data; ``gate_reset_q`` since 1.3
+     - 1,120
+     - 1,124
+     - +4
+   * - ``u_rls``, ``u_rls.g_delay[*]``, ``u_rls.g_state[*]``
+     - tracker; its delay, drift and position words moved into the
+       generate blocks of their leaf gates in 1.3 with the same 188 bits;
+       ``gate_reset_q`` since 1.3
+     - 236
+     - 237
+     - +1
+   * - ``u_ring``, reset
+     - core-side control, status and write group; ``gate_reset_q`` since 1.3
+     - 41
+     - 42
+     - +1
+   * - ``u_ring``, no reset
+     - ``seen_q``, ``acknowledge_q``, ``access_write_q``,
+       ``cfg_addr_q[7:0]``, ``cfg_wdata_q[15:0]``
+     - 27
+     - 27
+     -
+   * - ``u_input``, ``u_output``, ``g_lane[*].u_lane.g_valid``
+     - input and output stages, lane valid bits
+     - 125
+     - 125
+     -
+   * - ``u_core_reset``
+     - ``stage_q[0]``, the synchronizer's first stage
+     - 1
+     - 1
+     -
+   * - Total
+     -
+     - 1,550
+     - 2,388
+     - +838
+
+Each of the 838 endpoints is counted four times, by the bound and the hold
+exemption in each mode, which gives the 3,352 between 6,500 and 9,852. Of
+these, 3,328 are the tap copies (208 bits a region) and 24 are the six
+registered reset terms of the leaf gates (one a region, one in the ring
+node and one in the tracker). The release record puts the growth at 838 a
+region, but 838 is the growth of each of the four counts, for the whole
+macro. In the derivative the same two causes give 1,248 and 8 endpoints,
+1,256 a count and 5,024 in all. The leaf gates themselves add no endpoint,
+since they take the reset through their registered term, and neither
+``ring_rst_n`` nor the crossings cover anything new.
+
+Endpoints beyond the written reasons
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No exception reaches a clock gate enable, an SRAM pin or a port. A second
+session with ``get_fanout -endpoints_only -trace_arcs all`` from each reset
+pin of layout 10 found 2,388 and 30 endpoints, every one a D pin of a scan
+flop, the same as the table. The crossing bounds reach only handshake
+registers launched by the other clock, so none covers a path inside one
+clock. Three sets of endpoints are covered rightly, but not by the words
+of their reason:
+
+- The ``core_rst_n`` exceptions reach 27 core-side registers of the ring
+  node that have no reset: ``u_ring.seen_q``, ``acknowledge_q``,
+  ``access_write_q``, ``cfg_addr_q[7:0]`` and ``cfg_wdata_q[15:0]``. The
+  reset enters their load terms (``seen_q`` follows the synchronized
+  request in reset, ``acknowledge_q`` holds, and the request copies load
+  only on ``start``, which the reset blocks). They do not enter reset, but
+  the bound is what any asynchronous input needs, and the hold exemption
+  holds because the release reaches them through the AND gate from
+  ``stage_q[1]``.
+- Both reset pins' exceptions reach the first stage of their own
+  synchronizer (``u_core_reset.stage_q[0]``, ``u_ring_reset.stage_q[0]``),
+  which samples the pin directly and not through the AND gate. Its bound
+  is harmless and its hold exemption is the usual one at a synchronizer.
+- Registers behind a leaf gate, such as the tap copies, enter reset at the
+  edge after ``gate_reset_q`` opens their gate if the gate was closed, so
+  "every flop enters reset at the same edge" is not true of them to the
+  letter. Their gate may be open at the first edge, so the bound is still
+  needed.
+
+In shift mode the same D pins are bounded, although shift captures SI.
+The shift constraints keep the bounds on purpose, since the layout is the
+same. A narrower object list would leave the ring node's registers and the
+first stages without any bound on an asynchronous input, which sign-off's
+``constrained`` check does not allow, so these findings concern the
+written reasons only. The constraints are unchanged.
+
 Excerpt
 -------
 

@@ -48,6 +48,17 @@ the accumulator in the same cycle, and +53.1 ps or more at FF. At a clock
 5% faster than the grade (793 ps) the SRAM addresses would fail by up to
 14.8 ps, the region sums by 10.5 ps and the leaf gate enables by 5.2 ps.
 
+Timing exceptions
+-----------------
+
+``make exception-table GRADE=1200`` on layout 1200-3 (release 1.3) and on
+the final DEF of layout 1200-2 (release 1.2) found the same endpoints for
+every exception as in ``dfe``, with the bounds at 833 ps: 4,926 a mode in
+release 1.3 and 3,250 in release 1.2. The sums over both modes, 9,852 and
+6,500, equal sign-off's ``excepted_endpoints`` for the grade. The table,
+the reasons and the growth are in ``timing_record.rst``, section Timing
+exceptions.
+
 Excerpt
 -------
 

@@ -48,6 +48,93 @@ tap-copy compare of ``g_coef[*]``, and +53.0 ps or more at FF. At a clock 5%
 faster the LMS accumulators would fail by up to 11.7 ps, the region sums by
 6.1 ps and the SRAM paths by 1.6 ps.
 
+Timing exceptions
+-----------------
+
+``make exception-table MACRO=dfe6`` traced the endpoints of each exception
+on layout dfe6-6 (release 1.3) and on the final DEF of layout dfe6-4
+(release 1.2), in the way described in ``timing_record.rst``, section
+Timing exceptions, where the reasons are discussed. The same lines cover
+the same endpoints in both modes, so each count below is that of one mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lines (func, shift)
+     - Exception
+     - 1.2
+     - 1.3
+   * - 66, 66 and 68, 68
+     - bound and hold exemption from ``core_rst_n``, each
+     - 2,222
+     - 3,478
+   * - 70, 70 and 72, 72
+     - bound and hold exemption from ``ring_rst_n``, each
+     - 30
+     - 30
+   * - 78, 77 and 80, 79
+     - bound and hold exemption from ``ring_clk`` to ``core_clk``, each
+     - 26
+     - 26
+   * - 82, 81 and 84, 83
+     - bound and hold exemption from ``core_clk`` to ``ring_clk``, each
+     - 19
+     - 19
+   * -
+     - Sum of one mode
+     - 4,594
+     - 7,106
+
+The sums over both modes, 9,188 and 14,212, equal sign-off's
+``excepted_endpoints`` for the derivative. The endpoints of ``ring_rst_n``
+and of the crossings are those of ``dfe``. Those of ``core_rst_n`` grew by
+1,256 in each of its four counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 1.2
+     - 1.3
+     - Change
+   * - ``g_region[*].u_region.g_coef[*]`` (tap copies of 48 taps)
+     - 0
+     - 1,248
+     - +1,248
+   * - ``g_region[*].u_region``
+     - 1,686
+     - 1,692
+     - +6
+   * - ``u_rls`` and its ``g_delay[*]`` and ``g_state[*]``
+     - 340
+     - 341
+     - +1
+   * - ``u_ring``, reset
+     - 41
+     - 42
+     - +1
+   * - ``u_ring``, no reset
+     - 27
+     - 27
+     -
+   * - ``u_input``, ``u_output``, ``g_lane[*].u_lane.g_valid``
+     - 127
+     - 127
+     -
+   * - ``u_core_reset`` (first stage)
+     - 1
+     - 1
+     -
+   * - Total
+     - 2,222
+     - 3,478
+     - +1,256
+
+As in ``dfe``, the growth is the tap copies, now synchronously reset, and
+the registered reset terms of the leaf gates (six regions, the ring node
+and the tracker), and no exception reaches a clock gate enable, an SRAM
+pin or a port.
+
 Excerpt
 -------
 
