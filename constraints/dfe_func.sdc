@@ -61,10 +61,10 @@ set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[8]}]
 # The input delays only anchor the reset paths to a clock; the bounds below replace them.
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
-# core_rst_n is asserted at any time and reaches the core flops through the AND gate of its synchronizer.
-# One core_clk period bounds it, so that every flop of the domain enters reset at the same edge.
+# core_rst_n asserts at any time, through the synchronizer's AND gate into every reset core flop and the hold
+# terms of the ring node's core-side handshake registers. One core_clk period bounds it at each of them.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-# An asserted pin has no hold time to meet; release is timed from the synchronizer's second stage.
+# An asserted pin has no hold time to meet. Release comes from the synchronizer's second stage, and its first stage samples the pin itself.
 set_false_path -hold -from [get_ports core_rst_n]
 # ring_rst_n as core_rst_n, bounded by one ring_clk period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
