@@ -12,10 +12,10 @@ proc order_name {inst} {
   return [string map {\\ {}} [$inst getName]]
 }
 
-# The flop or input port that drives a net, through buffers and pairs of
-# inverters (repair splits a flop's loads with both)
+# The flop or input port that drives a net, through the buffers and
+# inverters with which repair splits a flop's loads. Links are joined to the
+# flop's own output again, so an inverter on the way drops out.
 proc order_source {net} {
-  set inversions 0
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
@@ -29,14 +29,9 @@ proc order_source {net} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
-      if {$inversions % 2} {
-        error "scan order: [order_name $inst] reaches a scan input through an odd number of inverters"
-      }
       return [list flop $inst]
     }
-    if {[string match INV* $master]} {
-      incr inversions
-    } elseif {![string match BUF* $master]} {
+    if {![regexp {^(BUF|INV)} $master]} {
       return {}
     }
     set net [[$inst findITerm A] getNet]
