@@ -264,18 +264,24 @@ def check_srams(design, masters, settings, core, failures):
     return keepouts
 
 
-def check_keepouts(design, masters, keepouts, failures):
+def check_keepouts(design, masters, keepouts, failures, routed=False):
     in_halo = defaultdict(list)
     in_channel = defaultdict(list)
     for name, (master, *_rest) in design["components"].items():
         if masters[master]["block"] or master.startswith("TAPCELL"):
             continue
+        # The tree stage opens the hold channels, and filler goes into every
+        # gap, so a routed layout is held to the halos alone.
+        if routed and master.startswith("FILLER"):
+            continue
         box = component_box(design, masters, name)
         for sram, halo_box, channel_box in keepouts:
             if overlaps(box, halo_box):
                 in_halo[sram].append(name)
-            elif overlaps(box, channel_box) and not re.match(r"(BUF|INV|HB)", master):
+            elif not routed and overlaps(box, channel_box) and not re.match(r"(BUF|INV|HB)", master):
                 in_channel[sram].append(name)
+    if routed:
+        print("hold channels: not checked on a routed layout, halos checked")
     for sram, names in in_halo.items():
         failures.add("halo", f"{len(names)} cells in the halo of {sram}, first {names[0]}")
     for sram, names in in_channel.items():
@@ -482,6 +488,7 @@ def main():
     parser.add_argument("--settings", required=True, action="append")
     parser.add_argument("--netlist", default="build/synth/dfe.v")
     parser.add_argument("--frozen-outline", action="store_true", help="hold the die to the frozen core size")
+    parser.add_argument("--routed", action="store_true", help="a routed DEF, whose gaps hold filler cells")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -499,7 +506,7 @@ def main():
         check_outline(design, settings, failures)
     core = check_utilization(design, masters, settings, arguments.netlist, failures, arguments.frozen_outline)
     keepouts = check_srams(design, masters, settings, core, failures)
-    check_keepouts(design, masters, keepouts, failures)
+    check_keepouts(design, masters, keepouts, failures, arguments.routed)
     check_pins(design, settings, failures)
     check_layers(design, settings, failures)
     check_scan(design, masters, failures)

@@ -17,9 +17,10 @@ IDLE_POWER_MAX_PCT := 15
   check-vt-share check-vt-share-case check-utilization check-utilization-case check-slices-routed \
   check-idle-power check-idle-power-case
 
-checks: check-scan check-reset-x check-vt-share check-utilization check-slices-routed check-idle-power check-spares
+checks: check-scan check-reset-x check-vt-share check-utilization check-slices-routed check-idle-power check-spares \
+  check-floorplan-routed
 check-cases: check-scan-case check-reset-x-case check-vt-share-case check-utilization-case check-idle-power-case \
-  check-endpoints-case check-spares-case
+  check-endpoints-case check-spares-case check-floorplan-routed-case
 
 # $(call need,FILES): every file must exist
 need = for file in $(1); do test -f $$file || { echo "missing: $$file"; exit 1; }; done
@@ -32,6 +33,23 @@ define expect_failure
 	  echo "$(1): failed without '$(3)'"; tail -5 $(CHECKS_DIR)/$(1).log; exit 1; \
 	else echo "$(1): refused as expected: $$(grep -m1 "$(3)" $(CHECKS_DIR)/$(1).log)"; fi
 endef
+
+# FLOORPLAN AND CHAIN RULES ON THE ROUTED LAYOUT
+# The tree stage restitches the chains, so the rules of the placed layout are held on the final DEF too:
+# outline, halos, pins, layers, nine chains with every functional flop, spare flops off them.
+.PHONY: check-floorplan-routed check-floorplan-routed-case
+FLOORPLAN_ROUTED = $(PYTHON) scripts/check_floorplan.py $(addprefix --settings ,$(FLOW_SETTINGS)) --netlist $(SYNTH_NETLIST) \
+  --frozen-outline --routed
+check-floorplan-routed:
+	@$(call need,$(CHECK_DEF) $(SYNTH_NETLIST))
+	$(FLOORPLAN_ROUTED) --def $(CHECK_DEF)
+
+# The final DEF with a spare flop's scan input moved onto a chain link
+check-floorplan-routed-case:
+	@$(call need,$(CHECK_DEF) $(SYNTH_NETLIST))
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) tests/cases/routed_chain_spare.py --def $(CHECK_DEF) --out $(CHECKS_DIR)/routed_chain_spare.def
+	$(call expect_failure,floorplan_routed_case,$(FLOORPLAN_ROUTED) --def $(CHECKS_DIR)/routed_chain_spare.def,^scan: chain)
 
 # SPARE CELLS
 # Count, area and places of the spare cells, held to the count that the flow settings ask for.
