@@ -416,7 +416,10 @@ if {$estimate_file ne "" && $corner eq "ff"} {
       error "$name of $estimate_file is not in $database"
     }
     set extracted [get_property $pin slack_min]
-    lappend rows [list $extracted $estimate $name]
+    set end [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
+    set start [get_property [lindex [get_property $end points] 0] pin]
+    set kind [expr {[get_property $start is_port] ? "port" : "register"}]
+    lappend rows [list $extracted $estimate $name $kind]
   }
   close $channel
   if {[llength $rows] == 0} {
@@ -424,15 +427,26 @@ if {$estimate_file ne "" && $corner eq "ff"} {
   }
   set rows [lsort -real -index 0 $rows]
   set table [open $report_dir/estimate_loss.tsv w]
-  puts $table "extracted_ps\testimate_ps\tend"
+  puts $table "extracted_ps\testimate_ps\tend\tstart"
   foreach row $rows {
     puts $table [join $row "\t"]
   }
   close $table
-  set worst_loss -1e9
-  set worst_count [expr {min(100, [llength $rows])}]
-  foreach row [lrange $rows 0 [expr {$worst_count - 1}]] {
-    set worst_loss [expr {max($worst_loss, [lindex $row 1] - [lindex $row 0])}]
+
+  # The margin of the repair serves the ends between registers; the input
+  # ports keep a margin of their own, so their ends are tabled apart.
+  foreach kind {register port} {
+    set kind_loss($kind) -1e9
+    set counted($kind) 0
+    foreach row $rows {
+      if {[lindex $row 3] ne $kind || $counted($kind) >= 100} {
+        continue
+      }
+      incr counted($kind)
+      set kind_loss($kind) [expr {max($kind_loss($kind), [lindex $row 1] - [lindex $row 0])}]
+    }
+    puts $report [format "== the %d worst %s ends (by extracted hold) lose up to %.1f ps to extraction" \
+      $counted($kind) $kind $kind_loss($kind)]
   }
   set losses {}
   foreach row $rows {
@@ -441,16 +455,16 @@ if {$estimate_file ne "" && $corner eq "ff"} {
   set losses [lsort -real $losses]
   set largest [lindex $losses end]
   set percentile [lindex $losses [expr {int(0.99 * ([llength $losses] - 1))}]]
-  puts $report [format "== repair estimate against extraction: %d ends, the %d worst extracted lose up to %.1f ps" \
-    [llength $rows] $worst_count $worst_loss]
+  puts $report [format "== repair estimate against extraction: %d ends" [llength $rows]]
   puts $report [format "   over all %d ends: largest loss %.1f ps, 99th percentile %.1f ps, largest gain %.1f ps" \
     [llength $rows] $largest $percentile [expr {-[lindex $losses 0]}]]
-  puts $report [format "  %10s %10s %8s  %s" extracted estimate loss end]
+  puts $report [format "  %10s %10s %8s  %-8s  %s" extracted estimate loss start end]
   foreach row [lrange $rows 0 19] {
-    lassign $row extracted estimate name
-    puts $report [format "  %10.1f %10.1f %8.1f  %s" $extracted $estimate [expr {$estimate - $extracted}] $name]
+    lassign $row extracted estimate name kind
+    puts $report [format "  %10.1f %10.1f %8.1f  %-8s  %s" $extracted $estimate [expr {$estimate - $extracted}] $kind $name]
   }
-  puts [format "hold estimate loss: %.1f ps over the %d worst ends, %.1f ps over all" $worst_loss $worst_count $largest]
+  puts [format "hold estimate loss: %.1f ps over the %d worst register ends, %.1f ps over the %d worst port ends, %.1f ps over all" \
+    $kind_loss(register) $counted(register) $kind_loss(port) $counted(port) $largest]
 }
 close $report
 puts "hold report $report_dir/$corner.rpt, $buffers hold buffers"

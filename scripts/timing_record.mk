@@ -131,3 +131,20 @@ exception-table-case:
 	$(call exception_refusal,no database,func,$(EXCEPTION_DIR)/case/absent.odb,,missing file)
 	@cp tests/cases/exception_table_short_line.tsv $(EXCEPTION_DIR)/case/func.tsv
 	$(call exception_refusal,short line,table,,,cannot parse)
+
+# HOLD BUFFERS AND CLOCK BRANCHES
+# Hold buffers of the routed layout by the pin they protect and by the clock branches of launch and
+# capture, register latency of gated and free registers by tile, and at FF the route stage's estimate of
+# the ends near the hold margin against the extracted layout. One corner a session.
+HOLD_DIR ?= $(BUILD)/hold_report
+.PHONY: hold-report
+hold-report:
+	@mkdir -p $(HOLD_DIR)/logs
+	@for corner in ff ss; do \
+	  HOLD_CORNER=$$corner HOLD_DB=$(TIMING_DB) HOLD_SPEF=$(TIMING_SPEF) HOLD_REPORT_DIR=$(HOLD_DIR) \
+	    HOLD_ESTIMATE=$(BUILD)/flow/reports/5_route_hold_estimate.rpt TOOL_THREADS=$(TIMING_THREADS) \
+	    $(PNR_RUN) scripts/hold_report.tcl > $(HOLD_DIR)/logs/$$corner.log 2>&1 \
+	    || { echo "hold report: session $$corner failed"; tail -5 $(HOLD_DIR)/logs/$$corner.log; exit 1; }; \
+	  grep -h "^hold" $(HOLD_DIR)/logs/$$corner.log; \
+	done
+	@echo "reports $(HOLD_DIR)/ff.rpt and $(HOLD_DIR)/ss.rpt"
