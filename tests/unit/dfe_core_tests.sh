@@ -69,8 +69,8 @@ run_test() {
   fi
   "$folder/obj/sim" > "$log" 2>&1
   local code=$?
-  if [ $code -eq 0 ] && grep -Eq '^(dfe_ring_tb: )?[0-9]+ passed, 0 failed$' "$log"; then
-    grep -E '^(dfe_ring_tb: )?[0-9]+ passed, [0-9]+ failed$' "$log" | sed "s/^/  $name: /"
+  if [ $code -eq 0 ] && grep -Eq '^((dfe_ring_tb: )?[0-9]+ passed, 0 failed|dfe_region_tb: PASS)$' "$log"; then
+    grep -E '^((dfe_ring_tb: )?[0-9]+ passed, [0-9]+ failed|region [0-9] of [0-9].*)$' "$log" | sed "s/^/  $name: /"
     result "$name" 0 "$log"
   else
     result "$name" 1 "$log"
@@ -85,6 +85,9 @@ done
 run_test dfe_ring dfe_ring_tb "$ROOT/tests/unit/dfe_ring_tb.sv" "$ROOT/rtl/dfe_ring.sv" "$ROOT/rtl/dfe_sync.sv" \
   "$ROOT/rtl/dfe_clock_gate.sv" "$CELL_MODEL"
 run_test dfe_reset_sync dfe_reset_sync_tb "$ROOT/tests/unit/dfe_reset_sync_tb.sv" "$ROOT/rtl/dfe_reset_sync.sv"
+# The region test checks regions of four, six and eight in one run.
+run_test dfe_region dfe_region_tb "$ROOT/tests/unit/dfe_region_tb.sv" "$ROOT/rtl/dfe_region.sv" "$ROOT/rtl/dfe_sram.sv" \
+  "$ROOT/rtl/dfe_clock_gate.sv" "$CELL_MODEL" "$ROOT/models/fakeram7_128x64.sv"
 run_test dfe_top_6 dfe_top_tb -GNUM_REGIONS=6 "$ROOT/tests/unit/dfe_top_tb.sv" "${DESIGN[@]}"
 
 echo "$passed passed, $failed failed"

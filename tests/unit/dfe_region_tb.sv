@@ -482,6 +482,99 @@ module dfe_region_check #(
     end
   end
 
+  // TAP-COPY GATES
+  // The gate of copy j passes an edge when the registered reset term is set
+  // (reset_n low at the edge before) or the top bits of accumulator j differ
+  // from the copy held. A gate held open where the copy holds loads the same
+  // value and changes no output, so the edges of every gated clock are
+  // counted and compared at the falling edge.
+  int          gate_edges [8];
+  int          gate_edges_checked [8];
+  bit          gate_open [8];
+  string       gate_case [8];
+  bit          gate_in_group [8];
+  logic [11:0] copy_model [8];
+  logic [19:0] accumulator_last [8];
+  bit          gate_known;
+  bit          gate_due;
+  bit          reset_last;
+  bit [1:0]    group_line;
+  int          gate_errors;
+  int          gate_reset_edges;
+  int          gate_change_edges;
+  int          gate_holds;
+  int          gate_group_holds;
+  int          gate_moved_holds;
+  int          gate_group_errors;
+
+  task automatic gate_fail(input string what);
+    gate_errors++;
+    if (gate_errors <= 20) $display("region %0d: %s (edge %0d)", REGION, what, edge_count);
+  endtask
+
+  always @(posedge clk) begin
+    bit group;
+    group = group_line[1] & ~reset_last;
+    if (reset_last) gate_known = 1;
+    gate_due = gate_known;
+    for (int j = 0; j < 8; j++) begin
+      logic [11:0] coef_in;
+      coef_in = dut.accumulator_q[j][19:8];
+      if (gate_known) begin
+        gate_open[j] = reset_last || coef_in != copy_model[j];
+        gate_in_group[j] = group && !gate_open[j];
+        if (reset_last) begin
+          gate_case[j] = "in reset";
+          gate_reset_edges++;
+        end else if (gate_open[j]) begin
+          gate_case[j] = "while it changes";
+          gate_change_edges++;
+        end else begin
+          gate_case[j] = group ? "while it holds, in a group" : "while it holds, between groups";
+          gate_holds++;
+          if (group) gate_group_holds++;
+          if (dut.accumulator_q[j] != accumulator_last[j]) gate_moved_holds++;
+        end
+        if (gate_open[j]) copy_model[j] = reset_n ? coef_in : '0;
+      end
+      accumulator_last[j] = dut.accumulator_q[j];
+    end
+    group_line = {group_line[0], valid_e1 & reset_n};
+    reset_last = !reset_n;
+  end
+
+  for (genvar j = 0; j < 8; j++) begin : g_gate
+    always @(posedge dut.g_coef[j].coef_clk) gate_edges[j]++;
+
+    always @(negedge clk) begin
+      if (gate_due) begin
+        automatic int edges = gate_edges[j] - gate_edges_checked[j];
+        if (gate_open[j] && edges == 0) gate_fail($sformatf("tap %0d copy not clocked %s", j, gate_case[j]));
+        if (!gate_open[j] && edges > 0) begin
+          gate_fail($sformatf("tap %0d copy clocked %s", j, gate_case[j]));
+          if (gate_in_group[j]) gate_group_errors++;
+        end
+        if (edges > 1) gate_fail($sformatf("tap %0d copy clocked %0d times in one cycle", j, edges));
+        if ($isunknown({dut.g_coef[j].coef_q, dut.g_coef[j].triple_q}) || dut.g_coef[j].coef_q != copy_model[j]
+            || $signed(dut.g_coef[j].triple_q) != 3 * $signed(copy_model[j])) begin
+          gate_fail($sformatf("tap %0d copy is %0d and %0d, expected %0d", j, $signed(dut.g_coef[j].coef_q),
+                              $signed(dut.g_coef[j].triple_q), $signed(copy_model[j])));
+        end
+      end
+      gate_edges_checked[j] = gate_edges[j];
+    end
+  end
+
+  // Every kind of edge must have been checked, the holds with a moving accumulator included.
+  task automatic gate_report();
+    $display("region %0d of %0d tap-copy gates: %0d edges in reset, %0d copy changes, %0d holds (%0d in groups, %0d with the accumulator moved), %0d errors (%0d holds in groups clocked)",
+             REGION, NUM_REGIONS, gate_reset_edges, gate_change_edges, gate_holds, gate_group_holds, gate_moved_holds, gate_errors, gate_group_errors);
+    if (gate_reset_edges == 0 || gate_change_edges == 0 || gate_group_holds == 0 || gate_moved_holds == 0) begin
+      gate_errors++;
+      $display("region %0d: a kind of tap-copy gate edge was never checked", REGION);
+    end
+  endtask
+
   task automatic report();
     $display("region %0d of %0d: %0d groups, %0d reads, %0d refills, %0d moves, %0d visits, slack %0d edges (%0d at D = 72, %0d after a refill), %0d errors",
              REGION, NUM_REGIONS, checked_groups, checked_reads, refills, moves_applied, visits_seen, min_slack, min_slack_72, min_slack_refill, errors);
@@ -501,6 +594,21 @@ module dfe_region_check #(
     delay_errors_expected = 0;
     visits_seen = 0;
     edge_count = 0;
+    gate_known = 0;
+    gate_due = 0;
+    reset_last = 0;
+    group_line = '0;
+    gate_errors = 0;
+    gate_reset_edges = 0;
+    gate_change_edges = 0;
+    gate_holds = 0;
+    gate_group_holds = 0;
+    gate_moved_holds = 0;
+    gate_group_errors = 0;
+    for (int j = 0; j < 8; j++) begin
+      gate_edges[j] = 0;
+      gate_edges_checked[j] = 0;
+    end
     move_valid = 1'b0;
     move_later = 1'b0;
     clear_classes();
@@ -1106,6 +1214,9 @@ module dfe_region_tb #(
     check_near.report();
     check_far.report();
     check_deep.report();
+    check_near.gate_report();
+    check_far.gate_report();
+    check_deep.gate_report();
     if (check_near.delay_errors_seen != check_near.delay_errors_expected) failures++;
     if (check_far.delay_errors_seen != check_far.delay_errors_expected) failures++;
     $display("delay errors: %0d and %0d seen, %0d and %0d expected", check_near.delay_errors_seen, check_far.delay_errors_seen,
@@ -1115,6 +1226,7 @@ module dfe_region_tb #(
     foreach (misses[m]) $display("miss: %s", misses[m]);
     failures += misses.size();
     failures += check_near.errors + check_far.errors + check_deep.errors - listed_errors;
+    failures += check_near.gate_errors + check_far.gate_errors + check_deep.gate_errors;
     if (failures == 0) $display("dfe_region_tb: PASS");
     else $fatal(1, "dfe_region_tb: FAIL, %0d failures", failures);
     $finish;

@@ -20,16 +20,21 @@ LOOP_SWEEP_CHUNKS := \
   top:+sweep_from=1143,+sweep_to=1500
 LOOP_SWEEP_LOGS := $(foreach entry,$(LOOP_SWEEP_CHUNKS),$(LOOP_SWEEP_DIR)/$(firstword $(subst :, ,$(entry))).log)
 
-.PHONY: region-test loop-sweep loop-sweep-cases loop-bubbles
+.PHONY: region-test region-gate-case loop-sweep loop-sweep-cases loop-bubbles
 
 # The moves down at full rate are outside the interface rule and fail on the frozen RTL. The
 # testbench passes them only if they fail as listed, in each of its three regions.
 LOOP_SWEEP_LISTED := 6
 
+# $(call region_build,DIR,FILES,LOG)
+define region_build
+	@mkdir -p $(1)
+	verilator --binary --timing -Wno-fatal -j 4 --Mdir $(1) --top-module dfe_region_tb \
+	  $(addprefix -D,$(RTL_DEFINES)) $(2) > $(3) 2>&1 || (tail -n 30 $(3); exit 1)
+endef
+
 $(REGION_TB): $(REGION_TB_FILES)
-	@mkdir -p $(LOOP_SWEEP_DIR)
-	verilator --binary --timing -Wno-fatal -j 4 --Mdir $(LOOP_SWEEP_DIR)/region --top-module dfe_region_tb \
-	  $(addprefix -D,$(RTL_DEFINES)) $(REGION_TB_FILES) > $(LOOP_SWEEP_DIR)/build.log 2>&1 || (tail -n 30 $(LOOP_SWEEP_DIR)/build.log; exit 1)
+	$(call region_build,$(LOOP_SWEEP_DIR)/region,$(REGION_TB_FILES),$(LOOP_SWEEP_DIR)/build.log)
 
 # A run passes only on exit code 0 and a last line of PASS (Verilator's closing lines start with "- ").
 region_pass = [ "$$(grep -v '^- ' $(1) | tail -n 1)" = "dfe_region_tb: PASS" ]
@@ -39,6 +44,28 @@ region-test: $(REGION_TB)
 	grep -E "^region [0-9] of|^delay errors" $(LOOP_SWEEP_DIR)/default.log; \
 	if [ $$code -eq 0 ] && $(call region_pass,$(LOOP_SWEEP_DIR)/default.log); then echo "region-test: PASS"; \
 	else echo "region-test: FAIL ($(LOOP_SWEEP_DIR)/default.log)"; exit 1; fi
+
+# BAD CASE OF THE TAP-COPY GATES
+# The region's gate reset term tied to 1 holds every tap-copy gate open. The copies then load the
+# value they hold, so only the edge count of the region test can fail, and it must.
+REGION_CASE_DIR := $(LOOP_SWEEP_DIR)/gate_case
+REGION_CASE_FILES := $(subst rtl/dfe_region.sv,$(REGION_CASE_DIR)/dfe_region.sv,$(REGION_TB_FILES))
+REGION_CASE_TB := $(REGION_CASE_DIR)/region/Vdfe_region_tb
+
+$(REGION_CASE_DIR)/dfe_region.sv: rtl/dfe_region.sv tests/cases/region_gate_reset_stuck.patch
+	@mkdir -p $(@D)
+	patch -s -o - rtl/dfe_region.sv tests/cases/region_gate_reset_stuck.patch > $@.new
+	@! cmp -s rtl/dfe_region.sv $@.new || { echo "the case changed nothing"; exit 1; }
+	mv $@.new $@
+
+$(REGION_CASE_TB): $(REGION_CASE_FILES)
+	$(call region_build,$(@D),$(REGION_CASE_FILES),$(REGION_CASE_DIR)/build.log)
+
+region-gate-case: $(REGION_CASE_TB)
+	$(if $(value expect_failure),,$(error scripts/checks.mk gives no expect_failure))
+	@mkdir -p $(CHECKS_DIR)
+	$(call expect_failure,region_gate_case,$(REGION_CASE_TB),copy clocked while it holds)
+	@grep "tap-copy gates" $(CHECKS_DIR)/region_gate_case.log
 
 # The table takes the per-delay lines of every chunk: minimum slack in edges by D mod 12 and by
 # the half of the row that holds the newest symbol of the window, and the windows at slack 0 by
