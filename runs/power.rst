@@ -470,8 +470,87 @@ released design stand, and these were run on the gated RTL and layouts:
   core after a write, and the tracker's test fails on the inverted term), as
   is the stuck bit of the tracker's tap magnitude by the region's test. The
   region's reset term stuck at 1 holds the tap-copy gates open, which loads
-  the copies on every edge as release 1.2 did, so no test of function can
-  tell it from the design; only the power measure sees it.
+  the copies on every edge as release 1.2 did, so no output can tell it
+  from the design. The region's test now counts the gated edges and fails
+  on it (below), while sign-off, which runs the locked bench only, still
+  counts it as a survivor.
+
+Tap-copy gate test
+------------------
+
+The gate of tap copy ``g_coef[j]`` passes edge n exactly when
+``gate_reset_q`` is set or the top twelve bits of accumulator j before the
+edge differ from the copy held. The reset term is ``reset_n`` low at edge
+n - 1, so the gate is open from the second edge of a core reset through the
+first edge after its release, and on the first edge of a reset only if the
+copy differs. After reset it is closed in idle cycles, in groups whose LMS
+update moves only the low eight bits, on a write of the value already held
+and at a saturated accumulator.
+
+The region's unit test counts the rising edges of each of the eight gated
+clocks in its three regions (region 0 of 4, 5 of 6 and 7 of 8) and holds
+them to this rule at every falling edge from the second edge of the first
+reset on. It also checks each copy and its triple against a model of the
+copy. A run fails if it never checks an edge in reset, a copy change, a hold
+in a group or a hold with the accumulator moved. The check runs in every
+mode of the test, the loop sweep included, and ``tests/unit/dfe_core_tests.sh``
+now runs the region test as its 24th test.
+
+``make region-gate-case`` applies ``tests/cases/region_gate_reset_stuck.patch``
+(the term tied to 1) to a copy of ``dfe_region.sv`` and passes only if the
+test fails with a copy clocked while it holds. ``make region-test`` runs the
+test on the design. Figures of the default run, per region:
+
+.. list-table:: Tap-copy gate edges checked, region 0 of 4 / 5 of 6 / 7 of 8
+   :header-rows: 1
+
+   * - Edges
+     - Design (``make region-test``)
+     - Term tied to 1 (``make region-gate-case``)
+   * - In reset
+     - 1,112 / 1,112 / 1,112
+     - the same
+   * - Copy changes
+     - 1,785 / 1,640 / 1,435
+     - the same
+   * - Holds
+     - 94,967 / 95,112 / 95,317
+     - the same
+   * - Holds in groups
+     - 78,217 / 78,362 / 78,565
+     - the same
+   * - Gate errors
+     - 0 / 0 / 0
+     - 94,995 / 95,136 / 95,336
+   * - Holds in groups clocked
+     - 0 / 0 / 0
+     - 78,217 / 78,362 / 78,565
+
+The case failed at its first edge after the release edge::
+
+  region_gate_case: refused as expected: region 0: tap 0 copy clocked while it holds, between groups (edge 21)
+
+The errors beyond the holds are copies cleared on the first edge of a
+reset, which the design leaves for the second. With the patch applied to a
+copy of the tree, ``dfe_core_tests.sh`` gave 23 passed and 1 failed
+(``dfe_region``), and 24 passed on the design. ``make region-test MACRO=dfe6``
+(region 0 of 6) and ``make region-gate-case MACRO=dfe6`` gave the same
+verdicts. A build by hand with the term tied to 0 failed too, with copies
+not clocked in reset (1,084 errors in region 0). That case has no target.
+
+Left out of the test:
+
+- ``scan_en`` is 0 throughout, so the test enable of the gates is left to
+  the scan shift.
+- The simulation has no delays, so the timing of the enable and glitches on
+  the gated clocks are outside it.
+- The region's other leaf gates and those of the tracker and the ring node
+  are not counted.
+- The full loop sweep, the bubble table and ``make loop-sweep-cases`` were
+  not run with the check. The test's binary was run by hand with
+  ``+changes``, ``+moves``, a sweep of delays 72 to 90 and the plusargs of
+  the two refusals that run it directly. The gate check passed in each,
+  and the two refusals still failed as they must.
 
 The derivative's trial
 ----------------------
