@@ -180,8 +180,11 @@ foreach sram [dict keys $sram_clocks] {
   }
 }
 puts "$channel_blockages hold channel blockages lifted"
-pad_eq_hold
-repair_timing -hold -hold_margin $hold_margin
+pad_port_hold
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
+# Hold buffers land in the gaps beside their loads, which packs pins into
+# the lane band; a site on each side keeps M2 free for pin access.
+set_placement_padding -instances [get_cells -quiet hold*] -left 1 -right 1
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -37,8 +37,11 @@ repair_timing -setup -setup_margin $setup_margin
 with_case_ports_free 0 {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
-pad_eq_hold
-repair_timing -hold -hold_margin $hold_margin
+pad_port_hold
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
+# Hold buffers land in the gaps beside their loads, which packs pins into
+# the lane band; a site on each side keeps M2 free for pin access.
+set_placement_padding -instances [get_cells -quiet hold*] -left 1 -right 1
 detailed_placement
 global_route -end_incremental
 unset_dont_touch $locked_cells
@@ -50,6 +53,54 @@ check_placement -verbose
 # routed once more from scratch.
 file delete [report_file 5_route_congestion.rpt]
 set overflow [global_route_overflow -congestion_iterations 100 -congestion_report_file [report_file 5_route_congestion.rpt] -verbose]
+
+# CONGESTED GCELLS
+# The lane band's M2 runs close to its reserve, and a gcell can still
+# overflow by a track once repair has added its cells. The movable cells in
+# and around each such gcell get a site of padding on each side and are
+# placed again, and the design is routed again; two rounds at most.
+proc congested_boxes {file} {
+  set boxes {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    }
+  }
+  close $channel
+  return $boxes
+}
+
+for {set round 1} {$overflow > 0 && $round <= 2} {incr round} {
+  set boxes [congested_boxes [report_file 5_route_congestion.rpt]]
+  if {[llength $boxes] == 0} {
+    error "overflow $overflow with no congested gcell in the report"
+  }
+  set spread {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set area [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {[$area xMax] > [dbu [expr {$x1 - 1.5}]] && [$area xMin] < [dbu [expr {$x2 + 1.5}]] &&
+          [$area yMax] > [dbu [expr {$y1 - 1.5}]] && [$area yMin] < [dbu [expr {$y2 + 1.5}]]} {
+        lappend spread [string map {\\ {}} [$inst getName]]
+        break
+      }
+    }
+  }
+  set_placement_padding -instances [get_cells $spread] -left 1 -right 1
+  set_dont_touch $locked_cells
+  detailed_placement
+  unset_dont_touch $locked_cells
+  check_placement -verbose
+  file delete [report_file 5_route_congestion.rpt]
+  set overflow [global_route_overflow -congestion_iterations 100 -congestion_report_file [report_file 5_route_congestion.rpt] -verbose]
+  puts "congestion round $round: [llength $spread] cells around [llength $boxes] gcells spread, overflow $overflow"
+}
+
 estimate_parasitics -global_routing
 set wns [corner_slack slow max]
 set whs [corner_slack fast min]

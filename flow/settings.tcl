@@ -154,20 +154,26 @@ proc read_constraints {} {
   set_layer_rc -layer M9 -resistance $::m9_resistance
 }
 
-# A PHY top clocks its equalizer with the copy's earliest registers (the
-# PHY trial's model), which a deep tree puts well ahead of the mean arrival
-# that the constraints count from. Where eq_hold_lead is set, hold repair
-# asks the eq inputs for that much more hold, so the copy keeps its margin
-# against the earlier neighbour. Sign-off's constraints stay as they are.
-proc pad_eq_hold {} {
-  if {$::eq_hold_lead <= 0} {
-    return
+# The repair's margin serves the paths between registers. The input ports
+# keep the hold of release 1.3 (port_hold_margin), because a PHY top clocks
+# its neighbours with the copy's earliest registers (the PHY trial's model),
+# well ahead of the mean arrival that the constraints count from, and that
+# margin is all a copy keeps against them. The eq inputs take eq_hold_lead
+# more where a derivative sets one. Hold repair asks the ports for the
+# difference as a lower input delay; sign-off's constraints stay as they are.
+proc pad_port_hold {} {
+  set lead [expr {$::port_hold_margin - $::hold_margin}]
+  foreach name {core_edge ring_edge} {
+    if {![info exists ::$name]} {
+      error "the constraints set no $name for the input ports"
+    }
   }
-  if {![info exists ::core_edge]} {
-    error "the constraints set no core_edge for the eq inputs"
-  }
-  set_input_delay {*}$::core_edge -min [expr {-$::eq_hold_lead}] [get_ports eq_*]
-  puts "eq inputs held to [format %.1f $::eq_hold_lead] ps before the mean clock arrival"
+  set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+  set_input_delay {*}$::core_edge -min [expr {-($lead + $::eq_hold_lead)}] [get_ports eq_*]
+  set_input_delay {*}$::core_edge -min [expr {-$lead}] $core_scan_in
+  set_input_delay {*}$::ring_edge -min [expr {-$lead}] [get_ports {ring_in_* scan_in[8]}]
+  puts [format "input ports held to %.1f ps more hold than the registers, eq inputs to %.1f ps more" \
+    $lead [expr {$lead + $::eq_hold_lead}]]
 }
 
 # Spare flops have their clock pin tied low, so they are the only unclocked
@@ -243,8 +249,13 @@ set clock_max_skew 30                 ;# ps
 set setup_margin 0
 set slew_margin 10                    ;# percent of the Liberty limits
 set cap_margin 10
-set hold_margin 10                    ;# ps at the fast corner
-set eq_hold_lead 0                    ;# ps, see pad_eq_hold
+# Hold is repaired on estimated parasitics, and only the ends that miss the
+# margin are repaired. Aimed at 4 ps, the ends that the repair left near it
+# lost up to 10.2 ps to extraction (runs/hold_scan.rst), so the margin
+# between registers stays at 10 ps.
+set hold_margin 10                    ;# ps at the fast corner, between registers
+set port_hold_margin 10               ;# ps at the fast corner, at the input ports; see pad_port_hold
+set eq_hold_lead 0                    ;# ps, see pad_port_hold
 set clock_root_loads 4                ;# cells on a clock pin once the tree is built
 set scan_run_band 10.8                ;# um, bands in which the runs of a chain are ordered
 set scan_swap_distance 5.0            ;# um along a band, within which the later run goes first
@@ -401,6 +412,7 @@ proc with_case_ports_free {value body} {
 # ROUTER HOOKS
 # Options that OpenROAD lacks stand in the file that FLOW_HOOKS names.
 set cts_args {}
+set hold_repair_args {}
 set hooks_file [setting_from_env FLOW_HOOKS ""]
 if {$hooks_file ne ""} {
   source $hooks_file
