@@ -118,7 +118,9 @@ for {set chain 0} {$chain < 9} {incr chain} {
     set flop [dict get $successors [$flop getName]]
   }
 
-  # The cell input that carries the chain's end towards scan_out
+  # The cell input that carries the chain's end towards scan_out. Only cells
+  # that serve that path alone are passed; a cell whose input net has other
+  # loads is functional, and its output is where the path takes off.
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set tail_pin ""
   for {set depth 0} {$depth < 16} {incr depth} {
@@ -126,15 +128,20 @@ for {set chain 0} {$chain < 9} {incr chain} {
     if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
       break
     }
-    set input [[$driver getInst] findITerm A]
-    set out_net [$input getNet]
-    if {[order_source $out_net] eq [list flop [lindex $flops end]] && [[$out_net getFirstOutput] getInst] eq [lindex $flops end]} {
-      set tail_pin $input
+    set tail_pin [[$driver getInst] findITerm A]
+    set out_net [$tail_pin getNet]
+    set loads [llength [$out_net getBTerms]]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 1 || [[$out_net getFirstOutput] getInst] eq [lindex $flops end]} {
       break
     }
   }
-  if {$tail_pin eq ""} {
-    error "scan order: scan_out\[$chain\] is not driven through a buffer from [order_name [lindex $flops end]]"
+  if {$tail_pin eq "" || [order_source $out_net] ne [list flop [lindex $flops end]]} {
+    error "scan order: scan_out\[$chain\] is not driven from [order_name [lindex $flops end]]"
   }
   lappend chains [list $flops $head_net $tail_pin]
 }
