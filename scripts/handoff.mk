@@ -129,6 +129,18 @@ check-handoff-wrapper:
 	  grep -E "ID|passed" $(HANDOFF_WRAPPER_DIR)/sim.log; \
 	  [ $$status -eq 0 ] && grep -q "^[0-9]* passed, 0 failed" $(HANDOFF_WRAPPER_DIR)/sim.log
 
+# DELIVERED VIEWS IN DRC AND LVS
+# Sign-off's drc and lvs on the renamed GDS, held to the renamed DEF, in a folder of their own. Sign-off
+# takes the top from the design description, which is dfe, and refuses a layout of another name, so for
+# dfe6 this target fails until the configuration can name the top cell.
+SIGNOFF_DELIVERED_DIR ?= $(BUILD)/signoff_delivered
+.PHONY: signoff-delivered
+signoff-delivered:
+	@$(if $(HANDOFF_RENAMED),,echo "the views of $(HANDOFF_NAME) are the signed-off layout; only MACRO=dfe6 is renamed"; exit 1)
+	@$(call need,$(HANDOFF_VIEW).gds $(HANDOFF_VIEW).def $(HANDOFF_VIEW).v)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only drc,lvs --out $(SIGNOFF_DELIVERED_DIR) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
+	  -D layout=$(HANDOFF_VIEW) -D netlist=$(HANDOFF_VIEW).v
+
 # BAD INPUTS
 # Copies of the hand-off views, each broken in one way, must be refused for it. The name cases leave one
 # view with another name: dfe in the views of a renamed macro, as the flow writes them, and dfe6 in those

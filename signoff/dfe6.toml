@@ -2,10 +2,16 @@ include = ["signoff/dfe6.limits.toml", "signoff/dfe_block.toml"]
 design = "design_dfe6.json"
 patience = 3
 
+# Final DEF and GDS without their suffix, and the netlist. make signoff-delivered sets them with -D to the
+# hand-off views named dfe6.
+[vars]
+layout = "build/dfe6/flow/6_final"
+netlist = "build/dfe6/synth/dfe.v"
+
 [files]
-synth = "build/dfe6/synth/dfe.v"
-def = "build/dfe6/flow/6_final.def"
-gds = "build/dfe6/flow/6_final.gds"
+synth = "$netlist"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
