@@ -189,7 +189,10 @@ stated where they apply:
 - The renamed views of ``dfe6`` are read back against the signed-off
   layout (shapes, pins, line for line, equivalence of the netlist), but
   sign-off's DRC and LVS ran on the layout under its build name ``dfe``,
-  not on the renamed GDS.
+  not on the renamed GDS. ``make signoff-delivered MACRO=dfe6`` points them
+  at the renamed views, and sign-off refuses a layout whose top is not the
+  design's (Releases: reproduced sign-off and release bars, section
+  Delivered views of dfe6 through DRC and LVS).
 - The testbench's own misses are listed in ``tb/README.rst``. The bench is
   locked for this release, and sign-off's mutants, which run the bench
   alone, keep survivors in the new gate logic: the write group's reset

@@ -148,6 +148,84 @@ environment, passed 14 of 14 steps in 704 s at commit 5c114b3 and
 14 of 14 in 479 s at commit 62d66b0, which placed and checked the derivative with its new flow settings, and
 14 of 14 in 576 s at commit f1495cb, after the records of the release.
 
+Delivered views of dfe6 through DRC and LVS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views of ``dfe6`` are held to the signed-off layout by ``make release``,
+the GDS shape for shape with its top cell mapped back, while sign-off's
+``drc`` and ``lvs`` have read only the layout under its build name ``dfe``.
+``signoff/dfe6.toml`` now takes the final DEF and GDS (without suffix) and
+the netlist from ``[vars]`` (``layout`` and ``netlist``). Their defaults
+are the build-name files, so a run without ``-D`` reads what it read
+before. ``make signoff-delivered MACRO=dfe6 SIGNOFF_JOBS=4`` points them at
+the hand-off views and runs:
+
+::
+
+  signoff run signoff/dfe6.toml --only drc,lvs --out build/dfe6/signoff_delivered -j 4 \
+    -D layout=build/dfe6/handoff/dfe6 -D netlist=build/dfe6/handoff/dfe6.v
+
+This reads ``dfe6.gds`` (top cell ``dfe6``), holds it to ``dfe6.def``
+(design ``dfe6``) and takes ``dfe6.v`` as the netlist. The views were
+written at commit 717f9e5 by ``make release MACRO=dfe6 TOOL_THREADS=4``
+from layout dfe6-6, which reran no layout stage and read every view back
+in 387 s. Sign-off refused both checks before they started:
+
+::
+
+  ERROR drc          0 of 1 items passed, 6 s
+          error run: openroad exited with 1: Error: the layout is of dfe6, and the design's top is dfe; see /var/cache/dfe-hE3/dfe6/signoff_delivered/layout/export.log
+  ERROR lvs          0 of 1 items passed, 6 s
+          error run: openroad exited with 1: Error: the layout is of dfe6, and the design's top is dfe; see /var/cache/dfe-hE3/dfe6/signoff_delivered/layout/export.log
+  SIGNOFF FAIL dfe6 (not signed off): 0 passed; failed: drc, lvs; not run: lock, design, ...
+
+Sign-off takes the top from the design description (``top`` is ``dfe`` in
+``design_dfe6.json``, and ``report.json`` gives the same), and the block
+configuration has no key that names the top cell. With the renamed GDS held
+to the build-name DEF instead, the refusal moves to the GDS:
+
+::
+
+  error run: build/dfe6/handoff/dfe6.gds has no cell dfe with shapes; its top cells are dfe6
+
+We did not work round it. A design description with ``dfe6`` as its top
+would change the design that sign-off judges, and a GDS whose top cell is
+renamed back to ``dfe`` is the layout that already passed. The target stays
+in, and fails, so that the check can run as soon as sign-off accepts a top
+cell of another name. The same configuration without ``-D`` passed on the
+build-name layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, ``-j 4``
+     - Reads
+     - Verdict
+     - Time
+   * - ``make signoff-delivered MACRO=dfe6``
+     - ``build/dfe6/handoff/dfe6.gds``, ``.def`` and ``.v``
+     - ``drc`` and ``lvs`` ERROR, SIGNOFF FAIL
+     - 8 s
+   * - ``signoff run signoff/dfe6.toml --only drc,lvs --out
+       build/dfe6/signoff_build_name``
+     - ``build/dfe6/flow/6_final.gds`` and ``.def``,
+       ``build/dfe6/synth/dfe.v``
+     - ``drc`` PASS (3 of 3), ``lvs`` PASS (7 of 7), SIGNOFF PARTIAL
+     - 559 s
+
+::
+
+  PASS  lvs          7 of 7 items passed, 121 s
+  PASS  drc          3 of 3 items passed, 557 s
+          note: the deck ran on 50 of the die's 247 windows; --seed draws others
+          note: 46842 markers lie in 14 rules that stock blocks break too, and are not judged
+  SIGNOFF PARTIAL dfe6 (not signed off): 2 passed; not run: lock, design, ...
+
+``signoff validate signoff/dfe6.toml`` accepted the configuration, and
+``--only lock`` passed 3 of 3, with the locked limits files unchanged. The
+open item stands: sign-off's DRC and LVS have not run on the GDS delivered
+as ``dfe6``.
+
 Release 1.2
 -----------
 
