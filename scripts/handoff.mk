@@ -131,15 +131,16 @@ check-handoff-wrapper:
 
 # DELIVERED VIEWS IN DRC AND LVS
 # Sign-off's drc and lvs on the renamed GDS, held to the renamed DEF, in a folder of their own. Sign-off
-# takes the top from the design description, which is dfe, and refuses a layout of another name, so for
-# dfe6 this target fails until the configuration can name the top cell.
+# takes the top cell from the design description, so the views are read with a description whose top is
+# the wrapper of the macro's name. That description has no bench and serves these two checks alone.
 SIGNOFF_DELIVERED_DIR ?= $(BUILD)/signoff_delivered
+SIGNOFF_DELIVERED_DESIGN = design_$(HANDOFF_NAME)_views.json
 .PHONY: signoff-delivered
 signoff-delivered:
 	@$(if $(HANDOFF_RENAMED),,echo "the views of $(HANDOFF_NAME) are the signed-off layout; only MACRO=dfe6 is renamed"; exit 1)
-	@$(call need,$(HANDOFF_VIEW).gds $(HANDOFF_VIEW).def $(HANDOFF_VIEW).v)
+	@$(call need,$(SIGNOFF_DELIVERED_DESIGN) $(HANDOFF_VIEW).gds $(HANDOFF_VIEW).def $(HANDOFF_VIEW).v)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only drc,lvs --out $(SIGNOFF_DELIVERED_DIR) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
-	  -D layout=$(HANDOFF_VIEW) -D netlist=$(HANDOFF_VIEW).v
+	  -D design=$(SIGNOFF_DELIVERED_DESIGN) -D layout=$(HANDOFF_VIEW) -D netlist=$(HANDOFF_VIEW).v
 
 # BAD INPUTS
 # Copies of the hand-off views, each broken in one way, must be refused for it. The name cases leave one

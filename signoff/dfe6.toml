@@ -1,10 +1,11 @@
 include = ["signoff/dfe6.limits.toml", "signoff/dfe_block.toml"]
-design = "design_dfe6.json"
+design = "$design"
 patience = 3
 
-# Final DEF and GDS without their suffix, and the netlist. make signoff-delivered sets them with -D to the
-# hand-off views named dfe6.
+# Design description, final DEF and GDS without their suffix, and the netlist. make signoff-delivered sets
+# them with -D to the hand-off views named dfe6 and to design_dfe6_views.json, whose top is dfe6.
 [vars]
+design = "design_dfe6.json"
 layout = "build/dfe6/flow/6_final"
 netlist = "build/dfe6/synth/dfe.v"
 
