@@ -187,12 +187,14 @@ stated where they apply:
   drop meets the top's 1.0% share only with bumps at a 50 um pitch or less.
   The ``dfe6`` trial leaves the least margin, 0.75% on VSS.
 - The renamed views of ``dfe6`` are read back against the signed-off
-  layout (shapes, pins, line for line, equivalence of the netlist), but
-  sign-off's DRC and LVS ran on the layout under its build name ``dfe``,
-  not on the renamed GDS. ``make signoff-delivered MACRO=dfe6`` points them
-  at the renamed views, and sign-off refuses a layout whose top is not the
-  design's (Releases: reproduced sign-off and release bars, section
-  Delivered views of dfe6 through DRC and LVS).
+  layout (shapes, pins, line for line, equivalence of the netlist).
+  Sign-off's DRC and LVS passed on the renamed GDS and DEF with
+  ``make signoff-delivered MACRO=dfe6``, which names the top cell through
+  a design description of its own, ``design_dfe6_views.json`` (top
+  ``dfe6``, the RTL and its wrapper, no bench). Every other check of
+  sign-off judges the design under its build name ``dfe`` (Releases:
+  reproduced sign-off and release bars, section Delivered views of dfe6
+  through DRC and LVS).
 - The testbench's own misses are listed in ``tb/README.rst``. The bench is
   locked for this release, and sign-off's mutants, which run the bench
   alone, keep survivors in the new gate logic: the write group's reset

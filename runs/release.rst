@@ -153,47 +153,56 @@ Delivered views of dfe6 through DRC and LVS
 
 The views of ``dfe6`` are held to the signed-off layout by ``make release``,
 the GDS shape for shape with its top cell mapped back, while sign-off's
-``drc`` and ``lvs`` have read only the layout under its build name ``dfe``.
-``signoff/dfe6.toml`` now takes the final DEF and GDS (without suffix) and
-the netlist from ``[vars]`` (``layout`` and ``netlist``). Their defaults
-are the build-name files, so a run without ``-D`` reads what it read
-before. ``make signoff-delivered MACRO=dfe6 SIGNOFF_JOBS=4`` points them at
-the hand-off views and runs:
+``drc`` and ``lvs`` had read only the layout under its build name ``dfe``.
+``signoff/dfe6.toml`` takes the design description, the final DEF and GDS
+(without suffix) and the netlist from ``[vars]`` (``design``, ``layout``
+and ``netlist``). Their defaults are ``design_dfe6.json`` and the
+build-name files, so a run without ``-D`` reads what it read before.
+
+Sign-off takes the top cell from the design description and has no key
+that names it otherwise. With ``design_dfe6.json``, whose top stays ``dfe``
+for every other check, both checks on the renamed views were refused
+before they started ("the layout is of dfe6, and the design's top is dfe").
+The views are therefore read with a description of their own,
+``design_dfe6_views.json``:
+
+- The top is ``dfe6``.
+- The files are the RTL and the wrapper ``phy/dfe6.sv``, which sets
+  ``NUM_REGIONS`` to 6 by parameter, so the description defines no macro.
+- Clocks, resets, SRAM macro, platform and flow are those of
+  ``design_dfe6.json``.
+- There is no bench, because the bench instantiates ``dfe`` and the
+  wrapper's testbench is not written for sign-off.
+
+``make signoff-delivered MACRO=dfe6 SIGNOFF_JOBS=4`` runs:
 
 ::
 
   signoff run signoff/dfe6.toml --only drc,lvs --out build/dfe6/signoff_delivered -j 4 \
-    -D layout=build/dfe6/handoff/dfe6 -D netlist=build/dfe6/handoff/dfe6.v
+    -D design=design_dfe6_views.json -D layout=build/dfe6/handoff/dfe6 -D netlist=build/dfe6/handoff/dfe6.v
 
-This reads ``dfe6.gds`` (top cell ``dfe6``), holds it to ``dfe6.def``
-(design ``dfe6``) and takes ``dfe6.v`` as the netlist. The views were
-written at commit 717f9e5 by ``make release MACRO=dfe6 TOOL_THREADS=4``
-from layout dfe6-6, which reran no layout stage and read every view back
-in 387 s. Sign-off refused both checks before they started:
+The views were written at commit 717f9e5 by ``make release MACRO=dfe6
+TOOL_THREADS=4`` from layout dfe6-6, which reran no layout stage and read
+every view back in 387 s. Both checks passed at commit 1aa5f47:
 
 ::
 
-  ERROR drc          0 of 1 items passed, 6 s
-          error run: openroad exited with 1: Error: the layout is of dfe6, and the design's top is dfe; see /var/cache/dfe-hE3/dfe6/signoff_delivered/layout/export.log
-  ERROR lvs          0 of 1 items passed, 6 s
-          error run: openroad exited with 1: Error: the layout is of dfe6, and the design's top is dfe; see /var/cache/dfe-hE3/dfe6/signoff_delivered/layout/export.log
-  SIGNOFF FAIL dfe6 (not signed off): 0 passed; failed: drc, lvs; not run: lock, design, ...
+  PASS  lvs          7 of 7 items passed, 169 s
+          note: black boxes with no layout, taken as their LEF pins: fakeram7_128x64
+          note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+  PASS  drc          3 of 3 items passed, 682 s
+          note: black boxes with no layout, taken as their LEF pins: fakeram7_128x64
+          note: the deck ran on 50 of the die's 247 windows; --seed draws others
+          note: 45484 markers lie in 14 rules that stock blocks break too, and are not judged
+  SIGNOFF PARTIAL dfe6 (not signed off): 2 passed; not run: lock, design, ...
 
-Sign-off takes the top from the design description (``top`` is ``dfe`` in
-``design_dfe6.json``, and ``report.json`` gives the same), and the block
-configuration has no key that names the top cell. With the renamed GDS held
-to the build-name DEF instead, the refusal moves to the GDS:
-
-::
-
-  error run: build/dfe6/handoff/dfe6.gds has no cell dfe with shapes; its top cells are dfe6
-
-We did not work round it. A design description with ``dfe6`` as its top
-would change the design that sign-off judges, and a GDS whose top cell is
-renamed back to ``dfe`` is the layout that already passed. The target stays
-in, and fails, so that the check can run as soon as sign-off accepts a top
-cell of another name. The same configuration without ``-D`` passed on the
-build-name layout.
+``report.json`` gives the top as ``dfe6`` and lists three inputs:
+``dfe6.def``, ``dfe6.gds`` and ``design_dfe6_views.json``. The two checks
+hold the GDS to the DEF and trace its wiring, and neither read the RTL, the
+wrapper or ``dfe6.v``. The deck ran with top cell ``dfe6`` on 50 of the
+die's 247 windows, as in the build-name run. Its stock markers, which are
+not judged, number 45484 against 46842 there. We did not compare which
+windows the two runs drew.
 
 .. list-table::
    :header-rows: 1
@@ -203,28 +212,36 @@ build-name layout.
      - Verdict
      - Time
    * - ``make signoff-delivered MACRO=dfe6``
-     - ``build/dfe6/handoff/dfe6.gds``, ``.def`` and ``.v``
-     - ``drc`` and ``lvs`` ERROR, SIGNOFF FAIL
-     - 8 s
+     - ``build/dfe6/handoff/dfe6.gds`` and ``.def``,
+       ``design_dfe6_views.json``
+     - ``drc`` PASS (3 of 3), ``lvs`` PASS (7 of 7), SIGNOFF PARTIAL,
+       45484 stock markers
+     - 690 s
+   * - The same command by hand, before the target named the description
+     - the same
+     - the same, 45484 stock markers
+     - 663 s
    * - ``signoff run signoff/dfe6.toml --only drc,lvs --out
        build/dfe6/signoff_build_name``
      - ``build/dfe6/flow/6_final.gds`` and ``.def``,
        ``build/dfe6/synth/dfe.v``
-     - ``drc`` PASS (3 of 3), ``lvs`` PASS (7 of 7), SIGNOFF PARTIAL
+     - ``drc`` PASS (3 of 3), ``lvs`` PASS (7 of 7), SIGNOFF PARTIAL,
+       46842 stock markers
      - 559 s
+
+The views' description serves these two checks alone. ``--only design``
+with it passed 9 of its 10 items and failed at the bench:
 
 ::
 
-  PASS  lvs          7 of 7 items passed, 121 s
-  PASS  drc          3 of 3 items passed, 557 s
-          note: the deck ran on 50 of the die's 247 windows; --seed draws others
-          note: 46842 markers lie in 14 rules that stock blocks break too, and are not judged
-  SIGNOFF PARTIAL dfe6 (not signed off): 2 passed; not run: lock, design, ...
+  error bench: the design's bench needs "top" and "files"; for a hardened block see 'signoff help levels'
 
-``signoff validate signoff/dfe6.toml`` accepted the configuration, and
-``--only lock`` passed 3 of 3, with the locked limits files unchanged. The
-open item stands: sign-off's DRC and LVS have not run on the GDS delivered
-as ``dfe6``.
+Without ``-D``, ``--only design`` passed 14 of 14 on ``design_dfe6.json``
+with the top ``dfe``, and ``--only lock`` passed 3 of 3 with the locked
+limits files unchanged. ``signoff validate signoff/dfe6.toml`` accepted the
+configuration. It takes no ``-D``, so it read the defaults. Sign-off's DRC
+and LVS have now run on the GDS delivered as ``dfe6``, on the same share of
+windows as the build-name layout.
 
 Release 1.2
 -----------
