@@ -263,3 +263,69 @@ idle ratio were worked through and found sound. Four faults were shown.
        measured duty at full load shows a net gain.
      - the table of gated groups with duty and gain in the power record;
        sign-off's ``clocks`` and port checks
+
+Hold and scan recovery
+----------------------
+
+The hold and scan part of the plan (a tree built for the gated branches,
+chains restitched by clock branch, and the hold margin) was reviewed in the
+same way against release 1.3. Five faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Hold is repaired to a 10 ps margin on estimated parasitics, and
+       release 1.3 signed off at +8.7, +8.4 and +7.9 ps, while the flow's
+       final report is within 0.2 ps of sign-off. A margin set from that
+       last gap would be under 1 ps and fail sign-off's hold at FF.
+     - high
+     - The margin between registers is set from the loss between the
+       repair's own estimate and the extracted hold over the worst ends of
+       all three macros. Aimed at 4 ps, those ends lost up to 10.2 ps, so
+       it stays at 10 ps, and only ends that miss it are repaired.
+     - the loss table of the hold and scan record (``make hold-report``);
+       sign-off's hold at FF on layouts 17, 1200-8 and dfe6-11
+   * - H2
+     - The four-copy trial's hold at ``eq_*``, ``scan_in`` and the host
+       hop is the block's own margin there (+4.4, +0.7 and +0.8 ps in
+       release 1.3), so a lower margin fails the trial.
+     - high
+     - The input ports keep the hold of release 1.3 through a lead of
+       their own in hold repair; only the margin between registers may
+       move.
+     - ``make phy-trial`` of each macro, worst hold by class
+   * - H3
+     - Removing about 2,250 hold buffers saves about 0.12 mW at full load,
+       while delay at about 220 free leaves costs about 0.5 mW, so a
+       balanced tree breaks the power goal of release 1.3.
+     - high
+     - No free leaf is delayed. A leaf gate's clock was taken one level
+       higher where its registers were late; the moves overshot and the
+       cure was not kept, since the gated branches were not late on
+       average.
+     - full-load power on the routed layouts; leaf-gate enables in the
+       timing records
+   * - H4
+     - The chain rules are checked on the placed DEF only, and the scan
+       simulation sees continuity, length and inversion. A restitch after
+       the tree, when the spare flops are placed, escapes both.
+     - high
+     - The chains keep their flops when restitched, spare flops stay off,
+       and the floorplan check's chain rules run on the final DEF too.
+     - ``make check-floorplan-routed`` with a spare flop moved onto a
+       chain as its bad case; ``make check-scan``
+   * - H5
+     - The tools' hook set the tree builder's arguments to a 30 ps skew
+       bound after the settings, so an option added in the settings was
+       overwritten and a first cure would be judged on the unchanged tree.
+     - medium
+     - The hook adds its bound to the settings' options, and the tree
+       stage prints the options it ran with.
+     - the tree stage's log of each new layout

@@ -386,10 +386,20 @@ clocked with the registers of its own tile. The SRAM pin (25 fF) is not hung
 on the leaf itself, which would slow that leaf's registers.
 
 Once the tree stands, the constraints are read again, so that the port
-budgets count from the mean clock arrival, and timing is repaired with both
-corners loaded: setup at the slow corner (SS) and hold at the fast one (FF)
-with a margin of 10 ps. The hold channels in front of the SRAM pins are
-opened for this step (336 blockages at four regions). Every switching port
+budgets count from the mean clock arrival, and the scan chains are put in a
+new order (``flow/scan_order.tcl``). Each chain keeps the flops that
+placement stitched into it, and these are taken in runs, one for the flops
+behind each leaf gate and one for the free flops of each leaf net, so that
+a link joins registers on one clock net. Runs follow the chain's old path up
+the west half of its stripe and down the east half, and of two runs side by
+side the one clocked later goes first. In ``dfe`` the 7,923 flops form 499
+runs. Timing is then repaired with both corners loaded: setup at the slow
+corner (SS) and hold at the fast one (FF) with a margin of 10 ps between
+registers, repairing only the ends that miss it. The input ports keep the
+same hold through a lead of their own, 15 ps more at the eq pins of
+``dfe6``. Hold buffers get a site of padding on each side. The hold
+channels in front of the SRAM pins are opened for this step (336 blockages
+at four regions). Every switching port
 gets a buffer, and the ``scan_en`` tree is repaired against the slew limits
 with its case analysis lifted, since the timer sees no slew on a net held
 constant. The lane registers stay locked on
@@ -447,7 +457,11 @@ pins. The run record of the global route congestion gives the figures.
 The routing stage repairs timing once more on the global routes, routes
 globally again from scratch and judges the result before detailed routing
 starts: the overflow must be zero, setup at SS no worse than -15 ps and hold
-at FF no worse than -5 ps, or the stage stops. Detailed routing must end
+at FF no worse than -5 ps, or the stage stops. A gcell of the lane band can
+still overflow by a track once repair has added its cells. The movable
+cells in and around such a gcell then get a site of padding on each side
+and are placed again, and the design is routed again, twice at most before
+the judgement. Detailed routing must end
 with no violation. The antenna check runs as well, and finds nothing, as the
 technology LEF has no antenna rules.
 

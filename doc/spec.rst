@@ -493,7 +493,10 @@ Modes
 1 and runs both clocks at 100 MHz. ``scan_en`` holds every clock gate open
 through its test enable. Every flop is a scan flop, in nine chains: eight
 on ``core_clk`` and one on ``ring_clk``. No chain mixes clocks or ends on
-the first stage of a synchronizer.
+the first stage of a synchronizer. Within a chain the flops behind one leaf
+clock gate are stitched in one run, so the order of the flops along a chain
+follows the clock tree and is given by the layout's netlist, not by this
+specification.
 
 Supply and static drop
 ----------------------
