@@ -22,9 +22,12 @@ layout threads each). Each gave SIGNOFF FAIL with 28 checks passed and
 
 The record was renewed with ``signoff run --record`` in the working copy on
 the same layouts (the final DEF of each the same file as the clone's) and
-committed (24d5d8b, 5c114b3). The excepted endpoints grew by the flops
-behind the leaf gates of each region (838 a region, 3,352 in ``dfe``);
-the 18 exceptions and their reasons did not change. The clone was pulled to
+committed (24d5d8b, 5c114b3). The excepted endpoints grew by 3,352 in
+``dfe``, which the exception table of release 1.4 traced to the tap copies,
+now synchronously reset, and the leaf gates' registered reset terms: 838
+more endpoints for each of the two ``core_rst_n`` exceptions in each mode
+(``timing_record.rst``, section Timing exceptions); the 18 exceptions did
+not change. The clone was pulled to
 5c114b3, which changed only records, documents, unit tests and scripts
 that the layouts do not read, and ``make signoff`` ran again for ``dfe``
 and ``dfe_1200`` with their layouts as built. The four-copy trial of

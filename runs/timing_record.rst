@@ -2,8 +2,8 @@ Timing record of the signed-off layout
 ======================================
 
 Sign-off gives the worst slack of the block but not the paths behind it.
-This record names them for layout 10 of the runs table, the layout of release
-1.3 with the leaf clock gates (commit 74504c3): the worst setup and hold
+This record names them for layout 17 of the runs table, the layout of release
+1.4, with the chains restitched after the tree (commit 4b036b3): the worst setup and hold
 endpoints by class, the enables of the root and the leaf clock gates, the
 paths of the equalizer and decision ports, and the ends of the nine scan
 chains. ``make
@@ -29,34 +29,36 @@ same layout (``runs/release.rst``).
 
    * - Figure
      - This record
-     - Sign-off (release 1.3)
+     - Sign-off (release 1.4)
      - Difference
    * - Setup, func at SS
-     - +34.6 ps
-     - +46.5 ps
-     - 11.9 ps
+     - +29.3 ps
+     - +39.4 ps
+     - 10.1 ps
    * - Setup, shift at SS
-     - +212.6 ps
-     - +225.1 ps
-     - 12.5 ps
+     - +220.9 ps
+     - +236.3 ps
+     - 15.4 ps
    * - Hold, func and shift at FF
-     - +8.8 ps
-     - +8.7 ps
-     - 0.1 ps
+     - +7.7 ps
+     - +7.2 ps
+     - 0.5 ps
 
 Both name bit 16 of a region sum in func (``region_sum_q[2][16]`` of
-region 1 here, ``region_sum_q[1][16]`` of region 2 in sign-off), ``core_rst_n`` into
-``g_region[0].u_region.accumulator_q[3][5]`` in shift, and the scan link
-into ``g_region[3].u_region.g_queue[7].queue_q[0][3]`` in hold. Our setup
-figures are the lower ones, as on layouts 8 and 9, where the gap was 9.5 and
-14.7 ps in func and OpenSTA 3.1.0 gave the same figure as the router on the
-flow's netlist, SPEF and constraints. We take the difference to come from
-sign-off's own extraction, which we did not examine.
+region 1) and ``core_rst_n`` into ``g_region[1].u_region.accumulator_q[7][0]``
+in shift. In hold this record names ``scan_in[7]`` into the first register
+of chain 7 (+7.7 ps), and sign-off a region sum into lane 1's partial sum
+(``region_sum_q[1][5]`` of region 0 to ``partial_q[5]``, +7.2 ps), a path
+that crosses from a region tile to the lanes. Our setup figures are the
+lower ones, as in every earlier release, and our hold figure is the higher
+one by 0.5 ps, against 0.1 ps in release 1.3. We take both differences to
+come from sign-off's own extraction, which we did not examine.
 
-The six root gates have +562.5 ps or more at SS (+603.0 ps in release 1.2),
-and the 118 leaf gates +47.7 ps or more, the worst being the tap-copy
-compare of ``g_coef[*]``, whose enable is computed from the accumulator in
-the same cycle. The other leaf gates have +549 ps or more.
+The six root gates have +562.5 ps or more at SS, as in release 1.3, and the
+118 leaf gates +43.4 ps or more at SS (+47.7 ps in release 1.3) and +57.6 ps
+or more at FF, the worst being the tap-copy compare of ``g_coef[*]``, whose
+enable is computed from the accumulator in the same cycle. The tree is the
+builder's as before, so the enables moved only with the repair around them.
 
 Classes
 -------
@@ -395,15 +397,26 @@ The shift constraints keep the bounds on purpose, since the layout is the
 same. A narrower object list would leave the ring node's registers and the
 first stages without any bound on an asynchronous input, which sign-off's
 ``constrained`` check does not allow, so these findings concern the
-written reasons only. The constraints are unchanged.
+written reasons only. The reasons above the ``core_rst_n`` bound and hold
+exemption of both modes were reworded to name all three sets (commit
+8be4cb4): the reset core flops through the AND gate, the hold terms of the
+ring node's core-side handshake registers, and the first stage, which
+samples the pin itself, with one period bounding it at each of them. The
+objects and the line numbers did not change.
+
+On the layouts of release 1.4 (17, 1200-8 and dfe6-12) ``make
+exception-table`` found the same endpoints for every exception as on
+release 1.3: 2,388 for each ``core_rst_n`` exception a mode in ``dfe`` and
+``dfe_1200`` and 3,478 in ``dfe6``, and sign-off's ``excepted_endpoints``
+stayed at 9,852 for both grades of ``dfe``.
 
 Excerpt
 -------
 
-Layout build/flow/6_final.odb, written 2026-12-23 23:48 UTC, with build/flow/6_final.spef.
-Layout of commit 74504c3: the stamps of every synthesis and layout stage hold its files (checked at 74504c3).
+Layout build/flow/6_final.odb, written 2026-12-24 04:22 UTC, with build/flow/6_final.spef.
+Layout of commit 4b036b3: the stamps of every synthesis and layout stage hold its files (checked at 4b036b3).
 
-Worst setup slack, func at SS: +34.6 ps at ``g_region[1].u_region.region_sum_q[2][16]$_DFF_P_/D`` (region sums).
+Worst setup slack, func at SS: +29.3 ps at ``g_region[1].u_region.region_sum_q[2][16]$_DFF_P_/D`` (region sums).
 
 .. list-table:: Worst 10 setup endpoints, func, SS
    :header-rows: 1
@@ -418,85 +431,85 @@ Worst setup slack, func at SS: +34.6 ps at ``g_region[1].u_region.region_sum_q[2
      - Largest wire
      - Setup
    * - region sums
-     - +34.6
-     - ``g_region[1].u_region.g_coef[4].coef_q[2]$_SDFF_PP0_/QN``
+     - +29.3
+     - ``g_region[1].u_region.g_coef[0].triple_q[2]$_SDFF_PP0_/QN``
      - ``g_region[1].u_region.region_sum_q[2][16]$_DFF_P_/D``
-     - 100.3
-     - 64.4 ``_70570_ (AO331x2_ASAP7_75t_L)``
-     - 2.1 ``_33890_``
-     - 23.9
+     - 93.4
+     - 66.2 ``_70570_ (AO331x2_ASAP7_75t_L)``
+     - 2.4 ``_33890_``
+     - 23.8
    * - region sums
-     - +34.7
-     - ``g_region[2].u_region.minus_one_q[5]$_DFF_P_/QN``
-     - ``g_region[2].u_region.region_sum_q[1][16]$_DFF_P_/D``
-     - 74.5
-     - 90.3 ``_69128_ (FAx1_ASAP7_75t_L)``
-     - 4.2 ``net1071``
-     - 24.0
-   * - region sums
-     - +36.8
-     - ``g_region[1].u_region.plus_three_q[4]$_DFF_P_/QN``
-     - ``g_region[1].u_region.region_sum_q[3][11]$_DFF_P_/D``
-     - 85.8
-     - 62.4 ``rebuffer920 (BUFx3_ASAP7_75t_L)``
-     - 3.5 ``net920``
-     - 24.3
+     - +31.0
+     - ``g_region[2].u_region.plus_three_q[7]$_DFF_P_/QN``
+     - ``g_region[2].u_region.region_sum_q[3][13]$_DFF_P_/D``
+     - 95.4
+     - 91.6 ``_72939_ (FAx1_ASAP7_75t_L)``
+     - 4.3 ``net1039``
+     - 26.8
    * - LMS and ring writes
-     - +37.4
-     - ``g_region[1].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
-     - ``g_region[1].u_region.accumulator_q[1][15]$_SDFF_PP0_/D``
-     - 73.3
-     - 70.9 ``_57765_ (INVx1_ASAP7_75t_L)``
-     - 2.8 ``_18969_``
-     - 17.2
+     - +31.1
+     - ``g_region[3].u_region.cfg_addr_e2_q[5]$_SDFF_PP0_/QN``
+     - ``g_region[3].u_region.accumulator_q[3][16]$_SDFF_PP0_/D``
+     - 67.8
+     - 71.7 ``_54572_ (AO332x1_ASAP7_75t_L)``
+     - 5.3 ``_09638_``
+     - 24.6
    * - LMS and ring writes
-     - +39.1
-     - ``g_region[1].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
-     - ``g_region[1].u_region.accumulator_q[1][9]$_SDFF_PP0_/D``
-     - 73.3
-     - 70.9 ``_57765_ (INVx1_ASAP7_75t_L)``
-     - 2.8 ``_18969_``
-     - 24.3
+     - +31.7
+     - ``g_region[3].u_region.cfg_addr_e2_q[5]$_SDFF_PP0_/QN``
+     - ``g_region[3].u_region.accumulator_q[3][1]$_SDFF_PP0_/D``
+     - 67.8
+     - 71.7 ``_54572_ (AO332x1_ASAP7_75t_L)``
+     - 5.3 ``_09638_``
+     - 23.8
    * - LMS and ring writes
-     - +40.0
-     - ``g_region[2].u_region.cfg_addr_e2_q[0]$_SDFF_PP0_/QN``
+     - +31.9
+     - ``g_region[3].u_region.cfg_addr_e2_q[5]$_SDFF_PP0_/QN``
+     - ``g_region[3].u_region.accumulator_q[3][0]$_SDFF_PP0_/D``
+     - 67.8
+     - 71.7 ``_54572_ (AO332x1_ASAP7_75t_L)``
+     - 5.3 ``_09638_``
+     - 23.8
+   * - LMS and ring writes
+     - +32.1
+     - ``g_region[2].u_region.cfg_addr_e2_q[7]$_SDFF_PP0_/QN``
+     - ``g_region[2].u_region.accumulator_q[5][9]$_SDFF_PP0_/D``
+     - 67.4
+     - 66.1 ``_55187_ (AND2x2_ASAP7_75t_L)``
+     - 2.7 ``_16163_``
+     - 23.5
+   * - LMS and ring writes
+     - +32.2
+     - ``g_region[2].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
      - ``g_region[2].u_region.accumulator_q[2][13]$_SDFF_PP0_/D``
-     - 87.2
-     - 64.6 ``_56140_ (AO332x1_ASAP7_75t_L)``
-     - 2.2 ``_16978_``
-     - 16.4
+     - 67.4
+     - 64.6 ``_55941_ (INVx2_ASAP7_75t_L)``
+     - 2.6 ``_16978_``
+     - 15.4
    * - LMS and ring writes
-     - +40.2
-     - ``g_region[1].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
-     - ``g_region[1].u_region.accumulator_q[1][8]$_SDFF_PP0_/D``
-     - 73.3
-     - 70.9 ``_57765_ (INVx1_ASAP7_75t_L)``
-     - 2.8 ``_18969_``
-     - 25.1
+     - +32.3
+     - ``g_region[3].u_region.cfg_addr_e2_q[5]$_SDFF_PP0_/QN``
+     - ``g_region[3].u_region.accumulator_q[3][7]$_SDFF_PP0_/D``
+     - 67.8
+     - 71.7 ``_54572_ (AO332x1_ASAP7_75t_L)``
+     - 5.3 ``_09638_``
+     - 23.8
    * - LMS and ring writes
-     - +40.3
-     - ``g_region[2].u_region.cfg_wdata_e2_q[3]$_DFFE_PP_/QN``
-     - ``g_region[2].u_region.accumulator_q[6][14]$_SDFF_PP0_/D``
-     - 82.5
-     - 65.0 ``_55413_ (OA332x1_ASAP7_75t_L)``
-     - 7.1 ``_16401_``
+     - +32.6
+     - ``g_region[3].u_region.cfg_addr_e2_q[5]$_SDFF_PP0_/QN``
+     - ``g_region[3].u_region.accumulator_q[3][15]$_SDFF_PP0_/D``
+     - 67.8
+     - 71.7 ``_54572_ (AO332x1_ASAP7_75t_L)``
+     - 5.3 ``_09638_``
      - 24.3
    * - LMS and ring writes
-     - +40.4
-     - ``g_region[2].u_region.cfg_wdata_e2_q[3]$_DFFE_PP_/QN``
-     - ``g_region[2].u_region.accumulator_q[1][16]$_SDFF_PP0_/D``
-     - 82.5
-     - 66.4 ``_56373_ (OA332x1_ASAP7_75t_L)``
-     - 6.5 ``_16401_``
-     - 24.4
-   * - SRAM paths
-     - +39.9
-     - ``g_region[0].u_region.cfg_wdata_e2_q[3]$_DFFE_PP_/QN``
-     - ``g_region[0].u_region.u_sram.u_macro/addr_in[2]``
-     - 84.7
-     - 61.3 ``_49011_ (AO221x1_ASAP7_75t_L)``
-     - 4.6 ``_08894_``
-     - 50.0
+     - +32.7
+     - ``g_region[2].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
+     - ``g_region[2].u_region.accumulator_q[2][7]$_SDFF_PP0_/D``
+     - 67.4
+     - 64.6 ``_55941_ (INVx2_ASAP7_75t_L)``
+     - 2.6 ``_16978_``
+     - 15.9
 
 .. list-table:: Root clock gate enables, func, SS
    :header-rows: 1
@@ -511,55 +524,55 @@ Worst setup slack, func at SS: +34.6 ps at ``g_region[1].u_region.region_sum_q[2
      - Setup
      - Skew
    * - ``g_region[0].u_gate_region.u_icg``
-     - +580.9
+     - +578.9
      - ``u_input.enable_region_q[0]$_SDFF_PP1_/QN``
-     - 74.4
-     - 23.4 ``_49532_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_10013_``
-     - 46.1
-     - -187.6
+     - 74.3
+     - 23.9 ``_49532_ (INVx1_ASAP7_75t_L)``
+     - 0.4 ``_10013_``
+     - 46.3
+     - -189.0
    * - ``g_region[1].u_gate_region.u_icg``
      - +562.5
      - ``u_input.enable_region_q[1]$_SDFF_PP1_/QN``
-     - 77.3
-     - 22.3 ``_49531_ (INVx1_ASAP7_75t_L)``
-     - 0.5 ``_06503_``
-     - 45.9
-     - -204.2
+     - 79.1
+     - 19.9 ``_49531_ (INVx1_ASAP7_75t_L)``
+     - 0.4 ``_06503_``
+     - 45.3
+     - -205.6
    * - ``g_region[2].u_gate_region.u_icg``
-     - +581.8
+     - +577.0
      - ``u_input.enable_region_q[2]$_SDFF_PP1_/QN``
-     - 73.3
-     - 23.6 ``_49530_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_10011_``
-     - 46.2
-     - -187.5
+     - 74.6
+     - 25.2 ``_49530_ (INVx1_ASAP7_75t_L)``
+     - 0.4 ``_10011_``
+     - 46.7
+     - -188.9
    * - ``g_region[3].u_gate_region.u_icg``
-     - +579.9
+     - +576.5
      - ``u_input.enable_region_q[3]$_SDFF_PP1_/QN``
-     - 75.6
-     - 22.6 ``_49529_ (INVx1_ASAP7_75t_L)``
+     - 77.0
+     - 23.1 ``_49529_ (INVx1_ASAP7_75t_L)``
      - 0.4 ``_06505_``
-     - 45.8
-     - -188.4
+     - 46.0
+     - -189.8
    * - ``u_gate_lanes.u_icg``
-     - +641.0
+     - +633.7
      - ``u_input.enable_lanes_q$_SDFF_PP1_/QN``
-     - 72.8
-     - 16.0 ``_49619_ (INVx1_ASAP7_75t_L)``
-     - 0.1 ``_07910_``
-     - 44.6
-     - -138.4
+     - 76.4
+     - 17.6 ``_49619_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_07910_``
+     - 45.1
+     - -139.7
    * - ``u_gate_rls.u_icg``
-     - +604.0
+     - +593.9
      - ``u_input.enable_rls_q$_SDFF_PP1_/QN``
-     - 73.8
-     - 22.8 ``_49533_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_07896_``
-     - 45.9
-     - -166.0
+     - 81.1
+     - 23.9 ``_49533_ (INVx1_ASAP7_75t_L)``
+     - 0.4 ``_07896_``
+     - 46.1
+     - -167.4
 
-Worst leaf clock gate enable, func at SS: +47.7 ps.
+Worst leaf clock gate enable, func at SS: +43.4 ps.
 
 .. list-table:: Leaf clock gate enables, func, SS
    :header-rows: 1
@@ -573,100 +586,100 @@ Worst leaf clock gate enable, func at SS: +47.7 ps.
      - Skew
    * - ``g_region[*].u_region.g_buffer[*].u_gate.u_icg``
      - 12
-     - +596.2
+     - +594.4
      - ``g_region[1].u_region.g_buffer[0].u_gate.u_icg/ENA``
      - ``g_region[1].u_region.read_pending_q$_SDFF_PP0_/QN``
-     - -93.7
+     - -92.7
    * - ``g_region[*].u_region.g_coef[*].u_gate.u_icg``
      - 32
-     - +47.7
-     - ``g_region[1].u_region.g_coef[4].u_gate.u_icg/ENA``
-     - ``g_region[1].u_region.accumulator_q[4][10]$_SDFF_PP0_/QN``
-     - -69.2
+     - +43.4
+     - ``g_region[1].u_region.g_coef[7].u_gate.u_icg/ENA``
+     - ``g_region[1].u_region.accumulator_q[7][10]$_SDFF_PP0_/QN``
+     - -66.5
    * - ``g_region[*].u_region.g_queue[*].u_gate.u_icg``
      - 40
-     - +611.7
-     - ``g_region[3].u_region.g_queue[9].u_gate.u_icg/ENA``
+     - +613.7
+     - ``g_region[3].u_region.g_queue[2].u_gate.u_icg/ENA``
      - ``g_region[3].u_region.lane_valid_e10_q$_SDFF_PP0_/QN``
-     - -74.7
+     - -74.8
    * - ``g_region[*].u_region.u_gate_gather.u_icg``
      - 4
-     - +549.3
+     - +553.5
      - ``g_region[0].u_region.u_gate_gather.u_icg/ENA``
      - ``g_region[0].u_region.lane_valid_e10_q$_SDFF_PP0_/QN``
-     - -76.7
+     - -76.9
    * - ``g_region[*].u_region.u_gate_measure.u_icg``
      - 4
-     - +704.2
+     - +706.2
      - ``g_region[1].u_region.u_gate_measure.u_icg/ENA``
      - ``g_region[1].u_region.visit_e4_q$_SDFF_PP0_/QN``
-     - -45.4
+     - -46.6
    * - ``g_region[*].u_region.u_gate_retarget_position.u_icg``
      - 4
-     - +447.0
+     - +451.9
      - ``g_region[2].u_region.u_gate_retarget_position.u_icg/ENA``
      - ``g_region[2].u_region.cfg_write_e2_q$_SDFF_PP0_/QN``
-     - -48.5
+     - -49.0
    * - ``g_region[*].u_region.u_gate_retarget_quotient.u_icg``
      - 4
-     - +708.3
+     - +707.7
      - ``g_region[1].u_region.u_gate_retarget_quotient.u_icg/ENA``
      - ``g_region[1].u_region.retarget_q[1]$_SDFF_PP0_/QN``
      - -44.0
    * - ``g_region[*].u_region.u_gate_weighted.u_icg``
      - 4
-     - +640.2
+     - +635.4
      - ``g_region[3].u_region.u_gate_weighted.u_icg/ENA``
      - ``g_region[3].u_region.visit_e3_q$_SDFF_PP0_/QN``
-     - -77.0
+     - -78.2
    * - ``u_ring.u_gate_write_group.u_icg``
      - 1
-     - +557.9
+     - +558.1
      - ``u_ring.u_gate_write_group.u_icg/ENA``
      - ``u_ring.cfg_valid_q$_SDFFE_PP0P_/QN``
-     - -71.0
+     - -71.5
    * - ``u_rls.g_delay[*].u_gate_delay.u_icg``
      - 4
-     - +366.4
+     - +372.1
      - ``u_rls.g_delay[2].u_gate_delay.u_icg/ENA``
-     - ``u_rls.pending_region_q[1]$_DFFE_PP_/QN``
-     - -46.4
+     - ``u_rls.pending_region_q[3]$_DFFE_PP_/QN``
+     - -47.1
    * - ``u_rls.g_state[*].u_gate_state.u_icg``
      - 4
-     - +555.7
+     - +556.6
      - ``u_rls.g_state[2].u_gate_state.u_icg/ENA``
      - ``u_rls.visit_e8_q[2]$_SDFF_PP0_/QN``
-     - -86.7
+     - -87.1
    * - ``u_rls.u_gate_error.u_icg``
      - 1
-     - +585.1
+     - +580.4
      - ``u_rls.u_gate_error.u_icg/ENA``
-     - ``u_rls.visit_e6_q[0]$_SDFF_PP0_/QN``
-     - -62.7
+     - ``u_rls.visit_e6_q[1]$_SDFF_PP0_/QN``
+     - -62.6
    * - ``u_rls.u_gate_limits.u_icg``
      - 1
-     - +720.7
+     - +720.9
      - ``u_rls.u_gate_limits.u_icg/ENA``
      - ``u_rls.boundary_e3_q$_SDFF_PP0_/QN``
-     - -62.1
+     - -61.9
    * - ``u_rls.u_gate_measure.u_icg``
      - 1
-     - +617.2
+     - +618.1
      - ``u_rls.u_gate_measure.u_icg/ENA``
      - ``g_region[2].u_region.measure_valid_q$_SDFF_PP0_/QN``
-     - -65.7
+     - -66.7
    * - ``u_rls.u_gate_setting.u_icg``
      - 1
-     - +494.9
+     - +500.2
      - ``u_rls.u_gate_setting.u_icg/ENA``
      - ``u_rls.address_e2_q[7]$_DFF_P_/QN``
-     - -73.8
+     - -72.3
    * - ``u_rls.u_gate_update.u_icg``
      - 1
-     - +665.7
+     - +666.3
      - ``u_rls.u_gate_update.u_icg/ENA``
-     - ``u_rls.visit_e7_q[3]$_SDFF_PP0_/QN``
-     - -86.3
+     - ``u_rls.visit_e7_q[0]$_SDFF_PP0_/QN``
+     - -86.4
 
 .. list-table:: Equalizer and decision ports, func, SS (setup)
    :header-rows: 1
@@ -682,73 +695,73 @@ Worst leaf clock gate enable, func at SS: +47.7 ps.
    * - ``eq_sample``
      - rise
      - 375
-     - +338.9
-     - ``eq_sample[11]``
-     - ``u_input.sample_e0_q[11]$_DFFE_PP_/D``
-     - 132.8
+     - +352.0
+     - ``eq_sample[39]``
+     - ``u_input.sample_e0_q[39]$_DFFE_PP_/D``
+     - 122.2
    * - ``eq_sample``
      - fall
      - 375
-     - +325.5
-     - ``eq_sample[11]``
-     - ``u_input.sample_e0_q[11]$_DFFE_PP_/D``
-     - 154.6
+     - +347.3
+     - ``eq_sample[39]``
+     - ``u_input.sample_e0_q[39]$_DFFE_PP_/D``
+     - 135.6
    * - ``eq_valid``
      - rise
      - 375
-     - +195.7
+     - +213.4
      - ``eq_valid``
-     - ``u_input.sample_e0_q[35]$_DFFE_PP_/D``
-     - 277.9
+     - ``u_input.sample_e0_q[20]$_DFFE_PP_/D``
+     - 260.6
    * - ``eq_valid``
      - fall
      - 375
-     - +172.4
+     - +192.1
      - ``eq_valid``
-     - ``u_input.sample_e0_q[35]$_DFFE_PP_/D``
-     - 309.5
+     - ``u_input.sample_e0_q[20]$_DFFE_PP_/D``
+     - 289.7
    * - ``dec_decision``
      - rise
      - 425
-     - +305.8
+     - +316.8
      - ``dec_decision[6]``
      - ``u_output.dec_decision_q[6]$_SDFFE_PP0P_/QN``
-     - 143.2
+     - 153.1
    * - ``dec_decision``
      - fall
      - 425
-     - +310.5
+     - +320.7
      - ``dec_decision[6]``
      - ``u_output.dec_decision_q[6]$_SDFFE_PP0P_/QN``
-     - 138.6
+     - 149.3
    * - ``dec_sample``
      - rise
      - 425
-     - +297.0
+     - +329.8
      - ``dec_sample[33]``
      - ``u_output.dec_sample_q[33]$_SDFFE_PP0P_/QN``
-     - 152.0
+     - 140.1
    * - ``dec_sample``
      - fall
      - 425
-     - +300.7
+     - +334.0
      - ``dec_sample[33]``
      - ``u_output.dec_sample_q[33]$_SDFFE_PP0P_/QN``
-     - 148.3
+     - 135.9
    * - ``dec_valid``
      - rise
      - 425
-     - +327.1
+     - +349.4
      - ``dec_valid``
      - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 127.7
+     - 126.3
    * - ``dec_valid``
      - fall
      - 425
-     - +330.3
+     - +352.5
      - ``dec_valid``
      - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 124.5
+     - 123.2
 
 .. list-table:: Setup endpoints by class, func, SS, and at a clock 5% faster (896.2 ps)
    :header-rows: 1
@@ -762,54 +775,54 @@ Worst leaf clock gate enable, func at SS: +47.7 ps.
      - Worst endpoint
    * - region sums
      - 408
-     - 10
-     - +34.6
-     - -10.2
+     - 17
+     - +29.3
+     - -15.5
      - ``g_region[1].u_region.region_sum_q[2][16]$_DFF_P_/D``
    * - LMS and ring writes
      - 1920
-     - 23
-     - +37.4
-     - -7.5
-     - ``g_region[1].u_region.accumulator_q[1][15]$_SDFF_PP0_/D``
+     - 82
+     - +31.1
+     - -13.7
+     - ``g_region[3].u_region.accumulator_q[3][16]$_SDFF_PP0_/D``
    * - lane sums and slicer
      - 1014
      - 0
-     - +90.9
-     - +46.1
-     - ``g_lane[1].u_lane.sum_q[17]$_DFF_P_/D``
+     - +86.0
+     - +41.2
+     - ``g_lane[4].u_lane.sum_q[17]$_DFF_P_/D``
    * - SRAM paths
      - 996
-     - 1
-     - +39.9
-     - -4.9
-     - ``g_region[0].u_region.u_sram.u_macro/addr_in[2]``
+     - 0
+     - +51.7
+     - +6.9
+     - ``g_region[2].u_region.u_sram.u_macro/addr_in[4]``
    * - ports
      - 249
      - 0
-     - +172.4
-     - +127.6
-     - ``u_input.sample_e0_q[35]$_DFFE_PP_/D``
+     - +192.1
+     - +147.3
+     - ``u_input.sample_e0_q[20]$_DFFE_PP_/D``
    * - crossings and resets
-     - 3668
+     - 3672
      - 0
-     - +201.0
-     - +156.2
-     - ``g_region[2].u_region.delay_q[1]$_SDFFE_PP0P_/D``
+     - +220.9
+     - +176.1
+     - ``g_region[1].u_region.accumulator_q[7][0]$_SDFF_PP0_/D``
    * - clock gate enables
      - 124
-     - 0
-     - +47.7
-     - +2.9
-     - ``g_region[1].u_region.g_coef[4].u_gate.u_icg/ENA``
+     - 1
+     - +43.4
+     - -1.4
+     - ``g_region[1].u_region.g_coef[7].u_gate.u_icg/ENA``
    * - other
-     - 10384
-     - 0
-     - +46.3
-     - +1.5
-     - ``g_region[2].u_region.weighted_q[2][13]$_DFF_P_/D``
+     - 10380
+     - 2
+     - +42.5
+     - -2.3
+     - ``u_rls.position_drift_q[17]$_DFF_P_/D``
 
-Worst hold slack, func at FF: +8.8 ps at ``g_region[3].u_region.g_queue[7].queue_q[0][3]$_DFF_P_/SI`` (other).
+Worst hold slack, func at FF: +7.7 ps at ``g_region[3].u_region.reliability_e10_q[0]$_DFFE_PP_/SI`` (ports).
 
 .. list-table:: Worst 10 hold endpoints, func, FF
    :header-rows: 1
@@ -823,85 +836,85 @@ Worst hold slack, func at FF: +8.8 ps at ``g_region[3].u_region.g_queue[7].queue
      - Largest cell
      - Largest wire
      - Hold
-   * - other
-     - +8.8
-     - ``g_region[3].u_region.g_queue[5].queue_q[0][3]$_DFF_P_/QN``
-     - ``g_region[3].u_region.g_queue[7].queue_q[0][3]$_DFF_P_/SI``
-     - 30.1
-     - -
-     - 0.1 ``_01360_``
-     - 6.9
-   * - other
+   * - lane sums and slicer
      - +9.2
-     - ``g_region[3].u_region.g_queue[9].queue_q[1][1]$_DFF_P_/QN``
-     - ``g_region[3].u_region.g_queue[5].queue_q[2][1]$_DFF_P_/SI``
-     - 29.9
+     - ``g_region[0].u_region.region_sum_q[1][5]$_DFF_P_/QN``
+     - ``g_lane[1].u_lane.partial_q[5]$_DFF_P_/D``
+     - 34.8
+     - 9.3 ``_65628_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_28015_``
+     - 6.0
+   * - lane sums and slicer
+     - +9.5
+     - ``g_region[3].u_region.region_sum_q[3][13]$_DFF_P_/QN``
+     - ``g_lane[3].u_lane.partial_q[64]$_DFF_P_/D``
+     - 36.5
+     - 6.0 ``_65823_ (INVx1_ASAP7_75t_L)``
+     - 0.4 ``_04348_``
+     - 6.5
+   * - SRAM paths
+     - +9.1
+     - ``g_region[2].u_region.decided_odd_q$_SDFFE_PP0P_/QN``
+     - ``g_region[2].u_region.u_sram.u_macro/we_in``
+     - 35.3
+     - 18.7 ``_47865_ (OR2x2_ASAP7_75t_L)``
+     - 1.9 ``_08305_``
+     - 50.0
+   * - ports
+     - +7.7
+     - ``scan_in[7]``
+     - ``g_region[3].u_region.reliability_e10_q[0]$_DFFE_PP_/SI``
      - -
-     - 0.0 ``_01302_``
-     - 6.9
-   * - other
-     - +9.3
-     - ``g_region[1].u_region.g_buffer[2].buffer_q[14]$_DFF_P_/QN``
-     - ``g_region[1].u_region.g_buffer[0].buffer_q[39]$_DFF_P_/SI``
-     - 31.9
+     - 14.8 ``hold11352 (BUFx4_ASAP7_75t_L)``
+     - 0.9 ``net6720``
+     - 6.6
+   * - ports
+     - +9.4
+     - ``scan_in[5]``
+     - ``g_region[3].u_region.accumulator_q[6][4]$_SDFF_PP0_/SI``
      - -
-     - 0.1 ``_07190_``
+     - 15.8 ``input9005 (BUFx2_ASAP7_75t_L)``
+     - 4.1 ``net6718``
      - 6.5
    * - other
-     - +9.3
-     - ``g_region[2].u_region.g_queue[0].queue_q[5][2]$_DFF_P_/QN``
-     - ``g_region[2].u_region.g_queue[9].queue_q[5][2]$_DFF_P_/SI``
-     - 30.4
+     - +8.1
+     - ``g_region[0].u_region.push_slot_q[0]$_SDFFE_PP1P_/QN``
+     - ``u_rls.g_state[0].state_position_q[17]$_SDFFE_PP0P_/SI``
+     - 41.6
      - -
-     - 0.1 ``_01521_``
-     - 6.9
+     - 1.7 ``_07664_``
+     - 6.5
    * - other
-     - +9.5
-     - ``g_region[3].u_region.g_queue[0].queue_q[7][2]$_DFF_P_/QN``
-     - ``g_region[3].u_region.g_queue[8].queue_q[7][2]$_DFF_P_/SI``
-     - 30.3
+     - +8.2
+     - ``g_region[1].u_region.read_data_q[2]$_SDFF_PP0_/QN``
+     - ``u_ring.cfg_write_q$_SDFFE_PP0P_/SI``
+     - 38.5
      - -
-     - 0.1 ``_01099_``
-     - 6.8
+     - 1.4 ``_00080_``
+     - 6.5
    * - other
-     - +9.5
-     - ``g_region[2].u_region.g_queue[0].queue_q[6][2]$_DFF_P_/QN``
-     - ``g_region[2].u_region.g_queue[8].queue_q[6][2]$_DFF_P_/SI``
-     - 30.2
+     - +8.8
+     - ``g_region[3].u_region.g_queue[6].queue_q[3][2]$_DFF_P_/QN``
+     - ``g_region[3].u_region.g_queue[7].queue_q[7][1]$_DFF_P_/SI``
+     - 34.1
      - -
-     - 0.1 ``_01481_``
-     - 6.9
+     - 0.4 ``_01235_``
+     - 6.6
    * - other
-     - +9.6
-     - ``g_region[2].u_region.g_queue[0].queue_q[7][2]$_DFF_P_/QN``
-     - ``g_region[2].u_region.g_queue[8].queue_q[7][0]$_DFF_P_/SI``
-     - 30.3
+     - +9.2
+     - ``g_region[0].u_region.g_coef[0].coef_q[11]$_SDFF_PP0_/QN``
+     - ``g_region[0].u_region.accumulator_q[0][14]$_SDFF_PP0_/SI``
+     - 38.4
      - -
-     - 0.1 ``_01441_``
-     - 6.9
+     - 0.6 ``_04721_``
+     - 6.6
    * - other
-     - +9.6
-     - ``g_region[1].u_region.g_queue[2].queue_q[0][2]$_DFF_P_/QN``
-     - ``g_region[1].u_region.g_queue[3].queue_q[0][2]$_DFF_P_/SI``
-     - 30.0
+     - +9.4
+     - ``g_region[1].u_region.plus_one_q[7]$_DFF_P_/QN``
+     - ``g_region[1].u_region.g_buffer[0].buffer_q[18]$_DFF_P_/SI``
+     - 30.1
      - -
-     - 0.1 ``_02055_``
-     - 6.9
-   * - other
-     - +9.6
-     - ``g_region[3].u_region.g_buffer[0].buffer_q[27]$_DFF_P_/QN``
-     - ``g_region[3].u_region.g_queue[7].queue_q[0][0]$_DFF_P_/SI``
-     - 31.0
-     - -
-     - 0.1 ``_07019_``
-     - 6.8
-   * - other
-     - +9.7
-     - ``g_region[0].u_region.g_queue[5].queue_q[0][0]$_DFF_P_/QN``
-     - ``g_region[0].u_region.g_queue[6].queue_q[0][0]$_DFF_P_/SI``
-     - 29.6
-     - -
-     - 0.1 ``_02383_``
+     - 1.4 ``_04807_``
      - 6.7
 
 .. list-table:: Root clock gate enables, func, FF
@@ -917,55 +930,55 @@ Worst hold slack, func at FF: +8.8 ps at ``g_region[3].u_region.g_queue[7].queue
      - Hold
      - Skew
    * - ``g_region[0].u_gate_region.u_icg``
-     - +132.2
+     - +133.3
      - ``u_input.enable_region_q[0]$_SDFF_PP1_/QN``
-     - 32.4
-     - 9.3 ``_49532_ (INVx1_ASAP7_75t_L)``
+     - 32.6
+     - 9.6 ``_49532_ (INVx1_ASAP7_75t_L)``
      - 0.3 ``_10013_``
-     - -9.8
-     - 79.1
+     - -9.9
+     - 79.7
    * - ``g_region[1].u_gate_region.u_icg``
-     - +145.6
+     - +145.9
      - ``u_input.enable_region_q[1]$_SDFF_PP1_/QN``
-     - 33.6
-     - 9.0 ``_49531_ (INVx1_ASAP7_75t_L)``
-     - 0.4 ``_06503_``
-     - -10.2
-     - 91.1
+     - 36.0
+     - 6.4 ``_49531_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_06503_``
+     - -10.3
+     - 91.7
    * - ``g_region[2].u_gate_region.u_icg``
-     - +131.8
+     - +134.1
      - ``u_input.enable_region_q[2]$_SDFF_PP1_/QN``
-     - 31.9
-     - 9.4 ``_49530_ (INVx1_ASAP7_75t_L)``
+     - 32.7
+     - 10.1 ``_49530_ (INVx1_ASAP7_75t_L)``
      - 0.3 ``_10011_``
-     - -9.8
-     - 79.1
+     - -10.0
+     - 79.7
    * - ``g_region[3].u_gate_region.u_icg``
-     - +133.6
+     - +135.3
      - ``u_input.enable_region_q[3]$_SDFF_PP1_/QN``
-     - 32.9
-     - 9.0 ``_49529_ (INVx1_ASAP7_75t_L)``
+     - 33.7
+     - 9.4 ``_49529_ (INVx1_ASAP7_75t_L)``
      - 0.3 ``_06505_``
-     - -9.5
-     - 80.5
+     - -9.6
+     - 81.0
    * - ``u_gate_lanes.u_icg``
-     - +106.7
+     - +110.0
      - ``u_input.enable_lanes_q$_SDFF_PP1_/QN``
-     - 31.7
-     - 6.4 ``_49619_ (INVx1_ASAP7_75t_L)``
-     - 0.1 ``_07910_``
-     - -9.8
-     - 47.3
+     - 34.9
+     - 5.6 ``_49619_ (INVx1_ASAP7_75t_L)``
+     - 0.2 ``_07910_``
+     - -10.0
+     - 47.8
    * - ``u_gate_rls.u_icg``
-     - +124.5
+     - +129.2
      - ``u_input.enable_rls_q$_SDFF_PP1_/QN``
-     - 32.1
-     - 9.1 ``_49533_ (INVx1_ASAP7_75t_L)``
-     - 0.2 ``_10014_``
-     - -9.8
-     - 65.9
+     - 35.5
+     - 9.7 ``_49533_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_07896_``
+     - -9.9
+     - 66.4
 
-Worst leaf clock gate enable, func at FF: +57.5 ps.
+Worst leaf clock gate enable, func at FF: +57.6 ps.
 
 .. list-table:: Leaf clock gate enables, func, FF
    :header-rows: 1
@@ -979,100 +992,100 @@ Worst leaf clock gate enable, func at FF: +57.5 ps.
      - Skew
    * - ``g_region[*].u_region.g_buffer[*].u_gate.u_icg``
      - 12
-     - +84.6
+     - +84.5
      - ``g_region[3].u_region.g_buffer[2].u_gate.u_icg/ENA``
      - ``g_region[3].u_region.read_slot_q[2]$_DFFE_PP_/QN``
-     - 4.1
+     - 3.8
    * - ``g_region[*].u_region.g_coef[*].u_gate.u_icg``
      - 32
-     - +98.5
+     - +97.9
      - ``g_region[3].u_region.g_coef[0].u_gate.u_icg/ENA``
      - ``g_region[3].u_region.g_coef[0].triple_q[12]$_SDFF_PP0_/QN``
-     - -2.2
+     - -2.4
    * - ``g_region[*].u_region.g_queue[*].u_gate.u_icg``
      - 40
-     - +74.5
-     - ``g_region[2].u_region.g_queue[0].u_gate.u_icg/ENA``
-     - ``g_region[2].u_region.push_slot_q[0]$_SDFFE_PP1P_/QN``
-     - -2.4
+     - +74.3
+     - ``g_region[1].u_region.g_queue[0].u_gate.u_icg/ENA``
+     - ``g_region[1].u_region.push_slot_q[0]$_SDFFE_PP1P_/QN``
+     - 5.1
    * - ``g_region[*].u_region.u_gate_gather.u_icg``
      - 4
-     - +77.0
-     - ``g_region[1].u_region.u_gate_gather.u_icg/ENA``
-     - ``g_region[1].u_region.decided_odd_q$_SDFFE_PP0P_/QN``
-     - -1.0
+     - +79.5
+     - ``g_region[2].u_region.u_gate_gather.u_icg/ENA``
+     - ``g_region[2].u_region.decided_odd_q$_SDFFE_PP0P_/QN``
+     - -0.1
    * - ``g_region[*].u_region.u_gate_measure.u_icg``
      - 4
-     - +57.5
+     - +57.6
      - ``g_region[0].u_region.u_gate_measure.u_icg/ENA``
      - ``g_region[0].u_region.visit_e4_q$_SDFF_PP0_/QN``
-     - -13.2
+     - -13.5
    * - ``g_region[*].u_region.u_gate_retarget_position.u_icg``
      - 4
-     - +100.5
-     - ``g_region[1].u_region.u_gate_retarget_position.u_icg/ENA``
-     - ``g_region[1].u_region.cfg_wdata_e2_q[6]$_DFFE_PP_/QN``
-     - -11.9
+     - +99.7
+     - ``g_region[0].u_region.u_gate_retarget_position.u_icg/ENA``
+     - ``g_region[0].u_region.cfg_wdata_e2_q[6]$_DFFE_PP_/QN``
+     - -12.2
    * - ``g_region[*].u_region.u_gate_retarget_quotient.u_icg``
      - 4
-     - +60.7
+     - +60.2
      - ``g_region[3].u_region.u_gate_retarget_quotient.u_icg/ENA``
      - ``g_region[3].u_region.retarget_q[0]$_SDFF_PP0_/QN``
-     - -18.0
+     - -18.4
    * - ``g_region[*].u_region.u_gate_weighted.u_icg``
      - 4
-     - +73.1
-     - ``g_region[2].u_region.u_gate_weighted.u_icg/ENA``
-     - ``g_region[2].u_region.visit_e3_q$_SDFF_PP0_/QN``
-     - 4.0
+     - +73.5
+     - ``g_region[1].u_region.u_gate_weighted.u_icg/ENA``
+     - ``g_region[1].u_region.visit_e3_q$_SDFF_PP0_/QN``
+     - 7.9
    * - ``u_ring.u_gate_write_group.u_icg``
      - 1
-     - +70.2
+     - +73.7
      - ``u_ring.u_gate_write_group.u_icg/ENA``
      - ``u_ring.gate_reset_q$_SDFF_PP1_/QN``
-     - 5.4
+     - 5.8
    * - ``u_rls.g_delay[*].u_gate_delay.u_icg``
      - 4
-     - +82.5
-     - ``u_rls.g_delay[0].u_gate_delay.u_icg/ENA``
+     - +81.9
+     - ``u_rls.g_delay[3].u_gate_delay.u_icg/ENA``
      - ``u_rls.gate_reset_q$_SDFF_PP1_/QN``
-     - -13.6
+     - -13.2
    * - ``u_rls.g_state[*].u_gate_state.u_icg``
      - 4
-     - +96.2
+     - +95.8
      - ``u_rls.g_state[3].u_gate_state.u_icg/ENA``
      - ``u_rls.gate_reset_q$_SDFF_PP1_/QN``
-     - 0.7
+     - 1.1
    * - ``u_rls.u_gate_error.u_icg``
      - 1
-     - +112.0
+     - +113.5
      - ``u_rls.u_gate_error.u_icg/ENA``
      - ``u_rls.visit_e6_q[2]$_SDFF_PP0_/QN``
-     - 0.3
+     - 0.4
    * - ``u_rls.u_gate_limits.u_icg``
      - 1
-     - +62.8
+     - +62.7
      - ``u_rls.u_gate_limits.u_icg/ENA``
      - ``u_rls.boundary_e3_q$_SDFF_PP0_/QN``
-     - -2.6
+     - -2.7
    * - ``u_rls.u_gate_measure.u_icg``
      - 1
-     - +80.5
+     - +80.9
      - ``u_rls.u_gate_measure.u_icg/ENA``
      - ``g_region[0].u_region.measure_valid_q$_SDFF_PP0_/QN``
-     - -4.3
+     - -4.4
    * - ``u_rls.u_gate_setting.u_icg``
      - 1
-     - +95.9
+     - +95.3
      - ``u_rls.u_gate_setting.u_icg/ENA``
      - ``u_rls.gate_reset_q$_SDFF_PP1_/QN``
-     - -3.3
+     - -3.2
    * - ``u_rls.u_gate_update.u_icg``
      - 1
-     - +90.6
+     - +90.4
      - ``u_rls.u_gate_update.u_icg/ENA``
      - ``u_rls.visit_e7_q[0]$_SDFF_PP0_/QN``
-     - 14.3
+     - 14.4
 
 .. list-table:: Equalizer and decision ports, func, FF (hold)
    :header-rows: 1
@@ -1088,75 +1101,75 @@ Worst leaf clock gate enable, func at FF: +57.5 ps.
    * - ``eq_sample``
      - rise
      - 375
-     - +33.4
-     - ``eq_sample[53]``
-     - ``u_input.sample_e0_q[53]$_DFFE_PP_/D``
-     - 54.5
+     - +25.6
+     - ``eq_sample[43]``
+     - ``u_input.sample_e0_q[43]$_DFFE_PP_/D``
+     - 45.9
    * - ``eq_sample``
      - fall
      - 375
-     - +21.7
-     - ``eq_sample[39]``
-     - ``u_input.sample_e0_q[39]$_DFFE_PP_/D``
-     - 53.9
+     - +13.7
+     - ``eq_sample[54]``
+     - ``u_input.sample_e0_q[54]$_DFFE_PP_/D``
+     - 44.3
    * - ``eq_valid``
      - rise
      - 375
-     - +41.5
+     - +34.2
      - ``eq_valid``
-     - ``u_input.sample_e0_q[34]$_DFFE_PP_/D``
-     - 73.7
+     - ``u_input.sample_e0_q[52]$_DFFE_PP_/D``
+     - 66.2
    * - ``eq_valid``
      - fall
      - 375
-     - +52.2
+     - +45.5
      - ``eq_valid``
-     - ``u_input.sample_e0_q[34]$_DFFE_PP_/D``
-     - 73.8
+     - ``u_input.sample_e0_q[52]$_DFFE_PP_/D``
+     - 66.8
    * - ``dec_decision``
      - rise
      - 425
-     - +31.5
+     - +32.6
      - ``dec_decision[10]``
      - ``u_output.dec_decision_q[10]$_SDFFE_PP0P_/QN``
-     - 56.5
+     - 57.7
    * - ``dec_decision``
+     - fall
+     - 425
+     - +33.0
+     - ``dec_decision[10]``
+     - ``u_output.dec_decision_q[10]$_SDFFE_PP0P_/QN``
+     - 58.1
+   * - ``dec_sample``
+     - rise
+     - 425
+     - +30.5
+     - ``dec_sample[59]``
+     - ``u_output.dec_sample_q[59]$_SDFFE_PP0P_/QN``
+     - 55.5
+   * - ``dec_sample``
+     - fall
+     - 425
+     - +31.0
+     - ``dec_sample[59]``
+     - ``u_output.dec_sample_q[59]$_SDFFE_PP0P_/QN``
+     - 56.0
+   * - ``dec_valid``
+     - rise
+     - 425
+     - +31.6
+     - ``dec_valid``
+     - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
+     - 55.4
+   * - ``dec_valid``
      - fall
      - 425
      - +31.9
-     - ``dec_decision[10]``
-     - ``u_output.dec_decision_q[10]$_SDFFE_PP0P_/QN``
-     - 56.9
-   * - ``dec_sample``
-     - rise
-     - 425
-     - +30.9
-     - ``dec_sample[57]``
-     - ``u_output.dec_sample_q[57]$_SDFFE_PP0P_/QN``
+     - ``dec_valid``
+     - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
      - 55.8
-   * - ``dec_sample``
-     - fall
-     - 425
-     - +31.3
-     - ``dec_sample[57]``
-     - ``u_output.dec_sample_q[57]$_SDFFE_PP0P_/QN``
-     - 56.2
-   * - ``dec_valid``
-     - rise
-     - 425
-     - +32.2
-     - ``dec_valid``
-     - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 56.0
-   * - ``dec_valid``
-     - fall
-     - 425
-     - +32.6
-     - ``dec_valid``
-     - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 56.3
 
-Worst setup slack, shift at SS: +212.6 ps at ``g_region[0].u_region.accumulator_q[3][5]$_SDFF_PP0_/D`` (crossings and resets).
+Worst setup slack, shift at SS: +220.9 ps at ``g_region[1].u_region.accumulator_q[7][0]$_SDFF_PP0_/D`` (crossings and resets).
 
 .. list-table:: Scan chains, shift, SS (setup)
    :header-rows: 1
@@ -1170,60 +1183,60 @@ Worst setup slack, shift at SS: +212.6 ps at ``g_region[0].u_region.accumulator_
      - To scan_out
    * - 0
      - 978
-     - ``g_region[2].u_region.g_buffer[1].buffer_q[42]$_DFF_P_``
-     - +6799.9
-     - ``g_region[2].u_region.g_buffer[0].buffer_q[18]$_DFF_P_``
-     - +6771.4
+     - ``g_region[2].u_region.code_e10_q[9]$_DFFE_PP_``
+     - +6808.3
+     - ``g_region[2].u_region.gather_q[1]$_DFF_P_``
+     - +6759.3
    * - 1
      - 978
-     - ``g_region[2].u_region.g_queue[3].queue_q[3][0]$_DFF_P_``
-     - +6774.7
-     - ``g_region[2].u_region.g_queue[0].queue_q[1][1]$_DFF_P_``
-     - +6792.6
+     - ``g_region[2].u_region.g_buffer[0].buffer_q[13]$_DFF_P_``
+     - +6809.3
+     - ``g_region[2].u_region.g_queue[6].queue_q[5][2]$_DFF_P_``
+     - +6765.8
    * - 2
      - 979
-     - ``g_region[2].u_region.g_queue[3].queue_q[4][3]$_DFF_P_``
-     - +6785.8
-     - ``g_region[2].u_region.accumulator_q[3][1]$_SDFF_PP0_``
-     - +6795.8
+     - ``g_region[2].u_region.g_queue[1].queue_q[4][3]$_DFF_P_``
+     - +6794.0
+     - ``g_region[2].u_region.accumulator_q[3][2]$_SDFF_PP0_``
+     - +6789.9
    * - 3
      - 978
      - ``g_region[2].u_region.accumulator_q[1][0]$_SDFF_PP0_``
-     - +6780.6
-     - ``g_region[2].u_region.accumulator_q[0][7]$_SDFF_PP0_``
-     - +6813.0
+     - +6810.2
+     - ``g_region[2].u_region.accumulator_q[1][19]$_SDFF_PP0_``
+     - +6737.2
    * - 4
      - 978
-     - ``g_region[3].u_region.weighted_q[1][15]$_DFF_P_``
-     - +6795.2
-     - ``g_region[3].u_region.accumulator_q[6][3]$_SDFF_PP0_``
-     - +6792.0
+     - ``g_region[2].u_region.measure_q[16]$_DFF_P_``
+     - +6806.7
+     - ``g_region[3].u_region.accumulator_q[7][1]$_SDFF_PP0_``
+     - +6791.8
    * - 5
      - 979
      - ``g_region[3].u_region.accumulator_q[6][4]$_SDFF_PP0_``
-     - +6795.7
-     - ``g_region[3].u_region.g_queue[0].queue_q[4][2]$_DFF_P_``
-     - +6774.8
+     - +6813.2
+     - ``g_region[3].u_region.accumulator_q[2][4]$_SDFF_PP0_``
+     - +6783.1
    * - 6
      - 978
      - ``g_region[3].u_region.g_queue[1].queue_q[4][2]$_DFF_P_``
-     - +6780.4
-     - ``g_region[3].u_region.g_queue[1].queue_q[2][2]$_DFF_P_``
-     - +6770.7
+     - +6774.3
+     - ``g_region[3].u_region.g_queue[6].queue_q[6][2]$_DFF_P_``
+     - +6773.5
    * - 7
      - 979
-     - ``g_region[3].u_region.g_buffer[2].buffer_q[28]$_DFF_P_``
-     - +6796.0
-     - ``g_region[3].u_region.code_e10_q[0]$_DFFE_PP_``
-     - +6759.8
+     - ``g_region[3].u_region.reliability_e10_q[0]$_DFFE_PP_``
+     - +6819.3
+     - ``g_region[3].u_region.code_e10_q[9]$_DFFE_PP_``
+     - +6744.0
    * - 8
      - 96
      - ``u_ring.fetch_data_q[6]$_DFFE_PP_``
-     - +6772.9
+     - +6772.4
      - ``u_ring.fetch_data_q[13]$_DFFE_PP_``
-     - +6778.6
+     - +6779.5
 
-Worst hold slack, shift at FF: +8.8 ps at ``g_region[3].u_region.g_queue[7].queue_q[0][3]$_DFF_P_/SI`` (other).
+Worst hold slack, shift at FF: +7.7 ps at ``g_region[3].u_region.reliability_e10_q[0]$_DFFE_PP_/SI`` (ports).
 
 .. list-table:: Scan chains, shift, FF (hold)
    :header-rows: 1
@@ -1237,55 +1250,56 @@ Worst hold slack, shift at FF: +8.8 ps at ``g_region[3].u_region.g_queue[7].queu
      - To scan_out
    * - 0
      - 978
-     - ``g_region[2].u_region.g_buffer[1].buffer_q[42]$_DFF_P_``
-     - +17.8
-     - ``g_region[2].u_region.g_buffer[0].buffer_q[18]$_DFF_P_``
-     - +56.4
+     - ``g_region[2].u_region.code_e10_q[9]$_DFFE_PP_``
+     - +10.3
+     - ``g_region[2].u_region.gather_q[1]$_DFF_P_``
+     - +59.1
    * - 1
      - 978
-     - ``g_region[2].u_region.g_queue[3].queue_q[3][0]$_DFF_P_``
-     - +24.5
-     - ``g_region[2].u_region.g_queue[0].queue_q[1][1]$_DFF_P_``
-     - +47.0
+     - ``g_region[2].u_region.g_buffer[0].buffer_q[13]$_DFF_P_``
+     - +12.4
+     - ``g_region[2].u_region.g_queue[6].queue_q[5][2]$_DFF_P_``
+     - +55.7
    * - 2
      - 979
-     - ``g_region[2].u_region.g_queue[3].queue_q[4][3]$_DFF_P_``
-     - +20.5
-     - ``g_region[2].u_region.accumulator_q[3][1]$_SDFF_PP0_``
-     - +48.5
+     - ``g_region[2].u_region.g_queue[1].queue_q[4][3]$_DFF_P_``
+     - +17.4
+     - ``g_region[2].u_region.accumulator_q[3][2]$_SDFF_PP0_``
+     - +43.3
    * - 3
      - 978
      - ``g_region[2].u_region.accumulator_q[1][0]$_SDFF_PP0_``
-     - +25.0
-     - ``g_region[2].u_region.accumulator_q[0][7]$_SDFF_PP0_``
-     - +40.4
+     - +11.1
+     - ``g_region[2].u_region.accumulator_q[1][19]$_SDFF_PP0_``
+     - +64.5
    * - 4
      - 978
-     - ``g_region[3].u_region.weighted_q[1][15]$_DFF_P_``
-     - +16.5
-     - ``g_region[3].u_region.accumulator_q[6][3]$_SDFF_PP0_``
-     - +39.9
+     - ``g_region[2].u_region.measure_q[16]$_DFF_P_``
+     - +13.7
+     - ``g_region[3].u_region.accumulator_q[7][1]$_SDFF_PP0_``
+     - +39.4
    * - 5
      - 979
      - ``g_region[3].u_region.accumulator_q[6][4]$_SDFF_PP0_``
-     - +18.7
-     - ``g_region[3].u_region.g_queue[0].queue_q[4][2]$_DFF_P_``
-     - +47.3
+     - +9.4
+     - ``g_region[3].u_region.accumulator_q[2][4]$_SDFF_PP0_``
+     - +43.7
    * - 6
      - 978
      - ``g_region[3].u_region.g_queue[1].queue_q[4][2]$_DFF_P_``
-     - +16.3
-     - ``g_region[3].u_region.g_queue[1].queue_q[2][2]$_DFF_P_``
-     - +50.0
+     - +20.2
+     - ``g_region[3].u_region.g_queue[6].queue_q[6][2]$_DFF_P_``
+     - +50.3
    * - 7
      - 979
-     - ``g_region[3].u_region.g_buffer[2].buffer_q[28]$_DFF_P_``
-     - +15.6
-     - ``g_region[3].u_region.code_e10_q[0]$_DFFE_PP_``
-     - +53.1
+     - ``g_region[3].u_region.reliability_e10_q[0]$_DFFE_PP_``
+     - +7.7
+     - ``g_region[3].u_region.code_e10_q[9]$_DFFE_PP_``
+     - +61.1
    * - 8
      - 96
      - ``u_ring.fetch_data_q[6]$_DFFE_PP_``
-     - +48.9
+     - +50.0
      - ``u_ring.fetch_data_q[13]$_DFFE_PP_``
-     - +75.4
+     - +75.0
+

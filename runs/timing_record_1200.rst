@@ -1,9 +1,9 @@
 Timing record of the 1.2 GHz grade
 ==================================
 
-This is the timing record of layout 1200-3 of the runs table, the layout of
-the 1.2 GHz grade (core clock 833 ps) with the leaf clock gates of release
-1.3, made by ``make timing-record
+This is the timing record of layout 1200-8 of the runs table, the layout of
+the 1.2 GHz grade (core clock 833 ps) of release 1.4, with the chains
+restitched after the tree (commit 4b036b3), made by ``make timing-record
 GRADE=1200`` in the same way as that of the 1.0625 GHz grade
 (``timing_record.rst``): four router sessions, one for each mode and
 corner, with propagated clocks and the flow's extracted parasitics. The
@@ -19,34 +19,32 @@ Agreement with sign-off
 
    * - Figure
      - This record
-     - Sign-off (release 1.3)
+     - Sign-off (release 1.4)
      - Difference
    * - Setup, func at SS
-     - +24.9 ps
-     - +35.3 ps
-     - 10.4 ps
+     - +27.7 ps
+     - +37.8 ps
+     - 10.1 ps
    * - Setup, shift at SS
-     - +227.1 ps
-     - +235.5 ps
-     - 8.4 ps
+     - +196.8 ps
+     - +210.9 ps
+     - 14.1 ps
    * - Hold, func and shift at FF
-     - +8.4 ps
-     - +8.4 ps
-     - 0.0 ps
+     - +7.4 ps
+     - +6.7 ps
+     - 0.7 ps
 
-The worst setup endpoint in func is an SRAM address here
-(``g_region[3].u_region.u_sram.u_macro/addr_in[4]``, +24.9 ps), while
-sign-off names ``addr_in[6]`` of the same SRAM from ``base_row_q[2]``
-(+35.3 ps). In shift both name ``core_rst_n`` into
-``g_region[1].u_region.accumulator_q[5][14]``. As at 1.0625 GHz, our setup
-figures are the lower ones.
+In func sign-off names an SRAM address of region 3 from ``base_row_q[2]``
+(``addr_in[4]``, +37.8 ps), and in shift both name ``core_rst_n`` into
+``g_region[3].u_region.blank_q[1]``. In hold this record names an SRAM
+data pin of region 2 (``wd_in[31]``, +7.4 ps), and sign-off a region sum
+into lane 2's partial sum (``region_sum_q[2][15]`` of region 2 to
+``partial_q[49]``, +6.7 ps). As at 1.0625 GHz, our setup figures are the
+lower ones and our hold figure the higher one.
 
-The root clock gate enables have +450.7 ps or more at 833 ps (+494.5 ps in
-release 1.2). The 118 leaf gates have +34.5 ps or more at SS, the worst
-being the tap-copy compare of ``g_coef[*]``, whose enable is computed from
-the accumulator in the same cycle, and +53.1 ps or more at FF. At a clock
-5% faster than the grade (793 ps) the SRAM addresses would fail by up to
-14.8 ps, the region sums by 10.5 ps and the leaf gate enables by 5.2 ps.
+The root clock gate enables have +451.8 ps or more at 833 ps. The 118 leaf
+gates have +36.6 ps or more at SS, the worst being the tap-copy compare of
+``g_coef[*]``, and +54.8 ps or more at FF.
 
 Timing exceptions
 -----------------
@@ -62,10 +60,10 @@ exceptions.
 Excerpt
 -------
 
-Layout build/dfe_1200/flow/6_final.odb, written 2026-12-23 23:39 UTC, with build/dfe_1200/flow/6_final.spef.
-Layout of commit 74504c3: the stamps of every synthesis and layout stage hold its files (checked at 1522168).
+Layout build/dfe_1200/flow/6_final.odb, written 2026-12-24 04:23 UTC, with build/dfe_1200/flow/6_final.spef.
+Layout of commit 4b036b3: the stamps of every synthesis and layout stage hold its files (checked at 4b036b3).
 
-Worst setup slack, func at SS: +24.9 ps at ``g_region[3].u_region.u_sram.u_macro/addr_in[4]`` (SRAM paths).
+Worst setup slack, func at SS: +27.7 ps at ``g_region[3].u_region.u_sram.u_macro/addr_in[4]`` (SRAM paths).
 
 .. list-table:: Worst 10 setup endpoints, func, SS
    :header-rows: 1
@@ -80,85 +78,85 @@ Worst setup slack, func at SS: +24.9 ps at ``g_region[3].u_region.u_sram.u_macro
      - Largest wire
      - Setup
    * - region sums
-     - +29.1
-     - ``g_region[1].u_region.plus_one_q[7]$_DFF_P_/QN``
-     - ``g_region[1].u_region.region_sum_q[3][16]$_DFF_P_/D``
-     - 65.1
-     - 64.9 ``_056082_ (FAx1_ASAP7_75t_L)``
-     - 1.9 ``net1314``
-     - 15.6
+     - +29.8
+     - ``g_region[0].u_region.plus_one_q[7]$_DFF_P_/QN``
+     - ``g_region[0].u_region.region_sum_q[5][16]$_DFF_P_/D``
+     - 73.6
+     - 46.8 ``_055249_ (FAx1_ASAP7_75t_L)``
+     - 2.4 ``net1119``
+     - 28.3
    * - region sums
-     - +29.3
-     - ``g_region[3].u_region.g_coef[0].coef_q[1]$_SDFF_PP0_/QN``
-     - ``g_region[3].u_region.region_sum_q[4][8]$_DFF_P_/D``
-     - 83.3
-     - 55.7 ``_079328_ (FAx1_ASAP7_75t_L)``
-     - 0.7 ``_042248_``
-     - 24.7
-   * - region sums
-     - +30.6
-     - ``g_region[0].u_region.minus_one_q[6]$_DFF_P_/QN``
-     - ``g_region[0].u_region.region_sum_q[0][15]$_DFF_P_/D``
-     - 66.5
-     - 102.0 ``_069978_ (FAx1_ASAP7_75t_L)``
-     - 2.1 ``net3380``
-     - 16.5
-   * - region sums
-     - +30.6
-     - ``g_region[2].u_region.g_coef[4].triple_q[3]$_SDFF_PP0_/QN``
-     - ``g_region[2].u_region.region_sum_q[4][15]$_DFF_P_/D``
-     - 79.8
-     - 48.9 ``_079273_ (XOR2x2_ASAP7_75t_L)``
-     - 2.3 ``_041858_``
-     - 24.0
-   * - region sums
-     - +32.1
+     - +32.0
      - ``g_region[2].u_region.minus_one_q[5]$_DFF_P_/QN``
      - ``g_region[2].u_region.region_sum_q[3][15]$_DFF_P_/D``
-     - 62.7
-     - 45.7 ``_051259_ (AO221x1_ASAP7_75t_L)``
-     - 2.6 ``net3570``
-     - 24.3
+     - 64.0
+     - 44.7 ``_051264_ (FAx1_ASAP7_75t_L)``
+     - 3.8 ``net1412``
+     - 29.1
    * - region sums
-     - +32.2
-     - ``g_region[0].u_region.minus_one_q[6]$_DFF_P_/QN``
+     - +35.1
+     - ``g_region[0].u_region.g_coef[4].triple_q[4]$_SDFF_PP0_/QN``
      - ``g_region[0].u_region.region_sum_q[0][16]$_DFF_P_/D``
-     - 66.5
-     - 102.0 ``_069978_ (FAx1_ASAP7_75t_L)``
-     - 2.1 ``net3380``
-     - 16.5
+     - 79.0
+     - 47.0 ``_074615_ (AO221x1_ASAP7_75t_L)``
+     - 1.0 ``_036672_``
+     - 24.7
    * - region sums
-     - +33.2
-     - ``g_region[1].u_region.plus_one_q[12]$_DFF_P_/QN``
-     - ``g_region[1].u_region.region_sum_q[5][5]$_DFF_P_/D``
-     - 111.9
-     - 65.4 ``_079766_ (FAx1_ASAP7_75t_L)``
-     - 5.6 ``_004812_``
-     - 25.0
+     - +36.0
+     - ``g_region[0].u_region.g_coef[4].triple_q[4]$_SDFF_PP0_/QN``
+     - ``g_region[0].u_region.region_sum_q[0][15]$_DFF_P_/D``
+     - 79.0
+     - 47.0 ``_074615_ (AO221x1_ASAP7_75t_L)``
+     - 1.0 ``_036672_``
+     - 23.9
+   * - region sums
+     - +36.4
+     - ``g_region[2].u_region.minus_one_q[5]$_DFF_P_/QN``
+     - ``g_region[2].u_region.region_sum_q[3][16]$_DFF_P_/D``
+     - 64.0
+     - 44.7 ``_051264_ (FAx1_ASAP7_75t_L)``
+     - 3.8 ``net1412``
+     - 30.1
    * - SRAM paths
-     - +24.9
+     - +27.7
      - ``g_region[3].u_region.base_row_q[2]$_SDFFE_PP1P_/QN``
      - ``g_region[3].u_region.u_sram.u_macro/addr_in[4]``
-     - 80.1
-     - 49.2 ``_057063_ (AO221x2_ASAP7_75t_L)``
-     - 0.9 ``_017042_``
+     - 77.6
+     - 50.5 ``_057063_ (AO221x2_ASAP7_75t_L)``
+     - 1.2 ``_017042_``
      - 50.0
-   * - SRAM paths
-     - +25.2
-     - ``g_region[3].u_region.base_row_q[2]$_SDFFE_PP1P_/QN``
-     - ``g_region[3].u_region.u_sram.u_macro/addr_in[6]``
-     - 80.1
-     - 49.4 ``_057076_ (AO221x2_ASAP7_75t_L)``
-     - 0.9 ``_017055_``
-     - 50.0
-   * - SRAM paths
-     - +31.6
-     - ``g_region[3].u_region.base_row_q[2]$_SDFFE_PP1P_/QN``
-     - ``g_region[3].u_region.u_sram.u_macro/addr_in[2]``
-     - 80.1
-     - 50.1 ``_057056_ (AO221x1_ASAP7_75t_L)``
-     - 1.4 ``_017035_``
-     - 50.0
+   * - other
+     - +31.2
+     - ``g_region[3].u_region.retarget_position_q[7]$_DFF_P_/QN``
+     - ``g_region[3].u_region.retarget_quotient_q[7]$_DFF_P_/D``
+     - 87.5
+     - 86.3 ``_084865_ (FAx1_ASAP7_75t_L)``
+     - 0.3 ``_012206_``
+     - 23.1
+   * - other
+     - +34.1
+     - ``g_region[2].u_region.accumulator_q[6][9]$_SDFF_PP0_/QN``
+     - ``g_region[2].u_region.weighted_q[2][12]$_DFF_P_/D``
+     - 84.5
+     - 48.0 ``_059102_ (FAx1_ASAP7_75t_L)``
+     - 1.9 ``_000358_``
+     - 16.8
+   * - other
+     - +34.6
+     - ``g_region[2].u_region.accumulator_q[6][9]$_SDFF_PP0_/QN``
+     - ``g_region[2].u_region.weighted_q[2][13]$_DFF_P_/D``
+     - 84.5
+     - 48.0 ``_059102_ (FAx1_ASAP7_75t_L)``
+     - 1.9 ``_000358_``
+     - 16.5
+   * - other
+     - +36.1
+     - ``g_region[1].u_region.accumulator_q[2][9]$_SDFF_PP0_/QN``
+     - ``g_region[1].u_region.weighted_q[1][12]$_DFF_P_/D``
+     - 97.0
+     - 111.2 ``_071761_ (FAx1_ASAP7_75t_L)``
+     - 1.8 ``_000609_``
+     - 29.0
 
 .. list-table:: Root clock gate enables, func, SS
    :header-rows: 1
@@ -173,55 +171,55 @@ Worst setup slack, func at SS: +24.9 ps at ``g_region[3].u_region.u_sram.u_macro
      - Setup
      - Skew
    * - ``g_region[0].u_gate_region.u_icg``
-     - +458.4
+     - +454.1
      - ``u_input.enable_region_q[0]$_SDFF_PP1_/QN``
-     - 72.4
-     - 22.2 ``_057140_ (INVx1_ASAP7_75t_L)``
+     - 75.0
+     - 23.2 ``_057140_ (INVx1_ASAP7_75t_L)``
      - 0.3 ``_017119_``
-     - 46.1
-     - -205.5
+     - 46.4
+     - -205.9
    * - ``g_region[1].u_gate_region.u_icg``
-     - +452.2
+     - +451.9
      - ``u_input.enable_region_q[1]$_SDFF_PP1_/QN``
-     - 75.9
+     - 75.7
      - 24.0 ``_057139_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_006503_``
+     - 0.3 ``_017118_``
      - 46.6
-     - -205.6
+     - -206.0
    * - ``g_region[2].u_gate_region.u_icg``
-     - +470.9
+     - +467.6
      - ``u_input.enable_region_q[2]$_SDFF_PP1_/QN``
-     - 76.6
-     - 22.0 ``_057138_ (INVx1_ASAP7_75t_L)``
-     - 0.5 ``_006504_``
-     - 45.6
-     - -189.2
+     - 78.9
+     - 22.5 ``_057138_ (INVx1_ASAP7_75t_L)``
+     - 0.4 ``_006504_``
+     - 45.8
+     - -189.6
    * - ``g_region[3].u_gate_region.u_icg``
-     - +450.7
+     - +451.8
      - ``u_input.enable_region_q[3]$_SDFF_PP1_/QN``
      - 75.0
-     - 25.8 ``_057137_ (INVx1_ASAP7_75t_L)``
-     - 0.4 ``_017116_``
-     - 47.1
-     - -205.9
+     - 24.7 ``_057137_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_017116_``
+     - 46.8
+     - -206.3
    * - ``u_gate_lanes.u_icg``
-     - +532.5
+     - +529.9
      - ``u_input.enable_lanes_q$_SDFF_PP1_/QN``
-     - 70.2
-     - 15.5 ``_057228_ (INVx1_ASAP7_75t_L)``
+     - 71.9
+     - 15.9 ``_057228_ (INVx1_ASAP7_75t_L)``
      - 0.1 ``_007910_``
-     - 44.4
-     - -142.2
+     - 44.5
+     - -142.6
    * - ``u_gate_rls.u_icg``
-     - +489.0
+     - +487.8
      - ``u_input.enable_rls_q$_SDFF_PP1_/QN``
-     - 78.4
-     - 23.8 ``_057141_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_007896_``
+     - 78.9
+     - 23.9 ``_057141_ (INVx1_ASAP7_75t_L)``
+     - 0.5 ``_007896_``
      - 46.3
-     - -167.0
+     - -167.4
 
-Worst leaf clock gate enable, func at SS: +34.5 ps.
+Worst leaf clock gate enable, func at SS: +36.6 ps.
 
 .. list-table:: Leaf clock gate enables, func, SS
    :header-rows: 1
@@ -235,100 +233,100 @@ Worst leaf clock gate enable, func at SS: +34.5 ps.
      - Skew
    * - ``g_region[*].u_region.g_buffer[*].u_gate.u_icg``
      - 12
-     - +492.3
-     - ``g_region[1].u_region.g_buffer[2].u_gate.u_icg/ENA``
-     - ``g_region[1].u_region.read_slot_q[2]$_DFFE_PP_/QN``
-     - -99.0
+     - +496.4
+     - ``g_region[2].u_region.g_buffer[2].u_gate.u_icg/ENA``
+     - ``g_region[2].u_region.read_pending_q$_SDFF_PP0_/QN``
+     - -92.6
    * - ``g_region[*].u_region.g_coef[*].u_gate.u_icg``
      - 32
-     - +34.5
-     - ``g_region[2].u_region.g_coef[2].u_gate.u_icg/ENA``
-     - ``g_region[2].u_region.accumulator_q[2][9]$_SDFF_PP0_/QN``
-     - -58.3
+     - +36.6
+     - ``g_region[2].u_region.g_coef[6].u_gate.u_icg/ENA``
+     - ``g_region[2].u_region.accumulator_q[6][9]$_SDFF_PP0_/QN``
+     - -61.3
    * - ``g_region[*].u_region.g_queue[*].u_gate.u_icg``
      - 40
-     - +425.3
-     - ``g_region[0].u_region.g_queue[3].u_gate.u_icg/ENA``
+     - +410.5
+     - ``g_region[0].u_region.g_queue[0].u_gate.u_icg/ENA``
      - ``g_region[0].u_region.lane_valid_e10_q$_SDFF_PP0_/QN``
-     - -69.8
+     - -70.2
    * - ``g_region[*].u_region.u_gate_gather.u_icg``
      - 4
-     - +434.4
+     - +411.9
      - ``g_region[1].u_region.u_gate_gather.u_icg/ENA``
      - ``g_region[1].u_region.lane_valid_e10_q$_SDFF_PP0_/QN``
-     - -66.5
+     - -65.8
    * - ``g_region[*].u_region.u_gate_measure.u_icg``
      - 4
-     - +608.0
+     - +605.9
      - ``g_region[0].u_region.u_gate_measure.u_icg/ENA``
      - ``g_region[0].u_region.visit_e4_q$_SDFF_PP0_/QN``
-     - -53.7
+     - -54.3
    * - ``g_region[*].u_region.u_gate_retarget_position.u_icg``
      - 4
-     - +368.3
+     - +371.0
      - ``g_region[2].u_region.u_gate_retarget_position.u_icg/ENA``
-     - ``g_region[2].u_region.cfg_wdata_e2_q[8]$_DFFE_PP_/QN``
-     - -45.7
+     - ``g_region[2].u_region.cfg_wdata_e2_q[1]$_DFFE_PP_/QN``
+     - -44.4
    * - ``g_region[*].u_region.u_gate_retarget_quotient.u_icg``
      - 4
-     - +589.2
+     - +585.3
      - ``g_region[3].u_region.u_gate_retarget_quotient.u_icg/ENA``
      - ``g_region[3].u_region.retarget_q[0]$_SDFF_PP0_/QN``
-     - -47.3
+     - -47.5
    * - ``g_region[*].u_region.u_gate_weighted.u_icg``
      - 4
-     - +515.4
+     - +518.9
      - ``g_region[3].u_region.u_gate_weighted.u_icg/ENA``
      - ``g_region[3].u_region.visit_e3_q$_SDFF_PP0_/QN``
-     - -93.4
+     - -95.2
    * - ``u_ring.u_gate_write_group.u_icg``
      - 1
-     - +465.5
+     - +460.5
      - ``u_ring.u_gate_write_group.u_icg/ENA``
      - ``u_ring.cfg_valid_q$_SDFFE_PP0P_/QN``
-     - -70.9
+     - -72.1
    * - ``u_rls.g_delay[*].u_gate_delay.u_icg``
      - 4
-     - +283.4
+     - +292.4
      - ``u_rls.g_delay[0].u_gate_delay.u_icg/ENA``
-     - ``u_rls.pending_region_q[2]$_DFFE_PP_/QN``
+     - ``u_rls.pending_region_q[1]$_DFFE_PP_/QN``
      - -37.9
    * - ``u_rls.g_state[*].u_gate_state.u_icg``
      - 4
-     - +440.4
+     - +443.6
      - ``u_rls.g_state[1].u_gate_state.u_icg/ENA``
      - ``u_rls.visit_e8_q[1]$_SDFF_PP0_/QN``
-     - -72.9
+     - -72.5
    * - ``u_rls.u_gate_error.u_icg``
      - 1
-     - +452.0
+     - +453.3
      - ``u_rls.u_gate_error.u_icg/ENA``
      - ``u_rls.visit_e6_q[2]$_SDFF_PP0_/QN``
-     - -70.6
+     - -69.6
    * - ``u_rls.u_gate_limits.u_icg``
      - 1
-     - +596.1
+     - +598.9
      - ``u_rls.u_gate_limits.u_icg/ENA``
      - ``u_rls.boundary_e3_q$_SDFF_PP0_/QN``
-     - -67.0
+     - -66.7
    * - ``u_rls.u_gate_measure.u_icg``
      - 1
-     - +488.7
+     - +491.4
      - ``u_rls.u_gate_measure.u_icg/ENA``
      - ``g_region[3].u_region.measure_valid_q$_SDFF_PP0_/QN``
-     - -81.0
+     - -79.3
    * - ``u_rls.u_gate_setting.u_icg``
      - 1
-     - +412.9
+     - +415.9
      - ``u_rls.u_gate_setting.u_icg/ENA``
      - ``u_rls.address_e2_q[7]$_DFF_P_/QN``
-     - -65.2
+     - -65.3
    * - ``u_rls.u_gate_update.u_icg``
      - 1
-     - +561.5
+     - +547.1
      - ``u_rls.u_gate_update.u_icg/ENA``
      - ``u_rls.visit_e7_q[0]$_SDFF_PP0_/QN``
-     - -74.7
+     - -73.7
 
 .. list-table:: Equalizer and decision ports, func, SS (setup)
    :header-rows: 1
@@ -344,73 +342,73 @@ Worst leaf clock gate enable, func at SS: +34.5 ps.
    * - ``eq_sample``
      - rise
      - 375
-     - +206.8
+     - +221.7
      - ``eq_sample[12]``
      - ``u_input.sample_e0_q[12]$_DFFE_PP_/D``
-     - 157.4
+     - 143.0
    * - ``eq_sample``
      - fall
      - 375
-     - +192.9
+     - +210.8
      - ``eq_sample[12]``
      - ``u_input.sample_e0_q[12]$_DFFE_PP_/D``
-     - 178.7
+     - 161.5
    * - ``eq_valid``
      - rise
      - 375
-     - +117.4
+     - +141.6
      - ``eq_valid``
-     - ``u_input.sample_e0_q[49]$_DFFE_PP_/D``
-     - 247.9
+     - ``u_input.sample_e0_q[59]$_DFFE_PP_/D``
+     - 225.4
    * - ``eq_valid``
      - fall
      - 375
-     - +103.1
+     - +129.2
      - ``eq_valid``
-     - ``u_input.sample_e0_q[49]$_DFFE_PP_/D``
-     - 269.9
+     - ``u_input.sample_e0_q[59]$_DFFE_PP_/D``
+     - 245.5
    * - ``dec_decision``
      - rise
      - 425
-     - +192.6
-     - ``dec_decision[4]``
-     - ``u_output.dec_decision_q[4]$_SDFFE_PP0P_/QN``
-     - 148.8
+     - +202.1
+     - ``dec_decision[6]``
+     - ``u_output.dec_decision_q[6]$_SDFFE_PP0P_/QN``
+     - 141.0
    * - ``dec_decision``
      - fall
      - 425
-     - +196.9
-     - ``dec_decision[4]``
-     - ``u_output.dec_decision_q[4]$_SDFFE_PP0P_/QN``
-     - 144.6
+     - +206.3
+     - ``dec_decision[6]``
+     - ``u_output.dec_decision_q[6]$_SDFFE_PP0P_/QN``
+     - 136.8
    * - ``dec_sample``
      - rise
      - 425
-     - +193.3
-     - ``dec_sample[30]``
-     - ``u_output.dec_sample_q[30]$_SDFFE_PP0P_/QN``
-     - 148.1
+     - +196.3
+     - ``dec_sample[28]``
+     - ``u_output.dec_sample_q[28]$_SDFFE_PP0P_/QN``
+     - 146.8
    * - ``dec_sample``
      - fall
      - 425
-     - +197.4
-     - ``dec_sample[30]``
-     - ``u_output.dec_sample_q[30]$_SDFFE_PP0P_/QN``
-     - 144.0
+     - +200.9
+     - ``dec_sample[28]``
+     - ``u_output.dec_sample_q[28]$_SDFFE_PP0P_/QN``
+     - 142.2
    * - ``dec_valid``
      - rise
      - 425
-     - +221.8
+     - +213.9
      - ``dec_valid``
      - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 119.0
+     - 128.8
    * - ``dec_valid``
      - fall
      - 425
-     - +224.2
+     - +216.5
      - ``dec_valid``
      - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 116.6
+     - 126.2
 
 .. list-table:: Setup endpoints by class, func, SS, and at a clock 5% faster (793.3 ps)
    :header-rows: 1
@@ -424,54 +422,54 @@ Worst leaf clock gate enable, func at SS: +34.5 ps.
      - Worst endpoint
    * - region sums
      - 408
-     - 26
-     - +29.1
-     - -10.5
-     - ``g_region[1].u_region.region_sum_q[3][16]$_DFF_P_/D``
+     - 7
+     - +29.8
+     - -9.9
+     - ``g_region[0].u_region.region_sum_q[5][16]$_DFF_P_/D``
    * - LMS and ring writes
      - 1920
-     - 4
-     - +35.2
-     - -4.5
+     - 0
+     - +40.2
+     - +0.5
      - ``g_region[0].u_region.accumulator_q[4][17]$_SDFF_PP0_/D``
    * - lane sums and slicer
      - 1014
-     - 0
-     - +41.6
-     - +1.9
+     - 1
+     - +39.3
+     - -0.4
      - ``g_lane[1].u_lane.sum_q[17]$_DFF_P_/D``
    * - SRAM paths
      - 996
-     - 6
-     - +24.9
-     - -14.8
+     - 2
+     - +27.7
+     - -12.0
      - ``g_region[3].u_region.u_sram.u_macro/addr_in[4]``
    * - ports
      - 249
      - 0
-     - +103.1
-     - +63.4
-     - ``u_input.sample_e0_q[49]$_DFFE_PP_/D``
+     - +129.2
+     - +89.5
+     - ``u_input.sample_e0_q[59]$_DFFE_PP_/D``
    * - crossings and resets
-     - 3697
+     - 3715
      - 0
-     - +186.4
-     - +146.7
-     - ``g_region[2].u_region.visit_e3_q$_SDFF_PP0_/D``
+     - +166.6
+     - +127.0
+     - ``g_region[3].u_region.blank_q[1]$_SDFFE_PP0P_/D``
    * - clock gate enables
      - 124
-     - 3
-     - +34.5
-     - -5.2
-     - ``g_region[2].u_region.g_coef[2].u_gate.u_icg/ENA``
+     - 2
+     - +36.6
+     - -3.1
+     - ``g_region[2].u_region.g_coef[6].u_gate.u_icg/ENA``
    * - other
-     - 10355
-     - 12
-     - +33.4
-     - -6.3
-     - ``g_region[1].u_region.weighted_q[1][12]$_DFF_P_/D``
+     - 10337
+     - 7
+     - +31.2
+     - -8.4
+     - ``g_region[3].u_region.retarget_quotient_q[7]$_DFF_P_/D``
 
-Worst hold slack, func at FF: +8.4 ps at ``g_lane[2].u_lane.sum_q[11]$_DFF_P_/SI`` (crossings and resets).
+Worst hold slack, func at FF: +7.4 ps at ``g_region[2].u_region.u_sram.u_macro/wd_in[31]`` (SRAM paths).
 
 .. list-table:: Worst 10 hold endpoints, func, FF
    :header-rows: 1
@@ -485,86 +483,86 @@ Worst hold slack, func at FF: +8.4 ps at ``g_lane[2].u_lane.sum_q[11]$_DFF_P_/SI
      - Largest cell
      - Largest wire
      - Hold
-   * - crossings and resets
-     - +8.4
-     - ``u_core_reset.stage_q[1]$_DFF_P_/QN``
-     - ``g_lane[2].u_lane.sum_q[11]$_DFF_P_/SI``
-     - 35.4
-     - -
-     - 0.1 ``_006627_``
-     - 6.5
-   * - other
-     - +8.6
-     - ``g_region[2].u_region.g_queue[0].queue_q[5][2]$_DFF_P_/QN``
-     - ``g_region[2].u_region.g_queue[9].queue_q[4][0]$_DFF_P_/SI``
-     - 30.2
-     - -
-     - 0.1 ``_001521_``
-     - 7.0
-   * - other
-     - +8.8
-     - ``g_region[3].u_region.g_queue[4].queue_q[4][1]$_DFF_P_/QN``
-     - ``g_region[3].u_region.g_queue[9].queue_q[4][1]$_DFF_P_/SI``
-     - 29.9
-     - -
-     - 0.1 ``_001202_``
-     - 6.9
-   * - other
-     - +8.9
-     - ``g_region[2].u_region.g_queue[7].queue_q[4][1]$_DFF_P_/QN``
-     - ``g_region[2].u_region.g_queue[3].queue_q[4][1]$_DFF_P_/SI``
-     - 32.4
-     - -
-     - 0.1 ``_001532_``
-     - 6.8
-   * - other
-     - +9.3
-     - ``g_region[1].u_region.g_queue[2].queue_q[2][1]$_DFF_P_/QN``
-     - ``g_region[1].u_region.g_queue[8].queue_q[2][1]$_DFF_P_/SI``
-     - 30.5
-     - -
-     - 0.1 ``_001974_``
-     - 6.9
-   * - other
-     - +9.4
-     - ``g_region[3].u_region.g_queue[4].queue_q[7][1]$_DFF_P_/QN``
-     - ``g_region[3].u_region.accumulator_q[2][1]$_SDFF_PP0_/SI``
-     - 31.1
-     - -
-     - 0.1 ``_001082_``
+   * - lane sums and slicer
+     - +7.5
+     - ``g_region[2].u_region.region_sum_q[2][15]$_DFF_P_/QN``
+     - ``g_lane[2].u_lane.partial_q[49]$_DFF_P_/D``
+     - 33.9
+     - 7.3 ``_074279_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_004265_``
+     - 6.3
+   * - lane sums and slicer
+     - +8.3
+     - ``g_region[0].u_region.region_sum_q[0][16]$_DFF_P_/QN``
+     - ``g_lane[0].u_lane.partial_q[16]$_DFF_P_/D``
+     - 31.6
+     - 9.4 ``_074110_ (INVx1_ASAP7_75t_L)``
+     - 0.4 ``_036049_``
+     - 5.7
+   * - lane sums and slicer
+     - +8.3
+     - ``g_region[0].u_region.region_sum_q[2][3]$_DFF_P_/QN``
+     - ``g_lane[2].u_lane.partial_q[3]$_DFF_P_/D``
+     - 35.7
+     - 6.2 ``_074233_ (INVx1_ASAP7_75t_L)``
+     - 0.5 ``_004219_``
      - 6.4
+   * - lane sums and slicer
+     - +8.4
+     - ``g_region[0].u_region.region_sum_q[0][14]$_DFF_P_/QN``
+     - ``g_lane[0].u_lane.partial_q[14]$_DFF_P_/D``
+     - 33.5
+     - 7.6 ``_074108_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_036047_``
+     - 6.0
+   * - lane sums and slicer
+     - +8.4
+     - ``g_region[0].u_region.region_sum_q[0][15]$_DFF_P_/QN``
+     - ``g_lane[0].u_lane.partial_q[15]$_DFF_P_/D``
+     - 32.7
+     - 8.5 ``_074109_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_036048_``
+     - 5.9
+   * - lane sums and slicer
+     - +8.5
+     - ``g_region[3].u_region.region_sum_q[2][6]$_DFF_P_/QN``
+     - ``g_lane[2].u_lane.partial_q[57]$_DFF_P_/D``
+     - 33.5
+     - 7.9 ``_074287_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_004273_``
+     - 6.2
+   * - lane sums and slicer
+     - +8.6
+     - ``g_region[0].u_region.region_sum_q[2][4]$_DFF_P_/QN``
+     - ``g_lane[2].u_lane.partial_q[4]$_DFF_P_/D``
+     - 35.8
+     - 6.3 ``_074234_ (INVx1_ASAP7_75t_L)``
+     - 0.5 ``_004220_``
+     - 6.4
+   * - SRAM paths
+     - +7.4
+     - ``g_region[2].u_region.code_e10_q[1]$_DFFE_PP_/QN``
+     - ``g_region[2].u_region.u_sram.u_macro/wd_in[31]``
+     - 47.9
+     - 25.2 ``_051979_ (INVx1_ASAP7_75t_L)``
+     - 1.4 ``_011386_``
+     - 50.0
    * - other
-     - +9.4
-     - ``g_region[2].u_region.g_queue[3].queue_q[1][0]$_DFF_P_/QN``
-     - ``g_region[2].u_region.g_queue[5].queue_q[1][0]$_DFF_P_/SI``
-     - 32.2
+     - +9.0
+     - ``g_region[0].u_region.cfg_wdata_e2_q[5]$_DFFE_PP_/QN``
+     - ``g_region[0].u_region.window_history_q[1][23]$_DFF_P_/SI``
+     - 33.2
      - -
-     - 0.1 ``_001667_``
+     - 0.2 ``_002070_``
      - 6.7
    * - other
-     - +9.4
-     - ``g_region[2].u_region.accumulator_q[2][1]$_SDFF_PP0_/QN``
-     - ``g_region[2].u_region.accumulator_q[0][0]$_SDFF_PP0_/SI``
-     - 32.1
+     - +9.0
+     - ``g_region[2].u_region.retarget_quotient_q[3]$_DFF_P_/QN``
+     - ``u_input.sample_e1_q[10]$_DFFE_PP_/SI``
+     - 31.1
      - -
-     - 0.2 ``_000430_``
-     - 6.5
-   * - other
-     - +9.5
-     - ``g_region[2].u_region.g_queue[5].queue_q[5][1]$_DFF_P_/QN``
-     - ``g_region[2].u_region.g_queue[3].queue_q[5][1]$_DFF_P_/SI``
-     - 30.5
-     - -
-     - 0.1 ``_001500_``
-     - 7.0
-   * - other
-     - +9.5
-     - ``g_region[1].u_region.g_coef[2].coef_q[0]$_SDFF_PP0_/QN``
-     - ``g_region[1].u_region.weighted_q[0][5]$_DFF_P_/SI``
-     - 31.9
-     - -
-     - 0.5 ``_004944_``
-     - 6.1
+     - 0.3 ``_006426_``
+     - 6.0
 
 .. list-table:: Root clock gate enables, func, FF
    :header-rows: 1
@@ -579,55 +577,55 @@ Worst hold slack, func at FF: +8.4 ps at ``g_lane[2].u_lane.sum_q[11]$_DFF_P_/SI
      - Hold
      - Skew
    * - ``g_region[0].u_gate_region.u_icg``
-     - +139.7
+     - +141.4
      - ``u_input.enable_region_q[0]$_SDFF_PP1_/QN``
-     - 33.2
-     - 7.4 ``_057140_ (INVx1_ASAP7_75t_L)``
+     - 34.3
+     - 7.8 ``_057140_ (INVx1_ASAP7_75t_L)``
      - 0.2 ``_017119_``
-     - -10.4
-     - 86.7
-   * - ``g_region[1].u_gate_region.u_icg``
-     - +142.1
-     - ``u_input.enable_region_q[1]$_SDFF_PP1_/QN``
-     - 34.5
-     - 8.1 ``_057139_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_006503_``
-     - -10.6
+     - -10.5
      - 86.8
+   * - ``g_region[1].u_gate_region.u_icg``
+     - +142.4
+     - ``u_input.enable_region_q[1]$_SDFF_PP1_/QN``
+     - 34.6
+     - 8.1 ``_057139_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_017118_``
+     - -10.6
+     - 87.0
    * - ``g_region[2].u_gate_region.u_icg``
-     - +129.3
+     - +131.0
      - ``u_input.enable_region_q[2]$_SDFF_PP1_/QN``
-     - 33.3
-     - 8.8 ``_057138_ (INVx1_ASAP7_75t_L)``
-     - 0.4 ``_006504_``
+     - 34.5
+     - 9.1 ``_057138_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_006504_``
      - -9.5
-     - 75.5
+     - 75.7
    * - ``g_region[3].u_gate_region.u_icg``
-     - +143.1
+     - +142.7
      - ``u_input.enable_region_q[3]$_SDFF_PP1_/QN``
      - 34.3
-     - 8.8 ``_057137_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_017116_``
-     - -10.8
-     - 87.2
+     - 8.4 ``_057137_ (INVx1_ASAP7_75t_L)``
+     - 0.2 ``_017116_``
+     - -10.7
+     - 87.3
    * - ``u_gate_lanes.u_icg``
-     - +99.5
+     - +100.9
      - ``u_input.enable_lanes_q$_SDFF_PP1_/QN``
-     - 30.5
-     - 6.2 ``_057228_ (INVx1_ASAP7_75t_L)``
+     - 31.4
+     - 6.4 ``_057228_ (INVx1_ASAP7_75t_L)``
      - 0.1 ``_007910_``
      - -9.7
-     - 44.9
+     - 45.1
    * - ``u_gate_rls.u_icg``
-     - +124.1
+     - +124.9
      - ``u_input.enable_rls_q$_SDFF_PP1_/QN``
-     - 34.0
-     - 9.6 ``_057141_ (INVx1_ASAP7_75t_L)``
-     - 0.2 ``_007896_``
+     - 34.4
+     - 9.7 ``_057141_ (INVx1_ASAP7_75t_L)``
+     - 0.4 ``_007896_``
      - -10.1
-     - 61.7
+     - 62.0
 
-Worst leaf clock gate enable, func at FF: +53.1 ps.
+Worst leaf clock gate enable, func at FF: +54.8 ps.
 
 .. list-table:: Leaf clock gate enables, func, FF
    :header-rows: 1
@@ -641,100 +639,100 @@ Worst leaf clock gate enable, func at FF: +53.1 ps.
      - Skew
    * - ``g_region[*].u_region.g_buffer[*].u_gate.u_icg``
      - 12
-     - +93.6
+     - +95.6
      - ``g_region[3].u_region.g_buffer[0].u_gate.u_icg/ENA``
      - ``g_region[3].u_region.read_slot_q[0]$_DFFE_PP_/QN``
-     - 13.1
+     - 13.4
    * - ``g_region[*].u_region.g_coef[*].u_gate.u_icg``
      - 32
-     - +84.8
-     - ``g_region[1].u_region.g_coef[1].u_gate.u_icg/ENA``
-     - ``g_region[1].u_region.g_coef[1].triple_q[12]$_SDFF_PP0_/QN``
-     - -4.4
+     - +91.1
+     - ``g_region[1].u_region.g_coef[7].u_gate.u_icg/ENA``
+     - ``g_region[1].u_region.g_coef[7].triple_q[12]$_SDFF_PP0_/QN``
+     - -1.8
    * - ``g_region[*].u_region.g_queue[*].u_gate.u_icg``
      - 40
-     - +73.0
+     - +74.3
      - ``g_region[1].u_region.g_queue[9].u_gate.u_icg/ENA``
      - ``g_region[1].u_region.push_slot_q[9]$_SDFFE_PP0P_/QN``
      - 0.2
    * - ``g_region[*].u_region.u_gate_gather.u_icg``
      - 4
-     - +78.3
+     - +78.4
      - ``g_region[3].u_region.u_gate_gather.u_icg/ENA``
      - ``g_region[3].u_region.decided_odd_q$_SDFFE_PP0P_/QN``
-     - -4.0
+     - -3.9
    * - ``g_region[*].u_region.u_gate_measure.u_icg``
      - 4
-     - +53.1
+     - +54.8
      - ``g_region[3].u_region.u_gate_measure.u_icg/ENA``
      - ``g_region[3].u_region.visit_e4_q$_SDFF_PP0_/QN``
-     - -12.6
+     - -12.5
    * - ``g_region[*].u_region.u_gate_retarget_position.u_icg``
      - 4
-     - +85.0
+     - +95.4
      - ``g_region[1].u_region.u_gate_retarget_position.u_icg/ENA``
      - ``g_region[1].u_region.cfg_wdata_e2_q[10]$_DFFE_PP_/QN``
-     - -12.9
+     - -13.1
    * - ``g_region[*].u_region.u_gate_retarget_quotient.u_icg``
      - 4
-     - +61.4
-     - ``g_region[2].u_region.u_gate_retarget_quotient.u_icg/ENA``
-     - ``g_region[2].u_region.retarget_q[0]$_SDFF_PP0_/QN``
-     - -25.0
+     - +61.9
+     - ``g_region[1].u_region.u_gate_retarget_quotient.u_icg/ENA``
+     - ``g_region[1].u_region.retarget_q[1]$_SDFF_PP0_/QN``
+     - -17.8
    * - ``g_region[*].u_region.u_gate_weighted.u_icg``
      - 4
-     - +77.9
+     - +79.2
      - ``g_region[1].u_region.u_gate_weighted.u_icg/ENA``
      - ``g_region[1].u_region.visit_e3_q$_SDFF_PP0_/QN``
-     - 7.9
+     - 8.3
    * - ``u_ring.u_gate_write_group.u_icg``
      - 1
-     - +67.0
+     - +68.9
      - ``u_ring.u_gate_write_group.u_icg/ENA``
      - ``u_ring.gate_reset_q$_SDFF_PP1_/QN``
-     - 0.9
+     - 1.6
    * - ``u_rls.g_delay[*].u_gate_delay.u_icg``
      - 4
-     - +87.7
-     - ``u_rls.g_delay[1].u_gate_delay.u_icg/ENA``
-     - ``u_rls.late_write_q[1]$_SDFFE_PP0P_/QN``
-     - -21.3
+     - +87.8
+     - ``u_rls.g_delay[2].u_gate_delay.u_icg/ENA``
+     - ``u_rls.late_write_q[2]$_SDFFE_PP0P_/QN``
+     - -22.0
    * - ``u_rls.g_state[*].u_gate_state.u_icg``
      - 4
-     - +98.1
+     - +97.9
      - ``u_rls.g_state[2].u_gate_state.u_icg/ENA``
      - ``u_rls.gate_reset_q$_SDFF_PP1_/QN``
-     - -0.2
+     - -0.4
    * - ``u_rls.u_gate_error.u_icg``
      - 1
-     - +116.1
+     - +117.4
      - ``u_rls.u_gate_error.u_icg/ENA``
      - ``u_rls.visit_e6_q[1]$_SDFF_PP0_/QN``
-     - 1.0
+     - 0.7
    * - ``u_rls.u_gate_limits.u_icg``
      - 1
-     - +75.6
+     - +74.4
      - ``u_rls.u_gate_limits.u_icg/ENA``
      - ``u_rls.boundary_e3_q$_SDFF_PP0_/QN``
      - -1.2
    * - ``u_rls.u_gate_measure.u_icg``
      - 1
-     - +92.6
+     - +93.4
      - ``u_rls.u_gate_measure.u_icg/ENA``
      - ``g_region[0].u_region.measure_valid_q$_SDFF_PP0_/QN``
-     - 8.0
+     - 8.2
    * - ``u_rls.u_gate_setting.u_icg``
      - 1
-     - +90.4
+     - +91.2
      - ``u_rls.u_gate_setting.u_icg/ENA``
      - ``u_rls.write_e2_q$_SDFF_PP0_/QN``
-     - -1.8
+     - -1.9
    * - ``u_rls.u_gate_update.u_icg``
      - 1
-     - +83.9
+     - +83.7
      - ``u_rls.u_gate_update.u_icg/ENA``
-     - ``u_rls.visit_e7_q[0]$_SDFF_PP0_/QN``
-     - 5.7
+     - ``u_rls.visit_e7_q[3]$_SDFF_PP0_/QN``
+     - 5.2
 
 .. list-table:: Equalizer and decision ports, func, FF (hold)
    :header-rows: 1
@@ -750,75 +748,75 @@ Worst leaf clock gate enable, func at FF: +53.1 ps.
    * - ``eq_sample``
      - rise
      - 375
-     - +35.1
-     - ``eq_sample[45]``
-     - ``u_input.sample_e0_q[45]$_DFFE_PP_/D``
-     - 57.0
+     - +23.8
+     - ``eq_sample[38]``
+     - ``u_input.sample_e0_q[38]$_DFFE_PP_/D``
+     - 48.1
    * - ``eq_sample``
      - fall
      - 375
-     - +24.1
-     - ``eq_sample[45]``
-     - ``u_input.sample_e0_q[45]$_DFFE_PP_/D``
-     - 56.3
+     - +12.3
+     - ``eq_sample[38]``
+     - ``u_input.sample_e0_q[38]$_DFFE_PP_/D``
+     - 47.2
    * - ``eq_valid``
      - rise
      - 375
-     - +30.2
+     - +26.5
      - ``eq_valid``
-     - ``u_input.sample_e0_q[17]$_DFFE_PP_/D``
-     - 64.9
+     - ``u_input.sample_e0_q[34]$_DFFE_PP_/D``
+     - 62.0
    * - ``eq_valid``
      - fall
      - 375
-     - +36.0
+     - +33.0
      - ``eq_valid``
      - ``u_input.valid_e0_q$_SDFF_PP0_/D``
-     - 69.8
+     - 67.9
    * - ``dec_decision``
      - rise
      - 425
-     - +34.4
-     - ``dec_decision[3]``
-     - ``u_output.dec_decision_q[3]$_SDFFE_PP0P_/QN``
-     - 55.7
+     - +32.0
+     - ``dec_decision[0]``
+     - ``u_output.dec_decision_q[0]$_SDFFE_PP0P_/QN``
+     - 53.8
    * - ``dec_decision``
      - fall
      - 425
-     - +34.6
+     - +32.3
      - ``dec_decision[0]``
      - ``u_output.dec_decision_q[0]$_SDFFE_PP0P_/QN``
-     - 55.6
+     - 54.1
    * - ``dec_sample``
      - rise
+     - 425
+     - +31.3
+     - ``dec_sample[58]``
+     - ``u_output.dec_sample_q[58]$_SDFFE_PP0P_/QN``
+     - 53.7
+   * - ``dec_sample``
+     - fall
      - 425
      - +31.8
      - ``dec_sample[58]``
      - ``u_output.dec_sample_q[58]$_SDFFE_PP0P_/QN``
-     - 53.3
-   * - ``dec_sample``
-     - fall
-     - 425
-     - +32.2
-     - ``dec_sample[58]``
-     - ``u_output.dec_sample_q[58]$_SDFFE_PP0P_/QN``
-     - 53.8
+     - 54.1
    * - ``dec_valid``
      - rise
      - 425
-     - +31.2
+     - +34.7
      - ``dec_valid``
      - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 52.2
+     - 56.5
    * - ``dec_valid``
      - fall
      - 425
-     - +31.6
+     - +34.7
      - ``dec_valid``
      - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 52.6
+     - 56.4
 
-Worst setup slack, shift at SS: +227.1 ps at ``g_region[1].u_region.accumulator_q[5][14]$_SDFF_PP0_/D`` (crossings and resets).
+Worst setup slack, shift at SS: +196.8 ps at ``g_region[3].u_region.blank_q[1]$_SDFFE_PP0P_/D`` (crossings and resets).
 
 .. list-table:: Scan chains, shift, SS (setup)
    :header-rows: 1
@@ -832,60 +830,60 @@ Worst setup slack, shift at SS: +227.1 ps at ``g_region[1].u_region.accumulator_
      - To scan_out
    * - 0
      - 978
-     - ``g_region[2].u_region.gather_q[9]$_DFF_P_``
-     - +6779.7
-     - ``g_region[2].u_region.g_buffer[2].buffer_q[22]$_DFF_P_``
-     - +6767.3
+     - ``g_region[2].u_region.rows_written_q[3]$_SDFFE_PP0P_``
+     - +6786.2
+     - ``g_region[2].u_region.code_e10_q[1]$_DFFE_PP_``
+     - +6757.5
    * - 1
      - 978
      - ``g_region[2].u_region.g_buffer[0].buffer_q[2]$_DFF_P_``
-     - +6779.9
-     - ``g_region[2].u_region.window_history_q[4][17]$_DFF_P_``
-     - +6775.5
+     - +6801.7
+     - ``g_region[2].u_region.window_history_q[1][4]$_DFF_P_``
+     - +6772.2
    * - 2
      - 979
-     - ``g_region[2].u_region.window_history_q[5][17]$_DFF_P_``
-     - +6782.5
+     - ``g_region[2].u_region.window_history_q[3][4]$_DFF_P_``
+     - +6812.3
      - ``g_region[2].u_region.error_sign_e10_q[0]$_DFFE_PP_``
-     - +6753.2
+     - +6792.6
    * - 3
      - 978
      - ``g_region[2].u_region.g_queue[7].queue_q[7][0]$_DFF_P_``
-     - +6806.4
-     - ``g_region[2].u_region.g_queue[0].queue_q[4][0]$_DFF_P_``
-     - +6805.7
+     - +6806.6
+     - ``g_region[2].u_region.g_queue[3].queue_q[5][2]$_DFF_P_``
+     - +6801.2
    * - 4
      - 978
-     - ``g_region[2].u_region.g_queue[8].queue_q[4][1]$_DFF_P_``
-     - +6793.0
+     - ``g_region[2].u_region.g_queue[2].queue_q[5][3]$_DFF_P_``
+     - +6808.7
      - ``g_region[3].u_region.accumulator_q[6][16]$_SDFF_PP0_``
-     - +6761.7
+     - +6763.9
    * - 5
      - 979
-     - ``g_region[3].u_region.accumulator_q[7][0]$_SDFF_PP0_``
-     - +6803.8
-     - ``g_region[3].u_region.g_queue[7].queue_q[4][3]$_DFF_P_``
-     - +6780.9
+     - ``g_region[3].u_region.accumulator_q[7][1]$_SDFF_PP0_``
+     - +6792.8
+     - ``g_region[3].u_region.g_queue[3].queue_q[6][2]$_DFF_P_``
+     - +6785.7
    * - 6
      - 978
-     - ``g_region[3].u_region.g_queue[8].queue_q[6][2]$_DFF_P_``
-     - +6778.2
-     - ``g_region[3].u_region.g_queue[4].queue_q[5][0]$_DFF_P_``
-     - +6783.8
+     - ``g_region[3].u_region.g_queue[3].queue_q[4][3]$_DFF_P_``
+     - +6791.0
+     - ``g_region[3].u_region.g_queue[6].queue_q[5][0]$_DFF_P_``
+     - +6770.5
    * - 7
      - 979
-     - ``g_region[3].u_region.gather_q[1]$_DFF_P_``
-     - +6793.7
-     - ``g_region[3].u_region.reliability_e10_q[16]$_DFFE_PP_``
-     - +6762.2
+     - ``g_region[3].u_region.push_slot_q[4]$_SDFFE_PP0P_``
+     - +6821.4
+     - ``g_region[3].u_region.g_buffer[1].buffer_q[8]$_DFF_P_``
+     - +6751.6
    * - 8
      - 96
-     - ``u_ring.fetch_data_q[15]$_DFFE_PP_``
-     - +6791.8
-     - ``u_ring.fetch_data_q[6]$_DFFE_PP_``
-     - +6774.2
+     - ``u_ring.fetch_data_q[8]$_DFFE_PP_``
+     - +6791.9
+     - ``u_ring.request_wdata_q[1]$_DFFE_PP_``
+     - +6781.5
 
-Worst hold slack, shift at FF: +8.4 ps at ``g_lane[2].u_lane.sum_q[11]$_DFF_P_/SI`` (crossings and resets).
+Worst hold slack, shift at FF: +7.4 ps at ``g_region[2].u_region.u_sram.u_macro/wd_in[31]`` (SRAM paths).
 
 .. list-table:: Scan chains, shift, FF (hold)
    :header-rows: 1
@@ -899,55 +897,56 @@ Worst hold slack, shift at FF: +8.4 ps at ``g_lane[2].u_lane.sum_q[11]$_DFF_P_/S
      - To scan_out
    * - 0
      - 978
-     - ``g_region[2].u_region.gather_q[9]$_DFF_P_``
-     - +23.4
-     - ``g_region[2].u_region.g_buffer[2].buffer_q[22]$_DFF_P_``
-     - +51.4
+     - ``g_region[2].u_region.rows_written_q[3]$_SDFFE_PP0P_``
+     - +18.5
+     - ``g_region[2].u_region.code_e10_q[1]$_DFFE_PP_``
+     - +59.3
    * - 1
      - 978
      - ``g_region[2].u_region.g_buffer[0].buffer_q[2]$_DFF_P_``
-     - +24.5
-     - ``g_region[2].u_region.window_history_q[4][17]$_DFF_P_``
-     - +48.0
+     - +14.6
+     - ``g_region[2].u_region.window_history_q[1][4]$_DFF_P_``
+     - +49.9
    * - 2
      - 979
-     - ``g_region[2].u_region.window_history_q[5][17]$_DFF_P_``
-     - +24.3
+     - ``g_region[2].u_region.window_history_q[3][4]$_DFF_P_``
+     - +10.1
      - ``g_region[2].u_region.error_sign_e10_q[0]$_DFFE_PP_``
-     - +56.3
+     - +41.3
    * - 3
      - 978
      - ``g_region[2].u_region.g_queue[7].queue_q[7][0]$_DFF_P_``
-     - +11.6
-     - ``g_region[2].u_region.g_queue[0].queue_q[4][0]$_DFF_P_``
-     - +33.1
+     - +10.7
+     - ``g_region[2].u_region.g_queue[3].queue_q[5][2]$_DFF_P_``
+     - +36.0
    * - 4
      - 978
-     - ``g_region[2].u_region.g_queue[8].queue_q[4][1]$_DFF_P_``
-     - +18.7
+     - ``g_region[2].u_region.g_queue[2].queue_q[5][3]$_DFF_P_``
+     - +10.2
      - ``g_region[3].u_region.accumulator_q[6][16]$_SDFF_PP0_``
-     - +58.0
+     - +51.3
    * - 5
      - 979
-     - ``g_region[3].u_region.accumulator_q[7][0]$_SDFF_PP0_``
-     - +10.4
-     - ``g_region[3].u_region.g_queue[7].queue_q[4][3]$_DFF_P_``
-     - +51.2
+     - ``g_region[3].u_region.accumulator_q[7][1]$_SDFF_PP0_``
+     - +14.2
+     - ``g_region[3].u_region.g_queue[3].queue_q[6][2]$_DFF_P_``
+     - +44.0
    * - 6
      - 978
-     - ``g_region[3].u_region.g_queue[8].queue_q[6][2]$_DFF_P_``
-     - +20.2
-     - ``g_region[3].u_region.g_queue[4].queue_q[5][0]$_DFF_P_``
-     - +49.2
+     - ``g_region[3].u_region.g_queue[3].queue_q[4][3]$_DFF_P_``
+     - +12.8
+     - ``g_region[3].u_region.g_queue[6].queue_q[5][0]$_DFF_P_``
+     - +50.5
    * - 7
      - 979
-     - ``g_region[3].u_region.gather_q[1]$_DFF_P_``
-     - +20.7
-     - ``g_region[3].u_region.reliability_e10_q[16]$_DFFE_PP_``
-     - +61.2
+     - ``g_region[3].u_region.push_slot_q[4]$_SDFFE_PP0P_``
+     - +9.0
+     - ``g_region[3].u_region.g_buffer[1].buffer_q[8]$_DFF_P_``
+     - +58.4
    * - 8
      - 96
-     - ``u_ring.fetch_data_q[15]$_DFFE_PP_``
-     - +40.5
-     - ``u_ring.fetch_data_q[6]$_DFFE_PP_``
-     - +79.3
+     - ``u_ring.fetch_data_q[8]$_DFFE_PP_``
+     - +39.9
+     - ``u_ring.request_wdata_q[1]$_DFFE_PP_``
+     - +74.2
+
