@@ -254,7 +254,11 @@ set cap_margin 10
 # lost up to 10.2 ps to extraction (runs/hold_scan.rst), so the margin
 # between registers stays at 10 ps.
 set hold_margin 10                    ;# ps at the fast corner, between registers
-set port_hold_margin 10               ;# ps at the fast corner, at the input ports; see pad_port_hold
+# Release 1.3's repair also padded the ends that met its margin, and held the
+# input ports about 10 ps over it. Without that padding the four-copy trial's
+# hold fell from +9.5 to +0.5 ps at eq and to -2.5 ps at scan_in in dfe
+# (runs/hold_scan.rst), so the ports are asked for that much explicitly.
+set port_hold_margin 20               ;# ps at the fast corner, at the input ports; see pad_port_hold
 set eq_hold_lead 0                    ;# ps, see pad_port_hold
 set clock_root_loads 4                ;# cells on a clock pin once the tree is built
 set scan_run_band 10.8                ;# um, bands in which the runs of a chain are ordered
