@@ -4,55 +4,55 @@ dfe,bench_full_end_ns,2586.8
 dfe,bench_full_start_ns,827.1
 dfe,bench_idle_end_ns,5531.2
 dfe,bench_idle_start_ns,2708.2
-dfe,cell_area_um2,7813.03
+dfe,cell_area_um2,7613.33
 dfe,core_area_um2,14647.7
 dfe,die_area_um2,15734.7
 dfe,die_aspect,1.49474
 dfe,excepted_endpoints,9852
 dfe,exceptions,18
-dfe,hold_slack_ns,0.008687
+dfe,hold_slack_ns,0.005624
 dfe,max_delays_ns,10.941
 dfe,period_ns,0.941
-dfe,power_mw,26.9465
-dfe,setup_slack_ns,0.046477
+dfe,power_mw,26.8296
+dfe,setup_slack_ns,0.038453
 dfe,synth_cells,43129
 dfe,timed_endpoints,32662
-dfe,wire_length_um,287967
+dfe,wire_length_um,295843
 dfe6,bench_decision_rate_mbd,5626.1
 dfe6,bench_full_end_ns,2586.8
 dfe6,bench_full_start_ns,827.1
 dfe6,bench_idle_end_ns,5531.2
 dfe6,bench_idle_start_ns,2708.2
-dfe6,cell_area_um2,11513.4
+dfe6,cell_area_um2,11146.7
 dfe6,core_area_um2,21601.5
 dfe6,die_area_um2,22917.7
 dfe6,die_aspect,1.49869
 dfe6,excepted_endpoints,14212
 dfe6,exceptions,18
-dfe6,hold_slack_ns,0.007906
+dfe6,hold_slack_ns,0.006732
 dfe6,max_delays_ns,10.941
 dfe6,period_ns,0.941
-dfe6,power_mw,39.6727
-dfe6,setup_slack_ns,0.046086
+dfe6,power_mw,39.4897
+dfe6,setup_slack_ns,0.038737
 dfe6,synth_cells,63430
 dfe6,timed_endpoints,46466
-dfe6,wire_length_um,437328
+dfe6,wire_length_um,453863
 dfe_1200,bench_decision_rate_mbd,6355.5
 dfe_1200,bench_full_end_ns,2381.5
 dfe_1200,bench_full_start_ns,823.8
 dfe_1200,bench_idle_end_ns,4988
 dfe_1200,bench_idle_start_ns,2489
-dfe_1200,cell_area_um2,8247.26
+dfe_1200,cell_area_um2,8058.37
 dfe_1200,core_area_um2,14647.7
 dfe_1200,die_area_um2,15734.7
 dfe_1200,die_aspect,1.49474
 dfe_1200,excepted_endpoints,9852
 dfe_1200,exceptions,18
-dfe_1200,hold_slack_ns,0.008354
+dfe_1200,hold_slack_ns,0.006988
 dfe_1200,max_delays_ns,10.833
 dfe_1200,period_ns,0.833
-dfe_1200,power_mw,29.0465
-dfe_1200,setup_slack_ns,0.035253
+dfe_1200,power_mw,28.9277
+dfe_1200,setup_slack_ns,0.029139
 dfe_1200,synth_cells,44990
 dfe_1200,timed_endpoints,32662
-dfe_1200,wire_length_um,296523
+dfe_1200,wire_length_um,304882
