@@ -613,3 +613,37 @@ idle power check, with 25 um bumps at a 50 um pitch.
      - 0.43%, 0.59% (0.49%, 0.68%)
      - 0.52%, 0.68% (0.56%, 0.79%)
      - 0.63%, 0.75% (0.72%, 0.86%)
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 restitched the chains after the tree and repaired hold only at
+the ends that miss the margin (``hold_scan.rst``), which removed 2,762,
+2,730 and 4,472 hold buffers. The leaf gates and the tree are those of
+release 1.3. The figures below are from ``make check-idle-power`` and ``make
+power-breakdown`` on layouts 17, 1200-8 and dfe6-12 in the working copy,
+whose final DEFs are those of the release clone.
+
+.. list-table:: Release 1.4 against release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - ``dfe``
+     - ``dfe_1200``
+     - ``dfe6``
+   * - Standard cells at full load, TT
+     - 23.635 mW (23.948)
+     - 28.132 mW (28.437)
+     - 33.867 mW (34.438)
+   * - Sequential, combinational, clock tree
+     - 8.724, 11.618, 3.293 mW
+     - 9.981, 14.349, 3.802 mW
+     - 12.002, 17.175, 4.690 mW
+   * - Scan paths (cells that reach only SI, SE or scan_out)
+     - 0.027 mW (0.307)
+     - 0.040 mW (0.323)
+     - 0.035 mW (0.526)
+   * - Standard cells in idle, against full load
+     - 0.637 mW, 2.7%
+     - 0.705 mW, 2.5%
+     - 0.658 mW, 1.9%

@@ -191,6 +191,195 @@ that the run did not give.
      - 0
      - 0
      - 63.7%
+   * - layout 11
+     - four regions, leaf clock gates; leaf gate clocks one level higher
+     - global route, stopped
+     - +16.6
+     - 0
+     - +9.6
+     - 1
+     - -
+     - -
+   * - layout 12
+     - four regions, leaf clock gates; chains restitched after the tree
+     - final
+     - +28.7
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 62.5%
+   * - layout 13
+     - as 12, hold margin 4 ps
+     - global route, stopped
+     - +18.4
+     - 0
+     - +8.5
+     - 1
+     - -
+     - -
+   * - layout 14
+     - as 12, hold margin 4 ps, ends that miss it only
+     - final, hold missed
+     - +23.1
+     - 0
+     - -1.4
+     - 0
+     - 0
+     - 62.0%
+   * - layout 15
+     - as 12, hold margin 10 ps, ends that miss it only
+     - final
+     - +34.6
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 62.1%
+   * - layout 16
+     - as 15, hold buffers padded
+     - global route, stopped
+     - +15.3
+     - 0
+     - +9.9
+     - 1
+     - -
+     - -
+   * - layout 17
+     - as 16, congested gcells spread
+     - final, sign-off passed, PHY trial missed hold at scan_in by 2.5 ps
+     - +29.3
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 62.1%
+   * - layout 1200-4
+     - four regions at 833 ps; chains restitched after the tree
+     - final
+     - +23.5
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 65.5%
+   * - layout 1200-5
+     - as 1200-4, hold margin 4 ps
+     - global route, stopped
+     - +17.6
+     - 0
+     - +8.9
+     - 1
+     - -
+     - -
+   * - layout 1200-6
+     - as 1200-4, hold margin 4 ps, ends that miss it only
+     - final, hold at 0.0
+     - +27.9
+     - 0
+     - 0.0
+     - 0
+     - 0
+     - 65.2%
+   * - layout 1200-7
+     - as 1200-4, hold margin 10 ps, ends that miss it only
+     - global route, stopped
+     - +17.0
+     - 0
+     - +9.0
+     - 1
+     - -
+     - -
+   * - layout 1200-8
+     - as 1200-7, hold buffers padded (congested gcells spread, none found)
+     - final, sign-off passed, PHY trial missed hold at eq and scan_in by up to 0.4 ps
+     - +27.7
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 65.3%
+   * - layout dfe6-7
+     - six regions; chains restitched after the tree
+     - final
+     - +23.1
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 62.3%
+   * - layout dfe6-8
+     - as dfe6-7, hold margin 4 ps
+     - final
+     - +26.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 62.3%
+   * - layout dfe6-9
+     - as dfe6-7, hold margin 4 ps, ends that miss it only
+     - final
+     - +30.9
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 61.9%
+   * - layout dfe6-10
+     - as dfe6-7, hold margin 10 ps, ends that miss it only
+     - final
+     - +30.8
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 61.9%
+   * - layout dfe6-11
+     - as dfe6-10, hold buffers padded (congested gcells spread, none found)
+     - final, sign-off's equivalence failed (ring chain's end)
+     - +24.9
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 61.9%
+   * - layout dfe6-12
+     - as dfe6-11, ring chain's end joined through its own buffers only
+     - final, equivalence proved, replaced by dfe6-13 before its sign-off ended
+     - +24.9
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 61.9%
+   * - layout 18
+     - as 17, input ports held 10 ps over the margin
+     - final, release 1.4 sign-off of ``dfe``
+     - +25.7
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 62.1%
+   * - layout 1200-9
+     - as 1200-8, input ports held 10 ps over the margin
+     - final, release 1.4 sign-off of ``dfe_1200``
+     - +22.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 65.2%
+   * - layout dfe6-13
+     - as dfe6-12, input ports held 10 ps over the margin
+     - final, release 1.4 sign-off of ``dfe6``
+     - +29.3
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 62.0%
 
 Layouts 1 to 3 are described in the record of the global route congestion
 beside the lane slices, layouts 4 to 6 in that of the layout sign-off, and
@@ -233,3 +422,19 @@ four-copy trial missed hold at the eq pins by 3.1 ps, so the derivative's
 flow pads its eq inputs for 15 ps more hold, which gave layout dfe6-6.
 Layouts 10 and 1200-3 came out of that flow change with their DEF and GDS
 unchanged.
+
+Layouts 11 to 18, 1200-4 to 1200-9 and dfe6-7 to dfe6-13 are the cures of
+release 1.4 for the hold buffers that the leaf gates brought
+(``hold_scan.rst``), each from the release 1.3 placement of its macro. The
+final layouts 18, 1200-9 and dfe6-13 have 1,330, 1,410 and 2,011 hold
+buffers, against 4,003, 4,046 and 6,396 in release 1.3. Layouts 17 and
+1200-8 passed sign-off, but their four-copy trials missed hold at the input
+pins, which now keep 10 ps more hold than the registers. In layouts dfe6-7
+to dfe6-11 the restitch joined the end of the ring chain to ``scan_out[8]``
+through a functional inverter and rewired it, which sign-off's equivalence
+check found on dfe6-11 (``request_addr_q[3]`` and ``cfg_addr_q[3]``); their
+hold and timing figures stand, but they are not equivalent to the RTL. Two more runs of
+layouts 13 and 1200-5 with three times the congestion iterations at the
+judgement route stopped with the same one track of overflow and are not
+tabled. Figures of the stopped runs are estimates on global routes, those of
+the final ones come from the extracted layout.

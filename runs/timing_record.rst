@@ -2,8 +2,8 @@ Timing record of the signed-off layout
 ======================================
 
 Sign-off gives the worst slack of the block but not the paths behind it.
-This record names them for layout 17 of the runs table, the layout of release
-1.4, with the chains restitched after the tree (commit 4b036b3): the worst setup and hold
+This record names them for layout 18 of the runs table, the layout of release
+1.4, with the chains restitched after the tree (commit 6968651): the worst setup and hold
 endpoints by class, the enables of the root and the leaf clock gates, the
 paths of the equalizer and decision ports, and the ends of the nine scan
 chains. ``make
@@ -32,31 +32,32 @@ same layout (``runs/release.rst``).
      - Sign-off (release 1.4)
      - Difference
    * - Setup, func at SS
-     - +29.3 ps
-     - +39.4 ps
-     - 10.1 ps
+     - +25.7 ps
+     - +38.5 ps
+     - 12.8 ps
    * - Setup, shift at SS
-     - +220.9 ps
-     - +236.3 ps
-     - 15.4 ps
+     - +227.4 ps
+     - +240.8 ps
+     - 13.4 ps
    * - Hold, func and shift at FF
-     - +7.7 ps
-     - +7.2 ps
-     - 0.5 ps
+     - +4.9 ps
+     - +5.6 ps
+     - 0.7 ps
 
-Both name bit 16 of a region sum in func (``region_sum_q[2][16]`` of
-region 1) and ``core_rst_n`` into ``g_region[1].u_region.accumulator_q[7][0]``
-in shift. In hold this record names ``scan_in[7]`` into the first register
-of chain 7 (+7.7 ps), and sign-off a region sum into lane 1's partial sum
-(``region_sum_q[1][5]`` of region 0 to ``partial_q[5]``, +7.2 ps), a path
-that crosses from a region tile to the lanes. Our setup figures are the
-lower ones, as in every earlier release, and our hold figure is the higher
-one by 0.5 ps, against 0.1 ps in release 1.3. We take both differences to
-come from sign-off's own extraction, which we did not examine.
+In func this record names an LMS accumulator of region 1
+(``accumulator_q[1][8]``, +25.7 ps) and sign-off one of region 2
+(``accumulator_q[7][11]`` from the ring write data copy, +38.5 ps). Both
+name ``core_rst_n`` into ``g_region[1].u_region.accumulator_q[7][0]`` in
+shift, and the scan link from region 0's read data into the tracker's delay
+copy ``u_rls.g_delay[3].delay_copy_q[4]`` in hold, a link between the
+region tile's free branch and the tracker's. Our setup figures are the
+lower ones, as in every earlier release, and our hold figure too this time.
+We take the differences to come from sign-off's own extraction, which we
+did not examine.
 
-The six root gates have +562.5 ps or more at SS, as in release 1.3, and the
-118 leaf gates +43.4 ps or more at SS (+47.7 ps in release 1.3) and +57.6 ps
-or more at FF, the worst being the tap-copy compare of ``g_coef[*]``, whose
+The six root gates have +566.5 ps or more at SS (+562.5 ps in release 1.3),
+and the 118 leaf gates +40.8 ps or more at SS (+47.7 ps) and +57.3 ps or
+more at FF, the worst being the tap-copy compare of ``g_coef[*]``, whose
 enable is computed from the accumulator in the same cycle. The tree is the
 builder's as before, so the enables moved only with the repair around them.
 
@@ -413,10 +414,10 @@ stayed at 9,852 for both grades of ``dfe``.
 Excerpt
 -------
 
-Layout build/flow/6_final.odb, written 2026-12-24 04:22 UTC, with build/flow/6_final.spef.
-Layout of commit 4b036b3: the stamps of every synthesis and layout stage hold its files (checked at 4b036b3).
+Layout build/flow/6_final.odb, written 2026-12-24 05:03 UTC, with build/flow/6_final.spef.
+Layout of commit 6968651: the stamps of every synthesis and layout stage hold its files (checked at 6968651).
 
-Worst setup slack, func at SS: +29.3 ps at ``g_region[1].u_region.region_sum_q[2][16]$_DFF_P_/D`` (region sums).
+Worst setup slack, func at SS: +25.7 ps at ``g_region[1].u_region.accumulator_q[1][8]$_SDFF_PP0_/D`` (LMS and ring writes).
 
 .. list-table:: Worst 10 setup endpoints, func, SS
    :header-rows: 1
@@ -430,86 +431,86 @@ Worst setup slack, func at SS: +29.3 ps at ``g_region[1].u_region.region_sum_q[2
      - Largest cell
      - Largest wire
      - Setup
-   * - region sums
-     - +29.3
-     - ``g_region[1].u_region.g_coef[0].triple_q[2]$_SDFF_PP0_/QN``
-     - ``g_region[1].u_region.region_sum_q[2][16]$_DFF_P_/D``
-     - 93.4
-     - 66.2 ``_70570_ (AO331x2_ASAP7_75t_L)``
-     - 2.4 ``_33890_``
-     - 23.8
-   * - region sums
-     - +31.0
-     - ``g_region[2].u_region.plus_three_q[7]$_DFF_P_/QN``
-     - ``g_region[2].u_region.region_sum_q[3][13]$_DFF_P_/D``
-     - 95.4
-     - 91.6 ``_72939_ (FAx1_ASAP7_75t_L)``
-     - 4.3 ``net1039``
-     - 26.8
    * - LMS and ring writes
-     - +31.1
-     - ``g_region[3].u_region.cfg_addr_e2_q[5]$_SDFF_PP0_/QN``
-     - ``g_region[3].u_region.accumulator_q[3][16]$_SDFF_PP0_/D``
-     - 67.8
-     - 71.7 ``_54572_ (AO332x1_ASAP7_75t_L)``
-     - 5.3 ``_09638_``
+     - +25.7
+     - ``g_region[1].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
+     - ``g_region[1].u_region.accumulator_q[1][8]$_SDFF_PP0_/D``
+     - 68.1
+     - 67.0 ``_57592_ (AND2x2_ASAP7_75t_L)``
+     - 2.7 ``_18780_``
+     - 25.1
+   * - LMS and ring writes
+     - +27.7
+     - ``g_region[1].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
+     - ``g_region[1].u_region.accumulator_q[1][14]$_SDFF_PP0_/D``
+     - 68.1
+     - 67.0 ``_57592_ (AND2x2_ASAP7_75t_L)``
+     - 2.7 ``_18780_``
+     - 26.0
+   * - LMS and ring writes
+     - +27.9
+     - ``g_region[1].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
+     - ``g_region[1].u_region.accumulator_q[1][10]$_SDFF_PP0_/D``
+     - 68.1
+     - 67.0 ``_57592_ (AND2x2_ASAP7_75t_L)``
+     - 2.7 ``_18780_``
+     - 24.8
+   * - LMS and ring writes
+     - +28.5
+     - ``g_region[1].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
+     - ``g_region[1].u_region.accumulator_q[1][13]$_SDFF_PP0_/D``
+     - 68.1
+     - 67.0 ``_57592_ (AND2x2_ASAP7_75t_L)``
+     - 2.7 ``_18780_``
+     - 25.8
+   * - LMS and ring writes
+     - +28.7
+     - ``g_region[1].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
+     - ``g_region[1].u_region.accumulator_q[1][12]$_SDFF_PP0_/D``
+     - 68.1
+     - 67.0 ``_57592_ (AND2x2_ASAP7_75t_L)``
+     - 2.7 ``_18780_``
+     - 25.7
+   * - LMS and ring writes
+     - +29.5
+     - ``g_region[1].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
+     - ``g_region[1].u_region.accumulator_q[1][15]$_SDFF_PP0_/D``
+     - 68.1
+     - 67.0 ``_57592_ (AND2x2_ASAP7_75t_L)``
+     - 2.7 ``_18780_``
+     - 16.7
+   * - LMS and ring writes
+     - +30.5
+     - ``g_region[1].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
+     - ``g_region[1].u_region.accumulator_q[1][11]$_SDFF_PP0_/D``
+     - 68.1
+     - 67.0 ``_57592_ (AND2x2_ASAP7_75t_L)``
+     - 2.7 ``_18780_``
+     - 25.3
+   * - LMS and ring writes
+     - +30.7
+     - ``g_region[1].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
+     - ``g_region[1].u_region.accumulator_q[1][18]$_SDFF_PP0_/D``
+     - 68.1
+     - 67.0 ``_57592_ (AND2x2_ASAP7_75t_L)``
+     - 2.7 ``_18780_``
      - 24.6
    * - LMS and ring writes
-     - +31.7
-     - ``g_region[3].u_region.cfg_addr_e2_q[5]$_SDFF_PP0_/QN``
-     - ``g_region[3].u_region.accumulator_q[3][1]$_SDFF_PP0_/D``
-     - 67.8
-     - 71.7 ``_54572_ (AO332x1_ASAP7_75t_L)``
-     - 5.3 ``_09638_``
-     - 23.8
+     - +30.7
+     - ``g_region[1].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
+     - ``g_region[1].u_region.accumulator_q[1][16]$_SDFF_PP0_/D``
+     - 68.1
+     - 67.0 ``_57592_ (AND2x2_ASAP7_75t_L)``
+     - 2.7 ``_18780_``
+     - 25.2
    * - LMS and ring writes
-     - +31.9
-     - ``g_region[3].u_region.cfg_addr_e2_q[5]$_SDFF_PP0_/QN``
-     - ``g_region[3].u_region.accumulator_q[3][0]$_SDFF_PP0_/D``
-     - 67.8
-     - 71.7 ``_54572_ (AO332x1_ASAP7_75t_L)``
-     - 5.3 ``_09638_``
-     - 23.8
-   * - LMS and ring writes
-     - +32.1
-     - ``g_region[2].u_region.cfg_addr_e2_q[7]$_SDFF_PP0_/QN``
-     - ``g_region[2].u_region.accumulator_q[5][9]$_SDFF_PP0_/D``
-     - 67.4
-     - 66.1 ``_55187_ (AND2x2_ASAP7_75t_L)``
-     - 2.7 ``_16163_``
-     - 23.5
-   * - LMS and ring writes
-     - +32.2
-     - ``g_region[2].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
-     - ``g_region[2].u_region.accumulator_q[2][13]$_SDFF_PP0_/D``
-     - 67.4
-     - 64.6 ``_55941_ (INVx2_ASAP7_75t_L)``
-     - 2.6 ``_16978_``
-     - 15.4
-   * - LMS and ring writes
-     - +32.3
-     - ``g_region[3].u_region.cfg_addr_e2_q[5]$_SDFF_PP0_/QN``
-     - ``g_region[3].u_region.accumulator_q[3][7]$_SDFF_PP0_/D``
-     - 67.8
-     - 71.7 ``_54572_ (AO332x1_ASAP7_75t_L)``
-     - 5.3 ``_09638_``
-     - 23.8
-   * - LMS and ring writes
-     - +32.6
-     - ``g_region[3].u_region.cfg_addr_e2_q[5]$_SDFF_PP0_/QN``
-     - ``g_region[3].u_region.accumulator_q[3][15]$_SDFF_PP0_/D``
-     - 67.8
-     - 71.7 ``_54572_ (AO332x1_ASAP7_75t_L)``
-     - 5.3 ``_09638_``
-     - 24.3
-   * - LMS and ring writes
-     - +32.7
-     - ``g_region[2].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
-     - ``g_region[2].u_region.accumulator_q[2][7]$_SDFF_PP0_/D``
-     - 67.4
-     - 64.6 ``_55941_ (INVx2_ASAP7_75t_L)``
-     - 2.6 ``_16978_``
-     - 15.9
+     - +30.9
+     - ``g_region[1].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
+     - ``g_region[1].u_region.accumulator_q[1][17]$_SDFF_PP0_/D``
+     - 68.1
+     - 67.0 ``_57592_ (AND2x2_ASAP7_75t_L)``
+     - 2.7 ``_18780_``
+     - 24.1
 
 .. list-table:: Root clock gate enables, func, SS
    :header-rows: 1
@@ -524,55 +525,55 @@ Worst setup slack, func at SS: +29.3 ps at ``g_region[1].u_region.region_sum_q[2
      - Setup
      - Skew
    * - ``g_region[0].u_gate_region.u_icg``
-     - +578.9
+     - +578.4
      - ``u_input.enable_region_q[0]$_SDFF_PP1_/QN``
-     - 74.3
-     - 23.9 ``_49532_ (INVx1_ASAP7_75t_L)``
+     - 74.2
+     - 24.7 ``_49532_ (INVx1_ASAP7_75t_L)``
      - 0.4 ``_10013_``
-     - 46.3
-     - -189.0
+     - 46.6
+     - -188.5
    * - ``g_region[1].u_gate_region.u_icg``
-     - +562.5
+     - +566.5
      - ``u_input.enable_region_q[1]$_SDFF_PP1_/QN``
-     - 79.1
-     - 19.9 ``_49531_ (INVx1_ASAP7_75t_L)``
+     - 76.7
+     - 19.2 ``_49531_ (INVx1_ASAP7_75t_L)``
      - 0.4 ``_06503_``
-     - 45.3
-     - -205.6
+     - 45.1
+     - -205.0
    * - ``g_region[2].u_gate_region.u_icg``
-     - +577.0
+     - +581.0
      - ``u_input.enable_region_q[2]$_SDFF_PP1_/QN``
-     - 74.6
-     - 25.2 ``_49530_ (INVx1_ASAP7_75t_L)``
-     - 0.4 ``_10011_``
-     - 46.7
-     - -188.9
+     - 73.6
+     - 23.4 ``_49530_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_10011_``
+     - 46.2
+     - -188.2
    * - ``g_region[3].u_gate_region.u_icg``
-     - +576.5
+     - +579.1
      - ``u_input.enable_region_q[3]$_SDFF_PP1_/QN``
-     - 77.0
-     - 23.1 ``_49529_ (INVx1_ASAP7_75t_L)``
-     - 0.4 ``_06505_``
-     - 46.0
-     - -189.8
+     - 76.2
+     - 22.4 ``_49529_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_06505_``
+     - 45.8
+     - -189.1
    * - ``u_gate_lanes.u_icg``
-     - +633.7
+     - +634.4
      - ``u_input.enable_lanes_q$_SDFF_PP1_/QN``
      - 76.4
-     - 17.6 ``_49619_ (INVx1_ASAP7_75t_L)``
+     - 17.4 ``_49619_ (INVx1_ASAP7_75t_L)``
      - 0.3 ``_07910_``
-     - 45.1
-     - -139.7
+     - 45.0
+     - -139.4
    * - ``u_gate_rls.u_icg``
-     - +593.9
+     - +595.1
      - ``u_input.enable_rls_q$_SDFF_PP1_/QN``
-     - 81.1
-     - 23.9 ``_49533_ (INVx1_ASAP7_75t_L)``
+     - 81.3
+     - 23.3 ``_49533_ (INVx1_ASAP7_75t_L)``
      - 0.4 ``_07896_``
-     - 46.1
-     - -167.4
+     - 45.9
+     - -166.8
 
-Worst leaf clock gate enable, func at SS: +43.4 ps.
+Worst leaf clock gate enable, func at SS: +40.8 ps.
 
 .. list-table:: Leaf clock gate enables, func, SS
    :header-rows: 1
@@ -586,100 +587,100 @@ Worst leaf clock gate enable, func at SS: +43.4 ps.
      - Skew
    * - ``g_region[*].u_region.g_buffer[*].u_gate.u_icg``
      - 12
-     - +594.4
+     - +592.2
      - ``g_region[1].u_region.g_buffer[0].u_gate.u_icg/ENA``
      - ``g_region[1].u_region.read_pending_q$_SDFF_PP0_/QN``
-     - -92.7
+     - -93.1
    * - ``g_region[*].u_region.g_coef[*].u_gate.u_icg``
      - 32
-     - +43.4
+     - +40.8
      - ``g_region[1].u_region.g_coef[7].u_gate.u_icg/ENA``
      - ``g_region[1].u_region.accumulator_q[7][10]$_SDFF_PP0_/QN``
-     - -66.5
+     - -66.2
    * - ``g_region[*].u_region.g_queue[*].u_gate.u_icg``
      - 40
-     - +613.7
-     - ``g_region[3].u_region.g_queue[2].u_gate.u_icg/ENA``
+     - +614.7
+     - ``g_region[3].u_region.g_queue[8].u_gate.u_icg/ENA``
      - ``g_region[3].u_region.lane_valid_e10_q$_SDFF_PP0_/QN``
-     - -74.8
+     - -75.3
    * - ``g_region[*].u_region.u_gate_gather.u_icg``
      - 4
-     - +553.5
+     - +552.0
      - ``g_region[0].u_region.u_gate_gather.u_icg/ENA``
      - ``g_region[0].u_region.lane_valid_e10_q$_SDFF_PP0_/QN``
-     - -76.9
+     - -77.0
    * - ``g_region[*].u_region.u_gate_measure.u_icg``
      - 4
-     - +706.2
+     - +708.0
      - ``g_region[1].u_region.u_gate_measure.u_icg/ENA``
      - ``g_region[1].u_region.visit_e4_q$_SDFF_PP0_/QN``
-     - -46.6
+     - -47.3
    * - ``g_region[*].u_region.u_gate_retarget_position.u_icg``
      - 4
-     - +451.9
+     - +452.8
      - ``g_region[2].u_region.u_gate_retarget_position.u_icg/ENA``
      - ``g_region[2].u_region.cfg_write_e2_q$_SDFF_PP0_/QN``
-     - -49.0
+     - -49.6
    * - ``g_region[*].u_region.u_gate_retarget_quotient.u_icg``
      - 4
-     - +707.7
+     - +706.9
      - ``g_region[1].u_region.u_gate_retarget_quotient.u_icg/ENA``
      - ``g_region[1].u_region.retarget_q[1]$_SDFF_PP0_/QN``
      - -44.0
    * - ``g_region[*].u_region.u_gate_weighted.u_icg``
      - 4
-     - +635.4
+     - +640.5
      - ``g_region[3].u_region.u_gate_weighted.u_icg/ENA``
      - ``g_region[3].u_region.visit_e3_q$_SDFF_PP0_/QN``
-     - -78.2
+     - -77.7
    * - ``u_ring.u_gate_write_group.u_icg``
      - 1
-     - +558.1
+     - +557.2
      - ``u_ring.u_gate_write_group.u_icg/ENA``
      - ``u_ring.cfg_valid_q$_SDFFE_PP0P_/QN``
-     - -71.5
+     - -71.4
    * - ``u_rls.g_delay[*].u_gate_delay.u_icg``
      - 4
-     - +372.1
+     - +367.8
      - ``u_rls.g_delay[2].u_gate_delay.u_icg/ENA``
      - ``u_rls.pending_region_q[3]$_DFFE_PP_/QN``
-     - -47.1
+     - -47.2
    * - ``u_rls.g_state[*].u_gate_state.u_icg``
      - 4
-     - +556.6
+     - +555.8
      - ``u_rls.g_state[2].u_gate_state.u_icg/ENA``
      - ``u_rls.visit_e8_q[2]$_SDFF_PP0_/QN``
-     - -87.1
+     - -86.8
    * - ``u_rls.u_gate_error.u_icg``
      - 1
      - +580.4
      - ``u_rls.u_gate_error.u_icg/ENA``
      - ``u_rls.visit_e6_q[1]$_SDFF_PP0_/QN``
-     - -62.6
+     - -62.5
    * - ``u_rls.u_gate_limits.u_icg``
      - 1
-     - +720.9
+     - +720.6
      - ``u_rls.u_gate_limits.u_icg/ENA``
      - ``u_rls.boundary_e3_q$_SDFF_PP0_/QN``
-     - -61.9
+     - -62.1
    * - ``u_rls.u_gate_measure.u_icg``
      - 1
-     - +618.1
+     - +616.1
      - ``u_rls.u_gate_measure.u_icg/ENA``
      - ``g_region[2].u_region.measure_valid_q$_SDFF_PP0_/QN``
-     - -66.7
+     - -67.6
    * - ``u_rls.u_gate_setting.u_icg``
      - 1
-     - +500.2
+     - +497.0
      - ``u_rls.u_gate_setting.u_icg/ENA``
      - ``u_rls.address_e2_q[7]$_DFF_P_/QN``
-     - -72.3
+     - -73.0
    * - ``u_rls.u_gate_update.u_icg``
      - 1
-     - +666.3
+     - +665.7
      - ``u_rls.u_gate_update.u_icg/ENA``
-     - ``u_rls.visit_e7_q[0]$_SDFF_PP0_/QN``
-     - -86.4
+     - ``u_rls.visit_e7_q[3]$_SDFF_PP0_/QN``
+     - -86.6
 
 .. list-table:: Equalizer and decision ports, func, SS (setup)
    :header-rows: 1
@@ -695,73 +696,73 @@ Worst leaf clock gate enable, func at SS: +43.4 ps.
    * - ``eq_sample``
      - rise
      - 375
-     - +352.0
-     - ``eq_sample[39]``
-     - ``u_input.sample_e0_q[39]$_DFFE_PP_/D``
-     - 122.2
+     - +327.4
+     - ``eq_sample[21]``
+     - ``u_input.sample_e0_q[21]$_DFFE_PP_/D``
+     - 143.5
    * - ``eq_sample``
      - fall
      - 375
-     - +347.3
-     - ``eq_sample[39]``
-     - ``u_input.sample_e0_q[39]$_DFFE_PP_/D``
-     - 135.6
+     - +319.0
+     - ``eq_sample[21]``
+     - ``u_input.sample_e0_q[21]$_DFFE_PP_/D``
+     - 160.2
    * - ``eq_valid``
      - rise
      - 375
-     - +213.4
+     - +212.2
      - ``eq_valid``
      - ``u_input.sample_e0_q[20]$_DFFE_PP_/D``
-     - 260.6
+     - 260.2
    * - ``eq_valid``
      - fall
      - 375
-     - +192.1
+     - +196.0
      - ``eq_valid``
      - ``u_input.sample_e0_q[20]$_DFFE_PP_/D``
-     - 289.7
+     - 284.8
    * - ``dec_decision``
      - rise
      - 425
-     - +316.8
+     - +298.6
      - ``dec_decision[6]``
      - ``u_output.dec_decision_q[6]$_SDFFE_PP0P_/QN``
-     - 153.1
+     - 151.6
    * - ``dec_decision``
      - fall
      - 425
-     - +320.7
+     - +302.7
      - ``dec_decision[6]``
      - ``u_output.dec_decision_q[6]$_SDFFE_PP0P_/QN``
-     - 149.3
+     - 147.5
    * - ``dec_sample``
      - rise
      - 425
-     - +329.8
+     - +308.6
      - ``dec_sample[33]``
      - ``u_output.dec_sample_q[33]$_SDFFE_PP0P_/QN``
-     - 140.1
+     - 141.6
    * - ``dec_sample``
      - fall
      - 425
-     - +334.0
+     - +313.2
      - ``dec_sample[33]``
      - ``u_output.dec_sample_q[33]$_SDFFE_PP0P_/QN``
-     - 135.9
+     - 137.0
    * - ``dec_valid``
      - rise
      - 425
-     - +349.4
+     - +329.1
      - ``dec_valid``
      - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 126.3
+     - 126.8
    * - ``dec_valid``
      - fall
      - 425
-     - +352.5
+     - +332.3
      - ``dec_valid``
      - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 123.2
+     - 123.6
 
 .. list-table:: Setup endpoints by class, func, SS, and at a clock 5% faster (896.2 ps)
    :header-rows: 1
@@ -775,54 +776,54 @@ Worst leaf clock gate enable, func at SS: +43.4 ps.
      - Worst endpoint
    * - region sums
      - 408
-     - 17
-     - +29.3
-     - -15.5
-     - ``g_region[1].u_region.region_sum_q[2][16]$_DFF_P_/D``
+     - 20
+     - +33.6
+     - -11.2
+     - ``g_region[2].u_region.region_sum_q[1][16]$_DFF_P_/D``
    * - LMS and ring writes
      - 1920
-     - 82
-     - +31.1
-     - -13.7
-     - ``g_region[3].u_region.accumulator_q[3][16]$_SDFF_PP0_/D``
+     - 105
+     - +25.7
+     - -19.1
+     - ``g_region[1].u_region.accumulator_q[1][8]$_SDFF_PP0_/D``
    * - lane sums and slicer
      - 1014
      - 0
-     - +86.0
-     - +41.2
+     - +87.3
+     - +42.5
      - ``g_lane[4].u_lane.sum_q[17]$_DFF_P_/D``
    * - SRAM paths
      - 996
-     - 0
-     - +51.7
-     - +6.9
-     - ``g_region[2].u_region.u_sram.u_macro/addr_in[4]``
+     - 1
+     - +41.2
+     - -3.6
+     - ``g_region[3].u_region.u_sram.u_macro/addr_in[2]``
    * - ports
      - 249
      - 0
-     - +192.1
-     - +147.3
+     - +196.0
+     - +151.1
      - ``u_input.sample_e0_q[20]$_DFFE_PP_/D``
    * - crossings and resets
-     - 3672
+     - 3670
      - 0
-     - +220.9
-     - +176.1
-     - ``g_region[1].u_region.accumulator_q[7][0]$_SDFF_PP0_/D``
+     - +227.0
+     - +182.2
+     - ``g_region[2].u_region.delay_q[6]$_SDFFE_PP0P_/D``
    * - clock gate enables
      - 124
      - 1
-     - +43.4
-     - -1.4
+     - +40.8
+     - -4.0
      - ``g_region[1].u_region.g_coef[7].u_gate.u_icg/ENA``
    * - other
-     - 10380
-     - 2
-     - +42.5
-     - -2.3
-     - ``u_rls.position_drift_q[17]$_DFF_P_/D``
+     - 10382
+     - 3
+     - +42.3
+     - -2.5
+     - ``g_region[2].u_region.weighted_q[2][13]$_DFF_P_/D``
 
-Worst hold slack, func at FF: +7.7 ps at ``g_region[3].u_region.reliability_e10_q[0]$_DFFE_PP_/SI`` (ports).
+Worst hold slack, func at FF: +4.9 ps at ``u_rls.g_delay[3].delay_copy_q[4]$_SDFFE_PP1P_/SI`` (other).
 
 .. list-table:: Worst 10 hold endpoints, func, FF
    :header-rows: 1
@@ -837,63 +838,47 @@ Worst hold slack, func at FF: +7.7 ps at ``g_region[3].u_region.reliability_e10_
      - Largest wire
      - Hold
    * - lane sums and slicer
-     - +9.2
-     - ``g_region[0].u_region.region_sum_q[1][5]$_DFF_P_/QN``
-     - ``g_lane[1].u_lane.partial_q[5]$_DFF_P_/D``
-     - 34.8
-     - 9.3 ``_65628_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_28015_``
-     - 6.0
-   * - lane sums and slicer
-     - +9.5
+     - +9.9
      - ``g_region[3].u_region.region_sum_q[3][13]$_DFF_P_/QN``
      - ``g_lane[3].u_lane.partial_q[64]$_DFF_P_/D``
-     - 36.5
+     - 36.4
      - 6.0 ``_65823_ (INVx1_ASAP7_75t_L)``
      - 0.4 ``_04348_``
      - 6.5
+   * - lane sums and slicer
+     - +10.2
+     - ``g_region[0].u_region.region_sum_q[0][1]$_DFF_P_/QN``
+     - ``g_lane[0].u_lane.partial_q[1]$_DFF_P_/D``
+     - 35.9
+     - 6.8 ``_65556_ (INVx1_ASAP7_75t_L)``
+     - 0.2 ``_27943_``
+     - 6.3
    * - SRAM paths
-     - +9.1
+     - +9.8
      - ``g_region[2].u_region.decided_odd_q$_SDFFE_PP0P_/QN``
      - ``g_region[2].u_region.u_sram.u_macro/we_in``
-     - 35.3
-     - 18.7 ``_47865_ (OR2x2_ASAP7_75t_L)``
-     - 1.9 ``_08305_``
+     - 35.6
+     - 18.8 ``_47865_ (OR2x2_ASAP7_75t_L)``
+     - 2.0 ``_08305_``
      - 50.0
-   * - ports
-     - +7.7
-     - ``scan_in[7]``
-     - ``g_region[3].u_region.reliability_e10_q[0]$_DFFE_PP_/SI``
-     - -
-     - 14.8 ``hold11352 (BUFx4_ASAP7_75t_L)``
-     - 0.9 ``net6720``
-     - 6.6
-   * - ports
-     - +9.4
-     - ``scan_in[5]``
-     - ``g_region[3].u_region.accumulator_q[6][4]$_SDFF_PP0_/SI``
-     - -
-     - 15.8 ``input9005 (BUFx2_ASAP7_75t_L)``
-     - 4.1 ``net6718``
-     - 6.5
    * - other
-     - +8.1
-     - ``g_region[0].u_region.push_slot_q[0]$_SDFFE_PP1P_/QN``
-     - ``u_rls.g_state[0].state_position_q[17]$_SDFFE_PP0P_/SI``
+     - +4.9
+     - ``g_region[0].u_region.read_data_q[10]$_SDFF_PP0_/QN``
+     - ``u_rls.g_delay[3].delay_copy_q[4]$_SDFFE_PP1P_/SI``
      - 41.6
      - -
-     - 1.7 ``_07664_``
-     - 6.5
-   * - other
-     - +8.2
-     - ``g_region[1].u_region.read_data_q[2]$_SDFF_PP0_/QN``
-     - ``u_ring.cfg_write_q$_SDFFE_PP0P_/SI``
-     - 38.5
-     - -
-     - 1.4 ``_00080_``
-     - 6.5
+     - 0.7 ``_00104_``
+     - 5.7
    * - other
      - +8.8
+     - ``g_region[0].u_region.push_slot_q[0]$_SDFFE_PP1P_/QN``
+     - ``u_rls.g_state[0].state_position_q[17]$_SDFFE_PP0P_/SI``
+     - 42.0
+     - -
+     - 1.6 ``_07664_``
+     - 6.5
+   * - other
+     - +9.1
      - ``g_region[3].u_region.g_queue[6].queue_q[3][2]$_DFF_P_/QN``
      - ``g_region[3].u_region.g_queue[7].queue_q[7][1]$_DFF_P_/SI``
      - 34.1
@@ -901,21 +886,37 @@ Worst hold slack, func at FF: +7.7 ps at ``g_region[3].u_region.reliability_e10_
      - 0.4 ``_01235_``
      - 6.6
    * - other
-     - +9.2
-     - ``g_region[0].u_region.g_coef[0].coef_q[11]$_SDFF_PP0_/QN``
-     - ``g_region[0].u_region.accumulator_q[0][14]$_SDFF_PP0_/SI``
-     - 38.4
+     - +9.5
+     - ``g_region[2].u_region.region_sum_q[4][2]$_DFF_P_/QN``
+     - ``g_region[3].u_region.g_coef[7].triple_q[3]$_SDFF_PP0_/SI``
+     - 42.0
      - -
-     - 0.6 ``_04721_``
-     - 6.6
+     - 1.2 ``_04388_``
+     - 6.4
    * - other
-     - +9.4
+     - +9.7
+     - ``g_region[3].u_region.window_history_q[1][22]$_DFF_P_/QN``
+     - ``g_region[3].u_region.window_history_q[5][17]$_DFF_P_/SI``
+     - 33.3
+     - -
+     - 0.4 ``_05808_``
+     - 6.7
+   * - other
+     - +10.1
      - ``g_region[1].u_region.plus_one_q[7]$_DFF_P_/QN``
      - ``g_region[1].u_region.g_buffer[0].buffer_q[18]$_DFF_P_/SI``
-     - 30.1
+     - 30.2
      - -
      - 1.4 ``_04807_``
      - 6.7
+   * - other
+     - +10.1
+     - ``g_region[0].u_region.cfg_wdata_e2_q[11]$_DFFE_PP_/QN``
+     - ``g_region[0].u_region.weighted_q[1][3]$_DFF_P_/SI``
+     - 32.3
+     - -
+     - 0.1 ``_02076_``
+     - 6.0
 
 .. list-table:: Root clock gate enables, func, FF
    :header-rows: 1
@@ -930,55 +931,55 @@ Worst hold slack, func at FF: +7.7 ps at ``g_region[3].u_region.reliability_e10_
      - Hold
      - Skew
    * - ``g_region[0].u_gate_region.u_icg``
-     - +133.3
+     - +133.5
      - ``u_input.enable_region_q[0]$_SDFF_PP1_/QN``
-     - 32.6
-     - 9.6 ``_49532_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_10013_``
-     - -9.9
-     - 79.7
-   * - ``g_region[1].u_gate_region.u_icg``
-     - +145.9
-     - ``u_input.enable_region_q[1]$_SDFF_PP1_/QN``
-     - 36.0
-     - 6.4 ``_49531_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_06503_``
-     - -10.3
-     - 91.7
-   * - ``g_region[2].u_gate_region.u_icg``
-     - +134.1
-     - ``u_input.enable_region_q[2]$_SDFF_PP1_/QN``
-     - 32.7
-     - 10.1 ``_49530_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_10011_``
+     - 32.5
+     - 9.9 ``_49532_ (INVx1_ASAP7_75t_L)``
+     - 0.4 ``_10013_``
      - -10.0
-     - 79.7
+     - 79.6
+   * - ``g_region[1].u_gate_region.u_icg``
+     - +144.3
+     - ``u_input.enable_region_q[1]$_SDFF_PP1_/QN``
+     - 33.6
+     - 7.8 ``_49531_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_06503_``
+     - -10.0
+     - 91.5
+   * - ``g_region[2].u_gate_region.u_icg``
+     - +132.4
+     - ``u_input.enable_region_q[2]$_SDFF_PP1_/QN``
+     - 32.2
+     - 9.4 ``_49530_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_10011_``
+     - -9.8
+     - 79.4
    * - ``g_region[3].u_gate_region.u_icg``
-     - +135.3
+     - +134.2
      - ``u_input.enable_region_q[3]$_SDFF_PP1_/QN``
-     - 33.7
-     - 9.4 ``_49529_ (INVx1_ASAP7_75t_L)``
+     - 33.3
+     - 9.0 ``_49529_ (INVx1_ASAP7_75t_L)``
      - 0.3 ``_06505_``
-     - -9.6
-     - 81.0
+     - -9.5
+     - 80.8
    * - ``u_gate_lanes.u_icg``
-     - +110.0
+     - +109.8
      - ``u_input.enable_lanes_q$_SDFF_PP1_/QN``
      - 34.9
-     - 5.6 ``_49619_ (INVx1_ASAP7_75t_L)``
+     - 5.5 ``_49619_ (INVx1_ASAP7_75t_L)``
      - 0.2 ``_07910_``
      - -10.0
-     - 47.8
+     - 47.7
    * - ``u_gate_rls.u_icg``
-     - +129.2
+     - +128.7
      - ``u_input.enable_rls_q$_SDFF_PP1_/QN``
-     - 35.5
-     - 9.7 ``_49533_ (INVx1_ASAP7_75t_L)``
+     - 35.6
+     - 9.5 ``_49533_ (INVx1_ASAP7_75t_L)``
      - 0.3 ``_07896_``
-     - -9.9
-     - 66.4
+     - -9.8
+     - 66.1
 
-Worst leaf clock gate enable, func at FF: +57.6 ps.
+Worst leaf clock gate enable, func at FF: +57.3 ps.
 
 .. list-table:: Leaf clock gate enables, func, FF
    :header-rows: 1
@@ -992,91 +993,91 @@ Worst leaf clock gate enable, func at FF: +57.6 ps.
      - Skew
    * - ``g_region[*].u_region.g_buffer[*].u_gate.u_icg``
      - 12
-     - +84.5
+     - +84.2
      - ``g_region[3].u_region.g_buffer[2].u_gate.u_icg/ENA``
      - ``g_region[3].u_region.read_slot_q[2]$_DFFE_PP_/QN``
-     - 3.8
+     - 3.6
    * - ``g_region[*].u_region.g_coef[*].u_gate.u_icg``
      - 32
-     - +97.9
+     - +97.6
      - ``g_region[3].u_region.g_coef[0].u_gate.u_icg/ENA``
      - ``g_region[3].u_region.g_coef[0].triple_q[12]$_SDFF_PP0_/QN``
      - -2.4
    * - ``g_region[*].u_region.g_queue[*].u_gate.u_icg``
      - 40
-     - +74.3
+     - +74.8
      - ``g_region[1].u_region.g_queue[0].u_gate.u_icg/ENA``
      - ``g_region[1].u_region.push_slot_q[0]$_SDFFE_PP1P_/QN``
-     - 5.1
+     - 5.4
    * - ``g_region[*].u_region.u_gate_gather.u_icg``
      - 4
-     - +79.5
+     - +80.1
      - ``g_region[2].u_region.u_gate_gather.u_icg/ENA``
      - ``g_region[2].u_region.decided_odd_q$_SDFFE_PP0P_/QN``
-     - -0.1
+     - 0.0
    * - ``g_region[*].u_region.u_gate_measure.u_icg``
      - 4
-     - +57.6
+     - +57.3
      - ``g_region[0].u_region.u_gate_measure.u_icg/ENA``
      - ``g_region[0].u_region.visit_e4_q$_SDFF_PP0_/QN``
-     - -13.5
+     - -13.7
    * - ``g_region[*].u_region.u_gate_retarget_position.u_icg``
      - 4
-     - +99.7
+     - +98.8
      - ``g_region[0].u_region.u_gate_retarget_position.u_icg/ENA``
      - ``g_region[0].u_region.cfg_wdata_e2_q[6]$_DFFE_PP_/QN``
-     - -12.2
+     - -12.7
    * - ``g_region[*].u_region.u_gate_retarget_quotient.u_icg``
      - 4
-     - +60.2
+     - +60.6
      - ``g_region[3].u_region.u_gate_retarget_quotient.u_icg/ENA``
      - ``g_region[3].u_region.retarget_q[0]$_SDFF_PP0_/QN``
-     - -18.4
+     - -18.2
    * - ``g_region[*].u_region.u_gate_weighted.u_icg``
      - 4
-     - +73.5
+     - +73.9
      - ``g_region[1].u_region.u_gate_weighted.u_icg/ENA``
      - ``g_region[1].u_region.visit_e3_q$_SDFF_PP0_/QN``
-     - 7.9
+     - 8.1
    * - ``u_ring.u_gate_write_group.u_icg``
      - 1
-     - +73.7
+     - +75.1
      - ``u_ring.u_gate_write_group.u_icg/ENA``
      - ``u_ring.gate_reset_q$_SDFF_PP1_/QN``
-     - 5.8
+     - 6.0
    * - ``u_rls.g_delay[*].u_gate_delay.u_icg``
      - 4
-     - +81.9
-     - ``u_rls.g_delay[3].u_gate_delay.u_icg/ENA``
+     - +80.8
+     - ``u_rls.g_delay[0].u_gate_delay.u_icg/ENA``
      - ``u_rls.gate_reset_q$_SDFF_PP1_/QN``
-     - -13.2
+     - -13.7
    * - ``u_rls.g_state[*].u_gate_state.u_icg``
      - 4
-     - +95.8
+     - +95.7
      - ``u_rls.g_state[3].u_gate_state.u_icg/ENA``
      - ``u_rls.gate_reset_q$_SDFF_PP1_/QN``
-     - 1.1
+     - 1.0
    * - ``u_rls.u_gate_error.u_icg``
      - 1
-     - +113.5
+     - +112.9
      - ``u_rls.u_gate_error.u_icg/ENA``
      - ``u_rls.visit_e6_q[2]$_SDFF_PP0_/QN``
-     - 0.4
+     - 0.3
    * - ``u_rls.u_gate_limits.u_icg``
      - 1
-     - +62.7
+     - +62.9
      - ``u_rls.u_gate_limits.u_icg/ENA``
      - ``u_rls.boundary_e3_q$_SDFF_PP0_/QN``
-     - -2.7
+     - -2.5
    * - ``u_rls.u_gate_measure.u_icg``
      - 1
-     - +80.9
+     - +80.1
      - ``u_rls.u_gate_measure.u_icg/ENA``
      - ``g_region[0].u_region.measure_valid_q$_SDFF_PP0_/QN``
      - -4.4
    * - ``u_rls.u_gate_setting.u_icg``
      - 1
-     - +95.3
+     - +94.8
      - ``u_rls.u_gate_setting.u_icg/ENA``
      - ``u_rls.gate_reset_q$_SDFF_PP1_/QN``
      - -3.2
@@ -1101,75 +1102,75 @@ Worst leaf clock gate enable, func at FF: +57.6 ps.
    * - ``eq_sample``
      - rise
      - 375
-     - +25.6
-     - ``eq_sample[43]``
-     - ``u_input.sample_e0_q[43]$_DFFE_PP_/D``
-     - 45.9
+     - +36.0
+     - ``eq_sample[52]``
+     - ``u_input.sample_e0_q[52]$_DFFE_PP_/D``
+     - 56.4
    * - ``eq_sample``
      - fall
      - 375
-     - +13.7
-     - ``eq_sample[54]``
-     - ``u_input.sample_e0_q[54]$_DFFE_PP_/D``
-     - 44.3
+     - +24.4
+     - ``eq_sample[52]``
+     - ``u_input.sample_e0_q[52]$_DFFE_PP_/D``
+     - 55.6
    * - ``eq_valid``
      - rise
      - 375
-     - +34.2
+     - +34.0
      - ``eq_valid``
-     - ``u_input.sample_e0_q[52]$_DFFE_PP_/D``
-     - 66.2
+     - ``u_input.sample_e0_q[57]$_DFFE_PP_/D``
+     - 64.6
    * - ``eq_valid``
      - fall
      - 375
-     - +45.5
+     - +43.3
      - ``eq_valid``
-     - ``u_input.sample_e0_q[52]$_DFFE_PP_/D``
-     - 66.8
+     - ``u_input.sample_e0_q[57]$_DFFE_PP_/D``
+     - 74.0
    * - ``dec_decision``
      - rise
      - 425
      - +32.6
      - ``dec_decision[10]``
      - ``u_output.dec_decision_q[10]$_SDFFE_PP0P_/QN``
-     - 57.7
+     - 57.3
    * - ``dec_decision``
      - fall
      - 425
      - +33.0
      - ``dec_decision[10]``
      - ``u_output.dec_decision_q[10]$_SDFFE_PP0P_/QN``
-     - 58.1
+     - 57.6
    * - ``dec_sample``
      - rise
      - 425
-     - +30.5
+     - +31.1
      - ``dec_sample[59]``
      - ``u_output.dec_sample_q[59]$_SDFFE_PP0P_/QN``
-     - 55.5
+     - 55.7
    * - ``dec_sample``
      - fall
      - 425
-     - +31.0
-     - ``dec_sample[59]``
-     - ``u_output.dec_sample_q[59]$_SDFFE_PP0P_/QN``
+     - +31.5
+     - ``dec_sample[58]``
+     - ``u_output.dec_sample_q[58]$_SDFFE_PP0P_/QN``
+     - 54.7
+   * - ``dec_valid``
+     - rise
+     - 425
+     - +32.3
+     - ``dec_valid``
+     - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
+     - 55.7
+   * - ``dec_valid``
+     - fall
+     - 425
+     - +32.6
+     - ``dec_valid``
+     - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
      - 56.0
-   * - ``dec_valid``
-     - rise
-     - 425
-     - +31.6
-     - ``dec_valid``
-     - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 55.4
-   * - ``dec_valid``
-     - fall
-     - 425
-     - +31.9
-     - ``dec_valid``
-     - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 55.8
 
-Worst setup slack, shift at SS: +220.9 ps at ``g_region[1].u_region.accumulator_q[7][0]$_SDFF_PP0_/D`` (crossings and resets).
+Worst setup slack, shift at SS: +227.4 ps at ``g_region[1].u_region.accumulator_q[7][0]$_SDFF_PP0_/D`` (crossings and resets).
 
 .. list-table:: Scan chains, shift, SS (setup)
    :header-rows: 1
@@ -1184,59 +1185,59 @@ Worst setup slack, shift at SS: +220.9 ps at ``g_region[1].u_region.accumulator_
    * - 0
      - 978
      - ``g_region[2].u_region.code_e10_q[9]$_DFFE_PP_``
-     - +6808.3
+     - +6781.7
      - ``g_region[2].u_region.gather_q[1]$_DFF_P_``
-     - +6759.3
+     - +6750.4
    * - 1
      - 978
      - ``g_region[2].u_region.g_buffer[0].buffer_q[13]$_DFF_P_``
-     - +6809.3
+     - +6796.5
      - ``g_region[2].u_region.g_queue[6].queue_q[5][2]$_DFF_P_``
-     - +6765.8
+     - +6768.9
    * - 2
      - 979
      - ``g_region[2].u_region.g_queue[1].queue_q[4][3]$_DFF_P_``
-     - +6794.0
+     - +6793.9
      - ``g_region[2].u_region.accumulator_q[3][2]$_SDFF_PP0_``
-     - +6789.9
+     - +6789.1
    * - 3
      - 978
      - ``g_region[2].u_region.accumulator_q[1][0]$_SDFF_PP0_``
-     - +6810.2
+     - +6789.9
      - ``g_region[2].u_region.accumulator_q[1][19]$_SDFF_PP0_``
-     - +6737.2
+     - +6733.4
    * - 4
      - 978
      - ``g_region[2].u_region.measure_q[16]$_DFF_P_``
-     - +6806.7
+     - +6791.7
      - ``g_region[3].u_region.accumulator_q[7][1]$_SDFF_PP0_``
-     - +6791.8
+     - +6806.4
    * - 5
      - 979
      - ``g_region[3].u_region.accumulator_q[6][4]$_SDFF_PP0_``
-     - +6813.2
+     - +6796.5
      - ``g_region[3].u_region.accumulator_q[2][4]$_SDFF_PP0_``
-     - +6783.1
+     - +6795.7
    * - 6
      - 978
      - ``g_region[3].u_region.g_queue[1].queue_q[4][2]$_DFF_P_``
-     - +6774.3
+     - +6781.0
      - ``g_region[3].u_region.g_queue[6].queue_q[6][2]$_DFF_P_``
-     - +6773.5
+     - +6774.8
    * - 7
      - 979
      - ``g_region[3].u_region.reliability_e10_q[0]$_DFFE_PP_``
-     - +6819.3
+     - +6795.5
      - ``g_region[3].u_region.code_e10_q[9]$_DFFE_PP_``
-     - +6744.0
+     - +6763.6
    * - 8
      - 96
      - ``u_ring.fetch_data_q[6]$_DFFE_PP_``
-     - +6772.4
+     - +6775.6
      - ``u_ring.fetch_data_q[13]$_DFFE_PP_``
-     - +6779.5
+     - +6773.6
 
-Worst hold slack, shift at FF: +7.7 ps at ``g_region[3].u_region.reliability_e10_q[0]$_DFFE_PP_/SI`` (ports).
+Worst hold slack, shift at FF: +4.9 ps at ``u_rls.g_delay[3].delay_copy_q[4]$_SDFFE_PP1P_/SI`` (other).
 
 .. list-table:: Scan chains, shift, FF (hold)
    :header-rows: 1
@@ -1251,55 +1252,55 @@ Worst hold slack, shift at FF: +7.7 ps at ``g_region[3].u_region.reliability_e10
    * - 0
      - 978
      - ``g_region[2].u_region.code_e10_q[9]$_DFFE_PP_``
-     - +10.3
+     - +23.5
      - ``g_region[2].u_region.gather_q[1]$_DFF_P_``
-     - +59.1
+     - +61.2
    * - 1
      - 978
      - ``g_region[2].u_region.g_buffer[0].buffer_q[13]$_DFF_P_``
-     - +12.4
+     - +18.2
      - ``g_region[2].u_region.g_queue[6].queue_q[5][2]$_DFF_P_``
-     - +55.7
+     - +52.3
    * - 2
      - 979
      - ``g_region[2].u_region.g_queue[1].queue_q[4][3]$_DFF_P_``
      - +17.4
      - ``g_region[2].u_region.accumulator_q[3][2]$_SDFF_PP0_``
-     - +43.3
+     - +42.0
    * - 3
      - 978
      - ``g_region[2].u_region.accumulator_q[1][0]$_SDFF_PP0_``
-     - +11.1
+     - +21.0
      - ``g_region[2].u_region.accumulator_q[1][19]$_SDFF_PP0_``
-     - +64.5
+     - +64.4
    * - 4
      - 978
      - ``g_region[2].u_region.measure_q[16]$_DFF_P_``
-     - +13.7
+     - +21.6
      - ``g_region[3].u_region.accumulator_q[7][1]$_SDFF_PP0_``
-     - +39.4
+     - +40.0
    * - 5
      - 979
      - ``g_region[3].u_region.accumulator_q[6][4]$_SDFF_PP0_``
-     - +9.4
+     - +16.2
      - ``g_region[3].u_region.accumulator_q[2][4]$_SDFF_PP0_``
-     - +43.7
+     - +45.0
    * - 6
      - 978
      - ``g_region[3].u_region.g_queue[1].queue_q[4][2]$_DFF_P_``
-     - +20.2
+     - +17.0
      - ``g_region[3].u_region.g_queue[6].queue_q[6][2]$_DFF_P_``
-     - +50.3
+     - +56.7
    * - 7
      - 979
      - ``g_region[3].u_region.reliability_e10_q[0]$_DFFE_PP_``
-     - +7.7
+     - +19.3
      - ``g_region[3].u_region.code_e10_q[9]$_DFFE_PP_``
-     - +61.1
+     - +61.7
    * - 8
      - 96
      - ``u_ring.fetch_data_q[6]$_DFFE_PP_``
-     - +50.0
+     - +48.0
      - ``u_ring.fetch_data_q[13]$_DFFE_PP_``
-     - +75.0
+     - +78.3
 

@@ -1,9 +1,9 @@
 Timing record of the 1.2 GHz grade
 ==================================
 
-This is the timing record of layout 1200-8 of the runs table, the layout of
+This is the timing record of layout 1200-9 of the runs table, the layout of
 the 1.2 GHz grade (core clock 833 ps) of release 1.4, with the chains
-restitched after the tree (commit 4b036b3), made by ``make timing-record
+restitched after the tree (commit 6968651), made by ``make timing-record
 GRADE=1200`` in the same way as that of the 1.0625 GHz grade
 (``timing_record.rst``): four router sessions, one for each mode and
 corner, with propagated clocks and the flow's extracted parasitics. The
@@ -22,29 +22,30 @@ Agreement with sign-off
      - Sign-off (release 1.4)
      - Difference
    * - Setup, func at SS
-     - +27.7 ps
-     - +37.8 ps
-     - 10.1 ps
+     - +22.7 ps
+     - +29.1 ps
+     - 6.4 ps
    * - Setup, shift at SS
-     - +196.8 ps
-     - +210.9 ps
-     - 14.1 ps
+     - +202.8 ps
+     - +214.8 ps
+     - 12.0 ps
    * - Hold, func and shift at FF
-     - +7.4 ps
-     - +6.7 ps
+     - +6.3 ps
+     - +7.0 ps
      - 0.7 ps
 
-In func sign-off names an SRAM address of region 3 from ``base_row_q[2]``
-(``addr_in[4]``, +37.8 ps), and in shift both name ``core_rst_n`` into
-``g_region[3].u_region.blank_q[1]``. In hold this record names an SRAM
-data pin of region 2 (``wd_in[31]``, +7.4 ps), and sign-off a region sum
-into lane 2's partial sum (``region_sum_q[2][15]`` of region 2 to
-``partial_q[49]``, +6.7 ps). As at 1.0625 GHz, our setup figures are the
-lower ones and our hold figure the higher one.
+In func this record names a region sum of region 0 (``region_sum_q[5][16]``,
++22.7 ps), and sign-off the window retarget of region 3
+(``retarget_position_q[5]`` to ``retarget_quotient_q[7]``, +29.1 ps). In
+shift both name ``core_rst_n`` into an LMS accumulator of region 1. In hold
+both name region 0's region sum into lane 0's partial sum
+(``partial_q[16]``), a path from a region tile to the lanes. As at
+1.0625 GHz, our figures are the lower ones.
 
-The root clock gate enables have +451.8 ps or more at 833 ps. The 118 leaf
-gates have +36.6 ps or more at SS, the worst being the tap-copy compare of
-``g_coef[*]``, and +54.8 ps or more at FF.
+The root clock gate enables have +451.3 ps or more at 833 ps (+450.7 ps in
+release 1.3). The 118 leaf gates have +28.3 ps or more at SS (+34.5 ps), the
+worst being the tap-copy compare of ``g_coef[*]``, and +54.7 ps or more at
+FF.
 
 Timing exceptions
 -----------------
@@ -60,10 +61,10 @@ exceptions.
 Excerpt
 -------
 
-Layout build/dfe_1200/flow/6_final.odb, written 2026-12-24 04:23 UTC, with build/dfe_1200/flow/6_final.spef.
-Layout of commit 4b036b3: the stamps of every synthesis and layout stage hold its files (checked at 4b036b3).
+Layout build/dfe_1200/flow/6_final.odb, written 2026-12-24 05:03 UTC, with build/dfe_1200/flow/6_final.spef.
+Layout of commit 6968651: the stamps of every synthesis and layout stage hold its files (checked at 6968651).
 
-Worst setup slack, func at SS: +27.7 ps at ``g_region[3].u_region.u_sram.u_macro/addr_in[4]`` (SRAM paths).
+Worst setup slack, func at SS: +22.7 ps at ``g_region[0].u_region.region_sum_q[5][16]$_DFF_P_/D`` (region sums).
 
 .. list-table:: Worst 10 setup endpoints, func, SS
    :header-rows: 1
@@ -78,85 +79,85 @@ Worst setup slack, func at SS: +27.7 ps at ``g_region[3].u_region.u_sram.u_macro
      - Largest wire
      - Setup
    * - region sums
-     - +29.8
-     - ``g_region[0].u_region.plus_one_q[7]$_DFF_P_/QN``
+     - +22.7
+     - ``g_region[0].u_region.g_coef[3].triple_q[1]$_SDFF_PP0_/QN``
      - ``g_region[0].u_region.region_sum_q[5][16]$_DFF_P_/D``
-     - 73.6
-     - 46.8 ``_055249_ (FAx1_ASAP7_75t_L)``
-     - 2.4 ``net1119``
-     - 28.3
+     - 90.6
+     - 49.5 ``remap11048 (XOR2x2_ASAP7_75t_L)``
+     - 4.0 ``net3076``
+     - 27.0
    * - region sums
-     - +32.0
-     - ``g_region[2].u_region.minus_one_q[5]$_DFF_P_/QN``
-     - ``g_region[2].u_region.region_sum_q[3][15]$_DFF_P_/D``
-     - 64.0
-     - 44.7 ``_051264_ (FAx1_ASAP7_75t_L)``
-     - 3.8 ``net1412``
-     - 29.1
-   * - region sums
-     - +35.1
-     - ``g_region[0].u_region.g_coef[4].triple_q[4]$_SDFF_PP0_/QN``
-     - ``g_region[0].u_region.region_sum_q[0][16]$_DFF_P_/D``
-     - 79.0
-     - 47.0 ``_074615_ (AO221x1_ASAP7_75t_L)``
-     - 1.0 ``_036672_``
-     - 24.7
-   * - region sums
-     - +36.0
-     - ``g_region[0].u_region.g_coef[4].triple_q[4]$_SDFF_PP0_/QN``
-     - ``g_region[0].u_region.region_sum_q[0][15]$_DFF_P_/D``
-     - 79.0
-     - 47.0 ``_074615_ (AO221x1_ASAP7_75t_L)``
-     - 1.0 ``_036672_``
-     - 23.9
-   * - region sums
-     - +36.4
-     - ``g_region[2].u_region.minus_one_q[5]$_DFF_P_/QN``
-     - ``g_region[2].u_region.region_sum_q[3][16]$_DFF_P_/D``
-     - 64.0
-     - 44.7 ``_051264_ (FAx1_ASAP7_75t_L)``
-     - 3.8 ``net1412``
-     - 30.1
-   * - SRAM paths
-     - +27.7
-     - ``g_region[3].u_region.base_row_q[2]$_SDFFE_PP1P_/QN``
-     - ``g_region[3].u_region.u_sram.u_macro/addr_in[4]``
-     - 77.6
-     - 50.5 ``_057063_ (AO221x2_ASAP7_75t_L)``
-     - 1.2 ``_017042_``
-     - 50.0
+     - +26.4
+     - ``g_region[2].u_region.minus_three_q[12]$_DFF_P_/QN``
+     - ``g_region[2].u_region.region_sum_q[5][13]$_DFF_P_/D``
+     - 72.9
+     - 51.9 ``remap15016 (XOR2x2_ASAP7_75t_L)``
+     - 5.1 ``_009878_``
+     - 26.5
+   * - LMS and ring writes
+     - +26.6
+     - ``g_region[1].u_region.cfg_addr_e2_q[5]$_SDFF_PP0_/QN``
+     - ``g_region[1].u_region.accumulator_q[5][15]$_SDFF_PP0_/D``
+     - 85.8
+     - 68.0 ``_065489_ (AO332x1_ASAP7_75t_L)``
+     - 0.7 ``net2397``
+     - 23.4
+   * - LMS and ring writes
+     - +27.4
+     - ``g_region[1].u_region.cfg_addr_e2_q[5]$_SDFF_PP0_/QN``
+     - ``g_region[1].u_region.accumulator_q[6][17]$_SDFF_PP0_/D``
+     - 85.8
+     - 69.2 ``_065204_ (AO332x1_ASAP7_75t_L)``
+     - 2.6 ``_025618_``
+     - 23.6
+   * - LMS and ring writes
+     - +27.8
+     - ``g_region[1].u_region.cfg_addr_e2_q[5]$_SDFF_PP0_/QN``
+     - ``g_region[1].u_region.accumulator_q[6][16]$_SDFF_PP0_/D``
+     - 85.8
+     - 69.2 ``_065204_ (AO332x1_ASAP7_75t_L)``
+     - 2.6 ``_025618_``
+     - 23.6
+   * - LMS and ring writes
+     - +28.3
+     - ``g_region[0].u_region.cfg_addr_e2_q[4]$_SDFF_PP0_/QN``
+     - ``g_region[0].u_region.accumulator_q[4][15]$_SDFF_PP0_/D``
+     - 74.0
+     - 55.9 ``_067406_ (AO332x1_ASAP7_75t_L)``
+     - 3.9 ``net2621``
+     - 25.8
+   * - LMS and ring writes
+     - +29.0
+     - ``g_region[0].u_region.cfg_addr_e2_q[4]$_SDFF_PP0_/QN``
+     - ``g_region[0].u_region.accumulator_q[4][17]$_SDFF_PP0_/D``
+     - 74.0
+     - 60.4 ``_067413_ (AO332x1_ASAP7_75t_L)``
+     - 3.9 ``net2621``
+     - 26.5
+   * - clock gate enables
+     - +28.3
+     - ``g_region[2].u_region.accumulator_q[4][9]$_SDFF_PP0_/QN``
+     - ``g_region[2].u_region.g_coef[4].u_gate.u_icg/ENA``
+     - 88.5
+     - 57.2 ``_058880_ (FAx1_ASAP7_75t_L)``
+     - 1.0 ``_019066_``
+     - 47.4
    * - other
-     - +31.2
-     - ``g_region[3].u_region.retarget_position_q[7]$_DFF_P_/QN``
+     - +23.3
+     - ``g_region[3].u_region.retarget_position_q[5]$_DFF_P_/QN``
      - ``g_region[3].u_region.retarget_quotient_q[7]$_DFF_P_/D``
-     - 87.5
-     - 86.3 ``_084865_ (FAx1_ASAP7_75t_L)``
-     - 0.3 ``_012206_``
+     - 97.1
+     - 78.2 ``_084866_ (FAx1_ASAP7_75t_L)``
+     - 0.6 ``_006478_``
      - 23.1
    * - other
-     - +34.1
-     - ``g_region[2].u_region.accumulator_q[6][9]$_SDFF_PP0_/QN``
-     - ``g_region[2].u_region.weighted_q[2][12]$_DFF_P_/D``
-     - 84.5
-     - 48.0 ``_059102_ (FAx1_ASAP7_75t_L)``
-     - 1.9 ``_000358_``
-     - 16.8
-   * - other
-     - +34.6
-     - ``g_region[2].u_region.accumulator_q[6][9]$_SDFF_PP0_/QN``
-     - ``g_region[2].u_region.weighted_q[2][13]$_DFF_P_/D``
-     - 84.5
-     - 48.0 ``_059102_ (FAx1_ASAP7_75t_L)``
-     - 1.9 ``_000358_``
-     - 16.5
-   * - other
-     - +36.1
-     - ``g_region[1].u_region.accumulator_q[2][9]$_SDFF_PP0_/QN``
-     - ``g_region[1].u_region.weighted_q[1][12]$_DFF_P_/D``
-     - 97.0
-     - 111.2 ``_071761_ (FAx1_ASAP7_75t_L)``
-     - 1.8 ``_000609_``
-     - 29.0
+     - +25.4
+     - ``g_region[1].u_region.accumulator_q[7][9]$_SDFF_PP0_/QN``
+     - ``g_region[1].u_region.weighted_q[3][14]$_DFF_P_/D``
+     - 89.7
+     - 73.3 ``_071589_ (FAx1_ASAP7_75t_L)``
+     - 1.4 ``_000509_``
+     - 22.6
 
 .. list-table:: Root clock gate enables, func, SS
    :header-rows: 1
@@ -171,55 +172,55 @@ Worst setup slack, func at SS: +27.7 ps at ``g_region[3].u_region.u_sram.u_macro
      - Setup
      - Skew
    * - ``g_region[0].u_gate_region.u_icg``
-     - +454.1
+     - +453.9
      - ``u_input.enable_region_q[0]$_SDFF_PP1_/QN``
-     - 75.0
-     - 23.2 ``_057140_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_017119_``
-     - 46.4
-     - -205.9
-   * - ``g_region[1].u_gate_region.u_icg``
-     - +451.9
-     - ``u_input.enable_region_q[1]$_SDFF_PP1_/QN``
-     - 75.7
-     - 24.0 ``_057139_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_017118_``
+     - 74.2
+     - 23.9 ``_057140_ (INVx1_ASAP7_75t_L)``
+     - 0.4 ``_017119_``
      - 46.6
+     - -205.8
+   * - ``g_region[1].u_gate_region.u_icg``
+     - +453.3
+     - ``u_input.enable_region_q[1]$_SDFF_PP1_/QN``
+     - 75.1
+     - 23.6 ``_057139_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_017118_``
+     - 46.5
      - -206.0
    * - ``g_region[2].u_gate_region.u_icg``
-     - +467.6
+     - +469.9
      - ``u_input.enable_region_q[2]$_SDFF_PP1_/QN``
-     - 78.9
-     - 22.5 ``_057138_ (INVx1_ASAP7_75t_L)``
+     - 78.1
+     - 21.3 ``_057138_ (INVx1_ASAP7_75t_L)``
      - 0.4 ``_006504_``
-     - 45.8
+     - 45.5
      - -189.6
    * - ``g_region[3].u_gate_region.u_icg``
-     - +451.8
+     - +451.3
      - ``u_input.enable_region_q[3]$_SDFF_PP1_/QN``
-     - 75.0
-     - 24.7 ``_057137_ (INVx1_ASAP7_75t_L)``
+     - 74.7
+     - 25.3 ``_057137_ (INVx1_ASAP7_75t_L)``
      - 0.3 ``_017116_``
-     - 46.8
-     - -206.3
+     - 47.0
+     - -206.2
    * - ``u_gate_lanes.u_icg``
-     - +529.9
+     - +530.4
      - ``u_input.enable_lanes_q$_SDFF_PP1_/QN``
-     - 71.9
-     - 15.9 ``_057228_ (INVx1_ASAP7_75t_L)``
+     - 71.6
+     - 15.7 ``_057228_ (INVx1_ASAP7_75t_L)``
      - 0.1 ``_007910_``
-     - 44.5
-     - -142.6
+     - 44.4
+     - -142.5
    * - ``u_gate_rls.u_icg``
      - +487.8
      - ``u_input.enable_rls_q$_SDFF_PP1_/QN``
-     - 78.9
-     - 23.9 ``_057141_ (INVx1_ASAP7_75t_L)``
-     - 0.5 ``_007896_``
-     - 46.3
-     - -167.4
+     - 78.3
+     - 24.5 ``_057141_ (INVx1_ASAP7_75t_L)``
+     - 0.4 ``_007896_``
+     - 46.5
+     - -167.3
 
-Worst leaf clock gate enable, func at SS: +36.6 ps.
+Worst leaf clock gate enable, func at SS: +28.3 ps.
 
 .. list-table:: Leaf clock gate enables, func, SS
    :header-rows: 1
@@ -233,100 +234,100 @@ Worst leaf clock gate enable, func at SS: +36.6 ps.
      - Skew
    * - ``g_region[*].u_region.g_buffer[*].u_gate.u_icg``
      - 12
-     - +496.4
-     - ``g_region[2].u_region.g_buffer[2].u_gate.u_icg/ENA``
-     - ``g_region[2].u_region.read_pending_q$_SDFF_PP0_/QN``
-     - -92.6
+     - +489.5
+     - ``g_region[1].u_region.g_buffer[2].u_gate.u_icg/ENA``
+     - ``g_region[1].u_region.read_slot_q[2]$_DFFE_PP_/QN``
+     - -99.3
    * - ``g_region[*].u_region.g_coef[*].u_gate.u_icg``
      - 32
-     - +36.6
-     - ``g_region[2].u_region.g_coef[6].u_gate.u_icg/ENA``
-     - ``g_region[2].u_region.accumulator_q[6][9]$_SDFF_PP0_/QN``
-     - -61.3
+     - +28.3
+     - ``g_region[2].u_region.g_coef[4].u_gate.u_icg/ENA``
+     - ``g_region[2].u_region.accumulator_q[4][9]$_SDFF_PP0_/QN``
+     - -63.2
    * - ``g_region[*].u_region.g_queue[*].u_gate.u_icg``
      - 40
-     - +410.5
+     - +410.4
      - ``g_region[0].u_region.g_queue[0].u_gate.u_icg/ENA``
      - ``g_region[0].u_region.lane_valid_e10_q$_SDFF_PP0_/QN``
      - -70.2
    * - ``g_region[*].u_region.u_gate_gather.u_icg``
      - 4
-     - +411.9
+     - +417.1
      - ``g_region[1].u_region.u_gate_gather.u_icg/ENA``
      - ``g_region[1].u_region.lane_valid_e10_q$_SDFF_PP0_/QN``
-     - -65.8
+     - -67.1
    * - ``g_region[*].u_region.u_gate_measure.u_icg``
      - 4
      - +605.9
      - ``g_region[0].u_region.u_gate_measure.u_icg/ENA``
      - ``g_region[0].u_region.visit_e4_q$_SDFF_PP0_/QN``
-     - -54.3
+     - -55.0
    * - ``g_region[*].u_region.u_gate_retarget_position.u_icg``
      - 4
-     - +371.0
+     - +368.6
      - ``g_region[2].u_region.u_gate_retarget_position.u_icg/ENA``
-     - ``g_region[2].u_region.cfg_wdata_e2_q[1]$_DFFE_PP_/QN``
-     - -44.4
+     - ``g_region[2].u_region.cfg_wdata_e2_q[4]$_DFFE_PP_/QN``
+     - -44.8
    * - ``g_region[*].u_region.u_gate_retarget_quotient.u_icg``
      - 4
-     - +585.3
+     - +584.6
      - ``g_region[3].u_region.u_gate_retarget_quotient.u_icg/ENA``
      - ``g_region[3].u_region.retarget_q[0]$_SDFF_PP0_/QN``
-     - -47.5
+     - -47.4
    * - ``g_region[*].u_region.u_gate_weighted.u_icg``
      - 4
-     - +518.9
+     - +517.8
      - ``g_region[3].u_region.u_gate_weighted.u_icg/ENA``
      - ``g_region[3].u_region.visit_e3_q$_SDFF_PP0_/QN``
-     - -95.2
+     - -94.3
    * - ``u_ring.u_gate_write_group.u_icg``
      - 1
-     - +460.5
+     - +460.7
      - ``u_ring.u_gate_write_group.u_icg/ENA``
      - ``u_ring.cfg_valid_q$_SDFFE_PP0P_/QN``
-     - -72.1
+     - -72.3
    * - ``u_rls.g_delay[*].u_gate_delay.u_icg``
      - 4
-     - +292.4
-     - ``u_rls.g_delay[0].u_gate_delay.u_icg/ENA``
-     - ``u_rls.pending_region_q[1]$_DFFE_PP_/QN``
-     - -37.9
+     - +280.7
+     - ``u_rls.g_delay[3].u_gate_delay.u_icg/ENA``
+     - ``u_rls.pending_region_q[2]$_DFFE_PP_/QN``
+     - -38.1
    * - ``u_rls.g_state[*].u_gate_state.u_icg``
      - 4
-     - +443.6
+     - +440.8
      - ``u_rls.g_state[1].u_gate_state.u_icg/ENA``
      - ``u_rls.visit_e8_q[1]$_SDFF_PP0_/QN``
      - -72.5
    * - ``u_rls.u_gate_error.u_icg``
      - 1
-     - +453.3
+     - +446.4
      - ``u_rls.u_gate_error.u_icg/ENA``
      - ``u_rls.visit_e6_q[2]$_SDFF_PP0_/QN``
-     - -69.6
+     - -69.7
    * - ``u_rls.u_gate_limits.u_icg``
      - 1
-     - +598.9
+     - +598.6
      - ``u_rls.u_gate_limits.u_icg/ENA``
      - ``u_rls.boundary_e3_q$_SDFF_PP0_/QN``
-     - -66.7
+     - -66.9
    * - ``u_rls.u_gate_measure.u_icg``
      - 1
-     - +491.4
+     - +490.7
      - ``u_rls.u_gate_measure.u_icg/ENA``
      - ``g_region[3].u_region.measure_valid_q$_SDFF_PP0_/QN``
-     - -79.3
+     - -80.7
    * - ``u_rls.u_gate_setting.u_icg``
      - 1
-     - +415.9
+     - +413.6
      - ``u_rls.u_gate_setting.u_icg/ENA``
      - ``u_rls.address_e2_q[7]$_DFF_P_/QN``
-     - -65.3
+     - -65.4
    * - ``u_rls.u_gate_update.u_icg``
      - 1
-     - +547.1
+     - +541.8
      - ``u_rls.u_gate_update.u_icg/ENA``
      - ``u_rls.visit_e7_q[0]$_SDFF_PP0_/QN``
-     - -73.7
+     - -73.9
 
 .. list-table:: Equalizer and decision ports, func, SS (setup)
    :header-rows: 1
@@ -342,73 +343,73 @@ Worst leaf clock gate enable, func at SS: +36.6 ps.
    * - ``eq_sample``
      - rise
      - 375
-     - +221.7
-     - ``eq_sample[12]``
-     - ``u_input.sample_e0_q[12]$_DFFE_PP_/D``
-     - 143.0
+     - +214.4
+     - ``eq_sample[51]``
+     - ``u_input.sample_e0_q[51]$_DFFE_PP_/D``
+     - 155.3
    * - ``eq_sample``
      - fall
      - 375
-     - +210.8
-     - ``eq_sample[12]``
-     - ``u_input.sample_e0_q[12]$_DFFE_PP_/D``
-     - 161.5
+     - +202.5
+     - ``eq_sample[51]``
+     - ``u_input.sample_e0_q[51]$_DFFE_PP_/D``
+     - 174.5
    * - ``eq_valid``
      - rise
      - 375
-     - +141.6
+     - +77.5
      - ``eq_valid``
-     - ``u_input.sample_e0_q[59]$_DFFE_PP_/D``
-     - 225.4
+     - ``u_input.sample_e0_q[19]$_DFFE_PP_/D``
+     - 299.8
    * - ``eq_valid``
      - fall
      - 375
-     - +129.2
+     - +63.1
      - ``eq_valid``
-     - ``u_input.sample_e0_q[59]$_DFFE_PP_/D``
-     - 245.5
+     - ``u_input.sample_e0_q[19]$_DFFE_PP_/D``
+     - 307.1
    * - ``dec_decision``
      - rise
      - 425
-     - +202.1
+     - +200.3
      - ``dec_decision[6]``
      - ``u_output.dec_decision_q[6]$_SDFFE_PP0P_/QN``
-     - 141.0
+     - 141.8
    * - ``dec_decision``
      - fall
      - 425
-     - +206.3
+     - +204.6
      - ``dec_decision[6]``
      - ``u_output.dec_decision_q[6]$_SDFFE_PP0P_/QN``
-     - 136.8
+     - 137.5
    * - ``dec_sample``
      - rise
      - 425
-     - +196.3
+     - +194.6
      - ``dec_sample[28]``
      - ``u_output.dec_sample_q[28]$_SDFFE_PP0P_/QN``
-     - 146.8
+     - 147.4
    * - ``dec_sample``
      - fall
      - 425
-     - +200.9
+     - +199.1
      - ``dec_sample[28]``
      - ``u_output.dec_sample_q[28]$_SDFFE_PP0P_/QN``
-     - 142.2
+     - 142.9
    * - ``dec_valid``
      - rise
      - 425
-     - +213.9
+     - +213.5
      - ``dec_valid``
      - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 128.8
+     - 128.0
    * - ``dec_valid``
      - fall
      - 425
-     - +216.5
+     - +216.1
      - ``dec_valid``
      - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 126.2
+     - 125.4
 
 .. list-table:: Setup endpoints by class, func, SS, and at a clock 5% faster (793.3 ps)
    :header-rows: 1
@@ -422,54 +423,54 @@ Worst leaf clock gate enable, func at SS: +36.6 ps.
      - Worst endpoint
    * - region sums
      - 408
-     - 7
-     - +29.8
-     - -9.9
+     - 26
+     - +22.7
+     - -16.9
      - ``g_region[0].u_region.region_sum_q[5][16]$_DFF_P_/D``
    * - LMS and ring writes
      - 1920
-     - 0
-     - +40.2
-     - +0.5
-     - ``g_region[0].u_region.accumulator_q[4][17]$_SDFF_PP0_/D``
+     - 77
+     - +26.6
+     - -13.1
+     - ``g_region[1].u_region.accumulator_q[5][15]$_SDFF_PP0_/D``
    * - lane sums and slicer
      - 1014
-     - 1
-     - +39.3
-     - -0.4
+     - 0
+     - +40.0
+     - +0.3
      - ``g_lane[1].u_lane.sum_q[17]$_DFF_P_/D``
    * - SRAM paths
      - 996
-     - 2
-     - +27.7
-     - -12.0
+     - 1
+     - +29.2
+     - -10.4
      - ``g_region[3].u_region.u_sram.u_macro/addr_in[4]``
    * - ports
      - 249
      - 0
-     - +129.2
-     - +89.5
-     - ``u_input.sample_e0_q[59]$_DFFE_PP_/D``
+     - +63.1
+     - +23.5
+     - ``u_input.sample_e0_q[19]$_DFFE_PP_/D``
    * - crossings and resets
-     - 3715
+     - 3706
      - 0
-     - +166.6
-     - +127.0
+     - +176.2
+     - +136.6
      - ``g_region[3].u_region.blank_q[1]$_SDFFE_PP0P_/D``
    * - clock gate enables
      - 124
-     - 2
-     - +36.6
-     - -3.1
-     - ``g_region[2].u_region.g_coef[6].u_gate.u_icg/ENA``
+     - 5
+     - +28.3
+     - -11.3
+     - ``g_region[2].u_region.g_coef[4].u_gate.u_icg/ENA``
    * - other
-     - 10337
-     - 7
-     - +31.2
-     - -8.4
+     - 10346
+     - 10
+     - +23.3
+     - -16.3
      - ``g_region[3].u_region.retarget_quotient_q[7]$_DFF_P_/D``
 
-Worst hold slack, func at FF: +7.4 ps at ``g_region[2].u_region.u_sram.u_macro/wd_in[31]`` (SRAM paths).
+Worst hold slack, func at FF: +6.3 ps at ``g_lane[0].u_lane.partial_q[16]$_DFF_P_/D`` (lane sums and slicer).
 
 .. list-table:: Worst 10 hold endpoints, func, FF
    :header-rows: 1
@@ -484,85 +485,85 @@ Worst hold slack, func at FF: +7.4 ps at ``g_region[2].u_region.u_sram.u_macro/w
      - Largest wire
      - Hold
    * - lane sums and slicer
-     - +7.5
-     - ``g_region[2].u_region.region_sum_q[2][15]$_DFF_P_/QN``
-     - ``g_lane[2].u_lane.partial_q[49]$_DFF_P_/D``
-     - 33.9
-     - 7.3 ``_074279_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_004265_``
-     - 6.3
-   * - lane sums and slicer
-     - +8.3
+     - +6.3
      - ``g_region[0].u_region.region_sum_q[0][16]$_DFF_P_/QN``
      - ``g_lane[0].u_lane.partial_q[16]$_DFF_P_/D``
      - 31.6
-     - 9.4 ``_074110_ (INVx1_ASAP7_75t_L)``
-     - 0.4 ``_036049_``
-     - 5.7
+     - 8.3 ``_074110_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_036049_``
+     - 5.9
    * - lane sums and slicer
-     - +8.3
-     - ``g_region[0].u_region.region_sum_q[2][3]$_DFF_P_/QN``
-     - ``g_lane[2].u_lane.partial_q[3]$_DFF_P_/D``
-     - 35.7
-     - 6.2 ``_074233_ (INVx1_ASAP7_75t_L)``
-     - 0.5 ``_004219_``
-     - 6.4
-   * - lane sums and slicer
-     - +8.4
-     - ``g_region[0].u_region.region_sum_q[0][14]$_DFF_P_/QN``
-     - ``g_lane[0].u_lane.partial_q[14]$_DFF_P_/D``
-     - 33.5
-     - 7.6 ``_074108_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_036047_``
-     - 6.0
-   * - lane sums and slicer
-     - +8.4
+     - +8.2
      - ``g_region[0].u_region.region_sum_q[0][15]$_DFF_P_/QN``
      - ``g_lane[0].u_lane.partial_q[15]$_DFF_P_/D``
      - 32.7
-     - 8.5 ``_074109_ (INVx1_ASAP7_75t_L)``
+     - 8.9 ``_074109_ (INVx1_ASAP7_75t_L)``
      - 0.3 ``_036048_``
-     - 5.9
+     - 5.8
    * - lane sums and slicer
-     - +8.5
-     - ``g_region[3].u_region.region_sum_q[2][6]$_DFF_P_/QN``
-     - ``g_lane[2].u_lane.partial_q[57]$_DFF_P_/D``
-     - 33.5
-     - 7.9 ``_074287_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_004273_``
-     - 6.2
+     - +8.2
+     - ``g_region[0].u_region.region_sum_q[0][14]$_DFF_P_/QN``
+     - ``g_lane[0].u_lane.partial_q[14]$_DFF_P_/D``
+     - 33.7
+     - 7.8 ``_074108_ (INVx1_ASAP7_75t_L)``
+     - 0.2 ``_036047_``
+     - 6.0
    * - lane sums and slicer
-     - +8.6
+     - +8.4
      - ``g_region[0].u_region.region_sum_q[2][4]$_DFF_P_/QN``
      - ``g_lane[2].u_lane.partial_q[4]$_DFF_P_/D``
      - 35.8
      - 6.3 ``_074234_ (INVx1_ASAP7_75t_L)``
-     - 0.5 ``_004220_``
+     - 0.6 ``_004220_``
      - 6.4
-   * - SRAM paths
-     - +7.4
-     - ``g_region[2].u_region.code_e10_q[1]$_DFFE_PP_/QN``
-     - ``g_region[2].u_region.u_sram.u_macro/wd_in[31]``
-     - 47.9
-     - 25.2 ``_051979_ (INVx1_ASAP7_75t_L)``
-     - 1.4 ``_011386_``
-     - 50.0
+   * - lane sums and slicer
+     - +8.7
+     - ``g_region[2].u_region.region_sum_q[2][15]$_DFF_P_/QN``
+     - ``g_lane[2].u_lane.partial_q[49]$_DFF_P_/D``
+     - 34.5
+     - 7.4 ``_074279_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_004265_``
+     - 6.3
+   * - lane sums and slicer
+     - +8.9
+     - ``g_region[3].u_region.region_sum_q[2][6]$_DFF_P_/QN``
+     - ``g_lane[2].u_lane.partial_q[57]$_DFF_P_/D``
+     - 33.5
+     - 7.9 ``_074287_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_036226_``
+     - 6.2
+   * - lane sums and slicer
+     - +8.9
+     - ``g_region[0].u_region.region_sum_q[2][7]$_DFF_P_/QN``
+     - ``g_lane[2].u_lane.partial_q[7]$_DFF_P_/D``
+     - 34.8
+     - 7.5 ``_074237_ (INVx1_ASAP7_75t_L)``
+     - 0.5 ``_004223_``
+     - 6.2
    * - other
-     - +9.0
+     - +7.5
+     - ``g_region[2].u_region.retarget_quotient_q[3]$_DFF_P_/QN``
+     - ``u_input.sample_e1_q[10]$_DFFE_PP_/SI``
+     - 31.3
+     - -
+     - 0.3 ``_006426_``
+     - 6.1
+   * - other
+     - +8.9
+     - ``g_region[2].u_region.threshold_q[1]$_SDFFE_PP1P_/QN``
+     - ``g_lane[0].u_lane.sum_q[5]$_DFF_P_/SI``
+     - 38.1
+     - -
+     - 0.6 ``_007600_``
+     - 6.1
+   * - other
+     - +8.9
      - ``g_region[0].u_region.cfg_wdata_e2_q[5]$_DFFE_PP_/QN``
      - ``g_region[0].u_region.window_history_q[1][23]$_DFF_P_/SI``
      - 33.2
      - -
      - 0.2 ``_002070_``
      - 6.7
-   * - other
-     - +9.0
-     - ``g_region[2].u_region.retarget_quotient_q[3]$_DFF_P_/QN``
-     - ``u_input.sample_e1_q[10]$_DFFE_PP_/SI``
-     - 31.1
-     - -
-     - 0.3 ``_006426_``
-     - 6.0
 
 .. list-table:: Root clock gate enables, func, FF
    :header-rows: 1
@@ -577,55 +578,55 @@ Worst hold slack, func at FF: +7.4 ps at ``g_region[2].u_region.u_sram.u_macro/w
      - Hold
      - Skew
    * - ``g_region[0].u_gate_region.u_icg``
-     - +141.4
+     - +141.5
      - ``u_input.enable_region_q[0]$_SDFF_PP1_/QN``
-     - 34.3
-     - 7.8 ``_057140_ (INVx1_ASAP7_75t_L)``
-     - 0.2 ``_017119_``
-     - -10.5
+     - 33.9
+     - 8.1 ``_057140_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_017119_``
+     - -10.6
      - 86.8
    * - ``g_region[1].u_gate_region.u_icg``
-     - +142.4
+     - +141.8
      - ``u_input.enable_region_q[1]$_SDFF_PP1_/QN``
-     - 34.6
-     - 8.1 ``_057139_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_017118_``
+     - 34.3
+     - 8.0 ``_057139_ (INVx1_ASAP7_75t_L)``
+     - 0.2 ``_017118_``
      - -10.6
      - 87.0
    * - ``g_region[2].u_gate_region.u_icg``
-     - +131.0
+     - +130.0
      - ``u_input.enable_region_q[2]$_SDFF_PP1_/QN``
-     - 34.5
-     - 9.1 ``_057138_ (INVx1_ASAP7_75t_L)``
-     - 0.3 ``_006504_``
+     - 34.1
+     - 8.6 ``_057138_ (INVx1_ASAP7_75t_L)``
+     - 0.4 ``_006504_``
      - -9.5
      - 75.7
    * - ``g_region[3].u_gate_region.u_icg``
-     - +142.7
+     - +142.9
      - ``u_input.enable_region_q[3]$_SDFF_PP1_/QN``
-     - 34.3
-     - 8.4 ``_057137_ (INVx1_ASAP7_75t_L)``
-     - 0.2 ``_017116_``
-     - -10.7
+     - 34.2
+     - 8.6 ``_057137_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_017116_``
+     - -10.8
      - 87.3
    * - ``u_gate_lanes.u_icg``
-     - +100.9
+     - +100.7
      - ``u_input.enable_lanes_q$_SDFF_PP1_/QN``
-     - 31.4
-     - 6.4 ``_057228_ (INVx1_ASAP7_75t_L)``
+     - 31.3
+     - 6.3 ``_057228_ (INVx1_ASAP7_75t_L)``
      - 0.1 ``_007910_``
      - -9.7
-     - 45.1
+     - 45.0
    * - ``u_gate_rls.u_icg``
      - +124.9
      - ``u_input.enable_rls_q$_SDFF_PP1_/QN``
-     - 34.4
-     - 9.7 ``_057141_ (INVx1_ASAP7_75t_L)``
-     - 0.4 ``_007896_``
+     - 34.2
+     - 9.9 ``_057141_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_007896_``
      - -10.1
-     - 62.0
+     - 61.9
 
-Worst leaf clock gate enable, func at FF: +54.8 ps.
+Worst leaf clock gate enable, func at FF: +54.7 ps.
 
 .. list-table:: Leaf clock gate enables, func, FF
    :header-rows: 1
@@ -639,91 +640,91 @@ Worst leaf clock gate enable, func at FF: +54.8 ps.
      - Skew
    * - ``g_region[*].u_region.g_buffer[*].u_gate.u_icg``
      - 12
-     - +95.6
+     - +95.1
      - ``g_region[3].u_region.g_buffer[0].u_gate.u_icg/ENA``
      - ``g_region[3].u_region.read_slot_q[0]$_DFFE_PP_/QN``
-     - 13.4
+     - 13.2
    * - ``g_region[*].u_region.g_coef[*].u_gate.u_icg``
      - 32
-     - +91.1
-     - ``g_region[1].u_region.g_coef[7].u_gate.u_icg/ENA``
-     - ``g_region[1].u_region.g_coef[7].triple_q[12]$_SDFF_PP0_/QN``
-     - -1.8
+     - +92.7
+     - ``g_region[2].u_region.g_coef[5].u_gate.u_icg/ENA``
+     - ``g_region[2].u_region.g_coef[5].triple_q[12]$_SDFF_PP0_/QN``
+     - -8.3
    * - ``g_region[*].u_region.g_queue[*].u_gate.u_icg``
      - 40
-     - +74.3
+     - +74.5
      - ``g_region[1].u_region.g_queue[9].u_gate.u_icg/ENA``
      - ``g_region[1].u_region.push_slot_q[9]$_SDFFE_PP0P_/QN``
-     - 0.2
+     - 0.3
    * - ``g_region[*].u_region.u_gate_gather.u_icg``
      - 4
-     - +78.4
+     - +78.3
      - ``g_region[3].u_region.u_gate_gather.u_icg/ENA``
      - ``g_region[3].u_region.decided_odd_q$_SDFFE_PP0P_/QN``
-     - -3.9
+     - -4.0
    * - ``g_region[*].u_region.u_gate_measure.u_icg``
      - 4
-     - +54.8
+     - +54.7
      - ``g_region[3].u_region.u_gate_measure.u_icg/ENA``
      - ``g_region[3].u_region.visit_e4_q$_SDFF_PP0_/QN``
-     - -12.5
+     - -12.6
    * - ``g_region[*].u_region.u_gate_retarget_position.u_icg``
      - 4
-     - +95.4
+     - +96.2
      - ``g_region[1].u_region.u_gate_retarget_position.u_icg/ENA``
      - ``g_region[1].u_region.cfg_wdata_e2_q[10]$_DFFE_PP_/QN``
-     - -13.1
+     - -13.0
    * - ``g_region[*].u_region.u_gate_retarget_quotient.u_icg``
      - 4
-     - +61.9
+     - +61.4
      - ``g_region[1].u_region.u_gate_retarget_quotient.u_icg/ENA``
      - ``g_region[1].u_region.retarget_q[1]$_SDFF_PP0_/QN``
-     - -17.8
+     - -17.0
    * - ``g_region[*].u_region.u_gate_weighted.u_icg``
      - 4
-     - +79.2
+     - +78.9
      - ``g_region[1].u_region.u_gate_weighted.u_icg/ENA``
      - ``g_region[1].u_region.visit_e3_q$_SDFF_PP0_/QN``
-     - 8.3
+     - 8.2
    * - ``u_ring.u_gate_write_group.u_icg``
      - 1
-     - +68.9
+     - +69.0
      - ``u_ring.u_gate_write_group.u_icg/ENA``
      - ``u_ring.gate_reset_q$_SDFF_PP1_/QN``
      - 1.6
    * - ``u_rls.g_delay[*].u_gate_delay.u_icg``
      - 4
-     - +87.8
-     - ``u_rls.g_delay[2].u_gate_delay.u_icg/ENA``
-     - ``u_rls.late_write_q[2]$_SDFFE_PP0P_/QN``
-     - -22.0
+     - +87.5
+     - ``u_rls.g_delay[3].u_gate_delay.u_icg/ENA``
+     - ``u_rls.late_write_q[3]$_SDFFE_PP0P_/QN``
+     - -22.6
    * - ``u_rls.g_state[*].u_gate_state.u_icg``
      - 4
-     - +97.9
+     - +96.8
      - ``u_rls.g_state[2].u_gate_state.u_icg/ENA``
      - ``u_rls.gate_reset_q$_SDFF_PP1_/QN``
-     - -0.4
+     - -0.3
    * - ``u_rls.u_gate_error.u_icg``
      - 1
-     - +117.4
+     - +118.1
      - ``u_rls.u_gate_error.u_icg/ENA``
      - ``u_rls.visit_e6_q[1]$_SDFF_PP0_/QN``
      - 0.7
    * - ``u_rls.u_gate_limits.u_icg``
      - 1
-     - +74.4
+     - +74.5
      - ``u_rls.u_gate_limits.u_icg/ENA``
      - ``u_rls.boundary_e3_q$_SDFF_PP0_/QN``
      - -1.2
    * - ``u_rls.u_gate_measure.u_icg``
      - 1
-     - +93.4
+     - +92.8
      - ``u_rls.u_gate_measure.u_icg/ENA``
      - ``g_region[0].u_region.measure_valid_q$_SDFF_PP0_/QN``
-     - 8.2
+     - 8.1
    * - ``u_rls.u_gate_setting.u_icg``
      - 1
-     - +91.2
+     - +92.0
      - ``u_rls.u_gate_setting.u_icg/ENA``
      - ``u_rls.write_e2_q$_SDFF_PP0_/QN``
      - -1.9
@@ -732,7 +733,7 @@ Worst leaf clock gate enable, func at FF: +54.8 ps.
      - +83.7
      - ``u_rls.u_gate_update.u_icg/ENA``
      - ``u_rls.visit_e7_q[3]$_SDFF_PP0_/QN``
-     - 5.2
+     - 5.1
 
 .. list-table:: Equalizer and decision ports, func, FF (hold)
    :header-rows: 1
@@ -748,75 +749,75 @@ Worst leaf clock gate enable, func at FF: +54.8 ps.
    * - ``eq_sample``
      - rise
      - 375
-     - +23.8
-     - ``eq_sample[38]``
-     - ``u_input.sample_e0_q[38]$_DFFE_PP_/D``
-     - 48.1
+     - +33.7
+     - ``eq_sample[54]``
+     - ``u_input.sample_e0_q[54]$_DFFE_PP_/D``
+     - 59.6
    * - ``eq_sample``
      - fall
      - 375
-     - +12.3
-     - ``eq_sample[38]``
-     - ``u_input.sample_e0_q[38]$_DFFE_PP_/D``
-     - 47.2
+     - +22.4
+     - ``eq_sample[54]``
+     - ``u_input.sample_e0_q[54]$_DFFE_PP_/D``
+     - 58.8
    * - ``eq_valid``
      - rise
      - 375
-     - +26.5
+     - +36.3
      - ``eq_valid``
-     - ``u_input.sample_e0_q[34]$_DFFE_PP_/D``
-     - 62.0
+     - ``u_input.valid_e0_q$_SDFF_PP0_/D``
+     - 61.2
    * - ``eq_valid``
      - fall
      - 375
-     - +33.0
+     - +29.4
      - ``eq_valid``
      - ``u_input.valid_e0_q$_SDFF_PP0_/D``
-     - 67.9
+     - 65.5
    * - ``dec_decision``
      - rise
      - 425
-     - +32.0
+     - +33.0
      - ``dec_decision[0]``
      - ``u_output.dec_decision_q[0]$_SDFFE_PP0P_/QN``
      - 53.8
    * - ``dec_decision``
      - fall
      - 425
-     - +32.3
+     - +33.3
      - ``dec_decision[0]``
      - ``u_output.dec_decision_q[0]$_SDFFE_PP0P_/QN``
      - 54.1
    * - ``dec_sample``
      - rise
      - 425
-     - +31.3
+     - +32.2
      - ``dec_sample[58]``
      - ``u_output.dec_sample_q[58]$_SDFFE_PP0P_/QN``
      - 53.7
    * - ``dec_sample``
      - fall
      - 425
-     - +31.8
+     - +32.6
      - ``dec_sample[58]``
      - ``u_output.dec_sample_q[58]$_SDFFE_PP0P_/QN``
-     - 54.1
+     - 54.2
    * - ``dec_valid``
      - rise
      - 425
-     - +34.7
+     - +35.2
      - ``dec_valid``
      - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 56.5
+     - 56.1
    * - ``dec_valid``
      - fall
      - 425
-     - +34.7
+     - +35.2
      - ``dec_valid``
      - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 56.4
+     - 56.1
 
-Worst setup slack, shift at SS: +196.8 ps at ``g_region[3].u_region.blank_q[1]$_SDFFE_PP0P_/D`` (crossings and resets).
+Worst setup slack, shift at SS: +202.8 ps at ``g_region[1].u_region.accumulator_q[5][12]$_SDFF_PP0_/D`` (crossings and resets).
 
 .. list-table:: Scan chains, shift, SS (setup)
    :header-rows: 1
@@ -831,59 +832,59 @@ Worst setup slack, shift at SS: +196.8 ps at ``g_region[3].u_region.blank_q[1]$_
    * - 0
      - 978
      - ``g_region[2].u_region.rows_written_q[3]$_SDFFE_PP0P_``
-     - +6786.2
+     - +6778.5
      - ``g_region[2].u_region.code_e10_q[1]$_DFFE_PP_``
-     - +6757.5
+     - +6752.7
    * - 1
      - 978
      - ``g_region[2].u_region.g_buffer[0].buffer_q[2]$_DFF_P_``
-     - +6801.7
+     - +6780.5
      - ``g_region[2].u_region.window_history_q[1][4]$_DFF_P_``
      - +6772.2
    * - 2
      - 979
      - ``g_region[2].u_region.window_history_q[3][4]$_DFF_P_``
-     - +6812.3
+     - +6785.1
      - ``g_region[2].u_region.error_sign_e10_q[0]$_DFFE_PP_``
-     - +6792.6
+     - +6791.7
    * - 3
      - 978
      - ``g_region[2].u_region.g_queue[7].queue_q[7][0]$_DFF_P_``
-     - +6806.6
+     - +6793.6
      - ``g_region[2].u_region.g_queue[3].queue_q[5][2]$_DFF_P_``
-     - +6801.2
+     - +6801.8
    * - 4
      - 978
      - ``g_region[2].u_region.g_queue[2].queue_q[5][3]$_DFF_P_``
-     - +6808.7
+     - +6789.8
      - ``g_region[3].u_region.accumulator_q[6][16]$_SDFF_PP0_``
-     - +6763.9
+     - +6745.5
    * - 5
      - 979
      - ``g_region[3].u_region.accumulator_q[7][1]$_SDFF_PP0_``
-     - +6792.8
+     - +6786.1
      - ``g_region[3].u_region.g_queue[3].queue_q[6][2]$_DFF_P_``
-     - +6785.7
+     - +6782.4
    * - 6
      - 978
      - ``g_region[3].u_region.g_queue[3].queue_q[4][3]$_DFF_P_``
-     - +6791.0
+     - +6771.3
      - ``g_region[3].u_region.g_queue[6].queue_q[5][0]$_DFF_P_``
-     - +6770.5
+     - +6771.7
    * - 7
      - 979
      - ``g_region[3].u_region.push_slot_q[4]$_SDFFE_PP0P_``
-     - +6821.4
+     - +6799.9
      - ``g_region[3].u_region.g_buffer[1].buffer_q[8]$_DFF_P_``
-     - +6751.6
+     - +6751.8
    * - 8
      - 96
      - ``u_ring.fetch_data_q[8]$_DFFE_PP_``
-     - +6791.9
+     - +6793.2
      - ``u_ring.request_wdata_q[1]$_DFFE_PP_``
-     - +6781.5
+     - +6777.4
 
-Worst hold slack, shift at FF: +7.4 ps at ``g_region[2].u_region.u_sram.u_macro/wd_in[31]`` (SRAM paths).
+Worst hold slack, shift at FF: +6.3 ps at ``g_lane[0].u_lane.partial_q[16]$_DFF_P_/D`` (lane sums and slicer).
 
 .. list-table:: Scan chains, shift, FF (hold)
    :header-rows: 1
@@ -898,55 +899,55 @@ Worst hold slack, shift at FF: +7.4 ps at ``g_region[2].u_region.u_sram.u_macro/
    * - 0
      - 978
      - ``g_region[2].u_region.rows_written_q[3]$_SDFFE_PP0P_``
-     - +18.5
+     - +23.5
      - ``g_region[2].u_region.code_e10_q[1]$_DFFE_PP_``
-     - +59.3
+     - +61.2
    * - 1
      - 978
      - ``g_region[2].u_region.g_buffer[0].buffer_q[2]$_DFF_P_``
-     - +14.6
+     - +24.3
      - ``g_region[2].u_region.window_history_q[1][4]$_DFF_P_``
      - +49.9
    * - 2
      - 979
      - ``g_region[2].u_region.window_history_q[3][4]$_DFF_P_``
-     - +10.1
+     - +22.5
      - ``g_region[2].u_region.error_sign_e10_q[0]$_DFFE_PP_``
-     - +41.3
+     - +42.0
    * - 3
      - 978
      - ``g_region[2].u_region.g_queue[7].queue_q[7][0]$_DFF_P_``
-     - +10.7
+     - +18.4
      - ``g_region[2].u_region.g_queue[3].queue_q[5][2]$_DFF_P_``
-     - +36.0
+     - +35.8
    * - 4
      - 978
      - ``g_region[2].u_region.g_queue[2].queue_q[5][3]$_DFF_P_``
-     - +10.2
+     - +19.9
      - ``g_region[3].u_region.accumulator_q[6][16]$_SDFF_PP0_``
-     - +51.3
+     - +67.7
    * - 5
      - 979
      - ``g_region[3].u_region.accumulator_q[7][1]$_SDFF_PP0_``
-     - +14.2
+     - +18.3
      - ``g_region[3].u_region.g_queue[3].queue_q[6][2]$_DFF_P_``
-     - +44.0
+     - +53.9
    * - 6
      - 978
      - ``g_region[3].u_region.g_queue[3].queue_q[4][3]$_DFF_P_``
-     - +12.8
+     - +21.4
      - ``g_region[3].u_region.g_queue[6].queue_q[5][0]$_DFF_P_``
-     - +50.5
+     - +58.4
    * - 7
      - 979
      - ``g_region[3].u_region.push_slot_q[4]$_SDFFE_PP0P_``
-     - +9.0
+     - +18.8
      - ``g_region[3].u_region.g_buffer[1].buffer_q[8]$_DFF_P_``
-     - +58.4
+     - +64.7
    * - 8
      - 96
      - ``u_ring.fetch_data_q[8]$_DFFE_PP_``
-     - +39.9
+     - +39.1
      - ``u_ring.request_wdata_q[1]$_DFFE_PP_``
-     - +74.2
+     - +76.1
 
