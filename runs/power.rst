@@ -617,12 +617,13 @@ idle power check, with 25 um bumps at a 50 um pitch.
 Release 1.4
 ~~~~~~~~~~~
 
-Release 1.4 restitched the chains after the tree and repaired hold only at
-the ends that miss the margin (``hold_scan.rst``), which removed 2,762,
-2,730 and 4,472 hold buffers. The leaf gates and the tree are those of
-release 1.3. The figures below are from ``make check-idle-power`` and ``make
-power-breakdown`` on layouts 17, 1200-8 and dfe6-12 in the working copy,
-whose final DEFs are those of the release clone.
+Release 1.4 restitched the chains after the tree, repaired hold only at the
+ends that miss the margin and held the input ports 10 ps over it
+(``hold_scan.rst``), which removed 2,673, 2,636 and 4,385 hold buffers. The
+leaf gates and the tree are those of release 1.3. The figures below are
+from ``make check-idle-power`` and ``make power-breakdown`` on layouts 18,
+1200-9 and dfe6-13 in the working copy, whose final DEFs are those of the
+release clone, and from the clone's sign-off.
 
 .. list-table:: Release 1.4 against release 1.3
    :header-rows: 1
@@ -632,18 +633,26 @@ whose final DEFs are those of the release clone.
      - ``dfe_1200``
      - ``dfe6``
    * - Standard cells at full load, TT
-     - 23.635 mW (23.948)
-     - 28.132 mW (28.437)
-     - 33.867 mW (34.438)
+     - 23.656 mW (23.948)
+     - 28.093 mW (28.437)
+     - 33.958 mW (34.438)
    * - Sequential, combinational, clock tree
-     - 8.724, 11.618, 3.293 mW
-     - 9.981, 14.349, 3.802 mW
-     - 12.002, 17.175, 4.690 mW
+     - 8.721, 11.642, 3.293 mW
+     - 9.960, 14.331, 3.802 mW
+     - 12.052, 17.212, 4.695 mW
    * - Scan paths (cells that reach only SI, SE or scan_out)
      - 0.027 mW (0.307)
-     - 0.040 mW (0.323)
+     - 0.038 mW (0.323)
      - 0.035 mW (0.526)
    * - Standard cells in idle, against full load
-     - 0.637 mW, 2.7%
-     - 0.705 mW, 2.5%
-     - 0.658 mW, 1.9%
+     - 0.646 mW, 2.7%
+     - 0.718 mW, 2.6%
+     - 0.662 mW, 1.9%
+   * - Sign-off's ``power_mw`` (workload average, with SRAMs)
+     - 26.83 mW (26.95)
+     - 28.93 mW (29.05)
+     - 39.49 mW (39.67)
+   * - Static drop in sign-off, VDD and VSS (estimate)
+     - 0.57%, 0.64% (the same)
+     - 0.59%, 0.66% (the same)
+     - 0.57%, 0.65% (the same)

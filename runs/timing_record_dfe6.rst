@@ -1,9 +1,9 @@
 Timing record of the six-region derivative
 ==========================================
 
-This is the timing record of layout dfe6-6 of the runs table, the layout
-of the six-region derivative ``dfe6`` at 941 ps with the leaf clock gates of
-release 1.3, made by ``make
+This is the timing record of layout dfe6-13 of the runs table, the layout
+of the six-region derivative ``dfe6`` at 941 ps of release 1.4, with the
+chains restitched after the tree (commit 6968651), made by ``make
 timing-record MACRO=dfe6`` in the same way as that of ``dfe``
 (``timing_record.rst``): four router sessions, one for each mode and
 corner, with propagated clocks and the flow's extracted parasitics. The
@@ -18,35 +18,35 @@ Agreement with sign-off
 
    * - Figure
      - This record
-     - Sign-off (release 1.3)
+     - Sign-off (release 1.4)
      - Difference
    * - Setup, func at SS
-     - +33.1 ps
-     - +46.1 ps
-     - 13.0 ps
+     - +29.3 ps
+     - +38.7 ps
+     - 9.4 ps
    * - Setup, shift at SS
-     - +162.6 ps
-     - +171.4 ps
-     - 8.8 ps
+     - +166.1 ps
+     - +175.7 ps
+     - 9.6 ps
    * - Hold, func and shift at FF
-     - +8.1 ps
-     - +7.9 ps
-     - 0.2 ps
+     - +8.0 ps
+     - +6.7 ps
+     - 1.3 ps
 
-Both name ``g_region[1].u_region.accumulator_q[0][9]`` as the worst setup
-endpoint in func, which sign-off reaches from ``cfg_addr_e2_q[5]``, and
-``core_rst_n`` into an accumulator of region 1 in shift
-(``accumulator_q[4][17]`` here, ``[4][15]`` in sign-off). As for both
-grades of ``dfe``, our setup figures are the lower ones. Layout dfe6-6 pads
-its eq inputs for 15 ps more hold, which cost its worst setup 11.2 ps
-against layout dfe6-5 (+44.3 ps here, +52.1 ps in sign-off), with the
-accumulators now the worst class.
+Both name a region sum as the worst setup endpoint in func
+(``region_sum_q[1][15]`` of region 3 here, ``region_sum_q[2][16]`` of
+region 2 in sign-off), and ``core_rst_n`` into an accumulator of region 1
+in shift. In hold this record names lane 4's partial sum
+(``partial_q[99]``, +8.0 ps) and sign-off the SRAM enable of region 5 from
+``decided_odd_q`` (``ce_in``, +6.7 ps), so our hold figure is the higher one
+here, by 1.3 ps. As for both grades of ``dfe``, our setup figures are the
+lower ones.
 
-The eight root gates have +566.9 ps or more at SS (+595.7 ps in release
-1.2). The 174 leaf gates have +50.0 ps or more at SS, the worst being the
-tap-copy compare of ``g_coef[*]``, and +53.0 ps or more at FF. At a clock 5%
-faster the LMS accumulators would fail by up to 11.7 ps, the region sums by
-6.1 ps and the SRAM paths by 1.6 ps.
+The eight root gates have +564.2 ps or more at SS (+566.9 ps in release
+1.3). The 174 leaf gates have +46.7 ps or more at SS (+50.0 ps), the worst
+being the tap-copy compare of ``g_coef[*]``, and +53.8 ps or more at FF. At
+a clock 5% faster the region sums would fail by up to 15.5 ps, the LMS
+accumulators by 10.2 ps and the SRAM paths by 6.0 ps.
 
 Timing exceptions
 -----------------
@@ -138,10 +138,10 @@ pin or a port.
 Excerpt
 -------
 
-Layout build/dfe6/flow/6_final.odb, written 2026-12-24 01:24 UTC, with build/dfe6/flow/6_final.spef.
-Layout of commit 62d66b0: the stamps of every synthesis and layout stage hold its files (checked at 62d66b0).
+Layout build/dfe6/flow/6_final.odb, written 2026-12-24 05:04 UTC, with build/dfe6/flow/6_final.spef.
+Layout of commit 6968651: the stamps of every synthesis and layout stage hold its files (checked at 6968651).
 
-Worst setup slack, func at SS: +33.1 ps at ``g_region[1].u_region.accumulator_q[0][9]$_SDFF_PP0_/D`` (LMS and ring writes).
+Worst setup slack, func at SS: +29.3 ps at ``g_region[3].u_region.region_sum_q[1][15]$_DFF_P_/D`` (region sums).
 
 .. list-table:: Worst 10 setup endpoints, func, SS
    :header-rows: 1
@@ -155,86 +155,86 @@ Worst setup slack, func at SS: +33.1 ps at ``g_region[1].u_region.accumulator_q[
      - Largest cell
      - Largest wire
      - Setup
+   * - region sums
+     - +29.3
+     - ``g_region[3].u_region.plus_one_q[8]$_DFF_P_/QN``
+     - ``g_region[3].u_region.region_sum_q[1][15]$_DFF_P_/D``
+     - 86.6
+     - 99.1 ``_102359_ (FAx1_ASAP7_75t_L)``
+     - 2.7 ``net1914``
+     - 30.6
+   * - region sums
+     - +30.6
+     - ``g_region[2].u_region.g_coef[5].coef_q[10]$_SDFF_PP0_/QN``
+     - ``g_region[2].u_region.region_sum_q[2][16]$_DFF_P_/D``
+     - 98.9
+     - 55.6 ``_117320_ (FAx1_ASAP7_75t_L)``
+     - 2.2 ``_069525_``
+     - 31.5
+   * - region sums
+     - +32.4
+     - ``g_region[4].u_region.g_coef[5].triple_q[0]$_SDFF_PP0_/QN``
+     - ``g_region[4].u_region.region_sum_q[0][8]$_DFF_P_/D``
+     - 114.3
+     - 51.4 ``rebuffer2864 (BUFx2_ASAP7_75t_L)``
+     - 1.3 ``net7956``
+     - 24.6
+   * - region sums
+     - +33.0
+     - ``g_region[3].u_region.plus_one_q[8]$_DFF_P_/QN``
+     - ``g_region[3].u_region.region_sum_q[1][12]$_DFF_P_/D``
+     - 86.6
+     - 70.0 ``_116253_ (FAx1_ASAP7_75t_L)``
+     - 2.8 ``_069904_``
+     - 28.2
+   * - region sums
+     - +34.1
+     - ``g_region[4].u_region.minus_three_q[5]$_DFF_P_/QN``
+     - ``g_region[4].u_region.region_sum_q[0][15]$_DFF_P_/D``
+     - 72.3
+     - 51.8 ``rebuffer8088 (BUFx3_ASAP7_75t_L)``
+     - 3.9 ``_007304_``
+     - 17.4
+   * - region sums
+     - +36.7
+     - ``g_region[2].u_region.plus_one_q[6]$_DFF_P_/QN``
+     - ``g_region[2].u_region.region_sum_q[0][14]$_DFF_P_/D``
+     - 67.6
+     - 76.9 ``_110938_ (FAx1_ASAP7_75t_L)``
+     - 2.3 ``net6690``
+     - 26.2
    * - LMS and ring writes
-     - +33.1
-     - ``g_region[1].u_region.cfg_addr_e2_q[5]$_SDFF_PP0_/QN``
-     - ``g_region[1].u_region.accumulator_q[0][9]$_SDFF_PP0_/D``
-     - 79.5
-     - 67.3 ``_095992_ (AND2x2_ASAP7_75t_L)``
-     - 0.8 ``_060664_``
+     - +34.6
+     - ``g_region[3].u_region.delay_q[9]$_SDFFE_PP1P_/QN``
+     - ``g_region[3].u_region.accumulator_q[3][0]$_SDFF_PP0_/D``
+     - 79.2
+     - 64.9 ``_116818_ (OA331x1_ASAP7_75t_L)``
+     - 4.9 ``_058894_``
+     - 27.9
+   * - LMS and ring writes
+     - +35.4
+     - ``g_region[2].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
+     - ``g_region[2].u_region.accumulator_q[3][15]$_SDFF_PP0_/D``
+     - 70.9
+     - 70.6 ``_101986_ (INVx1_ASAP7_75t_L)``
+     - 3.2 ``_019825_``
      - 26.4
    * - LMS and ring writes
-     - +34.2
-     - ``g_region[1].u_region.cfg_addr_e2_q[5]$_SDFF_PP0_/QN``
-     - ``g_region[1].u_region.accumulator_q[0][14]$_SDFF_PP0_/D``
-     - 79.5
-     - 67.3 ``_095992_ (AND2x2_ASAP7_75t_L)``
-     - 1.6 ``_067816_``
-     - 25.6
-   * - LMS and ring writes
-     - +36.3
-     - ``g_region[1].u_region.cfg_addr_e2_q[5]$_SDFF_PP0_/QN``
-     - ``g_region[1].u_region.accumulator_q[0][11]$_SDFF_PP0_/D``
-     - 79.5
-     - 67.3 ``_095992_ (AND2x2_ASAP7_75t_L)``
-     - 0.8 ``_060664_``
-     - 26.3
-   * - LMS and ring writes
-     - +36.6
-     - ``g_region[1].u_region.cfg_addr_e2_q[5]$_SDFF_PP0_/QN``
-     - ``g_region[1].u_region.accumulator_q[0][16]$_SDFF_PP0_/D``
-     - 79.5
-     - 67.3 ``_095992_ (AND2x2_ASAP7_75t_L)``
-     - 1.6 ``_067816_``
-     - 24.4
-   * - LMS and ring writes
-     - +37.1
-     - ``g_region[1].u_region.cfg_addr_e2_q[5]$_SDFF_PP0_/QN``
-     - ``g_region[1].u_region.accumulator_q[0][3]$_SDFF_PP0_/D``
-     - 79.5
-     - 67.3 ``_095992_ (AND2x2_ASAP7_75t_L)``
-     - 1.6 ``_067816_``
-     - 24.3
-   * - LMS and ring writes
-     - +37.3
-     - ``g_region[1].u_region.cfg_addr_e2_q[5]$_SDFF_PP0_/QN``
-     - ``g_region[1].u_region.accumulator_q[0][1]$_SDFF_PP0_/D``
-     - 79.5
-     - 67.3 ``_095992_ (AND2x2_ASAP7_75t_L)``
-     - 1.7 ``_067816_``
-     - 24.3
-   * - LMS and ring writes
-     - +37.5
-     - ``g_region[1].u_region.cfg_addr_e2_q[5]$_SDFF_PP0_/QN``
-     - ``g_region[1].u_region.accumulator_q[0][2]$_SDFF_PP0_/D``
-     - 79.5
-     - 67.3 ``_095992_ (AND2x2_ASAP7_75t_L)``
-     - 1.6 ``_067816_``
-     - 22.8
-   * - LMS and ring writes
      - +37.7
-     - ``g_region[1].u_region.cfg_addr_e2_q[5]$_SDFF_PP0_/QN``
-     - ``g_region[1].u_region.accumulator_q[0][5]$_SDFF_PP0_/D``
-     - 79.5
-     - 67.3 ``_095992_ (AND2x2_ASAP7_75t_L)``
-     - 1.4 ``_067816_``
-     - 24.2
+     - ``g_region[2].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
+     - ``g_region[2].u_region.accumulator_q[3][10]$_SDFF_PP0_/D``
+     - 70.9
+     - 70.6 ``_101986_ (INVx1_ASAP7_75t_L)``
+     - 3.2 ``_019825_``
+     - 26.0
    * - LMS and ring writes
-     - +37.9
-     - ``g_region[1].u_region.cfg_addr_e2_q[5]$_SDFF_PP0_/QN``
-     - ``g_region[1].u_region.accumulator_q[0][0]$_SDFF_PP0_/D``
-     - 79.5
-     - 67.3 ``_095992_ (AND2x2_ASAP7_75t_L)``
-     - 1.7 ``_067816_``
-     - 24.1
-   * - LMS and ring writes
-     - +38.2
-     - ``g_region[1].u_region.cfg_addr_e2_q[5]$_SDFF_PP0_/QN``
-     - ``g_region[1].u_region.accumulator_q[0][13]$_SDFF_PP0_/D``
-     - 79.5
-     - 67.3 ``_095992_ (AND2x2_ASAP7_75t_L)``
-     - 1.4 ``_067816_``
-     - 24.1
+     - +38.3
+     - ``g_region[2].u_region.cfg_addr_e2_q[6]$_SDFF_PP0_/QN``
+     - ``g_region[2].u_region.accumulator_q[3][11]$_SDFF_PP0_/D``
+     - 70.9
+     - 70.6 ``_101986_ (INVx1_ASAP7_75t_L)``
+     - 3.2 ``_019825_``
+     - 25.8
 
 .. list-table:: Root clock gate enables, func, SS
    :header-rows: 1
@@ -249,71 +249,71 @@ Worst setup slack, func at SS: +33.1 ps at ``g_region[1].u_region.accumulator_q[
      - Setup
      - Skew
    * - ``g_region[0].u_gate_region.u_icg``
-     - +579.4
+     - +572.3
      - ``u_input.enable_region_q[0]$_SDFF_PP1_/QN``
-     - 77.9
-     - 16.8 ``_082971_ (INVx1_ASAP7_75t_L)``
-     - 0.5 ``_009370_``
-     - 45.2
-     - -193.0
-   * - ``g_region[1].u_gate_region.u_icg``
-     - +577.4
-     - ``u_input.enable_region_q[1]$_SDFF_PP1_/QN``
      - 80.9
-     - 16.1 ``_083056_ (INVx1_ASAP7_75t_L)``
+     - 18.6 ``_082971_ (INVx1_ASAP7_75t_L)``
+     - 0.5 ``_009370_``
+     - 45.6
+     - -195.1
+   * - ``g_region[1].u_gate_region.u_icg``
+     - +572.7
+     - ``u_input.enable_region_q[1]$_SDFF_PP1_/QN``
+     - 82.7
+     - 16.8 ``_083056_ (INVx1_ASAP7_75t_L)``
      - 0.6 ``_009371_``
-     - 45.0
-     - -192.9
+     - 45.2
+     - -195.0
    * - ``g_region[2].u_gate_region.u_icg``
-     - +575.5
+     - +573.1
      - ``u_input.enable_region_q[2]$_SDFF_PP1_/QN``
-     - 83.0
-     - 15.7 ``_083147_ (INVx1_ASAP7_75t_L)``
+     - 83.1
+     - 16.0 ``_083147_ (INVx1_ASAP7_75t_L)``
      - 0.6 ``_009372_``
      - 45.0
-     - -193.1
+     - -195.2
    * - ``g_region[3].u_gate_region.u_icg``
-     - +572.7
+     - +569.8
      - ``u_input.enable_region_q[3]$_SDFF_PP1_/QN``
-     - 83.3
-     - 17.3 ``_083241_ (INVx1_ASAP7_75t_L)``
-     - 1.2 ``_009373_``
-     - 45.3
-     - -193.1
+     - 84.3
+     - 17.5 ``_083241_ (INVx1_ASAP7_75t_L)``
+     - 0.7 ``_009373_``
+     - 45.4
+     - -195.3
    * - ``g_region[4].u_gate_region.u_icg``
-     - +578.4
+     - +571.3
      - ``u_input.enable_region_q[4]$_SDFF_PP1_/QN``
-     - 80.3
-     - 15.7 ``_083319_ (INVx1_ASAP7_75t_L)``
-     - 0.5 ``_009374_``
-     - 44.9
-     - -193.1
+     - 84.3
+     - 16.2 ``_083319_ (INVx1_ASAP7_75t_L)``
+     - 0.7 ``_009374_``
+     - 45.1
+     - -195.3
    * - ``g_region[5].u_gate_region.u_icg``
-     - +566.9
+     - +564.2
      - ``u_input.enable_region_q[5]$_SDFF_PP1_/QN``
-     - 83.5
-     - 21.9 ``_083414_ (INVx1_ASAP7_75t_L)``
-     - 1.0 ``_009375_``
-     - 46.4
-     - -193.1
+     - 84.2
+     - 22.1 ``_083414_ (INVx1_ASAP7_75t_L)``
+     - 0.6 ``_009375_``
+     - 46.5
+     - -195.3
    * - ``u_gate_lanes.u_icg``
-     - +637.0
+     - +637.2
      - ``u_input.enable_lanes_q$_SDFF_PP1_/QN``
-     - 72.6
+     - 70.6
      - 15.7 ``_078244_ (INVx1_ASAP7_75t_L)``
-     - 0.2 ``_011256_``
+     - 0.1 ``_011256_``
      - 44.7
-     - -142.7
+     - -144.7
    * - ``u_gate_rls.u_icg``
-     - +596.5
+     - +591.0
      - ``u_input.enable_rls_q$_SDFF_PP1_/QN``
-     - 83.7
-     - 16.3 ``_082547_ (INVx1_ASAP7_75t_L)``
-     - 0.6 ``_011238_``
-     - 44.9
-     - -170.9
+     - 85.9
+     - 16.9 ``_082547_ (INVx1_ASAP7_75t_L)``
+     - 1.1 ``_011238_``
+     - 45.1
+     - -173.0
 
-Worst leaf clock gate enable, func at SS: +50.0 ps.
+Worst leaf clock gate enable, func at SS: +46.7 ps.
 
 .. list-table:: Leaf clock gate enables, func, SS
    :header-rows: 1
@@ -327,100 +327,100 @@ Worst leaf clock gate enable, func at SS: +50.0 ps.
      - Skew
    * - ``g_region[*].u_region.g_buffer[*].u_gate.u_icg``
      - 18
-     - +608.7
-     - ``g_region[5].u_region.g_buffer[0].u_gate.u_icg/ENA``
-     - ``g_region[5].u_region.read_slot_q[0]$_DFFE_PP_/QN``
-     - -95.0
+     - +610.6
+     - ``g_region[2].u_region.g_buffer[0].u_gate.u_icg/ENA``
+     - ``g_region[2].u_region.read_pending_q$_SDFF_PP0_/QN``
+     - -95.8
    * - ``g_region[*].u_region.g_coef[*].u_gate.u_icg``
      - 48
-     - +50.0
-     - ``g_region[4].u_region.g_coef[4].u_gate.u_icg/ENA``
-     - ``g_region[4].u_region.accumulator_q[4][10]$_SDFF_PP0_/QN``
-     - -78.3
+     - +46.7
+     - ``g_region[5].u_region.g_coef[4].u_gate.u_icg/ENA``
+     - ``g_region[5].u_region.accumulator_q[4][10]$_SDFF_PP0_/QN``
+     - -62.1
    * - ``g_region[*].u_region.g_queue[*].u_gate.u_icg``
      - 60
-     - +600.1
-     - ``g_region[1].u_region.g_queue[3].u_gate.u_icg/ENA``
+     - +565.8
+     - ``g_region[1].u_region.g_queue[2].u_gate.u_icg/ENA``
      - ``g_region[1].u_region.lane_valid_e10_q$_SDFF_PP0_/QN``
-     - -70.4
+     - -70.6
    * - ``g_region[*].u_region.u_gate_gather.u_icg``
      - 6
-     - +540.3
+     - +504.8
      - ``g_region[1].u_region.u_gate_gather.u_icg/ENA``
      - ``g_region[1].u_region.lane_valid_e10_q$_SDFF_PP0_/QN``
-     - -69.5
+     - -69.8
    * - ``g_region[*].u_region.u_gate_measure.u_icg``
      - 6
-     - +684.3
+     - +680.9
      - ``g_region[5].u_region.u_gate_measure.u_icg/ENA``
      - ``g_region[5].u_region.visit_e4_q$_SDFF_PP0_/QN``
-     - -63.5
+     - -63.6
    * - ``g_region[*].u_region.u_gate_retarget_position.u_icg``
      - 6
-     - +514.9
+     - +511.1
      - ``g_region[1].u_region.u_gate_retarget_position.u_icg/ENA``
      - ``g_region[1].u_region.cfg_addr_e2_q[5]$_SDFF_PP0_/QN``
-     - -51.7
+     - -52.5
    * - ``g_region[*].u_region.u_gate_retarget_quotient.u_icg``
      - 6
-     - +701.5
+     - +682.2
      - ``g_region[3].u_region.u_gate_retarget_quotient.u_icg/ENA``
      - ``g_region[3].u_region.retarget_q[1]$_SDFF_PP0_/QN``
      - -51.1
    * - ``g_region[*].u_region.u_gate_weighted.u_icg``
      - 6
-     - +627.3
+     - +622.9
      - ``g_region[5].u_region.u_gate_weighted.u_icg/ENA``
      - ``g_region[5].u_region.visit_e3_q$_SDFF_PP0_/QN``
-     - -96.4
+     - -96.1
    * - ``u_ring.u_gate_write_group.u_icg``
      - 1
-     - +563.3
+     - +555.7
      - ``u_ring.u_gate_write_group.u_icg/ENA``
      - ``u_ring.cfg_valid_q$_SDFFE_PP0P_/QN``
-     - -71.2
+     - -71.4
    * - ``u_rls.g_delay[*].u_gate_delay.u_icg``
      - 6
-     - +334.0
+     - +333.7
      - ``u_rls.g_delay[4].u_gate_delay.u_icg/ENA``
      - ``u_rls.pending_region_q[3]$_DFFE_PP_/QN``
-     - -46.1
+     - -46.6
    * - ``u_rls.g_state[*].u_gate_state.u_icg``
      - 6
-     - +534.8
-     - ``u_rls.g_state[2].u_gate_state.u_icg/ENA``
-     - ``u_rls.move_valid_q[2]$_SDFF_PP0_/QN``
-     - -64.0
+     - +527.1
+     - ``u_rls.g_state[1].u_gate_state.u_icg/ENA``
+     - ``u_rls.visit_e8_q[1]$_SDFF_PP0_/QN``
+     - -73.2
    * - ``u_rls.u_gate_error.u_icg``
      - 1
-     - +518.1
+     - +518.6
      - ``u_rls.u_gate_error.u_icg/ENA``
-     - ``u_rls.visit_e6_q[3]$_SDFF_PP0_/QN``
-     - -65.2
+     - ``u_rls.visit_e6_q[2]$_SDFF_PP0_/QN``
+     - -63.8
    * - ``u_rls.u_gate_limits.u_icg``
      - 1
-     - +704.7
+     - +704.4
      - ``u_rls.u_gate_limits.u_icg/ENA``
      - ``u_rls.boundary_e3_q$_SDFF_PP0_/QN``
-     - -63.8
+     - -64.1
    * - ``u_rls.u_gate_measure.u_icg``
      - 1
-     - +434.6
+     - +430.4
      - ``u_rls.u_gate_measure.u_icg/ENA``
      - ``g_region[5].u_region.measure_valid_q$_SDFF_PP0_/QN``
-     - -64.0
+     - -63.6
    * - ``u_rls.u_gate_setting.u_icg``
      - 1
      - +466.5
      - ``u_rls.u_gate_setting.u_icg/ENA``
-     - ``u_rls.address_e2_q[7]$_DFF_P_/QN``
-     - -60.3
+     - ``u_rls.address_e2_q[6]$_DFF_P_/QN``
+     - -62.6
    * - ``u_rls.u_gate_update.u_icg``
      - 1
-     - +673.5
+     - +668.8
      - ``u_rls.u_gate_update.u_icg/ENA``
-     - ``u_rls.visit_e7_q[0]$_SDFF_PP0_/QN``
-     - -65.2
+     - ``u_rls.visit_e7_q[4]$_SDFF_PP0_/QN``
+     - -65.7
 
 .. list-table:: Equalizer and decision ports, func, SS (setup)
    :header-rows: 1
@@ -436,73 +436,73 @@ Worst leaf clock gate enable, func at SS: +50.0 ps.
    * - ``eq_sample``
      - rise
      - 375
-     - +326.9
-     - ``eq_sample[41]``
-     - ``u_input.sample_e0_q[41]$_DFFE_PP_/D``
-     - 141.2
+     - +298.3
+     - ``eq_sample[48]``
+     - ``u_input.sample_e0_q[48]$_DFFE_PP_/D``
+     - 171.1
    * - ``eq_sample``
      - fall
      - 375
-     - +314.7
-     - ``eq_sample[44]``
-     - ``u_input.sample_e0_q[44]$_DFFE_PP_/D``
-     - 160.8
+     - +290.3
+     - ``eq_sample[48]``
+     - ``u_input.sample_e0_q[48]$_DFFE_PP_/D``
+     - 186.8
    * - ``eq_valid``
      - rise
      - 375
-     - +186.0
+     - +159.0
      - ``eq_valid``
      - ``u_input.sample_e0_q[58]$_DFFE_PP_/D``
-     - 282.5
+     - 312.5
    * - ``eq_valid``
      - fall
      - 375
-     - +161.4
+     - +132.0
      - ``eq_valid``
      - ``u_input.sample_e0_q[58]$_DFFE_PP_/D``
-     - 314.4
+     - 347.2
    * - ``dec_decision``
      - rise
      - 425
-     - +339.6
-     - ``dec_decision[7]``
-     - ``u_output.dec_decision_q[7]$_SDFFE_PP0P_/QN``
-     - 138.1
+     - +311.4
+     - ``dec_decision[5]``
+     - ``u_output.dec_decision_q[5]$_SDFFE_PP0P_/QN``
+     - 143.4
    * - ``dec_decision``
      - fall
      - 425
-     - +343.0
-     - ``dec_decision[7]``
-     - ``u_output.dec_decision_q[7]$_SDFFE_PP0P_/QN``
-     - 134.7
+     - +315.7
+     - ``dec_decision[5]``
+     - ``u_output.dec_decision_q[5]$_SDFFE_PP0P_/QN``
+     - 139.1
    * - ``dec_sample``
      - rise
      - 425
-     - +332.5
-     - ``dec_sample[29]``
-     - ``u_output.dec_sample_q[29]$_SDFFE_PP0P_/QN``
-     - 144.3
+     - +305.4
+     - ``dec_sample[36]``
+     - ``u_output.dec_sample_q[36]$_SDFFE_PP0P_/QN``
+     - 148.4
    * - ``dec_sample``
      - fall
      - 425
-     - +336.7
-     - ``dec_sample[29]``
-     - ``u_output.dec_sample_q[29]$_SDFFE_PP0P_/QN``
-     - 140.1
+     - +310.1
+     - ``dec_sample[36]``
+     - ``u_output.dec_sample_q[36]$_SDFFE_PP0P_/QN``
+     - 143.6
    * - ``dec_valid``
      - rise
      - 425
-     - +356.2
+     - +331.6
      - ``dec_valid``
      - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 120.2
+     - 122.0
    * - ``dec_valid``
      - fall
      - 425
-     - +358.3
+     - +333.9
      - ``dec_valid``
      - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 118.2
+     - 119.7
 
 .. list-table:: Setup endpoints by class, func, SS, and at a clock 5% faster (896.2 ps)
    :header-rows: 1
@@ -516,54 +516,54 @@ Worst leaf clock gate enable, func at SS: +50.0 ps.
      - Worst endpoint
    * - region sums
      - 612
-     - 10
-     - +38.7
-     - -6.1
-     - ``g_region[0].u_region.region_sum_q[0][8]$_DFF_P_/D``
+     - 16
+     - +29.3
+     - -15.5
+     - ``g_region[3].u_region.region_sum_q[1][15]$_DFF_P_/D``
    * - LMS and ring writes
-     - 2880
-     - 20
-     - +33.1
-     - -11.7
-     - ``g_region[1].u_region.accumulator_q[0][9]$_SDFF_PP0_/D``
+     - 2879
+     - 19
+     - +34.6
+     - -10.2
+     - ``g_region[3].u_region.accumulator_q[3][0]$_SDFF_PP0_/D``
    * - lane sums and slicer
      - 1224
      - 0
-     - +77.0
-     - +32.2
-     - ``g_lane[5].u_lane.corrected_q[1]$_DFF_P_/D``
+     - +82.8
+     - +38.0
+     - ``g_lane[5].u_lane.sum_q[18]$_DFF_P_/D``
    * - SRAM paths
      - 1494
-     - 1
-     - +43.2
-     - -1.6
-     - ``g_region[2].u_region.u_sram.u_macro/addr_in[1]``
+     - 6
+     - +38.8
+     - -6.0
+     - ``g_region[4].u_region.u_sram.u_macro/addr_in[0]``
    * - ports
-     - 248
+     - 249
      - 0
-     - +161.4
-     - +116.6
+     - +132.0
+     - +87.2
      - ``u_input.sample_e0_q[58]$_DFFE_PP_/D``
    * - crossings and resets
-     - 5469
+     - 5517
      - 0
-     - +162.6
-     - +117.8
-     - ``g_region[1].u_region.accumulator_q[4][17]$_SDFF_PP0_/D``
+     - +131.9
+     - +87.0
+     - ``g_region[5].u_region.slot_zero_q[0]$_SDFFE_PP0P_/D``
    * - clock gate enables
      - 182
      - 0
-     - +50.0
-     - +5.2
-     - ``g_region[4].u_region.g_coef[4].u_gate.u_icg/ENA``
+     - +46.7
+     - +1.9
+     - ``g_region[5].u_region.g_coef[4].u_gate.u_icg/ENA``
    * - other
-     - 14646
+     - 14598
      - 0
-     - +53.9
-     - +9.1
-     - ``g_region[2].u_region.weighted_q[3][15]$_DFF_P_/D``
+     - +48.7
+     - +3.9
+     - ``g_region[0].u_region.weighted_q[3][15]$_DFF_P_/D``
 
-Worst hold slack, func at FF: +8.1 ps at ``g_region[5].u_region.accumulator_q[3][6]$_SDFF_PP0_/SI`` (other).
+Worst hold slack, func at FF: +8.0 ps at ``g_lane[4].u_lane.partial_q[99]$_DFF_P_/D`` (lane sums and slicer).
 
 .. list-table:: Worst 10 hold endpoints, func, FF
    :header-rows: 1
@@ -577,86 +577,86 @@ Worst hold slack, func at FF: +8.1 ps at ``g_region[5].u_region.accumulator_q[3]
      - Largest cell
      - Largest wire
      - Hold
-   * - other
+   * - lane sums and slicer
+     - +8.0
+     - ``g_region[5].u_region.region_sum_q[4][14]$_DFF_P_/QN``
+     - ``g_lane[4].u_lane.partial_q[99]$_DFF_P_/D``
+     - 32.8
+     - 6.0 ``_082112_ (INVx1_ASAP7_75t_L)``
+     - 0.1 ``_024490_``
+     - 6.7
+   * - lane sums and slicer
      - +8.1
-     - ``g_region[5].u_region.accumulator_q[2][6]$_SDFF_PP0_/QN``
-     - ``g_region[5].u_region.accumulator_q[3][6]$_SDFF_PP0_/SI``
-     - 28.8
-     - -
-     - 0.1 ``_000296_``
+     - ``g_region[0].u_region.region_sum_q[1][1]$_DFF_P_/QN``
+     - ``g_lane[1].u_lane.partial_q[1]$_DFF_P_/D``
+     - 34.2
+     - 7.8 ``_083516_ (INVx1_ASAP7_75t_L)``
+     - 0.4 ``_025848_``
+     - 6.3
+   * - lane sums and slicer
+     - +8.2
+     - ``g_region[0].u_region.region_sum_q[1][11]$_DFF_P_/QN``
+     - ``g_lane[1].u_lane.partial_q[11]$_DFF_P_/D``
+     - 37.6
+     - 5.8 ``_080490_ (INVx1_ASAP7_75t_L)``
+     - 0.8 ``_005695_``
+     - 6.6
+   * - lane sums and slicer
+     - +8.8
+     - ``g_region[1].u_region.region_sum_q[1][4]$_DFF_P_/QN``
+     - ``g_lane[1].u_lane.partial_q[21]$_DFF_P_/D``
+     - 35.3
+     - 6.6 ``_083004_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_005705_``
+     - 6.5
+   * - lane sums and slicer
+     - +9.1
+     - ``g_region[0].u_region.region_sum_q[1][12]$_DFF_P_/QN``
+     - ``g_lane[1].u_lane.partial_q[12]$_DFF_P_/D``
+     - 37.8
+     - 6.2 ``_080889_ (INVx1_ASAP7_75t_L)``
+     - 0.9 ``_005696_``
+     - 6.6
+   * - lane sums and slicer
+     - +9.1
+     - ``g_region[5].u_region.region_sum_q[5][12]$_DFF_P_/QN``
+     - ``g_lane[5].u_lane.partial_q[97]$_DFF_P_/D``
+     - 38.2
+     - 4.9 ``_080509_ (INVx1_ASAP7_75t_L)``
+     - 0.1 ``_006189_``
      - 6.8
+   * - lane sums and slicer
+     - +9.1
+     - ``g_region[2].u_region.region_sum_q[4][13]$_DFF_P_/QN``
+     - ``g_lane[4].u_lane.partial_q[47]$_DFF_P_/D``
+     - 33.6
+     - 6.6 ``_082110_ (INVx1_ASAP7_75t_L)``
+     - 0.3 ``_006037_``
+     - 6.5
+   * - lane sums and slicer
+     - +9.2
+     - ``g_region[0].u_region.region_sum_q[1][0]$_DFF_P_/QN``
+     - ``g_lane[1].u_lane.partial_q[0]$_DFF_P_/D``
+     - 34.2
+     - 8.7 ``_083438_ (INVx1_ASAP7_75t_L)``
+     - 0.5 ``_025770_``
+     - 6.1
+   * - SRAM paths
+     - +9.1
+     - ``g_region[5].u_region.decided_odd_q$_SDFFE_PP0P_/QN``
+     - ``g_region[5].u_region.u_sram.u_macro/ce_in``
+     - 38.3
+     - 21.8 ``_088081_ (OR2x2_ASAP7_75t_L)``
+     - 3.7 ``_030760_``
+     - 50.0
    * - other
      - +8.3
-     - ``g_region[0].u_region.g_queue[4].queue_q[6][0]$_DFF_P_/QN``
-     - ``g_region[0].u_region.g_queue[3].queue_q[7][2]$_DFF_P_/SI``
-     - 30.7
+     - ``g_region[5].u_region.region_sum_q[3][16]$_DFF_P_/QN``
+     - ``g_lane[4].u_lane.partial_q[28]$_DFF_P_/SI``
+     - 38.0
      - -
-     - 0.1 ``_003277_``
-     - 7.0
-   * - other
-     - +8.5
-     - ``g_region[1].u_region.window_history_q[4][12]$_DFF_P_/QN``
-     - ``g_region[1].u_region.window_history_q[3][24]$_DFF_P_/SI``
-     - 31.0
-     - -
-     - 0.1 ``_008746_``
-     - 6.9
-   * - other
-     - +8.9
-     - ``g_region[5].u_region.g_queue[1].queue_q[4][2]$_DFF_P_/QN``
-     - ``g_region[5].u_region.g_queue[9].queue_q[4][0]$_DFF_P_/SI``
-     - 30.4
-     - -
-     - 0.1 ``_001661_``
-     - 6.8
-   * - other
-     - +9.0
-     - ``g_region[3].u_region.slot_loaded_q[0]$_SDFFE_PP0P_/QN``
-     - ``g_region[3].u_region.reliability_e10_q[3]$_DFFE_PP_/SI``
-     - 32.3
-     - -
-     - 0.2 ``_011210_``
+     - 0.9 ``_005989_``
      - 6.6
-   * - other
-     - +9.2
-     - ``g_region[0].u_region.reliability_e10_q[14]$_DFFE_PP_/QN``
-     - ``g_region[0].u_region.gather_q[26]$_DFF_P_/SI``
-     - 30.0
-     - -
-     - 0.1 ``_009736_``
-     - 6.8
-   * - other
-     - +9.2
-     - ``g_region[1].u_region.g_queue[1].queue_q[7][2]$_DFF_P_/QN``
-     - ``g_region[1].u_region.g_queue[2].queue_q[6][2]$_DFF_P_/SI``
-     - 31.4
-     - -
-     - 0.1 ``_002909_``
-     - 6.9
-   * - other
-     - +9.3
-     - ``g_region[1].u_region.g_queue[9].queue_q[7][1]$_DFF_P_/QN``
-     - ``g_region[1].u_region.g_queue[0].queue_q[7][1]$_DFF_P_/SI``
-     - 29.8
-     - -
-     - 0.1 ``_002876_``
-     - 7.1
-   * - other
-     - +9.3
-     - ``g_region[1].u_region.g_queue[3].queue_q[6][3]$_DFF_P_/QN``
-     - ``g_region[1].u_region.g_queue[5].queue_q[6][3]$_DFF_P_/SI``
-     - 30.1
-     - -
-     - 0.1 ``_002942_``
-     - 6.9
-   * - other
-     - +9.3
-     - ``g_region[3].u_region.g_queue[8].queue_q[3][2]$_DFF_P_/QN``
-     - ``g_region[3].u_region.g_queue[0].queue_q[3][2]$_DFF_P_/SI``
-     - 30.9
-     - -
-     - 0.1 ``_002357_``
-     - 7.0
 
 .. list-table:: Root clock gate enables, func, FF
    :header-rows: 1
@@ -671,71 +671,71 @@ Worst hold slack, func at FF: +8.1 ps at ``g_region[5].u_region.accumulator_q[3]
      - Hold
      - Skew
    * - ``g_region[0].u_gate_region.u_icg``
-     - +138.5
+     - +141.9
      - ``u_input.enable_region_q[0]$_SDFF_PP1_/QN``
-     - 35.6
-     - 5.2 ``_082971_ (INVx1_ASAP7_75t_L)``
+     - 36.9
+     - 5.8 ``_082971_ (INVx1_ASAP7_75t_L)``
      - 0.4 ``_009370_``
-     - -9.7
-     - 82.7
-   * - ``g_region[1].u_gate_region.u_icg``
-     - +139.2
-     - ``u_input.enable_region_q[1]$_SDFF_PP1_/QN``
-     - 36.8
-     - 4.8 ``_083056_ (INVx1_ASAP7_75t_L)``
-     - 0.5 ``_009371_``
-     - -9.7
-     - 82.6
-   * - ``g_region[2].u_gate_region.u_icg``
-     - +140.3
-     - ``u_input.enable_region_q[2]$_SDFF_PP1_/QN``
-     - 37.9
-     - 4.6 ``_083147_ (INVx1_ASAP7_75t_L)``
-     - 0.6 ``_009372_``
-     - -9.7
-     - 82.8
-   * - ``g_region[3].u_gate_region.u_icg``
-     - +141.6
-     - ``u_input.enable_region_q[3]$_SDFF_PP1_/QN``
-     - 38.0
-     - 5.2 ``_083241_ (INVx1_ASAP7_75t_L)``
-     - 1.0 ``_009373_``
-     - -9.8
-     - 82.8
-   * - ``g_region[4].u_gate_region.u_icg``
-     - +139.0
-     - ``u_input.enable_region_q[4]$_SDFF_PP1_/QN``
-     - 36.6
-     - 4.7 ``_083319_ (INVx1_ASAP7_75t_L)``
-     - 0.5 ``_009374_``
-     - -9.7
-     - 82.8
-   * - ``g_region[5].u_gate_region.u_icg``
-     - +143.7
-     - ``u_input.enable_region_q[5]$_SDFF_PP1_/QN``
-     - 38.1
-     - 7.0 ``_083414_ (INVx1_ASAP7_75t_L)``
-     - 0.8 ``_009375_``
-     - -10.2
-     - 82.7
-   * - ``u_gate_lanes.u_icg``
-     - +111.4
-     - ``u_input.enable_lanes_q$_SDFF_PP1_/QN``
-     - 31.7
-     - 6.3 ``_078244_ (INVx1_ASAP7_75t_L)``
-     - 0.2 ``_011256_``
-     - -10.0
-     - 49.8
-   * - ``u_gate_rls.u_icg``
-     - +125.4
-     - ``u_input.enable_rls_q$_SDFF_PP1_/QN``
-     - 38.2
-     - 4.8 ``_082547_ (INVx1_ASAP7_75t_L)``
-     - 0.5 ``_011238_``
      - -9.9
-     - 67.3
+     - 84.0
+   * - ``g_region[1].u_gate_region.u_icg``
+     - +141.8
+     - ``u_input.enable_region_q[1]$_SDFF_PP1_/QN``
+     - 37.8
+     - 5.1 ``_083056_ (INVx1_ASAP7_75t_L)``
+     - 0.5 ``_009371_``
+     - -9.8
+     - 84.0
+   * - ``g_region[2].u_gate_region.u_icg``
+     - +141.8
+     - ``u_input.enable_region_q[2]$_SDFF_PP1_/QN``
+     - 38.0
+     - 4.7 ``_083147_ (INVx1_ASAP7_75t_L)``
+     - 0.5 ``_009372_``
+     - -9.7
+     - 84.2
+   * - ``g_region[3].u_gate_region.u_icg``
+     - +143.2
+     - ``u_input.enable_region_q[3]$_SDFF_PP1_/QN``
+     - 38.5
+     - 5.3 ``_083241_ (INVx1_ASAP7_75t_L)``
+     - 0.6 ``_009373_``
+     - -9.9
+     - 84.2
+   * - ``g_region[4].u_gate_region.u_icg``
+     - +142.5
+     - ``u_input.enable_region_q[4]$_SDFF_PP1_/QN``
+     - 38.5
+     - 4.8 ``_083319_ (INVx1_ASAP7_75t_L)``
+     - 0.6 ``_009374_``
+     - -9.7
+     - 84.1
+   * - ``g_region[5].u_gate_region.u_icg``
+     - +145.2
+     - ``u_input.enable_region_q[5]$_SDFF_PP1_/QN``
+     - 38.5
+     - 7.0 ``_083414_ (INVx1_ASAP7_75t_L)``
+     - 0.5 ``_009375_``
+     - -10.3
+     - 84.1
+   * - ``u_gate_lanes.u_icg``
+     - +111.9
+     - ``u_input.enable_lanes_q$_SDFF_PP1_/QN``
+     - 31.0
+     - 6.3 ``_078244_ (INVx1_ASAP7_75t_L)``
+     - 0.1 ``_011256_``
+     - -10.0
+     - 51.0
+   * - ``u_gate_rls.u_icg``
+     - +128.4
+     - ``u_input.enable_rls_q$_SDFF_PP1_/QN``
+     - 39.2
+     - 4.9 ``_082547_ (INVx1_ASAP7_75t_L)``
+     - 0.9 ``_011238_``
+     - -10.0
+     - 68.7
 
-Worst leaf clock gate enable, func at FF: +53.0 ps.
+Worst leaf clock gate enable, func at FF: +53.8 ps.
 
 .. list-table:: Leaf clock gate enables, func, FF
    :header-rows: 1
@@ -749,100 +749,100 @@ Worst leaf clock gate enable, func at FF: +53.0 ps.
      - Skew
    * - ``g_region[*].u_region.g_buffer[*].u_gate.u_icg``
      - 18
-     - +77.3
+     - +76.3
      - ``g_region[3].u_region.g_buffer[1].u_gate.u_icg/ENA``
      - ``g_region[3].u_region.read_slot_q[1]$_DFFE_PP_/QN``
-     - -1.1
+     - -1.3
    * - ``g_region[*].u_region.g_coef[*].u_gate.u_icg``
      - 48
-     - +93.7
-     - ``g_region[1].u_region.g_coef[3].u_gate.u_icg/ENA``
-     - ``g_region[1].u_region.g_coef[3].triple_q[11]$_SDFF_PP0_/QN``
-     - -7.4
+     - +94.7
+     - ``g_region[3].u_region.g_coef[0].u_gate.u_icg/ENA``
+     - ``g_region[3].u_region.g_coef[0].triple_q[11]$_SDFF_PP0_/QN``
+     - -8.0
    * - ``g_region[*].u_region.g_queue[*].u_gate.u_icg``
      - 60
-     - +72.0
+     - +72.8
      - ``g_region[2].u_region.g_queue[0].u_gate.u_icg/ENA``
      - ``g_region[2].u_region.push_slot_q[0]$_SDFFE_PP1P_/QN``
-     - -4.8
+     - -4.4
    * - ``g_region[*].u_region.u_gate_gather.u_icg``
      - 6
-     - +76.1
+     - +76.7
      - ``g_region[4].u_region.u_gate_gather.u_icg/ENA``
      - ``g_region[4].u_region.decided_odd_q$_SDFFE_PP0P_/QN``
-     - -0.5
+     - -0.4
    * - ``g_region[*].u_region.u_gate_measure.u_icg``
      - 6
-     - +56.3
+     - +56.5
      - ``g_region[4].u_region.u_gate_measure.u_icg/ENA``
      - ``g_region[4].u_region.visit_e4_q$_SDFF_PP0_/QN``
-     - -13.9
+     - -14.4
    * - ``g_region[*].u_region.u_gate_retarget_position.u_icg``
      - 6
-     - +102.5
+     - +103.8
      - ``g_region[2].u_region.u_gate_retarget_position.u_icg/ENA``
      - ``g_region[2].u_region.cfg_wdata_e2_q[6]$_DFFE_PP_/QN``
-     - -15.5
+     - -15.3
    * - ``g_region[*].u_region.u_gate_retarget_quotient.u_icg``
      - 6
-     - +53.0
+     - +53.8
      - ``g_region[0].u_region.u_gate_retarget_quotient.u_icg/ENA``
      - ``g_region[0].u_region.retarget_q[0]$_SDFF_PP0_/QN``
-     - -19.1
+     - -18.8
    * - ``g_region[*].u_region.u_gate_weighted.u_icg``
      - 6
-     - +83.0
+     - +83.6
      - ``g_region[1].u_region.u_gate_weighted.u_icg/ENA``
      - ``g_region[1].u_region.visit_e3_q$_SDFF_PP0_/QN``
-     - 6.3
+     - 5.9
    * - ``u_ring.u_gate_write_group.u_icg``
      - 1
-     - +72.8
+     - +72.7
      - ``u_ring.u_gate_write_group.u_icg/ENA``
      - ``u_ring.gate_reset_q$_SDFF_PP1_/QN``
-     - 1.9
+     - 1.5
    * - ``u_rls.g_delay[*].u_gate_delay.u_icg``
      - 6
-     - +83.8
+     - +84.0
      - ``u_rls.g_delay[2].u_gate_delay.u_icg/ENA``
      - ``u_rls.late_write_q[2]$_SDFFE_PP0P_/QN``
-     - -17.0
+     - -16.3
    * - ``u_rls.g_state[*].u_gate_state.u_icg``
      - 6
-     - +97.6
+     - +100.6
      - ``u_rls.g_state[5].u_gate_state.u_icg/ENA``
      - ``u_rls.move_valid_q[5]$_SDFF_PP0_/QN``
-     - -6.0
+     - -6.2
    * - ``u_rls.u_gate_error.u_icg``
      - 1
-     - +132.6
+     - +133.0
      - ``u_rls.u_gate_error.u_icg/ENA``
      - ``u_rls.visit_e6_q[1]$_SDFF_PP0_/QN``
-     - -5.1
+     - -5.5
    * - ``u_rls.u_gate_limits.u_icg``
      - 1
-     - +74.4
+     - +74.7
      - ``u_rls.u_gate_limits.u_icg/ENA``
      - ``u_rls.boundary_e3_q$_SDFF_PP0_/QN``
-     - -5.6
+     - -5.5
    * - ``u_rls.u_gate_measure.u_icg``
      - 1
-     - +73.5
+     - +70.6
      - ``u_rls.u_gate_measure.u_icg/ENA``
      - ``g_region[2].u_region.measure_valid_q$_SDFF_PP0_/QN``
-     - -8.6
+     - -9.1
    * - ``u_rls.u_gate_setting.u_icg``
      - 1
-     - +81.3
+     - +82.4
      - ``u_rls.u_gate_setting.u_icg/ENA``
      - ``u_rls.gate_reset_q$_SDFF_PP1_/QN``
-     - -3.2
+     - -2.7
    * - ``u_rls.u_gate_update.u_icg``
      - 1
-     - +74.0
+     - +73.8
      - ``u_rls.u_gate_update.u_icg/ENA``
      - ``u_rls.visit_e7_q[3]$_SDFF_PP0_/QN``
-     - -5.6
+     - -5.5
 
 .. list-table:: Equalizer and decision ports, func, FF (hold)
    :header-rows: 1
@@ -858,75 +858,75 @@ Worst leaf clock gate enable, func at FF: +53.0 ps.
    * - ``eq_sample``
      - rise
      - 375
-     - +37.8
-     - ``eq_sample[6]``
-     - ``u_input.sample_e0_q[6]$_DFFE_PP_/D``
-     - 60.6
+     - +47.3
+     - ``eq_sample[15]``
+     - ``u_input.sample_e0_q[15]$_DFFE_PP_/D``
+     - 72.1
    * - ``eq_sample``
      - fall
      - 375
-     - +26.8
-     - ``eq_sample[6]``
-     - ``u_input.sample_e0_q[6]$_DFFE_PP_/D``
-     - 60.3
+     - +36.8
+     - ``eq_sample[8]``
+     - ``u_input.sample_e0_q[8]$_DFFE_PP_/D``
+     - 71.3
    * - ``eq_valid``
      - rise
      - 375
-     - +45.7
+     - +44.5
      - ``eq_valid``
-     - ``u_input.sample_e0_q[42]$_DFFE_PP_/D``
+     - ``u_input.sample_e0_q[50]$_DFFE_PP_/D``
      - 79.6
    * - ``eq_valid``
      - fall
      - 375
-     - +47.8
+     - +51.7
      - ``eq_valid``
-     - ``u_input.sample_e0_q[42]$_DFFE_PP_/D``
-     - 81.8
+     - ``u_input.sample_e0_q[18]$_DFFE_PP_/D``
+     - 86.5
    * - ``dec_decision``
      - rise
      - 425
-     - +32.4
-     - ``dec_decision[9]``
-     - ``u_output.dec_decision_q[9]$_SDFFE_PP0P_/QN``
-     - 54.9
+     - +37.7
+     - ``dec_decision[11]``
+     - ``u_output.dec_decision_q[11]$_SDFFE_PP0P_/QN``
+     - 55.1
    * - ``dec_decision``
      - fall
      - 425
-     - +32.7
-     - ``dec_decision[9]``
-     - ``u_output.dec_decision_q[9]$_SDFFE_PP0P_/QN``
-     - 55.2
+     - +38.3
+     - ``dec_decision[11]``
+     - ``u_output.dec_decision_q[11]$_SDFFE_PP0P_/QN``
+     - 55.7
    * - ``dec_sample``
      - rise
      - 425
-     - +30.9
-     - ``dec_sample[38]``
-     - ``u_output.dec_sample_q[38]$_SDFFE_PP0P_/QN``
-     - 54.3
+     - +37.8
+     - ``dec_sample[59]``
+     - ``u_output.dec_sample_q[59]$_SDFFE_PP0P_/QN``
+     - 55.3
    * - ``dec_sample``
      - fall
      - 425
-     - +31.3
-     - ``dec_sample[38]``
-     - ``u_output.dec_sample_q[38]$_SDFFE_PP0P_/QN``
-     - 54.7
+     - +38.2
+     - ``dec_sample[59]``
+     - ``u_output.dec_sample_q[59]$_SDFFE_PP0P_/QN``
+     - 55.7
    * - ``dec_valid``
      - rise
      - 425
-     - +30.7
+     - +36.4
      - ``dec_valid``
      - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 53.0
+     - 53.8
    * - ``dec_valid``
      - fall
      - 425
-     - +31.0
+     - +36.6
      - ``dec_valid``
      - ``u_output.dec_valid_q$_SDFF_PP0_/QN``
-     - 53.3
+     - 54.0
 
-Worst setup slack, shift at SS: +162.6 ps at ``g_region[1].u_region.accumulator_q[4][17]$_SDFF_PP0_/D`` (crossings and resets).
+Worst setup slack, shift at SS: +166.1 ps at ``g_region[1].u_region.accumulator_q[4][17]$_SDFF_PP0_/D`` (crossings and resets).
 
 .. list-table:: Scan chains, shift, SS (setup)
    :header-rows: 1
@@ -940,60 +940,60 @@ Worst setup slack, shift at SS: +162.6 ps at ``g_region[1].u_region.accumulator_
      - To scan_out
    * - 0
      - 1397
-     - ``g_region[0].u_region.accumulator_q[5][17]$_SDFF_PP0_``
-     - +6790.1
-     - ``g_region[3].u_region.g_buffer[1].buffer_q[17]$_DFF_P_``
-     - +6763.6
+     - ``u_input.sample_e0_q[2]$_DFFE_PP_``
+     - +6800.0
+     - ``g_region[3].u_region.g_buffer[0].buffer_q[12]$_DFF_P_``
+     - +6754.2
    * - 1
      - 1397
-     - ``g_region[3].u_region.g_buffer[0].buffer_q[13]$_DFF_P_``
-     - +6782.2
-     - ``g_region[3].u_region.window_history_q[1][10]$_DFF_P_``
-     - +6789.3
+     - ``g_region[3].u_region.g_buffer[2].buffer_q[13]$_DFF_P_``
+     - +6772.0
+     - ``g_region[3].u_region.window_history_q[0][8]$_DFF_P_``
+     - +6805.3
    * - 2
      - 1397
-     - ``g_region[3].u_region.window_history_q[1][11]$_DFF_P_``
-     - +6785.8
-     - ``g_region[3].u_region.window_history_q[1][5]$_DFF_P_``
-     - +6804.4
+     - ``g_region[3].u_region.window_history_q[0][5]$_DFF_P_``
+     - +6791.2
+     - ``g_region[3].u_region.window_live_q[1]$_DFF_P_``
+     - +6818.5
    * - 3
      - 1397
-     - ``g_region[3].u_region.plus_one_q[0]$_DFF_P_``
-     - +6796.6
-     - ``g_region[3].u_region.window_history_q[5][10]$_DFF_P_``
-     - +6766.5
+     - ``g_region[3].u_region.window_history_q[3][11]$_DFF_P_``
+     - +6786.7
+     - ``g_region[3].u_region.region_sum_q[5][11]$_DFF_P_``
+     - +6782.6
    * - 4
      - 1397
-     - ``g_region[4].u_region.gather_q[12]$_DFF_P_``
-     - +6786.0
+     - ``g_region[4].u_region.gather_q[0]$_DFF_P_``
+     - +6775.1
      - ``g_region[4].u_region.g_buffer[1].buffer_q[18]$_DFF_P_``
-     - +6781.8
+     - +6783.3
    * - 5
      - 1397
-     - ``g_region[4].u_region.g_buffer[1].buffer_q[9]$_DFF_P_``
-     - +6780.3
-     - ``g_region[4].u_region.window_history_q[0][4]$_DFF_P_``
-     - +6773.3
+     - ``g_region[4].u_region.g_buffer[0].buffer_q[9]$_DFF_P_``
+     - +6749.1
+     - ``g_region[4].u_region.window_history_q[2][4]$_DFF_P_``
+     - +6775.3
    * - 6
      - 1397
      - ``g_region[4].u_region.window_history_q[4][3]$_DFF_P_``
-     - +6786.7
-     - ``g_region[5].u_region.g_buffer[0].buffer_q[12]$_DFF_P_``
-     - +6755.4
+     - +6798.8
+     - ``g_region[5].u_region.push_slot_q[7]$_SDFFE_PP0P_``
+     - +6750.7
    * - 7
      - 1398
-     - ``g_region[5].u_region.g_buffer[2].buffer_q[13]$_DFF_P_``
-     - +6760.8
-     - ``g_region[5].u_region.code_e10_q[4]$_DFFE_PP_``
-     - +6740.0
+     - ``g_region[5].u_region.reliability_e10_q[4]$_DFFE_PP_``
+     - +6783.7
+     - ``g_region[5].u_region.code_e10_q[9]$_DFFE_PP_``
+     - +6741.3
    * - 8
      - 96
-     - ``u_ring.u_core_ready_sync.stage1_q$_DFF_P_``
-     - +6778.7
-     - ``u_ring.request_addr_q[3]$_SDFFE_PP0P_``
-     - +6743.0
+     - ``u_ring.request_addr_q[1]$_SDFFE_PP0P_``
+     - +6786.2
+     - ``u_ring.request_wdata_q[0]$_DFFE_PP_``
+     - +6756.2
 
-Worst hold slack, shift at FF: +8.1 ps at ``g_region[5].u_region.accumulator_q[3][6]$_SDFF_PP0_/SI`` (other).
+Worst hold slack, shift at FF: +8.0 ps at ``g_lane[4].u_lane.partial_q[99]$_DFF_P_/D`` (lane sums and slicer).
 
 .. list-table:: Scan chains, shift, FF (hold)
    :header-rows: 1
@@ -1007,55 +1007,56 @@ Worst hold slack, shift at FF: +8.1 ps at ``g_region[5].u_region.accumulator_q[3
      - To scan_out
    * - 0
      - 1397
-     - ``g_region[0].u_region.accumulator_q[5][17]$_SDFF_PP0_``
-     - +19.5
-     - ``g_region[3].u_region.g_buffer[1].buffer_q[17]$_DFF_P_``
-     - +56.7
+     - ``u_input.sample_e0_q[2]$_DFFE_PP_``
+     - +17.0
+     - ``g_region[3].u_region.g_buffer[0].buffer_q[12]$_DFF_P_``
+     - +69.0
    * - 1
      - 1397
-     - ``g_region[3].u_region.g_buffer[0].buffer_q[13]$_DFF_P_``
-     - +18.4
-     - ``g_region[3].u_region.window_history_q[1][10]$_DFF_P_``
-     - +42.7
+     - ``g_region[3].u_region.g_buffer[2].buffer_q[13]$_DFF_P_``
+     - +23.7
+     - ``g_region[3].u_region.window_history_q[0][8]$_DFF_P_``
+     - +39.9
    * - 2
      - 1397
-     - ``g_region[3].u_region.window_history_q[1][11]$_DFF_P_``
-     - +22.2
-     - ``g_region[3].u_region.window_history_q[1][5]$_DFF_P_``
-     - +32.8
+     - ``g_region[3].u_region.window_history_q[0][5]$_DFF_P_``
+     - +21.8
+     - ``g_region[3].u_region.window_live_q[1]$_DFF_P_``
+     - +33.2
    * - 3
      - 1397
-     - ``g_region[3].u_region.plus_one_q[0]$_DFF_P_``
-     - +15.3
-     - ``g_region[3].u_region.window_history_q[5][10]$_DFF_P_``
-     - +48.8
+     - ``g_region[3].u_region.window_history_q[3][11]$_DFF_P_``
+     - +20.1
+     - ``g_region[3].u_region.region_sum_q[5][11]$_DFF_P_``
+     - +56.6
    * - 4
      - 1397
-     - ``g_region[4].u_region.gather_q[12]$_DFF_P_``
-     - +14.8
+     - ``g_region[4].u_region.gather_q[0]$_DFF_P_``
+     - +21.1
      - ``g_region[4].u_region.g_buffer[1].buffer_q[18]$_DFF_P_``
-     - +44.9
+     - +45.4
    * - 5
      - 1397
-     - ``g_region[4].u_region.g_buffer[1].buffer_q[9]$_DFF_P_``
-     - +17.7
-     - ``g_region[4].u_region.window_history_q[0][4]$_DFF_P_``
-     - +49.2
+     - ``g_region[4].u_region.g_buffer[0].buffer_q[9]$_DFF_P_``
+     - +31.7
+     - ``g_region[4].u_region.window_history_q[2][4]$_DFF_P_``
+     - +48.5
    * - 6
      - 1397
      - ``g_region[4].u_region.window_history_q[4][3]$_DFF_P_``
-     - +21.1
-     - ``g_region[5].u_region.g_buffer[0].buffer_q[12]$_DFF_P_``
-     - +57.7
+     - +16.2
+     - ``g_region[5].u_region.push_slot_q[7]$_SDFFE_PP0P_``
+     - +61.6
    * - 7
      - 1398
-     - ``g_region[5].u_region.g_buffer[2].buffer_q[13]$_DFF_P_``
-     - +31.8
-     - ``g_region[5].u_region.code_e10_q[4]$_DFFE_PP_``
-     - +66.7
+     - ``g_region[5].u_region.reliability_e10_q[4]$_DFFE_PP_``
+     - +21.1
+     - ``g_region[5].u_region.code_e10_q[9]$_DFFE_PP_``
+     - +68.7
    * - 8
      - 96
-     - ``u_ring.u_core_ready_sync.stage1_q$_DFF_P_``
-     - +49.5
-     - ``u_ring.request_addr_q[3]$_SDFFE_PP0P_``
-     - +88.8
+     - ``u_ring.request_addr_q[1]$_SDFFE_PP0P_``
+     - +46.5
+     - ``u_ring.request_wdata_q[0]$_DFFE_PP_``
+     - +86.5
+
