@@ -100,9 +100,12 @@ The equalizer must leave ``eq_valid`` low for at least one cycle in every
 128 cycles (``doc/interface.rst``). A gearbox from the 5.625 GBd line gives
 two idle cycles in every 17.
 
-The hold margins at the ports are those of the macro (down to 0.7 ps at
-``scan_in`` at FF in the trial). They assume that the equalizer, decoder,
-host and tester are clocked together with the copy's registers.
+The hold margins at the ports are those of the macro. Its input ports are
+repaired to 10 ps more hold than its registers (25 ps more at the eq pins
+of ``dfe6``), which left at least +3.9 ps at ``scan_in`` at FF in the
+trials of release 1.4. They assume that the equalizer, decoder, host and
+tester are clocked together with the copy's registers. The order of the
+flops along each scan chain is taken from the netlist of the release.
 
 Ring and test
 -------------

@@ -1,33 +1,33 @@
-Release 1.3
+Release 1.4
 ===========
 
-Release 1.3 holds the same three macros of one RTL as release 1.2: the
-1.0625 GHz grade of ``dfe`` (core clock 941 ps, layout 10), its 1.2 GHz
-grade ``dfe_1200`` (833 ps, layout 1200-3) and the six-region derivative
-``dfe6`` (941 ps, layout dfe6-6). It adds leaf clock gates on the register
-groups that hold their value in most cycles (``spec.rst``, section Leaf
-clock gates), which lower the standard-cell power at full load by 19.9%,
-18.1% and 18.2% below release 1.2, each beyond its goal of 15%
-(``runs/power.rst``). Outlines, pins, supply layers and view names are
-those of release 1.2, so each macro fits the slot of its predecessor.
-Release 1.2 stays buildable from commit 710ce44.
+Release 1.4 holds the same three macros of one RTL as release 1.3: the
+1.0625 GHz grade of ``dfe`` (core clock 941 ps, layout 18), its 1.2 GHz
+grade ``dfe_1200`` (833 ps, layout 1200-9) and the six-region derivative
+``dfe6`` (941 ps, layout dfe6-13). The RTL, the leaf clock gates, the clock
+tree and the outlines are those of release 1.3. The scan chains are put in
+a new order once the tree stands, so that a link joins registers clocked
+together, and hold repair works only on the ends that miss its margin. That
+removes two thirds of the hold buffers that the leaf gates had brought
+(``runs/hold_scan.rst``): 1,330, 1,410 and 2,011 against 4,003, 4,046 and
+6,396 in release 1.3, each under the release 1.2 count of its macro (1,749,
+1,855 and 3,092). Full-load power went down a little with them. Outlines,
+pins, supply layers and view names are unchanged, so each macro fits the
+slot of its predecessor, but the order of the flops along each scan chain
+is new, and a test program must take it from the netlist of this release.
+Release 1.3 stays buildable from commit 717f9e5.
 
 All three were built from an empty ``build/`` in a fresh clone of commit
-74504c3. The clone was pulled to commit 5c114b3, which adds the renewed
-sign-off record of the gated layouts and changes only records, documents,
-unit tests and scripts besides, and there ``make signoff`` and ``make
-signoff GRADE=1200`` gave SIGNOFF PASS and passed every own check. The
-four-copy trial of the derivative then missed hold at its eq pins, so its
-flow pads the eq inputs for more hold (commit 62d66b0, ``runs/power.rst``).
-In the clone pulled to 62d66b0, ``make signoff MACRO=dfe6`` rebuilt the
-derivative's layout, gave SIGNOFF PASS and passed every own check, and
-recorded its figures (commit 2db8669). The layouts of ``dfe`` and
-``dfe_1200`` at 62d66b0 are those of 74504c3, DEF and GDS compared byte for
-byte. ``signoff run --release`` on ``signoff/dfe.toml``,
-``signoff/dfe_1200.toml`` and ``signoff/dfe6.toml`` gave SIGNOFF PASS with
-nothing open, and ``make release`` and ``make phy-trial`` passed for all
-three in the same clone. ``runs/release.rst`` records the runs, and
-``runs/power.rst`` the power work.
+6968651, where ``make signoff``, ``make signoff GRADE=1200`` and ``make
+signoff MACRO=dfe6`` gave SIGNOFF PASS and passed every own check, and
+recorded their figures (commit 4143cd2). In the clone pulled to f287722,
+which changes only records and documents besides, ``signoff run
+--release`` on ``signoff/dfe.toml``, ``signoff/dfe_1200.toml`` and
+``signoff/dfe6.toml`` gave SIGNOFF PASS with nothing open, ``make
+release`` and ``make phy-trial`` passed for all three, and ``make
+signoff-delivered MACRO=dfe6`` passed sign-off's DRC and LVS on the
+delivered GDS named ``dfe6``. ``runs/release.rst`` records the runs, and
+``runs/hold_scan.rst`` the hold and scan work.
 
 Views
 -----
@@ -90,49 +90,55 @@ section Six-region derivative).
 Figures
 -------
 
+Figures of release 1.3 are in brackets.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``dfe``, layout 10
-     - ``dfe_1200``, layout 1200-3
-     - ``dfe6``, layout dfe6-6
+     - ``dfe``, layout 18
+     - ``dfe_1200``, layout 1200-9
+     - ``dfe6``, layout dfe6-13
    * - Setup at SS, func and shift
-     - +46.5 ps, +225.1 ps
-     - +35.3 ps, +235.5 ps
-     - +46.1 ps, +171.4 ps
+     - +38.5 ps, +240.8 ps
+     - +29.1 ps, +214.8 ps
+     - +38.7 ps, +175.7 ps
    * - Hold at FF, both modes
-     - +8.7 ps
-     - +8.4 ps
-     - +7.9 ps
+     - +5.6 ps (+8.7)
+     - +7.0 ps (+8.4)
+     - +6.7 ps (+7.9)
+   * - Hold buffers in the final DEF
+     - 1,330 (4,003; 1,749 in release 1.2)
+     - 1,410 (4,046; 1,855)
+     - 2,011 (6,396; 3,092)
    * - Decisions delivered at 15 of 17
      - 5,626.1 per us
      - 6,355.5 per us
      - 5,626.1 per us
-   * - Standard cells at TT, full load (release 1.2) and idle
-     - 23.95 mW (29.91), 0.65 mW (2.7%)
-     - 28.44 mW (34.72), 0.71 mW (2.5%)
-     - 34.44 mW (42.09), 0.67 mW (1.9%)
-   * - Power in the sign-off workload (estimate, release 1.2)
-     - 26.9 mW (29.5)
-     - 29.0 mW (31.7)
-     - 39.7 mW (43.1)
+   * - Standard cells at TT, full load and idle
+     - 23.66 mW (23.95), 0.65 mW (2.7%)
+     - 28.09 mW (28.44), 0.72 mW (2.6%)
+     - 33.96 mW (34.44), 0.66 mW (1.9%)
+   * - Power in the sign-off workload (estimate)
+     - 26.8 mW (26.9)
+     - 28.9 mW (29.0)
+     - 39.5 mW (39.7)
    * - Leaf clock gates, worst enable at SS
-     - 118 gates, +47.7 ps
-     - 118 gates, +34.5 ps
-     - 174 gates, +50.0 ps
+     - 118 gates, +40.8 ps
+     - 118 gates, +28.3 ps
+     - 174 gates, +46.7 ps
    * - Root clock gate enables, worst setup
-     - +562.5 ps
-     - +450.7 ps
-     - +566.9 ps
+     - +566.5 ps
+     - +451.3 ps
+     - +564.2 ps
    * - Cells, synthesized and placed
-     - 43,129 and 52,720 (396 spare cells)
-     - 44,990 and 55,857 (396 spare cells)
-     - 63,430 and 78,337 (492 spare cells)
+     - 43,129 and 50,280 (396 spare cells)
+     - 44,990 and 53,720 (396 spare cells)
+     - 63,430 and 73,942 (492 spare cells)
    * - Die, utilization after routing
-     - 153.36 x 102.6 um (15,734.7 um2, aspect 1.495), 63.5%
-     - the same die, 66.5%
-     - 185.328 x 123.66 um (22,917.7 um2, aspect 1.499), 63.7%
+     - 153.36 x 102.6 um (15,734.7 um2, aspect 1.495), 62.1%
+     - the same die, 65.2%
+     - 185.328 x 123.66 um (22,917.7 um2, aspect 1.499), 62.0%
    * - Global route overflow, router violations
      - 0 with 25% of M2 and 20% of M3 reserved, 0
      - 0 with the same reserve, 0
@@ -150,15 +156,17 @@ Figures
      - 99.5% and 99.4%; 28 of 30 and 18 of 20
      - 99.5% and 99.4%; 29 of 30 and 19 of 20
    * - Clock skew and mean insertion at SS
-     - 22.9 ps, 242.9 ps
-     - 19.3 ps, 241.6 ps
-     - 27.9 ps, 248.8 ps
+     - 22.9 ps, 243.3 ps
+     - 19.2 ps, 241.4 ps
+     - 29.0 ps, 249.0 ps
    * - PHY trial
      - four copies placed, 0 overflow and 0 router violations, every class
-       met at SS and FF, top drop 0.43% and 0.59% against its 1.0% share
-     - the same at a top clock of 833 ps, top drop 0.52% and 0.68%
-     - four copies of ``dfe6`` from its renamed views, the same, top drop
-       0.63% and 0.75%
+       met at SS and FF (worst hold +5.8 ps at ``scan_in``), top drop
+       0.42% and 0.58% against its 1.0% share
+     - the same at a top clock of 833 ps (+8.9 ps), top drop 0.52% and
+       0.68%
+     - four copies of ``dfe6`` from its renamed views, the same (+3.9 ps),
+       top drop 0.62% and 0.75%
 
 Open items
 ----------
@@ -185,7 +193,8 @@ stated where they apply:
   handshake busy and is dropped (``RING_STATUS.dropped``).
 - The PHY placement trials ran no DRC or LVS on their tops, and their top
   drop meets the top's 1.0% share only with bumps at a 50 um pitch or less.
-  The ``dfe6`` trial leaves the least margin, 0.75% on VSS.
+  The ``dfe6`` trial leaves the least margin, 0.75% on VSS, and the least
+  hold at the input pins, +3.9 ps at ``scan_in``.
 - The renamed views of ``dfe6`` are read back against the signed-off
   layout (shapes, pins, line for line, equivalence of the netlist).
   Sign-off's DRC and LVS passed on the renamed GDS and DEF with
@@ -200,12 +209,22 @@ stated where they apply:
   alone, keep survivors in the new gate logic: the write group's reset
   value and the tracker's inverted reset term, which the unit tests beside
   the bench catch, the region's reset term stuck at 1, which only holds the
-  tap-copy gates open and which no test of function can see, and a stuck
+  tap-copy gates open and changes no output, and which the region's unit
+  test fails by its count of gated edges (``make region-gate-case``), and a stuck
   bit of a region's tap magnitude for the tracker in ``dfe``, which the
   region's unit test catches (``runs/power.rst``, section Function and test).
 - No macro uses SLVT cells. At a clock 5% faster than the 1.2 GHz
-  grade the SRAM addresses, region sums and LMS accumulators fail by up to
-  14.8 ps (``runs/timing_record_1200.rst``).
+  grade the region sums, LMS accumulators and SRAM addresses fail by up to
+  17.0 ps (``runs/timing_record_1200.rst``), and at 5% faster than the
+  1.0625 GHz grade by up to 19.1 ps.
 - Of the power work, power recovery on the global routes changed no cell,
   and a clock tree with larger sink clusters and a looser slew overflowed
   at global route; neither was kept (``runs/power.rst``).
+- Of the hold work, taking a late leaf gate's clock one level higher
+  overshot and was not kept, no other tree option was tried, and the clock
+  skew is that of release 1.3. The hold margin between registers stays at
+  10 ps, since ends aimed at 4 ps lost up to 10.2 ps to extraction
+  (``runs/hold_scan.rst``).
+- The order of the flops along each scan chain follows the clock tree and
+  is new in this release, so a test program must take it from this
+  release's netlist.

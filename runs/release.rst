@@ -1,6 +1,83 @@
 Releases: reproduced sign-off and release bars
 ==============================================
 
+Release 1.4
+-----------
+
+Release 1.4 restitches the scan chains after the clock tree and repairs
+hold only at the ends that miss the margin (``hold_scan.rst``): layout 18
+of ``dfe``, layout 1200-9 of ``dfe_1200`` and layout dfe6-13 of ``dfe6``.
+We cloned commit 6968651 into a fresh folder, with ``build/`` an empty link
+to a cache folder, and ran ``make signoff`` for the three configurations
+side by side (four sign-off cores and four layout threads each), with
+``SIGNOFF_JOBS="4 --record"``, since the hold buffers moved the recorded
+figures (cells, wire length, power) beyond 2%. The clone's record was
+committed as 4143cd2, and the clone was pulled to f287722, which changes
+only records and documents besides, for the release runs. The layouts are
+the same at every later commit, since no later commit changes a file that
+the synthesis or layout stages read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - ``dfe``
+     - ``dfe_1200``
+     - ``dfe6``
+   * - ``make signoff`` (layout, sign-off and ``make -k checks``), with
+       ``GRADE=1200`` or ``MACRO=dfe6``, ``--record``
+     - 1,932 s, SIGNOFF PASS (28 passed, ``record`` not applicable), every
+       own check passed
+     - 2,113 s, the same
+     - 2,464 s on the built layout, the same
+   * - ``signoff run signoff/NAME.toml --release``
+     - 1,558 s, SIGNOFF PASS (29 passed), nothing open
+     - 1,554 s, SIGNOFF PASS (29 passed), nothing open
+     - 2,164 s, SIGNOFF PASS (29 passed), nothing open
+   * - ``make release`` (views, read-back checks)
+     - 359 s, every view read back
+     - 364 s, every view read back
+     - 369 s, every view read back under the name ``dfe6``
+   * - ``make phy-trial``
+     - 11 s, passed; worst hold +5.8 ps (``scan_in``), eq +11.1 ps, host
+       hop +9.8 ps; top drop 0.419% and 0.580%
+     - 8 s, passed at 833 ps; worst hold +8.9 ps (``scan_in``), eq
+       +10.1 ps, host hop +10.3 ps; top drop 0.517% and 0.677%
+     - 6 s, passed from the views named ``dfe6``; worst hold +3.9 ps
+       (``scan_in``), eq +21.5 ps, host hop +10.8 ps; top drop 0.623% and
+       0.747%
+   * - ``make signoff-delivered MACRO=dfe6``
+     - not applicable (views under the build name)
+     - not applicable
+     - 511 s, ``lvs`` 7 of 7 and ``drc`` 3 of 3 passed on ``dfe6.gds`` and
+       ``dfe6.def`` with top cell ``dfe6``
+   * - case targets
+     - ``make -k check-cases check-handoff-cases phy-trial-cases
+       check-floorplan-cases lockstep-case power-breakdown
+       timing-record-case region-gate-case exception-table-case`` and
+       ``make power-breakdown-case``: 458 s and 1 s, 54 cases
+       refused for their rule, among them a spare flop moved onto a chain
+       of the final DEF, the tap-copy gate held open and four bad exception
+       inputs
+     - not run (the cases do not depend on the grade)
+     - ``make -k check-handoff-cases phy-trial-cases MACRO=dfe6``:
+       141 s, 29 hand-off and trial cases refused for their rule
+
+Before this, layouts 17 and 1200-8 had passed ``make signoff`` in the same
+clone at commit 4b036b3, and their four-copy trials then missed hold at
+the input pins (``hold_scan.rst``). Layout dfe6-11 of that clone failed
+sign-off's equivalence on the ring chain's end; the run of layout dfe6-12
+at commit 385e4d5 was still going when the clone was pulled to 6968651, so
+the first ``make signoff MACRO=dfe6`` there built dfe6-13 and was refused
+by sign-off ("another run is using" its folder) and was run again on the
+built layout (the row above). The older run's verdict is not counted.
+
+Verdicts of the ``--release`` runs::
+
+  SIGNOFF PASS dfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS dfe_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS dfe6: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Release 1.3
 -----------
 

@@ -18,64 +18,66 @@ built from one RTL as three flat ASAP7 macros:
 
 ![Layout of the dfe macro, 153.36 x 102.6 um: standard cells coloured by unit, four SRAMs in the corners, six lanes of register columns across the middle, the ring node patch above the die centre and the root clock gate cluster at the centre](doc/layout.png)
 
-*Layout 10 of `dfe` (release 1.3, with the leaf clock gates), drawn by `make layout-picture` from the final DEF. Regions 0 to 3
+*Layout 18 of `dfe` (release 1.4), drawn by `make layout-picture` from the final DEF. Regions 0 to 3
 in blue, teal, violet and green, lanes in orange, input stage red, output
 stage pink, tracker yellow, ring node cyan, clock tree white; SRAMs outlined,
 routing left out (`doc/floorplan.rst`). The 1.2 GHz grade and the
 six-region derivative are `doc/layout_1200.png` and `doc/layout_dfe6.png`.*
 
-**Status: release 1.3, all three macros signed off.** Release 1.3 lowers
-the standard-cell power at full load of every macro by 18 to 20% with leaf
-clock gates on the register groups that hold their value in most cycles
-(`runs/power.rst`, `doc/spec.rst` section Leaf clock gates), with every
-target of release 1.2 held. The signed-off figures below come from the
-layouts of commit 74504c3 for `dfe` and `dfe_1200` and of commit 62d66b0
-for `dfe6`, whose flow pads its eq inputs for hold; the layouts of `dfe`
-and `dfe_1200` at 62d66b0 are the same, byte for byte. In a fresh clone
-`make signoff`, `make signoff GRADE=1200` and `make signoff MACRO=dfe6`
-each gave SIGNOFF PASS and passed every own check, and `signoff run
---release` gave SIGNOFF PASS with nothing open for all three
-(`runs/release.rst`, `doc/release.rst`). Later commits change records,
-documents and scripts that the layouts do not read. Release 1.2 stays
-buildable from commit 710ce44.
+**Status: release 1.4, all three macros signed off.** Release 1.4 removes
+two thirds of the hold buffers that the leaf clock gates of release 1.3
+brought: the scan chains are put in a new order once the clock tree stands,
+so that a link joins registers clocked together, and hold repair works only
+on the ends that miss its margin (`runs/hold_scan.rst`). Each macro now has
+fewer hold buffers than in release 1.2, and a little less full-load power
+than in release 1.3, with every other target held. The signed-off figures
+below come from the layouts of commit 6968651. In a fresh clone `make
+signoff`, `make signoff GRADE=1200` and `make signoff MACRO=dfe6` each gave
+SIGNOFF PASS and passed every own check, and `signoff run --release` gave
+SIGNOFF PASS with nothing open for all three (`runs/release.rst`,
+`doc/release.rst`). Later commits change records, documents and scripts
+that the layouts do not read. Release 1.3 stays buildable from commit
+717f9e5, release 1.2 from commit 710ce44.
 
 ## Targets and results
 
-Figures are from the runs of release 1.3 (`runs/release.rst`): layout 10
-(`dfe`), layout 1200-3 (`dfe_1200`) and layout dfe6-6 (`dfe6`), with the RTL
-of commit 74504c3 and the derivative's region count set by its design
-description. Each macro is one flat level, so each sign-off run is also the
+Figures are from the runs of release 1.4 (`runs/release.rst`): layout 18
+(`dfe`), layout 1200-9 (`dfe_1200`) and layout dfe6-13 (`dfe6`), with the
+flow of commit 6968651, the RTL of commit 74504c3 and the derivative's
+region count set by its design description. Each macro is one flat level, so each sign-off run is also the
 flat timing of the whole design. Figures that rest on the SRAM's
 typical-only timing view or on its stated 3 mW are estimates.
 
-| Target | Limit | `dfe`, layout 10 | `dfe_1200`, layout 1200-3 | `dfe6`, layout dfe6-6 | Checked by |
+| Target | Limit | `dfe`, layout 18 | `dfe_1200`, layout 1200-9 | `dfe6`, layout dfe6-13 | Checked by |
 |---|---|---|---|---|---|
-| Setup at the core clock, SS 0.63 V 100 C, 5% OCV | no negative slack at 941 / 833 / 941 ps | +46.5 ps (func), +225.1 ps (shift) | +35.3 ps, +235.5 ps | +46.1 ps, +171.4 ps | sign-off `slack` |
-| Hold, FF, both modes | no negative slack | +8.7 ps | +8.4 ps | +7.9 ps | sign-off `slack` |
+| Setup at the core clock, SS 0.63 V 100 C, 5% OCV | no negative slack at 941 / 833 / 941 ps | +38.5 ps (func), +240.8 ps (shift) | +29.1 ps, +214.8 ps | +38.7 ps, +175.7 ps | sign-off `slack` |
+| Hold, FF, both modes | no negative slack | +5.6 ps | +7.0 ps | +6.7 ps | sign-off `slack` |
+| Hold buffers in the final DEF (release 1.3) | at most release 1.2's: 1,749 / 1,855 / 3,092 | 1,330 (4,003) | 1,410 (4,046) | 2,011 (6,396) | `make hold-report` |
 | Ring clock 100 MHz, scan shift 100 MHz | both modes timed | met | met | met | sign-off `slack` |
 | Uncertainty 28 ps setup, 8 ps hold; port budgets west 375 ps, east 425 ps, north 5 ns | as specified | held | held | held | sign-off `sdc`, `slack`, `clocks` |
 | Decisions delivered (15 of 17 valid cycles) | at least 5,625 per us | 5,626.1 | 6,355.5 | 5,626.1 | sign-off `goals`, bench run `test=workload` |
-| Full-load power, standard cells at TT (release 1.2) | at least 15% under release 1.2: 25.42 / 29.51 / 35.78 mW | 23.948 mW (29.909), -19.9% | 28.437 mW (34.722), -18.1% | 34.438 mW (42.094), -18.2% | `make check-idle-power` |
-| Workload average of sign-off, with SRAMs (release 1.2) | | 26.95 mW (29.48) | 29.05 mW (31.71) | 39.67 mW (43.05) | sign-off `power` |
-| Cells | about 50,000 (ceiling 100,000; 132,000 for `dfe6`) | 43,129 synthesized, 52,720 placed with 396 spare cells | 44,990, 55,857 with 396 | 63,430, 78,337 with 492 | sign-off `size`, `placement` |
+| Full-load power, standard cells at TT (release 1.3; release 1.2) | at or under release 1.3: 23.948 / 28.437 / 34.438 mW, and 15% under release 1.2 | 23.656 mW (23.948; 29.909, -20.9%) | 28.093 mW (28.437; 34.722, -19.1%) | 33.958 mW (34.438; 42.094, -19.3%) | `make check-idle-power` |
+| Workload average of sign-off, with SRAMs (release 1.3) | | 26.83 mW (26.95) | 28.93 mW (29.05) | 39.49 mW (39.67) | sign-off `power` |
+| Scan-path power at full load, TT (release 1.3) | | 0.027 mW (0.307) | 0.038 mW (0.323) | 0.035 mW (0.526) | `make power-breakdown` |
+| Cells | about 50,000 (ceiling 100,000; 132,000 for `dfe6`) | 43,129 synthesized, 50,280 placed with 396 spare cells | 44,990, 53,720 with 396 | 63,430, 73,942 with 492 | sign-off `size`, `placement` |
 | Outline | 1.5:1 at 54% starting utilization, fixed at RTL freeze; die at most 15,735 um2 (23,150 for `dfe6`), aspect 1.45 to 1.55 | 153.36 x 102.6 um (15,734.7 um2, aspect 1.495), 53.95% at the freeze | the same | 185.328 x 123.66 um (22,917.7 um2, aspect 1.499), 53.98% at the freeze | sign-off `goals`, `make check-floorplan` |
-| Utilization after routing | | 63.5% | 66.5% | 63.7% | `make check-utilization` |
+| Utilization after routing (release 1.3) | | 62.1% (63.5%) | 65.2% (66.5%) | 62.0% (63.7%) | `make check-utilization` |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; supply pins on M8, M9 left to the top's straps | the same | the same | sign-off `routing` |
 | Global route | no overflow | 0 tracks with 25% of M2 and 20% of M3 kept for pin access | 0, same reserve | 0, same reserve, split and spaced slice columns | routing stage |
 | Static IR drop, 3 mW per SRAM | 2% per rail in all; macro share 1.0% | 0.57% VDD, 0.64% VSS (estimate) | 0.59%, 0.66% (estimate) | 0.57%, 0.65% (estimate) | sign-off `ir` |
-| Four-copy top drop, 50 um bumps | top share 1.0% | 0.43% VDD, 0.59% VSS | 0.52%, 0.68% | 0.63%, 0.75% | `make phy-trial` |
+| Four-copy top drop, 50 um bumps | top share 1.0% | 0.42% VDD, 0.58% VSS | 0.52%, 0.68% | 0.62%, 0.75% | `make phy-trial` |
 | SLVT share | at most 28% of cells | 0.0% | 0.0% | 0.0% | `make check-vt-share` |
-| Low-power idle against full load, TT | at most 15% | 2.7% | 2.5% | 1.9% | `make check-idle-power` |
+| Low-power idle against full load, TT | at most 15% | 2.7% | 2.6% | 1.9% | `make check-idle-power` |
 | Bit slices | every lane register within 2 um of its slot | worst 0.000 um of 918 | worst 0.000 um of 918 | worst 0.000 um of 1,122 | `make check-slices-routed` |
-| Scan | nine chains, every flop, every clock gate open in shift | 9 chains shift, 7,923 flops (66 spare flops tied off) | the same | 9 chains shift, 11,273 flops (82 spare flops tied off) | `make check-scan` |
+| Scan | nine chains, every flop, every clock gate open in shift | 9 chains shift, 7,923 flops (66 spare flops tied off), chain rules held on the final DEF | the same | 9 chains shift, 11,273 flops (82 spare flops tied off), the same | `make check-scan`, `make check-floorplan-routed` |
 | Reset from unknown state | no unknown control output | none | none | none | `make check-reset-x` |
-| Clock skew and insertion (mean) | | 22.9 and 242.9 ps at SS, 14.0 and 139.9 ps at FF | 19.3 and 241.6 ps, 13.2 and 138.7 ps | 27.9 and 248.8 ps, 15.1 and 145.0 ps | `make clock-report` |
-| Root clock gate enables | close at full rate before the tree branches | +562.5 ps or more | +450.7 ps or more | +566.9 ps or more | `make timing-record` |
-| Leaf clock gate enables | close at full rate at SS | +47.7 ps or more (118 gates) | +34.5 ps or more (118) | +50.0 ps or more (174) | `make timing-record` |
+| Clock skew and insertion (mean) | | 22.9 and 243.3 ps at SS, 13.8 and 140.2 ps at FF | 19.2 and 241.4 ps, 14.5 and 138.6 ps | 29.0 and 249.0 ps, 15.4 and 145.1 ps | `make clock-report` |
+| Root clock gate enables | close at full rate before the tree branches | +566.5 ps or more | +451.3 ps or more | +564.2 ps or more | `make timing-record` |
+| Leaf clock gate enables | close at full rate at SS | +40.8 ps or more (118 gates) | +28.3 ps or more (118) | +46.7 ps or more (174) | `make timing-record` |
 | Coverage | 90% of lines and branches | 99.5%, 99.4% | 99.5%, 99.4% | 99.5%, 99.4% | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90% | 93.3%, 90% | 96.7%, 95% | sign-off `mutants` |
-| DRC, LVS | no marker beyond a stock block's | clean | clean | clean | sign-off `drc`, `lvs` |
-| Four copies in the PHY top | place, connect, route and time | placed R0 in a row, 0 overflow, 0 router violations, every class met at SS and FF | the same, top clock 833 ps | the same, from views named `dfe6` | `make phy-trial` |
+| DRC, LVS | no marker beyond a stock block's | clean | clean | clean, and clean on the delivered GDS named `dfe6` | sign-off `drc`, `lvs`; `make signoff-delivered MACRO=dfe6` |
+| Four copies in the PHY top | place, connect, route and time | placed R0 in a row, 0 overflow, 0 router violations, every class met at SS and FF, worst hold +5.8 ps at `scan_in` | the same, top clock 833 ps, worst hold +8.9 ps | the same, from views named `dfe6`, worst hold +3.9 ps | `make phy-trial` |
 
 The RTL was frozen at commit 34c8cd7 with `NUM_REGIONS` = 4, and the outline
 with it (`doc/spec.rst`, section RTL freeze); the derivative sets 6 through
@@ -83,16 +85,24 @@ the define that only `design_dfe6.json` gives, and its outline was frozen
 from its own trial synthesis. The leaf clock gates of release 1.3 changed the
 RTL after the freeze for power, with every change named in the power record;
 the outlines stayed frozen, and the 54% rule holds the netlists of the
-freezes. The runs are tabled in `runs/runs.rst`, the worst paths are in
+freezes. Release 1.4 changed the flow after placement only. The runs are tabled in `runs/runs.rst`, the worst paths are in
 `runs/timing_record.rst`, `runs/timing_record_1200.rst` and
 `runs/timing_record_dfe6.rst`, the closure of the 1.2 GHz grade in
 `runs/grade_1200.rst`, that of the derivative in `runs/dfe6.rst`, the power
-work in `runs/power.rst` and `runs/lockstep.rst`, and the hand-off views and
+work in `runs/power.rst` and `runs/lockstep.rst`, the hold and scan work in
+`runs/hold_scan.rst`, and the hand-off views and
 their checks in `doc/integration.rst`.
 
 ## Closed and open
 
-Closed in release 1.3: full-load power 18 to 20% lower in all three
+Closed in release 1.4: hold buffers under the release 1.2 count in all
+three macros, by the chains restitched after the tree and hold repair at
+the ends that miss its margin, with the input ports held 10 ps over it for
+the four-copy trial (`runs/hold_scan.rst`); the timing exceptions traced
+endpoint by endpoint, with the reasons of the reset bound reworded
+(`runs/timing_record.rst`, section Timing exceptions); a unit test that
+counts the tap-copy gates' edges; sign-off's DRC and LVS on the delivered
+GDS of `dfe6`; and design review cases H1 to H5. Closed in release 1.3: full-load power 18 to 20% lower in all three
 macros by leaf clock gates, each macro re-closed and signed off on its
 frozen outline (`runs/power.rst`), the lockstep run of the gated RTL against
 release 1.2 (`runs/lockstep.rst`), and design review cases P1 to P4. Closed
@@ -135,26 +145,31 @@ Open, and stated where they apply:
 - The PHY trials ran no DRC or LVS on their tops, and their top drop meets
   its share only with bumps at a 50 um pitch or less; the `dfe6` trial
   leaves the least margin (0.75% of 1.0% on VSS).
-- The renamed views of `dfe6` were read back against the signed-off layout
-  (shapes, pins, equivalence), but sign-off's DRC and LVS ran on the layout
-  under its build name `dfe`, not on the renamed GDS.
+- The renamed views of `dfe6` pass sign-off's DRC and LVS through a design
+  description of their own (`design_dfe6_views.json`, top `dfe6`, no
+  bench); every other check of sign-off judges the derivative under its
+  build name `dfe`.
 - The testbench's own misses are listed in `tb/README.rst`.
-- At a clock 5% faster than either grade of `dfe` the region sums, LMS
-  accumulators and SRAM addresses fail by up to 14.8 ps (1.2 GHz) and
-  10.2 ps (1.0625 GHz) in the timing records, with no SLVT cell yet in use.
+- At a clock 5% faster than either grade of `dfe` the LMS accumulators,
+  region sums and SRAM addresses fail by up to 19.1 ps (1.0625 GHz) and
+  17.0 ps (1.2 GHz) in the timing records, with no SLVT cell yet in use.
 - Of the power work, power recovery on the global routes changed no cell
   and a clock tree with larger clusters overflowed at global route
-  (`runs/power.rst`); neither was kept. The region's reset term of the
-  tap-copy gates stuck at 1 survives sign-off's mutants of `dfe`, since it
-  only holds those gates open, which no test of function can see.
-- The leaf gates clock their groups later than the free registers beside
-  them, so hold repair put 4,003 hold buffers into `dfe` (1,749 in release
-  1.2), most of them on scan links, and the derivative pads its eq inputs
-  for 15 ps more hold so that the four-copy trial's equalizer, clocked with
-  the copy's earliest registers, keeps its margin (`runs/power.rst`).
-- Sign-off's mutants run the locked bench only, so the survivors that the
-  unit tests beside the bench catch (the write group's reset value, the
-  tracker's inverted reset term) still count as survivors there.
+  (`runs/power.rst`); neither was kept. Of the hold work, taking a late leaf
+  gate's clock one level higher overshot and was not kept, no other tree
+  option was tried, and the skew of the tree is that of release 1.3
+  (`runs/hold_scan.rst`). The derivative pads its eq inputs for 15 ps more
+  hold than the other input ports.
+- Sign-off's mutants run the locked bench only, so four survivors of its
+  draws are caught by tests beside the bench and still count there: the
+  write group's reset value (`tests/unit/dfe_core_tests.sh`, the ring node's test), the
+  tracker's inverted reset term (the tracker's test), the stuck bit of a
+  tap magnitude (the region's test), and the region's reset term of the
+  tap-copy gates stuck at 1, which changes no output and fails the region's
+  test by its count of gated edges (`make region-gate-case` shows it).
+- The order of the flops along each scan chain follows the clock tree and
+  changed in release 1.4, so a test program must take it from the
+  netlist of the release it tests.
 
 ## Building and testing
 
@@ -177,7 +192,13 @@ idle and full-load power reports to `build/handoff/` and reads each back
 top from those views. Outside the landing check, `make lockstep` runs the
 bench on the RTL and on the RTL of release 1.2 side by side and compares
 every output, and `make power-breakdown` splits the full-load power of the
-last `make check-idle-power` by unit, register group and clock gate. Each of these targets takes `GRADE=1200` for the
+last `make check-idle-power` by unit, register group and clock gate. `make
+hold-report` sorts the hold buffers of the routed layout by the pin they
+protect and the clock branches they join, `make exception-table` lists the
+endpoints of every timing exception, `make signoff-delivered MACRO=dfe6`
+runs sign-off's DRC and LVS on the delivered views named `dfe6`, and `make
+region-gate-case` shows the region's unit test failing on a tap-copy gate
+held open. Each of these targets takes `GRADE=1200` for the
 1.2 GHz grade, which builds in `build/dfe_1200/` and signs off with
 `signoff/dfe_1200.toml`, or `MACRO=dfe6` for the derivative, which builds
 in `build/dfe6/`, signs off with `signoff/dfe6.toml` and writes its views
