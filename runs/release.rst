@@ -78,6 +78,9 @@ Verdicts of the ``--release`` runs::
   SIGNOFF PASS dfe_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS dfe6: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The landing check (``.ci/run``) in a clean clone of commit 76deea2, with an
+empty ``HOME`` and environment, passed 14 of 14 steps in 532 s.
+
 Release 1.3
 -----------
 
