@@ -329,3 +329,73 @@ same way against release 1.3. Five faults were shown.
      - The hook adds its bound to the settings' options, and the tree
        stage prints the options it ran with.
      - the tree stage's log of each new layout
+
+Test hand-off
+-------------
+
+The test hand-off part of the plan (a description of the chains, the test
+protocol and a pattern test) was reviewed in the same way against release
+1.4. Five faults were shown, two of which fall away with the fix of the
+first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The first plan ended each chain in a lockup latch for the hop
+       between copies. That hop held by about +102 ps (chains 0 to 7) and
+       +202 ps (chain 8) at FF, since it carries the upstream copy's path
+       to ``scan_out``. The tight hop was the tester into copy 0 (+3.9 to
+       +8.9 ps in release 1.4, -2.5 ps without the port lead), which no
+       latch reaches.
+     - high
+     - No lockup latch. The specification gives the tester's times, the
+       trial's tester delays follow them, and the block keeps its port hold
+       at ``scan_in``.
+     - ``make phy-trial`` of each macro, hold by hop with the protocol's
+       tester times (``runs/phy_trial.rst``, section Tester timing of the
+       scan protocol)
+   * - T2
+     - DEF's SCANCHAINS section has no field for a chain's clock or a
+       cell's polarity. Chain 0 of ``dfe`` had 977 flops and 1,079
+       inversions in the shift test's record (``runs/checks.rst``), so the polarity of a cell cannot be recovered from the
+       list, and a PHY cannot reorder inside a hard macro.
+     - high
+     - A STIL file with ScanStructures for every chain (clock, length,
+       pins, inversion, and the cells in order with their polarity) and the
+       protocol as procedures.
+     - ``make check-handoff-stil`` on each delivered netlist, and
+       ``make check-handoff-cases`` refusing a swapped pair and a wrong
+       polarity
+   * - T3
+     - Latches behind a root gate had no gate on ``ring_clk`` and, with the
+       root gates open at full load, would have toggled at 1.0625 GHz
+       while ``scan_out`` carries nothing in func.
+     - medium
+     - Void with T1, since no latch is added.
+     - none needed, the layouts are unchanged
+   * - T4
+     - A latch at ``scan_out``, transparent while the clock is low, would
+       have made the shift test read every chain one shift late, and the
+       chain tracers refuse any cell before ``scan_out`` other than a scan
+       flop, buffer or inverter.
+     - medium
+     - Void with T1. The protocol states the strobe point, and the shift
+       test samples there.
+     - ``make check-scan``, strobing at 7 ns of the 10 ns period
+   * - T5
+     - Expected responses taken from a second simulation of the netlist
+       under test repeat whatever it does at the capture edge, so only
+       load and description faults could differ.
+     - high
+     - Expected responses come from the RTL, loaded by the register names
+       and polarities of the STIL file.
+     - ``make check-patterns`` on each delivered netlist, and ``make
+       check-patterns-case`` failing on a file that names the wrong
+       register for one cell

@@ -94,7 +94,8 @@ and FF in both modes.
    * - ``scan_in``, ``scan_out`` in shift
      - 3 ns each way at 100 MHz
      - 3 ns each way
-     - tester 2.5 ns, top wire 0.5 ns
+     - the tester's times of the scan protocol, counted from the top's
+       clock ports
 
 The equalizer must leave ``eq_valid`` low for at least one cycle in every
 128 cycles (``doc/interface.rst``). A gearbox from the 5.625 GBd line gives
@@ -102,10 +103,18 @@ two idle cycles in every 17.
 
 The hold margins at the ports are those of the macro. Its input ports are
 repaired to 10 ps more hold than its registers (25 ps more at the eq pins
-of ``dfe6``), which left at least +3.9 ps at ``scan_in`` at FF in the
-trials of release 1.4. They assume that the equalizer, decoder, host and
-tester are clocked together with the copy's registers. The order of the
-flops along each scan chain is taken from the netlist of the release.
+of ``dfe6``). They assume that the equalizer, decoder and host are clocked
+together with the copy's registers. In func the trial times the scan pins
+in the same way, and ``scan_in`` keeps +5.8, +8.9 and +3.9 ps at FF for
+``dfe``, ``dfe_1200`` and ``dfe6``, so a PHY whose own test logic drives
+``scan_in`` from a register on the copy's clock needs no lockup latch. A
+tester that follows the scan protocol of the specification changes
+``scan_in`` 2 ns after the clock edge at the top's clock port and strobes
+``scan_out`` 1 ns before the next edge. The trial's shift mode models it so,
+and its hold at ``scan_in`` is about 1.8 ns and at ``scan_out`` about
+1.2 ns. The worst scan hop in shift is then copy to copy (+100.1 ps or more
+on chains 0 to 7, +191.0 ps or more on chain 8). ``runs/phy_trial.rst``
+gives every hop.
 
 Ring and test
 -------------
@@ -118,10 +127,25 @@ Ring and test
   short hops.
 - ``scan_en`` holds every clock gate open. Each copy has nine chains with
   their own ``scan_in`` and ``scan_out`` pins on the south edge: chains 0
-  to 7 on ``core_clk`` with 977 or 978 flops, chain 8 on ``ring_clk`` with
-  96 flops. The trial joins them chain by chain across the copies (nine top
-  chains of up to 3,912 flops, 18 test pins). The 66 spare flops are on no
-  chain.
+  to 7 on ``core_clk`` with 978 or 979 flops (1,397 or 1,398 in ``dfe6``),
+  chain 8 on ``ring_clk`` with 96 flops. The trial joins them chain by
+  chain across the copies (nine top chains of up to 3,916 flops in
+  ``dfe``, 18 test pins). The 66 spare flops (82 in ``dfe6``) are on no chain.
+- The STIL file of the hand-off (``dfe.stil``, ``dfe6.stil``) lists every
+  chain with its clock, its pins, its inversion from ``scan_in`` to
+  ``scan_out`` and its cells in shift order, each by its instance name in
+  the delivered netlist and with its polarity against ``scan_in``. A
+  cell's polarity changes at every inverting link, because the scan flops
+  have an inverting output and repair has put inverters in some links. The
+  order follows the clock tree and is new in each layout, so a test
+  program must take the file of the release it tests.
+- Test follows the protocol of the specification (section Scan test): a
+  10 ns period, inputs changed at 0 ns, ``scan_out`` strobed at 7 ns and
+  clocks pulsed from 8 to 9.5 ns, one period without a pulse before and
+  after each capture, capture on ``core_clk`` and then on ``ring_clk``.
+  The file holds it as its waveform table and procedures. The window
+  buffer flops must be masked on unload, since shifting writes the SRAMs at
+  random, and the core must be reset after a test.
 
 Speed grades
 ------------
@@ -244,12 +268,30 @@ date, the commit at writing and a checksum of each view.
      - ``make place``, copied by ``make release``
      - not read back. ``make check-slices-routed`` holds the routed layout
        to the same slots.
+   * - ``dfe.stil``
+     - ``make handoff``, from the final database
+     - ``make check-handoff-stil``: every chain traced through ``dfe.v``
+       from ``scan_in`` to ``scan_out`` and compared cell by cell, with
+       polarity, inversion, length and clock, and the spare flops on no
+       chain. ``make check-patterns`` then runs the pattern test below.
    * - ``dfe_views.sdc`` (the constraints of the models)
      - ``make handoff``
      - not read back
    * - ``dfe_power_full.json``, ``dfe_power_idle.json``
      - ``make check-idle-power``, copied by ``make release``
      - not read back
+
+The pattern test of ``make check-patterns`` loads 256 random patterns into
+the delivered netlist through its chains with the protocol's timing,
+captures with random resets and functional inputs, and unloads. The
+expected response comes from the RTL of the same macro, loaded with the
+same state by the register names and polarities of the STIL file and given
+the same inputs and capture edges. The window buffer flops, which capture
+SRAM read data, are masked (720 in ``dfe``, 1,080 in ``dfe6``), and every
+other position must be unloaded at 0 and at 1 at least once. The test fails
+on any mismatch, and ``make check-patterns-case`` shows it failing on a file
+that names the wrong register for one cell. The masked flops are found by
+tracing the SRAMs' read data through the delivered netlist itself.
 
 ASAP7 has one set of extraction rules with a single density model, and the
 sign-off command's own extraction of layouts 8 and 9 gave the same file for SS, TT
@@ -349,6 +391,10 @@ The derivative's hand-off also carries its DEF, which those of ``dfe`` do not.
      - ``dfe6_power.rpt``
      - title line
      - ``make handoff-power``
+   * - Scan description
+     - ``dfe6.stil``
+     - ``Title`` of the header
+     - ``flow/scan_description.tcl``, when it writes the file
    * - RTL wrapper
      - ``dfe6.sv``
      - module

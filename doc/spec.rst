@@ -495,8 +495,62 @@ through its test enable. Every flop is a scan flop, in nine chains: eight
 on ``core_clk`` and one on ``ring_clk``. No chain mixes clocks or ends on
 the first stage of a synchronizer. Within a chain the flops behind one leaf
 clock gate are stitched in one run, so the order of the flops along a chain
-follows the clock tree and is given by the layout's netlist, not by this
-specification.
+follows the clock tree. It is given by the layout, not by this
+specification, and the hand-off's STIL file lists it cell by cell.
+
+Scan test
+---------
+
+Scan test is slow and covers stuck-at faults. Shift and capture both run
+from a 10 ns tester period, and the tester drives ``core_clk`` and
+``ring_clk`` itself. At-speed capture from the functional clock is not
+supported. The hand-off carries the chains and this protocol as an IEEE
+1450 (STIL) file named after the macro (``dfe.stil``, ``dfe6.stil``), with
+the protocol as the waveform table ``tester`` and the procedures
+``load_unload`` and ``capture``.
+
+.. list-table:: Events in a tester period
+   :header-rows: 1
+
+   * - Time
+     - Event
+   * - 0 ns
+     - ``scan_in``, ``scan_en``, the resets and the functional inputs change
+   * - 7 ns
+     - ``scan_out`` is strobed. The functional outputs are never strobed.
+   * - 8 ns
+     - the pulsed clocks rise
+   * - 9.5 ns
+     - the pulsed clocks fall
+
+A pattern runs as follows:
+
+1. Load. One period with ``scan_en`` at 1, both resets high and no clock
+   pulse lets ``scan_en`` settle. Then each shift period pulses both
+   clocks, for as many periods as the longest chain has cells (979 in
+   ``dfe`` and ``dfe_1200``, 1,398 in ``dfe6``). A shorter chain takes its
+   padding first. The unload of the previous pattern is strobed in the same
+   periods.
+2. Capture. One period with ``scan_en`` at 0 and no clock pulse applies the
+   resets and functional inputs of the pattern and lets ``scan_en`` settle.
+   The next period pulses ``core_clk`` alone and the one after it
+   ``ring_clk`` alone. The inputs hold their values through both.
+3. The next load starts with its settling period, so ``scan_en`` has one
+   period without a pulse before and after every capture. From its change at
+   0 ns it has 18 ns to the next clock edge.
+
+The resets must be high during shift. In capture they are inputs like any
+other and may be asserted. The reset synchronizers' first stages capture
+the pins, so a pattern set must assert each reset in some captures to test
+them.
+
+Nothing holds the SRAMs in shift. Their enables, addresses and write data
+come from scan flops, so loading a pattern writes and reads them at random,
+and the flops of the window buffers (``buffer_q``, 180 per region) capture
+data that the patterns do not control. A test program masks those
+positions on unload. After a test the SRAMs, and every register, hold
+arbitrary values, so the core must be reset before traffic. The history
+written by the test never reaches a decision after that reset.
 
 Supply and static drop
 ----------------------
