@@ -1,33 +1,34 @@
-Release 1.4
+Release 1.5
 ===========
 
-Release 1.4 holds the same three macros of one RTL as release 1.3: the
-1.0625 GHz grade of ``dfe`` (core clock 941 ps, layout 18), its 1.2 GHz
-grade ``dfe_1200`` (833 ps, layout 1200-9) and the six-region derivative
-``dfe6`` (941 ps, layout dfe6-13). The RTL, the leaf clock gates, the clock
-tree and the outlines are those of release 1.3. The scan chains are put in
-a new order once the tree stands, so that a link joins registers clocked
-together, and hold repair works only on the ends that miss its margin. That
-removes two thirds of the hold buffers that the leaf gates had brought
-(``runs/hold_scan.rst``): 1,330, 1,410 and 2,011 against 4,003, 4,046 and
-6,396 in release 1.3, each under the release 1.2 count of its macro (1,749,
-1,855 and 3,092). Full-load power went down a little with them. Outlines,
-pins, supply layers and view names are unchanged, so each macro fits the
-slot of its predecessor, but the order of the flops along each scan chain
-is new, and a test program must take it from the netlist of this release.
-Release 1.3 stays buildable from commit 717f9e5.
+Release 1.5 completes the test hand-off of the three macros of release 1.4
+and leaves their layouts as they were: the 1.0625 GHz grade of ``dfe``
+(core clock 941 ps, layout 18), its 1.2 GHz grade ``dfe_1200`` (833 ps,
+layout 1200-9) and the six-region derivative ``dfe6`` (941 ps, layout
+dfe6-13). The views of each macro now carry a STIL (IEEE 1450) file that
+describes the nine scan chains cell by cell, with each cell's polarity,
+and holds the test protocol of the specification as its procedures.
+``make release`` traces that file through the delivered netlist, and runs a
+pattern test that loads random states through the chains of the delivered
+netlist, captures and unloads, and compares every response with that of the
+RTL loaded by the file's register names (``runs/test_handoff.rst``). The
+specification now gives the protocol (``spec.rst``, section Scan test), and
+the four-copy trial's tester follows it. RTL, bench, constraints, outlines,
+pins and view names are those of release 1.4, and so are the order of the
+flops along each chain and every signed-off figure. Release 1.4 stays
+buildable from commit 7efab47, with the layouts of commit 6968651.
 
 All three were built from an empty ``build/`` in a fresh clone of commit
-6968651, where ``make signoff``, ``make signoff GRADE=1200`` and ``make
-signoff MACRO=dfe6`` gave SIGNOFF PASS and passed every own check, and
-recorded their figures (commit 4143cd2). In the clone pulled to f287722,
-which changes only records and documents besides, ``signoff run
---release`` on ``signoff/dfe.toml``, ``signoff/dfe_1200.toml`` and
-``signoff/dfe6.toml`` gave SIGNOFF PASS with nothing open, ``make
+265bbec, where ``make signoff``, ``make signoff GRADE=1200`` and ``make
+signoff MACRO=dfe6`` gave SIGNOFF PASS, passed every own check and built
+final DEFs equal byte for byte to those of release 1.4. In the clone pulled
+to 7eaeddb, which changes only documents and records besides, ``signoff
+run --release`` on ``signoff/dfe.toml``, ``signoff/dfe_1200.toml`` and
+``signoff/dfe6.toml`` gave SIGNOFF PASS with nothing open, and ``make
 release`` and ``make phy-trial`` passed for all three, and ``make
 signoff-delivered MACRO=dfe6`` passed sign-off's DRC and LVS on the
 delivered GDS named ``dfe6``. ``runs/release.rst`` records the runs, and
-``runs/hold_scan.rst`` the hold and scan work.
+``runs/test_handoff.rst`` the test hand-off.
 
 Views
 -----
@@ -78,6 +79,10 @@ the check of every view.
    * - Layout as DEF (``dfe6`` only)
      - ``dfe6.def``
      - compared line by line with the final DEF, the design name aside
+   * - Scan chains and test protocol (STIL)
+     - ``dfe.stil``
+     - ``make check-handoff-stil`` (each chain traced through ``dfe.v``),
+       then ``make check-patterns`` (256 patterns against the RTL)
    * - RTL wrapper (``dfe6`` only)
      - ``dfe6.sv``
      - ``make check-handoff-wrapper`` (lint, and ``ID`` read as 0xDF06)
@@ -90,7 +95,8 @@ section Six-region derivative).
 Figures
 -------
 
-Figures of release 1.3 are in brackets.
+The layouts are those of release 1.4, so its figures stand. Figures of
+release 1.3 are in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -116,9 +122,9 @@ Figures of release 1.3 are in brackets.
      - 6,355.5 per us
      - 5,626.1 per us
    * - Standard cells at TT, full load and idle
-     - 23.66 mW (23.95), 0.65 mW (2.7%)
-     - 28.09 mW (28.44), 0.72 mW (2.6%)
-     - 33.96 mW (34.44), 0.66 mW (1.9%)
+     - 23.66 mW (23.95), 0.65 mW (2.73%)
+     - 28.09 mW (28.44), 0.72 mW (2.56%)
+     - 33.96 mW (34.44), 0.66 mW (1.95%)
    * - Power in the sign-off workload (estimate)
      - 26.8 mW (26.9)
      - 28.9 mW (29.0)
@@ -159,14 +165,29 @@ Figures of release 1.3 are in brackets.
      - 22.9 ps, 243.3 ps
      - 19.2 ps, 241.4 ps
      - 29.0 ps, 249.0 ps
+   * - Scan chains in the STIL file, read back
+     - 7,923 cells on 9 chains (978 or 979 on ``core_clk``, 96 on
+       ``ring_clk``), 66 spare flops on none
+     - the same lengths, in another order
+     - 11,273 cells (1,397 or 1,398, and 96), 82 spare flops on none
+   * - Pattern test, 256 patterns
+     - 7,203 positions compared, 720 masked (SRAM read data), 0 mismatches
+     - the same
+     - 10,193 compared, 1,080 masked, 0 mismatches
+   * - ``scan_en`` latest arrival at SS, flops and clock gates, against
+       18 ns
+     - 1,032.1 ps, 975.7 ps
+     - 1,335.7 ps, 1,333.9 ps
+     - 1,784.4 ps, 1,556.1 ps
    * - PHY trial
      - four copies placed, 0 overflow and 0 router violations, every class
-       met at SS and FF (worst hold +5.8 ps at ``scan_in``), top drop
-       0.42% and 0.58% against its 1.0% share
-     - the same at a top clock of 833 ps (+8.9 ps), top drop 0.52% and
-       0.68%
-     - four copies of ``dfe6`` from its renamed views, the same (+3.9 ps),
-       top drop 0.62% and 0.75%
+       met at SS and FF (worst hold +5.8 ps at ``scan_in`` in func; in
+       shift +1,784.9 ps at the tester's ``scan_in`` and +105.5 ps copy to
+       copy), top drop 0.42% and 0.58% against its 1.0% share
+     - the same at a top clock of 833 ps (+8.9 ps, +1,787.8 ps,
+       +100.1 ps), top drop 0.52% and 0.68%
+     - four copies of ``dfe6`` from its renamed views, the same (+3.9 ps,
+       +1,764.7 ps, +108.9 ps), top drop 0.62% and 0.75%
 
 Open items
 ----------
@@ -184,8 +205,8 @@ stated where they apply:
   typical-only view and on 3 mW per SRAM, so they are estimates.
 - The DRC deck runs on 36 of the 176 windows of 10 um that sign-off draws
   for ``dfe``, and on 50 of 247 for ``dfe6``.
-- Equivalence is proved with ``scan_en`` at 0. The scan test shifts through
-  every chain and does not capture.
+- Equivalence is proved with ``scan_en`` at 0. The chains are covered by
+  the scan shift test and by the pattern test, whose capture is slow.
 - The reset pins pass the crossing check on their written reason.
 - The clock-to-output arcs of the timing models carry no derate, so the top
   must apply the 5% cell derates (``doc/integration.rst``).
@@ -225,6 +246,13 @@ stated where they apply:
   skew is that of release 1.3. The hold margin between registers stays at
   10 ps, since ends aimed at 4 ps lost up to 10.2 ps to extraction
   (``runs/hold_scan.rst``).
-- The order of the flops along each scan chain follows the clock tree and
-  is new in this release, so a test program must take it from this
-  release's netlist.
+- Stuck-at coverage has no figure, because no test pattern generator is
+  installed. At-speed capture from the functional clock is out of scope.
+- The pattern test masks the window buffer flops, which capture SRAM read
+  data, so the logic between the SRAMs and those flops is not seen, and
+  it finds the masked set in the netlist under test.
+- The timing record's ``scan_en`` margin counts to the clock edge at the
+  ports and leaves out the clock insertion and each pin's setup time, which
+  are a few hundred picoseconds against a margin of over 16 ns.
+- The order of the flops along each scan chain follows the clock tree, so a
+  test program must take the STIL file of this release.

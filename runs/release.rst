@@ -1,6 +1,102 @@
 Releases: reproduced sign-off and release bars
 ==============================================
 
+Release 1.5
+-----------
+
+Release 1.5 adds the test hand-off (``test_handoff.rst``) and changes no
+layout. We cloned commit 265bbec into a fresh folder, with ``build/`` an
+empty link to a cache folder, and ran ``make signoff`` for the three
+configurations side by side (``SIGNOFF_JOBS=4``, ``TOOL_THREADS=4``). The
+final DEF of each came out equal byte for byte to that of the release 1.4
+clone (MD5 ``07bc9a92...``, ``fdc942c2...`` and ``f7ceeb08...``), so layouts
+18, 1200-9 and dfe6-13 stand, and no figure was recorded again. The clone
+was then pulled to 7eaeddb, which changes only documents and records, for
+the release runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - ``dfe``
+     - ``dfe_1200``
+     - ``dfe6``
+   * - ``make signoff`` (layout, sign-off and ``make -k checks``), with
+       ``GRADE=1200`` or ``MACRO=dfe6``
+     - 1,433 s, SIGNOFF PASS (29 passed), every own check passed
+     - 1,436 s, the same
+     - 2,012 s, the same
+   * - ``signoff run signoff/NAME.toml --release``
+     - 1,140 s, SIGNOFF PASS (29 passed), nothing open
+     - 1,173 s, the same
+     - 1,636 s, the same
+   * - ``make release`` (views, read-back checks, STIL read-back, pattern
+       test and its case)
+     - 278 s, every view read back, 7,923 cells read back, 256 patterns
+       passed
+     - 273 s, the same
+     - 398 s, every view read back under the name ``dfe6``, 11,273 cells,
+       256 patterns passed
+   * - ``make phy-trial``
+     - 6 s, passed; worst hold +5.8 ps in func (``scan_in``) and +9.8 ps
+       in shift (host hop); tester ``scan_in`` +1,784.9 ps; top drop
+       0.419% and 0.580%
+     - 6 s, passed at 833 ps; +8.9 ps and +10.1 ps; +1,787.8 ps; top drop
+       0.517% and 0.677%
+     - 6 s, passed from the views named ``dfe6``; +3.9 ps and +10.8 ps;
+       +1,764.7 ps; top drop 0.623% and 0.747%
+   * - ``make timing-record``, ``scan_en`` latest arrival at SS (flop SE,
+       gate SE) against 18 ns
+     - 10 s, 1,032.1 ps (7,923 pins), 975.7 ps (124)
+     - 9 s, 1,335.7 ps (7,923), 1,333.9 ps (124)
+     - 12 s, 1,784.4 ps (11,273), 1,556.1 ps (182)
+   * - ``make signoff-delivered MACRO=dfe6``
+     - not applicable (views under the build name)
+     - not applicable
+     - 456 s, ``lvs`` 7 of 7 and ``drc`` 3 of 3 passed on ``dfe6.gds`` and
+       ``dfe6.def`` with top cell ``dfe6``
+   * - case targets
+     - ``make -k check-cases check-handoff-cases phy-trial-cases
+       check-floorplan-cases lockstep-case power-breakdown
+       timing-record-case region-gate-case exception-table-case
+       check-patterns-case`` and ``make power-breakdown-case``: 436 s and
+       1 s, 59 cases refused for their rule, the five new ones among them
+     - not run (the cases do not depend on the grade)
+     - ``make -k check-handoff-cases phy-trial-cases check-patterns-case
+       MACRO=dfe6``: 157 s, 32 cases refused for their rule
+
+The figures of the sign-off runs are those of release 1.4 to the last
+digit: setup +38.453, +29.139 and +38.737 ps, hold +5.624, +6.988 and
++6.732 ps, ``power_mw`` 26.83, 28.928 and 39.49. The own checks gave
+full-load standard-cell power of 23.656, 28.093 and 33.958 mW and idle
+ratios of 2.73, 2.56 and 1.95%. The hand-off runs printed::
+
+  READ-BACK PASS build/handoff/dfe.stil: 7923 cells on 9 chains equal the netlist cell by cell, polarity and inversion included; 66 spare flops on no chain
+  patterns 256, positions 7923, compared 7203, masked 720, 720 SRAM read data
+  bits compared 1843968, mismatches 0 (0 with an unknown RTL value), positions not unloaded at both 0 and 1: 0
+  PATTERN PASS 256 patterns, 7203 positions each unloaded at 0 and 1
+  READ-BACK PASS build/dfe6/handoff/dfe6.stil: 11273 cells on 9 chains equal the netlist cell by cell, polarity and inversion included; 82 spare flops on no chain
+  PATTERN PASS 256 patterns, 10193 positions each unloaded at 0 and 1
+
+and the new cases were refused with::
+
+  handoff_stil_swapped: refused as expected: READ-BACK FAIL build/handoff_check/cases/handoff_stil_swapped.stil: 2 differences from build/handoff/dfe.v
+  handoff_stil_polarity: refused as expected: READ-BACK FAIL build/handoff_check/cases/handoff_stil_polarity.stil: 2 differences from build/handoff/dfe.v
+  patterns_case: refused as expected: mismatch: pattern 6, chain 5 cell 40 (g_region[2].u_region.accumulator_q[0][7]$_SDFF_PP0_): unloaded 1, expected 0
+  scan_en settling: refused as expected: Scan enable, SDFH SE: scan_en arrives 1032.1 ps after its change at g_lane[5].u_lane.sample_delay_q[34]$_DFF_P_/SE, over the settling time of 100.0 ps
+  scan_en cut: refused as expected: Scan enable, SDFH SE: 1 of 7923 pins not reached from scan_en (first: {g_lane[0].u_lane.corrected_e9_q[0]$_DFF_P_/SE})
+
+Verdicts of the ``--release`` runs::
+
+  SIGNOFF PASS dfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS dfe_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS dfe6: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The timing records came out equal to those committed from the release 1.4
+databases (``timing_record.rst``, section Scan enable arrival). Not run for
+this release: stuck-at fault simulation, since no test pattern generator is
+installed, and DRC and LVS on the trial tops.
+
 Release 1.4
 -----------
 

@@ -438,3 +438,8 @@ layouts 13 and 1200-5 with three times the congestion iterations at the
 judgement route stopped with the same one track of overflow and are not
 tabled. Figures of the stopped runs are estimates on global routes, those of
 the final ones come from the extracted layout.
+
+Release 1.5 adds no layout. Its fresh clone rebuilt layouts 18, 1200-9
+and dfe6-13 with final DEFs equal byte for byte to those of release 1.4
+(``release.rst``), and the test hand-off runs on them are in
+``test_handoff.rst``.

@@ -28,6 +28,10 @@ the RTL side took each variable whole; a run with the resets held high left
 the first stage of each reset synchronizer at 1 in every pattern, so each
 reset is now asserted in one capture of eight.
 
+Release 1.5 repeated every run below in a fresh clone of 265bbec, pulled
+to 7eaeddb, on final DEFs equal byte for byte to those of release 1.4, and
+each gave the same figures (``release.rst``, section Release 1.5).
+
 Scan description
 ----------------
 

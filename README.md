@@ -24,24 +24,26 @@ stage pink, tracker yellow, ring node cyan, clock tree white; SRAMs outlined,
 routing left out (`doc/floorplan.rst`). The 1.2 GHz grade and the
 six-region derivative are `doc/layout_1200.png` and `doc/layout_dfe6.png`.*
 
-**Status: release 1.4, all three macros signed off.** Release 1.4 removes
-two thirds of the hold buffers that the leaf clock gates of release 1.3
-brought: the scan chains are put in a new order once the clock tree stands,
-so that a link joins registers clocked together, and hold repair works only
-on the ends that miss its margin (`runs/hold_scan.rst`). Each macro now has
-fewer hold buffers than in release 1.2, and a little less full-load power
-than in release 1.3, with every other target held. The signed-off figures
-below come from the layouts of commit 6968651. In a fresh clone `make
-signoff`, `make signoff GRADE=1200` and `make signoff MACRO=dfe6` each gave
-SIGNOFF PASS and passed every own check, and `signoff run --release` gave
-SIGNOFF PASS with nothing open for all three (`runs/release.rst`,
-`doc/release.rst`). Later commits change records, documents and scripts
-that the layouts do not read. Release 1.3 stays buildable from commit
-717f9e5, release 1.2 from commit 710ce44.
+**Status: release 1.5, all three macros signed off.** Release 1.5 completes
+the test hand-off on the layouts of release 1.4, which it leaves as they
+were. The views of each macro now carry a STIL description of its nine
+scan chains, cell by cell with their polarity, and the test protocol of the
+specification, and `make release` traces the file through the delivered
+netlist and runs a pattern test that compares the captured responses of
+that netlist with those of the RTL (`runs/test_handoff.rst`). In a fresh
+clone of commit 265bbec `make signoff`, `make signoff GRADE=1200` and `make
+signoff MACRO=dfe6` each gave SIGNOFF PASS, passed every own check and
+built final DEFs equal byte for byte to those of release 1.4, and `signoff
+run --release` gave SIGNOFF PASS with nothing open for all three
+(`runs/release.rst`, `doc/release.rst`). The layouts are those of commit
+6968651, with the hold buffers of release 1.4 (`runs/hold_scan.rst`).
+Release 1.4 stays buildable from commit 7efab47, release 1.3 from commit
+717f9e5 and release 1.2 from commit 710ce44.
 
 ## Targets and results
 
-Figures are from the runs of release 1.4 (`runs/release.rst`): layout 18
+Figures are from the runs of release 1.5 (`runs/release.rst`), which
+rebuilt the layouts of release 1.4: layout 18
 (`dfe`), layout 1200-9 (`dfe_1200`) and layout dfe6-13 (`dfe6`), with the
 flow of commit 6968651, the RTL of commit 74504c3 and the derivative's
 region count set by its design description. Each macro is one flat level, so each sign-off run is also the
@@ -67,9 +69,12 @@ typical-only timing view or on its stated 3 mW are estimates.
 | Static IR drop, 3 mW per SRAM | 2% per rail in all; macro share 1.0% | 0.57% VDD, 0.64% VSS (estimate) | 0.59%, 0.66% (estimate) | 0.57%, 0.65% (estimate) | sign-off `ir` |
 | Four-copy top drop, 50 um bumps | top share 1.0% | 0.42% VDD, 0.58% VSS | 0.52%, 0.68% | 0.62%, 0.75% | `make phy-trial` |
 | SLVT share | at most 28% of cells | 0.0% | 0.0% | 0.0% | `make check-vt-share` |
-| Low-power idle against full load, TT | at most 15% | 2.7% | 2.6% | 1.9% | `make check-idle-power` |
+| Low-power idle against full load, TT | at most 15% | 2.73% | 2.56% | 1.95% | `make check-idle-power` |
 | Bit slices | every lane register within 2 um of its slot | worst 0.000 um of 918 | worst 0.000 um of 918 | worst 0.000 um of 1,122 | `make check-slices-routed` |
 | Scan | nine chains, every flop, every clock gate open in shift | 9 chains shift, 7,923 flops (66 spare flops tied off), chain rules held on the final DEF | the same | 9 chains shift, 11,273 flops (82 spare flops tied off), the same | `make check-scan`, `make check-floorplan-routed` |
+| Scan description in the views | each chain's clock, pins, inversion and cells in shift order with their polarity, equal to the delivered netlist | `dfe.stil`: 7,923 cells on 9 chains read back cell by cell, no spare flop on a chain | the same | `dfe6.stil`: 11,273 cells, the same | `make check-handoff-stil` |
+| Pattern test against the RTL | no mismatch, every compared position unloaded at 0 and 1 | 256 patterns, 7,203 positions compared, 720 masked (SRAM read data), 0 mismatches | the same | 256 patterns, 10,193 compared, 1,080 masked, 0 mismatches | `make check-patterns` |
+| `scan_en` settling in the scan protocol, SS | latest arrival within 18 ns at every SE pin | 1,032.1 ps (7,923 flops), 975.7 ps (124 clock gates) | 1,335.7 ps, 1,333.9 ps | 1,784.4 ps (11,273), 1,556.1 ps (182) | `make timing-record` |
 | Reset from unknown state | no unknown control output | none | none | none | `make check-reset-x` |
 | Clock skew and insertion (mean) | | 22.9 and 243.3 ps at SS, 13.8 and 140.2 ps at FF | 19.2 and 241.4 ps, 14.5 and 138.6 ps | 29.0 and 249.0 ps, 15.4 and 145.1 ps | `make clock-report` |
 | Root clock gate enables | close at full rate before the tree branches | +566.5 ps or more | +451.3 ps or more | +564.2 ps or more | `make timing-record` |
@@ -77,7 +82,7 @@ typical-only timing view or on its stated 3 mW are estimates.
 | Coverage | 90% of lines and branches | 99.5%, 99.4% | 99.5%, 99.4% | 99.5%, 99.4% | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90% | 93.3%, 90% | 96.7%, 95% | sign-off `mutants` |
 | DRC, LVS | no marker beyond a stock block's | clean | clean | clean, and clean on the delivered GDS named `dfe6` | sign-off `drc`, `lvs`; `make signoff-delivered MACRO=dfe6` |
-| Four copies in the PHY top | place, connect, route and time | placed R0 in a row, 0 overflow, 0 router violations, every class met at SS and FF, worst hold +5.8 ps at `scan_in` | the same, top clock 833 ps, worst hold +8.9 ps | the same, from views named `dfe6`, worst hold +3.9 ps | `make phy-trial` |
+| Four copies in the PHY top | place, connect, route and time | placed R0 in a row, 0 overflow, 0 router violations, every class met at SS and FF, worst hold +5.8 ps at `scan_in` in func; in shift the tester's `scan_in` holds by +1,784.9 ps under the scan protocol | the same, top clock 833 ps, +8.9 ps, +1,787.8 ps | the same, from views named `dfe6`, +3.9 ps, +1,764.7 ps | `make phy-trial` |
 
 The RTL was frozen at commit 34c8cd7 with `NUM_REGIONS` = 4, and the outline
 with it (`doc/spec.rst`, section RTL freeze); the derivative sets 6 through
@@ -85,17 +90,23 @@ the define that only `design_dfe6.json` gives, and its outline was frozen
 from its own trial synthesis. The leaf clock gates of release 1.3 changed the
 RTL after the freeze for power, with every change named in the power record;
 the outlines stayed frozen, and the 54% rule holds the netlists of the
-freezes. Release 1.4 changed the flow after placement only. The runs are tabled in `runs/runs.rst`, the worst paths are in
+freezes. Release 1.4 changed the flow after placement only, and release 1.5
+changes no layout. The runs are tabled in `runs/runs.rst`, the worst paths are in
 `runs/timing_record.rst`, `runs/timing_record_1200.rst` and
 `runs/timing_record_dfe6.rst`, the closure of the 1.2 GHz grade in
 `runs/grade_1200.rst`, that of the derivative in `runs/dfe6.rst`, the power
 work in `runs/power.rst` and `runs/lockstep.rst`, the hold and scan work in
-`runs/hold_scan.rst`, and the hand-off views and
-their checks in `doc/integration.rst`.
+`runs/hold_scan.rst`, the test hand-off in `runs/test_handoff.rst`, and
+the hand-off views and their checks in `doc/integration.rst`.
 
 ## Closed and open
 
-Closed in release 1.4: hold buffers under the release 1.2 count in all
+Closed in release 1.5: a STIL description of the scan chains and the test
+protocol in every macro's views, read back through the delivered netlist;
+the protocol in the specification, with the four-copy trial's tester and
+the shift test following it and `scan_en`'s settling in the timing record;
+a pattern test of each delivered netlist against the RTL; and design
+review cases T1 to T5 (`runs/test_handoff.rst`). Closed in release 1.4: hold buffers under the release 1.2 count in all
 three macros, by the chains restitched after the tree and hold repair at
 the ends that miss its margin, with the input ports held 10 ps over it for
 the four-copy trial (`runs/hold_scan.rst`); the timing exceptions traced
@@ -133,8 +144,9 @@ Open, and stated where they apply:
   typical-only view and on 3 mW per SRAM, so they are estimates.
 - The reset pins pass the crossing check on their written reason; their
   synchronizers are tested by the reset runs and the four-state reset check.
-- Equivalence is proved with `scan_en` at 0; shift mode is covered by the
-  scan shift simulation, which shifts and does not capture.
+- Equivalence is proved with `scan_en` at 0. The chains are covered by the
+  scan shift simulation and by the pattern test, which loads, captures and
+  unloads random patterns with slow capture.
 - The DRC deck samples some of the windows of the die (36 of 176 for `dfe`,
   50 of 247 for `dfe6`).
 - The timing models' clock-to-output arcs carry no derate; the top applies
@@ -167,13 +179,13 @@ Open, and stated where they apply:
   tap magnitude (the region's test), and the region's reset term of the
   tap-copy gates stuck at 1, which changes no output and fails the region's
   test by its count of gated edges (`make region-gate-case` shows it).
-- The order of the flops along each scan chain follows the clock tree and
-  changed in release 1.4. The hand-off's STIL file now describes each chain
-  cell by cell; release 1.5, which delivers it with the test protocol, is
-  not yet released, so the figures of the scan description and pattern
-  test stand only in their run records so far (`runs/phy_trial.rst`,
-  `runs/timing_record.rst`). Stuck-at coverage has no figure, since no test
-  pattern generator is installed.
+- Stuck-at coverage has no figure, since no test pattern generator is
+  installed, and at-speed capture from the functional clock is out of
+  scope. The pattern test masks the window buffer flops, which capture SRAM
+  read data, so the logic between the SRAMs and those flops is not seen,
+  and it finds that masked set in the netlist under test. The order of the
+  flops along each chain follows the clock tree, so a test program must
+  take the STIL file of the release it tests.
 
 ## Building and testing
 
