@@ -539,7 +539,7 @@ A pattern runs as follows:
    period without a pulse before and after every capture. From its change at
    0 ns it has 18 ns to the next clock edge.
 
-The resets must be high during shift. In capture they are inputs like any
+The protocol holds the resets high during shift. In capture they are inputs like any
 other and may be asserted. The reset synchronizers' first stages capture
 the pins, so a pattern set must assert each reset in some captures to test
 them.
