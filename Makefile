@@ -73,7 +73,17 @@ check-floorplan: $(BUILD)/flow/3_place.def
 
 # The whole sign-off, then the own checks that it does not make; both run whatever the first gives.
 signoff: final
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)); verdict=$$?; $(MAKE) -k checks; checks=$$?; exit $$((verdict || checks))
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)); verdict=$$?; $(MAKE) signoff-keep; \
+	  $(MAKE) -k checks; checks=$$?; exit $$((verdict || checks))
+
+# The run's report is kept apart, since any later --only run of the macro empties its sign-off folder.
+# The trial top's checks read the copy's drc and lvs from it.
+SIGNOFF_KEPT_DIR = $(BUILD)/copy_signoff
+.PHONY: signoff-keep
+signoff-keep:
+	@$(call need,build/signoff/$(DESIGN_NAME)/report.json)
+	mkdir -p $(SIGNOFF_KEPT_DIR)
+	cp build/signoff/$(DESIGN_NAME)/report.json $(SIGNOFF_KEPT_DIR)/
 
 # The landing check: lock, bench, coverage and mutants, the flow through placement,
 # equivalence, early sign-off, the floorplan rules and their bad cases, and the slices; then the placement
