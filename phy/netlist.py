@@ -3,6 +3,7 @@ abstract, the register ring chained through them and the scan chains joined
 chain by chain."""
 
 import argparse
+import json
 import re
 import sys
 
@@ -56,6 +57,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True, help="abstract of the macro, for its name and pins")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--design", help="design description of the copy, whose top is the abstract's macro")
+    parser.add_argument("--design-out", help="design description of the trial top, for sign-off's checks")
     args = parser.parse_args()
 
     expected = {bit for name, width, _ in INTERFACE for bit in bits(name, width)}
@@ -116,6 +119,36 @@ def main():
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print(f"{args.out}: {PORTS} copies of {master}, {len(expected)} pins each")
+
+    # DESIGN DESCRIPTION
+    # The copy's RTL, with the top's netlist last, under the top's name. The
+    # top has no bench: it is judged by the layout and deck checks alone.
+    if args.design_out:
+        if not args.design:
+            sys.exit("--design-out needs the copy's design description (--design)")
+        with open(args.design) as source:
+            copy = json.load(source)
+        if copy.get("top") != master:
+            sys.exit(f"{args.design} describes {copy.get('top')}, not the abstract's {master}")
+        top = {
+            "top": "phy_trial",
+            "files": copy["files"] + [args.out],
+            "inc": copy.get("inc", []),
+            "clocks": copy["clocks"],
+            "reset": copy["reset"],
+            "more_resets": copy.get("more_resets", []),
+            "bench": None,
+            "spec": "doc/integration.rst",
+            "model": None,
+            "macros": sorted(set(copy.get("macros", [])) | {master}),
+            "platform": copy["platform"],
+            "flow": {"config": "phy/phy.mk", "sdc": ["phy/phy_func.sdc"]},
+            "goal": None,
+            "lineage": {"kind": "own", "documents": []},
+        }
+        with open(args.design_out, "w") as out:
+            out.write(json.dumps(top, indent=2) + "\n")
+        print(f"{args.design_out}: phy_trial over the {len(copy['files'])} RTL files of {args.design}")
 
 
 if __name__ == "__main__":

@@ -21,13 +21,16 @@ $(PNR_RUN) phy/$(2).tcl > $(PHY_DIR)/logs/$(1).log 2>&1 || { tail -40 $(PHY_DIR)
 echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(PHY_DIR)/logs/$(1).time
 endef
 
-.PHONY: phy-trial phy-netlist phy-floorplan phy-route phy-timing phy-ir phy-picture phy-trial-cases
+# The copy's design description: for a renamed macro, the one whose top is its wrapper.
+PHY_COPY_DESIGN = $(if $(HANDOFF_RENAMED),design_$(HANDOFF_NAME)_views.json,$(DESIGN_JSON))
+
+.PHONY: phy-trial phy-netlist phy-floorplan phy-route phy-stream phy-timing phy-ir phy-picture phy-trial-cases
 
 phy-trial:
 	@rm -rf $(PHY_DIR)/reports $(PHY_DIR)/logs
 	@mkdir -p $(PHY_DIR)/logs
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory phy-netlist phy-floorplan phy-route phy-timing phy-ir || exit 1; \
+	$(MAKE) --no-print-directory phy-netlist phy-floorplan phy-route phy-stream phy-timing phy-ir || exit 1; \
 	echo "phy-trial: $$(( $$(date +%s) - start )) s" | tee $(PHY_DIR)/logs/phy_trial.time
 	@{ echo "macro $(PHY_MACRO), views $$(realpath $(PHY_VIEWS)), power $(PHY_FULL_POWER), commit $$(git rev-parse --short HEAD)"; \
 	  cat $(PHY_DIR)/reports/1_floorplan_summary.rpt $(PHY_DIR)/reports/2_route_summary.rpt; \
@@ -37,7 +40,8 @@ phy-trial:
 
 phy-netlist:
 	@mkdir -p $(PHY_DIR)/logs
-	$(PYTHON) phy/netlist.py --lef "$(PHY_LEF)" --out $(PHY_DIR)/phy_trial.v
+	$(PYTHON) phy/netlist.py --lef "$(PHY_LEF)" --out $(PHY_DIR)/phy_trial.v \
+	  --design $(PHY_COPY_DESIGN) --design-out $(PHY_DIR)/phy_trial.json
 
 phy-floorplan:
 	@mkdir -p $(PHY_DIR)/logs
@@ -48,6 +52,16 @@ phy-route:
 	@mkdir -p $(PHY_DIR)/logs
 	@$(call phy_run,2_route,route)
 	@cat $(PHY_DIR)/reports/2_route_summary.rpt
+
+# The routed top with its fill, the kit's cells and the delivered GDS of the copy.
+phy-stream:
+	@mkdir -p $(PHY_DIR)/logs
+	@start=$$(date +%s); \
+	$(PYTHON_EXE) phy/stream.py --def $(PHY_DIR)/2_route.def --platform $(PLATFORM_DIR) --copy-lef $(PHY_LEF) \
+	  --copy-gds $(PHY_VIEWS)/$(PHY_MACRO).gds --gds $(PHY_DIR)/phy_trial.gds > $(PHY_DIR)/logs/2_stream.log 2>&1 \
+	  || { tail -20 $(PHY_DIR)/logs/2_stream.log; exit 1; }; \
+	grep -v "^Warning" $(PHY_DIR)/logs/2_stream.log; \
+	echo "2_stream: $$(( $$(date +%s) - start )) s" | tee $(PHY_DIR)/logs/2_stream.time
 
 # One corner a session: the slow views for setup, the fast ones for hold.
 phy-timing:
@@ -72,9 +86,36 @@ phy-picture: $(PHY_DIR)/2_route.def
 	  phy/picture.tcl > $(BUILD)/pictures/phy_trial.log 2>&1 || { tail -20 $(BUILD)/pictures/phy_trial.log; exit 1; }
 	@grep -h "picture:" $(BUILD)/pictures/phy_trial.log
 
+# The picture in runs/phy_trial_gds.png is drawn from the streamed GDS by this rule.
+.PHONY: phy-gds-picture
+phy-gds-picture:
+	@$(call need,$(PHY_DIR)/phy_trial.gds)
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) phy/gds_picture.py --gds $(PHY_DIR)/phy_trial.gds --platform $(PLATFORM_DIR) \
+	  --out runs/phy_trial$(PICTURE_SUFFIX)_gds.png
+
+# SIGN-OFF'S LAYOUT AND DECK CHECKS
+# The top has no bench, its timing is the trial's by hop from the copies' Liberty and its drop rests on
+# the bumps, so sign-off runs its layout and deck checks alone and the verdict is PARTIAL. The copy's own
+# drc and lvs are those of an earlier run on the same GDS: the macro's make signoff, kept by
+# signoff-keep, or make signoff-delivered for a renamed macro.
+PHY_CHECKS = placement,macros,grid,routing,antenna,drc,lvs
+PHY_SIGNOFF_DIR = $(PHY_DIR)/signoff
+PHY_COPY_REPORT = $(if $(HANDOFF_RENAMED),$(SIGNOFF_DELIVERED_DIR),$(SIGNOFF_KEPT_DIR))/report.json
+PHY_COPY_TOP_FILE = $(if $(HANDOFF_RENAMED),phy/$(HANDOFF_NAME).sv,rtl/dfe.sv)
+
+.PHONY: phy-signoff
+phy-signoff:
+	@$(call need,$(PHY_DIR)/phy_trial.json $(PHY_DIR)/2_route.def $(PHY_DIR)/phy_trial.gds $(PHY_COPY_REPORT))
+	@start=$$(date +%s); \
+	$(SIGNOFF) run signoff/phy_trial.toml --only $(PHY_CHECKS) --out $(PHY_SIGNOFF_DIR) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
+	  -D view=$(PHY_MACRO) -D views=$(PHY_VIEWS) -D phy_dir=$(PHY_DIR) -D core_period_ps=$(CORE_PERIOD_PS) \
+	  -D copy_top_file=$(PHY_COPY_TOP_FILE) -D copy_report=$(PHY_COPY_REPORT) -v > $(PHY_DIR)/phy_signoff.log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL|N/A) |SIGNOFF" $(PHY_DIR)/phy_signoff.log; \
+	echo "phy-signoff: $$(( $$(date +%s) - start )) s" | tee $(PHY_DIR)/phy_signoff.time; exit $$status
+
 # BAD CASES
 # Each case must be refused, and for the reason that follows its name. The
-# timing and bump cases reuse the routed layout of the last phy-trial. The
+# timing, bump and stream cases reuse the routed layout of the last phy-trial. The
 # copies stand 18.6 strap pitches apart, so the stub at x = 16 um misses the
 # M9 VDD straps over some of them.
 PHY_CASES_DIR = $(PHY_DIR)/cases
@@ -94,7 +135,7 @@ rm -rf $(PHY_CASES_DIR)/$(1); mkdir -p $(PHY_CASES_DIR)/$(1)/views; \
 ln -s $$(realpath $(PHY_VIEWS))/$(PHY_MACRO)_slow.lib $$(realpath $(PHY_VIEWS))/$(PHY_MACRO)_fast.lib $(PHY_CASES_DIR)/$(1)/views/
 endef
 
-phy-trial-cases: $(PHY_DIR)/2_route.odb
+phy-trial-cases: $(PHY_DIR)/2_route.odb $(PHY_DIR)/2_route.def
 	@mkdir -p $(PHY_CASES_DIR)
 	@$(call phy_case_views,m9_pins); \
 	sed 's/^\(MACRO\|END\|  FOREIGN\) dfe\b/\1 $(PHY_MACRO)/' tests/cases/phy_copy_m9_pins.lef \
@@ -112,6 +153,15 @@ phy-trial-cases: $(PHY_DIR)/2_route.odb
 	@$(call phy_case_views,sparse_bumps); cp $(PHY_LEF) $(PHY_CASES_DIR)/sparse_bumps/views/; \
 	cp $(PHY_DIR)/2_route.odb $(PHY_DIR)/2_route.spef $(PHY_CASES_DIR)/sparse_bumps/; \
 	$(call phy_refused,sparse_bumps,phy-ir,over the top's share,PHY_BUMP_PITCH=100)
+
+	@for fault in renamed via; do \
+	  $(call phy_case_views,stream_$$fault); cp $(PHY_LEF) $(PHY_CASES_DIR)/stream_$$fault/views/; \
+	  cp $(PHY_DIR)/2_route.def $(PHY_CASES_DIR)/stream_$$fault/; \
+	  $(PYTHON_EXE) tests/cases/phy_case_gds.py $$fault $(PHY_VIEWS)/$(PHY_MACRO).gds \
+	    $(PHY_CASES_DIR)/stream_$$fault/views/$(PHY_MACRO).gds || exit 1; \
+	done
+	@$(call phy_refused,stream_renamed,phy-stream,the top has no empty cell $(PHY_MACRO))
+	@$(call phy_refused,stream_via,phy-stream,cells of the copy differ from the top's of the same name: VIA_VIA12)
 
 $(PHY_DIR)/2_route.odb $(PHY_DIR)/2_route.def:
 	@echo "$@ is missing: run make phy-trial first"; exit 1

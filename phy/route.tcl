@@ -43,6 +43,13 @@ detailed_route -output_drc [phy_report 2_route_drc.rpt] -droute_end_iter $droute
 set markers [marker_count [phy_report 2_route_drc.rpt]]
 puts "detailed route: $markers markers"
 
+# FILL
+# Fill goes in before the database is written, so that the timing, the
+# drop, the stream and the decks all read one layout.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
 # OUTPUTS
 write_db $phy_dir/2_route.odb
 write_def $phy_dir/2_route.def
@@ -55,10 +62,19 @@ write_spef $phy_dir/2_route.spef
 
 # SUMMARY
 set cells 0
-set buffers 0
+set fills 0
+set taps 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match TAPCELL* [$master getName]]} {
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[$master getType] eq "CORE_SPACER"} {
+    incr fills
+    continue
+  }
+  if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
+    incr taps
     continue
   }
   incr cells
@@ -75,6 +91,8 @@ foreach net [$block getNets] {
 }
 set summary [open [phy_report 2_route_summary.rpt] w]
 puts $summary "cells_added $cells"
+puts $summary "tap_cells $taps"
+puts $summary "fill_cells $fills"
 puts $summary "global_route_overflow $overflow"
 puts $summary "router_markers $markers"
 puts $summary [format "signal_wire_um %.0f" [um $wire]]
