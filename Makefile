@@ -95,7 +95,9 @@ ci: signoff-bench place equiv signoff-early check-floorplan check-floorplan-case
 # HAND-OFF PACKAGE
 # The views of the flow's handoff rule, named HANDOFF_NAME, with the slice script and its slots, the idle and
 # full-load power report and a derivative's RTL wrapper, each view then read back by scripts/handoff.mk, and
-# the pattern test of the delivered netlist against the RTL by the scan description.
+# the pattern test of the delivered netlist against the RTL by the scan description. Then the four-copy
+# trial top from those views, and sign-off's layout and deck checks on it; a renamed macro first gets its
+# own drc and lvs on the delivered GDS, which the top's checks read.
 .PHONY: release
 release: handoff check-idle-power check-spares
 	cp flow/slices.tcl $(BUILD)/flow/slices.tsv $(HANDOFF_DIR)/
@@ -105,4 +107,6 @@ release: handoff check-idle-power check-spares
 	$(if $(HANDOFF_WRAPPER),cp $(HANDOFF_WRAPPER) $(HANDOFF_DIR)/)
 	$(MAKE) --no-print-directory handoff-power check-handoff
 	$(MAKE) --no-print-directory check-patterns check-patterns-case
+	$(if $(HANDOFF_RENAMED),$(MAKE) --no-print-directory signoff-delivered)
+	$(MAKE) --no-print-directory phy-trial phy-signoff
 	ls -l $(HANDOFF_DIR)
