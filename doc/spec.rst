@@ -501,7 +501,12 @@ specification, and the hand-off's STIL file lists it cell by cell.
 Scan test
 ---------
 
-Scan test is slow and covers stuck-at faults. Shift and capture both run
+Scan test is slow: it loads the chains, captures once on each clock and
+unloads, which is the form of test that stuck-at patterns take. The
+patterns that the project runs are random and check the chains, the STIL
+description and the capture against the RTL. They are not generated for
+faults, and no stuck-at coverage is claimed for them, since no test pattern
+generator has been run on the netlist. Shift and capture both run
 from a 10 ns tester period, and the tester drives ``core_clk`` and
 ``ring_clk`` itself. At-speed capture from the functional clock is not
 supported. The hand-off carries the chains and this protocol as an IEEE
