@@ -103,8 +103,16 @@ PHY_SIGNOFF_DIR = $(PHY_DIR)/signoff
 PHY_COPY_REPORT = $(if $(HANDOFF_RENAMED),$(SIGNOFF_DELIVERED_DIR),$(SIGNOFF_KEPT_DIR))/report.json
 PHY_COPY_TOP_FILE = $(if $(HANDOFF_RENAMED),phy/$(HANDOFF_NAME).sv,rtl/dfe.sv)
 
-.PHONY: phy-signoff
-phy-signoff:
+# On ASAP7 sign-off's lvs passes the copy with no earlier run and with the report of another GDS, so this
+# check stands in: the report must name the copy's GDS by its hash, with drc and lvs passed.
+CHECK_COPY_REPORT = $(PYTHON) scripts/check_copy_report.py --gds $(PHY_VIEWS)/$(PHY_MACRO).gds --report
+
+.PHONY: phy-signoff check-copy-report
+check-copy-report:
+	@$(call need,$(PHY_COPY_REPORT) $(PHY_VIEWS)/$(PHY_MACRO).gds)
+	@$(CHECK_COPY_REPORT) $(PHY_COPY_REPORT)
+
+phy-signoff: check-copy-report
 	@$(call need,$(PHY_DIR)/phy_trial.json $(PHY_DIR)/2_route.def $(PHY_DIR)/phy_trial.gds $(PHY_COPY_REPORT))
 	@start=$$(date +%s); \
 	$(SIGNOFF) run signoff/phy_trial.toml --only $(PHY_CHECKS) --out $(PHY_SIGNOFF_DIR) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
@@ -162,6 +170,17 @@ phy-trial-cases: $(PHY_DIR)/2_route.odb $(PHY_DIR)/2_route.def
 	done
 	@$(call phy_refused,stream_renamed,phy-stream,the top has no empty cell $(PHY_MACRO))
 	@$(call phy_refused,stream_via,phy-stream,cells of the copy differ from the top's of the same name: VIA_VIA12)
+	@for fault in other_gds lvs_failed; do \
+	  $(PYTHON) tests/cases/phy_case_report.py $$fault $(PHY_COPY_REPORT) $(PHY_CASES_DIR)/report_$$fault.json || exit 1; \
+	done
+	@if $(CHECK_COPY_REPORT) $(PHY_CASES_DIR)/report_other_gds.json > $(PHY_CASES_DIR)/report_other_gds.log 2>&1; then \
+	  echo "report_other_gds: accepted, but it must be refused"; exit 1; fi; \
+	grep -q "names no input equal to" $(PHY_CASES_DIR)/report_other_gds.log || { cat $(PHY_CASES_DIR)/report_other_gds.log; exit 1; }; \
+	echo "report_other_gds: refused: $$(cat $(PHY_CASES_DIR)/report_other_gds.log)"
+	@if $(CHECK_COPY_REPORT) $(PHY_CASES_DIR)/report_lvs_failed.json > $(PHY_CASES_DIR)/report_lvs_failed.log 2>&1; then \
+	  echo "report_lvs_failed: accepted, but it must be refused"; exit 1; fi; \
+	grep -q "lvs did not pass" $(PHY_CASES_DIR)/report_lvs_failed.log || { cat $(PHY_CASES_DIR)/report_lvs_failed.log; exit 1; }; \
+	echo "report_lvs_failed: refused: $$(cat $(PHY_CASES_DIR)/report_lvs_failed.log)"
 
 $(PHY_DIR)/2_route.odb $(PHY_DIR)/2_route.def:
 	@echo "$@ is missing: run make phy-trial first"; exit 1
