@@ -399,3 +399,73 @@ first.
      - ``make check-patterns`` on each delivered netlist, and ``make
        check-patterns-case`` failing on a file that names the wrong
        register for one cell
+
+PHY top in sign-off's checks
+----------------------------
+
+The plan to put the four-copy trial top through sign-off's layout and deck
+checks was reviewed against release 1.5 and the sign-off command's manual.
+Five faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The top's lvs takes a copy as a black box only with an earlier run
+       in which drc and lvs passed on the same GDS file. For ``dfe6`` that
+       run is ``make signoff-delivered``, which ``make release`` did not
+       run and which writes outside the sign-off folder. For ``dfe`` any
+       later ``--only`` run of the macro empties its sign-off folder first.
+       Without the run the manual has lvs refuse the copy.
+     - high
+     - The top's configuration names the copy's report by ``report =``
+       through a variable. ``make signoff`` keeps its report in
+       ``copy_signoff/`` of the build folder, and ``make release`` runs
+       ``make signoff-delivered`` for ``dfe6`` before the top's checks.
+     - the top's lvs and drc for all three macros, each naming the copy's
+       report. On ASAP7 lvs passed without the report too, so ``make
+       check-copy-report`` (the report names the copy's GDS by hash, with
+       drc and lvs passed) stands in and runs in ``make phy-signoff``
+       (``runs/phy_trial.rst``, section Sign-off's layout and deck checks)
+   * - I2
+     - The copy's model is its RTL, which instantiates the SRAM wrapper and
+       so the SRAM. With the copy alone listed the model does not build,
+       and the top's macros check fails.
+     - high
+     - The SRAM's ``[[macro]]`` with its model in the top's configuration,
+       and the copy's RTL (with the wrapper for ``dfe6``) as the copy's
+       model.
+     - the top's macros check for all three macros
+   * - I3
+     - Locked limits for ``phy_trial`` would make it a level of the design.
+       A top with no bench and no timing or drop analysis of sign-off's can
+       only give PARTIAL, so the release could never be signed off, and a
+       level would need its early run in the landing check.
+     - high
+     - The trial top is the PHY's. Its configuration is the project's own
+       and unlocked, sign-off runs on it with ``--only``, and the records
+       give the PARTIAL verdict and the checks that ran.
+     - the records of the top's checks for all three macros
+   * - I4
+     - drc and lvs first hold the GDS to the database. The trial wrote its
+       database with taps and no fill, so fill in the GDS alone fails that
+       step, and fill in a later database leaves the timing and drop on
+       another layout than the one checked.
+     - medium
+     - Fill in the trial's route stage after detailed routing and before
+       the database and DEF are written.
+     - the top's drc and lvs for all three macros, and the trial's timing
+       and drop against release 1.5's
+   * - I5
+     - ASAP7 has no antenna rules, so the check has nothing to judge. A
+       record that lists it as passed would claim a check that was not
+       made.
+     - low
+     - Antenna is recorded as N/A with the command's reason.
+     - the record of the top's checks

@@ -147,6 +147,56 @@ Ring and test
   buffer flops must be masked on unload, since shifting writes the SRAMs at
   random, and the core must be reset after a test.
 
+The top in sign-off's checks
+----------------------------
+
+The four-copy trial top of each release goes through sign-off's layout and
+deck checks: placement, macros, grid, routing, antenna, drc and lvs
+(``make phy-signoff``, which ``make release`` runs after ``make
+phy-trial``). The top is the PHY's and not a level of this design, so the
+checks run with ``--only`` from the project's own configuration
+``signoff/phy_trial.toml``, and the verdict is SIGNOFF PARTIAL. The top has
+no bench, its timing is the trial's by hop from the copies' Liberty, and
+its drop is the trial's from the bumps, so function, logic, timing, power
+and ir do not apply to it. Antenna gives N/A, since ASAP7 has no antenna
+rules.
+
+The trial's route stage places fill in the channel rows after detailed
+routing, before it writes the database and DEF, and keeps the taps. That
+one layout is timed, analysed for drop, streamed and checked. The stream
+(``phy/stream.py``) takes the kit's cells from the kit's GDS and the copy
+from its delivered GDS, keeping every cell an instance. The kit cells and
+vias that both hold must be equal shape for shape, so that each is read
+once. The top cell is ``phy_trial``, and the top's ``VDD`` and ``VSS`` are
+pins on its M9 straps.
+
+A PHY top that checks a copy with the sign-off command needs these entries
+in its configuration:
+
+- The copy as a ``[[macro]]`` with the delivered LEF, GDS and Liberty at SS
+  and FF, and its RTL as the model (for ``dfe6`` the RTL and the wrapper
+  ``dfe6.sv``, whose module is the copy's).
+- The SRAM ``fakeram7_128x64`` as a ``[[macro]]`` with its model, because
+  the copy's RTL instantiates it.
+- The copy's own drc and lvs, as an earlier run on the same GDS file named
+  by ``report =``. For ``dfe`` and ``dfe_1200`` that is the macro's ``make
+  signoff``, whose report ``make signoff`` keeps in ``copy_signoff/`` of
+  the build folder, where no later ``--only`` run of the macro empties it.
+  For ``dfe6`` it is ``make signoff-delivered MACRO=dfe6`` on the renamed
+  GDS, in ``build/dfe6/signoff_delivered``.
+
+On ASAP7 sign-off's lvs does not hold the top to that report: it passed the
+copy with no ``report =`` and with the report of another GDS file
+(``runs/phy_trial.rst``). ``make check-copy-report``, which ``make
+phy-signoff`` runs first, stands in. It requires the report to name a file
+equal to the copy's GDS by SHA-256, with drc and lvs passed in it.
+
+The lvs check traces the top's metal and vias to every pin of the copies,
+the M8 supply straps included, and does not look inside a copy. The drc
+check runs the deck on a sample of the die's windows, over the copies as
+well, and does not judge the rules that stock blocks also break, whose
+markers it only counts.
+
 Speed grades
 ------------
 

@@ -1,34 +1,35 @@
-Release 1.5
+Release 1.6
 ===========
 
-Release 1.5 completes the test hand-off of the three macros of release 1.4
-and leaves their layouts as they were: the 1.0625 GHz grade of ``dfe``
-(core clock 941 ps, layout 18), its 1.2 GHz grade ``dfe_1200`` (833 ps,
-layout 1200-9) and the six-region derivative ``dfe6`` (941 ps, layout
-dfe6-13). The views of each macro now carry a STIL (IEEE 1450) file that
-describes the nine scan chains cell by cell, with each cell's polarity,
-and holds the test protocol of the specification as its procedures.
-``make release`` traces that file through the delivered netlist, and runs a
-pattern test that loads random states through the chains of the delivered
-netlist, captures and unloads, and compares every response with that of the
-RTL loaded by the file's register names (``runs/test_handoff.rst``). The
-specification now gives the protocol (``spec.rst``, section Scan test), and
-the four-copy trial's tester follows it. RTL, bench, constraints, outlines,
-pins and view names are those of release 1.4, and so are the order of the
-flops along each chain and every signed-off figure. Release 1.4 stays
-buildable from commit 7efab47, with the layouts of commit 6968651.
+Release 1.6 puts the four-copy PHY trial top of each of the three macros
+through sign-off's layout and deck checks, and leaves the macros of release
+1.5 as they were: the 1.0625 GHz grade of ``dfe`` (core clock 941 ps,
+layout 18), its 1.2 GHz grade ``dfe_1200`` (833 ps, layout 1200-9) and the
+six-region derivative ``dfe6`` (941 ps, layout dfe6-13). The trial's route
+stage now places fill before it writes its database, the routed top is
+streamed to GDS with the kit's cells and the delivered GDS of the copy, and
+``make phy-signoff`` runs sign-off's placement, macros, grid, routing,
+antenna, drc and lvs on it. All pass for each macro, antenna with N/A, and
+the verdict is SIGNOFF PARTIAL by design: the trial top is the PHY's, not a
+level of this design, and is checked by these checks, not signed off
+(``runs/phy_trial.rst``, section Sign-off's layout and deck checks). RTL,
+bench, constraints, outlines, pins, layouts and every delivered view are
+those of release 1.5, and so is every signed-off figure. The
+specification's scan section now says what the random patterns check and
+claims no stuck-at coverage. Release 1.5 stays buildable from commit
+7712e44, with the layouts of commit 6968651.
 
 All three were built from an empty ``build/`` in a fresh clone of commit
-265bbec, where ``make signoff``, ``make signoff GRADE=1200`` and ``make
+7712e44, where ``make signoff``, ``make signoff GRADE=1200`` and ``make
 signoff MACRO=dfe6`` gave SIGNOFF PASS, passed every own check and built
 final DEFs equal byte for byte to those of release 1.4. In the clone pulled
-to 7eaeddb, which changes only documents and records besides, ``signoff
-run --release`` on ``signoff/dfe.toml``, ``signoff/dfe_1200.toml`` and
-``signoff/dfe6.toml`` gave SIGNOFF PASS with nothing open, and ``make
-release`` and ``make phy-trial`` passed for all three, and ``make
-signoff-delivered MACRO=dfe6`` passed sign-off's DRC and LVS on the
-delivered GDS named ``dfe6``. ``runs/release.rst`` records the runs, and
-``runs/test_handoff.rst`` the test hand-off.
+to 4f78f17, ``signoff run --release`` on ``signoff/dfe.toml``,
+``signoff/dfe_1200.toml`` and ``signoff/dfe6.toml`` gave SIGNOFF PASS with
+nothing open, and pulled to ce08723, ``make release`` passed for all three,
+with the STIL read-back, the pattern test, ``make signoff-delivered`` for
+``dfe6``, ``make phy-trial`` and the top's checks. Every delivered GDS, LEF, Liberty file,
+netlist and STIL file equals release 1.5's by its SHA-256.
+``runs/release.rst`` records the runs.
 
 Views
 -----
@@ -95,8 +96,8 @@ section Six-region derivative).
 Figures
 -------
 
-The layouts are those of release 1.4, so its figures stand. Figures of
-release 1.3 are in brackets.
+The layouts are those of release 1.4, so its figures stand, and the
+release 1.6 runs gave them again. Figures of release 1.3 are in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +180,12 @@ release 1.3 are in brackets.
      - 1,032.1 ps, 975.7 ps
      - 1,335.7 ps, 1,333.9 ps
      - 1,784.4 ps, 1,556.1 ps
+   * - PHY trial top in sign-off's checks
+     - placement, macros, grid, routing, drc and lvs passed, antenna N/A,
+       SIGNOFF PARTIAL; 487,237 fill cells
+     - the same; 487,221 fill cells
+     - the same, the copy's drc and lvs from ``make signoff-delivered``;
+       562,740 fill cells
    * - PHY trial
      - four copies placed, 0 overflow and 0 router violations, every class
        met at SS and FF (worst hold +5.8 ps at ``scan_in`` in func; in
@@ -212,10 +219,17 @@ stated where they apply:
   must apply the 5% cell derates (``doc/integration.rst``).
 - With a core clock slower than about 1.7 ns a ring access can find the
   handshake busy and is dropped (``RING_STATUS.dropped``).
-- The PHY placement trials ran no DRC or LVS on their tops, and their top
-  drop meets the top's 1.0% share only with bumps at a 50 um pitch or less.
-  The ``dfe6`` trial leaves the least margin, 0.75% on VSS, and the least
-  hold at the input pins, +3.9 ps at ``scan_in``.
+- The PHY trial tops pass sign-off's layout and deck checks and are not
+  signed off. Their timing and drop are the trial's own, drc samples 211
+  of the 1,053 windows of the ``dfe`` top (282 of 1,410 of ``dfe6``), and
+  the equalizer and decoder stand-ins are blockages, not layouts. The top
+  drop meets the top's 1.0% share only with bumps at a 50 um pitch or
+  less. The ``dfe6`` trial leaves the least margin, 0.75% on VSS, and the
+  least hold at the input pins, +3.9 ps at ``scan_in``.
+- tool: on ASAP7 sign-off's lvs passes the trial top's copies without the
+  copy's earlier drc and lvs run, and with the report of another GDS.
+  ``make check-copy-report`` stands in and runs first in ``make
+  phy-signoff``; it passed on the reports of all three copies.
 - The renamed views of ``dfe6`` are read back against the signed-off
   layout (shapes, pins, line for line, equivalence of the netlist).
   Sign-off's DRC and LVS passed on the renamed GDS and DEF with
@@ -247,7 +261,7 @@ stated where they apply:
   10 ps, since ends aimed at 4 ps lost up to 10.2 ps to extraction
   (``runs/hold_scan.rst``).
 - Stuck-at coverage has no figure, because no test pattern generator is
-  installed. At-speed capture from the functional clock is out of scope.
+  installed, and the specification claims none. At-speed capture from the functional clock is out of scope.
 - The pattern test masks the window buffer flops, which capture SRAM read
   data, so the logic between the SRAMs and those flops is not seen, and
   it finds the masked set in the netlist under test.

@@ -696,3 +696,240 @@ chains 0 to 7 (+100.1 to +108.9 ps hold); in func ``scan_in`` keeps its
 there and the scan pins keep the budgets of ``eq`` and ``dec``. The routed
 tops, clock arrivals and drops are the same in both runs, and ``make
 phy-trial-cases`` on the ``dfe`` views refuses its five cases as before.
+
+Sign-off's layout and deck checks (release 1.6)
+-----------------------------------------------
+
+Until release 1.5 the trial wrote no GDS. The router alone had seen the
+copies' obstructions and pin shapes, and no deck had traced the top's metal
+to the copies' pins and M8 supply straps. Release 1.6 streams the routed
+top to GDS and runs sign-off's placement, macros, grid, routing, antenna,
+drc and lvs on it, for each macro's views, with no change to the macros.
+
+The trial top is the PHY's, not a level of this design. It has no bench,
+its timing is the trial's by hop from the copies' Liberty, and its drop is
+the trial's from the bumps, so sign-off runs on it with ``--only`` those
+seven checks (``make phy-signoff``), from the project's own unlocked
+configuration ``signoff/phy_trial.toml``, and the verdict is SIGNOFF
+PARTIAL by design. The trial top is checked by these seven checks and is
+not signed off. The macros' sign-off levels stay ``dfe``, ``dfe_1200`` and
+``dfe6``. What differs between the macros (view name, views folder, core
+period, the file that holds the copy's top module and the copy's earlier
+report) is passed as variables by the make target.
+
+- Fill. The route stage places fill in the channel rows after detailed
+  routing and before it writes the database and DEF, keeping the taps
+  (design review I4). The trial's timing, its drop, the stream and
+  sign-off all read that one layout.
+- Stream. ``phy/stream.py`` reads the routed DEF with the kit's cells from
+  the kit's GDS and the copy left empty, then reads the copy's delivered
+  GDS over it, so that every cell stays an instance under the top cell
+  ``phy_trial``. Cells that both hold (20 vias and kit cells in each of
+  the three tops) must be equal shape for shape first, since the DEF
+  reader would otherwise bring a second, renamed set of them. The stream is refused on a copy whose GDS
+  has another top cell, and on one whose ``VIA_VIA12`` holds an extra cut
+  (``make phy-trial-cases``, cases ``stream_renamed`` and ``stream_via``).
+- Supply. The top's ``VDD`` and ``VSS`` are pins of the top on its M9
+  straps, as the grid script has written them since the first trial.
+- Macros. The copy is a ``[[macro]]`` with the delivered LEF, GDS and
+  Liberty at SS and FF, and its RTL as model (with ``phy/dfe6.sv`` for
+  ``dfe6``). The SRAM has its own ``[[macro]]`` with its model, because the
+  copy's RTL instantiates it (I2). The top's design description
+  (``phy_trial.json`` in the trial's build folder) is written by
+  ``phy/netlist.py`` beside the top's netlist, from the copy's RTL files.
+- The copy's own drc and lvs (I1) are those of an earlier run on the same
+  GDS file, named by ``report =``. For ``dfe`` and ``dfe_1200`` that is
+  the macro's ``make signoff``, whose report ``make signoff-keep`` (part of
+  ``make signoff``) keeps in ``copy_signoff/`` of the build folder, apart
+  from the sign-off folder that any later ``--only`` run of the macro
+  empties. For ``dfe6`` it is ``make signoff-delivered`` on the renamed
+  views, which ``make release MACRO=dfe6`` now runs before the top's
+  checks.
+
+Runs
+~~~~
+
+All figures are from the release 1.6 clone (``runs/release.rst``, section
+Release 1.6): ``make release`` at commit ce08723 on the views of the
+release 1.4 layouts, ``SIGNOFF_JOBS=4``, three macros side by side. Each
+check's items passed and its wall time in seconds, as the sign-off log
+gives it (the checks run in parallel, so the times overlap). The second
+``make release``, at 3f66bea with the check of the copy's report, gave the
+same items and verdicts, with each time within 30 s (drc 1,168, 1,166 and
+1,593 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Items
+     - ``dfe``
+     - ``dfe_1200``
+     - ``dfe6``
+   * - placement
+     - 4 of 4
+     - 22
+     - 23
+     - 26
+   * - grid
+     - 7 of 7
+     - 68
+     - 68
+     - 88
+   * - macros
+     - 7 of 7
+     - 194
+     - 194
+     - 264
+   * - routing
+     - 6 of 6
+     - 211
+     - 214
+     - 284
+   * - lvs
+     - 7 of 7
+     - 262
+     - 264
+     - 364
+   * - drc
+     - 3 of 3
+     - 1,156
+     - 1,160
+     - 1,564
+   * - antenna
+     - N/A, "the kit has no antenna rules" (I5)
+     -
+     -
+     -
+   * - verdict, ``make phy-signoff``
+     - SIGNOFF PARTIAL, 6 passed, antenna N/A
+     - 1,159 s
+     - 1,162 s
+     - 1,567 s
+
+The ``dfe`` report, in short::
+
+  PASS  placement    4 of 4 items passed, 22 s
+          pass taps: 12.42 um (at most 30), from load_slew83 at (488.538, 10.53) to a tap; 0 cells are too far
+  PASS  macros       7 of 7 items passed, 194 s
+          pass lef/dfe: 0 differences from the LEF that the layout was made with
+          pass model/dfe: 0 differences from the LEF
+          note: fakeram7_128x64 is not placed at this level, so its views were not compared
+  PASS  routing      6 of 6 items passed, 211 s
+          pass opens: 0 of 748 signal nets open
+          pass rules: 0 violations
+          pass shorts: 0 shorts
+  PASS  lvs          7 of 7 items passed, 262 s
+          pass wells: 0 n-wells reach no tap (fill every row)
+          pass ports: 0 of 579 ports lack their label on their pin
+          pass opens: 0 of 750 nets open
+          note: traced to their pins, and not checked inside: dfe
+  PASS  drc          3 of 3 items passed, 1156 s
+          pass gds/cells: 0 cells differ between the GDS and the database
+          note: the deck ran on 211 of the die's 1053 windows; --seed draws others
+          note: 115501 markers lie in 15 rules that stock blocks break too, and are not judged
+  SIGNOFF PARTIAL phy_trial (not signed off): 6 passed; not applicable: antenna; not run: lock, design, ...
+
+Of the 115,501 markers that drc does not judge in the ``dfe`` top, 91,987
+lie in the band of the copies and 23,514 in the channels and stand-ins,
+all of these on the via rules V2.M3, V4.M5, V5.M6, V6.M7 and V7.M8 AUX.2.
+The macro's own sign-off counts 31,235 such markers on its die.
+
+A first run in the working tree, on the release 1.5 views of ``dfe`` and a
+top routed by the route stage of release 1.5 (no fill), failed lvs on
+``wells``: 93 n-wells reached no tap,
+at points such as (193.86, 117.92) and (687.64, 10.60) um in the channel
+rows. Placement's tap distance passed there too (12.42 um), since it
+measures placed cells only. With fill every item passed.
+
+The copy's report and the SRAM entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both cases of the review were run in the working tree at ce08723 on the
+release 1.5 views of ``dfe``, each from a copy of ``signoff/phy_trial.toml``
+with one entry taken out:
+
+- Without the SRAM's ``[[macro]]`` (I2) the macros check fails, as the
+  review expected::
+
+    error model/dfe: the model cannot be read: %Error-MODMISSING: rtl/dfe_sram.sv:11:3: Cannot find file containing module: 'fakeram7_128x64' (a macro needs its [[macro]] entry, a pad its corners' extra_lib)
+
+- Without ``report =`` (I1) lvs still passed 7 of 7, with the same note
+  "traced to their pins, and not checked inside: dfe". It passed again
+  with ``report`` naming the ``make signoff-delivered`` report of ``dfe6``,
+  a run on another GDS file. On ASAP7, where lvs traces metal to pins and
+  extracts no device, the command does not hold the top to the copy's
+  earlier run, although its manual asks for one for a macro of the
+  project's own. This is a limit of the command, not of the design. The
+  configuration keeps ``report =`` as the manual asks, and the project's
+  ``make check-copy-report`` stands in: ``make phy-signoff`` runs it first,
+  and it requires the report to name a file equal to the copy's GDS by
+  SHA-256, with drc and lvs passed. It passed on all three copies' reports
+  and refused a report whose input hashes were changed and one whose lvs
+  was marked failed (``make phy-trial-cases``, cases ``report_other_gds``
+  and ``report_lvs_failed``). No row was added to ``signoff/pending``:
+  nothing fails under the check, and the top is not a level of the design.
+
+Trial figures on the filled layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial's four timing sessions and its drop ran again on the filled
+database. Every line of ``phy_summary.rpt`` equals release 1.5's but the
+new counts of taps and fill, and the extracted SPEF is equal byte for byte
+(MD5 ``a55201b9...``, ``717751e0...``, ``fa154d08...``). Apart from the
+fill components, the routed DEF equals release 1.5's line for line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dfe`` 1.5 / 1.6
+     - ``dfe_1200`` 1.5 / 1.6
+     - ``dfe6`` 1.5 / 1.6
+   * - Fill cells, taps
+     - 0 / 487,237, 1,311
+     - 0 / 487,221, 1,311
+     - 0 / 562,740, 1,481
+   * - Overflow, router markers
+     - 0, 0 / 0, 0
+     - 0, 0 / 0, 0
+     - 0, 0 / 0, 0
+   * - Worst hold at FF, func (``scan_in``)
+     - +5.8 / +5.8 ps
+     - +8.9 / +8.9 ps
+     - +3.9 / +3.9 ps
+   * - Worst hold at FF, shift (host ring hop)
+     - +9.8 / +9.8 ps
+     - +10.1 / +10.1 ps
+     - +10.8 / +10.8 ps
+   * - Tester ``scan_in`` hold, shift
+     - +1,784.9 / +1,784.9 ps
+     - +1,787.8 / +1,787.8 ps
+     - +1,764.7 / +1,764.7 ps
+   * - Top drop at TT, VDD and VSS
+     - 0.419%, 0.580% / the same
+     - 0.517%, 0.677% / the same
+     - 0.623%, 0.747% / the same
+
+.. image:: phy_trial_gds.png
+   :width: 100%
+
+The picture is drawn by ``make phy-gds-picture`` from ``phy_trial.gds`` of
+the ``dfe`` run above: M2 to M9 at every level, the copies' own wiring
+under the top's M9 straps (red outlines) and M8 straps in the channels and
+stand-ins.
+
+Not checked
+~~~~~~~~~~~
+
+- The top is not signed off. Function, logic, timing, power and ir were not
+  run on it; its timing and drop are the trial's own.
+- drc ran on 211 of the 1,053 windows of 10 um for ``dfe`` and
+  ``dfe_1200`` and on 282 of 1,410 for ``dfe6`` (a fifth, sign-off's
+  sample), over the copies as well. The copies' own drc and lvs are those
+  of their macros' runs.
+- The stand-ins of the equalizer and decoder are blockages with pins, not
+  layouts, so nothing was checked against their metal.
+- The copy's report for ``dfe`` and ``dfe_1200`` is a copy of the
+  sign-off report that ``make signoff`` wrote; it names the GDS of the
+  flow's build folder, of which the delivered GDS is a byte-for-byte copy.

@@ -1,6 +1,114 @@
 Releases: reproduced sign-off and release bars
 ==============================================
 
+Release 1.6
+-----------
+
+Release 1.6 adds sign-off's layout and deck checks on the four-copy trial
+top (``phy_trial.rst``, section Sign-off's layout and deck checks) and
+changes no macro. We cloned commit 7712e44, the commit of release 1.5, into
+a fresh folder, with ``build/`` an empty link to a cache folder, and ran
+``make signoff`` for the three configurations side by side
+(``SIGNOFF_JOBS=4``, ``TOOL_THREADS=4``). The final DEF of each came out
+equal byte for byte to that of release 1.4 (MD5 ``07bc9a92...``,
+``fdc942c2...`` and ``f7ceeb08...``), so layouts 18, 1200-9 and dfe6-13
+stand, and no figure was recorded again. The clone was then pulled to
+4f78f17, which adds ``make signoff-keep`` to ``make signoff``, and since
+the ``make signoff`` of 7712e44 predates it, ``make signoff-keep`` was run
+for the three configurations on the reports that ``make signoff`` had just
+written, before the ``--release`` runs. For ``make release`` the clone was
+pulled to 3f66bea, which adds the trial's fill, stream and checks, the
+check of the copy's report, and the new steps of ``make release``. A first
+``make release`` at ce08723, before the check of the copy's report, had
+passed with the same results in 1,441, 1,437 and 2,443 s. Documents and
+records came later and change no build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - ``dfe``
+     - ``dfe_1200``
+     - ``dfe6``
+   * - ``make signoff`` (layout, sign-off and ``make -k checks``), with
+       ``GRADE=1200`` or ``MACRO=dfe6``
+     - 1,384 s, SIGNOFF PASS (29 passed), every own check passed
+     - 1,395 s, the same
+     - 1,999 s, the same
+   * - ``signoff run signoff/NAME.toml --release``
+     - 1,243 s, SIGNOFF PASS (29 passed), nothing open
+     - 1,304 s, the same
+     - 1,739 s, the same
+   * - ``make release`` (views, read-back checks, STIL read-back, pattern
+       test and its case, ``signoff-delivered`` for ``dfe6``,
+       ``phy-trial`` and ``phy-signoff``)
+     - 1,427 s, every view read back, 7,923 cells read back, 256 patterns
+       passed, trial passed, copy's report held to the GDS, top's checks
+       passed
+     - 1,417 s, the same
+     - 2,460 s, every view read back under the name ``dfe6``,
+       11,273 cells, 256 patterns passed; ``signoff-delivered`` lvs 7 of 7
+       and drc 3 of 3; trial and top's checks passed
+   * - ``make phy-trial`` within it
+     - 15 s (stream 7 s), every figure equal to release 1.5's
+     - 15 s (8 s), the same
+     - 18 s (10 s), the same
+   * - ``make phy-signoff`` within it: ``check-copy-report`` passed, then
+       placement, macros, grid, routing, drc and lvs passed, antenna N/A,
+       SIGNOFF PARTIAL
+     - 1,171 s
+     - 1,170 s
+     - 1,596 s
+   * - case targets
+     - ``make -k check-cases check-handoff-cases phy-trial-cases
+       check-floorplan-cases lockstep-case power-breakdown
+       timing-record-case region-gate-case exception-table-case
+       check-patterns-case`` and ``make power-breakdown-case`` at ce08723:
+       451 s and 0 s, 61 cases refused for their rule, the two new stream
+       cases among them, and the breakdown case refused; ``make
+       phy-trial-cases`` again at 3f66bea: 20 s, 9 cases refused, the two
+       report cases among them
+     - not run (the cases do not depend on the grade)
+     - ``make -k check-handoff-cases phy-trial-cases check-patterns-case
+       MACRO=dfe6`` at ce08723: 173 s, 34 cases refused for their rule;
+       ``make phy-trial-cases MACRO=dfe6`` at 3f66bea: 27 s, 9 refused
+
+The figures of the sign-off runs are those of release 1.4 to the last
+digit: setup +38.453, +29.139 and +38.737 ps, hold +5.624, +6.988 and
++6.732 ps, ``power_mw`` 26.83, 28.928 and 39.49. The own checks gave
+full-load standard-cell power of 23.656, 28.093 and 33.958 mW and idle
+ratios of 2.73, 2.56 and 1.95%, as in release 1.5.
+
+The delivered views equal release 1.5's by SHA-256 (``sha256sum -c`` on
+the list taken from the release 1.5 build): for each macro the GDS, LEF,
+Liberty at SS and FF, netlist and STIL file, 18 files, all OK. For
+example ``dfe.gds`` ``9a0327ff...``, ``dfe.stil`` ``cfec9a06...``,
+``dfe6.gds`` ``a639b6b3...`` and ``dfe6.stil`` ``fe051a36...``. The
+hand-off runs printed, as in release 1.5::
+
+  READ-BACK PASS build/handoff/dfe.stil: 7923 cells on 9 chains equal the netlist cell by cell, polarity and inversion included; 66 spare flops on no chain
+  PATTERN PASS 256 patterns, 7203 positions each unloaded at 0 and 1
+  READ-BACK PASS build/dfe6/handoff/dfe6.stil: 11273 cells on 9 chains equal the netlist cell by cell, polarity and inversion included; 82 spare flops on no chain
+  PATTERN PASS 256 patterns, 10193 positions each unloaded at 0 and 1
+
+and the top's checks, for ``dfe``::
+
+  build/phy/phy_trial.gds: 4 copies of dfe from build/handoff/dfe.gds, 20 cells shared and equal, 116 cells under phy_trial, bbox (0,0;807.84,128.52)
+  COPY REPORT PASS build/copy_signoff/report.json: drc and lvs passed on build/flow/6_final.gds, equal to build/handoff/dfe.gds (sha256 9a0327fffd43), verdict PASS
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 26 s
+  PASS  grid         7 of 7 items passed, 73 s
+  PASS  macros       7 of 7 items passed, 200 s
+  PASS  routing      6 of 6 items passed, 220 s
+  PASS  lvs          7 of 7 items passed, 273 s
+  PASS  drc          3 of 3 items passed, 1168 s
+  SIGNOFF PARTIAL phy_trial (not signed off): 6 passed; not applicable: antenna; not run: lock, design, ...
+
+The top is checked by these seven checks and not signed off: it has no
+bench, its timing is the trial's by hop and its drop is the trial's from
+the bumps, so function, logic, timing, power and ir do not apply to it.
+Release 1.5 stays buildable from 7712e44.
+
 Release 1.5
 -----------
 

@@ -443,3 +443,10 @@ Release 1.5 adds no layout. Its fresh clone rebuilt layouts 18, 1200-9
 and dfe6-13 with final DEFs equal byte for byte to those of release 1.4
 (``release.rst``), and the test hand-off runs on them are in
 ``test_handoff.rst``.
+
+Release 1.6 adds no macro layout either. Its fresh clone rebuilt layouts
+18, 1200-9 and dfe6-13 with final DEFs equal byte for byte to those of
+release 1.4, and the four-copy trial tops, now with fill, passed sign-off's
+layout and deck checks (``phy_trial.rst``, section Sign-off's layout and
+deck checks). The trial tops are not macros of this design and have no row
+in the table.

@@ -24,25 +24,28 @@ stage pink, tracker yellow, ring node cyan, clock tree white; SRAMs outlined,
 routing left out (`doc/floorplan.rst`). The 1.2 GHz grade and the
 six-region derivative are `doc/layout_1200.png` and `doc/layout_dfe6.png`.*
 
-**Status: release 1.5, all three macros signed off.** Release 1.5 completes
-the test hand-off on the layouts of release 1.4, which it leaves as they
-were. The views of each macro now carry a STIL description of its nine
-scan chains, cell by cell with their polarity, and the test protocol of the
-specification, and `make release` traces the file through the delivered
-netlist and runs a pattern test that compares the captured responses of
-that netlist with those of the RTL (`runs/test_handoff.rst`). In a fresh
-clone of commit 265bbec `make signoff`, `make signoff GRADE=1200` and `make
-signoff MACRO=dfe6` each gave SIGNOFF PASS, passed every own check and
-built final DEFs equal byte for byte to those of release 1.4, and `signoff
-run --release` gave SIGNOFF PASS with nothing open for all three
+**Status: release 1.6, all three macros signed off.** Release 1.6 puts the
+four-copy PHY trial top of each macro through sign-off's layout and deck
+checks, on the layouts and views of release 1.5, which it leaves as they
+were. The trial's route stage now places fill, the routed top is streamed
+to GDS with the delivered GDS of the copy, and sign-off's placement,
+macros, grid, routing, drc and lvs pass on it, with antenna N/A
+(`runs/phy_trial.rst`, section Sign-off's layout and deck checks). The trial
+top is checked by these checks and not signed off: it is the PHY's, not a
+level of this design. In a fresh clone `make signoff`, `make signoff
+GRADE=1200` and `make signoff MACRO=dfe6` each gave SIGNOFF PASS, passed
+every own check and built final DEFs equal byte for byte to those of
+release 1.4, every delivered view came out equal to release 1.5's, and
+`signoff run --release` gave SIGNOFF PASS with nothing open for all three
 (`runs/release.rst`, `doc/release.rst`). The layouts are those of commit
 6968651, with the hold buffers of release 1.4 (`runs/hold_scan.rst`).
-Release 1.4 stays buildable from commit 7efab47, release 1.3 from commit
-717f9e5 and release 1.2 from commit 710ce44.
+Release 1.5 stays buildable from commit 7712e44, release 1.4 from commit
+7efab47, release 1.3 from commit 717f9e5 and release 1.2 from commit
+710ce44.
 
 ## Targets and results
 
-Figures are from the runs of release 1.5 (`runs/release.rst`), which
+Figures are from the runs of release 1.6 (`runs/release.rst`), which
 rebuilt the layouts of release 1.4: layout 18
 (`dfe`), layout 1200-9 (`dfe_1200`) and layout dfe6-13 (`dfe6`), with the
 flow of commit 6968651, the RTL of commit 74504c3 and the derivative's
@@ -83,6 +86,7 @@ typical-only timing view or on its stated 3 mW are estimates.
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90% | 93.3%, 90% | 96.7%, 95% | sign-off `mutants` |
 | DRC, LVS | no marker beyond a stock block's | clean | clean | clean, and clean on the delivered GDS named `dfe6` | sign-off `drc`, `lvs`; `make signoff-delivered MACRO=dfe6` |
 | Four copies in the PHY top | place, connect, route and time | placed R0 in a row, 0 overflow, 0 router violations, every class met at SS and FF, worst hold +5.8 ps at `scan_in` in func; in shift the tester's `scan_in` holds by +1,784.9 ps under the scan protocol | the same, top clock 833 ps, +8.9 ps, +1,787.8 ps | the same, from views named `dfe6`, +3.9 ps, +1,764.7 ps | `make phy-trial` |
+| Four-copy top, streamed with fill, in sign-off's layout and deck checks | placement, macros, grid, routing, drc and lvs pass; antenna N/A | all six pass, antenna N/A; SIGNOFF PARTIAL by design (checked, not signed off) | the same | the same, with the copy's drc and lvs from `make signoff-delivered` | `make phy-signoff` |
 
 The RTL was frozen at commit 34c8cd7 with `NUM_REGIONS` = 4, and the outline
 with it (`doc/spec.rst`, section RTL freeze); the derivative sets 6 through
@@ -90,8 +94,8 @@ the define that only `design_dfe6.json` gives, and its outline was frozen
 from its own trial synthesis. The leaf clock gates of release 1.3 changed the
 RTL after the freeze for power, with every change named in the power record;
 the outlines stayed frozen, and the 54% rule holds the netlists of the
-freezes. Release 1.4 changed the flow after placement only, and release 1.5
-changes no layout. The runs are tabled in `runs/runs.rst`, the worst paths are in
+freezes. Release 1.4 changed the flow after placement only, and releases
+1.5 and 1.6 change no macro layout. The runs are tabled in `runs/runs.rst`, the worst paths are in
 `runs/timing_record.rst`, `runs/timing_record_1200.rst` and
 `runs/timing_record_dfe6.rst`, the closure of the 1.2 GHz grade in
 `runs/grade_1200.rst`, that of the derivative in `runs/dfe6.rst`, the power
@@ -101,7 +105,14 @@ the hand-off views and their checks in `doc/integration.rst`.
 
 ## Closed and open
 
-Closed in release 1.5: a STIL description of the scan chains and the test
+Closed in release 1.6: the four-copy trial top of each macro with fill in
+its route stage, streamed to GDS with the delivered GDS of the copy, and
+passing sign-off's placement, macros, grid, routing, drc and lvs (antenna
+N/A), with the copy's own drc and lvs taken from its macro's earlier run
+and held to the copy's GDS by `make check-copy-report`; the
+trial's timing and drop equal on the filled layout; the specification's
+scan section no longer claims stuck-at coverage; and design review cases
+I1 to I5 (`runs/phy_trial.rst`). Closed in release 1.5: a STIL description of the scan chains and the test
 protocol in every macro's views, read back through the delivered netlist;
 the protocol in the specification, with the four-copy trial's tester and
 the shift test following it and `scan_en`'s settling in the timing record;
@@ -154,9 +165,19 @@ Open, and stated where they apply:
 - With a core clock slower than about 1.7 ns a ring access can find the
   handshake busy and is dropped; above 2.5 ring periods a ring reset can
   spoil the next read (seen in the ring's unit test at 60 ns).
-- The PHY trials ran no DRC or LVS on their tops, and their top drop meets
-  its share only with bumps at a 50 um pitch or less; the `dfe6` trial
-  leaves the least margin (0.75% of 1.0% on VSS).
+- The PHY trial tops pass sign-off's layout and deck checks but are not
+  signed off: their timing and drop are the trial's own, their drc samples
+  211 of 1,053 windows (282 of 1,410 for `dfe6`), and the stand-ins of the
+  equalizer and decoder are blockages, not layouts. The top drop meets its
+  share only with bumps at a 50 um pitch or less; the `dfe6` trial leaves
+  the least margin (0.75% of 1.0% on VSS).
+- tool: on ASAP7 sign-off's lvs passes the trial top's copies without the
+  copy's earlier drc and lvs run, and with the report of another GDS, so
+  it does not show that the copy's own decks passed. `make
+  check-copy-report` stands in (the report names the copy's GDS by
+  SHA-256, with drc and lvs passed), and `make phy-signoff` runs it first.
+  There is no pending row, since nothing fails under the check and the
+  top is not a level of the design.
 - The renamed views of `dfe6` pass sign-off's DRC and LVS through a design
   description of their own (`design_dfe6_views.json`, top `dfe6`, no
   bench); every other check of sign-off judges the derivative under its
@@ -212,8 +233,14 @@ idle and full-load power reports to `build/handoff/` and reads each back
 cell by cell). It then runs the pattern test in full on the delivered
 netlist (`make check-patterns`, 256 random patterns loaded, captured and
 unloaded with the protocol's timing, each response compared with that of the
-RTL loaded by the STIL file's register names) and its bad case. `make phy-trial` places four copies in a trial PHY
-top from those views. Outside the landing check, `make lockstep` runs the
+RTL loaded by the STIL file's register names) and its bad case. Last it
+runs `make phy-trial`, which places four copies in a trial PHY top from
+those views, routes it with fill, times it by hop, analyses its drop and
+streams it to GDS, and `make phy-signoff`, which runs sign-off's
+placement, macros, grid, routing, antenna, drc and lvs on that top with
+`signoff/phy_trial.toml` (for `dfe6` after `make signoff-delivered`, whose
+report holds the copy's own drc and lvs). `make signoff` keeps its report
+apart for the top's checks (`make signoff-keep`). Outside the landing check, `make lockstep` runs the
 bench on the RTL and on the RTL of release 1.2 side by side and compares
 every output, and `make power-breakdown` splits the full-load power of the
 last `make check-idle-power` by unit, register group and clock gate. `make
@@ -248,6 +275,6 @@ best made a link to a cache folder.
 | `tools/` | synthesis script and the tool-specific make rules |
 | `flow/` | the layout stages, one Tcl script each, and the GDS stream |
 | `scripts/` | own checks that the sign-off command does not make |
-| `signoff/` | sign-off configuration and locked limits |
-| `phy/` | the four-copy PHY placement trial built from the hand-off views, and the RTL wrapper `dfe6` delivered with the derivative's views |
+| `signoff/` | sign-off configuration and locked limits, and the unlocked configuration of the trial top `phy_trial` |
+| `phy/` | the four-copy PHY placement trial built from the hand-off views, its GDS stream and picture, and the RTL wrapper `dfe6` delivered with the derivative's views |
 | `runs/` | table of the runs, records of those that decided something, the sign-off record |
