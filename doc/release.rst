@@ -25,11 +25,12 @@ signoff MACRO=dfe6`` gave SIGNOFF PASS, passed every own check and built
 final DEFs equal byte for byte to those of release 1.4. In the clone pulled
 to 4f78f17, ``signoff run --release`` on ``signoff/dfe.toml``,
 ``signoff/dfe_1200.toml`` and ``signoff/dfe6.toml`` gave SIGNOFF PASS with
-nothing open, and pulled to ce08723, ``make release`` passed for all three,
+nothing open, and pulled to 3f66bea, ``make release`` passed for all three,
 with the STIL read-back, the pattern test, ``make signoff-delivered`` for
 ``dfe6``, ``make phy-trial`` and the top's checks. Every delivered GDS, LEF, Liberty file,
 netlist and STIL file equals release 1.5's by its SHA-256.
-``runs/release.rst`` records the runs.
+``runs/release.rst`` records the runs. Release 1.6 is built from commit
+3f66bea; the commits after it change documents and records only.
 
 Views
 -----

@@ -830,6 +830,16 @@ The ``dfe`` report, in short::
           note: 115501 markers lie in 15 rules that stock blocks break too, and are not judged
   SIGNOFF PARTIAL phy_trial (not signed off): 6 passed; not applicable: antenna; not run: lock, design, ...
 
+The reports of ``dfe_1200`` and ``dfe6`` give the same items. Their notes
+that differ::
+
+  dfe_1200  note: 114317 markers lie in 14 rules that stock blocks break too, and are not judged
+  dfe6      pass taps: 12.42 um (at most 30), from clkbuf_0_core_clk at (463.752, 10.53) to a tap; 0 cells are too far
+  dfe6      pass opens: 0 of 768 nets open
+  dfe6      note: traced to their pins, and not checked inside: dfe6
+  dfe6      note: the deck ran on 282 of the die's 1410 windows; --seed draws others
+  dfe6      note: 164403 markers lie in 14 rules that stock blocks break too, and are not judged
+
 Of the 115,501 markers that drc does not judge in the ``dfe`` top, 91,987
 lie in the band of the copies and 23,514 in the channels and stand-ins,
 all of these on the via rules V2.M3, V4.M5, V5.M6, V6.M7 and V7.M8 AUX.2.

@@ -38,8 +38,8 @@ every own check and built final DEFs equal byte for byte to those of
 release 1.4, every delivered view came out equal to release 1.5's, and
 `signoff run --release` gave SIGNOFF PASS with nothing open for all three
 (`runs/release.rst`, `doc/release.rst`). The layouts are those of commit
-6968651, with the hold buffers of release 1.4 (`runs/hold_scan.rst`).
-Release 1.5 stays buildable from commit 7712e44, release 1.4 from commit
+6968651, with the hold buffers of release 1.4 (`runs/hold_scan.rst`), and
+release 1.6 is built from commit 3f66bea. Release 1.5 stays buildable from commit 7712e44, release 1.4 from commit
 7efab47, release 1.3 from commit 717f9e5 and release 1.2 from commit
 710ce44.
 
