@@ -48,6 +48,7 @@ export RTL_DEFINES
 -include tests/unit/loop_sweep.mk
 -include tests/lockstep/lockstep.mk
 -include phy/phy.mk
+-include eco/eco.mk
 
 # The floorplan's content stamp reads the netlist, so synthesis runs first.
 $(FLOW_DIR)/1_floorplan.stamp: $(SYNTH_NETLIST)

@@ -212,7 +212,8 @@ are ignored.
    * - 0x00
      - ``ID``
      - read
-     - 0xDF00 + ``NUM_REGIONS``
+     - bits 15:8 0xDF, bits 7:4 the revision (0 or 1), bits 3:0
+       ``NUM_REGIONS``
    * - 0x01
      - ``RING_STATUS``
      - read, write 1 to clear
@@ -222,7 +223,8 @@ are ignored.
    * - 0x02
      - ``CORE_STATUS``
      - read, write 1 to clear
-     - bit 0 ``delay_error`` (a delay write out of range)
+     - bit 0 ``delay_error`` (a delay write out of range); in revision 1
+       also bit 1 ``clipped`` (a slicer input saturated in a valid group)
    * - 0x03
      - ``CONTROL``
      - read, write
@@ -258,11 +260,35 @@ are ignored.
      - bits 17:2 of the tracker's v for region i
 
 Region i occupies 0x10 + 16i to 0x1F + 16i, for i below ``NUM_REGIONS``.
-``dfe`` (both grades) has four regions and reads ``ID`` as 0xDF04. The
-six-region derivative ``dfe6`` reads 0xDF06 and adds regions 4 and 5 at
-0x50 to 0x6F. Its ports, protocol, register fields and rules are those of
+``dfe`` (both grades) has four regions and reads ``ID`` as 0xDF04 in
+revision 0 and 0xDF14 in revision 1. The six-region derivative ``dfe6``
+reads 0xDF06 and 0xDF16 and adds regions 4 and 5 at 0x50 to 0x6F. Its ports, protocol, register fields and rules are those of
 ``dfe``, and the rule on ``eq_valid`` (section Data transfer) holds for it
 unchanged.
+
+Revisions
+---------
+
+Revision 1 differs from revision 0 in two register bits, and in nothing
+else that is seen at the ports. Software reads the revision from ``ID``
+bits 7:4 before it uses ``clipped``, which reads 0 in revision 0.
+
+- ``CORE_STATUS.clipped`` (bit 1) is set when the slicer input of any lane
+  saturated in a valid group, that is when x - (S >>> 4) fell outside -512
+  to 511 (``spec.rst``, section Cancellation and slicing). A bubble never
+  sets it, since the lanes compute in every cycle and a bubble carries no
+  sample. It is held until a ring write to ``CORE_STATUS`` with bit 1 set,
+  and it is 0 after a core reset. A write to any other address, or to
+  ``CORE_STATUS`` with bit 1 clear, leaves it as it is.
+- The clear acts in the cycle in which the write enters the pipeline at E1.
+  A group reaches E8, where its saturation is seen, seven slots after it
+  entered E1, so the clear removes the clips of the groups that reached E8
+  before that cycle, and the clip of the group at E8 in that cycle, and of
+  every later group, sets the bit again after the clear. With a valid group
+  in every cycle from group g - 8 to g, where g is the write's
+  ``WRITE_GROUP``, the clips of groups up to g - 8 are cleared and those of
+  groups g - 7 and later are kept.
+- ``ID`` bits 7:4 read 1.
 
 When writes take effect
 -----------------------
@@ -321,3 +347,6 @@ Requests that meet
      - performed as in traffic; the branches it needs are opened for it
    * - Ring write to ``CORE_STATUS`` and a delay error at the same group
      - the error is set after the clear, so it stays set
+   * - Ring write of 1 to ``CORE_STATUS`` bit 1 and a clip at E8 in the
+       cycle of the clear (revision 1)
+     - the clip is counted after the clear, so ``clipped`` stays set

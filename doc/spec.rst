@@ -603,6 +603,8 @@ Reset values
      - 72 + 176 i
    * - Coefficients, accumulators, tracker p and v
      - 0
+   * - ``CORE_STATUS.delay_error``, and ``CORE_STATUS.clipped`` in revision 1
+     - 0
 
 Reference model
 ---------------
@@ -716,3 +718,29 @@ that gave the frozen outline of ``dfe``.) The outline is frozen in
 ``flow/settings_dfe6.tcl``, and ``make check-floorplan MACRO=dfe6`` holds the
 placed die to it. The limits hold it as goals: at most 23,150 um2 and an
 aspect between 1.45 and 1.55.
+
+Revision 1
+----------
+
+Revision 1 of ``dfe``, ``dfe_1200`` and ``dfe6`` adds the sticky bit
+``CORE_STATUS.clipped`` and the revision number in ``ID`` bits 7:4
+(``interface.rst``, section Revisions). Everything else, the datapath and
+every limit included, is as in revision 0.
+
+- Each lane registers its saturation condition at E8, beside the corrected
+  sample: the difference of step 3 of section Cancellation and slicing lies
+  outside -512 to 511. The register has no reset, because the valid bit of
+  E8 masks it at the sticky bit.
+- The sticky bit sits in the ring node's core side beside ``delay_error``.
+  It is set at E9 by the OR of the six lane registers and the valid bit of
+  E8, cleared by the write token with the address of ``CORE_STATUS`` and
+  data bit 1, and reset by the core reset. The set wins over the clear.
+- The fetch of ``CORE_STATUS`` returns it in bit 1, and the fetch of ``ID``
+  returns a one in bit 4.
+
+Revision 1 is made on the released layout of revision 0 with its spare
+cells and metal alone, so that a wafer held before metal can take it. Its
+RTL, model and testbench are revision 0's with the patch in ``eco/``, which
+the build applies to a copy. Each macro's revision 1 is its own sign-off
+level (``dfe_eco1``, ``dfe_1200_eco1`` and ``dfe6_eco1``), built in the
+folder ``eco1/`` of the macro's build folder.
