@@ -880,6 +880,69 @@ with one entry taken out:
   and ``report_lvs_failed``). No row was added to ``signoff/pending``:
   nothing fails under the check, and the top is not a level of the design.
 
+The two I1 runs above were made in a working tree whose ``build/signoff/``
+held the macro's own sign-off run on a GDS equal byte for byte to the
+copy's, and the manual has lvs look for the copy's earlier run there as
+well as at ``report =``. We repeated them at b147024 in a build folder
+with no ``build/signoff/``, on the routed and streamed ``dfe`` top of a
+finished build (``phy_trial.gds`` ``9a11266a...``, copy ``dfe.gds``
+``9a0327ff...``), and added a control with the copy's own report. Each was
+``signoff run --only lvs -v -j 4`` with the variables of ``make
+phy-signoff`` and its own ``--out`` under ``build/phy/``, one after the
+other. Before each run ``find build/ -path '*signoff*' -name report.json``
+listed two files only, ``copy_signoff/report.json`` (the macro's own run,
+verdict PASS, on a GDS of the same SHA-256 as ``dfe.gds``) and
+``dfe6/signoff_delivered/report.json``, and ``build/signoff`` did not
+exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Copy's entry
+     - lvs
+     - Verdict
+     - Wall time
+   * - ``lvs_noreport``
+     - no ``report =`` (a copy of the configuration in the build folder)
+     - PASS, 7 of 7
+     - SIGNOFF PARTIAL, 1 passed
+     - 237 s
+   * - ``lvs_otherreport``
+     - ``report`` of ``make signoff-delivered MACRO=dfe6``, another GDS
+     - PASS, 7 of 7
+     - SIGNOFF PARTIAL, 1 passed
+     - 236 s
+   * - ``lvs_ownreport``
+     - ``report`` of the macro's ``make signoff`` (control)
+     - PASS, 7 of 7
+     - SIGNOFF PARTIAL, 1 passed
+     - 232 s
+
+The three logs are the same line for line but for the check's time, and so
+are the lvs items and notes of their ``report.json``. No run notes that the
+copy's earlier run is missing, and none lists a report among its inputs,
+which are ``dfe.gds``, ``dfe.lef``, ``2_route.def``, ``phy_trial.gds`` and
+``phy_trial.json`` in all three. The run without ``report =``::
+
+  PASS  lvs          7 of 7 items passed, 236 s
+          pass gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+          pass gds/cells: 0 cells differ between the GDS and the database
+          pass wells: 0 n-wells reach no tap (fill every row)
+          pass devices: 0 shapes on device layers are drawn over the cells
+          pass ports: 0 of 579 ports lack their label on their pin
+          pass shorts: 0 shorts
+          pass opens: 0 of 750 nets open
+          note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+          note: traced to their pins, and not checked inside: dfe
+  SIGNOFF PARTIAL phy_trial (not signed off): 1 passed; not run: lock, design, ...
+
+So lvs passes the copies with no earlier run of the copy anywhere that the
+manual says it looks, and with the report of another GDS. The finding of
+I1 stands, and ``make check-copy-report`` and the open ``tool:`` item stay.
+Only lvs was repeated, on the ``dfe`` top alone, and the ``dfe_1200`` and
+``dfe6`` tops were not run again in this setting.
+
 Trial figures on the filled layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
