@@ -32,5 +32,62 @@ $(ECO_DESIGN): $(ECO_DIR)/src.stamp
 eco1-src: $(ECO_DESIGN)
 
 # The patched RTL, synthesized as revision 0's, is the reference of the equivalence check.
-eco1-synth: $(ECO_DESIGN)
+eco1-synth: $(ECO_SYNTH_NETLIST)
+
+# MAPPING
+# The nets of each function are found in revision 0's final netlist by simulation, and the change is mapped
+# onto the nearest free spare cells. The edits are remade when the netlist, the reference or a script
+# changes.
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_REGIONS = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")).get("defines") or {}; print(d.get("DFE_NUM_REGIONS", 4))')
+ECO_LIBS = $(foreach kind,INVBUF_%_SS_nldm_220122.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz AO_%_SS_nldm_211120.lib.gz \
+  OA_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib,$(foreach flavour,LVT SLVT RVT,$(ASAP7_LIB_DIR)/asap7sc7p5t_$(subst %,$(flavour),$(kind))))
+ECO_MAP_INPUTS = scripts/eco_map.py scripts/eco_nets.py eco/spares_avoid.tsv $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.def \
+  $(ECO_SYNTH_NETLIST)
+
+$(ECO_FLOW)/map.stamp: $(FLOW_DIR)/6_final.odb $(ECO_SYNTH_NETLIST) FORCE_ECO
+	@mkdir -p $(ECO_FLOW)
+	@sha256sum $(ECO_MAP_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SYNTH_NETLIST): $(ECO_DESIGN) FORCE_ECO
 	$(MAKE) --no-print-directory BUILD=$(ECO_DIR) DESIGN_JSON=$(ECO_DESIGN) synth
+
+$(ECO_FLOW)/edits.tsv: $(ECO_FLOW)/map.stamp
+	$(PYTHON) scripts/eco_map.py --netlist $(FLOW_DIR)/6_final.v --def $(FLOW_DIR)/6_final.def \
+	  $(addprefix --lib ,$(ECO_LIBS)) --regions $(ECO_REGIONS) --reference $(ECO_SYNTH_NETLIST) \
+	  --avoid eco/spares_avoid.tsv --configuration $(DESIGN_NAME) \
+	  --edits $@ --report $(ECO_FLOW)/mapping.tsv --nets $(ECO_FLOW)/nets.tsv
+
+# METAL-ONLY STAGE
+# Edit, route in a scratch database with every other net held, splice, and the final session. The
+# stage fails on a router marker, and on setup or hold missed in either mode.
+ECO_STAGE = FLOW_DIR=$(ECO_FLOW) REVISION1_START=$(FLOW_DIR)/6_final.odb REVISION1_SESSION=$(1) \
+  $(PNR_RUN) flow/revision1.tcl > $(ECO_FLOW)/logs/7_$(1).log 2>&1 || { tail -30 $(ECO_FLOW)/logs/7_$(1).log; exit 1; }
+
+$(ECO_FLOW)/stage.stamp: $(ECO_FLOW)/edits.tsv FORCE_ECO
+	@sha256sum flow/revision1.tcl flow/def_splice.py flow/settings.tcl $(ECO_FLOW)/edits.tsv $(FLOW_SDC) \
+	  constraints/dfe_shift.sdc > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/stage.stamp
+	@mkdir -p $(ECO_FLOW)/logs
+	@start=$$(date +%s); \
+	$(call ECO_STAGE,edit); \
+	$(call ECO_STAGE,route); \
+	$(PYTHON) flow/def_splice.py --base $(ECO_FLOW)/7_edit.def --routed $(ECO_FLOW)/7_route.def \
+	  --nets $(ECO_FLOW)/changed_nets.txt --out $(ECO_FLOW)/7_splice.def; \
+	$(call ECO_STAGE,final); \
+	echo "7_revision1: $$(( $$(date +%s) - start )) s" | tee $(ECO_FLOW)/logs/7_revision1.time
+	@grep "revision 1:" $(ECO_FLOW)/logs/7_edit.log $(ECO_FLOW)/logs/7_route.log
+	@cat $(ECO_FLOW)/reports/6_final_summary.rpt
+
+$(ECO_FLOW)/6_final.def $(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.sdc $(ECO_FLOW)/6_final.spef: $(ECO_FLOW)/6_final.odb
+
+$(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.odb
+	$(STREAM) --def $(ECO_FLOW)/6_final.def --gds $@ > $(ECO_FLOW)/logs/7_stream.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW)/logs/7_stream.log; exit 1; }
+
+.PHONY: eco1 eco1-map
+eco1-map: $(ECO_FLOW)/edits.tsv
+eco1: $(ECO_FLOW)/6_final.gds
