@@ -72,10 +72,12 @@ check-floorplan: $(BUILD)/flow/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/flow/3_place.def $(addprefix --settings ,$(FLOW_SETTINGS)) \
 	  --netlist $(SYNTH_NETLIST) --frozen-outline
 
-# The whole sign-off, then the own checks that it does not make; both run whatever the first gives.
+# The whole sign-off, then the own checks that it does not make; both run whatever the first gives. Then
+# the same for revision 1, the metal-only change made on revision 0's final layout (eco/eco.mk).
 signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)); verdict=$$?; $(MAKE) signoff-keep; \
-	  $(MAKE) -k checks; checks=$$?; exit $$((verdict || checks))
+	  $(MAKE) -k checks; checks=$$?; \
+	  $(MAKE) signoff-eco1; revision1=$$?; exit $$((verdict || checks || revision1))
 
 # The run's report is kept apart, since any later --only run of the macro empties its sign-off folder.
 # The trial top's checks read the copy's drc and lvs from it.

@@ -91,3 +91,19 @@ $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.odb
 .PHONY: eco1 eco1-map
 eco1-map: $(ECO_FLOW)/edits.tsv
 eco1: $(ECO_FLOW)/6_final.gds
+
+# SIGN-OFF OF REVISION 1
+# Sign-off of the revision 1 level, its report kept beside the layout, and the project's own checks on
+# its final DEF and netlist: the chains are traced again, with the seven new links, and the four-state
+# reset check, the idle power and the bench runs take the patched RTL, model and testbench.
+ECO_CHECKS = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) DESIGN_JSON=$(ECO_DESIGN) CHECK_SLOTS=$(FLOW_DIR)/slices.tsv \
+  BENCH_TB_DIR=$(ECO_SRC)/tb SPARE_EDITS=$(ECO_FLOW)/edits.tsv
+
+.PHONY: signoff-eco1 checks-eco1
+signoff-eco1: eco1
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)); verdict=$$?; \
+	  mkdir -p $(ECO_DIR)/copy_signoff; cp build/signoff/$(ECO_LEVEL)/report.json $(ECO_DIR)/copy_signoff/ || verdict=1; \
+	  $(MAKE) --no-print-directory -k checks-eco1; checks=$$?; exit $$((verdict || checks))
+
+checks-eco1:
+	$(ECO_CHECKS) -k checks

@@ -52,14 +52,16 @@ check-floorplan-routed-case:
 	$(call expect_failure,floorplan_routed_case,$(FLOORPLAN_ROUTED) --def $(CHECKS_DIR)/routed_chain_spare.def,^scan: chain)
 
 # SPARE CELLS
-# Count, area and places of the spare cells, held to the count that the flow settings ask for.
+# Count, area and places of the spare cells, held to the count that the flow settings ask for. For a
+# metal-only revision, SPARE_EDITS names its edits, and the report lists the spares used and free.
+SPARE_EDITS ?=
 SPARE_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
 .PHONY: check-spares check-spares-case
 check-spares:
 	@$(call need,$(CHECK_DEF))
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/spare_report.py --def $(CHECK_DEF) --lef $(SPARE_LEF) --settings flow/settings.tcl \
-	  | tee $(CHECKS_DIR)/spares.txt; exit $${PIPESTATUS[0]}
+	  $(if $(SPARE_EDITS),--edits $(SPARE_EDITS)) | tee $(CHECKS_DIR)/spares.txt; exit $${PIPESTATUS[0]}
 
 # The rule case of the floorplan check has no spare cells.
 check-spares-case:
@@ -187,8 +189,10 @@ check-slices-routed:
 POWER_DIR ?= $(CHECKS_DIR)/idle_power
 POWER_STAGE ?= $(if $(wildcard $(BUILD)/flow/6_final.def),6_final,3_place)
 POWER_LAYOUT := $(POWER_DIR)/layout
-POWER_FILES = $(CHECK_CELLS) models/fakeram7_128x64.sv $(POWER_LAYOUT)/$(POWER_STAGE).v tb/dfe_model.sv tb/dfe_tb.sv \
-  scripts/idle_power.sv
+# A revision's own model and testbench stand in BENCH_TB_DIR.
+BENCH_TB_DIR ?= tb
+POWER_FILES = $(CHECK_CELLS) models/fakeram7_128x64.sv $(POWER_LAYOUT)/$(POWER_STAGE).v $(BENCH_TB_DIR)/dfe_model.sv \
+  $(BENCH_TB_DIR)/dfe_tb.sv scripts/idle_power.sv
 
 # $(call idle_power_ratio,MORE)
 define idle_power_ratio

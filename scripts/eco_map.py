@@ -187,26 +187,28 @@ def main():
 
     def chain_link(clock_groups, anchor):
         """The next flop of a chain, nearest to anchor, whose scan input the new flop takes over. The
-        groups of clock nets are tried in order; a flop qualifies where its clock, scan enable and scan
-        input nets all lie below M6."""
-        for clocks in clock_groups:
+        groups of clock nets are tried in order, first for a flop whose clock, scan enable and scan input
+        nets all lie below M6, then for any."""
+        for strict, clocks in [(True, group) for group in clock_groups] + [(False, group) for group in clock_groups]:
             best = None
             for net in clocks:
-                if not low(net):
+                if strict and not low(net):
                     continue
                 for index, pin in netlist.loads.get(net, []):
                     name, cell, pins = netlist.instances[index]
                     if pin != "CLK" or not cell.startswith("SDFH") or name.startswith("spare_") or "SI" not in pins:
                         continue
-                    if name in [link[3] for link in chains] or not (low(pins["SE"]) and low(pins["SI"])):
+                    if name in [link[3] for link in chains] or strict and not (low(pins["SE"]) and low(pins["SI"])):
                         continue
                     x, y = places[name]
                     distance = abs(x - anchor[0]) + abs(y - anchor[1])
                     if best is None or distance < best[0]:
                         best = (distance, net, name)
             if best is not None:
+                if not strict:
+                    print(f"chain link: {best[2]} on {best[1]} reroutes a net that reaches M6")
                 return best[1], best[2]
-        sys.exit("error: no chained flop below M6 on the clock nets tried")
+        sys.exit("error: no chained flop on the clock nets tried")
 
     # LANES
     clip_outputs = []
@@ -239,9 +241,12 @@ def main():
 
     # STICKY BIT AND FETCH
     ring_anchor = places[flop_of(r"u_ring\.delay_error_q\$\S+")]
-    valid_register = flop_of(r"g_lane\[0\]\.u_lane\.g_valid\.valid_q\[8\]\$\S+")
-    valid_n = mapper.pins(valid_register)["QN"]
-    valid = mapper.gate("valid at E8", "INV", {"A": valid_n}, "u_ring.clip_valid", ["lane0"])
+    # The valid bit of E8 in true polarity where the netlist has it, else through a spare inverter beside
+    # the register, whose output drives only a short wire.
+    valid = pick(rows, "ring.valid_e8", "true", near=ring_anchor)
+    if valid is None:
+        valid_n = pick(rows, "ring.valid_e8", "inverted", near=ring_anchor)
+        valid = mapper.gate("valid at E8", "INV", {"A": valid_n}, "u_ring.clip_valid", lane_units + ring_units)
     either_01 = mapper.gate("clip of lane 0 or 1", "NAND2", {"A": clip_outputs[0], "B": clip_outputs[1]},
                             "clip_lanes_01", lane_units)
     either_23 = mapper.gate("clip of lane 2 or 3", "NAND2", {"A": clip_outputs[2], "B": clip_outputs[3]},

@@ -285,6 +285,8 @@ def ring_targets(netlist, rng):
     set_register(netlist, sources, r"u_ring\.access_write_q\$\w+", access_write)
     set_register(netlist, sources, r"u_core_reset\.stage_q\[1\]\$\w+", stage)
     sources["core_rst_n"] = pack(pin)
+    valid_e8 = (rng.random(VECTORS) < 0.5).astype(np.int64)
+    set_register(netlist, sources, r"g_lane\[0\]\.u_lane\.g_valid\.valid_q\[8\]\$\w+", valid_e8)
     token = valid & write
     address_0 = (addr == 0).astype(np.int64)
     address_2 = (addr == 2).astype(np.int64)
@@ -300,6 +302,7 @@ def ring_targets(netlist, rng):
         "ring.read_done_address_0": read_done & address_0,
         "ring.read_done_address_2": read_done & address_2,
         "ring.core_reset_n": pin & stage,
+        "ring.valid_e8": valid_e8,
         "ring.address_upper_zero": ((addr >> 4) == 0).astype(np.int64),
         "ring.address_low_zero": ((addr & 15) == 0).astype(np.int64),
         "ring.address_0_2_5_6": np.isin(addr, [0, 2, 5, 6]).astype(np.int64),

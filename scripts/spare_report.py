@@ -42,11 +42,27 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", required=True, help="flow settings with the spare groups")
+    parser.add_argument("--edits", help="connection edits of a metal-only revision: the spares it uses")
     options = parser.parse_args()
+
+    # A used spare flop carries its register's name; the edits give its spare name back.
+    renamed = {}
+    connected = set()
+    if options.edits:
+        for line in open(options.edits):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "rename" and len(fields) == 3:
+                renamed[fields[2]] = fields[1]
+            elif fields[0] == "connect" and len(fields) == 4:
+                if fields[1].startswith("spare_"):
+                    connected.add(fields[1])
+            elif fields[0] != "net":
+                sys.exit(f"error: {options.edits}: unparsed line: {line.strip()}")
 
     sizes = lef_sizes(options.lef)
     dbu = None
     spares = []
+    used = []
     regions = 0
     with open(options.def_file) as handle:
         for line in handle:
@@ -55,6 +71,8 @@ def main():
             match = COMPONENT.match(line)
             if match and match.group(2).startswith("fakeram"):
                 regions += 1
+            if match and match.group(1).replace("\\", "") in renamed:
+                match = COMPONENT.match(line.replace(match.group(1), renamed[match.group(1).replace("\\", "")], 1))
             if match and match.group(1).startswith("spare_"):
                 name, master, x, y = match.groups()
                 spare = SPARE.match(name)
@@ -63,6 +81,8 @@ def main():
                 if master not in sizes:
                     sys.exit(f"error: no size for {master}")
                 spares.append((spare.group(1), master, int(x) / dbu, int(y) / dbu))
+                if name in connected:
+                    used.append((name, master, spare.group(1)))
     if dbu is None:
         sys.exit(f"error: no units in {options.def_file}")
 
@@ -80,6 +100,18 @@ def main():
     print("kinds: " + ", ".join(f"{count} {master}" for master, count in sorted(kinds.items())))
     total = sum(sizes[master] for _u, master, _x, _y in spares)
     print(f"spare cells: {len(spares)}, {total:.2f} um2")
+    if options.edits:
+        missing = (connected | set(renamed.values())) - {name for name, _m, _u in used}
+        if missing:
+            sys.exit(f"error: the edits use spare cells that the DEF does not hold: {', '.join(sorted(missing))}")
+        print(f"used by the revision: {len(used)} cells, {len(spares) - len(used)} free")
+        for name, master, unit in sorted(used, key=lambda item: item[0]):
+            register = next((new for new, old in renamed.items() if old == name), "")
+            print(f"  used {name:20} {master:22} {unit:8} {register}")
+        by_unit_free = defaultdict(int)
+        for unit in by_unit:
+            by_unit_free[unit] = len(by_unit[unit]) - sum(1 for name, _m, u in used if u == unit)
+        print("free by unit: " + ", ".join(f"{unit} {count}" for unit, count in sorted(by_unit_free.items())))
     expect = expected_cells(options.settings, regions)
     if len(spares) != expect:
         sys.exit(f"error: {len(spares)} spare cells, the flow settings ask for {expect}")
