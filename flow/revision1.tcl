@@ -193,11 +193,49 @@ if {$session eq "final"} {
   write_sdc $flow_dir/6_final.sdc
   report_mode_timing 6_final func
 
+  # NEW PATHS
+  # Setup at the slow corner and hold at the fast one at every endpoint that the edits reached: the new
+  # registers' data and scan inputs, and the data and scan inputs that they rewired.
+  set endpoints {}
+  foreach line [read_lines $edits_file] {
+    lassign [split $line "\t"] kind inst_name pin net_name   ;# a rename gives the old and the new name
+    if {$kind eq "connect" && $pin in {D SI} && ![string match "spare_*" $inst_name]} {
+      lappend endpoints "$inst_name/$pin"
+    }
+    if {$kind eq "rename"} {
+      lappend endpoints "$pin/D" "$pin/SI"
+    }
+  }
+  set endpoints [lsort -unique $endpoints]
+  proc report_new_paths {channel mode endpoints} {
+    foreach endpoint $endpoints {
+      set pin [get_pins $endpoint]
+      if {[llength $pin] != 1} {
+        error "revision 1: no pin $endpoint"
+      }
+      # A scan input has no path in the functional mode, where scan_en is held at 0.
+      set figures {}
+      foreach {side corner} {max slow min fast} {
+        if {[catch {find_timing_paths -to $pin -path_delay $side -scenes $corner} paths] || [llength $paths] == 0} {
+          lappend figures -
+        } else {
+          lappend figures [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]]
+        }
+      }
+      puts $channel [format "%-48s %-5s %9s %9s" $endpoint $mode {*}$figures]
+    }
+  }
+  set new_paths [open [report_file 7_new_paths.rpt] w]
+  puts $new_paths [format "%-48s %-5s %9s %9s" endpoint mode setup_ps hold_ps]
+  report_new_paths $new_paths func $endpoints
+
   set_mode shift
   set sdc_file $shift_sdc_file
   read_constraints
   set_propagated_clock [all_clocks]
   report_mode_timing 6_final shift
+  report_new_paths $new_paths shift $endpoints
+  close $new_paths
 
   set summary [open [report_file 6_final_summary.rpt] w]
   foreach mode {func shift} {
