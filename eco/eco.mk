@@ -107,3 +107,14 @@ signoff-eco1: eco1
 
 checks-eco1:
 	$(ECO_CHECKS) -k checks
+
+# RECORD
+# Nets rerouted, layers touched and wire lengths against revision 0, and the picture of the changed nets
+# over revision 0's layout in runs/.
+ECO_LEFS = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+.PHONY: eco1-record
+eco1-record:
+	@$(call need,$(FLOW_DIR)/6_final.def $(ECO_FLOW)/6_final.def $(ECO_FLOW)/edits.tsv)
+	$(PYTHON_EXE) scripts/eco_record.py --start $(FLOW_DIR)/6_final.def --final $(ECO_FLOW)/6_final.def \
+	  --edits $(ECO_FLOW)/edits.tsv $(addprefix --lef ,$(ECO_LEFS)) --report $(ECO_FLOW)/reports/7_wires.rpt \
+	  --picture runs/revision1_$(DESIGN_NAME).png
