@@ -53,8 +53,7 @@ def main():
 
     replace = {}
     for name in names:
-        key = re.sub(r"([\[\]])", r"\\\1", name)
-        key = key if key in base_entries else name
+        key = name if name in base_entries else re.sub(r"([\[\]])", r"\\\1", name)
         if key not in base_entries or key not in routed_entries:
             sys.exit(f"error: net {name} is missing from one of the DEFs")
         first, last = routed_entries[key]

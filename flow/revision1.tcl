@@ -9,6 +9,12 @@ set start_db [setting_from_env REVISION1_START $root_dir/build/flow/6_final.odb]
 set edits_file [setting_from_env REVISION1_EDITS $flow_dir/edits.tsv]
 set revision1_layers M2-M5              ;# M6 to M9 stay as released
 
+# Names in the database keep the escapes of the netlist's names, as in g_lane\[0\].u_lane; an unescaped
+# bracket would read as a bus index in the netlist and in parasitics written from it.
+proc escaped {name} {
+  return [string map {"\\" "\\" "\[" "\\\[" "\]" "\\\]"} $name]
+}
+
 proc read_lines {file} {
   set channel [open $file]
   set lines [split [string trimright [read $channel] "\n"] "\n"]
@@ -31,7 +37,7 @@ if {$session eq "edit"} {
     set fields [split $line "\t"]
     switch [lindex $fields 0] {
       net {
-        set name [lindex $fields 1]
+        set name [escaped [lindex $fields 1]]
         if {[$block findNet $name] ne "NULL"} {
           error "revision 1: net $name exists already"
         }
@@ -40,6 +46,8 @@ if {$session eq "edit"} {
       }
       connect {
         lassign [lrange $fields 1 end] inst_name pin net_name
+        set inst_name [escaped $inst_name]
+        set net_name [escaped $net_name]
         set inst [$block findInst $inst_name]
         set net [$block findNet $net_name]
         if {$inst eq "NULL" || $net eq "NULL"} {
@@ -59,6 +67,8 @@ if {$session eq "edit"} {
       }
       rename {
         lassign [lrange $fields 1 end] old_name new_name
+        set old_name [escaped $old_name]
+        set new_name [escaped $new_name]
         set inst [$block findInst $old_name]
         if {$inst eq "NULL" || [$block findInst $new_name] ne "NULL"} {
           error "revision 1: cannot rename $old_name to $new_name"

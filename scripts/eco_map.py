@@ -185,30 +185,33 @@ def main():
     def low(net):
         return bool(routed_layers.get(net)) and max(routed_layers[net]) <= "M5"
 
+    def top_layer(net):
+        return max(routed_layers.get(net) or {"M1"})
+
     def chain_link(clock_groups, anchor):
-        """The next flop of a chain, nearest to anchor, whose scan input the new flop takes over. The
-        groups of clock nets are tried in order, first for a flop whose clock, scan enable and scan input
-        nets all lie below M6, then for any."""
-        for strict, clocks in [(True, group) for group in clock_groups] + [(False, group) for group in clock_groups]:
-            best = None
+        """The next flop of a chain whose scan input the new flop takes over. Its clock, scan enable and
+        scan input nets are routed again, so a flop whose three nets stay below M6 is taken first, else
+        the one whose nets reach the lowest layer; then the earliest group of clock nets, then the
+        nearest to anchor."""
+        best = None
+        for group, clocks in enumerate(clock_groups):
             for net in clocks:
-                if strict and not low(net):
-                    continue
                 for index, pin in netlist.loads.get(net, []):
                     name, cell, pins = netlist.instances[index]
                     if pin != "CLK" or not cell.startswith("SDFH") or name.startswith("spare_") or "SI" not in pins:
                         continue
-                    if name in [link[3] for link in chains] or strict and not (low(pins["SE"]) and low(pins["SI"])):
+                    if name in [link[3] for link in chains]:
                         continue
                     x, y = places[name]
-                    distance = abs(x - anchor[0]) + abs(y - anchor[1])
-                    if best is None or distance < best[0]:
-                        best = (distance, net, name)
-            if best is not None:
-                if not strict:
-                    print(f"chain link: {best[2]} on {best[1]} reroutes a net that reaches M6")
-                return best[1], best[2]
-        sys.exit("error: no chained flop on the clock nets tried")
+                    score = (max(top_layer(net), top_layer(pins["SE"]), top_layer(pins["SI"]), "M5"), group,
+                             abs(x - anchor[0]) + abs(y - anchor[1]))
+                    if best is None or score < best[0]:
+                        best = (score, net, name)
+        if best is None:
+            sys.exit("error: no chained flop on the clock nets tried")
+        if best[0][0] > "M5":
+            print(f"chain link: {best[2]} on {best[1]} reroutes nets that reach {best[0][0]}")
+        return best[1], best[2]
 
     # LANES
     clip_outputs = []
