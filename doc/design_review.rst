@@ -469,3 +469,78 @@ Five faults were shown.
      - low
      - Antenna is recorded as N/A with the command's reason.
      - the record of the top's checks
+
+Metal-only revision 1
+---------------------
+
+The plan for revision 1 (``CORE_STATUS.clipped`` and the revision in
+``ID``, made with the spare cells and metal alone on the released layouts)
+was read against the released RTL, flow, scan scripts and Makefile and the
+sign-off command's manual. Five faults were shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The first plan cleared ``clipped`` with the write token and data
+       bit 1. The token is ``cfg_valid_q & cfg_write_q``, high for every
+       core write, so a write of ``CONTROL`` with ``track_enable`` set, or
+       of a coefficient with bit 1 set, would clear it.
+     - high
+     - The clear is the token, the address match of ``CORE_STATUS`` and
+       data bit 1. The mapping script finds the address decode in each
+       netlist (an AND4 that matches 0x02, with the inverted token) and
+       counts the gates before it fixes the mapping.
+     - the bench test of writes that must leave ``clipped`` set, on the
+       RTL and on each revision 1 netlist, and sign-off's equivalence of
+       each revision 1 netlist with the patched RTL's synthesis
+   * - E2
+     - Used spare flops keep their ``spare_`` names, so the scan
+       description writer counts them as spares and the pattern test finds
+       no register for seven chained cells. Renamed instances count as
+       removed cells in the frozen placement item.
+     - high
+     - Each used spare flop and its output net take the register's name in
+       the patched RTL, and the seven old names and the new ones stand
+       under ``except`` in ``[frozen]`` with the reason. The spare report
+       lists the used spares and the free ones.
+     - the STIL read-back, the pattern test and sign-off's frozen check for
+       each revision 1 level
+   * - E3
+     - Signals route on M1 to M7, so holding M8 and M9 protects no wire.
+       The router moves neighbours and clock trunks in an ECO round, hold
+       at FF is 5.6 to 7.0 ps, and no cell may be added to repair it.
+     - high
+     - The changed nets are routed in a scratch database in which every
+       other net is special wiring, and spliced back. ``[frozen]`` keeps
+       ``clock_tree`` with the new sinks under ``except`` and holds every
+       layer that the change leaves untouched. A round is taken only with
+       hold met at FF in both modes.
+     - sign-off's frozen and slack checks for each revision 1 level, and
+       the record of the layers touched (``runs/revision1.rst``)
+   * - E4
+     - ``make signoff`` ran the own checks on the base flow's final DEF
+       only. The scan shift simulation is the only check that sees the
+       chains, and seven links are new; the four-state reset check has new
+       registers with no reset.
+     - high
+     - ``make signoff`` signs off revision 1 after revision 0 and runs the
+       own checks on each revision's final DEF and netlist, with the
+       chains traced again and the patched RTL, model and testbench.
+     - the own checks for each revision 1 level in ``make signoff``
+   * - E5
+     - The kept sign-off report is revision 0's, so the copy's report
+       check refuses revision 1's GDS. For ``dfe6`` the delivered views'
+       design description lists the unpatched RTL and the wrapper test
+       expects 0xDF06.
+     - high
+     - Revision 1's release takes its own report, design description, copy
+       model and wrapper test from the patched copy and the revision 1
+       run.
+     - ``make release-eco1`` for all three macros, with the trial top's
+       checks
