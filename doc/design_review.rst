@@ -480,8 +480,9 @@ sign-off command's manual. Five faults were shown.
 
 .. list-table::
    :header-rows: 1
+   :widths: 5 35 8 32 20
 
-   * - Case
+   * - ID
      - Failing case
      - Severity
      - Fix
