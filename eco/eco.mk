@@ -118,3 +118,10 @@ eco1-record:
 	$(PYTHON_EXE) scripts/eco_record.py --start $(FLOW_DIR)/6_final.def --final $(ECO_FLOW)/6_final.def \
 	  --edits $(ECO_FLOW)/edits.tsv $(addprefix --lef ,$(ECO_LEFS)) --report $(ECO_FLOW)/reports/7_wires.rpt \
 	  --picture runs/revision1_$(DESIGN_NAME).png
+
+# EARLY SIGN-OFF
+# Revision 1 is not placed by the flow, so the landing check holds its constraints on the patched RTL's
+# synthesized netlist.
+.PHONY: signoff-early-eco1
+signoff-early-eco1: $(ECO_SYNTH_NETLIST)
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --early $(ECO_SYNTH_NETLIST)
