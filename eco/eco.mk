@@ -7,7 +7,8 @@ ECO_DIR := $(BUILD)/eco1
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCH := eco/revision1.patch
 ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_COPIED = $(sort $(wildcard rtl/*.sv tb/*.sv models/*.sv) $(DESIGN_JSON))
+# Every design description is copied, since the patch adds the new bench run to each of them.
+ECO_COPIED = $(sort $(wildcard rtl/*.sv tb/*.sv models/*.sv) design.json design_1200.json design_dfe6.json)
 ECO_LEVEL := $(DESIGN_NAME)_eco1
 ECO_SIGNOFF_CONFIG := signoff/$(ECO_LEVEL).toml
 ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/dfe.v
