@@ -88,11 +88,12 @@ signoff-keep:
 	mkdir -p $(SIGNOFF_KEPT_DIR)
 	cp build/signoff/$(DESIGN_NAME)/report.json $(SIGNOFF_KEPT_DIR)/
 
-# The landing check: lock, bench, coverage and mutants, the flow through placement,
-# equivalence, early sign-off, the floorplan rules and their bad cases, and the slices; then the placement
-# and early sign-off of the 1.2 GHz grade, and those of the six-region derivative with its floorplan rules;
-# then the early sign-off of each revision 1 level on its patched RTL's synthesized netlist.
-ci: signoff-bench place equiv signoff-early check-floorplan check-floorplan-cases check-slices check-patterns-placed
+# The landing check: lock, bench, coverage and mutants, the short runs of revision 1's bench, the flow
+# through placement, equivalence, early sign-off, the floorplan rules and their bad cases, and the slices;
+# then the placement and early sign-off of the 1.2 GHz grade, and those of the six-region derivative with
+# its floorplan rules; then the early sign-off of each revision 1 level on its patched RTL's synthesized
+# netlist.
+ci: signoff-bench eco1-bench place equiv signoff-early check-floorplan check-floorplan-cases check-slices check-patterns-placed
 	$(MAKE) place signoff-early GRADE=1200
 	$(MAKE) place signoff-early check-floorplan check-floorplan-middle-case check-slices MACRO=dfe6
 	$(MAKE) signoff-early-eco1

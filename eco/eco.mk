@@ -35,6 +35,36 @@ eco1-src: $(ECO_DESIGN)
 # The patched RTL, synthesized as revision 0's, is the reference of the equivalence check.
 eco1-synth: $(ECO_SYNTH_NETLIST)
 
+# PATCHED BENCH
+# The patched bench on the patched RTL with the runs of the copy's design description, through the
+# bench targets of the simulator's make include. The history run is left out: it carries the group
+# count past 65,536 and takes most of the time, and sign-off's bench check runs it.
+ECO_BENCH_DIR = $(ECO_DIR)/bench
+ECO_BENCH_SELECT ?= --skip history
+
+.PHONY: eco1-bench eco1-bench-case eco1-bench-case-run eco1-lint
+eco1-bench: $(ECO_DESIGN)
+	runs="$$($(PYTHON) scripts/bench_runs.py $(ECO_DESIGN) $(ECO_BENCH_SELECT))" && \
+	  $(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_BENCH_DIR) \
+	    BENCH_FILES="$(addprefix $(ECO_SRC)/,$(BENCH_FILES))" BENCH_RUNS="$$runs"
+
+# The patch with tests/cases/eco1_clear_any_write.patch on top, whose RTL clears clipped on every
+# core write: the range run, which goes on with the clipped tests, must fail.
+ECO_CASE_DIR = $(ECO_DIR)/case
+eco1-bench-case:
+	@mkdir -p $(ECO_CASE_DIR) $(CHECKS_DIR)
+	cat $(ECO_PATCH) tests/cases/eco1_clear_any_write.patch > $(ECO_CASE_DIR)/revision1.patch
+	$(call expect_failure,eco1_bench_case,$(MAKE) --no-print-directory eco1-bench-case-run,register 0x02 read 0000)
+
+eco1-bench-case-run:
+	$(MAKE) --no-print-directory eco1-bench ECO_DIR=$(ECO_CASE_DIR) ECO_PATCH=$(ECO_CASE_DIR)/revision1.patch \
+	  ECO_BENCH_SELECT="--only range"; status=$$?; \
+	  grep -h "BENCH FAIL" $(ECO_CASE_DIR)/bench/verilator/range.log | head -5; exit $$status
+
+# The lint target on the patched RTL
+eco1-lint: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory lint RTL="$(addprefix $(ECO_SRC)/,$(RTL))"
+
 # MAPPING
 # The nets of each function are found in revision 0's final netlist by simulation, and the change is mapped
 # onto the nearest free spare cells. The edits are remade when the netlist, the reference or a script

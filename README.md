@@ -215,7 +215,10 @@ The test command, which the landing check runs, is:
     make ci
 
 It runs the sign-off command on the lock, the design description, the
-testbench, coverage and mutants, the flow from synthesis through placement,
+testbench, coverage and mutants, then revision 1's testbench on the patched
+RTL with every run of its design description but `history` (`make
+eco1-bench`; `make eco1-bench-case` shows it failing on a copy whose RTL
+clears `clipped` on any write), the flow from synthesis through placement,
 the equivalence check of the placed netlist against the RTL, the early
 sign-off on the placed layout, and the floorplan and slice rules with their
 bad cases; then it synthesizes and places the 1.2 GHz grade and runs its
