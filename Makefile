@@ -6,6 +6,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 # Cores for a sign-off run, so that both grades can run side by side; empty lets the command choose.
 SIGNOFF_JOBS ?=
+# More arguments of the whole sign-off run, such as --release for a release build.
+SIGNOFF_ARGS ?=
 
 # CONFIGURATIONS
 # One RTL in three configurations, each with its own design description, sign-off configuration and build
@@ -75,7 +77,7 @@ check-floorplan: $(BUILD)/flow/3_place.def
 # The whole sign-off, then the own checks that it does not make; both run whatever the first gives. Then
 # the same for revision 1, the metal-only change made on revision 0's final layout (eco/eco.mk).
 signoff: final
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)); verdict=$$?; $(MAKE) signoff-keep; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)); verdict=$$?; $(MAKE) signoff-keep; \
 	  $(MAKE) -k checks; checks=$$?; \
 	  $(MAKE) signoff-eco1; revision1=$$?; exit $$((verdict || checks || revision1))
 

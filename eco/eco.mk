@@ -132,7 +132,7 @@ ECO_CHECKS = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) DESIGN_JSON=$(ECO_DES
 
 .PHONY: signoff-eco1 checks-eco1
 signoff-eco1: eco1
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)); verdict=$$?; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)); verdict=$$?; \
 	  mkdir -p $(ECO_DIR)/copy_signoff; cp build/signoff/$(ECO_LEVEL)/report.json $(ECO_DIR)/copy_signoff/ || verdict=1; \
 	  $(MAKE) --no-print-directory -k checks-eco1; checks=$$?; exit $$((verdict || checks))
 
