@@ -347,7 +347,7 @@ index f27ec1c..3a7c7f4 100644
        // sign-sign update, applied LMS_LATENCY groups later
        for (int i = 0; i < MAX_REGIONS; i++)
 diff --git a/tb/dfe_tb.sv b/tb/dfe_tb.sv
-index 1025728..f6459fc 100644
+index 1025728..1abf724 100644
 --- a/tb/dfe_tb.sv
 +++ b/tb/dfe_tb.sv
 @@ -104,6 +104,7 @@ module dfe_tb;
@@ -668,7 +668,7 @@ index 1025728..f6459fc 100644
  
      // one step outside each end on every region, during idle
      for (int i = 0; i < num_regions; i++) begin
-@@ -1785,13 +1888,253 @@ module dfe_tb;
+@@ -1785,13 +1888,261 @@ module dfe_tb;
    task automatic range_write(input int region, input int delay);
      bit bad = delay < DELAY_MIN || delay > DELAY_MAX;
      ring_write(delay_address(region), delay);
@@ -678,9 +678,9 @@ index 1025728..f6459fc 100644
        ring_write(ADDR_CORE_STATUS, 1);
 -      expect_register(ADDR_CORE_STATUS, 0, "delay_error after its clear");
 +      expect_core_status(0, "delay_error after its clear");
-+    end
-+  endtask
-+
+     end
+   endtask
+ 
 +  // CORE_STATUS.CLIPPED
 +  // Region 0 keeps its reset delay of 72 symbols (12 groups) and gets c0 = 2047, with LMS and
 +  // tracking off and threshold 7. Only a symbol of reliability 7 is then fed back, so a marker
@@ -911,10 +911,18 @@ index 1025728..f6459fc 100644
 +      foreach (seen[b][d]) summary = {summary, $sformatf(" %0d x%0d", d, seen[b][d])};
 +      $display("clear sweep %0s, cycles from clip to clear:%s", (b == 1) ? "with a bubble" : "at full rate", summary);
 +      if (!seen[b].exists(7) || !seen[b].exists(8)) fail("bench: the clear sweep missed a clip 7 or 8 cycles ahead");
-     end
-   endtask
- 
++    end
++  endtask
++
 +  task automatic run_clipped();
++    // WRITE_GROUP after a core reset, before any write
++    settle();
++    pulse_core_reset(min_core_reset_cycles());
++    core_resets++;
++    wait_core_ready();
++    expect_register(ADDR_WRITE_GROUP_HIGH, model.read(ADDR_WRITE_GROUP_HIGH), "WRITE_GROUP_HIGH after a core reset");
++    expect_register(ADDR_WRITE_GROUP_LOW, model.read(ADDR_WRITE_GROUP_LOW), "WRITE_GROUP_LOW after a core reset");
++
 +    clip_lanes();
 +    clip_bubbles();
 +    clip_writes();
@@ -924,7 +932,38 @@ index 1025728..f6459fc 100644
    // RING FRAMES
    task automatic run_frames();
      int value;
-@@ -2227,7 +2570,7 @@ module dfe_tb;
+@@ -2036,19 +2387,26 @@ module dfe_tb;
+     pulse_core_reset(min_core_reset_cycles());
+     core_resets++;
+     wait_core_ready();
+-    negative_measure();
++    negative_measure(0);
++
++    // the same with bit 7 set in every magnitude, which leaves m at 672
++    pulse_core_reset(min_core_reset_cycles());
++    core_resets++;
++    wait_core_ready();
++    negative_measure(128);
+   endtask
+ 
+   // Every coefficient is negative with bits 2:0 clear, so each magnitude of the measure takes the
+   // whole negation, and bit 2 of it stuck at 1 moves m by 4 to 28 (by the tap's weight). Three
+   // visits from p = v = 0 at m = 672 carry any such error into the position or the drift read
+   // back, in either direction; at other visit counts or values some errors cancel in bits 17:2.
+-  // LMS is off and no move is possible, so m stays as written.
+-  task automatic negative_measure();
++  // LMS is off and no move is possible, so m stays as written. An offset common to all the
++  // magnitudes of a region cancels in m, since the weights add up to zero.
++  task automatic negative_measure(input int offset);
+     int values[8];
+     int visits_before = model.visits;
+     for (int i = 0; i < num_regions; i++) begin
+-      for (int j = 0; j < TAPS; j++) values[j] = -8 * (1 + i + j);
++      for (int j = 0; j < TAPS; j++) values[j] = -offset - 8 * (1 + i + j);
+       load_coefficients(i, values);
+     end
+     ring_write(ADDR_TRACK_THRESHOLD, 16'hFFFF);
+@@ -2227,7 +2585,7 @@ module dfe_tb;
              wait_core_ready();
            end
          end
@@ -933,7 +972,7 @@ index 1025728..f6459fc 100644
        endcase
        core_cycles(50 + $urandom_range(250));
      end
-@@ -2272,7 +2615,12 @@ module dfe_tb;
+@@ -2272,7 +2630,12 @@ module dfe_tb;
        "ring_reset": run_ring_reset();
        "resets": run_resets();
        "writes": run_writes();
