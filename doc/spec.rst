@@ -605,6 +605,8 @@ Reset values
      - 0
    * - ``CORE_STATUS.delay_error``, and ``CORE_STATUS.clipped`` in revision 1
      - 0
+   * - ``WRITE_GROUP``
+     - 0
 
 Reference model
 ---------------

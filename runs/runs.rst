@@ -380,6 +380,42 @@ that the run did not give.
      - 0
      - 0
      - 62.0%
+   * - layout 18-r1
+     - revision 1 on layout 18, spare cells and metal alone
+     - final, release 1.7 sign-off of ``dfe_eco1``
+     - +23.6
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 62.1%
+   * - layout 1200-9-r1
+     - revision 1 on layout 1200-9
+     - final, release 1.7 sign-off of ``dfe_1200_eco1``
+     - +19.1
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 65.2%
+   * - layout dfe6-13-r1
+     - revision 1 on layout dfe6-13
+     - final, release 1.7 sign-off of ``dfe6_eco1``
+     - +26.6
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 62.0%
+   * - layout 1200-9-r1, clock branch trial
+     - revision 1, new sinks joined to their clock leaf by a branch from the nearest old sink
+     - scratch detailed route, stopped
+     - -
+     - -
+     - -
+     - 0
+     - 23
+     - 65.2%
 
 Layouts 1 to 3 are described in the record of the global route congestion
 beside the lane slices, layouts 4 to 6 in that of the layout sign-off, and
@@ -450,3 +486,10 @@ release 1.4, and the four-copy trial tops, now with fill, passed sign-off's
 layout and deck checks (``phy_trial.rst``, section Sign-off's layout and
 deck checks). The trial tops are not macros of this design and have no row
 in the table.
+
+Release 1.7 adds revision 1 of each macro, made on layouts 18, 1200-9 and
+dfe6-13 by the metal-only stage (``revision1.rst``). Its rows give the
+stage's own final report; the router count is that of the scratch route of
+the changed nets, and overflow that of its global route. The clock branch
+trial left 23 markers, all between a clock leaf's held wiring and the
+branch at the old sink's pin, and was not kept (``revision1.rst``).
