@@ -7,7 +7,9 @@ ECO_DIR := $(BUILD)/eco1
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCH := eco/revision1.patch
 ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_COPIED = $(sort $(wildcard rtl/*.sv tb/*.sv models/*.sv) $(DESIGN_JSON))
+# The wrapper of dfe6, its testbench and its views description are copied for every configuration, since
+# the one patch changes the testbench.
+ECO_COPIED = $(sort $(wildcard rtl/*.sv tb/*.sv models/*.sv phy/*.sv design_*_views.json) $(DESIGN_JSON))
 ECO_LEVEL := $(DESIGN_NAME)_eco1
 ECO_SIGNOFF_CONFIG := signoff/$(ECO_LEVEL).toml
 ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/dfe.v
@@ -29,7 +31,13 @@ $(ECO_DESIGN): $(ECO_DIR)/src.stamp
 	patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
 	$(PYTHON) scripts/eco_design.py --design $(ECO_SRC)/$(DESIGN_JSON) --copy $(ECO_SRC) --out $@
 
-eco1-src: $(ECO_DESIGN)
+# A renamed macro's views are read with a description whose top is its wrapper.
+ECO_VIEWS_DESIGN = $(ECO_DIR)/design_$(HANDOFF_NAME)_views.json
+$(ECO_VIEWS_DESIGN): $(ECO_DESIGN)
+	$(PYTHON) scripts/eco_design.py --views --design $(ECO_SRC)/design_$(HANDOFF_NAME)_views.json --copy $(ECO_SRC) \
+	  --out $@
+
+eco1-src: $(ECO_DESIGN) $(if $(HANDOFF_RENAMED),$(ECO_VIEWS_DESIGN))
 
 # The patched RTL, synthesized as revision 0's, is the reference of the equivalence check.
 eco1-synth: $(ECO_SYNTH_NETLIST)

@@ -11,6 +11,8 @@ def main():
     parser.add_argument("--design", required=True, help="design description of the patched copy, in the copy")
     parser.add_argument("--copy", required=True, help="folder of the copy, from the project's root")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--views", action="store_true",
+                        help="the description of a renamed macro's views, which has no bench")
     options = parser.parse_args()
 
     design = json.load(open(options.design))
@@ -23,9 +25,15 @@ def main():
 
     design["files"] = [moved(path) for path in design["files"]]
     design["inc"] = [os.path.join(options.copy, path) for path in design.get("inc", [])]
-    bench = design["bench"]
-    bench["files"] = [moved(path) for path in bench["files"]]
-    bench["inc"] = [os.path.join(options.copy, path) for path in bench.get("inc", [])]
+    bench = design.get("bench")
+    if options.views:
+        if bench is not None:
+            sys.exit(f"error: {options.design} has a bench, so it is no description of the views")
+    else:
+        if not isinstance(bench, dict):
+            sys.exit(f"error: {options.design} has no bench")
+        bench["files"] = [moved(path) for path in bench["files"]]
+        bench["inc"] = [os.path.join(options.copy, path) for path in bench.get("inc", [])]
     design["model"] = moved(design["model"])
     with open(options.out, "w") as handle:
         json.dump(design, handle, indent=2)
