@@ -103,7 +103,7 @@ ci: signoff-bench place equiv signoff-early check-floorplan check-floorplan-case
 # own drc and lvs on the delivered GDS, which the top's checks read.
 .PHONY: release
 release: handoff check-idle-power check-spares
-	cp flow/slices.tcl $(BUILD)/flow/slices.tsv $(HANDOFF_DIR)/
+	cp flow/slices.tcl $(CHECK_SLOTS) $(HANDOFF_DIR)/
 	cp $(POWER_DIR)/full.rpt.json $(HANDOFF_VIEW)_power_full.json
 	cp $(POWER_DIR)/idle.rpt.json $(HANDOFF_VIEW)_power_idle.json
 	cp $(CHECKS_DIR)/spares.txt $(HANDOFF_VIEW)_spares.txt

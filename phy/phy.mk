@@ -22,7 +22,7 @@ echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(PHY_DIR)/logs/$(1).time
 endef
 
 # The copy's design description: for a renamed macro, the one whose top is its wrapper.
-PHY_COPY_DESIGN = $(if $(HANDOFF_RENAMED),design_$(HANDOFF_NAME)_views.json,$(DESIGN_JSON))
+PHY_COPY_DESIGN = $(if $(HANDOFF_RENAMED),$(SIGNOFF_DELIVERED_DESIGN),$(DESIGN_JSON))
 
 .PHONY: phy-trial phy-netlist phy-floorplan phy-route phy-stream phy-timing phy-ir phy-picture phy-trial-cases
 
@@ -101,7 +101,11 @@ phy-gds-picture:
 PHY_CHECKS = placement,macros,grid,routing,antenna,drc,lvs
 PHY_SIGNOFF_DIR = $(PHY_DIR)/signoff
 PHY_COPY_REPORT = $(if $(HANDOFF_RENAMED),$(SIGNOFF_DELIVERED_DIR),$(SIGNOFF_KEPT_DIR))/report.json
-PHY_COPY_TOP_FILE = $(if $(HANDOFF_RENAMED),phy/$(HANDOFF_NAME).sv,rtl/dfe.sv)
+# The copy's model is the RTL of rtl/, the trial configuration's own default, unless a revision names
+# its patched copy.
+PHY_COPY_RTL_DIR ?= rtl
+PHY_COPY_RTL_VAR = $(if $(filter-out rtl,$(PHY_COPY_RTL_DIR)), -D rtl_dir=$(PHY_COPY_RTL_DIR))
+PHY_COPY_TOP_FILE = $(if $(HANDOFF_RENAMED),$(HANDOFF_WRAPPER_SOURCE)/$(HANDOFF_NAME).sv,$(PHY_COPY_RTL_DIR)/dfe.sv)
 
 # On ASAP7 sign-off's lvs passes the copy with no earlier run and with the report of another GDS, so this
 # check stands in: the report must name the copy's GDS by its hash, with drc and lvs passed.
@@ -117,7 +121,7 @@ phy-signoff: check-copy-report
 	@start=$$(date +%s); \
 	$(SIGNOFF) run signoff/phy_trial.toml --only $(PHY_CHECKS) --out $(PHY_SIGNOFF_DIR) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
 	  -D view=$(PHY_MACRO) -D views=$(PHY_VIEWS) -D phy_dir=$(PHY_DIR) -D core_period_ps=$(CORE_PERIOD_PS) \
-	  -D copy_top_file=$(PHY_COPY_TOP_FILE) -D copy_report=$(PHY_COPY_REPORT) -v > $(PHY_DIR)/phy_signoff.log 2>&1; \
+	  -D copy_top_file=$(PHY_COPY_TOP_FILE) -D copy_report=$(PHY_COPY_REPORT)$(PHY_COPY_RTL_VAR) -v > $(PHY_DIR)/phy_signoff.log 2>&1; \
 	status=$$?; grep -E "^(PASS|FAIL|N/A) |SIGNOFF" $(PHY_DIR)/phy_signoff.log; \
 	echo "phy-signoff: $$(( $$(date +%s) - start )) s" | tee $(PHY_DIR)/phy_signoff.time; exit $$status
 

@@ -13,8 +13,11 @@ HANDOFF_POWER_RUN ?= $(POWER_DIR)
 HANDOFF_CORNERS := slow fast
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_NAME),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
   _func.sdc _shift.sdc _power.rpt .stil $(if $(HANDOFF_RENAMED),.def)) slices.tcl slices.tsv
-# A derivative comes with an RTL wrapper of its own name, which sets its parameters on dfe.
-HANDOFF_WRAPPER = $(wildcard phy/$(HANDOFF_NAME).sv)
+# A derivative comes with an RTL wrapper of its own name, which sets its parameters on dfe, and the
+# wrapper's testbench. A revision's patched copies of both stand in another folder.
+HANDOFF_WRAPPER_SOURCE ?= phy
+HANDOFF_WRAPPER = $(wildcard $(HANDOFF_WRAPPER_SOURCE)/$(HANDOFF_NAME).sv)
+HANDOFF_WRAPPER_TB = $(HANDOFF_WRAPPER_SOURCE)/$(HANDOFF_NAME)_tb.sv
 
 # The model may differ from the layout by the larger of these. Setup and hold tables are rounded to
 # 0.01 ps and the load axis is interpolated between 2.88 and 23.04 fF, which took at most 0.7 ps on
@@ -127,10 +130,10 @@ HANDOFF_WRAPPER_DIR := $(HANDOFF_CHECK_DIR)/wrapper
 HANDOFF_WRAPPER_FILES = $(RTL) models/fakeram7_128x64.sv tb/dfe_kit_cells.sv
 check-handoff-wrapper: RTL_DEFINES :=
 check-handoff-wrapper:
-	@$(call need,$(HANDOFF_VIEW).sv phy/$(HANDOFF_NAME)_tb.sv)
+	@$(call need,$(HANDOFF_VIEW).sv $(HANDOFF_WRAPPER_TB))
 	@mkdir -p $(HANDOFF_WRAPPER_DIR)
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module $(HANDOFF_NAME) $(HANDOFF_VIEW).sv $(HANDOFF_WRAPPER_FILES)
-	printf "%s\n" $(abspath phy/$(HANDOFF_NAME)_tb.sv $(HANDOFF_VIEW).sv $(HANDOFF_WRAPPER_FILES)) \
+	printf "%s\n" $(abspath $(HANDOFF_WRAPPER_TB) $(HANDOFF_VIEW).sv $(HANDOFF_WRAPPER_FILES)) \
 	  > $(HANDOFF_WRAPPER_DIR)/files.f
 	$(call check_sim,$(HANDOFF_WRAPPER_DIR),$(HANDOFF_NAME)_tb); status=$$?; \
 	  grep -E "ID|passed" $(HANDOFF_WRAPPER_DIR)/sim.log; \
@@ -141,7 +144,7 @@ check-handoff-wrapper:
 # takes the top cell from the design description, so the views are read with a description whose top is
 # the wrapper of the macro's name. That description has no bench and serves these two checks alone.
 SIGNOFF_DELIVERED_DIR ?= $(BUILD)/signoff_delivered
-SIGNOFF_DELIVERED_DESIGN = design_$(HANDOFF_NAME)_views.json
+SIGNOFF_DELIVERED_DESIGN ?= design_$(HANDOFF_NAME)_views.json
 .PHONY: signoff-delivered
 signoff-delivered:
 	@$(if $(HANDOFF_RENAMED),,echo "the views of $(HANDOFF_NAME) are the signed-off layout; only MACRO=dfe6 is renamed"; exit 1)

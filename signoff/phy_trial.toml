@@ -11,6 +11,7 @@ views = "build/handoff"
 phy_dir = "build/phy"
 core_period_ps = "941"
 copy_top_file = "rtl/dfe.sv"
+rtl_dir = "rtl"
 copy_report = "build/copy_signoff/report.json"
 
 [files]
@@ -28,7 +29,7 @@ name = "$view"
 lef = "$views/$view.lef"
 gds = "$views/$view.gds"
 lib = { slow = "$views/${view}_slow.lib", fast = "$views/${view}_fast.lib" }
-model = ["rtl/*.sv", "$copy_top_file"]
+model = ["$rtl_dir/*.sv", "$copy_top_file"]
 report = "$copy_report"
 
 # The copy's RTL instantiates the SRAM, so its entry is needed at the top as well.
