@@ -1,3 +1,16 @@
+diff --git a/phy/dfe6_tb.sv b/phy/dfe6_tb.sv
+index 6fcbc36..eaea560 100644
+--- a/phy/dfe6_tb.sv
++++ b/phy/dfe6_tb.sv
+@@ -4,7 +4,7 @@ module dfe6_tb;
+   timeunit 1ns;
+   timeprecision 10ps;
+ 
+-  localparam logic [15:0] ID_WANTED = 16'hDF06;  // 0xDF00 plus the region count
++  localparam logic [15:0] ID_WANTED = 16'hDF16;  // 0xDF, revision 1 and the region count
+   localparam logic [7:0] READ_ID [5] = '{8'h00, 8'h00, 8'h00, 8'h00, 8'h00};  // hop 0, read, address 0
+ 
+   logic        core_clk = 1'b0;
 diff --git a/rtl/dfe.sv b/rtl/dfe.sv
 index f99a057..40be3bc 100644
 --- a/rtl/dfe.sv
