@@ -115,3 +115,39 @@ signoff-eco1: eco1
 
 checks-eco1:
 	$(ECO_CHECKS) -k checks
+
+# RELEASE OF REVISION 1
+# make release on revision 1's own files: its final layout, the copy's RTL, model, testbench, wrapper and
+# descriptions, and its kept sign-off report, with the views in $(ECO_DIR)/handoff. The slots are those of
+# revision 0, since no cell moved. FLOW_DIR and the trial's folders are given again because the makefiles
+# export revision 0's to every sub-make. The final files are taken as up to date, since eco1/flow holds no
+# routed database for the stage rules to remake them from; make eco1 builds them.
+ECO_FINAL = $(addprefix $(ECO_FLOW)/6_final.,odb def v sdc spef gds)
+ECO_RELEASE = $(ECO_CHECKS) FLOW_DIR=$(ECO_FLOW) HANDOFF_WRAPPER_SOURCE=$(ECO_SRC)/phy PHY_COPY_RTL_DIR=$(ECO_SRC)/rtl \
+  $(if $(HANDOFF_RENAMED),SIGNOFF_DELIVERED_DESIGN=$(ECO_VIEWS_DESIGN)) PHY_VIEWS=$(ECO_DIR)/handoff \
+  PHY_DIR=$(ECO_DIR)/phy PHY_FULL_POWER=$(ECO_DIR)/checks/idle_power/full.rpt.json $(addprefix -o ,$(ECO_FINAL))
+ECO_LEF = $(ECO_DIR)/handoff/$(HANDOFF_NAME).lef
+
+.PHONY: release-eco1 check-eco1-lef check-eco1-lef-case
+release-eco1: eco1-src
+	@$(call need,$(ECO_FINAL) $(ECO_FLOW)/edits.tsv $(ECO_SYNTH_NETLIST) $(HANDOFF_VIEW).lef \
+	  $(if $(HANDOFF_RENAMED),,$(ECO_DIR)/copy_signoff/report.json))
+	$(ECO_RELEASE) release; release=$$?; \
+	  $(MAKE) --no-print-directory check-eco1-lef check-eco1-lef-case; lef=$$?; exit $$((release || lef))
+
+# The change moves no pin or obstruction, so the abstract of revision 1 must be revision 0's.
+check-eco1-lef:
+	@$(call need,$(ECO_LEF) $(HANDOFF_VIEW).lef)
+	$(PYTHON) scripts/compare_lef.py --lef $(ECO_LEF) --reference $(HANDOFF_VIEW).lef
+
+# Revision 1's abstract with core_clk moved by two tracks
+check-eco1-lef-case:
+	@$(call need,$(ECO_LEF) $(HANDOFF_VIEW).lef)
+	@mkdir -p $(ECO_DIR)/checks
+	$(PYTHON) tests/cases/eco_lef_pin_moved.py --lef $(ECO_LEF) --out $(ECO_DIR)/checks/eco_lef_pin_moved.lef
+	@if $(PYTHON) scripts/compare_lef.py --lef $(ECO_DIR)/checks/eco_lef_pin_moved.lef --reference $(HANDOFF_VIEW).lef \
+	     > $(ECO_DIR)/checks/eco_lef_pin_moved.log 2>&1; then \
+	  echo "eco_lef_pin_moved: accepted, but core_clk moved"; exit 1; \
+	elif ! grep -q "(PIN core_clk)" $(ECO_DIR)/checks/eco_lef_pin_moved.log; then \
+	  echo "eco_lef_pin_moved: refused, but not for core_clk"; cat $(ECO_DIR)/checks/eco_lef_pin_moved.log; exit 1; \
+	else echo "eco_lef_pin_moved: refused: $$(grep -m1 '(PIN core_clk)' $(ECO_DIR)/checks/eco_lef_pin_moved.log)"; fi
