@@ -135,12 +135,13 @@ release-eco1: eco1-src
 	$(ECO_RELEASE) release; release=$$?; \
 	  $(MAKE) --no-print-directory check-eco1-lef check-eco1-lef-case; lef=$$?; exit $$((release || lef))
 
-# The change moves no pin or obstruction, so the abstract of revision 1 must be revision 0's.
+# The change moves no pin or obstruction, so the abstract of revision 1 must be revision 0's. The metal-only
+# stage writes the supply pins first, so pins are compared by name and not by their order.
 check-eco1-lef:
 	@$(call need,$(ECO_LEF) $(HANDOFF_VIEW).lef)
 	$(PYTHON) scripts/compare_lef.py --lef $(ECO_LEF) --reference $(HANDOFF_VIEW).lef
 
-# Revision 1's abstract with core_clk moved by two tracks
+# Revision 1's abstract with core_clk moved 0.096 um east
 check-eco1-lef-case:
 	@$(call need,$(ECO_LEF) $(HANDOFF_VIEW).lef)
 	@mkdir -p $(ECO_DIR)/checks
@@ -148,6 +149,6 @@ check-eco1-lef-case:
 	@if $(PYTHON) scripts/compare_lef.py --lef $(ECO_DIR)/checks/eco_lef_pin_moved.lef --reference $(HANDOFF_VIEW).lef \
 	     > $(ECO_DIR)/checks/eco_lef_pin_moved.log 2>&1; then \
 	  echo "eco_lef_pin_moved: accepted, but core_clk moved"; exit 1; \
-	elif ! grep -q "(PIN core_clk)" $(ECO_DIR)/checks/eco_lef_pin_moved.log; then \
+	elif ! grep -q "^pin core_clk: " $(ECO_DIR)/checks/eco_lef_pin_moved.log; then \
 	  echo "eco_lef_pin_moved: refused, but not for core_clk"; cat $(ECO_DIR)/checks/eco_lef_pin_moved.log; exit 1; \
-	else echo "eco_lef_pin_moved: refused: $$(grep -m1 '(PIN core_clk)' $(ECO_DIR)/checks/eco_lef_pin_moved.log)"; fi
+	else echo "eco_lef_pin_moved: refused: $$(grep -m1 '^pin core_clk: ' $(ECO_DIR)/checks/eco_lef_pin_moved.log)"; fi

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# The abstract with core_clk two M5 tracks east of its place, for the check that a revision's LEF is unchanged.
+# The abstract with core_clk 0.096 um east of its place, for the check that a revision's LEF is unchanged.
 import argparse
 import re
 import sys
