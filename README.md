@@ -256,6 +256,17 @@ in `build/dfe6/`, signs off with `signoff/dfe6.toml` and writes its views
 named `dfe6` with the RTL wrapper `phy/dfe6.sv`; `SIGNOFF_JOBS` sets the
 cores of a sign-off run so that configurations can run side by side.
 
+Revision 1 (specification, section Revision 1) is built in `eco1/` of each
+build folder from revision 0's final database. `make eco1` makes its layout,
+`make signoff-eco1` signs it off, keeps its report and runs the own checks,
+and `make release-eco1` does what `make release` does on revision 1's own
+files: its final layout, the patched copy's RTL, model, testbench and
+wrapper, and its kept report (for `dfe6`, the drc and lvs of its delivered
+views). The views go to `eco1/handoff/`, and the release then holds the
+revision 1 LEF to revision 0's pin by pin, with its outline and
+obstructions, since the change moves no pin or obstruction. Only the
+writer's comment line and the order of the pins may differ.
+
 The project needs the machine's `signoff` command (the sign-off; only its
 SIGNOFF PASS counts), the synthesis, place-and-route, simulation and
 equivalence tools named in `tools/README.rst`, and the open tools Verilator,
