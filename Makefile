@@ -6,6 +6,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 # Cores for a sign-off run, so that both grades can run side by side; empty lets the command choose.
 SIGNOFF_JOBS ?=
+# More arguments of the whole sign-off run, such as --release for a release build.
+SIGNOFF_ARGS ?=
 
 # CONFIGURATIONS
 # One RTL in three configurations, each with its own design description, sign-off configuration and build
@@ -75,7 +77,7 @@ check-floorplan: $(BUILD)/flow/3_place.def
 # The whole sign-off, then the own checks that it does not make; both run whatever the first gives. Then
 # the same for revision 1, the metal-only change made on revision 0's final layout (eco/eco.mk).
 signoff: final
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)); verdict=$$?; $(MAKE) signoff-keep; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)); verdict=$$?; $(MAKE) signoff-keep; \
 	  $(MAKE) -k checks; checks=$$?; \
 	  $(MAKE) signoff-eco1; revision1=$$?; exit $$((verdict || checks || revision1))
 
@@ -88,12 +90,17 @@ signoff-keep:
 	mkdir -p $(SIGNOFF_KEPT_DIR)
 	cp build/signoff/$(DESIGN_NAME)/report.json $(SIGNOFF_KEPT_DIR)/
 
-# The landing check: lock, bench, coverage and mutants, the flow through placement,
-# equivalence, early sign-off, the floorplan rules and their bad cases, and the slices; then the placement
-# and early sign-off of the 1.2 GHz grade, and those of the six-region derivative with its floorplan rules.
-ci: signoff-bench place equiv signoff-early check-floorplan check-floorplan-cases check-slices check-patterns-placed
+# The landing check: lock, bench, coverage and mutants, the short runs of revision 1's bench, the flow
+# through placement, equivalence, early sign-off, the floorplan rules and their bad cases, and the slices;
+# then the placement and early sign-off of the 1.2 GHz grade, and those of the six-region derivative with
+# its floorplan rules; then the early sign-off of each revision 1 level on its patched RTL's synthesized
+# netlist.
+ci: signoff-bench eco1-bench place equiv signoff-early check-floorplan check-floorplan-cases check-slices check-patterns-placed
 	$(MAKE) place signoff-early GRADE=1200
 	$(MAKE) place signoff-early check-floorplan check-floorplan-middle-case check-slices MACRO=dfe6
+	$(MAKE) signoff-early-eco1
+	$(MAKE) signoff-early-eco1 GRADE=1200
+	$(MAKE) signoff-early-eco1 MACRO=dfe6
 
 # HAND-OFF PACKAGE
 # The views of the flow's handoff rule, named HANDOFF_NAME, with the slice script and its slots, the idle and

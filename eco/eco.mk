@@ -7,9 +7,10 @@ ECO_DIR := $(BUILD)/eco1
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCH := eco/revision1.patch
 ECO_DESIGN := $(ECO_DIR)/design.json
-# The wrapper of dfe6, its testbench and its views description are copied for every configuration, since
-# the one patch changes the testbench.
-ECO_COPIED = $(sort $(wildcard rtl/*.sv tb/*.sv models/*.sv phy/*.sv design_*_views.json) $(DESIGN_JSON))
+# Every design description is copied, since the patch adds the new bench run to each of them, and so are
+# the wrapper of dfe6, its testbench and its views description, since the patch changes the testbench.
+ECO_COPIED = $(sort $(wildcard rtl/*.sv tb/*.sv models/*.sv phy/*.sv design_*_views.json) design.json design_1200.json \
+  design_dfe6.json)
 ECO_LEVEL := $(DESIGN_NAME)_eco1
 ECO_SIGNOFF_CONFIG := signoff/$(ECO_LEVEL).toml
 ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/dfe.v
@@ -41,6 +42,36 @@ eco1-src: $(ECO_DESIGN) $(if $(HANDOFF_RENAMED),$(ECO_VIEWS_DESIGN))
 
 # The patched RTL, synthesized as revision 0's, is the reference of the equivalence check.
 eco1-synth: $(ECO_SYNTH_NETLIST)
+
+# PATCHED BENCH
+# The patched bench on the patched RTL with the runs of the copy's design description, through the
+# bench targets of the simulator's make include. The history run is left out: it carries the group
+# count past 65,536 and takes most of the time, and sign-off's bench check runs it.
+ECO_BENCH_DIR = $(ECO_DIR)/bench
+ECO_BENCH_SELECT ?= --skip history
+
+.PHONY: eco1-bench eco1-bench-case eco1-bench-case-run eco1-lint
+eco1-bench: $(ECO_DESIGN)
+	runs="$$($(PYTHON) scripts/bench_runs.py $(ECO_DESIGN) $(ECO_BENCH_SELECT))" && \
+	  $(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_BENCH_DIR) \
+	    BENCH_FILES="$(addprefix $(ECO_SRC)/,$(BENCH_FILES))" BENCH_RUNS="$$runs"
+
+# The patch with tests/cases/eco1_clear_any_write.patch on top, whose RTL clears clipped on every
+# core write: the range run, which goes on with the clipped tests, must fail.
+ECO_CASE_DIR = $(ECO_DIR)/case
+eco1-bench-case:
+	@mkdir -p $(ECO_CASE_DIR) $(CHECKS_DIR)
+	cat $(ECO_PATCH) tests/cases/eco1_clear_any_write.patch > $(ECO_CASE_DIR)/revision1.patch
+	$(call expect_failure,eco1_bench_case,$(MAKE) --no-print-directory eco1-bench-case-run,register 0x02 read 0000)
+
+eco1-bench-case-run:
+	$(MAKE) --no-print-directory eco1-bench ECO_DIR=$(ECO_CASE_DIR) ECO_PATCH=$(ECO_CASE_DIR)/revision1.patch \
+	  ECO_BENCH_SELECT="--only range"; status=$$?; \
+	  grep -h "BENCH FAIL" $(ECO_CASE_DIR)/bench/verilator/range.log | head -5; exit $$status
+
+# The lint target on the patched RTL
+eco1-lint: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory lint RTL="$(addprefix $(ECO_SRC)/,$(RTL))"
 
 # MAPPING
 # The nets of each function are found in revision 0's final netlist by simulation, and the change is mapped
@@ -109,12 +140,30 @@ ECO_CHECKS = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) DESIGN_JSON=$(ECO_DES
 
 .PHONY: signoff-eco1 checks-eco1
 signoff-eco1: eco1
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)); verdict=$$?; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)); verdict=$$?; \
 	  mkdir -p $(ECO_DIR)/copy_signoff; cp build/signoff/$(ECO_LEVEL)/report.json $(ECO_DIR)/copy_signoff/ || verdict=1; \
 	  $(MAKE) --no-print-directory -k checks-eco1; checks=$$?; exit $$((verdict || checks))
 
 checks-eco1:
 	$(ECO_CHECKS) -k checks
+
+# RECORD
+# Nets rerouted, layers touched and wire lengths against revision 0, and the picture of the changed nets
+# over revision 0's layout in runs/.
+ECO_LEFS = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+.PHONY: eco1-record
+eco1-record:
+	@$(call need,$(FLOW_DIR)/6_final.def $(ECO_FLOW)/6_final.def $(ECO_FLOW)/edits.tsv)
+	$(PYTHON_EXE) scripts/eco_record.py --start $(FLOW_DIR)/6_final.def --final $(ECO_FLOW)/6_final.def \
+	  --edits $(ECO_FLOW)/edits.tsv $(addprefix --lef ,$(ECO_LEFS)) --report $(ECO_FLOW)/reports/7_wires.rpt \
+	  --picture runs/revision1_$(DESIGN_NAME).png
+
+# EARLY SIGN-OFF
+# Revision 1 is not placed by the flow, so the landing check holds its constraints on the patched RTL's
+# synthesized netlist.
+.PHONY: signoff-early-eco1
+signoff-early-eco1: $(ECO_SYNTH_NETLIST)
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --early $(ECO_SYNTH_NETLIST)
 
 # RELEASE OF REVISION 1
 # make release on revision 1's own files: its final layout, the copy's RTL, model, testbench, wrapper and

@@ -9,6 +9,12 @@ set start_db [setting_from_env REVISION1_START $root_dir/build/flow/6_final.odb]
 set edits_file [setting_from_env REVISION1_EDITS $flow_dir/edits.tsv]
 set revision1_layers M2-M5              ;# M6 to M9 stay as released
 
+# Names in the database keep the escapes of the netlist's names, as in g_lane\[0\].u_lane; an unescaped
+# bracket would read as a bus index in the netlist and in parasitics written from it.
+proc escaped {name} {
+  return [string map {"\\" "\\" "\[" "\\\[" "\]" "\\\]"} $name]
+}
+
 proc read_lines {file} {
   set channel [open $file]
   set lines [split [string trimright [read $channel] "\n"] "\n"]
@@ -31,7 +37,7 @@ if {$session eq "edit"} {
     set fields [split $line "\t"]
     switch [lindex $fields 0] {
       net {
-        set name [lindex $fields 1]
+        set name [escaped [lindex $fields 1]]
         if {[$block findNet $name] ne "NULL"} {
           error "revision 1: net $name exists already"
         }
@@ -40,6 +46,8 @@ if {$session eq "edit"} {
       }
       connect {
         lassign [lrange $fields 1 end] inst_name pin net_name
+        set inst_name [escaped $inst_name]
+        set net_name [escaped $net_name]
         set inst [$block findInst $inst_name]
         set net [$block findNet $net_name]
         if {$inst eq "NULL" || $net eq "NULL"} {
@@ -59,6 +67,8 @@ if {$session eq "edit"} {
       }
       rename {
         lassign [lrange $fields 1 end] old_name new_name
+        set old_name [escaped $old_name]
+        set new_name [escaped $new_name]
         set inst [$block findInst $old_name]
         if {$inst eq "NULL" || [$block findInst $new_name] ne "NULL"} {
           error "revision 1: cannot rename $old_name to $new_name"
@@ -193,11 +203,49 @@ if {$session eq "final"} {
   write_sdc $flow_dir/6_final.sdc
   report_mode_timing 6_final func
 
+  # NEW PATHS
+  # Setup at the slow corner and hold at the fast one at every endpoint that the edits reached: the new
+  # registers' data and scan inputs, and the data and scan inputs that they rewired.
+  set endpoints {}
+  foreach line [read_lines $edits_file] {
+    lassign [split $line "\t"] kind inst_name pin net_name   ;# a rename gives the old and the new name
+    if {$kind eq "connect" && $pin in {D SI} && ![string match "spare_*" $inst_name]} {
+      lappend endpoints "$inst_name/$pin"
+    }
+    if {$kind eq "rename"} {
+      lappend endpoints "$pin/D" "$pin/SI"
+    }
+  }
+  set endpoints [lsort -unique $endpoints]
+  proc report_new_paths {channel mode endpoints} {
+    foreach endpoint $endpoints {
+      set pin [get_pins $endpoint]
+      if {[llength $pin] != 1} {
+        error "revision 1: no pin $endpoint"
+      }
+      # A scan input has no path in the functional mode, where scan_en is held at 0.
+      set figures {}
+      foreach {side corner} {max slow min fast} {
+        if {[catch {find_timing_paths -to $pin -path_delay $side -scenes $corner} paths] || [llength $paths] == 0} {
+          lappend figures -
+        } else {
+          lappend figures [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]]
+        }
+      }
+      puts $channel [format "%-48s %-5s %9s %9s" $endpoint $mode {*}$figures]
+    }
+  }
+  set new_paths [open [report_file 7_new_paths.rpt] w]
+  puts $new_paths [format "%-48s %-5s %9s %9s" endpoint mode setup_ps hold_ps]
+  report_new_paths $new_paths func $endpoints
+
   set_mode shift
   set sdc_file $shift_sdc_file
   read_constraints
   set_propagated_clock [all_clocks]
   report_mode_timing 6_final shift
+  report_new_paths $new_paths shift $endpoints
+  close $new_paths
 
   set summary [open [report_file 6_final_summary.rpt] w]
   foreach mode {func shift} {
