@@ -7,8 +7,10 @@ ECO_DIR := $(BUILD)/eco1
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCH := eco/revision1.patch
 ECO_DESIGN := $(ECO_DIR)/design.json
-# Every design description is copied, since the patch adds the new bench run to each of them.
-ECO_COPIED = $(sort $(wildcard rtl/*.sv tb/*.sv models/*.sv) design.json design_1200.json design_dfe6.json)
+# Every design description is copied, since the patch adds the new bench run to each of them, and so are
+# the wrapper of dfe6, its testbench and its views description, since the patch changes the testbench.
+ECO_COPIED = $(sort $(wildcard rtl/*.sv tb/*.sv models/*.sv phy/*.sv design_*_views.json) design.json design_1200.json \
+  design_dfe6.json)
 ECO_LEVEL := $(DESIGN_NAME)_eco1
 ECO_SIGNOFF_CONFIG := signoff/$(ECO_LEVEL).toml
 ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/dfe.v
@@ -30,7 +32,13 @@ $(ECO_DESIGN): $(ECO_DIR)/src.stamp
 	patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
 	$(PYTHON) scripts/eco_design.py --design $(ECO_SRC)/$(DESIGN_JSON) --copy $(ECO_SRC) --out $@
 
-eco1-src: $(ECO_DESIGN)
+# A renamed macro's views are read with a description whose top is its wrapper.
+ECO_VIEWS_DESIGN = $(ECO_DIR)/design_$(HANDOFF_NAME)_views.json
+$(ECO_VIEWS_DESIGN): $(ECO_DESIGN)
+	$(PYTHON) scripts/eco_design.py --views --design $(ECO_SRC)/design_$(HANDOFF_NAME)_views.json --copy $(ECO_SRC) \
+	  --out $@
+
+eco1-src: $(ECO_DESIGN) $(if $(HANDOFF_RENAMED),$(ECO_VIEWS_DESIGN))
 
 # The patched RTL, synthesized as revision 0's, is the reference of the equivalence check.
 eco1-synth: $(ECO_SYNTH_NETLIST)
@@ -156,3 +164,40 @@ eco1-record:
 .PHONY: signoff-early-eco1
 signoff-early-eco1: $(ECO_SYNTH_NETLIST)
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --early $(ECO_SYNTH_NETLIST)
+
+# RELEASE OF REVISION 1
+# make release on revision 1's own files: its final layout, the copy's RTL, model, testbench, wrapper and
+# descriptions, and its kept sign-off report, with the views in $(ECO_DIR)/handoff. The slots are those of
+# revision 0, since no cell moved. FLOW_DIR and the trial's folders are given again because the makefiles
+# export revision 0's to every sub-make. The final files are taken as up to date, since eco1/flow holds no
+# routed database for the stage rules to remake them from; make eco1 builds them.
+ECO_FINAL = $(addprefix $(ECO_FLOW)/6_final.,odb def v sdc spef gds)
+ECO_RELEASE = $(ECO_CHECKS) FLOW_DIR=$(ECO_FLOW) HANDOFF_WRAPPER_SOURCE=$(ECO_SRC)/phy PHY_COPY_RTL_DIR=$(ECO_SRC)/rtl \
+  $(if $(HANDOFF_RENAMED),SIGNOFF_DELIVERED_DESIGN=$(ECO_VIEWS_DESIGN)) PHY_VIEWS=$(ECO_DIR)/handoff \
+  PHY_DIR=$(ECO_DIR)/phy PHY_FULL_POWER=$(ECO_DIR)/checks/idle_power/full.rpt.json $(addprefix -o ,$(ECO_FINAL))
+ECO_LEF = $(ECO_DIR)/handoff/$(HANDOFF_NAME).lef
+
+.PHONY: release-eco1 check-eco1-lef check-eco1-lef-case
+release-eco1: eco1-src
+	@$(call need,$(ECO_FINAL) $(ECO_FLOW)/edits.tsv $(ECO_SYNTH_NETLIST) $(HANDOFF_VIEW).lef \
+	  $(if $(HANDOFF_RENAMED),,$(ECO_DIR)/copy_signoff/report.json))
+	$(ECO_RELEASE) release; release=$$?; \
+	  $(MAKE) --no-print-directory check-eco1-lef check-eco1-lef-case; lef=$$?; exit $$((release || lef))
+
+# The change moves no pin or obstruction, so the abstract of revision 1 must be revision 0's. The metal-only
+# stage writes the supply pins first, so pins are compared by name and not by their order.
+check-eco1-lef:
+	@$(call need,$(ECO_LEF) $(HANDOFF_VIEW).lef)
+	$(PYTHON) scripts/compare_lef.py --lef $(ECO_LEF) --reference $(HANDOFF_VIEW).lef
+
+# Revision 1's abstract with core_clk moved 0.096 um east
+check-eco1-lef-case:
+	@$(call need,$(ECO_LEF) $(HANDOFF_VIEW).lef)
+	@mkdir -p $(ECO_DIR)/checks
+	$(PYTHON) tests/cases/eco_lef_pin_moved.py --lef $(ECO_LEF) --out $(ECO_DIR)/checks/eco_lef_pin_moved.lef
+	@if $(PYTHON) scripts/compare_lef.py --lef $(ECO_DIR)/checks/eco_lef_pin_moved.lef --reference $(HANDOFF_VIEW).lef \
+	     > $(ECO_DIR)/checks/eco_lef_pin_moved.log 2>&1; then \
+	  echo "eco_lef_pin_moved: accepted, but core_clk moved"; exit 1; \
+	elif ! grep -q "^pin core_clk: " $(ECO_DIR)/checks/eco_lef_pin_moved.log; then \
+	  echo "eco_lef_pin_moved: refused, but not for core_clk"; cat $(ECO_DIR)/checks/eco_lef_pin_moved.log; exit 1; \
+	else echo "eco_lef_pin_moved: refused: $$(grep -m1 '^pin core_clk: ' $(ECO_DIR)/checks/eco_lef_pin_moved.log)"; fi
