@@ -552,3 +552,67 @@ the checksum lists differed only in their line of writing. The power reports
 were the same, and the views of ``dfe_1200`` equal those of its release
 folder. The PHY trial of ``dfe_1200`` gave the same DEF and reports as
 before.
+
+Revision 1
+----------
+
+Revision 1 of each macro adds ``CORE_STATUS.clipped`` and reads its
+revision in ``ID`` bits 7:4 (Plasencia-DFE interface, section Revisions):
+0xDF14 for both grades of ``dfe``, 0xDF16 for ``dfe6``. A top that takes
+revision 1 reads the revision before it uses ``clipped``; everything else
+it sees at the pins is revision 0's. Revision 1 is made on the released
+layout with spare cells and metal alone, so the outline, pins, supply
+straps, placement and the layers above the change are revision 0's, and a
+wafer held before metal can take it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision 1
+     - ``dfe``
+     - ``dfe_1200``
+     - ``dfe6``
+   * - Sign-off level
+     - ``dfe_eco1``
+     - ``dfe_1200_eco1``
+     - ``dfe6_eco1``
+   * - Build folder
+     - ``build/eco1/``
+     - ``build/dfe_1200/eco1/``
+     - ``build/dfe6/eco1/``
+   * - Spare cells used, of
+     - 28 of 396
+     - 27 of 396
+     - 28 of 492
+   * - Nets rerouted (sign-off), layers touched
+     - 78, M1 to M5
+     - 77, M1 to M5
+     - 76, M1 to M6
+   * - Worst setup at SS, hold at FF (sign-off)
+     - +38.28, +5.56 ps
+     - +29.14, +7.05 ps
+     - +39.25, +5.52 ps
+
+- ``make eco1`` builds the revision 1 layout from revision 0's final
+  database: ``make eco1-src`` applies ``eco/revision1.patch`` to a copy of
+  ``rtl/``, ``tb/``, ``models/``, ``phy/*.sv`` and the design descriptions,
+  the copy's RTL is synthesized as the equivalence reference, the change is
+  mapped onto the spare cells and the metal-only stage routes it
+  (``runs/revision1.rst``).
+- ``make signoff`` signs off revision 0 and then revision 1
+  (``make signoff-eco1``) and runs the own checks on each revision's final
+  DEF and netlist (``make checks-eco1``).
+- ``make release-eco1`` writes revision 1's views to ``eco1/handoff/`` of
+  the macro's build folder and reads them back as ``make release`` does for
+  revision 0, with the patched RTL, model and testbench, its own kept
+  sign-off report, for ``dfe6`` the patched views description and the
+  wrapper test that expects 0xDF16, and the four-copy trial and its checks
+  on revision 1's views. It ends with ``make check-eco1-lef``, which holds
+  revision 1's LEF to revision 0's pin by pin, obstructions and outline
+  included: the stage writes the supply pins ahead of the signal pins, and
+  the comment line differs, so the two files are not equal byte for byte.
+- The spare report of revision 1 lists the spares used and those left free.
+  The seven used flops carry their registers' names, so the scan
+  description and the pattern test name them as every other register, and
+  each chain that took one is one flop longer, with its inversion changed.
+  A tester program must take the STIL file of the revision that it tests.
