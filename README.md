@@ -24,24 +24,22 @@ stage pink, tracker yellow, ring node cyan, clock tree white; SRAMs outlined,
 routing left out (`doc/floorplan.rst`). The 1.2 GHz grade and the
 six-region derivative are `doc/layout_1200.png` and `doc/layout_dfe6.png`.*
 
-**Status: release 1.6, all three macros signed off.** Release 1.6 puts the
-four-copy PHY trial top of each macro through sign-off's layout and deck
-checks, on the layouts and views of release 1.5, which it leaves as they
-were. The trial's route stage now places fill, the routed top is streamed
-to GDS with the delivered GDS of the copy, and sign-off's placement,
-macros, grid, routing, drc and lvs pass on it, with antenna N/A
-(`runs/phy_trial.rst`, section Sign-off's layout and deck checks). The trial
-top is checked by these checks and not signed off: it is the PHY's, not a
-level of this design. In a fresh clone `make signoff`, `make signoff
-GRADE=1200` and `make signoff MACRO=dfe6` each gave SIGNOFF PASS, passed
-every own check and built final DEFs equal byte for byte to those of
-release 1.4, every delivered view came out equal to release 1.5's, and
-`signoff run --release` gave SIGNOFF PASS with nothing open for all three
-(`runs/release.rst`, `doc/release.rst`). The layouts are those of commit
-6968651, with the hold buffers of release 1.4 (`runs/hold_scan.rst`), and
-release 1.6 is built from commit 3f66bea. Release 1.5 stays buildable from commit 7712e44, release 1.4 from commit
-7efab47, release 1.3 from commit 717f9e5 and release 1.2 from commit
-710ce44.
+**Status: release 1.7, revision 0 and revision 1 of all three macros signed
+off.** Release 1.7 adds revision 1 of `dfe`, `dfe_1200` and `dfe6`: the sticky
+status bit `CORE_STATUS.clipped` and the revision number in `ID` bits 7:4
+(0xDF14 and 0xDF16), made on the released layouts with spare cells and
+metal alone (`runs/revision1.rst`). Revision 0 is release 1.6 as built, with
+final DEFs equal byte for byte to release 1.4's. Each revision 1 level
+(`dfe_eco1`, `dfe_1200_eco1`, `dfe6_eco1`) gave SIGNOFF PASS with its
+`[frozen]` table (no cell added, removed, resized or moved but the seven
+renamed spare flops) and every own check, and its views were handed off,
+read back and checked in the four-copy trial (`runs/release.rst`, section
+Release 1.7; `doc/release.rst`). Figures below are revision 0's unless the
+table of revision 1 gives them. The layouts of revision 0 are those of
+commit 6968651, with the hold buffers of release 1.4 (`runs/hold_scan.rst`).
+Release 1.6 stays buildable from commit 3f66bea, release 1.5 from commit
+7712e44, release 1.4 from commit 7efab47, release 1.3 from commit 717f9e5
+and release 1.2 from commit 710ce44.
 
 ## Targets and results
 
@@ -88,6 +86,23 @@ typical-only timing view or on its stated 3 mW are estimates.
 | Four copies in the PHY top | place, connect, route and time | placed R0 in a row, 0 overflow, 0 router violations, every class met at SS and FF, worst hold +5.8 ps at `scan_in` in func; in shift the tester's `scan_in` holds by +1,784.9 ps under the scan protocol | the same, top clock 833 ps, +8.9 ps, +1,787.8 ps | the same, from views named `dfe6`, +3.9 ps, +1,764.7 ps | `make phy-trial` |
 | Four-copy top, streamed with fill, in sign-off's layout and deck checks | placement, macros, grid, routing, drc and lvs pass; antenna N/A | all six pass, antenna N/A; SIGNOFF PARTIAL by design (checked, not signed off) | the same | the same, with the copy's drc and lvs from `make signoff-delivered` | `make phy-signoff` |
 
+Revision 1 of each macro, from the runs of release 1.7 (`runs/revision1.rst`,
+`runs/release.rst`); every target of the table above that is not listed
+here was checked again and holds with the figure of revision 0 or within
+0.1 of it:
+
+| Target of the change | `dfe_eco1` | `dfe_1200_eco1` | `dfe6_eco1` | Checked by |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS | SIGNOFF PASS | `make signoff` |
+| Metal-only: cells added, removed, resized, moved | 7, 7, 0, 0 (the seven renamed spare flops) | the same | the same | sign-off `frozen` |
+| Spare cells used | 28 of 396 | 27 of 396 | 28 of 492 | `make check-spares` |
+| Nets rerouted, layers touched | 78, M1 to M5 (M6 to M9 held) | 77, M1 to M5 | 76, M1 to M6 (M7 to M9 held) | sign-off `frozen`, `make eco1-record` |
+| Setup at SS, hold at FF, both modes | +38.3 ps, +5.6 ps | +29.1 ps, +7.1 ps | +39.3 ps, +5.5 ps | sign-off `slack` |
+| Full-load standard cells at TT, idle against full load | 23.693 mW, 2.74% | 28.134 mW, 2.56% | 34.007 mW, 1.96% | `make check-idle-power` |
+| Scan | 9 chains, 7,930 flops, SCAN PASS | the same | 9 chains, 11,280 flops | `make check-scan` |
+| STIL read-back, pattern test | 7,930 cells; 256 patterns, 0 mismatches | the same | 11,280 cells; 256 patterns, 0 mismatches | `make release-eco1` |
+| `ID`, `clipped` | 0xDF14; bench `+test=range +clipped` | 0xDF14 | 0xDF16, wrapper test 0xDF16 | sign-off `bench`, `make check-handoff-wrapper` |
+
 The RTL was frozen at commit 34c8cd7 with `NUM_REGIONS` = 4, and the outline
 with it (`doc/spec.rst`, section RTL freeze); the derivative sets 6 through
 the define that only `design_dfe6.json` gives, and its outline was frozen
@@ -105,7 +120,17 @@ the hand-off views and their checks in `doc/integration.rst`.
 
 ## Closed and open
 
-Closed in release 1.6: the four-copy trial top of each macro with fill in
+Closed in release 1.7: revision 1 of all three macros, made on the
+released layouts by spare cells and metal alone with the change's nets
+found in each netlist by simulation, routed with every other net held and
+spliced back, signed off with a `[frozen]` table, handed off and checked
+in the four-copy trial; its patch of the RTL, model and testbench with the
+`clipped` tests and two checks for earlier mutant survivors; the own
+checks on each revision's layout; and design review cases E1 to E5
+(`runs/revision1.rst`, `runs/revision1_bench.rst`). The lvs runs behind the
+'tool:' item below were repeated with no sign-off run of the copy's GDS in
+the build folder, and still passed (`runs/phy_trial.rst`). Closed in
+release 1.6: the four-copy trial top of each macro with fill in
 its route stage, streamed to GDS with the delivered GDS of the copy, and
 passing sign-off's placement, macros, grid, routing, drc and lvs (antenna
 N/A), with the copy's own drc and lvs taken from its macro's earlier run
@@ -182,7 +207,17 @@ Open, and stated where they apply:
   description of their own (`design_dfe6_views.json`, top `dfe6`, no
   bench); every other check of sign-off judges the derivative under its
   build name `dfe`.
-- The testbench's own misses are listed in `tb/README.rst`.
+- The testbench's own misses are listed in `tb/README.rst`, and those of
+  revision 1's bench in `runs/revision1_bench.rst` (`clipped` is checked
+  only while the core is quiet, and not where a bubble leaves the group of
+  a clear open).
+- Revision 1 routes each touched net again whole, clock leaves included,
+  since joining a new sink by a branch from an old sink left router
+  markers. In `dfe6` six clock leaves and four scan nets of the chain links
+  reached M6, which they lose, and the worst hold at FF fell from +6.73 to
+  +5.52 ps on a lane whose leaf was routed again. One spare AO221 of `dfe`
+  (`spare_ring_0_6`) is left free because its pins could not all be
+  reached past the held wiring (`eco/spares_avoid.tsv`).
 - At a clock 5% faster than either grade of `dfe` the LMS accumulators,
   region sums and SRAM addresses fail by up to 19.1 ps (1.0625 GHz) and
   17.0 ps (1.2 GHz) in the timing records, with no SLVT cell yet in use.
