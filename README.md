@@ -258,7 +258,8 @@ the equivalence check of the placed netlist against the RTL, the early
 sign-off on the placed layout, and the floorplan and slice rules with their
 bad cases; then it synthesizes and places the 1.2 GHz grade and runs its
 early sign-off, and does the same for the six-region derivative with its
-floorplan and slice rules. After the bad floorplan cases it writes the scan
+floorplan and slice rules, and it runs the early sign-off of each revision
+1 level on its patched RTL's synthesized netlist. After the bad floorplan cases it writes the scan
 description of the placed `dfe` layout, reads it back through the placed
 netlist and runs the pattern test there with 128 patterns and its bad case
 (`make check-patterns-placed`). `make signoff` builds the layout to GDS from a clean checkout,
@@ -296,7 +297,9 @@ cores of a sign-off run so that configurations can run side by side.
 
 Revision 1 (specification, section Revision 1) is built in `eco1/` of each
 build folder from revision 0's final database. `make eco1` makes its layout,
-`make signoff-eco1` signs it off, keeps its report and runs the own checks,
+`make signoff-eco1` signs it off, keeps its report and runs the own checks
+(`make signoff` runs it after revision 0's sign-off), `make eco1-record`
+compares its wiring with revision 0's and draws the changed nets,
 and `make release-eco1` does what `make release` does on revision 1's own
 files: its final layout, the patched copy's RTL, model, testbench and
 wrapper, and its kept report (for `dfe6`, the drc and lvs of its delivered
