@@ -1,36 +1,25 @@
-Release 1.6
+Release 1.7
 ===========
 
-Release 1.6 puts the four-copy PHY trial top of each of the three macros
-through sign-off's layout and deck checks, and leaves the macros of release
-1.5 as they were: the 1.0625 GHz grade of ``dfe`` (core clock 941 ps,
-layout 18), its 1.2 GHz grade ``dfe_1200`` (833 ps, layout 1200-9) and the
-six-region derivative ``dfe6`` (941 ps, layout dfe6-13). The trial's route
-stage now places fill before it writes its database, the routed top is
-streamed to GDS with the kit's cells and the delivered GDS of the copy, and
-``make phy-signoff`` runs sign-off's placement, macros, grid, routing,
-antenna, drc and lvs on it. All pass for each macro, antenna with N/A, and
-the verdict is SIGNOFF PARTIAL by design: the trial top is the PHY's, not a
-level of this design, and is checked by these checks, not signed off
-(``runs/phy_trial.rst``, section Sign-off's layout and deck checks). RTL,
-bench, constraints, outlines, pins, layouts and every delivered view are
-those of release 1.5, and so is every signed-off figure. The
-specification's scan section now says what the random patterns check and
-claims no stuck-at coverage. Release 1.5 stays buildable from commit
-7712e44, with the layouts of commit 6968651.
+Release 1.7 adds revision 1 of the three macros, the 1.0625 GHz grade of
+``dfe`` (core clock 941 ps), its 1.2 GHz grade ``dfe_1200`` (833 ps) and the
+six-region derivative ``dfe6`` (941 ps). Revision 1 adds the sticky bit
+``CORE_STATUS.clipped`` and the revision number in ``ID`` bits 7:4, so
+``ID`` reads 0xDF14 for ``dfe`` and 0xDF16 for ``dfe6`` (Plasencia-DFE
+interface, section Revisions). It is made on the released layouts 18,
+1200-9 and dfe6-13 with spare cells and metal alone: 28, 27 and 28 spare
+cells, no cell added, removed, resized or moved but the seven used spare
+flops, which take their registers' names (``runs/revision1.rst``).
+Revision 0 is release 1.6 as built. Its RTL, bench, constraints, flow,
+outlines, pins and layouts are unchanged, its final DEFs equal release
+1.4's byte for byte, and revision 1's RTL, model and testbench are
+revision 0's with ``eco/revision1.patch`` applied to a copy in the build
+folder. Each revision 1 level (``dfe_eco1``, ``dfe_1200_eco1``,
+``dfe6_eco1``) has its own sign-off configuration with the same locked
+limits, a ``[frozen]`` table whose start is revision 0's final DEF, and
+the patched RTL's synthesis as the equivalence reference.
 
-All three were built from an empty ``build/`` in a fresh clone of commit
-7712e44, where ``make signoff``, ``make signoff GRADE=1200`` and ``make
-signoff MACRO=dfe6`` gave SIGNOFF PASS, passed every own check and built
-final DEFs equal byte for byte to those of release 1.4. In the clone pulled
-to 4f78f17, ``signoff run --release`` on ``signoff/dfe.toml``,
-``signoff/dfe_1200.toml`` and ``signoff/dfe6.toml`` gave SIGNOFF PASS with
-nothing open, and pulled to 3f66bea, ``make release`` passed for all three,
-with the STIL read-back, the pattern test, ``make signoff-delivered`` for
-``dfe6``, ``make phy-trial`` and the top's checks. Every delivered GDS, LEF, Liberty file,
-netlist and STIL file equals release 1.5's by its SHA-256.
-``runs/release.rst`` records the runs. Release 1.6 is built from commit
-3f66bea; the commits after it change documents and records only.
+@RELEASE_RUNS@
 
 Views
 -----

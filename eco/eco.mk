@@ -178,7 +178,9 @@ ECO_RELEASE = $(ECO_CHECKS) FLOW_DIR=$(ECO_FLOW) HANDOFF_WRAPPER_SOURCE=$(ECO_SR
 ECO_LEF = $(ECO_DIR)/handoff/$(HANDOFF_NAME).lef
 
 .PHONY: release-eco1 check-eco1-lef check-eco1-lef-case
+# Revision 0's LEF, which revision 1's is held to, is written first where the build has no views yet.
 release-eco1: eco1-src
+	@test -f $(HANDOFF_VIEW).lef || $(MAKE) --no-print-directory handoff
 	@$(call need,$(ECO_FINAL) $(ECO_FLOW)/edits.tsv $(ECO_SYNTH_NETLIST) $(HANDOFF_VIEW).lef \
 	  $(if $(HANDOFF_RENAMED),,$(ECO_DIR)/copy_signoff/report.json))
 	$(ECO_RELEASE) release; release=$$?; \
