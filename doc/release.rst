@@ -19,7 +19,34 @@ folder. Each revision 1 level (``dfe_eco1``, ``dfe_1200_eco1``,
 limits, a ``[frozen]`` table whose start is revision 0's final DEF, and
 the patched RTL's synthesis as the equivalence reference.
 
-@RELEASE_RUNS@
+All three were built from an empty ``build/`` in a fresh clone of commit
+aae270b, pulled to e512e42 before the revision 1 part: ``make signoff
+SIGNOFF_ARGS=--release``, ``make signoff SIGNOFF_ARGS=--release
+GRADE=1200`` and ``make signoff SIGNOFF_ARGS=--release MACRO=dfe6`` each
+gave SIGNOFF PASS with nothing open for both revisions, so the whole runs
+of all six levels held the release bars, and every own check of both
+revisions passed. Revision 0's final DEFs equal release 1.4's byte for
+byte. ``make release-eco1`` then passed for all three: revision 1's views
+written and read back, the STIL read-back and the pattern test on the
+delivered netlist against the patched RTL, for ``dfe6`` the wrapper test
+with 0xDF16 and drc and lvs of the renamed views, the four-copy trial and
+the top's checks, and revision 1's LEF equal to revision 0's pin by pin.
+``runs/release.rst`` records the runs and ``runs/revision1.rst`` the
+change. Release 1.7 is built from commit e512e42; the commits after it
+change documents, records and the order of ``make release-eco1``'s first
+steps only.
+
+Revision 1
+----------
+
+Revision 1's views stand in ``eco1/handoff/`` of each build folder under
+the same names as revision 0's, with the spare report listing the used
+spares. Its LEF equals revision 0's pin by pin, outline and obstructions
+included: no pin or obstruction changed, and the writer puts the supply
+pins first and another comment line. Its GDS, netlist, Liberty, SPEF,
+STIL, spare report and power reports are its own. A top that takes
+revision 1 needs no change of placement, pins or supply; a test program
+takes revision 1's STIL file, since seven chains are one flop longer.
 
 Views
 -----
@@ -86,8 +113,10 @@ section Six-region derivative).
 Figures
 -------
 
-The layouts are those of release 1.4, so its figures stand, and the
-release 1.6 runs gave them again. Figures of release 1.3 are in brackets.
+Revision 0's layouts are those of release 1.4, so its figures stand, and
+the release 1.7 runs gave them again. Figures of release 1.3 are in
+brackets. Revision 1's figures are in the README's table of revision 1 and
+in ``runs/revision1.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +258,17 @@ stated where they apply:
   sign-off judges the design under its build name ``dfe`` (Releases:
   reproduced sign-off and release bars, section Delivered views of dfe6
   through DRC and LVS).
+- Revision 1 routes each touched net again whole, clock leaves included,
+  since a branch from an old sink left router markers. In ``dfe6`` six
+  clock leaves and four scan nets of the chain links reached M6 and lose
+  it, and the worst hold at FF fell from +6.73 to +5.52 ps on a lane whose
+  leaf was routed again; in the ``dfe`` trial the hold at ``scan_in`` fell
+  from +5.8 to +4.5 ps. One AO221 spare of ``dfe`` is left free because
+  the router could not reach all its pins past the held wiring
+  (``runs/revision1.rst``).
+- Revision 1's bench checks ``clipped`` only while the core is quiet and
+  not where a bubble leaves the group of a clear open
+  (``runs/revision1_bench.rst``).
 - The testbench's own misses are listed in ``tb/README.rst``. The bench is
   locked for this release, and sign-off's mutants, which run the bench
   alone, keep survivors in the new gate logic: the write group's reset
