@@ -262,8 +262,8 @@ stated where they apply:
   since a branch from an old sink left router markers. In ``dfe6`` six
   clock leaves and four scan nets of the chain links reached M6 and lose
   it, and the worst hold at FF fell from +6.73 to +5.52 ps on a lane whose
-  leaf was routed again; in the ``dfe`` trial the hold at ``scan_in`` fell
-  from +5.8 to +4.5 ps. One AO221 spare of ``dfe`` is left free because
+  leaf was routed again; in the trials the hold at ``scan_in`` fell from
+  +5.8 to +4.5 ps (``dfe``), +8.9 to +8.1 ps and +3.9 to +2.7 ps (``dfe6``). One AO221 spare of ``dfe`` is left free because
   the router could not reach all its pins past the held wiring
   (``runs/revision1.rst``).
 - Revision 1's bench checks ``clipped`` only while the core is quiet and

@@ -1,6 +1,125 @@
 Releases: reproduced sign-off and release bars
 ==============================================
 
+Release 1.7
+-----------
+
+Release 1.7 adds revision 1 of the three macros (``revision1.rst``). We
+cloned commit aae270b into a fresh folder, with ``build/`` an empty link to
+a cache folder, and ran ``make signoff`` for the three configurations side
+by side with ``SIGNOFF_JOBS=4``, ``TOOL_THREADS=4`` and
+``SIGNOFF_ARGS=--release``, so that each whole run of both revisions was
+held to the release bars. While revision 0 was signed off, the clone was
+pulled to e512e42, which adds the sign-off record rows of the revision 1
+levels, the records and the targets of revision 1's release; ``make
+signoff`` reads each revision 1 level's files when it reaches it, and the
+commits change nothing that revision 0's part had read. Revision 0's final
+DEFs came out equal byte for byte to release 1.4's (MD5 ``07bc9a92...``,
+``fdc942c2...``, ``f7ceeb08...``), and revision 1's equal to those that the
+working tree built (``ad5f7dd4...`` for ``dfe``, ``769dd3d0...`` for
+``dfe_1200``). ``make release-eco1`` ran at e512e42, after ``make handoff``
+had written revision 0's views, against whose LEF revision 1's is held;
+4af75c5 makes ``make release-eco1`` do that itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - ``dfe``
+     - ``dfe_1200``
+     - ``dfe6``
+   * - ``make signoff SIGNOFF_ARGS=--release`` (revision 0's layout,
+       sign-off and own checks, then revision 1's layout, sign-off and own
+       checks)
+     - 3,421 s; revision 0 SIGNOFF PASS (29 passed), revision 1 SIGNOFF
+       PASS (30 passed, the record check among them), nothing open, every
+       own check of both passed
+     - 3,438 s, the same
+     - 4,792 s, the same
+   * - revision 1's stage within it (edit, scratch route, splice, final)
+     - 17 s, 0 router markers
+     - 20 s, 0 markers
+     - 25 s, 0 markers
+   * - ``make release-eco1`` (revision 1's views, read-backs, idle power,
+       STIL read-back, pattern test, ``phy-trial``, ``phy-signoff``, LEF
+       check and its case)
+     - 1,817 s; every view read back, idle 2.7%, 28 spares used and 368
+       free; 7,930 cells read back, 256 patterns passed (7,210 positions)
+       and the case refused; trial 16 s; copy's report held to the GDS;
+       placement, grid, macros, routing, lvs and drc passed, antenna N/A,
+       SIGNOFF PARTIAL (``phy-signoff`` 1,453 s); LEF equal pin by pin,
+       the moved-pin case refused
+     - 1,813 s, the same with 27 spares used and 369 free (``phy-signoff``
+       1,446 s)
+     - 2,928 s; every view read back under the name ``dfe6``, idle 2.0%, 28
+       spares used and 464 free; 11,280 cells, 256 patterns passed (10,200
+       positions); wrapper test ``dfe6 ID df16``, 4 passed; drc 3 of 3 and
+       lvs 7 of 7 on the delivered views; trial 19 s; top's checks passed
+       (``phy-signoff`` 1,769 s); LEF equal pin by pin, the case refused
+   * - case targets
+     - ``make -k check-cases eco1-bench-case check-floorplan-cases``: 297 s,
+       22 cases refused for their rule, ``eco1_bench_case`` (``clipped``
+       cleared by any write) among them
+     - not run (the cases do not depend on the grade)
+     - not run
+   * - ``.ci/run`` on 3542464 in a clean clone with an empty HOME
+     - 1,013 s, 19 steps passed, ``eco1-bench`` and the three revision 1
+       early sign-offs among them
+     -
+     -
+
+Sign-off figures of the release runs, revision 0 / revision 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dfe``
+     - ``dfe_1200``
+     - ``dfe6``
+   * - Setup at SS, ps
+     - +38.45 / +38.28
+     - +29.14 / +29.14
+     - +38.74 / +39.25
+   * - Hold at FF, ps
+     - +5.62 / +5.56
+     - +6.99 / +7.05
+     - +6.73 / +5.52
+   * - Workload power, mW (estimate)
+     - 26.83 / 26.84
+     - 28.93 / 28.94
+     - 39.49 / 39.50
+   * - Idle against full load
+     - 2.73% / 2.74%
+     - 2.56% / 2.56%
+     - 1.95% / 1.96%
+   * - ``frozen``: cells added, removed, resized, moved; nets rerouted
+     - - / 7, 7, 0, 0; 78
+     - - / 7, 7, 0, 0; 77
+     - - / 7, 7, 0, 0; 76
+
+Lines of the revision 1 run of ``dfe``::
+
+    PASS  frozen       16 of 16 items passed
+            note: placement: frozen.except allows 7 changes
+            note: clock_tree: frozen.except allows 14 changes
+    PASS  equiv        6 of 6 items passed
+            note: compared only with scan_en = 0
+    SIGNOFF PASS dfe_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The trial tops on revision 1's views gave the same drop as revision 0's
+(VDD and VSS 0.420% and 0.581% for ``dfe``, 0.517% and 0.677% for
+``dfe_1200``, 0.623% and 0.749% for ``dfe6``) and the same classes but for
+hold at the scan inputs, whose first flops sit on clock leaves that
+revision 1 routed again. The worst hold of each trial, at ``scan_in`` into
+copy 0 in func, went from +5.8 to +4.5 ps (``dfe``), +8.9 to +8.1 ps
+(``dfe_1200``) and +3.9 to +2.7 ps (``dfe6``), still met.
+
+Not run in release 1.7: the case targets of ``dfe_1200`` and ``dfe6``, the
+handoff and trial case targets, and ``make release`` of revision 0, whose
+views the release does not change (``make handoff`` wrote them only as the
+reference of the LEF check).
+
 Release 1.6
 -----------
 
