@@ -215,7 +215,9 @@ Open, and stated where they apply:
   since joining a new sink by a branch from an old sink left router
   markers. In `dfe6` six clock leaves and four scan nets of the chain links
   reached M6, which they lose, and the worst hold at FF fell from +6.73 to
-  +5.52 ps on a lane whose leaf was routed again. One spare AO221 of `dfe`
+  +5.52 ps on a lane whose leaf was routed again; in the four-copy trials
+  on revision 1's views the hold at `scan_in` fell from +5.8 to +4.5 ps
+  (`dfe`), +8.9 to +8.1 ps and +3.9 to +2.7 ps (`dfe6`). One spare AO221 of `dfe`
   (`spare_ring_0_6`) is left free because its pins could not all be
   reached past the held wiring (`eco/spares_avoid.tsv`).
 - At a clock 5% faster than either grade of `dfe` the LMS accumulators,
