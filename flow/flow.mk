@@ -10,8 +10,8 @@ FLOW_SCAN_STITCH ?= flow/scan_stitch.tcl
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
-# The six-region derivative changes a few settings in a file of its own.
-FLOW_DERIVATIVE_SETTINGS ?= $(if $(filter dfe6,$(DESIGN_NAME)),flow/settings_dfe6.tcl)
+# Each derivative changes a few settings in a file of its own.
+FLOW_DERIVATIVE_SETTINGS ?= $(if $(filter dfe6 dfe_c,$(DESIGN_NAME)),flow/settings_$(DESIGN_NAME).tcl)
 FLOW_SETTINGS := flow/settings.tcl $(FLOW_DERIVATIVE_SETTINGS)
 export FLOW_HOME FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_SCAN_INSERT FLOW_SCAN_STITCH PLATFORM_DIR TOOL_THREADS \
   FLOW_DERIVATIVE_SETTINGS
@@ -98,6 +98,20 @@ check-floorplan-cases:
 	  echo "slices_moved.tsv: accepted, but a register is 3 um from its slot"; exit 1; \
 	else echo "slices_moved.tsv: refused: $$(tail -1 $(FLOW_DIR)/logs/slices_moved.log)"; fi
 
+# The slice script must refuse a slot in the ring node patch: a patch 24 um tall over columns centred in
+# the band, placed from the grid stage's database in a folder of its own.
+SLICES_CASE_DIR = $(FLOW_DIR)/cases/slices_in_patch
+.PHONY: check-slices-patch-case
+check-slices-patch-case: $(FLOW_DIR)/2_pdn.odb
+	@rm -rf $(SLICES_CASE_DIR); mkdir -p $(SLICES_CASE_DIR)
+	ln -s $(abspath $(FLOW_DIR)/2_pdn.odb) $(SLICES_CASE_DIR)/2_pdn.odb
+	@if FLOW_DIR=$(SLICES_CASE_DIR) FLOW_DERIVATIVE_SETTINGS="$(FLOW_DERIVATIVE_SETTINGS) tests/cases/slices_in_patch.tcl" \
+	     $(PNR_RUN) flow/place.tcl > $(SLICES_CASE_DIR)/place.log 2>&1; then \
+	  echo "slices_in_patch: placed, but its columns run into the ring node patch"; exit 1; \
+	elif ! grep -q "lies in the ring node patch" $(SLICES_CASE_DIR)/place.log; then \
+	  echo "slices_in_patch: refused, but not for the patch"; tail -5 $(SLICES_CASE_DIR)/place.log; exit 1; \
+	else echo "slices_in_patch: refused: $$(grep -m1 'lies in the ring node patch' $(SLICES_CASE_DIR)/place.log)"; fi
+
 # The derivative's placed layout with the south middle SRAM turned back to face west, away from its tile,
 # must be refused for its orientation.
 .PHONY: check-floorplan-middle-case
@@ -113,8 +127,8 @@ check-floorplan-middle-case: $(FLOW_DIR)/3_place.def
 	else echo "floorplan_middle_flip: refused: $$(grep -m1 '^orientation:' $(FLOW_DIR)/logs/floorplan_middle_flip.log)"; fi
 
 # The floorplan pictures in doc/floorplan.rst are drawn from the placed DEF by this rule, that of the
-# six-region derivative as doc/floorplan_dfe6.png.
-PICTURE_SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(filter dfe6,$(DESIGN_NAME)),_dfe6)
+# six-region derivative as doc/floorplan_dfe6.png and that of the compact one as doc/floorplan_dfe_c.png.
+PICTURE_SUFFIX := $(if $(GRADE),_$(GRADE))$(if $(filter dfe6 dfe_c,$(DESIGN_NAME)),_$(DESIGN_NAME))
 flow-picture: $(FLOW_DIR)/3_place.def scripts/layout_picture.py
 	@mkdir -p $(BUILD)/pictures
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(FLOW_DIR)/3_place.def --out doc/floorplan$(PICTURE_SUFFIX).png \

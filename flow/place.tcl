@@ -8,27 +8,39 @@ read_constraints
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# SLICES
-source $root_dir/flow/slices.tcl
-
 # MIDDLE BAND
 # The ring node and the tracker are held in a patch at the top of the lane
 # band, next to the ring pins. The placer keeps other cells out of a region
-# that holds cells, so the patch is sized for these two units alone.
+# that holds cells, so the patch is sized for these two units alone. Its box
+# is found before the slices, which must keep out of it.
+set block [ord::get_db_block]
 set members {}
 set member_area 0
 foreach inst [$block getInsts] {
-  if {[regexp {^u_(ring|rls)\.} [plain_name $inst]] && [$inst getPlacementStatus] ni {LOCKED FIRM FIXED}} {
+  if {[regexp {^u_(ring|rls)\.} [string map {\\ {}} [$inst getName]]] && [$inst getPlacementStatus] ni {LOCKED FIRM FIXED}} {
     lappend members $inst
     set member_area [expr {$member_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
   }
 }
 set patch_height [dbu $ring_patch_height]
 set patch_width [expr {round($member_area / $ring_patch_density / $patch_height)}]
+set sram_height 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set sram_height [[$inst getMaster] getHeight]
+  }
+}
+set patch_mid_x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set patch_ury [expr {[[$block getCoreArea] yMax] - $sram_height - [dbu $macro_halo]}]
+set patch_box [list [expr {$patch_mid_x - $patch_width / 2}] [expr {$patch_ury - $patch_height}] \
+  [expr {$patch_mid_x + $patch_width / 2}] $patch_ury]
+
+# SLICES
+source $root_dir/flow/slices.tcl
+
 set middle [odb::dbRegion_create $block middle_band]
 $middle setRegionType INCLUSIVE
-odb::dbBox_create $middle [expr {$die_mid_x - $patch_width / 2}] [expr {$band_ury - $patch_height}] \
-  [expr {$die_mid_x + $patch_width / 2}] $band_ury
+odb::dbBox_create $middle {*}$patch_box
 set middle_group [odb::dbGroup_create $middle middle_band]
 foreach inst $members {
   $middle_group addInst $inst

@@ -92,6 +92,7 @@ set clock_layers M4-M7
 set place_density 0.62
 set slice_tolerance 2.0
 set slice_row_pitch 1
+set slice_centre band                  ;# or below_patch, see flow/slices.tcl
 set slice_margin_x 12.0               ;# input and output stages at the west and east ends
 set centre_cluster_width 6.0
 set ring_patch_height 12.0            ;# ring node and tracker, at the top of the lane band
@@ -423,9 +424,8 @@ if {$hooks_file ne ""} {
 }
 
 # DERIVATIVE
-# The six-region derivative takes every setting above but for the few that
-# the file named by the build changes.
-set derivative_settings [setting_from_env FLOW_DERIVATIVE_SETTINGS ""]
-if {$derivative_settings ne ""} {
-  source $derivative_settings
+# A derivative takes every setting above but for the few that the files
+# named by the build change.
+foreach derivative_file [setting_from_env FLOW_DERIVATIVE_SETTINGS ""] {
+  source $derivative_file
 }

@@ -248,6 +248,42 @@ proc bit_order {a b} {
   return 0
 }
 
+# KEEP-OUTS
+# No slot may lie in the ring node's patch or in a macro's halo. The columns
+# are centred in the band, or in the part of it below the patch where a
+# derivative's band is too low for both (slice_centre).
+set keepouts {}
+if {[info exists patch_box]} {
+  lappend keepouts "the ring node patch" $patch_box
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [dbu $macro_halo]
+    lappend keepouts "the halo of [plain_name $inst]" [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set column_mid_y $band_mid_y
+if {$slice_centre eq "below_patch"} {
+  if {![info exists patch_box]} {
+    error "slice_centre below_patch, but no patch has been placed"
+  }
+  set column_mid_y [expr {[$core yMin] + $row_step * round(double(($band_lly + [lindex $patch_box 1]) / 2 - [$core yMin]) / $row_step)}]
+} elseif {$slice_centre ne "band"} {
+  error "slice_centre is band or below_patch, not $slice_centre"
+}
+
+proc slot_keepout {x y width} {
+  foreach {name box} $::keepouts {
+    lassign $box llx lly urx ury
+    if {$x < $urx && $llx < $x + $width && $y < $ury && $lly < $y + $::row_step} {
+      return $name
+    }
+  }
+  return ""
+}
+
 set lane_count [dict size $lane_registers]
 set band_llx [expr {[$core xMin] + [dbu $slice_margin_x]}]
 set lane_width [expr {([$core xMax] - [dbu $slice_margin_x] - $band_llx) / $lane_count}]
@@ -293,7 +329,7 @@ foreach lane [lsort -integer [dict keys $lane_registers]] {
       set width [expr {max($width, [[[lindex $register 2] getMaster] getWidth])}]
     }
     set height [expr {[llength $stack] * $slice_row_pitch * $row_step}]
-    set y0 [expr {$band_mid_y - $row_step * round(double($height / 2) / $row_step)}]
+    set y0 [expr {$column_mid_y - $row_step * round(double($height / 2) / $row_step)}]
     set x0 [snap_site [expr {$band_llx + $lane * $lane_width + ($column + 0.5) * $lane_width / $column_count - $width / 2}]]
     set free 0
     for {set step 0} {$step < $lane_width / $site_width && !$free} {incr step} {
@@ -318,6 +354,10 @@ foreach lane [lsort -integer [dict keys $lane_registers]] {
     foreach register $stack {
       lassign $register group indices inst
       set y [expr {$y0 + $bit * $slice_row_pitch * $row_step}]
+      set keepout [slot_keepout $x $y $width]
+      if {$keepout ne ""} {
+        error [format "slot of %s at (%.3f, %.3f) um lies in %s" [plain_name $inst] [um $x] [um $y] $keepout]
+      }
       place_fixed $inst $x $y
       puts $slot_file [format "%s\t%d\t%s\t%s\t%.3f\t%.3f" [plain_name $inst] $lane $group \
         [join $indices ,] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
