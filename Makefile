@@ -16,16 +16,38 @@ SIGNOFF_ARGS ?=
 # the design description reaches every stage and the constraints as CORE_PERIOD_PS.
 MACRO ?= dfe
 GRADE ?=
+
+# The compact derivative dfe_c carries revision 1's function: every stage reads the design description of
+# the patched copy that revision 1 of dfe makes (eco/eco.mk), the one that signoff/dfe_eco1.toml names. The
+# copy exists only after that rule has run, so it is made here, before anything reads the description, by
+# a make of its own with none of this call's arguments.
+DFE_C_DESIGN := build/eco1/design.json
+ifeq ($(MACRO),dfe_c)
+DFE_C_COPY := $(shell mkdir -p build && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL flock build/.eco1_src.lock \
+  $(MAKE) --no-print-directory -s eco1-src MACRO=dfe GRADE= >&2 && test -f $(DFE_C_DESIGN) && echo made)
+ifneq ($(DFE_C_COPY),made)
+$(error the patched copy's design description $(DFE_C_DESIGN) could not be made)
+endif
+endif
 ifeq ($(MACRO),dfe)
 DESIGN_NAME := dfe$(if $(GRADE),_$(GRADE))
 DESIGN_JSON := $(if $(GRADE),design_$(GRADE).json,design.json)
 else ifeq ($(MACRO):$(GRADE),dfe6:)
 DESIGN_NAME := dfe6
 DESIGN_JSON := design_dfe6.json
+else ifeq ($(MACRO):$(GRADE),dfe_c:)
+DESIGN_NAME := dfe_c
+DESIGN_JSON := $(DFE_C_DESIGN)
 else
-$(error no configuration MACRO=$(MACRO) GRADE=$(GRADE): the configurations are dfe, dfe with GRADE=1200, and dfe6)
+$(error no configuration MACRO=$(MACRO) GRADE=$(GRADE): the configurations are dfe, dfe with GRADE=1200, dfe6 and dfe_c)
 endif
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+# dfe_c's own checks and hand-off take the patched copy's testbench, RTL and wrapper description.
+ifeq ($(DESIGN_NAME),dfe_c)
+BENCH_TB_DIR := build/eco1/src/tb
+PHY_COPY_RTL_DIR := build/eco1/src/rtl
+SIGNOFF_DELIVERED_DESIGN := build/eco1/design_dfe_c_views.json
+endif
 BUILD := build$(if $(filter-out dfe,$(DESIGN_NAME)),/$(DESIGN_NAME))
 CORE_PERIOD_PS := $(shell $(PYTHON) -c 'import json; print(round(1000 * json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"]))')
 ifeq ($(CORE_PERIOD_PS),)
@@ -75,11 +97,13 @@ check-floorplan: $(BUILD)/flow/3_place.def
 	  --netlist $(SYNTH_NETLIST) --frozen-outline
 
 # The whole sign-off, then the own checks that it does not make; both run whatever the first gives. Then
-# the same for revision 1, the metal-only change made on revision 0's final layout (eco/eco.mk).
+# the same for revision 1, the metal-only change made on revision 0's final layout (eco/eco.mk). dfe_c has
+# revision 1 in its RTL and no metal-only stage.
+SIGNOFF_REVISION1 := $(if $(filter dfe_c,$(DESIGN_NAME)),,signoff-eco1)
 signoff: final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)); verdict=$$?; $(MAKE) signoff-keep; \
 	  $(MAKE) -k checks; checks=$$?; \
-	  $(MAKE) signoff-eco1; revision1=$$?; exit $$((verdict || checks || revision1))
+	  $(if $(SIGNOFF_REVISION1),$(MAKE) $(SIGNOFF_REVISION1),true); revision1=$$?; exit $$((verdict || checks || revision1))
 
 # The run's report is kept apart, since any later --only run of the macro empties its sign-off folder.
 # The trial top's checks read the copy's drc and lvs from it.
@@ -94,13 +118,15 @@ signoff-keep:
 # through placement, equivalence, early sign-off, the floorplan rules and their bad cases, and the slices;
 # then the placement and early sign-off of the 1.2 GHz grade, and those of the six-region derivative with
 # its floorplan rules; then the early sign-off of each revision 1 level on its patched RTL's synthesized
-# netlist.
+# netlist; then dfe_c placed, judged early, proved equal to the patched RTL, held to its floorplan rules,
+# and its two cases.
 ci: signoff-bench eco1-bench place equiv signoff-early check-floorplan check-floorplan-cases check-slices check-patterns-placed
 	$(MAKE) place signoff-early GRADE=1200
 	$(MAKE) place signoff-early check-floorplan check-floorplan-middle-case check-slices MACRO=dfe6
 	$(MAKE) signoff-early-eco1
 	$(MAKE) signoff-early-eco1 GRADE=1200
 	$(MAKE) signoff-early-eco1 MACRO=dfe6
+	$(MAKE) place signoff-early equiv check-floorplan check-slices check-slices-patch-case check-compact-revision0-case MACRO=dfe_c
 
 # HAND-OFF PACKAGE
 # The views of the flow's handoff rule, named HANDOFF_NAME, with the slice script and its slots, the idle and
@@ -120,3 +146,22 @@ release: handoff check-idle-power check-spares
 	$(if $(HANDOFF_RENAMED),$(MAKE) --no-print-directory signoff-delivered)
 	$(MAKE) --no-print-directory phy-trial phy-signoff
 	ls -l $(HANDOFF_DIR)
+
+# COMPACT DERIVATIVE
+# The description of dfe_c's views, whose top is its wrapper, with the files of the patched copy.
+build/eco1/design_dfe_c_views.json: $(DFE_C_DESIGN)
+	$(PYTHON) scripts/eco_design.py --views --design build/eco1/src/design_dfe_c_views.json --copy build/eco1/src --out $@
+
+# A dfe_c built from revision 0's RTL must be refused: revision 0's placed netlist is not equal to the
+# patched RTL that dfe_c is built from (no clip registers, ID 0xDF04).
+COMPACT_CASE_DIR = $(BUILD)/cases
+.PHONY: check-compact-revision0-case
+check-compact-revision0-case: $(SYNTH_NETLIST)
+	@$(call need,build/flow/3_place.v)
+	@mkdir -p $(COMPACT_CASE_DIR)
+	@if $(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/flow/3_place.v EQUIV_DIR=$(COMPACT_CASE_DIR)/equiv_revision0 \
+	     > $(COMPACT_CASE_DIR)/equiv_revision0.log 2>&1; then \
+	  echo "compact_revision0: revision 0's netlist passed as dfe_c"; exit 1; \
+	elif ! grep -q "$(EQUIV_DIFFERENCE)" $(COMPACT_CASE_DIR)/equiv_revision0.log; then \
+	  echo "compact_revision0: refused, but not as unequal"; tail -5 $(COMPACT_CASE_DIR)/equiv_revision0.log; exit 1; \
+	else echo "compact_revision0: refused: $$(grep -m1 "$(EQUIV_DIFFERENCE)" $(COMPACT_CASE_DIR)/equiv_revision0.log)"; fi

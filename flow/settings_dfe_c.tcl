@@ -1,0 +1,33 @@
+# FLOORPLAN
+# Outline of the compact derivative: 85% of the die of dfe (15,734.7 um2) at
+# 1.5:1, rounded as the freeze rule rounds (doc/floorplan.rst). The die is
+# 141.696 x 94.500 um, 13,390.3 um2. The utilization is that of the patched
+# copy's synthesized netlist on this core, reported and not a rule.
+set frozen_core_size {137.376 90.180}
+set frozen_cell_area 6323.6
+set frozen_sram_area 1444.6
+set core_utilization 0.627
+
+# PLACEMENT
+# The band between the SRAM rows is 44.8 um against 52.9 um in dfe. The
+# columns are centred below the ring node patch, so that the partial-sum
+# column keeps 7 um of rows above and below it (doc/floorplan.rst).
+set slice_centre below_patch
+
+# At the first global route the columns on every row left 9 gcell edges
+# over capacity, horizontal and beside the sample and partial-sum columns
+# (runs/compact.rst). The registers go on every other row, as in dfe6, and a
+# stack of more than 37 is split in two side by side: columns of 34, 30 and
+# 37 registers, 18.4, 16.2 and 20.0 um tall.
+set slice_row_pitch 2
+set slice_column_limit 37
+
+# The movable cells fill 66.2% of the free core at placement, against 53.7%
+# in dfe. The density keeps dfe's headroom over that fill (0.62 / 0.537).
+set place_density 0.76
+
+# REPAIR
+# The routed layout is expected near 73%, so repair stops adding cells at
+# 80% of the core, and hold repair may add up to 5% of the instances
+# (about 2,500 buffers, against 1,330 in dfe).
+lappend hold_repair_args -max_buffer_percent 5 -max_utilization 80
