@@ -47,6 +47,7 @@ ifeq ($(DESIGN_NAME),dfe_c)
 BENCH_TB_DIR := build/eco1/src/tb
 PHY_COPY_RTL_DIR := build/eco1/src/rtl
 SIGNOFF_DELIVERED_DESIGN := build/eco1/design_dfe_c_views.json
+HANDOFF_WRAPPER_SOURCE := build/eco1/src/phy
 endif
 BUILD := build$(if $(filter-out dfe,$(DESIGN_NAME)),/$(DESIGN_NAME))
 CORE_PERIOD_PS := $(shell $(PYTHON) -c 'import json; print(round(1000 * json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"]))')
@@ -118,15 +119,16 @@ signoff-keep:
 # through placement, equivalence, early sign-off, the floorplan rules and their bad cases, and the slices;
 # then the placement and early sign-off of the 1.2 GHz grade, and those of the six-region derivative with
 # its floorplan rules; then the early sign-off of each revision 1 level on its patched RTL's synthesized
-# netlist; then dfe_c placed, judged early, proved equal to the patched RTL, held to its floorplan rules,
-# and its two cases.
+# netlist; then dfe_c placed, judged early, proved equal to the patched RTL and to the patched copy's
+# synthesized netlist, held to its floorplan rules, and its two cases.
 ci: signoff-bench eco1-bench place equiv signoff-early check-floorplan check-floorplan-cases check-slices check-patterns-placed
 	$(MAKE) place signoff-early GRADE=1200
 	$(MAKE) place signoff-early check-floorplan check-floorplan-middle-case check-slices MACRO=dfe6
 	$(MAKE) signoff-early-eco1
 	$(MAKE) signoff-early-eco1 GRADE=1200
 	$(MAKE) signoff-early-eco1 MACRO=dfe6
-	$(MAKE) place signoff-early equiv check-floorplan check-slices check-slices-patch-case check-compact-revision0-case MACRO=dfe_c
+	$(MAKE) place signoff-early equiv check-compact-equiv check-floorplan check-slices check-slices-patch-case \
+	  check-compact-revision0-case MACRO=dfe_c
 
 # HAND-OFF PACKAGE
 # The views of the flow's handoff rule, named HANDOFF_NAME, with the slice script and its slots, the idle and
@@ -152,16 +154,33 @@ release: handoff check-idle-power check-spares
 build/eco1/design_dfe_c_views.json: $(DFE_C_DESIGN)
 	$(PYTHON) scripts/eco_design.py --views --design build/eco1/src/design_dfe_c_views.json --copy build/eco1/src --out $@
 
-# A dfe_c built from revision 0's RTL must be refused: revision 0's placed netlist is not equal to the
-# patched RTL that dfe_c is built from (no clip registers, ID 0xDF04).
+ifeq ($(DESIGN_NAME),dfe_c)
+signoff-delivered phy-signoff: build/eco1/design_dfe_c_views.json
+endif
+
+# EQUIVALENCE WITH THE PATCHED COPY
+# dfe_c's placed layout is held by sign-off's equivalence check to the patched copy's synthesized netlist,
+# the one that signoff/dfe_eco1.toml names, so that a dfe_c built from any other RTL is refused at landing.
+# The case is such a build: revision 0's placed layout held to the same netlist must fail, with the clip
+# registers unpartnered.
+COMPACT_COPY_NETLIST := build/eco1/synth/dfe.v
 COMPACT_CASE_DIR = $(BUILD)/cases
-.PHONY: check-compact-revision0-case
-check-compact-revision0-case: $(SYNTH_NETLIST)
-	@$(call need,build/flow/3_place.v)
+COMPACT_EQUIV = $(SIGNOFF) run $(SIGNOFF_CONFIG) --only equiv -D netlist=$(COMPACT_COPY_NETLIST) -v
+.PHONY: compact-copy-netlist check-compact-equiv check-compact-revision0-case
+compact-copy-netlist:
+	$(MAKE) --no-print-directory eco1-synth MACRO=dfe GRADE=
+
+check-compact-equiv: $(FLOW_DIR)/3_place.def compact-copy-netlist
+	@$(if $(filter dfe_c,$(DESIGN_NAME)),,echo "only MACRO=dfe_c is built from the patched copy"; exit 1)
+	$(COMPACT_EQUIV) --out $(COMPACT_CASE_DIR)/equiv_copy -D layout=$(FLOW_DIR)/3_place
+
+check-compact-revision0-case: compact-copy-netlist
+	@$(if $(filter dfe_c,$(DESIGN_NAME)),,echo "only MACRO=dfe_c is built from the patched copy"; exit 1)
+	@$(call need,build/flow/3_place.def)
 	@mkdir -p $(COMPACT_CASE_DIR)
-	@if $(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/flow/3_place.v EQUIV_DIR=$(COMPACT_CASE_DIR)/equiv_revision0 \
+	@if $(COMPACT_EQUIV) --out $(COMPACT_CASE_DIR)/equiv_revision0 -D layout=build/flow/3_place \
 	     > $(COMPACT_CASE_DIR)/equiv_revision0.log 2>&1; then \
-	  echo "compact_revision0: revision 0's netlist passed as dfe_c"; exit 1; \
-	elif ! grep -q "$(EQUIV_DIFFERENCE)" $(COMPACT_CASE_DIR)/equiv_revision0.log; then \
-	  echo "compact_revision0: refused, but not as unequal"; tail -5 $(COMPACT_CASE_DIR)/equiv_revision0.log; exit 1; \
-	else echo "compact_revision0: refused: $$(grep -m1 "$(EQUIV_DIFFERENCE)" $(COMPACT_CASE_DIR)/equiv_revision0.log)"; fi
+	  echo "compact_revision0: revision 0's layout passed as the patched copy"; exit 1; \
+	elif ! grep -q "clip_q" $(COMPACT_CASE_DIR)/equiv_revision0.log; then \
+	  echo "compact_revision0: refused, but not for the clip registers"; tail -5 $(COMPACT_CASE_DIR)/equiv_revision0.log; exit 1; \
+	else echo "compact_revision0: refused: $$(grep -m1 'fail registers' $(COMPACT_CASE_DIR)/equiv_revision0.log)"; fi

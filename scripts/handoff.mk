@@ -18,6 +18,8 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_NAME),.gds .lef .v $(foreach corner,$(HAND
 HANDOFF_WRAPPER_SOURCE ?= phy
 HANDOFF_WRAPPER = $(wildcard $(HANDOFF_WRAPPER_SOURCE)/$(HANDOFF_NAME).sv)
 HANDOFF_WRAPPER_TB = $(HANDOFF_WRAPPER_SOURCE)/$(HANDOFF_NAME)_tb.sv
+# The ID that the wrapper test wants, which the case of a wrapper with another region count must miss
+HANDOFF_WRAPPER_WANT = want $(shell sed -n "s/.*ID_WANTED = 16'h\([0-9A-Fa-f]*\);.*/\1/p" $(HANDOFF_WRAPPER_TB) | tr A-F a-f)
 
 # The model may differ from the layout by the larger of these. Setup and hold tables are rounded to
 # 0.01 ps and the load axis is interpolated between 2.88 and 23.04 fF, which took at most 0.7 ps on
@@ -147,7 +149,7 @@ SIGNOFF_DELIVERED_DIR ?= $(BUILD)/signoff_delivered
 SIGNOFF_DELIVERED_DESIGN ?= design_$(HANDOFF_NAME)_views.json
 .PHONY: signoff-delivered
 signoff-delivered:
-	@$(if $(HANDOFF_RENAMED),,echo "the views of $(HANDOFF_NAME) are the signed-off layout; only MACRO=dfe6 is renamed"; exit 1)
+	@$(if $(HANDOFF_RENAMED),,echo "the views of $(HANDOFF_NAME) are the signed-off layout; only the derivatives are renamed"; exit 1)
 	@$(call need,$(SIGNOFF_DELIVERED_DESIGN) $(HANDOFF_VIEW).gds $(HANDOFF_VIEW).def $(HANDOFF_VIEW).v)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only drc,lvs --out $(SIGNOFF_DELIVERED_DIR) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
 	  -D design=$(SIGNOFF_DELIVERED_DESIGN) -D layout=$(HANDOFF_VIEW) -D netlist=$(HANDOFF_VIEW).v
@@ -229,9 +231,9 @@ check-handoff-wrapper-case:
 	$(call handoff_refusal,handoff_wrapper_swapped,$(PYTHON_EXE) scripts/check_view_names.py --name $(HANDOFF_NAME) \
 	  --dir $(HANDOFF_CASES)/handoff_wrapper_swapped --wrapper,^wrapper: pin core_rst_n of dfe is driven by ring_rst_n)
 	@mkdir -p $(HANDOFF_CASES)/handoff_wrapper_regions
-	sed -f tests/cases/handoff_wrapper_regions.sed $(HANDOFF_VIEW).sv \
+	sed -f tests/cases/handoff_wrapper_regions$(if $(filter dfe_c,$(HANDOFF_NAME)),_dfe_c).sed $(HANDOFF_VIEW).sv \
 	  > $(HANDOFF_CASES)/handoff_wrapper_regions/$(HANDOFF_NAME).sv
 	@! cmp -s $(HANDOFF_VIEW).sv $(HANDOFF_CASES)/handoff_wrapper_regions/$(HANDOFF_NAME).sv \
 	  || { echo "the case changed nothing"; exit 1; }
 	$(call handoff_refusal,handoff_wrapper_regions,$(MAKE) --no-print-directory check-handoff-wrapper \
-	  HANDOFF_DIR=$(HANDOFF_CASES)/handoff_wrapper_regions HANDOFF_CHECK_DIR=$(HANDOFF_CASES)/handoff_wrapper_regions,want df06)
+	  HANDOFF_DIR=$(HANDOFF_CASES)/handoff_wrapper_regions HANDOFF_CHECK_DIR=$(HANDOFF_CASES)/handoff_wrapper_regions,$(HANDOFF_WRAPPER_WANT))

@@ -1,0 +1,1 @@
+s/\.NUM_REGIONS (4)/.NUM_REGIONS (6)/
