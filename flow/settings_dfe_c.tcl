@@ -17,10 +17,10 @@ set slice_centre below_patch
 # At the first global route the columns on every row left 9 gcell edges
 # over capacity, horizontal and beside the sample and partial-sum columns
 # (runs/compact.rst). The registers go on every other row, as in dfe6, and a
-# stack of more than 37 is split in two side by side: columns of 34, 30 and
-# 37 registers, 18.4, 16.2 and 20.0 um tall.
+# stack of more than 34 is split in two side by side: columns of 30, 34 and
+# 25 registers, 16.2, 18.4 and 13.5 um tall.
 set slice_row_pitch 2
-set slice_column_limit 37
+set slice_column_limit 34
 
 # The movable cells fill 66.2% of the free core at placement, against 53.7%
 # in dfe. The density keeps dfe's headroom over that fill (0.62 / 0.537).
