@@ -22,9 +22,9 @@ endef
 # one of those files, if every checksum matches it. The intermediate results must match the stamps too.
 define timing_provenance
 pairs=$$(cat $(TIMING_STAMPS) | sort -u); \
-stale=$$(echo "$$pairs" | grep ' $(BUILD)/' | sha256sum -c 2>/dev/null | grep -v ': OK$$' | cut -d: -f1 | xargs); \
-files=$$(echo "$$pairs" | grep -v ' $(BUILD)/' | awk '{print $$2}' | sort -u); \
-changed=$$(echo "$$pairs" | grep -v ' $(BUILD)/' | while read sum file; do \
+stale=$$(echo "$$pairs" | grep ' build/' | sha256sum -c 2>/dev/null | grep -v ': OK$$' | cut -d: -f1 | xargs); \
+files=$$(echo "$$pairs" | grep -v ' build/' | awk '{print $$2}' | sort -u); \
+changed=$$(echo "$$pairs" | grep -v ' build/' | while read sum file; do \
   [ "$$(git show HEAD:$$file 2>/dev/null | sha256sum | cut -d' ' -f1)" = "$$sum" ] || echo $$file; done | sort -u | xargs); \
 if [ -n "$$stale" ]; then echo "Stage results out of step with the stamps: $$stale."; \
 elif [ -n "$$changed" ]; then echo "The stamps differ from commit $$(git rev-parse --short HEAD) in $$changed."; \
