@@ -94,6 +94,25 @@ dfe_1200_eco1,setup_slack_ns,0.029139
 dfe_1200_eco1,synth_cells,45139
 dfe_1200_eco1,timed_endpoints,32690
 dfe_1200_eco1,wire_length_um,305583
+dfe_c,bench_decision_rate_mbd,5626.1
+dfe_c,bench_full_end_ns,2586.8
+dfe_c,bench_full_start_ns,827.1
+dfe_c,bench_idle_end_ns,5531.2
+dfe_c,bench_idle_start_ns,2708.2
+dfe_c,cell_area_um2,7580.59
+dfe_c,core_area_um2,12388.6
+dfe_c,die_area_um2,13390.3
+dfe_c,die_aspect,1.49943
+dfe_c,excepted_endpoints,9856
+dfe_c,exceptions,18
+dfe_c,hold_slack_ns,0.00604
+dfe_c,max_delays_ns,10.941
+dfe_c,period_ns,0.941
+dfe_c,power_mw,26.8212
+dfe_c,setup_slack_ns,0.04208
+dfe_c,synth_cells,42924
+dfe_c,timed_endpoints,32690
+dfe_c,wire_length_um,277195
 dfe_eco1,bench_decision_rate_mbd,5626.1
 dfe_eco1,bench_full_end_ns,2586.8
 dfe_eco1,bench_full_start_ns,827.1
