@@ -148,15 +148,15 @@ check-reset-x: $(CHECK_CELLS)
 	@echo "== netlist $(CHECK_NETLIST)"
 	$(call reset_run,$(RESET_DIR)/netlist,$(CHECK_CELLS) models/fakeram7_128x64.sv $(CHECK_NETLIST) scripts/reset_x.sv)
 
-# The output stage without the reset of dec_sample
+# The output stage without the reset of dec_sample, taken from the RTL of the build (a patched copy for dfe_c)
 check-reset-x-case:
 	@mkdir -p $(RESET_DIR)/case
-	patch -s -o - rtl/dfe_output.sv tests/cases/check_reset_x_output.patch > $(RESET_DIR)/case/dfe_output.sv
+	patch -s -o - $(filter %/dfe_output.sv,$(RESET_RTL)) tests/cases/check_reset_x_output.patch > $(RESET_DIR)/case/dfe_output.sv
 	$(call expect_failure,reset_x_case,$(MAKE) --no-print-directory reset-x-case-run,RESET FAIL)
 
 .PHONY: reset-x-case-run
 reset-x-case-run:
-	$(call reset_run,$(RESET_DIR)/case,$(subst rtl/dfe_output.sv,$(RESET_DIR)/case/dfe_output.sv,$(RESET_RTL)))
+	$(call reset_run,$(RESET_DIR)/case,$(patsubst %/dfe_output.sv,$(RESET_DIR)/case/dfe_output.sv,$(RESET_RTL)))
 
 # ROUTED LAYOUT FIGURES
 check-vt-share:
