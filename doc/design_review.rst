@@ -545,3 +545,71 @@ sign-off command's manual. Five faults were shown.
        run.
      - ``make release-eco1`` for all three macros, with the trial top's
        checks
+
+Compact derivative dfe_c
+------------------------
+
+The plan for ``dfe_c`` (revision 1's function on 85% of the die of
+``dfe``) was read against the released floorplan, slice and placement
+scripts, settings, Makefile, revision 1 patch and sign-off configurations,
+and the sign-off command's manual. Four faults were shown. The reading also
+noted that the static drop rises on a smaller die with the same power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The band between the SRAM rows is about 43 um. A ``partial_q``
+       column on every other row is 36.7 um, centred in the band, and the
+       ring node and tracker patch takes 12 um at its top, so the middle
+       lanes' columns run into the patch and nothing refuses the overlap.
+     - high
+     - The band is budgeted first: columns of at most 34 registers on
+       every other row, two side by side for the larger stacks, centred
+       below the patch. ``flow/slices.tcl`` refuses a slot in the patch or
+       in a macro halo.
+     - the band budget in ``doc/floorplan.rst``, ``make
+       check-slices-patch-case MACRO=dfe_c`` and the congestion maps at
+       the first global route (``runs/compact.rst``)
+   * - C2
+     - The locked patch adds ``+clipped`` to the range run only in the
+       three released design descriptions. A description of ``dfe_c``'s
+       own, copied from ``design.json``, would keep ``+test=range``, so
+       sign-off's bench, gate-level runs, coverage and mutants would never
+       run the ``clipped`` tests.
+     - high
+     - ``dfe_c`` reads the patched copy's description, the one that
+       ``signoff/dfe_eco1.toml`` names.
+     - ``dfe_c``'s sign-off bench check, which lists the
+       ``+test=range +clipped`` run
+   * - C3
+     - The Makefile reads files, defines and period from the description
+       when it parses, and the patched copy exists only after a rule has
+       run. A description in the root hands revision 0's RTL to synthesis
+       (ID 0xDF04, no ``clip_q``), one in ``build/`` does not exist in a
+       fresh clone, and ``make signoff`` chains the revision 1 stage.
+     - high
+     - For ``MACRO=dfe_c`` the Makefile makes the copy first, in a make of
+       its own, and every stage reads the copy's description. ``dfe_c``
+       has no revision 1 stage. Its landing check proves the placed
+       netlist equal to the patched RTL.
+     - ``make check-compact-revision0-case MACRO=dfe_c`` (revision 0's
+       netlist must be refused) and ``make signoff MACRO=dfe_c`` in a
+       fresh clone
+   * - C4
+     - Sized at 64% of the frozen netlist's area, while the patched copy
+       has about 2,000 cells fewer, the die would come out near
+       12,900 um2 with about 76% after routing, and budgets set for 74%
+       would be two points optimistic.
+     - medium
+     - The outline is 85% of ``dfe``'s die at 1.5:1, whatever a new
+       synthesis gives, and the routed estimate of 73% comes from
+       ``dfe``'s routed area over that core.
+     - the derivation in ``doc/floorplan.rst`` and the utilization after
+       routing against the estimate (``runs/compact.rst``)

@@ -592,3 +592,131 @@ lane 0) and the farthest decision to its tile's broadcast copy is
 196.1 um (lane 5 to region 0, in the north-west corner), against 101.2 and
 152.3 um in ``dfe``. Both are registered at each end, and the loop keeps
 its wire stages, so its 12 cycles are unchanged.
+
+Compact derivative
+------------------
+
+The compact derivative ``dfe_c`` carries revision 1's function (four
+regions) on a smaller outline. It uses the same scripts and the
+settings of ``dfe``, with a few of its own in ``flow/settings_dfe_c.tcl``,
+which the build names for ``MACRO=dfe_c``.
+
+.. image:: floorplan_dfe_c.png
+   :width: 100%
+
+The picture is the placed layout c-2 of the runs table
+(``make flow-picture MACRO=dfe_c``).
+
+Outline
+~~~~~~~
+
+The outline does not follow a synthesis. It is 85% of the die of ``dfe``
+at the same 1.5:1 aspect, rounded as the rule of the RTL freeze rounds:
+
+- The die of ``dfe`` is 153.360 x 102.600 um, 15,734.7 um2, and 85% of it is
+  13,374.5 um2, a die of 141.64 x 94.43 um at 1.5:1.
+- Less the 2.16 um margin on each side, the core is 137.32 x 90.11 um,
+  12,373.4 um2.
+- The core height is rounded to pairs of rows (167 x 0.54 um = 90.180 um),
+  and the core width is the core area over that height rounded to
+  0.432 um, the common step of the sites and the M5 tracks
+  (318 x 0.432 um = 137.376 um).
+- The die is then 141.696 x 94.500 um, 13,390.3 um2 (85.1% of ``dfe``'s),
+  at an aspect of 1.499.
+
+The patched copy synthesizes to 42,928 cells, 6,323.6 um2 of standard
+cells as the floorplan stage counts them. With the 1,444.6 um2 of the four
+SRAMs that is a starting utilization of 62.7%, against 54.0% for ``dfe``
+at its freeze. ``dfe`` after routing holds 9,096 um2 of cells, taps and
+SRAMs (62.1% of its core), which is 73.4% of this core, so we set the
+placement and repair budgets below for about 73%. The netlist of the RTL
+freeze (44,874 cells, 7,903.1 um2 with the SRAMs) is not used for these
+figures, since the patched copy has 1,946 cells fewer.
+
+Middle band
+~~~~~~~~~~~
+
+The SRAMs keep their height, so the band between the SRAM rows loses all
+8.1 um by which the die is lower: it runs from 24.84 to 69.66 um, 44.82 um
+against 52.92 um in ``dfe``. The band is budgeted before anything is
+placed in it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the band (bottom to top)
+     - Height
+   * - Rows below the columns
+     - 7.3 um
+   * - Lane columns, registers on every other row (slots 32.13 to 49.95 um)
+     - 18.1 um
+   * - Rows between the columns and the ring node patch
+     - 7.4 um
+   * - Ring node and tracker patch (57.66 to 69.66 um)
+     - 12.0 um
+
+In ``dfe`` each column holds its registers on every row and is centred in
+the band (``partial_q`` is 68 registers, 18.4 um). The first compact
+layout kept that arrangement below the patch and left 9 gcell edges over
+capacity at the first global route, all beside the ``sample_delay_q`` and
+``partial_q`` columns (``runs/compact.rst``). The registers now go on every
+other row, as in ``dfe6``, so that the cells beside a column reach their
+pins over the free rows, and a stack of more than 34 registers is split
+into two columns side by side. Each lane then has five columns: two of 30
+``sample_delay_q`` registers (16.2 um), two of 34 ``partial_q`` registers
+(18.4 um) and one of the 25 corrected-sample, decision, reliability and
+error-sign registers (13.5 um), about 3.8 um apart. The columns are centred
+in the part of the band below the patch (``slice_centre below_patch``).
+
+``flow/slices.tcl`` refuses a slot that lies in the ring node patch or in
+an SRAM's halo, and ``make check-slices-patch-case MACRO=dfe_c`` places the
+columns in the middle of the band under a patch 24 um tall, which must be
+refused for the patch.
+
+SRAM tiles, channels and pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tiles, SRAM orientations, halos (1.08 um) and hold channels (4.32 um)
+follow the rules of ``dfe``. Each tile is 68.7 um wide against 74.5 um, and
+the SRAMs sit in the four corners, mirrored about Y in the west tiles. The
+channel rows are blocked by 424 blockages, which the clock tree stage
+lifts. The pins keep their edges, bus order and layers (M4 on the west and
+east edges, M5 on the north and south edges):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - ``dfe``: span and pitch
+     - ``dfe_c``: span and pitch
+   * - West (eq)
+     - 61
+     - 45.90 to 51.66 um, 0.096 um
+     - 48.01 to 53.77 um, 0.096 um
+   * - East (dec)
+     - 73
+     - 45.71 to 52.62 um, 0.096 um
+     - 43.12 to 50.03 um, 0.096 um
+   * - North (ring)
+     - 20
+     - 67.12 to 79.50 um, 0.096 um
+     - 68.08 to 79.88 um, 0.096 um
+   * - South (clock, reset, scan)
+     - 21
+     - 4.04 to 149.29 um, 0.144 um median
+     - 4.04 to 137.58 um, 0.192 um median
+
+The pin placer packs each bus at the minimum pitch next to the registers
+that it serves, so the smaller edges change only where the buses sit.
+The pitches are from the placed DEFs of layouts 18 and c-2.
+
+Placement and repair
+~~~~~~~~~~~~~~~~~~~~
+
+At global placement the movable cells fill 66.2% of the free core, against
+53.7% in ``dfe``. The placement density is 0.76, which keeps the headroom
+of ``dfe`` (0.62 over 53.7%). Hold repair may add buffers up to 5% of the
+instances (about 2,500, against 1,330 in ``dfe``) and stops at 80% of the
+core, so that a runaway repair fails hold visibly rather than filling the
+channels. The power grid keeps its pitches and widths.

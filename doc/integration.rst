@@ -616,3 +616,32 @@ wafer held before metal can take it.
   description and the pattern test name them as every other register, and
   each chain that took one is one flop longer, with its inversion changed.
   A tester program must take the STIL file of the revision that it tests.
+
+Compact derivative
+------------------
+
+``dfe_c`` is revision 1's function on 85% of the die of ``dfe``: 141.696 x
+94.500 um against 153.360 x 102.600 um, with the same pins on the same
+edges in the same order, the same layers, supply pins and timing budgets.
+It reads ``ID`` 0xDF14 and has ``CORE_STATUS.clipped``, as ``dfe``
+revision 1 does, and it is a macro of its own, not a revision of ``dfe``:
+its placement, tree and routing are new.
+
+- ``make signoff MACRO=dfe_c`` makes the patched copy of revision 1 first,
+  builds ``build/dfe_c`` from the copy's RTL and description and signs
+  off the level ``dfe_c`` with ``signoff/dfe_c.toml``. It has no
+  metal-only stage.
+- ``make release MACRO=dfe_c`` writes the views to ``build/dfe_c/handoff``,
+  each named ``dfe_c`` as the views of ``dfe6`` are named ``dfe6`` (the
+  table above), with its DEF ``dfe_c.def`` and the RTL wrapper
+  ``dfe_c.sv``, which instantiates ``dfe`` with four regions. The wrapper's
+  test reads ``ID`` 0xDF14 over the ring. Sign-off's drc and lvs run on the
+  delivered GDS through the copy's views description, whose top is
+  ``dfe_c``. The four-copy trial and the top's checks follow.
+- The copy's RTL, model and testbench stand in ``build/eco1/src``; a PHY
+  simulation takes ``dfe_c.sv`` with that RTL.
+- In the four-copy trial the slot pitch falls from 200.880 to 189.216 um
+  and the trial die from 103,824 to 91,661 um2. The top's drop rises on
+  VDD from 0.42% to 0.74% of its 1.0% share at the 50 um bump pitch, and
+  the block's hold at ``scan_in`` in func is +2.0 ps, the smallest margin
+  of the trial (``runs/compact.rst``).

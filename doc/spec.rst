@@ -746,3 +746,34 @@ RTL, model and testbench are revision 0's with the patch in ``eco/``, which
 the build applies to a copy. Each macro's revision 1 is its own sign-off
 level (``dfe_eco1``, ``dfe_1200_eco1`` and ``dfe6_eco1``), built in the
 folder ``eco1/`` of the macro's build folder.
+
+Compact derivative
+------------------
+
+The compact derivative ``dfe_c`` carries revision 1's function at four
+regions on an outline of 85% of the die of ``dfe``, so that a PHY with
+four ports spends less area on them. Every requirement of ``dfe`` holds
+for it unchanged at 941 ps. Its own limits differ only in the die area (at
+most 13,450 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Sign-off level
+     - ``core_clk`` in func
+     - Design description
+     - Build folder
+   * - ``dfe_c``
+     - ``dfe_c``
+     - 941 ps
+     - ``build/eco1/design.json`` (the patched copy)
+     - ``build/dfe_c/``
+
+``dfe_c`` has no RTL of its own. ``make TARGET MACRO=dfe_c`` first makes
+the patched copy of revision 1 (section Revision 1) and then reads the
+copy's design description, the one of ``dfe_eco1``, at every stage, so
+its netlist has the ``clipped`` logic in it and ``ID`` reads 0xDF14. It has
+no metal-only stage. The top module keeps the name ``dfe`` in the build,
+and the views are renamed ``dfe_c`` at write-out. The die is 141.696 x
+94.500 um, 13,390.3 um2 (``floorplan.rst``, section Compact derivative).

@@ -416,6 +416,24 @@ that the run did not give.
      - 0
      - 23
      - 65.2%
+   * - layout c-1
+     - revision 1, patched copy (``dfe_c``), slice columns on every row
+     - first global route after the tree, stopped
+     - +39.4
+     - 0
+     - +10.0
+     - 9
+     - -
+     - 73.6%
+   * - layout c-2
+     - revision 1, patched copy (``dfe_c``), columns of at most 34 on every other row
+     - final, release 1.8 sign-off of ``dfe_c``
+     - +30.4
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 73.2%
 
 Layouts 1 to 3 are described in the record of the global route congestion
 beside the lane slices, layouts 4 to 6 in that of the layout sign-off, and
@@ -493,3 +511,11 @@ stage's own final report; the router count is that of the scratch route of
 the changed nets, and overflow that of its global route. The clock branch
 trial left 23 markers, all between a clock leaf's held wiring and the
 branch at the old sink's pin, and was not kept (``revision1.rst``).
+
+Release 1.8 adds the compact derivative ``dfe_c`` on 85% of the die of
+``dfe`` (``compact.rst``). Layout c-1 kept the slice columns of ``dfe`` and
+was stopped at the first global route with 9 gcell edges over capacity
+beside the columns; its figures are those of the tree stage. Layout c-2,
+with the registers on every other row, routed with no overflow and no
+marker and went through the sign-off of ``dfe_c``. The six released levels
+came out of the same commits with their final DEFs unchanged.

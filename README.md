@@ -8,24 +8,35 @@ decisions in its reflection regions (eight taps each, at delays of 72 to
 corrected samples to PAM4 decisions, adapts its taps by sign-sign LMS and
 moves each region's window with a time-shared tracker. Configuration and
 tap read-back travel on a daisy-chained register ring at 100 MHz. It is
-built from one RTL as three flat ASAP7 macros:
+built from one RTL as four flat ASAP7 macros:
 
 | Macro | Regions, SRAMs, taps | Core clock | Die |
 |---|---|---|---|
 | `dfe` | 4, 4, 32 | 941 ps (1.0625 GHz) | 153.36 x 102.6 um |
 | `dfe_1200` (views named `dfe`) | 4, 4, 32 | 833 ps (1.2 GHz) | 153.36 x 102.6 um |
 | `dfe6` | 6, 6, 48 | 941 ps (1.0625 GHz) | 185.328 x 123.66 um |
+| `dfe_c` (revision 1 only) | 4, 4, 32 | 941 ps (1.0625 GHz) | 141.696 x 94.5 um |
 
 ![Layout of the dfe macro, 153.36 x 102.6 um: standard cells coloured by unit, four SRAMs in the corners, six lanes of register columns across the middle, the ring node patch above the die centre and the root clock gate cluster at the centre](doc/layout.png)
 
 *Layout 18 of `dfe` (release 1.4), drawn by `make layout-picture` from the final DEF. Regions 0 to 3
 in blue, teal, violet and green, lanes in orange, input stage red, output
 stage pink, tracker yellow, ring node cyan, clock tree white; SRAMs outlined,
-routing left out (`doc/floorplan.rst`). The 1.2 GHz grade and the
-six-region derivative are `doc/layout_1200.png` and `doc/layout_dfe6.png`.*
+routing left out (`doc/floorplan.rst`). The 1.2 GHz grade, the
+six-region derivative and the compact derivative are `doc/layout_1200.png`,
+`doc/layout_dfe6.png` and `doc/layout_dfe_c.png`.*
 
-**Status: release 1.7, revision 0 and revision 1 of all three macros signed
-off.** Release 1.7 adds revision 1 of `dfe`, `dfe_1200` and `dfe6`: the sticky
+**Status: release 1.8, the compact derivative `dfe_c` signed off beside
+revision 0 and revision 1 of the three released macros.** Release 1.8 adds
+`dfe_c`: revision 1's function on 85% of the die of `dfe` (141.696 x
+94.5 um, 13,390.3 um2), built from the patched copy of revision 1 and laid
+out on a floorplan of its own (registers of the lane columns on every
+other row), SIGNOFF PASS with every own check at 73.2% utilization after
+routing, handed off under its own name and checked in the four-copy trial
+(`runs/compact.rst`; `doc/floorplan.rst`, section Compact derivative). The
+six released levels are unchanged: their final DEFs, rebuilt with the
+shared scripts of release 1.8, equal release 1.7's.
+Release 1.7 added revision 1 of `dfe`, `dfe_1200` and `dfe6`: the sticky
 status bit `CORE_STATUS.clipped` and the revision number in `ID` bits 7:4
 (0xDF14 and 0xDF16), made on the released layouts with spare cells and
 metal alone (`runs/revision1.rst`). Revision 0 is release 1.6 as built, with
@@ -35,9 +46,9 @@ final DEFs equal byte for byte to release 1.4's. Each revision 1 level
 renamed spare flops) and every own check, and its views were handed off,
 read back and checked in the four-copy trial (`runs/release.rst`, section
 Release 1.7; `doc/release.rst`). Figures below are revision 0's unless the
-table of revision 1 gives them. The layouts of revision 0 are those of
+table of revision 1 or that of `dfe_c` gives them. The layouts of revision 0 are those of
 commit 6968651, with the hold buffers of release 1.4 (`runs/hold_scan.rst`).
-Release 1.6 stays buildable from commit 3f66bea, release 1.5 from commit
+Release 1.7 stays buildable from commit e512e42, release 1.6 from commit 3f66bea, release 1.5 from commit
 7712e44, release 1.4 from commit 7efab47, release 1.3 from commit 717f9e5
 and release 1.2 from commit 710ce44.
 
@@ -102,6 +113,37 @@ here was checked again and holds with the figure of revision 0 or within
 | Scan | 9 chains, 7,930 flops, SCAN PASS | the same | 9 chains, 11,280 flops | `make check-scan` |
 | STIL read-back, pattern test | 7,930 cells; 256 patterns, 0 mismatches | the same | 11,280 cells; 256 patterns, 0 mismatches | `make release-eco1` |
 | `ID`, `clipped` | 0xDF14; bench `+test=range +clipped` | 0xDF14 | 0xDF16, wrapper test 0xDF16 | sign-off `bench`, `make check-handoff-wrapper` |
+
+The compact derivative `dfe_c`, layout c-2, from the runs of release 1.8
+(`runs/compact.rst`, `runs/release.rst`), against the same limits but the
+die area; its function is revision 1's, so it compares with `dfe_eco1`:
+
+| Target | Limit | `dfe_c`, layout c-2 | `dfe_eco1` | Checked by |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS | `make signoff MACRO=dfe_c` |
+| Outline | 85% of `dfe`'s die at 1.5:1, fixed before the first layout; die at most 13,450 um2, aspect 1.45 to 1.55 | 141.696 x 94.5 um (13,390.3 um2, aspect 1.499), 62.7% at the start | 153.36 x 102.6 um, 54% at the freeze | sign-off `goals`, `make check-floorplan MACRO=dfe_c` |
+| Setup at SS, func and shift | no negative slack at 941 ps | +42.1 ps, +221.6 ps | +38.3 ps, +240.8 ps | sign-off `slack` |
+| Hold at FF, both modes | no negative slack | +6.0 ps | +5.6 ps | sign-off `slack` |
+| Utilization after routing | about 73% (estimate) | 73.2% | 62.1% | `make check-utilization` |
+| Global route, detailed route | no overflow | 0 overflow, 0 markers, columns on every other row | 0, 0 | routing stage |
+| Static IR drop, 3 mW per SRAM | macro share 1.0% | 0.57% VDD, 0.62% VSS (estimate) | 0.57%, 0.64% | sign-off `ir` |
+| SLVT share | at most 28% | 0.0% | 0.0% | `make check-vt-share` |
+| Full-load standard cells at TT, idle against full load | idle at most 15% | 23.609 mW, 2.74% | 23.693 mW, 2.74% | `make check-idle-power` |
+| Workload average with SRAMs | | 26.82 mW (estimate) | 26.84 mW | sign-off `power` |
+| Bit slices | within 2 um | worst 0.000 um of 918 | the same | `make check-slices-routed` |
+| Scan | nine chains, every flop | 9 chains, 7,930 flops, SCAN PASS | the same | `make check-scan` |
+| Reset from unknown state | no unknown control output | none | none | `make check-reset-x` |
+| Clock skew and mean insertion, SS and FF | | 21.4 and 259.2 ps, 13.5 and 149.1 ps | 22.9 and 243.3 ps, 13.8 and 140.2 ps | `make clock-report` |
+| Hold buffers | | 1,504 | 1,330 | `make hold-report` |
+| Spare cells | 396 | 396, all free | 396, 28 used | `make check-spares` |
+| Root and leaf clock gate enables at SS | close at full rate | +563.9 ps, +44.5 ps or more | +564.8 ps, +38.4 ps | `make timing-record` |
+| `scan_en` settling, SS | within 18 ns | 1,358.0 ps (flops), 1,306.6 ps (gates) | | `make timing-record` |
+| STIL read-back, pattern test | equal to the netlist; no mismatch | 7,930 cells; 256 patterns, 7,210 compared, 720 masked, 0 mismatches | the same | `make release MACRO=dfe_c` |
+| Coverage, mutants (control) | 90%; 85% and 70% | 99.5%, 99.4%; 100%, 90% | the same | sign-off `coverage`, `mutants` |
+| Decisions delivered | at least 5,625 per us | 5,626.1; bench `+test=range +clipped` | the same | sign-off `bench`, `goals` |
+| DRC, LVS | no marker beyond a stock block's | clean, and clean on the delivered GDS named `dfe_c` | clean | sign-off `drc`, `lvs`; `make signoff-delivered MACRO=dfe_c` |
+| Views named `dfe_c`, wrapper | every view renamed and read back | all read back; wrapper test reads `ID` 0xDF14 | | `make release MACRO=dfe_c` |
+| Four copies in the PHY top | place, route, time; sign-off's layout and deck checks | die 761.184 x 120.42 um (91,661 um2, 11.7% less), 0 overflow, 0 markers, every hop met, worst hold +2.0 ps at `scan_in` in func; top drop 0.74% VDD, 0.62% VSS | 807.84 x 128.52 um (103,824 um2), +4.5 ps; 0.42%, 0.58% | `make phy-trial`, `make phy-signoff` |
 
 The RTL was frozen at commit 34c8cd7 with `NUM_REGIONS` = 4, and the outline
 with it (`doc/spec.rst`, section RTL freeze); the derivative sets 6 through
