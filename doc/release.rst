@@ -1,7 +1,21 @@
-Release 1.7
+Release 1.8
 ===========
 
-Release 1.7 adds revision 1 of the three macros, the 1.0625 GHz grade of
+Release 1.8 adds the compact derivative ``dfe_c``: revision 1's function
+(four regions, ``ID`` 0xDF14, ``CORE_STATUS.clipped``) at 941 ps on 85% of
+the die of ``dfe``, 141.696 x 94.500 um (13,390.3 um2). It is built from
+the patched copy of revision 1 with the copy's design description, laid
+out on a floorplan of its own (layout c-2: the lane registers on every
+other row in columns of at most 34, below the ring node patch), signed off
+with ``signoff/dfe_c.toml`` and its locked limits, and handed off under its
+own name (``runs/compact.rst``). The six released levels are those of
+release 1.7. The scripts that they share with ``dfe_c`` changed (placement
+and slices, settings, Makefile), and their final DEFs, rebuilt in the
+release clone, equal release 1.7's, so their sign-off was not repeated;
+the rest of this section describes them as released in 1.7.
+``runs/release.rst`` (section Release 1.8) records the runs.
+
+Release 1.7 added revision 1 of the three macros, the 1.0625 GHz grade of
 ``dfe`` (core clock 941 ps), its 1.2 GHz grade ``dfe_1200`` (833 ps) and the
 six-region derivative ``dfe6`` (941 ps). Revision 1 adds the sticky bit
 ``CORE_STATUS.clipped`` and the revision number in ``ID`` bits 7:4, so
@@ -33,8 +47,8 @@ with 0xDF16 and drc and lvs of the renamed views, the four-copy trial and
 the top's checks, and revision 1's LEF equal to revision 0's pin by pin.
 ``runs/release.rst`` records the runs and ``runs/revision1.rst`` the
 change. Release 1.7 is built from commit e512e42; the commits after it
-change documents, records and the order of ``make release-eco1``'s first
-steps only.
+up to 2b2df8e change documents, records and the order of ``make
+release-eco1``'s first steps only.
 
 Revision 1
 ----------
@@ -215,11 +229,66 @@ in ``runs/revision1.rst``.
      - four copies of ``dfe6`` from its renamed views, the same (+3.9 ps,
        +1,764.7 ps, +108.9 ps), top drop 0.62% and 0.75%
 
+Compact derivative
+------------------
+
+``make release MACRO=dfe_c`` writes the views of ``dfe_c`` to
+``build/dfe_c/handoff``, named ``dfe_c`` as those of ``dfe6`` are named
+``dfe6``, with ``dfe_c.def`` and the RTL wrapper ``dfe_c.sv``, and reads
+each back as for ``dfe6``. The wrapper instantiates ``dfe`` with four
+regions and takes the RTL of the patched copy; its test reads ``ID``
+0xDF14. The views description for sign-off's drc and lvs on the delivered
+GDS is the patched copy's ``design_dfe_c_views.json``. Figures of layout
+c-2 from the release runs, against ``dfe`` revision 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dfe_c``, layout c-2
+     - ``dfe_eco1``
+   * - Die, utilization after routing
+     - 141.696 x 94.5 um (13,390.3 um2, aspect 1.499), 73.2%
+     - 153.36 x 102.6 um, 62.1%
+   * - Setup at SS, func and shift; hold at FF
+     - +42.1 ps, +221.6 ps; +6.0 ps
+     - +38.3 ps, +240.8 ps; +5.6 ps
+   * - Standard cells at TT, full load; idle against full load
+     - 23.61 mW; 2.74%
+     - 23.69 mW; 2.74%
+   * - Power in the sign-off workload, IR drop VDD and VSS (estimates)
+     - 26.8 mW; 0.57%, 0.62%
+     - 26.8 mW; 0.57%, 0.64%
+   * - Hold buffers; skew and mean insertion at SS
+     - 1,504; 21.4 ps, 259.2 ps
+     - 1,330; 22.9 ps, 243.3 ps
+   * - Cells, synthesized and placed
+     - 42,924 and 49,475 (396 spare cells, all free)
+     - 42,924 and 50,280 (396, 28 used)
+   * - Scan chains in the STIL file; pattern test
+     - 7,930 cells on 9 chains; 256 patterns, 7,210 compared, 720 masked,
+       0 mismatches
+     - the same
+   * - PHY trial
+     - die 761.184 x 120.42 um (91,661 um2), every class met, worst hold
+       +2.0 ps at ``scan_in`` in func, top drop 0.74% and 0.62%; top's
+       checks passed, SIGNOFF PARTIAL by design
+     - die 807.84 x 128.52 um (103,824 um2), +4.5 ps, 0.42% and 0.58%
+
 Open items
 ----------
 
 Nothing is listed in ``signoff/pending``. The following are known and
 stated where they apply:
+
+- ``dfe_c``'s four-copy trial holds at ``scan_in`` in func by +2.0 ps, the
+  smallest margin of the trials, and its top drop on VDD is 0.74% of the
+  1.0% share. The cause of the lower hold was not traced.
+- The refused case of a ``dfe_c`` built from revision 0's RTL rests on
+  sign-off's equivalence check against the patched copy's synthesized
+  netlist; the equivalence checker gave no answer on it in 8.5 minutes.
+- Like ``dfe6``, ``dfe_c`` is judged by sign-off under its build name
+  ``dfe`` but for drc and lvs of its renamed views.
 
 - Tracker moves to D - 1 at full rate leave the window buffer one read
   behind until a bubble. The equalizer port therefore has an interface rule

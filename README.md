@@ -162,6 +162,15 @@ the hand-off views and their checks in `doc/integration.rst`.
 
 ## Closed and open
 
+Closed in release 1.8: the compact derivative `dfe_c` on 85% of the die of
+`dfe`, built from revision 1's patched copy and its description, with its
+band budgeted before placement, the slice script refusing a slot in the
+ring patch or a macro halo, a second floorplan (registers on every other
+row) after the first overflowed beside the columns, SIGNOFF PASS and every
+own check at 73.2% after routing, views named `dfe_c` read back with its
+wrapper, and the four-copy trial and its checks; the landing check holds
+its placed layout to the patched copy's synthesized netlist and refuses
+revision 0's; design review cases C1 to C4 (`runs/compact.rst`).
 Closed in release 1.7: revision 1 of all three macros, made on the
 released layouts by spare cells and metal alone with the change's nets
 found in each netlist by simulation, routed with every other net held and
@@ -249,6 +258,14 @@ Open, and stated where they apply:
   description of their own (`design_dfe6_views.json`, top `dfe6`, no
   bench); every other check of sign-off judges the derivative under its
   build name `dfe`.
+- `dfe_c`'s four-copy trial holds at `scan_in` in func by +2.0 ps, the
+  smallest margin of any trial (+4.5 ps with `dfe` revision 1); the cause
+  was not traced. Its top drop on VDD rises to 0.74% of the 1.0% share.
+  It has 1,504 hold buffers against 1,330 in `dfe`. A run of the
+  equivalence checker on revision 0's netlist against `dfe_c`'s RTL gave
+  no answer in 8.5 minutes, so the refused case of a `dfe_c` of revision 0
+  rests on sign-off's equivalence check against the copy's synthesized
+  netlist (`runs/compact.rst`).
 - The testbench's own misses are listed in `tb/README.rst`, and those of
   revision 1's bench in `runs/revision1_bench.rst` (`clipped` is checked
   only while the core is quiet, and not where a bubble leaves the group of
@@ -336,8 +353,12 @@ held open. Each of these targets takes `GRADE=1200` for the
 1.2 GHz grade, which builds in `build/dfe_1200/` and signs off with
 `signoff/dfe_1200.toml`, or `MACRO=dfe6` for the derivative, which builds
 in `build/dfe6/`, signs off with `signoff/dfe6.toml` and writes its views
-named `dfe6` with the RTL wrapper `phy/dfe6.sv`; `SIGNOFF_JOBS` sets the
-cores of a sign-off run so that configurations can run side by side.
+named `dfe6` with the RTL wrapper `phy/dfe6.sv`, or `MACRO=dfe_c` for the
+compact derivative, which first makes revision 1's patched copy, builds
+from it in `build/dfe_c/`, signs off with `signoff/dfe_c.toml` and writes
+its views named `dfe_c` with the wrapper `phy/dfe_c.sv`; `SIGNOFF_JOBS`
+sets the cores of a sign-off run so that configurations can run side by
+side.
 
 Revision 1 (specification, section Revision 1) is built in `eco1/` of each
 build folder from revision 0's final database. `make eco1` makes its layout,
@@ -372,5 +393,5 @@ best made a link to a cache folder.
 | `flow/` | the layout stages, one Tcl script each, and the GDS stream |
 | `scripts/` | own checks that the sign-off command does not make |
 | `signoff/` | sign-off configuration and locked limits, and the unlocked configuration of the trial top `phy_trial` |
-| `phy/` | the four-copy PHY placement trial built from the hand-off views, its GDS stream and picture, and the RTL wrapper `dfe6` delivered with the derivative's views |
+| `phy/` | the four-copy PHY placement trial built from the hand-off views, its GDS stream and picture, and the RTL wrappers `dfe6` and `dfe_c` delivered with the derivatives' views |
 | `runs/` | table of the runs, records of those that decided something, the sign-off record |
