@@ -1,6 +1,84 @@
 Releases: reproduced sign-off and release bars
 ==============================================
 
+Release 1.8
+-----------
+
+Release 1.8 adds the compact derivative ``dfe_c`` (``compact.rst``). We
+cloned commit 4af9155 into a fresh folder, with ``build/`` an empty link
+to a cache folder, and ran ``make signoff MACRO=dfe_c
+SIGNOFF_ARGS=--release`` with ``SIGNOFF_JOBS=4`` and ``TOOL_THREADS=4``,
+then ``make release MACRO=dfe_c`` and the case targets. Beside it the
+same clone rebuilt the six released layouts with ``make final eco1`` for
+``dfe``, ``GRADE=1200`` and ``MACRO=dfe6`` (659 s in all).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make signoff MACRO=dfe_c SIGNOFF_ARGS=--release`` (patched copy,
+       synthesis, layout, sign-off, own checks)
+     - 1,799 s; SIGNOFF PASS, 29 passed with the record check, nothing
+       open; final DEF MD5 ``3d60f354...``, equal to the working tree's;
+       every own check passed (SCAN PASS 9 chains, RESET PASS on RTL and
+       netlist, SLVT 0.0%, utilization 73.2%, slices 0.000 um, idle 2.7%,
+       396 spares, the floorplan rules on the final DEF)
+   * - ``make release MACRO=dfe_c`` (views named ``dfe_c`` and their
+       read-backs, STIL read-back, pattern test, wrapper test, drc and lvs
+       of the delivered views, ``phy-trial``, ``phy-signoff``)
+     - 1,935 s; every view read back under the name ``dfe_c``, idle 2.7%,
+       396 spares free; 7,930 cells read back, 256 patterns passed (7,210
+       positions) and the wrong-register case refused; wrapper test
+       ``dfe_c ID df14``, 4 passed; drc 3 of 3 and lvs 7 of 7 on the
+       delivered views; trial 15 s, worst hold +2.0 ps at ``scan_in``;
+       copy's report held to the GDS; placement, grid, macros, routing, lvs
+       and drc passed, antenna N/A, SIGNOFF PARTIAL (``phy-signoff``
+       1,217 s)
+   * - case targets (``make -k check-cases check-handoff-cases
+       phy-trial-cases check-slices-patch-case check-compact-revision0-case
+       MACRO=dfe_c``)
+     - 367 s, 47 cases refused for their rule: 10 cases of the own checks
+       (the reset case on the patched copy's output stage among them), 26
+       hand-off cases (the wrapper with six regions refused as ``ID df16,
+       want df14``), 9 trial cases, the ring patch case and revision 0's
+       layout against the copy's netlist
+   * - six released layouts, rebuilt
+     - final DEFs equal to release 1.7's: ``07bc9a92...``, ``ad5f7dd4...``
+       (``dfe``, revisions 0 and 1), ``fdc942c2...``, ``769dd3d0...``
+       (``dfe_1200``), ``f7ceeb08...``, ``0fe5a07a...`` (``dfe6``); the
+       final GDS and netlists, the synthesized netlists of both revisions
+       and revision 1's design description equal those of the release 1.7
+       clone as well
+   * - ``.ci/run`` on 4af9155 in a clean clone with an empty HOME
+     - 1,043 s, 27 steps passed, the seven of ``dfe_c`` among them
+       (placement, early sign-off, equivalence with the patched RTL and
+       with the copy's synthesized netlist, floorplan rules, slices, and
+       the cases of the ring patch and of revision 0's layout)
+
+The six released levels were not signed off again. Nothing that their
+sign-off reads changed: their configurations, limits, design descriptions,
+RTL, testbench, model, constraints and the revision 1 patch are those of
+release 1.7 (``git diff e512e42`` shows only the new files of ``dfe_c``
+under ``signoff/``), and their layouts, netlists and GDS came out equal
+byte for byte. The scripts that changed and that they share with
+``dfe_c`` are the placement stage (the ring patch's box found before the
+slices), the slice script (the keep-out refusal and the optional centring
+below the patch), the settings (a list of derivative files), the Makefile,
+the reset case and the timing record's provenance.
+
+Lines of the ``dfe_c`` release run::
+
+    PASS  equiv        6 of 6 items passed, 199 s
+    PASS  bench        16 of 16 items passed, 1012 s
+    PASS  ir           2 of 2 items passed, 1141 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dfe_c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.8 is built from commit 4af9155. Release 1.7 stays buildable from
+e512e42.
+
 Release 1.7
 -----------
 
