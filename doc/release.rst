@@ -13,7 +13,12 @@ release 1.7. The scripts that they share with ``dfe_c`` changed (placement
 and slices, settings, Makefile), and their final DEFs, rebuilt in the
 release clone, equal release 1.7's, so their sign-off was not repeated;
 the rest of this section describes them as released in 1.7.
-``runs/release.rst`` (section Release 1.8) records the runs.
+``runs/release.rst`` (section Release 1.8) records the runs. A fresh
+clone of commit 4af9155 gave SIGNOFF PASS for ``dfe_c`` with
+``--release`` (29 checks, the record among them) and every own check,
+``make release MACRO=dfe_c`` passed with the trial top's checks, and 47
+bad cases were refused. Release 1.8 is built from commit 4af9155; the
+commits after it change records and documents only.
 
 Release 1.7 added revision 1 of the three macros, the 1.0625 GHz grade of
 ``dfe`` (core clock 941 ps), its 1.2 GHz grade ``dfe_1200`` (833 ps) and the
