@@ -288,7 +288,9 @@ stated where they apply:
 
 - ``dfe_c``'s four-copy trial holds at ``scan_in`` in func by +2.0 ps, the
   smallest margin of the trials, and its top drop on VDD is 0.74% of the
-  1.0% share. The cause of the lower hold was not traced.
+  1.0% share. The lower hold was traced only as far as the copy's earliest
+  register, with which the trial clocks the tester, lying 7.7 ps ahead of
+  the mean arrival at FF.
 - The refused case of a ``dfe_c`` built from revision 0's RTL rests on
   sign-off's equivalence check against the patched copy's synthesized
   netlist; the equivalence checker gave no answer on it in 8.5 minutes.

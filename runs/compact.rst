@@ -328,9 +328,13 @@ In shift, under the scan protocol, the tester's ``scan_in`` holds by
 is the block's own margin at ``scan_in`` in func, +2.0 ps, against +4.5 ps
 with ``dfe`` revision 1 and +5.8 ps with revision 0, although the input
 ports keep the 10 ps lead of the flow's repair over the registers. The
-cause was not traced; ``dfe_c``'s tree has a later mean insertion (259.2
-against 243.3 ps at SS). It is met, but it is the smallest margin of the
-trial and is listed as open. The top drop rises on
+path is ``scan_in[4]`` into copy 0. The block's own timing, which counts
+port delays from the mean clock arrival, holds chain 4's ``scan_in`` by
++13.1 ps at FF (``make timing-record``); the trial clocks the tester with
+the copy's earliest register, and ``dfe_c``'s earliest register is 7.7 ps
+ahead of its mean at FF (141.4 against 149.1 ps). The rest of the
+difference was not decomposed. It is met, but it is the smallest margin of
+the trial and is listed as open. The top drop rises on
 VDD from 0.42% to 0.74% of the 1.0% share with the same power in a smaller
 row of copies.
 
@@ -338,8 +342,9 @@ Not done and open
 -----------------
 
 - The trial's hold at ``scan_in`` in func is +2.0 ps (+4.5 ps with
-  ``dfe`` revision 1); its cause was not traced, and no input lead of its
-  own was set for ``dfe_c``.
+  ``dfe`` revision 1). It was traced only as far as the gap between the
+  copy's earliest and mean clock arrival, and no input lead of its own was
+  set for ``dfe_c``.
 - The figures through the SRAMs, power and drop are estimates.
 - The equivalence checker's own run on revision 0's netlist against the
   patched RTL was undecided and is not a case; sign-off's equivalence

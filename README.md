@@ -259,8 +259,9 @@ Open, and stated where they apply:
   bench); every other check of sign-off judges the derivative under its
   build name `dfe`.
 - `dfe_c`'s four-copy trial holds at `scan_in` in func by +2.0 ps, the
-  smallest margin of any trial (+4.5 ps with `dfe` revision 1); the cause
-  was not traced. Its top drop on VDD rises to 0.74% of the 1.0% share.
+  smallest margin of any trial (+4.5 ps with `dfe` revision 1), traced
+  only as far as the copy's earliest register, which the trial clocks the
+  tester with, lying 7.7 ps ahead of its mean arrival at FF. Its top drop on VDD rises to 0.74% of the 1.0% share.
   It has 1,504 hold buffers against 1,330 in `dfe`. A run of the
   equivalence checker on revision 0's netlist against `dfe_c`'s RTL gave
   no answer in 8.5 minutes, so the refused case of a `dfe_c` of revision 0
