@@ -16,11 +16,10 @@ Build from the patched copy
 For ``MACRO=dfe_c`` the Makefile first makes the patched copy
 (``make eco1-src MACRO=dfe``, in a make of its own with none of the
 caller's arguments) and then reads the copy's description,
-``build/eco1/design.json``, at every stage. Its synthesis is that of the
-copy's RTL::
-
-  Note: [FLOW-040] 42928 cells, 7930 of them registers, area 7699.5; the clock of 941 ps is
-  met with 4 ps to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
+``build/eco1/design.json``, at every stage. Synthesis of the copy's RTL
+gives 42,928 cells, 7,930 of them registers, and 7,699.5 um2 with the
+SRAMs, and meets 941 ps by its own estimate with 4 ps to spare
+(``build/dfe_c/synth/counts.rpt``).
 
 The count and area equal those of ``build/eco1/synth``, the reference of
 revision 1's equivalence (42,924 standard cells and 4 SRAMs). Revision 0's
@@ -32,7 +31,7 @@ standard cells, 62.7% of the core with the SRAMs. Sign-off's bench check of ``df
 Two checks hold the build to revision 1 at landing:
 
 - ``make equiv MACRO=dfe_c`` proves the placed netlist equal to the
-  patched RTL (``EQUIVALENT``, about 30 s).
+  patched RTL (proved, about 30 s).
 - ``make check-compact-equiv MACRO=dfe_c`` runs sign-off's equivalence
   check on the placed layout against the copy's synthesized netlist, the
   one that ``signoff/dfe_eco1.toml`` names (PASS, 20 s, 7,934 registers).
