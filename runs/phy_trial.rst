@@ -943,6 +943,31 @@ I1 stands, and ``make check-copy-report`` and the open ``tool:`` item stay.
 Only lvs was repeated, on the ``dfe`` top alone, and the ``dfe_1200`` and
 ``dfe6`` tops were not run again in this setting.
 
+After release 1.8 both cases were tried again with sign-off 1.6d on the
+routed and streamed top of ``dfe_c`` (``phy_trial.gds`` ``33cc2ef7...``,
+copy ``dfe_c.gds`` ``ae325233...``), side by side, each ``signoff run
+--only lvs -v -j 4`` with the variables of ``make phy-signoff MACRO=dfe_c``
+and its own ``--out`` under ``build/tool_retry/``. The only report on a
+GDS of that hash was the one of ``make signoff-delivered MACRO=dfe_c``,
+outside ``build/signoff/``, and neither run named it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy's entry
+     - lvs
+     - Wall time
+   * - no ``report =`` (a copy of the configuration in the build folder)
+     - PASS, 7 of 7, note "traced to their pins, and not checked inside:
+       dfe_c"
+     - 213 s
+   * - ``report`` of ``dfe``'s ``make signoff`` (GDS ``9a0327ff...``)
+     - PASS, 7 of 7, the same notes
+     - 212 s
+
+The finding is unchanged for the fourth macro, so the ``tool:`` item and
+``make check-copy-report`` stay.
+
 Trial figures on the filled layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
