@@ -241,6 +241,13 @@ passed on layout c-2.
    * - Leaf clock gate enables at SS (``make timing-record``)
      - +38.4 ps or more
      - +44.5 ps or more
+   * - Root clock gate enables at SS (``make timing-record``)
+     - +564.8 ps or more
+     - +563.9 ps or more
+   * - ``scan_en`` latest arrival at SS, flops and clock gates, against
+       18 ns (``make timing-record``)
+     - 1,040.8 ps (7,930), 987.6 ps (124)
+     - 1,358.0 ps (7,930), 1,306.6 ps (124)
 
 Revision 1 of ``dfe`` keeps revision 0's tree, so its skew, insertion and
 hold buffers are those of layout 18. The 174 more hold buffers of ``dfe_c``
@@ -260,7 +267,10 @@ with 7,210 positions compared, 720 masked and 0 mismatches. The wrapper
 test reads ``dfe_c ID df14``. Sign-off's drc and lvs passed on the
 delivered GDS (``make signoff-delivered``).
 
-The four-copy trial is 11.7% smaller in area than with ``dfe``:
+The trial top routed with 0 global route overflow and 0 router markers
+(134 cells added, 1,243 taps, 459,594 fill cells, 15,220 um of signal
+wire, from the release run's log). The four-copy trial is 11.7% smaller in
+area than with ``dfe``:
 
 .. list-table::
    :header-rows: 1

@@ -250,6 +250,10 @@ Worst slack of sign-off, revision 0 against revision 1:
      - +38.74 / +39.25
      - +6.73 / +5.52
 
+In shift, the release 1.7 runs (``release.rst``) gave setup at SS of
++240.81 / +240.77 ps in ``dfe``, +214.83 / +214.36 ps in ``dfe_1200`` and
++175.72 / +175.39 ps in ``dfe6``.
+
 The stage's own report gives setup at SS and hold at FF at every endpoint
 that the edits reached (``reports/7_new_paths.rpt``). In ``dfe``:
 
