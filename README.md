@@ -13,16 +13,15 @@ regions, 1.0625 GHz, revision 1 only, on 85% of the die of `dfe`).
 
 ![Layout of dfe, 153.36 x 102.6 um: four SRAMs in the corners, six lanes of register columns across the middle band, the ring node above the die centre](doc/layout.png)
 
-*Layout 18 of `dfe`, drawn by `make layout-picture` from the final DEF: regions in blue, teal,
-violet and green, lanes orange, input stage red, output stage pink, tracker yellow, ring node cyan,
-clock tree white, SRAMs outlined, routing left out. The other macros are in `doc/layout_1200.png`,
-`doc/layout_dfe6.png` and `doc/layout_dfe_c.png`.*
+*Layout 18 of `dfe` (`make layout-picture`): regions blue, teal, violet and green, lanes orange,
+input stage red, output stage pink, tracker yellow, ring node cyan, clock tree white, routing left
+out. The other macros are in `doc/layout_1200.png`, `doc/layout_dfe6.png`, `doc/layout_dfe_c.png`.*
 
 ## Status
 
-Release 1.8 is built from commit 4af9155. Its records were committed up to d7e0807, and later
-commits add records and documents only. All seven levels are signed off, each with SIGNOFF PASS
-under `--release` and every own check passed:
+Release 1.8 is built from commit 4af9155, with its records up to d7e0807 (later commits add records
+and documents only). All seven levels are signed off, each with SIGNOFF PASS under `--release` and
+every own check passed. No item is pending, so there is no `signoff/pending`.
 
 | Level | Macro and revision | Run (`runs/release.rst`) | Checks passed |
 |---|---|---|---|
@@ -30,14 +29,15 @@ under `--release` and every own check passed:
 | `dfe_eco1`, `dfe_1200_eco1`, `dfe6_eco1` | revision 1, metal-only change | the same runs, after revision 0 | 30 each, `frozen` among them |
 | `dfe_c` | revision 1 in the RTL | release 1.8, `make signoff MACRO=dfe_c SIGNOFF_ARGS=--release`, clone of 4af9155, 1,799 s | 29 |
 
-Release 1.8 rebuilt the six levels of release 1.7, whose final DEFs came out equal to release 1.7's.
-No item is pending, so there is no `signoff/pending`. Release notes are in `doc/release.rst`.
+Release 1.8 rebuilt the six levels of release 1.7 with equal final DEFs (`doc/release.rst`).
 
 ## Targets and results
 
 Figures of `dfe`, `dfe_1200` and `dfe6` are revision 0's, from the release 1.7 runs of layouts 18,
 1200-9 and dfe6-13 (equal to release 1.4's). Those of `dfe_c` are layout c-2's, from the release 1.8
-runs. Figures that rest on the SRAM's typical-only view or its stated 3 mW are estimates.
+runs. Figures that rest on the SRAM's typical-only view or its stated 3 mW are estimates. Later goals
+(hold buffers, full-load power, scan description, pattern test, clock skew and insertion, `scan_en`
+settling, clock gate enables) are tabled in `doc/release.rst`.
 
 | Target | Limit | `dfe` | `dfe_1200` | `dfe6` | `dfe_c` | Checked by |
 |---|---|---|---|---|---|---|
@@ -70,10 +70,6 @@ Revision 1 of the three released macros changes these figures by more than round
 | Cells synthesized; flops on the chains | 42,924; 7,930 | 45,139; 7,930 | 63,124; 11,280 |
 | Spare cells used, nets rerouted | 28 of 396, 78 | 27 of 396, 77 | 28 of 492, 76 |
 | Four-copy trial, worst hold at `scan_in` | +4.5 ps | +8.1 ps | +2.7 ps |
-| Sign-off | 30 passed | 30 passed | 30 passed |
-
-Later goals (hold buffers, full-load power, the scan description, the pattern test, clock skew and
-insertion, `scan_en` settling, clock gate enables) are tabled in `doc/release.rst`.
 
 ## Closed
 
@@ -94,8 +90,8 @@ insertion, `scan_en` settling, clock gate enables) are tabled in `doc/release.rs
 - `eq_valid` must be low at least once in every 128 cycles, since tracker moves to D - 1 at full
   rate need a bubble (`doc/interface.rst`, review R15). Cases beyond the rule stay as listed misses.
 - Figures through the SRAMs (timing, power, IR drop) rest on a typical-only view, so they are estimates.
-- Equivalence is proved with `scan_en` at 0, and the chains are covered by the shift test and the
-  pattern test. The reset pins pass the crossing check on their written reason.
+- Equivalence is proved with `scan_en` at 0, and the chains are covered by the shift and pattern tests.
+- The reset pins pass the crossing check on their written reason.
 - The DRC deck samples windows, 36 of 176 for `dfe` and 50 of 247 for `dfe6` (`runs/release.rst`).
 - The timing models' clock-to-output arcs carry no derate, so the top applies 5% (`doc/integration.rst`).
 - With a core clock slower than about 1.7 ns a ring access can be dropped (`doc/interface.rst`). A ring
@@ -138,17 +134,15 @@ bad cases (`doc/release.rst`, section Make targets).
   folder under `build/`, which is best a link to a cache folder. `SIGNOFF_JOBS` sets a run's cores.
 
 The project needs the machine's `signoff` command, which is the sign-off, and only its SIGNOFF PASS
-signs a level off. It also needs the synthesis, place-and-route, simulation and equivalence tools
-named in `tools/README.rst`, and Verilator, Yosys, OpenROAD and KLayout. The flow uses only the
-ASAP7 kit.
+signs a level off. It also needs the synthesis, place-and-route, simulation and equivalence tools of
+`tools/README.rst`, and Verilator, Yosys, OpenROAD and KLayout. The flow uses only the ASAP7 kit.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, design review, floorplan, integration notes and release notes |
-| `rtl/` | the RTL, one module per file |
-| `models/` | behavioural model of the SRAM macro |
+| `rtl/`, `models/` | the RTL, one module per file, and the behavioural model of the SRAM macro |
 | `tb/` | the top-level testbench and its reference model |
 | `tests/` | unit tests, scan test, and the bad cases of the own checks |
 | `constraints/` | SDC by mode |
