@@ -68,6 +68,8 @@ export RTL_DEFINES
 -include scripts/checks.mk
 -include scripts/handoff.mk
 -include scripts/patterns.mk
+-include scripts/stil_patterns.mk
+-include scripts/grade.mk
 -include scripts/congestion.mk
 -include scripts/timing_record.mk
 -include tests/unit/loop_sweep.mk

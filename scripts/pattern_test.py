@@ -2,6 +2,7 @@
 """Random scan patterns for a netlist, with the expected response taken from the RTL by the scan description."""
 import argparse
 import collections
+import hashlib
 import random
 import re
 import sys
@@ -119,6 +120,15 @@ def masks(netlist, names, chain_clocks):
     return classes
 
 
+def pattern_source(seed, index):
+    """Each pattern is drawn from the seed and its own index, so a shorter set is a prefix of a longer one."""
+    return random.Random(f"dfe scan patterns {seed} {index}")
+
+
+def bits_of(value, count):
+    return [(value >> bit) & 1 for bit in range(count)]
+
+
 def prepare(options):
     chains = read_description(options.stil)
     table = cell_table(chains)
@@ -129,47 +139,92 @@ def prepare(options):
     paths = [rtl_path(name) for name in names]
     classes = masks(options.netlist, names, chain_clocks)
     shifts = max(len(chain["cells"]) for chain in chains)
-    generator = random.Random(options.seed)
-
-    states = [[generator.getrandbits(1) for _ in table] for _ in range(options.patterns)]
-    # Capture inputs in the order of the description's group: core_rst_n, ring_rst_n, then the functional
-    # inputs at random. Each reset is asserted in one pattern of eight, so that its synchronizer sees both values.
-    inputs = []
-    for pattern in range(options.patterns):
-        resets = [int(pattern % 8 != 3), int(pattern % 8 != 6)]
-        inputs.append(resets + [generator.getrandbits(1) for _ in range(CAPTURE_INPUTS - 2)])
     positions = {}
     for cell, (index, position, _, polarity, _) in enumerate(table):
         positions[(index, position)] = (cell, polarity)
+    padding = sum(shifts - len(chain["cells"]) for chain in chains)
 
-    # A bit shifted in at step t of L ends in position L - 1 - t; shorter chains take padding first.
-    with open(f"{options.dir}/load.mem", "w") as handle:
-        for pattern in range(options.patterns + 1):
+    # Pattern 0 is the chain flush: 0011 repeated on every scan input, unloaded with no capture. Patterns
+    # 1 to N take random states and capture inputs, in the order of the description's group: core_rst_n,
+    # ring_rst_n, then the functional inputs. Each reset is asserted in one pattern of eight, so that its
+    # synchronizer sees both values.
+    states = []
+    inputs = []
+    loads = []
+    for pattern in range(options.patterns + 1):
+        if pattern == 0:
+            flush = [(shift >> 1) & 1 for shift in range(shifts)]
+            state = [flush[shifts - 1 - position] ^ polarity for _, position, _, polarity, _ in table]
+            pad_bits = [flush[shift] for index in range(len(chains))
+                        for shift in range(shifts) if (index, shifts - 1 - shift) not in positions]
+            values = [1, 1] + [0] * (CAPTURE_INPUTS - 2)
+        else:
+            source = pattern_source(options.seed, pattern)
+            state = bits_of(source.getrandbits(len(table)), len(table))
+            pad_bits = bits_of(source.getrandbits(padding), padding) if padding else []
+            resets = [int(pattern % 8 != 3), int(pattern % 8 != 6)]
+            values = resets + bits_of(source.getrandbits(CAPTURE_INPUTS - 2), CAPTURE_INPUTS - 2)
+        # A bit shifted in at step t of L ends in position L - 1 - t; shorter chains take padding first.
+        pads = iter(pad_bits)
+        columns = [[0] * len(chains) for _ in range(shifts)]
+        for index in range(len(chains)):
             for shift in range(shifts):
-                bits = []
-                for index in range(len(chains)):
-                    entry = positions.get((index, shifts - 1 - shift))
-                    if entry is None or pattern == options.patterns:
-                        bits.append(generator.getrandbits(1))
-                    else:
-                        cell, polarity = entry
-                        bits.append(states[pattern][cell] ^ polarity)
-                handle.write("".join(str(bit) for bit in reversed(bits)) + "\n")
+                entry = positions.get((index, shifts - 1 - shift))
+                if entry is None:
+                    columns[shift][index] = next(pads)
+                else:
+                    cell, polarity = entry
+                    columns[shift][index] = state[cell] ^ polarity
+        states.append(state)
+        inputs.append(values)
+        loads.append(["".join(str(bit) for bit in reversed(column)) for column in columns])
+    # The last load only unloads the last pattern.
+    loads.append(["0" * len(chains)] * shifts)
+
+    # Positions compared at unload: every cell that is not masked, padding never.
+    care = []
+    for shift in range(shifts):
+        bits = []
+        for index, chain in enumerate(chains):
+            position = len(chain["cells"]) - 1 - shift
+            name = chain["cells"][position][0] if position >= 0 else None
+            bits.append(int(name is not None and name not in classes))
+        care.append("".join(str(bit) for bit in reversed(bits)))
+
+    with open(f"{options.dir}/load.mem", "w") as handle:
+        for load in loads:
+            handle.write("\n".join(load) + "\n")
     with open(f"{options.dir}/inputs.mem", "w") as handle:
         for values in inputs:
             handle.write("".join(str(bit) for bit in reversed(values)) + "\n")
     with open(f"{options.dir}/state.mem", "w") as handle:
         for state in states:
             handle.write("".join(str(bit) for bit in reversed(state)) + "\n")
+    with open(f"{options.dir}/care.mem", "w") as handle:
+        handle.write("\n".join(care) + "\n")
     with open(f"{options.dir}/masks.tsv", "w") as handle:
         for name in sorted(classes):
             handle.write(f"{name}\t{classes[name]}\n")
     with open(f"{options.dir}/shifts.txt", "w") as handle:
         handle.write(f"{shifts}\n")
-    write_rtl_bench(f"{options.dir}/dfe_pattern_rtl_tb.sv", paths, options.patterns, options.stil)
+    with open(f"{options.dir}/digests.tsv", "w") as handle:
+        for count in sorted({count for count in (64, 128, 256, 512, 1024) if count <= options.patterns}
+                            | {options.patterns}):
+            handle.write(f"{count}\t{stimulus_digest(loads[:count + 1], inputs[1:count + 1])}\n")
+    write_rtl_bench(f"{options.dir}/dfe_pattern_rtl_tb.sv", paths, options.patterns + 1, options.stil)
     counts = collections.Counter(classes.values())
-    print(f"{options.patterns} patterns of {shifts} shifts for {len(table)} cells on {len(chains)} chains; masked "
-          + (", ".join(f"{count} ({reason})" for reason, count in sorted(counts.items())) or "none"))
+    print(f"chain flush and {options.patterns} patterns of {shifts} shifts for {len(table)} cells on {len(chains)} "
+          "chains; masked " + (", ".join(f"{count} ({reason})" for reason, count in sorted(counts.items())) or "none"))
+
+
+def stimulus_digest(loads, inputs):
+    """SHA-256 of what the tester applies: each load's scan input vectors and each capture's inputs."""
+    digest = hashlib.sha256()
+    for load in loads:
+        digest.update(("\n".join(load) + "\n").encode())
+    for values in inputs:
+        digest.update(("".join(str(bit) for bit in reversed(values)) + "\n").encode())
+    return digest.hexdigest()
 
 
 def write_rtl_bench(path, paths, patterns, stil):
@@ -289,11 +344,14 @@ def write_rtl_bench(path, paths, patterns, stil):
         "      #5.0;",
         "      deposit(state[pattern]);",
         "      #5.0;",
-        "      scan_en = 1'b0;",
-        "      {ring_in_data, ring_in_valid, eq_sample, eq_valid, ring_rst_n, core_rst_n} = input_values[pattern];",
-        "      tester_period(1'b0, 1'b0);",
-        "      tester_period(1'b1, 1'b0);",
-        "      tester_period(1'b0, 1'b1);",
+        "      // pattern 0 is the chain flush, unloaded as loaded",
+        "      if (pattern > 0) begin",
+        "        scan_en = 1'b0;",
+        "        {ring_in_data, ring_in_valid, eq_sample, eq_valid, ring_rst_n, core_rst_n} = input_values[pattern];",
+        "        tester_period(1'b0, 1'b0);",
+        "        tester_period(1'b1, 1'b0);",
+        "        tester_period(1'b0, 1'b1);",
+        "      end",
         "      sample();",
         "      $fwrite(responses, \"%b\\n\", response);",
         "    end",
@@ -330,15 +388,16 @@ def compare(options):
             sys.exit(f"PATTERN FAIL {path}: {len(rows)} lines, {count} lines of {width} characters expected")
         return rows
 
-    strobes = read_lines(options.strobes, len(chains), options.patterns * shifts)
-    responses = read_lines(options.responses, len(table), options.patterns)
+    applied = options.patterns + 1
+    strobes = read_lines(options.strobes, len(chains), applied * shifts)
+    responses = read_lines(options.responses, len(table), applied)
     lengths = [len(chain["cells"]) for chain in chains]
 
     mismatches = []
     unknown = 0
     values = collections.defaultdict(set)
     compared = 0
-    for pattern in range(options.patterns):
+    for pattern in range(applied):
         response = responses[pattern][::-1]
         for cell, (index, position, name, polarity, inversion) in enumerate(table):
             if name in classes:
@@ -356,10 +415,21 @@ def compare(options):
             if seen != expected:
                 mismatches.append((pattern, index, position, name, seen, expected))
 
+    # The RTL's unload in the order of the strobes, x where no position is compared
+    expected_rows = [["x"] * len(chains) for _ in range(applied * shifts)]
+    for pattern in range(applied):
+        response = responses[pattern][::-1]
+        for cell, (index, position, name, polarity, inversion) in enumerate(table):
+            if name not in classes and response[cell] in "01":
+                row = expected_rows[pattern * shifts + lengths[index] - 1 - position]
+                row[len(chains) - 1 - index] = str(int(response[cell]) ^ polarity ^ inversion)
+    with open(f"{options.dir}/expected.mem", "w") as handle:
+        handle.write("".join("".join(row) + "\n" for row in expected_rows))
+
     positions = len(table) - len(classes)
     one_valued = [name for _, _, name, _, _ in table if name not in classes and not {"0", "1"} <= values[name]]
     counts = collections.Counter(classes.values())
-    print(f"patterns {options.patterns}, positions {len(table)}, compared {positions}, masked {len(classes)}"
+    print(f"chain flush and {options.patterns} patterns, positions {len(table)}, compared {positions}, masked {len(classes)}"
           + "".join(f", {count} {reason}" for reason, count in sorted(counts.items())))
     print(f"bits compared {compared}, mismatches {len(mismatches)} ({unknown} with an unknown RTL value), "
           f"positions not unloaded at both 0 and 1: {len(one_valued)}")
@@ -370,7 +440,7 @@ def compare(options):
     if mismatches or one_valued or positions == 0:
         print("PATTERN FAIL")
         sys.exit(1)
-    print(f"PATTERN PASS {options.patterns} patterns, {positions} positions each unloaded at 0 and 1")
+    print(f"PATTERN PASS chain flush and {options.patterns} patterns, {positions} positions each unloaded at 0 and 1")
 
 
 def main():
