@@ -69,7 +69,7 @@ export RTL_DEFINES
 -include scripts/handoff.mk
 -include scripts/patterns.mk
 -include scripts/stil_patterns.mk
--include scripts/grade.mk
+-include scripts/fault_grade.mk
 -include scripts/congestion.mk
 -include scripts/timing_record.mk
 -include tests/unit/loop_sweep.mk

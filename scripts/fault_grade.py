@@ -110,11 +110,34 @@ def wilson(detected, total):
     return centre - half, centre + half
 
 
-def unit_of(name):
-    if "." not in name:
-        return "top level (tree, repair and hold buffers)" if not name.startswith("spare_") else "spare cells"
-    first = re.sub(r"\[\d+\]$", "", name.split(".")[0])
-    return first
+def unit_prefix(name):
+    return re.sub(r"\[\d+\]$", "", name.split(".")[0]) if "." in name else None
+
+
+def unit_of(netlist, name):
+    """The unit of a named cell by its instance prefix; a cell that synthesis or the layout named takes the unit
+    of the first named cell that its outputs reach, and clock tree cells are counted apart."""
+    if unit_prefix(name):
+        return unit_prefix(name)
+    instance = netlist.instances[name]
+    nets = [instance.pins.get(pin) for pin in instance.outputs() if instance.pins.get(pin)]
+    if any(net.startswith("clknet") for net in nets) or instance.is_clock_gate:
+        return "clock tree"
+    seen = set(nets)
+    queue = collections.deque(nets)
+    while queue:
+        net = queue.popleft()
+        if net in netlist.output_ports:
+            return "ports"
+        for load, _ in netlist.loads.get(net, []):
+            if unit_prefix(load):
+                return unit_prefix(load)
+            for pin in netlist.instances[load].outputs():
+                out = netlist.instances[load].pins.get(pin)
+                if out and out not in seen:
+                    seen.add(out)
+                    queue.append(out)
+    return "no load"
 
 
 class Classifier:
@@ -218,7 +241,7 @@ def report(options):
     units = collections.defaultdict(lambda: [0, 0])
     for row in sample:
         outcome, pattern, _ = results.get(int(row["index"]), ("unobservable", -1, 0))
-        unit = unit_of(row["instance"])
+        unit = unit_of(netlist, row["instance"])
         units[unit][1] += 1
         if outcome == "detected":
             detected_at.append(pattern)
