@@ -48,6 +48,7 @@ BENCH_TB_DIR := build/eco1/src/tb
 PHY_COPY_RTL_DIR := build/eco1/src/rtl
 SIGNOFF_DELIVERED_DESIGN := build/eco1/design_dfe_c_views.json
 HANDOFF_WRAPPER_SOURCE := build/eco1/src/phy
+FAULT_GRADED := yes
 endif
 BUILD := build$(if $(filter-out dfe,$(DESIGN_NAME)),/$(DESIGN_NAME))
 CORE_PERIOD_PS := $(shell $(PYTHON) -c 'import json; print(round(1000 * json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"]))')
@@ -118,12 +119,14 @@ signoff-keep:
 	cp build/signoff/$(DESIGN_NAME)/report.json $(SIGNOFF_KEPT_DIR)/
 
 # The landing check: lock, bench, coverage and mutants, the short runs of revision 1's bench, the flow
-# through placement, equivalence, early sign-off, the floorplan rules and their bad cases, and the slices;
+# through placement, equivalence, early sign-off, the floorplan rules and their bad cases, the slices, the
+# pattern test and pattern file of the placed netlist, and a short fault grade of it with its cases;
 # then the placement and early sign-off of the 1.2 GHz grade, and those of the six-region derivative with
 # its floorplan rules; then the early sign-off of each revision 1 level on its patched RTL's synthesized
 # netlist; then dfe_c placed, judged early, proved equal to the patched RTL and to the patched copy's
 # synthesized netlist, held to its floorplan rules, and its two cases.
-ci: signoff-bench eco1-bench place equiv signoff-early check-floorplan check-floorplan-cases check-slices check-patterns-placed
+ci: signoff-bench eco1-bench place equiv signoff-early check-floorplan check-floorplan-cases check-slices check-patterns-placed \
+  fault-grade-placed
 	$(MAKE) place signoff-early GRADE=1200
 	$(MAKE) place signoff-early check-floorplan check-floorplan-middle-case check-slices MACRO=dfe6
 	$(MAKE) signoff-early-eco1
@@ -135,7 +138,10 @@ ci: signoff-bench eco1-bench place equiv signoff-early check-floorplan check-flo
 # HAND-OFF PACKAGE
 # The views of the flow's handoff rule, named HANDOFF_NAME, with the slice script and its slots, the idle and
 # full-load power report and a derivative's RTL wrapper, each view then read back by scripts/handoff.mk, and
-# the pattern test of the delivered netlist against the RTL by the scan description. Then the four-copy
+# the pattern test of the delivered netlist against the RTL by the scan description. A level that ships
+# now (FAULT_GRADED) has its patterns graded by fault simulation on the delivered netlist, and every level
+# gets the pattern file, read back and applied to the netlist, its digest held to the graded prefix's
+# where there is one. Then the four-copy
 # trial top from those views, and sign-off's layout and deck checks on it; a renamed macro first gets its
 # own drc and lvs on the delivered GDS, which the top's checks read.
 .PHONY: release
@@ -147,6 +153,9 @@ release: handoff check-idle-power check-spares
 	$(if $(HANDOFF_WRAPPER),cp $(HANDOFF_WRAPPER) $(HANDOFF_DIR)/)
 	$(MAKE) --no-print-directory handoff-power check-handoff
 	$(MAKE) --no-print-directory check-patterns check-patterns-case
+	$(if $(FAULT_GRADED),$(MAKE) --no-print-directory fault-grade)
+	$(MAKE) --no-print-directory handoff-patterns check-handoff-patterns check-handoff-patterns-case \
+	  $(if $(FAULT_GRADED),PATTERN_DIGESTS=$(FAULT_DIR)/patterns/digests.tsv)
 	$(if $(HANDOFF_RENAMED),$(MAKE) --no-print-directory signoff-delivered)
 	$(MAKE) --no-print-directory phy-trial phy-signoff
 	ls -l $(HANDOFF_DIR)

@@ -172,7 +172,7 @@ signoff-early-eco1: $(ECO_SYNTH_NETLIST)
 # export revision 0's to every sub-make. The final files are taken as up to date, since eco1/flow holds no
 # routed database for the stage rules to remake them from; make eco1 builds them.
 ECO_FINAL = $(addprefix $(ECO_FLOW)/6_final.,odb def v sdc spef gds)
-ECO_RELEASE = $(ECO_CHECKS) FLOW_DIR=$(ECO_FLOW) HANDOFF_WRAPPER_SOURCE=$(ECO_SRC)/phy PHY_COPY_RTL_DIR=$(ECO_SRC)/rtl \
+ECO_RELEASE = $(ECO_CHECKS) FAULT_GRADED=yes FLOW_DIR=$(ECO_FLOW) HANDOFF_WRAPPER_SOURCE=$(ECO_SRC)/phy PHY_COPY_RTL_DIR=$(ECO_SRC)/rtl \
   $(if $(HANDOFF_RENAMED),SIGNOFF_DELIVERED_DESIGN=$(ECO_VIEWS_DESIGN)) PHY_VIEWS=$(ECO_DIR)/handoff \
   PHY_DIR=$(ECO_DIR)/phy PHY_FULL_POWER=$(ECO_DIR)/checks/idle_power/full.rpt.json $(addprefix -o ,$(ECO_FINAL))
 ECO_LEF = $(ECO_DIR)/handoff/$(HANDOFF_NAME).lef

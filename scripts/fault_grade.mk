@@ -12,7 +12,7 @@ FAULT_PATTERNS ?= 1024
 FAULT_JOBS ?= 12
 FAULT_PLACED_DIR ?= $(CHECKS_DIR)/fault_grade_placed
 FAULT_PLACED_SAMPLE ?= 64
-FAULT_PLACED_PATTERNS ?= 128
+FAULT_PLACED_PATTERNS ?= 256
 FAULT_PLACED_JOBS ?= 4
 
 .PHONY: fault-grade fault-grade-placed check-fault-grade-cases

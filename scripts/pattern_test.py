@@ -208,8 +208,7 @@ def prepare(options):
     with open(f"{options.dir}/shifts.txt", "w") as handle:
         handle.write(f"{shifts}\n")
     with open(f"{options.dir}/digests.tsv", "w") as handle:
-        for count in sorted({count for count in (64, 128, 256, 512, 1024) if count <= options.patterns}
-                            | {options.patterns}):
+        for count in sorted(set(range(64, options.patterns + 1, 64)) | {options.patterns}):
             handle.write(f"{count}\t{stimulus_digest(loads[:count + 1], inputs[1:count + 1])}\n")
     write_rtl_bench(f"{options.dir}/dfe_pattern_rtl_tb.sv", paths, options.patterns + 1, options.stil)
     counts = collections.Counter(classes.values())

@@ -9,7 +9,7 @@ PATTERN_STIL ?= $(HANDOFF_VIEW).stil
 PATTERN_NETLIST ?= $(HANDOFF_VIEW).v
 PATTERN_DUT ?= $(HANDOFF_NAME)
 PATTERN_PLACED_DIR ?= $(CHECKS_DIR)/patterns_placed
-PATTERN_PLACED_COUNT ?= 128
+PATTERN_PLACED_COUNT ?= 256
 
 .PHONY: check-patterns check-patterns-case check-patterns-placed pattern-case-run
 
@@ -48,12 +48,14 @@ check-patterns-case: $(CHECK_CELLS)
 pattern-case-run: $(CHECK_CELLS)
 	$(call pattern_run,$(PATTERN_CASE_STIL),$(PATTERN_CASE_NETLIST),$(PATTERN_CASE_DIR),$(PATTERN_CASE_COUNT),$(PATTERN_CASE_DUT))
 
-# The landing check's run: the scan description of the placed layout, a few patterns on its netlist, and the case
+# The landing check's run: the scan description of the placed layout, a few patterns on its netlist, and the case;
+# then the pattern file of that set, read back and applied, and its cases
 check-patterns-placed: $(CHECK_CELLS)
 	@$(call need,$(BUILD)/flow/3_place.odb $(BUILD)/flow/3_place.def $(BUILD)/flow/3_place.v)
 	@mkdir -p $(PATTERN_PLACED_DIR)
 	$(call scan_description,$(BUILD)/flow/3_place.odb,$(BUILD)/flow/3_place.def,$(PATTERN_PLACED_DIR)/dfe.stil,$(PATTERN_PLACED_DIR)/stil.log)
 	$(PYTHON) scripts/check_stil.py --stil $(PATTERN_PLACED_DIR)/dfe.stil --netlist $(BUILD)/flow/3_place.v
-	$(MAKE) --no-print-directory check-patterns check-patterns-case PATTERN_STIL=$(PATTERN_PLACED_DIR)/dfe.stil \
+	$(MAKE) --no-print-directory check-patterns check-patterns-case handoff-patterns check-handoff-patterns \
+	  check-handoff-patterns-case PATTERN_STIL=$(PATTERN_PLACED_DIR)/dfe.stil \
 	  PATTERN_NETLIST=$(BUILD)/flow/3_place.v PATTERN_DUT=dfe PATTERN_DIR=$(PATTERN_PLACED_DIR) \
-	  PATTERN_COUNT=$(PATTERN_PLACED_COUNT)
+	  PATTERN_COUNT=$(PATTERN_PLACED_COUNT) HANDOFF_VIEW=$(PATTERN_PLACED_DIR)/handoff/dfe
