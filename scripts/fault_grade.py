@@ -150,6 +150,7 @@ class Classifier:
         self.live_without_tests = live_nets(netlist, masked, excluded_pins=self.pins_of("SDFH", ("SE",))
                                             | self.pins_of("ICG", ("SE",)))
         self.test_nets = self.fanout_buffers("scan_en")
+        self.reset_cells, self.reset_nets = self.reset_network()
 
     def pins_of(self, kind, pins):
         return {(instance.cell_kind, pin) for instance in self.netlist.instances.values()
@@ -168,6 +169,19 @@ class Classifier:
                         nets.add(out)
                         queue.append(out)
         return nets
+
+    def reset_network(self):
+        """The synchronizers' stages, the gate that joins each with its reset pin, and that gate's buffers."""
+        cells = {name for name in self.netlist.instances if re.match(r"u_(core|ring)_reset\.", name)}
+        nets = set()
+        for name in list(cells):
+            instance = self.netlist.instances[name]
+            for load, _ in self.netlist.loads.get(instance.pins.get("QN"), []):
+                if not self.netlist.instances[load].is_flop:
+                    cells.add(load)
+                    for pin in self.netlist.instances[load].outputs():
+                        nets |= self.fanout_buffers(self.netlist.instances[load].pins.get(pin))
+        return cells, nets
 
     def live_pin(self, live, name, pin):
         instance = self.netlist.instances[name]
@@ -195,8 +209,8 @@ class Classifier:
             return "scan_en and the other test controls"
         if (instance.is_clock_gate and pin == "ENA") or not self.live_pin(self.live_without_enables, name, pin):
             return "clock gate enables"
-        if "reset_sync" in name:
-            return "reset synchronizers"
+        if name in self.reset_cells or net in self.reset_nets:
+            return "reset synchronizers and their gates"
         return "the rest"
 
 

@@ -52,10 +52,36 @@ def fault_list(netlist):
 # A fault counts as observable where its effect can reach a compared position: the D pin of a chained
 # flop that is not masked, the SI, SE or CLK pin of any chained flop (the shift path), or scan_out. The
 # trace runs backwards from those pins through combinational cells and clock gates; flops, SRAMs and
-# output ports end it. Faults that no such path leaves are classed here and not simulated.
+# output ports end it. A clock gate's enable acts only in the capture, where shifting holds the gate
+# open, so it counts only where the gate clocks a flop that is not masked. Faults that no such path
+# leaves are classed here and not simulated.
+def capture_gates(netlist, masked):
+    """Clock gates whose gated clock reaches a chained flop that is not masked."""
+    gates = set()
+    for name, instance in netlist.instances.items():
+        if not instance.is_clock_gate:
+            continue
+        queue = collections.deque([instance.pins.get("GCLK")])
+        seen = set(queue)
+        while queue and name not in gates:
+            net = queue.popleft()
+            for load, pin in netlist.loads.get(net, []):
+                cell = netlist.instances[load]
+                if cell.is_flop and pin == "CLK" and load in netlist.chained and load not in masked:
+                    gates.add(name)
+                    break
+                if cell.is_clock_gate and pin == "CLK" or re.match(r"(BUF|HB|INV|CKINV)", cell.cell_kind):
+                    out = cell.pins.get("GCLK" if cell.is_clock_gate else "Y")
+                    if out and out not in seen:
+                        seen.add(out)
+                        queue.append(out)
+    return gates
+
+
 def live_nets(netlist, masked, excluded_pins=()):
     live = set()
     queue = collections.deque()
+    enabling = capture_gates(netlist, masked)
 
     def mark(net):
         if net is not None and net not in live:
@@ -83,16 +109,20 @@ def live_nets(netlist, masked, excluded_pins=()):
         if instance.is_flop or instance.is_sram:
             continue
         for pin in instance.inputs():
+            if instance.is_clock_gate and pin == "ENA" and name not in enabling:
+                continue
             if (instance.cell_kind, pin) not in excluded_pins:
                 mark(instance.pins.get(pin))
     return live
 
 
-def pin_live(netlist, masked, live, name, pin):
+def pin_live(netlist, masked, live, name, pin, enabling):
     instance = netlist.instances[name]
     if pin in instance.outputs():
         return instance.pins.get(pin) in live
     if instance.is_sram:
+        return False
+    if instance.is_clock_gate and pin == "ENA" and name not in enabling:
         return False
     if instance.is_flop:
         if name not in netlist.chained:
@@ -124,7 +154,10 @@ def dead_end(netlist, masked, name, pin):
             if load.is_sram:
                 reached.add("SRAM input")
             elif load.is_flop:
-                reached.add("D pin of a masked flop" if load_name in netlist.chained else "spare flop")
+                if load_name not in netlist.chained:
+                    reached.add("spare flop")
+                else:
+                    reached.add("D pin of a masked flop" if load_pin == "D" else "clock of masked flops only")
             else:
                 for output in load.outputs():
                     out_net = load.pins.get(output)
@@ -211,6 +244,7 @@ def main():
     generator = random.Random(options.seed)
     sample = sorted(generator.sample(range(len(faults)), options.sample))
     live = live_nets(netlist, masked)
+    enabling = capture_gates(netlist, masked)
     hop_pins = scan_path_pins(netlist)
     plants = clock_path_plants(netlist)
     rows = [(faults[index], "sample") for index in sample] + [(fault, "planted") for fault in plants]
@@ -218,12 +252,12 @@ def main():
         handle.write("index\tinstance\tkind\tpin\tvalue\tnet\tsource\tscan_path\tstructure\n")
         for number, ((name, pin, value), source) in enumerate(rows, start=1):
             instance = netlist.instances[name]
-            observable = pin_live(netlist, masked, live, name, pin)
+            observable = pin_live(netlist, masked, live, name, pin, enabling)
             structure = "observable" if observable else "unobservable: " + dead_end(netlist, masked, name, pin)
             net = instance.pins.get(pin) or "-"
             handle.write(f"{number}\t{name}\t{instance.cell_kind}\t{pin}\t{value}\t{net}\t{source}\t"
                          f"{int((name, pin) in hop_pins)}\t{structure}\n")
-    simulated = sum(1 for (name, pin, _), _ in rows if pin_live(netlist, masked, live, name, pin))
+    simulated = sum(1 for (name, pin, _), _ in rows if pin_live(netlist, masked, live, name, pin, enabling))
     print(f"fault list {len(faults)} ({len(by_kind)} kinds), outside "
           + ", ".join(f"{count} {reason}" for reason, count in sorted(outside.items())))
     print(f"sample {options.sample} of seed {options.seed}, planted {len(plants)}; {simulated} to simulate, "
