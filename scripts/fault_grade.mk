@@ -22,7 +22,7 @@ define fault_run
 	@mkdir -p $(1)/patterns $(1)/rtl $(1)/sim $(1)/logs
 	@rm -f $(1)/report.txt $(1)/results.tsv $(1)/good.txt
 	$(PYTHON) scripts/pattern_test.py prepare --stil $(3) --netlist $(2) --dir $(1)/patterns --patterns $(6) \
-	  --seed $(PATTERN_SEED)
+	  --seed $(PATTERN_SEED) $(PATTERN_WEIGHTS)
 	printf "%s\n" $(abspath $(RTL) models/fakeram7_128x64.sv tb/dfe_kit_cells.sv $(1)/patterns/dfe_pattern_rtl_tb.sv) \
 	  > $(1)/rtl/files.f
 	$(call check_sim,$(1)/rtl,dfe_pattern_rtl_tb,+state=$(abspath $(1))/patterns/state.mem \

@@ -14,6 +14,10 @@ CAPTURE_INPUTS = 72
 FLAT_WIDTH = 4096
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 RTL_PATH = re.compile(r"^[A-Za-z_]\w*(\[\d+\])*(\.[A-Za-z_]\w*(\[\d+\])*)*$")
+SYNCHRONIZER_LAST = re.compile(r"^u_(core|ring)_reset\.stage_q\[1\]$")
+ONE_HOT = re.compile(r"^(.*\.(pop_slot_q|push_slot_q|base_slot_q))\[\d+\]$")
+SYMBOL_SELECT = re.compile(r"^(.*)\.(plus_one_q|minus_one_q|plus_three_q|minus_three_q)\[(\d+)\]$")
+RELEASED_SHARE = 0.875
 STATE_CELLS = ("SDFH", "ICG", "fakeram", "TIE", "DECAP", "FILLER", "TAP")
 
 
@@ -129,6 +133,44 @@ def bits_of(value, count):
     return [(value >> bit) & 1 for bit in range(count)]
 
 
+# WEIGHTED PATTERNS
+# Uniform bits leave three kinds of state in conditions that the logic never meets: a reset synchronizer's
+# last stage, which gates the reset with its pin, holds the domain in reset in half of the captures; a
+# one-hot slot register with several bits set ORs several queue entries together; and a window symbol
+# with several of its four selects set ORs several products. Weighted patterns load the synchronizers
+# released in 7 patterns of 8, each slot register with one bit, and each symbol with at most one select.
+def weight_groups(paths):
+    released = [cell for cell, path in enumerate(paths) if SYNCHRONIZER_LAST.match(path)]
+    if len(released) != 2:
+        sys.exit(f"PATTERN FAIL {len(released)} last synchronizer stages found, 2 expected")
+    one_hot = collections.defaultdict(list)
+    selects = collections.defaultdict(list)
+    for cell, path in enumerate(paths):
+        match = ONE_HOT.match(path)
+        if match:
+            one_hot[match.group(1)].append(cell)
+        match = SYMBOL_SELECT.match(path)
+        if match:
+            selects[(match.group(1), int(match.group(3)))].append(cell)
+    if not one_hot or not selects or any(len(cells) != 4 for cells in selects.values()):
+        sys.exit("PATTERN FAIL the slot registers or the four selects of each window symbol are not all described")
+    return released, [one_hot[key] for key in sorted(one_hot)], [selects[key] for key in sorted(selects)]
+
+
+def weigh(state, groups, source):
+    released, one_hot, selects = groups
+    for cell in released:
+        state[cell] = int(source.random() < RELEASED_SHARE)
+    for cells in one_hot:
+        chosen = source.randrange(len(cells))
+        for position, cell in enumerate(cells):
+            state[cell] = int(position == chosen)
+    for cells in selects:
+        chosen = source.randrange(len(cells) + 1)
+        for position, cell in enumerate(cells):
+            state[cell] = int(position + 1 == chosen)
+
+
 def prepare(options):
     chains = read_description(options.stil)
     table = cell_table(chains)
@@ -143,6 +185,7 @@ def prepare(options):
     for cell, (index, position, _, polarity, _) in enumerate(table):
         positions[(index, position)] = (cell, polarity)
     padding = sum(shifts - len(chain["cells"]) for chain in chains)
+    groups = weight_groups(paths) if options.weighted else None
 
     # Pattern 0 is the chain flush: 0011 repeated on every scan input, unloaded with no capture. Patterns
     # 1 to N take random states and capture inputs, in the order of the description's group: core_rst_n,
@@ -164,6 +207,8 @@ def prepare(options):
             pad_bits = bits_of(source.getrandbits(padding), padding) if padding else []
             resets = [int(pattern % 8 != 3), int(pattern % 8 != 6)]
             values = resets + bits_of(source.getrandbits(CAPTURE_INPUTS - 2), CAPTURE_INPUTS - 2)
+            if options.weighted:
+                weigh(state, groups, source)
         # A bit shifted in at step t of L ends in position L - 1 - t; shorter chains take padding first.
         pads = iter(pad_bits)
         columns = [[0] * len(chains) for _ in range(shifts)]
@@ -450,6 +495,7 @@ def main():
     parser.add_argument("--dir", required=True)
     parser.add_argument("--patterns", type=int, default=64)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--weighted", action="store_true", help="weighted patterns, as WEIGHTED PATTERNS describes")
     parser.add_argument("--strobes")
     parser.add_argument("--responses")
     options = parser.parse_args()

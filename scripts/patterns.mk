@@ -5,6 +5,8 @@
 PATTERN_DIR ?= $(CHECKS_DIR)/patterns
 PATTERN_COUNT ?= 256
 PATTERN_SEED ?= 1
+# Options of the pattern draw: weighted patterns (scripts/pattern_test.py, WEIGHTED PATTERNS) by default
+PATTERN_WEIGHTS ?= --weighted
 PATTERN_STIL ?= $(HANDOFF_VIEW).stil
 PATTERN_NETLIST ?= $(HANDOFF_VIEW).v
 PATTERN_DUT ?= $(HANDOFF_NAME)
@@ -17,7 +19,7 @@ PATTERN_PLACED_COUNT ?= 256
 define pattern_run
 	@mkdir -p $(3)/netlist $(3)/rtl
 	@rm -f $(3)/strobes.txt $(3)/responses.txt
-	$(PYTHON) scripts/pattern_test.py prepare --stil $(1) --netlist $(2) --dir $(3) --patterns $(4) --seed $(PATTERN_SEED)
+	$(PYTHON) scripts/pattern_test.py prepare --stil $(1) --netlist $(2) --dir $(3) --patterns $(4) --seed $(PATTERN_SEED) $(PATTERN_WEIGHTS)
 	printf "%s\n" $(abspath $(CHECK_CELLS) models/fakeram7_128x64.sv $(2) tests/scan/dfe_pattern_tb.sv) > $(3)/netlist/files.f
 	$(call check_sim,$(3)/netlist,dfe_pattern_tb,-DPATTERN_DUT=$(5) +patterns=$(4) +shifts=$$(cat $(3)/shifts.txt) \
 	  +load=$(abspath $(3))/load.mem +inputs=$(abspath $(3))/inputs.mem +strobes=$(abspath $(3))/strobes.txt) \
