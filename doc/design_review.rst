@@ -613,3 +613,78 @@ noted that the static drop rises on a smaller die with the same power.
        ``dfe``'s routed area over that core.
      - the derivation in ``doc/floorplan.rst`` and the utilization after
        routing against the estimate (``runs/compact.rst``)
+
+Stuck-at grade of the scan patterns
+-----------------------------------
+
+The plan to grade the scan patterns by fault simulation on the delivered
+netlists and to hand the graded set to the tester was read against the
+pattern test, the scan description, the benches, the make rules, the run
+records and the notes on the simulators. Five faults were shown. The
+reading found the statistics, the masks taken from the fault-free netlist,
+the rule on scan-path faults and the observability of the reset
+synchronizers sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The netlist bench runs in four states from X. A stuck clock pin, clock
+       gate or tree buffer leaves its flops unclocked at X, so every later
+       position unloads X and the fault could only count as possibly
+       detected. The 7,923 CLK pins alone give 15,846 faults, about 5% of
+       the list.
+     - high
+     - Faulty and fault-free machines run in two states from one fixed
+       start, with every table and register at 0, and pattern 0 is a chain
+       flush.
+     - planted faults on a flop's CLK pin and on a tree buffer, which every
+       grade requires detected by the flush (``runs/fault_grade.rst``)
+   * - G2
+     - A full-length fault is about a million tester periods, and 10 to 15%
+       of a sample runs full length. At the only rate on record, two
+       256-pattern runs and their compiles in 240 s, the grades would take
+       about 50 hours on 15 cores.
+     - high
+     - One full-length fault of ``dfe`` and of ``dfe6`` is timed first, and
+       the sample and the pattern cap follow from that rate. Faults that
+       reach no compared position are classed by a netlist trace, and each
+       simulated fault stops at its first detection.
+     - the rate, sample, cap and wall time of each level in
+       ``runs/fault_grade.rst``
+   * - G3
+     - The bench stops when ``(patterns + 1) x shifts`` passes 2^20, which
+       ``dfe6``'s 1,399-cell chains reach at about 748 patterns, and the
+       tester time of 9.8 us a pattern holds for 980-cell chains only.
+     - medium
+     - The vector store holds 2^21 vectors (1,025 loads of 1,399 shifts),
+       and the tester time is given per level and for the PHY's chains in
+       series.
+     - the ``dfe6`` grade at 1,024 patterns and the tester time table
+   * - G4
+     - The pattern generator drew every state first and every pattern's
+       inputs after, so pattern k depended on the pattern count. A file
+       written with a shorter count than the graded run differs in every
+       pattern, and the bench's 0-mismatch check passes on any
+       self-consistent set.
+     - high
+     - Each pattern is drawn from the seed and its own index, so a shorter
+       set is a prefix. The read-back holds the delivered file's stimulus
+       digest to the graded prefix's.
+     - ``make check-handoff-patterns-case``: a set of another count and a
+       changed load bit are refused
+   * - G5
+     - Revision 1 differs from revision 0 by 28 spare cells, under 0.1 point
+       of the list, while the 95% interval of the difference of two
+       2,000-fault samples is about 1.9 points.
+     - low
+     - Only the shipped levels are graded, once each: revision 1 of
+       ``dfe``, ``dfe_1200`` and ``dfe6``, and ``dfe_c``. Revision 0's
+       pattern files are written from the same seed and not graded.
+     - the four grades of ``runs/fault_grade.rst``

@@ -331,17 +331,18 @@ date, the commit at writing and a checksum of each view.
      - ``make check-idle-power``, copied by ``make release``
      - not read back
 
-The pattern test of ``make check-patterns`` loads 256 random patterns into
-the delivered netlist through its chains with the protocol's timing,
-captures with random resets and functional inputs, and unloads. The
-expected response comes from the RTL of the same macro, loaded with the
-same state by the register names and polarities of the STIL file and given
-the same inputs and capture edges. The window buffer flops, which capture
-SRAM read data, are masked (720 in ``dfe``, 1,080 in ``dfe6``), and every
-other position must be unloaded at 0 and at 1 at least once. The test fails
-on any mismatch, and ``make check-patterns-case`` shows it failing on a file
-that names the wrong register for one cell. The masked flops are found by
-tracing the SRAMs' read data through the delivered netlist itself.
+The pattern test of ``make check-patterns`` loads the delivered pattern set
+into the delivered netlist through its chains with the protocol's timing,
+captures and unloads. The set is a chain flush followed by 1,024 weighted
+random patterns (below). The expected response comes from the RTL of the
+same macro, loaded with the same state by the register names and
+polarities of the STIL file and given the same inputs and capture edges.
+The window buffer flops, which capture SRAM read data, are masked (720 in
+``dfe``, 1,080 in ``dfe6``), and every other position must be unloaded at 0
+and at 1 at least once. The test fails on any mismatch, and ``make
+check-patterns-case`` shows it failing on a file that names the wrong
+register for one cell. The masked flops are found by tracing the SRAMs'
+read data through the delivered netlist itself.
 
 ASAP7 has one set of extraction rules with a single density model, and the
 sign-off command's own extraction of layouts 8 and 9 gave the same file for SS, TT
@@ -386,6 +387,67 @@ equal to the RTL. At TT the standard cells draw 23.948 mW at full load and
 estimates. The report has a branch for each of the 124 clock gates, the
 root gates and the leaf gates apart. The 66 spare flops, clock tied low, form a branch of their own in
 the report and draw no clock power.
+
+Test patterns
+-------------
+
+Each hand-off carries the pattern set as ``dfe_patterns.stil``
+(``dfe6_patterns.stil``, ``dfe_c_patterns.stil``) beside the scan
+description, which it includes. One ``Pattern`` block holds the chain flush
+and then, for each pattern, a call of ``load_unload`` with the expected
+unload of the pattern before and a call of ``capture`` with the 72 capture
+inputs. Expected values are ``H`` and ``L`` from the RTL, and masked
+positions and the padding of the shorter chains are ``X``. The header
+gives the pattern count and the SHA-256 digest of the applied stimulus.
+
+- Pattern 0 is the chain flush: ``0011`` repeated on every ``scan_in``,
+  unloaded with no capture. It detects a stuck chain, clock pin or clock
+  tree buffer.
+- Patterns 1 to 1,024 take random states and capture inputs drawn from the
+  seed and the pattern's own index, so a shorter set is a prefix of a longer
+  one. Each reset pin is asserted in one capture of eight.
+- The patterns are weighted. The last stage of each reset synchronizer is
+  loaded released in 7 patterns of 8, each slot register
+  (``pop_slot_q``, ``push_slot_q``, ``base_slot_q``) with exactly one bit
+  set, and each window symbol with at most one of its four product
+  selects. Uniform bits would hold the core in reset in half of the
+  captures and OR several products or queue entries together.
+- Only ``scan_out`` is strobed. The functional outputs are not compared.
+
+``make check-handoff-patterns`` reads the file back, holds its digest to
+the graded prefix, applies it to the delivered netlist and compares the
+unload with the file's expected values. ``make check-handoff-patterns-case``
+shows it refusing a flipped expected bit, a flipped load bit, and sets of
+other counts.
+
+The tester time at the 100 MHz shift is one period before each load, one
+period a shift, and three periods for each capture:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Longest chain
+     - A pattern
+     - Flush and 1,024 patterns
+     - Four copies' chains in series
+   * - ``dfe``, ``dfe_1200``, ``dfe_c``
+     - 980
+     - 9.84 us
+     - 10.10 ms
+     - 40.26 ms (3,920 shifts a load)
+   * - ``dfe6``
+     - 1,399
+     - 14.03 us
+     - 14.39 ms
+     - 57.46 ms (5,596 shifts a load)
+
+The stuck-at coverage of the set is graded by fault simulation of a
+sampled fault list on the delivered netlist (``runs/fault_grade.rst``). It
+covers single stuck-at faults on the standard cells' pins only: the SRAM
+arrays and pins, delay faults and the faults seen only behind the masked
+flops are not covered, and the core must be reset after a test.
+
 
 Six-region derivative
 ---------------------

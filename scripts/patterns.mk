@@ -3,7 +3,7 @@
 # whose registers take the state by the names and polarities of the scan description. The netlist and the
 # RTL each run in a simulation of their own.
 PATTERN_DIR ?= $(CHECKS_DIR)/patterns
-PATTERN_COUNT ?= 256
+PATTERN_COUNT ?= 1024
 PATTERN_SEED ?= 1
 # Options of the pattern draw: weighted patterns (scripts/pattern_test.py, WEIGHTED PATTERNS) by default
 PATTERN_WEIGHTS ?= --weighted
