@@ -12,7 +12,7 @@ import subprocess
 import sys
 import time
 
-from fault_list import live_nets, read_masks
+from fault_list import capture_gates, live_nets, pin_live, read_masks
 from fault_netlist import read_sample
 from netlist_graph import Netlist, NetlistError
 
@@ -149,6 +149,8 @@ class Classifier:
         self.live_without_enables = live_nets(netlist, masked, excluded_pins=self.pins_of("ICG", ("ENA",)))
         self.live_without_tests = live_nets(netlist, masked, excluded_pins=self.pins_of("SDFH", ("SE",))
                                             | self.pins_of("ICG", ("SE",)))
+        self.live = live_nets(netlist, masked)
+        self.enabling = capture_gates(netlist, masked)
         self.test_nets = self.fanout_buffers("scan_en")
         self.reset_cells, self.reset_nets = self.reset_network()
 
@@ -183,6 +185,35 @@ class Classifier:
                         nets |= self.fanout_buffers(self.netlist.instances[load].pins.get(pin))
         return cells, nets
 
+    def reached_registers(self, name, pin):
+        """The register families that a fault's effect reaches first, for the breakdown of the rest."""
+        instance = self.netlist.instances[name]
+        if pin not in instance.outputs() and (instance.is_flop or instance.is_clock_gate):
+            starts = [(name, pin)]
+            nets = []
+        else:
+            starts = []
+            nets = [instance.pins.get(output) for output in instance.outputs() if instance.pins.get(output)]
+        families = set()
+        seen = set(nets)
+        pending = collections.deque(starts)
+        for net in nets:
+            pending.extend(self.netlist.loads.get(net, []))
+        while pending:
+            load, load_pin = pending.popleft()
+            cell = self.netlist.instances[load]
+            if cell.is_flop or cell.is_sram or cell.is_clock_gate:
+                family = re.sub(r"\[\d+\]", "", load.split("$")[0])
+                families.add(family + (" enable" if cell.is_clock_gate and load_pin == "ENA" else ""))
+                continue
+            for output in cell.outputs():
+                net = cell.pins.get(output)
+                if net and net not in seen:
+                    seen.add(net)
+                    pending.extend(self.netlist.loads.get(net, []))
+        ordered = sorted(families)
+        return ", ".join(ordered[:3]) + (f" and {len(ordered) - 3} more" if len(ordered) > 3 else "")
+
     def live_pin(self, live, name, pin):
         instance = self.netlist.instances[name]
         if pin in instance.outputs():
@@ -201,6 +232,8 @@ class Classifier:
             return "structurally unobservable"
         name, pin = row["instance"], row["pin"]
         instance = self.netlist.instances[name]
+        if not pin_live(self.netlist, self.masked, self.live, name, pin, self.enabling, int(row["value"])):
+            return "behind masked flops or into the SRAMs"
         net = instance.pins.get(pin)
         driver = self.netlist.driver.get(net)
         if instance.cell_kind.startswith("TIE") or (driver and self.netlist.instances[driver[0]].cell_kind.startswith("TIE")):
@@ -282,6 +315,11 @@ def report(options):
     for name, members in sorted(classes.items(), key=lambda item: -len(item[1])):
         example = members[0]
         lines.append(f"  {len(members):5d}  {name}: {example['instance']}/{example['pin']} stuck at {example['value']}")
+    rest = collections.Counter(classifier.reached_registers(row["instance"], row["pin"]) for row in classes.get("the rest", []))
+    if rest:
+        lines.append("the rest by the registers that the fault reaches first: count, registers")
+        for families, count in rest.most_common(12):
+            lines.append(f"  {count:5d}  {families}")
     lines.append("coverage by unit: detected of sampled")
     for unit, (found, count) in sorted(units.items()):
         count = max(count, 1)

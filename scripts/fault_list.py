@@ -116,18 +116,20 @@ def live_nets(netlist, masked, excluded_pins=()):
     return live
 
 
-def pin_live(netlist, masked, live, name, pin, enabling):
+def pin_live(netlist, masked, live, name, pin, enabling, value=None):
+    """Whether a fault on the pin can reach a compared position. A test enable stuck at 1 acts only in
+    the capture, where the shift already holds it at 1, so it counts as an enable does."""
     instance = netlist.instances[name]
     if pin in instance.outputs():
         return instance.pins.get(pin) in live
     if instance.is_sram:
         return False
-    if instance.is_clock_gate and pin == "ENA" and name not in enabling:
+    if instance.is_clock_gate and (pin == "ENA" or (pin == "SE" and value == 1)) and name not in enabling:
         return False
     if instance.is_flop:
         if name not in netlist.chained:
             return False
-        return pin != "D" or name not in masked
+        return (pin != "D" and not (pin == "SE" and value == 1)) or name not in masked
     return any(instance.pins.get(output) in live for output in instance.outputs())
 
 
@@ -156,8 +158,10 @@ def dead_end(netlist, masked, name, pin):
             elif load.is_flop:
                 if load_name not in netlist.chained:
                     reached.add("spare flop")
+                elif load_pin in ("D", "SE"):
+                    reached.add(f"{load_pin} pin of a masked flop")
                 else:
-                    reached.add("D pin of a masked flop" if load_pin == "D" else "clock of masked flops only")
+                    reached.add("clock of masked flops only")
             else:
                 for output in load.outputs():
                     out_net = load.pins.get(output)
@@ -252,12 +256,12 @@ def main():
         handle.write("index\tinstance\tkind\tpin\tvalue\tnet\tsource\tscan_path\tstructure\n")
         for number, ((name, pin, value), source) in enumerate(rows, start=1):
             instance = netlist.instances[name]
-            observable = pin_live(netlist, masked, live, name, pin, enabling)
+            observable = pin_live(netlist, masked, live, name, pin, enabling, value)
             structure = "observable" if observable else "unobservable: " + dead_end(netlist, masked, name, pin)
             net = instance.pins.get(pin) or "-"
             handle.write(f"{number}\t{name}\t{instance.cell_kind}\t{pin}\t{value}\t{net}\t{source}\t"
                          f"{int((name, pin) in hop_pins)}\t{structure}\n")
-    simulated = sum(1 for (name, pin, _), _ in rows if pin_live(netlist, masked, live, name, pin, enabling))
+    simulated = sum(1 for (name, pin, value), _ in rows if pin_live(netlist, masked, live, name, pin, enabling, value))
     print(f"fault list {len(faults)} ({len(by_kind)} kinds), outside "
           + ", ".join(f"{count} {reason}" for reason, count in sorted(outside.items())))
     print(f"sample {options.sample} of seed {options.seed}, planted {len(plants)}; {simulated} to simulate, "
