@@ -553,8 +553,12 @@ ci``. Its steps are these, in order:
   the placed netlist with the RTL, the early sign-off on the placed
   layout, and the floorplan and slice rules with their bad cases
 - the scan description of the placed ``dfe`` layout, read back through the
-  placed netlist, and the pattern test there with 128 patterns and its bad
-  case (``make check-patterns-placed``)
+  placed netlist, the pattern test there with the chain flush and 256
+  weighted patterns and its bad case, and that set's pattern file, read
+  back and applied, with its four cases (``make check-patterns-placed``)
+- a stuck-at grade of 64 faults drawn from the placed ``dfe`` netlist at
+  256 patterns, with planted clock faults and its five cases (``make
+  fault-grade-placed``)
 - placement and early sign-off of ``dfe_1200`` and ``dfe6``, with the
   floorplan and slice rules of ``dfe6``
 - the early sign-off of each revision 1 level on its patched RTL's
@@ -575,9 +579,16 @@ idle and full-load power reports to ``build/handoff/``. It reads each back
 (``make check-handoff``, with the STIL file traced through the delivered
 netlist cell by cell) and runs the pattern test in full on the delivered
 netlist with its bad case (``make check-patterns``). The pattern test
-loads, captures and unloads 256 random patterns with the protocol's timing
-and compares each response with that of the RTL loaded by the STIL file's
-register names.
+loads, captures and unloads the chain flush and 1,024 weighted random
+patterns with the protocol's timing and compares each response with that
+of the RTL loaded by the STIL file's register names. For a shipped level
+(revision 1 in ``make release-eco1``, and ``dfe_c``) ``make fault-grade``
+then grades the set by stuck-at fault simulation of 2,000 sampled faults
+on the delivered netlist (``runs/fault_grade.rst``). Every level's set is
+written as ``<macro>_patterns.stil`` (``make handoff-patterns``), read
+back and applied to the netlist against the RTL's unload, with its digest
+held to the graded prefix's where the level is graded (``make
+check-handoff-patterns`` and its four cases).
 
 Last, ``make release`` runs ``make phy-trial``, which places four copies in
 a trial PHY top from those views, routes it with fill, times it by hop,
@@ -758,9 +769,14 @@ stated where they apply.
   10 ps, since ends aimed at 4 ps lost up to 10.2 ps to extraction
   (``runs/hold_scan.rst``). The derivative pads its eq inputs for 15 ps
   more hold than the other input ports.
-- Stuck-at coverage has no figure, because no test pattern generator is
-  installed, and the specification claims none. At-speed capture from the
-  functional clock is out of scope.
+- Stuck-at coverage of the delivered set, graded on release 1.8's
+  netlists, is 84.90 to 85.95%, under 95%. The largest undetected classes
+  are random-resistant region logic (accumulators, product selects), the
+  enables of the coefficient copy gates, and faults behind the masked
+  window buffer and the SRAMs (``runs/fault_grade.rst``). At-speed capture
+  from the functional clock is out of scope, so delay faults are not graded.
+- Release 1.9, which grades each shipped level again in its own build and
+  writes the pattern file of every level, has not been built yet.
 - The pattern test masks the window buffer flops, which capture SRAM read
   data, so the logic between the SRAMs and those flops is not seen, and it
   finds the masked set in the netlist under test.

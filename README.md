@@ -29,7 +29,8 @@ every own check passed. No item is pending, so there is no `signoff/pending`.
 | `dfe_eco1`, `dfe_1200_eco1`, `dfe6_eco1` | revision 1, metal-only change | the same runs, after revision 0 | 30 each, `frozen` among them |
 | `dfe_c` | revision 1 in the RTL | release 1.8, `make signoff MACRO=dfe_c SIGNOFF_ARGS=--release`, clone of 4af9155, 1,799 s | 29 |
 
-Release 1.8 rebuilt the six levels of release 1.7 with equal final DEFs (`doc/release.rst`).
+Release 1.8 rebuilt release 1.7's six levels with equal final DEFs (`doc/release.rst`). Release 1.9's
+stuck-at grade and pattern file have landed and graded release 1.8's netlists; its build has not run.
 
 ## Targets and results
 
@@ -59,6 +60,7 @@ settling, clock gate enables) are tabled in `doc/release.rst`.
 | Full scan, synchronous reset | nine chains with every flop; no unknown control output after reset | 7,923 flops, SCAN PASS; RESET PASS | the same | 11,273 flops; the same | 7,930 flops; the same | `make check-scan`, `make check-reset-x` |
 | Four copies in the PHY top | placed, routed and timed; worst hold, top drop VDD and VSS | met; +5.8 ps at `scan_in`; 0.42%, 0.58% | +8.9 ps; 0.52%, 0.68% | +3.9 ps; 0.62%, 0.75% | +2.0 ps; 0.74%, 0.62% | `make phy-trial`, `make phy-signoff` |
 | Sign-off | SIGNOFF PASS | 29 passed | 29 passed | 29 passed | 29 passed | `make signoff` |
+| Stuck-at coverage, flush and 1,024 weighted patterns, revision 1 | none set | 85.65% (84.05 to 87.12) | 85.95% (84.36 to 87.40) | 84.90% (83.26 to 86.40) | 85.55% (83.94 to 87.02) | `make fault-grade`, 2,000 sampled faults, 95% interval |
 
 Revision 1 of the three released macros changes these figures by more than rounding
 (`runs/revision1.rst`, `runs/release.rst`). The other rows hold with revision 0's figures.
@@ -91,8 +93,8 @@ Revision 1 of the three released macros changes these figures by more than round
   rate need a bubble (`doc/interface.rst`, review R15). Cases beyond the rule stay as listed misses.
 - Figures through the SRAMs (timing, power, IR drop) rest on a typical-only view, so they are estimates.
 - Equivalence is proved with `scan_en` at 0, and the chains are covered by the shift and pattern tests.
-- The reset pins pass the crossing check on their written reason.
-- The DRC deck samples windows, 36 of 176 for `dfe` and 50 of 247 for `dfe6` (`runs/release.rst`).
+- The reset pins pass the crossing check on their written reason. The DRC deck samples windows, 36
+  of 176 for `dfe` and 50 of 247 for `dfe6` (`runs/release.rst`).
 - The timing models' clock-to-output arcs carry no derate, so the top applies 5% (`doc/integration.rst`).
 - With a core clock slower than about 1.7 ns a ring access can be dropped (`doc/interface.rst`). A ring
   reset is covered by design up to a core period of 2.5 ring periods (`runs/ring_slow_core.rst`).
@@ -116,20 +118,22 @@ Revision 1 of the three released macros changes these figures by more than round
   (`runs/timing_record.rst`, `runs/timing_record_1200.rst`).
 - Power recovery on global routes, a tree with larger clusters and a higher leaf gate clock were
   tried and not kept. The tree's skew is release 1.3's (`runs/power.rst`, `runs/hold_scan.rst`).
-- Stuck-at coverage has no figure, since no test pattern generator is installed, and at-speed
-  capture is out of scope. The pattern test masks the window buffer flops (`runs/test_handoff.rst`).
+- Stuck-at coverage is under 95%. Region accumulators, product selects, coefficient copy gates and
+  faults behind the window buffer and SRAMs stay undetected, and more weights or an SRAM bypass in a
+  later revision would raise it. Delay faults are not graded (`runs/fault_grade.rst`).
 
 ## Building and testing
 
 The test command, which the landing check (`.ci/run`) runs, is `make ci`. It runs sign-off's lock,
 design, bench, coverage and mutants, revision 1's bench, the flow through placement with equivalence
-and early sign-off for every macro and revision, and the floorplan, slice and scan rules with their
-bad cases (`doc/release.rst`, section Make targets).
+and early sign-off for every macro and revision, the floorplan, slice and scan rules, the pattern file
+and a short fault grade of the placed netlist, with their bad cases (`doc/release.rst`, Make targets).
 
 - `make signoff` builds a macro from a clean checkout to GDS, runs the whole sign-off and the own
   checks (`make checks`), then does the same for revision 1.
 - `make release` writes and reads back the hand-off views in `build/handoff/`, runs the pattern
-  test, the four-copy trial and the trial top's checks. `make release-eco1` does so for revision 1.
+  test, writes and reads back the pattern file, the four-copy trial and the trial top's checks.
+  `make release-eco1` does so for revision 1, and grades the patterns as `dfe_c`'s release does.
 - `GRADE=1200` selects `dfe_1200`, and `MACRO=dfe6` or `MACRO=dfe_c` a derivative, each in its own
   folder under `build/`, which is best a link to a cache folder. `SIGNOFF_JOBS` sets a run's cores.
 
