@@ -29,10 +29,9 @@ every own check passed. No item is pending, so there is no `signoff/pending`.
 | `dfe_eco1`, `dfe_1200_eco1`, `dfe6_eco1` | revision 1, metal-only change | the same runs, after revision 0 | 30 each, `frozen` among them |
 | `dfe_c` | revision 1 in the RTL | release 1.8, `make signoff MACRO=dfe_c SIGNOFF_ARGS=--release`, clone of 4af9155, 1,799 s | 29 |
 
-Release 1.8 rebuilt release 1.7's six levels with equal final DEFs (`doc/release.rst`). Release 1.9's
-stuck-at grade and pattern file have landed and graded release 1.8's netlists. Its build at 6147156 has
-signed off `dfe` (both revisions) and `dfe_c` again with equal final DEFs and released `dfe_c` and
-revision 0 of `dfe`; the other release runs are open (`runs/release.rst`, section Release 1.9).
+Release 1.8 rebuilt release 1.7's six levels with equal final DEFs. Release 1.9's stuck-at grade and
+pattern file have landed; its build at 6147156 signed off `dfe` (both revisions) and `dfe_c` again with
+equal final DEFs and released `dfe_c` and `dfe` revision 0, and its other runs are open (`runs/release.rst`).
 
 ## Targets and results
 
