@@ -30,8 +30,9 @@ every own check passed. No item is pending, so there is no `signoff/pending`.
 | `dfe_c` | revision 1 in the RTL | release 1.8, `make signoff MACRO=dfe_c SIGNOFF_ARGS=--release`, clone of 4af9155, 1,799 s | 29 |
 
 Release 1.8 rebuilt release 1.7's six levels with equal final DEFs. Release 1.9's stuck-at grade and
-pattern file have landed; its build at 6147156 signed off `dfe` (both revisions) and `dfe_c` again with
-equal final DEFs and released `dfe_c` and `dfe` revision 0, and its other runs are open (`runs/release.rst`).
+pattern file have landed; its build at 6147156 signed off `dfe` (both revisions) and `dfe_c` again
+with equal final DEFs and released `dfe_c` and `dfe` revision 0. Its other runs are open
+(`runs/release.rst`).
 
 ## Targets and results
 
