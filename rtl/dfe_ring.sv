@@ -124,11 +124,9 @@ module dfe_ring #(
   assign request_here = for_node_q & ~ring_in_data[6];
   assign read_here    = for_node_q & ~frame_write_q;
 
-  // A ring reset forgets a handshake in flight, and the core side may then
-  // still finish it and fetch ID before the acknowledge settles. Its busy flag
-  // keeps the ring side from launching into that, as long as the core side
-  // starts within about 8 ring cycles of the reset, which holds for core
-  // periods up to 2.5 ring periods.
+  // A ring reset forgets a handshake in flight while the core side finishes
+  // it. Until the acknowledge matches the request and the core side is idle,
+  // the ring side launches nothing.
   assign complete       = pending_q & core_ready_sync & (acknowledge_sync == request_q);
   assign cut            = pending_q & ~core_ready_sync;
   assign busy           = pending_q ? ~complete : (acknowledge_sync != request_q) | core_busy_sync;
@@ -241,17 +239,31 @@ module dfe_ring #(
     else if (fetch_complete) fetch_data_q <= core_fetch_q;
   end
 
-  // The request resets to a read of ID. A ring reset changes these fields
-  // one ring cycle or more after a launch, and the core side has taken them
-  // within 4 core cycles and one crossing delay, so it never takes a mix of an
-  // old write and the reset value. This needs core periods up to about 2.2 ns.
+  // The core side samples the request fields after the toggle, so a ring
+  // reset must change neither. The fields load only at a launch, and the reset
+  // pin only keeps the toggle from flipping at the asserting edge, a decision
+  // of one flop. A handshake in flight is then finished whole by the core side.
+  // The request takes its reset value, a read of ID, from a register and only
+  // while the core side is in reset as well, where nothing samples it.
+  logic request_reset_q;
+
   always_ff @(posedge ring_clk) begin
-    if (!ring_reset_n) begin
-      request_q       <= 1'b0;
+    request_reset_q <= ~ring_reset_n & ~core_ready_sync;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (request_reset_q) begin
+      request_q <= 1'b0;
+    end else if (launch && ring_reset_n) begin
+      request_q <= ~request_q;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (request_reset_q) begin
       request_write_q <= 1'b0;
       request_addr_q  <= ADDR_ID;
     end else if (launch) begin
-      request_q       <= ~request_q;
       request_write_q <= frame_write_q;
       request_addr_q  <= frame_addr_q;
     end

@@ -356,8 +356,6 @@ module dfe_rls #(
   logic [NUM_REGIONS-1:0] move_valid_q;
   logic                   move_later_q;
 
-  // A moved position is cleared one edge later (E10), so that the threshold compare
-  // does not drive the write enables of every position bit.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       move_valid_q <= '0;
@@ -373,7 +371,7 @@ module dfe_rls #(
 
     dfe_clock_gate u_gate_state (
       .clk         (clk),
-      .enable      (gate_reset_q | move_valid_q[region] | visit_e8_q[region]),
+      .enable      (gate_reset_q | visit_e8_q[region]),
       .test_enable (scan_en),
       .gated_clk   (state_clk)
     );
@@ -382,15 +380,9 @@ module dfe_rls #(
       if (!reset_n) begin
         state_position_q <= '0;
         state_drift_q    <= '0;
-      end else begin
-        if (move_valid_q[region]) begin
-          state_position_q <= '0;
-        end else if (visit_e8_q[region]) begin
-          state_position_q <= position_next_q;
-        end
-        if (visit_e8_q[region]) begin
-          state_drift_q <= drift_next_q;
-        end
+      end else if (visit_e8_q[region]) begin
+        state_position_q <= move_e9 ? '0 : position_next_q;
+        state_drift_q    <= drift_next_q;
       end
     end
 

@@ -1056,6 +1056,99 @@ module dfe_ring_tb #(
     end_section();
   endtask
 
+  response_t response_unused;
+
+  // An asynchronous pin can reach the request toggle one edge before the held
+  // fields. Forcing the fields across the asserting edge stands for that, and
+  // the core side must then neither write nor read anything but ID.
+  task automatic test_ring_reset_skew();
+    logic [15:0] value;
+    begin_section("ring reset reaching the toggle and the held fields at different edges");
+    for (int variant = 0; variant < 3; variant++) begin
+      for (int n = 0; n < 2 && dut.request_q !== 1'b1; n++) write(8'h34, 16'h0123 + 16'(variant));
+      expect_true(dut.request_q === 1'b1, $sformatf("variant %0d: toggle not at 1 before the reset", variant));
+      value = standin_q[8'h34];
+      ring_cycles(settle_gap);
+      tokens.delete();
+      read_starts.delete();
+      @(negedge ring_clk);
+      if (variant != 2) force dut.request_write_q = 1'b1;
+      if (variant != 1) force dut.request_addr_q = 8'h34;
+      ring_rst_pin_n = 1'b0;
+      @(posedge ring_clk);
+      #1;
+      release dut.request_write_q;
+      release dut.request_addr_q;
+      #(4 * ring_period_ps);
+      ring_rst_pin_n = 1'b1;
+      ring_cycles(settle_gap);
+      responses.delete();
+      expect_true(tokens.size() == 0, $sformatf("variant %0d: %0d writes after the ring reset", variant, tokens.size()));
+      foreach (read_starts[i])
+        expect_true(read_starts[i] == ADDR_ID && i == 0, $sformatf("variant %0d: read of %h after the ring reset", variant, read_starts[i]));
+      expect_true(standin_q[8'h34] == value, $sformatf("variant %0d: register 0x34 changed by the ring reset", variant));
+      read(ADDR_ID, settle_gap, response_unused);
+    end
+    end_section();
+  endtask
+
+  // A write launched before a ring reset is performed whole, also when the
+  // reset meets the core side's sample of the fields at a slow core clock.
+  task automatic test_ring_reset_after_launch(input int core_ps);
+    logic [7:0]  words[$];
+    logic [7:0]  address;
+    logic [15:0] value;
+    int          saved;
+    begin_section($sformatf("write launched before a ring reset, core clock %0d ps", core_ps));
+    saved = core_period_ps;
+    set_clocks(core_ps);
+    ring_cycles(10);
+    for (int k = 0; k < 24; k++) begin
+      address = 8'h50 + 8'(k % 8);
+      value   = 16'hC000 + 16'(k);
+      tokens.delete();
+      read_starts.delete();
+      make_frame(words, 8'd0, 1'b1, address, value);
+      drive_frame(words, 1);
+      // the next rising edge launches the write
+      @(posedge ring_clk);
+      #(k * (ring_period_ps / 8) + 100);
+      ring_reset_pulse();
+      ring_cycles(settle_gap);
+      responses.delete();
+      expect_true(tokens.size() == 1, $sformatf("k=%0d: %0d writes", k, tokens.size()));
+      foreach (tokens[i])
+        expect_true(tokens[i].address == address && tokens[i].data == value,
+                    $sformatf("k=%0d: write of %h to %h, expected %h to %h", k, tokens[i].data, tokens[i].address, value, address));
+      expect_true(read_starts.size() == 0, $sformatf("k=%0d: %0d reads", k, read_starts.size()));
+      // a read on every other round flips the toggle, so both of its values launch
+      if (k % 2 == 0) read(ADDR_ID, settle_gap, response_unused);
+    end
+    set_clocks(saved);
+    ring_cycles(10);
+    end_section();
+  endtask
+
+  // The pin falls just before or just after the edge that ends a write frame
+  task automatic test_ring_reset_at_frame_end();
+    logic [7:0] words[$];
+    begin_section("ring reset at the edge that ends a write frame");
+    for (int after = 0; after < 2; after++) begin
+      tokens.delete();
+      read_starts.delete();
+      make_frame(words, 8'd0, 1'b1, 8'h58 + 8'(after), 16'h0E00 + 16'(after));
+      drive_frame(words, 1);
+      #(after ? ring_period_ps + 200 : ring_period_ps - 201);
+      ring_reset_pulse();
+      ring_cycles(settle_gap);
+      responses.delete();
+      expect_true(tokens.size() == after, $sformatf("pin %s the frame end: %0d writes", after ? "after" : "before", tokens.size()));
+      expect_true(read_starts.size() == 0, $sformatf("pin %s the frame end: %0d reads", after ? "after" : "before", read_starts.size()));
+      read(ADDR_ID, settle_gap, response_unused);
+    end
+    end_section();
+  endtask
+
   // The reset falls at word w; the input then runs on past the release
   task automatic test_ring_reset_mid_frame();
     logic [7:0] words[$];
@@ -1163,6 +1256,10 @@ module dfe_ring_tb #(
     test_ring_reset_sweep(1'b0);
     test_ring_reset_sweep(1'b1);
     test_ring_reset_mid_frame();
+    test_ring_reset_skew();
+    test_ring_reset_after_launch(core_period_ps);
+    test_ring_reset_after_launch(5000);
+    test_ring_reset_at_frame_end();
 
     $display("dfe_ring_tb: longest handshake at rated clocks %0d ring cycles, %0d metastable samples",
              handshake_longest, metastable_events);

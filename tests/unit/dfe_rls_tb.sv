@@ -279,6 +279,10 @@ module dfe_rls_tb;
   endfunction
 
   int slot = 0;
+  int last_position_read_slot = -1;
+  int position_read_slot = -1;   // visit whose position the address of this slot reads
+  int position_reads;
+  int position_reads_moved;
 
   task automatic run_slot(input bit group, input token_t token);
     // Token and group of this slot at E1
@@ -289,6 +293,14 @@ module dfe_rls_tb;
       cfg_addr  <= 8'(token.address);
       cfg_wdata <= 16'(token.data);
       reference_write(token.address, token.data);
+    end
+
+    // Between tokens the address reads the position of the visit that reaches E9 at this
+    // edge, so the read-back register takes it on the next edge, the first read after the visit.
+    position_read_slot = -1;
+    if (!token.valid && slot >= 7 && group_of[slot-7] && visit_of[slot-7].valid) begin
+      cfg_addr           <= 8'(16 * visit_of[slot-7].region + 16 + 9);
+      position_read_slot = slot - 7;
     end
     group_of[slot] = group;
     if (group) begin
@@ -325,7 +337,24 @@ module dfe_rls_tb;
       if (want != '0) begin
         check(move_later == visit_of[j].later, $sformatf("slot %0d: move_later %0b, want %0b", j, move_later, visit_of[j].later));
       end
+      // The state written at E9 is already p of the specification, zero after a move
+      if (group_of[j] && visit_of[j].valid) begin
+        int r;
+        r = visit_of[j].region;
+        check(int'($signed(dut.position_q[r])) == visit_of[j].position,
+              $sformatf("slot %0d: p[%0d] %0d after E9, want %0d", j, r, $signed(dut.position_q[r]), visit_of[j].position));
+      end
     end
+
+    // Read-back of the position in the first cycle after its visit
+    if (slot >= 8 && last_position_read_slot == slot - 8) begin
+      int want;
+      want = (visit_of[slot-8].position >>> 2) & 16'hffff;
+      check(int'(read_data) == want, $sformatf("slot %0d: position read 0x%04x in the cycle after the visit, want 0x%04x", slot - 8, read_data, want));
+      position_reads++;
+      if (visit_of[slot-8].move) position_reads_moved++;
+    end
+    last_position_read_slot = position_read_slot;
 
     // Edge E10 of slot - 8: tracker state
     if (slot >= 8 && group_of[slot-8] && visit_of[slot-8].valid) begin
@@ -470,6 +499,8 @@ module dfe_rls_tb;
     check(ties_even[0] > 0 && ties_odd[0] > 0 && ties_even[1] > 0 && ties_odd[1] > 0, "a tie case was never reached");
     check(position_saturated > 0 && drift_saturated > 0, "saturation was never reached");
     check(moves_dropped > 0 && moves_limited > 0, "no move was dropped or held at a limit");
+    $display("  positions read in the cycle after their visit: %0d, %0d of them after a move", position_reads, position_reads_moved);
+    check(position_reads_moved > 0, "no position was read in the cycle after a move");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "dfe_rls test failed");
