@@ -93,7 +93,7 @@ reason = "level that holds off a launch while the core side finishes an access, 
 scheme = "qualified"
 from = ["u_ring.request_write_q", "u_ring.request_addr_q", "u_ring.request_wdata_q"]
 to = ["u_ring.access_write_q", "u_ring.cfg_addr_q", "u_ring.cfg_wdata_q"]
-reason = "request fields, held from the toggle until the acknowledge. The core side loads them on the start that u_request_sync gives"
+reason = "request fields, loaded only at a launch and held until the acknowledge, also through a ring reset. The core side loads them on the start that u_request_sync gives"
 
 [[crossing]]
 scheme = "qualified"
@@ -121,4 +121,4 @@ reason = "assertion path: the pin is ANDed with the synchronizer output and reac
 [[crossing]]
 scheme = "other"
 from = ["ring_rst_n"]
-reason = "assertion path as for core_rst_n, into every ring_clk flop and bounded by one ring_clk period. The pin stays low for at least 4 cycles"
+reason = "assertion path as for core_rst_n, into the synchronous reset of the ring_clk flops and bounded by one ring_clk period. The pin stays low for at least 4 cycles. Nothing that the core side samples takes a reset from the pin: the request fields have none, and the pin only keeps the request toggle from flipping at the asserting edge, a decision of that one flop. Both are initialized from request_reset_q, a register, and only while the core side is in reset as well"
