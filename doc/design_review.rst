@@ -688,3 +688,46 @@ synchronizers sound.
        ``dfe``, ``dfe_1200`` and ``dfe6``, and ``dfe_c``. Revision 0's
        pattern files are written from the same seed and not graded.
      - the four grades of ``runs/fault_grade.rst``
+
+Ring reset and tracker read-back
+--------------------------------
+
+Two faults of the released RTL were shown with concrete cases after release
+1.8. Both were mended in the RTL of every level and laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The ring reset pin reaches each flop of the ring node on its own. After
+       a write of 0x0123 to ``COEF[2][3]``, a reset that reached the request
+       toggle before the held write flag and address toggled the request,
+       and the core side wrote 0x0123 again, or to one of seven other
+       addresses (``DELAY[2]`` among them). At a 5 ns core clock a reset one
+       ring cycle after a launch could do the same to a frame's own data.
+     - high
+     - The request fields load only at a launch and take no reset from the
+       pin, which only keeps the toggle from flipping at the asserting edge.
+       The request is set to a read of ``ID`` from a register, and only
+       while both resets are asserted. A handshake in flight at a ring reset
+       is finished whole by the core side.
+     - the ring node's unit test: the reset reaching the toggle and the
+       fields at different edges, a write launched before a reset at 941 ps
+       and 5 ns, the reset at the frame end (``runs/ring_reset.rst``)
+   * - M2
+     - With tracking on, threshold 0 and ``COEF[0][7]`` at 1,000, the visit
+       of region 0 schedules a move with p' = 1,750. The position register
+       took p' at E9 and was cleared at E10, so a read fetched in between
+       returned 0x01B5, a value that p never holds.
+     - medium
+     - The position register takes 0 at E9 when the visit schedules a move,
+       and p' otherwise. The other registers that a ring read can fetch were
+       read for the same kind of one-cycle value, and none has one.
+     - the tracker's unit test: the state after E9 and a read of the
+       position in the cycle after every visit

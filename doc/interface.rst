@@ -109,7 +109,8 @@ specification, section Latency and throughput).
 Register ring
 -------------
 
-Every node forwards each ring word with one ``ring_clk`` cycle of latency.
+Every node forwards each ring word that it takes with one ``ring_clk`` cycle
+of latency.
 A frame is an unbroken run of valid words followed by at least one cycle
 with ``ring_in_valid`` low. An access frame has exactly five words.
 
@@ -156,7 +157,7 @@ with ``ring_in_valid`` low. An access frame has exactly five words.
 A node handles a frame as follows.
 
 - A frame whose word 1 has bit 6 set is a response. It is forwarded
-  unchanged.
+  unchanged. A frame without a word 1 counts as a request.
 - A request frame with a hop count above zero is for a later node. It is
   forwarded with the hop count less one and is otherwise unchanged.
 - A request frame with a hop count of zero is for this node. It is
@@ -167,9 +168,11 @@ A node handles a frame as follows.
 - A frame of another length is not performed, and sets
   ``RING_STATUS.frame_error`` if it was for this node. Its words are
   forwarded as above.
-- After a ring reset, and after the release of one, the node ignores
-  ``ring_in_*`` until ``ring_in_valid`` has been low for one cycle, so the
-  tail of a frame is never taken for a new one.
+- During a ring reset, and after its release, the node ignores
+  ``ring_in_*`` until ``ring_in_valid`` has been sampled low at an edge
+  after the release edge, so the tail of a frame is never taken for a new
+  one. Words ignored this way are neither taken nor forwarded
+  (``ring_out_valid`` stays low).
 
 ``ring_out_data`` is zero while ``ring_out_valid`` is low.
 
@@ -182,7 +185,8 @@ host leaves at least 3 idle cycles after a read frame before the next read
 frame for the same node. A fetch that failed or has not completed returns
 zero with bit 5 clear, and so does the first read after a ring reset. A read
 frame of the wrong length still returns the previous fetch but starts no
-new one. Bit 5 of word 1 is replaced only in read responses.
+new one, so the next read returns that same fetch again. Bit 5 of word 1 is
+replaced only in read responses.
 
 Accesses to registers of the core cross to ``core_clk`` through a toggle
 handshake. With both clocks at their rated frequencies it completes within
@@ -305,8 +309,9 @@ g is the group that will come next. No access waits for traffic.
 Reads sample the register at the moment the core side fetches it. A
 register that traffic updates (coefficients, delays, tracker state) may
 change from one group to the next, so such a read is exact only during idle
-or with adaptation and tracking off; it then returns the state that the
-next group will see, before its own updates.
+or with adaptation and tracking off. It then returns the state before the
+boundary of the next group, that is without the window move and the LMS
+update that this boundary applies.
 
 Requests that meet
 ------------------
@@ -336,9 +341,13 @@ Requests that meet
    * - A handshake in progress when the core reset is asserted
      - ended without effect; ``cut`` is set, and a read's fetch is marked failed
    * - A handshake in progress when the ring reset is asserted
-     - a write that the core side has already taken is performed; otherwise
-       the core side finishes at most one read of ``ID``, which changes
-       nothing
+     - finished whole by the core side: a write is performed, and a read
+       fetches but its data is not returned. The node launches nothing
+       until that handshake has ended. A frame that ends at an edge at which
+       the reset is asserted is not performed
+   * - Both resets asserted together
+     - the handshake ends as for a core reset, and after the core's release
+       the core side makes at most one read of ``ID``, which changes nothing
    * - A delay write out of range and a window move at the same group
      - the write is not applied and blanks nothing; the move is performed
    * - A clear of a ``RING_STATUS`` bit in the cycle that sets it
@@ -346,7 +355,8 @@ Requests that meet
    * - Any access during idle
      - performed as in traffic; the branches it needs are opened for it
    * - Ring write to ``CORE_STATUS`` and a delay error at the same group
-     - the error is set after the clear, so it stays set
+     - applied in the order received: a clear received after the delay
+       write clears the error, one received before it does not
    * - Ring write of 1 to ``CORE_STATUS`` bit 1 and a clip at E8 in the
        cycle of the clear (revision 1)
      - the clip is counted after the clear, so ``clipped`` stays set

@@ -707,11 +707,10 @@ stated where they apply.
 - The clock-to-output arcs of the timing models carry no derate, so the top
   must apply the 5% cell derates (``doc/integration.rst``).
 - With a core clock slower than about 1.7 ns a ring access can find the
-  handshake busy and is dropped (``RING_STATUS.dropped``). The ring node
-  covers a ring reset in mid-handshake for core periods up to 2.5 ring
-  periods by design. The ring's unit test first read wrong data after a
-  ring reset at a core period of 130 ns, and an earlier note of a failure
-  at 60 ns was not reproduced (``runs/ring_slow_core.rst``).
+  handshake busy and is dropped (``RING_STATUS.dropped``). A ring reset in
+  mid-handshake is covered at any core period, since the core side
+  finishes the handshake and the ring side waits for it. The ring's unit
+  test runs it at core periods of 25 ns to 1 us (``runs/ring_reset.rst``).
 - The PHY trial tops pass sign-off's layout and deck checks and are not
   signed off. Their timing and drop are the trial's own, drc samples 211
   of the 1,053 windows of the ``dfe`` top (282 of 1,410 of ``dfe6``), and

@@ -419,7 +419,7 @@ same edges as with a select in front of it. Its test enable is
      - a delay write is taken, and the next cycle
    * - Tracker state ``position_q``, ``drift_q`` of a region
      - 1 a region
-     - the region's visit ends at E8, its move clears the position, or reset
+     - the region's visit ends at E8, or reset
    * - Tracker delay copies
      - 1 a region
      - a delay write or a move of that region, or reset
@@ -459,16 +459,29 @@ synchronously. A reset of one domain leaves the other running.
 Core reset. Every core register returns to its reset value (coefficients
 0, delays to their defaults, tracker state 0, control to its default), the
 group count restarts at 0, and the history from before the reset never
-reaches a decision. ``dec_valid`` is low during the reset. Groups sampled
-during the reset are dropped, and the first group sampled after the
-release is group 0. A ring access that meets a core reset is not
+reaches a decision. ``dec_valid`` is low from the first rising edge of
+``core_clk`` after ``core_rst_n`` falls. From a random state (power-up,
+after a scan test) it is low from the second, since the output register
+sits behind the lanes' root gate, which the reset opens one edge late.
+Groups sampled during the reset are dropped. A group sampled at the release
+edge is dropped too, so group 0 is sampled at the third rising edge after
+the pin rises or later. A ring access that meets a core reset is not
 performed; ``interface.rst`` gives its status.
 
-Ring reset. The ring side of the ring node returns to idle, its status and
-last fetched data are cleared, and after release it ignores ``ring_in_*``
-until ``ring_in_valid`` has been low for one cycle. The core is not
-affected. A handshake cut by a ring reset ends on the core side as at most
-one read of register 0, which has no effect.
+Ring reset. The ring side of the ring node returns to idle and its status
+and last fetched data are cleared. After the release it ignores
+``ring_in_*`` until ``ring_in_valid`` has been sampled low at an edge after
+the release edge, and words ignored this way are neither taken nor
+forwarded. The core is not affected. A handshake in flight is finished
+whole by the core side, and the ring side launches nothing until it has
+ended, at any core clock period. A frame that ends at an edge at which the
+reset is asserted is not performed.
+
+The handshake's request registers, which the core side samples, take no
+reset from the ring reset pin. They are set to a read of ``ID`` only while
+both resets are asserted, where the core side samples nothing, so a
+simulation in four states from power-up asserts the two resets together
+for their minimum lengths.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1

@@ -99,7 +99,8 @@ Revision 1 of the three released macros changes these figures by more than round
   of 176 for `dfe` and 50 of 247 for `dfe6` (`runs/release.rst`).
 - The timing models' clock-to-output arcs carry no derate, so the top applies 5% (`doc/integration.rst`).
 - With a core clock slower than about 1.7 ns a ring access can be dropped (`doc/interface.rst`). A ring
-  reset is covered by design up to a core period of 2.5 ring periods (`runs/ring_slow_core.rst`).
+  reset is covered at any core period, since the core side finishes the handshake in flight and the
+  ring side waits for it; the ring's unit test runs it up to a 1 us core clock (`runs/ring_reset.rst`).
 - The PHY trial tops are checked, not signed off. Their timing and drop are the trial's own, drc
   samples windows, the stand-ins are blockages, and the drop needs bumps at 50 um or less.
 - tool: on ASAP7 sign-off's lvs passes the trial top's copies without the copy's earlier drc and lvs
