@@ -1129,6 +1129,33 @@ module dfe_ring_tb #(
     end_section();
   endtask
 
+  // Both resets together set the request to a read of ID, from a request left
+  // at a write, as after power-up. The ports cannot show it, since the core
+  // reset aligns the core side with any request, so the registers are read.
+  task automatic test_both_resets_request();
+    begin_section("both resets set the request to a read of ID");
+    ring_cycles(settle_gap);
+    @(negedge ring_clk);
+    force dut.request_q = ~dut.request_q;
+    force dut.request_write_q = 1'b1;
+    force dut.request_addr_q = 8'h34;
+    #1;
+    release dut.request_q;
+    release dut.request_write_q;
+    release dut.request_addr_q;
+    fork
+      core_reset_pulse();
+      ring_reset_pulse();
+    join
+    ring_cycles(settle_gap);
+    expect_true(dut.request_q === 1'b0 && dut.request_write_q === 1'b0 && dut.request_addr_q === ADDR_ID,
+                $sformatf("request %b, write %b, address %h after both resets", dut.request_q, dut.request_write_q,
+                          dut.request_addr_q));
+    responses.delete();
+    read(ADDR_ID, settle_gap, response_unused);
+    end_section();
+  endtask
+
   // The pin falls just before or just after the edge that ends a write frame
   task automatic test_ring_reset_at_frame_end();
     logic [7:0] words[$];
@@ -1260,6 +1287,7 @@ module dfe_ring_tb #(
     test_ring_reset_after_launch(core_period_ps);
     test_ring_reset_after_launch(5000);
     test_ring_reset_at_frame_end();
+    test_both_resets_request();
 
     $display("dfe_ring_tb: longest handshake at rated clocks %0d ring cycles, %0d metastable samples",
              handshake_longest, metastable_events);
