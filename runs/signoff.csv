@@ -4,20 +4,20 @@ dfe,bench_full_end_ns,2586.8
 dfe,bench_full_start_ns,827.1
 dfe,bench_idle_end_ns,5531.2
 dfe,bench_idle_start_ns,2708.2
-dfe,cell_area_um2,7613.33
+dfe,cell_area_um2,7585.61
 dfe,core_area_um2,14647.7
 dfe,die_area_um2,15734.7
 dfe,die_aspect,1.49474
-dfe,excepted_endpoints,9852
+dfe,excepted_endpoints,9820
 dfe,exceptions,18
-dfe,hold_slack_ns,0.005624
+dfe,hold_slack_ns,0.007318
 dfe,max_delays_ns,10.941
 dfe,period_ns,0.941
-dfe,power_mw,26.8296
-dfe,setup_slack_ns,0.038453
-dfe,synth_cells,43129
-dfe,timed_endpoints,32662
-dfe,wire_length_um,295843
+dfe,power_mw,26.8268
+dfe,setup_slack_ns,0.032341
+dfe,synth_cells,43223
+dfe,timed_endpoints,32666
+dfe,wire_length_um,289629
 dfe6,bench_decision_rate_mbd,5626.1
 dfe6,bench_full_end_ns,2586.8
 dfe6,bench_full_start_ns,827.1
@@ -61,20 +61,20 @@ dfe_1200,bench_full_end_ns,2381.5
 dfe_1200,bench_full_start_ns,823.8
 dfe_1200,bench_idle_end_ns,4988
 dfe_1200,bench_idle_start_ns,2489
-dfe_1200,cell_area_um2,8058.37
+dfe_1200,cell_area_um2,8031.25
 dfe_1200,core_area_um2,14647.7
 dfe_1200,die_area_um2,15734.7
 dfe_1200,die_aspect,1.49474
-dfe_1200,excepted_endpoints,9852
+dfe_1200,excepted_endpoints,9820
 dfe_1200,exceptions,18
-dfe_1200,hold_slack_ns,0.006988
+dfe_1200,hold_slack_ns,0.00746
 dfe_1200,max_delays_ns,10.833
 dfe_1200,period_ns,0.833
-dfe_1200,power_mw,28.9277
-dfe_1200,setup_slack_ns,0.029139
-dfe_1200,synth_cells,44990
-dfe_1200,timed_endpoints,32662
-dfe_1200,wire_length_um,304882
+dfe_1200,power_mw,28.9254
+dfe_1200,setup_slack_ns,0.027837
+dfe_1200,synth_cells,45225
+dfe_1200,timed_endpoints,32666
+dfe_1200,wire_length_um,304216
 dfe_1200_eco1,bench_decision_rate_mbd,6355.5
 dfe_1200_eco1,bench_full_end_ns,2381.5
 dfe_1200_eco1,bench_full_start_ns,823.8
@@ -99,20 +99,20 @@ dfe_c,bench_full_end_ns,2586.8
 dfe_c,bench_full_start_ns,827.1
 dfe_c,bench_idle_end_ns,5531.2
 dfe_c,bench_idle_start_ns,2708.2
-dfe_c,cell_area_um2,7580.59
+dfe_c,cell_area_um2,7559.44
 dfe_c,core_area_um2,12388.6
 dfe_c,die_area_um2,13390.3
 dfe_c,die_aspect,1.49943
-dfe_c,excepted_endpoints,9856
+dfe_c,excepted_endpoints,9824
 dfe_c,exceptions,18
-dfe_c,hold_slack_ns,0.00604
+dfe_c,hold_slack_ns,0.004585
 dfe_c,max_delays_ns,10.941
 dfe_c,period_ns,0.941
-dfe_c,power_mw,26.8212
-dfe_c,setup_slack_ns,0.04208
-dfe_c,synth_cells,42924
-dfe_c,timed_endpoints,32690
-dfe_c,wire_length_um,277195
+dfe_c,power_mw,26.7765
+dfe_c,setup_slack_ns,0.044561
+dfe_c,synth_cells,43146
+dfe_c,timed_endpoints,32694
+dfe_c,wire_length_um,270587
 dfe_eco1,bench_decision_rate_mbd,5626.1
 dfe_eco1,bench_full_end_ns,2586.8
 dfe_eco1,bench_full_start_ns,827.1

@@ -24,6 +24,6 @@ vars = { CORE_PERIOD_PS = "941" }
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-except = ["spare_lane0_0_10", "spare_lane1_0_9", "spare_lane2_1_10", "spare_lane3_1_9", "spare_lane4_0_10", "spare_lane5_0_10", "spare_ring_0_10",
+except = ["spare_lane0_0_9", "spare_lane1_0_10", "spare_lane2_1_10", "spare_lane3_1_9", "spare_lane4_0_10", "spare_lane5_0_10", "spare_ring_0_9",
           "g_lane[0].u_lane.clip_q$_DFF_P_", "g_lane[1].u_lane.clip_q$_DFF_P_", "g_lane[2].u_lane.clip_q$_DFF_P_", "g_lane[3].u_lane.clip_q$_DFF_P_", "g_lane[4].u_lane.clip_q$_DFF_P_", "g_lane[5].u_lane.clip_q$_DFF_P_", "u_ring.clipped_q$_SDFF_PP0_"]
 reason = "the seven spare flops of revision 1 renamed to their registers in the patched RTL, so that equivalence, the scan description and the pattern test name them as every other register; they keep their masters, places and orientations"
