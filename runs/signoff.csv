@@ -23,20 +23,20 @@ dfe6,bench_full_end_ns,2586.8
 dfe6,bench_full_start_ns,827.1
 dfe6,bench_idle_end_ns,5531.2
 dfe6,bench_idle_start_ns,2708.2
-dfe6,cell_area_um2,11146.7
+dfe6,cell_area_um2,11042.4
 dfe6,core_area_um2,21601.5
 dfe6,die_area_um2,22917.7
 dfe6,die_aspect,1.49869
-dfe6,excepted_endpoints,14212
+dfe6,excepted_endpoints,14180
 dfe6,exceptions,18
-dfe6,hold_slack_ns,0.006732
+dfe6,hold_slack_ns,0.007301
 dfe6,max_delays_ns,10.941
 dfe6,period_ns,0.941
-dfe6,power_mw,39.4897
-dfe6,setup_slack_ns,0.038737
-dfe6,synth_cells,63430
-dfe6,timed_endpoints,46466
-dfe6,wire_length_um,453863
+dfe6,power_mw,39.5928
+dfe6,setup_slack_ns,0.032376
+dfe6,synth_cells,63664
+dfe6,timed_endpoints,46470
+dfe6,wire_length_um,447730
 dfe6_eco1,bench_decision_rate_mbd,5626.1
 dfe6_eco1,bench_full_end_ns,2586.8
 dfe6_eco1,bench_full_start_ns,827.1
@@ -80,20 +80,20 @@ dfe_1200_eco1,bench_full_end_ns,2381.5
 dfe_1200_eco1,bench_full_start_ns,823.8
 dfe_1200_eco1,bench_idle_end_ns,4988
 dfe_1200_eco1,bench_idle_start_ns,2489
-dfe_1200_eco1,cell_area_um2,8058.37
+dfe_1200_eco1,cell_area_um2,8031.25
 dfe_1200_eco1,core_area_um2,14647.7
 dfe_1200_eco1,die_area_um2,15734.7
 dfe_1200_eco1,die_aspect,1.49474
-dfe_1200_eco1,excepted_endpoints,9856
+dfe_1200_eco1,excepted_endpoints,9824
 dfe_1200_eco1,exceptions,18
-dfe_1200_eco1,hold_slack_ns,0.007053
+dfe_1200_eco1,hold_slack_ns,0.007423
 dfe_1200_eco1,max_delays_ns,10.833
 dfe_1200_eco1,period_ns,0.833
-dfe_1200_eco1,power_mw,28.9406
-dfe_1200_eco1,setup_slack_ns,0.029139
-dfe_1200_eco1,synth_cells,45139
-dfe_1200_eco1,timed_endpoints,32690
-dfe_1200_eco1,wire_length_um,305583
+dfe_1200_eco1,power_mw,28.9369
+dfe_1200_eco1,setup_slack_ns,0.027837
+dfe_1200_eco1,synth_cells,45336
+dfe_1200_eco1,timed_endpoints,32694
+dfe_1200_eco1,wire_length_um,304817
 dfe_c,bench_decision_rate_mbd,5626.1
 dfe_c,bench_full_end_ns,2586.8
 dfe_c,bench_full_start_ns,827.1
@@ -118,17 +118,17 @@ dfe_eco1,bench_full_end_ns,2586.8
 dfe_eco1,bench_full_start_ns,827.1
 dfe_eco1,bench_idle_end_ns,5531.2
 dfe_eco1,bench_idle_start_ns,2708.2
-dfe_eco1,cell_area_um2,7613.33
+dfe_eco1,cell_area_um2,7585.61
 dfe_eco1,core_area_um2,14647.7
 dfe_eco1,die_area_um2,15734.7
 dfe_eco1,die_aspect,1.49474
-dfe_eco1,excepted_endpoints,9856
+dfe_eco1,excepted_endpoints,9824
 dfe_eco1,exceptions,18
-dfe_eco1,hold_slack_ns,0.005557
+dfe_eco1,hold_slack_ns,0.007236
 dfe_eco1,max_delays_ns,10.941
 dfe_eco1,period_ns,0.941
-dfe_eco1,power_mw,26.8407
-dfe_eco1,setup_slack_ns,0.038282
-dfe_eco1,synth_cells,42924
-dfe_eco1,timed_endpoints,32690
-dfe_eco1,wire_length_um,296713
+dfe_eco1,power_mw,26.8385
+dfe_eco1,setup_slack_ns,0.032337
+dfe_eco1,synth_cells,43146
+dfe_eco1,timed_endpoints,32694
+dfe_eco1,wire_length_um,290428
