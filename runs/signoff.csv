@@ -42,20 +42,20 @@ dfe6_eco1,bench_full_end_ns,2586.8
 dfe6_eco1,bench_full_start_ns,827.1
 dfe6_eco1,bench_idle_end_ns,5531.2
 dfe6_eco1,bench_idle_start_ns,2708.2
-dfe6_eco1,cell_area_um2,11146.7
+dfe6_eco1,cell_area_um2,11042.4
 dfe6_eco1,core_area_um2,21601.5
 dfe6_eco1,die_area_um2,22917.7
 dfe6_eco1,die_aspect,1.49869
-dfe6_eco1,excepted_endpoints,14216
+dfe6_eco1,excepted_endpoints,14184
 dfe6_eco1,exceptions,18
-dfe6_eco1,hold_slack_ns,0.005518
+dfe6_eco1,hold_slack_ns,0.007301
 dfe6_eco1,max_delays_ns,10.941
 dfe6_eco1,period_ns,0.941
-dfe6_eco1,power_mw,39.5022
-dfe6_eco1,setup_slack_ns,0.039252
-dfe6_eco1,synth_cells,63124
-dfe6_eco1,timed_endpoints,46494
-dfe6_eco1,wire_length_um,454760
+dfe6_eco1,power_mw,39.6059
+dfe6_eco1,setup_slack_ns,0.032868
+dfe6_eco1,synth_cells,63414
+dfe6_eco1,timed_endpoints,46498
+dfe6_eco1,wire_length_um,448679
 dfe_1200,bench_decision_rate_mbd,6355.5
 dfe_1200,bench_full_end_ns,2381.5
 dfe_1200,bench_full_start_ns,823.8
