@@ -27,6 +27,10 @@ set slice_column_limit 34
 set place_density 0.76
 
 # REPAIR
+# Layout c-3 signed off, but its four-copy trial missed hold at FF by 10.8 ps
+# at scan_in and 2.8 ps at eq, where c-2 held +2.0 ps with the same lead. The
+# input ports are therefore held 15 ps more than in dfe.
+set port_hold_margin 35
 # The routed layout is expected near 73%, so repair stops adding cells at
 # 80% of the core, and hold repair may add up to 5% of the instances
 # (about 2,500 buffers, against 1,330 in dfe).
