@@ -20,3 +20,6 @@ set slice_row_pitch 2
 # clocked with the copy's earliest registers, missed hold at the eq pins by
 # 3.1 ps (runs/power.rst). The eq inputs get 15 ps more hold in repair.
 set eq_hold_lead 15
+# Layout dfe6-14's trial missed hold at FF by 2.4 ps at scan_in with the
+# lead of dfe, so every input port is held 10 ps more.
+set port_hold_margin 30
