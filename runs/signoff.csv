@@ -99,20 +99,20 @@ dfe_c,bench_full_end_ns,2586.8
 dfe_c,bench_full_start_ns,827.1
 dfe_c,bench_idle_end_ns,5531.2
 dfe_c,bench_idle_start_ns,2708.2
-dfe_c,cell_area_um2,7559.44
+dfe_c,cell_area_um2,7559.89
 dfe_c,core_area_um2,12388.6
 dfe_c,die_area_um2,13390.3
 dfe_c,die_aspect,1.49943
 dfe_c,excepted_endpoints,9824
 dfe_c,exceptions,18
-dfe_c,hold_slack_ns,0.004585
+dfe_c,hold_slack_ns,0.007476
 dfe_c,max_delays_ns,10.941
 dfe_c,period_ns,0.941
-dfe_c,power_mw,26.7765
-dfe_c,setup_slack_ns,0.044561
+dfe_c,power_mw,26.7782
+dfe_c,setup_slack_ns,0.034706
 dfe_c,synth_cells,43146
 dfe_c,timed_endpoints,32694
-dfe_c,wire_length_um,270587
+dfe_c,wire_length_um,271450
 dfe_eco1,bench_decision_rate_mbd,5626.1
 dfe_eco1,bench_full_end_ns,2586.8
 dfe_eco1,bench_full_start_ns,827.1
