@@ -102,11 +102,12 @@ The equalizer must leave ``eq_valid`` low for at least one cycle in every
 two idle cycles in every 17.
 
 The hold margins at the ports are those of the macro. Its input ports are
-repaired to 10 ps more hold than its registers (25 ps more at the eq pins
-of ``dfe6``). They assume that the equalizer, decoder and host are clocked
-together with the copy's registers. In func the trial times the scan pins
-in the same way, and ``scan_in`` keeps +5.8, +8.9 and +3.9 ps at FF for
-``dfe``, ``dfe_1200`` and ``dfe6``, so a PHY whose own test logic drives
+repaired to 10 ps more hold than its registers (20 ps more in ``dfe6``,
+35 ps at its eq pins, and 25 ps more in ``dfe_c``). They assume that the
+equalizer, decoder and host are clocked together with the copy's
+registers. In func the trial times the scan pins in the same way, and
+``scan_in`` keeps +4.1, +6.3, +6.0 and +6.7 ps at FF for ``dfe``,
+``dfe_1200``, ``dfe6`` and ``dfe_c``, so a PHY whose own test logic drives
 ``scan_in`` from a register on the copy's clock needs no lockup latch. A
 tester that follows the scan protocol of the specification changes
 ``scan_in`` 2 ns after the clock edge at the top's clock port and strobes
@@ -704,6 +705,6 @@ its placement, tree and routing are new.
   simulation takes ``dfe_c.sv`` with that RTL.
 - In the four-copy trial the slot pitch falls from 200.880 to 189.216 um
   and the trial die from 103,824 to 91,661 um2. The top's drop rises on
-  VDD from 0.42% to 0.74% of its 1.0% share at the 50 um bump pitch, and
-  the block's hold at ``scan_in`` in func is +2.0 ps, the smallest margin
-  of the trial (``runs/compact.rst``).
+  VDD from 0.41% to 0.74% of its 1.0% share at the 50 um bump pitch, and
+  the block's hold at ``scan_in`` in func is +6.7 ps (``runs/runs.rst``,
+  layout c-4).

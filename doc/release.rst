@@ -11,6 +11,30 @@ later goals that each release set, with their figures on the current
 layouts, stand in the release that set them. Figures that rest on the
 SRAM's typical-only timing view or on its stated 3 mW are estimates.
 
+Release 1.9 (in progress)
+-------------------------
+
+Release 1.9 mends two faults of the RTL that every level shares (design
+review M1 and M2, ``runs/ring_reset.rst``). A ring reset no longer changes
+the handshake's request fields, so the core side never writes a register
+that the host did not name, and a handshake in flight at a ring reset is
+finished whole at any core period. The tracker's position register takes
+0 at E9 when a visit schedules a move, so a ring read never returns the
+unzeroed p'. ``ID`` and the register map are unchanged.
+
+All seven levels were laid out again from the mended RTL on their frozen
+outlines, floorplans and flows: layouts 19, 1200-10 and dfe6-15 of
+revision 0, revision 1 on each by the same metal-only stage, and layout
+c-4 of ``dfe_c``. Layouts dfe6-15 and c-4 hold the input ports of ``dfe6``
+and ``dfe_c`` 10 and 15 ps more than ``dfe``, since the four-copy trials of
+layouts dfe6-14 and c-3 missed hold at ``scan_in``. Each level gives
+SIGNOFF PASS with every own check passed (``runs/release.rst``): ``dfe``
+and ``dfe_1200`` in both revisions under ``--release``, and ``dfe6`` in
+both revisions and ``dfe_c`` in the runs that renewed their sign-off
+record. The stuck-at grade and the pattern files (``runs/fault_grade.rst``)
+were made on release 1.8's netlists and are to be repeated on these.
+Release 1.8 stays buildable from 4af9155.
+
 Release 1.8
 -----------
 
@@ -676,12 +700,17 @@ Open items
 Nothing is listed in ``signoff/pending``. The following are known and
 stated where they apply.
 
-- ``dfe_c``'s four-copy trial holds at ``scan_in`` in func by +2.0 ps, the
-  smallest margin of the trials, and its top drop on VDD is 0.74% of the
-  1.0% share. The lower hold was traced only as far as the copy's earliest
-  register, with which the trial clocks the tester, lying 7.7 ps ahead of
-  the mean arrival at FF. ``dfe_c`` has 1,504 hold buffers against 1,330
-  in ``dfe``.
+- Release 1.9 is not complete. ``dfe6`` in both revisions and ``dfe_c``
+  were signed off in the runs that renewed their record, with the record
+  check not applicable, and not again with ``--release``. ``make release``,
+  ``make release-eco1``, the trial top's own checks and the trials of
+  revision 1 were not run on the mended layouts, and the stuck-at grade and
+  pattern files are those of release 1.8's netlists.
+- ``dfe6`` and ``dfe_c`` hold their input ports 10 and 15 ps more than
+  ``dfe`` at FF, since the four-copy trials of layouts dfe6-14 and c-3
+  missed hold at ``scan_in`` by 2.4 and 10.8 ps (``runs/runs.rst``). The
+  cause was traced no further than the trial's model, which clocks the
+  tester from the copy's earliest register.
 - The refused case of a ``dfe_c`` built from revision 0's RTL rests on
   sign-off's equivalence check against the patched copy's synthesized
   netlist, since the equivalence checker gave no answer on it in 8.5
@@ -734,31 +763,28 @@ stated where they apply.
   design under its build name ``dfe`` (``runs/release.rst``, section
   Delivered views of dfe6 through DRC and LVS).
 - Revision 1 routes each touched net again whole, clock leaves included,
-  since a branch from an old sink left router markers. In ``dfe6`` six
-  clock leaves and four scan nets of the chain links reached M6 and lose
-  it, and the worst hold at FF fell from +6.73 to +5.52 ps on a lane whose
-  leaf was routed again. In the trials the hold at ``scan_in`` fell from
-  +5.8 to +4.5 ps (``dfe``), +8.9 to +8.1 ps and +3.9 to +2.7 ps
-  (``dfe6``). One AO221 spare of ``dfe`` (``spare_ring_0_6``) is left free
-  because the router could not reach all its pins past the held wiring
-  (``eco/spares_avoid.tsv``, ``runs/revision1.rst``).
+  since a branch from an old sink left router markers (``runs/revision1.rst``).
+  On the mended layouts it routed 80, 79 and 74 nets again with no marker,
+  and its hold at FF is +7.2, +7.4 and +7.2 ps. Its four-copy trials were not run on
+  these layouts. One AO221 spare of ``dfe`` (``spare_ring_0_6``) stays free
+  through ``eco/spares_avoid.tsv``, since the router could not reach all its
+  pins past the held wiring of release 1.7's layout.
 - Revision 1's bench checks ``clipped`` only while the core is quiet, and
   not where a bubble leaves the group of a clear open
   (``runs/revision1_bench.rst``).
 - The testbench's own misses are listed in ``tb/README.rst``. Sign-off's
   mutants run the locked bench alone, so four survivors of its draws are
   caught by tests beside the bench and still count there: the write
-  group's reset value (``tests/unit/dfe_core_tests.sh``, the ring node's
-  test), the tracker's inverted reset term (the tracker's test), a stuck
-  bit of a region's tap magnitude (the region's test), and the region's
-  reset term of the tap-copy gates stuck at 1, which only holds the gates
-  open, changes no output, and fails the region's test by its count of
-  gated edges (``make region-gate-case``; ``runs/power.rst``, section
-  Function and test).
-- No macro uses SLVT cells. At a clock 5% faster than the 1.2 GHz grade
-  the region sums, LMS accumulators and SRAM addresses fail by up to
-  16.9 ps (``runs/timing_record_1200.rst``), and at 5% faster than the
-  1.0625 GHz grade by up to 19.1 ps.
+  group's reset value and ``cfg_valid`` held at 1 after an access (the
+  ring node's test in ``tests/unit/dfe_core_tests.sh``), the ring reset term
+  of the request's initialization stuck at 0 (its section on both resets,
+  ``runs/ring_reset.rst``), and the tracker's gate reset term inverted (the
+  tracker's test).
+- No macro uses SLVT cells. On release 1.8's layouts, at a clock 5% faster
+  than the 1.2 GHz grade, the region sums, LMS accumulators and SRAM
+  addresses failed by up to 16.9 ps (``runs/timing_record_1200.rst``), and
+  at 5% faster than the 1.0625 GHz grade by up to 19.1 ps. This was not
+  repeated on the mended layouts.
 - Of the power work, power recovery on the global routes changed no cell,
   and a clock tree with larger sink clusters and a looser slew overflowed
   at global route. Neither was kept (``runs/power.rst``).

@@ -97,3 +97,17 @@ four, six and eight regions. The other registers that a ring read can fetch
 (``ID``, ``CORE_STATUS``, ``WRITE_GROUP``, ``CONTROL``,
 ``TRACK_THRESHOLD``, the drift, ``DELAY`` and ``COEF``) were read in the RTL
 for the same kind of one-cycle value, and each is written once per update.
+
+Layouts and sign-off
+--------------------
+
+The mend adds one flop (``request_reset_q``) and changes the enables of
+the tracker's position registers, so every level was laid out again on
+its frozen outline, floorplan and flow (``runs.rst``, layouts 19, 1200-10,
+dfe6-15 and c-4, and revision 1 on the first three by the metal-only
+stage). Each level gives SIGNOFF PASS with every own check passed, and the
+scan check counts one flop more than before (7,924 in revision 0 of
+``dfe``). The four-copy trials of the first layouts of ``dfe6`` and
+``dfe_c`` missed hold at ``scan_in``, and those two macros now hold their
+input ports 10 and 15 ps more. The runs and figures are in
+``release.rst``, section Release 1.9.

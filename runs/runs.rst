@@ -434,6 +434,96 @@ that the run did not give.
      - 0
      - 0
      - 73.2%
+   * - layout 19
+     - mended RTL (fecd563), flow of layout 18
+     - final, sign-off of ``dfe``
+     - +21.1
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 62.0%
+   * - layout 19-r1
+     - revision 1 on layout 19, spare cells and metal alone
+     - final, sign-off of ``dfe_eco1``
+     - +18.5
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 62.0%
+   * - layout 1200-10
+     - mended RTL, flow of layout 1200-9
+     - final, sign-off of ``dfe_1200``
+     - +22.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 65.0%
+   * - layout 1200-10-r1
+     - revision 1 on layout 1200-10
+     - final, sign-off of ``dfe_1200_eco1``
+     - +20.4
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 65.0%
+   * - layout dfe6-14
+     - mended RTL, flow of layout dfe6-13
+     - final; four-copy trial missed hold, replaced by dfe6-15 before its sign-off ended
+     - +21.1
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 61.5%
+   * - layout dfe6-14-r1
+     - revision 1 on layout dfe6-14
+     - final, replaced with dfe6-14
+     - +18.8
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 61.5%
+   * - layout dfe6-15
+     - as dfe6-14, input ports held 10 ps more at FF
+     - final, sign-off of ``dfe6``
+     - +18.5
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 61.5%
+   * - layout dfe6-15-r1
+     - revision 1 on layout dfe6-15
+     - final, sign-off of ``dfe6_eco1``
+     - +14.8
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 61.5%
+   * - layout c-3
+     - mended RTL, patched copy (``dfe_c``), flow of layout c-2
+     - final; sign-off passed but for the record, four-copy trial missed hold
+     - +35.8
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 73.0%
+   * - layout c-4
+     - as c-3, input ports held 15 ps more at FF
+     - final, sign-off of ``dfe_c``
+     - +25.3
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 73.0%
 
 Layouts 1 to 3 are described in the record of the global route congestion
 beside the lane slices, layouts 4 to 6 in that of the layout sign-off, and
@@ -519,3 +609,28 @@ beside the columns; its figures are those of the tree stage. Layout c-2,
 with the registers on every other row, routed with no overflow and no
 marker and went through the sign-off of ``dfe_c``. The six released levels
 came out of the same commits with their final DEFs unchanged.
+
+Layouts 19, 1200-10, dfe6-14 and c-3 carry the ring reset and tracker
+read-back mend (``ring_reset.rst``). Each was made from its macro's frozen
+outline, floorplan and flow, with no setting changed, and revision 1 of the
+three released macros was made on the new layouts by the same metal-only
+stage, with 80, 79 and 74 nets routed again and no router marker. The
+figures are those of the flow's final reports; sign-off's own figures are
+in ``signoff.csv`` and ``release.rst``.
+
+Layout c-3 passed every check of sign-off but the record (its wire length
+and count of excepted endpoints had moved), with +4.6 ps of hold at FF, but
+its four-copy trial missed hold at FF in func: -10.8 ps at ``scan_in`` and
+-2.8 ps at the eq pins of copies 0 and 3 and -0.7 ps at those of copies 1
+and 2, where layout c-2 had held +2.0 ps at ``scan_in`` with the same
+lead. The trial clocks the tester from the
+copy's earliest register, so the copy's own margin at its input ports is
+all that it keeps there. Layout c-4 holds the input ports of ``dfe_c`` 15
+ps more than ``dfe`` (``flow/settings_dfe_c.tcl``, ``port_hold_margin`` 35
+ps), and its trial holds +6.7 ps at ``scan_in`` in func and +12.7 ps in
+shift, with a top drop of 0.74% and 0.62%. In the same way the trial of
+layout dfe6-14 missed hold at ``scan_in`` by 2.4 ps, and layout dfe6-15
+holds the input ports of ``dfe6`` 10 ps more (``port_hold_margin`` 30 ps,
+with the eq lead of 15 ps on top), which gave +6.0 ps at ``scan_in`` and a
+top drop of 0.62% and 0.75%. Revision 1 on dfe6-15 routed 74 nets again
+with no marker and took the same spare flops as on dfe6-14.

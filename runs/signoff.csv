@@ -23,39 +23,39 @@ dfe6,bench_full_end_ns,2586.8
 dfe6,bench_full_start_ns,827.1
 dfe6,bench_idle_end_ns,5531.2
 dfe6,bench_idle_start_ns,2708.2
-dfe6,cell_area_um2,11042.4
+dfe6,cell_area_um2,11051.3
 dfe6,core_area_um2,21601.5
 dfe6,die_area_um2,22917.7
 dfe6,die_aspect,1.49869
 dfe6,excepted_endpoints,14180
 dfe6,exceptions,18
-dfe6,hold_slack_ns,0.007301
+dfe6,hold_slack_ns,0.006938
 dfe6,max_delays_ns,10.941
 dfe6,period_ns,0.941
-dfe6,power_mw,39.5928
-dfe6,setup_slack_ns,0.032376
+dfe6,power_mw,39.6051
+dfe6,setup_slack_ns,0.030416
 dfe6,synth_cells,63664
 dfe6,timed_endpoints,46470
-dfe6,wire_length_um,447730
+dfe6,wire_length_um,447880
 dfe6_eco1,bench_decision_rate_mbd,5626.1
 dfe6_eco1,bench_full_end_ns,2586.8
 dfe6_eco1,bench_full_start_ns,827.1
 dfe6_eco1,bench_idle_end_ns,5531.2
 dfe6_eco1,bench_idle_start_ns,2708.2
-dfe6_eco1,cell_area_um2,11042.4
+dfe6_eco1,cell_area_um2,11051.3
 dfe6_eco1,core_area_um2,21601.5
 dfe6_eco1,die_area_um2,22917.7
 dfe6_eco1,die_aspect,1.49869
 dfe6_eco1,excepted_endpoints,14184
 dfe6_eco1,exceptions,18
-dfe6_eco1,hold_slack_ns,0.007301
+dfe6_eco1,hold_slack_ns,0.0072
 dfe6_eco1,max_delays_ns,10.941
 dfe6_eco1,period_ns,0.941
-dfe6_eco1,power_mw,39.6059
-dfe6_eco1,setup_slack_ns,0.032868
+dfe6_eco1,power_mw,39.6185
+dfe6_eco1,setup_slack_ns,0.030563
 dfe6_eco1,synth_cells,63414
 dfe6_eco1,timed_endpoints,46498
-dfe6_eco1,wire_length_um,448679
+dfe6_eco1,wire_length_um,448839
 dfe_1200,bench_decision_rate_mbd,6355.5
 dfe_1200,bench_full_end_ns,2381.5
 dfe_1200,bench_full_start_ns,823.8

@@ -13,67 +13,66 @@ regions, 1.0625 GHz, revision 1 only, on 85% of the die of `dfe`).
 
 ![Layout of dfe, 153.36 x 102.6 um: four SRAMs in the corners, six lanes of register columns across the middle band, the ring node above the die centre](doc/layout.png)
 
-*Layout 18 of `dfe` (`make layout-picture`): regions blue, teal, violet and green, lanes orange,
+*Layout 19 of `dfe` (`make layout-picture`): regions blue, teal, violet and green, lanes orange,
 input stage red, output stage pink, tracker yellow, ring node cyan, clock tree white, routing left
 out. The other macros are in `doc/layout_1200.png`, `doc/layout_dfe6.png`, `doc/layout_dfe_c.png`.*
 
 ## Status
 
-Release 1.8 is built from commit 4af9155, with its records up to d7e0807 (later commits add records
-and documents only). All seven levels are signed off, each with SIGNOFF PASS under `--release` and
-every own check passed. No item is pending, so there is no `signoff/pending`.
+Release 1.9 is in progress. The ring reset and tracker read-back mend (`runs/ring_reset.rst`) is in
+the RTL of every level, and all seven levels were laid out again from commit a6ebc53 on their frozen
+outlines, floorplans and flows, `dfe6` and `dfe_c` with more hold at their input ports for the PHY
+trial. Each level gives SIGNOFF PASS with every own check passed: `dfe` and `dfe_1200` in both
+revisions under `--release`, and `dfe6` in both revisions and `dfe_c` in the runs that renewed their
+sign-off record (`--record`, where the record check does not apply). No item is pending, so there is
+no `signoff/pending`. The stuck-at grade and pattern files of release 1.9 were made on release 1.8's
+netlists and are not yet repeated on these layouts. Release 1.8 stays buildable from 4af9155.
 
-| Level | Macro and revision | Run (`runs/release.rst`) | Checks passed |
+| Level | Macro and revision | Layout | Checks passed (`runs/release.rst`) |
 |---|---|---|---|
-| `dfe`, `dfe_1200`, `dfe6` | revision 0 | release 1.7, `make signoff SIGNOFF_ARGS=--release`, clone of aae270b pulled to e512e42 | 29 each |
-| `dfe_eco1`, `dfe_1200_eco1`, `dfe6_eco1` | revision 1, metal-only change | the same runs, after revision 0 | 30 each, `frozen` among them |
-| `dfe_c` | revision 1 in the RTL | release 1.8, `make signoff MACRO=dfe_c SIGNOFF_ARGS=--release`, clone of 4af9155, 1,799 s | 29 |
-
-Release 1.8 rebuilt release 1.7's six levels with equal final DEFs. Release 1.9's stuck-at grade and
-pattern file have landed; its build at 6147156 signed off `dfe` (both revisions) and `dfe_c` again
-with equal final DEFs and released `dfe_c` and `dfe` revision 0. Its other runs are open
-(`runs/release.rst`).
+| `dfe`, `dfe_1200`, `dfe6` | revision 0 | 19, 1200-10, dfe6-15 | 29, 29, 28 (record renewed) |
+| `dfe_eco1`, `dfe_1200_eco1`, `dfe6_eco1` | revision 1, metal-only change on revision 0 | 19-r1, 1200-10-r1, dfe6-15-r1 | 30, 30, 29 (`frozen` among them; record renewed for `dfe6_eco1`) |
+| `dfe_c` | revision 1 in the RTL | c-4 | 28 (record renewed) |
 
 ## Targets and results
 
-Figures of `dfe`, `dfe_1200` and `dfe6` are revision 0's, from the release 1.7 runs of layouts 18,
-1200-9 and dfe6-13 (equal to release 1.4's). Those of `dfe_c` are layout c-2's, from the release 1.8
-runs. Figures that rest on the SRAM's typical-only view or its stated 3 mW are estimates. Later goals
-(hold buffers, full-load power, scan description, pattern test, clock skew and insertion, `scan_en`
-settling, clock gate enables) are tabled in `doc/release.rst`.
+Figures of `dfe`, `dfe_1200` and `dfe6` are revision 0's, and those of `dfe_c` are layout c-4's, all
+from the sign-off runs and own checks of `runs/release.rst` (section Release 1.9). Figures that rest on
+the SRAM's typical-only view or its stated 3 mW are estimates. Later goals (hold buffers, full-load
+power, scan description, pattern test, clock skew and insertion, `scan_en` settling, clock gate
+enables) are tabled in `doc/release.rst` on the layouts that set them.
 
 | Target | Limit | `dfe` | `dfe_1200` | `dfe6` | `dfe_c` | Checked by |
 |---|---|---|---|---|---|---|
-| Setup at SS (0.63 V, 100 C, 5% OCV), func | no negative slack at 941 ps (833 ps for `dfe_1200`) | +38.5 ps | +29.1 ps | +38.7 ps | +42.1 ps | sign-off `slack` |
-| Setup at SS, shift (scan at 100 MHz) | no negative slack | +240.8 ps | +214.8 ps | +175.7 ps | +221.6 ps | sign-off `slack` |
-| Hold at FF, func and shift | no negative slack | +5.6 ps | +7.0 ps | +6.7 ps | +6.0 ps | sign-off `slack` |
+| Setup at SS (0.63 V, 100 C, 5% OCV), func | no negative slack at 941 ps (833 ps for `dfe_1200`) | +32.3 ps | +27.8 ps | +30.4 ps | +34.7 ps | sign-off `slack` |
+| Setup at SS, shift (scan at 100 MHz) | no negative slack | +220.2 ps | +183.3 ps | +274.1 ps | +213.7 ps | sign-off `slack` |
+| Hold at FF, func and shift | no negative slack | +7.3 ps | +7.5 ps | +6.9 ps | +7.5 ps | sign-off `slack` |
 | Ring clock | 100 MHz, asynchronous to the core | met, crossings passed | the same | the same | the same | sign-off `slack`, `crossings` |
 | Uncertainty, port budgets | 28 ps setup, 8 ps hold; west 375 ps, east 425 ps, north 5 ns | held in both modes | the same | the same | the same | sign-off `sdc`, `clocks`, `slack` |
-| Cells, synthesized and placed | about 50,000 (ceiling 100,000; 132,000 for `dfe6`) | 43,129; 50,280 | 44,990; 53,720 | 63,430; 73,942 | 42,924; 49,475 | sign-off `size`, `placement` |
+| Cells, synthesized and placed | about 50,000 (ceiling 100,000; 132,000 for `dfe6`) | 43,223; 49,737 | 45,225; 53,003 | 63,664; 72,635 | 43,146; 49,361 | sign-off `size`, `placement` |
 | SRAMs | one 128x64 per region | 4 | 4 | 6 | 4 | sign-off `macros` |
 | Outline | 1.5:1 at 54%, fixed at RTL freeze (`dfe_c`: 85% of `dfe`'s die) | 153.36 x 102.6 um, 53.95% | the same die | 185.328 x 123.66 um, 53.98% | 141.696 x 94.5 um, 62.7% | sign-off `goals`, `make check-floorplan` |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7; supply pins on M8, M9 left to the top's straps | the same | the same | the same | sign-off `routing` |
 | Static IR drop, VDD and VSS (estimate) | 2% per rail, 1.0% for the macro | 0.57%, 0.64% | 0.59%, 0.66% | 0.57%, 0.65% | 0.57%, 0.62% | sign-off `ir` |
 | SLVT share | at most 28% of cells | 0.0% | 0.0% | 0.0% | 0.0% | `make check-vt-share` |
-| Low-power idle, TT | at most 15% of full load | 2.73% | 2.56% | 1.95% | 2.74% | `make check-idle-power` |
+| Low-power idle, TT | at most 15% of full load | 2.70% | 2.50% | 2.02% | 2.68% | `make check-idle-power` |
 | Bit slices | within 2 um of the slot | 0.000 um (918) | 0.000 um (918) | 0.000 um (1,122) | 0.000 um (918) | `make check-slices-routed` |
 | Throughput, 15 of 17 valid cycles | at least 5,625 decisions per us | 5,626.1 | 6,355.5 | 5,626.1 | 5,626.1 | sign-off `bench` (run `test=workload`), `goals` |
 | Loop latency | decision to decision in 12 cycles, delays 72 to 1,500 | 11 cycles by design; every fixed delay in time | the same | the same, swept at six regions | the same region RTL, not swept again | `make loop-sweep` |
-| Full scan, synchronous reset | nine chains with every flop; no unknown control output after reset | 7,923 flops, SCAN PASS; RESET PASS | the same | 11,273 flops; the same | 7,930 flops; the same | `make check-scan`, `make check-reset-x` |
-| Four copies in the PHY top | placed, routed and timed; worst hold, top drop VDD and VSS | met; +5.8 ps at `scan_in`; 0.42%, 0.58% | +8.9 ps; 0.52%, 0.68% | +3.9 ps; 0.62%, 0.75% | +2.0 ps; 0.74%, 0.62% | `make phy-trial`, `make phy-signoff` |
-| Sign-off | SIGNOFF PASS | 29 passed | 29 passed | 29 passed | 29 passed | `make signoff` |
-| Stuck-at coverage, flush and 1,024 weighted patterns, revision 1 | none set | 85.65% (84.05 to 87.12) | 85.95% (84.36 to 87.40) | 84.90% (83.26 to 86.40) | 85.55% (83.94 to 87.02) | `make fault-grade`, 2,000 sampled faults, 95% interval |
+| Full scan, synchronous reset | nine chains with every flop; no unknown control output after reset | 7,924 flops, SCAN PASS; RESET PASS | the same | 11,274 flops, SCAN PASS; the same | 7,931 flops, SCAN PASS; the same | `make check-scan`, `make check-reset-x` |
+| Four copies in the PHY top | placed, routed and timed; worst hold, top drop VDD and VSS | met; +4.1 ps at `scan_in`; 0.41%, 0.58% | +5.0 ps at `ring_in`; 0.51%, 0.68% | +6.0 ps at `scan_in`; 0.62%, 0.75% | +6.7 ps at `scan_in`; 0.74%, 0.62% | `make phy-trial` |
+| Sign-off | SIGNOFF PASS | 29 passed | 29 passed | 28 passed, record renewed | 28 passed, record renewed | `make signoff` |
+| Stuck-at coverage, flush and 1,024 weighted patterns, revision 1 | none set | not graded on these layouts; 85.65% (84.05 to 87.12) on release 1.8's | the same; 85.95% (84.36 to 87.40) | the same; 84.90% (83.26 to 86.40) | the same; 85.55% (83.94 to 87.02) | `make fault-grade`, 2,000 sampled faults, 95% interval |
 
 Revision 1 of the three released macros changes these figures by more than rounding
-(`runs/revision1.rst`, `runs/release.rst`). The other rows hold with revision 0's figures.
+(`runs/release.rst`). The other rows hold with revision 0's figures.
 
 | Figure | `dfe_eco1` | `dfe_1200_eco1` | `dfe6_eco1` |
 |---|---|---|---|
-| Setup at SS, func and shift | +38.3 ps, +240.8 ps | +29.1 ps, +214.4 ps | +39.3 ps, +175.4 ps |
-| Hold at FF; idle against full load | +5.6 ps; 2.74% | +7.1 ps; 2.56% | +5.5 ps; 1.96% |
-| Cells synthesized; flops on the chains | 42,924; 7,930 | 45,139; 7,930 | 63,124; 11,280 |
-| Spare cells used, nets rerouted | 28 of 396, 78 | 27 of 396, 77 | 28 of 492, 76 |
-| Four-copy trial, worst hold at `scan_in` | +4.5 ps | +8.1 ps | +2.7 ps |
+| Setup at SS, func and shift | +32.3 ps, +216.5 ps | +27.8 ps, +183.2 ps | +30.6 ps, +273.5 ps |
+| Hold at FF; idle against full load | +7.2 ps; 2.71% | +7.4 ps; 2.51% | +7.2 ps; 2.02% |
+| Cells synthesized; flops on the chains | 43,146; 7,931 | 45,336; 7,931 | 63,414; 11,281 |
+| Spare cells used, nets rerouted | 28 of 396, 80 | 28 of 396, 79 | 26 of 492, 74 |
 
 ## Closed
 
@@ -109,21 +108,24 @@ Revision 1 of the three released macros changes these figures by more than round
   lvs passed), and `make phy-signoff` runs it first (`runs/phy_trial.rst`).
 - The renamed views of `dfe6` and `dfe_c` pass sign-off's DRC and LVS through a design description
   of their own. Every other check judges them under the build name `dfe` (`doc/integration.rst`).
-- `dfe_c`'s trial holds at `scan_in` by +2.0 ps, traced only to its earliest register lying 7.7 ps
-  ahead of the mean arrival at FF. It has 1,504 hold buffers against 1,330 (`runs/compact.rst`).
+- `dfe_c` and `dfe6` hold their input ports 15 and 10 ps more than `dfe` at FF, since the four-copy
+  trials of their first mended layouts missed hold at `scan_in` by 10.8 and 2.4 ps (`runs/runs.rst`).
 - The refused case of a `dfe_c` of revision 0 rests on sign-off's equivalence check, since the
   equivalence checker gave no answer in 8.5 minutes (`runs/compact.rst`).
-- Revision 1 reroutes each touched net whole, clock leaves included, so `dfe6`'s hold fell from +6.7
-  to +5.5 ps. One spare AO221 of `dfe` is left free (`runs/revision1.rst`).
+- Revision 1 reroutes each touched net whole, clock leaves included (`runs/revision1.rst`). One spare
+  AO221 of `dfe` stays free through `eco/spares_avoid.tsv`, a pin access of release 1.7's layout.
 - The testbench's misses are listed in `tb/README.rst` and `runs/revision1_bench.rst`. Four mutant
-  survivors are caught only by unit tests beside the bench (`runs/power.rst`, Function and test).
-- No SLVT cell is used. At a clock 5% faster the two grades of `dfe` fail by up to 19.1 and 16.9 ps
-  (`runs/timing_record.rst`, `runs/timing_record_1200.rst`).
+  survivors of the locked bench are caught only by the unit tests beside it: the write group's reset
+  value, the tracker's gate reset term inverted, the ring reset term of the request's initialization
+  and `cfg_valid` held after an access (`runs/ring_reset.rst`).
+- No SLVT cell is used. On release 1.8's layouts, at a clock 5% faster, the two grades of `dfe` failed
+  by up to 19.1 and 16.9 ps (`runs/timing_record.rst`, `runs/timing_record_1200.rst`).
 - Power recovery on global routes, a tree with larger clusters and a higher leaf gate clock were
   tried and not kept. The tree's skew is release 1.3's (`runs/power.rst`, `runs/hold_scan.rst`).
-- Stuck-at coverage is under 95%. Region accumulators, product selects, coefficient copy gates and
-  faults behind the window buffer and SRAMs stay undetected, and more weights or an SRAM bypass in a
-  later revision would raise it. Delay faults are not graded (`runs/fault_grade.rst`).
+- Stuck-at coverage, graded on release 1.8's netlists and not yet on these, is under 95%. Region
+  accumulators, product selects, coefficient copy gates and faults behind the window buffer and SRAMs
+  stay undetected, and more weights or an SRAM bypass in a later revision would raise it. Delay
+  faults are not graded (`runs/fault_grade.rst`).
 
 ## Building and testing
 
