@@ -29,8 +29,9 @@ c-4 of ``dfe_c``. Layouts dfe6-15 and c-4 hold the input ports of ``dfe6``
 and ``dfe_c`` 10 and 15 ps more than ``dfe``, since the four-copy trials of
 layouts dfe6-14 and c-3 missed hold at ``scan_in``. Each level gives
 SIGNOFF PASS with every own check passed (``runs/release.rst``): ``dfe``
-and ``dfe_1200`` in both revisions and ``dfe_c`` under ``--release``, and
-``dfe6`` in both revisions in the runs that renewed their sign-off record. The stuck-at grade and the pattern files (``runs/fault_grade.rst``)
+and ``dfe_1200`` in both revisions, ``dfe6`` and ``dfe_c`` under
+``--release``, and ``dfe6_eco1`` in the run that renewed its sign-off
+record. The stuck-at grade and the pattern files (``runs/fault_grade.rst``)
 were made on release 1.8's netlists and are to be repeated on these.
 Release 1.8 stays buildable from 4af9155.
 
@@ -699,9 +700,9 @@ Open items
 Nothing is listed in ``signoff/pending``. The following are known and
 stated where they apply.
 
-- Release 1.9 is not complete. ``dfe6`` in both revisions was signed off
-  in the runs that renewed its record, with the record check not
-  applicable, and not again with ``--release``. ``make release``,
+- Release 1.9 is not complete. ``dfe6_eco1`` was signed off in the run
+  that renewed its record, with the record check not applicable, and not
+  again with ``--release``. ``make release``,
   ``make release-eco1``, the trial top's own checks and the trials of
   revision 1 were not run on the mended layouts, and the stuck-at grade and
   pattern files are those of release 1.8's netlists.

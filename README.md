@@ -23,14 +23,14 @@ Release 1.9 is in progress. The ring reset and tracker read-back mend (`runs/rin
 the RTL of every level, and all seven levels were laid out again from commit a6ebc53 on their frozen
 outlines, floorplans and flows, `dfe6` and `dfe_c` with more hold at their input ports for the PHY
 trial. Each level gives SIGNOFF PASS with every own check passed: `dfe` and `dfe_1200` in both
-revisions and `dfe_c` under `--release`, and `dfe6` in both revisions in the runs that renewed their
-sign-off record (`--record`, where the record check does not apply). No item is pending, so there is
+revisions, `dfe6` and `dfe_c` under `--release`, and `dfe6_eco1` in the run that renewed its sign-off
+record (`--record`, where the record check does not apply). No item is pending, so there is
 no `signoff/pending`. The stuck-at grade and pattern files of release 1.9 were made on release 1.8's
 netlists and are not yet repeated on these layouts. Release 1.8 stays buildable from 4af9155.
 
 | Level | Macro and revision | Layout | Checks passed (`runs/release.rst`) |
 |---|---|---|---|
-| `dfe`, `dfe_1200`, `dfe6` | revision 0 | 19, 1200-10, dfe6-15 | 29, 29, 28 (record renewed) |
+| `dfe`, `dfe_1200`, `dfe6` | revision 0 | 19, 1200-10, dfe6-15 | 29 each |
 | `dfe_eco1`, `dfe_1200_eco1`, `dfe6_eco1` | revision 1, metal-only change on revision 0 | 19-r1, 1200-10-r1, dfe6-15-r1 | 30, 30, 29 (`frozen` among them; record renewed for `dfe6_eco1`) |
 | `dfe_c` | revision 1 in the RTL | c-4 | 29 |
 
@@ -61,7 +61,7 @@ enables) are tabled in `doc/release.rst` on the layouts that set them.
 | Loop latency | decision to decision in 12 cycles, delays 72 to 1,500 | 11 cycles by design; every fixed delay in time | the same | the same, swept at six regions | the same region RTL, not swept again | `make loop-sweep` |
 | Full scan, synchronous reset | nine chains with every flop; no unknown control output after reset | 7,924 flops, SCAN PASS; RESET PASS | the same | 11,274 flops, SCAN PASS; the same | 7,931 flops, SCAN PASS; the same | `make check-scan`, `make check-reset-x` |
 | Four copies in the PHY top | placed, routed and timed; worst hold, top drop VDD and VSS | met; +4.1 ps at `scan_in`; 0.41%, 0.58% | +5.0 ps at `ring_in`; 0.51%, 0.68% | +6.0 ps at `scan_in`; 0.62%, 0.75% | +6.7 ps at `scan_in`; 0.74%, 0.62% | `make phy-trial` |
-| Sign-off | SIGNOFF PASS | 29 passed | 29 passed | 28 passed, record renewed | 29 passed | `make signoff` |
+| Sign-off | SIGNOFF PASS | 29 passed | 29 passed | 29 passed | 29 passed | `make signoff` |
 | Stuck-at coverage, flush and 1,024 weighted patterns, revision 1 | none set | not graded on these layouts; 85.65% (84.05 to 87.12) on release 1.8's | the same; 85.95% (84.36 to 87.40) | the same; 84.90% (83.26 to 86.40) | the same; 85.55% (83.94 to 87.02) | `make fault-grade`, 2,000 sampled faults, 95% interval |
 
 Revision 1 of the three released macros changes these figures by more than rounding
